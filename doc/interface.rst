@@ -1,0 +1,313 @@
+.. ============================================================================
+.. interface.rst          ports, registers and ordering rules of sqf
+.. ============================================================================
+
+=====================
+sqf interface
+=====================
+
+1. Conventions
+==============
+
+Every interface is valid/ready. A transfer takes place at a rising clock edge at
+which both valid and ready are high. A valid output, once high, stays high with
+its payload unchanged until the transfer. Ready inputs may change in any cycle.
+All ports except ``db_*`` (``clk_db``) and ``axi_*`` (``clk_cfg``) belong to
+``clk_core``. Cycles are counted in ``clk_core`` cycles, and "cycle N after
+acceptance" means the cycle that follows the Nth rising edge after the edge that
+accepted the transfer.
+
+While a domain is in reset, every ready output that it drives is low and every
+valid output is low. The core domain serves ``dma_*``, ``be_*``, ``cpl_*`` and
+``cfg_phase``. The config domain serves ``axi_*``. Both the core and the
+doorbell domains serve ``db_*``.
+
+2. Ports
+========
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below.
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+``clk_core``       in   1      core clock, 900 MHz
+``clk_db``         in   1      doorbell clock, 500 MHz, asynchronous to core
+``rst_core_n``     in   1      core reset, active low, asynchronous at the pin
+``rst_db_n``       in   1      doorbell reset, active low, asynchronous
+``test_mode``      in   1      1 in scan shift and capture, 0 in function
+``scan_en``        in   1      scan shift enable
+``scan_in``        in   16     scan chain inputs (chain 15 on ``clk_db``)
+``scan_out``       out  16     scan chain outputs
+``cfg_phase``      out  1      high in each core cycle that ends with a
+                               ``clk_cfg`` rising edge
+=================  ===  =====  ==============================================
+
+``clk_cfg`` is ``clk_core`` divided by two inside the block. A master of the
+AXI4-Lite port runs on ``clk_core`` and samples and drives ``axi_*`` only at
+the core edges that end a cycle in which ``cfg_phase`` is high. ``cfg_phase`` is
+low while the core domain is in reset.
+
+2.2 Host DMA
+------------
+
+Fetch requests and the SQE stream are listed below. The host DMA returns SQEs
+in the order of the fetch requests, one beat per SQE, and every SQE of a
+request carries the request's SQ and host.
+
+=====================  ===  =====  ===========================================
+Port                   Dir  Width  Description
+=====================  ===  =====  ===========================================
+``dma_fetch_valid``    out  1      fetch request valid
+``dma_fetch_ready``    in   1      fetch request ready
+``dma_fetch_addr``     out  64     host address of the first SQE
+``dma_fetch_count``    out  8      number of SQEs, 1 to 255
+``dma_fetch_sq``       out  8      submission queue
+``dma_fetch_host``     out  3      host of the queue
+``dma_sqe_valid``      in   1      SQE valid
+``dma_sqe_ready``      out  1      SQE ready
+``dma_sqe_data``       in   512    SQE, byte 0 in bits 7:0
+``dma_sqe_sq``         in   8      submission queue of the SQE
+``dma_sqe_host``       in   3      host of the SQE
+=====================  ===  =====  ===========================================
+
+A fetch of ``count`` SQEs reads ``count`` consecutive ring entries starting at
+the queue's head, never across the end of the ring.
+
+2.3 Back end
+------------
+
+The back-end ports are listed below.
+
+=====================  ===  =====  ===========================================
+Port                   Dir  Width  Description
+=====================  ===  =====  ===========================================
+``be_cmd_valid``       out  1      command valid
+``be_cmd_ready``       in   1      command ready
+``be_cmd_data``        out  512    the SQE as fetched
+``be_cmd_tag``         out  9      context tag
+``be_cmd_sq``          out  8      submission queue
+``be_retire_valid``    in   1      retire valid
+``be_retire_ready``    out  1      retire ready, high whenever the core
+                                   domain is out of reset
+``be_retire_tag``      in   9      tag of the command that ended
+``be_purge_valid``     out  1      purge request valid
+``be_purge_ready``     in   1      purge request ready
+``be_purge_tag``       out  9      tag to purge
+=====================  ===  =====  ===========================================
+
+The back end must follow these rules. It retires each tag that it accepted on
+``be_cmd_`` exactly once, unless it accepted a purge for that tag first. It
+accepts a purge for a tag that it holds, drops the command and never retires
+it. It accepts and ignores a purge for a tag that it no longer holds. A
+retire of a tag that the back end does not hold is a protocol error. It
+executes overlapping commands in the order in which it accepts them, and it
+completes to the host every command that it accepted, including one that it
+drops for a purge.
+
+2.4 Doorbells
+-------------
+
+Doorbells arrive on ``clk_db``. Each carries the new tail of one SQ.
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+``db_valid``       in   1      doorbell valid
+``db_ready``       out  1      doorbell ready
+``db_sq``          in   8      submission queue
+``db_tail``        in   16     new tail index
+=================  ===  =====  ==============================================
+
+A doorbell for a disabled SQ, or with a tail beyond the queue size, is
+accepted and discarded.
+
+2.5 Completion status
+---------------------
+
+Commands that end inside the block report here. Commands that reach the back
+end are completed by the back end and never appear on this port.
+
+=================  ===  =====  ==============================================
+Port               Dir  Width  Description
+=================  ===  =====  ==============================================
+``cpl_valid``      out  1      completion valid
+``cpl_ready``      in   1      completion ready
+``cpl_sq``         out  8      submission queue of the command
+``cpl_cid``        out  16     command identifier
+``cpl_status``     out  8      status code, status code type 0
+=================  ===  =====  ==============================================
+
+The status codes are listed below (NVMe generic command status).
+
+======  ==================================================================
+Code    Meaning
+======  ==================================================================
+0x05    Command Aborted due to Failed Fused Command (the other half ended)
+0x06    Command Aborted due to Missing Fused Command
+0x07    Command Abort Requested (abort or namespace reset)
+0x0B    Invalid Namespace or Format (NSID 0 or above 32)
+0x83    Reservation Conflict
+======  ==================================================================
+
+2.6 AXI4-Lite
+-------------
+
+The register port is an AXI4-Lite slave on ``clk_cfg`` with 12-bit byte
+addresses and 32-bit data. ``axi_wstrb`` is ignored and every write is a full
+word. The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both
+high, raising ``axi_awready`` and ``axi_wready`` together for one ``clk_cfg``
+cycle, and gives ``axi_bvalid`` in the next cycle. It takes a read when
+``axi_arvalid`` is high and no read response is waiting, and gives
+``axi_rvalid`` in the next cycle. One write and one read may be in progress
+at once. Responses are OKAY (0) or SLVERR (2).
+
+==================  ===  =====  ==========================================
+Port                Dir  Width  Description
+==================  ===  =====  ==========================================
+``axi_awvalid``     in   1      write address valid
+``axi_awready``     out  1      write address ready
+``axi_awaddr``      in   12     write byte address
+``axi_wvalid``      in   1      write data valid
+``axi_wready``      out  1      write data ready
+``axi_wdata``       in   32     write data
+``axi_wstrb``       in   4      write strobes, ignored
+``axi_bvalid``      out  1      write response valid
+``axi_bready``      in   1      write response ready
+``axi_bresp``       out  2      write response
+``axi_arvalid``     in   1      read address valid
+``axi_arready``     out  1      read address ready
+``axi_araddr``      in   12     read byte address
+``axi_rvalid``      out  1      read data valid
+``axi_rready``      in   1      read data ready
+``axi_rdata``       out  32     read data
+``axi_rresp``       out  2      read response
+==================  ===  =====  ==========================================
+
+3. Registers
+============
+
+The registers are listed below. Reserved bits read 0. An address that holds no
+register reads 0 with SLVERR, and a write to it is ignored with SLVERR. Every
+register is cleared by the core reset.
+
+==========  ======================  ======  ==================================
+Offset      Name                    Access  Fields
+==========  ======================  ======  ==================================
+0x000       ``ID``                  RO      0x53514601
+0x004       ``PARAMS``              RO      ``RANGE_LOCKS`` [7:0],
+                                            ``FIRST_HALVES`` [15:8],
+                                            ``WAITING_PAIRS`` [23:16]
+0x010       ``SQ_SELECT``           RW      SQ number [7:0]
+0x014       ``SQ_BASE_LO``          RW      ring base address bits 31:12 [31:12]
+0x018       ``SQ_BASE_HI``          RW      ring base address bits 63:32
+0x01C       ``SQ_CONFIG``           RW      size minus one [15:0],
+                                            weight [23:16], host [26:24]
+0x020       ``SQ_COMMAND``          RW      write: 1 create, 2 delete, 3 read;
+                                            read: busy [31], last command [1:0]
+0x024       ``SQ_STATUS``           RO      head [15:0], tail [31:16],
+                                            captured by the last read command
+0x028       ``SQ_FLAGS``            RO      enable [0] of the selected SQ
+0x040       ``PURGE_SQ_CID``        RW      CID [15:0], SQ [23:16]
+0x044       ``PURGE_NSID``          RW      NSID
+0x048       ``PURGE_CONTROL``       RW      write: 1 abort, 2 namespace reset;
+                                            read: busy [0], scan done [1],
+                                            done [2], kind [5:4]
+0x100-17C   ``NS_RESERVATION[n]``   RW      type [2:0], holder host [6:4],
+                                            registrants [15:8];
+                                            namespace n is NSID n+1
+==========  ======================  ======  ==================================
+
+3.1 SQ commands
+---------------
+
+A write to ``SQ_COMMAND`` acts on the SQ in ``SQ_SELECT``. Create writes the
+base, weight and host, sets head and tail to 0, stores the size and sets the
+SQ's enable bit. Delete clears the enable bit and leaves the ring state. Read
+captures head and tail into ``SQ_STATUS``. The command is carried out by the
+ring walker's SQ state pipeline, and ``SQ_COMMAND`` reads busy until it is
+done. A write to ``SQ_COMMAND`` while busy is ignored with SLVERR. A weight of
+0 is taken as 1. The SQ window registers may be rewritten while busy and
+the command in progress uses the values that were present when it was
+written.
+
+3.2 Purge
+---------
+
+A write of 1 to ``PURGE_CONTROL`` starts an abort of the command named by
+``PURGE_SQ_CID``. A write of 2 starts a namespace reset of ``PURGE_NSID``. A
+write while busy is ignored with SLVERR. Busy is high from the write until
+done. Scan done rises when every context entry has been read. Done rises when
+the scan is done and every SQE whose fetch was issued before the purge has
+arrived, and stays high until the next start. The scan timing is given in the
+specification, section 4.5.
+
+3.3 Reservations
+----------------
+
+Each namespace has a reservation type, a holder and a set of registrants among
+the eight hosts. The types are listed below.
+
+====  ===========================================  ======================
+Type  Reservation                                  Conflicts for others
+====  ===========================================  ======================
+0     none                                         none
+1     Write Exclusive                              writes
+2     Exclusive Access                             reads and writes
+3     Write Exclusive, Registrants Only            writes of non-registrants
+4     Exclusive Access, Registrants Only           all of non-registrants
+5     Write Exclusive, All Registrants             writes of non-registrants
+6     Exclusive Access, All Registrants            all of non-registrants
+7     reserved, treated as 0                       none
+====  ===========================================  ======================
+
+The holder never conflicts for types 1 to 4. Writes are opcodes 0x00, 0x01,
+0x04, 0x08 and 0x09, reads are 0x02, 0x05 and 0x0C, and other opcodes never
+conflict. A command uses the reservation that is present in its cycle 2 (the
+specification, section 4.2).
+
+4. Requests that meet
+=====================
+
+The outcome of requests that meet on one queue, tag or resource is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Doorbell and fetch on one SQ in consecutive cycles
+     - Both are applied in the order in which they enter the SQ state
+       pipeline, which forwards a write in flight to the next read of the
+       same SQ, so neither a tail nor a head is lost. The order between them
+       is free.
+   * - Config create or delete and a doorbell on one SQ
+     - Applied in pipeline order, which is free. A doorbell applied before a
+       create is overwritten by the create's tail of 0. A doorbell applied
+       after a delete is discarded.
+   * - Retire and purge of one tag
+     - A retire of a tag whose purge is pending cancels the purge and frees
+       the tag. A retire while the purge is offered on ``be_purge_`` changes
+       nothing, and the tag is freed at the purge handshake.
+   * - Abort of a command in the ``be_cmd_`` output register
+     - The command is sent at its handshake, and its purge request follows on
+       ``be_purge_``. ``be_purge_`` never comes before ``be_cmd_`` for a tag.
+   * - Two grants and a release in one cycle
+     - At most one lock is granted in a cycle. A release in the same cycle
+       frees its lock for a grant from the next cycle on, and commands held on
+       it re-enter the check oldest first.
+   * - Abort of the first half of a pair
+     - Both halves end. A half still in the block completes with 0x07 if it
+       was named, else 0x05. A half already selected for dispatch is sent and
+       then purged, together with its partner.
+   * - Abort of the second half of a pair
+     - The same as for the first half. A second half not yet arrived is
+       dropped at intake by the fence and its first half completes with 0x05.
+   * - Reservation conflict and fence on one command
+     - The fence wins. The command completes with 0x07.
+   * - Reservation conflict on one half of a pair
+     - That half completes with 0x83, the other with 0x05.

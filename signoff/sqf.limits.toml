@@ -1,0 +1,118 @@
+# ============================================================================
+# sqf.limits.toml                 specification limits for the sqf block
+# ============================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000                        # ceiling: twice the planned 50,000 placed cells
+
+[limits]
+ir_drop_pct = 2.0                     # static drop per rail, whole block
+
+[routing]
+top_layer        = "M7"               # signals on M1 to M7
+top_supply_layer = "M9"               # M8 and M9 carry supply only
+
+[timing]
+max_delay_ns = 1.111                  # doorbell Gray pointers and reset inputs
+
+# ----------------------------------------------------------------------------
+# Clocks by mode
+# ----------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func"]
+period_ns      = 1.111                # 900 MHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name           = "clk_cfg"
+modes          = ["func"]
+period_ns      = 2.222                # core clock divided by two
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name           = "clk_db"
+modes          = ["func"]
+period_ns      = 2.0                  # doorbell clock, asynchronous
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0                 # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.033]
+
+# ----------------------------------------------------------------------------
+# Port budgets by mode and interface
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["dma_*"]                 # host DMA: fetch requests and SQE stream
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = ["be_*"]                  # back end: dispatch, retire, purge
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name      = ["db_*"]                  # doorbell stream
+modes     = ["func"]
+input_ns  = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name      = ["axi_*"]                 # AXI4-Lite on the config clock
+modes     = ["func"]
+input_ns  = [0.0, 0.89]
+output_ns = [0.0, 0.89]
+
+[[timing.port]]
+name      = "*"                       # completion status and other core-clock ports
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Macro power for the supply analysis
+# ----------------------------------------------------------------------------
+
+[power]
+macro_mw.fakeram_256x64  = 2.0
+macro_mw.fakeram7_64x256 = 3.0
+
+# ----------------------------------------------------------------------------
+# Throughput and latency
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_burst_sqe_per_kcycle"   # one SQE per cycle in a burst
+min    = 1000
+
+[[goal]]
+figure = "bench_purge_sqe_per_kcycle"   # one SQE per two cycles during a purge
+min    = 500
+
+[[goal]]
+figure = "bench_purge_scan_cycles"      # full context scan
+max    = 600
+
+[[goal]]
+figure = "bench_dispatch_latency_cycles" # accepted SQE offered to the back end
+max    = 9
