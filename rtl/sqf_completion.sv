@@ -1,0 +1,197 @@
+// ============================================================================
+// sqf_completion.sv      completions of commands ended in the block
+// ============================================================================
+
+module sqf_completion
+  import sqf_pkg::*;
+#(
+  parameter  int DEPTH = CPL_DEPTH,
+  localparam int PTR_W = $clog2(DEPTH)
+)(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Purge drops, partner lane first
+  input  logic                 partner_valid,
+  input  logic [TAG_W-1:0]     partner_tag,
+  input  logic [SQ_W-1:0]      partner_sq,
+  input  logic [15:0]          partner_cid,
+  input  logic                 main_valid,
+  input  logic [TAG_W-1:0]     main_tag,
+  input  logic [SQ_W-1:0]      main_sq,
+  input  logic [15:0]          main_cid,
+
+  // Intake endings, cycle 4
+  input  logic                 end_a_valid,
+  input  logic [TAG_W-1:0]     end_a_tag,
+  input  logic [15:0]          end_a_cid,
+  input  logic [2:0]           end_a_code,
+  input  logic                 end_b_valid,
+  input  logic [TAG_W-1:0]     end_b_tag,
+  input  logic [15:0]          end_b_cid,
+  input  logic [2:0]           end_b_code,
+  input  logic [SQ_W-1:0]      end_sq,
+
+  // Completion port
+  output logic                 cpl_valid,
+  input  logic                 cpl_ready,
+  output logic [SQ_W-1:0]      cpl_sq,
+  output logic [15:0]          cpl_cid,
+  output logic [7:0]           cpl_status,
+
+  output logic                 handshake_valid,
+  output logic [TAG_W-1:0]     handshake_tag,
+  output logic [5:0]           completion_free
+);
+
+  localparam int LANES = 4;
+
+  // ---------------------------------------------------------------------------
+  // Lanes in queue order
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0]  lane_valid;
+  logic [TAG_W-1:0]  lane_tag  [LANES];
+  logic [SQ_W-1:0]   lane_sq   [LANES];
+  logic [15:0]       lane_cid  [LANES];
+  logic [2:0]        lane_code [LANES];
+
+  assign lane_valid   = {end_b_valid, end_a_valid, main_valid, partner_valid};
+  assign lane_tag[0]  = partner_tag;
+  assign lane_sq[0]   = partner_sq;
+  assign lane_cid[0]  = partner_cid;
+  assign lane_code[0] = END_FAILED_FUSED;
+  assign lane_tag[1]  = main_tag;
+  assign lane_sq[1]   = main_sq;
+  assign lane_cid[1]  = main_cid;
+  assign lane_code[1] = END_ABORTED;
+  assign lane_tag[2]  = end_a_tag;
+  assign lane_sq[2]   = end_sq;
+  assign lane_cid[2]  = end_a_cid;
+  assign lane_code[2] = end_a_code;
+  assign lane_tag[3]  = end_b_tag;
+  assign lane_sq[3]   = end_sq;
+  assign lane_cid[3]  = end_b_cid;
+  assign lane_code[3] = end_b_code;
+
+  // ---------------------------------------------------------------------------
+  // Queue
+  // ---------------------------------------------------------------------------
+
+  logic [TAG_W-1:0]  q_tag_q  [DEPTH];
+  logic [SQ_W-1:0]   q_sq_q   [DEPTH];
+  logic [15:0]       q_cid_q  [DEPTH];
+  logic [2:0]        q_code_q [DEPTH];
+  logic [PTR_W-1:0]  head_q;
+  logic [PTR_W-1:0]  tail_q;
+  logic [PTR_W:0]    count_q;
+  logic [TAG_W-1:0]  out_tag_q;
+
+  logic              out_free;
+  logic              bypass;
+  logic              refill;
+  logic [2:0]        push_count;
+  logic [2:0]        lane_position [LANES];
+
+  assign out_free = !cpl_valid || cpl_ready;
+  assign refill   = out_free && count_q != '0;
+  assign bypass   = out_free && count_q == '0 && |lane_valid;
+
+  always_comb begin
+    logic [2:0] position;
+
+    position = bypass ? 3'h7 : 3'h0;
+    for (int k = 0; k < LANES; k++) begin
+      lane_position[k] = position;
+      position         = position + 3'(lane_valid[k]);
+    end
+    push_count = 3'(lane_valid[0]) + 3'(lane_valid[1]) + 3'(lane_valid[2]) + 3'(lane_valid[3])
+               - 3'(bypass);
+  end
+
+  // The first lane taken straight into the output register
+  logic [TAG_W-1:0] first_tag;
+  logic [SQ_W-1:0]  first_sq;
+  logic [15:0]      first_cid;
+  logic [2:0]       first_code;
+
+  always_comb begin
+    first_tag  = lane_tag[3];
+    first_sq   = lane_sq[3];
+    first_cid  = lane_cid[3];
+    first_code = lane_code[3];
+    for (int k = LANES - 1; k >= 0; k--) begin
+      if (lane_valid[k]) begin
+        first_tag  = lane_tag[k];
+        first_sq   = lane_sq[k];
+        first_cid  = lane_cid[k];
+        first_code = lane_code[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_valid[k] && lane_position[k] != 3'h7) begin
+        q_tag_q[tail_q + PTR_W'(lane_position[k])]  <= lane_tag[k];
+        q_sq_q[tail_q + PTR_W'(lane_position[k])]   <= lane_sq[k];
+        q_cid_q[tail_q + PTR_W'(lane_position[k])]  <= lane_cid[k];
+        q_code_q[tail_q + PTR_W'(lane_position[k])] <= lane_code[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q          <= '0;
+      tail_q          <= '0;
+      count_q         <= '0;
+      completion_free <= 6'(DEPTH);
+      cpl_valid       <= 1'b0;
+      cpl_sq          <= '0;
+      cpl_cid         <= '0;
+      cpl_status      <= '0;
+      out_tag_q       <= '0;
+    end else begin
+      logic [PTR_W:0] count_next;
+
+      count_next      = count_q + (PTR_W + 1)'(push_count) - (PTR_W + 1)'(refill);
+      count_q         <= count_next;
+      completion_free <= 6'(DEPTH) - 6'(count_next);
+      tail_q          <= tail_q + PTR_W'(push_count);
+      if (refill) begin
+        head_q      <= head_q + PTR_W'(1);
+        cpl_valid   <= 1'b1;
+        cpl_sq      <= q_sq_q[head_q];
+        cpl_cid     <= q_cid_q[head_q];
+        cpl_status  <= end_status(q_code_q[head_q]);
+        out_tag_q   <= q_tag_q[head_q];
+      end else if (bypass) begin
+        cpl_valid   <= 1'b1;
+        cpl_sq      <= first_sq;
+        cpl_cid     <= first_cid;
+        cpl_status  <= end_status(first_code);
+        out_tag_q   <= first_tag;
+      end else if (cpl_ready) begin
+        cpl_valid   <= 1'b0;
+      end
+    end
+  end
+
+  assign handshake_valid = cpl_valid && cpl_ready;
+  assign handshake_tag   = out_tag_q;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (count_q + (PTR_W + 1)'(push_count) <= (PTR_W + 1)'(DEPTH))
+        else $error("completion queue overflow");
+      assert (!(|lane_valid && lane_code[2] == END_NONE && lane_valid[2]))
+        else $error("completion without a status");
+    end
+  end
+
+endmodule

@@ -1,0 +1,540 @@
+// ============================================================================
+// sqf_dispatch.sv        ready queue, held list and back-end ports
+// ============================================================================
+
+module sqf_dispatch
+  import sqf_pkg::*;
+#(
+  parameter  int LOCKS  = RANGE_LOCKS,
+  parameter  int HELD   = HELD_ENTRIES,
+  localparam int HELD_W = $clog2(HELD),
+  localparam int QUEUE  = SLOTS,
+  localparam int QPTR_W = $clog2(QUEUE)
+)(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+
+  // Back end
+  output logic                 be_cmd_valid,
+  input  logic                 be_cmd_ready,
+  output logic [SQE_W-1:0]     be_cmd_data,
+  output logic [TAG_W-1:0]     be_cmd_tag,
+  output logic [SQ_W-1:0]      be_cmd_sq,
+  input  logic                 be_retire_valid,
+  output logic                 be_retire_ready,
+  input  logic [TAG_W-1:0]     be_retire_tag,
+  output logic                 be_purge_valid,
+  input  logic                 be_purge_ready,
+  output logic [TAG_W-1:0]     be_purge_tag,
+
+  // Cycle 4 decision
+  input  logic                 ready_push_first,
+  input  logic                 ready_first_pair,
+  input  logic [TAG_W-1:0]     ready_first_tag,
+  input  logic [SLOT_W-1:0]    ready_first_slot,
+  input  logic                 ready_push_second,
+  input  logic                 held_push,
+  input  logic [TAG_W-1:0]     decided_tag,
+  input  logic [SLOT_W-1:0]    decided_slot,
+  input  logic [SQ_W-1:0]      decided_sq,
+  input  logic [NS_W-1:0]      decided_ns,
+  input  logic [LBA_W-1:0]     decided_start,
+  input  logic [LBA_W-1:0]     decided_end,
+  input  logic [LOCKS-1:0]     block_mask,
+  input  logic                 decided_bank_valid,
+  input  logic                 decided_read_bank,
+
+  // Held list re-entry
+  input  logic [LOCKS-1:0]     lock_valid,
+  output logic                 held_reentry_valid,
+  output logic [TAG_W-1:0]     held_reentry_tag,
+  output logic [SLOT_W-1:0]    held_reentry_slot,
+  output logic [SQ_W-1:0]      held_reentry_sq,
+  output logic [NS_W-1:0]      held_reentry_ns,
+  output logic [LBA_W-1:0]     held_reentry_start,
+  output logic [LBA_W-1:0]     held_reentry_end,
+  input  logic                 held_reentry_take,
+  output logic [4:0]           held_free,
+
+  // Staging
+  input  logic                 staging_write,
+  input  logic [SLOT_W-1:0]    staging_write_slot,
+  output logic                 read_valid,
+  output logic [SLOT_W-1:0]    read_slot,
+  output logic                 data_bank,
+  input  logic [SQE_W-1:0]     read_data,
+  output logic                 read_bank_known,
+  output logic                 read_bank_next,
+
+  // Purge lanes
+  input  logic                 purge_main_valid,
+  input  logic [TAG_W-1:0]     purge_main_tag,
+  input  logic [2:0]           purge_main_state,
+  input  logic                 drop_main,
+  input  logic [SLOT_W-1:0]    drop_main_slot,
+  input  logic                 purge_partner_valid,
+  input  logic [TAG_W-1:0]     purge_partner_tag,
+  input  logic [2:0]           purge_partner_state,
+  input  logic                 drop_partner,
+  input  logic [SLOT_W-1:0]    drop_partner_slot,
+  input  logic [TAGS-1:0]      purge_pending,
+
+  // Tag state changes
+  output logic                 select_first_valid,
+  output logic [TAG_W-1:0]     select_first_tag,
+  output logic                 select_second_valid,
+  output logic [TAG_W-1:0]     select_second_tag,
+  output logic                 handshake_valid,
+  output logic [TAG_W-1:0]     handshake_tag,
+  output logic                 offer_valid,
+  output logic [TAG_W-1:0]     offer_tag,
+  output logic                 purge_handshake_valid,
+  output logic [TAG_W-1:0]     purge_handshake_tag,
+  output logic                 retire_valid,
+  output logic [TAG_W-1:0]     retire_tag
+);
+
+  function automatic logic slot_dropped(input logic [SLOT_W-1:0] slot,
+                                        input logic main_on, input logic [SLOT_W-1:0] main_at,
+                                        input logic partner_on, input logic [SLOT_W-1:0] partner_at);
+    return (main_on && main_at == slot) || (partner_on && partner_at == slot);
+  endfunction
+
+  // ===========================================================================
+  // Ready queue
+  // ===========================================================================
+
+  logic [QUEUE-1:0]   q_valid_q;
+  logic [QUEUE-1:0]   q_pair_q;
+  logic [SLOT_W-1:0]  q_slot_q [QUEUE];
+  logic [TAG_W-1:0]   q_tag_q  [QUEUE];
+  logic [SQ_W-1:0]    q_sq_q   [QUEUE];
+  logic [QPTR_W-1:0]  head_q;
+  logic [QPTR_W-1:0]  tail_q;
+  logic [QPTR_W:0]    count_q;
+
+  logic [QPTR_W-1:0]  head_next_index;
+  logic [QPTR_W-1:0]  tail_next_index;
+
+  assign head_next_index = head_q + QPTR_W'(1);
+  assign tail_next_index = tail_q + QPTR_W'(1);
+
+  // ---------------------------------------------------------------------------
+  // Candidate at the head
+  // ---------------------------------------------------------------------------
+
+  logic               second_due_q;
+  logic               head_present;
+  logic               head_live;
+  logic               head_pair;
+  logic [SLOT_W-1:0]  head_slot;
+  logic [TAG_W-1:0]   head_tag;
+  logic [SQ_W-1:0]    head_sq;
+  logic [TAG_W-1:0]   after_tag;
+  logic               after_bank;
+  logic               skip;
+  logic               inhibit;
+  logic               collision;
+  logic               room;
+  logic               fire;
+
+  logic               s_valid_q;
+  logic               s_bank_q;
+  logic [TAG_W-1:0]   s_tag_q;
+  logic [SQ_W-1:0]    s_sq_q;
+  logic               move;
+
+  assign head_present = count_q != '0;
+  assign head_live    = head_present && q_valid_q[head_q];
+  assign head_pair    = q_pair_q[head_q] && !second_due_q;
+  assign head_slot    = q_slot_q[head_q];
+  assign head_tag     = q_tag_q[head_q];
+  assign head_sq      = q_sq_q[head_q];
+  assign after_tag    = q_tag_q[head_next_index];
+  assign after_bank   = q_slot_q[head_next_index][SLOT_W-1];
+  assign skip         = head_present && !q_valid_q[head_q];
+
+  // The head waits while a purge lane names it, so that a drop never meets
+  // the selection of the same command.
+  assign inhibit = !second_due_q
+                && ((purge_main_valid && purge_main_tag == head_tag)
+                 || (purge_partner_valid && purge_partner_tag == head_tag)
+                 || (head_pair && purge_main_valid && purge_main_tag == after_tag)
+                 || (head_pair && purge_partner_valid && purge_partner_tag == after_tag));
+
+  assign collision = staging_write && staging_write_slot[SLOT_W-1] == head_slot[SLOT_W-1];
+  assign room      = !s_valid_q || !be_cmd_valid || be_cmd_ready;
+  assign fire      = head_live && !inhibit && !collision && room;
+
+  assign read_valid = fire;
+  assign read_slot  = head_slot;
+
+  assign select_first_valid  = fire && !second_due_q;
+  assign select_first_tag    = head_tag;
+  assign select_second_valid = fire && head_pair;
+  assign select_second_tag   = after_tag;
+
+  // ---------------------------------------------------------------------------
+  // Queue update
+  // ---------------------------------------------------------------------------
+
+  logic               pop;
+  logic [1:0]         push_count;
+  logic [QPTR_W-1:0]  second_index;
+
+  assign pop          = fire || skip;
+  assign push_count   = 2'(ready_push_first) + 2'(ready_push_second);
+  assign second_index = ready_push_first ? tail_next_index : tail_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_valid_q    <= '0;
+      head_q       <= '0;
+      tail_q       <= '0;
+      count_q      <= '0;
+      second_due_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < QUEUE; i++) begin
+        if (slot_dropped(q_slot_q[i], drop_main, drop_main_slot, drop_partner, drop_partner_slot)) begin
+          q_valid_q[i] <= 1'b0;
+        end
+      end
+      if (ready_push_first) begin
+        q_valid_q[tail_q] <= 1'b1;
+      end
+      if (ready_push_second) begin
+        q_valid_q[second_index] <= 1'b1;
+      end
+      if (pop) begin
+        head_q <= head_next_index;
+      end
+      tail_q  <= tail_q + QPTR_W'(push_count);
+      count_q <= count_q + (QPTR_W + 1)'(push_count) - (QPTR_W + 1)'(pop);
+      if (fire) begin
+        second_due_q <= head_pair;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_push_first) begin
+      q_pair_q[tail_q] <= ready_first_pair;
+      q_slot_q[tail_q] <= ready_first_slot;
+      q_tag_q[tail_q]  <= ready_first_tag;
+      q_sq_q[tail_q]   <= decided_sq;
+    end
+    if (ready_push_second) begin
+      q_pair_q[second_index] <= 1'b0;
+      q_slot_q[second_index] <= decided_slot;
+      q_tag_q[second_index]  <= decided_tag;
+      q_sq_q[second_index]   <= decided_sq;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank read in the next cycle, for the intake's write
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    read_bank_known = 1'b1;
+    if (!head_present) begin
+      read_bank_known = decided_bank_valid;
+      read_bank_next  = decided_read_bank;
+    end else if (!fire) begin
+      read_bank_next = head_slot[SLOT_W-1];
+    end else if (count_q > (QPTR_W + 1)'(1)) begin
+      read_bank_next = after_bank;
+    end else begin
+      read_bank_known = decided_bank_valid;
+      read_bank_next  = decided_read_bank;
+    end
+  end
+
+  // ===========================================================================
+  // Staging read and output register
+  // ===========================================================================
+
+  // The staging read data waits in the SRAM output until the output register
+  // is free, because a bank holds its last read.
+  assign move      = s_valid_q && (!be_cmd_valid || be_cmd_ready);
+  assign data_bank = s_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_valid_q <= 1'b0;
+      s_bank_q  <= 1'b0;
+      s_tag_q   <= '0;
+      s_sq_q    <= '0;
+    end else begin
+      if (fire) begin
+        s_valid_q <= 1'b1;
+        s_bank_q  <= head_slot[SLOT_W-1];
+        s_tag_q   <= head_tag;
+        s_sq_q    <= head_sq;
+      end else if (move) begin
+        s_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  logic output_clk;
+
+  sqf_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (test_mode),
+    .clk_gated   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    be_cmd_data <= read_data;
+    be_cmd_tag  <= s_tag_q;
+    be_cmd_sq   <= s_sq_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      be_cmd_valid <= 1'b0;
+    end else begin
+      if (move) begin
+        be_cmd_valid <= 1'b1;
+      end else if (be_cmd_ready) begin
+        be_cmd_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign handshake_valid = be_cmd_valid && be_cmd_ready;
+  assign handshake_tag   = be_cmd_tag;
+
+  // ===========================================================================
+  // Retires
+  // ===========================================================================
+
+  // Ready follows the reset synchronizer, so it is high in the first cycle
+  // out of reset.
+  assign be_retire_ready = rst_n;
+
+  assign retire_valid = be_retire_valid && be_retire_ready;
+  assign retire_tag   = be_retire_tag;
+
+  // ===========================================================================
+  // Purge requests
+  // ===========================================================================
+
+  // Pending tags are offered in scan order, address first and bank second
+  logic [TAGS-1:0] scan_order;
+  logic [31:0]     group_any;
+  logic [4:0]      group;
+  logic [15:0]     word;
+  logic [3:0]      offset;
+  logic [8:0]      position;
+  logic            picked;
+  logic [TAG_W-1:0] picked_tag;
+
+  always_comb begin
+    for (int a = 0; a < 256; a++) begin
+      scan_order[2*a]     = purge_pending[a];
+      scan_order[2*a + 1] = purge_pending[256 + a];
+    end
+    for (int g = 0; g < 32; g++) begin
+      group_any[g] = |scan_order[g*16 +: 16];
+    end
+    group = '0;
+    for (int g = 31; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 5'(g);
+      end
+    end
+    word   = scan_order[group*16 +: 16];
+    offset = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (word[b]) begin
+        offset = 4'(b);
+      end
+    end
+    position   = {group, offset};
+    picked     = |group_any;
+    picked_tag = {position[0], position[8:1]};
+  end
+
+  // A match on a command in the back end goes straight to the port when
+  // nothing is pending, so that its request shows two cycles after the match.
+  logic             offer_free;
+  logic             bypass_main;
+  logic             bypass_partner;
+  logic [TAG_W-1:0] candidate_tag;
+  logic             candidate;
+
+  assign offer_free     = !be_purge_valid || be_purge_ready;
+  assign bypass_main    = purge_main_valid && purge_main_state == TAG_BACKEND;
+  assign bypass_partner = purge_partner_valid && purge_partner_state == TAG_BACKEND;
+
+  always_comb begin
+    if (picked) begin
+      candidate     = 1'b1;
+      candidate_tag = picked_tag;
+    end else if (bypass_partner) begin
+      candidate     = 1'b1;
+      candidate_tag = purge_partner_tag;
+    end else begin
+      candidate     = bypass_main;
+      candidate_tag = purge_main_tag;
+    end
+  end
+
+  assign offer_valid = offer_free && candidate && !(retire_valid && retire_tag == candidate_tag);
+  assign offer_tag   = candidate_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      be_purge_valid <= 1'b0;
+      be_purge_tag   <= '0;
+    end else begin
+      if (offer_valid) begin
+        be_purge_valid <= 1'b1;
+        be_purge_tag   <= offer_tag;
+      end else if (be_purge_ready) begin
+        be_purge_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign purge_handshake_valid = be_purge_valid && be_purge_ready;
+  assign purge_handshake_tag   = be_purge_tag;
+
+  // ===========================================================================
+  // Held list
+  // ===========================================================================
+
+  logic [HELD-1:0]    h_valid_q;
+  logic [HELD-1:0]    h_older_q [HELD];
+  logic [LOCKS-1:0]   h_mask_q  [HELD];
+  logic [TAG_W-1:0]   h_tag_q   [HELD];
+  logic [SLOT_W-1:0]  h_slot_q  [HELD];
+  logic [SQ_W-1:0]    h_sq_q    [HELD];
+  logic [NS_W-1:0]    h_ns_q    [HELD];
+  logic [LBA_W-1:0]   h_start_q [HELD];
+  logic [LBA_W-1:0]   h_end_q   [HELD];
+
+  logic [HELD-1:0]    h_eligible;
+  logic [HELD-1:0]    h_oldest;
+  logic [HELD-1:0]    h_push_onehot;
+  logic [HELD_W-1:0]  h_pick;
+  logic [HELD-1:0]    h_drop;
+
+  always_comb begin
+    for (int i = 0; i < HELD; i++) begin
+      h_eligible[i] = h_valid_q[i] && (h_mask_q[i] & lock_valid) == '0;
+      h_drop[i]     = h_valid_q[i]
+                   && slot_dropped(h_slot_q[i], drop_main, drop_main_slot,
+                                   drop_partner, drop_partner_slot);
+    end
+    for (int i = 0; i < HELD; i++) begin
+      h_oldest[i] = h_eligible[i] && (h_eligible & h_older_q[i]) == '0;
+    end
+    h_pick = '0;
+    for (int i = HELD - 1; i >= 0; i--) begin
+      if (h_oldest[i]) begin
+        h_pick = HELD_W'(i);
+      end
+    end
+    h_push_onehot = '0;
+    for (int i = HELD - 1; i >= 0; i--) begin
+      if (!h_valid_q[i]) begin
+        h_push_onehot    = '0;
+        h_push_onehot[i] = held_push;
+      end
+    end
+  end
+
+  assign held_reentry_valid = |h_eligible;
+  assign held_reentry_tag   = h_tag_q[h_pick];
+  assign held_reentry_slot  = h_slot_q[h_pick];
+  assign held_reentry_sq    = h_sq_q[h_pick];
+  assign held_reentry_ns    = h_ns_q[h_pick];
+  assign held_reentry_start = h_start_q[h_pick];
+  assign held_reentry_end   = h_end_q[h_pick];
+
+  // h_older_q[i][j] is set when entry j is older than entry i
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      h_valid_q <= '0;
+      held_free <= 5'(HELD);
+      for (int i = 0; i < HELD; i++) begin
+        h_older_q[i] <= '0;
+      end
+    end else begin
+      logic [4:0] free_count;
+
+      free_count = '0;
+      for (int i = 0; i < HELD; i++) begin
+        logic leave;
+
+        leave = h_drop[i] || (held_reentry_take && h_pick == HELD_W'(i));
+        if (h_push_onehot[i]) begin
+          h_valid_q[i] <= 1'b1;
+          h_older_q[i] <= h_valid_q & ~h_push_onehot;
+        end else if (leave) begin
+          h_valid_q[i] <= 1'b0;
+        end
+        free_count = free_count + 5'(!h_valid_q[i] || leave);
+      end
+      held_free <= free_count - 5'(held_push);
+    end
+  end
+
+  for (genvar i = 0; i < HELD; i++) begin : g_held
+    logic held_clk;
+
+    logic [LOCKS-1:0]      h_mask_r;
+    logic [TAG_W-1:0]      h_tag_r;
+    logic [SLOT_W-1:0]     h_slot_r;
+    logic [SQ_W-1:0]       h_sq_r;
+    logic [NS_W-1:0]       h_ns_r;
+    logic [LBA_W-1:0]      h_start_r;
+    logic [LBA_W-1:0]      h_end_r;
+
+    sqf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (h_push_onehot[i]),
+      .test_enable (test_mode),
+      .clk_gated   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      h_mask_r  <= block_mask;
+      h_tag_r   <= decided_tag;
+      h_slot_r  <= decided_slot;
+      h_sq_r    <= decided_sq;
+      h_ns_r    <= decided_ns;
+      h_start_r <= decided_start;
+      h_end_r   <= decided_end;
+    end
+
+    assign h_mask_q[i]  = h_mask_r;
+    assign h_tag_q[i]   = h_tag_r;
+    assign h_slot_q[i]  = h_slot_r;
+    assign h_sq_q[i]    = h_sq_r;
+    assign h_ns_q[i]    = h_ns_r;
+    assign h_start_q[i] = h_start_r;
+    assign h_end_q[i]   = h_end_r;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push_count != '0 && count_q + (QPTR_W + 1)'(push_count) > (QPTR_W + 1)'(QUEUE)))
+        else $error("ready queue overflow");
+      assert (!(held_push && &h_valid_q))
+        else $error("held list overflow");
+      assert (!(fire && head_pair && count_q < (QPTR_W + 1)'(2)))
+        else $error("first half dispatched without its second half");
+    end
+  end
+
+endmodule

@@ -1,0 +1,845 @@
+// ============================================================================
+// sqf_intake.sv          SQE intake and check pipeline
+// ============================================================================
+
+module sqf_intake
+  import sqf_pkg::*;
+#(
+  parameter  int PAIRS  = WAITING_PAIRS,
+  localparam int PAIR_W = $clog2(PAIRS)
+)(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+
+  // SQE stream
+  input  logic                 dma_sqe_valid,
+  output logic                 dma_sqe_ready,
+  input  logic [SQE_W-1:0]     dma_sqe_data,
+  input  logic [SQ_W-1:0]      dma_sqe_sq,
+  input  logic [HOST_W-1:0]    dma_sqe_host,
+
+  // Arrival, cycle 1
+  output logic                 sqe_arrived,
+
+  // Tag and slot binding, cycle 1
+  input  logic                 tag_available,
+  input  logic [TAG_W-1:0]     tag_next,
+  input  logic [2:0]           tags_ready,
+  output logic                 tag_take,
+  input  logic [1:0]           slot_available,
+  input  logic [5:0]           slot_next_bank0,
+  input  logic [5:0]           slot_next_bank1,
+  input  logic [SLOT_W:0]      slots_free,
+  output logic [1:0]           slot_take,
+  input  logic                 read_bank_known,
+  input  logic                 read_bank_next,
+
+  // Cycle 2 writes
+  output logic                 staging_write,
+  output logic [SLOT_W-1:0]    staging_slot,
+  output logic [SQE_W-1:0]     staging_data,
+  output logic                 context_write,
+  output logic [TAG_W-1:0]     context_tag,
+  output logic [CTX_W-1:0]     context_data,
+
+  // Cycle 2 reservation lookup
+  output logic [31:0]          resv_nsid,
+  output logic [7:0]           resv_opcode,
+  output logic [HOST_W-1:0]    resv_host,
+  input  logic                 resv_conflict,
+
+  // Purge fence
+  input  logic                 fence_armed,
+  input  logic [1:0]           purge_kind,
+  input  logic [SQ_W-1:0]      purge_sq,
+  input  logic [15:0]          purge_cid,
+  input  logic [31:0]          purge_nsid,
+  input  logic                 accept_allowed,
+
+  // Room downstream
+  input  logic [4:0]           held_free,
+  input  logic [2:0]           pairs_free,
+  input  logic [5:0]           completion_free,
+
+  // Cycle 3 range compare
+  output logic                 check_has_range,
+  output logic [NS_W-1:0]      check_ns,
+  output logic [LBA_W-1:0]     check_start,
+  output logic [LBA_W-1:0]     check_end,
+  output logic                 next_has_range,
+  output logic [NS_W-1:0]      next_ns,
+  output logic [LBA_W-1:0]     next_start,
+  output logic [LBA_W-1:0]     next_end,
+
+  // Cycle 4 lock results and grant
+  input  logic                 blocked,
+  input  logic                 lock_free,
+  output logic                 grant_valid,
+  output logic [TAG_W-1:0]     grant_tag_first,
+  output logic [TAG_W-1:0]     grant_tag_second,
+  output logic [SLOT_W-1:0]    grant_slot_first,
+  output logic [SLOT_W-1:0]    grant_slot_second,
+  output logic [15:0]          grant_cid_first,
+  output logic [15:0]          grant_cid_second,
+
+  // Fused holder: first halves
+  output logic                 decided_valid,
+  output logic [SQ_W-1:0]      decided_sq,
+  input  logic                 first_present,
+  input  logic [TAG_W-1:0]     first_tag,
+  input  logic [SLOT_W-1:0]    first_slot,
+  input  logic [15:0]          first_cid,
+  input  logic [2:0]           first_code,
+  output logic                 first_store,
+  output logic [2:0]           first_store_code,
+  output logic                 first_clear,
+  input  logic                 first_dropped,
+  input  logic [SQ_W-1:0]      first_dropped_sq,
+
+  // Fused holder: waiting pairs
+  output logic                 pair_store,
+  output logic                 pair_rewait,
+  output logic                 pair_release,
+  output logic [PAIR_W-1:0]    pair_decided_index,
+  output logic [TAG_W-1:0]     pair_first_tag,
+  output logic [SLOT_W-1:0]    pair_first_slot,
+  output logic [15:0]          pair_first_cid,
+  input  logic                 pair_reentry_valid,
+  input  logic [PAIR_W-1:0]    pair_reentry_index,
+  input  logic [SQ_W-1:0]      pair_reentry_sq,
+  input  logic [TAG_W-1:0]     pair_reentry_first_tag,
+  input  logic [SLOT_W-1:0]    pair_reentry_first_slot,
+  input  logic [15:0]          pair_reentry_first_cid,
+  input  logic [TAG_W-1:0]     pair_reentry_second_tag,
+  input  logic [SLOT_W-1:0]    pair_reentry_second_slot,
+  input  logic [15:0]          pair_reentry_second_cid,
+  input  logic                 pair_reentry_has_range,
+  input  logic [NS_W-1:0]      pair_reentry_ns,
+  input  logic [LBA_W-1:0]     pair_reentry_start,
+  input  logic [LBA_W-1:0]     pair_reentry_end,
+  output logic                 pair_reentry_take,
+
+  // Held list re-entry
+  input  logic                 held_reentry_valid,
+  input  logic [TAG_W-1:0]     held_reentry_tag,
+  input  logic [SLOT_W-1:0]    held_reentry_slot,
+  input  logic [SQ_W-1:0]      held_reentry_sq,
+  input  logic [NS_W-1:0]      held_reentry_ns,
+  input  logic [LBA_W-1:0]     held_reentry_start,
+  input  logic [LBA_W-1:0]     held_reentry_end,
+  output logic                 held_reentry_take,
+
+  // Cycle 4 command, shared by the ready queue, held list and holder
+  output logic [TAG_W-1:0]     decided_tag,
+  output logic [SLOT_W-1:0]    decided_slot,
+  output logic [15:0]          decided_cid,
+  output logic [NS_W-1:0]      decided_ns,
+  output logic [LBA_W-1:0]     decided_start,
+  output logic [LBA_W-1:0]     decided_end,
+  output logic                 decided_has_range,
+  output logic                 decided_read_bank,
+  output logic                 decided_bank_valid,
+
+  // Ready queue and held list
+  output logic                 ready_push_first,
+  output logic                 ready_first_pair,
+  output logic [TAG_W-1:0]     ready_first_tag,
+  output logic [SLOT_W-1:0]    ready_first_slot,
+  output logic                 ready_push_second,
+  output logic                 held_push,
+
+  // Endings in the block
+  output logic                 end_a_valid,
+  output logic [TAG_W-1:0]     end_a_tag,
+  output logic [SLOT_W-1:0]    end_a_slot,
+  output logic [15:0]          end_a_cid,
+  output logic [2:0]           end_a_code,
+  output logic                 end_b_valid,
+  output logic [TAG_W-1:0]     end_b_tag,
+  output logic [SLOT_W-1:0]    end_b_slot,
+  output logic [15:0]          end_b_cid,
+  output logic [2:0]           end_b_code,
+
+  // Purge drops
+  input  logic                 drop_main,
+  input  logic [TAG_W-1:0]     drop_main_tag,
+  input  logic                 drop_partner,
+  input  logic [TAG_W-1:0]     drop_partner_tag,
+
+  // Binding and writes seen by the purge scan
+  output logic                 bind_valid,
+  output logic [TAG_W-1:0]     bind_tag,
+  output logic                 write_valid,
+  output logic [TAG_W-1:0]     write_tag
+);
+
+  function automatic logic dropped_now(input logic [TAG_W-1:0] tag,
+                                       input logic main_on, input logic [TAG_W-1:0] main_at,
+                                       input logic partner_on, input logic [TAG_W-1:0] partner_at);
+    return (main_on && main_at == tag) || (partner_on && partner_at == tag);
+  endfunction
+
+  // ===========================================================================
+  // Cycle 1: input register, tag and slot
+  // ===========================================================================
+
+  logic                 accept;
+  logic                 s1_valid_q;
+  logic [SQE_W-1:0]     s1_data_q;
+  logic [SQ_W-1:0]      s1_sq_q;
+  logic [HOST_W-1:0]    s1_host_q;
+  logic                 input_clk;
+
+  assign accept = dma_sqe_valid && dma_sqe_ready;
+
+  sqf_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .clk_gated   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    s1_data_q <= dma_sqe_data;
+    s1_sq_q   <= dma_sqe_sq;
+    s1_host_q <= dma_sqe_host;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid_q <= 1'b0;
+    end else begin
+      s1_valid_q <= accept;
+    end
+  end
+
+  assign sqe_arrived = s1_valid_q;
+  assign bind_valid  = s1_valid_q;
+  assign bind_tag    = tag_next;
+  assign tag_take    = s1_valid_q;
+
+  // The write goes to the bank that dispatch does not read in cycle 2
+  logic last_bank_q;
+  logic preferred_bank;
+  logic write_bank;
+
+  assign preferred_bank = read_bank_known ? !read_bank_next : !last_bank_q;
+  assign write_bank     = slot_available[preferred_bank] ? preferred_bank : !preferred_bank;
+
+  always_comb begin
+    slot_take = '0;
+    slot_take[write_bank] = s1_valid_q;
+  end
+
+  // ===========================================================================
+  // Cycle 2: decode, fence, reservation, writes, fused state
+  // ===========================================================================
+
+  logic                 s2_valid_q;
+  logic [SQE_W-1:0]     s2_data_q;
+  logic [SQ_W-1:0]      s2_sq_q;
+  logic [HOST_W-1:0]    s2_host_q;
+  logic [TAG_W-1:0]     s2_tag_q;
+  logic [SLOT_W-1:0]    s2_slot_q;
+  logic                 stage_clk;
+
+  sqf_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (s1_valid_q),
+    .test_enable (test_mode),
+    .clk_gated   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    s2_data_q <= s1_data_q;
+    s2_sq_q   <= s1_sq_q;
+    s2_host_q <= s1_host_q;
+    s2_tag_q  <= tag_next;
+    s2_slot_q <= {write_bank, write_bank ? slot_next_bank1 : slot_next_bank0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid_q  <= 1'b0;
+      last_bank_q <= 1'b0;
+    end else begin
+      s2_valid_q <= s1_valid_q;
+      if (s1_valid_q) begin
+        last_bank_q <= write_bank;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Field decode
+  // ---------------------------------------------------------------------------
+
+  logic [7:0]        opcode;
+  logic [1:0]        fuse;
+  logic [15:0]       cid;
+  logic [31:0]       nsid;
+  logic [LBA_W-1:0]  slba;
+  logic [15:0]       nlb;
+  logic [LBA_W-1:0]  range_end;
+  logic              has_range;
+  logic              invalid_ns;
+  logic [NS_W-1:0]   ns;
+
+  assign opcode     = s2_data_q[7:0];
+  assign fuse       = s2_data_q[9:8];
+  assign cid        = s2_data_q[31:16];
+  assign nsid       = s2_data_q[63:32];
+  assign slba       = s2_data_q[367:320];
+  assign nlb        = s2_data_q[399:384];
+  assign range_end  = slba + LBA_W'(nlb);
+  assign invalid_ns = nsid == '0 || nsid > 32'(NAMESPACES);
+  assign ns         = NS_W'(nsid - 32'd1);
+
+  always_comb begin
+    case (opcode)
+      8'h01, 8'h02, 8'h04, 8'h05, 8'h08, 8'h0C: has_range = 1'b1;
+      default:                                   has_range = 1'b0;
+    endcase
+  end
+
+  assign resv_nsid   = nsid;
+  assign resv_opcode = opcode;
+  assign resv_host   = s2_host_q;
+
+  // ---------------------------------------------------------------------------
+  // Fence and own ending
+  // ---------------------------------------------------------------------------
+
+  logic       fence_hit;
+  logic [2:0] own_code;
+
+  assign fence_hit = fence_armed
+                  && ((purge_kind == PURGE_ABORT && s2_sq_q == purge_sq && cid == purge_cid)
+                   || (purge_kind == PURGE_NS_RESET && nsid == purge_nsid));
+
+  always_comb begin
+    if (fence_hit) begin
+      own_code = END_ABORTED;
+    end else if (invalid_ns) begin
+      own_code = END_INVALID_NS;
+    end else if (resv_conflict) begin
+      own_code = END_RESV_CONFLICT;
+    end else begin
+      own_code = END_NONE;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Per-SQ fused state
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]  fused_q [SQS];
+  logic [1:0]  fused_now;
+  logic [1:0]  fused_next;
+  logic [2:0]  s2_kind;
+  logic [2:0]  s2_code;
+  logic        s2_evict;
+
+  assign fused_now = fused_q[s2_sq_q];
+
+  always_comb begin
+    s2_evict   = 1'b0;
+    s2_code    = own_code;
+    fused_next = FUSED_NONE;
+    if (fuse == FUSE_FIRST) begin
+      s2_kind    = KIND_FIRST;
+      s2_evict   = fused_now == FUSED_FIRST;
+      fused_next = fence_hit ? FUSED_DROP : FUSED_FIRST;
+    end else if (fuse == FUSE_SECOND) begin
+      if (fused_now == FUSED_FIRST) begin
+        s2_kind = KIND_SECOND;
+      end else if (fused_now == FUSED_DROP) begin
+        s2_kind = KIND_SECOND_DROP;
+        s2_code = fence_hit ? END_ABORTED : END_FAILED_FUSED;
+      end else begin
+        s2_kind = KIND_ORPHAN;
+        s2_code = fence_hit ? END_ABORTED : END_MISSING_FUSED;
+      end
+    end else begin
+      s2_kind  = KIND_PLAIN;
+      s2_evict = fused_now == FUSED_FIRST;
+    end
+  end
+
+  // A first half dropped while waiting marks its SQ one cycle later, unless a
+  // newer SQE of that SQ has passed cycle 2 in the meantime.
+  logic             drop_mark_q;
+  logic [SQ_W-1:0]  drop_mark_sq_q;
+  logic             drop_event;
+  logic [SQ_W-1:0]  drop_event_sq;
+  logic             s4_first_dropped;
+
+  always_comb begin
+    drop_event    = first_dropped || s4_first_dropped;
+    drop_event_sq = first_dropped ? first_dropped_sq : decided_sq;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_mark_q    <= 1'b0;
+      drop_mark_sq_q <= '0;
+      for (int i = 0; i < SQS; i++) begin
+        fused_q[i] <= FUSED_NONE;
+      end
+    end else begin
+      drop_mark_q    <= drop_event && !(s2_valid_q && s2_sq_q == drop_event_sq);
+      drop_mark_sq_q <= drop_event_sq;
+      for (int i = 0; i < SQS; i++) begin
+        if (s2_valid_q && s2_sq_q == SQ_W'(i)) begin
+          fused_q[i] <= fused_next;
+        end else if (drop_mark_q && drop_mark_sq_q == SQ_W'(i)) begin
+          fused_q[i] <= FUSED_DROP;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Staging and context writes
+  // ---------------------------------------------------------------------------
+
+  assign staging_write = s2_valid_q;
+  assign staging_slot  = s2_slot_q;
+  assign staging_data  = s2_data_q;
+  assign context_write = s2_valid_q;
+  assign context_tag   = s2_tag_q;
+  assign write_valid   = s2_valid_q;
+  assign write_tag     = s2_tag_q;
+
+  always_comb begin
+    context_data          = '0;
+    context_data[7:0]     = s2_sq_q;
+    context_data[23:8]    = cid;
+    context_data[31:24]   = opcode;
+    context_data[63:32]   = nsid;
+    context_data[65:64]   = fuse;
+    context_data[68:66]   = s2_host_q;
+    context_data[75:69]   = s2_slot_q;
+  end
+
+  // ===========================================================================
+  // Cycle 3: range compare, re-entry
+  // ===========================================================================
+
+  logic                 s3_valid_q;
+  logic [2:0]           s3_kind_q;
+  logic [TAG_W-1:0]     s3_tag_q;
+  logic [SLOT_W-1:0]    s3_slot_q;
+  logic [SQ_W-1:0]      s3_sq_q;
+  logic [15:0]          s3_cid_q;
+  logic [NS_W-1:0]      s3_ns_q;
+  logic [LBA_W-1:0]     s3_start_q;
+  logic [LBA_W-1:0]     s3_end_q;
+  logic                 s3_has_range_q;
+  logic [2:0]           s3_code_q;
+  logic                 s3_evict_q;
+  logic                 s3_purged_q;
+  logic [TAG_W-1:0]     s3_first_tag_q;
+  logic [SLOT_W-1:0]    s3_first_slot_q;
+  logic [15:0]          s3_first_cid_q;
+  logic [PAIR_W-1:0]    s3_pair_index_q;
+  logic [31:0]          s3_nsid_q;
+
+  assign pair_reentry_take = !s2_valid_q && pair_reentry_valid;
+  assign held_reentry_take = !s2_valid_q && !pair_reentry_valid && held_reentry_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid_q      <= 1'b0;
+      s3_kind_q       <= KIND_PLAIN;
+      s3_tag_q        <= '0;
+      s3_slot_q       <= '0;
+      s3_sq_q         <= '0;
+      s3_cid_q        <= '0;
+      s3_ns_q         <= '0;
+      s3_start_q      <= '0;
+      s3_end_q        <= '0;
+      s3_has_range_q  <= 1'b0;
+      s3_code_q       <= END_NONE;
+      s3_evict_q      <= 1'b0;
+      s3_purged_q     <= 1'b0;
+      s3_first_tag_q  <= '0;
+      s3_first_slot_q <= '0;
+      s3_first_cid_q  <= '0;
+      s3_pair_index_q <= '0;
+      s3_nsid_q       <= '0;
+    end else begin
+      s3_valid_q      <= s2_valid_q || pair_reentry_take || held_reentry_take;
+      s3_evict_q      <= 1'b0;
+      s3_code_q       <= END_NONE;
+      s3_purged_q     <= 1'b0;
+      s3_first_tag_q  <= pair_reentry_first_tag;
+      s3_first_slot_q <= pair_reentry_first_slot;
+      s3_first_cid_q  <= pair_reentry_first_cid;
+      s3_pair_index_q <= pair_reentry_index;
+      s3_nsid_q       <= nsid;
+      if (s2_valid_q) begin
+        s3_kind_q      <= s2_kind;
+        s3_tag_q       <= s2_tag_q;
+        s3_slot_q      <= s2_slot_q;
+        s3_sq_q        <= s2_sq_q;
+        s3_cid_q       <= cid;
+        s3_ns_q        <= ns;
+        s3_start_q     <= slba;
+        s3_end_q       <= range_end;
+        s3_has_range_q <= has_range && !invalid_ns;
+        s3_code_q      <= s2_code;
+        s3_evict_q     <= s2_evict;
+      end else if (pair_reentry_take) begin
+        s3_kind_q      <= KIND_PAIR;
+        s3_tag_q       <= pair_reentry_second_tag;
+        s3_slot_q      <= pair_reentry_second_slot;
+        s3_sq_q        <= pair_reentry_sq;
+        s3_cid_q       <= pair_reentry_second_cid;
+        s3_ns_q        <= pair_reentry_ns;
+        s3_start_q     <= pair_reentry_start;
+        s3_end_q       <= pair_reentry_end;
+        s3_has_range_q <= pair_reentry_has_range;
+        s3_purged_q    <= dropped_now(pair_reentry_second_tag, drop_main, drop_main_tag,
+                                      drop_partner, drop_partner_tag)
+                       || dropped_now(pair_reentry_first_tag, drop_main, drop_main_tag,
+                                      drop_partner, drop_partner_tag);
+      end else begin
+        s3_kind_q      <= KIND_HELD;
+        s3_tag_q       <= held_reentry_tag;
+        s3_slot_q      <= held_reentry_slot;
+        s3_sq_q        <= held_reentry_sq;
+        s3_ns_q        <= held_reentry_ns;
+        s3_start_q     <= held_reentry_start;
+        s3_end_q       <= held_reentry_end;
+        s3_has_range_q <= 1'b1;
+        s3_purged_q    <= dropped_now(held_reentry_tag, drop_main, drop_main_tag,
+                                      drop_partner, drop_partner_tag);
+      end
+    end
+  end
+
+  assign check_has_range = s3_valid_q && s3_has_range_q;
+  assign check_ns        = s3_ns_q;
+  assign check_start     = s3_start_q;
+  assign check_end       = s3_end_q;
+
+  // ===========================================================================
+  // Cycle 4: decision
+  // ===========================================================================
+
+  logic                 s4_valid_q;
+  logic [2:0]           s4_kind_q;
+  logic [TAG_W-1:0]     s4_tag_q;
+  logic [SLOT_W-1:0]    s4_slot_q;
+  logic [SQ_W-1:0]      s4_sq_q;
+  logic [15:0]          s4_cid_q;
+  logic [NS_W-1:0]      s4_ns_q;
+  logic [LBA_W-1:0]     s4_start_q;
+  logic [LBA_W-1:0]     s4_end_q;
+  logic                 s4_has_range_q;
+  logic [2:0]           s4_code_q;
+  logic                 s4_evict_q;
+  logic                 s4_purged_q;
+  logic [TAG_W-1:0]     s4_first_tag_q;
+  logic [SLOT_W-1:0]    s4_first_slot_q;
+  logic [15:0]          s4_first_cid_q;
+  logic [PAIR_W-1:0]    s4_pair_index_q;
+  logic [31:0]          s4_nsid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid_q      <= 1'b0;
+      s4_kind_q       <= KIND_PLAIN;
+      s4_tag_q        <= '0;
+      s4_slot_q       <= '0;
+      s4_sq_q         <= '0;
+      s4_cid_q        <= '0;
+      s4_ns_q         <= '0;
+      s4_start_q      <= '0;
+      s4_end_q        <= '0;
+      s4_has_range_q  <= 1'b0;
+      s4_code_q       <= END_NONE;
+      s4_evict_q      <= 1'b0;
+      s4_purged_q     <= 1'b0;
+      s4_first_tag_q  <= '0;
+      s4_first_slot_q <= '0;
+      s4_first_cid_q  <= '0;
+      s4_pair_index_q <= '0;
+      s4_nsid_q       <= '0;
+    end else begin
+      s4_valid_q      <= s3_valid_q;
+      s4_kind_q       <= s3_kind_q;
+      s4_tag_q        <= s3_tag_q;
+      s4_slot_q       <= s3_slot_q;
+      s4_sq_q         <= s3_sq_q;
+      s4_cid_q        <= s3_cid_q;
+      s4_ns_q         <= s3_ns_q;
+      s4_start_q      <= s3_start_q;
+      s4_end_q        <= s3_end_q;
+      s4_has_range_q  <= s3_has_range_q;
+      s4_code_q       <= s3_code_q;
+      s4_evict_q      <= s3_evict_q;
+      s4_first_tag_q  <= s3_first_tag_q;
+      s4_first_slot_q <= s3_first_slot_q;
+      s4_first_cid_q  <= s3_first_cid_q;
+      s4_pair_index_q <= s3_pair_index_q;
+      s4_nsid_q       <= s3_nsid_q;
+      s4_purged_q     <= s3_purged_q
+                      || dropped_now(s3_tag_q, drop_main, drop_main_tag, drop_partner, drop_partner_tag)
+                      || (s3_kind_q == KIND_PAIR
+                       && dropped_now(s3_first_tag_q, drop_main, drop_main_tag,
+                                      drop_partner, drop_partner_tag));
+    end
+  end
+
+  assign next_has_range = s4_valid_q && s4_has_range_q;
+  assign next_ns        = s4_ns_q;
+  assign next_start     = s4_start_q;
+  assign next_end       = s4_end_q;
+
+  // ---------------------------------------------------------------------------
+  // Both halves of a pair in cycle 4
+  // ---------------------------------------------------------------------------
+
+  logic              self_dropped;
+  logic              first_dropped_now;
+  logic              first_ok;
+  logic [TAG_W-1:0]  pair_tag;
+  logic [SLOT_W-1:0] pair_slot;
+  logic [15:0]       pair_cid;
+  logic              first_fence;
+  logic [2:0]        first_own_code;
+
+  assign self_dropped = s4_purged_q
+                     || dropped_now(s4_tag_q, drop_main, drop_main_tag, drop_partner, drop_partner_tag)
+                     || (s4_kind_q == KIND_PAIR
+                      && dropped_now(s4_first_tag_q, drop_main, drop_main_tag,
+                                     drop_partner, drop_partner_tag));
+
+  assign first_dropped_now = dropped_now(first_tag, drop_main, drop_main_tag,
+                                         drop_partner, drop_partner_tag);
+  assign first_ok          = first_present && !first_dropped_now;
+
+  assign pair_tag  = s4_kind_q == KIND_PAIR ? s4_first_tag_q  : first_tag;
+  assign pair_slot = s4_kind_q == KIND_PAIR ? s4_first_slot_q : first_slot;
+  assign pair_cid  = s4_kind_q == KIND_PAIR ? s4_first_cid_q  : first_cid;
+
+  assign first_fence = fence_armed
+                    && ((purge_kind == PURGE_ABORT && s4_sq_q == purge_sq && first_cid == purge_cid)
+                     || (purge_kind == PURGE_NS_RESET && s4_nsid_q == purge_nsid));
+
+  assign first_own_code = first_fence ? END_ABORTED : first_code;
+
+  assign decided_sq        = s4_sq_q;
+  assign decided_tag       = s4_tag_q;
+  assign decided_slot      = s4_slot_q;
+  assign decided_cid       = s4_cid_q;
+  assign decided_ns        = s4_ns_q;
+  assign decided_start     = s4_start_q;
+  assign decided_end       = s4_end_q;
+  assign decided_has_range = s4_has_range_q;
+  assign first_store_code  = s4_code_q;
+
+  assign pair_first_tag  = pair_tag;
+  assign pair_first_slot = pair_slot;
+  assign pair_first_cid  = pair_cid;
+
+  assign grant_tag_first   = pair_tag;
+  assign grant_slot_first  = pair_slot;
+  assign grant_cid_first   = pair_cid;
+  assign grant_tag_second  = s4_tag_q;
+  assign grant_slot_second = s4_slot_q;
+  assign grant_cid_second  = s4_cid_q;
+
+  assign pair_decided_index = s4_pair_index_q;
+
+  assign ready_first_tag  = ready_first_pair ? pair_tag  : s4_tag_q;
+  assign ready_first_slot = ready_first_pair ? pair_slot : s4_slot_q;
+
+  // The first read of the command in cycle 4, for the staging bank choice
+  assign decided_bank_valid = s4_valid_q;
+  assign decided_read_bank  = (s4_kind_q == KIND_PAIR || s4_kind_q == KIND_SECOND)
+                            ? pair_slot[SLOT_W-1] : s4_slot_q[SLOT_W-1];
+
+  // ---------------------------------------------------------------------------
+  // Decision
+  // ---------------------------------------------------------------------------
+
+  logic evict_now;
+
+  assign evict_now = s4_valid_q && s4_evict_q && first_ok;
+
+  always_comb begin
+    decided_valid     = 1'b0;
+    first_store       = 1'b0;
+    first_clear       = 1'b0;
+    s4_first_dropped  = 1'b0;
+    pair_store        = 1'b0;
+    pair_rewait       = 1'b0;
+    pair_release      = 1'b0;
+    grant_valid       = 1'b0;
+    ready_push_first  = 1'b0;
+    ready_first_pair  = 1'b0;
+    ready_push_second = 1'b0;
+    held_push         = 1'b0;
+
+    end_a_valid = 1'b0;
+    end_a_tag   = first_tag;
+    end_a_slot  = first_slot;
+    end_a_cid   = first_cid;
+    end_a_code  = END_FAILED_FUSED;
+    end_b_valid = 1'b0;
+    end_b_tag   = s4_tag_q;
+    end_b_slot  = s4_slot_q;
+    end_b_cid   = s4_cid_q;
+    end_b_code  = s4_code_q;
+
+    // A waiting first half ends when a plain SQE or a new first half arrives
+    if (evict_now) begin
+      end_a_valid = 1'b1;
+      end_a_code  = END_MISSING_FUSED;
+      first_clear = 1'b1;
+    end
+
+    if (s4_valid_q) begin
+      case (s4_kind_q)
+        KIND_PLAIN: begin
+          decided_valid = 1'b1;
+          if (!self_dropped) begin
+            if (s4_code_q != END_NONE) begin
+              end_b_valid = 1'b1;
+            end else if (s4_has_range_q && blocked) begin
+              held_push = 1'b1;
+            end else begin
+              ready_push_first = 1'b1;
+            end
+          end
+        end
+
+        KIND_FIRST: begin
+          decided_valid = 1'b1;
+          if (self_dropped) begin
+            s4_first_dropped = 1'b1;
+          end else if (s4_code_q == END_ABORTED) begin
+            end_b_valid = 1'b1;
+          end else begin
+            first_store = 1'b1;
+          end
+        end
+
+        KIND_SECOND: begin
+          decided_valid = 1'b1;
+          if (self_dropped) begin
+            if (first_ok) begin
+              end_a_valid = 1'b1;
+              first_clear = 1'b1;
+            end
+          end else if (!first_ok) begin
+            end_b_valid = 1'b1;
+            end_b_code  = s4_code_q == END_ABORTED ? END_ABORTED : END_FAILED_FUSED;
+          end else if (s4_code_q != END_NONE || first_own_code != END_NONE) begin
+            end_a_valid = 1'b1;
+            end_a_code  = first_own_code != END_NONE ? first_own_code : END_FAILED_FUSED;
+            end_b_valid = 1'b1;
+            end_b_code  = s4_code_q != END_NONE ? s4_code_q : END_FAILED_FUSED;
+            first_clear = 1'b1;
+          end else if (blocked || !lock_free) begin
+            pair_store  = 1'b1;
+            first_clear = 1'b1;
+          end else begin
+            grant_valid       = 1'b1;
+            ready_push_first  = 1'b1;
+            ready_first_pair  = 1'b1;
+            ready_push_second = 1'b1;
+            first_clear       = 1'b1;
+          end
+        end
+
+        KIND_ORPHAN, KIND_SECOND_DROP: begin
+          decided_valid = 1'b1;
+          end_b_valid   = !self_dropped;
+        end
+
+        KIND_HELD: begin
+          if (!self_dropped) begin
+            if (blocked) begin
+              held_push = 1'b1;
+            end else begin
+              ready_push_first = 1'b1;
+            end
+          end
+        end
+
+        default: begin
+          if (!self_dropped) begin
+            if (blocked || !lock_free) begin
+              pair_rewait = 1'b1;
+            end else begin
+              grant_valid       = 1'b1;
+              ready_push_first  = 1'b1;
+              ready_first_pair  = 1'b1;
+              ready_push_second = 1'b1;
+              pair_release      = 1'b1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // ===========================================================================
+  // Acceptance
+  // ===========================================================================
+
+  logic [2:0] in_pipe;
+  logic [2:0] seconds_in_pipe;
+  logic [3:0] need_held;
+  logic [3:0] need_pairs;
+  logic [5:0] need_completion;
+  logic [SLOT_W:0] need_slots;
+  logic       room;
+  logic       bubble;
+
+  always_comb begin
+    in_pipe = 3'(s1_valid_q) + 3'(s2_valid_q) + 3'(s3_valid_q) + 3'(s4_valid_q) + 3'(accept);
+    seconds_in_pipe = 3'(s1_valid_q && s1_data_q[9:8] == FUSE_SECOND)
+                    + 3'(s2_valid_q && fuse == FUSE_SECOND)
+                    + 3'(s3_valid_q && s3_kind_q == KIND_SECOND)
+                    + 3'(s4_valid_q && s4_kind_q == KIND_SECOND)
+                    + 3'(accept && dma_sqe_data[9:8] == FUSE_SECOND);
+    need_held       = 4'(in_pipe) + 4'd1;
+    need_pairs      = 4'(seconds_in_pipe) + 4'd1;
+    need_completion = 6'(in_pipe) * 6'd2 + 6'd10;
+    need_slots      = (SLOT_W + 1)'(s1_valid_q) + (SLOT_W + 1)'(accept) + (SLOT_W + 1)'(1);
+    room = 5'(need_held) <= held_free
+        && 4'(pairs_free) >= need_pairs
+        && completion_free >= need_completion
+        && slots_free >= need_slots
+        && tags_ready >= 3'(s1_valid_q) + 3'(accept) + 3'd1;
+    bubble = (pair_reentry_valid || held_reentry_valid) && s2_valid_q && s1_valid_q && accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dma_sqe_ready <= 1'b0;
+    end else begin
+      dma_sqe_ready <= room && accept_allowed && !bubble;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(s1_valid_q && !tag_available))
+        else $error("SQE in cycle 1 with no free tag prefetched");
+      assert (!(s1_valid_q && !slot_available[write_bank]))
+        else $error("SQE in cycle 1 with no free staging slot");
+    end
+  end
+
+endmodule
