@@ -13,9 +13,10 @@ Every interface is valid/ready. A transfer takes place at a rising clock edge at
 which both valid and ready are high. A valid output, once high, stays high with
 its payload unchanged until the transfer. Ready inputs may change in any cycle.
 All ports except ``db_*`` (``clk_db``) and ``axi_*`` (``clk_cfg``) belong to
-``clk_core``. Cycles are counted in ``clk_core`` cycles, and "cycle N after
-acceptance" means the cycle that follows the Nth rising edge after the edge that
-accepted the transfer.
+``clk_core``. Cycles are counted in ``clk_core`` cycles. The cycle in which a transfer is
+accepted is cycle 0, and cycle N after acceptance is the cycle that follows
+the (N-1)th rising edge after the accepting edge, so cycle 1 follows the
+accepting edge itself.
 
 While a domain is in reset, every ready output that it drives is low and every
 valid output is low. The core domain serves ``dma_*``, ``be_*``, ``cpl_*`` and

@@ -381,7 +381,10 @@ S + 512               scan done
 ====================  ==================================================
 
 When both banks match at one address, bank 0 goes first and bank 1 one cycle
-later. A match acts on the tag's state as listed below.
+later. A scan read is issued only while the completion queue has room for the
+drops of two reads and for every command in the intake pipeline, so the table
+holds while ``cpl_ready`` stays high, and a low ``cpl_ready`` can stretch the
+scan. A match acts on the tag's state as listed below.
 
 ================  ====================================================
 State             Action
