@@ -1,0 +1,84 @@
+# ============================================================================
+# tools.mk                    tool commands for the block build
+# ============================================================================
+#
+# The top Makefile calls only the recipes defined here, so a change of tools
+# stays inside this folder.
+
+TOOLS_DIR     := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+SYNTHESIS_EXE ?= gatesyn
+LAYOUT_EXE    ?= /usr/local/bin/laypnr
+EQUIV_EXE     ?= eqcheck
+SIMULATOR_EXE ?= poppy
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+ASAP7_DIR       = $(FLOW_HOME)/platforms/asap7
+SYNTH_CELL_LIBS = $(foreach flavour,LVT RVT,\
+                      $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib.gz)) \
+                      $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+SYNTH_LEFS      = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+# RVT serves only the cells that the RTL instantiates.
+SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R
+SYNTH_EFFORT   ?= 2
+
+# $(1) output folder, $(2) sources, $(3) constraints, $(4) macro Liberty, $(5) macro LEF
+define run-synthesis
+	mkdir -p $(1)
+	SYNTH_OUT_DIR=$(1) SYNTH_TOP=sqf NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(4)" \
+	SYNTH_LEFS="$(SYNTH_LEFS) $(5)" SYNTH_WIRE_RC=$(ASAP7_DIR)/setRC.tcl \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTHESIS_EXE) $(TOOLS_DIR)synth.tcl > $(1)/synth.log 2>&1 \
+	    || { tail -40 $(1)/synth.log; exit 1; }
+	grep -E "FLOW-040|SDC-002" $(1)/synth.log || true
+	! grep -q "SDC-002" $(1)/synth.log
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# $(1) flow folder, $(2) netlist, $(3) macro folder, $(4) flow targets
+define run-layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
+	    SYNTH_NETLIST_FILES=$(abspath $(2)) MACRO_DIR=$(abspath $(3)) \
+	    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) $(4)
+endef
+
+# $(1) script, then NAME=value words for its environment
+define run-layout-script
+	env $(2) $(LAYOUT_EXE) -exit -no_init $(1)
+endef
+
+# Warnings of the layout tool's timer for a constraint that matches nothing
+LAYOUT_UNMATCHED = \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# $(1) log files
+define check-layout-logs
+	! grep -E "$(LAYOUT_UNMATCHED)" $(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# $(1) work folder (no symbolic links), $(2) sources, $(3) netlist,
+# $(4) Liberty files, $(5) synthesis stages folder
+define run-equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTHESIS_EXE) ref --top sqf $(foreach lib,$(4),--lib $(lib)) \
+	    --remove-port scan_out -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 \
+	    || { tail -20 $(1)/ref.log; exit 1; }
+	tclsh $(TOOLS_DIR)drop_ports.tcl $(3) $(1)/in/net.v scan_out
+	cp -r $(5) $(1)/in/stages
+	tclsh $(TOOLS_DIR)equivalence_job.tcl $(1)/job.yaml "$(4)" $(NUM_CORES)
+	cd $(1) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    tail -5 eqcheck.log; exit $$status
+endef
