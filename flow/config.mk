@@ -1,0 +1,85 @@
+# ============================================================================
+# config.mk                   layout settings of the sqf block
+# ============================================================================
+
+FLOW_DIR  := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+REPO_DIR  := $(abspath $(FLOW_DIR)/..)
+MACRO_DIR ?= $(REPO_DIR)/build/macros
+
+export DESIGN_NAME     = sqf
+export DESIGN_NICKNAME = sqf
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------------
+
+# The netlist comes from the block's own synthesis step.
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/sqf.v
+export SDC_FILE             = $(REPO_DIR)/constraints/func.sdc
+
+# LVT is the main flavour and gives the flops and clock buffers. SLVT is
+# left to timing repair and is counted against its 32% cap. RVT is read only
+# for the cells that the RTL instantiates in its clock wrappers.
+export ASAP7_USE_VT = LVT SLVT RVT
+
+export SRAM_SHAPES     = fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach shape,$(SRAM_SHAPES),$(MACRO_DIR)/lef/$(shape).lef)
+export ADDITIONAL_LIBS = $(foreach shape,$(SRAM_SHAPES),$(MACRO_DIR)/lib/$(shape).lib)
+
+# The SRAM views are typical only, so the same view serves both corners.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns its own list after this file is read, so the list is
+# forced. Flops without a scan twin are barred (DFFHQx4, DFFLQx4, DFFASRHQN),
+# and scan flops stay free so that repair can size them after the swap.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core size follows from the synthesized area (see floorplan.tcl).
+export CORE_TARGET_UTILIZATION = 0.54
+export CORE_TARGET_ASPECT      = 1.5
+export CORE_EDGE_SPACE         = 2.16
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+
+# Signals on M1 to M7, supply alone on M8 and M9
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Macros, taps and supply grid
+# ----------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export TAPCELL_TCL      = $(FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export FLOW_CHECKS_TCL       = $(FLOW_DIR)/flow_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,7 @@
+# ============================================================================
+# post_global_place.tcl       global placement view and checks
+# ============================================================================
+
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
+set ::flow_checks_legal 0
+source $::env(FLOW_CHECKS_TCL)
