@@ -204,7 +204,8 @@ module sqf
     .purge_sq                  (purge_sq),
     .purge_cid                 (purge_cid),
     .purge_nsid                (purge_nsid),
-    .purge_ack                 (purge_seen_toggle ^ purge_busy),
+    .purge_ack                 (purge_seen_toggle),
+    .purge_busy                (purge_busy),
     .purge_scan_done           (purge_scan_done),
     .purge_done                (purge_done),
     .ns_type                   (ns_type),
@@ -330,6 +331,7 @@ module sqf
   logic [RANGE_LOCKS-1:0]       block_mask;
   logic                         lock_free;
   logic [RANGE_LOCKS-1:0]       lock_valid;
+  logic                         lock_released;
   logic                         grant_valid;
   logic [TAG_W-1:0]             grant_tag_first;
   logic [TAG_W-1:0]             grant_tag_second;
@@ -354,8 +356,6 @@ module sqf
   logic                         first_store;
   logic [2:0]                   first_store_code;
   logic                         first_clear;
-  logic                         first_dropped;
-  logic [SQ_W-1:0]              first_dropped_sq;
   logic                         pair_store;
   logic                         pair_rewait;
   logic                         pair_release;
@@ -443,6 +443,7 @@ module sqf
   logic                         completion_handshake_valid;
   logic [TAG_W-1:0]             completion_handshake_tag;
   logic [5:0]                   completion_free;
+  logic [5:0]                   ready_free;
 
   // ===========================================================================
   // Intake and check pipeline
@@ -490,6 +491,7 @@ module sqf
     .held_free                (held_free),
     .pairs_free               (pairs_free),
     .completion_free          (completion_free),
+    .ready_free               (ready_free),
     .check_has_range          (check_has_range),
     .check_ns                 (check_ns),
     .check_start              (check_start),
@@ -517,8 +519,6 @@ module sqf
     .first_store              (first_store),
     .first_store_code         (first_store_code),
     .first_clear              (first_clear),
-    .first_dropped            (first_dropped),
-    .first_dropped_sq         (first_dropped_sq),
     .pair_store               (pair_store),
     .pair_rewait              (pair_rewait),
     .pair_release             (pair_release),
@@ -618,6 +618,7 @@ module sqf
     .block_mask            (block_mask),
     .lock_free             (lock_free),
     .lock_valid            (lock_valid),
+    .lock_released         (lock_released),
     .retire_valid          (retire_valid),
     .retire_tag            (retire_tag),
     .purge_handshake_valid (purge_handshake_valid),
@@ -637,8 +638,7 @@ module sqf
   // The walker's one-SQE fetch request is a single pulse, taken at once
   sqf_fused_holder #(
     .HALVES (FIRST_HALVES),
-    .PAIRS  (WAITING_PAIRS),
-    .LOCKS  (RANGE_LOCKS)
+    .PAIRS  (WAITING_PAIRS)
   ) u_fused_holder (
     .clk                     (clk_core),
     .rst_n                   (rst_n),
@@ -667,7 +667,6 @@ module sqf
     .store_code              (first_store_code),
     .first_clear             (first_clear),
     .pair_store              (pair_store),
-    .pair_mask               (block_mask),
     .pair_sq                 (decided_sq),
     .pair_first_tag          (pair_first_tag),
     .pair_first_slot         (pair_first_slot),
@@ -683,7 +682,7 @@ module sqf
     .pair_release            (pair_release),
     .pair_decided_index      (pair_decided_index),
     .pairs_free              (pairs_free),
-    .lock_valid              (lock_valid),
+    .lock_released           (lock_released),
     .lock_free               (lock_free),
     .reentry_valid           (pair_reentry_valid),
     .reentry_index           (pair_reentry_index),
@@ -703,8 +702,6 @@ module sqf
     .drop_main_slot          (purge_main_slot),
     .drop_partner_valid      (drop_partner),
     .drop_partner_slot       (purge_partner_slot),
-    .first_dropped           (first_dropped),
-    .first_dropped_sq        (first_dropped_sq),
     .partner_query_tag       (purge_main_tag),
     .partner_found           (holder_partner_found),
     .partner_tag             (holder_partner_tag),
@@ -790,17 +787,21 @@ module sqf
   sqf_purge u_purge (
     .clk                  (clk_core),
     .rst_n                (rst_n),
+    .cfg_phase            (cfg_phase),
     .purge_toggle         (purge_toggle),
     .purge_kind           (purge_kind),
     .purge_sq             (purge_sq),
     .purge_cid            (purge_cid),
     .purge_nsid           (purge_nsid),
     .purge_seen_toggle    (purge_seen_toggle),
-    .purge_busy           (purge_busy),
-    .purge_scan_done      (purge_scan_done),
-    .purge_done           (purge_done),
+    .status_busy          (purge_busy),
+    .status_scan_done     (purge_scan_done),
+    .status_done          (purge_done),
     .sqe_in_flight        (sqe_in_flight),
-    .sqe_arrived          (sqe_arrived),
+    .fetch_loaded         (fetch_issue),
+    .fetch_valid          (dma_fetch_valid),
+    .fetch_ready          (dma_fetch_ready),
+    .fetch_count          (dma_fetch_count),
     .fence_armed          (fence_armed),
     .accept_allowed       (accept_allowed),
     .bind_valid           (bind_valid),
@@ -876,6 +877,7 @@ module sqf
     .block_mask            (block_mask),
     .decided_bank_valid    (decided_bank_valid),
     .decided_read_bank     (decided_read_bank),
+    .ready_free            (ready_free),
     .lock_valid            (lock_valid),
     .held_reentry_valid    (held_reentry_valid),
     .held_reentry_tag      (held_reentry_tag),

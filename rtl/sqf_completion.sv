@@ -56,7 +56,40 @@ module sqf_completion
   logic [15:0]       lane_cid  [LANES];
   logic [2:0]        lane_code [LANES];
 
-  assign lane_valid   = {end_b_valid, end_a_valid, main_valid, partner_valid};
+  // Intake endings wait one cycle in a staging register, which keeps the
+  // cycle-4 decision off the queue's write selects. Purge drops go straight
+  // in, so that a drop reaches cpl_valid two cycles after its match.
+  logic              staged_a_q;
+  logic [TAG_W-1:0]  staged_a_tag_q;
+  logic [15:0]       staged_a_cid_q;
+  logic [2:0]        staged_a_code_q;
+  logic              staged_b_q;
+  logic [TAG_W-1:0]  staged_b_tag_q;
+  logic [15:0]       staged_b_cid_q;
+  logic [2:0]        staged_b_code_q;
+  logic [SQ_W-1:0]   staged_sq_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_a_q <= 1'b0;
+      staged_b_q <= 1'b0;
+    end else begin
+      staged_a_q <= end_a_valid;
+      staged_b_q <= end_b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_a_tag_q  <= end_a_tag;
+    staged_a_cid_q  <= end_a_cid;
+    staged_a_code_q <= end_a_code;
+    staged_b_tag_q  <= end_b_tag;
+    staged_b_cid_q  <= end_b_cid;
+    staged_b_code_q <= end_b_code;
+    staged_sq_q     <= end_sq;
+  end
+
+  assign lane_valid   = {staged_b_q, staged_a_q, main_valid, partner_valid};
   assign lane_tag[0]  = partner_tag;
   assign lane_sq[0]   = partner_sq;
   assign lane_cid[0]  = partner_cid;
@@ -65,14 +98,14 @@ module sqf_completion
   assign lane_sq[1]   = main_sq;
   assign lane_cid[1]  = main_cid;
   assign lane_code[1] = END_ABORTED;
-  assign lane_tag[2]  = end_a_tag;
-  assign lane_sq[2]   = end_sq;
-  assign lane_cid[2]  = end_a_cid;
-  assign lane_code[2] = end_a_code;
-  assign lane_tag[3]  = end_b_tag;
-  assign lane_sq[3]   = end_sq;
-  assign lane_cid[3]  = end_b_cid;
-  assign lane_code[3] = end_b_code;
+  assign lane_tag[2]  = staged_a_tag_q;
+  assign lane_sq[2]   = staged_sq_q;
+  assign lane_cid[2]  = staged_a_cid_q;
+  assign lane_code[2] = staged_a_code_q;
+  assign lane_tag[3]  = staged_b_tag_q;
+  assign lane_sq[3]   = staged_sq_q;
+  assign lane_cid[3]  = staged_b_cid_q;
+  assign lane_code[3] = staged_b_code_q;
 
   // ---------------------------------------------------------------------------
   // Queue
@@ -97,16 +130,18 @@ module sqf_completion
   assign refill   = out_free && count_q != '0;
   assign bypass   = out_free && count_q == '0 && |lane_valid;
 
+  // Every lane is written into the queue, so that its position never waits
+  // for cpl_ready. A lane taken straight into the output register is popped
+  // in the same cycle.
   always_comb begin
     logic [2:0] position;
 
-    position = bypass ? 3'h7 : 3'h0;
+    position = '0;
     for (int k = 0; k < LANES; k++) begin
       lane_position[k] = position;
       position         = position + 3'(lane_valid[k]);
     end
-    push_count = 3'(lane_valid[0]) + 3'(lane_valid[1]) + 3'(lane_valid[2]) + 3'(lane_valid[3])
-               - 3'(bypass);
+    push_count = position;
   end
 
   // The first lane taken straight into the output register
@@ -132,7 +167,7 @@ module sqf_completion
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      if (lane_valid[k] && lane_position[k] != 3'h7) begin
+      if (lane_valid[k]) begin
         q_tag_q[tail_q + PTR_W'(lane_position[k])]  <= lane_tag[k];
         q_sq_q[tail_q + PTR_W'(lane_position[k])]   <= lane_sq[k];
         q_cid_q[tail_q + PTR_W'(lane_position[k])]  <= lane_cid[k];
@@ -155,9 +190,9 @@ module sqf_completion
     end else begin
       logic [PTR_W:0] count_next;
 
-      count_next      = count_q + (PTR_W + 1)'(push_count) - (PTR_W + 1)'(refill);
+      count_next      = count_q + (PTR_W + 1)'(push_count) - (PTR_W + 1)'(refill || bypass);
       count_q         <= count_next;
-      completion_free <= 6'(DEPTH) - 6'(count_next);
+      completion_free <= 6'(DEPTH) - 6'(count_next) - 6'(end_a_valid) - 6'(end_b_valid);
       tail_q          <= tail_q + PTR_W'(push_count);
       if (refill) begin
         head_q      <= head_q + PTR_W'(1);
@@ -167,6 +202,7 @@ module sqf_completion
         cpl_status  <= end_status(q_code_q[head_q]);
         out_tag_q   <= q_tag_q[head_q];
       end else if (bypass) begin
+        head_q      <= head_q + PTR_W'(1);
         cpl_valid   <= 1'b1;
         cpl_sq      <= first_sq;
         cpl_cid     <= first_cid;
@@ -178,8 +214,17 @@ module sqf_completion
     end
   end
 
-  assign handshake_valid = cpl_valid && cpl_ready;
-  assign handshake_tag   = out_tag_q;
+  // The tag is freed one cycle after the port handshake, to keep cpl_ready
+  // off the tag state array.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handshake_valid <= 1'b0;
+      handshake_tag   <= '0;
+    end else begin
+      handshake_valid <= cpl_valid && cpl_ready;
+      handshake_tag   <= out_tag_q;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Assertions

@@ -47,6 +47,7 @@ module sqf_config
   output logic [15:0]                         purge_cid,
   output logic [31:0]                         purge_nsid,
   input  logic                                purge_ack,
+  input  logic                                purge_busy,
   input  logic                                purge_scan_done,
   input  logic                                purge_done,
 
@@ -126,7 +127,7 @@ module sqf_config
   // ---------------------------------------------------------------------------
 
   logic       sq_busy;
-  logic       purge_busy;
+  logic       purge_pending;
   logic       sq_command_valid;
   logic       purge_command_valid;
   logic       write_sq_select;
@@ -140,7 +141,7 @@ module sqf_config
   logic [1:0] write_response;
 
   assign sq_busy             = sq_command_request != sq_command_ack;
-  assign purge_busy          = purge_request != purge_ack;
+  assign purge_pending       = (purge_request != purge_ack) | purge_busy;
   assign sq_command_valid    = (axi_wdata[31:2] == 30'd0) & (axi_wdata[1:0] != 2'd0);
   assign purge_command_valid = (axi_wdata == 32'(PURGE_ABORT)) | (axi_wdata == 32'(PURGE_NS_RESET));
 
@@ -152,7 +153,7 @@ module sqf_config
   assign write_purge_nsid   = write_take & (axi_awaddr == ADDRESS_PURGE_NSID);
 
   assign sq_command_start = write_take & (axi_awaddr == ADDRESS_SQ_COMMAND) & ~sq_busy & sq_command_valid;
-  assign purge_start      = write_take & (axi_awaddr == ADDRESS_PURGE_CONTROL) & ~purge_busy & purge_command_valid;
+  assign purge_start      = write_take & (axi_awaddr == ADDRESS_PURGE_CONTROL) & ~purge_pending & purge_command_valid;
 
   // Read-only registers ignore writes without an error. A command written
   // while busy or with an undefined value is refused.
@@ -169,7 +170,7 @@ module sqf_config
       ADDRESS_PURGE_SQ_CID,
       ADDRESS_PURGE_NSID:    write_response = RESPONSE_OKAY;
       ADDRESS_SQ_COMMAND:    write_response = (sq_busy | ~sq_command_valid) ? RESPONSE_SLVERR : RESPONSE_OKAY;
-      ADDRESS_PURGE_CONTROL: write_response = (purge_busy | ~purge_command_valid) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+      ADDRESS_PURGE_CONTROL: write_response = (purge_pending | ~purge_command_valid) ? RESPONSE_SLVERR : RESPONSE_OKAY;
       default:               write_response = is_reservation(axi_awaddr) ? RESPONSE_OKAY : RESPONSE_SLVERR;
     endcase
   end
@@ -407,7 +408,7 @@ module sqf_config
       ADDRESS_SQ_FLAGS:      read_value = {31'd0, sq_selected_enable};
       ADDRESS_PURGE_SQ_CID:  read_value = {8'd0, purge_sq, purge_cid};
       ADDRESS_PURGE_NSID:    read_value = purge_nsid;
-      ADDRESS_PURGE_CONTROL: read_value = {26'd0, purge_kind, 1'b0, purge_done, purge_scan_done, purge_busy};
+      ADDRESS_PURGE_CONTROL: read_value = {26'd0, purge_kind, 1'b0, purge_done, purge_scan_done, purge_pending};
       default: begin
         if (is_reservation(axi_araddr)) begin
           read_value = {16'd0, ns_registrants[read_space], 1'b0, ns_holder[read_space], 1'b0, ns_type[read_space]};

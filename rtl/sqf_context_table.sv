@@ -116,42 +116,62 @@ module sqf_context_table
   logic [2:0]      state_q [TAGS];
   logic [TAGS-1:0] freed;
 
+  // The free events are the only ways into FREE, and they set the tag's
+  // available bit on the same edge.
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      freed[i] = (retire_valid && retire_tag == TAG_W'(i)
+                  && (state_q[i] == TAG_BACKEND || state_q[i] == TAG_PURGE_PENDING))
+              || (completion_handshake_valid && completion_handshake_tag == TAG_W'(i))
+              || (purge_handshake_valid && purge_handshake_tag == TAG_W'(i));
+    end
+  end
+
+  // A purge lane's new state follows from the state that it reads
+  function automatic logic [2:0] purged_state(input logic [2:0] state);
+    case (state)
+      TAG_STAGED:      return TAG_ENDED;
+      TAG_DISPATCHING: return TAG_DISPATCH_PURGE;
+      TAG_BACKEND:     return TAG_PURGE_PENDING;
+      default:         return state;
+    endcase
+  endfunction
+
+  logic [2:0] main_next;
+  logic [2:0] partner_next;
+
+  assign main_next    = purged_state(main_state);
+  assign partner_next = purged_state(partner_state);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < TAGS; i++) begin
         state_q[i] <= TAG_FREE;
       end
-      freed <= '0;
     end else begin
       for (int i = 0; i < TAGS; i++) begin
         logic [TAG_W-1:0] tag;
         logic [2:0]       now;
         logic [2:0]       next;
-        logic             purge_hit;
+        logic             main_hit;
+        logic             partner_hit;
 
-        tag       = TAG_W'(i);
-        now       = state_q[i];
-        next      = now;
-        purge_hit = (purge_main_valid && purge_main_tag == tag)
-                 || (purge_partner_valid && purge_partner_tag == tag);
+        tag         = TAG_W'(i);
+        now         = state_q[i];
+        next        = now;
+        main_hit    = purge_main_valid && purge_main_tag == tag;
+        partner_hit = purge_partner_valid && purge_partner_tag == tag;
 
-        if (retire_valid && retire_tag == tag
-            && (now == TAG_BACKEND || now == TAG_PURGE_PENDING)) begin
-          next = TAG_FREE;
-        end else if ((completion_handshake_valid && completion_handshake_tag == tag)
-                  || (purge_handshake_valid && purge_handshake_tag == tag)) begin
+        if (freed[i]) begin
           next = TAG_FREE;
         end else if (offer_valid && offer_tag == tag) begin
           next = TAG_PURGE_OFFERED;
         end else if (handshake_valid && handshake_tag == tag) begin
-          next = (now == TAG_DISPATCH_PURGE || purge_hit) ? TAG_PURGE_PENDING : TAG_BACKEND;
-        end else if (purge_hit) begin
-          case (now)
-            TAG_STAGED:      next = TAG_ENDED;
-            TAG_DISPATCHING: next = TAG_DISPATCH_PURGE;
-            TAG_BACKEND:     next = TAG_PURGE_PENDING;
-            default:         next = now;
-          endcase
+          next = (now == TAG_DISPATCH_PURGE || main_hit || partner_hit) ? TAG_PURGE_PENDING : TAG_BACKEND;
+        end else if (main_hit) begin
+          next = main_next;
+        end else if (partner_hit) begin
+          next = partner_next;
         end else if ((end_a_valid && end_a_tag == tag) || (end_b_valid && end_b_tag == tag)) begin
           next = TAG_ENDED;
         end else if ((select_first_valid && select_first_tag == tag)
@@ -162,7 +182,6 @@ module sqf_context_table
         end
 
         state_q[i] <= next;
-        freed[i]   <= next == TAG_FREE && now != TAG_FREE;
       end
     end
   end

@@ -8,7 +8,7 @@ module sqf_dispatch
   parameter  int LOCKS  = RANGE_LOCKS,
   parameter  int HELD   = HELD_ENTRIES,
   localparam int HELD_W = $clog2(HELD),
-  localparam int QUEUE  = SLOTS,
+  localparam int QUEUE  = READY_DEPTH,
   localparam int QPTR_W = $clog2(QUEUE)
 )(
   input  logic                 clk,
@@ -44,6 +44,7 @@ module sqf_dispatch
   input  logic [LOCKS-1:0]     block_mask,
   input  logic                 decided_bank_valid,
   input  logic                 decided_read_bank,
+  output logic [5:0]           ready_free,
 
   // Held list re-entry
   input  logic [LOCKS-1:0]     lock_valid,
@@ -187,12 +188,17 @@ module sqf_dispatch
   assign push_count   = 2'(ready_push_first) + 2'(ready_push_second);
   assign second_index = ready_push_first ? tail_next_index : tail_q;
 
+  logic [QPTR_W:0]    count_next;
+
+  assign count_next = count_q + (QPTR_W + 1)'(push_count) - (QPTR_W + 1)'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q_valid_q    <= '0;
       head_q       <= '0;
       tail_q       <= '0;
       count_q      <= '0;
+      ready_free   <= 6'(QUEUE);
       second_due_q <= 1'b0;
     end else begin
       for (int i = 0; i < QUEUE; i++) begin
@@ -210,7 +216,8 @@ module sqf_dispatch
         head_q <= head_next_index;
       end
       tail_q  <= tail_q + QPTR_W'(push_count);
-      count_q <= count_q + (QPTR_W + 1)'(push_count) - (QPTR_W + 1)'(pop);
+      count_q    <= count_next;
+      ready_free <= 6'(QUEUE) - 6'(count_next);
       if (fire) begin
         second_due_q <= head_pair;
       end
@@ -305,8 +312,26 @@ module sqf_dispatch
     end
   end
 
-  assign handshake_valid = be_cmd_valid && be_cmd_ready;
-  assign handshake_tag   = be_cmd_tag;
+  // Handshakes, retires and purge handshakes reach the tag states one cycle
+  // after the port, so that the late back-end inputs never fan out to the
+  // state array. Every user sees them in that same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handshake_valid       <= 1'b0;
+      handshake_tag         <= '0;
+      retire_valid          <= 1'b0;
+      retire_tag            <= '0;
+      purge_handshake_valid <= 1'b0;
+      purge_handshake_tag   <= '0;
+    end else begin
+      handshake_valid       <= be_cmd_valid && be_cmd_ready;
+      handshake_tag         <= be_cmd_tag;
+      retire_valid          <= be_retire_valid && be_retire_ready;
+      retire_tag            <= be_retire_tag;
+      purge_handshake_valid <= be_purge_valid && be_purge_ready;
+      purge_handshake_tag   <= be_purge_tag;
+    end
+  end
 
   // ===========================================================================
   // Retires
@@ -316,8 +341,6 @@ module sqf_dispatch
   // out of reset.
   assign be_retire_ready = rst_n;
 
-  assign retire_valid = be_retire_valid && be_retire_ready;
-  assign retire_tag   = be_retire_tag;
 
   // ===========================================================================
   // Purge requests
@@ -401,8 +424,6 @@ module sqf_dispatch
     end
   end
 
-  assign purge_handshake_valid = be_purge_valid && be_purge_ready;
-  assign purge_handshake_tag   = be_purge_tag;
 
   // ===========================================================================
   // Held list

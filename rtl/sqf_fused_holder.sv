@@ -7,7 +7,6 @@ module sqf_fused_holder
 #(
   parameter  int HALVES = FIRST_HALVES,
   parameter  int PAIRS  = WAITING_PAIRS,
-  parameter  int LOCKS  = RANGE_LOCKS,
   localparam int PAIR_W = $clog2(PAIRS)
 )(
   input  logic                 clk,
@@ -47,7 +46,6 @@ module sqf_fused_holder
 
   // Cycle 4: waiting pairs
   input  logic                 pair_store,
-  input  logic [LOCKS-1:0]     pair_mask,
   input  logic [SQ_W-1:0]      pair_sq,
   input  logic [TAG_W-1:0]     pair_first_tag,
   input  logic [SLOT_W-1:0]    pair_first_slot,
@@ -65,7 +63,7 @@ module sqf_fused_holder
   output logic [2:0]           pairs_free,
 
   // Re-entry at cycle 3
-  input  logic [LOCKS-1:0]     lock_valid,
+  input  logic                 lock_released,
   input  logic                 lock_free,
   output logic                 reentry_valid,
   output logic [PAIR_W-1:0]    reentry_index,
@@ -87,8 +85,6 @@ module sqf_fused_holder
   input  logic [SLOT_W-1:0]    drop_main_slot,
   input  logic                 drop_partner_valid,
   input  logic [SLOT_W-1:0]    drop_partner_slot,
-  output logic                 first_dropped,
-  output logic [SQ_W-1:0]      first_dropped_sq,
   input  logic [TAG_W-1:0]     partner_query_tag,
   output logic                 partner_found,
   output logic [TAG_W-1:0]     partner_tag,
@@ -175,16 +171,10 @@ module sqf_fused_holder
   logic [HALVES-1:0] first_drop_hit;
 
   always_comb begin
-    first_dropped    = 1'b0;
-    first_dropped_sq = '0;
     for (int i = 0; i < HALVES; i++) begin
       first_drop_hit[i] = has_first_q[i]
                         && ((drop_main_valid && f_slot_q[i] == drop_main_slot)
                          || (drop_partner_valid && f_slot_q[i] == drop_partner_slot));
-      if (first_drop_hit[i]) begin
-        first_dropped    = 1'b1;
-        first_dropped_sq = sq_q[i];
-      end
     end
   end
 
@@ -322,7 +312,7 @@ module sqf_fused_holder
 
   logic [PAIRS-1:0]   w_valid_q;
   logic [PAIRS-1:0]   w_busy_q;
-  logic [LOCKS-1:0]   w_mask_q         [PAIRS];
+  logic [PAIRS-1:0]   w_wake_q;
   logic [SQ_W-1:0]    w_sq_q           [PAIRS];
   logic [TAG_W-1:0]   w_first_tag_q    [PAIRS];
   logic [SLOT_W-1:0]  w_first_slot_q   [PAIRS];
@@ -354,8 +344,7 @@ module sqf_fused_holder
     end
     for (int i = 0; i < PAIRS; i++) begin
       w_free_count  = w_free_count + 3'(!w_valid_q[i]);
-      w_eligible[i] = w_valid_q[i] && !w_busy_q[i] && lock_free
-                   && (w_mask_q[i] & lock_valid) == '0;
+      w_eligible[i] = w_valid_q[i] && !w_busy_q[i] && w_wake_q[i] && lock_free;
     end
   end
 
@@ -423,32 +412,37 @@ module sqf_fused_holder
   // Entry control
   // ---------------------------------------------------------------------------
 
+  // Every lock release sets the wake flag of every waiting pair, and only the
+  // pair's own re-entry clears it. A release in a cycle taken by another
+  // re-entry is therefore never lost.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid_q  <= '0;
       w_busy_q   <= '0;
+      w_wake_q   <= '0;
       pairs_free <= 3'(PAIRS);
-      for (int i = 0; i < PAIRS; i++) begin
-        w_mask_q[i] <= '0;
-      end
     end else begin
       pairs_free <= w_free_count - 3'(pair_store);
       for (int i = 0; i < PAIRS; i++) begin
         logic decided_here;
+        logic taken_here;
 
         decided_here = pair_decided_index == PAIR_W'(i);
+        taken_here   = reentry_take && reentry_index == PAIR_W'(i);
         if (w_store_onehot[i]) begin
           w_valid_q[i] <= 1'b1;
           w_busy_q[i]  <= 1'b0;
-          w_mask_q[i]  <= pair_mask;
-        end else if (w_drop_hit[i] || (pair_release && decided_here)) begin
-          w_valid_q[i] <= 1'b0;
-          w_busy_q[i]  <= 1'b0;
-        end else if (pair_rewait && decided_here) begin
-          w_busy_q[i]  <= 1'b0;
-          w_mask_q[i]  <= pair_mask;
-        end else if (reentry_take && reentry_index == PAIR_W'(i)) begin
-          w_busy_q[i]  <= 1'b1;
+          w_wake_q[i]  <= lock_released;
+        end else begin
+          w_wake_q[i] <= (w_wake_q[i] || lock_released) && !taken_here;
+          if (w_drop_hit[i] || (pair_release && decided_here)) begin
+            w_valid_q[i] <= 1'b0;
+            w_busy_q[i]  <= 1'b0;
+          end else if (pair_rewait && decided_here) begin
+            w_busy_q[i]  <= 1'b0;
+          end else if (taken_here) begin
+            w_busy_q[i]  <= 1'b1;
+          end
         end
       end
     end

@@ -61,6 +61,7 @@ module sqf_intake
   input  logic [4:0]           held_free,
   input  logic [2:0]           pairs_free,
   input  logic [5:0]           completion_free,
+  input  logic [5:0]           ready_free,
 
   // Cycle 3 range compare
   output logic                 check_has_range,
@@ -94,8 +95,6 @@ module sqf_intake
   output logic                 first_store,
   output logic [2:0]           first_store_code,
   output logic                 first_clear,
-  input  logic                 first_dropped,
-  input  logic [SQ_W-1:0]      first_dropped_sq,
 
   // Fused holder: waiting pairs
   output logic                 pair_store,
@@ -334,69 +333,41 @@ module sqf_intake
   // Per-SQ fused state
   // ---------------------------------------------------------------------------
 
-  logic [1:0]  fused_q [SQS];
-  logic [1:0]  fused_now;
-  logic [1:0]  fused_next;
-  logic [2:0]  s2_kind;
-  logic [2:0]  s2_code;
-  logic        s2_evict;
+  // An SQ's bit is set while the last SQE of that SQ past cycle 2 was a first
+  // half. A second half then finds its first half in the holder at cycle 4,
+  // or ends with 0x05 when that first half has ended in the meantime.
+  logic [SQS-1:0] after_first_q;
+  logic           after_first;
+  logic [2:0]     s2_kind;
+  logic [2:0]     s2_code;
+  logic           s2_evict;
 
-  assign fused_now = fused_q[s2_sq_q];
+  assign after_first = after_first_q[s2_sq_q];
 
   always_comb begin
-    s2_evict   = 1'b0;
-    s2_code    = own_code;
-    fused_next = FUSED_NONE;
+    s2_evict = 1'b0;
+    s2_code  = own_code;
     if (fuse == FUSE_FIRST) begin
-      s2_kind    = KIND_FIRST;
-      s2_evict   = fused_now == FUSED_FIRST;
-      fused_next = fence_hit ? FUSED_DROP : FUSED_FIRST;
+      s2_kind  = KIND_FIRST;
+      s2_evict = after_first;
     end else if (fuse == FUSE_SECOND) begin
-      if (fused_now == FUSED_FIRST) begin
+      if (after_first) begin
         s2_kind = KIND_SECOND;
-      end else if (fused_now == FUSED_DROP) begin
-        s2_kind = KIND_SECOND_DROP;
-        s2_code = fence_hit ? END_ABORTED : END_FAILED_FUSED;
       end else begin
         s2_kind = KIND_ORPHAN;
         s2_code = fence_hit ? END_ABORTED : END_MISSING_FUSED;
       end
     end else begin
       s2_kind  = KIND_PLAIN;
-      s2_evict = fused_now == FUSED_FIRST;
+      s2_evict = after_first;
     end
-  end
-
-  // A first half dropped while waiting marks its SQ one cycle later, unless a
-  // newer SQE of that SQ has passed cycle 2 in the meantime.
-  logic             drop_mark_q;
-  logic [SQ_W-1:0]  drop_mark_sq_q;
-  logic             drop_event;
-  logic [SQ_W-1:0]  drop_event_sq;
-  logic             s4_first_dropped;
-
-  always_comb begin
-    drop_event    = first_dropped || s4_first_dropped;
-    drop_event_sq = first_dropped ? first_dropped_sq : decided_sq;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_mark_q    <= 1'b0;
-      drop_mark_sq_q <= '0;
-      for (int i = 0; i < SQS; i++) begin
-        fused_q[i] <= FUSED_NONE;
-      end
-    end else begin
-      drop_mark_q    <= drop_event && !(s2_valid_q && s2_sq_q == drop_event_sq);
-      drop_mark_sq_q <= drop_event_sq;
-      for (int i = 0; i < SQS; i++) begin
-        if (s2_valid_q && s2_sq_q == SQ_W'(i)) begin
-          fused_q[i] <= fused_next;
-        end else if (drop_mark_q && drop_mark_sq_q == SQ_W'(i)) begin
-          fused_q[i] <= FUSED_DROP;
-        end
-      end
+      after_first_q <= '0;
+    end else if (s2_valid_q) begin
+      after_first_q[s2_sq_q] <= fuse == FUSE_FIRST;
     end
   end
 
@@ -675,7 +646,6 @@ module sqf_intake
     decided_valid     = 1'b0;
     first_store       = 1'b0;
     first_clear       = 1'b0;
-    s4_first_dropped  = 1'b0;
     pair_store        = 1'b0;
     pair_rewait       = 1'b0;
     pair_release      = 1'b0;
@@ -720,12 +690,12 @@ module sqf_intake
 
         KIND_FIRST: begin
           decided_valid = 1'b1;
-          if (self_dropped) begin
-            s4_first_dropped = 1'b1;
-          end else if (s4_code_q == END_ABORTED) begin
-            end_b_valid = 1'b1;
-          end else begin
-            first_store = 1'b1;
+          if (!self_dropped) begin
+            if (s4_code_q == END_ABORTED) begin
+              end_b_valid = 1'b1;
+            end else begin
+              first_store = 1'b1;
+            end
           end
         end
 
@@ -757,7 +727,7 @@ module sqf_intake
           end
         end
 
-        KIND_ORPHAN, KIND_SECOND_DROP: begin
+        KIND_ORPHAN: begin
           decided_valid = 1'b1;
           end_b_valid   = !self_dropped;
         end
@@ -793,6 +763,10 @@ module sqf_intake
   // Acceptance
   // ===========================================================================
 
+  // Every cycle from this one to the new SQE's cycle 4 can decide one command
+  // of up to two ready entries, re-entries included.
+  localparam int READY_ROOM = 12;
+
   logic [2:0] in_pipe;
   logic [2:0] seconds_in_pipe;
   logic [3:0] need_held;
@@ -816,6 +790,7 @@ module sqf_intake
     room = 5'(need_held) <= held_free
         && 4'(pairs_free) >= need_pairs
         && completion_free >= need_completion
+        && ready_free >= 6'(READY_ROOM)
         && slots_free >= need_slots
         && tags_ready >= 3'(s1_valid_q) + 3'(accept) + 3'd1;
     bubble = (pair_reentry_valid || held_reentry_valid) && s2_valid_q && s1_valid_q && accept;

@@ -19,6 +19,7 @@ package sqf_pkg;
   localparam int HELD_ENTRIES  = 16;
   localparam int DB_DEPTH      = 16;
   localparam int CPL_DEPTH     = 32;
+  localparam int READY_DEPTH   = 32;
 
   localparam int SQ_W   = 8;
   localparam int TAG_W  = 9;
@@ -76,16 +77,6 @@ package sqf_pkg;
   localparam int CTX_W = 128;
 
   // ---------------------------------------------------------------------------
-  // Per-SQ fused state
-  // ---------------------------------------------------------------------------
-
-  typedef enum logic [1:0] {
-    FUSED_NONE  = 2'd0,
-    FUSED_FIRST = 2'd1,
-    FUSED_DROP  = 2'd2
-  } fused_state_e;
-
-  // ---------------------------------------------------------------------------
   // Endings inside the block
   // ---------------------------------------------------------------------------
 
@@ -119,9 +110,8 @@ package sqf_pkg;
     KIND_FIRST       = 3'd1,
     KIND_SECOND      = 3'd2,
     KIND_ORPHAN      = 3'd3,
-    KIND_SECOND_DROP = 3'd4,
-    KIND_HELD        = 3'd5,
-    KIND_PAIR        = 3'd6
+    KIND_HELD        = 3'd4,
+    KIND_PAIR        = 3'd5
   } kind_e;
 
 endpackage

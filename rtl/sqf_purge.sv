@@ -7,6 +7,7 @@ module sqf_purge
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 cfg_phase,
 
   // Purge request from the register file
   input  logic                 purge_toggle,
@@ -15,13 +16,16 @@ module sqf_purge
   input  logic [15:0]          purge_cid,
   input  logic [31:0]          purge_nsid,
   output logic                 purge_seen_toggle,
-  output logic                 purge_busy,
-  output logic                 purge_scan_done,
-  output logic                 purge_done,
+  output logic                 status_busy,
+  output logic                 status_scan_done,
+  output logic                 status_done,
 
-  // SQEs in flight
+  // SQEs fetched and not yet in cycle 2
   input  logic [9:0]           sqe_in_flight,
-  input  logic                 sqe_arrived,
+  input  logic                 fetch_loaded,
+  input  logic                 fetch_valid,
+  input  logic                 fetch_ready,
+  input  logic [7:0]           fetch_count,
 
   // Intake
   output logic                 fence_armed,
@@ -79,13 +83,30 @@ module sqf_purge
   // ---------------------------------------------------------------------------
 
   logic       start;
-  logic [2:0] lead_q;
+  logic       purge_busy;
+  logic       purge_scan_done;
+  logic       purge_done;
+  logic [1:0] lead_q;
   logic       parity_q;
   logic       scanning_q;
   logic       last_read_q;
   logic [9:0] outstanding_q;
+  logic [9:0] early_fetches;
 
   assign start = purge_toggle != purge_seen_toggle && !purge_busy;
+
+  // The walker's count takes in a request one cycle after it is loaded, and
+  // still holds a request that waits on the port. The fence counts only
+  // fetches handshaken up to the start cycle.
+  always_comb begin
+    early_fetches = sqe_in_flight;
+    if (fetch_loaded && fetch_ready) begin
+      early_fetches = early_fetches + 10'(fetch_count);
+    end
+    if (!fetch_loaded && fetch_valid && !fetch_ready) begin
+      early_fetches = early_fetches - 10'(fetch_count);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,14 +126,14 @@ module sqf_purge
         purge_scan_done   <= 1'b0;
         purge_done        <= 1'b0;
         lead_q            <= '0;
-        parity_q          <= 1'b0;
-        outstanding_q     <= sqe_in_flight - 10'(sqe_arrived && sqe_in_flight != '0);
+        parity_q          <= 1'b1;
+        outstanding_q     <= early_fetches;
       end else if (purge_busy) begin
         fence_armed <= 1'b1;
-        if (lead_q != 3'd4) begin
-          lead_q <= lead_q + 3'd1;
+        if (lead_q != 2'd3) begin
+          lead_q <= lead_q + 2'd1;
         end
-        if (sqe_arrived && outstanding_q != '0) begin
+        if (write_valid && outstanding_q != '0) begin
           outstanding_q <= outstanding_q - 10'd1;
         end
         if (last_read_q && parity_q) begin
@@ -124,6 +145,26 @@ module sqf_purge
           fence_armed <= 1'b0;
         end
       end
+    end
+  end
+
+  // The register file samples the status at clk_cfg edges. The copies change
+  // only on core edges where clk_cfg does not rise, because on an edge of
+  // both clocks a zero-delay simulation would show the config registers the
+  // new value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_busy      <= 1'b0;
+      status_scan_done <= 1'b0;
+      status_done      <= 1'b0;
+    end else if (start) begin
+      status_busy      <= 1'b1;
+      status_scan_done <= 1'b0;
+      status_done      <= 1'b0;
+    end else if (!cfg_phase) begin
+      status_busy      <= purge_busy;
+      status_scan_done <= purge_scan_done;
+      status_done      <= purge_done;
     end
   end
 
@@ -150,7 +191,7 @@ module sqf_purge
         scanning_q  <= 1'b0;
         last_read_q <= 1'b0;
         address_q   <= '0;
-      end else if (purge_busy && lead_q == 3'd3) begin
+      end else if (purge_busy && lead_q == 2'd2) begin
         scanning_q <= 1'b1;
       end else if (scan_read) begin
         address_q <= address_q + 8'd1;

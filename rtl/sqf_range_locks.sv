@@ -38,6 +38,7 @@ module sqf_range_locks
   output logic [LOCKS-1:0]     block_mask,
   output logic                 lock_free,
   output logic [LOCKS-1:0]     lock_valid,
+  output logic                 lock_released,
 
   // Halves that are done
   input  logic                 retire_valid,
@@ -173,12 +174,12 @@ module sqf_range_locks
 
   always_comb begin
     for (int i = 0; i < LOCKS; i++) begin
-      done_first_set[i]  = done_event(tag_first_q[i],
+      done_first_set[i]  = !done_first_q[i] && done_event(tag_first_q[i],
                                       retire_valid, retire_tag,
                                       purge_handshake_valid, purge_handshake_tag,
                                       ended_main_valid, ended_main_tag,
                                       ended_partner_valid, ended_partner_tag);
-      done_second_set[i] = done_event(tag_second_q[i],
+      done_second_set[i] = !done_second_q[i] && done_event(tag_second_q[i],
                                       retire_valid, retire_tag,
                                       purge_handshake_valid, purge_handshake_tag,
                                       ended_main_valid, ended_main_tag,
@@ -192,12 +193,18 @@ module sqf_range_locks
   assign done_first_next  = done_first_q | done_first_set;
   assign done_second_next = done_second_q | done_second_set;
 
+  logic [LOCKS-1:0] release_now;
+
+  assign release_now = valid_q & done_first_next & done_second_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q       <= '0;
       done_first_q  <= '0;
       done_second_q <= '0;
+      lock_released <= 1'b0;
     end else begin
+      lock_released <= |release_now;
       for (int i = 0; i < LOCKS; i++) begin
         if (grant_onehot[i]) begin
           valid_q[i]       <= 1'b1;
