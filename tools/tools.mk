@@ -49,7 +49,7 @@ define run-layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
 	    SYNTH_NETLIST_FILES=$(abspath $(2)) MACRO_DIR=$(abspath $(3)) \
-	    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) $(4)
+	    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) CTS_TOOL_TCL=$(TOOLS_DIR)cts_options.tcl $(4)
 endef
 
 # $(1) script, then NAME=value words for its environment
@@ -63,6 +63,27 @@ LAYOUT_UNMATCHED = \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 # $(1) log files
 define check-layout-logs
 	! grep -E "$(LAYOUT_UNMATCHED)" $(1)
+endef
+
+# Global routing overflow. Edges over the adjusted capacity that still have
+# free tracks (GRT-9010) are no overflow; any other report of it is.
+# $(1) log file
+define check-overflow
+	grep -E "GRT-9010|GRT-0096" $(1) | tail -2
+	! grep -E "GRT-9010" $(1) | grep -v "all have free tracks"
+	! grep -E "GRT-0116" $(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Four-state run without specify blocks. It passes only on exit 0 with the
+# bench's pass line in the log.
+# $(1) file list, $(2) top, $(3) plusargs, $(4) log, $(5) pass line
+define run-simulation
+{ $(SIMULATOR_EXE) sim -f $(1) --top $(2) -nospecify --threads $(NUM_CORES) $(3) > $(4) 2>&1; status=$$?; \
+  grep -E "^(PASS|FAIL)|ERROR" $(4); test $$status -eq 0 && grep -q "$(5)" $(4); }
 endef
 
 # ----------------------------------------------------------------------------
