@@ -6,7 +6,8 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
 
-NUM_CORES ?= 4
+# Placement and repair depend on the thread count, so it is pinned.
+NUM_CORES := 6
 BUILD     ?= build
 
 RTL_FILES ?= rtl/sqf_pkg.sv $(filter-out rtl/sqf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -80,7 +81,8 @@ PLACE_DEF     := $(RESULTS)/3_place.def
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
                      flow/macros.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl flow/post_pdn.tcl
-PLACE_SCRIPTS     := flow/config.mk flow/post_global_place.tcl flow/post_detail_place.tcl flow/flow_checks.tcl
+PLACE_SCRIPTS     := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl \
+                     flow/flow_checks.tcl
 
 .PHONY: floorplan global-place place
 floorplan:    $(FLOORPLAN_DEF)
@@ -104,6 +106,51 @@ $(GLOBAL_DEF): $(STAMPS)/global-place.inputs
 $(PLACE_DEF): $(GLOBAL_DEF)
 	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$(call check-layout-logs,$(LOGS)/3_*.log)
+
+# ============================================================================
+# Layout: clock tree, routing and final views
+# ============================================================================
+
+CTS_DEF   := $(RESULTS)/4_cts.def
+GRT_DEF   := $(RESULTS)/5_1_grt.def
+ROUTE_DEF := $(RESULTS)/5_2_route.def
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
+
+CTS_SCRIPTS   := flow/pre_cts.tcl flow/post_cts.tcl tools/cts_options.tcl
+ROUTE_SCRIPTS := flow/post_global_route.tcl flow/post_detail_route.tcl
+
+.PHONY: cts global-route route final gds
+cts:          $(CTS_DEF)
+global-route: $(GRT_DEF)
+route:        $(ROUTE_DEF)
+final:        $(FINAL_DEF)
+gds:          $(FINAL_GDS)
+
+$(STAMPS)/cts.inputs: $(PLACE_DEF) FORCE
+	$(call hash-inputs,$(PLACE_DEF) $(FUNC_SDC) $(CTS_SCRIPTS))
+
+$(CTS_DEF): $(STAMPS)/cts.inputs
+	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),do-4_1_cts do-4_cts)
+	$(call check-layout-logs,$(LOGS)/4_*.log)
+
+$(STAMPS)/global-route.inputs: $(CTS_DEF) FORCE
+	$(call hash-inputs,$(CTS_DEF) $(ROUTE_SCRIPTS))
+
+$(GRT_DEF): $(STAMPS)/global-route.inputs
+	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),do-5_1_grt)
+	$(call check-layout-logs,$(LOGS)/5_1_*.log)
+	$(call check-overflow,$(LOGS)/5_1_grt.log)
+
+$(ROUTE_DEF): $(GRT_DEF)
+	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call check-layout-logs,$(LOGS)/5_*.log)
+
+$(FINAL_DEF): $(ROUTE_DEF)
+	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),do-gds)
 
 # ============================================================================
 # Checks
@@ -140,6 +187,153 @@ check-floorplan-bad: $(GLOBAL_DEF)
 	fi
 
 # ============================================================================
+# Own checks of the routed block
+# ============================================================================
+
+FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_ODB     := $(RESULTS)/6_final.odb
+SCAN_CHAINS   := $(RESULTS)/scan_chains.txt
+SIM_CELLS     := $(BUILD)/sim/cells.v
+SIM_MACROS    := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
+
+# Any netlist of the flow after global placement carries the chains.
+CHECK_NETLIST ?= $(FINAL_NETLIST)
+
+$(SIM_CELLS): scripts/sim_cells.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/sim_cells.tcl $(FLOW_HOME)/platforms/asap7 $@
+
+# Scan shift through every chain
+.PHONY: scan-shift scan-shift-bad
+scan-shift: $(SIM_CELLS) $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv > $(CHECK_DIR)/scan_shift.f
+	$(call run-simulation,$(CHECK_DIR)/scan_shift.f,scan_shift_tb,+chains=$(SCAN_CHAINS),$(CHECK_DIR)/scan_shift.log,chains passed)
+
+scan-shift-bad: $(SIM_CELLS) $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	tclsh tests/cases/bad_scan_cut_chain.tcl $(CHECK_NETLIST) $(CHECK_DIR)/scan_cut.v
+	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(CHECK_DIR)/scan_cut.v scripts/scan_shift_tb.sv > $(CHECK_DIR)/scan_cut.f
+	if $(call run-simulation,$(CHECK_DIR)/scan_cut.f,scan_shift_tb,+chains=$(SCAN_CHAINS),$(CHECK_DIR)/scan_cut.log,chains passed); then \
+	    echo "scan-shift-bad: the cut chain passed"; exit 1; \
+	else \
+	    echo "scan-shift-bad: rejected as expected"; \
+	fi
+
+# Control outputs known after reset
+.PHONY: reset-x reset-x-bad
+reset-x: $(SIM_CELLS) $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(CHECK_NETLIST) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x.f
+	$(call run-simulation,$(CHECK_DIR)/reset_x.f,reset_x_tb,,$(CHECK_DIR)/reset_x.log,every control output known)
+
+reset-x-bad: $(SIM_CELLS) $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	tclsh tests/cases/bad_reset_x_loose_valid.tcl $(CHECK_NETLIST) $(CHECK_DIR)/reset_loose.v
+	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(CHECK_DIR)/reset_loose.v scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_loose.f
+	if $(call run-simulation,$(CHECK_DIR)/reset_loose.f,reset_x_tb,,$(CHECK_DIR)/reset_loose.log,every control output known); then \
+	    echo "reset-x-bad: the floating valid passed"; exit 1; \
+	else \
+	    echo "reset-x-bad: rejected as expected"; \
+	fi
+
+# Skew, insertion delay and SLVT share at both corners. CLOCK_STAGE names an
+# earlier database of the flow, which is then timed on estimated wires.
+CLOCK_STAGE ?= 6_final
+CLOCK_SPEF   = $(if $(filter 6_final,$(CLOCK_STAGE)),$(RESULTS)/6_final.spef)
+CLOCK_ENV    = CHECK_DB=$(RESULTS)/$(CLOCK_STAGE).odb CHECK_SDC=$(FUNC_SDC) \
+               CHECK_SPEF=$(CLOCK_SPEF) CHECK_MACRO_DIR=$(MACRO_DIR)
+
+.PHONY: clock-check clock-check-bad
+clock-check: $(RESULTS)/$(CLOCK_STAGE).odb
+	@mkdir -p $(CHECK_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	    $(call run-layout-script,scripts/check_clocks.tcl,$(CLOCK_ENV) CHECK_CORNER=$$corner) \
+	        > $(CHECK_DIR)/clocks_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|NOTE)" $(CHECK_DIR)/clocks_$$corner.log; \
+	done; \
+	exit $$status
+
+# The check must reject a tree with one register moved onto the first trunk net.
+clock-check-bad: $(RESULTS)/$(CLOCK_STAGE).odb
+	@mkdir -p $(CHECK_DIR)
+	$(call run-layout-script,tests/cases/bad_clock_early_register.tcl,CHECK_DB=$(RESULTS)/$(CLOCK_STAGE).odb CHECK_OUT=$(abspath $(CHECK_DIR))/clock_bad.odb)
+	if $(call run-layout-script,scripts/check_clocks.tcl,CHECK_DB=$(CHECK_DIR)/clock_bad.odb CHECK_SDC=$(FUNC_SDC) CHECK_MACRO_DIR=$(MACRO_DIR) CHECK_CORNER=slow) \
+	    > $(CHECK_DIR)/clock_bad.log 2>&1; then \
+	    echo "clock-check-bad: the early register passed"; exit 1; \
+	else \
+	    grep "^FAIL" $(CHECK_DIR)/clock_bad.log; echo "clock-check-bad: rejected as expected"; \
+	fi
+
+# Routed netlist against the SRAM release
+.PHONY: release-check release-check-bad
+release-check: $(CHECK_NETLIST)
+	tclsh scripts/check_release.tcl $(CHECK_NETLIST) $(MACRO_DIR)
+
+release-check-bad: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	tclsh tests/cases/bad_release_withdrawn_shape.tcl $(CHECK_NETLIST) $(CHECK_DIR)/withdrawn.v
+	if tclsh scripts/check_release.tcl $(CHECK_DIR)/withdrawn.v $(MACRO_DIR); then \
+	    echo "release-check-bad: the withdrawn shape passed"; exit 1; \
+	else \
+	    echo "release-check-bad: rejected as expected"; \
+	fi
+
+OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check
+OWN_CHECKS_BAD := check-floorplan-bad scan-shift-bad reset-x-bad clock-check-bad release-check-bad
+
+.PHONY: own-checks own-checks-bad
+own-checks own-checks-bad:
+	status=0; \
+	for check in $(if $(filter own-checks,$@),$(OWN_CHECKS),$(OWN_CHECKS_BAD)); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$@: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+PICTURE_DIR := $(BUILD)/picture
+
+# The router draws no pictures, so OpenROAD reads the DEF and draws it.
+# $(1) script, then NAME=value words for its environment
+define run-picture
+	env QT_QPA_PLATFORM=offscreen $(2) openroad -exit -no_init $(1)
+endef
+
+.PHONY: picture
+picture: $(PLACE_DEF) $(FINAL_DEF)
+	@mkdir -p $(PICTURE_DIR)
+	$(call run-picture,scripts/picture.tcl,PICTURE_DEF=$(PLACE_DEF) PICTURE_OUT=$(abspath $(PICTURE_DIR))/sqf_placed.png PICTURE_MACRO_DIR=$(MACRO_DIR))
+	$(call run-picture,scripts/picture.tcl,PICTURE_DEF=$(FINAL_DEF) PICTURE_OUT=$(abspath $(PICTURE_DIR))/sqf_routed.png PICTURE_MACRO_DIR=$(MACRO_DIR))
+	test -s $(PICTURE_DIR)/sqf_placed.png && test -s $(PICTURE_DIR)/sqf_routed.png
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(FINAL_GDS)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/sqf.gds
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/sqf.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/sqf.spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
+	for corner in slow fast; do \
+	    $(call run-layout-script,flow/write_views.tcl,VIEWS_DB=$(FINAL_ODB) VIEWS_SPEF=$(RESULTS)/6_final.spef \
+	        VIEWS_SDC=$(HANDOFF_DIR)/views.sdc VIEWS_CORNER=$$corner VIEWS_DIR=$(abspath $(HANDOFF_DIR)) \
+	        VIEWS_MACRO_DIR=$(MACRO_DIR)) > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	rm $(HANDOFF_DIR)/views.sdc
+	ls -l $(HANDOFF_DIR)
+
+# ============================================================================
 # Sign-off command, early checks
 # ============================================================================
 
@@ -170,10 +364,37 @@ $(RESULTS)/%.v: $(RESULTS)/%.def
 	$(call run-layout-script,flow/write_netlist.tcl,NETLIST_IN=$(RESULTS)/$*.odb NETLIST_OUT=$@)
 
 # ============================================================================
+# Protocol models, bench and sign-off
+# ============================================================================
+
+.PHONY: model bench signoff
+model:
+	bash formal/run_models.sh
+
+bench:
+	signoff run signoff/sqf.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# The block is rebuilt to GDS from the checked-out files. Every check runs,
+# and the target fails at the end if any of them failed.
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory gds handoff picture
+	status=0; \
+	signoff run signoff/sqf.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ============================================================================
 # Continuous integration: synthesis to global placement
 # ============================================================================
 
-.PHONY: ci-flow
+.PHONY: ci ci-flow
+ci:
+	status=0; \
+	signoff run signoff/sqf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci || status=1; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	exit $$status
+
 ci-flow: $(GLOBAL_DEF)
 	$(MAKE) --no-print-directory check-floorplan-global check-floorplan-bad equivalence-global early-global
 
@@ -183,4 +404,5 @@ ci-flow: $(GLOBAL_DEF)
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(CHECK_DIR) $(EQUIV_DIR) $(STAMPS) $(MACRO_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(CHECK_DIR) $(EQUIV_DIR) $(STAMPS) $(MACRO_DIR) \
+	       $(BUILD)/sim $(PICTURE_DIR) $(HANDOFF_DIR)

@@ -79,7 +79,42 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export FLOW_CHECKS_TCL       = $(FLOW_DIR)/flow_checks.tcl
+export FLOW_DIR_SQF          = $(FLOW_DIR)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
-export SKIP_REPORT_METRICS = 0
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk and the tree settings are set in the hooks. Timing is repaired
+# after the constraints are read again on the built tree, so the stock repair
+# of the step is skipped.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(REPO_DIR)/constraints/func.sdc
+
+# Hold is repaired with a margin at both corners, in ps.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
+
+# ASAP7 has no antenna rules, so the router's antenna repair has nothing to do.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# The SRAM release ships abstracts only, so the macros stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*
