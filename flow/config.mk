@@ -97,8 +97,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE          = $(REPO_DIR)/constraints/func.sdc
 
-# Hold is repaired with a margin at both corners, in ps.
-export HOLD_SLACK_MARGIN  = 10
+# Hold is repaired at both corners with a margin, in ps, on top of the 8 ps
+# hold uncertainty. It covers the change from global-route estimates to
+# extracted wires, because the repair after global routing is the last one.
+export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
 # ----------------------------------------------------------------------------

@@ -59,9 +59,11 @@ puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree
 
 # clk_core enters at the south-west corner. The trunk climbs the west channel,
 # clear of the SQ state pair, to the middle height and turns east to the core
-# centre, with a buffer every trunk_step microns at most.
+# centre, with a buffer every trunk_step microns at most. A repeater halfway
+# costs more in cell delay than it saves on the wide M6 and M7 wire, so up to
+# about 220 um the trunk has one buffer at each end.
 set trunk_cell [$db findMaster BUFx24_ASAP7_75t_SL]
-set trunk_step 110.0
+set trunk_step 220.0
 
 set port     [$block findBTerm clk_core]
 set port_net [$port getNet]
