@@ -171,6 +171,7 @@ module sqf
   sqf_config u_config (
     .clk                       (clk_cfg),
     .rst                       (cfg_reset),
+    .clk_core                  (clk_core),
     .test_mode                 (test_mode),
     .axi_awvalid               (axi_awvalid),
     .axi_awready               (axi_awready),
@@ -426,14 +427,13 @@ module sqf
   logic [SQE_W-1:0]             read_data;
   logic                         read_bank_known;
   logic                         read_bank_next;
-  logic                         select_first_valid;
-  logic [TAG_W-1:0]             select_first_tag;
-  logic                         select_second_valid;
-  logic [TAG_W-1:0]             select_second_tag;
   logic                         handshake_valid;
   logic [TAG_W-1:0]             handshake_tag;
-  logic                         offer_valid;
-  logic [TAG_W-1:0]             offer_tag;
+  logic                         handshake_purge;
+  logic                         main_dispatching;
+  logic                         main_dispatch_purge;
+  logic                         partner_dispatching;
+  logic                         partner_dispatch_purge;
   logic                         purge_handshake_valid;
   logic [TAG_W-1:0]             purge_handshake_tag;
   logic                         retire_valid;
@@ -442,6 +442,10 @@ module sqf
   // Completion
   logic                         completion_handshake_valid;
   logic [TAG_W-1:0]             completion_handshake_tag;
+  logic                         ended_a_valid;
+  logic [TAG_W-1:0]             ended_a_tag;
+  logic                         ended_b_valid;
+  logic [TAG_W-1:0]             ended_b_tag;
   logic [5:0]                   completion_free;
   logic [5:0]                   ready_free;
 
@@ -728,28 +732,29 @@ module sqf
     .tags_ready                 (tags_ready),
     .tag_take                   (tag_take),
     .tags_free                  (tags_free),
-    .end_a_valid                (end_a_valid),
-    .end_a_tag                  (end_a_tag),
-    .end_b_valid                (end_b_valid),
-    .end_b_tag                  (end_b_tag),
-    .select_first_valid         (select_first_valid),
-    .select_first_tag           (select_first_tag),
-    .select_second_valid        (select_second_valid),
-    .select_second_tag          (select_second_tag),
+    .ended_a_valid              (ended_a_valid),
+    .ended_a_tag                (ended_a_tag),
+    .ended_b_valid              (ended_b_valid),
+    .ended_b_tag                (ended_b_tag),
     .handshake_valid            (handshake_valid),
     .handshake_tag              (handshake_tag),
-    .purge_main_valid           (purge_main_valid),
-    .purge_main_tag             (purge_main_tag),
-    .purge_partner_valid        (purge_partner_valid),
-    .purge_partner_tag          (purge_partner_tag),
-    .offer_valid                (offer_valid),
-    .offer_tag                  (offer_tag),
-    .purge_handshake_valid      (purge_handshake_valid),
-    .purge_handshake_tag        (purge_handshake_tag),
+    .handshake_purge            (handshake_purge),
     .retire_valid               (retire_valid),
     .retire_tag                 (retire_tag),
     .completion_handshake_valid (completion_handshake_valid),
     .completion_handshake_tag   (completion_handshake_tag),
+    .purge_handshake_valid      (purge_handshake_valid),
+    .purge_handshake_tag        (purge_handshake_tag),
+    .offer_busy                 (be_purge_valid),
+    .offer_tag                  (be_purge_tag),
+    .purge_main_valid           (purge_main_valid),
+    .purge_main_tag             (purge_main_tag),
+    .main_dispatching           (main_dispatching),
+    .main_dispatch_purge        (main_dispatch_purge),
+    .purge_partner_valid        (purge_partner_valid),
+    .purge_partner_tag          (purge_partner_tag),
+    .partner_dispatching        (partner_dispatching),
+    .partner_dispatch_purge     (partner_dispatch_purge),
     .main_state                 (purge_main_state),
     .partner_state              (purge_partner_state),
     .purge_pending              (purge_pending)
@@ -907,14 +912,13 @@ module sqf
     .drop_partner          (drop_partner),
     .drop_partner_slot     (purge_partner_slot),
     .purge_pending         (purge_pending),
-    .select_first_valid    (select_first_valid),
-    .select_first_tag      (select_first_tag),
-    .select_second_valid   (select_second_valid),
-    .select_second_tag     (select_second_tag),
+    .main_dispatching      (main_dispatching),
+    .main_dispatch_purge   (main_dispatch_purge),
+    .partner_dispatching   (partner_dispatching),
+    .partner_dispatch_purge (partner_dispatch_purge),
     .handshake_valid       (handshake_valid),
     .handshake_tag         (handshake_tag),
-    .offer_valid           (offer_valid),
-    .offer_tag             (offer_tag),
+    .handshake_purge       (handshake_purge),
     .purge_handshake_valid (purge_handshake_valid),
     .purge_handshake_tag   (purge_handshake_tag),
     .retire_valid          (retire_valid),
@@ -948,7 +952,11 @@ module sqf
     .cpl_status      (cpl_status),
     .handshake_valid (completion_handshake_valid),
     .handshake_tag   (completion_handshake_tag),
-    .completion_free (completion_free)
+    .completion_free (completion_free),
+    .ended_a_valid   (ended_a_valid),
+    .ended_a_tag     (ended_a_tag),
+    .ended_b_valid   (ended_b_valid),
+    .ended_b_tag     (ended_b_tag)
   );
 
 endmodule

@@ -41,7 +41,13 @@ module sqf_completion
 
   output logic                 handshake_valid,
   output logic [TAG_W-1:0]     handshake_tag,
-  output logic [5:0]           completion_free
+  output logic [5:0]           completion_free,
+
+  // Intake endings for the tag states, one cycle after cycle 4
+  output logic                 ended_a_valid,
+  output logic [TAG_W-1:0]     ended_a_tag,
+  output logic                 ended_b_valid,
+  output logic [TAG_W-1:0]     ended_b_tag
 );
 
   localparam int LANES = 4;
@@ -88,6 +94,11 @@ module sqf_completion
     staged_b_code_q <= end_b_code;
     staged_sq_q     <= end_sq;
   end
+
+  assign ended_a_valid = staged_a_q;
+  assign ended_a_tag   = staged_a_tag_q;
+  assign ended_b_valid = staged_b_q;
+  assign ended_b_tag   = staged_b_tag_q;
 
   assign lane_valid   = {staged_b_q, staged_a_q, main_valid, partner_valid};
   assign lane_tag[0]  = partner_tag;

@@ -7,6 +7,7 @@ module sqf_config
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                clk_core,
   input  logic                                test_mode,
 
   // AXI4-Lite slave
@@ -115,12 +116,16 @@ module sqf_config
   end
 
   // The config registers see no edge while the divider is parked, so the
-  // core-domain reset holds every handshake output low until they are cleared.
-  assign axi_awready = write_ready & ~rst;
-  assign axi_wready  = write_ready & ~rst;
-  assign axi_bvalid  = write_response_valid & ~rst;
-  assign axi_arready = read_ready & ~rst;
-  assign axi_rvalid  = read_response_valid & ~rst;
+  // handshake outputs are copies on clk_core that the reset clears on its
+  // first edge. Each copy follows its config register one core edge later,
+  // before the master samples it at the next clk_cfg edge.
+  always_ff @(posedge clk_core) begin
+    axi_awready <= write_ready & ~rst;
+    axi_wready  <= write_ready & ~rst;
+    axi_bvalid  <= write_response_valid & ~rst;
+    axi_arready <= read_ready & ~rst;
+    axi_rvalid  <= read_response_valid & ~rst;
+  end
 
   // ---------------------------------------------------------------------------
   // Write decode

@@ -26,31 +26,32 @@ module sqf_context_table
   input  logic                 tag_take,
   output logic [9:0]           tags_free,
 
-  // State changes
-  input  logic                 end_a_valid,
-  input  logic [TAG_W-1:0]     end_a_tag,
-  input  logic                 end_b_valid,
-  input  logic [TAG_W-1:0]     end_b_tag,
-  input  logic                 select_first_valid,
-  input  logic [TAG_W-1:0]     select_first_tag,
-  input  logic                 select_second_valid,
-  input  logic [TAG_W-1:0]     select_second_tag,
+  // State changes, all from registers
+  input  logic                 ended_a_valid,
+  input  logic [TAG_W-1:0]     ended_a_tag,
+  input  logic                 ended_b_valid,
+  input  logic [TAG_W-1:0]     ended_b_tag,
   input  logic                 handshake_valid,
   input  logic [TAG_W-1:0]     handshake_tag,
-  input  logic                 purge_main_valid,
-  input  logic [TAG_W-1:0]     purge_main_tag,
-  input  logic                 purge_partner_valid,
-  input  logic [TAG_W-1:0]     purge_partner_tag,
-  input  logic                 offer_valid,
-  input  logic [TAG_W-1:0]     offer_tag,
-  input  logic                 purge_handshake_valid,
-  input  logic [TAG_W-1:0]     purge_handshake_tag,
+  input  logic                 handshake_purge,
   input  logic                 retire_valid,
   input  logic [TAG_W-1:0]     retire_tag,
   input  logic                 completion_handshake_valid,
   input  logic [TAG_W-1:0]     completion_handshake_tag,
+  input  logic                 purge_handshake_valid,
+  input  logic [TAG_W-1:0]     purge_handshake_tag,
+  input  logic                 offer_busy,
+  input  logic [TAG_W-1:0]     offer_tag,
 
-  // State reads
+  // Purge lanes
+  input  logic                 purge_main_valid,
+  input  logic [TAG_W-1:0]     purge_main_tag,
+  input  logic                 main_dispatching,
+  input  logic                 main_dispatch_purge,
+  input  logic                 purge_partner_valid,
+  input  logic [TAG_W-1:0]     purge_partner_tag,
+  input  logic                 partner_dispatching,
+  input  logic                 partner_dispatch_purge,
   output logic [2:0]           main_state,
   output logic [2:0]           partner_state,
   output logic [TAGS-1:0]      purge_pending
@@ -113,35 +114,84 @@ module sqf_context_table
   // Tag states
   // ===========================================================================
 
+  // The array holds FREE, STAGED, BACKEND, PURGE_PENDING and ENDED. A tag
+  // between its selection and its registered handshake stays STAGED here and
+  // is reported as DISPATCHING by dispatch, and a PURGE_PENDING tag in the
+  // purge offer register is the PURGE_OFFERED one.
   logic [2:0]      state_q [TAGS];
   logic [TAGS-1:0] freed;
+  logic [TAGS-1:0] offered;
+  logic [TAGS-1:0] retire_hit;
 
-  // The free events are the only ways into FREE, and they set the tag's
-  // available bit on the same edge.
-  always_comb begin
-    for (int i = 0; i < TAGS; i++) begin
-      freed[i] = (retire_valid && retire_tag == TAG_W'(i)
-                  && (state_q[i] == TAG_BACKEND || state_q[i] == TAG_PURGE_PENDING))
-              || (completion_handshake_valid && completion_handshake_tag == TAG_W'(i))
-              || (purge_handshake_valid && purge_handshake_tag == TAG_W'(i));
-    end
-  end
-
-  // A purge lane's new state follows from the state that it reads
-  function automatic logic [2:0] purged_state(input logic [2:0] state);
-    case (state)
-      TAG_STAGED:      return TAG_ENDED;
-      TAG_DISPATCHING: return TAG_DISPATCH_PURGE;
-      TAG_BACKEND:     return TAG_PURGE_PENDING;
-      default:         return state;
-    endcase
+  function automatic logic [TAGS-1:0] decode(input logic on, input logic [TAG_W-1:0] tag);
+    return TAGS'(on) << tag;
   endfunction
 
+  // Lane states
+  function automatic logic [2:0] lane_state(input logic [2:0] stored,
+                                            input logic dispatching, input logic dispatch_purge,
+                                            input logic ending);
+    logic [2:0] state;
+    state = stored;
+    if (dispatching) begin
+      state = dispatch_purge ? TAG_DISPATCH_PURGE : TAG_DISPATCHING;
+    end else if (ending) begin
+      state = TAG_ENDED;
+    end
+    return state;
+  endfunction
+
+  // Endings still in the completion staging register are ENDED already
+  function automatic logic ending_now(input logic [TAG_W-1:0] tag,
+                                      input logic a_on, input logic [TAG_W-1:0] a_at,
+                                      input logic b_on, input logic [TAG_W-1:0] b_at);
+    return (a_on && a_at == tag) || (b_on && b_at == tag);
+  endfunction
+
+  assign main_state    = lane_state(state_q[purge_main_tag], main_dispatching, main_dispatch_purge,
+                                    ending_now(purge_main_tag, ended_a_valid, ended_a_tag,
+                                               ended_b_valid, ended_b_tag));
+  assign partner_state = lane_state(state_q[purge_partner_tag], partner_dispatching, partner_dispatch_purge,
+                                    ending_now(purge_partner_tag, ended_a_valid, ended_a_tag,
+                                               ended_b_valid, ended_b_tag));
+
+  // Lane actions
+  logic       main_write;
+  logic       partner_write;
   logic [2:0] main_next;
   logic [2:0] partner_next;
 
-  assign main_next    = purged_state(main_state);
-  assign partner_next = purged_state(partner_state);
+  assign main_write    = purge_main_valid && (main_state == TAG_STAGED || main_state == TAG_BACKEND);
+  assign partner_write = purge_partner_valid && (partner_state == TAG_STAGED || partner_state == TAG_BACKEND);
+  assign main_next     = main_state == TAG_STAGED ? TAG_ENDED : TAG_PURGE_PENDING;
+  assign partner_next  = partner_state == TAG_STAGED ? TAG_ENDED : TAG_PURGE_PENDING;
+
+  // Frees
+  assign offered = decode(offer_busy, offer_tag) | decode(purge_handshake_valid, purge_handshake_tag);
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      retire_hit[i] = retire_valid && retire_tag == TAG_W'(i) && !offered[i]
+                   && (state_q[i] == TAG_BACKEND || state_q[i] == TAG_PURGE_PENDING);
+    end
+  end
+
+  assign freed = retire_hit
+               | decode(completion_handshake_valid, completion_handshake_tag)
+               | decode(purge_handshake_valid, purge_handshake_tag);
+
+  // Array
+  logic [TAGS-1:0] bind_hit;
+  logic [TAGS-1:0] handshake_hit;
+  logic [TAGS-1:0] main_hit;
+  logic [TAGS-1:0] partner_hit;
+  logic [TAGS-1:0] ended_hit;
+
+  assign bind_hit      = decode(tag_take, tag_next);
+  assign handshake_hit = decode(handshake_valid, handshake_tag);
+  assign main_hit      = decode(main_write, purge_main_tag);
+  assign partner_hit   = decode(partner_write, purge_partner_tag);
+  assign ended_hit     = decode(ended_a_valid, ended_a_tag) | decode(ended_b_valid, ended_b_tag);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,48 +200,26 @@ module sqf_context_table
       end
     end else begin
       for (int i = 0; i < TAGS; i++) begin
-        logic [TAG_W-1:0] tag;
-        logic [2:0]       now;
-        logic [2:0]       next;
-        logic             main_hit;
-        logic             partner_hit;
-
-        tag         = TAG_W'(i);
-        now         = state_q[i];
-        next        = now;
-        main_hit    = purge_main_valid && purge_main_tag == tag;
-        partner_hit = purge_partner_valid && purge_partner_tag == tag;
-
         if (freed[i]) begin
-          next = TAG_FREE;
-        end else if (offer_valid && offer_tag == tag) begin
-          next = TAG_PURGE_OFFERED;
-        end else if (handshake_valid && handshake_tag == tag) begin
-          next = (now == TAG_DISPATCH_PURGE || main_hit || partner_hit) ? TAG_PURGE_PENDING : TAG_BACKEND;
-        end else if (main_hit) begin
-          next = main_next;
-        end else if (partner_hit) begin
-          next = partner_next;
-        end else if ((end_a_valid && end_a_tag == tag) || (end_b_valid && end_b_tag == tag)) begin
-          next = TAG_ENDED;
-        end else if ((select_first_valid && select_first_tag == tag)
-                  || (select_second_valid && select_second_tag == tag)) begin
-          next = TAG_DISPATCHING;
-        end else if (tag_take && tag_next == tag) begin
-          next = TAG_STAGED;
+          state_q[i] <= TAG_FREE;
+        end else if (handshake_hit[i]) begin
+          state_q[i] <= handshake_purge ? TAG_PURGE_PENDING : TAG_BACKEND;
+        end else if (main_hit[i]) begin
+          state_q[i] <= main_next;
+        end else if (partner_hit[i]) begin
+          state_q[i] <= partner_next;
+        end else if (ended_hit[i]) begin
+          state_q[i] <= TAG_ENDED;
+        end else if (bind_hit[i]) begin
+          state_q[i] <= TAG_STAGED;
         end
-
-        state_q[i] <= next;
       end
     end
   end
 
-  assign main_state    = state_q[purge_main_tag];
-  assign partner_state = state_q[purge_partner_tag];
-
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      purge_pending[i] = state_q[i] == TAG_PURGE_PENDING;
+      purge_pending[i] = state_q[i] == TAG_PURGE_PENDING && !offered[i];
     end
   end
 
@@ -296,23 +324,15 @@ module sqf_context_table
   // Count of free tags
   // ===========================================================================
 
-  // Retires are counted a cycle late, from the state they left behind, to keep
-  // the state lookup off the retire port.
-  logic             retire_q;
-  logic [TAG_W-1:0] retire_tag_q;
-  logic             retire_freed;
+  logic retire_freed;
 
-  assign retire_freed = retire_q && state_q[retire_tag_q] == TAG_FREE;
+  assign retire_freed = |retire_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire_q     <= 1'b0;
-      retire_tag_q <= '0;
-      tags_free    <= 10'(TAGS);
+      tags_free <= 10'(TAGS);
     end else begin
-      retire_q     <= retire_valid;
-      retire_tag_q <= retire_tag;
-      tags_free    <= tags_free
+      tags_free <= tags_free
                     + 10'(retire_freed)
                     + 10'(completion_handshake_valid)
                     + 10'(purge_handshake_valid)

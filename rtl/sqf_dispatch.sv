@@ -80,16 +80,15 @@ module sqf_dispatch
   input  logic                 drop_partner,
   input  logic [SLOT_W-1:0]    drop_partner_slot,
   input  logic [TAGS-1:0]      purge_pending,
+  output logic                 main_dispatching,
+  output logic                 main_dispatch_purge,
+  output logic                 partner_dispatching,
+  output logic                 partner_dispatch_purge,
 
   // Tag state changes
-  output logic                 select_first_valid,
-  output logic [TAG_W-1:0]     select_first_tag,
-  output logic                 select_second_valid,
-  output logic [TAG_W-1:0]     select_second_tag,
   output logic                 handshake_valid,
   output logic [TAG_W-1:0]     handshake_tag,
-  output logic                 offer_valid,
-  output logic [TAG_W-1:0]     offer_tag,
+  output logic                 handshake_purge,
   output logic                 purge_handshake_valid,
   output logic [TAG_W-1:0]     purge_handshake_tag,
   output logic                 retire_valid,
@@ -170,11 +169,6 @@ module sqf_dispatch
 
   assign read_valid = fire;
   assign read_slot  = head_slot;
-
-  assign select_first_valid  = fire && !second_due_q;
-  assign select_first_tag    = head_tag;
-  assign select_second_valid = fire && head_pair;
-  assign select_second_tag   = after_tag;
 
   // ---------------------------------------------------------------------------
   // Queue update
@@ -334,6 +328,73 @@ module sqf_dispatch
   end
 
   // ===========================================================================
+  // Commands between selection and the back end
+  // ===========================================================================
+
+  // A pair's second half waiting at the head, the staging read, the output
+  // register and the registered handshake hold DISPATCHING tags. Each keeps
+  // a flag for DISPATCH_PURGE, which moves with the tag.
+  logic second_purge_q;
+  logic stage_purge_q;
+  logic output_purge_q;
+  logic handshake_purge_q;
+  logic second_purge;
+  logic stage_purge;
+  logic output_purge;
+
+  function automatic logic lane_hit(input logic [TAG_W-1:0] tag,
+                                    input logic main_on, input logic [TAG_W-1:0] main_at,
+                                    input logic partner_on, input logic [TAG_W-1:0] partner_at);
+    return (main_on && main_at == tag) || (partner_on && partner_at == tag);
+  endfunction
+
+  assign second_purge    = second_purge_q
+                        || lane_hit(head_tag, purge_main_valid, purge_main_tag, purge_partner_valid, purge_partner_tag);
+  assign stage_purge     = stage_purge_q
+                        || lane_hit(s_tag_q, purge_main_valid, purge_main_tag, purge_partner_valid, purge_partner_tag);
+  assign output_purge    = output_purge_q
+                        || lane_hit(be_cmd_tag, purge_main_valid, purge_main_tag, purge_partner_valid, purge_partner_tag);
+  assign handshake_purge = handshake_purge_q
+                        || lane_hit(handshake_tag, purge_main_valid, purge_main_tag, purge_partner_valid, purge_partner_tag);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_purge_q    <= 1'b0;
+      stage_purge_q     <= 1'b0;
+      output_purge_q    <= 1'b0;
+      handshake_purge_q <= 1'b0;
+    end else begin
+      second_purge_q    <= !fire && second_due_q && second_purge;
+      stage_purge_q     <= fire ? second_due_q && second_purge : s_valid_q && stage_purge;
+      output_purge_q    <= move ? stage_purge : be_cmd_valid && output_purge;
+      handshake_purge_q <= be_cmd_valid && output_purge;
+    end
+  end
+
+  // Lookups by the purge lanes
+  function automatic logic [1:0] in_dispatch(input logic [TAG_W-1:0] tag,
+                                             input logic second_on, input logic [TAG_W-1:0] second_at,
+                                             input logic second_flag,
+                                             input logic stage_on, input logic [TAG_W-1:0] stage_at,
+                                             input logic stage_flag,
+                                             input logic output_on, input logic [TAG_W-1:0] output_at,
+                                             input logic output_flag,
+                                             input logic handshake_on, input logic [TAG_W-1:0] handshake_at,
+                                             input logic handshake_flag);
+    logic [3:0] found;
+    found = {second_on && second_at == tag, stage_on && stage_at == tag,
+             output_on && output_at == tag, handshake_on && handshake_at == tag};
+    return {|found, |(found & {second_flag, stage_flag, output_flag, handshake_flag})};
+  endfunction
+
+  assign {main_dispatching, main_dispatch_purge} =
+    in_dispatch(purge_main_tag, second_due_q, head_tag, second_purge_q, s_valid_q, s_tag_q, stage_purge_q,
+                be_cmd_valid, be_cmd_tag, output_purge_q, handshake_valid, handshake_tag, handshake_purge_q);
+  assign {partner_dispatching, partner_dispatch_purge} =
+    in_dispatch(purge_partner_tag, second_due_q, head_tag, second_purge_q, s_valid_q, s_tag_q, stage_purge_q,
+                be_cmd_valid, be_cmd_tag, output_purge_q, handshake_valid, handshake_tag, handshake_purge_q);
+
+  // ===========================================================================
   // Retires
   // ===========================================================================
 
@@ -385,6 +446,8 @@ module sqf_dispatch
   // A match on a command in the back end goes straight to the port when
   // nothing is pending, so that its request shows two cycles after the match.
   logic             offer_free;
+  logic             offer_valid;
+  logic [TAG_W-1:0] offer_tag;
   logic             bypass_main;
   logic             bypass_partner;
   logic [TAG_W-1:0] candidate_tag;
@@ -407,7 +470,11 @@ module sqf_dispatch
     end
   end
 
-  assign offer_valid = offer_free && candidate && !(retire_valid && retire_tag == candidate_tag);
+  // A retire on the port in this cycle, or registered in it, cancels the
+  // purge before it is offered.
+  assign offer_valid = offer_free && candidate
+                    && !(be_retire_valid && be_retire_tag == candidate_tag)
+                    && !(retire_valid && retire_tag == candidate_tag);
   assign offer_tag   = candidate_tag;
 
   always_ff @(posedge clk) begin

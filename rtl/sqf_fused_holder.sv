@@ -118,7 +118,7 @@ module sqf_fused_holder
   always_comb begin
     for (int i = 0; i < HALVES; i++) begin
       query_hit[i]   = owned_q[i] && sq_q[i] == credit_query_sq;
-      issue_hit[i]   = owned_q[i] && sq_q[i] == fetch_issue_sq;
+      issue_hit[i]   = fetch_issue && owned_q[i] && sq_q[i] == fetch_issue_sq;
       decided_hit[i] = owned_q[i] && sq_q[i] == decided_sq;
       taken_hit[i]   = owned_q[i] && sq_q[i] == second_half_fetch_sq;
     end

@@ -125,11 +125,11 @@ module sqf_purge
         purge_busy        <= 1'b1;
         purge_scan_done   <= 1'b0;
         purge_done        <= 1'b0;
+        fence_armed       <= 1'b1;
         lead_q            <= '0;
         parity_q          <= 1'b1;
         outstanding_q     <= early_fetches;
       end else if (purge_busy) begin
-        fence_armed <= 1'b1;
         if (lead_q != 2'd3) begin
           lead_q <= lead_q + 2'd1;
         end
