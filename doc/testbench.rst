@@ -1,0 +1,266 @@
+.. ============================================================================
+.. testbench.rst          self-checking top-level testbench of sqf
+.. ============================================================================
+
+===================
+sqf testbench
+===================
+
+1. Design
+=========
+
+The testbench ``sqf_tb`` drives every port of ``sqf`` and checks every output
+against the reference model ``sqf_model_pkg`` (``model/sqf_model.sv``), which
+is written from the specification and the interface description. The model
+predicts the outcome of every SQE (dispatched to the back end, or completed in
+the block with a given status), the cycle of every uncontended dispatch, the
+back-to-back dispatch of fused pairs, and the cycle of every drop and purge
+request of a context scan. The bench is built from the parts listed below.
+
+=====================  ==========================================  =========================
+Part                   Function                                    File
+=====================  ==========================================  =========================
+Reference model        outcomes, lock table, fence and scan        ``model/sqf_model.sv``
+                       timing, tag ownership, fetch rules
+Host                   submission rings in host memory, doorbell   ``tb/sqf_tb_pkg.sv``
+                       queue, DMA engine with a latency drawn per
+                       request and SQEs returned in request order
+Back end               follows interface section 2.3, retires      ``tb/sqf_tb_pkg.sv``
+                       after a drawn delay or on command, takes
+                       purges, ignores purges of tags it lost
+Top                    clocks, resets, port agents, AXI4-Lite      ``tb/sqf_tb.sv``
+                       master on ``cfg_phase``, doorbell driver
+                       on ``clk_db``, scoreboard calls
+Runs                   directed and random sequences               ``tb/sqf_tb_tests.svh``
+=====================  ==========================================  =========================
+
+``clk_core`` takes its period from ``+period_ns``. ``clk_db`` runs at 2.0 ns
+with a phase of 0.377 ns, so the two clocks drift through every phase. Outputs
+are sampled just before each rising edge and inputs change a quarter period
+after it, so a zero-delay clock tree in a netlist sees stable inputs. The AXI4-
+Lite master samples and drives only at core edges that end a cycle with
+``cfg_phase`` high. Random choices come from the bench's own generator seeded
+by ``+seed``, so a run repeats exactly in either simulator.
+
+1.1 Cycle numbering
+-------------------
+
+Cycle 0 of a command is the cycle that ends with its accepting edge, and cycle
+N ends with the Nth edge after it. Absolute labels in the purge table are read
+the same way: E0 is the edge that takes the ``PURGE_CONTROL`` write, T0 = E0 + 1
+and S = T0 + 4, and the event of cycle X is sampled at edge X. A plain command
+is offered at edge k + 7 after acceptance at edge k, a scan drop or purge
+request of tag (bank, a) is sampled at edge S + 2a + 3 (bank 1 one edge later
+when bank 0 also matched), and the fence takes every SQE accepted at E0 or
+later.
+
+1.2 Resets
+----------
+
+A reset pin changes between edges. If it falls after edge f, the domain is in
+reset from cycle f + 3, and every valid and ready output of that domain must be
+low at edges f + 4 up to r + 2, where the pin rose after edge r. The doorbell
+domain uses the same windows in ``clk_db`` edges for both resets, because
+either reset clears the doorbell FIFO. The first two ``clk_cfg`` edges after a
+core reset must show every AXI ready and valid low. Outputs are not judged
+before edge 4 of the first reset, so a netlist may start from any state.
+
+2. Runs
+=======
+
+Each run is selected with ``+test=NAME``. The runs are listed below.
+
+============  =======  =====================================================
+Run           Cycles   Sequence
+============  =======  =====================================================
+workload      12,100   16 SQs, weight 32, doorbells of 16 SQEs, DMA latency
+                       200 to 400 cycles, back end always ready
+purge         8,700    every tag in use by 496 commands in the back end, a
+                       locked pair and 14 held commands, then a namespace
+                       reset; a namespace reset and an abort in traffic
+fused         15,000   pairs in one fetch and split over fetches, commands
+                       1 to 3 cycles after a grant, writes from 6 cycles
+                       before to 5 after a release, two pairs waiting on one
+                       lock, 24 commands held on one lock, missing halves,
+                       ``RANGE_LOCKS`` + 3 aborts of a locked pair before
+                       dispatch
+reservation   3,200    every type with holder, registrant and other hosts,
+                       ten opcodes, pairs with a conflict on either half,
+                       invalid NSIDs, 48 conflicts while ``cpl_ready`` is
+                       held low for 600 cycles
+abort         13,100   aborts of each half in the holder, in the host DMA,
+                       in the check pipeline, in the ready queue, in the
+                       ``be_cmd_`` output register and in the back end;
+                       retires racing a pending and an offered purge;
+                       fence and reservation conflict on one command
+reset         6,700    doorbell reset alone in traffic, core reset alone in
+                       traffic with locks held, a first half waiting and a
+                       scan running, an AXI read and write, a doorbell and
+                       an SQE offered through each reset, pairs and an
+                       abort after it
+doorbell      4,300    one doorbell per SQE on rings of 8 to 32 entries with
+                       weights 0, 1, 4 and 255, doorbells to SQs never
+                       created, deleted and recreated, tails beyond the ring
+axi           3,300    every register, reserved bits, reset values, SLVERR,
+                       a write and a read at once, SQ create, read and
+                       delete, window rewrites after a command, purge start
+                       while busy
+weight1       9,100    16 SQs of weight 1
+holder        10,000   24 SQs each starting on a pair while every lock is
+                       held in the back end, DMA latency 300 to 450 cycles
+fence         7,000    namespace reset with its SQEs held in the host DMA
+                       through the scan, aborts among reused tags, aborts
+                       while pairs cross a hesitant ``be_cmd_``
+random        12,000   12 random SQs, random opcodes, pairs, missing halves,
+                       invalid NSIDs, reservations, port stalls, aborts and
+                       namespace resets
+============  =======  =====================================================
+
+Every run ends by draining the block and fails if a command never ends, a
+rung ring entry is never fetched, or the watchdog (``+cycles``, 40,000 by
+default) expires. A run prints ``BENCH PASS`` as its last line only when every
+check passed, and ``BENCH FAIL`` with the first mismatch otherwise.
+
+3. Checks
+=========
+
+The checks below are made in every run.
+
+=============================  ================================================
+Check                          Rule
+=============================  ================================================
+Outcome                        each SQE is dispatched or completed with the
+                               status the model allows, exactly once
+Dispatch data                  ``be_cmd_data`` equals the SQE as fetched,
+                               ``be_cmd_sq`` its queue
+Uncontended dispatch           offered at edge k + 7 when ``be_cmd_ready`` was
+                               high since edge k + 1 and no other command is
+                               offered at k + 7, never earlier
+Fused pair                     first half at edge k + 7 after its second
+                               half's acceptance, second half in the cycle
+                               after the first half's handshake, nothing in
+                               between, never one half alone
+Interlock                      a command decided after a grant that overlaps
+                               the lock is offered only after both halves
+                               retired, no two overlapping pairs are in the
+                               back end together, and commands held on one
+                               lock leave oldest first
+Tags                           a tag is offered only when free, and a tag
+                               whose purge was offered is not reused before
+                               the purge handshake
+Purge requests                 only for matched commands or their partners,
+                               after their ``be_cmd_`` handshake, never after
+                               a retire, at S + 2a + 3 for a command in the
+                               back end when the purge port is free
+Scan drops                     at S + 2a + 3 for a tag that no other command
+                               holds, never before S + 3, never for a command
+                               that the scan found staged and later dispatched
+Fetch                          address base + 64 x head, host of the SQ, count
+                               from 1 to the weight within the rung entries
+                               and the ring end, at least the count the
+                               settled doorbells allow, only created SQs
+Fetch credit                   tags in use plus SQEs in flight plus one per
+                               waiting first half at most 512, at most 16 SQs
+                               with SQEs in flight or a first half waiting
+Purge status                   busy until done, scan done not before S + 512,
+                               done only after every SQE fetched before the
+                               purge arrived
+Handshakes                     every valid output holds its payload until
+                               taken, ``be_retire_ready`` high out of reset
+Resets                         section 1.2, no control output unknown after
+                               reset
+=============================  ================================================
+
+4. Figures
+==========
+
+The figures printed as ``FIGURE`` lines are listed below.
+
+==============================  =========  =====================================
+Figure                          Run        Definition
+==============================  =========  =====================================
+``burst_sqe_per_kcycle``        workload   SQEs accepted per 1000 cycles in a
+                                           4,000-cycle window that starts 300
+                                           cycles after the 400th acceptance
+``dispatch_latency_cycles``     workload   largest acceptance-to-offer latency
+                                           of uncontended dispatches (the run
+                                           fails if fewer than 1000 are seen)
+``purge_sqe_per_kcycle``        purge      SQEs accepted per 1000 cycles among
+                                           the 512 acceptances whose context
+                                           write falls in the scan (edges
+                                           S - 1 to S + 510)
+``purge_scan_cycles``           purge      edges from the ``PURGE_CONTROL``
+                                           write to the read that shows scan
+                                           done, the larger of the two scans
+``weight1_sqe_per_kcycle``      weight1    SQEs accepted per 1000 cycles in a
+                                           2,000-cycle window
+==============================  =========  =====================================
+
+The purge run fails if fewer than 498 purge and drop cycles of the full scan
+were checked exactly, so the timing check cannot pass by being skipped.
+
+5. Review coverage
+==================
+
+The cases of the design review are covered as listed below.
+
+====  ===========  =============================================================
+ID    Run          Check
+====  ===========  =============================================================
+R1    reset        ``db_ready`` low through each reset, more than 16 doorbells
+                   before each reset, so a replayed entry fetches an entry
+                   never rung; first doorbell after each reset applied or, for
+                   a disabled SQ, never fetched
+R2    abort        command and pair aborted in the output register with
+                   ``be_cmd_ready`` low: sent, then purged, purge never first;
+                   retire of a pending purge cancels it; retire of an offered
+                   purge frees the tag only at the purge handshake
+R3    abort        abort of each half in the holder, in the host DMA, in the
+                   pipeline and in the back end; reservation run: conflict on
+                   each half; fused run: missing second half
+R4    fused        writes accepted 6 cycles before to 5 after a release all
+                   dispatch; two pairs waiting on one lock never both in the
+                   back end
+R5    fused        ``RANGE_LOCKS`` + 3 aborts of a locked pair in the ready
+                   queue, each followed by an overlapping write that must
+                   dispatch
+R6    holder       24 SQs start on pairs with every lock held and DMA latency
+                   up to 450 cycles; every SQE must end
+R7    workload     full rate with DMA latency up to 400 cycles
+R8    doorbell     one doorbell per SQE, so doorbells and fetches of one SQ
+                   meet; every head and tail checked through fetch addresses
+                   and ``SQ_STATUS``; weight1 prints its rate
+R12   reset        AXI read and write offered through a core reset and taken
+                   at the third config edge or earlier; no unknown output
+S1    holder       more SQs than first-half entries, every one starting on a
+                   pair
+S2    fence        abort of a waiting first half after pairs retired and their
+                   tags were reused; abort of one half of a pair among
+                   unrelated commands; any purge of an unmatched command fails
+S3    fence        aborts while pairs cross a hesitant ``be_cmd_``; the pair
+                   check fails a compare sent without its write
+S4    fence        namespace reset with its SQEs held in the host DMA for 150
+                   cycles past the scan; done must wait and the SQEs end with
+                   0x07
+S5    reset        SQ enables read 0 after a core reset and doorbells to them
+                   are never fetched; doorbell run: doorbells to SQs never
+                   created or deleted
+S6    reset        AXI readies and valids low through the core reset and the
+                   first two config edges after it
+====  ===========  =============================================================
+
+6. Readings of the specification
+================================
+
+The bench takes the readings below where the specification leaves a choice.
+
+* A first half in conflict with a reservation, with its second half also in
+  conflict, ends with 0x83 like its second half.
+* A pair of which both halves match a namespace reset ends with 0x07 for at
+  least one half and 0x05 or 0x07 for the other, because the scan takes the
+  partner with 0x05.
+* A waiting first half may be ended by a fence armed before its pair is
+  judged, so its drop is not held to the scan cycle.
+* A second half with no first half waiting that also matches the fence may end
+  with either 0x06 or 0x07.
+* A doorbell whose tail equals the ring size is beyond the ring.

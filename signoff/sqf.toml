@@ -1,0 +1,49 @@
+# ============================================================================
+# sqf.toml               sign-off configuration of the sqf block
+# ============================================================================
+
+include = "signoff/sqf.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/sqf/base/1_2_yosys.v"
+def   = "build/flow/results/asap7/sqf/base/6_final.def"
+gds   = "build/flow/results/asap7/sqf/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros of the release, built from the kit by scripts/make_macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "build/macros/lef/fakeram_256x64.lef"
+lib   = { slow = "build/macros/lib/fakeram_256x64.lib", typical = "build/macros/lib/fakeram_256x64.lib", fast = "build/macros/lib/fakeram_256x64.lib" }
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+lef   = "build/macros/lef/fakeram7_64x256.lef"
+lib   = { slow = "build/macros/lib/fakeram7_64x256.lib", typical = "build/macros/lib/fakeram7_64x256.lib", fast = "build/macros/lib/fakeram7_64x256.lib" }
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added in the layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"

@@ -1,0 +1,1529 @@
+// ============================================================================
+// sqf_tb_tests.svh       directed and random runs of the sqf testbench
+// ============================================================================
+
+  // ===========================================================================
+  // Waiting tasks
+  // ===========================================================================
+
+  task automatic wait_accepted(sqf_command command, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!command.accepted) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %s never accepted", what, command.name()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_dispatched(sqf_command command, int limit, string what);
+    int waited;
+    waited = 0;
+    while (command.dispatch_edge < 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %s never dispatched", what, command.name()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_resolved(sqf_command command, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!command.resolved) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %s never ended", what, command.name()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_completion(sqf_command command, logic [7:0] status, string what);
+    wait_resolved(command, 3000, what);
+    if (command.cpl_edge < 0 || command.cpl_status != status)
+      fail($sformatf("%s: %s ended with %s, expected status %02h", what, command.name(),
+                     command.cpl_edge < 0 ? "dispatch" : $sformatf("%02h", command.cpl_status), status));
+  endtask
+
+  task automatic expect_dispatch(sqf_command command, string what);
+    wait_dispatched(command, 3000, what);
+  endtask
+
+  // Keep the rings of a group of SQs filled until a given edge
+  task automatic feed(int first_sq, int sq_count, int chunk, longint stop_edge, int nsid_low, int nsid_high);
+    while (core_edge < stop_edge && !failed) begin
+      for (int s = 0; s < sq_count; s++) begin
+        int sq;
+        sq = first_sq + s;
+        if (host.created[sq] && host.space(sq) >= chunk) begin
+          for (int i = 0; i < chunk; i++) begin
+            int opcode;
+            int pick;
+            pick = random.range(0, 9);
+            opcode = (pick < 4) ? 8'h02 : (pick < 8) ? 8'h01 : (pick == 8) ? 8'h0C : 8'h00;
+            void'(submit(sq, opcode, 0, random.range(nsid_low, nsid_high), longint'(random.range(0, 1 << 20)) * 8, random.range(0, 31)));
+          end
+          ring(sq);
+        end
+      end
+      wait_cycles(4);
+    end
+  endtask
+
+  task automatic finish_traffic(string what);
+    drain(6000, what);
+    check_rings_empty(what);
+  endtask
+
+  // ===========================================================================
+  // 1. Sustained workload
+  // ===========================================================================
+
+  task automatic test_workload();
+    longint stop_edge;
+    start_block();
+    host.latency_min   = 200;
+    host.latency_max   = 400;
+    backend.retire_min = 8;
+    backend.retire_max = 40;
+    for (int s = 0; s < 16; s++)
+      create_sq(16 * s + 3, ring_base(16 * s + 3), 256, 32, s % 8);
+
+    stop_edge = core_edge + 7000;
+    for (int s = 0; s < 16; s++) begin
+      automatic int sq = 16 * s + 3;
+      fork
+        feed(sq, 1, 16, stop_edge, 1, 32);
+      join_none
+    end
+    while (accepted_total < 400)
+      wait_cycles(1);
+    window_start = core_edge + 300;
+    window_end   = window_start + 4000;
+    while (core_edge < stop_edge)
+      wait_cycles(16);
+    finish_traffic("workload");
+    if (window_end < 0 || core_edge < window_end)
+      fail("workload window not covered");
+    if (model.uncontended_count < 1000)
+      fail($sformatf("only %0d uncontended dispatches measured", model.uncontended_count));
+    $display("FIGURE burst_sqe_per_kcycle %0d", window_accepts * 1000 / (window_end - window_start));
+    $display("FIGURE dispatch_latency_cycles %0d", model.max_uncontended_latency);
+    $display("workload: %0d SQEs accepted, %0d uncontended dispatches, %0d contended",
+             accepted_total, model.uncontended_count, model.contended_count);
+  endtask
+
+  // ===========================================================================
+  // 9. Walker-limited rate with weight 1
+  // ===========================================================================
+
+  task automatic test_weight1();
+    longint stop_edge;
+    start_block();
+    host.latency_min   = 100;
+    host.latency_max   = 200;
+    backend.retire_min = 8;
+    backend.retire_max = 40;
+    for (int s = 0; s < 16; s++)
+      create_sq(16 * s + 5, ring_base(16 * s + 5), 128, 1, s % 8);
+    stop_edge = core_edge + 4000;
+    for (int s = 0; s < 16; s++) begin
+      automatic int sq = 16 * s + 5;
+      fork
+        feed(sq, 1, 8, stop_edge, 1, 32);
+      join_none
+    end
+    while (accepted_total < 200)
+      wait_cycles(1);
+    window_start = core_edge + 200;
+    window_end   = window_start + 2000;
+    while (core_edge < stop_edge)
+      wait_cycles(16);
+    finish_traffic("weight1");
+    $display("FIGURE weight1_sqe_per_kcycle %0d", window_accepts * 1000 / (window_end - window_start));
+  endtask
+
+  // ===========================================================================
+  // 2. Purge scan timing and rate
+  // ===========================================================================
+
+  task automatic test_purge();
+    sqf_command first;
+    sqf_command second;
+    sqf_command held [$];
+    sqf_command marker;
+    longint scan_done_edge;
+    longint done_edge;
+    longint scan_cycles_full;
+    longint scan_cycles_traffic;
+    longint stop_edge;
+    int     checks_before;
+
+    start_block();
+    host.latency_min = 30;
+    host.latency_max = 60;
+    for (int sq = 1; sq <= 12; sq++)
+      create_sq(sq, ring_base(sq), 256, 32, sq % 8);
+
+    // Every tag in use: 496 commands in the back end, a locked pair and 14
+    // commands held on its lock, all in namespace 1
+    backend.manual_retire = 1'b1;
+    for (int sq = 1; sq <= 8; sq++) begin
+      for (int i = 0; i < 62; i++)
+        void'(submit(sq, 8'h01, 0, 1, 64'h10_0000 + 64 * longint'(sq * 62 + i), 7));
+      ring(sq);
+    end
+    while (backend.accepted < 496 && !failed) begin
+      wait_cycles(1);
+      if (core_edge > 20000)
+        fail("purge: back end never filled");
+    end
+    first  = submit(9, 8'h05, 1, 1, 64'h1000, 15);
+    second = submit(9, 8'h01, 2, 1, 64'h1000, 15);
+    ring(9);
+    expect_dispatch(second, "purge setup pair");
+    for (int i = 0; i < 14; i++)
+      held.push_back(submit(10, 8'h01, 0, 1, 64'h1000 + i, 0));
+    ring(10);
+    foreach (held[i])
+      wait_accepted(held[i], 2000, "purge setup held");
+    wait_cycles(20);
+    foreach (held[i])
+      if (held[i].first_valid_edge >= 0)
+        fail("purge setup: a command overlapping a granted lock was dispatched");
+
+    checks_before = model.exact_scan_checks;
+    purge_run(PURGE_NS_RESET, 0, 0, 1, scan_done_edge, done_edge);
+    scan_cycles_full = scan_done_edge - purge_write_edge;
+    drain(3000, "purge of all tags");
+    if (model.exact_scan_checks - checks_before < 498)
+      fail($sformatf("purge of all tags: only %0d purge and drop cycles checked", model.exact_scan_checks - checks_before));
+    $display("purge: full scan, %0d cycles checked exactly", model.exact_scan_checks - checks_before);
+
+    // Scan in sustained traffic, then an abort of one command in the back end
+    backend.manual_retire = 1'b0;
+    backend.retire_min    = 20;
+    backend.retire_max    = 60;
+    stop_edge = core_edge + 4000;
+    fork
+      feed(1, 8, 16, stop_edge, 2, 5);
+    join_none
+    wait_cycles(600);
+    measure_purge_window = 1'b1;
+    checks_before = model.exact_scan_checks;
+    purge_run(PURGE_NS_RESET, 0, 0, 3, scan_done_edge, done_edge);
+    scan_cycles_traffic = scan_done_edge - purge_write_edge;
+    measure_purge_window = 1'b0;
+    $display("FIGURE purge_sqe_per_kcycle %0d", window_accepts * 1000 / (window_end - window_start));
+    $display("FIGURE purge_scan_cycles %0d", scan_cycles_traffic > scan_cycles_full ? scan_cycles_traffic : scan_cycles_full);
+    $display("purge: namespace reset in traffic, %0d cycles checked exactly", model.exact_scan_checks - checks_before);
+
+    wait_cycles(100);
+    marker = host.make(11, 8'h01, 0, 2, 64'h7_0000, 3);
+    marker.hold_in_backend = 1'b1;
+    host.write(marker);
+    ring(11);
+    expect_dispatch(marker, "purge abort marker");
+    wait_cycles(10);
+    checks_before = model.exact_scan_checks;
+    purge_run(PURGE_ABORT, 11, marker.cid, 0, scan_done_edge, done_edge);
+    wait_resolved(marker, 200, "abort of a command in the back end");
+    if (marker.purge_edge < 0)
+      fail("abort of a command in the back end sent no purge request");
+    if (model.exact_scan_checks == checks_before)
+      fail("abort of a command in the back end: purge cycle not checked");
+    while (core_edge < stop_edge)
+      wait_cycles(16);
+    finish_traffic("purge");
+  endtask
+
+  // ===========================================================================
+  // 3. Fused pairs and range locks
+  // ===========================================================================
+
+  // Present held SQEs so that the first one is accepted at a given edge
+  task automatic release_sqes_at(longint accept_edge, int count);
+    while (core_edge < accept_edge - 1)
+      wait_cycles(1);
+    host.budget = count;
+    host.hold   = 1'b0;
+  endtask
+
+  task automatic fetch_and_hold(sqf_command commands [$], int sq);
+    host.hold = 1'b1;
+    foreach (commands[i])
+      host.write(commands[i]);
+    ring(sq);
+    while (host.in_flight < commands.size() && !failed)
+      wait_cycles(1);
+    wait_cycles(host.latency_max + 4);
+  endtask
+
+  task automatic test_fused();
+    sqf_command first;
+    sqf_command second;
+    sqf_command other [$];
+    sqf_command list [$];
+    sqf_command blocker [$];
+    longint     edge_value;
+    longint     scan_done_edge;
+    longint     done_edge;
+
+    start_block();
+    host.latency_min = 10;
+    host.latency_max = 20;
+    for (int sq = 20; sq < 28; sq++)
+      create_sq(sq, ring_base(sq), 64, 8, sq % 8);
+
+    // Pair in one fetch: offered in cycles 7 and 8
+    first  = submit(20, 8'h05, 1, 2, 64'h100, 7);
+    second = submit(20, 8'h01, 2, 2, 64'h100, 7);
+    ring(20);
+    expect_dispatch(second, "basic pair");
+    if (first.first_valid_edge != second.accept_edge + 7 || second.first_valid_edge != second.accept_edge + 8)
+      fail($sformatf("basic pair offered in cycles %0d and %0d after the second half",
+                     first.first_valid_edge - second.accept_edge, second.first_valid_edge - second.accept_edge));
+    drain(500, "basic pair");
+
+    // Interlock: commands one, two and three cycles after the second half
+    for (int variant = 0; variant < 2; variant++) begin
+      list.delete();
+      first  = host.make(21, 8'h05, 1, 2, 64'h2000, 15);
+      second = host.make(21, 8'h01, 2, 2, 64'h2000, 15);
+      first.hold_in_backend  = 1'b1;
+      second.hold_in_backend = 1'b1;
+      list.push_back(first);
+      list.push_back(second);
+      for (int i = 0; i < 3; i++)
+        list.push_back(host.make(21, (variant == 0) ? 8'h01 : 8'h02, 0, 2, 64'h200F - i, 0));
+      list.push_back(host.make(21, 8'h01, 0, 2, 64'h3000, 0));
+      list.push_back(host.make(21, 8'h01, 0, 3, 64'h2000, 0));
+      fetch_and_hold(list, 21);
+      release_sqes_at(core_edge + 3, list.size());
+      foreach (list[i])
+        wait_accepted(list[i], 200, "interlock");
+      for (int i = 1; i < list.size(); i++)
+        if (list[i].accept_edge != list[i-1].accept_edge + 1)
+          fail("interlock: SQEs not accepted in consecutive cycles");
+      expect_dispatch(list[5], "interlock non-overlapping");
+      expect_dispatch(list[6], "interlock other namespace");
+      wait_cycles(60);
+      for (int i = 2; i < 5; i++)
+        if (list[i].first_valid_edge >= 0)
+          fail($sformatf("interlock: command accepted %0d cycles after the second half dispatched while the lock is held", i - 1));
+      edge_value = core_edge + 2;
+      backend.retire_now(first.tag, edge_value);
+      backend.retire_now(second.tag, edge_value + 1);
+      for (int i = 2; i < 5; i++)
+        expect_dispatch(list[i], "interlock after release");
+      for (int i = 3; i < 5; i++)
+        if (list[i].first_valid_edge <= list[i-1].first_valid_edge)
+          fail("interlock: held commands did not re-enter oldest first");
+      drain(500, "interlock");
+    end
+    host.budget = -1;
+
+    // Release edge: a write accepted from 5 cycles before to 5 cycles after
+    // the release of the lock it overlaps
+    for (int offset = -6; offset <= 5; offset++) begin
+      longint range_low;
+      range_low = 64'h1_0000 + 64 * longint'(offset + 8);
+      first  = host.make(22, 8'h05, 1, 4, range_low, 7);
+      second = host.make(22, 8'h01, 2, 4, range_low, 7);
+      first.hold_in_backend  = 1'b1;
+      second.hold_in_backend = 1'b1;
+      host.write(first);
+      host.write(second);
+      ring(22);
+      expect_dispatch(second, "release edge pair");
+      list.delete();
+      list.push_back(host.make(22, 8'h01, 0, 4, range_low + 3, 0));
+      fetch_and_hold(list, 22);
+      edge_value = core_edge + 20;
+      backend.retire_now(first.tag, edge_value - 1);
+      backend.retire_now(second.tag, edge_value);
+      release_sqes_at(edge_value + offset, 1);
+      expect_dispatch(list[0], $sformatf("write at release offset %0d", offset));
+      drain(500, "release edge");
+    end
+    host.budget = -1;
+
+    // Grant edge: two pairs wait on one lock and must not both be granted
+    first  = host.make(23, 8'h05, 1, 5, 64'h4000, 31);
+    second = host.make(23, 8'h01, 2, 5, 64'h4000, 31);
+    first.hold_in_backend  = 1'b1;
+    second.hold_in_backend = 1'b1;
+    host.write(first);
+    host.write(second);
+    ring(23);
+    expect_dispatch(second, "grant edge lock");
+    other.delete();
+    for (int p = 0; p < 2; p++) begin
+      other.push_back(submit(24 + p, 8'h05, 1, 5, 64'h4010 + p, 15));
+      other.push_back(submit(24 + p, 8'h01, 2, 5, 64'h4010 + p, 15));
+      ring(24 + p);
+    end
+    foreach (other[i])
+      wait_accepted(other[i], 500, "grant edge waiting pairs");
+    wait_cycles(30);
+    foreach (other[i])
+      if (other[i].first_valid_edge >= 0)
+        fail("grant edge: a waiting pair was dispatched while the lock it overlaps is held");
+    backend.retire_now(first.tag, core_edge + 2);
+    backend.retire_now(second.tag, core_edge + 3);
+    foreach (other[i])
+      expect_dispatch(other[i], "grant edge after release");
+    drain(800, "grant edge");
+
+    // More overlapping commands than held entries
+    first  = host.make(23, 8'h05, 1, 5, 64'h7000, 255);
+    second = host.make(23, 8'h01, 2, 5, 64'h7000, 255);
+    first.hold_in_backend  = 1'b1;
+    second.hold_in_backend = 1'b1;
+    host.write(first);
+    host.write(second);
+    ring(23);
+    expect_dispatch(second, "held list lock");
+    other.delete();
+    for (int i = 0; i < 24; i++)
+      other.push_back(submit(24 + i % 2, 8'h02, 0, 5, 64'h7000 + 8 * i, 3));
+    for (int i = 0; i < 4; i++)
+      other.push_back(submit(26, 8'h02, 0, 5, 64'hF000 + i, 0));
+    ring(24);
+    ring(25);
+    ring(26);
+    wait_cycles(300);
+    for (int i = 0; i < 24; i++)
+      if (other[i].first_valid_edge >= 0)
+        fail("held list: a command overlapping a held lock was dispatched");
+    backend.retire_now(first.tag, core_edge + 2);
+    backend.retire_now(second.tag, core_edge + 3);
+    foreach (other[i])
+      expect_dispatch(other[i], "held list after release");
+    drain(800, "held list full");
+
+    // Missing and failed fused commands
+    first  = submit(25, 8'h05, 1, 2, 64'h5000, 0);
+    other.delete();
+    other.push_back(submit(25, 8'h01, 0, 2, 64'h5100, 0));
+    other.push_back(submit(25, 8'h01, 2, 2, 64'h5200, 0));
+    other.push_back(submit(25, 8'h05, 1, 2, 64'h5300, 0));
+    other.push_back(submit(25, 8'h05, 1, 2, 64'h5400, 0));
+    other.push_back(submit(25, 8'h01, 2, 2, 64'h5400, 0));
+    ring(25);
+    expect_completion(first, ST_MISSING_FUSED, "first half followed by a plain command");
+    expect_dispatch(other[0], "plain command after a first half");
+    expect_completion(other[1], ST_MISSING_FUSED, "second half alone");
+    expect_completion(other[2], ST_MISSING_FUSED, "first half followed by a first half");
+    expect_dispatch(other[4], "pair after a lost first half");
+    drain(500, "missing fused");
+
+    // Pair split across fetches with other SQs in between
+    first = submit(26, 8'h05, 1, 6, 64'h6000, 3);
+    ring(26);
+    wait_accepted(first, 500, "split pair first half");
+    for (int i = 0; i < 6; i++)
+      void'(submit(27, 8'h02, 0, 6, 64'h6100 + i, 0));
+    ring(27);
+    wait_cycles(40);
+    second = submit(26, 8'h01, 2, 6, 64'h6000, 3);
+    ring(26);
+    expect_dispatch(second, "split pair");
+    drain(500, "split pair");
+
+    // A locked pair purged before dispatch releases its lock, more times than
+    // there are locks
+    for (int round = 0; round < range_locks + 3; round++) begin
+      sqf_command write;
+      backend.force_cmd_ready_low = 1'b1;
+      blocker.delete();
+      for (int i = 0; i < 3; i++)
+        blocker.push_back(submit(27, 8'h02, 0, 7, 64'h9000 + i, 0));
+      first  = submit(27, 8'h05, 1, 8, 64'h8000, 63);
+      second = submit(27, 8'h01, 2, 8, 64'h8000, 63);
+      ring(27);
+      wait_accepted(second, 500, "locked pair");
+      wait_cycles(12);
+      purge_run(PURGE_ABORT, 27, first.cid, 0, scan_done_edge, done_edge);
+      backend.force_cmd_ready_low = 1'b0;
+      wait_resolved(first, 500, "aborted locked pair");
+      wait_resolved(second, 500, "aborted locked pair");
+      write = submit(26, 8'h01, 0, 8, 64'h8010, 0);
+      ring(26);
+      expect_dispatch(write, $sformatf("write after locked pair abort %0d", round));
+      drain(800, "locked pair abort");
+    end
+
+    finish_traffic("fused");
+  endtask
+
+  // ===========================================================================
+  // 4. Reservation conflicts and invalid namespaces
+  // ===========================================================================
+
+  task automatic test_reservation();
+    int opcodes [10] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h05, 8'h08, 8'h09, 8'h0C, 8'h06, 8'h18};
+    int nsids [5] = '{0, 33, 34, 32'hFFFF_FFFF, 32'h8000_0001};
+    sqf_command first;
+    sqf_command second;
+    int      count;
+
+    start_block();
+    host.latency_min = 10;
+    host.latency_max = 30;
+    for (int h = 0; h < 8; h++)
+      create_sq(40 + h, ring_base(40 + h), 256, 16, h);
+
+    // Namespace k+1 gets type k, holder host 1, registrants hosts 2 and 3
+    for (int kind = 0; kind < 8; kind++)
+      set_reservation(kind + 1, kind, 1, 8'b0000_1100);
+    wait_cycles(40);
+
+    count = 0;
+    for (int kind = 0; kind < 8; kind++) begin
+      for (int h = 0; h < 8; h++) begin
+        foreach (opcodes[i]) begin
+          void'(submit(40 + h, opcodes[i], 0, kind + 1, 64'h1_0000 * longint'(kind) + 64 * longint'(h * 16 + i), 3));
+          count++;
+        end
+      end
+      for (int h = 0; h < 8; h++)
+        ring(40 + h);
+      drain(2000, $sformatf("reservation type %0d", kind));
+    end
+
+    // Pairs: conflict on the write only (types 1, 3, 5) or on both halves
+    for (int kind = 1; kind < 7; kind++) begin
+      for (int h = 0; h < 8; h++) begin
+        first  = submit(40 + h, 8'h05, 1, kind + 1, 64'h20_0000 + 64 * longint'(kind * 8 + h), 7);
+        second = submit(40 + h, 8'h01, 2, kind + 1, 64'h20_0000 + 64 * longint'(kind * 8 + h), 7);
+        ring(40 + h);
+      end
+      drain(2000, $sformatf("reservation pairs type %0d", kind));
+    end
+
+    // Conflict on the first half only: the holder's compare passes but a
+    // registrant-only type lets no non-registrant read
+    set_reservation(9, 4, 0, 8'b0000_0001);
+    wait_cycles(40);
+    for (int h = 1; h < 8; h++) begin
+      first  = submit(40 + h, 8'h05, 1, 9, 64'h30_0000 + 64 * h, 7);
+      second = submit(40 + h, 8'h01, 2, 9, 64'h30_0000 + 64 * h, 7);
+      ring(40 + h);
+    end
+    drain(2000, "reservation first half");
+
+    // Invalid namespaces
+    foreach (nsids[i])
+      void'(submit(41, 8'h02, 0, nsids[i], 64'h40_0000 + i, 0));
+    void'(submit(41, 8'h02, 0, 32, 64'h40_0100, 0));
+    void'(submit(41, 8'h00, 0, 0, 0, 0));
+    ring(41);
+    drain(2000, "invalid namespace");
+
+    // Reservation changed between batches
+    set_reservation(2, 0, 0, 0);
+    set_reservation(3, 1, 5, 0);
+    wait_cycles(40);
+    for (int h = 0; h < 8; h++) begin
+      void'(submit(40 + h, 8'h01, 0, 2, 64'h50_0000 + h, 0));
+      void'(submit(40 + h, 8'h01, 0, 3, 64'h50_1000 + h, 0));
+      ring(40 + h);
+    end
+    drain(2000, "reservation change");
+    // Completion queue full: conflicts pile up while cpl_ready is low
+    cpl_ready_percent = 0;
+    for (int i = 0; i < 48; i++)
+      void'(submit(40 + i % 8, 8'h01, 0, 3, 64'h60_0000 + i, 0));
+    for (int h = 0; h < 8; h++)
+      ring(40 + h);
+    wait_cycles(600);
+    cpl_ready_percent = 100;
+    drain(2000, "completion queue full");
+    $display("reservation: %0d plain commands checked", count);
+    finish_traffic("reservation");
+  endtask
+
+  // ===========================================================================
+  // 5. Aborts in each place and requests that meet
+  // ===========================================================================
+
+  task automatic test_abort();
+    sqf_command first;
+    sqf_command second;
+    sqf_command plain;
+    sqf_command list [$];
+    sqf_command blocker [$];
+    longint     scan_done_edge;
+    longint     done_edge;
+
+    start_block();
+    host.latency_min = 10;
+    host.latency_max = 20;
+    for (int sq = 60; sq < 68; sq++)
+      create_sq(sq, ring_base(sq), 64, 8, sq % 8);
+
+    // First half waiting in the holder, second half not yet written
+    for (int named = 0; named < 2; named++) begin
+      first = submit(60, 8'h05, 1, 3, 64'h100, 7);
+      ring(60);
+      wait_accepted(first, 500, "holder abort");
+      wait_cycles(10);
+      second = host.make(60, 8'h01, 2, 3, 64'h100, 7);
+      purge_run(PURGE_ABORT, 60, named ? second.cid : first.cid, 0, scan_done_edge, done_edge);
+      host.write(second);
+      ring(60);
+      if (named) begin
+        // The abort named a second half that was never fetched, so it passes
+        expect_dispatch(second, "abort of an unfetched second half");
+      end
+      else begin
+        expect_completion(first, ST_ABORTED, "abort of a waiting first half");
+        expect_completion(second, ST_FAILED_FUSED, "second half of an aborted first half");
+      end
+      drain(800, "holder abort");
+    end
+
+    // Second half fetched but still in the host DMA
+    for (int named = 0; named < 2; named++) begin
+      list.delete();
+      first  = host.make(61, 8'h05, 1, 3, 64'h200, 7);
+      second = host.make(61, 8'h01, 2, 3, 64'h200, 7);
+      list.push_back(first);
+      list.push_back(second);
+      fetch_and_hold(list, 61);
+      release_sqes_at(core_edge + 2, 1);
+      wait_accepted(first, 200, "fetch in flight abort");
+      wait_cycles(8);
+      fork
+        purge_run(PURGE_ABORT, 61, named ? second.cid : first.cid, 0, scan_done_edge, done_edge);
+        begin
+          wait_cycles(700);
+          host.budget = -1;
+          host.hold   = 1'b0;
+        end
+      join
+      if (named) begin
+        expect_completion(second, ST_ABORTED, "abort of a second half in the host DMA");
+        expect_completion(first, ST_FAILED_FUSED, "first half of an aborted second half");
+      end
+      else begin
+        expect_completion(first, ST_ABORTED, "abort of a first half, second half in the host DMA");
+        expect_completion(second, ST_FAILED_FUSED, "second half of an aborted first half");
+      end
+      drain(800, "fetch in flight abort");
+    end
+
+    // Pair in the check pipeline: the abort lands around its second half
+    for (int delay = 0; delay < 6; delay++) begin
+      list.delete();
+      first  = host.make(62, 8'h05, 1, 3, 64'h300, 7);
+      second = host.make(62, 8'h01, 2, 3, 64'h300, 7);
+      list.push_back(first);
+      list.push_back(second);
+      fetch_and_hold(list, 62);
+      reg_write(REG_PURGE_SQ_CID, (62 << 16) | (delay % 2 ? second.cid : first.cid));
+      fork
+        begin
+          int resp;
+          purge_write_kind  = PURGE_ABORT;
+          purge_write_sq    = 62;
+          purge_write_cid   = delay % 2 ? second.cid : first.cid;
+          purge_write_nsid  = 0;
+          purge_write_armed = 1'b1;
+          axi_write(REG_PURGE_CTRL, PURGE_ABORT, resp);
+        end
+        begin
+          wait_cycles(delay);
+          host.budget = 2;
+          host.hold   = 1'b0;
+        end
+      join
+      purge_wait_done();
+      host.budget = -1;
+      drain(800, "pipeline abort");
+    end
+
+    // Pair in the ready queue behind commands stalled by the back end
+    for (int named = 0; named < 2; named++) begin
+      backend.force_cmd_ready_low = 1'b1;
+      blocker.delete();
+      for (int i = 0; i < 3; i++)
+        blocker.push_back(submit(63, 8'h02, 0, 4, 64'h400 + i, 0));
+      first  = submit(63, 8'h05, 1, 3, 64'h400, 7);
+      second = submit(63, 8'h01, 2, 3, 64'h400, 7);
+      ring(63);
+      wait_accepted(second, 500, "ready queue abort");
+      wait_cycles(12);
+      purge_run(PURGE_ABORT, 63, named ? second.cid : first.cid, 0, scan_done_edge, done_edge);
+      backend.force_cmd_ready_low = 1'b0;
+      drain(800, "ready queue abort");
+    end
+
+    // Command and pair held in the be_cmd_ output register
+    for (int pair = 0; pair < 2; pair++) begin
+      backend.force_cmd_ready_low = 1'b1;
+      if (pair) begin
+        first  = submit(64, 8'h05, 1, 3, 64'h500, 7);
+        second = submit(64, 8'h01, 2, 3, 64'h500, 7);
+        plain  = first;
+      end
+      else begin
+        plain = submit(64, 8'h01, 0, 3, 64'h500, 7);
+      end
+      ring(64);
+      while (plain.first_valid_edge < 0 && !failed)
+        wait_cycles(1);
+      wait_cycles(4);
+      purge_run(PURGE_ABORT, 64, plain.cid, 0, scan_done_edge, done_edge);
+      wait_cycles(20);
+      if (plain.purge_valid_edge >= 0)
+        fail("purge request offered before the command's be_cmd_ handshake");
+      backend.force_cmd_ready_low = 1'b0;
+      wait_resolved(plain, 500, "abort in the output register");
+      if (plain.purge_edge < 0)
+        fail("command aborted in the output register was not purged after its handshake");
+      if (pair) begin
+        wait_resolved(second, 500, "pair aborted in the output register");
+        if (second.purge_edge < 0)
+          fail("second half of a pair aborted in the output register was not purged");
+      end
+      drain(800, "output register abort");
+    end
+
+    // Pair in the back end, each half named
+    for (int named = 0; named < 2; named++) begin
+      first  = host.make(65, 8'h05, 1, 3, 64'h600, 7);
+      second = host.make(65, 8'h01, 2, 3, 64'h600, 7);
+      first.hold_in_backend  = 1'b1;
+      second.hold_in_backend = 1'b1;
+      host.write(first);
+      host.write(second);
+      ring(65);
+      expect_dispatch(second, "back-end pair");
+      purge_run(PURGE_ABORT, 65, named ? second.cid : first.cid, 0, scan_done_edge, done_edge);
+      wait_resolved(first, 500, "back-end pair abort");
+      wait_resolved(second, 500, "back-end pair abort");
+      if (first.purge_edge < 0 || second.purge_edge < 0)
+        fail("abort of one half of a pair in the back end did not purge both");
+      drain(800, "back-end pair abort");
+    end
+
+    test_retire_races();
+    test_meet_fence_reservation();
+    finish_traffic("abort");
+  endtask
+
+  // A purge newer than the one given has been started
+  function automatic bit purge_started(sqf_purge previous);
+    return !purge_write_armed && model.purge != previous;
+  endfunction
+
+  // Wait for a purge started outside purge_run
+  task automatic purge_wait_done();
+    int data;
+    int resp;
+    int guard;
+    guard = 0;
+    do begin
+      axi_read(REG_PURGE_CTRL, data, resp);
+      guard++;
+      if (guard > 4000)
+        fail("purge never done");
+    end while (!data[2]);
+    if (model.purge != null) begin
+      model.purge.done_poll_edge = axi_r_edge;
+      model.purge.done_seen      = 1'b1;
+    end
+  endtask
+
+  // Retire racing a pending and an offered purge
+  task automatic test_retire_races();
+    sqf_command list [$];
+    sqf_command low;
+    sqf_command high;
+    sqf_purge   previous;
+    longint     scan_done_edge;
+    longint     done_edge;
+    for (int round = 0; round < 4; round++) begin
+      list.delete();
+      for (int i = 0; i < 2; i++) begin
+        list.push_back(host.make(66, 8'h01, 0, 12, 64'h700 + 16 * i, 3));
+        list[i].hold_in_backend = 1'b1;
+        host.write(list[i]);
+      end
+      ring(66);
+      expect_dispatch(list[1], "retire race setup");
+      if ({list[0].tag % SCAN_ADDRESSES, list[0].tag / SCAN_ADDRESSES} < {list[1].tag % SCAN_ADDRESSES, list[1].tag / SCAN_ADDRESSES}) begin
+        low  = list[0];
+        high = list[1];
+      end
+      else begin
+        low  = list[1];
+        high = list[0];
+      end
+      backend.purge_ready_percent = 0;
+      previous = model.purge;
+      fork
+        purge_run(PURGE_NS_RESET, 0, 0, 12, scan_done_edge, done_edge);
+        begin
+          while (!purge_started(previous))
+            wait_cycles(1);
+          while (core_edge < model.purge.action_edge(high.tag) + 3)
+            wait_cycles(1);
+          // The lower tag's purge is offered, the higher one queued behind it
+          if (round % 2 == 0)
+            backend.retire_now(high.tag, core_edge + 1);
+          else
+            backend.retire_now(low.tag, core_edge + 1);
+          wait_cycles(6);
+          backend.purge_ready_percent = 100;
+        end
+      join
+      wait_resolved(low, 500, "retire race");
+      wait_resolved(high, 500, "retire race");
+      if (round % 2 == 0 && high.purge_valid_edge >= 0)
+        fail("retire of a tag with a pending purge did not cancel the purge");
+      if (round % 2 == 1 && low.purge_edge < 0)
+        fail("purge offered when its tag retired did not complete its handshake");
+      drain(800, "retire race");
+    end
+    backend.purge_ready_percent = 100;
+  endtask
+
+  // Reservation conflict and fence on one command
+  task automatic test_meet_fence_reservation();
+    sqf_command list [$];
+    sqf_purge   previous;
+    longint     scan_done_edge;
+    longint     done_edge;
+    set_reservation(13, 2, 7, 0);
+    wait_cycles(40);
+    list.delete();
+    for (int i = 0; i < 4; i++)
+      list.push_back(host.make(67, 8'h01, 0, 13, 64'h800 + i, 0));
+    fetch_and_hold(list, 67);
+    previous = model.purge;
+    fork
+      purge_run(PURGE_NS_RESET, 0, 0, 13, scan_done_edge, done_edge);
+      begin
+        while (!purge_started(previous))
+          wait_cycles(1);
+        host.hold = 1'b0;
+      end
+    join
+    foreach (list[i])
+      expect_completion(list[i], ST_ABORTED, "fence and reservation conflict on one command");
+    drain(800, "fence and reservation");
+  endtask
+
+  // ===========================================================================
+  // 6. Resets of each domain alone in traffic
+  // ===========================================================================
+
+  task automatic test_reset();
+    sqf_command first;
+    sqf_command second;
+    longint scan_done_edge;
+    longint done_edge;
+    longint stop_edge;
+    longint accepted_before;
+    longint first_db_edge;
+    int     data;
+    int     resp;
+    int     guard;
+
+    start_block();
+    host.latency_min = 20;
+    host.latency_max = 60;
+    for (int sq = 70; sq < 78; sq++)
+      create_sq(sq, ring_base(sq), 64, 4, sq % 8);
+
+    // Doorbell reset alone: the core keeps running
+    stop_edge = core_edge + 1500;
+    fork
+      feed(70, 8, 4, stop_edge, 1, 8);
+    join_none
+    wait_cycles(500);
+    accepted_before = accepted_total;
+    present_in_reset = 1'b1;
+    db_reset_assert();
+    repeat (12) @(db_tick);
+    if (accepted_total == accepted_before)
+      fail("SQE stream stopped during a doorbell reset");
+    db_reset_release();
+    present_in_reset = 1'b0;
+    model.doorbells_lost();
+    wait_cycles(200);
+    for (int sq = 70; sq < 78; sq++)
+      ring(sq);
+    while (core_edge < stop_edge)
+      wait_cycles(16);
+    finish_traffic("doorbell reset");
+
+    // Core reset alone in traffic, with transfers offered through it
+    stop_edge = core_edge + 800;
+    fork
+      feed(70, 8, 4, stop_edge, 1, 8);
+    join_none
+    wait_cycles(400);
+
+    // Locks held, a first half waiting and a scan running when the reset comes
+    for (int i = 0; i < 3; i++) begin
+      first  = host.make(75 + i, 8'h05, 1, 9, 64'h9000 + 64 * i, 15);
+      second = host.make(75 + i, 8'h01, 2, 9, 64'h9000 + 64 * i, 15);
+      first.hold_in_backend  = 1'b1;
+      second.hold_in_backend = 1'b1;
+      host.write(first);
+      host.write(second);
+      ring(75 + i);
+    end
+    void'(submit(74, 8'h05, 1, 9, 64'hA000, 7));
+    ring(74);
+    expect_dispatch(second, "pair before the core reset");
+    reg_write(REG_PURGE_NSID, 10);
+    purge_write_kind  = PURGE_NS_RESET;
+    purge_write_sq    = 0;
+    purge_write_cid   = 0;
+    purge_write_nsid  = 10;
+    purge_write_armed = 1'b1;
+    axi_write(REG_PURGE_CTRL, PURGE_NS_RESET, resp);
+    wait_cycles(100);
+
+    present_in_reset = 1'b1;
+    core_reset_assert();
+    wait_cycles(10);
+
+    // Accesses waiting for the first cycle after the reset: a read of ID, a
+    // doorbell for an SQ that the reset disabled
+    axi_read_busy = 1'b1;
+    axi_araddr    = REG_ID;
+    axi_arvalid = 1'b1;
+    host.ring_raw(70, 3);
+    core_reset_release();
+    present_in_reset = 1'b0;
+    guard = 0;
+    while (!axi_ar_hs) begin
+      @(cfg_tick);
+      guard++;
+      if (guard > 20)
+        fail("read offered through the core reset not taken");
+    end
+    if (cfg_edges_after_reset > 4)
+      fail($sformatf("read offered through the core reset taken at config edge %0d", cfg_edges_after_reset));
+    axi_arvalid = 1'b0;
+    while (!axi_r_hs)
+      @(cfg_tick);
+    if (axi_rdata_sample != ID_VALUE || axi_rresp_sample != RESP_OKAY)
+      fail("first read after the core reset returned the wrong data");
+    axi_read_busy = 1'b0;
+
+    // Write on the first config edge after the reset
+    core_reset_assert();
+    wait_cycles(10);
+    axi_write_busy = 1'b1;
+    axi_awaddr     = REG_SQ_SELECT;
+    axi_wdata   = 32'h5A;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    core_reset_release();
+    present_in_reset = 1'b0;
+    while (!axi_write_hs)
+      @(cfg_tick);
+    if (cfg_edges_after_reset > 4)
+      fail($sformatf("write offered through the core reset taken at config edge %0d", cfg_edges_after_reset));
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    while (!axi_b_hs)
+      @(cfg_tick);
+    axi_write_busy = 1'b0;
+    reg_expect(REG_SQ_SELECT, 32'h5A, 32'hFFFF_FFFF, "write on the first config edge after reset");
+
+    // Every register cleared, SQ enables cleared
+    reg_expect(REG_SQ_CONFIG, 0, 32'hFFFF_FFFF, "SQ_CONFIG after reset");
+    reg_expect(REG_PURGE_NSID, 0, 32'hFFFF_FFFF, "PURGE_NSID after reset");
+    reg_expect(REG_NS_RESV, 0, 32'hFFFF_FFFF, "NS_RESERVATION after reset");
+    reg_expect(REG_PURGE_CTRL, 0, 32'hFFFF_FFFF, "PURGE_CONTROL after reset");
+    for (int sq = 70; sq < 74; sq++) begin
+      reg_write(REG_SQ_SELECT, sq);
+      reg_expect(REG_SQ_FLAGS, 0, 32'hFFFF_FFFF, "SQ enable after reset");
+    end
+    for (int sq = 70; sq < 78; sq++)
+      host.ring_raw(sq, 5);
+    wait_cycles(300);
+
+    // Traffic again after the SQs are created anew
+    for (int sq = 70; sq < 78; sq++)
+      create_sq(sq, ring_base(sq) + 64'h8_0000, 64, 4, sq % 8);
+    for (int sq = 70; sq < 74; sq++) begin
+      reg_write(REG_SQ_SELECT, sq);
+      reg_write(REG_SQ_COMMAND, 3);
+      sq_command_wait("read after reset");
+      reg_expect(REG_SQ_STATUS, 0, 32'hFFFF_FFFF, "head and tail after create");
+    end
+    stop_edge = core_edge + 600;
+    feed(70, 8, 4, stop_edge, 1, 8);
+    finish_traffic("core reset");
+
+    // Locks, the holder and the purge start clean after the reset
+    for (int i = 0; i < 3; i++) begin
+      first  = submit(75 + i, 8'h05, 1, 9, 64'h9000 + 64 * i, 15);
+      second = submit(75 + i, 8'h01, 2, 9, 64'h9000 + 64 * i, 15);
+      ring(75 + i);
+      expect_dispatch(second, "pair after the core reset");
+    end
+    first  = submit(74, 8'h05, 1, 9, 64'hA000, 7);
+    second = submit(74, 8'h01, 2, 9, 64'hA000, 7);
+    ring(74);
+    expect_dispatch(second, "pair after a first half lost in the reset");
+    first = submit(73, 8'h05, 1, 9, 64'hB000, 7);
+    ring(73);
+    wait_accepted(first, 500, "first half after the reset");
+    wait_cycles(10);
+    purge_run(PURGE_ABORT, 73, first.cid, 0, scan_done_edge, done_edge);
+    expect_completion(first, ST_ABORTED, "abort after the core reset");
+    finish_traffic("purge after core reset");
+
+    // Doorbell reset with a doorbell offered through it
+    for (int sq = 70; sq < 72; sq++)
+      for (int i = 0; i < 4; i++)
+        void'(submit(sq, 8'h02, 0, 1, 64'h100 * i, 0));
+    present_in_reset = 1'b1;
+    db_reset_assert();
+    repeat (8) @(db_tick);
+    ring(70);
+    ring(71);
+    db_reset_release();
+    present_in_reset = 1'b0;
+    first_db_edge = db_edge;
+    while (host.doorbells.size() > 1 && db_edge < first_db_edge + 20)
+      @(db_tick);
+    if (host.doorbells.size() > 1)
+      fail("doorbell offered through a doorbell reset not taken soon after");
+    finish_traffic("doorbell after doorbell reset");
+  endtask
+
+  // ===========================================================================
+  // 7. Doorbells
+  // ===========================================================================
+
+  task automatic test_doorbell();
+    longint stop_edge;
+    sqf_command list [$];
+
+    start_block();
+    host.latency_min = 10;
+    host.latency_max = 40;
+    create_sq(80, ring_base(80), 32, 1, 0);
+    create_sq(81, ring_base(81), 16, 4, 1);
+    create_sq(82, ring_base(82), 16, 0, 2);
+    create_sq(83, ring_base(83), 8, 255, 3);
+
+    // One doorbell per SQE on small rings, so doorbells and fetches of one SQ
+    // meet in the SQ state pipeline
+    stop_edge = core_edge + 3000;
+    while (core_edge < stop_edge && !failed) begin
+      for (int sq = 80; sq < 84; sq++) begin
+        if (host.space(sq) >= 1 && random.chance(60)) begin
+          void'(submit(sq, 8'h02, 0, 1, longint'(random.range(0, 4095)), 0));
+          ring(sq);
+        end
+      end
+      wait_cycles(random.range(0, 3));
+    end
+    finish_traffic("doorbell stress");
+
+    // Doorbells for an SQ never created and for a deleted SQ
+    host.ring_raw(200, 7);
+    host.ring_raw(201, 1);
+    delete_sq(81);
+    host.ring_raw(81, 9);
+    wait_cycles(300);
+    reg_write(REG_SQ_SELECT, 81);
+    reg_expect(REG_SQ_FLAGS, 0, 32'h1, "deleted SQ enable");
+
+    // A deleted SQ created again starts from head and tail 0
+    create_sq(81, ring_base(81) + 64'h10000, 16, 4, 1);
+    for (int i = 0; i < 6; i++)
+      void'(submit(81, 8'h02, 0, 1, i, 0));
+    ring(81);
+    finish_traffic("recreated SQ");
+
+    // Tail beyond the ring is discarded
+    host.ring_raw(82, 16);
+    host.ring_raw(82, 40);
+    wait_cycles(200);
+    for (int i = 0; i < 3; i++)
+      void'(submit(82, 8'h02, 0, 1, i, 0));
+    ring(82);
+    finish_traffic("tail beyond the ring");
+    reg_write(REG_SQ_SELECT, 82);
+    reg_write(REG_SQ_COMMAND, 3);
+    sq_command_wait("read");
+    reg_expect(REG_SQ_STATUS, (host.write_index[82] << 16) | model.sq_head[82], 32'hFFFF_FFFF, "SQ_STATUS after traffic");
+  endtask
+
+  // ===========================================================================
+  // 8. Register file
+  // ===========================================================================
+
+  task automatic test_axi();
+    int data;
+    int resp;
+    int unmapped [12] = '{12'h008, 12'h00C, 12'h02C, 12'h030, 12'h03C, 12'h04C, 12'h050,
+                          12'h0FC, 12'h180, 12'h1FC, 12'h800, 12'hFFC};
+    longint scan_done_edge;
+    longint done_edge;
+    sqf_command list [$];
+
+    start_block();
+
+    // Reset values
+    reg_expect(REG_SQ_SELECT, 0, 32'hFFFF_FFFF, "SQ_SELECT reset");
+    reg_expect(REG_SQ_BASE_LO, 0, 32'hFFFF_FFFF, "SQ_BASE_LO reset");
+    reg_expect(REG_SQ_BASE_HI, 0, 32'hFFFF_FFFF, "SQ_BASE_HI reset");
+    reg_expect(REG_SQ_CONFIG, 0, 32'hFFFF_FFFF, "SQ_CONFIG reset");
+    reg_expect(REG_SQ_COMMAND, 0, 32'hFFFF_FFFF, "SQ_COMMAND reset");
+    reg_expect(REG_SQ_STATUS, 0, 32'hFFFF_FFFF, "SQ_STATUS reset");
+    reg_expect(REG_SQ_FLAGS, 0, 32'hFFFF_FFFF, "SQ_FLAGS reset");
+    reg_expect(REG_PURGE_SQ_CID, 0, 32'hFFFF_FFFF, "PURGE_SQ_CID reset");
+    reg_expect(REG_PURGE_NSID, 0, 32'hFFFF_FFFF, "PURGE_NSID reset");
+    reg_expect(REG_PURGE_CTRL, 0, 32'hFFFF_FFFF, "PURGE_CONTROL reset");
+    for (int n = 0; n < NAMESPACES; n++)
+      reg_expect(REG_NS_RESV + 4 * n, 0, 32'hFFFF_FFFF, "NS_RESERVATION reset");
+
+    // Writable fields and reserved bits
+    reg_write(REG_SQ_SELECT, 32'hFFFF_FFFF);
+    reg_expect(REG_SQ_SELECT, 32'hFF, 32'hFFFF_FFFF, "SQ_SELECT field");
+    reg_write(REG_SQ_BASE_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_SQ_BASE_LO, 32'hFFFF_F000, 32'hFFFF_FFFF, "SQ_BASE_LO field");
+    reg_write(REG_SQ_BASE_HI, 32'hA5C3_0F96);
+    reg_expect(REG_SQ_BASE_HI, 32'hA5C3_0F96, 32'hFFFF_FFFF, "SQ_BASE_HI field");
+    reg_write(REG_SQ_CONFIG, 32'hFFFF_FFFF);
+    reg_expect(REG_SQ_CONFIG, 32'h07FF_FFFF, 32'hFFFF_FFFF, "SQ_CONFIG fields");
+    reg_write(REG_PURGE_SQ_CID, 32'hFFFF_FFFF);
+    reg_expect(REG_PURGE_SQ_CID, 32'h00FF_FFFF, 32'hFFFF_FFFF, "PURGE_SQ_CID fields");
+    reg_write(REG_PURGE_NSID, 32'h1234_5678);
+    reg_expect(REG_PURGE_NSID, 32'h1234_5678, 32'hFFFF_FFFF, "PURGE_NSID field");
+    for (int n = 0; n < NAMESPACES; n++)
+      reg_write(REG_NS_RESV + 4 * n, 32'hFFFF_FFFF - n);
+    for (int n = 0; n < NAMESPACES; n++)
+      reg_expect(REG_NS_RESV + 4 * n, (32'hFFFF_FFFF - n) & 32'h0000_FF77, 32'hFFFF_FFFF, "NS_RESERVATION fields");
+    for (int n = 0; n < NAMESPACES; n++)
+      reg_write(REG_NS_RESV + 4 * n, 0);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+
+    // A write and a read in progress at once
+    for (int i = 0; i < 8; i++) begin
+      int read_data;
+      int read_resp;
+      int write_resp;
+      fork
+        axi_write(REG_NS_RESV + 4 * i, 32'h0000_A500 + i, write_resp);
+        axi_read(REG_NS_RESV + 4 * ((i + 4) % 8), read_data, read_resp);
+      join
+      if (write_resp != RESP_OKAY || read_resp != RESP_OKAY)
+        fail("write and read at once answered with an error");
+      if (i >= 4 && read_data != (32'h0000_A500 + (i + 4) % 8))
+        fail($sformatf("read beside a write returned %08h", read_data));
+    end
+    for (int n = 0; n < 8; n++)
+      reg_write(REG_NS_RESV + 4 * n, 0);
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, resp);
+      if (resp != RESP_SLVERR || data != 0)
+        fail($sformatf("read of unmapped %03h gave %08h with response %0d", unmapped[i], data, resp));
+      axi_write(unmapped[i], 32'hFFFF_FFFF, resp);
+      if (resp != RESP_SLVERR)
+        fail($sformatf("write to unmapped %03h answered %0d", unmapped[i], resp));
+    end
+    reg_expect(REG_SQ_SELECT, 32'hFF, 32'hFFFF_FFFF, "SQ_SELECT after unmapped writes");
+    reg_expect(REG_NS_RESV, 0, 32'hFFFF_FFFF, "NS_RESERVATION after unmapped writes");
+
+    // Create, read and delete
+    create_sq(7, ring_base(7), 32, 3, 5);
+    reg_expect(REG_SQ_COMMAND, 1, 32'h8000_0003, "last command create");
+    reg_expect(REG_SQ_FLAGS, 1, 32'hFFFF_FFFF, "enable after create");
+    reg_write(REG_SQ_COMMAND, 3);
+    sq_command_wait("read");
+    reg_expect(REG_SQ_COMMAND, 3, 32'h8000_0003, "last command read");
+    reg_expect(REG_SQ_STATUS, 0, 32'hFFFF_FFFF, "status after create");
+    host.latency_min = 10;
+    host.latency_max = 20;
+    for (int i = 0; i < 10; i++)
+      void'(submit(7, 8'h02, 0, 1, i, 0));
+    ring(7);
+    drain(1000, "create");
+    reg_write(REG_SQ_SELECT, 7);
+    reg_write(REG_SQ_COMMAND, 3);
+    sq_command_wait("read");
+    reg_expect(REG_SQ_STATUS, (10 << 16) | 10, 32'hFFFF_FFFF, "status after ten SQEs");
+    delete_sq(7);
+    reg_expect(REG_SQ_COMMAND, 2, 32'h8000_0003, "last command delete");
+    reg_expect(REG_SQ_FLAGS, 0, 32'hFFFF_FFFF, "enable after delete");
+    reg_write(REG_SQ_COMMAND, 3);
+    sq_command_wait("read");
+    reg_expect(REG_SQ_STATUS, (10 << 16) | 10, 32'hFFFF_FFFF, "ring state kept by delete");
+
+    // Window registers rewritten right after a create: the create keeps the
+    // values present when it was written. A second command while busy is
+    // ignored with SLVERR, otherwise it is carried out.
+    reg_write(REG_SQ_SELECT, 9);
+    reg_write(REG_SQ_BASE_LO, 32'h0012_3000);
+    reg_write(REG_SQ_BASE_HI, 32'h0000_0077);
+    reg_write(REG_SQ_CONFIG, (4 << 24) | (2 << 16) | 15);
+    reg_write(REG_SQ_COMMAND, 1);
+    reg_write(REG_SQ_SELECT, 10);
+    reg_write(REG_SQ_BASE_HI, 32'h0000_0099);
+    reg_write(REG_SQ_CONFIG, (1 << 24) | (9 << 16) | 3);
+    sq_command_wait("create");
+    model.sq_create(9, 64'h77_0012_3000, 16, 2, 4);
+    host.create(9, 64'h77_0012_3000, 16, 2, 4);
+    reg_expect(REG_SQ_FLAGS, 0, 32'hFFFF_FFFF, "SQ selected after a create untouched");
+    reg_write(REG_SQ_SELECT, 9);
+    reg_expect(REG_SQ_FLAGS, 1, 32'hFFFF_FFFF, "create with its window rewritten");
+    for (int i = 0; i < 5; i++)
+      void'(submit(9, 8'h02, 0, 1, i, 0));
+    ring(9);
+    drain(1000, "create with rewritten window");
+
+    reg_write(REG_SQ_SELECT, 11);
+    reg_write(REG_SQ_CONFIG, (2 << 24) | (1 << 16) | 7);
+    reg_write(REG_SQ_COMMAND, 1);
+    axi_write(REG_SQ_COMMAND, 2, resp);
+    sq_command_wait("create and delete");
+    reg_read(REG_SQ_COMMAND, data);
+    if (resp == RESP_SLVERR) begin
+      reg_expect(REG_SQ_FLAGS, 1, 32'hFFFF_FFFF, "create kept after an ignored delete");
+      if (data[1:0] != 1)
+        fail("SQ_COMMAND last command changed by an ignored write");
+    end
+    else begin
+      reg_expect(REG_SQ_FLAGS, 0, 32'hFFFF_FFFF, "delete after create");
+      if (data[1:0] != 2)
+        fail("SQ_COMMAND last command is not the delete");
+      $display("axi: second SQ command found the first one done");
+    end
+
+    // Purge busy: a second start is refused
+    set_reservation(1, 0, 0, 0);
+    reg_write(REG_PURGE_SQ_CID, (1 << 16) | 16'h55);
+    purge_write_kind  = PURGE_ABORT;
+    purge_write_sq    = 1;
+    purge_write_cid   = 16'h55;
+    purge_write_nsid  = 0;
+    purge_write_armed = 1'b1;
+    axi_write(REG_PURGE_CTRL, PURGE_ABORT, resp);
+    if (resp != RESP_OKAY)
+      fail("purge start answered with an error");
+    axi_read(REG_PURGE_CTRL, data, resp);
+    if (!data[0] || data[2] || data[5:4] != PURGE_ABORT)
+      fail($sformatf("PURGE_CONTROL reads %08h just after a start", data));
+    axi_write(REG_PURGE_CTRL, PURGE_NS_RESET, resp);
+    if (resp != RESP_SLVERR)
+      fail("PURGE_CONTROL write while busy not answered with SLVERR");
+    purge_wait_done();
+    reg_expect(REG_PURGE_CTRL, 32'h16, 32'hFFFF_FFFF, "PURGE_CONTROL after an abort");
+    wait_cycles(100);
+    reg_expect(REG_PURGE_CTRL, 32'h16, 32'hFFFF_FFFF, "done stays high");
+    purge_run(PURGE_NS_RESET, 0, 0, 5, scan_done_edge, done_edge);
+    reg_expect(REG_PURGE_CTRL, 32'h26, 32'hFFFF_FFFF, "PURGE_CONTROL after a namespace reset");
+    finish_traffic("axi");
+  endtask
+
+  // ===========================================================================
+  // 10. Holder: every SQ starts on a pair while all locks are held
+  // ===========================================================================
+
+  task automatic test_holder();
+    sqf_command locks_held [$];
+    longint     stop_edge;
+
+    start_block();
+    host.latency_min = 300;
+    host.latency_max = 450;
+    for (int sq = 90; sq < 114; sq++)
+      create_sq(sq, ring_base(sq), 64, (sq % 2) ? 1 : 4, sq % 8);
+
+    // Hold every lock with pairs in the back end
+    for (int i = 0; i < range_locks; i++) begin
+      sqf_command first;
+      sqf_command second;
+      first  = host.make(90 + i % 24, 8'h05, 1, 9, 64'h1000 * longint'(i + 1), 15);
+      second = host.make(90 + i % 24, 8'h01, 2, 9, 64'h1000 * longint'(i + 1), 15);
+      first.hold_in_backend  = 1'b1;
+      second.hold_in_backend = 1'b1;
+      host.write(first);
+      host.write(second);
+      locks_held.push_back(first);
+      locks_held.push_back(second);
+      ring(90 + i % 24);
+    end
+    foreach (locks_held[i])
+      wait_dispatched(locks_held[i], 4000, "holder lock setup");
+
+    // Every SQ starts on a pair, then plain commands
+    for (int sq = 90; sq < 114; sq++) begin
+      void'(submit(sq, 8'h05, 1, 10, 64'h2_0000 + 64 * sq, 7));
+      void'(submit(sq, 8'h01, 2, 10, 64'h2_0000 + 64 * sq, 7));
+      for (int i = 0; i < 6; i++)
+        void'(submit(sq, 8'h02, 0, 11, 64'h3_0000 + 64 * sq + i, 0));
+      ring(sq);
+    end
+    wait_cycles(2500);
+    foreach (locks_held[i])
+      backend.retire_now(locks_held[i].tag, core_edge + 1 + i);
+    drain(6000, "holder");
+
+    // Second round with locks free
+    for (int sq = 90; sq < 114; sq++) begin
+      void'(submit(sq, 8'h05, 1, 10, 64'h4_0000 + 64 * sq, 7));
+      void'(submit(sq, 8'h01, 2, 10, 64'h4_0000 + 64 * sq, 7));
+      void'(submit(sq, 8'h02, 0, 11, 64'h5_0000 + 64 * sq, 0));
+      ring(sq);
+    end
+    finish_traffic("holder");
+  endtask
+
+  // ===========================================================================
+  // 11. Fence against SQEs still in the host DMA
+  // ===========================================================================
+
+  task automatic test_fence();
+    sqf_command list [$];
+    sqf_command first;
+    sqf_command second;
+    sqf_command filler [$];
+    sqf_purge   previous;
+    longint     scan_done_edge;
+    longint     done_edge;
+
+    start_block();
+    host.latency_min = 10;
+    host.latency_max = 20;
+    for (int sq = 120; sq < 126; sq++)
+      create_sq(sq, ring_base(sq), 64, 8, sq % 8);
+
+    // Namespace reset with its SQEs held in the host DMA through the scan
+    list.delete();
+    for (int i = 0; i < 6; i++)
+      list.push_back(host.make(120, 8'h01, 0, 7, 64'h100 + i, 0));
+    list.push_back(host.make(120, 8'h01, 0, 8, 64'h200, 0));
+    fetch_and_hold(list, 120);
+    previous = model.purge;
+    fork
+      purge_run(PURGE_NS_RESET, 0, 0, 7, scan_done_edge, done_edge);
+      begin
+        while (!purge_started(previous))
+          wait_cycles(1);
+        while (core_edge < model.purge.scan_start + SCAN_CYCLES + 150)
+          wait_cycles(1);
+        host.hold = 1'b0;
+      end
+    join
+    if (scan_done_edge < 0 || done_edge - scan_done_edge < 100)
+      fail("namespace reset done while its SQEs were still in the host DMA");
+    for (int i = 0; i < 6; i++)
+      expect_completion(list[i], ST_ABORTED, "SQE in the host DMA during a namespace reset");
+    expect_dispatch(list[6], "other namespace in the host DMA");
+    drain(800, "fence");
+
+    // Stale partner: pairs retire and their tags are reused by unrelated
+    // commands, then a waiting first half is aborted
+    for (int i = 0; i < 8; i++) begin
+      void'(submit(121, 8'h05, 1, 2, 64'h1000 + 64 * i, 7));
+      void'(submit(121, 8'h01, 2, 2, 64'h1000 + 64 * i, 7));
+    end
+    ring(121);
+    drain(1000, "stale partner pairs");
+    filler.delete();
+    for (int i = 0; i < 40; i++) begin
+      filler.push_back(host.make(122, 8'h02, 0, 2, 64'h1000 + 64 * (i % 8), 7));
+      filler[i].hold_in_backend = 1'b1;
+      host.write(filler[i]);
+    end
+    ring(122);
+    foreach (filler[i])
+      wait_dispatched(filler[i], 2000, "stale partner fillers");
+    first = submit(123, 8'h05, 1, 2, 64'h1000, 7);
+    ring(123);
+    wait_accepted(first, 500, "stale partner first half");
+    wait_cycles(10);
+    purge_run(PURGE_ABORT, 123, first.cid, 0, scan_done_edge, done_edge);
+    expect_completion(first, ST_ABORTED, "abort of a waiting first half");
+    foreach (filler[i])
+      backend.retire_now(filler[i].tag, core_edge + 1 + i);
+    drain(1000, "stale partner");
+
+    // Abort of one half of a pair in the back end among unrelated commands
+    first  = host.make(124, 8'h05, 1, 2, 64'h9000, 7);
+    second = host.make(124, 8'h01, 2, 2, 64'h9000, 7);
+    first.hold_in_backend  = 1'b1;
+    second.hold_in_backend = 1'b1;
+    host.write(first);
+    host.write(second);
+    ring(124);
+    expect_dispatch(second, "stale partner back-end pair");
+    filler.delete();
+    for (int i = 0; i < 20; i++) begin
+      filler.push_back(host.make(122, 8'h02, 0, 2, 64'hA000 + i, 0));
+      filler[i].hold_in_backend = 1'b1;
+      host.write(filler[i]);
+    end
+    ring(122);
+    foreach (filler[i])
+      wait_dispatched(filler[i], 2000, "stale partner fillers");
+    purge_run(PURGE_ABORT, 124, second.cid, 0, scan_done_edge, done_edge);
+    wait_resolved(first, 500, "pair abort among unrelated commands");
+    foreach (filler[i])
+      backend.retire_now(filler[i].tag, core_edge + 1 + i);
+    drain(1000, "pair abort among unrelated commands");
+
+    // Purge during dispatch: aborts land while pairs cross be_cmd_ with a
+    // hesitant back end
+    backend.cmd_ready_percent = 50;
+    for (int round = 0; round < 8; round++) begin
+      first  = submit(125, 8'h05, 1, 3, 64'hB000 + 64 * round, 7);
+      second = submit(125, 8'h01, 2, 3, 64'hB000 + 64 * round, 7);
+      for (int i = 0; i < round % 4; i++)
+        void'(submit(125, 8'h02, 0, 3, 64'hC000 + 64 * round + i, 0));
+      ring(125);
+      wait_accepted(first, 500, "purge during dispatch");
+      wait_cycles(round);
+      purge_run(PURGE_ABORT, 125, (round % 2) ? second.cid : first.cid, 0, scan_done_edge, done_edge);
+      drain(1000, "purge during dispatch");
+    end
+    backend.cmd_ready_percent = 100;
+    finish_traffic("fence");
+  endtask
+
+  // ===========================================================================
+  // 12. Random mix
+  // ===========================================================================
+
+  task automatic test_random();
+    longint stop_edge;
+    longint next_purge;
+    int     sq_list [12];
+    int     last_fuse [12];
+    longint scan_done_edge;
+    longint done_edge;
+
+    start_block();
+    host.latency_min            = random.range(5, 40);
+    host.latency_max            = host.latency_min + random.range(0, 160);
+    host.gap_percent            = random.range(0, 20);
+    backend.cmd_ready_percent   = random.range(60, 100);
+    backend.purge_ready_percent = random.range(60, 100);
+    backend.retire_min          = 2;
+    backend.retire_max          = random.range(10, 200);
+    cpl_ready_percent           = random.range(60, 100);
+    fetch_ready_percent         = random.range(70, 100);
+    for (int i = 0; i < 12; i++) begin
+      sq_list[i] = random.range(0, 255);
+      for (int j = 0; j < i; j++)
+        if (sq_list[j] == sq_list[i])
+          sq_list[i] = (sq_list[i] + 1 + i) % 256;
+      create_sq(sq_list[i], ring_base(sq_list[i]), 16 << random.range(0, 4), random.range(0, 12), random.range(0, 7));
+    end
+    for (int n = 1; n <= 8; n++)
+      set_reservation(n, random.range(0, 7), random.range(0, 7), random.range(0, 255));
+    wait_cycles(40);
+
+    stop_edge  = core_edge + 9000;
+    next_purge = core_edge + 1500;
+    foreach (last_fuse[i])
+      last_fuse[i] = 0;
+    while (core_edge < stop_edge && !failed) begin
+      int s;
+      int index;
+      index = random.range(0, 11);
+      s     = sq_list[index];
+      if (host.space(s) >= 6) begin
+        int count;
+        count = random.range(1, 4);
+        for (int i = 0; i < count; i++) begin
+          int pick;
+          longint slba;
+          int nsid;
+          pick = random.range(0, 99);
+          slba = longint'(random.range(0, 63)) * 16;
+          nsid = random.chance(3) ? random.range(33, 40) : random.range(1, 10);
+          if (pick < 12 && host.space(s) >= 2 && i == 0) begin
+            nsid = random.range(1, 10);
+            void'(submit(s, 8'h05, 1, nsid, slba, random.range(0, 15)));
+            last_fuse[index] = 1;
+            if (!random.chance(5)) begin
+              void'(submit(s, 8'h01, 2, nsid, slba, random.range(0, 15)));
+              last_fuse[index] = 2;
+            end
+          end
+          else if (pick < 14) begin
+            void'(submit(s, 8'h01, 2, nsid, slba, 3));
+            last_fuse[index] = 2;
+          end
+          else begin
+            int opcodes [8] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h08, 8'h09, 8'h0C, 8'h06};
+            void'(submit(s, opcodes[random.range(0, 7)], 0, nsid, slba, random.range(0, 31)));
+            last_fuse[index] = 0;
+          end
+        end
+        ring(s);
+      end
+      if (core_edge >= next_purge) begin
+        if (random.chance(50)) begin
+          sqf_command target;
+          target = null;
+          foreach (model.commands[id])
+            if (!model.commands[id].resolved && model.commands[id].accepted && target == null && random.chance(20))
+              target = model.commands[id];
+          if (target != null)
+            purge_run(PURGE_ABORT, target.sq, target.cid, 0, scan_done_edge, done_edge);
+        end
+        else begin
+          purge_run(PURGE_NS_RESET, 0, 0, random.range(1, 10), scan_done_edge, done_edge);
+        end
+        next_purge = core_edge + random.range(800, 2000);
+      end
+      wait_cycles(random.range(1, 6));
+    end
+    // Lone first halves wait for a partner that never comes, so close them
+    for (int i = 0; i < 12; i++) begin
+      if (last_fuse[i] == 1) begin
+        void'(submit(sq_list[i], 8'h02, 0, 1, 0, 0));
+        ring(sq_list[i]);
+      end
+    end
+    finish_traffic("random");
+  endtask
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+
+  task automatic run_test();
+    case (test_name)
+      "workload":    test_workload();
+      "purge":       test_purge();
+      "fused":       test_fused();
+      "reservation": test_reservation();
+      "abort":       test_abort();
+      "reset":       test_reset();
+      "doorbell":    test_doorbell();
+      "axi":         test_axi();
+      "weight1":     test_weight1();
+      "holder":      test_holder();
+      "fence":       test_fence();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
