@@ -28,7 +28,7 @@ gives the fix taken into the specification and the test or run that covers it.
      - The FIFO is reset as one unit from either reset, ``db_ready`` stays low
        until both sides are out, and queued doorbells are lost
        (specification, section 2.2).
-     - open
+     - testbench run ``reset`` (each reset alone in traffic, a doorbell in the first cycle after each)
    * - R2
      - A purge matches a tag in the ``be_cmd_`` output register. Dropping it
        lets the back end run it later, and purging it sends ``be_purge_``
@@ -38,7 +38,7 @@ gives the fix taken into the specification and the test or run that covers it.
      - Eight tag states. A tag is in the back end only after its handshake, a
        retire cancels a pending purge, and an offered purge frees the tag only
        at its handshake (section 3.3).
-     - open
+     - testbench run ``abort`` (output register with ``be_cmd_ready`` low, retire racing a pending and an offered purge), message model
    * - R3
      - A first half is aborted while its second half is being fetched. The
        second half arrives, finds no first half and runs alone. A conflict on
@@ -46,7 +46,7 @@ gives the fix taken into the specification and the test or run that covers it.
      - high
      - Per-SQ fused state, the pair judged as a unit at the second half's
        cycle 4, and both halves end together (section 4.3).
-     - open
+     - testbench runs ``abort``, ``reservation`` and ``fused``, message model
    * - R4
      - A command compared against a lock in the cycle before its release is
        held on a lock that never releases again. Two waiting pairs take
@@ -55,13 +55,13 @@ gives the fix taken into the specification and the test or run that covers it.
      - The decision masks each compare with the lock's current valid bit, held
        commands wait on the valid bit, and waiting pairs re-enter the check at
        cycle 3 (section 4.2).
-     - open
+     - pipeline model (grant bypass, valid masking), testbench run ``fused`` (release and grant edges)
    * - R5
      - A locked pair is purged while staged and never retires, so its lock is
        never released and the locks run out.
      - high
      - A half dropped in the block counts as done for its lock (section 4.4).
-     - open
+     - testbench run ``fused`` (``RANGE_LOCKS`` + 3 aborts of a locked pair, each followed by an overlapping write)
    * - R6
      - One-SQE fetches that all return first halves take every staging slot,
        so second halves never get one. Pairs waiting for a lock overflow a
@@ -70,13 +70,13 @@ gives the fix taken into the specification and the test or run that covers it.
      - Tags reserved at fetch and slots at arrival, per-SQ first-half entries
        that act as fetch credits, and separate waiting-pair entries (sections
        4.1 and 4.3).
-     - open
+     - testbench run ``holder``, message model
    * - R7
      - Slots reserved at fetch are held through the host round trip, which caps
        the rate at 280 SQEs per thousand cycles.
      - medium
      - Slots are taken at arrival (section 3.3).
-     - open
+     - testbench run ``workload`` (1000 SQEs per kcycle with a 200 to 400 cycle DMA latency)
    * - R8
      - Every word-B change is a read-modify-write, so one-SQE fetches and
        doorbells give 250 SQEs per thousand cycles, and two overlapped updates
@@ -84,70 +84,70 @@ gives the fix taken into the specification and the test or run that covers it.
      - high
      - One word-B pipeline with forwarding, and the burst figure defined for
        fetches and doorbells of at least four SQEs (section 4.1).
-     - open
+     - testbench runs ``doorbell`` and ``weight1`` (432 SQEs per kcycle at weight 1)
    * - R9
      - Four 64 x 256 macros in a row do not fit the east half, and a facing
        pair puts 1,042 pins into one channel.
      - high
      - Staging as a 2 x 2 group with pin edges facing out, context 2 x 2, SQ
        state as a pair (section 6).
-     - open
+     - ``make check-floorplan`` in CI (macro places, orientation, keep-outs), run r01 (placement) and the routed runs
    * - R10
      - With the divider on the balanced tree ``clk_cfg`` lands near 545 ps,
        and an LVT tree misses 350 ps.
      - medium
      - A trunk of 70 ps and a tree of 260 ps, the divider as its own early
        sink group (section 7).
-     - open
+     - ``make clock-check`` on every clock-tree run, per domain and corner
    * - R11
      - The size ceiling of 100,000 cells is twice the planned 50,000.
      - medium
      - No change. The size is set by ``RANGE_LOCKS`` at the first synthesis
        and tracked by the project's own cell count.
-     - open
+     - cell counts in runs/ and the README
    * - R12
      - A divider register without reset stays unknown in a four-state
        simulation, so every config output is unknown after reset.
      - medium
      - The divider is cleared by the core reset, and the AXI outputs are
        forced low until the config domain leaves reset (section 2.2).
-     - open
+     - ``make reset-x`` (four-state reset simulation), testbench run ``reset``
    * - S1
      - First halves already in flight when the holder fills stall the in-order
        SQE stream, and their second halves are stuck behind it.
      - high
      - First-half entries are taken per SQ at fetch and kept while the SQ has
        SQEs in flight (section 4.1).
-     - open
+     - testbench run ``holder`` (more SQs than first-half entries, each starting on a pair), message model
    * - S2
      - Aborting one half of a pair purges an unrelated command through a stale
        partner tag in the context table.
      - high
      - The other half is found in the lock table or the holder, and taken only
        if it is not done (section 4.5).
-     - open
+     - testbench run ``fence`` (abort of one half among reused tags)
    * - S3
      - A purge during dispatch sends a compare without its write.
      - high
      - The pair is committed as a unit when its first half is selected
        (section 4.3).
-     - open
+     - testbench run ``fence`` (aborts while pairs cross a hesitant ``be_cmd_``)
    * - S4
      - SQEs fetched but not yet delivered escape a namespace reset.
      - high
      - The fence stays armed until every SQE fetched before the purge has
        arrived (section 4.5).
-     - open
+     - testbench run ``fence`` (namespace reset with its SQEs held in the host DMA past the scan), message model
    * - S5
      - SQ enable bits in SRAM are random after power-up and survive a reset.
      - high
      - Enable bits in flops cleared by the core reset, and doorbells for
        disabled SQs are discarded (sections 2.2 and 4.1).
-     - open
+     - testbench runs ``reset`` and ``doorbell``
    * - S6
      - The AXI port takes a write on the first config edge after a core reset
        and loses it.
      - high
      - AXI ready and valid outputs stay low until the config domain's own
        reset ends (section 2.2).
-     - open
+     - testbench run ``reset`` (AXI outputs low through the first two config edges)

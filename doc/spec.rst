@@ -204,7 +204,17 @@ ENDED               ended in the block, its completion queued
 ==================  ========================================================
 
 A fetch reserves a count of tags and a specific tag is bound to each SQE when
-it arrives. An ENDED tag is freed at its completion handshake, a BACKEND or
+it arrives. The tag-state array holds FREE, STAGED, BACKEND, PURGE_PENDING and
+ENDED. A tag is DISPATCHING from its selection until the cycle after its
+``be_cmd_`` handshake, and in that time it is held in one of four places: the
+second half of a pair waiting at the head of the ready queue, the staging read
+stage, the output register and the handshake register. Each place keeps a flag
+that marks DISPATCH_PURGE. The PURGE_PENDING tag in the purge offer register
+or in the purge handshake register is the PURGE_OFFERED one. Command, retire,
+purge and completion handshakes change the array one cycle after the port, and
+every unit sees them in that cycle. An intake ending is written one cycle after
+cycle 4, and the purge sees it as ENDED in that cycle. A retire on
+``be_retire_`` blocks a purge offer of the same tag in the same cycle. An ENDED tag is freed at its completion handshake, a BACKEND or
 PURGE_PENDING tag at its retire, and a PURGE_OFFERED tag at its purge
 handshake. A DISPATCH_PURGE tag moves to PURGE_PENDING at its ``be_cmd_``
 handshake, so ``be_purge_`` never comes before ``be_cmd_`` for a tag.
@@ -291,9 +301,12 @@ accepted two cycles after the pair's second half. A held command whose lock
 falls re-enters the check at cycle 3, oldest first. A re-entry needs an empty
 cycle 3, which the intake makes by holding ``dma_sqe_ready`` low for one cycle.
 
-The intake accepts an SQE only when the held list, the waiting-pair entries and
-the completion queue have room for every command in cycles 1 to 4 and for the
-new one, and a staging slot is free. Without contention an SQE is accepted in
+The ready queue holds 32 entries. The intake accepts an SQE only when the held
+list, the waiting-pair entries, the ready queue and the completion queue have
+room for every command in cycles 1 to 4 and for the new one, and a staging slot
+is free. Each cycle up to the new SQE's cycle 4 can decide one command of up to
+two ready-queue entries, re-entries included, so the ready queue needs 12 free
+entries. Without contention an SQE is accepted in
 every cycle.
 
 Each cycle intake may write one staging slot and dispatch may read one. The
@@ -306,7 +319,8 @@ after its acceptance.
 4.3 Fused pairs
 ---------------
 
-The intake keeps a fused state for each SQ. A first half waits in its SQ's
+The intake keeps a fused state of one bit for each SQ, set while the last SQE
+of that SQ past cycle 2 was a first half. A first half waits in its SQ's
 first-half entry. The pair is judged as a unit when its second half reaches
 cycle 4, as listed below.
 
@@ -327,7 +341,8 @@ not checked against it. A waiting pair re-enters the check at cycle 3 after a
 lock is released, so that its grant is compared against every other lock and
 grant. Each waiting pair has a wake flag that every release sets and only its
 own re-entry clears, so that a release in a cycle taken by another re-entry is
-not lost.
+not lost. A pair re-enters when its flag is set and a lock is free. Waiting
+pairs re-enter ahead of held commands.
 
 A second half with no first half waiting ends with 0x06. A plain SQE or a
 first half from an SQ whose first half is waiting ends the waiting first half
@@ -405,6 +420,12 @@ The fence stays armed after the scan until every SQE whose fetch was issued
 before T0 has passed the fence compare in cycle 2, so that no command that was
 in the host DMA or in cycle 1 during the scan escapes. Done is reported only
 then.
+
+The fence count is the walker's count of SQEs in flight at T0, plus a fetch
+loaded in the cycle before that handshakes at T0, less a fetch still waiting on
+``dma_fetch_``, and it counts down as SQEs pass cycle 2. The purge status that
+the register file reads changes only on core edges without a ``clk_cfg`` edge,
+except that busy is set at T0.
 
 A command that was purged in the back end is completed by the back end, which
 either held it and drops it or had already retired it.

@@ -13,7 +13,7 @@ package sqf_pkg;
   localparam int SLOTS         = 128;
   localparam int NAMESPACES    = 32;
   localparam int HOSTS         = 8;
-  localparam int RANGE_LOCKS   = 16;
+  localparam int RANGE_LOCKS   = 8;
   localparam int FIRST_HALVES  = 16;
   localparam int WAITING_PAIRS = 4;
   localparam int HELD_ENTRIES  = 16;
