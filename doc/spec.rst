@@ -35,7 +35,7 @@ Context tags                   512
 Staging slots                  128, in two banks of 64
 Namespaces                     32 (NSID 1 to 32)
 Hosts                          8
-Range locks                    ``RANGE_LOCKS`` = 16 (allowed 8 to 32)
+Range locks                    ``RANGE_LOCKS`` = 8 (allowed 8 to 32)
 First-half entries             ``FIRST_HALVES`` = 16
 Waiting pairs                  ``WAITING_PAIRS`` = 4
 Held commands                  ``HELD_ENTRIES`` = 16
@@ -453,9 +453,13 @@ cycles) three times over, and ``db_ready`` holds back the rest.
 5.2 Range locks
 ---------------
 
-``RANGE_LOCKS`` is set from the first synthesis so that the placed block comes
-nearest 50,000 cells. Each lock costs two 48-bit comparisons in cycle 3 and a
-96-bit entry.
+``RANGE_LOCKS`` is set from the cell count so that the placed block comes
+nearest 50,000 cells. Each lock costs two 48-bit comparisons in cycle 3 and an
+entry of about 170 registers, about 500 cells in all. The first synthesis gave
+93,442 cells at 16 locks, and the reworked RTL 72,082, so the block stays above
+50,000 at every allowed count and 8 comes nearest. With 8 locks at most 8
+fused pairs hold a range at once, and further complete pairs wait in the
+waiting-pair entries.
 
 6. Floorplan
 ============
