@@ -49,10 +49,11 @@ Cycle 0 of a command is the cycle that ends with its accepting edge, and cycle
 N ends with the Nth edge after it. Absolute labels in the purge table are read
 the same way: E0 is the edge that takes the ``PURGE_CONTROL`` write, T0 = E0 + 1
 and S = T0 + 4, and the event of cycle X is sampled at edge X. A plain command
-is offered at edge k + 7 after acceptance at edge k, a scan drop or purge
+is offered at edge k + 7 after acceptance at edge k, and a scan drop or purge
 request of tag (bank, a) is sampled at edge S + 2a + 3 (bank 1 one edge later
-when bank 0 also matched), and the fence takes every SQE accepted at E0 or
-later.
+when bank 0 also matched) while ``cpl_ready`` has stayed high since E0. The
+fence takes every matching SQE accepted at E0 or later whose cycle 2 comes
+before S + 512, and every SQE fetched up to T0.
 
 1.2 Resets
 ----------
@@ -149,12 +150,16 @@ Tags                           a tag is offered only when free, and a tag
                                whose purge was offered is not reused before
                                the purge handshake
 Purge requests                 only for matched commands or their partners,
-                               after their ``be_cmd_`` handshake, never after
-                               a retire, at S + 2a + 3 for a command in the
-                               back end when the purge port is free
+                               after their ``be_cmd_`` handshake, never first
+                               offered after a retire, at S + 2a + 3 for a
+                               command in the back end when the purge port is
+                               free, never earlier
 Scan drops                     at S + 2a + 3 for a tag that no other command
                                holds, never before S + 3, never for a command
                                that the scan found staged and later dispatched
+Fence                          matching SQEs end with 0x07 as section 1.1
+                               gives, and ``PURGE_CONTROL`` shows done only
+                               after every SQE fetched up to T0 arrived
 Fetch                          address base + 64 x head, host of the SQ, count
                                from 1 to the weight within the rung entries
                                and the ring end, at least the count the

@@ -233,6 +233,7 @@ package sqf_model_pkg;
     longint last_early_arrival = -1;
     longint done_poll_edge = -1;
     bit     done_seen = 0;
+    bit     stretched = 0;
     bit     claimed [TAGS];
 
     function bit covers(sqf_command command);
@@ -511,7 +512,7 @@ package sqf_model_pkg;
       sq_head_total[sq] += count;
       sq_in_flight[sq] += count;
       if (purge != null) begin
-        if (!purge.done_seen && now <= purge.write_edge) begin
+        if (!purge.done_seen && now <= purge.write_edge + 1) begin
           purge.early_outstanding += count;
         end
       end
@@ -530,10 +531,10 @@ package sqf_model_pkg;
           continue;
 
         // Fence compare in cycle 2: armed until the scan is done and every
-        // SQE fetched before the purge has arrived
-        if (command.fetch_edge <= p.write_edge || p.early_outstanding > 0)
+        // SQE fetched up to T0 has passed cycle 2
+        if (command.fetch_edge <= p.write_edge + 1 || p.early_outstanding > 0)
           return 1;
-        if (command.accept_edge + 2 < p.scan_start + SCAN_CYCLES || command.accept_edge < p.last_early_arrival)
+        if (command.accept_edge + 2 < p.scan_start + SCAN_CYCLES || command.accept_edge <= p.last_early_arrival)
           return 1;
         if (p.done_poll_edge < 0 || command.accept_edge <= p.done_poll_edge + 4)
           uncertain = 1;
@@ -574,7 +575,7 @@ package sqf_model_pkg;
       if (sq_in_flight[command.sq] > 0)
         sq_in_flight[command.sq]--;
       foreach (purges[i]) begin
-        if (purges[i].early_outstanding > 0 && command.fetch_edge <= purges[i].write_edge) begin
+        if (purges[i].early_outstanding > 0 && command.fetch_edge <= purges[i].write_edge + 1) begin
           purges[i].early_outstanding--;
           purges[i].last_early_arrival = now;
         end
@@ -898,8 +899,13 @@ package sqf_model_pkg;
       purge_ready_history[now] = ready;
     endfunction
 
+    // A low cpl_ready may hold back scan reads, which then leave the table
     function void cpl_port(bit ready);
       cpl_ready_history[now] = ready;
+      if (purge != null && !ready) begin
+        if (!purge.done_seen && now >= purge.write_edge)
+          purge.stretched = 1;
+      end
     endfunction
 
     function void on_cmd_valid(bit [511:0] data, int tag, int sq, bit ready);
@@ -1084,6 +1090,8 @@ package sqf_model_pkg;
         return;
       if (now < expected)
         fail($sformatf("purge request for tag %0d at edge %0d, before S+2a+3 = %0d", command.tag, now, expected));
+      else if (purge.stretched)
+        return;
       else if (now > expected + (command.tag >= SCAN_ADDRESSES ? 1 : 0) && !purge_port_busy(expected, now))
         fail($sformatf("purge request for tag %0d at edge %0d, expected S+2a+3 = %0d", command.tag, now, expected));
       else
@@ -1175,7 +1183,7 @@ package sqf_model_pkg;
                        command.name(), now, purge.scan_start + SCAN_TO_ACTION));
         return;
       end
-      if (cpl_port_busy(now - 1))
+      if (cpl_port_busy(now - 1) || purge.stretched)
         return;
       if (offset % 2 == 0) begin
         candidates.push_back(int'(offset / 2));
