@@ -19,7 +19,10 @@ the (N-1)th rising edge after the accepting edge, so cycle 1 follows the
 accepting edge itself.
 
 While a domain is in reset, every ready output that it drives is low and every
-valid output is low. The core domain serves ``dma_*``, ``be_*``, ``cpl_*`` and
+valid output is low. A domain is in reset from the third edge of its clock
+after its reset pin falls until the second edge after the pin rises, because
+the pin passes a two-register synchronizer. Outputs are undefined before the
+first reset has acted. The core domain serves ``dma_*``, ``be_*``, ``cpl_*`` and
 ``cfg_phase``. The config domain serves ``axi_*``. Both the core and the
 doorbell domains serve ``db_*``.
 
@@ -122,8 +125,8 @@ Port               Dir  Width  Description
 ``db_tail``        in   16     new tail index
 =================  ===  =====  ==============================================
 
-A doorbell for a disabled SQ, or with a tail beyond the queue size, is
-accepted and discarded.
+A doorbell for a disabled SQ, or with a tail equal to or above the number of
+entries in the ring, is accepted and discarded.
 
 2.5 Completion status
 ---------------------
@@ -191,7 +194,10 @@ Port                Dir  Width  Description
 ============
 
 The registers are listed below. Reserved bits read 0. An address that holds no
-register reads 0 with SLVERR, and a write to it is ignored with SLVERR. Every
+register, or is not word aligned, reads 0 with SLVERR, and a write to it is
+ignored with SLVERR. A write to a read-only register is ignored with OKAY. A
+write of any other value than those listed to ``SQ_COMMAND`` or
+``PURGE_CONTROL`` is ignored with SLVERR. Every
 register is cleared by the core reset.
 
 ==========  ======================  ======  ==================================

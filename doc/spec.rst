@@ -326,8 +326,9 @@ cycle 4, as listed below.
 
 * Either half matches the fence, or the first half was dropped while waiting:
   the named half ends with 0x07 and the other with 0x05.
-* Either half is in reservation conflict: that half ends with 0x83, the other
-  with 0x05.
+* Either half is in reservation conflict or names an invalid namespace: that
+  half ends with 0x83 or 0x0B, the other with 0x05 unless it fails on its own
+  too.
 * The second half's range overlaps a valid lock or the grant in flight, or no
   lock is free: the pair waits in a waiting-pair entry.
 * Otherwise the pair takes a free lock and enters the ready queue as two
@@ -344,7 +345,10 @@ own re-entry clears, so that a release in a cycle taken by another re-entry is
 not lost. A pair re-enters when its flag is set and a lock is free. Waiting
 pairs re-enter ahead of held commands.
 
-A second half with no first half waiting ends with 0x06. A plain SQE or a
+A first half that matches the fence ends with 0x07 at once, and its second
+half ends with 0x05 when it arrives. A waiting first half is compared with the
+fence again when its pair is judged. A second half with no first half waiting
+ends with 0x06, or with 0x07 when it matches the fence. A plain SQE or a
 first half from an SQ whose first half is waiting ends the waiting first half
 with 0x06 and proceeds. When either half ends in the block, the other ends too
 and never reaches the back end.
@@ -395,8 +399,10 @@ S + 2a + 3            ``cpl_valid`` for a matched staged command, or
 S + 512               scan done
 ====================  ==================================================
 
-When both banks match at one address, bank 0 goes first and bank 1 one cycle
-later. A scan read is issued only while the completion queue has room for the
+When both banks match at one address and bank 0's entry produces a drop or a
+purge request, bank 0 goes first and bank 1 one cycle later. A half that
+matches the purge ends with 0x07 and its partner with 0x05, unless the partner
+matches too. A scan read is issued only while the completion queue has room for the
 drops of two reads and for every command in the intake pipeline, so the table
 holds while ``cpl_ready`` stays high, and a low ``cpl_ready`` can stretch the
 scan. A match acts on the tag's state as listed below.

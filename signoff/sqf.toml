@@ -47,3 +47,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_doorbell_fifo.read_gray", "u_doorbell_fifo.write_gray"]
+reason = "doorbell FIFO pointers in Gray code, one bit changes per update"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_db_n"]
+modes  = ["func"]
+reason = "reset pins, asynchronous at the pin, released by a two-register synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_doorbell_fifo.g_entry[*].entry"]
+reason = "doorbell FIFO words, read only after the synchronized write pointer shows them"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wstrb"]
+reason = "every register write is a full word, so the write strobes are ignored"
