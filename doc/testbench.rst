@@ -76,19 +76,26 @@ Run           Cycles   Sequence
 ============  =======  =====================================================
 workload      12,100   16 SQs, weight 32, doorbells of 16 SQEs, DMA latency
                        200 to 400 cycles, back end always ready
-purge         8,700    every tag in use by 496 commands in the back end, a
+purge         11,500   every tag in use by 496 commands in the back end, a
                        locked pair and 14 held commands, then a namespace
-                       reset; a namespace reset and an abort in traffic
-fused         15,000   pairs in one fetch and split over fetches, commands
+                       reset; a namespace reset and an abort in traffic;
+                       all 512 tags in the back end, retired, taken again
+                       and purged by a namespace reset
+fused         14,400   pairs in one fetch and split over fetches, commands
                        1 to 3 cycles after a grant, writes from 6 cycles
                        before to 5 after a release, two pairs waiting on one
                        lock, 24 commands held on one lock, missing halves,
                        ``RANGE_LOCKS`` + 3 aborts of a locked pair before
-                       dispatch
-reservation   3,200    every type with holder, registrant and other hosts,
+                       dispatch, protocol model traces (section 5.1), a
+                       burst beside a waiting pair, an abort of a pair
+                       granted at its re-entry, staging filled while the
+                       back end is stalled
+reservation   5,600    every type with holder, registrant and other hosts,
                        ten opcodes, pairs with a conflict on either half,
                        invalid NSIDs, 48 conflicts while ``cpl_ready`` is
-                       held low for 600 cycles
+                       held low for 600 cycles, writes from every host to
+                       every namespace with each holder and registrant bit
+                       at 0 and at 1
 abort         13,100   aborts of each half in the holder, in the host DMA,
                        in the check pipeline, in the ready queue, in the
                        ``be_cmd_`` output register and in the back end;
@@ -107,11 +114,15 @@ axi           3,300    every register, reserved bits, reset values, SLVERR,
                        delete, window rewrites after a command, purge start
                        while busy
 weight1       9,100    16 SQs of weight 1
-holder        10,000   24 SQs each starting on a pair while every lock is
-                       held in the back end, DMA latency 300 to 450 cycles
-fence         7,000    namespace reset with its SQEs held in the host DMA
+holder        9,800    24 SQs each starting on a pair while every lock is
+                       held in the back end, DMA latency 300 to 450 cycles,
+                       protocol model traces (section 5.1), 17 SQs above
+                       127 starting on pairs, an SQ with 80 SQEs in flight
+                       while every other first-half entry is taken
+fence         7,700    namespace reset with its SQEs held in the host DMA
                        through the scan, aborts among reused tags, aborts
-                       while pairs cross a hesitant ``be_cmd_``
+                       while pairs cross a hesitant ``be_cmd_``, protocol
+                       model trace (section 5.1)
 random        12,000   12 random SQs, random opcodes, pairs, missing halves,
                        invalid NSIDs, reservations, port stalls, aborts and
                        namespace resets
@@ -146,9 +157,14 @@ Interlock                      a command decided after a grant that overlaps
                                retired, no two overlapping pairs are in the
                                back end together, and commands held on one
                                lock leave oldest first
-Tags                           a tag is offered only when free, and a tag
-                               whose purge was offered is not reused before
-                               the purge handshake
+Intake rate                    a burst of SQEs that overlap no lock is taken
+                               in consecutive cycles while a pair waits and no
+                               lock is released
+Tags                           a tag is offered only when free, a tag whose
+                               purge was offered is not reused before the
+                               purge handshake, and after every tag has
+                               retired once the back end can hold all 512
+                               again
 Purge requests                 only for matched commands or their partners,
                                after their ``be_cmd_`` handshake, never first
                                offered after a retire, at S + 2a + 3 for a
@@ -166,7 +182,9 @@ Fetch                          address base + 64 x head, host of the SQ, count
                                settled doorbells allow, only created SQs
 Fetch credit                   tags in use plus SQEs in flight plus one per
                                waiting first half at most 512, at most 16 SQs
-                               with SQEs in flight or a first half waiting
+                               with SQEs in flight or a first half waiting,
+                               and an SQ waiting for an entry is not fetched
+                               before a holding SQ's last SQE is decided
 Purge status                   busy until done, scan done not before S + 512,
                                done only after every SQE fetched before the
                                purge arrived
@@ -253,6 +271,39 @@ S5    reset        SQ enables read 0 after a core reset and doorbells to them
 S6    reset        AXI readies and valids low through the core reset and the
                    first two config edges after it
 ====  ===========  =============================================================
+
+5.1 Protocol model traces
+-------------------------
+
+Each counterexample of the protocol models in ``tests/cases`` is replayed as
+a directed sequence at full size, as listed below.
+
+=================================  =======  ===========================================
+Trace                              Run      Check
+=================================  =======  ===========================================
+``model_first_half_credit.txt``    holder   17 SQs start on pairs with DMA latency 80
+                                            to 100 cycles; the 17th SQ is fetched only
+                                            after a pair was decided, every pair
+                                            dispatches
+``model_credit_release.txt``       holder   the same on SQs 128 to 144, with the 17th
+                                            doorbell rung after the 16th first half
+                                            was fetched
+``model_fence_release.txt``        fence    abort of an SQE held in the host DMA until
+                                            the scan has ended; it ends with 0x07 and
+                                            done waits for it
+``model_grant_bypass.txt``         fused    write accepted the cycle after the second
+                                            half is offered only after both halves
+                                            retired
+``model_held_overflow.txt``        fused    20 overlapping writes behind a locked pair,
+                                            at most 16 taken while it holds, all
+                                            dispatched oldest first after the release
+``model_pair_wakeup.txt``          fused    waiting pair and held write on one lock,
+                                            halves retired in consecutive cycles; both
+                                            dispatch and no lock is left valid
+``model_prior_overlap.txt``        fused    write accepted the cycle before the second
+                                            half is offered first, and the pair is
+                                            offered before the write retires
+=================================  =======  ===========================================
 
 6. Readings of the specification
 ================================

@@ -740,11 +740,12 @@ package sqf_model_pkg;
       return result;
     endfunction
 
+    // A lock released in the last few cycles may still be valid in the table
     function int active_locks();
       int count;
       count = 0;
       foreach (locks[i])
-        if (!locks[i].released)
+        if (!locks[i].released || now - locks[i].release_edge < 4)
           count++;
       return count;
     endfunction

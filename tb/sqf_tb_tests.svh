@@ -242,6 +242,50 @@
     while (core_edge < stop_edge)
       wait_cycles(16);
     finish_traffic("purge");
+    every_tag_twice();
+  endtask
+
+  // The back end takes all 512 tags, retires them and takes all 512 again,
+  // so a tag that a retire failed to free stalls the second fill. A namespace
+  // reset then purges every tag in the back end.
+  task automatic every_tag_twice();
+    sqf_command list [$];
+    longint     scan_done_edge;
+    longint     done_edge;
+    int         accepted_before;
+    int         waited;
+
+    backend.manual_retire = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      list.delete();
+      accepted_before = backend.accepted;
+      for (int sq = 1; sq <= 8; sq++) begin
+        for (int i = 0; i < 64; i++)
+          list.push_back(submit(sq, 8'h01, 0, 6, 64'h40_0000 + 64 * longint'(sq * 64 + i), 7));
+        ring(sq);
+      end
+      waited = 0;
+      while (backend.accepted - accepted_before < TAGS && !failed) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 4000)
+          fail($sformatf("every tag, round %0d: only %0d of %0d tags reached the back end",
+                         round, backend.accepted - accepted_before, TAGS));
+      end
+      if (round == 0) begin
+        foreach (list[i])
+          backend.retire_now(list[i].tag, core_edge + 1 + i);
+        drain(2000, "every tag retired");
+      end
+      else begin
+        purge_run(PURGE_NS_RESET, 0, 0, 6, scan_done_edge, done_edge);
+        foreach (list[i])
+          if (list[i].purge_edge < 0)
+            fail($sformatf("every tag purged: tag %0d in the back end was never purged", list[i].tag));
+        drain(2000, "every tag purged");
+      end
+    end
+    backend.manual_retire = 1'b0;
   endtask
 
   // ===========================================================================
@@ -461,6 +505,18 @@
       drain(800, "locked pair abort");
     end
 
+    create_sq(28, ring_base(28), 64, 8, 0);
+    create_sq(29, ring_base(29), 64, 1, 1);
+    create_sq(30, ring_base(30), 64, 8, 2);
+    create_sq(31, ring_base(31), 64, 8, 3);
+    replay_grant_bypass(28, 29);
+    replay_prior_overlap(30, 28);
+    replay_held_overflow(30, 31);
+    replay_pair_wakeup(28, 30, 29);
+    waiting_pair_quiet(20, 21, 22);
+    reentered_pair_abort(20, 21, 22);
+    for (int round = 0; round < 3; round++)
+      staging_full(round);
     finish_traffic("fused");
   endtask
 
@@ -548,6 +604,25 @@
     cpl_ready_percent = 100;
     drain(2000, "completion queue full");
     $display("reservation: %0d plain commands checked", count);
+
+    // Every namespace, holder bit and registrant bit, each seen at 0 and 1
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < NAMESPACES; n++) begin
+        case (round)
+          0: set_reservation(n + 1, 2, n % 8, 8'h00);
+          1: set_reservation(n + 1, 6, 7 - n % 8, 8'hFF);
+          2: set_reservation(n + 1, 6, n % 8, 8'h00);
+          default: set_reservation(n + 1, 1, 7 - n % 8, 8'h00);
+        endcase
+      end
+      wait_cycles(40);
+      for (int n = 0; n < NAMESPACES; n++)
+        for (int h = 0; h < 8; h++)
+          void'(submit(40 + h, 8'h01, 0, n + 1, 64'h70_0000 + 64 * longint'(n * 8 + h), 0));
+      for (int h = 0; h < 8; h++)
+        ring(40 + h);
+      drain(3000, $sformatf("reservation of every namespace, round %0d", round));
+    end
     finish_traffic("reservation");
   endtask
 
@@ -1292,6 +1367,11 @@
       ring(sq);
     end
     finish_traffic("holder");
+
+    replay_first_half_credit(0, 0);
+    replay_first_half_credit(1, 128);
+    long_fetch_credit();
+    finish_traffic("holder credit");
   endtask
 
   // ===========================================================================
@@ -1403,6 +1483,9 @@
       drain(1000, "purge during dispatch");
     end
     backend.cmd_ready_percent = 100;
+
+    create_sq(126, ring_base(126), 64, 8, 6);
+    replay_fence_release(126);
     finish_traffic("fence");
   endtask
 
@@ -1504,6 +1587,425 @@
       end
     end
     finish_traffic("random");
+  endtask
+
+  // ===========================================================================
+  // Protocol model counterexamples, replayed at full size
+  // ===========================================================================
+
+  task automatic wait_in_flight(int count, string what);
+    int waited;
+    waited = 0;
+    while (host.in_flight < count && !failed) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("%s: fetch never issued", what));
+    end
+  endtask
+
+  // Hold the host DMA and queue the fetches of each list in the given order
+  task automatic hold_fetches(sqf_command commands [$], int sq);
+    host.hold = 1'b1;
+    foreach (commands[i])
+      host.write(commands[i]);
+    ring(sq);
+    wait_in_flight(host.in_flight + commands.size(), "held fetch");
+  endtask
+
+  // model_first_half_credit.txt (late_doorbell 0) and
+  // model_credit_release.txt (late_doorbell 1): one more SQ than first-half
+  // entries, each starting on a pair, with first halves waiting for their
+  // second halves in the host DMA
+  task automatic replay_first_half_credit(bit late_doorbell, int base_sq);
+    sqf_command first [17];
+    sqf_command second [17];
+    longint     earliest;
+    string      what;
+
+    what = late_doorbell ? "model_credit_release" : "model_first_half_credit";
+    host.latency_min = 80;
+    host.latency_max = 100;
+    for (int s = 0; s <= 16; s++) begin
+      create_sq(base_sq + s, ring_base(base_sq + s), 16, 1, s % 8);
+      first[s]  = submit(base_sq + s, 8'h05, 1, 1, 64'h100 * longint'(s), 0);
+      second[s] = submit(base_sq + s, 8'h01, 2, 1, 64'h100 * longint'(s), 0);
+    end
+    if (!late_doorbell) begin
+      for (int s = 0; s <= 16; s++)
+        ring(base_sq + s);
+    end
+    else begin
+      for (int s = 0; s < 15; s++)
+        ring(base_sq + s);
+      while (first[14].fetch_edge < 0 && !failed)
+        wait_cycles(1);
+      ring(base_sq + 15);
+      while (first[15].fetch_edge < 0 && !failed)
+        wait_cycles(1);
+      ring(base_sq + 16);
+    end
+
+    foreach (second[s])
+      expect_dispatch(second[s], what);
+    earliest = second[0].accept_edge;
+    for (int s = 1; s < 16; s++)
+      if (second[s].accept_edge < earliest)
+        earliest = second[s].accept_edge;
+    if (first[16].fetch_edge < earliest + ACCEPT_TO_DECIDE)
+      fail($sformatf("%s: SQ %0d fetched at edge %0d, before any of 16 SQs had its pair decided (edge %0d)",
+                     what, base_sq + 16, first[16].fetch_edge, earliest + ACCEPT_TO_DECIDE));
+    drain(2000, what);
+  endtask
+
+  // An SQ with 80 SQEs in flight from two fetches keeps its first-half entry
+  // until the last of them is decided, while 15 SQs hold waiting first
+  // halves and one more SQ waits for an entry
+  task automatic long_fetch_credit();
+    sqf_command lone [15];
+    sqf_command long_list [$];
+    sqf_command late;
+    sqf_command last;
+
+    host.latency_min = 150;
+    host.latency_max = 200;
+    create_sq(230, ring_base(230), 256, 40, 1);
+    for (int s = 0; s < 16; s++)
+      create_sq(231 + s, ring_base(231 + s), 16, 4, s % 8);
+    for (int s = 0; s < 15; s++) begin
+      lone[s] = submit(231 + s, 8'h05, 1, 1, 64'h8000 + 64'h100 * longint'(s), 0);
+      ring(231 + s);
+    end
+    foreach (lone[s])
+      wait_accepted(lone[s], 1000, "long fetch lone first halves");
+    for (int i = 0; i < 100; i++)
+      long_list.push_back(submit(230, 8'h02, 0, 1, 64'h9_0000 + i, 0));
+    ring(230);
+    while (long_list[0].fetch_edge < 0 && !failed)
+      wait_cycles(1);
+    late = submit(246, 8'h02, 0, 1, 64'hA_0000, 0);
+    ring(246);
+    last = long_list[long_list.size() - 1];
+    expect_dispatch(late, "long fetch, SQ waiting for an entry");
+    if (late.fetch_edge < last.accept_edge + ACCEPT_TO_DECIDE)
+      fail($sformatf("long fetch: SQ 246 fetched at edge %0d, before the last SQE of SQ 230 was decided (edge %0d)",
+                     late.fetch_edge, last.accept_edge + ACCEPT_TO_DECIDE));
+    for (int s = 0; s < 15; s++) begin
+      void'(submit(231 + s, 8'h01, 2, 1, 64'h8000 + 64'h100 * longint'(s), 0));
+      ring(231 + s);
+    end
+    drain(2000, "long fetch");
+  endtask
+
+  // Lock held in the back end by a pair of its own, for the sequences below
+  task automatic lock_in_backend(int sq, longint slba, int nlb, output sqf_command first, output sqf_command second);
+    first  = host.make(sq, 8'h05, 1, 1, slba, nlb);
+    second = host.make(sq, 8'h01, 2, 1, slba, nlb);
+    first.hold_in_backend  = 1'b1;
+    second.hold_in_backend = 1'b1;
+    host.write(first);
+    host.write(second);
+    ring(sq);
+    expect_dispatch(second, "lock in the back end");
+  endtask
+
+  // A waiting pair re-enters only after a release, so a burst of unrelated
+  // SQEs is taken in consecutive cycles while it waits
+  task automatic waiting_pair_quiet(int lock_sq, int pair_sq, int burst_sq);
+    sqf_command first;
+    sqf_command second;
+    sqf_command waiting [$];
+    sqf_command list [$];
+
+    lock_in_backend(lock_sq, 64'h5_0000, 7, first, second);
+    waiting.push_back(submit(pair_sq, 8'h05, 1, 1, 64'h5_0004, 0));
+    waiting.push_back(submit(pair_sq, 8'h01, 2, 1, 64'h5_0004, 0));
+    ring(pair_sq);
+    wait_accepted(waiting[1], 500, "quiet waiting pair");
+    wait_cycles(20);
+    for (int i = 0; i < 24; i++)
+      list.push_back(host.make(burst_sq, 8'h02, 0, 1, 64'h6_0000 + 16 * i, 0));
+    fetch_and_hold(list, burst_sq);
+    release_sqes_at(core_edge + 2, list.size());
+    foreach (list[i])
+      wait_accepted(list[i], 200, "burst beside a waiting pair");
+    for (int i = 1; i < list.size(); i++)
+      if (list[i].accept_edge != list[i-1].accept_edge + 1)
+        fail($sformatf("burst beside a waiting pair: SQE %0d taken %0d cycles after the one before, with no lock released",
+                       i, list[i].accept_edge - list[i-1].accept_edge));
+    if (waiting[0].first_valid_edge >= 0)
+      fail("waiting pair offered while the lock it overlaps is held");
+    backend.retire_now(first.tag, core_edge + 1);
+    backend.retire_now(second.tag, core_edge + 2);
+    expect_dispatch(waiting[1], "quiet waiting pair after release");
+    host.budget = -1;
+    drain(500, "quiet waiting pair");
+  endtask
+
+  // A pair granted at its re-entry is aborted by its second half in the
+  // ready queue, while a newer first half of its SQ waits. The first half
+  // ends with 0x05 under its own CID.
+  task automatic reentered_pair_abort(int lock_sq, int pair_sq, int other_sq);
+    sqf_command first;
+    sqf_command second;
+    sqf_command waiting [$];
+    sqf_command newer;
+    longint     scan_done_edge;
+    longint     done_edge;
+
+    lock_in_backend(lock_sq, 64'h5_1000, 7, first, second);
+    waiting.push_back(submit(pair_sq, 8'h05, 1, 1, 64'h5_1002, 0));
+    waiting.push_back(submit(pair_sq, 8'h01, 2, 1, 64'h5_1002, 0));
+    ring(pair_sq);
+    wait_accepted(waiting[1], 500, "re-entered pair");
+    newer = submit(pair_sq, 8'h05, 1, 1, 64'h5_2000, 0);
+    ring(pair_sq);
+    wait_accepted(newer, 500, "re-entered pair, newer first half");
+    backend.force_cmd_ready_low = 1'b1;
+    for (int i = 0; i < 3; i++)
+      void'(submit(other_sq, 8'h02, 0, 1, 64'h5_3000 + i, 0));
+    ring(other_sq);
+    wait_cycles(60);
+    backend.retire_now(first.tag, core_edge + 1);
+    backend.retire_now(second.tag, core_edge + 2);
+    wait_cycles(30);
+    purge_run(PURGE_ABORT, pair_sq, waiting[1].cid, 0, scan_done_edge, done_edge);
+    backend.force_cmd_ready_low = 1'b0;
+    expect_completion(waiting[1], ST_ABORTED, "re-entered pair, named second half");
+    expect_completion(waiting[0], ST_FAILED_FUSED, "re-entered pair, first half");
+    void'(submit(pair_sq, 8'h01, 2, 1, 64'h5_2000, 0));
+    ring(pair_sq);
+    expect_dispatch(newer, "first half waiting beside a re-entered pair");
+    drain(500, "re-entered pair");
+  endtask
+
+  // Staging filled by commands that wait while the back end is stalled:
+  // held commands, waiting pairs, lone first halves and a full ready queue.
+  // Every payload must reach be_cmd_ unchanged. The round shifts the bank
+  // parity with a command that ends in the block.
+  task automatic staging_full(int round);
+    sqf_command first;
+    sqf_command second;
+
+    if (round == 0)
+      for (int s = 0; s < 12; s++)
+        create_sq(32 + s, ring_base(32 + s), 16, 4, s % 8);
+    lock_in_backend(20, 64'h5_8000, 63, first, second);
+    backend.force_cmd_ready_low = 1'b1;
+    for (int i = 0; i < round; i++)
+      void'(submit(27, 8'h02, 0, 0, 64'h5_C000 + i, 0));
+    for (int i = 0; i < 3; i++)
+      void'(submit(27, 8'h02, 0, 1, 64'h5_C100 + i, 0));
+    ring(27);
+    wait_cycles(60);
+    for (int p = 0; p < 3; p++) begin
+      void'(submit(21 + p, 8'h05, 1, 1, 64'h5_8000 + 2 * p, 0));
+      void'(submit(21 + p, 8'h01, 2, 1, 64'h5_8000 + 2 * p, 0));
+      ring(21 + p);
+    end
+    for (int i = 0; i < 12; i++)
+      void'(submit(25, 8'h01, 0, 1, 64'h5_8010 + i, 0));
+    ring(25);
+    for (int s = 0; s < 12; s++) begin
+      void'(submit(32 + s, 8'h05, 1, 1, 64'h5_9000 + 64 * s, 0));
+      ring(32 + s);
+    end
+    wait_cycles(150);
+    for (int i = 0; i < 30; i++)
+      void'(submit(26, 8'h02, 0, 1, 64'h5_A000 + i, 0));
+    ring(26);
+    wait_cycles(200);
+    backend.force_cmd_ready_low = 1'b0;
+    backend.retire_now(first.tag, core_edge + 1);
+    backend.retire_now(second.tag, core_edge + 2);
+    for (int s = 0; s < 12; s++) begin
+      void'(submit(32 + s, 8'h01, 2, 1, 64'h5_9000 + 64 * s, 0));
+      ring(32 + s);
+    end
+    drain(1500, "staging full");
+  endtask
+
+  // model_fence_release.txt: an SQE fetched before an abort arrives after
+  // the scan has read every context entry
+  task automatic replay_fence_release(int sq);
+    sqf_command list [$];
+    sqf_purge   previous;
+    longint     scan_done_edge;
+    longint     done_edge;
+
+    list.push_back(host.make(sq, 8'h01, 0, 1, 64'h0, 0));
+    fetch_and_hold(list, sq);
+    previous = model.purge;
+    fork
+      purge_run(PURGE_ABORT, sq, list[0].cid, 0, scan_done_edge, done_edge);
+      begin
+        while (!purge_started(previous))
+          wait_cycles(1);
+        while (core_edge < model.purge.scan_start + SCAN_CYCLES + 1)
+          wait_cycles(1);
+        host.hold = 1'b0;
+      end
+    join
+    expect_completion(list[0], ST_ABORTED, "model_fence_release");
+    if (done_edge <= list[0].accept_edge)
+      fail("model_fence_release: purge done before the SQE fetched ahead of it arrived");
+    drain(800, "model_fence_release");
+  endtask
+
+  // model_grant_bypass.txt: a write accepted in the cycle after the second
+  // half of an overlapping pair, with no lock valid before
+  task automatic replay_grant_bypass(int pair_sq, int write_sq);
+    sqf_command list [$];
+    sqf_command first;
+    sqf_command second;
+    sqf_command write;
+
+    first  = host.make(pair_sq, 8'h05, 1, 1, 64'h10, 0);
+    second = host.make(pair_sq, 8'h01, 2, 1, 64'h10, 0);
+    first.hold_in_backend  = 1'b1;
+    second.hold_in_backend = 1'b1;
+    list.push_back(first);
+    list.push_back(second);
+    hold_fetches(list, pair_sq);
+    write = host.make(write_sq, 8'h01, 0, 1, 64'h10, 0);
+    list.delete();
+    list.push_back(write);
+    hold_fetches(list, write_sq);
+    wait_cycles(host.latency_max + 4);
+    release_sqes_at(core_edge + 2, 3);
+    wait_accepted(write, 200, "model_grant_bypass");
+    if (write.accept_edge != second.accept_edge + 1)
+      fail("model_grant_bypass: write not accepted in the cycle after the second half");
+    expect_dispatch(second, "model_grant_bypass");
+    wait_cycles(40);
+    if (write.first_valid_edge >= 0)
+      fail("model_grant_bypass: write offered while the pair granted a cycle earlier holds its range");
+    backend.retire_now(first.tag, core_edge + 2);
+    backend.retire_now(second.tag, core_edge + 3);
+    expect_dispatch(write, "model_grant_bypass");
+    if (write.first_valid_edge <= second.retire_edge)
+      fail("model_grant_bypass: write offered before both halves retired");
+    host.budget = -1;
+    drain(500, "model_grant_bypass");
+  endtask
+
+  // model_prior_overlap.txt: a write decided one cycle before an overlapping
+  // pair is granted goes ahead of the pair, and both are in the back end
+  task automatic replay_prior_overlap(int pair_sq, int write_sq);
+    sqf_command list [$];
+    sqf_command first;
+    sqf_command second;
+    sqf_command write;
+
+    first = host.make(pair_sq, 8'h05, 1, 1, 64'h30, 1);
+    list.push_back(first);
+    fetch_and_hold(list, pair_sq);
+    release_sqes_at(core_edge + 2, 1);
+    wait_accepted(first, 200, "model_prior_overlap");
+    write = host.make(write_sq, 8'h01, 0, 1, 64'h31, 0);
+    write.hold_in_backend = 1'b1;
+    list.delete();
+    list.push_back(write);
+    hold_fetches(list, write_sq);
+    second = host.make(pair_sq, 8'h01, 2, 1, 64'h30, 1);
+    list.delete();
+    list.push_back(second);
+    hold_fetches(list, pair_sq);
+    wait_cycles(host.latency_max + 4);
+    release_sqes_at(core_edge + 2, 2);
+    wait_accepted(second, 200, "model_prior_overlap");
+    if (second.accept_edge != write.accept_edge + 1)
+      fail("model_prior_overlap: second half not accepted in the cycle after the write");
+    expect_dispatch(second, "model_prior_overlap");
+    if (write.first_valid_edge < 0 || write.first_valid_edge >= first.first_valid_edge)
+      fail("model_prior_overlap: write decided before the grant was not offered ahead of the pair");
+    if (write.retire_edge >= 0)
+      fail("model_prior_overlap: write retired before the pair was offered");
+    backend.retire_now(write.tag, core_edge + 1);
+    host.budget = -1;
+    drain(500, "model_prior_overlap");
+  endtask
+
+  // model_held_overflow.txt: HELD_ENTRIES + 4 overlapping writes in one
+  // burst behind a locked pair in the back end
+  task automatic replay_held_overflow(int pair_sq, int write_sq);
+    sqf_command first;
+    sqf_command second;
+    sqf_command list [$];
+    int         accepted;
+
+    first  = host.make(pair_sq, 8'h05, 1, 1, 64'h40, 7);
+    second = host.make(pair_sq, 8'h01, 2, 1, 64'h40, 7);
+    first.hold_in_backend  = 1'b1;
+    second.hold_in_backend = 1'b1;
+    host.write(first);
+    host.write(second);
+    ring(pair_sq);
+    expect_dispatch(second, "model_held_overflow");
+    for (int i = 0; i < 20; i++)
+      list.push_back(host.make(write_sq, 8'h01, 0, 1, 64'h40, 0));
+    fetch_and_hold(list, write_sq);
+    release_sqes_at(core_edge + 2, list.size());
+    wait_cycles(100);
+    accepted = 0;
+    foreach (list[i]) begin
+      if (list[i].accepted)
+        accepted++;
+      if (list[i].first_valid_edge >= 0)
+        fail("model_held_overflow: write offered while the pair holds its lock");
+    end
+    if (accepted > 16)
+      fail($sformatf("model_held_overflow: %0d overlapping writes taken for 16 held entries", accepted));
+    if (accepted < 12)
+      fail($sformatf("model_held_overflow: only %0d overlapping writes taken", accepted));
+    backend.retire_now(first.tag, core_edge + 1);
+    backend.retire_now(second.tag, core_edge + 2);
+    foreach (list[i])
+      expect_dispatch(list[i], "model_held_overflow");
+    for (int i = 1; i < accepted; i++)
+      if (list[i].first_valid_edge <= list[i-1].first_valid_edge)
+        fail("model_held_overflow: held writes did not leave oldest first");
+    host.budget = -1;
+    drain(500, "model_held_overflow");
+  endtask
+
+  // model_pair_wakeup.txt: a waiting pair and a held write on one lock whose
+  // halves retire in consecutive cycles
+  task automatic replay_pair_wakeup(int lock_sq, int pair_sq, int write_sq);
+    sqf_command first;
+    sqf_command second;
+    sqf_command waiting [$];
+    sqf_command write;
+
+    first  = host.make(lock_sq, 8'h05, 1, 1, 64'h20, 0);
+    second = host.make(lock_sq, 8'h01, 2, 1, 64'h20, 0);
+    first.hold_in_backend  = 1'b1;
+    second.hold_in_backend = 1'b1;
+    host.write(first);
+    host.write(second);
+    ring(lock_sq);
+    expect_dispatch(second, "model_pair_wakeup");
+    waiting.push_back(submit(pair_sq, 8'h05, 1, 1, 64'h20, 0));
+    waiting.push_back(submit(pair_sq, 8'h01, 2, 1, 64'h20, 0));
+    ring(pair_sq);
+    wait_accepted(waiting[1], 500, "model_pair_wakeup");
+    write = submit(write_sq, 8'h01, 0, 1, 64'h20, 0);
+    ring(write_sq);
+    wait_accepted(write, 500, "model_pair_wakeup");
+    wait_cycles(20);
+    if (waiting[0].first_valid_edge >= 0 || write.first_valid_edge >= 0)
+      fail("model_pair_wakeup: command offered while the lock it overlaps is held");
+    backend.retire_now(first.tag, core_edge + 1);
+    backend.retire_now(second.tag, core_edge + 2);
+    expect_dispatch(waiting[1], "model_pair_wakeup");
+    expect_dispatch(write, "model_pair_wakeup");
+    drain(500, "model_pair_wakeup");
+    write = submit(write_sq, 8'h01, 0, 1, 64'h20, 0);
+    ring(write_sq);
+    expect_dispatch(write, "model_pair_wakeup, no lock left");
+    if (write.first_valid_edge != write.accept_edge + ACCEPT_TO_DECIDE + DECIDE_TO_VALID)
+      fail("model_pair_wakeup: a lock is still valid after both pairs retired");
+    drain(500, "model_pair_wakeup");
   endtask
 
   // ===========================================================================
