@@ -81,8 +81,8 @@ PLACE_DEF     := $(RESULTS)/3_place.def
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl \
                      flow/macros.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pdn.tcl flow/post_pdn.tcl
-PLACE_SCRIPTS     := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl \
-                     flow/flow_checks.tcl
+PLACE_SCRIPTS     := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_resize.tcl \
+                     flow/post_detail_place.tcl flow/flow_checks.tcl tools/repair_options.tcl
 
 .PHONY: floorplan global-place place
 floorplan:    $(FLOORPLAN_DEF)
@@ -117,8 +117,8 @@ ROUTE_DEF := $(RESULTS)/5_2_route.def
 FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
 
-CTS_SCRIPTS   := flow/pre_cts.tcl flow/post_cts.tcl tools/cts_options.tcl
-ROUTE_SCRIPTS := flow/post_global_route.tcl flow/post_detail_route.tcl
+CTS_SCRIPTS   := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/cts_options.tcl
+ROUTE_SCRIPTS := flow/post_global_route.tcl flow/post_detail_route.tcl tools/repair_options.tcl
 
 .PHONY: cts global-route route final gds
 cts:          $(CTS_DEF)

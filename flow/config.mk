@@ -81,6 +81,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export FLOW_CHECKS_TCL       = $(FLOW_DIR)/flow_checks.tcl
 export FLOW_DIR_SQF          = $(FLOW_DIR)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 export SKIP_REPORT_METRICS = 1
@@ -98,10 +99,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE          = $(REPO_DIR)/constraints/func.sdc
 
 # Hold is repaired at both corners with a margin, in ps, on top of the 8 ps
-# hold uncertainty. It covers the change from global-route estimates to
-# extracted wires, because the repair after global routing is the last one.
+# hold uncertainty. After detailed routing it is repaired once more on
+# extracted wires, with the smaller margin that covers the difference to the
+# sign-off extraction alone.
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
+export ROUTED_HOLD_MARGIN = 2
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -33,6 +33,11 @@ set east_channel 30.0
 # pin escape worked out above.
 set ::escape_depth 6.0
 
+# The two banks of a group are stacked with a gap of ten M4 tracks. Abutted,
+# the upper bank's first pin (rd_out[0], 0.048 um above its lower edge) was
+# reached with M4 closer than the spacing rule to the lower bank's obstruction.
+set bank_gap 0.480
+
 # ----------------------------------------------------------------------------
 # Queries
 # ----------------------------------------------------------------------------
@@ -109,10 +114,11 @@ set stage_b1_hi [find_macro fakeram7_64x256 u_staging/u_bank1_hi]
 lassign [macro_size $stage_b0_lo] stage_width stage_height
 
 set stage_x [on_track [expr {$core_ux - $east_channel - 2 * $stage_width}] down]
-set stage_y [on_track [expr {$core_uy - 2 * $stage_height}] down]
+set stage_y [on_track [expr {$core_uy - 2 * $stage_height - $bank_gap}] down]
+set stage_top [expr {$stage_y + $stage_height + $bank_gap}]
 
-place_group_macro $stage_b0_lo $stage_x                           [expr {$stage_y + $stage_height}] west
-place_group_macro $stage_b0_hi [expr {$stage_x + $stage_width}]   [expr {$stage_y + $stage_height}] east
+place_group_macro $stage_b0_lo $stage_x                           $stage_top west
+place_group_macro $stage_b0_hi [expr {$stage_x + $stage_width}]   $stage_top east
 place_group_macro $stage_b1_lo $stage_x                           $stage_y                          west
 place_group_macro $stage_b1_hi [expr {$stage_x + $stage_width}]   $stage_y                          east
 
@@ -127,10 +133,11 @@ set context_b1_hi [find_macro fakeram_256x64 u_context_table/u_bank1_hi]
 lassign [macro_size $context_b0_lo] context_width context_height
 
 set context_x [on_track [expr {$core_lx + $west_channel}] up]
-set context_y [on_track [expr {$core_uy - 2 * $context_height}] down]
+set context_y [on_track [expr {$core_uy - 2 * $context_height - $bank_gap}] down]
+set context_top [expr {$context_y + $context_height + $bank_gap}]
 
-place_group_macro $context_b0_lo $context_x                           [expr {$context_y + $context_height}] west
-place_group_macro $context_b0_hi [expr {$context_x + $context_width}] [expr {$context_y + $context_height}] east
+place_group_macro $context_b0_lo $context_x                           $context_top west
+place_group_macro $context_b0_hi [expr {$context_x + $context_width}] $context_top east
 place_group_macro $context_b1_lo $context_x                           $context_y                            west
 place_group_macro $context_b1_hi [expr {$context_x + $context_width}] $context_y                            east
 

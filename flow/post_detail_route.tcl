@@ -1,5 +1,27 @@
 # ============================================================================
-# post_detail_route.tcl       detailed route view
+# post_detail_route.tcl       hold repair on extracted wires, route view
 # ============================================================================
+
+# The port budgets are read again on extracted wires, as at sign-off, where
+# the reference register near the mean arrival can differ from the one picked
+# after the tree. Hold is then repaired once more with a small margin.
+set rules $::env(RCX_RULES)
+set spef  $::env(RESULTS_DIR)/5_2_route_repair.spef
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+report_worst_slack -max
+
+source $::env(REPAIR_TOOL_TCL)
+repair_on_routed_layout $rules $::env(ROUTED_HOLD_MARGIN)
+
+report_tns
+report_wns
+report_worst_slack -min
 
 write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -7,6 +7,8 @@ set block [ord::get_db_block]
 set core_chains  15
 set db_chain     15
 set ::scan_clocks {clk_core clk_db}
+set ::scan_port_cell BUFx2_ASAP7_75t_L
+set ::scan_port_buffers {}
 set first_stages {*first_stage* *stage1_q*}
 
 # ----------------------------------------------------------------------------
@@ -98,6 +100,34 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer of its own beside a scan port, held later by dont_touch so that
+# repair neither removes it nor hangs other loads on the port side. Inputs
+# buffer the port net and return the buffered net, outputs drive the port.
+proc port_buffer {port_name net direction} {
+    set block  [ord::get_db_block]
+    set bterm  [$block findBTerm $port_name]
+    set box    [[lindex [$bterm getBPins] 0] getBBox]
+    set core   [$block getCoreArea]
+    set x      [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y      [expr {[$core yMin] + [ord::microns_to_dbu 1.0]}]
+    set suffix [string map {[ _ ] {}} $port_name]
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_cell] ${suffix}_port_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${suffix}_port_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    if {$direction eq "input"} {
+        $net setDoNotTouch 1
+    } else {
+        $bterm connect $new_net
+        $new_net setDoNotTouch 1
+    }
+    lappend ::scan_port_buffers $buffer
+    return $new_net
 }
 
 proc port_net {name} {
@@ -231,7 +261,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
         error "scan_stitch.tcl: chain $chain is empty"
     }
 
-    set previous [port_net "scan_in\[$chain\]"]
+    set previous [port_buffer "scan_in\[$chain\]" [port_net "scan_in\[$chain\]"] input]
     foreach inst $order {
         set si [$inst findITerm SI]
         $si disconnect
@@ -245,11 +275,12 @@ foreach chain [lsort -integer [dict keys $chains]] {
     }
 
     # The RTL ties the scan outputs low, and the tie cell goes once it drives
-    # nothing else.
+    # nothing else. The last flop often feeds logic too, so the port always
+    # gets a buffer of its own.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set out_net  [$out_port getNet]
     $out_port disconnect
-    $out_port connect $previous
+    port_buffer "scan_out\[$chain\]" $previous output
     if {$out_net ne "NULL"} {
         set driver [net_driver $out_net]
         if {[llength [$out_net getITerms]] <= 1 && [llength [$out_net getBTerms]] == 0} {
@@ -265,6 +296,12 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set inversions [expr {[llength $order] % 2 ? "inverted" : "true"}]
     puts [format "Scan chain %2d: %5d flops, head %6.1f %6.1f, tail %6.1f %6.1f, scan_out %s" \
               $chain [llength $order] $head_x $head_y $tail_x $tail_y $inversions]
+}
+
+# dont_touch also bars the supply connections, so it comes last.
+global_connect
+foreach buffer $::scan_port_buffers {
+    $buffer setDoNotTouch 1
 }
 
 # The chain lengths go beside the results for the scan shift simulation.
