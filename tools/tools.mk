@@ -49,7 +49,8 @@ define run-layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
 	    SYNTH_NETLIST_FILES=$(abspath $(2)) MACRO_DIR=$(abspath $(3)) \
-	    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) CTS_TOOL_TCL=$(TOOLS_DIR)cts_options.tcl $(4)
+	    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) CTS_TOOL_TCL=$(TOOLS_DIR)cts_options.tcl \
+	    REPAIR_TOOL_TCL=$(TOOLS_DIR)repair_options.tcl $(4)
 endef
 
 # $(1) script, then NAME=value words for its environment
