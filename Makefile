@@ -391,7 +391,7 @@ signoff:
 .PHONY: ci ci-flow
 ci:
 	status=0; \
-	signoff run signoff/sqf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci || status=1; \
+	signoff run signoff/sqf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	exit $$status
 
