@@ -125,6 +125,19 @@ proc check_all {} {
     # ------------------------------------------------------------------------
 
     set divider [divider_register]
+
+    # Trunk end, against the segment budget of the tree
+    set trunk_end {}
+    foreach pin [get_pins -quiet clk_core_trunk_*/Y] {
+        set found [pin_latency $pin]
+        if {[llength $found] == 2 && ($trunk_end eq {} || [lindex $found 1] > [lindex $trunk_end 1])} {
+            set trunk_end [list [get_full_name $pin] [lindex $found 1]]
+        }
+    }
+    if {$trunk_end eq {}} {
+        error "no clk_core trunk buffer output has a clock arrival"
+    }
+    puts [format "NOTE  %-28s %s at %.1f ps, the tree below it takes the rest" trunk_clk_core {*}$trunk_end]
     set registers [dict create]
     set srams     [dict create]
     set unclocked {}
