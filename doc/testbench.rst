@@ -76,11 +76,17 @@ Run           Cycles   Sequence
 ============  =======  =====================================================
 workload      12,100   16 SQs, weight 32, doorbells of 16 SQEs, DMA latency
                        200 to 400 cycles, back end always ready
-purge         11,500   every tag in use by 496 commands in the back end, a
+purge         15,400   every tag in use by 496 commands in the back end, a
                        locked pair and 14 held commands, then a namespace
                        reset; a namespace reset and an abort in traffic;
                        all 512 tags in the back end, retired, taken again
-                       and purged by a namespace reset
+                       and purged by a namespace reset; two staged pairs
+                       on tags 10 and 266 and on 276 and 21, both halves
+                       matched by a namespace reset, each half completed
+                       once with 0x07 for the half scanned first and 0x05
+                       for the other, then all 512 tags taken again with
+                       four more SQEs rung
+                       (``purge_pair_both_lanes.txt``)
 fused         14,400   pairs in one fetch and split over fetches, commands
                        1 to 3 cycles after a grant, writes from 6 cycles
                        before to 5 after a release, two pairs waiting on one

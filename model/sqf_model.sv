@@ -277,6 +277,7 @@ package sqf_model_pkg;
 
     sqf_command    commands [int unsigned];
     sqf_command    by_key [int];
+    sqf_command    completed_key [int];
     sqf_command    pending_decide [$];
     sqf_command    due [longint][$];
     sqf_command    waiting_first [SQS];
@@ -374,6 +375,7 @@ package sqf_model_pkg;
           resolve(commands[id]);
       end
       by_key.delete();
+      completed_key.delete();
       for (int i = 0; i < NAMESPACES; i++) begin
         resv_type[i]        = 0;
         resv_holder[i]      = 0;
@@ -572,6 +574,7 @@ package sqf_model_pkg;
       live_count++;
       command.decide_edge = now + ACCEPT_TO_DECIDE;
       by_key[(command.sq << 16) | command.cid] = command;
+      completed_key.delete((command.sq << 16) | command.cid);
       if (sq_in_flight[command.sq] > 0)
         sq_in_flight[command.sq]--;
       foreach (purges[i]) begin
@@ -1126,7 +1129,11 @@ package sqf_model_pkg;
       int         key;
       key = (sq << 16) | cid;
       if (!by_key.exists(key)) begin
-        fail($sformatf("completion for sq %0d cid %0h that is not outstanding", sq, cid));
+        if (completed_key.exists(key))
+          fail($sformatf("%s completed twice, with %02h and then %02h", completed_key[key].name(),
+                         completed_key[key].cpl_status, status));
+        else
+          fail($sformatf("completion for sq %0d cid %0h that is not outstanding", sq, cid));
         return;
       end
       command = by_key[key];
@@ -1225,6 +1232,7 @@ package sqf_model_pkg;
         return;
       by_key[key].cpl_edge = now;
       resolve(by_key[key]);
+      completed_key[key] = by_key[key];
       by_key.delete(key);
     endfunction
 

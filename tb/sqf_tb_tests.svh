@@ -243,6 +243,7 @@
       wait_cycles(16);
     finish_traffic("purge");
     every_tag_twice();
+    pairs_on_both_lanes();
   endtask
 
   // The back end takes all 512 tags, retires them and takes all 512 again,
@@ -286,6 +287,126 @@
       end
     end
     backend.manual_retire = 1'b0;
+  endtask
+
+  task automatic wait_backend_fill(int accepted_before, string what);
+    int waited;
+    waited = 0;
+    while (backend.accepted - accepted_before < TAGS && !failed) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 4000)
+        fail($sformatf("%s: only %0d of %0d tags reached the back end",
+                       what, backend.accepted - accepted_before, TAGS));
+    end
+  endtask
+
+  // Two staged pairs whose halves both match a namespace reset, one on tags
+  // 10 and 266 (one scan address) and one on tags 21 and 276 (consecutive
+  // reads). The partner lane trails the main lane by one cycle, so in both
+  // pairs the two lanes name the later half in the same cycle. With every
+  // tag held in the back end, each retire below decides the next binding,
+  // because tag_next comes from the lowest quarter that holds a free tag.
+  task automatic pairs_on_both_lanes();
+    sqf_command blocker [$];
+    sqf_command first [2];
+    sqf_command second [2];
+    int         pair_tags [2][2];
+    longint     scan_done_edge;
+    longint     done_edge;
+    longint     scan_start;
+    int         accepted_before;
+    int         retired;
+
+    pair_tags[0] = '{10, 266};
+    pair_tags[1] = '{21, 276};
+
+    // Every tag held in the back end
+    backend.manual_retire = 1'b1;
+    accepted_before = backend.accepted;
+    for (int sq = 1; sq <= 8; sq++) begin
+      for (int i = 0; i < 64; i++)
+        void'(submit(sq, 8'h01, 0, 6, 64'h50_0000 + 64 * longint'(sq * 64 + i), 7));
+      ring(sq);
+    end
+    wait_backend_fill(accepted_before, "pairs on both lanes");
+
+    // Three commands stalled at be_cmd_ ahead of the pairs, on last-quarter tags
+    backend.force_cmd_ready_low = 1'b1;
+    for (int tag = 509; tag < TAGS; tag++)
+      backend.retire_now(tag, core_edge + 1 + tag - 509);
+    wait_cycles(10);
+    for (int i = 0; i < 3; i++)
+      blocker.push_back(submit(11, 8'h02, 0, 2, 64'h9_0000 + i, 0));
+    ring(11);
+    foreach (blocker[i])
+      wait_accepted(blocker[i], 500, "pairs on both lanes, stalled commands");
+
+    // One pair at a time, on the two tags just retired
+    for (int p = 0; p < 2; p++) begin
+      backend.retire_now(pair_tags[p][0], core_edge + 1);
+      backend.retire_now(pair_tags[p][1], core_edge + 2);
+      wait_cycles(10);
+      first[p]  = submit(9 + p, 8'h05, 1, 4, 64'h8000 + 64 * p, 7);
+      second[p] = submit(9 + p, 8'h01, 2, 4, 64'h8000 + 64 * p, 7);
+      ring(9 + p);
+      wait_accepted(second[p], 500, "pairs on both lanes");
+    end
+    wait_cycles(20);
+    for (int p = 0; p < 2; p++)
+      if (first[p].first_valid_edge >= 0 || second[p].first_valid_edge >= 0)
+        fail($sformatf("pairs on both lanes: pair %0d offered while be_cmd_ready is held low", p));
+
+    // Namespace reset of both pairs
+    purge_run(PURGE_NS_RESET, 0, 0, 4, scan_done_edge, done_edge);
+    scan_start = model.purge.scan_start;
+    expect_completion(first[0], ST_ABORTED, "pair on tags 10 and 266, first half");
+    expect_completion(second[0], ST_FAILED_FUSED, "pair on tags 10 and 266, second half");
+    expect_completion(second[1], ST_ABORTED, "pair on tags 276 and 21, second half");
+    expect_completion(first[1], ST_FAILED_FUSED, "pair on tags 276 and 21, first half");
+
+    // The half reached first drops at its own scan cycle, which confirms the
+    // tags that the retires steered
+    if (first[0].cpl_valid_edge != scan_start + 2 * 10 + SCAN_TO_ACTION)
+      fail($sformatf("pairs on both lanes: first half dropped at S+%0d, tag 10 drops at S+%0d",
+                     first[0].cpl_valid_edge - scan_start, 2 * 10 + SCAN_TO_ACTION));
+    if (second[1].cpl_valid_edge != scan_start + 2 * 20 + SCAN_TO_ACTION + 1)
+      fail($sformatf("pairs on both lanes: second half dropped at S+%0d, tag 276 drops at S+%0d",
+                     second[1].cpl_valid_edge - scan_start, 2 * 20 + SCAN_TO_ACTION + 1));
+
+    backend.force_cmd_ready_low = 1'b0;
+    foreach (blocker[i])
+      expect_dispatch(blocker[i], "pairs on both lanes, stalled commands");
+    retired = 0;
+    foreach (backend.held[tag]) begin
+      backend.retire_now(tag, core_edge + 1 + retired);
+      retired++;
+    end
+    drain(2000, "pairs on both lanes");
+
+    // Tag pool after the purge: every tag in the back end again, then one
+    // SQE on each of four more SQs. A tag counted free twice lets one of them
+    // be fetched (fetch credit check), and a tag freed after its reuse is
+    // given to the back end twice.
+    accepted_before = backend.accepted;
+    for (int sq = 1; sq <= 8; sq++) begin
+      for (int i = 0; i < 64; i++)
+        void'(submit(sq, 8'h02, 0, 6, 64'h60_0000 + 64 * longint'(sq * 64 + i), 7));
+      ring(sq);
+    end
+    wait_backend_fill(accepted_before, "tags after pairs on both lanes");
+    for (int sq = 9; sq <= 12; sq++) begin
+      void'(submit(sq, 8'h02, 0, 6, 64'h70_0000 + 64 * sq, 0));
+      ring(sq);
+    end
+    wait_cycles(200);
+    backend.manual_retire = 1'b0;
+    retired = 0;
+    foreach (backend.held[tag]) begin
+      backend.retire_now(tag, core_edge + 1 + retired);
+      retired++;
+    end
+    drain(2000, "tags after pairs on both lanes");
   endtask
 
   // ===========================================================================
