@@ -322,7 +322,14 @@ module sqf_purge
                    || main_state == TAG_DISPATCHING
                    || main_state == TAG_BACKEND);
 
-  assign drop_main      = main_valid && main_state == TAG_STAGED;
+  // A pair on tags a and a+256 (or a+256 and a+1) can bring one half onto the
+  // main lane in the cycle that the partner lane carries it. The partner lane
+  // alone drops it then, so that it is completed once and with 0x05.
+  logic main_on_partner;
+
+  assign main_on_partner = partner_valid && partner_tag == main_tag;
+
+  assign drop_main      = main_valid && main_state == TAG_STAGED && !main_on_partner;
   assign cpl_main_valid = drop_main;
   assign cpl_main_sq    = main_sq_q;
   assign cpl_main_cid   = main_cid_q;
