@@ -6,10 +6,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it, and a second time later from the plan and the
-requirements alone. Each fault below was shown with a failing case. The table
-gives the fix taken into the specification and the test or run that covers it.
+The faults below were found in the plan before design work (R1 to R12), and a
+second set later from the plan and the requirements alone (S1 to S6). Each was
+stated with a failing case. Rows W1 and on were found by comparing the
+documents with the RTL after freeze. The table gives the fix taken into the
+specification, or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,53 @@ gives the fix taken into the specification and the test or run that covers it.
      - AXI ready and valid outputs stay low until the config domain's own
        reset ends (section 2.2).
      - testbench run ``reset`` (AXI outputs low through the first two config edges)
+   * - W1
+     - The purge match values are read live from ``PURGE_SQ_CID`` and
+       ``PURGE_NSID``, so a write during a purge changes the fence compare and
+       the scan match from the next cycle.
+     - medium
+     - No RTL change after freeze. Firmware must not write either register
+       while the purge is busy (interface description, section 3.2). Latching
+       the values at the purge start is the fix for the next RTL release.
+     - open, no test
+   * - W2
+     - When both halves of a pair match a purge and their tags are a and
+       a + 256 (or a + 256 and a + 1), the main and partner lanes carry one
+       tag in the same cycle. A STAGED half is then completed twice, the
+       staging slot is freed twice and the tag can be freed after reuse.
+     - high
+     - The main lane leaves a tag that the partner lane carries in the same
+       cycle, so the half ends once with 0x05 (section 4.5). RTL change after
+       freeze, with the failing test as its reason.
+     - testbench run ``purge`` (pairs on tags 10 and 266, and 21 and 276,
+       under a namespace reset)
+   * - W3
+     - An SQ deleted while a first half of it waits for its second half
+       leaves the first half with its tag, staging slot, holder entry and
+       one tag of fetch reserve until a purge or a core reset.
+     - medium
+     - No RTL change after freeze. Before a delete, firmware aborts every
+       first half of the SQ that has not completed (interface description,
+       section 3.1).
+     - open, no test
+   * - W4
+     - A first half waiting in the holder is checked against a namespace
+       reset with the NSID of its second half, not its own.
+     - low
+     - No RTL change after freeze. The block assumes that both halves of a
+       pair name one namespace and does not check it (interface description,
+       section 3.1).
+     - open, no test
+   * - W5
+     - A held command waits for every lock entry of its mask, so an entry
+       granted again to another pair before it re-enters keeps it held.
+     - low
+     - No change. Latency only, bounded by the other pair's lifetime.
+     - open, no test
+   * - W6
+     - The holder can ask for a one-SQE fetch in the cycle that a normal
+       fetch of the same SQ is loaded, so one fetch slot can be spent on an
+       SQE that the normal fetch also brings.
+     - low
+     - No change. Throughput only.
+     - open, no test

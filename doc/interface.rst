@@ -12,19 +12,23 @@ sqf interface
 Every interface is valid/ready. A transfer takes place at a rising clock edge at
 which both valid and ready are high. A valid output, once high, stays high with
 its payload unchanged until the transfer. Ready inputs may change in any cycle.
-All ports except ``db_*`` (``clk_db``) and ``axi_*`` (``clk_cfg``) belong to
-``clk_core``. Cycles are counted in ``clk_core`` cycles. The cycle in which a transfer is
-accepted is cycle 0, and cycle N after acceptance is the cycle that follows
-the (N-1)th rising edge after the accepting edge, so cycle 1 follows the
-accepting edge itself.
+The ``db_*`` ports belong to ``clk_db``, and the ``axi_*`` ports to
+``clk_cfg`` or ``clk_core`` as listed in section 2.6. Every other port belongs
+to ``clk_core``. Cycles are counted in ``clk_core`` cycles. The cycle in which
+a transfer is accepted is cycle 0, and cycle N after acceptance is the cycle
+that follows the (N-1)th rising edge after the accepting edge, so cycle 1
+follows the accepting edge itself.
 
 While a domain is in reset, every ready output that it drives is low and every
-valid output is low. A domain is in reset from the third edge of its clock
-after its reset pin falls until the second edge after the pin rises, because
-the pin passes a two-register synchronizer. Outputs are undefined before the
-first reset has acted. The core domain serves ``dma_*``, ``be_*``, ``cpl_*`` and
-``cfg_phase``. The config domain serves ``axi_*``. Both the core and the
-doorbell domains serve ``db_*``.
+valid output is low. The core and doorbell domains are in reset from the third
+edge of their clock after their reset pin falls until the second edge after
+the pin rises, because the pin passes a two-register synchronizer. The core
+domain serves ``dma_*``, ``be_*``, ``cpl_*`` and ``cfg_phase``, and both the
+core and the doorbell domains serve ``db_*``. The config domain serves
+``axi_*``. It enters reset with the core domain and leaves it at the third
+``clk_cfg`` rising edge after the core domain does, and its ready and valid
+outputs can rise one core edge later (the specification, section 2.2).
+Outputs are undefined before the first reset has acted.
 
 2. Ports
 ========
@@ -160,35 +164,43 @@ Code    Meaning
 -------------
 
 The register port is an AXI4-Lite slave on ``clk_cfg`` with 12-bit byte
-addresses and 32-bit data. ``axi_wstrb`` is ignored and every write is a full
-word. The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both
-high, raising ``axi_awready`` and ``axi_wready`` together for one ``clk_cfg``
-cycle, and gives ``axi_bvalid`` in the next cycle. It takes a read when
-``axi_arvalid`` is high and no read response is waiting, and gives
-``axi_rvalid`` in the next cycle. One write and one read may be in progress
-at once. Responses are OKAY (0) or SLVERR (2).
+addresses and 32-bit data. Every register write is a full word, and
+``axi_wstrb`` is not read. The slave takes a write when ``axi_awvalid`` and
+``axi_wvalid`` are both high, raising ``axi_awready`` and ``axi_wready``
+together for one ``clk_cfg`` cycle, and gives ``axi_bvalid`` in the next
+cycle. It takes a read when ``axi_arvalid`` is high and no read response is
+waiting, and gives ``axi_rvalid`` in the next cycle. One write and one read
+may be in progress at once. Responses are OKAY (0) or SLVERR (2).
 
-==================  ===  =====  ==========================================
-Port                Dir  Width  Description
-==================  ===  =====  ==========================================
-``axi_awvalid``     in   1      write address valid
-``axi_awready``     out  1      write address ready
-``axi_awaddr``      in   12     write byte address
-``axi_wvalid``      in   1      write data valid
-``axi_wready``      out  1      write data ready
-``axi_wdata``       in   32     write data
-``axi_wstrb``       in   4      write strobes, ignored
-``axi_bvalid``      out  1      write response valid
-``axi_bready``      in   1      write response ready
-``axi_bresp``       out  2      write response
-``axi_arvalid``     in   1      read address valid
-``axi_arready``     out  1      read address ready
-``axi_araddr``      in   12     read byte address
-``axi_rvalid``      out  1      read data valid
-``axi_rready``      in   1      read data ready
-``axi_rdata``       out  32     read data
-``axi_rresp``       out  2      read response
-==================  ===  =====  ==========================================
+The handshake state is held in ``clk_cfg`` registers. The five ready and valid
+outputs are ``clk_core`` copies of them, which change one core edge after the
+``clk_cfg`` rising edge, in the middle of the ``clk_cfg`` cycle. A master that
+samples at ``clk_cfg`` rising edges therefore sees them at the same edges as
+it would see ``clk_cfg`` registers. The copies are forced low while the config
+domain is in reset (section 1). The ports are listed below, with the clock of
+the register that drives an output or samples an input.
+
+==================  ===  =====  ============  ==============================
+Port                Dir  Width  Clock         Description
+==================  ===  =====  ============  ==============================
+``axi_awvalid``     in   1      ``clk_cfg``   write address valid
+``axi_awready``     out  1      ``clk_core``  write address ready
+``axi_awaddr``      in   12     ``clk_cfg``   write byte address
+``axi_wvalid``      in   1      ``clk_cfg``   write data valid
+``axi_wready``      out  1      ``clk_core``  write data ready
+``axi_wdata``       in   32     ``clk_cfg``   write data
+``axi_wstrb``       in   4      none          write strobes, not read
+``axi_bvalid``      out  1      ``clk_core``  write response valid
+``axi_bready``      in   1      ``clk_cfg``   write response ready
+``axi_bresp``       out  2      ``clk_cfg``   write response
+``axi_arvalid``     in   1      ``clk_cfg``   read address valid
+``axi_arready``     out  1      ``clk_core``  read address ready
+``axi_araddr``      in   12     ``clk_cfg``   read byte address
+``axi_rvalid``      out  1      ``clk_core``  read data valid
+``axi_rready``      in   1      ``clk_cfg``   read data ready
+``axi_rdata``       out  32     ``clk_cfg``   read data
+``axi_rresp``       out  2      ``clk_cfg``   read response
+==================  ===  =====  ============  ==============================
 
 3. Registers
 ============
@@ -232,7 +244,12 @@ Offset      Name                    Access  Fields
 
 A write to ``SQ_COMMAND`` acts on the SQ in ``SQ_SELECT``. Create writes the
 base, weight and host, sets head and tail to 0, stores the size and sets the
-SQ's enable bit. Delete clears the enable bit and leaves the ring state. Read
+SQ's enable bit. Delete clears the enable bit and leaves the ring state.
+Before a delete, firmware must abort (by SQ and CID) every first half of a
+fused pair of the SQ that has not completed, because a first half that waits
+for its second half keeps its tag, slot and holder entry until a purge or a
+core reset. Both halves of a fused pair
+must name one namespace, which the block does not check. Read
 captures head and tail into ``SQ_STATUS``. The command is carried out by the
 ring walker's SQ state pipeline, and ``SQ_COMMAND`` reads busy until it is
 done. A write to ``SQ_COMMAND`` while busy is ignored with SLVERR. A weight of
@@ -247,9 +264,16 @@ A write of 1 to ``PURGE_CONTROL`` starts an abort of the command named by
 ``PURGE_SQ_CID``. A write of 2 starts a namespace reset of ``PURGE_NSID``. A
 write while busy is ignored with SLVERR. Busy is high from the write until
 done. Scan done rises when every context entry has been read. Done rises when
-the scan is done and every SQE whose fetch was issued before the purge has
-arrived, and stays high until the next start. The scan timing is given in the
-specification, section 4.5.
+the scan is done and every SQE of a fetch handshaken on ``dma_fetch_`` by the
+start has passed the fence compare, and stays high until the next start. The
+scan timing is given in the specification, section 4.5.
+
+The purge does not copy ``PURGE_SQ_CID`` and ``PURGE_NSID`` at the start. The
+fence and the scan compare against the registers as they are in each cycle,
+so firmware must not write either register while ``PURGE_CONTROL`` reads busy.
+Such a write is still taken with OKAY, and the purge matches against the new
+value from the core cycle after the write (the specification, section 4.5).
+Only the kind is kept from the write to ``PURGE_CONTROL``.
 
 3.3 Reservations
 ----------------
@@ -305,15 +329,22 @@ below.
        ``be_purge_``. ``be_purge_`` never comes before ``be_cmd_`` for a tag.
    * - Two grants and a release in one cycle
      - At most one lock is granted in a cycle. A release in the same cycle
-       frees its lock for a grant from the next cycle on, and commands held on
-       it re-enter the check oldest first.
+       frees its lock for a grant from the next cycle on. A held command
+       re-enters the check once every lock that it overlapped is invalid,
+       oldest first.
    * - Abort of the first half of a pair
-     - Both halves end. A half still in the block completes with 0x07 if it
-       was named, else 0x05. A half already selected for dispatch is sent and
-       then purged, together with its partner.
+     - Both halves end. If they end in the block, the named half completes
+       with 0x07 and its partner with 0x05. A half already selected for
+       dispatch is sent and then purged, together with its partner.
    * - Abort of the second half of a pair
      - The same as for the first half. A second half not yet arrived is
        dropped at intake by the fence and its first half completes with 0x05.
+   * - Namespace reset of both halves of a pair
+     - Halves that meet the fence at intake complete with 0x07. For a pair
+       found by the scan, the half that the scan reaches first (the lower tag
+       bits 7:0, or tag bit 8 clear when they are equal) completes with 0x07,
+       and its partner with 0x05 although it matches too. Each half
+       completes exactly once.
    * - Reservation conflict and fence on one command
      - The fence wins. The command completes with 0x07.
    * - Reservation conflict on one half of a pair

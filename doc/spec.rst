@@ -52,13 +52,13 @@ Macros                         6 x ``fakeram_256x64``, 4 x ``fakeram7_64x256``
 
 The block has three clocks. Their names are fixed by the limits.
 
-============  ===========================================  =========  =========================
-Clock         Source                                       Period     Domain
-============  ===========================================  =========  =========================
-``clk_core``  port, south-west corner                      1.111 ns   all logic not listed below
+============  =============================================  =========  ==============================
+Clock         Source                                         Period     Domain
+============  =============================================  =========  ==============================
+``clk_core``  port, south-west corner                        1.111 ns   all logic not listed below
 ``clk_cfg``   ``clk_core`` divided by two in ``sqf_clocks``  2.222 ns   AXI4-Lite slave, register file
-``clk_db``    port, south-west corner, asynchronous        2.0 ns     write side of the doorbell FIFO
-============  ===========================================  =========  =========================
+``clk_db``    port, south-west corner, asynchronous          2.0 ns     write side of the doorbell FIFO
+============  =============================================  =========  ==============================
 
 The divider register drives a kit buffer, and ``clk_cfg`` is defined as a
 generated clock on that buffer's output, after which the test multiplexer
@@ -88,18 +88,44 @@ and hold is not checked on them.
 ``rst_core_n`` and ``rst_db_n`` are asynchronous at the pins. Each is released
 into its domain by a two-register synchronizer that samples the raw reset as
 data, and every register then uses the synchronized reset as a synchronous
-reset (Clock Skew, Jitter and Metastability, section 19). Assertion therefore takes effect two edges after the pin falls.
+reset (Clock Skew, Jitter and Metastability, section 19). The synchronized
+reset therefore rises at the second edge after the pin falls, and the
+registers are cleared at the third.
 
-A core reset clears every core register, parks ``clk_cfg`` low by clearing the
-divider, and so stops the config domain. The config domain leaves reset two
-``clk_cfg`` edges after the core domain, through its own synchronizer, so the
-register file is cleared too. The AXI ready and valid outputs are forced low
-from the core reset until the config domain's own reset has been released,
-because the config registers see no edge while the divider is parked. SQ
-enable bits, the non-empty map and the per-SQ fused state are flops and are
-cleared. SQ ring state in the SRAM is not cleared, and an SQ is fetched from
-only after firmware has created it again. Tags and commands in flight are lost
-on both sides, because the host DMA and the back end share the core reset.
+A core reset clears every core register, the SQ enable bits, the non-empty map
+and the per-SQ fused state included. SQ ring state in the SRAM is not cleared,
+and an SQ is fetched from only after firmware has created it again. Tags and
+commands in flight are lost on both sides, because the host DMA and the back
+end share the core reset.
+
+The core reset also parks ``clk_cfg`` low by clearing the divider. The
+register file sees no edge while the divider is parked, so it keeps its
+contents until the core reset has been released. Its reset ``cfg_reset`` is
+the core reset extended by two ``clk_core`` registers that advance only at
+core edges where ``clk_cfg`` falls (section 9.1). No synchronizer on
+``clk_cfg`` is needed, because ``clk_cfg`` is derived from ``clk_core``. The
+release is listed below, where C0 is the last core edge at which the core
+registers see the reset (the second edge after ``rst_core_n`` rises).
+
+=========  ============  ==================================================
+Core edge  ``clk_cfg``   Event
+=========  ============  ==================================================
+C0         none          last core edge in reset
+C0 + 1     none          ``cfg_phase`` rises
+C0 + 2     rise 1        register file cleared
+C0 + 3     fall 1        first extension register cleared
+C0 + 4     rise 2        register file cleared again
+C0 + 5     fall 2        ``cfg_reset`` falls
+C0 + 6     rise 3        register file out of reset, may set its ready
+                         registers
+C0 + 7     fall 3        AXI ready and valid outputs may rise
+C0 + 8     rise 4        earliest AXI handshake
+=========  ============  ==================================================
+
+The five AXI ready and valid outputs are ``clk_core`` registers (section 9.3).
+They are low from the third core edge after ``rst_core_n`` falls until C0 + 7.
+``axi_bresp``, ``axi_rdata`` and ``axi_rresp`` keep their values through the
+core reset and are cleared at C0 + 2.
 
 The doorbell FIFO is reset as one unit. Each raw reset is also synchronized
 into the other domain, and either reset clears both Gray pointers. ``db_ready``
@@ -123,30 +149,37 @@ stage.
 3.1 Units
 ---------
 
-Each unit is one module in one file. SRAMs, clock gates, the divider buffer,
-the clock multiplexer and synchronizers sit behind wrappers.
+Each unit is one module in one file, and the top contains one instance of
+each, named as listed below. SRAMs, clock gates, the divider buffer, the
+clock multiplexer and synchronizers sit behind wrappers (section 9.14).
 
-========================  ======================================================
-Unit                      Function
-========================  ======================================================
-``sqf_clocks``            divider, test clock multiplexer, reset synchronizers,
-                          ``cfg_phase``
-``sqf_doorbell_fifo``     Gray-coded asynchronous FIFO
-``sqf_ring_walker``       SQ state pipeline, enable bits, non-empty map,
-                          weighted round robin, fetch requests, fetch gate
-``sqf_intake``            SQE acceptance, slot and tag binding, field decode,
-                          fence compare, per-SQ fused state
-``sqf_reservation``       reservation lookup and conflict decision
-``sqf_range_locks``       lock table, two-stage range compare, grants, releases
-``sqf_fused_holder``      first halves, waiting pairs, per-SQ fetch credits
-``sqf_context_table``     per-tag context in SRAM, tag states, tag free map
-``sqf_staging``           SQE payloads in SRAM, slot free map
-``sqf_purge``             fence, context scan, drops and purge requests
-``sqf_dispatch``          ready queue, held list, staging read, output register,
-                          retire and purge ports
-``sqf_completion``        completion queue for commands that end in the block
-``sqf_config``            AXI4-Lite slave and register file (config domain)
-========================  ======================================================
+========================  ===================  ===============================================
+Unit                      Instance             Function
+========================  ===================  ===============================================
+``sqf_clocks``            ``u_clocks``         divider, test clock multiplexer, reset
+                                               synchronizers, config reset, ``cfg_phase``
+``sqf_doorbell_fifo``     ``u_doorbell_fifo``  Gray-coded asynchronous FIFO
+``sqf_config``            ``u_config``         AXI4-Lite slave and register file (config
+                                               domain)
+``sqf_ring_walker``       ``u_ring_walker``    SQ state pipeline, SQ commands, enable bits,
+                                               non-empty map, weighted round robin, fetch
+                                               requests, fetch gate
+``sqf_intake``            ``u_intake``         SQE acceptance, slot and tag binding, field
+                                               decode, fence compare, per-SQ fused state,
+                                               decision in cycle 4
+``sqf_reservation``       ``u_reservation``    reservation lookup and conflict decision
+``sqf_range_locks``       ``u_range_locks``    lock table, two-stage range compare, grants,
+                                               releases
+``sqf_fused_holder``      ``u_fused_holder``   first halves, waiting pairs, per-SQ fetch
+                                               credits, second-half fetch requests
+``sqf_context_table``     ``u_context_table``  per-tag context in SRAM, tag states, free tags
+``sqf_staging``           ``u_staging``        SQE payloads in SRAM, free slots
+``sqf_purge``             ``u_purge``          fence, context scan, match lanes, drops
+``sqf_dispatch``          ``u_dispatch``       ready queue, held list, staging read, output
+                                               register, back-end ports, purge requests
+``sqf_completion``        ``u_completion``     completion queue for commands that end in the
+                                               block
+========================  ===================  ===============================================
 
 3.2 SRAM mapping
 ----------------
@@ -241,21 +274,35 @@ walker keeps the SQE stream full when fetches carry at least four SQEs and
 doorbells cover at least four SQEs each. With weight 1 it gives one fetch every
 two cycles at best.
 
-A fetch is issued only when all of these hold:
+A fetch is loaded into the request register only when all of these hold:
 
-* the free tags, less the tags already reserved by fetches in flight and one
-  for each waiting first half, cover its count;
-* its SQ owns a first-half entry of the fused holder, or a free entry exists,
-  which the SQ then owns;
-* ``dma_fetch_`` is free.
+* the free tags, less the tags reserved by earlier fetches and one for each
+  waiting first half, cover its count;
+* its SQ owns a first-half entry of the fused holder, or a free entry exists;
+* ``dma_fetch_valid`` is low.
 
-An SQ owns its entry until its last fetched SQE has been decided in cycle 4
-and no first half of it is waiting. At most ``FIRST_HALVES`` SQs therefore
-have SQEs in flight or in the check pipeline, and a first half always finds
-its entry. Releasing the entry at arrival instead would let another SQ take it
-while a first half is still in cycles 1 to 3. When a fetch burst ends on a first half, the intake
-asks the walker for a one-SQE fetch from that SQ, which goes ahead of other
-work and may use the reserved tags.
+``dma_fetch_valid`` rises at the edge that loads the request. The fetch is
+charged in the first cycle of ``dma_fetch_valid``, whether or not
+``dma_fetch_ready`` is high then. At the end of that cycle its count is added
+to the reserved tags and to its SQ's first-half entry, which is taken from
+the free entries if the SQ owns none. A reserved tag is released when a tag is
+bound in cycle 1, and the entry's count falls by one for each SQE of the SQ
+decided in cycle 4. The SQ owns its entry until that count is zero and no
+first half of it is waiting. At most ``FIRST_HALVES`` SQs therefore have SQEs
+in flight or in the check pipeline, and a first half always finds its entry.
+Releasing the entry at arrival instead would let another SQ take it while a
+first half is still in cycles 1 to 3.
+
+When a first half is waiting in its SQ's entry (section 4.3), the entry's
+count is zero and no fetch has yet been asked for that first half, the fused
+holder sends the walker a one-cycle request for the second half, which sets
+the SQ's urgent bit. While any enabled non-empty SQ is
+urgent, the walker searches only the urgent SQs. A fetch from an urgent SQ
+carries one SQE and needs only one tag that no earlier fetch has reserved, so
+it may use the tags held back for waiting first halves. The urgent bit is
+cleared when a fetch from the SQ is loaded, or by a create or delete of the
+SQ. SQ commands still go ahead of fetches, and doorbells still alternate with
+them.
 
 4.2 Intake and check
 --------------------
@@ -289,17 +336,24 @@ The decision in cycle 4 sends a plain command to one of four places:
 * a command that matches the purge fence ends with 0x07;
 * an NSID of 0 or above 32 ends with 0x0B, and a reservation conflict with
   0x83 (interface description, section 3.3);
-* a command that overlaps a valid lock goes to the held list and waits on that
-  lock's valid bit, without blocking the commands behind it;
+* a command that overlaps a lock goes to the held list, without blocking the
+  commands behind it;
 * every other command goes to the ready queue.
 
 A lock is granted only in cycle 4, at most one per cycle, so every grant passes
 the grant bypass of cycle 3. A command whose compare coincides with a grant is
 compared against the granted range, and every command decided after the grant
 is blocked by it. A newly granted lock therefore blocks an overlapping command
-accepted two cycles after the pair's second half. A held command whose lock
-falls re-enters the check at cycle 3, oldest first. A re-entry needs an empty
-cycle 3, which the intake makes by holding ``dma_sqe_ready`` low for one cycle.
+accepted two cycles after the pair's second half.
+
+A held command keeps the mask of the lock entries that it overlapped in cycle
+4. It may re-enter the check at cycle 3 once every lock in its mask is
+invalid, and of the held commands that may re-enter, the oldest goes first. It
+is then compared again and may be held again with a new mask. The mask names
+entries, not pairs, so an entry that is granted again before the command
+re-enters keeps it held until that lock is released too. A re-entry needs an
+empty cycle 3, which the intake makes by holding ``dma_sqe_ready`` low for one
+cycle.
 
 The ready queue holds 32 entries. The intake accepts an SQE only when the held
 list, the waiting-pair entries, the ready queue and the completion queue have
@@ -346,7 +400,8 @@ not lost. A pair re-enters when its flag is set and a lock is free. Waiting
 pairs re-enter ahead of held commands.
 
 A first half that matches the fence ends with 0x07 at once, and its second
-half ends with 0x05 when it arrives. A waiting first half is compared with the
+half ends when it arrives, with 0x07 if it matches the fence too and else with
+0x05. A waiting first half is compared with the
 fence again when its pair is judged. A second half with no first half waiting
 ends with 0x06, or with 0x07 when it matches the fence. A plain SQE or a
 first half from an SQ whose first half is waiting ends the waiting first half
@@ -364,8 +419,9 @@ handshakes. Before it, both are dropped in the block.
 A retire frees its tag. Each lock records both halves of its pair, with their
 tags, CIDs and done flags. A half is done when it retires, when its purge
 handshake completes, or when it ends in the block. When both halves are done,
-the lock's valid bit falls and its tags are cleared, which wakes the commands
-held on it. A retired half's tag can be bound again while its lock is still
+the lock's valid bit falls and its tags are cleared. This wakes every waiting
+pair and frees the held commands whose masks hold no other valid lock
+(section 4.2). A retired half's tag can be bound again while its lock is still
 valid, so every lookup of a lock by tag ignores halves that are done.
 
 A lock blocks the commands decided after its grant. An overlapping command
@@ -399,13 +455,12 @@ S + 2a + 3            ``cpl_valid`` for a matched staged command, or
 S + 512               scan done
 ====================  ==================================================
 
-When both banks match at one address and bank 0's entry produces a drop or a
-purge request, bank 0 goes first and bank 1 one cycle later. A half that
-matches the purge ends with 0x07 and its partner with 0x05, unless the partner
-matches too. A scan read is issued only while the completion queue has room for the
+A match in bank 0 reaches the main lane two cycles after its read, and a match
+in bank 1 three cycles after it, so bank 1 acts one cycle later than the table
+gives. A scan read is issued only while the completion queue has room for the
 drops of two reads and for every command in the intake pipeline, so the table
 holds while ``cpl_ready`` stays high, and a low ``cpl_ready`` can stretch the
-scan. A match acts on the tag's state as listed below.
+scan. A match on the main lane acts on the tag's state as listed below.
 
 ================  ====================================================
 State             Action
@@ -416,22 +471,42 @@ BACKEND           PURGE_PENDING, purge request queued
 other             none
 ================  ====================================================
 
-A match on either half of a pair takes both halves. The other half is found in
-the lock table or the fused holder, never in the context table, and is taken
-only if its done flag is clear. It ends with 0x05 if it ends in the block. A
-retire of a PURGE_PENDING tag cancels its purge. A PURGE_OFFERED tag is freed
-only at the purge handshake.
+A match on either half of a pair takes both halves. One cycle after the
+matched half is on the main lane, the other half is put on the partner lane.
+It is found in the lock table or among the waiting pairs of the fused holder,
+never in the context table, and is taken only if its done flag is clear. The
+partner lane acts as the main lane does, except that a STAGED partner ends
+with 0x05, whether or not it matches the purge itself. When both halves match,
+the half that the scan reaches first (the lower address, or bank 0 at the same
+address) therefore ends with 0x07 and the other with 0x05, and the later match
+finds the other half ENDED and does nothing.
 
-The fence stays armed after the scan until every SQE whose fetch was issued
-before T0 has passed the fence compare in cycle 2, so that no command that was
-in the host DMA or in cycle 1 during the scan escapes. Done is reported only
-then.
+The two lanes can carry the same tag in one cycle. This happens when both
+halves match and their tags are a and a + 256, or a + 256 and a + 1 with the
+read of address a + 1 two cycles after that of address a. The main lane then
+leaves a STAGED tag to the partner lane, so that the half ends once, with
+0x05.
 
-The fence count is the walker's count of SQEs in flight at T0, plus a fetch
-loaded in the cycle before that handshakes at T0, less a fetch still waiting on
-``dma_fetch_``, and it counts down as SQEs pass cycle 2. The purge status that
-the register file reads changes only on core edges without a ``clk_cfg`` edge,
-except that busy is set at T0.
+A retire of a PURGE_PENDING tag cancels its purge. A PURGE_OFFERED tag is
+freed only at the purge handshake.
+
+The purge keeps only its kind from the write to ``PURGE_CONTROL``. The SQ, CID
+and NSID are read from ``PURGE_SQ_CID`` and ``PURGE_NSID`` in every cycle of
+the purge, by the fence compare and by the scan match alike. Firmware must not
+write these registers while ``PURGE_CONTROL`` reads busy. Such a write is
+still taken with OKAY, and from the core cycle after its ``clk_cfg`` edge the
+fence and the scan compare against the new value. Entries already scanned
+have then been judged by the old value and the rest are judged by the new one.
+
+The fence stays armed after the scan until its count reaches zero, and done
+is reported only then. At T0 the count is set to the number of SQEs that
+belong to fetches handshaken on ``dma_fetch_`` at or before T0 and that have
+not left cycle 1 by T0. It falls by one as each SQE passes cycle 2, so no
+command that was in the host DMA or in cycle 1 at T0 escapes the fence. A fetch
+still waiting on ``dma_fetch_`` at T0 is not counted, even if it was charged
+before T0 (section 4.1). The purge status that the register file
+reads changes only on core edges without a ``clk_cfg`` edge, except that busy
+is set at T0.
 
 A command that was purged in the back end is completed by the back end, which
 either held it and drops it or had already retired it.
@@ -523,105 +598,994 @@ for power.
 9. Unit Interfaces
 ==================
 
-The signals between the periphery units (clocks, doorbell FIFO, ring walker,
-config) and the core units are fixed as listed here, so that each unit can be
-built and tested on its own. All signals are ``clk_core`` unless marked.
-Core-domain registers reset on ``rst_core_n_sync``, config-domain registers
-on ``rst_cfg_n_sync`` and doorbell-domain registers on ``rst_db_n_sync``, all
-active low and synchronous.
+The top ``sqf`` contains the thirteen units of section 3.1. Apart from their
+connections it only inverts ``core_reset`` into ``rst_n`` and ties
+``scan_out`` low. The scan chains are stitched in the layout, so ``scan_en``
+and ``scan_in`` are left unconnected in the RTL, and so is ``axi_wstrb``.
+The top's ports are given in the interface description, section 2. The ports
+of every unit are given below as the RTL declares them, so that each unit can
+be built and tested on its own.
+
+The Clock column gives the clock of the registers that drive a signal. A
+signal with no register between it and its source is listed with the clock of
+that source, and an input from a port of the top with the clock that samples
+it. Widths are given for the sizes in section 1. Lock masks are
+``RANGE_LOCKS`` bits wide, and waiting-pair indices are log2 ``WAITING_PAIRS``
+bits wide. Where the top connects a port to a port of another name, the
+description gives the other unit's port.
+
+The resets from ``sqf_clocks`` are active high. The ring walker takes
+``core_reset`` and the register file takes ``cfg_reset``, each on its port
+``rst``. The doorbell FIFO takes its four resets under their own names, and
+the other units take ``rst_n``. Every reset acts synchronously.
 
 9.1 Clocks
 ----------
 
-``sqf_clocks`` drives ``clk_cfg`` (the divided clock after the buffer cell
-``u_cfg_clock_buf/u_cell`` and the test multiplexer ``u_cfg_clock_mux/u_cell``),
-``rst_core_n_sync``, ``rst_cfg_n_sync`` (``clk_cfg``), ``rst_db_n_sync``
-(``clk_db``), ``cfg_alive`` (a core register, low from the core reset until
-the config domain's own reset has been released), ``fifo_rst_core_n`` (core,
-low while either reset is active), ``fifo_rst_db_n`` (``clk_db``, likewise)
-and the port ``cfg_phase``. Its inputs are ``clk_core``, ``clk_db``,
-``rst_core_n``, ``rst_db_n`` and ``test_mode``. ``sqf_config`` ANDs every AXI
-ready and valid output with ``cfg_alive`` and with its own ``rst_cfg_n_sync``.
+``sqf_clocks`` divides ``clk_core`` by two into ``clk_cfg`` and synchronizes
+the reset pins into each domain. The divider register drives the clock buffer
+``u_cfg_clock_buf`` and then the test multiplexer ``u_cfg_clock_mux``, which
+passes ``clk_core`` instead while ``test_mode`` is high. Its ports are listed
+below.
+
+========================  ===  =====  ============  ==================================================
+Port                      Dir  Width  Clock         Description
+========================  ===  =====  ============  ==================================================
+``clk_core``              in   1      ``clk_core``  core clock
+``clk_db``                in   1      ``clk_db``    doorbell clock
+``rst_core_n``            in   1      asynchronous  core reset pin, active low
+``rst_db_n``              in   1      asynchronous  doorbell reset pin, active low
+``test_mode``             in   1      static        selects ``clk_core`` as ``clk_cfg``
+``clk_cfg``               out  1      ``clk_cfg``   config clock
+``cfg_phase``             out  1      ``clk_core``  high in each core cycle that ends with a ``clk_cfg``
+                                                    rising edge, low during ``core_reset``
+``core_reset``            out  1      ``clk_core``  core reset
+``cfg_reset``             out  1      ``clk_core``  config-domain reset
+``db_reset``              out  1      ``clk_db``    doorbell reset
+``core_reset_in_db``      out  1      ``clk_db``    core reset pin synchronized to ``clk_db``
+``db_reset_in_core``      out  1      ``clk_core``  doorbell reset pin synchronized to ``clk_core``
+========================  ===  =====  ============  ==================================================
+
+``core_reset``, ``db_reset``, ``core_reset_in_db`` and ``db_reset_in_core``
+are inverted ``sqf_sync2`` outputs. ``cfg_reset`` is high during
+``core_reset`` and is then held by two ``clk_core`` registers that advance
+only on core edges at which ``clk_cfg`` falls. It therefore falls after two
+``clk_cfg`` rising edges have seen it. A synchronizer on ``clk_cfg`` would
+not do, because ``clk_cfg`` is parked during ``core_reset`` and would miss the
+reset.
 
 9.2 Doorbell FIFO
 -----------------
 
-``sqf_doorbell_fifo`` serves ``db_*`` on ``clk_db`` and gives the walker
-``db_entry_valid``, ``db_entry_sq[7:0]`` and ``db_entry_tail[15:0]``. The
-walker pulses ``db_entry_pop`` to take the head entry.
+``sqf_doorbell_fifo`` carries doorbells from ``clk_db`` to ``clk_core`` in
+``DB_DEPTH`` entries. The entries are clock-gated ``clk_db`` registers, and
+the Gray-coded pointers cross through ``sqf_sync2`` instances. The write side
+is held in reset by ``db_reset`` or ``core_reset_in_db`` and the read side by
+``core_reset`` or ``db_reset_in_core``, so either reset clears both pointers.
+Its ports are listed below.
+
+========================  ===  =====  ============  ==================================================
+Port                      Dir  Width  Clock         Description
+========================  ===  =====  ============  ==================================================
+``clk_db``                in   1      ``clk_db``    doorbell clock
+``clk_core``              in   1      ``clk_core``  core clock
+``test_mode``             in   1      static        test enable of the entry clock gates
+``db_reset``              in   1      ``clk_db``    doorbell reset
+``core_reset_in_db``      in   1      ``clk_db``    core reset in the doorbell domain
+``core_reset``            in   1      ``clk_core``  core reset
+``db_reset_in_core``      in   1      ``clk_core``  doorbell reset in the core domain
+``db_valid``              in   1      ``clk_db``    doorbell valid
+``db_ready``              out  1      ``clk_db``    an entry is free and neither write-side reset is
+                                                    active
+``db_sq``                 in   8      ``clk_db``    SQ of the doorbell
+``db_tail``               in   16     ``clk_db``    new tail
+``doorbell_valid``        out  1      ``clk_core``  the head entry is visible, low while either
+                                                    read-side reset is active
+``doorbell_sq``           out  8      ``clk_core``  SQ of the head entry
+``doorbell_tail``         out  16     ``clk_core``  tail of the head entry
+``doorbell_pop``          in   1      ``clk_core``  takes the head entry
+========================  ===  =====  ============  ==================================================
+
+``db_ready`` compares the write pointer with the synchronized read pointer,
+so it can stay low for a cycle after an entry has been freed.
+``doorbell_valid`` rises only once the synchronized write pointer shows the
+entry, and by then the entry's register has been stable for two core edges.
 
 9.3 Config
 ----------
 
-``sqf_config`` drives, from ``clk_cfg`` registers:
+``sqf_config`` is the AXI4-Lite slave and the register file. Its registers
+run on ``clk_cfg`` and reset on ``cfg_reset``. The ready and valid outputs of
+the AXI port are ``clk_core`` registers that follow their ``clk_cfg``
+handshake registers one core edge later, masked by ``cfg_reset``. They are
+cleared by the first core edge of a reset, because the config registers see
+no edge while the divider is parked. Its ports are listed below.
 
-* ``resv_type[NAMESPACES*3-1:0]``, ``resv_holder[NAMESPACES*3-1:0]`` and
-  ``resv_registrants[NAMESPACES*8-1:0]``, namespace n at bits ``[n*W +: W]``,
-  read directly by ``sqf_reservation``;
-* ``sq_cmd_toggle`` (flips once for each accepted ``SQ_COMMAND`` write),
-  ``sq_cmd_op[1:0]``, ``sq_cmd_sq[7:0]``, ``sq_cmd_base[63:12]``,
-  ``sq_cmd_size[15:0]``, ``sq_cmd_weight[7:0]`` and ``sq_cmd_host[2:0]``,
-  stable until the command is done;
-* ``purge_toggle`` (flips once for each accepted purge start),
-  ``purge_kind[1:0]``, ``purge_sq[7:0]``, ``purge_cid[15:0]`` and
-  ``purge_nsid[31:0]``, stable while busy.
+=================================  ===  ======  ============  ==================================================
+Port                               Dir  Width   Clock         Description
+=================================  ===  ======  ============  ==================================================
+``clk``                            in   1       ``clk_cfg``   config clock
+``rst``                            in   1       ``clk_core``  config-domain reset (``cfg_reset``)
+``clk_core``                       in   1       ``clk_core``  core clock, for the AXI ready and valid outputs
+``test_mode``                      in   1       static        test enable of the clock gates
+``axi_awvalid``                    in   1       ``clk_cfg``   write address valid
+``axi_awready``                    out  1       ``clk_core``  write address ready, high with ``axi_wready``
+``axi_awaddr``                     in   12      ``clk_cfg``   write byte address
+``axi_wvalid``                     in   1       ``clk_cfg``   write data valid
+``axi_wready``                     out  1       ``clk_core``  write data ready
+``axi_wdata``                      in   32      ``clk_cfg``   write data
+``axi_bvalid``                     out  1       ``clk_core``  write response valid
+``axi_bready``                     in   1       ``clk_cfg``   write response ready
+``axi_bresp``                      out  2       ``clk_cfg``   write response
+``axi_arvalid``                    in   1       ``clk_cfg``   read address valid
+``axi_arready``                    out  1       ``clk_core``  read address ready
+``axi_araddr``                     in   12      ``clk_cfg``   read byte address
+``axi_rvalid``                     out  1       ``clk_core``  read data valid
+``axi_rready``                     in   1       ``clk_cfg``   read data ready
+``axi_rdata``                      out  32      ``clk_cfg``   read data
+``axi_rresp``                      out  2       ``clk_cfg``   read response
+``sq_select``                      out  8       ``clk_cfg``   ``SQ_SELECT``
+``sq_command_request``             out  1       ``clk_cfg``   request phase, flips for each accepted
+                                                              ``SQ_COMMAND`` write
+``sq_command_kind``                out  2       ``clk_cfg``   ``SQ_CMD_CREATE``, ``SQ_CMD_DELETE`` or
+                                                              ``SQ_CMD_READ``
+``sq_command_sq``                  out  8       ``clk_cfg``   target SQ, copied from ``sq_select``
+``sq_command_base``                out  52      ``clk_cfg``   ring base address bits 63:12
+``sq_command_size_minus_one``      out  16      ``clk_cfg``   ring size minus one
+``sq_command_weight``              out  8       ``clk_cfg``   fetch weight
+``sq_command_host``                out  3       ``clk_cfg``   host of the SQ
+``sq_command_ack``                 in   1       ``clk_core``  equals ``sq_command_request`` once the command is
+                                                              done
+``sq_status``                      in   32      ``clk_core``  ``SQ_STATUS``
+``sq_selected_enable``             in   1       ``clk_core``  enable bit of the SQ in ``sq_select``
+``purge_request``                  out  1       ``clk_cfg``   request phase, flips for each accepted
+                                                              ``PURGE_CONTROL`` write (``u_purge``
+                                                              ``purge_toggle``)
+``purge_kind``                     out  2       ``clk_cfg``   ``PURGE_ABORT`` or ``PURGE_NS_RESET``
+``purge_sq``                       out  8       ``clk_cfg``   SQ of an abort
+``purge_cid``                      out  16      ``clk_cfg``   CID of an abort
+``purge_nsid``                     out  32      ``clk_cfg``   NSID of a namespace reset
+``purge_ack``                      in   1       ``clk_core``  equals ``purge_request`` from T0 on (``u_purge``
+                                                              ``purge_seen_toggle``)
+``purge_busy``                     in   1       ``clk_core``  purge busy (``u_purge`` ``status_busy``)
+``purge_scan_done``                in   1       ``clk_core``  scan done (``u_purge`` ``status_scan_done``)
+``purge_done``                     in   1       ``clk_core``  purge done (``u_purge`` ``status_done``)
+``ns_type``                        out  32 x 3  ``clk_cfg``   reservation type of each namespace
+``ns_holder``                      out  32 x 3  ``clk_cfg``   holder host of each namespace
+``ns_registrants``                 out  32 x 8  ``clk_cfg``   registrants of each namespace, one bit per host
+=================================  ===  ======  ============  ==================================================
 
-It reads ``sq_cmd_done_toggle`` (equal to ``sq_cmd_toggle`` once the command is
-done), ``sq_cmd_head[15:0]``, ``sq_cmd_tail[15:0]``, ``sq_enable[255:0]``
-from the walker, and ``purge_seen_toggle`` (equal to ``purge_toggle`` from T0
-on), ``purge_busy``, ``purge_scan_done`` and ``purge_done`` from the purge.
-``SQ_COMMAND`` is busy while the toggles differ. ``PURGE_CONTROL`` is busy
-while its toggles differ or ``purge_busy`` is high.
+Element n of the ``ns_`` arrays belongs to NSID n + 1. The ``sq_command_``
+values are copied from the SQ window at the accepted write and stay
+unchanged until the next one. ``SQ_COMMAND`` is busy while
+``sq_command_request`` and ``sq_command_ack`` differ, and ``PURGE_CONTROL``
+is busy while ``purge_request`` and ``purge_ack`` differ or ``purge_busy`` is
+high. Both request phases are forced low while ``cfg_reset`` is high, which
+hides a phase left over from before a core reset.
 
 9.4 Ring walker
 ---------------
 
-``sqf_ring_walker`` serves ``dma_fetch_*``, takes ``db_entry_*`` and the SQ
-commands, and drives ``sq_enable[255:0]`` and ``sqe_in_flight[9:0]`` (SQEs
-requested and not yet arrived, which the purge takes at T0). It reads
-``tags_free[9:0]`` (a registered count of FREE tags, from
-``sqf_context_table``), ``sqe_arrived`` and ``sqe_arrived_sq[7:0]`` (a pulse
-for each accepted SQE in its cycle 1, from ``sqf_intake``) and
-``first_halves_waiting[4:0]`` (from ``sqf_fused_holder``).
+``sqf_ring_walker`` keeps the SQ state in ``u_sq_word_a`` and
+``u_sq_word_b``, applies doorbells and SQ commands to it and issues the fetch
+requests. An operation enters its pipeline every second cycle. SQ commands go
+first, and doorbells and fetches alternate when both wait. Its ports are
+listed below.
 
-The fetch credit is a handshake with ``sqf_fused_holder``. The walker drives
-``credit_query_sq[7:0]`` with the SQ that it wants to fetch from, and the
-holder answers ``credit_ok`` in the same cycle when that SQ owns an entry or an
-entry is free. The walker pulses ``fetch_issue`` with ``fetch_issue_sq[7:0]``
-and ``fetch_issue_count[7:0]`` at the ``dma_fetch_`` handshake, and the holder
-then allocates or charges the entry. The holder asks for a second half with
-``second_half_fetch_valid`` and ``second_half_fetch_sq[7:0]``, held until the
-walker pulses ``second_half_fetch_taken`` at the handshake of that one-SQE
-fetch. A fetch of N SQEs needs ``tags_free - sqe_in_flight -
-first_halves_waiting >= N``, and a second-half fetch needs ``tags_free -
-sqe_in_flight >= 1``.
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk``                            in   1      ``clk_core``  core clock
+``rst``                            in   1      ``clk_core``  core reset (``core_reset``)
+``test_mode``                      in   1      static        test enable of the clock gates
+``cfg_phase``                      in   1      ``clk_core``  times the changes of ``sq_command_ack``
+``doorbell_valid``                 in   1      ``clk_core``  doorbell FIFO not empty
+``doorbell_sq``                    in   8      ``clk_core``  SQ of the head doorbell
+``doorbell_tail``                  in   16     ``clk_core``  tail of the head doorbell
+``doorbell_pop``                   out  1      ``clk_core``  takes the head doorbell
+``sq_command_request``             in   1      ``clk_cfg``   SQ command request phase
+``sq_command_kind``                in   2      ``clk_cfg``   create, delete or read
+``sq_command_sq``                  in   8      ``clk_cfg``   target SQ
+``sq_command_base``                in   52     ``clk_cfg``   ring base address bits 63:12
+``sq_command_size_minus_one``      in   16     ``clk_cfg``   ring size minus one
+``sq_command_weight``              in   8      ``clk_cfg``   fetch weight, 0 taken as 1
+``sq_command_host``                in   3      ``clk_cfg``   host of the SQ
+``sq_command_ack``                 out  1      ``clk_core``  copies ``sq_command_request`` when the command is
+                                                             done
+``sq_status``                      out  32     ``clk_core``  tail [31:16] and head [15:0] from the last read
+                                                             command
+``sq_select``                      in   8      ``clk_cfg``   SQ whose enable bit is shown
+``sq_selected_enable``             out  1      ``clk_core``  enable bit of ``sq_select``
+``fused_fetch_valid``              in   1      ``clk_core``  pulse that marks an SQ for a one-SQE fetch
+                                                             (``u_fused_holder``
+                                                             ``second_half_fetch_valid``)
+``fused_fetch_sq``                 in   8      ``clk_core``  SQ of that fetch (``second_half_fetch_sq``)
+``free_tags``                      in   10     ``clk_core``  count of FREE tags (``u_context_table``
+                                                             ``tags_free``)
+``tag_bound``                      in   1      ``clk_core``  a tag is bound in cycle 1 (``u_intake``
+                                                             ``sqe_arrived``)
+``waiting_first_halves``           in   5      ``clk_core``  first halves waiting (``u_fused_holder``
+                                                             ``first_halves_waiting``)
+``first_half_entry_free``          in   1      ``clk_core``  a first-half entry is free (``u_fused_holder``
+                                                             ``credit_free``)
+``fetch_check_sq``                 out  8      ``clk_core``  SQ of the fetch being decided (``u_fused_holder``
+                                                             ``credit_query_sq``)
+``fetch_check_owned``              in   1      ``clk_core``  that SQ owns a first-half entry
+                                                             (``u_fused_holder`` ``credit_owned``)
+``fetch_issued``                   out  1      ``clk_core``  pulse in the cycle after a request is loaded
+                                                             (``u_fused_holder`` ``fetch_issue``, ``u_purge``
+                                                             ``fetch_loaded``)
+``reserved_tags``                  out  10     ``clk_core``  tags of issued fetches not yet bound (``u_purge``
+                                                             ``sqe_in_flight``)
+``dma_fetch_valid``                out  1      ``clk_core``  fetch request valid
+``dma_fetch_ready``                in   1      ``clk_core``  fetch request ready
+``dma_fetch_addr``                 out  64     ``clk_core``  address of the first SQE
+``dma_fetch_count``                out  8      ``clk_core``  number of SQEs
+``dma_fetch_sq``                   out  8      ``clk_core``  SQ of the request
+``dma_fetch_host``                 out  3      ``clk_core``  host of the SQ
+=================================  ===  =====  ============  ==================================================
 
-9.5 Wrappers
+A fetch of N SQEs goes ahead only when ``free_tags``, less ``reserved_tags``,
+less the count of a request whose tags ``reserved_tags`` does not yet hold and
+less ``waiting_first_halves``, is at least N. Its SQ must also own a
+first-half entry or find one free, and the request register must be empty. A
+``fused_fetch_valid`` pulse marks its SQ urgent. Urgent SQs are searched ahead
+of all others and fetch one SQE, which needs only more free tags than
+reserved ones and may therefore use the tags held back for waiting first
+halves. ``reserved_tags`` rises by the count in the cycle after a request is
+loaded and falls by one with each ``tag_bound``.
+
+``sq_command_ack`` changes only at core edges without a ``clk_cfg`` rising
+edge, so that a zero-delay simulation never shows the config registers a value
+from the same edge.
+
+9.5 Intake
+----------
+
+``sqf_intake`` (parameter ``PAIRS`` = ``WAITING_PAIRS``) accepts SQEs and
+carries them through cycles 1 to 4 of section 4.2. It binds a tag and a
+staging slot in cycle 1, decodes the SQE and writes the context and staging
+memories in cycle 2, presents the range to the lock compare in cycle 3 and
+decides in cycle 4. Waiting pairs and held commands re-enter at cycle 3 in a
+cycle without an SQE in cycle 2, waiting pairs first. Its ports are listed
+below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk``                            in   1      ``clk_core``  core clock
+``rst_n``                          in   1      ``clk_core``  core reset, active low
+``test_mode``                      in   1      static        test enable of the clock gates
+``dma_sqe_valid``                  in   1      ``clk_core``  SQE valid
+``dma_sqe_ready``                  out  1      ``clk_core``  SQE ready, a register
+``dma_sqe_data``                   in   512    ``clk_core``  SQE
+``dma_sqe_sq``                     in   8      ``clk_core``  SQ of the SQE
+``dma_sqe_host``                   in   3      ``clk_core``  host of the SQE
+``sqe_arrived``                    out  1      ``clk_core``  an SQE is in cycle 1 (``u_ring_walker``
+                                                             ``tag_bound``)
+``tag_available``                  in   1      ``clk_core``  a free tag is prefetched
+``tag_next``                       in   9      ``clk_core``  tag bound in cycle 1
+``tags_ready``                     in   3      ``clk_core``  number of prefetched tags, 0 to 4
+``tag_take``                       out  1      ``clk_core``  binds ``tag_next``
+``slot_available``                 in   2      ``clk_core``  a free slot is prefetched, one bit per bank
+``slot_next_bank0``                in   6      ``clk_core``  prefetched slot of bank 0
+``slot_next_bank1``                in   6      ``clk_core``  prefetched slot of bank 1
+``slots_free``                     in   8      ``clk_core``  count of free slots
+``slot_take``                      out  2      ``clk_core``  takes the prefetched slot of a bank
+``read_bank_known``                in   1      ``clk_core``  ``read_bank_next`` is valid
+``read_bank_next``                 in   1      ``clk_core``  bank that dispatch reads in the next cycle
+``staging_write``                  out  1      ``clk_core``  writes the SQE in cycle 2
+``staging_slot``                   out  7      ``clk_core``  slot written
+``staging_data``                   out  512    ``clk_core``  SQE written
+``context_write``                  out  1      ``clk_core``  writes the context entry in cycle 2
+``context_tag``                    out  9      ``clk_core``  tag written
+``context_data``                   out  128    ``clk_core``  context entry (section 3.2)
+``resv_nsid``                      out  32     ``clk_core``  NSID of the command in cycle 2
+``resv_opcode``                    out  8      ``clk_core``  its opcode
+``resv_host``                      out  3      ``clk_core``  its host
+``resv_conflict``                  in   1      ``clk_core``  reservation conflict
+``fence_armed``                    in   1      ``clk_core``  the purge fence is armed
+``purge_kind``                     in   2      ``clk_cfg``   purge kind of the fence
+``purge_sq``                       in   8      ``clk_cfg``   SQ of an abort
+``purge_cid``                      in   16     ``clk_cfg``   CID of an abort
+``purge_nsid``                     in   32     ``clk_cfg``   NSID of a namespace reset
+``accept_allowed``                 in   1      ``clk_core``  low in cycles whose acceptance would write the
+                                                             context in a scan read cycle
+``held_free``                      in   5      ``clk_core``  free held-list entries
+``pairs_free``                     in   3      ``clk_core``  free waiting-pair entries
+``completion_free``                in   6      ``clk_core``  free completion-queue entries
+``ready_free``                     in   6      ``clk_core``  free ready-queue entries
+``check_has_range``                out  1      ``clk_core``  the command in cycle 3 carries a range
+``check_ns``                       out  5      ``clk_core``  its namespace, NSID minus one
+``check_start``                    out  48     ``clk_core``  its first LBA
+``check_end``                      out  48     ``clk_core``  its last LBA
+``next_has_range``                 out  1      ``clk_core``  the command in cycle 4 carries a range
+``next_ns``                        out  5      ``clk_core``  its namespace
+``next_start``                     out  48     ``clk_core``  its first LBA
+``next_end``                       out  48     ``clk_core``  its last LBA
+``blocked``                        in   1      ``clk_core``  the command in cycle 4 overlaps a lock
+``lock_free``                      in   1      ``clk_core``  a lock entry is free
+``grant_valid``                    out  1      ``clk_core``  grants a lock to the pair in cycle 4
+``grant_tag_first``                out  9      ``clk_core``  tag of its first half
+``grant_tag_second``               out  9      ``clk_core``  tag of its second half
+``grant_slot_first``               out  7      ``clk_core``  slot of its first half
+``grant_slot_second``              out  7      ``clk_core``  slot of its second half
+``grant_cid_first``                out  16     ``clk_core``  CID of its first half
+``grant_cid_second``               out  16     ``clk_core``  CID of its second half
+``decided_valid``                  out  1      ``clk_core``  a fetched SQE is in cycle 4
+``decided_sq``                     out  8      ``clk_core``  SQ of the command in cycle 4
+``first_present``                  in   1      ``clk_core``  a first half of that SQ waits
+``first_tag``                      in   9      ``clk_core``  tag of the waiting first half
+``first_slot``                     in   7      ``clk_core``  its slot
+``first_cid``                      in   16     ``clk_core``  its CID
+``first_code``                     in   3      ``clk_core``  its own ending code
+``first_store``                    out  1      ``clk_core``  stores the first half in cycle 4
+``first_store_code``               out  3      ``clk_core``  its own ending code
+``first_clear``                    out  1      ``clk_core``  clears the waiting first half of ``decided_sq``
+``pair_store``                     out  1      ``clk_core``  stores the pair in cycle 4 as a waiting pair
+``pair_rewait``                    out  1      ``clk_core``  the re-entered pair waits again
+``pair_release``                   out  1      ``clk_core``  the re-entered pair has its lock and leaves its
+                                                             entry
+``pair_decided_index``             out  2      ``clk_core``  entry of the re-entered pair in cycle 4
+``pair_first_tag``                 out  9      ``clk_core``  tag of the first half of the pair in cycle 4
+``pair_first_slot``                out  7      ``clk_core``  its slot
+``pair_first_cid``                 out  16     ``clk_core``  its CID
+``pair_reentry_valid``             in   1      ``clk_core``  a waiting pair may re-enter
+``pair_reentry_index``             in   2      ``clk_core``  its entry
+``pair_reentry_sq``                in   8      ``clk_core``  its SQ
+``pair_reentry_first_tag``         in   9      ``clk_core``  tag of its first half
+``pair_reentry_first_slot``        in   7      ``clk_core``  slot of its first half
+``pair_reentry_first_cid``         in   16     ``clk_core``  CID of its first half
+``pair_reentry_second_tag``        in   9      ``clk_core``  tag of its second half
+``pair_reentry_second_slot``       in   7      ``clk_core``  slot of its second half
+``pair_reentry_second_cid``        in   16     ``clk_core``  CID of its second half
+``pair_reentry_has_range``         in   1      ``clk_core``  the pair carries a range
+``pair_reentry_ns``                in   5      ``clk_core``  its namespace
+``pair_reentry_start``             in   48     ``clk_core``  its first LBA
+``pair_reentry_end``               in   48     ``clk_core``  its last LBA
+``pair_reentry_take``              out  1      ``clk_core``  takes the waiting pair into cycle 3
+``held_reentry_valid``             in   1      ``clk_core``  a held command may re-enter
+``held_reentry_tag``               in   9      ``clk_core``  its tag
+``held_reentry_slot``              in   7      ``clk_core``  its slot
+``held_reentry_sq``                in   8      ``clk_core``  its SQ
+``held_reentry_ns``                in   5      ``clk_core``  its namespace
+``held_reentry_start``             in   48     ``clk_core``  its first LBA
+``held_reentry_end``               in   48     ``clk_core``  its last LBA
+``held_reentry_take``              out  1      ``clk_core``  takes the held command into cycle 3
+``decided_tag``                    out  9      ``clk_core``  tag of the command in cycle 4
+``decided_slot``                   out  7      ``clk_core``  its slot
+``decided_cid``                    out  16     ``clk_core``  its CID
+``decided_ns``                     out  5      ``clk_core``  its namespace
+``decided_start``                  out  48     ``clk_core``  its first LBA
+``decided_end``                    out  48     ``clk_core``  its last LBA
+``decided_has_range``              out  1      ``clk_core``  it carries a range
+``decided_read_bank``              out  1      ``clk_core``  bank of its first staging read
+``decided_bank_valid``             out  1      ``clk_core``  a command is in cycle 4
+``ready_push_first``               out  1      ``clk_core``  pushes an entry to the ready queue
+``ready_first_pair``               out  1      ``clk_core``  that entry is the first half of a pair
+``ready_first_tag``                out  9      ``clk_core``  tag of that entry
+``ready_first_slot``               out  7      ``clk_core``  slot of that entry
+``ready_push_second``              out  1      ``clk_core``  pushes the second half of the pair behind it
+``held_push``                      out  1      ``clk_core``  pushes the command in cycle 4 to the held list
+``end_a_valid``                    out  1      ``clk_core``  the waiting first half ends in the block
+``end_a_tag``                      out  9      ``clk_core``  its tag
+``end_a_slot``                     out  7      ``clk_core``  its slot
+``end_a_cid``                      out  16     ``clk_core``  its CID
+``end_a_code``                     out  3      ``clk_core``  its ending code
+``end_b_valid``                    out  1      ``clk_core``  the command in cycle 4 ends in the block
+``end_b_tag``                      out  9      ``clk_core``  its tag
+``end_b_slot``                     out  7      ``clk_core``  its slot
+``end_b_cid``                      out  16     ``clk_core``  its CID
+``end_b_code``                     out  3      ``clk_core``  its ending code
+``drop_main``                      in   1      ``clk_core``  the purge main lane drops a tag
+``drop_main_tag``                  in   9      ``clk_core``  that tag (``u_purge`` ``main_tag``)
+``drop_partner``                   in   1      ``clk_core``  the purge partner lane drops a tag
+``drop_partner_tag``               in   9      ``clk_core``  that tag (``u_purge`` ``partner_tag``)
+``bind_valid``                     out  1      ``clk_core``  a tag is bound in cycle 1
+``bind_tag``                       out  9      ``clk_core``  that tag
+``write_valid``                    out  1      ``clk_core``  a context entry is written in cycle 2
+``write_tag``                      out  9      ``clk_core``  its tag
+=================================  ===  =====  ============  ==================================================
+
+Ending codes are ``end_code_e`` values of ``sqf_pkg``, which the completion
+queue turns into status codes. Lane a always carries the waiting first half
+of ``decided_sq`` and lane b the command in cycle 4. ``dma_sqe_ready`` is high
+when the held list, the waiting-pair entries, the ready queue, the completion
+queue, the staging slots and the prefetched tags have room for every command
+in cycles 1 to 4 and for one more, when ``accept_allowed`` is high and when
+no re-entry waits for an empty cycle (section 4.2). A command named by
+``drop_main`` or ``drop_partner`` leaves the pipeline with neither an ending
+nor a push.
+
+9.6 Reservation
+---------------
+
+``sqf_reservation`` is combinational. It finds the namespace of the command in
+cycle 2 in the reservation registers and decides whether the command's opcode
+and host conflict with the reservation (interface description, section 3.3).
+The top connects its register inputs to ``ns_type``, ``ns_holder`` and
+``ns_registrants`` of the register file. Namespace n, which is NSID n + 1, is
+at bits ``[n*3 +: 3]`` of ``resv_type`` and ``resv_holder`` and at bits
+``[n*8 +: 8]`` of ``resv_registrants``. Its ports are listed below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``resv_type``                      in   96     ``clk_cfg``   reservation types, 3 bits each
+``resv_holder``                    in   96     ``clk_cfg``   holder hosts, 3 bits each
+``resv_registrants``               in   256    ``clk_cfg``   registrant masks, ``HOSTS`` bits each
+``nsid``                           in   32     ``clk_core``  NSID of the command
+``opcode``                         in   8      ``clk_core``  opcode of the command
+``host``                           in   3      ``clk_core``  host of the command
+``conflict``                       out  1      ``clk_core``  the command conflicts
+=================================  ===  =====  ============  ==================================================
+
+9.7 Range locks
+---------------
+
+``sqf_range_locks`` (parameter ``LOCKS`` = ``RANGE_LOCKS``) holds the lock
+table. In cycle 3 it compares the range of the command against every lock and
+against the range in cycle 4, and in cycle 4 it masks the registered results
+with the current valid bits. A grant takes the lowest free entry. A lock is
+released when both its halves are done, and a half is done at its retire, at
+its purge handshake or when a purge lane drops it. Its ports are listed below.
+
+=================================  ===  ===============  ============  ==================================================
+Port                               Dir  Width            Clock         Description
+=================================  ===  ===============  ============  ==================================================
+``clk``                            in   1                ``clk_core``  core clock
+``rst_n``                          in   1                ``clk_core``  core reset, active low
+``test_mode``                      in   1                static        test enable of the clock gates
+``check_has_range``                in   1                ``clk_core``  the command in cycle 3 carries a range
+``check_ns``                       in   5                ``clk_core``  its namespace
+``check_start``                    in   48               ``clk_core``  its first LBA
+``check_end``                      in   48               ``clk_core``  its last LBA
+``next_has_range``                 in   1                ``clk_core``  the command in cycle 4 carries a range
+``next_ns``                        in   5                ``clk_core``  its namespace
+``next_start``                     in   48               ``clk_core``  its first LBA
+``next_end``                       in   48               ``clk_core``  its last LBA
+``grant_valid``                    in   1                ``clk_core``  grants a lock to the pair in cycle 4 on the
+                                                                       range in ``next_``
+``grant_tag_first``                in   9                ``clk_core``  tag of its first half
+``grant_tag_second``               in   9                ``clk_core``  tag of its second half
+``grant_slot_first``               in   7                ``clk_core``  slot of its first half
+``grant_slot_second``              in   7                ``clk_core``  slot of its second half
+``grant_cid_first``                in   16               ``clk_core``  CID of its first half
+``grant_cid_second``               in   16               ``clk_core``  CID of its second half
+``blocked``                        out  1                ``clk_core``  the command in cycle 4 overlaps a lock
+``block_mask``                     out  ``RANGE_LOCKS``  ``clk_core``  the locks that it overlaps
+``lock_free``                      out  1                ``clk_core``  a lock entry is free
+``lock_valid``                     out  ``RANGE_LOCKS``  ``clk_core``  valid bits of the locks
+``lock_released``                  out  1                ``clk_core``  a lock was released at the last edge
+``retire_valid``                   in   1                ``clk_core``  registered retire (``u_dispatch``)
+``retire_tag``                     in   9                ``clk_core``  its tag
+``purge_handshake_valid``          in   1                ``clk_core``  registered purge handshake (``u_dispatch``)
+``purge_handshake_tag``            in   9                ``clk_core``  its tag
+``ended_main_valid``               in   1                ``clk_core``  purge main-lane drop (``u_purge``
+                                                                       ``drop_main``)
+``ended_main_tag``                 in   9                ``clk_core``  its tag (``u_purge`` ``main_tag``)
+``ended_partner_valid``            in   1                ``clk_core``  purge partner-lane drop (``u_purge``
+                                                                       ``drop_partner``)
+``ended_partner_tag``              in   9                ``clk_core``  its tag (``u_purge`` ``partner_tag``)
+``partner_query_tag``              in   9                ``clk_core``  tag on the purge main lane (``u_purge``
+                                                                       ``main_tag``)
+``partner_found``                  out  1                ``clk_core``  a valid lock holds that tag as a half that is
+                                                                       not done
+``partner_tag``                    out  9                ``clk_core``  tag of the other half
+``partner_slot``                   out  7                ``clk_core``  its slot
+``partner_cid``                    out  16               ``clk_core``  its CID
+``partner_done``                   out  1                ``clk_core``  the other half is done
+=================================  ===  ===============  ============  ==================================================
+
+9.8 Fused holder
+----------------
+
+``sqf_fused_holder`` (parameters ``HALVES`` = ``FIRST_HALVES`` and ``PAIRS`` =
+``WAITING_PAIRS``) keeps the first-half entries and the waiting-pair entries.
+A first-half entry is allocated to an SQ by its first fetch and counts the
+SQEs of that SQ fetched and not yet decided. The SQ owns it until that count
+is zero and no first half of it waits. When a first half waits, none of its
+SQEs is in flight and no fetch has been asked for it, the holder asks the
+walker for a one-SQE fetch. The top ties ``second_half_fetch_taken`` to
+``second_half_fetch_valid``, so the request is a one-cycle pulse. A waiting
+pair may re-enter when its wake flag is set and a lock is free. Every lock
+release sets the wake flag of every waiting pair, and only the pair's own
+re-entry clears it. Its ports are listed below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk``                            in   1      ``clk_core``  core clock
+``rst_n``                          in   1      ``clk_core``  core reset, active low
+``test_mode``                      in   1      static        test enable of the clock gates
+``credit_query_sq``                in   8      ``clk_core``  SQ of the fetch being decided (``u_ring_walker``
+                                                             ``fetch_check_sq``)
+``credit_owned``                   out  1      ``clk_core``  that SQ owns an entry (``fetch_check_owned``)
+``credit_free``                    out  1      ``clk_core``  an entry is free (``first_half_entry_free``)
+``fetch_issue``                    in   1      ``clk_core``  a fetch was issued (``u_ring_walker``
+                                                             ``fetch_issued``)
+``fetch_issue_sq``                 in   8      ``clk_core``  its SQ (``dma_fetch_sq``)
+``fetch_issue_count``              in   8      ``clk_core``  its count (``dma_fetch_count``)
+``first_halves_waiting``           out  5      ``clk_core``  number of waiting first halves, a register
+``second_half_fetch_valid``        out  1      ``clk_core``  asks for a one-SQE fetch (``u_ring_walker``
+                                                             ``fused_fetch_valid``)
+``second_half_fetch_sq``           out  8      ``clk_core``  SQ of that fetch (``fused_fetch_sq``)
+``second_half_fetch_taken``        in   1      ``clk_core``  the request is taken
+``decided_valid``                  in   1      ``clk_core``  a fetched SQE is in cycle 4
+``decided_sq``                     in   8      ``clk_core``  SQ of the command in cycle 4
+``first_present``                  out  1      ``clk_core``  a first half of that SQ waits
+``first_tag``                      out  9      ``clk_core``  its tag
+``first_slot``                     out  7      ``clk_core``  its slot
+``first_cid``                      out  16     ``clk_core``  its CID
+``first_code``                     out  3      ``clk_core``  its own ending code
+``first_store``                    in   1      ``clk_core``  stores the first half in cycle 4
+``store_tag``                      in   9      ``clk_core``  its tag (``decided_tag``)
+``store_slot``                     in   7      ``clk_core``  its slot (``decided_slot``)
+``store_cid``                      in   16     ``clk_core``  its CID (``decided_cid``)
+``store_code``                     in   3      ``clk_core``  its own ending code (``first_store_code``)
+``first_clear``                    in   1      ``clk_core``  clears the waiting first half of ``decided_sq``
+``pair_store``                     in   1      ``clk_core``  stores the pair in cycle 4
+``pair_sq``                        in   8      ``clk_core``  its SQ (``decided_sq``)
+``pair_first_tag``                 in   9      ``clk_core``  tag of its first half
+``pair_first_slot``                in   7      ``clk_core``  slot of its first half
+``pair_first_cid``                 in   16     ``clk_core``  CID of its first half
+``pair_second_tag``                in   9      ``clk_core``  tag of its second half (``decided_tag``)
+``pair_second_slot``               in   7      ``clk_core``  slot of its second half (``decided_slot``)
+``pair_second_cid``                in   16     ``clk_core``  CID of its second half (``decided_cid``)
+``pair_has_range``                 in   1      ``clk_core``  the pair carries a range (``decided_has_range``)
+``pair_ns``                        in   5      ``clk_core``  its namespace (``decided_ns``)
+``pair_start``                     in   48     ``clk_core``  its first LBA (``decided_start``)
+``pair_end``                       in   48     ``clk_core``  its last LBA (``decided_end``)
+``pair_rewait``                    in   1      ``clk_core``  the re-entered pair waits again
+``pair_release``                   in   1      ``clk_core``  the re-entered pair leaves its entry
+``pair_decided_index``             in   2      ``clk_core``  entry of the re-entered pair
+``pairs_free``                     out  3      ``clk_core``  free waiting-pair entries, a register
+``lock_released``                  in   1      ``clk_core``  a lock was released
+``lock_free``                      in   1      ``clk_core``  a lock entry is free
+``reentry_valid``                  out  1      ``clk_core``  a waiting pair may re-enter
+``reentry_index``                  out  2      ``clk_core``  its entry, the lowest eligible one
+``reentry_sq``                     out  8      ``clk_core``  its SQ
+``reentry_first_tag``              out  9      ``clk_core``  tag of its first half
+``reentry_first_slot``             out  7      ``clk_core``  slot of its first half
+``reentry_first_cid``              out  16     ``clk_core``  CID of its first half
+``reentry_second_tag``             out  9      ``clk_core``  tag of its second half
+``reentry_second_slot``            out  7      ``clk_core``  slot of its second half
+``reentry_second_cid``             out  16     ``clk_core``  CID of its second half
+``reentry_has_range``              out  1      ``clk_core``  the pair carries a range
+``reentry_ns``                     out  5      ``clk_core``  its namespace
+``reentry_start``                  out  48     ``clk_core``  its first LBA
+``reentry_end``                    out  48     ``clk_core``  its last LBA
+``reentry_take``                   in   1      ``clk_core``  the pair enters cycle 3 (``u_intake``
+                                                             ``pair_reentry_take``)
+``drop_main_valid``                in   1      ``clk_core``  purge main-lane drop (``u_purge`` ``drop_main``)
+``drop_main_slot``                 in   7      ``clk_core``  its slot (``u_purge`` ``main_slot``)
+``drop_partner_valid``             in   1      ``clk_core``  purge partner-lane drop (``u_purge``
+                                                             ``drop_partner``)
+``drop_partner_slot``              in   7      ``clk_core``  its slot (``u_purge`` ``partner_slot``)
+``partner_query_tag``              in   9      ``clk_core``  tag on the purge main lane (``u_purge``
+                                                             ``main_tag``)
+``partner_found``                  out  1      ``clk_core``  a waiting pair holds that tag
+``partner_tag``                    out  9      ``clk_core``  tag of the other half
+``partner_slot``                   out  7      ``clk_core``  its slot
+``partner_cid``                    out  16     ``clk_core``  its CID
+=================================  ===  =====  ============  ==================================================
+
+A drop on either lane clears a waiting first half or a waiting pair whose slot
+it names. The partner lookup covers the waiting pairs only, because a waiting
+first half has no partner yet.
+
+9.9 Context table
+-----------------
+
+``sqf_context_table`` holds the context entries in ``u_bank0_lo``,
+``u_bank0_hi``, ``u_bank1_lo`` and ``u_bank1_hi``, the tag-state array and the
+free tags. A free tag is prefetched into one register for each quarter of the
+tags, and ``tag_next`` is the tag of the lowest quarter that holds one. Every
+state change comes from a register. The array holds FREE, STAGED, BACKEND,
+PURGE_PENDING and ENDED. The lane states add DISPATCHING and DISPATCH_PURGE
+from dispatch, and ENDED for endings still on their way to the array. Its
+ports are listed below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk``                            in   1      ``clk_core``  core clock
+``rst_n``                          in   1      ``clk_core``  core reset, active low
+``context_write``                  in   1      ``clk_core``  writes a context entry
+``context_tag``                    in   9      ``clk_core``  its tag
+``context_data``                   in   128    ``clk_core``  the entry
+``scan_read``                      in   1      ``clk_core``  reads one address of both banks
+``scan_address``                   in   8      ``clk_core``  that address
+``context_bank0``                  out  128    ``clk_core``  entry read from bank 0, one cycle after the read
+``context_bank1``                  out  128    ``clk_core``  entry read from bank 1, one cycle after the read
+``tag_available``                  out  1      ``clk_core``  a free tag is prefetched
+``tag_next``                       out  9      ``clk_core``  the tag bound at the next ``tag_take``
+``tags_ready``                     out  3      ``clk_core``  number of prefetched tags
+``tag_take``                       in   1      ``clk_core``  binds ``tag_next``
+``tags_free``                      out  10     ``clk_core``  count of FREE tags, a register
+``ended_a_valid``                  in   1      ``clk_core``  lane a intake ending (``u_completion``)
+``ended_a_tag``                    in   9      ``clk_core``  its tag
+``ended_b_valid``                  in   1      ``clk_core``  lane b intake ending (``u_completion``)
+``ended_b_tag``                    in   9      ``clk_core``  its tag
+``handshake_valid``                in   1      ``clk_core``  registered command handshake (``u_dispatch``)
+``handshake_tag``                  in   9      ``clk_core``  its tag
+``handshake_purge``                in   1      ``clk_core``  that tag is DISPATCH_PURGE
+``retire_valid``                   in   1      ``clk_core``  registered retire (``u_dispatch``)
+``retire_tag``                     in   9      ``clk_core``  its tag
+``completion_handshake_valid``     in   1      ``clk_core``  registered completion handshake
+                                                             (``u_completion`` ``handshake_valid``)
+``completion_handshake_tag``       in   9      ``clk_core``  its tag (``handshake_tag``)
+``purge_handshake_valid``          in   1      ``clk_core``  registered purge handshake (``u_dispatch``)
+``purge_handshake_tag``            in   9      ``clk_core``  its tag
+``offer_busy``                     in   1      ``clk_core``  a purge request is offered (``be_purge_valid``)
+``offer_tag``                      in   9      ``clk_core``  its tag (``be_purge_tag``)
+``purge_main_valid``               in   1      ``clk_core``  a tag is on the purge main lane (``u_purge``
+                                                             ``main_valid``)
+``purge_main_tag``                 in   9      ``clk_core``  that tag (``u_purge`` ``main_tag``)
+``main_dispatching``               in   1      ``clk_core``  that tag is DISPATCHING (``u_dispatch``)
+``main_dispatch_purge``            in   1      ``clk_core``  that tag is DISPATCH_PURGE (``u_dispatch``)
+``purge_partner_valid``            in   1      ``clk_core``  a tag is on the purge partner lane (``u_purge``
+                                                             ``partner_valid``)
+``purge_partner_tag``              in   9      ``clk_core``  that tag (``u_purge`` ``partner_tag``)
+``partner_dispatching``            in   1      ``clk_core``  that tag is DISPATCHING (``u_dispatch``)
+``partner_dispatch_purge``         in   1      ``clk_core``  that tag is DISPATCH_PURGE (``u_dispatch``)
+``main_state``                     out  3      ``clk_core``  ``tag_state_e`` state of the main-lane tag
+``partner_state``                  out  3      ``clk_core``  ``tag_state_e`` state of the partner-lane tag
+``purge_pending``                  out  512    ``clk_core``  PURGE_PENDING tags not offered, one bit per tag
+=================================  ===  =====  ============  ==================================================
+
+A valid lane whose tag is STAGED moves it to ENDED, and one whose tag is
+BACKEND moves it to PURGE_PENDING. A retire frees a BACKEND or PURGE_PENDING
+tag unless the tag is offered on ``be_purge_`` or its purge handshake is
+registered in that cycle.
+
+9.10 Staging
 ------------
 
-Cells and macros are instantiated only through the wrappers listed below.
+``sqf_staging`` holds the SQE payloads in ``u_bank0_lo``, ``u_bank0_hi``,
+``u_bank1_lo`` and ``u_bank1_hi`` and prefetches one free slot in each bank.
+A slot is freed when dispatch reads it, when its command ends in the block or
+when a purge lane drops it. Its ports are listed below.
 
-=====================  ===========================================  ==========================
-Wrapper                Ports                                        Inside
-=====================  ===========================================  ==========================
-``sqf_clock_gate``     ``clk``, ``enable``, ``test_enable``,        ``ICGx1_ASAP7_75t_L``
-                       ``gated_clk``                                as ``u_cell``
-``sqf_sync2``          ``clk``, ``d``, ``q``                        registers ``stage1_q``,
-                                                                    ``stage2_q``, no reset
-``sqf_clock_buffer``   ``a``, ``y``                                 kit buffer as ``u_cell``
-``sqf_clock_mux``      ``clk0``, ``clk1``, ``select``, ``clk_out``  kit cell as ``u_cell``
-``sqf_sram_256x64``    ``clk``, ``ce``, ``we``, ``addr[7:0]``,      ``fakeram_256x64`` as
-                       ``wdata[63:0]``, ``rdata[63:0]``             ``u_ram``
-``sqf_sram_64x256``    ``clk``, ``ce``, ``we``, ``addr[5:0]``,      ``fakeram7_64x256`` as
-                       ``wdata[255:0]``, ``rdata[255:0]``           ``u_ram``
-=====================  ===========================================  ==========================
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk``                            in   1      ``clk_core``  core clock
+``rst_n``                          in   1      ``clk_core``  core reset, active low
+``write_valid``                    in   1      ``clk_core``  writes an SQE (``u_intake`` ``staging_write``)
+``write_slot``                     in   7      ``clk_core``  its slot (``staging_slot``)
+``write_data``                     in   512    ``clk_core``  the SQE (``staging_data``)
+``read_valid``                     in   1      ``clk_core``  reads a slot and frees it (``u_dispatch``)
+``read_slot``                      in   7      ``clk_core``  that slot
+``data_bank``                      in   1      ``clk_core``  bank whose read data is selected
+``read_data``                      out  512    ``clk_core``  SQE read, after the bank multiplexer
+``slot_available``                 out  2      ``clk_core``  a free slot is prefetched, one bit per bank
+``slot_next_bank0``                out  6      ``clk_core``  prefetched slot of bank 0
+``slot_next_bank1``                out  6      ``clk_core``  prefetched slot of bank 1
+``slots_free``                     out  8      ``clk_core``  count of free slots, a register
+``slot_take``                      in   2      ``clk_core``  takes the prefetched slot of a bank
+``end_a_valid``                    in   1      ``clk_core``  lane a intake ending (``u_intake``)
+``end_a_slot``                     in   7      ``clk_core``  its slot
+``end_b_valid``                    in   1      ``clk_core``  lane b intake ending (``u_intake``)
+``end_b_slot``                     in   7      ``clk_core``  its slot
+``drop_main``                      in   1      ``clk_core``  purge main-lane drop (``u_purge``)
+``drop_main_slot``                 in   7      ``clk_core``  its slot (``u_purge`` ``main_slot``)
+``drop_partner``                   in   1      ``clk_core``  purge partner-lane drop (``u_purge``)
+``drop_partner_slot``              in   7      ``clk_core``  its slot (``u_purge`` ``partner_slot``)
+=================================  ===  =====  ============  ==================================================
 
-An SRAM's read data is the word read at the last edge with ``ce`` high and
-``we`` low, and it holds while ``ce`` is low. A write leaves it unchanged. The
-wrappers pass it straight through, so a read returns its data in the cycle
-after the address. The unit instances in the top are ``u_clocks``,
-``u_doorbell_fifo``, ``u_ring_walker``, ``u_config``, ``u_intake``,
-``u_reservation``, ``u_range_locks``, ``u_fused_holder``, ``u_context_table``,
-``u_staging``, ``u_purge``, ``u_dispatch`` and ``u_completion``.
-``scan_out`` is tied low in the RTL until the chains are stitched in the
-layout.
+A write and a read in the same bank in one cycle are not allowed.
+
+9.11 Purge
+----------
+
+``sqf_purge`` runs the fence and the context scan of section 4.5. A match in
+bank 0 reaches the main lane two cycles after its read, and a match in bank 1
+one cycle later. One cycle after the main lane, a partner lane carries the
+other half of a pair, found in the lock table or in the holder. A lane drops
+its tag when the tag is STAGED, and the context table and dispatch act on the
+other states. A read is issued only while ``completion_free`` is at least 18.
+Its ports are listed below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk``                            in   1      ``clk_core``  core clock
+``rst_n``                          in   1      ``clk_core``  core reset, active low
+``cfg_phase``                      in   1      ``clk_core``  times the changes of the status outputs
+``purge_toggle``                   in   1      ``clk_cfg``   purge request phase (``u_config``
+                                                             ``purge_request``)
+``purge_kind``                     in   2      ``clk_cfg``   ``PURGE_ABORT`` or ``PURGE_NS_RESET``
+``purge_sq``                       in   8      ``clk_cfg``   SQ of an abort
+``purge_cid``                      in   16     ``clk_cfg``   CID of an abort
+``purge_nsid``                     in   32     ``clk_cfg``   NSID of a namespace reset
+``purge_seen_toggle``              out  1      ``clk_core``  copies ``purge_toggle`` at T0 (``u_config``
+                                                             ``purge_ack``)
+``status_busy``                    out  1      ``clk_core``  purge busy (``purge_busy``)
+``status_scan_done``               out  1      ``clk_core``  every context entry has been read
+                                                             (``purge_scan_done``)
+``status_done``                    out  1      ``clk_core``  purge done (``purge_done``)
+``sqe_in_flight``                  in   10     ``clk_core``  tags of issued fetches not yet bound
+                                                             (``u_ring_walker`` ``reserved_tags``)
+``fetch_loaded``                   in   1      ``clk_core``  a request was loaded in the cycle before
+                                                             (``fetch_issued``)
+``fetch_valid``                    in   1      ``clk_core``  ``dma_fetch_valid``
+``fetch_ready``                    in   1      ``clk_core``  ``dma_fetch_ready``
+``fetch_count``                    in   8      ``clk_core``  ``dma_fetch_count``
+``fence_armed``                    out  1      ``clk_core``  the fence is armed
+``accept_allowed``                 out  1      ``clk_core``  low in cycles whose acceptance would write the
+                                                             context in a scan read cycle
+``bind_valid``                     in   1      ``clk_core``  a tag is bound in cycle 1 (``u_intake``)
+``bind_tag``                       in   9      ``clk_core``  that tag
+``write_valid``                    in   1      ``clk_core``  a context entry is written in cycle 2
+                                                             (``u_intake``)
+``write_tag``                      in   9      ``clk_core``  its tag
+``scan_read``                      out  1      ``clk_core``  reads one address of both context banks
+``scan_address``                   out  8      ``clk_core``  that address
+``context_bank0``                  in   128    ``clk_core``  entry read from bank 0
+``context_bank1``                  in   128    ``clk_core``  entry read from bank 1
+``completion_free``                in   6      ``clk_core``  free completion-queue entries
+``main_valid``                     out  1      ``clk_core``  a matched tag is on the main lane
+``main_tag``                       out  9      ``clk_core``  that tag
+``main_slot``                      out  7      ``clk_core``  its slot
+``main_state``                     in   3      ``clk_core``  its state (``u_context_table``)
+``drop_main``                      out  1      ``clk_core``  the main-lane tag is STAGED and is dropped
+``lock_partner_found``             in   1      ``clk_core``  the lock table holds the other half
+``lock_partner_tag``               in   9      ``clk_core``  its tag
+``lock_partner_slot``              in   7      ``clk_core``  its slot
+``lock_partner_cid``               in   16     ``clk_core``  its CID
+``lock_partner_done``              in   1      ``clk_core``  it is done
+``holder_partner_found``           in   1      ``clk_core``  a waiting pair holds the other half
+``holder_partner_tag``             in   9      ``clk_core``  its tag
+``holder_partner_slot``            in   7      ``clk_core``  its slot
+``holder_partner_cid``             in   16     ``clk_core``  its CID
+``partner_valid``                  out  1      ``clk_core``  a tag is on the partner lane
+``partner_tag``                    out  9      ``clk_core``  that tag
+``partner_slot``                   out  7      ``clk_core``  its slot
+``partner_state``                  in   3      ``clk_core``  its state (``u_context_table``)
+``drop_partner``                   out  1      ``clk_core``  the partner-lane tag is STAGED and is dropped
+``cpl_main_valid``                 out  1      ``clk_core``  completion of the main-lane drop, status 0x07
+``cpl_main_sq``                    out  8      ``clk_core``  its SQ
+``cpl_main_cid``                   out  16     ``clk_core``  its CID
+``cpl_partner_valid``              out  1      ``clk_core``  completion of the partner-lane drop, status 0x05
+``cpl_partner_sq``                 out  8      ``clk_core``  its SQ
+``cpl_partner_cid``                out  16     ``clk_core``  its CID
+=================================  ===  =====  ============  ==================================================
+
+A tag that is bound or written between its read and its lane holds a new
+command, and its match is discarded. The status outputs change only at core
+edges without a ``clk_cfg`` rising edge, except that ``status_busy`` is set at
+T0.
+
+9.12 Dispatch
+-------------
+
+``sqf_dispatch`` (parameters ``LOCKS`` = ``RANGE_LOCKS`` and ``HELD`` =
+``HELD_ENTRIES``) holds the ready queue of ``READY_DEPTH`` entries and the held
+list, reads staging and drives the back-end ports. It offers the purge
+requests of PURGE_PENDING tags in scan order, address first and bank second. A
+match on a BACKEND tag goes straight to the offer register when no other tag
+is pending. Command, retire and purge handshakes are registered and reach the
+other units one cycle after the port. Its ports are listed below.
+
+=================================  ===  ===============  ============  ==================================================
+Port                               Dir  Width            Clock         Description
+=================================  ===  ===============  ============  ==================================================
+``clk``                            in   1                ``clk_core``  core clock
+``rst_n``                          in   1                ``clk_core``  core reset, active low
+``test_mode``                      in   1                static        test enable of the clock gates
+``be_cmd_valid``                   out  1                ``clk_core``  command valid
+``be_cmd_ready``                   in   1                ``clk_core``  command ready
+``be_cmd_data``                    out  512              ``clk_core``  SQE
+``be_cmd_tag``                     out  9                ``clk_core``  tag of the command
+``be_cmd_sq``                      out  8                ``clk_core``  SQ of the command
+``be_retire_valid``                in   1                ``clk_core``  retire valid
+``be_retire_ready``                out  1                ``clk_core``  retire ready, ``rst_n`` itself
+``be_retire_tag``                  in   9                ``clk_core``  tag retired
+``be_purge_valid``                 out  1                ``clk_core``  purge request valid
+``be_purge_ready``                 in   1                ``clk_core``  purge request ready
+``be_purge_tag``                   out  9                ``clk_core``  tag to purge
+``ready_push_first``               in   1                ``clk_core``  pushes an entry to the ready queue
+``ready_first_pair``               in   1                ``clk_core``  that entry is the first half of a pair
+``ready_first_tag``                in   9                ``clk_core``  tag of that entry
+``ready_first_slot``               in   7                ``clk_core``  slot of that entry
+``ready_push_second``              in   1                ``clk_core``  pushes the second half behind it
+``held_push``                      in   1                ``clk_core``  pushes the command in cycle 4 to the held list
+``decided_tag``                    in   9                ``clk_core``  tag of the command in cycle 4
+``decided_slot``                   in   7                ``clk_core``  its slot
+``decided_sq``                     in   8                ``clk_core``  its SQ
+``decided_ns``                     in   5                ``clk_core``  its namespace
+``decided_start``                  in   48               ``clk_core``  its first LBA
+``decided_end``                    in   48               ``clk_core``  its last LBA
+``block_mask``                     in   ``RANGE_LOCKS``  ``clk_core``  the locks that it overlaps
+``decided_bank_valid``             in   1                ``clk_core``  a command is in cycle 4
+``decided_read_bank``              in   1                ``clk_core``  bank of its first staging read
+``ready_free``                     out  6                ``clk_core``  free ready-queue entries, a register
+``lock_valid``                     in   ``RANGE_LOCKS``  ``clk_core``  valid bits of the locks
+``held_reentry_valid``             out  1                ``clk_core``  a held command may re-enter
+``held_reentry_tag``               out  9                ``clk_core``  its tag
+``held_reentry_slot``              out  7                ``clk_core``  its slot
+``held_reentry_sq``                out  8                ``clk_core``  its SQ
+``held_reentry_ns``                out  5                ``clk_core``  its namespace
+``held_reentry_start``             out  48               ``clk_core``  its first LBA
+``held_reentry_end``               out  48               ``clk_core``  its last LBA
+``held_reentry_take``              in   1                ``clk_core``  the held command enters cycle 3
+``held_free``                      out  5                ``clk_core``  free held-list entries, a register
+``staging_write``                  in   1                ``clk_core``  intake writes staging in this cycle
+``staging_write_slot``             in   7                ``clk_core``  the slot written (``staging_slot``)
+``read_valid``                     out  1                ``clk_core``  reads the head's slot
+``read_slot``                      out  7                ``clk_core``  that slot
+``data_bank``                      out  1                ``clk_core``  bank of the read in the staging read stage
+``read_data``                      in   512              ``clk_core``  SQE read
+``read_bank_known``                out  1                ``clk_core``  ``read_bank_next`` is valid
+``read_bank_next``                 out  1                ``clk_core``  bank read in the next cycle
+``purge_main_valid``               in   1                ``clk_core``  a tag is on the purge main lane
+``purge_main_tag``                 in   9                ``clk_core``  that tag
+``purge_main_state``               in   3                ``clk_core``  its state (``u_context_table``
+                                                                       ``main_state``)
+``drop_main``                      in   1                ``clk_core``  purge main-lane drop
+``drop_main_slot``                 in   7                ``clk_core``  its slot (``u_purge`` ``main_slot``)
+``purge_partner_valid``            in   1                ``clk_core``  a tag is on the purge partner lane
+``purge_partner_tag``              in   9                ``clk_core``  that tag
+``purge_partner_state``            in   3                ``clk_core``  its state (``u_context_table``
+                                                                       ``partner_state``)
+``drop_partner``                   in   1                ``clk_core``  purge partner-lane drop
+``drop_partner_slot``              in   7                ``clk_core``  its slot (``u_purge`` ``partner_slot``)
+``purge_pending``                  in   512              ``clk_core``  PURGE_PENDING tags not offered
+``main_dispatching``               out  1                ``clk_core``  the main-lane tag is DISPATCHING
+``main_dispatch_purge``            out  1                ``clk_core``  the main-lane tag is DISPATCH_PURGE
+``partner_dispatching``            out  1                ``clk_core``  the partner-lane tag is DISPATCHING
+``partner_dispatch_purge``         out  1                ``clk_core``  the partner-lane tag is DISPATCH_PURGE
+``handshake_valid``                out  1                ``clk_core``  registered command handshake
+``handshake_tag``                  out  9                ``clk_core``  its tag
+``handshake_purge``                out  1                ``clk_core``  that tag is DISPATCH_PURGE
+``purge_handshake_valid``          out  1                ``clk_core``  registered purge handshake
+``purge_handshake_tag``            out  9                ``clk_core``  its tag
+``retire_valid``                   out  1                ``clk_core``  registered retire
+``retire_tag``                     out  9                ``clk_core``  its tag
+=================================  ===  ===============  ============  ==================================================
+
+The head of the ready queue is not selected while a purge lane names it or,
+for a pair, its second half, and not while intake writes staging in the bank
+of its slot. A held command re-enters when none of the locks in its mask is
+valid, oldest first. A retire on the port, or a registered retire, of the
+candidate tag keeps its purge request from being offered.
+
+9.13 Completion
+---------------
+
+``sqf_completion`` (parameter ``DEPTH`` = ``CPL_DEPTH``) queues the
+completions of commands that end in the block and drives ``cpl_``. Up to four
+lanes enter in one cycle, in the order partner drop, main drop, lane a and
+lane b. Intake endings wait one cycle in a staging register, and purge drops
+enter at once, so that a drop shows ``cpl_valid`` two cycles after its match.
+Its ports are listed below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk``                            in   1      ``clk_core``  core clock
+``rst_n``                          in   1      ``clk_core``  core reset, active low
+``partner_valid``                  in   1      ``clk_core``  partner-lane drop, status 0x05 (``u_purge``
+                                                             ``cpl_partner_valid``)
+``partner_tag``                    in   9      ``clk_core``  its tag (``u_purge`` ``partner_tag``)
+``partner_sq``                     in   8      ``clk_core``  its SQ (``cpl_partner_sq``)
+``partner_cid``                    in   16     ``clk_core``  its CID (``cpl_partner_cid``)
+``main_valid``                     in   1      ``clk_core``  main-lane drop, status 0x07 (``u_purge``
+                                                             ``cpl_main_valid``)
+``main_tag``                       in   9      ``clk_core``  its tag (``u_purge`` ``main_tag``)
+``main_sq``                        in   8      ``clk_core``  its SQ (``cpl_main_sq``)
+``main_cid``                       in   16     ``clk_core``  its CID (``cpl_main_cid``)
+``end_a_valid``                    in   1      ``clk_core``  lane a intake ending (``u_intake``)
+``end_a_tag``                      in   9      ``clk_core``  its tag
+``end_a_cid``                      in   16     ``clk_core``  its CID
+``end_a_code``                     in   3      ``clk_core``  its ending code
+``end_b_valid``                    in   1      ``clk_core``  lane b intake ending (``u_intake``)
+``end_b_tag``                      in   9      ``clk_core``  its tag
+``end_b_cid``                      in   16     ``clk_core``  its CID
+``end_b_code``                     in   3      ``clk_core``  its ending code
+``end_sq``                         in   8      ``clk_core``  SQ of both endings (``decided_sq``)
+``cpl_valid``                      out  1      ``clk_core``  completion valid
+``cpl_ready``                      in   1      ``clk_core``  completion ready
+``cpl_sq``                         out  8      ``clk_core``  SQ of the command
+``cpl_cid``                        out  16     ``clk_core``  CID of the command
+``cpl_status``                     out  8      ``clk_core``  status code
+``handshake_valid``                out  1      ``clk_core``  registered ``cpl_`` handshake (``u_context_table``
+                                                             ``completion_handshake_valid``)
+``handshake_tag``                  out  9      ``clk_core``  its tag (``completion_handshake_tag``)
+``completion_free``                out  6      ``clk_core``  free entries less the intake endings of this
+                                                             cycle, a register
+``ended_a_valid``                  out  1      ``clk_core``  lane a intake ending, one cycle after cycle 4
+``ended_a_tag``                    out  9      ``clk_core``  its tag
+``ended_b_valid``                  out  1      ``clk_core``  lane b intake ending, one cycle after cycle 4
+``ended_b_tag``                    out  9      ``clk_core``  its tag
+=================================  ===  =====  ============  ==================================================
+
+9.14 Wrappers
+-------------
+
+Macros and kit cells are instantiated only through the wrappers below, and
+every synchronizer is an instance of ``sqf_sync2``.
+
+``sqf_sram_256x64`` holds one ``fakeram_256x64`` as ``u_ram``. Its ports are
+listed below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk``                            in   1      ``clk``       macro clock
+``enable``                         in   1      ``clk``       access enable (``ce_in``)
+``write``                          in   1      ``clk``       write, else read (``we_in``)
+``address``                        in   8      ``clk``       word address (``addr_in``)
+``write_data``                     in   64     ``clk``       write data (``wd_in``)
+``read_data``                      out  64     ``clk``       read data (``rd_out``)
+=================================  ===  =====  ============  ==================================================
+
+``sqf_sram_64x256`` holds one ``fakeram7_64x256`` as ``u_ram``. Its ports are
+listed below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk``                            in   1      ``clk``       macro clock
+``enable``                         in   1      ``clk``       access enable (``ce_in``)
+``write``                          in   1      ``clk``       write, else read (``we_in``)
+``address``                        in   6      ``clk``       word address (``addr_in``)
+``write_data``                     in   256    ``clk``       write data (``wd_in``)
+``read_data``                      out  256    ``clk``       read data (``rd_out``)
+=================================  ===  =====  ============  ==================================================
+
+A read returns its word in the cycle after the address. ``read_data`` holds
+the word read at the last edge with ``enable`` high and ``write`` low, through
+idle cycles and writes.
+
+``sqf_clock_gate`` holds one ``ICGx2_ASAP7_75t_R`` as ``u_cell``, with
+``CLK``, ``ENA``, ``SE`` and ``GCLK`` on its four ports. Its ports are listed
+below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk``                            in   1      ``clk``       clock in
+``enable``                         in   1      ``clk``       functional enable
+``test_enable``                    in   1      static        test enable, tied to ``test_mode`` in every unit
+``clk_gated``                      out  1      ``clk``       gated clock
+=================================  ===  =====  ============  ==================================================
+
+``sqf_clock_buffer`` holds one ``BUFx4_ASAP7_75t_R`` as ``u_cell``. It is used
+only for the divider output (``u_clocks/u_cfg_clock_buf``), where ``clk_cfg``
+is defined. Its ports are listed below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk_in``                         in   1      ``clk_in``    clock in (``A``)
+``clk_out``                        out  1      ``clk_in``    buffered clock (``Y``)
+=================================  ===  =====  ============  ==================================================
+
+``sqf_clock_mux`` is built from ``INVx1_ASAP7_75t_R`` as
+``u_select_inverter`` and ``AO22x2_ASAP7_75t_R`` as ``u_cell``, because the
+kit has no multiplexer cell. The AND-OR gate is free of glitches here only
+because ``select`` is a mode pin that never changes while either clock runs.
+Its ports are listed below.
+
+=================================  ===  =====  ============  ==================================================
+Port                               Dir  Width  Clock         Description
+=================================  ===  =====  ============  ==================================================
+``clk_in0``                        in   1      ``clk_in0``   clock passed while ``select`` is low
+``clk_in1``                        in   1      ``clk_in1``   clock passed while ``select`` is high
+``select``                         in   1      static        selects ``clk_in1``
+``clk_out``                        out  1      selected      selected clock (``u_cell`` ``Y``)
+=================================  ===  =====  ============  ==================================================
+
+``sqf_sync2`` (parameter ``WIDTH``, 1 by default) is two registers,
+``first_stage`` and ``q``, without reset and without kit cells. Its ports are
+listed below.
+
+=================================  ===  =========  ============  ==================================================
+Port                               Dir  Width      Clock         Description
+=================================  ===  =========  ============  ==================================================
+``clk``                            in   1          ``clk``       destination clock
+``d``                              in   ``WIDTH``  asynchronous  signal from another domain
+``q``                              out  ``WIDTH``  ``clk``       synchronized signal
+=================================  ===  =========  ============  ==================================================
