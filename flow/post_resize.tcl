@@ -5,7 +5,47 @@
 source $::env(REPAIR_TOOL_TCL)
 repair_case_port_nets
 
+# The trees are repaired while their ports are constant, and routed wire then
+# takes single-drive stages over the slew limit at the clock gates. Every
+# stage of the trees is given at least three times the smallest drive.
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set stronger {
+    INVx1_ASAP7_75t_L INVx3_ASAP7_75t_L
+    INVx2_ASAP7_75t_L INVx3_ASAP7_75t_L
+    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+}
+
+proc tree_stages {net} {
+    set stages {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            continue
+        }
+        lappend stages $inst
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend stages {*}[tree_stages [$output getNet]]
+        }
+    }
+    return $stages
+}
+
 foreach port_name {test_mode scan_en} {
-    set net [[[ord::get_db_block] findBTerm $port_name] getNet]
-    puts "Port $port_name: [llength [$net getITerms]] loads on the port net"
+    set net [[$block findBTerm $port_name] getNet]
+    set swapped 0
+    foreach inst [tree_stages $net] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $stronger $master]} {
+            $inst swapMaster [$db findMaster [dict get $stronger $master]]
+            incr swapped
+        }
+    }
+    puts "Port $port_name: [llength [$net getITerms]] loads on the port net, $swapped tree stages made stronger"
 }
