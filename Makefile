@@ -291,6 +291,14 @@ own-checks own-checks-bad:
 	done; \
 	exit $$status
 
+# Setup slack of the placed block before the clock tree, ideal clocks
+.PHONY: place-timing
+place-timing: $(PLACE_DEF)
+	@mkdir -p $(CHECK_DIR)
+	$(call run-layout-script,scripts/place_timing.tcl,TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=$(FUNC_SDC) TIMING_MACRO_DIR=$(MACRO_DIR)) \
+	    > $(CHECK_DIR)/place_timing.log 2>&1 || { tail -20 $(CHECK_DIR)/place_timing.log; exit 1; }
+	grep -E "^(wns|tns)|VIOLATED|slack" $(CHECK_DIR)/place_timing.log | head -12
+
 # ============================================================================
 # Layout picture
 # ============================================================================
