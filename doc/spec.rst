@@ -540,7 +540,9 @@ entry of about 170 registers, about 500 cells in all. The first synthesis gave
 93,442 cells at 16 locks, and the reworked RTL 72,082, so the block stays above
 50,000 at every allowed count and 8 comes nearest. With 8 locks at most 8
 fused pairs hold a range at once, and further complete pairs wait in the
-waiting-pair entries.
+waiting-pair entries. At 8 locks the frozen RTL synthesizes to 68,378 cells
+and places as 77,931 with scan, taps, clock tree and repair buffers (run r05),
+under the ceiling of 100,000 but above the planned 50,000.
 
 6. Floorplan
 ============
@@ -566,6 +568,11 @@ Macros stand back to back with their pin edges facing out, so that no channel
 takes the pins of two macros. A macro is either flush with the core edge or at
 least 14 um from it, so that no row is left without taps.
 
+The core size follows from the first synthesis of each build. The frozen RTL
+gives 9,871 um2 of standard cells and 10,438 um2 of macros, so the core at 54%
+is 237.1 x 158.2 um (37,508 um2) inside a 2.16 um margin. Scan, taps, the
+clock tree and repair take the placed utilization to 58.6% (run r06).
+
 7. Clock Tree and Power
 =======================
 
@@ -578,6 +585,25 @@ is a sink group of its own, tapped from the trunk early, so that ``clk_cfg``
 meets 420 ps. Skew is counted over every clock pin of a domain, SRAMs
 included, and is at most 80 ps. SRAM clock pins may lead the registers by up
 to 40 ps (Clock Skew, Jitter and Metastability, section 7).
+
+The trunk is two BUFx24 stages, because the run from the corner to the centre
+is under two steps of 220 um. The tree as built is listed below against its
+budget, at SS with extracted parasitics (run r06).
+
+=========================  ==========  ==========
+Segment                    Budget      Built
+=========================  ==========  ==========
+Trunk, port to last tap    70 ps       112.1 ps
+Tree below the trunk       260 ps      204.2 ps
+``clk_core`` insertion     350 ps      316.3 ps
+``clk_core`` skew          80 ps       55.5 ps
+``clk_cfg`` insertion      420 ps      342.1 ps
+SRAM lead                  40 ps       34.8 ps
+=========================  ==========  ==========
+
+The trunk takes 42 ps more than its budget, and the cause has not been
+analysed. The tree below it is faster than its budget by more, so the
+insertion delay is met.
 
 The power grid uses M1 rails and straps up to M9. M8 and M9 carry supply only
 and hold the block's supply pins. The SRAMs' M4 supply pins are joined by M5
@@ -594,6 +620,15 @@ it, and prints the figures ``burst_sqe_per_kcycle``, ``purge_sqe_per_kcycle``,
 ``purge_scan_cycles`` and ``dispatch_latency_cycles``, which the limits hold to
 at least 1000 and 500 and at most 600 and 9. The burst run gives the activity
 for power.
+
+The block is flat, with one level and no hardened partition, so the sign-off
+run's timing of the whole layout is its flat timing and no separate flat
+analysis is made.
+
+The RTL was frozen at commit d1abf27. A later RTL change must name its reason
+(a report, a review or a failing test) in its commit. The one change since
+is the purge lane fix of review row W2, whose reason is the failing ``purge``
+testbench run.
 
 9. Unit Interfaces
 ==================

@@ -1,0 +1,49 @@
+.. ============================================================================
+.. README.rst             table of layout and sign-off runs
+.. ============================================================================
+
+=========
+sqf runs
+=========
+
+1. Runs
+=======
+
+Every run below was made from committed files with ``make`` and 6 threads for
+the layout. The table gives the stage reached and the main figures of each
+run. Slack is in ps at the slow corner for setup and at the worst corner for
+hold. The overflow is that of global routing over the real tracks, or of
+global placement where the run stopped there. The DRC count is that of the
+detailed router, or of the sign-off routing check where it ran.
+
+=====  =======  ====================  ========  ==========  ========  ==========  =====  ========================
+Run    Commit   Stage reached         WNS ps    TNS ps      Hold ps   Overflow    DRC    Area
+=====  =======  ====================  ========  ==========  ========  ==========  =====  ========================
+r01    6d47320  detailed placement    -119.0    -29,595     n/a       0.0988      n/a    core 257.4 x 171.7 um
+r02    aa5221b  GDS                   met       0           -0.4      0           3      98,170 cells
+r03    e4f9bae  GDS, whole sign-off   +39.9     0           -1.3      0           3      core 38,873 um2
+r04    6c43e17  GDS                   not kept  not kept    not kept  0           not    82,920 cells
+r05    455cdd2  GDS, whole sign-off   +26.7     0           +6.1      0           0      77,931 cells, 37,499 um2
+r06    84eb910  GDS, whole sign-off   +33.3     0           +4.5      0           0      79,414 cells, 37,508 um2
+=====  =======  ====================  ========  ==========  ========  ==========  =====  ========================
+
+The record of each run that decided something is listed below.
+
+======  ==================================  =================================================
+Run     Record                              Decision
+======  ==================================  =================================================
+r01     ``r01_first_placement.rst``         ready queue, tag-state ports and port registers
+                                            reworked before routing
+r02     ``r02_first_route.rst``             the trial netlist routes clean enough for a
+                                            whole sign-off run
+r03     ``r03_first_signoff.rst``           every class of violation known; crossings, the
+                                            RTL reader and the test-mode nets mended
+r04     (table row only)                    ``RANGE_LOCKS`` of 8 routes with the same flow
+r05     ``r05_signoff_pass.rst``            the first layout that passes the whole sign-off
+r06     ``r06_purge_fix.rst``               purge lane fix, stronger test-mode trees; the
+                                            signed-off layout
+======  ==================================  =================================================
+
+Run r04 kept only its cell count, because its database and reports were not
+kept. It reached GDS, so its global route had no overflow, since the flow
+stops on one.
