@@ -52,8 +52,10 @@ and S = T0 + 4, and the event of cycle X is sampled at edge X. A plain command
 is offered at edge k + 7 after acceptance at edge k, and a scan drop or purge
 request of tag (bank, a) is sampled at edge S + 2a + 3 (bank 1 one edge later
 when bank 0 also matched) while ``cpl_ready`` has stayed high since E0. The
-fence takes every matching SQE accepted at E0 or later whose cycle 2 comes
-before S + 512, and every SQE fetched up to T0.
+other half of a pair in the back end is taken by the partner lane, so its
+purge request is sampled one edge after that of the matched half when the
+purge port is free. The fence takes every matching SQE accepted at E0 or later
+whose cycle 2 comes before S + 512, and every SQE fetched up to T0.
 
 1.2 Resets
 ----------
@@ -87,7 +89,7 @@ purge         15,400   every tag in use by 496 commands in the back end, a
                        for the other, then all 512 tags taken again with
                        four more SQEs rung
                        (``purge_pair_both_lanes.txt``)
-fused         14,400   pairs in one fetch and split over fetches, commands
+fused         16,600   pairs in one fetch and split over fetches, commands
                        1 to 3 cycles after a grant, writes from 6 cycles
                        before to 5 after a release, two pairs waiting on one
                        lock, 24 commands held on one lock, missing halves,
@@ -95,18 +97,26 @@ fused         14,400   pairs in one fetch and split over fetches, commands
                        dispatch, protocol model traces (section 5.1), a
                        burst beside a waiting pair, an abort of a pair
                        granted at its re-entry, staging filled while the
-                       back end is stalled
+                       back end is stalled, a pair staged last in a full
+                       staging bank aborted and its two slots reused
+                       while every other SQE waits, each payload checked
+                       at ``be_cmd_`` (``staging_drop_reuse.txt``)
 reservation   5,600    every type with holder, registrant and other hosts,
                        ten opcodes, pairs with a conflict on either half,
                        invalid NSIDs, 48 conflicts while ``cpl_ready`` is
                        held low for 600 cycles, writes from every host to
                        every namespace with each holder and registrant bit
                        at 0 and at 1
-abort         13,100   aborts of each half in the holder, in the host DMA,
+abort         13,800   a waiting pair that re-enters in the cycle that the
+                       scan drops a held command of its lock, which must
+                       still dispatch (``abort_pair_reentry_drop.txt``);
+                       aborts of each half in the holder, in the host DMA,
                        in the check pipeline, in the ready queue, in the
-                       ``be_cmd_`` output register and in the back end;
-                       retires racing a pending and an offered purge;
-                       fence and reservation conflict on one command
+                       ``be_cmd_`` output register and in the back end,
+                       with the partner's purge request at the edge that
+                       section 1.1 gives; retires racing a pending and an
+                       offered purge; fence and reservation conflict on
+                       one command
 reset         6,700    doorbell reset alone in traffic, core reset alone in
                        traffic with locks held, a first half waiting and a
                        scan running, an AXI read and write, a doorbell and
@@ -115,11 +125,15 @@ reset         6,700    doorbell reset alone in traffic, core reset alone in
 doorbell      4,300    one doorbell per SQE on rings of 8 to 32 entries with
                        weights 0, 1, 4 and 255, doorbells to SQs never
                        created, deleted and recreated, tails beyond the ring
-axi           3,300    every register, reserved bits, reset values, SLVERR,
+axi           3,400    every register, reserved bits, reset values, SLVERR,
                        a write and a read at once, SQ create, read and
-                       delete, window rewrites after a command, purge start
-                       while busy
-weight1       9,100    16 SQs of weight 1
+                       delete, the last command kept through a refused
+                       command and a write to ``SQ_FLAGS``, window rewrites
+                       after a command, purge start while busy
+weight1       10,700   16 SQs of weight 1, then a read command among
+                       one-SQE fetches every second cycle, which must
+                       leave exactly one gap of four cycles, because a
+                       command takes one operation slot of the walker
 holder        9,800    24 SQs each starting on a pair while every lock is
                        held in the back end, DMA latency 300 to 450 cycles,
                        protocol model traces (section 5.1), 17 SQs above

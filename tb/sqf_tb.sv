@@ -246,6 +246,10 @@ module sqf_tb;
   // SQE handshake bookkeeping
   sqf_command  presented_sqe = null;
 
+  // Edges of fetch handshakes, kept while a run asks for them
+  bit          record_fetches = 1'b0;
+  longint      fetch_edges [$];
+
   // ===========================================================================
   // Failure and pass
   // ===========================================================================
@@ -474,6 +478,8 @@ module sqf_tb;
     if (fetch_hs) begin
       if (trace)
         $display("%0d fetch sq %0d addr %h count %0d", core_edge, dma_fetch_sq, dma_fetch_addr, dma_fetch_count);
+      if (record_fetches)
+        fetch_edges.push_back(core_edge);
       if (!host.created[dma_fetch_sq])
         fail($sformatf("fetch from SQ %0d, which firmware has not created", dma_fetch_sq));
       else begin

@@ -148,6 +148,54 @@
       wait_cycles(16);
     finish_traffic("weight1");
     $display("FIGURE weight1_sqe_per_kcycle %0d", window_accepts * 1000 / (window_end - window_start));
+    command_slot();
+  endtask
+
+  // An SQ command takes one operation slot of the walker, so in a stream of
+  // one-SQE fetches every second cycle a read leaves one gap of four cycles.
+  // The read names an idle SQ, because the fetch search skips the SQ of an
+  // operation in the walker.
+  task automatic command_slot();
+    longint command_edge;
+    longint gap;
+    int     longer;
+    int     checked;
+
+    create_sq(4, ring_base(4), 16, 1, 0);
+    for (int s = 0; s < 16; s++) begin
+      for (int i = 0; i < 40; i++)
+        void'(submit(16 * s + 5, 8'h02, 0, 1, 64'h20_0000 + 64 * longint'(s * 40 + i), 0));
+      ring(16 * s + 5);
+    end
+    wait_cycles(300);
+    fetch_edges.delete();
+    record_fetches = 1'b1;
+    wait_cycles(40);
+    reg_write(REG_SQ_COMMAND, 3);
+    command_edge = axi_write_edge;
+    sq_command_wait("read in a fetch stream");
+    while (core_edge < command_edge + 40)
+      wait_cycles(1);
+    record_fetches = 1'b0;
+
+    // Gaps between fetch handshakes around the command
+    longer  = 0;
+    checked = 0;
+    for (int i = 1; i < fetch_edges.size(); i++) begin
+      if (fetch_edges[i] < command_edge - 30 || fetch_edges[i] > command_edge + 30)
+        continue;
+      gap = fetch_edges[i] - fetch_edges[i-1];
+      checked++;
+      if (gap == 4)
+        longer++;
+      else if (gap != 2)
+        fail($sformatf("fetch stream around an SQ command: handshakes at edges %0d and %0d",
+                       fetch_edges[i-1], fetch_edges[i]));
+    end
+    if (checked < 25 || longer != 1)
+      fail($sformatf("fetch stream around an SQ command: %0d gaps of four cycles among %0d, expected one",
+                     longer, checked));
+    finish_traffic("command slot");
   endtask
 
   // ===========================================================================
@@ -638,6 +686,8 @@
     reentered_pair_abort(20, 21, 22);
     for (int round = 0; round < 3; round++)
       staging_full(round);
+    for (int round = 0; round < 2; round++)
+      staging_drop_reuse(round);
     finish_traffic("fused");
   endtask
 
@@ -765,6 +815,7 @@
     host.latency_max = 20;
     for (int sq = 60; sq < 68; sq++)
       create_sq(sq, ring_base(sq), 64, 8, sq % 8);
+    pair_reentry_at_drop();
 
     // First half waiting in the holder, second half not yet written
     for (int named = 0; named < 2; named++) begin
@@ -909,6 +960,10 @@
       wait_resolved(second, 500, "back-end pair abort");
       if (first.purge_edge < 0 || second.purge_edge < 0)
         fail("abort of one half of a pair in the back end did not purge both");
+      else if (named)
+        check_partner_purge(second, first);
+      else
+        check_partner_purge(first, second);
       drain(800, "back-end pair abort");
     end
 
@@ -916,6 +971,63 @@
     test_meet_fence_reservation();
     finish_traffic("abort");
   endtask
+
+  // abort_pair_reentry_drop.txt: a held command and a waiting pair wait on
+  // one lock. The held command re-enters first, and the scan drops it in the
+  // cycle that the pair re-enters. Tags are bound in order from 0 after
+  // reset, so the lock pair takes tags 0 and 1 and the held command tag 2.
+  task automatic pair_reentry_at_drop();
+    sqf_command lock_first;
+    sqf_command lock_second;
+    sqf_command held;
+    sqf_command pair [2];
+    sqf_purge   previous;
+    longint     scan_done_edge;
+    longint     done_edge;
+
+    lock_in_backend(60, 64'h100, 7, lock_first, lock_second);
+    if (lock_first.tag != 0 || lock_second.tag != 1)
+      fail($sformatf("pair re-entry at a drop: lock pair on tags %0d and %0d, expected 0 and 1",
+                     lock_first.tag, lock_second.tag));
+    held = submit(61, 8'h01, 0, 1, 64'h100, 0);
+    ring(61);
+    wait_accepted(held, 500, "pair re-entry at a drop, held command");
+    pair[0] = submit(62, 8'h05, 1, 1, 64'h104, 0);
+    pair[1] = submit(62, 8'h01, 2, 1, 64'h104, 0);
+    ring(62);
+    wait_accepted(pair[1], 500, "pair re-entry at a drop, waiting pair");
+    wait_cycles(20);
+    backend.retire_now(lock_first.tag, core_edge + 1);
+    wait_cycles(10);
+
+    // The pair re-enters three cycles after the retire that releases the
+    // lock, and the drop is one cycle before its cpl_valid, so the retire is
+    // placed four edges before the action edge of tag 2
+    previous = model.purge;
+    fork
+      purge_run(PURGE_ABORT, 61, held.cid, 0, scan_done_edge, done_edge);
+      begin
+        while (!purge_started(previous))
+          wait_cycles(1);
+        backend.retire_now(lock_second.tag, model.purge.action_edge(2) - 4);
+      end
+    join
+    expect_completion(held, ST_ABORTED, "pair re-entry at a drop, held command");
+    if (held.cpl_valid_edge != model.purge.action_edge(2))
+      fail($sformatf("pair re-entry at a drop: held command dropped at S+%0d, tag 2 drops at S+%0d",
+                     held.cpl_valid_edge - model.purge.scan_start, 2 * 2 + SCAN_TO_ACTION));
+    expect_dispatch(pair[1], "pair re-entered at a drop");
+    drain(800, "pair re-entry at a drop");
+  endtask
+
+  // The partner lane trails the main lane by one cycle, so with the purge
+  // port free the other half of a pair in the back end is requested one edge
+  // after the named half, whose own edge the model checks
+  function automatic void check_partner_purge(sqf_command named, sqf_command partner);
+    if (partner.purge_valid_edge != named.purge_valid_edge + 1)
+      fail($sformatf("back-end pair abort: purge of tag %0d at edge %0d, of its partner on tag %0d at edge %0d",
+                     named.tag, named.purge_valid_edge, partner.tag, partner.purge_valid_edge));
+  endfunction
 
   // A purge newer than the one given has been started
   function automatic bit purge_started(sqf_purge previous);
@@ -1348,6 +1460,7 @@
     // Create, read and delete
     create_sq(7, ring_base(7), 32, 3, 5);
     reg_expect(REG_SQ_COMMAND, 1, 32'h8000_0003, "last command create");
+    last_command_kept(1);
     reg_expect(REG_SQ_FLAGS, 1, 32'hFFFF_FFFF, "enable after create");
     reg_write(REG_SQ_COMMAND, 3);
     sq_command_wait("read");
@@ -1365,6 +1478,7 @@
     reg_expect(REG_SQ_STATUS, (10 << 16) | 10, 32'hFFFF_FFFF, "status after ten SQEs");
     delete_sq(7);
     reg_expect(REG_SQ_COMMAND, 2, 32'h8000_0003, "last command delete");
+    last_command_kept(2);
     reg_expect(REG_SQ_FLAGS, 0, 32'hFFFF_FFFF, "enable after delete");
     reg_write(REG_SQ_COMMAND, 3);
     sq_command_wait("read");
@@ -1434,6 +1548,17 @@
     purge_run(PURGE_NS_RESET, 0, 0, 5, scan_done_edge, done_edge);
     reg_expect(REG_PURGE_CTRL, 32'h26, 32'hFFFF_FFFF, "PURGE_CONTROL after a namespace reset");
     finish_traffic("axi");
+  endtask
+
+  // Last command kept through a refused command and another write
+  task automatic last_command_kept(int kind);
+    int resp;
+    axi_write(REG_SQ_COMMAND, 0, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("SQ_COMMAND write of 0 answered %0d", resp));
+    reg_expect(REG_SQ_COMMAND, kind, 32'h8000_0003, "last command after a refused command");
+    reg_write(REG_SQ_FLAGS, 3 - kind);
+    reg_expect(REG_SQ_COMMAND, kind, 32'h8000_0003, "last command after a write to SQ_FLAGS");
   endtask
 
   // ===========================================================================
@@ -1944,6 +2069,74 @@
       ring(32 + s);
     end
     drain(1500, "staging full");
+  endtask
+
+  // staging_drop_reuse.txt: while the back end is stalled, every SQE goes to
+  // the staging bank that the stalled head does not read, so one bank fills
+  // in slot order to 47 slots. An abort of the pair staged last frees both
+  // of its slots, and four more SQEs must reuse only those and free ones.
+  // The round shifts the bank parity.
+  task automatic staging_drop_reuse(int round);
+    sqf_command first;
+    sqf_command second;
+    sqf_command last [2];
+    sqf_command late [$];
+    longint     scan_done_edge;
+    longint     done_edge;
+
+    lock_in_backend(20, 64'h5_8000, 63, first, second);
+    backend.force_cmd_ready_low = 1'b1;
+    for (int i = 0; i < round; i++)
+      void'(submit(27, 8'h02, 0, 0, 64'h5_D000 + i, 0));
+    for (int i = 0; i < 3; i++)
+      void'(submit(27, 8'h02, 0, 1, 64'h5_D100 + i, 0));
+    ring(27);
+    wait_cycles(60);
+
+    // Waiting pairs, held commands, lone first halves, then the ready queue
+    for (int p = 0; p < 2; p++) begin
+      void'(submit(21 + p, 8'h05, 1, 1, 64'h5_8000 + 2 * p, 0));
+      void'(submit(21 + p, 8'h01, 2, 1, 64'h5_8000 + 2 * p, 0));
+      ring(21 + p);
+    end
+    for (int i = 0; i < 14; i++)
+      void'(submit(25, 8'h01, 0, 1, 64'h5_8010 + i, 0));
+    ring(25);
+    for (int s = 0; s < 12; s++) begin
+      void'(submit(32 + s, 8'h05, 1, 1, 64'h5_E000 + 64 * s, 0));
+      ring(32 + s);
+    end
+    wait_cycles(150);
+    for (int i = 0; i < 15; i++)
+      void'(submit(26, 8'h02, 0, 1, 64'h5_F000 + i, 0));
+    ring(26);
+    wait_cycles(100);
+
+    // Pair staged last, aborted by its first half, then four more SQEs
+    last[0] = submit(23, 8'h05, 1, 1, 64'h5_8020, 0);
+    last[1] = submit(23, 8'h01, 2, 1, 64'h5_8020, 0);
+    ring(23);
+    wait_accepted(last[1], 500, "staging drop and reuse, last pair");
+    wait_cycles(20);
+    purge_run(PURGE_ABORT, 23, last[0].cid, 0, scan_done_edge, done_edge);
+    expect_completion(last[0], ST_ABORTED, "staging drop and reuse, first half");
+    expect_completion(last[1], ST_FAILED_FUSED, "staging drop and reuse, second half");
+    for (int i = 0; i < 4; i++)
+      late.push_back(submit(24, 8'h02, 0, 1, 64'h6_0000 + i, 0));
+    ring(24);
+    foreach (late[i])
+      wait_accepted(late[i], 500, "staging drop and reuse, later SQEs");
+    wait_cycles(20);
+
+    // Release and every payload to be_cmd_
+    backend.force_cmd_ready_low = 1'b0;
+    backend.retire_now(first.tag, core_edge + 1);
+    backend.retire_now(second.tag, core_edge + 2);
+    for (int s = 0; s < 12; s++) begin
+      void'(submit(32 + s, 8'h01, 2, 1, 64'h5_E000 + 64 * s, 0));
+      ring(32 + s);
+    end
+    drain(1500, "staging drop and reuse");
   endtask
 
   // model_fence_release.txt: an SQE fetched before an abort arrives after
