@@ -64,3 +64,12 @@ derate, the SRAMs' power and IR drop are the specification's figures, the DRC
 deck ran on 85 of 425 windows, and the rtl check left 13 of 46,274 compare
 points to 20,000 random cycles, which passed. The mutants check caught 27 of
 30 and 17 of 20 on this commit, and later tests raised that (doc/testbench.rst).
+
+``make signoff`` was then run on commit 5d85d97, which adds the tests for the
+mutant survivors to this layout's RTL and flow. From an emptied build folder
+it rebuilt the block to GDS, wrote the hand-off views and pictures, and ran
+the whole sign-off and the own checks in 55 minutes. The sign-off ended in
+``SIGNOFF PASS sqf: 29 passed``, with the record check comparing every figure
+to r06 within its 2%, the mutants check catching 29 of 30 and 20 of 20, and
+coverage at 99.1% of lines and 98.2% of branches. The layout was the same as
+that of r06, figure for figure, and every own check passed.

@@ -19,10 +19,13 @@ context SRAMs on the north-west and the SQ state SRAMs on the south-west.
 The table below sets the specification's limits and goals against the
 results. Every figure comes from run r06 on commit 84eb910, the whole sign-off
 run or the named project check on the same layout (runs/ holds its record).
+`make signoff` on commit 5d85d97 rebuilt the same layout from an empty build
+folder and gave SIGNOFF PASS with 29 checks passed, the record among them, and
+every own check passed.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | whole run r06 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (29 with the record, 5d85d97) | whole run r06, `make signoff` |
 | Clock `clk_core` at SS 0.63 V 100 C | 900 MHz (1.111 ns) | setup slack +33.3 ps | r06, slack |
 | Hold, every mode and corner | 0 ps or more | +4.5 ps (func, FF) | r06, slack |
 | Placed setup slack at SS, ideal clocks | -55 ps or better | -17.5 ps | r06, `make place-timing` |
@@ -41,8 +44,8 @@ run or the named project check on the same layout (runs/ holds its record).
 | SLVT share | 32% | 3.3% | r06, `make clock-check` |
 | Static IR drop | 2% per rail | 0.99% VDD, 0.90% VSS | r06, ir |
 | Power, workload at TT | | 70.1 mW | r06, power |
-| Coverage, lines and branches | 90% | 98.7% and 98.0% | r06, coverage |
-| Mutants caught, all and control | 85%, 70% | 27 of 30 and 17 of 20 (r06); 29 of 30 and 20 of 20 with the tests added after it (`make ci`) | r06, mutants |
+| Coverage, lines and branches | 90% | 98.7% and 98.0% (99.1% and 98.2% at 5d85d97) | r06, coverage |
+| Mutants caught, all and control | 85%, 70% | 27 of 30 and 17 of 20; 29 of 30 and 20 of 20 at 5d85d97 | r06, mutants |
 
 Paths through the SRAMs, their power and the IR drop rest on the SRAMs'
 typical-only views and the specification's macro power, so those figures are
