@@ -290,6 +290,9 @@ S5    reset        SQ enables read 0 after a core reset and doorbells to them
                    created or deleted
 S6    reset        AXI readies and valids low through the core reset and the
                    first two config edges after it
+W2    purge        two pairs on tags 10 and 266, and 21 and 276, staged under a
+                   namespace reset: each half completes exactly once, the
+                   first-scanned half with 0x07, and every tag fills again
 ====  ===========  =============================================================
 
 5.1 Protocol model traces
@@ -340,3 +343,25 @@ The bench takes the readings below where the specification leaves a choice.
 * A second half with no first half waiting that also matches the fence may end
   with either 0x06 or 0x07.
 * A doorbell whose tail equals the ring size is beyond the ring.
+
+7. Coverage and Mutants
+=======================
+
+The sign-off command measures coverage over all twelve runs and plants 30
+mutants over every module and 20 more in control logic. The figures of
+``make signoff`` on commit 5d85d97 are listed below.
+
+==============================  ==========  ==========
+Figure                          Result      Limit
+==============================  ==========  ==========
+Lines covered                   99.1%       90%
+Branches covered                98.2%       90%
+Mutants caught, all modules     29 of 30    85%
+Mutants caught, control logic   20 of 20    70%
+==============================  ==========  ==========
+
+No coverage exclusion is used. The one surviving mutant drops the reset of
+the dispatch unit's held-list age rows (``h_older_q``). A row is read only
+while its entry is valid, the reset clears every valid bit, and the cycle that
+makes an entry valid writes its whole row, so the reset value never reaches an
+output. No test can catch it, and the check still counts it as a survivor.

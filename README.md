@@ -71,7 +71,7 @@ Closed:
 
 Open:
 
-- The block places as about 78,000 cells against the planned 50,000, because
+- The block places as 79,414 cells against the planned 50,000, because
   the tag states and the ready queue are larger than the plan assumed. The
   specification's ceiling of 100,000 holds.
 - The `clk_core` trunk takes 112 ps against its 70 ps budget, and the cause
@@ -82,12 +82,12 @@ Open:
   dispatch unit's held-list age rows (`h_older_q`), which no output can see,
   because a row is rewritten whenever its entry becomes valid. The sign-off
   check counts it as a survivor.
-- The rtl check left 14 of 46,274 compare points (held-list free bits of the
-  dispatch unit) to 20,000 random cycles instead of a proof, and the DRC deck
-  ran on a sample of 85 of 425 windows.
+- The rtl check left 13 of 46,274 compare points (held-list free bits of the
+  dispatch unit and waiting flags of the fused holder) to 20,000 random
+  cycles instead of a proof, and the DRC deck ran on a sample of 85 of 425
+  windows.
 - The protocol models (`make model`) need the `rumur` package and are not
   run in CI.
-
 
 RTL freeze was declared at commit d1abf27. Every later RTL change names its
 reason, a report, a review or a failing test, in its commit message.
@@ -98,7 +98,7 @@ The test command is `make ci` (run by `.ci/run`). It runs the sign-off
 command's lock, design, bench, coverage and mutants checks, then synthesis
 through global placement with the floorplan check and its bad case, the
 equivalence of the placed netlist with the RTL and the early sign-off checks.
-It took 22 minutes on a clean clone.
+It took 13 minutes on a clean clone of commit 5d85d97.
 
 | Target | Result |
 |---|---|
