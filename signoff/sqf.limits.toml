@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                        # ceiling: twice the planned 50,000 placed cells
+cells = 100000                        # ceiling: first estimate 50,000 x 2; corrected size about 80,000 placed
 
 [limits]
 ir_drop_pct = 2.0                     # static drop per rail, whole block
@@ -116,3 +116,15 @@ max    = 600
 [[goal]]
 figure = "bench_dispatch_latency_cycles" # accepted SQE offered to the back end
 max    = 9
+
+[[goal]]
+figure = "bench_context_read_cycles"   # context read with its bank mux, as the scan shows it
+max    = 1
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                # 54% of the frozen design: die 241.4 x 162.5 um
+max    = 39240
