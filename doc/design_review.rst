@@ -168,7 +168,7 @@ specification, or the reason for none, and the test or run that covers it.
        staging slot is freed twice and the tag can be freed after reuse.
      - high
      - The main lane leaves a tag that the partner lane carries in the same
-       cycle, so the half ends once with 0x05 (section 4.5). RTL change after
+       cycle, so the half ends once with 0x09 (section 4.5). RTL change after
        freeze, with the failing test as its reason.
      - testbench run ``purge`` (pairs on tags 10 and 266, and 21 and 276,
        under a namespace reset)

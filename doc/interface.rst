@@ -148,14 +148,17 @@ Port               Dir  Width  Description
 ``cpl_status``     out  8      status code, status code type 0
 =================  ===  =====  ==============================================
 
-The status codes are listed below (NVMe generic command status).
+The status codes are listed below. Each is a generic command status value
+of the NVM Express Base Specification (section Generic Command Status
+Definition), except 0x83, which the NVM Express NVM Command Set Specification
+defines for reservations.
 
 ======  ==================================================================
 Code    Meaning
 ======  ==================================================================
-0x05    Command Aborted due to Failed Fused Command (the other half ended)
-0x06    Command Aborted due to Missing Fused Command
 0x07    Command Abort Requested (abort or namespace reset)
+0x09    Command Aborted due to Failed Fused Command (the other half ended)
+0x0A    Command Aborted due to Missing Fused Command
 0x0B    Invalid Namespace or Format (NSID 0 or above 32)
 0x83    Reservation Conflict
 ======  ==================================================================
@@ -334,18 +337,18 @@ below.
        oldest first.
    * - Abort of the first half of a pair
      - Both halves end. If they end in the block, the named half completes
-       with 0x07 and its partner with 0x05. A half already selected for
+       with 0x07 and its partner with 0x09. A half already selected for
        dispatch is sent and then purged, together with its partner.
    * - Abort of the second half of a pair
      - The same as for the first half. A second half not yet arrived is
-       dropped at intake by the fence and its first half completes with 0x05.
+       dropped at intake by the fence and its first half completes with 0x09.
    * - Namespace reset of both halves of a pair
      - Halves that meet the fence at intake complete with 0x07. For a pair
        found by the scan, the half that the scan reaches first (the lower tag
        bits 7:0, or tag bit 8 clear when they are equal) completes with 0x07,
-       and its partner with 0x05 although it matches too. Each half
+       and its partner with 0x09 although it matches too. Each half
        completes exactly once.
    * - Reservation conflict and fence on one command
      - The fence wins. The command completes with 0x07.
    * - Reservation conflict on one half of a pair
-     - That half completes with 0x83, the other with 0x05.
+     - That half completes with 0x83, the other with 0x09.

@@ -176,11 +176,11 @@ stated in the models:
   back end completed the command. Otherwise the back end owns its
   completion.
 * A first half dropped in the holder sets its SQ's fused state to drop the
-  next second half, which completes with status 0x05. A plain SQE or first
+  next second half, which completes with status 0x09. A plain SQE or first
   half clears that state.
 * A fused or conflicting SQE dropped by the fence still updates its SQ's
   fused state. The half taken by a namespace reset that is scanned first
-  completes with 0x07 and its partner with 0x05.
+  completes with 0x07 and its partner with 0x09.
 * The scan reads the tags in any order, which covers the in-order scan.
 
 5. Limits

@@ -379,9 +379,9 @@ first-half entry. The pair is judged as a unit when its second half reaches
 cycle 4, as listed below.
 
 * Either half matches the fence, or the first half was dropped while waiting:
-  the named half ends with 0x07 and the other with 0x05.
+  the named half ends with 0x07 and the other with 0x09.
 * Either half is in reservation conflict or names an invalid namespace: that
-  half ends with 0x83 or 0x0B, the other with 0x05 unless it fails on its own
+  half ends with 0x83 or 0x0B, the other with 0x09 unless it fails on its own
   too.
 * The second half's range overlaps a valid lock or the grant in flight, or no
   lock is free: the pair waits in a waiting-pair entry.
@@ -401,11 +401,11 @@ pairs re-enter ahead of held commands.
 
 A first half that matches the fence ends with 0x07 at once, and its second
 half ends when it arrives, with 0x07 if it matches the fence too and else with
-0x05. A waiting first half is compared with the
+0x09. A waiting first half is compared with the
 fence again when its pair is judged. A second half with no first half waiting
-ends with 0x06, or with 0x07 when it matches the fence. A plain SQE or a
+ends with 0x0A, or with 0x07 when it matches the fence. A plain SQE or a
 first half from an SQ whose first half is waiting ends the waiting first half
-with 0x06 and proceeds. When either half ends in the block, the other ends too
+with 0x0A and proceeds. When either half ends in the block, the other ends too
 and never reaches the back end.
 
 A pair is committed as a unit when its first half is selected for dispatch.
@@ -476,16 +476,16 @@ matched half is on the main lane, the other half is put on the partner lane.
 It is found in the lock table or among the waiting pairs of the fused holder,
 never in the context table, and is taken only if its done flag is clear. The
 partner lane acts as the main lane does, except that a STAGED partner ends
-with 0x05, whether or not it matches the purge itself. When both halves match,
+with 0x09, whether or not it matches the purge itself. When both halves match,
 the half that the scan reaches first (the lower address, or bank 0 at the same
-address) therefore ends with 0x07 and the other with 0x05, and the later match
+address) therefore ends with 0x07 and the other with 0x09, and the later match
 finds the other half ENDED and does nothing.
 
 The two lanes can carry the same tag in one cycle. This happens when both
 halves match and their tags are a and a + 256, or a + 256 and a + 1 with the
 read of address a + 1 two cycles after that of address a. The main lane then
 leaves a STAGED tag to the partner lane, so that the half ends once, with
-0x05.
+0x09.
 
 A retire of a PURGE_PENDING tag cancels its purge. A PURGE_OFFERED tag is
 freed only at the purge handshake.
@@ -1382,7 +1382,7 @@ Port                               Dir  Width  Clock         Description
 ``cpl_main_valid``                 out  1      ``clk_core``  completion of the main-lane drop, status 0x07
 ``cpl_main_sq``                    out  8      ``clk_core``  its SQ
 ``cpl_main_cid``                   out  16     ``clk_core``  its CID
-``cpl_partner_valid``              out  1      ``clk_core``  completion of the partner-lane drop, status 0x05
+``cpl_partner_valid``              out  1      ``clk_core``  completion of the partner-lane drop, status 0x09
 ``cpl_partner_sq``                 out  8      ``clk_core``  its SQ
 ``cpl_partner_cid``                out  16     ``clk_core``  its CID
 =================================  ===  =====  ============  ==================================================
@@ -1501,7 +1501,7 @@ Port                               Dir  Width  Clock         Description
 =================================  ===  =====  ============  ==================================================
 ``clk``                            in   1      ``clk_core``  core clock
 ``rst_n``                          in   1      ``clk_core``  core reset, active low
-``partner_valid``                  in   1      ``clk_core``  partner-lane drop, status 0x05 (``u_purge``
+``partner_valid``                  in   1      ``clk_core``  partner-lane drop, status 0x09 (``u_purge``
                                                              ``cpl_partner_valid``)
 ``partner_tag``                    in   9      ``clk_core``  its tag (``u_purge`` ``partner_tag``)
 ``partner_sq``                     in   8      ``clk_core``  its SQ (``cpl_partner_sq``)

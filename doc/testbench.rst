@@ -85,7 +85,7 @@ purge         15,400   every tag in use by 496 commands in the back end, a
                        and purged by a namespace reset; two staged pairs
                        on tags 10 and 266 and on 276 and 21, both halves
                        matched by a namespace reset, each half completed
-                       once with 0x07 for the half scanned first and 0x05
+                       once with 0x07 for the half scanned first and 0x09
                        for the other, then all 512 tags taken again with
                        four more SQEs rung
                        (``purge_pair_both_lanes.txt``)
@@ -336,12 +336,12 @@ The bench takes the readings below where the specification leaves a choice.
 * A first half in conflict with a reservation, with its second half also in
   conflict, ends with 0x83 like its second half.
 * A pair of which both halves match a namespace reset ends with 0x07 for at
-  least one half and 0x05 or 0x07 for the other, because the scan takes the
-  partner with 0x05.
+  least one half and 0x09 or 0x07 for the other, because the scan takes the
+  partner with 0x09.
 * A waiting first half may be ended by a fence armed before its pair is
   judged, so its drop is not held to the scan cycle.
 * A second half with no first half waiting that also matches the fence may end
-  with either 0x06 or 0x07.
+  with either 0x0A or 0x07.
 * A doorbell whose tail equals the ring size is beyond the ring.
 
 7. Coverage and Mutants

@@ -22,8 +22,8 @@ package sqf_model_pkg;
   localparam int SCAN_ADDRESSES   = 256;
   localparam int SCAN_CYCLES      = 512;
 
-  localparam logic [7:0] ST_FAILED_FUSED  = 8'h05;
-  localparam logic [7:0] ST_MISSING_FUSED = 8'h06;
+  localparam logic [7:0] ST_FAILED_FUSED  = 8'h09;
+  localparam logic [7:0] ST_MISSING_FUSED = 8'h0A;
   localparam logic [7:0] ST_ABORTED       = 8'h07;
   localparam logic [7:0] ST_INVALID_NS    = 8'h0B;
   localparam logic [7:0] ST_RESV_CONFLICT = 8'h83;
@@ -32,16 +32,16 @@ package sqf_model_pkg;
   localparam int PURGE_NS_RESET = 2;
 
   // Status set bits
-  localparam int M_05 = 1;
-  localparam int M_06 = 2;
+  localparam int M_09 = 1;
+  localparam int M_0A = 2;
   localparam int M_07 = 4;
   localparam int M_0B = 8;
   localparam int M_83 = 16;
 
   function automatic int status_mask(logic [7:0] status);
     case (status)
-      8'h05:   return M_05;
-      8'h06:   return M_06;
+      8'h09:   return M_09;
+      8'h0A:   return M_0A;
       8'h07:   return M_07;
       8'h0B:   return M_0B;
       8'h83:   return M_83;
@@ -592,11 +592,11 @@ package sqf_model_pkg;
       if (command.fuse == 1 || command.fuse == 0 || command.fuse == 3) begin
         if (first != null) begin
           if (first.fenced)
-            first.allow_status = M_06 | M_07;
+            first.allow_status = M_0A | M_07;
           else if (!first.scan_hit)
             expect_status(first, ST_MISSING_FUSED);
           else
-            first.allow_status |= M_06;
+            first.allow_status |= M_0A;
           waiting_first[command.sq] = null;
         end
       end
@@ -606,9 +606,9 @@ package sqf_model_pkg;
         expect_dispatch(command);
         command.exact_dispatch = 0;
         if (fenced)
-          command.allow_status = M_07 | M_05;
+          command.allow_status = M_07 | M_09;
         if (fence_uncertain)
-          command.allow_status |= M_07 | M_05;
+          command.allow_status |= M_07 | M_09;
         pending_decide.push_back(command);
         return;
       end
@@ -678,8 +678,8 @@ package sqf_model_pkg;
       end
       else if (first_fenced || second_fenced) begin
         if (first_fenced && second_fenced) begin
-          first.allow_status  = M_07 | M_05;
-          second.allow_status = M_07 | M_05;
+          first.allow_status  = M_07 | M_09;
+          second.allow_status = M_07 | M_09;
           first.allow_dispatch  = 0;
           second.allow_dispatch = 0;
         end
@@ -694,8 +694,8 @@ package sqf_model_pkg;
         if (first_uncertain || second_uncertain) begin
           first.allow_dispatch  = 1;
           second.allow_dispatch = 1;
-          first.allow_status  |= M_05 | M_83;
-          second.allow_status |= M_05 | M_83;
+          first.allow_status  |= M_09 | M_83;
+          second.allow_status |= M_09 | M_83;
         end
       end
       else begin
@@ -704,13 +704,13 @@ package sqf_model_pkg;
         first.exact_dispatch  = !(first_uncertain || second_uncertain);
         second.exact_dispatch = first.exact_dispatch;
         if (first_uncertain || second_uncertain) begin
-          first.allow_status  |= M_05 | M_83;
-          second.allow_status |= M_05 | M_83;
+          first.allow_status  |= M_09 | M_83;
+          second.allow_status |= M_09 | M_83;
         end
       end
       if (fence_uncertain) begin
-        first.allow_status  |= M_07 | M_05;
-        second.allow_status |= M_07 | M_05;
+        first.allow_status  |= M_07 | M_09;
+        second.allow_status |= M_07 | M_09;
       end
     endfunction
 
@@ -873,9 +873,9 @@ package sqf_model_pkg;
       else
         command.scan_hit = 1;
       if (command.allow_dispatch && command.dispatch_edge < 0)
-        command.allow_status |= as_partner ? M_05 : M_07;
+        command.allow_status |= as_partner ? M_09 : M_07;
       if (command.allow_dispatch && command.dispatch_edge < 0 && command.allow_status == 0)
-        command.allow_status = as_partner ? M_05 : M_07;
+        command.allow_status = as_partner ? M_09 : M_07;
       if (command.partner != null && !as_partner) begin
         if (!half_done(command.partner) && !command.partner.partner_hit)
           scan_hit(command.partner, 1);

@@ -32,8 +32,8 @@ package sqf_pkg;
   // Completion status codes
   // ---------------------------------------------------------------------------
 
-  localparam logic [7:0] STATUS_FAILED_FUSED  = 8'h05;
-  localparam logic [7:0] STATUS_MISSING_FUSED = 8'h06;
+  localparam logic [7:0] STATUS_FAILED_FUSED  = 8'h09;
+  localparam logic [7:0] STATUS_MISSING_FUSED = 8'h0A;
   localparam logic [7:0] STATUS_ABORTED       = 8'h07;
   localparam logic [7:0] STATUS_INVALID_NS    = 8'h0B;
   localparam logic [7:0] STATUS_RESV_CONFLICT = 8'h83;

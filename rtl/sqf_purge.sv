@@ -324,7 +324,7 @@ module sqf_purge
 
   // A pair on tags a and a+256 (or a+256 and a+1) can bring one half onto the
   // main lane in the cycle that the partner lane carries it. The partner lane
-  // alone drops it then, so that it is completed once and with 0x05.
+  // alone drops it then, so that it is completed once and with 0x09.
   logic main_on_partner;
 
   assign main_on_partner = partner_valid && partner_tag == main_tag;

@@ -1990,7 +1990,7 @@
 
   // A pair granted at its re-entry is aborted by its second half in the
   // ready queue, while a newer first half of its SQ waits. The first half
-  // ends with 0x05 under its own CID.
+  // ends with 0x09 under its own CID.
   task automatic reentered_pair_abort(int lock_sq, int pair_sq, int other_sq);
     sqf_command first;
     sqf_command second;
