@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl               core size from the synthesized area
+# floorplan.tcl               fixed core outline and its utilization
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -24,12 +24,9 @@ foreach inst [$block getInsts] {
 # Core rectangle
 # ----------------------------------------------------------------------------
 
-# Utilization counts standard cells and macros over the core, on a core that
-# is wider east-west than north-south by the target aspect ratio.
-set utilization $::env(CORE_TARGET_UTILIZATION)
-set aspect      $::env(CORE_TARGET_ASPECT)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-
+# The outline was fixed at RTL freeze, from 54% of the frozen design's area
+# on a 3:2 core. Later changes must fit inside it, so the utilization that
+# they give is reported here and judged by the floorplan check.
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $::env(PLACE_SITE)]
     if {$found ne "NULL"} {
@@ -39,10 +36,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [ord::dbu_to_microns [$site getWidth]]
 set row_height  [ord::dbu_to_microns [$site getHeight]]
 
-set rows        [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites       [expr {int(ceil($core_area / $core_height / $site_width))}]
+set rows        $::env(CORE_ROWS)
+set sites       $::env(CORE_SITES)
 set core_width  [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set space       $::env(CORE_EDGE_SPACE)
 set die_width   [expr {$core_width + 2 * $space}]
@@ -52,6 +50,6 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $space $space \
                           [expr {$space + $core_width}] [expr {$space + $core_height}]]
 
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, utilization %.2f" $cell_area $macro_area $utilization]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, utilization %.3f" $cell_area $macro_area $utilization]
 puts [format "Floorplan: core %.3f x %.3f um (%d rows, %d sites), die %.3f x %.3f um" \
           $core_width $core_height $rows $sites $die_width $die_height]
