@@ -176,9 +176,9 @@ puts "Clock tree: divider [$divider getName] on [[lindex $trunk_nets 0] getName]
 # Trunk wiring
 # ----------------------------------------------------------------------------
 
-# The trunk runs at twice the width and spacing, and the tree builder leaves
-# it alone. Its layers (M6 and M7) and the tree builder's limits are options
-# of the router and are set in its own hook.
+# The trunk runs at twice the width and spacing. Its layers (M6 and M7) and
+# the tree builder's limits are options of the router and are set in its own
+# hook.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set ::clock_trunk_nets {}
 foreach net [lrange $trunk_nets 0 end-1] {
@@ -188,6 +188,10 @@ foreach net [lrange $trunk_nets 0 end-1] {
 for {set index 0} {$index < [llength $points]} {incr index} {
     set_dont_touch [get_cells clk_core_trunk_$index]
 }
+
+# The tree builder buffers the port net and the first trunk net again unless
+# they are dont_touch, which adds two stages to the trunk.
+set_dont_touch [get_nets [concat [$port_net getName] $::clock_trunk_nets]]
 puts [format "Clock tree: trunk of %d buffers over %.0f um, tap net %s at %.1f %.1f" \
           [llength $points] $length [$tap_net getName] $centre_x $centre_y]
 
