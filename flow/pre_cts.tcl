@@ -176,10 +176,15 @@ puts "Clock tree: divider [$divider getName] on [[lindex $trunk_nets 0] getName]
 # Trunk wiring
 # ----------------------------------------------------------------------------
 
-# The trunk runs at twice the width and spacing. Its layers (M6 and M7) and
-# the tree builder's limits are options of the router and are set in its own
-# hook.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk runs on M6 and M7 at 0.16 um, the first wide width in their width
+# tables, with the 0.072 um spacing that the tables ask of it. The router
+# writes any width outside the tables, twice the minimum included, at the
+# minimum width, where the 187 um trunk has over three times the resistance.
+# Its layers and the tree builder's limits are options of the router and are
+# set in its own hook.
+create_ndr -name clock_trunk \
+    -width   {M1:M3 0.018 M4:M5 0.024 M6:M7 0.16  M8:M9 0.04} \
+    -spacing {M1:M3 0.018 M4:M5 0.024 M6:M7 0.072 M8:M9 0.04}
 set ::clock_trunk_nets {}
 foreach net [lrange $trunk_nets 0 end-1] {
     assign_ndr -ndr clock_trunk -net [$net getName]
