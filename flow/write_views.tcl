@@ -22,13 +22,15 @@ foreach shape {fakeram_256x64 fakeram7_64x256} {
     read_liberty $::env(VIEWS_MACRO_DIR)/lib/$shape.lib
 }
 read_db $::env(VIEWS_DB)
+read_spef $::env(VIEWS_SPEF)
 
 # The constraints carry no driving cell, whose delay would otherwise be
-# counted into every arc of the model.
+# counted into every arc of the model. They are read on the extracted wires,
+# as in the sign-off, so that the port budgets take the same reference
+# register.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEWS_SPEF)
 
 # ----------------------------------------------------------------------------
 # Views
