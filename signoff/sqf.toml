@@ -76,3 +76,19 @@ reason = "doorbell FIFO words, read only after the synchronized write pointer sh
 what   = "unread_input"
 names  = ["axi_wstrb"]
 reason = "every register write is a full word, so the write strobes are ignored"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views, copied from make handoff by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/sqf.lef"
+built     = "build/handoff/sqf.lef"
+
+[[rebuilt]]
+committed = "views/sqf_slow.lib"
+built     = "build/handoff/sqf_slow.lib"
+
+[[rebuilt]]
+committed = "views/sqf_fast.lib"
+built     = "build/handoff/sqf_fast.lib"
