@@ -72,6 +72,7 @@
       "+test=axi",
       "+test=holder",
       "+test=fence",
+      "+test=delete",
       "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps"

@@ -8,8 +8,9 @@ Design review
 
 The faults below were found in the plan before design work (R1 to R12), and a
 second set later from the plan and the requirements alone (S1 to S6). Each was
-stated with a failing case. Rows W1 and on were found by comparing the
-documents with the RTL after freeze. The table gives the fix taken into the
+stated with a failing case. Rows W1 to W6 were found by comparing the
+documents with the RTL after freeze, and row W7 by reading the interface
+description against the NVM Express Base Specification. The table gives the fix taken into the
 specification, or the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -157,10 +158,12 @@ specification, or the reason for none, and the test or run that covers it.
        ``PURGE_NSID``, so a write during a purge changes the fence compare and
        the scan match from the next cycle.
      - medium
-     - No RTL change after freeze. Firmware must not write either register
-       while the purge is busy (interface description, section 3.2). Latching
-       the values at the purge start is the fix for the next RTL release.
-     - open, no test
+     - ``PURGE_SQ_CID`` and ``PURGE_NSID`` refuse writes with SLVERR from the
+       write to ``PURGE_CONTROL`` until the purge is done, and a read returns
+       the value in use (interface description, section 3.2). RTL change
+       after freeze, with the failing test as its reason.
+     - testbench run ``fence`` (writes of both registers in the fence window
+       and during the scan)
    * - W2
      - When both halves of a pair match a purge and their tags are a and
        a + 256 (or a + 256 and a + 1), the main and partner lanes carry one
@@ -176,11 +179,14 @@ specification, or the reason for none, and the test or run that covers it.
      - An SQ deleted while a first half of it waits for its second half
        leaves the first half with its tag, staging slot, holder entry and
        one tag of fetch reserve until a purge or a core reset.
-     - medium
-     - No RTL change after freeze. Before a delete, firmware aborts every
-       first half of the SQ that has not completed (interface description,
-       section 3.1).
-     - open, no test
+     - high
+     - Firmware cannot keep the old rule, because the block fetches the SQEs
+       and firmware never sees the first half's CID. A delete now starts a
+       purge of its SQ, which ends the waiting first half and every SQE of
+       the SQ still in the host DMA with 0x08, and ``SQ_COMMAND`` reads busy
+       until it is done (section 4.5). RTL change after freeze, with the
+       failing test as its reason.
+     - testbench run ``delete``; message model
    * - W4
      - A first half waiting in the holder is checked against a namespace
        reset with the NSID of its second half, not its own.
@@ -202,3 +208,13 @@ specification, or the reason for none, and the test or run that covers it.
      - low
      - No change. Throughput only.
      - open, no test
+   * - W7
+     - The other half of a failed pair completed with 0x05 and a lone half
+       with 0x06, which the generic command status values of the NVM Express
+       Base Specification give to a power loss notification and to an
+       internal error.
+     - high
+     - 0x09 (Command Aborted due to Failed Fused Command) and 0x0A (Command
+       Aborted due to Missing Fused Command). RTL change after freeze, with
+       the failing test as its reason.
+     - every testbench run, through the reference model

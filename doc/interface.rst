@@ -157,6 +157,7 @@ defines for reservations.
 Code    Meaning
 ======  ==================================================================
 0x07    Command Abort Requested (abort or namespace reset)
+0x08    Command Aborted due to SQ Deletion
 0x09    Command Aborted due to Failed Fused Command (the other half ended)
 0x0A    Command Aborted due to Missing Fused Command
 0x0B    Invalid Namespace or Format (NSID 0 or above 32)
@@ -236,7 +237,8 @@ Offset      Name                    Access  Fields
 0x044       ``PURGE_NSID``          RW      NSID
 0x048       ``PURGE_CONTROL``       RW      write: 1 abort, 2 namespace reset;
                                             read: busy [0], scan done [1],
-                                            done [2], kind [5:4]
+                                            done [2], kind [5:4] (3 for
+                                            the purge of an SQ delete)
 0x100-17C   ``NS_RESERVATION[n]``   RW      type [2:0], holder host [6:4],
                                             registrants [15:8];
                                             namespace n is NSID n+1
@@ -247,18 +249,25 @@ Offset      Name                    Access  Fields
 
 A write to ``SQ_COMMAND`` acts on the SQ in ``SQ_SELECT``. Create writes the
 base, weight and host, sets head and tail to 0, stores the size and sets the
-SQ's enable bit. Delete clears the enable bit and leaves the ring state.
-Before a delete, firmware must abort (by SQ and CID) every first half of a
-fused pair of the SQ that has not completed, because a first half that waits
-for its second half keeps its tag, slot and holder entry until a purge or a
-core reset. Both halves of a fused pair
-must name one namespace, which the block does not check. Read
-captures head and tail into ``SQ_STATUS``. The command is carried out by the
-ring walker's SQ state pipeline, and ``SQ_COMMAND`` reads busy until it is
-done. A write to ``SQ_COMMAND`` while busy is ignored with SLVERR. A weight of
-0 is taken as 1. The SQ window registers may be rewritten while busy and
-the command in progress uses the values that were present when it was
-written.
+SQ's enable bit. Delete clears the enable bit, leaves the ring state and
+starts a purge of the SQ (section 3.2). Read captures head and tail into
+``SQ_STATUS``. The command is carried out by the ring walker's SQ state
+pipeline, and ``SQ_COMMAND`` reads busy until it is done, which for a delete
+includes its purge. A write to ``SQ_COMMAND`` while busy is ignored with
+SLVERR, and so is a delete while ``PURGE_CONTROL`` reads busy or a purge
+written to it has not yet started. A weight of 0 is taken as 1. The SQ window
+registers may be rewritten while busy and the command in progress uses the
+values that were present when it was written.
+
+The purge of a delete ends every command of the SQ that is still in the block
+with 0x08, and sends a purge request for every command of the SQ in the back
+end, as an abort does for one command. A first half that waits for its
+second half therefore ends with 0x08 and returns its tag, staging slot and
+holder entry. The SQEs of the SQ that were fetched before the delete and are
+still in the host DMA end at intake with 0x08 when they arrive, a second half
+among them. When ``SQ_COMMAND`` stops reading busy after a delete, no SQE of
+the SQ is left in the host DMA or in the block outside the back end, and the
+SQ may be created again.
 
 3.2 Purge
 ---------
@@ -271,12 +280,13 @@ the scan is done and every SQE of a fetch handshaken on ``dma_fetch_`` by the
 start has passed the fence compare, and stays high until the next start. The
 scan timing is given in the specification, section 4.5.
 
-The purge does not copy ``PURGE_SQ_CID`` and ``PURGE_NSID`` at the start. The
-fence and the scan compare against the registers as they are in each cycle,
-so firmware must not write either register while ``PURGE_CONTROL`` reads busy.
-Such a write is still taken with OKAY, and the purge matches against the new
-value from the core cycle after the write (the specification, section 4.5).
-Only the kind is kept from the write to ``PURGE_CONTROL``.
+``PURGE_SQ_CID`` and ``PURGE_NSID`` hold the values that the purge in progress
+matches against. While ``PURGE_CONTROL`` reads busy, and while a purge written
+to it has not yet started, a write to either register is ignored with SLVERR,
+and a read returns the value in use. A write to ``PURGE_CONTROL`` while an SQ
+delete is busy is ignored with SLVERR. During the purge of a delete,
+``PURGE_CONTROL`` reads busy with kind 3, and its scan done and done bits
+follow that purge.
 
 3.3 Reservations
 ----------------
@@ -350,5 +360,18 @@ below.
        completes exactly once.
    * - Reservation conflict and fence on one command
      - The fence wins. The command completes with 0x07.
+   * - SQ delete while a first half of the SQ waits
+     - The first half completes with 0x08, found by the scan or by the
+       fence compare when its pair is judged. A second half still in the
+       host DMA completes with 0x08 when it arrives.
+   * - SQ delete and a doorbell or fetch of the same SQ
+     - A fetch issued before the delete leaves the SQ state pipeline is
+       counted by the delete's fence, so its SQEs complete with 0x08. A
+       doorbell applied after the delete is discarded.
+   * - SQ delete and a purge
+     - The later of the two writes is ignored with SLVERR, whichever it is.
+   * - Write to ``PURGE_SQ_CID`` or ``PURGE_NSID`` during a purge
+     - Ignored with SLVERR. The purge matches the values present at its
+       start.
    * - Reservation conflict on one half of a pair
      - That half completes with 0x83, the other with 0x09.

@@ -438,7 +438,8 @@ waits until the commands already past the fence compare have been decided, and
 then scans both context banks in parallel, one read of each bank every second
 cycle. The intake writes the context table in the other cycles, so it accepts
 at most one SQE every second cycle during the scan. Commands that reach the
-fence compare while the fence is armed and match it end at intake with 0x07.
+fence compare while the fence is armed and match it end at intake with 0x07,
+or with 0x08 for the purge of an SQ delete (below).
 
 The purge timing is listed below. E0 is the ``clk_cfg`` edge at which the
 write to ``PURGE_CONTROL`` is taken, T0 is the next core edge, and S = T0 + 4.
@@ -490,13 +491,23 @@ leaves a STAGED tag to the partner lane, so that the half ends once, with
 A retire of a PURGE_PENDING tag cancels its purge. A PURGE_OFFERED tag is
 freed only at the purge handshake.
 
-The purge keeps only its kind from the write to ``PURGE_CONTROL``. The SQ, CID
-and NSID are read from ``PURGE_SQ_CID`` and ``PURGE_NSID`` in every cycle of
-the purge, by the fence compare and by the scan match alike. Firmware must not
-write these registers while ``PURGE_CONTROL`` reads busy. Such a write is
-still taken with OKAY, and from the core cycle after its ``clk_cfg`` edge the
-fence and the scan compare against the new value. Entries already scanned
-have then been judged by the old value and the rest are judged by the new one.
+The purge keeps its kind and SQ from the start. The CID and NSID are read
+from ``PURGE_SQ_CID`` and ``PURGE_NSID``, which refuse writes with SLVERR from
+the write to ``PURGE_CONTROL`` until the purge is done, so every entry and
+every SQE at the fence is judged by the values present at the start.
+
+An SQ delete starts a purge of kind 3 for its SQ. The ring walker starts it
+as the delete leaves the SQ state pipeline, after which no fetch of the SQ is
+issued, so T0 of a delete is the fifth core edge after the ``clk_cfg`` edge at
+which the write to ``SQ_COMMAND`` is taken, and the table above applies from
+there. This purge matches every command of its SQ. The fence and the main
+lane end a STAGED command with 0x08, DISPATCHING and BACKEND commands are
+purged as for an abort, and the partner lane acts as for every purge. Its
+fence count also takes in a fetch that is still waiting on ``dma_fetch_`` at
+T0, because that fetch may belong to the deleted SQ. ``SQ_COMMAND`` reads busy
+until this purge is done. The register file refuses a delete while a purge is
+pending or busy, and a write to ``PURGE_CONTROL`` while a delete is busy, so
+the two kinds never overlap.
 
 The fence stays armed after the scan until its count reaches zero, and done
 is reported only then. At T0 the count is set to the number of SQEs that
@@ -568,10 +579,16 @@ Macros stand back to back with their pin edges facing out, so that no channel
 takes the pins of two macros. A macro is either flush with the core edge or at
 least 14 um from it, so that no row is left without taps.
 
-The core size follows from the first synthesis of each build. The frozen RTL
-gives 9,871 um2 of standard cells and 10,438 um2 of macros, so the core at 54%
-is 237.1 x 158.2 um (37,508 um2) inside a 2.16 um margin. Scan, taps, the
-clock tree and repair take the placed utilization to 58.6% (run r06).
+The outline was derived from the frozen RTL and fixed at RTL freeze. The
+frozen RTL gives 9,814 um2 of standard cells and 10,438 um2 of macros after
+synthesis, so a core at 54% on a 3:2 rectangle is 586 rows of 0.27 um by 4,390
+sites of 0.054 um, 237.06 x 158.22 um (37,508 um2). With a 2.16 um margin the
+die is 241.38 x 162.54 um (39,234 um2), under the specification's limit of
+39,240 um2. The floorplan scripts set these figures, and later changes fit
+inside them. The floorplan check reports the utilization that the current
+RTL gives in this outline and holds it within one point below and two points
+above 54%. Scan, taps, the clock tree and repair take the placed
+utilization to 58.6% (run r06).
 
 7. Clock Tree and Power
 =======================
@@ -785,6 +802,8 @@ Port                               Dir  Width   Clock         Description
 ``purge_busy``                     in   1       ``clk_core``  purge busy (``u_purge`` ``status_busy``)
 ``purge_scan_done``                in   1       ``clk_core``  scan done (``u_purge`` ``status_scan_done``)
 ``purge_done``                     in   1       ``clk_core``  purge done (``u_purge`` ``status_done``)
+``purge_status_kind``              in   2       ``clk_core``  kind of the last purge started (``u_purge``
+                                                              ``status_kind``)
 ``ns_type``                        out  32 x 3  ``clk_cfg``   reservation type of each namespace
 ``ns_holder``                      out  32 x 3  ``clk_cfg``   holder host of each namespace
 ``ns_registrants``                 out  32 x 8  ``clk_cfg``   registrants of each namespace, one bit per host
@@ -793,9 +812,10 @@ Port                               Dir  Width   Clock         Description
 Element n of the ``ns_`` arrays belongs to NSID n + 1. The ``sq_command_``
 values are copied from the SQ window at the accepted write and stay
 unchanged until the next one. ``SQ_COMMAND`` is busy while
-``sq_command_request`` and ``sq_command_ack`` differ, and ``PURGE_CONTROL``
+``sq_command_request`` and ``sq_command_ack`` differ, and after a delete also
+while ``purge_busy`` is high with ``purge_status_kind`` 3. ``PURGE_CONTROL``
 is busy while ``purge_request`` and ``purge_ack`` differ or ``purge_busy`` is
-high. Both request phases are forced low while ``cfg_reset`` is high, which
+high, and ``PURGE_SQ_CID`` and ``PURGE_NSID`` refuse writes then. Both request phases are forced low while ``cfg_reset`` is high, which
 hides a phase left over from before a core reset.
 
 9.4 Ring walker
@@ -827,6 +847,9 @@ Port                               Dir  Width  Clock         Description
 ``sq_command_host``                in   3      ``clk_cfg``   host of the SQ
 ``sq_command_ack``                 out  1      ``clk_core``  copies ``sq_command_request`` when the command is
                                                              done
+``delete_done``                    out  1      ``clk_core``  a delete leaves the SQ state pipeline, starts its
+                                                             purge (``u_purge`` ``delete_start``)
+``delete_sq``                      out  8      ``clk_core``  the deleted SQ
 ``sq_status``                      out  32     ``clk_core``  tail [31:16] and head [15:0] from the last read
                                                              command
 ``sq_select``                      in   8      ``clk_cfg``   SQ whose enable bit is shown
@@ -920,8 +943,9 @@ Port                               Dir  Width  Clock         Description
 ``resv_host``                      out  3      ``clk_core``  its host
 ``resv_conflict``                  in   1      ``clk_core``  reservation conflict
 ``fence_armed``                    in   1      ``clk_core``  the purge fence is armed
-``purge_kind``                     in   2      ``clk_cfg``   purge kind of the fence
-``purge_sq``                       in   8      ``clk_cfg``   SQ of an abort
+``purge_kind``                     in   2      ``clk_core``  purge kind of the fence (``u_purge`` ``match_kind``)
+``purge_sq``                       in   8      ``clk_core``  SQ of an abort or a delete (``u_purge``
+                                                             ``match_sq``)
 ``purge_cid``                      in   16     ``clk_cfg``   CID of an abort
 ``purge_nsid``                     in   32     ``clk_cfg``   NSID of a namespace reset
 ``accept_allowed``                 in   1      ``clk_core``  low in cycles whose acceptance would write the
@@ -1330,8 +1354,9 @@ Port                               Dir  Width  Clock         Description
 ``cfg_phase``                      in   1      ``clk_core``  times the changes of the status outputs
 ``purge_toggle``                   in   1      ``clk_cfg``   purge request phase (``u_config``
                                                              ``purge_request``)
-``purge_kind``                     in   2      ``clk_cfg``   ``PURGE_ABORT`` or ``PURGE_NS_RESET``
-``purge_sq``                       in   8      ``clk_cfg``   SQ of an abort
+``purge_kind``                     in   2      ``clk_cfg``   ``PURGE_ABORT`` or ``PURGE_NS_RESET``, taken at
+                                                             the start
+``purge_sq``                       in   8      ``clk_cfg``   SQ of an abort, taken at the start
 ``purge_cid``                      in   16     ``clk_cfg``   CID of an abort
 ``purge_nsid``                     in   32     ``clk_cfg``   NSID of a namespace reset
 ``purge_seen_toggle``              out  1      ``clk_core``  copies ``purge_toggle`` at T0 (``u_config``
@@ -1340,6 +1365,11 @@ Port                               Dir  Width  Clock         Description
 ``status_scan_done``               out  1      ``clk_core``  every context entry has been read
                                                              (``purge_scan_done``)
 ``status_done``                    out  1      ``clk_core``  purge done (``purge_done``)
+``status_kind``                    out  2      ``clk_core``  kind of the last purge started
+                                                             (``purge_status_kind``)
+``delete_start``                   in   1      ``clk_core``  starts the purge of a deleted SQ (``u_ring_walker``
+                                                             ``delete_done``)
+``delete_sq``                      in   8      ``clk_core``  the deleted SQ
 ``sqe_in_flight``                  in   10     ``clk_core``  tags of issued fetches not yet bound
                                                              (``u_ring_walker`` ``reserved_tags``)
 ``fetch_loaded``                   in   1      ``clk_core``  a request was loaded in the cycle before
@@ -1348,6 +1378,8 @@ Port                               Dir  Width  Clock         Description
 ``fetch_ready``                    in   1      ``clk_core``  ``dma_fetch_ready``
 ``fetch_count``                    in   8      ``clk_core``  ``dma_fetch_count``
 ``fence_armed``                    out  1      ``clk_core``  the fence is armed
+``match_kind``                     out  2      ``clk_core``  kind of the purge in progress, 3 for a delete
+``match_sq``                       out  8      ``clk_core``  its SQ
 ``accept_allowed``                 out  1      ``clk_core``  low in cycles whose acceptance would write the
                                                              context in a scan read cycle
 ``bind_valid``                     in   1      ``clk_core``  a tag is bound in cycle 1 (``u_intake``)
@@ -1379,9 +1411,10 @@ Port                               Dir  Width  Clock         Description
 ``partner_slot``                   out  7      ``clk_core``  its slot
 ``partner_state``                  in   3      ``clk_core``  its state (``u_context_table``)
 ``drop_partner``                   out  1      ``clk_core``  the partner-lane tag is STAGED and is dropped
-``cpl_main_valid``                 out  1      ``clk_core``  completion of the main-lane drop, status 0x07
+``cpl_main_valid``                 out  1      ``clk_core``  completion of the main-lane drop
 ``cpl_main_sq``                    out  8      ``clk_core``  its SQ
 ``cpl_main_cid``                   out  16     ``clk_core``  its CID
+``cpl_main_code``                  out  3      ``clk_core``  its ending, 0x07 or for a delete 0x08
 ``cpl_partner_valid``              out  1      ``clk_core``  completion of the partner-lane drop, status 0x09
 ``cpl_partner_sq``                 out  8      ``clk_core``  its SQ
 ``cpl_partner_cid``                out  16     ``clk_core``  its CID
@@ -1506,11 +1539,11 @@ Port                               Dir  Width  Clock         Description
 ``partner_tag``                    in   9      ``clk_core``  its tag (``u_purge`` ``partner_tag``)
 ``partner_sq``                     in   8      ``clk_core``  its SQ (``cpl_partner_sq``)
 ``partner_cid``                    in   16     ``clk_core``  its CID (``cpl_partner_cid``)
-``main_valid``                     in   1      ``clk_core``  main-lane drop, status 0x07 (``u_purge``
-                                                             ``cpl_main_valid``)
+``main_valid``                     in   1      ``clk_core``  main-lane drop (``u_purge`` ``cpl_main_valid``)
 ``main_tag``                       in   9      ``clk_core``  its tag (``u_purge`` ``main_tag``)
 ``main_sq``                        in   8      ``clk_core``  its SQ (``cpl_main_sq``)
 ``main_cid``                       in   16     ``clk_core``  its CID (``cpl_main_cid``)
+``main_code``                      in   3      ``clk_core``  its ending (``cpl_main_code``)
 ``end_a_valid``                    in   1      ``clk_core``  lane a intake ending (``u_intake``)
 ``end_a_tag``                      in   9      ``clk_core``  its tag
 ``end_a_cid``                      in   16     ``clk_core``  its CID

@@ -139,10 +139,22 @@ holder        9,800    24 SQs each starting on a pair while every lock is
                        protocol model traces (section 5.1), 17 SQs above
                        127 starting on pairs, an SQ with 80 SQEs in flight
                        while every other first-half entry is taken
-fence         7,700    namespace reset with its SQEs held in the host DMA
-                       through the scan, aborts among reused tags, aborts
+fence         8,300    namespace reset with its SQEs held in the host DMA
+                       through the scan, writes of ``PURGE_NSID`` and
+                       ``PURGE_SQ_CID`` in the fence window and during the
+                       scan, which must be refused and leave the purge
+                       unchanged, aborts among reused tags, aborts
                        while pairs cross a hesitant ``be_cmd_``, protocol
                        model trace (section 5.1)
+delete        6,500    SQ delete while a first half waits, once with its
+                       second half not yet written and once with it and
+                       a plain SQE held in the host DMA past the scan,
+                       which must all end with 0x08 while ``SQ_COMMAND``
+                       reads busy; ``PURGE_CONTROL`` busy with kind 3 and
+                       refusing a write during a delete; a delete refused
+                       during a namespace reset; both SQs created again
+                       with pairs, every tag taken twice and first halves
+                       on 16 SQs at once
 random        12,000   12 random SQs, random opcodes, pairs, missing halves,
                        invalid NSIDs, reservations, port stalls, aborts and
                        namespace resets

@@ -21,15 +21,18 @@ package sqf_model_pkg;
   localparam int SCAN_TO_ACTION   = 3;
   localparam int SCAN_ADDRESSES   = 256;
   localparam int SCAN_CYCLES      = 512;
+  localparam int DELETE_TO_PURGE  = 4;      // purge write edge of a delete after its SQ_COMMAND edge
 
   localparam logic [7:0] ST_FAILED_FUSED  = 8'h09;
   localparam logic [7:0] ST_MISSING_FUSED = 8'h0A;
   localparam logic [7:0] ST_ABORTED       = 8'h07;
+  localparam logic [7:0] ST_SQ_DELETED    = 8'h08;
   localparam logic [7:0] ST_INVALID_NS    = 8'h0B;
   localparam logic [7:0] ST_RESV_CONFLICT = 8'h83;
 
   localparam int PURGE_ABORT    = 1;
   localparam int PURGE_NS_RESET = 2;
+  localparam int PURGE_SQ_DELETE = 3;
 
   // Status set bits
   localparam int M_09 = 1;
@@ -37,6 +40,7 @@ package sqf_model_pkg;
   localparam int M_07 = 4;
   localparam int M_0B = 8;
   localparam int M_83 = 16;
+  localparam int M_08 = 32;
 
   function automatic int status_mask(logic [7:0] status);
     case (status)
@@ -45,6 +49,7 @@ package sqf_model_pkg;
       8'h07:   return M_07;
       8'h0B:   return M_0B;
       8'h83:   return M_83;
+      8'h08:   return M_08;
       default: return 0;
     endcase
   endfunction
@@ -161,6 +166,8 @@ package sqf_model_pkg;
     int          intake_status     = 0;
     bit          partner_hit       = 0;
     bit          fenced            = 0;
+    int          fence_mask        = 4;
+    int          scan_mask         = 4;
     sqf_command  partner;
     bit          resolved          = 0;
     bit          hold_in_backend   = 0;
@@ -239,6 +246,8 @@ package sqf_model_pkg;
     function bit covers(sqf_command command);
       if (kind == PURGE_ABORT)
         return command.sq == sq && command.cid == cid;
+      if (kind == PURGE_SQ_DELETE)
+        return command.sq == sq;
       return command.nsid == nsid;
     endfunction
 
@@ -250,6 +259,11 @@ package sqf_model_pkg;
       if (last_early_arrival > value)
         value = last_early_arrival;
       return value;
+    endfunction
+
+    // Status of a command that the fence or the scan ends
+    function int mask();
+      return (kind == PURGE_SQ_DELETE) ? M_08 : M_07;
     endfunction
 
     function longint action_edge(int tag);
@@ -534,6 +548,7 @@ package sqf_model_pkg;
 
         // Fence compare in cycle 2: armed until the scan is done and every
         // SQE fetched up to T0 has passed cycle 2
+        command.fence_mask = p.mask();
         if (command.fetch_edge <= p.write_edge + 1 || p.early_outstanding > 0)
           return 1;
         if (command.accept_edge + 2 < p.scan_start + SCAN_CYCLES || command.accept_edge <= p.last_early_arrival)
@@ -592,7 +607,7 @@ package sqf_model_pkg;
       if (command.fuse == 1 || command.fuse == 0 || command.fuse == 3) begin
         if (first != null) begin
           if (first.fenced)
-            first.allow_status = M_0A | M_07;
+            first.allow_status = M_0A | first.fence_mask;
           else if (!first.scan_hit)
             expect_status(first, ST_MISSING_FUSED);
           else
@@ -606,9 +621,9 @@ package sqf_model_pkg;
         expect_dispatch(command);
         command.exact_dispatch = 0;
         if (fenced)
-          command.allow_status = M_07 | M_09;
+          command.allow_status = command.fence_mask | M_09;
         if (fence_uncertain)
-          command.allow_status |= M_07 | M_09;
+          command.allow_status |= command.fence_mask | M_09;
         pending_decide.push_back(command);
         return;
       end
@@ -617,7 +632,7 @@ package sqf_model_pkg;
         if (first == null) begin
           expect_status(command, ST_MISSING_FUSED);
           if (fenced || fence_uncertain)
-            command.allow_status |= M_07;
+            command.allow_status |= command.fence_mask;
           pending_decide.push_back(command);
           return;
         end
@@ -637,6 +652,7 @@ package sqf_model_pkg;
       conflict = resv_state(command, resv_uncertain);
       if (fenced) begin
         expect_status(command, ST_ABORTED);
+        command.allow_status = command.fence_mask;
       end
       else if (command.nsid < 1 || command.nsid > NAMESPACES) begin
         expect_status(command, ST_INVALID_NS);
@@ -653,7 +669,7 @@ package sqf_model_pkg;
           command.allow_status |= M_83;
       end
       if (fence_uncertain && !fenced)
-        command.allow_status |= M_07;
+        command.allow_status |= command.fence_mask;
     endfunction
 
     function void judge_pair(sqf_command first, sqf_command second, bit second_fenced, bit fence_uncertain);
@@ -671,21 +687,28 @@ package sqf_model_pkg;
       if (first.scan_hit) begin
         // The scan may reach the first half before or after the pair forms
         expect_status(first, ST_ABORTED);
+        first.allow_status     = first.scan_mask;
         first.allow_dispatch   = 1;
-        expect_status(second, second_fenced ? ST_ABORTED : ST_FAILED_FUSED);
+        expect_status(second, ST_FAILED_FUSED);
+        if (second_fenced)
+          second.allow_status = second.fence_mask;
         second.allow_dispatch  = !second_fenced;
         second.partner_hit     = 1;
       end
       else if (first_fenced || second_fenced) begin
         if (first_fenced && second_fenced) begin
-          first.allow_status  = M_07 | M_09;
-          second.allow_status = M_07 | M_09;
+          first.allow_status  = first.fence_mask | M_09;
+          second.allow_status = second.fence_mask | M_09;
           first.allow_dispatch  = 0;
           second.allow_dispatch = 0;
         end
         else begin
-          expect_status(first, first_fenced ? ST_ABORTED : ST_FAILED_FUSED);
-          expect_status(second, second_fenced ? ST_ABORTED : ST_FAILED_FUSED);
+          expect_status(first, ST_FAILED_FUSED);
+          expect_status(second, ST_FAILED_FUSED);
+          if (first_fenced)
+            first.allow_status = first.fence_mask;
+          if (second_fenced)
+            second.allow_status = second.fence_mask;
         end
       end
       else if (first_conflict || second_conflict) begin
@@ -709,8 +732,8 @@ package sqf_model_pkg;
         end
       end
       if (fence_uncertain) begin
-        first.allow_status  |= M_07 | M_09;
-        second.allow_status |= M_07 | M_09;
+        first.allow_status  |= first.fence_mask | M_09;
+        second.allow_status |= second.fence_mask | M_09;
       end
     endfunction
 
@@ -872,10 +895,11 @@ package sqf_model_pkg;
         command.partner_hit = 1;
       else
         command.scan_hit = 1;
+      command.scan_mask = purge.mask();
       if (command.allow_dispatch && command.dispatch_edge < 0)
-        command.allow_status |= as_partner ? M_09 : M_07;
+        command.allow_status |= as_partner ? M_09 : command.scan_mask;
       if (command.allow_dispatch && command.dispatch_edge < 0 && command.allow_status == 0)
-        command.allow_status = as_partner ? M_09 : M_07;
+        command.allow_status = as_partner ? M_09 : command.scan_mask;
       if (command.partner != null && !as_partner) begin
         if (!half_done(command.partner) && !command.partner.partner_hit)
           scan_hit(command.partner, 1);

@@ -163,6 +163,12 @@ module sqf
   logic                         purge_busy;
   logic                         purge_scan_done;
   logic                         purge_done;
+  logic [1:0]                   purge_status_kind;
+  logic                         delete_done;
+  logic [SQ_W-1:0]              delete_sq;
+  logic [1:0]                   match_kind;
+  logic [SQ_W-1:0]              match_sq;
+  logic [2:0]                   cpl_main_code;
 
   logic [NAMESPACES-1:0][2:0]        ns_type;
   logic [NAMESPACES-1:0][HOST_W-1:0] ns_holder;
@@ -209,6 +215,7 @@ module sqf
     .purge_busy                (purge_busy),
     .purge_scan_done           (purge_scan_done),
     .purge_done                (purge_done),
+    .purge_status_kind         (purge_status_kind),
     .ns_type                   (ns_type),
     .ns_holder                 (ns_holder),
     .ns_registrants            (ns_registrants)
@@ -242,6 +249,8 @@ module sqf
     .sq_command_weight         (sq_command_weight),
     .sq_command_host           (sq_command_host),
     .sq_command_ack            (sq_command_ack),
+    .delete_done               (delete_done),
+    .delete_sq                 (delete_sq),
     .sq_status                 (sq_status),
     .sq_select                 (sq_select),
     .sq_selected_enable        (sq_selected_enable),
@@ -487,8 +496,8 @@ module sqf
     .resv_host                (resv_host),
     .resv_conflict            (resv_conflict),
     .fence_armed              (fence_armed),
-    .purge_kind               (purge_kind),
-    .purge_sq                 (purge_sq),
+    .purge_kind               (match_kind),
+    .purge_sq                 (match_sq),
     .purge_cid                (purge_cid),
     .purge_nsid               (purge_nsid),
     .accept_allowed           (accept_allowed),
@@ -802,12 +811,17 @@ module sqf
     .status_busy          (purge_busy),
     .status_scan_done     (purge_scan_done),
     .status_done          (purge_done),
+    .status_kind          (purge_status_kind),
+    .delete_start         (delete_done),
+    .delete_sq            (delete_sq),
     .sqe_in_flight        (sqe_in_flight),
     .fetch_loaded         (fetch_issue),
     .fetch_valid          (dma_fetch_valid),
     .fetch_ready          (dma_fetch_ready),
     .fetch_count          (dma_fetch_count),
     .fence_armed          (fence_armed),
+    .match_kind           (match_kind),
+    .match_sq             (match_sq),
     .accept_allowed       (accept_allowed),
     .bind_valid           (bind_valid),
     .bind_tag             (bind_tag),
@@ -840,6 +854,7 @@ module sqf
     .cpl_main_valid       (cpl_main_valid),
     .cpl_main_sq          (cpl_main_sq),
     .cpl_main_cid         (cpl_main_cid),
+    .cpl_main_code        (cpl_main_code),
     .cpl_partner_valid    (cpl_partner_valid),
     .cpl_partner_sq       (cpl_partner_sq),
     .cpl_partner_cid      (cpl_partner_cid)
@@ -936,6 +951,7 @@ module sqf
     .main_tag        (purge_main_tag),
     .main_sq         (cpl_main_sq),
     .main_cid        (cpl_main_cid),
+    .main_code       (cpl_main_code),
     .end_a_valid     (end_a_valid),
     .end_a_tag       (end_a_tag),
     .end_a_cid       (end_a_cid),

@@ -20,6 +20,7 @@ module sqf_completion
   input  logic [TAG_W-1:0]     main_tag,
   input  logic [SQ_W-1:0]      main_sq,
   input  logic [15:0]          main_cid,
+  input  logic [2:0]           main_code,
 
   // Intake endings, cycle 4
   input  logic                 end_a_valid,
@@ -108,7 +109,7 @@ module sqf_completion
   assign lane_tag[1]  = main_tag;
   assign lane_sq[1]   = main_sq;
   assign lane_cid[1]  = main_cid;
-  assign lane_code[1] = END_ABORTED;
+  assign lane_code[1] = main_code;
   assign lane_tag[2]  = staged_a_tag_q;
   assign lane_sq[2]   = staged_sq_q;
   assign lane_cid[2]  = staged_a_cid_q;

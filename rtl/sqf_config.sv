@@ -51,6 +51,7 @@ module sqf_config
   input  logic                                purge_busy,
   input  logic                                purge_scan_done,
   input  logic                                purge_done,
+  input  logic [1:0]                          purge_status_kind,
 
   // Namespace reservations
   output logic [NAMESPACES-1:0][2:0]          ns_type,
@@ -132,6 +133,9 @@ module sqf_config
   // ---------------------------------------------------------------------------
 
   logic       sq_busy;
+  logic       delete_busy;
+  logic       sq_command_busy;
+  logic       delete_refused;
   logic       purge_pending;
   logic       sq_command_valid;
   logic       purge_command_valid;
@@ -145,8 +149,14 @@ module sqf_config
   logic       purge_start;
   logic [1:0] write_response;
 
+  // A delete stays busy through the purge that the ring walker starts for it,
+  // and is refused while another purge runs.
   assign sq_busy             = sq_command_request != sq_command_ack;
   assign purge_pending       = (purge_request != purge_ack) | purge_busy;
+  assign delete_busy         = (sq_busy & (sq_command_kind == SQ_CMD_DELETE))
+                             | (purge_busy & (purge_status_kind == PURGE_SQ_DELETE));
+  assign sq_command_busy     = sq_busy | delete_busy;
+  assign delete_refused      = (axi_wdata[1:0] == SQ_CMD_DELETE) & purge_pending;
   assign sq_command_valid    = (axi_wdata[31:2] == 30'd0) & (axi_wdata[1:0] != 2'd0);
   assign purge_command_valid = (axi_wdata == 32'(PURGE_ABORT)) | (axi_wdata == 32'(PURGE_NS_RESET));
 
@@ -154,11 +164,13 @@ module sqf_config
   assign write_sq_base_lo   = write_take & (axi_awaddr == ADDRESS_SQ_BASE_LO);
   assign write_sq_base_hi   = write_take & (axi_awaddr == ADDRESS_SQ_BASE_HI);
   assign write_sq_config    = write_take & (axi_awaddr == ADDRESS_SQ_CONFIG);
-  assign write_purge_sq_cid = write_take & (axi_awaddr == ADDRESS_PURGE_SQ_CID);
-  assign write_purge_nsid   = write_take & (axi_awaddr == ADDRESS_PURGE_NSID);
+  assign write_purge_sq_cid = write_take & (axi_awaddr == ADDRESS_PURGE_SQ_CID) & ~purge_pending;
+  assign write_purge_nsid   = write_take & (axi_awaddr == ADDRESS_PURGE_NSID) & ~purge_pending;
 
-  assign sq_command_start = write_take & (axi_awaddr == ADDRESS_SQ_COMMAND) & ~sq_busy & sq_command_valid;
-  assign purge_start      = write_take & (axi_awaddr == ADDRESS_PURGE_CONTROL) & ~purge_pending & purge_command_valid;
+  assign sq_command_start = write_take & (axi_awaddr == ADDRESS_SQ_COMMAND) & ~sq_command_busy & sq_command_valid
+                          & ~delete_refused;
+  assign purge_start      = write_take & (axi_awaddr == ADDRESS_PURGE_CONTROL) & ~purge_pending & ~delete_busy
+                          & purge_command_valid;
 
   // Read-only registers ignore writes without an error. A command written
   // while busy or with an undefined value is refused.
@@ -171,11 +183,13 @@ module sqf_config
       ADDRESS_SQ_BASE_HI,
       ADDRESS_SQ_CONFIG,
       ADDRESS_SQ_STATUS,
-      ADDRESS_SQ_FLAGS,
+      ADDRESS_SQ_FLAGS:      write_response = RESPONSE_OKAY;
       ADDRESS_PURGE_SQ_CID,
-      ADDRESS_PURGE_NSID:    write_response = RESPONSE_OKAY;
-      ADDRESS_SQ_COMMAND:    write_response = (sq_busy | ~sq_command_valid) ? RESPONSE_SLVERR : RESPONSE_OKAY;
-      ADDRESS_PURGE_CONTROL: write_response = (purge_pending | ~purge_command_valid) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+      ADDRESS_PURGE_NSID:    write_response = purge_pending ? RESPONSE_SLVERR : RESPONSE_OKAY;
+      ADDRESS_SQ_COMMAND:    write_response = (sq_command_busy | ~sq_command_valid | delete_refused) ? RESPONSE_SLVERR
+                                                                                                    : RESPONSE_OKAY;
+      ADDRESS_PURGE_CONTROL: write_response = (purge_pending | delete_busy | ~purge_command_valid) ? RESPONSE_SLVERR
+                                                                                                   : RESPONSE_OKAY;
       default:               write_response = is_reservation(axi_awaddr) ? RESPONSE_OKAY : RESPONSE_SLVERR;
     endcase
   end
@@ -394,6 +408,10 @@ module sqf_config
 
   logic [31:0] read_value;
   logic [1:0]  read_response;
+  logic [1:0]  purge_read_kind;
+
+  // The kind of a purge written and not yet started is the written one
+  assign purge_read_kind = (purge_request != purge_ack) ? purge_kind : purge_status_kind;
   logic [4:0]  read_space;
   logic        read_data_clk;
 
@@ -408,12 +426,12 @@ module sqf_config
       ADDRESS_SQ_BASE_LO:    read_value = {sq_base_lo, 12'd0};
       ADDRESS_SQ_BASE_HI:    read_value = sq_base_hi;
       ADDRESS_SQ_CONFIG:     read_value = {5'd0, sq_host, sq_weight, sq_size_minus_one};
-      ADDRESS_SQ_COMMAND:    read_value = {sq_busy, 29'd0, sq_command_kind};
+      ADDRESS_SQ_COMMAND:    read_value = {sq_command_busy, 29'd0, sq_command_kind};
       ADDRESS_SQ_STATUS:     read_value = sq_status;
       ADDRESS_SQ_FLAGS:      read_value = {31'd0, sq_selected_enable};
       ADDRESS_PURGE_SQ_CID:  read_value = {8'd0, purge_sq, purge_cid};
       ADDRESS_PURGE_NSID:    read_value = purge_nsid;
-      ADDRESS_PURGE_CONTROL: read_value = {26'd0, purge_kind, 1'b0, purge_done, purge_scan_done, purge_pending};
+      ADDRESS_PURGE_CONTROL: read_value = {26'd0, purge_read_kind, 1'b0, purge_done, purge_scan_done, purge_pending};
       default: begin
         if (is_reservation(axi_araddr)) begin
           read_value = {16'd0, ns_registrants[read_space], 1'b0, ns_holder[read_space], 1'b0, ns_type[read_space]};

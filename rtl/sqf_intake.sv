@@ -311,15 +311,19 @@ module sqf_intake
   // ---------------------------------------------------------------------------
 
   logic       fence_hit;
+  logic [2:0] fence_code;
   logic [2:0] own_code;
 
   assign fence_hit = fence_armed
                   && ((purge_kind == PURGE_ABORT && s2_sq_q == purge_sq && cid == purge_cid)
-                   || (purge_kind == PURGE_NS_RESET && nsid == purge_nsid));
+                   || (purge_kind == PURGE_NS_RESET && nsid == purge_nsid)
+                   || (purge_kind == PURGE_SQ_DELETE && s2_sq_q == purge_sq));
+
+  assign fence_code = (purge_kind == PURGE_SQ_DELETE) ? END_SQ_DELETED : END_ABORTED;
 
   always_comb begin
     if (fence_hit) begin
-      own_code = END_ABORTED;
+      own_code = fence_code;
     end else if (invalid_ns) begin
       own_code = END_INVALID_NS;
     end else if (resv_conflict) begin
@@ -355,7 +359,7 @@ module sqf_intake
         s2_kind = KIND_SECOND;
       end else begin
         s2_kind = KIND_ORPHAN;
-        s2_code = fence_hit ? END_ABORTED : END_MISSING_FUSED;
+        s2_code = fence_hit ? fence_code : END_MISSING_FUSED;
       end
     end else begin
       s2_kind  = KIND_PLAIN;
@@ -599,9 +603,10 @@ module sqf_intake
 
   assign first_fence = fence_armed
                     && ((purge_kind == PURGE_ABORT && s4_sq_q == purge_sq && first_cid == purge_cid)
-                     || (purge_kind == PURGE_NS_RESET && s4_nsid_q == purge_nsid));
+                     || (purge_kind == PURGE_NS_RESET && s4_nsid_q == purge_nsid)
+                     || (purge_kind == PURGE_SQ_DELETE && s4_sq_q == purge_sq));
 
-  assign first_own_code = first_fence ? END_ABORTED : first_code;
+  assign first_own_code = first_fence ? fence_code : first_code;
 
   assign decided_sq        = s4_sq_q;
   assign decided_tag       = s4_tag_q;
@@ -691,7 +696,7 @@ module sqf_intake
         KIND_FIRST: begin
           decided_valid = 1'b1;
           if (!self_dropped) begin
-            if (s4_code_q == END_ABORTED) begin
+            if (fence_ending(s4_code_q)) begin
               end_b_valid = 1'b1;
             end else begin
               first_store = 1'b1;
@@ -708,7 +713,7 @@ module sqf_intake
             end
           end else if (!first_ok) begin
             end_b_valid = 1'b1;
-            end_b_code  = s4_code_q == END_ABORTED ? END_ABORTED : END_FAILED_FUSED;
+            end_b_code  = fence_ending(s4_code_q) ? s4_code_q : END_FAILED_FUSED;
           end else if (s4_code_q != END_NONE || first_own_code != END_NONE) begin
             end_a_valid = 1'b1;
             end_a_code  = first_own_code != END_NONE ? first_own_code : END_FAILED_FUSED;

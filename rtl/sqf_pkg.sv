@@ -35,6 +35,7 @@ package sqf_pkg;
   localparam logic [7:0] STATUS_FAILED_FUSED  = 8'h09;
   localparam logic [7:0] STATUS_MISSING_FUSED = 8'h0A;
   localparam logic [7:0] STATUS_ABORTED       = 8'h07;
+  localparam logic [7:0] STATUS_SQ_DELETED    = 8'h08;
   localparam logic [7:0] STATUS_INVALID_NS    = 8'h0B;
   localparam logic [7:0] STATUS_RESV_CONFLICT = 8'h83;
 
@@ -57,8 +58,9 @@ package sqf_pkg;
   // Purge kinds and SQ commands
   // ---------------------------------------------------------------------------
 
-  localparam logic [1:0] PURGE_ABORT    = 2'd1;
-  localparam logic [1:0] PURGE_NS_RESET = 2'd2;
+  localparam logic [1:0] PURGE_ABORT     = 2'd1;
+  localparam logic [1:0] PURGE_NS_RESET  = 2'd2;
+  localparam logic [1:0] PURGE_SQ_DELETE = 2'd3;
 
   localparam logic [1:0] SQ_CMD_CREATE = 2'd1;
   localparam logic [1:0] SQ_CMD_DELETE = 2'd2;
@@ -86,7 +88,8 @@ package sqf_pkg;
     END_MISSING_FUSED = 3'd2,
     END_ABORTED       = 3'd3,
     END_INVALID_NS    = 3'd4,
-    END_RESV_CONFLICT = 3'd5
+    END_RESV_CONFLICT = 3'd5,
+    END_SQ_DELETED    = 3'd6
   } end_code_e;
 
   function automatic logic [7:0] end_status(input logic [2:0] code);
@@ -96,9 +99,15 @@ package sqf_pkg;
       END_MISSING_FUSED: status = STATUS_MISSING_FUSED;
       END_ABORTED:       status = STATUS_ABORTED;
       END_INVALID_NS:    status = STATUS_INVALID_NS;
+      END_SQ_DELETED:    status = STATUS_SQ_DELETED;
       default:           status = STATUS_RESV_CONFLICT;
     endcase
     return status;
+  endfunction
+
+  // Endings given by the purge fence
+  function automatic logic fence_ending(input logic [2:0] code);
+    return code == END_ABORTED || code == END_SQ_DELETED;
   endfunction
 
   // ---------------------------------------------------------------------------

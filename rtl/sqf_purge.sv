@@ -19,6 +19,11 @@ module sqf_purge
   output logic                 status_busy,
   output logic                 status_scan_done,
   output logic                 status_done,
+  output logic [1:0]           status_kind,
+
+  // SQ delete from the ring walker
+  input  logic                 delete_start,
+  input  logic [SQ_W-1:0]      delete_sq,
 
   // SQEs fetched and not yet in cycle 2
   input  logic [9:0]           sqe_in_flight,
@@ -29,6 +34,8 @@ module sqf_purge
 
   // Intake
   output logic                 fence_armed,
+  output logic [1:0]           match_kind,
+  output logic [SQ_W-1:0]      match_sq,
   output logic                 accept_allowed,
   input  logic                 bind_valid,
   input  logic [TAG_W-1:0]     bind_tag,
@@ -69,6 +76,7 @@ module sqf_purge
   output logic                 cpl_main_valid,
   output logic [SQ_W-1:0]      cpl_main_sq,
   output logic [15:0]          cpl_main_cid,
+  output logic [2:0]           cpl_main_code,
   output logic                 cpl_partner_valid,
   output logic [SQ_W-1:0]      cpl_partner_sq,
   output logic [15:0]          cpl_partner_cid
@@ -83,7 +91,10 @@ module sqf_purge
   // ---------------------------------------------------------------------------
 
   logic       start;
+  logic       start_register;
   logic       purge_busy;
+  logic [1:0] kind_q;
+  logic [SQ_W-1:0] sq_q;
   logic       purge_scan_done;
   logic       purge_done;
   logic [1:0] lead_q;
@@ -93,20 +104,41 @@ module sqf_purge
   logic [9:0] outstanding_q;
   logic [9:0] early_fetches;
 
-  assign start = purge_toggle != purge_seen_toggle && !purge_busy;
+  // The register file refuses a delete while a purge is pending and a purge
+  // while a delete is busy, so the two starts never meet.
+  assign start_register = purge_toggle != purge_seen_toggle && !purge_busy && !delete_start;
+  assign start          = start_register || delete_start;
 
   // The walker's count takes in a request one cycle after it is loaded, and
-  // still holds a request that waits on the port. The fence counts only
-  // fetches handshaken up to the start cycle.
+  // still holds a request that waits on the port. The fence of an abort or a
+  // namespace reset counts only fetches handshaken up to the start cycle. A
+  // delete also counts a fetch that still waits, because it may be of the
+  // deleted SQ.
   always_comb begin
     early_fetches = sqe_in_flight;
-    if (fetch_loaded && fetch_ready) begin
+    if (fetch_loaded && (fetch_ready || delete_start)) begin
       early_fetches = early_fetches + 10'(fetch_count);
     end
-    if (!fetch_loaded && fetch_valid && !fetch_ready) begin
+    if (!fetch_loaded && fetch_valid && !fetch_ready && !delete_start) begin
       early_fetches = early_fetches - 10'(fetch_count);
     end
   end
+
+  // Kind and SQ of the purge in progress. The CID and NSID come from the
+  // register file, which refuses writes to them while a purge runs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_q <= '0;
+      sq_q   <= '0;
+    end else if (start) begin
+      kind_q <= delete_start ? PURGE_SQ_DELETE : purge_kind;
+      sq_q   <= delete_start ? delete_sq : purge_sq;
+    end
+  end
+
+  assign match_kind    = kind_q;
+  assign match_sq      = sq_q;
+  assign cpl_main_code = (kind_q == PURGE_SQ_DELETE) ? END_SQ_DELETED : END_ABORTED;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,8 +152,10 @@ module sqf_purge
       outstanding_q     <= '0;
     end else begin
       parity_q <= !parity_q;
-      if (start) begin
+      if (start_register) begin
         purge_seen_toggle <= purge_toggle;
+      end
+      if (start) begin
         purge_busy        <= 1'b1;
         purge_scan_done   <= 1'b0;
         purge_done        <= 1'b0;
@@ -157,10 +191,12 @@ module sqf_purge
       status_busy      <= 1'b0;
       status_scan_done <= 1'b0;
       status_done      <= 1'b0;
+      status_kind      <= '0;
     end else if (start) begin
       status_busy      <= 1'b1;
       status_scan_done <= 1'b0;
       status_done      <= 1'b0;
+      status_kind      <= delete_start ? PURGE_SQ_DELETE : purge_kind;
     end else if (!cfg_phase) begin
       status_busy      <= purge_busy;
       status_scan_done <= purge_scan_done;
@@ -218,9 +254,12 @@ module sqf_purge
                                          input logic [31:0] nsid);
     logic abort_hit;
     logic reset_hit;
-    abort_hit = entry[7:0] == sq && entry[23:8] == cid;
+    logic sq_hit;
+    sq_hit    = entry[7:0] == sq;
+    abort_hit = sq_hit && entry[23:8] == cid;
     reset_hit = entry[63:32] == nsid;
-    return (kind == PURGE_ABORT && abort_hit) || (kind == PURGE_NS_RESET && reset_hit);
+    return (kind == PURGE_ABORT && abort_hit) || (kind == PURGE_NS_RESET && reset_hit)
+        || (kind == PURGE_SQ_DELETE && sq_hit);
   endfunction
 
   // A tag bound or written after its read holds a new command, so the match
@@ -259,10 +298,10 @@ module sqf_purge
 
   assign match0 = read_q && !stale_q[0]
                && !rebound(read_tag0, bind_valid, bind_tag, write_valid, write_tag)
-               && context_match(context_bank0[63:0], purge_kind, purge_sq, purge_cid, purge_nsid);
+               && context_match(context_bank0[63:0], kind_q, sq_q, purge_cid, purge_nsid);
   assign match1 = read_q && !stale_q[1]
                && !rebound(read_tag1, bind_valid, bind_tag, write_valid, write_tag)
-               && context_match(context_bank1[63:0], purge_kind, purge_sq, purge_cid, purge_nsid);
+               && context_match(context_bank1[63:0], kind_q, sq_q, purge_cid, purge_nsid);
 
   // ---------------------------------------------------------------------------
   // Main lane: bank 0 two cycles after the read, bank 1 one cycle later

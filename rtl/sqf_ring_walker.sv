@@ -25,6 +25,8 @@ module sqf_ring_walker
   input  logic [7:0]          sq_command_weight,
   input  logic [HOST_W-1:0]   sq_command_host,
   output logic                sq_command_ack,
+  output logic                delete_done,
+  output logic [SQ_W-1:0]     delete_sq,
   output logic [31:0]         sq_status,
   input  logic [SQ_W-1:0]     sq_select,
   output logic                sq_selected_enable,
@@ -350,6 +352,11 @@ module sqf_ring_walker
   assign is_delete      = data_valid & (data_kind == OP_DELETE);
   assign is_read        = data_valid & (data_kind == OP_READ);
   assign command_finish = ~phase & (is_create | is_delete | is_read);
+
+  // The purge of a deleted SQ starts as the delete leaves the pipeline, so
+  // every fetch of that SQ was issued before the purge starts.
+  assign delete_done = ~phase & is_delete;
+  assign delete_sq   = data_sq;
 
   // Doorbell
   logic                doorbell_go;

@@ -234,6 +234,9 @@ module sqf_tb;
   int          purge_write_cid = 0;
   int          purge_write_nsid = 0;
   longint      purge_write_edge = -1;
+  bit          delete_write_armed = 1'b0;
+  int          delete_write_sq = 0;
+  longint      delete_purge_edge = -1;
   int          range_locks = 16;
 
   // Figures
@@ -461,6 +464,16 @@ module sqf_tb;
           window_end     = window_start + SCAN_CYCLES;
           window_accepts = 0;
         end
+      end
+      // An SQ delete starts its purge when the ring walker finishes it
+      if (axi_write_hs && delete_write_armed && axi_awaddr == REG_SQ_COMMAND) begin
+        delete_write_armed = 1'b0;
+        delete_purge_edge  = core_edge + DELETE_TO_PURGE;
+      end
+      if (core_edge == delete_purge_edge) begin
+        if (trace)
+          $display("%0d delete purge start sq %0d", core_edge, delete_write_sq);
+        model.purge_start(PURGE_SQ_DELETE, delete_write_sq, 0, 0, core_edge);
       end
       if (axi_write_hs && axi_awaddr >= REG_NS_RESV && axi_awaddr < REG_NS_RESV + 4 * NAMESPACES)
         model.set_reservation((axi_awaddr - REG_NS_RESV) / 4, axi_wdata[2:0], axi_wdata[6:4], axi_wdata[15:8]);
@@ -837,7 +850,7 @@ module sqf_tb;
     do begin
       reg_read(REG_SQ_COMMAND, data);
       guard++;
-      if (guard > 200)
+      if (guard > 1000)
         fail($sformatf("%s: SQ_COMMAND stays busy", what));
     end while (data[31]);
   endtask
@@ -853,12 +866,36 @@ module sqf_tb;
     host.create(sq, base, entries, (weight == 0) ? 1 : weight, sq_host);
   endtask
 
-  task automatic delete_sq(int sq);
+  // A delete reads busy until its purge is done, so every SQE of the SQ
+  // fetched before it has passed the fence by then
+  task automatic delete_begin(int sq);
     reg_write(REG_SQ_SELECT, sq);
+    delete_write_sq    = sq;
+    delete_write_armed = 1'b1;
     reg_write(REG_SQ_COMMAND, 2);
-    sq_command_wait("delete");
     model.sq_delete(sq);
     host.created[sq] = 0;
+  endtask
+
+  task automatic delete_end(int sq);
+    sqf_purge p;
+    sq_command_wait("delete");
+    p = model.purge;
+    if (p == null || p.kind != PURGE_SQ_DELETE || p.sq != sq)
+      fail($sformatf("delete of SQ %0d: no purge of the SQ started", sq));
+    else if (p.early_outstanding > 0)
+      fail($sformatf("delete of SQ %0d done while %0d SQEs fetched before it are still in the host DMA", sq, p.early_outstanding));
+    else if (axi_r_edge < p.fence_release_min())
+      fail($sformatf("delete of SQ %0d done at edge %0d, before its scan ended", sq, axi_r_edge));
+    else begin
+      p.done_poll_edge = axi_r_edge;
+      p.done_seen      = 1'b1;
+    end
+  endtask
+
+  task automatic delete_sq(int sq);
+    delete_begin(sq);
+    delete_end(sq);
   endtask
 
   task automatic set_reservation(int nsid, int kind, int holder, int registrants);

@@ -1632,6 +1632,7 @@
     sqf_purge   previous;
     longint     scan_done_edge;
     longint     done_edge;
+    int         resp;
 
     start_block();
     host.latency_min = 10;
@@ -1662,6 +1663,41 @@
       expect_completion(list[i], ST_ABORTED, "SQE in the host DMA during a namespace reset");
     expect_dispatch(list[6], "other namespace in the host DMA");
     drain(800, "fence");
+
+    // PURGE_NSID and PURGE_SQ_CID refuse writes while a purge runs, once in
+    // the fence window before the scan and once during the scan
+    list.delete();
+    for (int i = 0; i < 3; i++)
+      list.push_back(host.make(120, 8'h01, 0, 7, 64'h300 + i, 0));
+    for (int i = 0; i < 3; i++)
+      list.push_back(host.make(120, 8'h01, 0, 8, 64'h400 + i, 0));
+    fetch_and_hold(list, 120);
+    previous = model.purge;
+    fork
+      purge_run(PURGE_NS_RESET, 0, 0, 7, scan_done_edge, done_edge);
+      begin
+        while (!purge_started(previous))
+          wait_cycles(1);
+        axi_write(REG_PURGE_NSID, 8, resp);
+        if (resp != RESP_SLVERR)
+          fail($sformatf("PURGE_NSID write in the fence window answered %0d, expected SLVERR", resp));
+        while (core_edge < model.purge.scan_start + 100)
+          wait_cycles(1);
+        axi_write(REG_PURGE_NSID, 8, resp);
+        if (resp != RESP_SLVERR)
+          fail($sformatf("PURGE_NSID write during the scan answered %0d, expected SLVERR", resp));
+        axi_write(REG_PURGE_SQ_CID, (120 << 16) | list[3].cid, resp);
+        if (resp != RESP_SLVERR)
+          fail($sformatf("PURGE_SQ_CID write during the scan answered %0d, expected SLVERR", resp));
+        host.hold = 1'b0;
+      end
+    join
+    reg_expect(REG_PURGE_NSID, 7, 32'hFFFF_FFFF, "PURGE_NSID after refused writes");
+    for (int i = 0; i < 3; i++)
+      expect_completion(list[i], ST_ABORTED, "namespace reset with its match registers written");
+    for (int i = 3; i < 6; i++)
+      expect_dispatch(list[i], "other namespace with the match registers written");
+    drain(800, "match registers during a purge");
 
     // Stale partner: pairs retire and their tags are reused by unrelated
     // commands, then a waiting first half is aborted
@@ -2326,6 +2362,139 @@
   // Run selection
   // ===========================================================================
 
+  // ===========================================================================
+  // 13. SQ delete
+  // ===========================================================================
+
+  // Waits until the host DMA holds a given number of SQEs
+  task automatic hold_in_dma(sqf_command commands [$], int sq, int released);
+    host.hold = 1'b1;
+    foreach (commands[i])
+      host.write(commands[i]);
+    ring(sq);
+    while (host.in_flight < commands.size() && !failed)
+      wait_cycles(1);
+    wait_cycles(host.latency_max + 4);
+    host.budget = released;
+    host.hold   = 1'b0;
+  endtask
+
+  task automatic test_delete();
+    sqf_command first;
+    sqf_command second;
+    sqf_command list [$];
+    sqf_command traffic [$];
+    longint     scan_done_edge;
+    longint     done_edge;
+    longint     busy_edge;
+    int         resp;
+    int         data;
+
+    start_block();
+    host.latency_min = 10;
+    host.latency_max = 20;
+    for (int sq = 1; sq <= 8; sq++)
+      create_sq(sq, ring_base(sq), 256, 16, sq % 8);
+    create_sq(30, ring_base(30), 16, 4, 1);
+    create_sq(31, ring_base(31), 16, 4, 2);
+
+    // First half waiting, its second half not yet written
+    first = submit(30, 8'h05, 1, 1, 64'h4000, 7);
+    ring(30);
+    wait_accepted(first, 500, "delete with a waiting first half");
+    wait_cycles(20);
+    delete_begin(30);
+    reg_read(REG_PURGE_CTRL, data);
+    if (!data[0] || data[5:4] != PURGE_SQ_DELETE)
+      fail($sformatf("delete: PURGE_CONTROL reads %08h, expected busy with kind 3", data));
+    axi_write(REG_PURGE_CTRL, PURGE_ABORT, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("PURGE_CONTROL write during a delete answered %0d, expected SLVERR", resp));
+    axi_write(REG_PURGE_NSID, 3, resp);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("PURGE_NSID write during a delete answered %0d, expected SLVERR", resp));
+    reg_read(REG_SQ_COMMAND, data);
+    if (!data[31])
+      fail("delete with a waiting first half: SQ_COMMAND not busy during the purge");
+    delete_end(30);
+    expect_completion(first, ST_SQ_DELETED, "delete with a waiting first half");
+    reg_expect(REG_SQ_FLAGS, 0, 1, "deleted SQ");
+
+    // First half waiting, its second half held in the host DMA through the
+    // scan; the delete reads busy until the second half has arrived
+    list.delete();
+    list.push_back(host.make(31, 8'h05, 1, 1, 64'h5000, 7));
+    list.push_back(host.make(31, 8'h01, 2, 1, 64'h5000, 7));
+    list.push_back(host.make(31, 8'h02, 0, 1, 64'h5100, 0));
+    hold_in_dma(list, 31, 1);
+    wait_accepted(list[0], 500, "delete with a second half in the host DMA");
+    wait_cycles(10);
+    busy_edge = -1;
+    fork
+      delete_sq(31);
+      begin
+        wait_cycles(SCAN_CYCLES + 300);
+        busy_edge   = core_edge;
+        host.budget = -1;
+      end
+    join
+    if (busy_edge < 0 || axi_r_edge < busy_edge)
+      fail("delete with a second half in the host DMA: busy fell before the second half arrived");
+    foreach (list[i])
+      expect_completion(list[i], ST_SQ_DELETED, "delete with a second half in the host DMA");
+
+    // A delete is refused while a purge runs
+    list.delete();
+    for (int i = 0; i < 4; i++)
+      list.push_back(host.make(1, 8'h01, 0, 9, 64'h6000 + i, 0));
+    fetch_and_hold(list, 1);
+    fork
+      purge_run(PURGE_NS_RESET, 0, 0, 9, scan_done_edge, done_edge);
+      begin
+        wait_cycles(40);
+        reg_write(REG_SQ_SELECT, 2);
+        axi_write(REG_SQ_COMMAND, 2, resp);
+        if (resp != RESP_SLVERR)
+          fail($sformatf("delete during a purge answered %0d, expected SLVERR", resp));
+        host.hold = 1'b0;
+      end
+    join
+    reg_expect(REG_SQ_FLAGS, 1, 1, "SQ after a refused delete");
+    drain(2000, "delete refused during a purge");
+
+    // Both SQs again, and every resource back: every tag twice, and a first
+    // half on 16 SQs at once
+    create_sq(30, ring_base(30), 16, 4, 1);
+    create_sq(31, ring_base(31), 16, 4, 2);
+    for (int i = 0; i < 6; i++) begin
+      traffic.push_back(submit(30, 8'h05, 1, 1, 64'h8000 + 64 * i, 7));
+      traffic.push_back(submit(30, 8'h01, 2, 1, 64'h8000 + 64 * i, 7));
+      traffic.push_back(submit(31, 8'h02, 0, 2, 64'h9000 + 64 * i, 7));
+    end
+    ring(30);
+    ring(31);
+    foreach (traffic[i])
+      expect_dispatch(traffic[i], "traffic after the deletes");
+    drain(2000, "traffic after the deletes");
+    every_tag_twice();
+    for (int sq = 40; sq < 56; sq++)
+      create_sq(sq, ring_base(sq), 16, 4, sq % 8);
+    traffic.delete();
+    for (int sq = 40; sq < 56; sq++) begin
+      traffic.push_back(submit(sq, 8'h05, 1, 3, 64'hA000 + 64 * sq, 7));
+      ring(sq);
+    end
+    foreach (traffic[i])
+      wait_accepted(traffic[i], 2000, "first halves on 16 SQs after the deletes");
+    for (int sq = 40; sq < 56; sq++) begin
+      traffic.push_back(submit(sq, 8'h01, 2, 3, 64'hA000 + 64 * sq, 7));
+      ring(sq);
+    end
+    foreach (traffic[i])
+      expect_dispatch(traffic[i], "pairs on 16 SQs after the deletes");
+    finish_traffic("delete");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":    test_workload();
@@ -2339,6 +2508,7 @@
       "weight1":     test_weight1();
       "holder":      test_holder();
       "fence":       test_fence();
+      "delete":      test_delete();
       "random":      test_random();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
