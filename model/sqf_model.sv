@@ -61,6 +61,10 @@ package sqf_model_pkg;
     return opcode inside {8'h02, 8'h05, 8'h0C};
   endfunction
 
+  function automatic bit nsid_valid(int nsid);
+    return nsid >= 1 && nsid <= NAMESPACES;
+  endfunction
+
   // Reservation conflict, interface description section 3.3
   function automatic bit resv_conflict(int kind, int holder, int registrants, int host, int opcode);
     bit write;
@@ -662,11 +666,15 @@ package sqf_model_pkg;
       bit second_uncertain;
       bit first_conflict;
       bit second_conflict;
+      bit first_invalid;
+      bit second_invalid;
       first.partner  = second;
       second.partner = first;
       first_fenced   = first.fenced;
       first_conflict  = resv_state(first, first_uncertain);
       second_conflict = resv_state(second, second_uncertain);
+      first_invalid   = !nsid_valid(first.nsid);
+      second_invalid  = !nsid_valid(second.nsid);
 
       if (first.scan_hit) begin
         // The scan may reach the first half before or after the pair forms
@@ -675,6 +683,12 @@ package sqf_model_pkg;
         expect_status(second, second_fenced ? ST_ABORTED : ST_FAILED_FUSED);
         second.allow_dispatch  = !second_fenced;
         second.partner_hit     = 1;
+        // A namespace reset of an invalid NSID is not compared again at the
+        // judgement, which may come before the scan
+        if (first_invalid) begin
+          first.allow_status  |= M_0B;
+          second.allow_status |= M_0B;
+        end
       end
       else if (first_fenced || second_fenced) begin
         if (first_fenced && second_fenced) begin
@@ -688,12 +702,16 @@ package sqf_model_pkg;
           expect_status(second, second_fenced ? ST_ABORTED : ST_FAILED_FUSED);
         end
       end
-      else if (first_conflict || second_conflict) begin
-        expect_status(first, first_conflict ? ST_RESV_CONFLICT : ST_FAILED_FUSED);
-        expect_status(second, second_conflict ? ST_RESV_CONFLICT : ST_FAILED_FUSED);
+      else if (!first_invalid && !second_invalid && first.nsid != second.nsid) begin
+        expect_status(first, ST_FAILED_FUSED);
+        expect_status(second, ST_FAILED_FUSED);
+      end
+      else if (first_invalid || second_invalid || first_conflict || second_conflict) begin
+        expect_status(first, first_invalid ? ST_INVALID_NS : first_conflict ? ST_RESV_CONFLICT : ST_FAILED_FUSED);
+        expect_status(second, second_invalid ? ST_INVALID_NS : second_conflict ? ST_RESV_CONFLICT : ST_FAILED_FUSED);
         if (first_uncertain || second_uncertain) begin
-          first.allow_dispatch  = 1;
-          second.allow_dispatch = 1;
+          first.allow_dispatch  = !(first_invalid || second_invalid);
+          second.allow_dispatch = first.allow_dispatch;
           first.allow_status  |= M_09 | M_83;
           second.allow_status |= M_09 | M_83;
         end

@@ -354,6 +354,7 @@ module sqf
   logic [SLOT_W-1:0]            first_slot;
   logic [15:0]                  first_cid;
   logic [2:0]                   first_code;
+  logic [NS_W-1:0]              first_ns;
   logic                         first_store;
   logic [2:0]                   first_store_code;
   logic                         first_clear;
@@ -520,6 +521,7 @@ module sqf
     .first_slot               (first_slot),
     .first_cid                (first_cid),
     .first_code               (first_code),
+    .first_ns                 (first_ns),
     .first_store              (first_store),
     .first_store_code         (first_store_code),
     .first_clear              (first_clear),
@@ -664,11 +666,13 @@ module sqf
     .first_slot              (first_slot),
     .first_cid               (first_cid),
     .first_code              (first_code),
+    .first_ns                (first_ns),
     .first_store             (first_store),
     .store_tag               (decided_tag),
     .store_slot              (decided_slot),
     .store_cid               (decided_cid),
     .store_code              (first_store_code),
+    .store_ns                (decided_ns),
     .first_clear             (first_clear),
     .pair_store              (pair_store),
     .pair_sq                 (decided_sq),

@@ -37,11 +37,13 @@ module sqf_fused_holder
   output logic [SLOT_W-1:0]    first_slot,
   output logic [15:0]          first_cid,
   output logic [2:0]           first_code,
+  output logic [NS_W-1:0]      first_ns,
   input  logic                 first_store,
   input  logic [TAG_W-1:0]     store_tag,
   input  logic [SLOT_W-1:0]    store_slot,
   input  logic [15:0]          store_cid,
   input  logic [2:0]           store_code,
+  input  logic [NS_W-1:0]      store_ns,
   input  logic                 first_clear,
 
   // Cycle 4: waiting pairs
@@ -105,6 +107,7 @@ module sqf_fused_holder
   logic [SLOT_W-1:0]  f_slot_q    [HALVES];
   logic [15:0]        f_cid_q     [HALVES];
   logic [2:0]         f_code_q    [HALVES];
+  logic [NS_W-1:0]    f_ns_q      [HALVES];
 
   // ---------------------------------------------------------------------------
   // Lookups by SQ
@@ -153,6 +156,7 @@ module sqf_fused_holder
     first_slot    = '0;
     first_cid     = '0;
     first_code    = '0;
+    first_ns      = '0;
     for (int i = 0; i < HALVES; i++) begin
       if (decided_hit[i] && has_first_q[i]) begin
         first_present = 1'b1;
@@ -160,6 +164,7 @@ module sqf_fused_holder
         first_slot    = f_slot_q[i];
         first_cid     = f_cid_q[i];
         first_code    = f_code_q[i];
+        first_ns      = f_ns_q[i];
       end
     end
   end
@@ -244,6 +249,7 @@ module sqf_fused_holder
     logic [SLOT_W-1:0]     f_slot_r;
     logic [15:0]           f_cid_r;
     logic [2:0]            f_code_r;
+    logic [NS_W-1:0]       f_ns_r;
 
     sqf_clock_gate u_gate (
       .clk         (clk),
@@ -257,12 +263,14 @@ module sqf_fused_holder
       f_slot_r <= store_slot;
       f_cid_r  <= store_cid;
       f_code_r <= store_code;
+      f_ns_r   <= store_ns;
     end
 
     assign f_tag_q[i]  = f_tag_r;
     assign f_slot_q[i] = f_slot_r;
     assign f_cid_q[i]  = f_cid_r;
     assign f_code_q[i] = f_code_r;
+    assign f_ns_q[i]   = f_ns_r;
   end
 
   // ---------------------------------------------------------------------------

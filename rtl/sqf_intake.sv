@@ -92,6 +92,7 @@ module sqf_intake
   input  logic [SLOT_W-1:0]    first_slot,
   input  logic [15:0]          first_cid,
   input  logic [2:0]           first_code,
+  input  logic [NS_W-1:0]      first_ns,
   output logic                 first_store,
   output logic [2:0]           first_store_code,
   output logic                 first_clear,
@@ -415,7 +416,6 @@ module sqf_intake
   logic [SLOT_W-1:0]    s3_first_slot_q;
   logic [15:0]          s3_first_cid_q;
   logic [PAIR_W-1:0]    s3_pair_index_q;
-  logic [31:0]          s3_nsid_q;
 
   assign pair_reentry_take = !s2_valid_q && pair_reentry_valid;
   assign held_reentry_take = !s2_valid_q && !pair_reentry_valid && held_reentry_valid;
@@ -439,7 +439,6 @@ module sqf_intake
       s3_first_slot_q <= '0;
       s3_first_cid_q  <= '0;
       s3_pair_index_q <= '0;
-      s3_nsid_q       <= '0;
     end else begin
       s3_valid_q      <= s2_valid_q || pair_reentry_take || held_reentry_take;
       s3_evict_q      <= 1'b0;
@@ -449,7 +448,6 @@ module sqf_intake
       s3_first_slot_q <= pair_reentry_first_slot;
       s3_first_cid_q  <= pair_reentry_first_cid;
       s3_pair_index_q <= pair_reentry_index;
-      s3_nsid_q       <= nsid;
       if (s2_valid_q) begin
         s3_kind_q      <= s2_kind;
         s3_tag_q       <= s2_tag_q;
@@ -517,7 +515,6 @@ module sqf_intake
   logic [SLOT_W-1:0]    s4_first_slot_q;
   logic [15:0]          s4_first_cid_q;
   logic [PAIR_W-1:0]    s4_pair_index_q;
-  logic [31:0]          s4_nsid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -538,7 +535,6 @@ module sqf_intake
       s4_first_slot_q <= '0;
       s4_first_cid_q  <= '0;
       s4_pair_index_q <= '0;
-      s4_nsid_q       <= '0;
     end else begin
       s4_valid_q      <= s3_valid_q;
       s4_kind_q       <= s3_kind_q;
@@ -556,7 +552,6 @@ module sqf_intake
       s4_first_slot_q <= s3_first_slot_q;
       s4_first_cid_q  <= s3_first_cid_q;
       s4_pair_index_q <= s3_pair_index_q;
-      s4_nsid_q       <= s3_nsid_q;
       s4_purged_q     <= s3_purged_q
                       || dropped_now(s3_tag_q, drop_main, drop_main_tag, drop_partner, drop_partner_tag)
                       || (s3_kind_q == KIND_PAIR
@@ -582,6 +577,10 @@ module sqf_intake
   logic [15:0]       pair_cid;
   logic              first_fence;
   logic [2:0]        first_own_code;
+  logic              first_ns_valid;
+  logic [31:0]       first_nsid;
+  logic              pair_fenced;
+  logic              pair_split;
 
   assign self_dropped = s4_purged_q
                      || dropped_now(s4_tag_q, drop_main, drop_main_tag, drop_partner, drop_partner_tag)
@@ -597,11 +596,20 @@ module sqf_intake
   assign pair_slot = s4_kind_q == KIND_PAIR ? s4_first_slot_q : first_slot;
   assign pair_cid  = s4_kind_q == KIND_PAIR ? s4_first_cid_q  : first_cid;
 
+  // The holder keeps the first half's namespace index, and its own ending
+  // code tells whether that NSID was valid
+  assign first_ns_valid = first_code != END_INVALID_NS;
+  assign first_nsid     = 32'(first_ns) + 32'd1;
+
   assign first_fence = fence_armed
                     && ((purge_kind == PURGE_ABORT && s4_sq_q == purge_sq && first_cid == purge_cid)
-                     || (purge_kind == PURGE_NS_RESET && s4_nsid_q == purge_nsid));
+                     || (purge_kind == PURGE_NS_RESET && first_ns_valid && first_nsid == purge_nsid));
 
   assign first_own_code = first_fence ? END_ABORTED : first_code;
+
+  // Halves in two valid namespaces fail as a pair, after the fence rule
+  assign pair_fenced = s4_code_q == END_ABORTED || first_own_code == END_ABORTED;
+  assign pair_split  = first_ns_valid && s4_code_q != END_INVALID_NS && first_ns != s4_ns_q;
 
   assign decided_sq        = s4_sq_q;
   assign decided_tag       = s4_tag_q;
@@ -709,6 +717,11 @@ module sqf_intake
           end else if (!first_ok) begin
             end_b_valid = 1'b1;
             end_b_code  = s4_code_q == END_ABORTED ? END_ABORTED : END_FAILED_FUSED;
+          end else if (!pair_fenced && pair_split) begin
+            end_a_valid = 1'b1;
+            end_b_valid = 1'b1;
+            end_b_code  = END_FAILED_FUSED;
+            first_clear = 1'b1;
           end else if (s4_code_q != END_NONE || first_own_code != END_NONE) begin
             end_a_valid = 1'b1;
             end_a_code  = first_own_code != END_NONE ? first_own_code : END_FAILED_FUSED;

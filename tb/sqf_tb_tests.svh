@@ -638,6 +638,27 @@
     expect_dispatch(other[4], "pair after a lost first half");
     drain(500, "missing fused");
 
+    // Halves that name two namespaces fail as a pair, and an invalid NSID
+    // still ends its own half with 0x0B
+    for (int order = 0; order < 2; order++) begin
+      first  = submit(25, 8'h05, 1, 1 + order, 64'h5800, 7);
+      second = submit(25, 8'h01, 2, 2 - order, 64'h5800, 7);
+      ring(25);
+      expect_completion(first, ST_FAILED_FUSED, $sformatf("first half in namespace %0d, second in %0d", 1 + order, 2 - order));
+      expect_completion(second, ST_FAILED_FUSED, $sformatf("second half in namespace %0d, first in %0d", 2 - order, 1 + order));
+    end
+    first  = submit(25, 8'h05, 1, 1, 64'h5900, 7);
+    second = submit(25, 8'h01, 2, 40, 64'h5900, 7);
+    ring(25);
+    expect_completion(second, ST_INVALID_NS, "second half with an invalid NSID");
+    expect_completion(first, ST_FAILED_FUSED, "first half beside an invalid NSID");
+    first  = submit(25, 8'h05, 1, 0, 64'h5A00, 7);
+    second = submit(25, 8'h01, 2, 2, 64'h5A00, 7);
+    ring(25);
+    expect_completion(first, ST_INVALID_NS, "first half with an invalid NSID");
+    expect_completion(second, ST_FAILED_FUSED, "second half beside an invalid NSID");
+    drain(500, "halves in two namespaces");
+
     // Pair split across fetches with other SQs in between
     first = submit(26, 8'h05, 1, 6, 64'h6000, 3);
     ring(26);
@@ -807,6 +828,7 @@
     sqf_command plain;
     sqf_command list [$];
     sqf_command blocker [$];
+    sqf_purge   previous;
     longint     scan_done_edge;
     longint     done_edge;
 
@@ -866,6 +888,48 @@
         expect_completion(second, ST_FAILED_FUSED, "second half of an aborted first half");
       end
       drain(800, "fetch in flight abort");
+    end
+
+    // Halves in two namespaces, the second half in the host DMA, and a
+    // namespace reset of either NSID. The second half arrives after the scan
+    // or as it starts, so the reset meets either half first.
+    for (int variant = 0; variant < 8; variant++) begin
+      int first_nsid;
+      int second_nsid;
+      int reset_nsid;
+      first_nsid  = 1 + variant % 2;
+      second_nsid = 3 - first_nsid;
+      reset_nsid  = (variant / 2 % 2) ? second_nsid : first_nsid;
+      list.delete();
+      first  = host.make(61, 8'h05, 1, first_nsid, 64'h280, 7);
+      second = host.make(61, 8'h01, 2, second_nsid, 64'h280, 7);
+      list.push_back(first);
+      list.push_back(second);
+      fetch_and_hold(list, 61);
+      release_sqes_at(core_edge + 2, 1);
+      wait_accepted(first, 200, "namespace reset of a split pair");
+      wait_cycles(8);
+      previous = model.purge;
+      fork
+        purge_run(PURGE_NS_RESET, 0, 0, reset_nsid, scan_done_edge, done_edge);
+        begin
+          while (!purge_started(previous))
+            wait_cycles(1);
+          if (variant < 4)
+            wait_cycles(700);
+          host.budget = -1;
+          host.hold   = 1'b0;
+        end
+      join
+      if (reset_nsid == first_nsid) begin
+        expect_completion(first, ST_ABORTED, $sformatf("namespace reset %0d of a first half, second half in namespace %0d", reset_nsid, second_nsid));
+        expect_completion(second, ST_FAILED_FUSED, $sformatf("second half in namespace %0d of a reset first half", second_nsid));
+      end
+      else begin
+        expect_completion(second, ST_ABORTED, $sformatf("namespace reset %0d of a second half, first half in namespace %0d", reset_nsid, first_nsid));
+        expect_completion(first, ST_FAILED_FUSED, $sformatf("first half in namespace %0d of a reset second half", first_nsid));
+      end
+      drain(800, "namespace reset of a split pair");
     end
 
     // Pair in the check pipeline: the abort lands around its second half
