@@ -607,7 +607,7 @@ module sqf_intake
 
   assign first_own_code = first_fence ? END_ABORTED : first_code;
 
-  // Halves in two valid namespaces fail as a pair, after the fence rule
+  // Fence first, then halves in two valid namespaces, then each half's own code
   assign pair_fenced = s4_code_q == END_ABORTED || first_own_code == END_ABORTED;
   assign pair_split  = first_ns_valid && s4_code_q != END_INVALID_NS && first_ns != s4_ns_q;
 
@@ -717,7 +717,13 @@ module sqf_intake
           end else if (!first_ok) begin
             end_b_valid = 1'b1;
             end_b_code  = s4_code_q == END_ABORTED ? END_ABORTED : END_FAILED_FUSED;
-          end else if (!pair_fenced && pair_split) begin
+          end else if (pair_fenced) begin
+            end_a_valid = 1'b1;
+            end_a_code  = first_own_code == END_ABORTED ? END_ABORTED : END_FAILED_FUSED;
+            end_b_valid = 1'b1;
+            end_b_code  = s4_code_q == END_ABORTED ? END_ABORTED : END_FAILED_FUSED;
+            first_clear = 1'b1;
+          end else if (pair_split) begin
             end_a_valid = 1'b1;
             end_b_valid = 1'b1;
             end_b_code  = END_FAILED_FUSED;

@@ -892,14 +892,20 @@
 
     // Halves in two namespaces, the second half in the host DMA, and a
     // namespace reset of either NSID. The second half arrives after the scan
-    // or as it starts, so the reset meets either half first.
-    for (int variant = 0; variant < 8; variant++) begin
+    // or as it starts, so the reset meets either half first. The last two
+    // pairs have one invalid NSID, which the fence rule overrides.
+    for (int variant = 0; variant < 10; variant++) begin
       int first_nsid;
       int second_nsid;
       int reset_nsid;
       first_nsid  = 1 + variant % 2;
       second_nsid = 3 - first_nsid;
       reset_nsid  = (variant / 2 % 2) ? second_nsid : first_nsid;
+      if (variant >= 8) begin
+        first_nsid  = (variant == 8) ? 1 : 40;
+        second_nsid = (variant == 8) ? 40 : 1;
+        reset_nsid  = 1;
+      end
       list.delete();
       first  = host.make(61, 8'h05, 1, first_nsid, 64'h280, 7);
       second = host.make(61, 8'h01, 2, second_nsid, 64'h280, 7);
