@@ -185,10 +185,14 @@ specification, or the reason for none, and the test or run that covers it.
      - A first half waiting in the holder is checked against a namespace
        reset with the NSID of its second half, not its own.
      - low
-     - No RTL change after freeze. The block assumes that both halves of a
-       pair name one namespace and does not check it (interface description,
-       section 3.1).
-     - open, no test
+     - The first-half entry keeps the first half's namespace index, and the
+       judgement compares the fence on the first half's own NSID. Halves in
+       two valid namespaces end with 0x09, and a namespace reset ends the half
+       in its namespace with 0x07 and the other with 0x09 (section 4.3). RTL
+       change after freeze, with the failing tests as its reason.
+     - testbench runs ``fused`` (pairs in namespaces 1 and 2, and with one
+       invalid NSID) and ``abort`` (a reset of either namespace while the
+       second half is in the host DMA)
    * - W5
      - A held command waits for every lock entry of its mask, so an entry
        granted again to another pair before it re-enters keeps it held.

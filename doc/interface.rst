@@ -157,7 +157,8 @@ defines for reservations.
 Code    Meaning
 ======  ==================================================================
 0x07    Command Abort Requested (abort or namespace reset)
-0x09    Command Aborted due to Failed Fused Command (the other half ended)
+0x09    Command Aborted due to Failed Fused Command (the other half ended, or
+        the halves name two namespaces)
 0x0A    Command Aborted due to Missing Fused Command
 0x0B    Invalid Namespace or Format (NSID 0 or above 32)
 0x83    Reservation Conflict
@@ -251,8 +252,7 @@ SQ's enable bit. Delete clears the enable bit and leaves the ring state.
 Before a delete, firmware must abort (by SQ and CID) every first half of a
 fused pair of the SQ that has not completed, because a first half that waits
 for its second half keeps its tag, slot and holder entry until a purge or a
-core reset. Both halves of a fused pair
-must name one namespace, which the block does not check. Read
+core reset. Read
 captures head and tail into ``SQ_STATUS``. The command is carried out by the
 ring walker's SQ state pipeline, and ``SQ_COMMAND`` reads busy until it is
 done. A write to ``SQ_COMMAND`` while busy is ignored with SLVERR. A weight of
@@ -352,3 +352,12 @@ below.
      - The fence wins. The command completes with 0x07.
    * - Reservation conflict on one half of a pair
      - That half completes with 0x83, the other with 0x09.
+   * - Halves of a pair in two namespaces
+     - When both NSIDs are valid (1 to 32), both halves complete with 0x09,
+       unless the fence takes one of them. A half with an invalid NSID
+       completes with 0x0B and the other with 0x09.
+   * - Namespace reset of one half of a pair in two namespaces
+     - The half in the reset namespace completes with 0x07 and the other
+       with 0x09, whether the reset meets the first half in the holder or at
+       the judgement, or the second half at the fence. Each half completes
+       exactly once.

@@ -380,6 +380,8 @@ cycle 4, as listed below.
 
 * Either half matches the fence, or the first half was dropped while waiting:
   the named half ends with 0x07 and the other with 0x09.
+* The halves name two different valid namespaces (NSID 1 to 32 each): both
+  end with 0x09, as a failed fused command.
 * Either half is in reservation conflict or names an invalid namespace: that
   half ends with 0x83 or 0x0B, the other with 0x09 unless it fails on its own
   too.
@@ -401,11 +403,19 @@ pairs re-enter ahead of held commands.
 
 A first half that matches the fence ends with 0x07 at once, and its second
 half ends when it arrives, with 0x07 if it matches the fence too and else with
-0x09. A waiting first half is compared with the
-fence again when its pair is judged. A second half with no first half waiting
-ends with 0x0A, or with 0x07 when it matches the fence. A plain SQE or a
-first half from an SQ whose first half is waiting ends the waiting first half
-with 0x0A and proceeds. When either half ends in the block, the other ends too
+0x09. A waiting first half is compared with the fence again when its pair is
+judged, on its own SQ, CID and NSID. Its first-half entry keeps the namespace
+index (NSID minus one), and its own ending code shows whether the NSID was
+invalid, in which case no namespace reset matches it at the judgement. A
+namespace reset then matches a pair in two namespaces by one rule, whichever
+half it meets first: the half in the reset namespace ends with 0x07 and the
+other with 0x09, each exactly once. The reset meets the first half in the scan
+while it waits or at the judgement, and the second half at the fence compare
+of its own cycle 2.
+
+A second half with no first half waiting ends with 0x0A, or with 0x07 when it
+matches the fence. A plain SQE or a first half from an SQ whose first half is
+waiting ends the waiting first half with 0x0A and proceeds. When either half ends in the block, the other ends too
 and never reaches the back end.
 
 A pair is committed as a unit when its first half is selected for dispatch.
@@ -954,6 +964,7 @@ Port                               Dir  Width  Clock         Description
 ``first_slot``                     in   7      ``clk_core``  its slot
 ``first_cid``                      in   16     ``clk_core``  its CID
 ``first_code``                     in   3      ``clk_core``  its own ending code
+``first_ns``                       in   5      ``clk_core``  its namespace, NSID minus one
 ``first_store``                    out  1      ``clk_core``  stores the first half in cycle 4
 ``first_store_code``               out  3      ``clk_core``  its own ending code
 ``first_clear``                    out  1      ``clk_core``  clears the waiting first half of ``decided_sq``
@@ -1153,11 +1164,13 @@ Port                               Dir  Width  Clock         Description
 ``first_slot``                     out  7      ``clk_core``  its slot
 ``first_cid``                      out  16     ``clk_core``  its CID
 ``first_code``                     out  3      ``clk_core``  its own ending code
+``first_ns``                       out  5      ``clk_core``  its namespace, NSID minus one
 ``first_store``                    in   1      ``clk_core``  stores the first half in cycle 4
 ``store_tag``                      in   9      ``clk_core``  its tag (``decided_tag``)
 ``store_slot``                     in   7      ``clk_core``  its slot (``decided_slot``)
 ``store_cid``                      in   16     ``clk_core``  its CID (``decided_cid``)
 ``store_code``                     in   3      ``clk_core``  its own ending code (``first_store_code``)
+``store_ns``                       in   5      ``clk_core``  its namespace (``decided_ns``)
 ``first_clear``                    in   1      ``clk_core``  clears the waiting first half of ``decided_sq``
 ``pair_store``                     in   1      ``clk_core``  stores the pair in cycle 4
 ``pair_sq``                        in   8      ``clk_core``  its SQ (``decided_sq``)
