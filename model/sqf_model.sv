@@ -54,7 +54,7 @@ package sqf_model_pkg;
   endfunction
 
   function automatic bit opcode_write(int opcode);
-    return opcode inside {8'h00, 8'h01, 8'h04, 8'h08, 8'h09};
+    return opcode inside {8'h00, 8'h01, 8'h04, 8'h08, 8'h09, 8'h19};
   endfunction
 
   function automatic bit opcode_read(int opcode);

@@ -35,8 +35,8 @@ module sqf_reservation
 
   always_comb begin
     case (opcode)
-      8'h00, 8'h01, 8'h04, 8'h08, 8'h09: write = 1'b1;
-      default:                           write = 1'b0;
+      8'h00, 8'h01, 8'h04, 8'h08, 8'h09, 8'h19: write = 1'b1;
+      default:                                  write = 1'b0;
     endcase
     case (opcode)
       8'h02, 8'h05, 8'h0C: read = 1'b1;

@@ -717,10 +717,11 @@
   // ===========================================================================
 
   task automatic test_reservation();
-    int opcodes [10] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h05, 8'h08, 8'h09, 8'h0C, 8'h06, 8'h18};
+    int opcodes [11] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h05, 8'h08, 8'h09, 8'h0C, 8'h19, 8'h06, 8'h18};
     int nsids [5] = '{0, 33, 34, 32'hFFFF_FFFF, 32'h8000_0001};
     sqf_command first;
     sqf_command second;
+    sqf_command copy;
     int      count;
 
     start_block();
@@ -733,6 +734,16 @@
     for (int kind = 0; kind < 8; kind++)
       set_reservation(kind + 1, kind, 1, 8'b0000_1100);
     wait_cycles(40);
+
+    // Copy belongs to the write group: a conflict for hosts other than the
+    // holder under Write Exclusive (namespace 2), none for the holder
+    copy = submit(40, 8'h19, 0, 2, 64'h8_0000, 0);
+    ring(40);
+    expect_completion(copy, ST_RESV_CONFLICT, "Copy from a non-holder under Write Exclusive");
+    copy = submit(41, 8'h19, 0, 2, 64'h8_0000, 0);
+    ring(41);
+    expect_dispatch(copy, "Copy from the holder under Write Exclusive");
+    drain(500, "Copy under Write Exclusive");
 
     count = 0;
     for (int kind = 0; kind < 8; kind++) begin
