@@ -297,8 +297,11 @@ Type  Reservation                                  Conflicts for others
 7     reserved, treated as 0                       none
 ====  ===========================================  ======================
 
-The holder never conflicts for types 1 to 4. Writes are opcodes 0x00, 0x01,
-0x04, 0x08 and 0x09, reads are 0x02, 0x05 and 0x0C, and other opcodes never
+The holder never conflicts for types 1 to 4. Writes are the write command
+group of the NVM Express NVM Command Set Specification (section Reservations):
+Copy (0x19), Dataset Management (0x09), Flush (0x00), Write (0x01), Write
+Uncorrectable (0x04) and Write Zeroes (0x08). Reads are its read command
+group: Compare (0x05), Read (0x02) and Verify (0x0C). Other opcodes never
 conflict. A command uses the reservation that is present in its cycle 2 (the
 specification, section 4.2).
 

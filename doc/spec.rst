@@ -328,8 +328,10 @@ first half, 10 second half, 00 and 11 plain), CID in bits 31:16, NSID in bits
 63:32, SLBA in bits 367:320 (48 bits used) and the 0-based NLB in bits
 399:384. The range is SLBA to SLBA + NLB inclusive. Opcodes 0x01, 0x02, 0x04,
 0x05, 0x08 and 0x0C carry a range. Other opcodes take no part in range
-checks. Two ranges overlap when they are in the same namespace and each
-starts at or before the other's end.
+checks, and Copy (0x19) and Dataset Management (0x09) are among them because
+they carry their ranges in a data buffer, which the block does not read. Two
+ranges overlap when they are in the same namespace and each starts at or
+before the other's end.
 
 The decision in cycle 4 sends a plain command to one of four places:
 
@@ -636,9 +638,18 @@ run's timing of the whole layout is its flat timing and no separate flat
 analysis is made.
 
 The RTL was frozen at commit d1abf27. A later RTL change must name its reason
-(a report, a review or a failing test) in its commit. The one change since
-is the purge lane fix of review row W2, whose reason is the failing ``purge``
-testbench run.
+(a report, a review or a failing test) in its commit. The changes since are
+listed below, each with the testbench run that failed before it.
+
+=============================================  ====================
+Change                                         Failing run
+=============================================  ====================
+purge lane fix, review row W2                  ``purge``
+status codes 0x09 and 0x0A of fused commands   ``fused``
+halves in two namespaces, review row W4        ``fused``, ``abort``
+fence rule of a pair, other half with 0x09     ``abort``
+Copy in the write group of reservations        ``reservation``
+=============================================  ====================
 
 9. Unit Interfaces
 ==================
