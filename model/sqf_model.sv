@@ -17,6 +17,7 @@ package sqf_model_pkg;
   // Cycle X is the cycle that ends with edge X, as cycle 0 of a command is
   // the cycle that ends with its accepting edge. Outputs are sampled at edges.
   localparam int SCAN_START       = 5;      // S after the PURGE_CONTROL write edge
+  localparam int CONTEXT_READ     = 1;      // context read with its bank multiplexer
   localparam int SCAN_TO_MATCH    = 1;
   localparam int SCAN_TO_ACTION   = 3;
   localparam int SCAN_ADDRESSES   = 256;
@@ -256,8 +257,9 @@ package sqf_model_pkg;
       return value;
     endfunction
 
+    // Bank 1 reaches the main lane one cycle after bank 0
     function longint action_edge(int tag);
-      return scan_start + 2 * (tag % SCAN_ADDRESSES) + SCAN_TO_ACTION;
+      return scan_start + 2 * (tag % SCAN_ADDRESSES) + SCAN_TO_ACTION + tag / SCAN_ADDRESSES;
     endfunction
 
     function longint match_edge(int tag);
@@ -332,6 +334,7 @@ package sqf_model_pkg;
     int            uncontended_count = 0;
     int            contended_count = 0;
     int            exact_scan_checks = 0;
+    int            context_read_cycles = 0;
     int            live_count = 0;
 
     // -------------------------------------------------------------------------
@@ -1108,16 +1111,31 @@ package sqf_model_pkg;
         if (command.partner.tag >= 0 && purge.action_edge(command.partner.tag) < expected)
           return;
       end
-      if (command.tag >= SCAN_ADDRESSES && now == expected + 1 && !purge_shown_tag.exists(expected))
+      if (now < expected) begin
+        fail($sformatf("purge request for tag %0d at edge %0d, before its scan edge S+%0d = %0d",
+                       command.tag, now, expected - purge.scan_start, expected));
         return;
-      if (now < expected)
-        fail($sformatf("purge request for tag %0d at edge %0d, before S+2a+3 = %0d", command.tag, now, expected));
-      else if (purge.stretched)
+      end
+      if (purge.stretched)
         return;
-      else if (now > expected + (command.tag >= SCAN_ADDRESSES ? 1 : 0) && !purge_port_busy(expected, now))
-        fail($sformatf("purge request for tag %0d at edge %0d, expected S+2a+3 = %0d", command.tag, now, expected));
-      else
-        exact_scan_checks++;
+
+      // A request held back by an earlier one says nothing of the read
+      if (now > expected && purge_port_busy(expected, now))
+        return;
+      scan_read_sample(expected);
+      if (now > expected)
+        fail($sformatf("purge request for tag %0d at edge %0d, expected S+%0d = %0d (context read of %0d cycles)",
+                       command.tag, now, expected - purge.scan_start, expected, CONTEXT_READ + int'(now - expected)));
+    endfunction
+
+    // A scan request checked at its port: the read takes its own latency
+    // plus the edges by which the request came after the model's edge
+    function void scan_read_sample(longint expected);
+      int cycles;
+      cycles = CONTEXT_READ + int'(now - expected);
+      exact_scan_checks++;
+      if (cycles > context_read_cycles)
+        context_read_cycles = cycles;
     endfunction
 
     function bit purge_port_busy(longint from_edge, longint to_edge);
@@ -1185,10 +1203,15 @@ package sqf_model_pkg;
 
     // Drop of a staged command by the scan: its tag is unknown, so the cycle
     // must fall on the action cycle of some tag that no other command holds.
+    // A main-lane drop (0x07) falls on its own tag's cycle, bank 0 of address
+    // a at S+2a+3 and bank 1 one edge later. A partner-lane drop (0x09)
+    // follows the other half, so it may fall on either bank's cycle and is no
+    // read sample.
     function void check_drop_cycle(sqf_command command);
       longint offset;
       int     candidates [$];
       int     free_candidate;
+      bit     main_lane;
       if (purge == null)
         return;
       if (command.accept_edge >= purge.write_edge || !command.scan_hit)
@@ -1211,9 +1234,11 @@ package sqf_model_pkg;
       end
       if (cpl_port_busy(now - 1) || purge.stretched)
         return;
+      main_lane = command.cpl_status == ST_ABORTED;
       if (offset % 2 == 0) begin
         candidates.push_back(int'(offset / 2));
-        candidates.push_back(SCAN_ADDRESSES + int'(offset / 2));
+        if (!main_lane)
+          candidates.push_back(SCAN_ADDRESSES + int'(offset / 2));
       end
       else begin
         candidates.push_back(SCAN_ADDRESSES + int'((offset - 1) / 2));
@@ -1228,12 +1253,13 @@ package sqf_model_pkg;
         end
       end
       if (free_candidate < 0) begin
-        fail($sformatf("%s dropped at edge %0d = S+%0d+3, but every tag scanned then is held by another command",
+        fail($sformatf("%s dropped at edge %0d = S+%0d+3, but no tag whose scan acts then is free",
                        command.name(), now, offset));
         return;
       end
       purge.claimed[free_candidate] = 1;
-      exact_scan_checks++;
+      if (main_lane)
+        scan_read_sample(purge.action_edge(free_candidate));
     endfunction
 
     // A completion shown in the cycle before may have queued this one

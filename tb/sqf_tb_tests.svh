@@ -292,6 +292,10 @@
     finish_traffic("purge");
     every_tag_twice();
     pairs_on_both_lanes();
+    if (model.exact_scan_checks == 0)
+      fail("purge: no scan drop or purge request was checked at its edge, so the context read was not measured");
+    else
+      $display("FIGURE context_read_cycles %0d", model.context_read_cycles);
   endtask
 
   // The back end takes all 512 tags, retires them and takes all 512 again,
