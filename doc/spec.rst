@@ -628,10 +628,26 @@ straps over them. The static IR drop limit is 2% per rail, with 2.0 mW for each
 A reference model, cycle-level where the requirements fix a latency, predicts
 every command's outcome and the cycle of every uncontended dispatch and of
 every drop and purge request of a scan. The testbench compares the block with
-it, and prints the figures ``burst_sqe_per_kcycle``, ``purge_sqe_per_kcycle``,
-``purge_scan_cycles`` and ``dispatch_latency_cycles``, which the limits hold to
-at least 1000 and 500 and at most 600 and 9. The burst run gives the activity
-for power.
+it and prints the figures listed below, which the limits hold as shown. The
+burst run gives the activity for power.
+
+===========================  ========  ================
+Figure                       Run       Limit
+===========================  ========  ================
+``burst_sqe_per_kcycle``     workload  at least 1000
+``purge_sqe_per_kcycle``     purge     at least 500
+``purge_scan_cycles``        purge     at most 600
+``dispatch_latency_cycles``  workload  at most 9
+``context_read_cycles``      purge     at most 1
+===========================  ========  ================
+
+``context_read_cycles`` is measured at the ports. For every scan drop and
+purge request that the testbench checks against its edge in the table of
+section 4.5 (bank 1 one edge later), the read takes the model's latency of
+one cycle plus the edges by which the port event came after that edge, and
+the figure is the largest of these. An event held back by a busy port or by a
+low ``cpl_ready`` is no sample, and a purge run without a sample fails. The
+reference model gives 1.
 
 The block is flat, with one level and no hardened partition, so the sign-off
 run's timing of the whole layout is its flat timing and no separate flat

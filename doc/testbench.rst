@@ -50,9 +50,9 @@ N ends with the Nth edge after it. Absolute labels in the purge table are read
 the same way: E0 is the edge that takes the ``PURGE_CONTROL`` write, T0 = E0 + 1
 and S = T0 + 4, and the event of cycle X is sampled at edge X. A plain command
 is offered at edge k + 7 after acceptance at edge k, and a scan drop or purge
-request of tag (bank, a) is sampled at edge S + 2a + 3 (bank 1 one edge later
-when bank 0 also matched) while ``cpl_ready`` has stayed high since E0. The
-other half of a pair in the back end is taken by the partner lane, so its
+request of tag (bank, a) is sampled at edge S + 2a + 3 in bank 0 and
+S + 2a + 4 in bank 1 while ``cpl_ready`` has stayed high since E0. The other
+half of a pair in the back end is taken by the partner lane, so its
 purge request is sampled one edge after that of the matched half when the
 purge port is free. The fence takes every matching SQE accepted at E0 or later
 whose cycle 2 comes before S + 512, and every SQE fetched up to T0.
@@ -88,29 +88,37 @@ purge         15,400   every tag in use by 496 commands in the back end, a
                        once with 0x07 for the half scanned first and 0x09
                        for the other, then all 512 tags taken again with
                        four more SQEs rung
-                       (``purge_pair_both_lanes.txt``)
+                       (``purge_pair_both_lanes.txt``); prints
+                       ``context_read_cycles``
 fused         16,600   pairs in one fetch and split over fetches, commands
                        1 to 3 cycles after a grant, writes from 6 cycles
                        before to 5 after a release, two pairs waiting on one
                        lock, 24 commands held on one lock, missing halves,
                        ``RANGE_LOCKS`` + 3 aborts of a locked pair before
-                       dispatch, protocol model traces (section 5.1), a
+                       dispatch, pairs whose halves name namespaces 1 and
+                       2 in either order, pairs with one invalid NSID,
+                       protocol model traces (section 5.1), a
                        burst beside a waiting pair, an abort of a pair
                        granted at its re-entry, staging filled while the
                        back end is stalled, a pair staged last in a full
                        staging bank aborted and its two slots reused
                        while every other SQE waits, each payload checked
                        at ``be_cmd_`` (``staging_drop_reuse.txt``)
-reservation   5,600    every type with holder, registrant and other hosts,
-                       ten opcodes, pairs with a conflict on either half,
-                       invalid NSIDs, 48 conflicts while ``cpl_ready`` is
-                       held low for 600 cycles, writes from every host to
-                       every namespace with each holder and registrant bit
-                       at 0 and at 1
-abort         13,800   a waiting pair that re-enters in the cycle that the
+reservation   5,800    Copy from a non-holder and from the holder under Write
+                       Exclusive, every type with holder, registrant and
+                       other hosts, eleven opcodes, pairs with a conflict on
+                       either half, invalid NSIDs, 48 conflicts while
+                       ``cpl_ready`` is held low for 600 cycles, writes
+                       from every host to every namespace with each holder
+                       and registrant bit at 0 and at 1
+abort         20,400   a waiting pair that re-enters in the cycle that the
                        scan drops a held command of its lock, which must
                        still dispatch (``abort_pair_reentry_drop.txt``);
                        aborts of each half in the holder, in the host DMA,
+                       namespace resets of either NSID of a pair in
+                       namespaces 1 and 2 (and of the valid NSID of a pair
+                       with one invalid NSID) with the second half in the
+                       host DMA until after the scan or until the start,
                        in the check pipeline, in the ready queue, in the
                        ``be_cmd_`` output register and in the back end,
                        with the partner's purge request at the edge that
@@ -187,12 +195,15 @@ Tags                           a tag is offered only when free, a tag whose
                                again
 Purge requests                 only for matched commands or their partners,
                                after their ``be_cmd_`` handshake, never first
-                               offered after a retire, at S + 2a + 3 for a
-                               command in the back end when the purge port is
-                               free, never earlier
-Scan drops                     at S + 2a + 3 for a tag that no other command
-                               holds, never before S + 3, never for a command
-                               that the scan found staged and later dispatched
+                               offered after a retire, at the edge of section
+                               1.1 for a command in the back end when the
+                               purge port is free, never earlier
+Scan drops                     a main-lane drop (0x07) at the edge of section
+                               1.1 of a tag that no other command holds, a
+                               partner-lane drop (0x09) at the edge of either
+                               bank for such a tag, never before S + 3, never
+                               for a command that the scan found staged and
+                               later dispatched
 Fence                          matching SQEs end with 0x07 as section 1.1
                                gives, and ``PURGE_CONTROL`` shows done only
                                after every SQE fetched up to T0 arrived
@@ -237,10 +248,21 @@ Figure                          Run        Definition
                                            done, the larger of the two scans
 ``weight1_sqe_per_kcycle``      weight1    SQEs accepted per 1000 cycles in a
                                            2,000-cycle window
+``context_read_cycles``         purge      largest context read seen at the
+                                           ports: one cycle plus the edges by
+                                           which a purge request or main-lane
+                                           drop checked against its edge of
+                                           section 1.1 came late, over every
+                                           scan of the run
 ==============================  =========  =====================================
 
 The purge run fails if fewer than 498 purge and drop cycles of the full scan
-were checked exactly, so the timing check cannot pass by being skipped.
+were checked exactly, so the timing check cannot pass by being skipped. A
+purge request held back by a busy purge port, a drop that may have waited
+behind another completion, a scan stretched by a low ``cpl_ready`` and a
+partner-lane drop give no sample of ``context_read_cycles``. A run without a
+sample fails rather than print the figure, and a late purge request with the
+port free fails the run with its read cycles named.
 
 5. Review coverage
 ==================
@@ -293,6 +315,15 @@ S6    reset        AXI readies and valids low through the core reset and the
 W2    purge        two pairs on tags 10 and 266, and 21 and 276, staged under a
                    namespace reset: each half completes exactly once, the
                    first-scanned half with 0x07, and every tag fills again
+W4    fused        pairs in namespaces 1 and 2, in either order, end with 0x09
+                   on both halves, and a pair with one invalid NSID ends that
+                   half with 0x0B
+W4    abort        a first half waits while its second half is in the host DMA,
+                   in namespaces 1 and 2, and a namespace reset names either
+                   NSID: the half in that namespace completes once with 0x07
+                   and the other once with 0x09, whether the reset meets the
+                   first half in the scan or at the judgement, or the second
+                   half at the fence
 ====  ===========  =============================================================
 
 5.1 Protocol model traces
