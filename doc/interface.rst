@@ -158,7 +158,8 @@ Code    Meaning
 ======  ==================================================================
 0x07    Command Abort Requested (abort or namespace reset)
 0x08    Command Aborted due to SQ Deletion
-0x09    Command Aborted due to Failed Fused Command (the other half ended)
+0x09    Command Aborted due to Failed Fused Command (the other half ended, or
+        the halves name two namespaces)
 0x0A    Command Aborted due to Missing Fused Command
 0x0B    Invalid Namespace or Format (NSID 0 or above 32)
 0x83    Reservation Conflict
@@ -307,8 +308,11 @@ Type  Reservation                                  Conflicts for others
 7     reserved, treated as 0                       none
 ====  ===========================================  ======================
 
-The holder never conflicts for types 1 to 4. Writes are opcodes 0x00, 0x01,
-0x04, 0x08 and 0x09, reads are 0x02, 0x05 and 0x0C, and other opcodes never
+The holder never conflicts for types 1 to 4. Writes are the write command
+group of the NVM Express NVM Command Set Specification (section Reservations):
+Copy (0x19), Dataset Management (0x09), Flush (0x00), Write (0x01), Write
+Uncorrectable (0x04) and Write Zeroes (0x08). Reads are its read command
+group: Compare (0x05), Read (0x02) and Verify (0x0C). Other opcodes never
 conflict. A command uses the reservation that is present in its cycle 2 (the
 specification, section 4.2).
 
@@ -375,3 +379,12 @@ below.
        start.
    * - Reservation conflict on one half of a pair
      - That half completes with 0x83, the other with 0x09.
+   * - Halves of a pair in two namespaces
+     - When both NSIDs are valid (1 to 32), both halves complete with 0x09,
+       unless the fence takes one of them. A half with an invalid NSID
+       completes with 0x0B and the other with 0x09.
+   * - Namespace reset of one half of a pair in two namespaces
+     - The half in the reset namespace completes with 0x07 and the other
+       with 0x09, whether the reset meets the first half in the holder or at
+       the judgement, or the second half at the fence. Each half completes
+       exactly once.

@@ -328,8 +328,10 @@ first half, 10 second half, 00 and 11 plain), CID in bits 31:16, NSID in bits
 63:32, SLBA in bits 367:320 (48 bits used) and the 0-based NLB in bits
 399:384. The range is SLBA to SLBA + NLB inclusive. Opcodes 0x01, 0x02, 0x04,
 0x05, 0x08 and 0x0C carry a range. Other opcodes take no part in range
-checks. Two ranges overlap when they are in the same namespace and each
-starts at or before the other's end.
+checks, and Copy (0x19) and Dataset Management (0x09) are among them because
+they carry their ranges in a data buffer, which the block does not read. Two
+ranges overlap when they are in the same namespace and each starts at or
+before the other's end.
 
 The decision in cycle 4 sends a plain command to one of four places:
 
@@ -380,6 +382,8 @@ cycle 4, as listed below.
 
 * Either half matches the fence, or the first half was dropped while waiting:
   the named half ends with 0x07 and the other with 0x09.
+* The halves name two different valid namespaces (NSID 1 to 32 each): both
+  end with 0x09, as a failed fused command.
 * Either half is in reservation conflict or names an invalid namespace: that
   half ends with 0x83 or 0x0B, the other with 0x09 unless it fails on its own
   too.
@@ -401,11 +405,19 @@ pairs re-enter ahead of held commands.
 
 A first half that matches the fence ends with 0x07 at once, and its second
 half ends when it arrives, with 0x07 if it matches the fence too and else with
-0x09. A waiting first half is compared with the
-fence again when its pair is judged. A second half with no first half waiting
-ends with 0x0A, or with 0x07 when it matches the fence. A plain SQE or a
-first half from an SQ whose first half is waiting ends the waiting first half
-with 0x0A and proceeds. When either half ends in the block, the other ends too
+0x09. A waiting first half is compared with the fence again when its pair is
+judged, on its own SQ, CID and NSID. Its first-half entry keeps the namespace
+index (NSID minus one), and its own ending code shows whether the NSID was
+invalid, in which case no namespace reset matches it at the judgement. A
+namespace reset then matches a pair in two namespaces by one rule, whichever
+half it meets first: the half in the reset namespace ends with 0x07 and the
+other with 0x09, each exactly once. The reset meets the first half in the scan
+while it waits or at the judgement, and the second half at the fence compare
+of its own cycle 2.
+
+A second half with no first half waiting ends with 0x0A, or with 0x07 when it
+matches the fence. A plain SQE or a first half from an SQ whose first half is
+waiting ends the waiting first half with 0x0A and proceeds. When either half ends in the block, the other ends too
 and never reaches the back end.
 
 A pair is committed as a unit when its first half is selected for dispatch.
@@ -633,19 +645,44 @@ straps over them. The static IR drop limit is 2% per rail, with 2.0 mW for each
 A reference model, cycle-level where the requirements fix a latency, predicts
 every command's outcome and the cycle of every uncontended dispatch and of
 every drop and purge request of a scan. The testbench compares the block with
-it, and prints the figures ``burst_sqe_per_kcycle``, ``purge_sqe_per_kcycle``,
-``purge_scan_cycles`` and ``dispatch_latency_cycles``, which the limits hold to
-at least 1000 and 500 and at most 600 and 9. The burst run gives the activity
-for power.
+it and prints the figures listed below, which the limits hold as shown. The
+burst run gives the activity for power.
+
+===========================  ========  ================
+Figure                       Run       Limit
+===========================  ========  ================
+``burst_sqe_per_kcycle``     workload  at least 1000
+``purge_sqe_per_kcycle``     purge     at least 500
+``purge_scan_cycles``        purge     at most 600
+``dispatch_latency_cycles``  workload  at most 9
+``context_read_cycles``      purge     at most 1
+===========================  ========  ================
+
+``context_read_cycles`` is measured at the ports. For every scan drop and
+purge request that the testbench checks against its edge in the table of
+section 4.5 (bank 1 one edge later), the read takes the model's latency of
+one cycle plus the edges by which the port event came after that edge, and
+the figure is the largest of these. An event held back by a busy port or by a
+low ``cpl_ready`` is no sample, and a purge run without a sample fails. The
+reference model gives 1.
 
 The block is flat, with one level and no hardened partition, so the sign-off
 run's timing of the whole layout is its flat timing and no separate flat
 analysis is made.
 
 The RTL was frozen at commit d1abf27. A later RTL change must name its reason
-(a report, a review or a failing test) in its commit. The one change since
-is the purge lane fix of review row W2, whose reason is the failing ``purge``
-testbench run.
+(a report, a review or a failing test) in its commit. The changes since are
+listed below, each with the testbench run that failed before it.
+
+=============================================  ====================
+Change                                         Failing run
+=============================================  ====================
+purge lane fix, review row W2                  ``purge``
+status codes 0x09 and 0x0A of fused commands   ``fused``
+halves in two namespaces, review row W4        ``fused``, ``abort``
+fence rule of a pair, other half with 0x09     ``abort``
+Copy in the write group of reservations        ``reservation``
+=============================================  ====================
 
 9. Unit Interfaces
 ==================
@@ -978,6 +1015,7 @@ Port                               Dir  Width  Clock         Description
 ``first_slot``                     in   7      ``clk_core``  its slot
 ``first_cid``                      in   16     ``clk_core``  its CID
 ``first_code``                     in   3      ``clk_core``  its own ending code
+``first_ns``                       in   5      ``clk_core``  its namespace, NSID minus one
 ``first_store``                    out  1      ``clk_core``  stores the first half in cycle 4
 ``first_store_code``               out  3      ``clk_core``  its own ending code
 ``first_clear``                    out  1      ``clk_core``  clears the waiting first half of ``decided_sq``
@@ -1177,11 +1215,13 @@ Port                               Dir  Width  Clock         Description
 ``first_slot``                     out  7      ``clk_core``  its slot
 ``first_cid``                      out  16     ``clk_core``  its CID
 ``first_code``                     out  3      ``clk_core``  its own ending code
+``first_ns``                       out  5      ``clk_core``  its namespace, NSID minus one
 ``first_store``                    in   1      ``clk_core``  stores the first half in cycle 4
 ``store_tag``                      in   9      ``clk_core``  its tag (``decided_tag``)
 ``store_slot``                     in   7      ``clk_core``  its slot (``decided_slot``)
 ``store_cid``                      in   16     ``clk_core``  its CID (``decided_cid``)
 ``store_code``                     in   3      ``clk_core``  its own ending code (``first_store_code``)
+``store_ns``                       in   5      ``clk_core``  its namespace (``decided_ns``)
 ``first_clear``                    in   1      ``clk_core``  clears the waiting first half of ``decided_sq``
 ``pair_store``                     in   1      ``clk_core``  stores the pair in cycle 4
 ``pair_sq``                        in   8      ``clk_core``  its SQ (``decided_sq``)

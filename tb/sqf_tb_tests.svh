@@ -292,6 +292,10 @@
     finish_traffic("purge");
     every_tag_twice();
     pairs_on_both_lanes();
+    if (model.exact_scan_checks == 0)
+      fail("purge: no scan drop or purge request was checked at its edge, so the context read was not measured");
+    else
+      $display("FIGURE context_read_cycles %0d", model.context_read_cycles);
   endtask
 
   // The back end takes all 512 tags, retires them and takes all 512 again,
@@ -638,6 +642,27 @@
     expect_dispatch(other[4], "pair after a lost first half");
     drain(500, "missing fused");
 
+    // Halves that name two namespaces fail as a pair, and an invalid NSID
+    // still ends its own half with 0x0B
+    for (int order = 0; order < 2; order++) begin
+      first  = submit(25, 8'h05, 1, 1 + order, 64'h5800, 7);
+      second = submit(25, 8'h01, 2, 2 - order, 64'h5800, 7);
+      ring(25);
+      expect_completion(first, ST_FAILED_FUSED, $sformatf("first half in namespace %0d, second in %0d", 1 + order, 2 - order));
+      expect_completion(second, ST_FAILED_FUSED, $sformatf("second half in namespace %0d, first in %0d", 2 - order, 1 + order));
+    end
+    first  = submit(25, 8'h05, 1, 1, 64'h5900, 7);
+    second = submit(25, 8'h01, 2, 40, 64'h5900, 7);
+    ring(25);
+    expect_completion(second, ST_INVALID_NS, "second half with an invalid NSID");
+    expect_completion(first, ST_FAILED_FUSED, "first half beside an invalid NSID");
+    first  = submit(25, 8'h05, 1, 0, 64'h5A00, 7);
+    second = submit(25, 8'h01, 2, 2, 64'h5A00, 7);
+    ring(25);
+    expect_completion(first, ST_INVALID_NS, "first half with an invalid NSID");
+    expect_completion(second, ST_FAILED_FUSED, "second half beside an invalid NSID");
+    drain(500, "halves in two namespaces");
+
     // Pair split across fetches with other SQs in between
     first = submit(26, 8'h05, 1, 6, 64'h6000, 3);
     ring(26);
@@ -696,10 +721,11 @@
   // ===========================================================================
 
   task automatic test_reservation();
-    int opcodes [10] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h05, 8'h08, 8'h09, 8'h0C, 8'h06, 8'h18};
+    int opcodes [11] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h05, 8'h08, 8'h09, 8'h0C, 8'h19, 8'h06, 8'h18};
     int nsids [5] = '{0, 33, 34, 32'hFFFF_FFFF, 32'h8000_0001};
     sqf_command first;
     sqf_command second;
+    sqf_command copy;
     int      count;
 
     start_block();
@@ -712,6 +738,16 @@
     for (int kind = 0; kind < 8; kind++)
       set_reservation(kind + 1, kind, 1, 8'b0000_1100);
     wait_cycles(40);
+
+    // Copy belongs to the write group: a conflict for hosts other than the
+    // holder under Write Exclusive (namespace 2), none for the holder
+    copy = submit(40, 8'h19, 0, 2, 64'h8_0000, 0);
+    ring(40);
+    expect_completion(copy, ST_RESV_CONFLICT, "Copy from a non-holder under Write Exclusive");
+    copy = submit(41, 8'h19, 0, 2, 64'h8_0000, 0);
+    ring(41);
+    expect_dispatch(copy, "Copy from the holder under Write Exclusive");
+    drain(500, "Copy under Write Exclusive");
 
     count = 0;
     for (int kind = 0; kind < 8; kind++) begin
@@ -807,6 +843,7 @@
     sqf_command plain;
     sqf_command list [$];
     sqf_command blocker [$];
+    sqf_purge   previous;
     longint     scan_done_edge;
     longint     done_edge;
 
@@ -866,6 +903,54 @@
         expect_completion(second, ST_FAILED_FUSED, "second half of an aborted first half");
       end
       drain(800, "fetch in flight abort");
+    end
+
+    // Halves in two namespaces, the second half in the host DMA, and a
+    // namespace reset of either NSID. The second half arrives after the scan
+    // or as it starts, so the reset meets either half first. The last two
+    // pairs have one invalid NSID, which the fence rule overrides.
+    for (int variant = 0; variant < 10; variant++) begin
+      int first_nsid;
+      int second_nsid;
+      int reset_nsid;
+      first_nsid  = 1 + variant % 2;
+      second_nsid = 3 - first_nsid;
+      reset_nsid  = (variant / 2 % 2) ? second_nsid : first_nsid;
+      if (variant >= 8) begin
+        first_nsid  = (variant == 8) ? 1 : 40;
+        second_nsid = (variant == 8) ? 40 : 1;
+        reset_nsid  = 1;
+      end
+      list.delete();
+      first  = host.make(61, 8'h05, 1, first_nsid, 64'h280, 7);
+      second = host.make(61, 8'h01, 2, second_nsid, 64'h280, 7);
+      list.push_back(first);
+      list.push_back(second);
+      fetch_and_hold(list, 61);
+      release_sqes_at(core_edge + 2, 1);
+      wait_accepted(first, 200, "namespace reset of a split pair");
+      wait_cycles(8);
+      previous = model.purge;
+      fork
+        purge_run(PURGE_NS_RESET, 0, 0, reset_nsid, scan_done_edge, done_edge);
+        begin
+          while (!purge_started(previous))
+            wait_cycles(1);
+          if (variant < 4)
+            wait_cycles(700);
+          host.budget = -1;
+          host.hold   = 1'b0;
+        end
+      join
+      if (reset_nsid == first_nsid) begin
+        expect_completion(first, ST_ABORTED, $sformatf("namespace reset %0d of a first half, second half in namespace %0d", reset_nsid, second_nsid));
+        expect_completion(second, ST_FAILED_FUSED, $sformatf("second half in namespace %0d of a reset first half", second_nsid));
+      end
+      else begin
+        expect_completion(second, ST_ABORTED, $sformatf("namespace reset %0d of a second half, first half in namespace %0d", reset_nsid, first_nsid));
+        expect_completion(first, ST_FAILED_FUSED, $sformatf("first half in namespace %0d of a reset second half", first_nsid));
+      end
+      drain(800, "namespace reset of a split pair");
     end
 
     // Pair in the check pipeline: the abort lands around its second half
