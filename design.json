@@ -73,7 +73,8 @@
       "+test=holder",
       "+test=fence",
       "+test=delete",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=delete_evict"
     ],
     "timescale": "1ns/1ps"
   },

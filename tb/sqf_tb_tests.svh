@@ -2580,6 +2580,51 @@
     finish_traffic("delete");
   endtask
 
+
+  // ===========================================================================
+  // Races of deletes, resets and fused pairs
+  // ===========================================================================
+
+  // First half waiting, plain SQE of its SQ in the host DMA at the delete
+  // Tags held in the back end put the first half late in the scan.
+  task automatic test_delete_evict();
+    sqf_command first;
+    sqf_command list [$];
+    sqf_command filler [$];
+    start_block();
+    host.latency_min = 10;
+    host.latency_max = 20;
+    create_sq(1, ring_base(1), 256, 16, 1);
+    create_sq(30, ring_base(30), 16, 4, 1);
+    for (int i = 0; i < 120; i++) begin
+      sqf_command command;
+      command = host.make(1, 8'h02, 0, 2, 64'h10_0000 + 64 * i, 0);
+      command.hold_in_backend = 1'b1;
+      host.write(command);
+      filler.push_back(command);
+    end
+    ring(1);
+    foreach (filler[i])
+      expect_dispatch(filler[i], "filler");
+    first = submit(30, 8'h05, 1, 1, 64'h4000, 7);
+    ring(30);
+    wait_accepted(first, 500, "first half");
+    wait_cycles(20);
+    if (trace)
+      $display("first half tag %0d", first.tag);
+    list.push_back(host.make(30, 8'h02, 0, 1, 64'h5000, 0));
+    hold_in_dma(list, 30, 0);
+    delete_begin(30);
+    wait_cycles(4);
+    host.budget = -1;
+    delete_end(30);
+    foreach (filler[i])
+      backend.retire_now(filler[i].tag, core_edge + 1 + i);
+    expect_completion(list[0], ST_SQ_DELETED, "plain SQE at the delete");
+    expect_completion(first, ST_SQ_DELETED, "waiting first half at the delete");
+    finish_traffic("delete evict");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":    test_workload();
@@ -2595,6 +2640,7 @@
       "fence":       test_fence();
       "delete":      test_delete();
       "random":      test_random();
+      "delete_evict": test_delete_evict();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
