@@ -74,7 +74,8 @@
       "+test=fence",
       "+test=delete",
       "+test=random +seed=7",
-      "+test=delete_evict"
+      "+test=delete_evict",
+      "+test=delete_fetch_wait"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2585,6 +2585,27 @@
   // Races of deletes, resets and fused pairs
   // ===========================================================================
 
+  // Delete of an SQ whose fetch still waits on dma_fetch_
+  task automatic test_delete_fetch_wait();
+    sqf_command list [$];
+    start_block();
+    create_sq(5, ring_base(5), 64, 4, 1);
+    fetch_ready_percent = 0;
+    for (int i = 0; i < 4; i++)
+      list.push_back(submit(5, 8'h02, 0, 1, 64'h1000 + 64 * i, 0));
+    ring(5);
+    while (!(dut.dma_fetch_valid && dut.dma_fetch_sq == 5))
+      wait_cycles(1);
+    wait_cycles(4);
+    delete_begin(5);
+    wait_cycles(100);
+    fetch_ready_percent = 100;
+    delete_end(5);
+    foreach (list[i])
+      expect_completion(list[i], ST_SQ_DELETED, "delete with a fetch waiting");
+    finish_traffic("delete with a fetch waiting");
+  endtask
+
   // First half waiting, plain SQE of its SQ in the host DMA at the delete
   // Tags held in the back end put the first half late in the scan.
   task automatic test_delete_evict();
@@ -2640,6 +2661,7 @@
       "fence":       test_fence();
       "delete":      test_delete();
       "random":      test_random();
+      "delete_fetch_wait": test_delete_fetch_wait();
       "delete_evict": test_delete_evict();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
