@@ -75,7 +75,8 @@
       "+test=delete",
       "+test=random +seed=7",
       "+test=delete_evict",
-      "+test=delete_fetch_wait"
+      "+test=delete_fetch_wait",
+      "+test=split_reset_judge"
     ],
     "timescale": "1ns/1ps"
   },

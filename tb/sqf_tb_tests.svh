@@ -2646,6 +2646,37 @@
     finish_traffic("delete evict");
   endtask
 
+  // Pair in two namespaces in the pipeline when a reset of the first half's
+  // namespace arms, so that the reset meets the first half at the judgement
+  task automatic test_split_reset_judge();
+    sqf_command list [$];
+    longint     scan_done_edge;
+    longint     done_edge;
+    start_block();
+    host.latency_min = 10;
+    host.latency_max = 20;
+    create_sq(30, ring_base(30), 64, 4, 1);
+    for (int delay = 4; delay <= 14; delay++) begin
+      list.delete();
+      list.push_back(host.make(30, 8'h05, 1, 1, 64'h4000, 7));
+      list.push_back(host.make(30, 8'h01, 2, 2, 64'h4000, 7));
+      hold_in_dma(list, 30, 0);
+      fork
+        purge_run(PURGE_NS_RESET, 0, 0, 1, scan_done_edge, done_edge);
+        begin
+          wait_cycles(delay);
+          host.budget = 2;
+        end
+      join
+      if (trace)
+        $display("delay %0d accepts %0d %0d purge %0d", delay, list[0].accept_edge, list[1].accept_edge, purge_write_edge);
+      wait_resolved(list[0], 2000, "first half");
+      wait_resolved(list[1], 2000, "second half");
+      drain(500, "split pair at the judgement");
+    end
+    finish_traffic("split reset judge");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":    test_workload();
@@ -2662,6 +2693,7 @@
       "delete":      test_delete();
       "random":      test_random();
       "delete_fetch_wait": test_delete_fetch_wait();
+      "split_reset_judge": test_split_reset_judge();
       "delete_evict": test_delete_evict();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
