@@ -76,7 +76,8 @@
       "+test=random +seed=7",
       "+test=delete_evict",
       "+test=delete_fetch_wait",
-      "+test=split_reset_judge"
+      "+test=split_reset_judge",
+      "+test=delete_pair_pipe"
     ],
     "timescale": "1ns/1ps"
   },

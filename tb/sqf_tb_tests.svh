@@ -2677,6 +2677,38 @@
     finish_traffic("split reset judge");
   endtask
 
+  // Pair of the SQ in the pipeline when its delete's fence arms
+  task automatic test_delete_pair_pipe();
+    sqf_command list [$];
+    start_block();
+    host.latency_min = 10;
+    host.latency_max = 20;
+    for (int delay = 10; delay <= 16; delay++) begin
+      create_sq(30, ring_base(30), 64, 4, 1);
+      list.delete();
+      list.push_back(host.make(30, 8'h05, 1, 1, 64'h4000, 7));
+      list.push_back(host.make(30, 8'h01, 2, 1, 64'h4000, 7));
+      hold_in_dma(list, 30, 0);
+      fork
+        delete_sq(30);
+        begin
+          wait_cycles(delay);
+          host.budget = 2;
+        end
+      join
+      wait_resolved(list[0], 2000, "first half");
+      wait_resolved(list[1], 2000, "second half");
+      if (trace)
+        $display("delay %0d accepts %0d %0d delete purge %0d status %02h %02h", delay, list[0].accept_edge, list[1].accept_edge, delete_purge_edge, list[0].cpl_status, list[1].cpl_status);
+      foreach (list[i])
+        if (list[i].cpl_edge >= 0 && list[i].cpl_status != ST_SQ_DELETED)
+          fail($sformatf("pair at the delete, delay %0d: %s ended in the block with %02h, expected 08",
+                         delay, list[i].name(), list[i].cpl_status));
+      drain(500, "pair at the delete");
+    end
+    finish_traffic("delete pair pipe");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":    test_workload();
@@ -2694,6 +2726,7 @@
       "random":      test_random();
       "delete_fetch_wait": test_delete_fetch_wait();
       "split_reset_judge": test_split_reset_judge();
+      "delete_pair_pipe": test_delete_pair_pipe();
       "delete_evict": test_delete_evict();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
