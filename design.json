@@ -77,7 +77,8 @@
       "+test=delete_evict",
       "+test=delete_fetch_wait",
       "+test=split_reset_judge",
-      "+test=delete_pair_pipe"
+      "+test=delete_pair_pipe",
+      "+test=delete_orphan"
     ],
     "timescale": "1ns/1ps"
   },

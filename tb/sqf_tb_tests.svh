@@ -2709,6 +2709,26 @@
     finish_traffic("delete pair pipe");
   endtask
 
+  // First half ended by its SQ's delete, then a lone second half in the SQ
+  // created again
+  task automatic test_delete_orphan();
+    sqf_command first;
+    sqf_command second;
+    start_block();
+    create_sq(30, ring_base(30), 16, 4, 1);
+    first = submit(30, 8'h05, 1, 1, 64'h4000, 7);
+    ring(30);
+    wait_accepted(first, 500, "first half");
+    wait_cycles(20);
+    delete_sq(30);
+    expect_completion(first, ST_SQ_DELETED, "first half");
+    create_sq(30, ring_base(30), 16, 4, 1);
+    second = submit(30, 8'h01, 2, 1, 64'h4000, 7);
+    ring(30);
+    expect_completion(second, ST_MISSING_FUSED, "second half alone in a new SQ");
+    finish_traffic("delete orphan");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":    test_workload();
@@ -2727,6 +2747,7 @@
       "delete_fetch_wait": test_delete_fetch_wait();
       "split_reset_judge": test_split_reset_judge();
       "delete_pair_pipe": test_delete_pair_pipe();
+      "delete_orphan": test_delete_orphan();
       "delete_evict": test_delete_evict();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
