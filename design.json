@@ -72,13 +72,7 @@
       "+test=axi",
       "+test=holder",
       "+test=fence",
-      "+test=delete",
-      "+test=random +seed=7",
-      "+test=delete_evict",
-      "+test=delete_fetch_wait",
-      "+test=split_reset_judge",
-      "+test=delete_pair_pipe",
-      "+test=delete_orphan"
+      "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

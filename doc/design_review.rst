@@ -10,7 +10,9 @@ The faults below were found in the plan before design work (R1 to R12), and a
 second set later from the plan and the requirements alone (S1 to S6). Each was
 stated with a failing case. Rows W1 to W6 were found by comparing the
 documents with the RTL after freeze, and row W7 by reading the interface
-description against the NVM Express Base Specification. The table gives the fix taken into the
+description against the NVM Express Base Specification. Rows W8 to W12 were
+found by a review of the changes since freeze, with its failing cases, before
+the layout that follows them. The table gives the fix taken into the
 specification, or the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -222,3 +224,48 @@ specification, or the reason for none, and the test or run that covers it.
        Aborted due to Missing Fused Command). RTL change after freeze, with
        the failing test as its reason.
      - every testbench run, through the reference model
+   * - W8
+     - A plain SQE of a deleted SQ, still in the host DMA at the delete, is
+       fenced with 0x08 and at its cycle 4 evicts the SQ's waiting first half
+       with 0x0A, before the scan reaches that first half.
+     - medium
+     - An evicted first half that the armed fence matches ends with the
+       purge's status (section 4.3). RTL change after freeze, with the
+       failing test as its reason.
+     - testbench run ``fence`` (``delete_evict``)
+   * - W9
+     - A pair whose second half passed cycle 2 just before a delete's fence
+       armed is judged with the fence armed: the first half ends with 0x08
+       and the second with 0x09, while the interface description said that
+       every command of the SQ ends with 0x08.
+     - low
+     - The documents follow the RTL: the pair rule of every purge applies,
+       and the other half ends with 0x09 (interface description, section
+       3.1).
+     - testbench run ``fence`` (``delete_pair_pipe``, seven offsets)
+   * - W10
+     - The per-SQ fused state outlives a delete and a create, so a lone
+       second half as the first SQE of the created SQ ends with 0x09
+       instead of 0x0A.
+     - low
+     - A create clears the SQ's fused state (section 4.3). RTL change after
+       freeze, with the failing test as its reason.
+     - testbench run ``fence`` (``delete_orphan``)
+   * - W11
+     - A fetch of an SQ that waits on ``dma_fetch_`` when the SQ is deleted
+       is handshaken after the delete. The block counts it in the fence, as
+       section 4.5 requires, but the testbench and the reference model
+       rejected the fetch.
+     - low
+     - The testbench and the reference model accept a fetch whose request
+       was shown before the delete's T0. No RTL change.
+     - testbench run ``fence`` (``delete_fetch_wait``)
+   * - W12
+     - A namespace reset that starts between the acceptance of a pair in two
+       namespaces and its judgement meets the first half at the judgement.
+       The reference model judged the pair at acceptance and rejected the
+       0x07 that the block gives.
+     - low
+     - The reference model lets the fence of a later purge meet a first half
+       until its pair is judged. No RTL change.
+     - testbench run ``fence`` (``split_reset_judge``, eleven offsets)

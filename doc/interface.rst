@@ -262,7 +262,9 @@ values that were present when it was written.
 
 The purge of a delete ends every command of the SQ that is still in the block
 with 0x08, and sends a purge request for every command of the SQ in the back
-end, as an abort does for one command. A first half that waits for its
+end, as an abort does for one command. Pairs follow the rule of every purge,
+so the other half of a pair that the delete meets on one half first ends with
+0x09. A first half that waits for its
 second half therefore ends with 0x08 and returns its tag, staging slot and
 holder entry. The SQEs of the SQ that were fetched before the delete and are
 still in the host DMA end at intake with 0x08 when they arrive, a second half

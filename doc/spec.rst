@@ -376,7 +376,7 @@ after its acceptance.
 ---------------
 
 The intake keeps a fused state of one bit for each SQ, set while the last SQE
-of that SQ past cycle 2 was a first half. A first half waits in its SQ's
+of that SQ past cycle 2 was a first half, and cleared when the SQ is created. A first half waits in its SQ's
 first-half entry. The pair is judged as a unit when its second half reaches
 cycle 4, as listed below.
 
@@ -417,8 +417,11 @@ of its own cycle 2.
 
 A second half with no first half waiting ends with 0x0A, or with 0x07 when it
 matches the fence. A plain SQE or a first half from an SQ whose first half is
-waiting ends the waiting first half with 0x0A and proceeds. When either half ends in the block, the other ends too
-and never reaches the back end.
+waiting ends the waiting first half with 0x0A and proceeds, or with the
+purge's status when the armed fence matches that first half. When either half
+ends in the block, the other ends too and never reaches the back end. In this
+section 0x07 stands for the purge's status, which is 0x08 for the purge of an
+SQ delete (section 4.5).
 
 A pair is committed as a unit when its first half is selected for dispatch.
 Both halves become DISPATCHING in that cycle and are sent back to back. After
@@ -679,6 +682,8 @@ Change                                         Failing run
 =============================================  ====================
 purge lane fix, review row W2                  ``purge``
 status codes 0x09 and 0x0A of fused commands   ``fused``
+purge match registers locked, review row W1    ``fence``
+SQ delete purges its SQ, review row W3         ``delete``
 halves in two namespaces, review row W4        ``fused``, ``abort``
 fence rule of a pair, other half with 0x09     ``abort``
 Copy in the write group of reservations        ``reservation``
@@ -887,6 +892,9 @@ Port                               Dir  Width  Clock         Description
 ``delete_done``                    out  1      ``clk_core``  a delete leaves the SQ state pipeline, starts its
                                                              purge (``u_purge`` ``delete_start``)
 ``delete_sq``                      out  8      ``clk_core``  the deleted SQ
+``create_done``                    out  1      ``clk_core``  a create leaves the SQ state pipeline (``u_intake``
+                                                             ``sq_create``)
+``create_sq``                      out  8      ``clk_core``  the created SQ
 ``sq_status``                      out  32     ``clk_core``  tail [31:16] and head [15:0] from the last read
                                                              command
 ``sq_select``                      in   8      ``clk_cfg``   SQ whose enable bit is shown
@@ -980,6 +988,9 @@ Port                               Dir  Width  Clock         Description
 ``resv_host``                      out  3      ``clk_core``  its host
 ``resv_conflict``                  in   1      ``clk_core``  reservation conflict
 ``fence_armed``                    in   1      ``clk_core``  the purge fence is armed
+``sq_create``                      in   1      ``clk_core``  clears the fused state of a created SQ
+                                                             (``u_ring_walker`` ``create_done``)
+``sq_create_sq``                   in   8      ``clk_core``  that SQ
 ``purge_kind``                     in   2      ``clk_core``  purge kind of the fence (``u_purge`` ``match_kind``)
 ``purge_sq``                       in   8      ``clk_core``  SQ of an abort or a delete (``u_purge``
                                                              ``match_sq``)

@@ -314,6 +314,7 @@ package sqf_model_pkg;
     // SQ state as firmware and the host see it
     bit            sq_enabled [SQS];
     longint        sq_enable_changed [SQS];
+    bit            fetch_before_delete = 0;
     longint unsigned sq_base [SQS];
     int            sq_size [SQS];
     int            sq_weight [SQS];
@@ -449,6 +450,7 @@ package sqf_model_pkg;
       sq_rung_total[sq]     = 0;
       sq_rung_old_total[sq] = 0;
       sq_last_fuse[sq]      = 0;
+      waiting_first[sq]     = null;
       rung_history_edge[sq].delete();
       rung_history_total[sq].delete();
     endfunction
@@ -504,7 +506,7 @@ package sqf_model_pkg;
       int to_end;
       int expect_max;
       int expect_min;
-      if (!sq_enabled[sq] && now - sq_enable_changed[sq] > 40)
+      if (!sq_enabled[sq] && now - sq_enable_changed[sq] > 40 && !fetch_before_delete)
         fail($sformatf("fetch from disabled SQ %0d", sq));
       if (address != sq_base[sq] + 64 * longint'(sq_head[sq]))
         fail($sformatf("fetch address %h for SQ %0d, expected %h (head %0d)", address, sq, sq_base[sq] + 64 * longint'(sq_head[sq]), sq_head[sq]));
@@ -617,8 +619,11 @@ package sqf_model_pkg;
             first.allow_status = M_0A | first.fence_mask;
           else if (!first.scan_hit)
             expect_status(first, ST_MISSING_FUSED);
-          else
-            first.allow_status |= M_0A;
+          else begin
+            // The armed fence gives an evicted first half its own status
+            first.allow_status  |= M_0A;
+            first.intake_status |= first.scan_mask;
+          end
           waiting_first[command.sq] = null;
         end
       end
@@ -917,6 +922,11 @@ package sqf_model_pkg;
       else
         command.scan_hit = 1;
       command.scan_mask = purge.mask();
+      // A first half is compared with the fence again when its pair is
+      // judged, which may still come after the start
+      if (!as_partner && command.fuse == 1 && command.partner != null && command.dispatch_edge < 0
+          && now <= command.partner.decide_edge)
+        command.allow_status |= command.scan_mask;
       if (command.allow_dispatch && command.dispatch_edge < 0)
         command.allow_status |= as_partner ? M_09 : command.scan_mask;
       if (command.allow_dispatch && command.dispatch_edge < 0 && command.allow_status == 0)

@@ -166,6 +166,8 @@ module sqf
   logic [1:0]                   purge_status_kind;
   logic                         delete_done;
   logic [SQ_W-1:0]              delete_sq;
+  logic                         create_done;
+  logic [SQ_W-1:0]              create_sq;
   logic [1:0]                   match_kind;
   logic [SQ_W-1:0]              match_sq;
   logic [2:0]                   cpl_main_code;
@@ -251,6 +253,8 @@ module sqf
     .sq_command_ack            (sq_command_ack),
     .delete_done               (delete_done),
     .delete_sq                 (delete_sq),
+    .create_done               (create_done),
+    .create_sq                 (create_sq),
     .sq_status                 (sq_status),
     .sq_select                 (sq_select),
     .sq_selected_enable        (sq_selected_enable),
@@ -497,6 +501,8 @@ module sqf
     .resv_host                (resv_host),
     .resv_conflict            (resv_conflict),
     .fence_armed              (fence_armed),
+    .sq_create                (create_done),
+    .sq_create_sq             (create_sq),
     .purge_kind               (match_kind),
     .purge_sq                 (match_sq),
     .purge_cid                (purge_cid),

@@ -51,6 +51,8 @@ module sqf_intake
 
   // Purge fence
   input  logic                 fence_armed,
+  input  logic                 sq_create,
+  input  logic [SQ_W-1:0]      sq_create_sq,
   input  logic [1:0]           purge_kind,
   input  logic [SQ_W-1:0]      purge_sq,
   input  logic [15:0]          purge_cid,
@@ -371,8 +373,15 @@ module sqf_intake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_first_q <= '0;
-    end else if (s2_valid_q) begin
-      after_first_q[s2_sq_q] <= fuse == FUSE_FIRST;
+    end else begin
+      if (s2_valid_q) begin
+        after_first_q[s2_sq_q] <= fuse == FUSE_FIRST;
+      end
+
+      // A created SQ starts without a first half, whatever its last SQE was
+      if (sq_create) begin
+        after_first_q[sq_create_sq] <= 1'b0;
+      end
     end
   end
 
@@ -680,9 +689,10 @@ module sqf_intake
     end_b_code  = s4_code_q;
 
     // A waiting first half ends when a plain SQE or a new first half arrives
+    // A first half that the armed fence matches ends with the fence's status
     if (evict_now) begin
       end_a_valid = 1'b1;
-      end_a_code  = END_MISSING_FUSED;
+      end_a_code  = first_fence ? fence_code : END_MISSING_FUSED;
       first_clear = 1'b1;
     end
 

@@ -27,6 +27,8 @@ module sqf_ring_walker
   output logic                sq_command_ack,
   output logic                delete_done,
   output logic [SQ_W-1:0]     delete_sq,
+  output logic                create_done,
+  output logic [SQ_W-1:0]     create_sq,
   output logic [31:0]         sq_status,
   input  logic [SQ_W-1:0]     sq_select,
   output logic                sq_selected_enable,
@@ -357,6 +359,8 @@ module sqf_ring_walker
   // every fetch of that SQ was issued before the purge starts.
   assign delete_done = ~phase & is_delete;
   assign delete_sq   = data_sq;
+  assign create_done = ~phase & is_create;
+  assign create_sq   = data_sq;
 
   // Doorbell
   logic                doorbell_go;

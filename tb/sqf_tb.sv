@@ -237,6 +237,7 @@ module sqf_tb;
   bit          delete_write_armed = 1'b0;
   int          delete_write_sq = 0;
   longint      delete_purge_edge = -1;
+  longint      fetch_request_edge = -1;
   int          range_locks = 16;
 
   // Figures
@@ -481,6 +482,8 @@ module sqf_tb;
 
     // Fetch requests
     fetch_hs = dma_fetch_valid && dma_fetch_ready;
+    if (!prev_fetch_pending)
+      fetch_request_edge = core_edge;
     if (prev_fetch_pending && (!dma_fetch_valid || dma_fetch_addr != prev_fetch_addr ||
                                dma_fetch_count != prev_fetch_count || dma_fetch_sq != prev_fetch_sq))
       fail("dma_fetch_ request changed before its handshake");
@@ -493,7 +496,10 @@ module sqf_tb;
         $display("%0d fetch sq %0d addr %h count %0d", core_edge, dma_fetch_sq, dma_fetch_addr, dma_fetch_count);
       if (record_fetches)
         fetch_edges.push_back(core_edge);
-      if (!host.created[dma_fetch_sq])
+      // A request shown before a delete's T0 may wait on the port past it
+      model.fetch_before_delete = !host.created[dma_fetch_sq] && !model.sq_enabled[dma_fetch_sq]
+                               && fetch_request_edge <= model.sq_enable_changed[dma_fetch_sq] + DELETE_TO_PURGE + 1;
+      if (!host.created[dma_fetch_sq] && !model.fetch_before_delete)
         fail($sformatf("fetch from SQ %0d, which firmware has not created", dma_fetch_sq));
       else begin
         bit second_half;

@@ -1853,6 +1853,7 @@
 
     create_sq(126, ring_base(126), 64, 8, 6);
     replay_fence_release(126);
+    delete_cases();
     finish_traffic("fence");
   endtask
 
@@ -2464,7 +2465,7 @@
     host.hold   = 1'b0;
   endtask
 
-  task automatic test_delete();
+  task automatic delete_cases();
     sqf_command first;
     sqf_command second;
     sqf_command list [$];
@@ -2475,9 +2476,13 @@
     int         resp;
     int         data;
 
-    start_block();
     host.latency_min = 10;
     host.latency_max = 20;
+    delete_fetch_wait();
+    split_reset_judge();
+    delete_pair_pipe();
+    delete_orphan();
+    delete_evict();
     for (int sq = 1; sq <= 8; sq++)
       create_sq(sq, ring_base(sq), 256, 16, sq % 8);
     create_sq(30, ring_base(30), 16, 4, 1);
@@ -2577,7 +2582,7 @@
     end
     foreach (traffic[i])
       expect_dispatch(traffic[i], "pairs on 16 SQs after the deletes");
-    finish_traffic("delete");
+    drain(2000, "delete");
   endtask
 
 
@@ -2586,81 +2591,78 @@
   // ===========================================================================
 
   // Delete of an SQ whose fetch still waits on dma_fetch_
-  task automatic test_delete_fetch_wait();
+  task automatic delete_fetch_wait();
     sqf_command list [$];
-    start_block();
-    create_sq(5, ring_base(5), 64, 4, 1);
+    create_sq(60, ring_base(60), 64, 4, 1);
     fetch_ready_percent = 0;
     for (int i = 0; i < 4; i++)
-      list.push_back(submit(5, 8'h02, 0, 1, 64'h1000 + 64 * i, 0));
-    ring(5);
-    while (!(dut.dma_fetch_valid && dut.dma_fetch_sq == 5))
+      list.push_back(submit(60, 8'h02, 0, 1, 64'h1000 + 64 * i, 0));
+    ring(60);
+    while (!(dma_fetch_valid && dma_fetch_sq == 60))
       wait_cycles(1);
     wait_cycles(4);
-    delete_begin(5);
+    delete_begin(60);
     wait_cycles(100);
     fetch_ready_percent = 100;
-    delete_end(5);
+    delete_end(60);
     foreach (list[i])
       expect_completion(list[i], ST_SQ_DELETED, "delete with a fetch waiting");
-    finish_traffic("delete with a fetch waiting");
+    drain(2000, "delete with a fetch waiting");
   endtask
 
   // First half waiting, plain SQE of its SQ in the host DMA at the delete
   // Tags held in the back end put the first half late in the scan.
-  task automatic test_delete_evict();
+  task automatic delete_evict();
     sqf_command first;
     sqf_command list [$];
     sqf_command filler [$];
-    start_block();
     host.latency_min = 10;
     host.latency_max = 20;
-    create_sq(1, ring_base(1), 256, 16, 1);
-    create_sq(30, ring_base(30), 16, 4, 1);
+    create_sq(65, ring_base(65), 256, 16, 1);
+    create_sq(64, ring_base(64), 16, 4, 1);
     for (int i = 0; i < 120; i++) begin
       sqf_command command;
-      command = host.make(1, 8'h02, 0, 2, 64'h10_0000 + 64 * i, 0);
+      command = host.make(65, 8'h02, 0, 2, 64'h10_0000 + 64 * i, 0);
       command.hold_in_backend = 1'b1;
       host.write(command);
       filler.push_back(command);
     end
-    ring(1);
+    ring(65);
     foreach (filler[i])
       expect_dispatch(filler[i], "filler");
-    first = submit(30, 8'h05, 1, 1, 64'h4000, 7);
-    ring(30);
+    first = submit(64, 8'h05, 1, 1, 64'h4000, 7);
+    ring(64);
     wait_accepted(first, 500, "first half");
     wait_cycles(20);
     if (trace)
       $display("first half tag %0d", first.tag);
-    list.push_back(host.make(30, 8'h02, 0, 1, 64'h5000, 0));
-    hold_in_dma(list, 30, 0);
-    delete_begin(30);
+    list.push_back(host.make(64, 8'h02, 0, 1, 64'h5000, 0));
+    hold_in_dma(list, 64, 0);
+    delete_begin(64);
     wait_cycles(4);
     host.budget = -1;
-    delete_end(30);
+    delete_end(64);
     foreach (filler[i])
       backend.retire_now(filler[i].tag, core_edge + 1 + i);
     expect_completion(list[0], ST_SQ_DELETED, "plain SQE at the delete");
     expect_completion(first, ST_SQ_DELETED, "waiting first half at the delete");
-    finish_traffic("delete evict");
+    drain(2000, "delete evict");
   endtask
 
   // Pair in two namespaces in the pipeline when a reset of the first half's
   // namespace arms, so that the reset meets the first half at the judgement
-  task automatic test_split_reset_judge();
+  task automatic split_reset_judge();
     sqf_command list [$];
     longint     scan_done_edge;
     longint     done_edge;
-    start_block();
     host.latency_min = 10;
     host.latency_max = 20;
-    create_sq(30, ring_base(30), 64, 4, 1);
+    create_sq(61, ring_base(61), 64, 4, 1);
     for (int delay = 4; delay <= 14; delay++) begin
       list.delete();
-      list.push_back(host.make(30, 8'h05, 1, 1, 64'h4000, 7));
-      list.push_back(host.make(30, 8'h01, 2, 2, 64'h4000, 7));
-      hold_in_dma(list, 30, 0);
+      list.push_back(host.make(61, 8'h05, 1, 1, 64'h4000, 7));
+      list.push_back(host.make(61, 8'h01, 2, 2, 64'h4000, 7));
+      hold_in_dma(list, 61, 0);
       fork
         purge_run(PURGE_NS_RESET, 0, 0, 1, scan_done_edge, done_edge);
         begin
@@ -2674,23 +2676,22 @@
       wait_resolved(list[1], 2000, "second half");
       drain(500, "split pair at the judgement");
     end
-    finish_traffic("split reset judge");
+    drain(2000, "split reset judge");
   endtask
 
   // Pair of the SQ in the pipeline when its delete's fence arms
-  task automatic test_delete_pair_pipe();
+  task automatic delete_pair_pipe();
     sqf_command list [$];
-    start_block();
     host.latency_min = 10;
     host.latency_max = 20;
     for (int delay = 10; delay <= 16; delay++) begin
-      create_sq(30, ring_base(30), 64, 4, 1);
+      create_sq(62, ring_base(62), 64, 4, 1);
       list.delete();
-      list.push_back(host.make(30, 8'h05, 1, 1, 64'h4000, 7));
-      list.push_back(host.make(30, 8'h01, 2, 1, 64'h4000, 7));
-      hold_in_dma(list, 30, 0);
+      list.push_back(host.make(62, 8'h05, 1, 1, 64'h4000, 7));
+      list.push_back(host.make(62, 8'h01, 2, 1, 64'h4000, 7));
+      hold_in_dma(list, 62, 0);
       fork
-        delete_sq(30);
+        delete_sq(62);
         begin
           wait_cycles(delay);
           host.budget = 2;
@@ -2700,33 +2701,35 @@
       wait_resolved(list[1], 2000, "second half");
       if (trace)
         $display("delay %0d accepts %0d %0d delete purge %0d status %02h %02h", delay, list[0].accept_edge, list[1].accept_edge, delete_purge_edge, list[0].cpl_status, list[1].cpl_status);
+      // The pair rule gives the half that the delete did not meet 0x09
       foreach (list[i])
-        if (list[i].cpl_edge >= 0 && list[i].cpl_status != ST_SQ_DELETED)
-          fail($sformatf("pair at the delete, delay %0d: %s ended in the block with %02h, expected 08",
+        if (list[i].cpl_edge >= 0 && !(list[i].cpl_status inside {ST_SQ_DELETED, ST_FAILED_FUSED}))
+          fail($sformatf("pair at the delete, delay %0d: %s ended in the block with %02h, expected 08 or 09",
                          delay, list[i].name(), list[i].cpl_status));
+      if (list[0].cpl_edge >= 0 && list[0].cpl_status != ST_SQ_DELETED && list[1].cpl_status != ST_SQ_DELETED)
+        fail($sformatf("pair at the delete, delay %0d: neither half ended with 08", delay));
       drain(500, "pair at the delete");
     end
-    finish_traffic("delete pair pipe");
+    drain(2000, "delete pair pipe");
   endtask
 
   // First half ended by its SQ's delete, then a lone second half in the SQ
   // created again
-  task automatic test_delete_orphan();
+  task automatic delete_orphan();
     sqf_command first;
     sqf_command second;
-    start_block();
-    create_sq(30, ring_base(30), 16, 4, 1);
-    first = submit(30, 8'h05, 1, 1, 64'h4000, 7);
-    ring(30);
+    create_sq(63, ring_base(63), 16, 4, 1);
+    first = submit(63, 8'h05, 1, 1, 64'h4000, 7);
+    ring(63);
     wait_accepted(first, 500, "first half");
     wait_cycles(20);
-    delete_sq(30);
+    delete_sq(63);
     expect_completion(first, ST_SQ_DELETED, "first half");
-    create_sq(30, ring_base(30), 16, 4, 1);
-    second = submit(30, 8'h01, 2, 1, 64'h4000, 7);
-    ring(30);
+    create_sq(63, ring_base(63), 16, 4, 1);
+    second = submit(63, 8'h01, 2, 1, 64'h4000, 7);
+    ring(63);
     expect_completion(second, ST_MISSING_FUSED, "second half alone in a new SQ");
-    finish_traffic("delete orphan");
+    drain(2000, "delete orphan");
   endtask
 
   task automatic run_test();
@@ -2742,13 +2745,7 @@
       "weight1":     test_weight1();
       "holder":      test_holder();
       "fence":       test_fence();
-      "delete":      test_delete();
       "random":      test_random();
-      "delete_fetch_wait": test_delete_fetch_wait();
-      "split_reset_judge": test_split_reset_judge();
-      "delete_pair_pipe": test_delete_pair_pipe();
-      "delete_orphan": test_delete_orphan();
-      "delete_evict": test_delete_evict();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
