@@ -12,7 +12,8 @@ model``, outside CI) translates them with Rumur, compiles the verifier with
 ``gcc -O2 -mcx16``, checks each model within a five-minute budget and then
 turns off each rule that the models found, one at a time, and requires that
 run to fail. The script fails when Rumur or the compiler is missing, when a
-model fails, or when a run exceeds its budget.
+model fails, or when a run exceeds its budget. The failing runs use one
+thread, so that the search is breadth first and stops at the shortest trace.
 
 The message model (``formal/sqf_messages.m``) treats the ring walker, the
 host DMA, the intake, the tag state table, the fused holder, the lock table
@@ -22,7 +23,16 @@ in any order. The back end holds the tags that it has accepted, retires any
 of them at any time, accepts a purge for a tag that it holds and never
 retires that tag afterwards, and ignores a purge for a tag that it no longer
 holds. A message that arrives in a tag state that does not expect it stops
-the check.
+the check. A fetch is charged when the ring walker loads it into its request
+register, and its SQEs enter the host DMA at the ``dma_fetch_`` handshake
+(the specification, section 4.1).
+
+The delete run of the message model (``DELETES`` = 1) adds the SQ delete and
+create of the interface description, section 3.1. SQ 0 is deleted once,
+created again with a new ring and fetched from again, and the other SQ keeps
+running. The model records the ring of every SQE, which the block never
+sees, so that an SQE of the old ring can be told from one of the new ring
+with the same SQ and CID.
 
 The pipeline model (``formal/sqf_pipeline.m``) steps the check pipeline one
 core cycle at a time, from cycle 2 to dispatch in cycle 5, with the lock
@@ -35,30 +45,56 @@ retire or none, and a free choice of which waiting command re-enters first.
 
 The sizes of each model are listed below, next to the design values.
 
-================  ===========  ==============  =============
-Item              Design       Message model   Pipeline model
-================  ===========  ==============  =============
-SQs               256          2               1
-SQEs per ring     (ring size)  2               unbounded
-Tags              512          3               6 in flight
-Staging slots     128          2               (as tags)
-Range locks       16           1               2
-First halves      16           1               (with pair)
-Waiting pairs     4            1               2
-Held entries      16           1               2
-LBA values        2^64         1               2
-Namespaces        32           1               1
-Purges            any          1 per run       none
-================  ===========  ==============  =============
+================  ===========  ==============  ==============  =============
+Item              Design       Message model   Delete run      Pipeline model
+================  ===========  ==============  ==============  =============
+SQs               256          2               2               1
+SQEs per ring     (ring size)  2               2, new ring 1   unbounded
+Tags              512          3               3               6 in flight
+Staging slots     128          2               2               (as tags)
+Range locks       16           1               1               2
+First halves      16           1               1               (with pair)
+Waiting pairs     4            1               1               2
+Held entries      16           1               1               2
+Fetch requests    1            1               1               none
+LBA values        2^64         1               1               2
+Namespaces        32           1               1               1
+Firmware purges   any          1 per run       1 abort         none
+SQ deletes        any          none            1, then create  none
+================  ===========  ==============  ==============  =============
 
-The table below gives the result of each check.
+The table below gives the result of each run of ``make model``. The failing
+runs stop at their first error, which is named in the result column.
 
-==============================  ==========  ========  ======
-Model                           States      Time      Result
-==============================  ==========  ========  ======
-Message model                   5,508,985   172 s     pass
-Pipeline model                  292,675     44 s      pass
-==============================  ==========  ========  ======
+=============================================  ==========  ======  =============================================
+Run                                            States      Time    Result
+=============================================  ==========  ======  =============================================
+Message model                                  6,000,571   213 s   pass
+Message model, delete run                      4,404,529   126 s   pass
+Pipeline model                                 292,675     47 s    pass
+``CREDIT_RULE`` = 0                            294,412     7 s     deadlock
+``CREDIT_TO_DECISION`` = 0                     5,755       0 s     first half always finds a holder entry
+``FENCE_TO_COMPARE`` = 0                       9,492       1 s     fence released before an early SQE passed
+                                                                   its compare
+``DECISION_STALL`` = 0                         1,269,150   33 s    held command finds no held-list entry
+Delete run, ``DELETE_PURGE`` = 0               241         0 s     first half of a deleted SQ left waiting
+Delete run, ``FENCE_COUNTS_REQUEST`` = 0       950         0 s     delete done with an SQE of the SQ still in
+                                                                   flight
+Delete run, ``DELETE_WAITS_DISPATCH`` = 0      16,926      0 s     delete done with a command of the SQ still
+                                                                   in the block
+Delete run, ``DELETE_WAITS_COMPLETION`` = 0    8,343       0 s     delete done with a completion of the SQ
+                                                                   still queued
+Delete run, ``CREATE_CLEARS_FUSED`` = 0        430,891     11 s    fused state of the deleted SQ applied to
+                                                                   the re-created SQ
+``GRANT_BYPASS`` = 0                           3,330       0 s     command passes a valid overlapping lock
+``PAIR_WAKE_STICKY`` = 0                       356,050     89 s    every command drains (liveness)
+``STRONG_EXCLUSION`` = 1                       1,621       0 s     locked pair alone on its range in the back
+                                                                   end
+=============================================  ==========  ======  =============================================
+
+The design runs use four threads and the failing runs one. The whole target
+took 11 minutes. Charging a fetch at its load instead of its handshake raised
+the message model from 5,508,985 states to 6,000,571.
 
 The message model checks the following properties:
 
@@ -73,7 +109,16 @@ The message model checks the following properties:
   never reaches the back end while the other completes in the block.
 * A purge takes only a matching command or the other half of its pair, and
   when the purge reports done no matching command is left staged,
-  dispatching or in the back end.
+  dispatching or in the back end. Status 0x08 (Command Aborted due to SQ
+  Deletion) is given only to commands of the deleted ring.
+* When ``SQ_COMMAND`` stops reading busy after a delete, no SQE of the SQ is
+  in flight or in the block and no completion of the SQ is queued. A first
+  half of the deleted SQ never stays in the holder after that.
+* No SQE of the old ring is decided or completed after the create, no first
+  half of the old ring is judged with an SQE of the new ring, and the fused
+  state of the old ring never decides an SQE of the new ring.
+* Every tag, staging slot, holder entry and reserved tag returns, and none is
+  freed twice.
 
 The pipeline model checks that no command leaves cycle 4 for the ready
 queue while an overlapping lock is valid, which includes a lock granted in
@@ -86,20 +131,26 @@ every held command waits on a lock, and that every command can drain.
 
 Each rule below was needed for the models to pass. Turning it off in
 ``run_models.sh`` fails the model with the counterexample named in the
-table, and each counterexample is kept as a trace for a directed test in
-``tests/cases``.
+table. The counterexamples of the first seven rows are kept as traces for
+directed tests in ``tests/cases``. The SQ delete rows have no trace file
+yet, because the RTL does not implement the delete purge.
 
-==========================  ===========================================  ================================
-Switch                      Failure without the rule                     Trace
-==========================  ===========================================  ================================
-``CREDIT_RULE``             deadlock: a first half cannot be decided     ``model_first_half_credit.txt``
-``CREDIT_TO_DECISION``      first half decided with no holder entry      ``model_credit_release.txt``
-``FENCE_TO_COMPARE``        aborted SQE passes a released fence          ``model_fence_release.txt``
-``DECISION_STALL``          held command with no held-list entry         ``model_held_overflow.txt``
-``GRANT_BYPASS``            write passes a lock granted a cycle earlier  ``model_grant_bypass.txt``
-``PAIR_WAKE_STICKY``        waiting pair never re-enters                 ``model_pair_wakeup.txt``
-``STRONG_EXCLUSION``        write and locked pair in the back end        ``model_prior_overlap.txt``
-==========================  ===========================================  ================================
+===========================  ===========================================  ================================
+Switch                       Failure without the rule                     Trace
+===========================  ===========================================  ================================
+``CREDIT_RULE``              deadlock: a first half cannot be decided     ``model_first_half_credit.txt``
+``CREDIT_TO_DECISION``       first half decided with no holder entry      ``model_credit_release.txt``
+``FENCE_TO_COMPARE``         aborted SQE passes a released fence          ``model_fence_release.txt``
+``DECISION_STALL``           held command with no held-list entry         ``model_held_overflow.txt``
+``GRANT_BYPASS``             write passes a lock granted a cycle earlier  ``model_grant_bypass.txt``
+``PAIR_WAKE_STICKY``         waiting pair never re-enters                 ``model_pair_wakeup.txt``
+``STRONG_EXCLUSION``         write and locked pair in the back end        ``model_prior_overlap.txt``
+``DELETE_PURGE``             first half of a deleted SQ kept (W3)         none
+``FENCE_COUNTS_REQUEST``     delete done before a requested SQE arrives   none
+``DELETE_WAITS_DISPATCH``    delete done with a command dispatching       none
+``DELETE_WAITS_COMPLETION``  delete done with a completion queued         none
+``CREATE_CLEARS_FUSED``      new ring's first second half ends with 0x09  none
+===========================  ===========================================  ================================
 
 3.1 Holder credit
 -----------------
@@ -162,6 +213,60 @@ the write and the pair can then be in the back end together. This is the
 intended outcome. The back end must order commands that overlap on one
 range, as it does for plain commands.
 
+3.7 SQ delete
+-------------
+
+A delete clears the SQ's enable bit, and in the same cycle the ring walker
+starts a purge of kind 3 for the SQ. The purge runs as an abort does, but it
+matches every command of the SQ, the fence and the scan end matching SQEs
+and STAGED commands with 0x08, and DISPATCHING commands and commands in the
+back end are left alone. A waiting first half is STAGED, so the scan ends it
+and its tag, slot and holder entry return. ``SQ_COMMAND`` reads busy until
+the purge is done, and a create of the SQ waits for that.
+
+Without the purge (``DELETE_PURGE`` = 0) the delete only clears the enable
+bit, which is row W3 of the design review. The shortest trace has five
+steps: a one-SQE fetch of SQ 0 is loaded and handshaken, the SQE arrives as
+a first half and waits in the holder, and SQ 0 is deleted. The first half
+then keeps its resources, and firmware cannot abort it because it never sees
+its CID. A search of the same run with four threads can stop instead at a
+second fault of the old behaviour, in which an SQE that is in the intake at
+the delete is decided after an immediate create, as a command of the new SQ.
+
+The fence count of a delete must include the fetch that still waits on
+``dma_fetch_`` at the start, because the walker loaded it before the enable
+bit fell. Without it (``FENCE_COUNTS_REQUEST`` = 0) a one-SQE fetch of SQ 0 is
+loaded, SQ 0 is deleted, the scan finds nothing and the purge is done before
+the SQE has been requested from the host. An abort does not count that
+fetch, because its SQEs are treated as submitted after the abort.
+
+The delete rule as first stated fails three checks, and the delete run
+passes only with the three changes below, which the specification does not
+yet contain.
+
+* The delete purge is done only when no tag of the SQ is DISPATCHING or
+  DISPATCH_PURGE (``DELETE_WAITS_DISPATCH``). In the trace a plain SQE of
+  SQ 0 is fetched, decided and selected for dispatch, SQ 0 is deleted, the
+  scan leaves the DISPATCHING tag alone and the purge is done while the
+  command waits for ``be_cmd_ready``. Busy then falls while the command has
+  neither ended nor reached the back end, so firmware cannot abort it there.
+  After the scan no other tag of the SQ can become DISPATCHING, so the wait
+  ends with the handshakes of the commands already selected.
+* The delete purge is done only when no tag of the SQ is ENDED
+  (``DELETE_WAITS_COMPLETION``). In the trace a plain SQE of SQ 0 waits in
+  the ready queue, SQ 0 is deleted, the scan ends it with 0x08 and the purge
+  is done before ``cpl_ready`` takes the completion. The completion then
+  leaves the block after busy has fallen, and after a create it carries the
+  SQ and possibly the CID of a command of the new SQ. Firmware cannot see
+  the completion queue, so it cannot hold the completion of the delete
+  back until that completion has left.
+* A create clears the SQ's fused state (``CREATE_CLEARS_FUSED``). In the
+  trace a first half of SQ 0 waits, SQ 0 is deleted, the scan ends the first
+  half with 0x08, the purge is done and SQ 0 is created again. The first SQE
+  of the new ring is a second half, which finds the fused state of the old
+  ring set and ends with 0x09 instead of 0x0A. No SQE of the SQ is in the
+  intake at the create, so clearing the state then is safe.
+
 4. Decisions in the Models
 ==========================
 
@@ -182,6 +287,20 @@ stated in the models:
   fused state. The half taken by a namespace reset that is scanned first
   completes with 0x07 and its partner with 0x09.
 * The scan reads the tags in any order, which covers the in-order scan.
+* A delete is refused while a purge is busy or pending, and a write to
+  ``PURGE_CONTROL`` while a delete is in progress, so one fence count and one
+  scan serve every purge. A delete that started during an abort would need a
+  second fence count, because the two purges match different commands and
+  end them with different codes. The delete run checks a delete that follows
+  an abort of CID 0 of the SQ, which can leave DISPATCH_PURGE, PURGE_PENDING
+  and ENDED tags of the abort at the delete.
+* The fence count of a delete holds the SQEs of every fetch handshaken by the
+  start and of the fetch waiting on ``dma_fetch_``, whatever their SQ.
+  Counting the fetches of other SQs only delays done.
+* The enable bit falls and the purge starts in one step, so no fetch of the
+  SQ is loaded between them. The holder entry of the SQ is released through
+  the ordinary credit rule, once no SQE of the SQ is in flight and no first
+  half of it waits.
 
 5. Limits
 =========
@@ -199,6 +318,23 @@ The pipeline model has one namespace and no purge or reservation
 conflicts, and a pair enters cycle 2 as its second half with the first half
 already waiting. Dispatch cycles 6 and 7 are folded into cycle 5, and the
 back end takes one command per cycle without back pressure.
+
+The delete run is cut to stay within the time budget. Only SQ 0 is
+deleted, once, and its new ring holds one SQE, so a pair in the re-created
+SQ is checked only by the message model without a delete. The only firmware
+purge of the run is an abort of SQ 0, CID 0, before the delete. A namespace
+reset, an abort of another command and an abort after the delete or the
+create are therefore not checked together with a delete, and the refusals
+between the delete and ``PURGE_CONTROL`` are guards that the model obeys,
+not checks. A rewrite of ``SQ_SELECT`` while the delete is busy is left out,
+and the delete purge always compares against the deleted SQ. The purge must
+therefore keep its own copy of that SQ, unlike an abort, which reads
+``PURGE_SQ_CID`` in every cycle. With every
+firmware purge at any time the search found no error in 69 million states,
+but its liveness check ran far past the budget and was stopped. Without the
+liveness check, a namespace reset at any time gave 30.5 million states, any
+firmware purge before the delete 25.5 million and a new ring of two SQEs
+14.8 million.
 
 Both liveness checks require that the block can drain from every state,
 not that every command is eventually served under fair scheduling. A held

@@ -9,17 +9,30 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
 out=${MODEL_BUILD:-$root/build/model}
 budget=${MODEL_BUDGET:-300}
-threads=4
+
+# Each design run is a model and its overrides.
+runs=(
+  "sqf_messages"
+  "sqf_messages DELETES=1"
+  "sqf_pipeline"
+)
 
 # Each rule switch is turned off once, and that run must fail with its error.
+# The failing runs use one thread, so that the search is breadth first and
+# always stops at the shortest trace.
 variants=(
-  "sqf_messages CREDIT_RULE=0        deadlock"
-  "sqf_messages CREDIT_TO_DECISION=0 first half always finds a holder entry"
-  "sqf_messages FENCE_TO_COMPARE=0   fence released before an early SQE"
-  "sqf_messages DECISION_STALL=0     held command finds no held-list entry"
-  "sqf_pipeline GRANT_BYPASS=0       command passes a valid overlapping lock"
-  "sqf_pipeline PAIR_WAKE_STICKY=0   every command drains"
-  "sqf_pipeline STRONG_EXCLUSION=1   locked pair alone on its range"
+  "sqf_messages CREDIT_RULE=0                       deadlock"
+  "sqf_messages CREDIT_TO_DECISION=0                first half always finds a holder entry"
+  "sqf_messages FENCE_TO_COMPARE=0                  fence released before an early SQE"
+  "sqf_messages DECISION_STALL=0                    held command finds no held-list entry"
+  "sqf_messages DELETES=1,DELETE_PURGE=0            first half of a deleted SQ left waiting"
+  "sqf_messages DELETES=1,FENCE_COUNTS_REQUEST=0    delete done with an SQE of the SQ still in flight"
+  "sqf_messages DELETES=1,DELETE_WAITS_DISPATCH=0   delete done with a command of the SQ still in the block"
+  "sqf_messages DELETES=1,DELETE_WAITS_COMPLETION=0 delete done with a completion of the SQ still queued"
+  "sqf_messages DELETES=1,CREATE_CLEARS_FUSED=0     fused state of the deleted SQ applied to the re-created SQ"
+  "sqf_pipeline GRANT_BYPASS=0                      command passes a valid overlapping lock"
+  "sqf_pipeline PAIR_WAKE_STICKY=0                  every command drains"
+  "sqf_pipeline STRONG_EXCLUSION=1                  locked pair alone on its range"
 )
 
 # ---------------------------------------------------------------------
@@ -40,8 +53,8 @@ mkdir -p "$out" || exit 2
 
 last_log=
 check() {
-  local model=$1 name=$2
-  shift 2
+  local model=$1 name=$2 threads=$3
+  shift 3
   local source=$out/$name.m
   cp "$here/$model.m" "$source" || return 2
   local setting key value
@@ -71,7 +84,7 @@ check() {
   status=$?
   local states
   states=$(grep -Eo '^[[:space:]]*[0-9]+ states' "$last_log" | tail -1 | awk '{print $1}')
-  printf '%-40s %10s states %5ss  ' "$name" "${states:-?}" "$((SECONDS - start))"
+  printf '%-48s %10s states %5ss  ' "$name" "${states:-?}" "$((SECONDS - start))"
   if [ "$status" -eq 124 ]; then
     echo "time budget of ${budget}s exceeded"
     return 3
@@ -106,7 +119,7 @@ if [ -n "$model" ] || [ ${#overrides[@]} -gt 0 ]; then
   fi
   name=$model
   for setting in "${overrides[@]}"; do name=${name}_${setting%%=*}_${setting#*=}; done
-  check "$model" "$name" "${overrides[@]}"
+  check "$model" "$name" 4 "${overrides[@]}"
   exit $?
 fi
 
@@ -115,8 +128,12 @@ fi
 # ---------------------------------------------------------------------
 
 failed=0
-for model in sqf_messages sqf_pipeline; do
-  check "$model" "$model" || failed=1
+for line in "${runs[@]}"; do
+  read -r -a words <<<"$line"
+  model=${words[0]}
+  name=$model
+  for setting in "${words[@]:1}"; do name=${name}_${setting%%=*}_${setting#*=}; done
+  check "$model" "$name" 4 "${words[@]:1}" || failed=1
 done
 
 # ---------------------------------------------------------------------
@@ -124,9 +141,11 @@ done
 # ---------------------------------------------------------------------
 
 for line in "${variants[@]}"; do
-  read -r model setting expected <<<"$line"
-  name=${model}_${setting%%=*}_${setting#*=}
-  check "$model" "$name" "$setting"
+  read -r model settings expected <<<"$line"
+  IFS=, read -r -a list <<<"$settings"
+  name=$model
+  for setting in "${list[@]}"; do name=${name}_${setting%%=*}_${setting#*=}; done
+  check "$model" "$name" 1 "${list[@]}"
   status=$?
   if [ "$status" -ne 1 ]; then
     echo "  expected the error \"$expected\"" >&2

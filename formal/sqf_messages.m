@@ -1,10 +1,11 @@
 -- =====================================================================
--- sqf_messages.m   Tag, fused pair and purge message protocol
+-- sqf_messages.m   Tag, fused pair, purge and SQ delete protocol
 -- =====================================================================
 
 const
   SQS           : 2;
   SQES_PER_SQ   : 2;
+  NEW_SQES      : 1;
   TAGS          : 3;
   SLOTS         : 2;
   FIRST_HALVES  : 1;
@@ -12,15 +13,29 @@ const
   HELD_ENTRIES  : 1;
   FETCH_MAX     : 2;
 
+  -- The SQs are symmetric, so only SQ 0 is deleted and created again. Its
+  -- second ring is ring SQS and holds NEW_SQES entries. A run with the
+  -- delete allows no firmware purge but an abort of SQ 0, CID 0 before
+  -- it, to stay within the time budget.
+  DELETES       : 0;
+  DELETED_SQ    : 0;
+
   -- Rule switches, all 1 in the design. The run script clears one at a
-  -- time to show the failure that the rule prevents.
-  CREDIT_RULE        : 1;
-  CREDIT_TO_DECISION : 1;
-  FENCE_TO_COMPARE   : 1;
-  DECISION_STALL     : 1;
+  -- time to show the failure that the rule prevents. The last three are
+  -- changes to the delete rule that the model needed to pass.
+  CREDIT_RULE             : 1;
+  CREDIT_TO_DECISION      : 1;
+  FENCE_TO_COMPARE        : 1;
+  DECISION_STALL          : 1;
+  DELETE_PURGE            : 1;
+  FENCE_COUNTS_REQUEST    : 1;
+  DELETE_WAITS_DISPATCH   : 1;
+  DELETE_WAITS_COMPLETION : 1;
+  CREATE_CLEARS_FUSED     : 1;
 
 type
   sq_t    : 0..SQS-1;
+  ring_t  : 0..SQS;
   cid_t   : 0..SQES_PER_SQ-1;
   tag_t   : scalarset(TAGS);
   fh_t    : 0..FIRST_HALVES-1;
@@ -29,8 +44,10 @@ type
   count_t : 0..TAGS;
 
   kind_t   : enum { PLAIN, FIRST, SECOND };
-  status_t : enum { ST_CONFLICT, ST_FAILED_FUSED, ST_MISSING_FUSED, ST_ABORTED };
+  status_t : enum { ST_CONFLICT, ST_FAILED_FUSED, ST_MISSING_FUSED, ST_ABORTED,
+                    ST_SQ_DELETED };
   fate_t   : enum { WAITING_FETCH, IN_FLIGHT, IN_BLOCK, SENT, COMPLETED };
+  delete_t : enum { D_NONE, D_BUSY, D_DONE, D_CREATED };
 
   tag_state_t : enum {
     T_FREE, T_STAGED, T_DISPATCHING, T_DISPATCH_PURGE,
@@ -45,22 +62,31 @@ type
     status   : status_t;
   end;
 
+  -- The ring is the model's own record. The block sees only its SQ.
   context_t : record
     state : tag_state_t;
-    sq    : sq_t;
+    ring  : ring_t;
     cid   : cid_t;
     slot  : boolean;
   end;
 
+  request_t : record
+    valid : boolean;
+    ring  : ring_t;
+    first : cid_t;
+    count : 1..FETCH_MAX;
+    early : boolean;
+  end;
+
   fetch_t : record
-    sq    : sq_t;
+    ring  : ring_t;
     cid   : cid_t;
     early : boolean;
   end;
 
   intake_t : record
     valid    : boolean;
-    sq       : sq_t;
+    ring     : ring_t;
     cid      : cid_t;
     tag      : tag_t;
     kind     : kind_t;
@@ -94,11 +120,13 @@ type
     tag   : tag_t;
   end;
 
+  -- One purge engine. The firmware purge keeps its target after it ends,
+  -- and the delete purge always names DELETED_SQ.
   purge_t : record
-    used     : boolean;
+    used     : boolean;   -- firmware purge started
     armed    : boolean;
     scanning : boolean;
-    finished : boolean;
+    delete   : boolean;   -- running purge is an SQ delete
     by_sq    : boolean;   -- abort by SQ and CID, else namespace reset
     sq       : sq_t;
     cid      : cid_t;
@@ -112,17 +140,19 @@ type
 
   expect_t : record
     valid : boolean;
-    sq    : sq_t;
+    ring  : ring_t;
     cid   : cid_t;
   end;
 
 var
-  sqe        : array [sq_t] of array [cid_t] of sqe_t;
-  fetched    : array [sq_t] of 0..SQES_PER_SQ;
+  sqe        : array [ring_t] of array [cid_t] of sqe_t;
+  fetched    : array [ring_t] of 0..SQES_PER_SQ;
   in_flight  : array [sq_t] of count_t;
   drop_next  : array [sq_t] of boolean;
   reserved   : count_t;
+  delete     : delete_t;
 
+  request    : request_t;
   dma        : array [0..TAGS-1] of fetch_t;
   dma_count  : count_t;
   intake     : intake_t;
@@ -141,6 +171,44 @@ var
   purge_port : offer_t;
   purge      : purge_t;
   expect     : expect_t;
+
+-- =====================================================================
+-- Rings and SQs
+-- =====================================================================
+
+function sq_of(r : ring_t) : sq_t;
+begin
+  if r = SQS then return DELETED_SQ; endif;
+  return r;
+end;
+
+function ring_size(r : ring_t) : 0..SQES_PER_SQ;
+begin
+  if r = SQS then return NEW_SQES; endif;
+  return SQES_PER_SQ;
+end;
+
+function current_ring(s : sq_t) : ring_t;
+begin
+  if s = DELETED_SQ & delete = D_CREATED then return SQS; endif;
+  return s;
+end;
+
+function enabled(s : sq_t) : boolean;
+begin
+  return s != DELETED_SQ | delete = D_NONE | delete = D_CREATED;
+end;
+
+-- ring of the SQ before its delete
+function old_ring(r : ring_t) : boolean;
+begin
+  return r = DELETED_SQ & delete != D_NONE;
+end;
+
+function old_fate_is(f : fate_t) : boolean;
+begin
+  return exists c : cid_t do sqe[DELETED_SQ][c].fate = f end;
+end;
 
 -- =====================================================================
 -- Queries
@@ -186,7 +254,7 @@ end;
 function owns_entry(s : sq_t) : boolean;
 begin
   return in_flight[s] > 0
-       | (CREDIT_TO_DECISION = 1 & intake.valid & intake.sq = s)
+       | (CREDIT_TO_DECISION = 1 & intake.valid & sq_of(intake.ring) = s)
        | has_first_half(s);
 end;
 
@@ -222,49 +290,74 @@ begin
   return lock.valid & lock.second = t & !lock.second_done;
 end;
 
-function matches(s : sq_t; c : cid_t) : boolean;
+function firmware_matches(s : sq_t; c : cid_t) : boolean;
 begin
   return !purge.by_sq | (purge.sq = s & purge.cid = c);
 end;
 
-function sqe_kind_is(s : sq_t; c : 0..SQES_PER_SQ; k : kind_t) : boolean;
+function matches(s : sq_t; c : cid_t) : boolean;
 begin
-  return c < SQES_PER_SQ & !isundefined(sqe[s][c].kind) & sqe[s][c].kind = k;
+  if purge.delete then return s = DELETED_SQ; endif;
+  return firmware_matches(s, c);
+end;
+
+function fence_status() : status_t;
+begin
+  if purge.delete then return ST_SQ_DELETED; endif;
+  return ST_ABORTED;
+end;
+
+function sqe_kind_is(r : ring_t; c : 0..SQES_PER_SQ; k : kind_t) : boolean;
+begin
+  return c < ring_size(r) & !isundefined(sqe[r][c].kind) & sqe[r][c].kind = k;
 end;
 
 -- Ground truth of the rings: a first half directly followed by a second
--- half in the same SQ is a pair.
-function paired_with_next(s : sq_t; c : cid_t) : boolean;
+-- half in the same ring is a pair.
+function paired_with_next(r : ring_t; c : cid_t) : boolean;
 begin
-  return sqe_kind_is(s, c, FIRST) & sqe_kind_is(s, c + 1, SECOND);
+  return sqe_kind_is(r, c, FIRST) & sqe_kind_is(r, c + 1, SECOND);
 end;
 
-function paired_with_previous(s : sq_t; c : cid_t) : boolean;
+function paired_with_previous(r : ring_t; c : cid_t) : boolean;
 begin
-  return c > 0 & sqe_kind_is(s, c, SECOND) & sqe_kind_is(s, c - 1, FIRST);
+  return c > 0 & sqe_kind_is(r, c, SECOND) & sqe_kind_is(r, c - 1, FIRST);
 end;
 
-function purge_may_take(s : sq_t; c : cid_t) : boolean;
+function firmware_may_take(r : ring_t; c : cid_t) : boolean;
+var s : sq_t;
 begin
-  return matches(s, c)
-       | (paired_with_next(s, c) & matches(s, c + 1))
-       | (paired_with_previous(s, c) & matches(s, c - 1));
+  s := sq_of(r);
+  return firmware_matches(s, c)
+       | (paired_with_next(r, c) & firmware_matches(s, c + 1))
+       | (paired_with_previous(r, c) & firmware_matches(s, c - 1));
 end;
 
 function first_half_blocked() : boolean;
 begin
   return intake.valid & intake.kind = FIRST
-       & !(purge.armed & matches(intake.sq, intake.cid))
-       & !has_first_half(intake.sq)
+       & !(purge.armed & matches(sq_of(intake.ring), intake.cid))
+       & !has_first_half(sq_of(intake.ring))
        & waiting_first_halves() = FIRST_HALVES;
+end;
+
+-- The old ring keeps the SQEs that were not fetched before the delete,
+-- and the new ring exists only after the create.
+function ring_drained(r : ring_t) : boolean;
+begin
+  return forall c : cid_t do
+           c >= ring_size(r)
+           | sqe[r][c].fate = SENT | sqe[r][c].fate = COMPLETED
+           | (sqe[r][c].fate = WAITING_FETCH
+              & (old_ring(r) | (r = SQS & delete != D_CREATED)))
+         end;
 end;
 
 function drained() : boolean;
 begin
-  return (forall s : sq_t do fetched[s] = SQES_PER_SQ end)
-       & (forall s : sq_t do forall c : cid_t do
-            sqe[s][c].fate = SENT | sqe[s][c].fate = COMPLETED end end)
+  return (forall r : ring_t do ring_drained(r) end)
        & (forall t : tag_t do context[t].state = T_FREE & !backend[t] end)
+       & !request.valid & reserved = 0 & owners() = 0
        & !purge.armed;
 end;
 
@@ -272,27 +365,27 @@ end;
 -- Host side bookkeeping
 -- =====================================================================
 
-procedure check_partner(s : sq_t; c : cid_t);
+procedure check_partner(r : ring_t; c : cid_t);
 begin
-  if paired_with_next(s, c) then
-    assert sqe[s][c].fate = sqe[s][c + 1].fate
-         | sqe[s][c + 1].fate = IN_FLIGHT
-         | sqe[s][c + 1].fate = IN_BLOCK
-         | sqe[s][c + 1].fate = WAITING_FETCH
+  if paired_with_next(r, c) then
+    assert sqe[r][c].fate = sqe[r][c + 1].fate
+         | sqe[r][c + 1].fate = IN_FLIGHT
+         | sqe[r][c + 1].fate = IN_BLOCK
+         | sqe[r][c + 1].fate = WAITING_FETCH
       "one half of a pair sent, the other completed";
   endif;
-  if paired_with_previous(s, c) then
-    assert sqe[s][c].fate = sqe[s][c - 1].fate
-         | sqe[s][c - 1].fate = IN_BLOCK
+  if paired_with_previous(r, c) then
+    assert sqe[r][c].fate = sqe[r][c - 1].fate
+         | sqe[r][c - 1].fate = IN_BLOCK
       "one half of a pair sent, the other completed";
   endif;
 end;
 
-procedure mark_sent(s : sq_t; c : cid_t);
+procedure mark_sent(r : ring_t; c : cid_t);
 begin
-  assert sqe[s][c].fate = IN_BLOCK "command sent twice or sent after completion";
-  sqe[s][c].fate := SENT;
-  check_partner(s, c);
+  assert sqe[r][c].fate = IN_BLOCK "command sent twice or sent after completion";
+  sqe[r][c].fate := SENT;
+  check_partner(r, c);
 end;
 
 -- =====================================================================
@@ -314,24 +407,25 @@ end;
 
 procedure free_tag(t : tag_t);
 begin
+  assert context[t].state != T_FREE "tag freed twice";
   context[t].state := T_FREE;
-  undefine context[t].sq;
+  undefine context[t].ring;
   undefine context[t].cid;
 end;
 
 procedure end_in_block(t : tag_t; status : status_t);
-var s : sq_t; c : cid_t;
+var r : ring_t; c : cid_t;
 begin
-  s := context[t].sq;
+  r := context[t].ring;
   c := context[t].cid;
   assert context[t].state = T_STAGED "command ended in the block twice";
-  assert sqe[s][c].fate = IN_BLOCK "command completed twice or after it was sent";
+  assert sqe[r][c].fate = IN_BLOCK "command completed twice or after it was sent";
   release_lock_half(t);
   context[t].state := T_ENDED;
   context[t].slot := false;
-  sqe[s][c].fate := COMPLETED;
-  sqe[s][c].status := status;
-  check_partner(s, c);
+  sqe[r][c].fate := COMPLETED;
+  sqe[r][c].status := status;
+  check_partner(r, c);
 end;
 
 procedure remove_ready(t : tag_t);
@@ -427,15 +521,16 @@ begin
 end;
 
 procedure drop_staged(t : tag_t);
-var s : sq_t; p : tag_t; done : boolean;
+var s : sq_t; p : tag_t; done : boolean; status : status_t;
 begin
-  s := context[t].sq;
+  s := sq_of(context[t].ring);
+  status := fence_status();
   done := false;
 
   -- first half waiting for its second half
   for e : fh_t do
     if !done & holder[e].valid & holder[e].tag = t then
-      end_in_block(t, ST_ABORTED);
+      end_in_block(t, status);
       holder[e].valid := false;
       undefine holder[e].sq;
       undefine holder[e].tag;
@@ -449,7 +544,7 @@ begin
   for w : wp_t do
     if !done & waiting[w].valid & (waiting[w].first = t | waiting[w].second = t) then
       if waiting[w].first = t then p := waiting[w].second; else p := waiting[w].first; endif;
-      end_in_block(t, ST_ABORTED);
+      end_in_block(t, status);
       end_in_block(p, ST_FAILED_FUSED);
       waiting[w].valid := false;
       undefine waiting[w].first;
@@ -461,7 +556,7 @@ begin
   -- plain command on the held list
   for h : held_t do
     if !done & held[h].valid & held[h].tag = t then
-      end_in_block(t, ST_ABORTED);
+      end_in_block(t, status);
       held[h].valid := false;
       undefine held[h].tag;
       done := true;
@@ -474,11 +569,11 @@ begin
       if is_first(t) then p := lock.second; else p := lock.first; endif;
       remove_ready(t);
       remove_ready(p);
-      end_in_block(t, ST_ABORTED);
+      end_in_block(t, status);
       end_in_block(p, ST_FAILED_FUSED);
     else
       remove_ready(t);
-      end_in_block(t, ST_ABORTED);
+      end_in_block(t, status);
     endif;
   endif;
 end;
@@ -489,17 +584,22 @@ end;
 
 startstate "reset"
 begin
-  for s : sq_t do
+  for r : ring_t do
     for c : cid_t do
-      undefine sqe[s][c];
-      sqe[s][c].fate := WAITING_FETCH;
+      undefine sqe[r][c];
+      sqe[r][c].fate := WAITING_FETCH;
     end;
-    fetched[s] := 0;
+    fetched[r] := 0;
+  end;
+  for s : sq_t do
     in_flight[s] := 0;
     drop_next[s] := false;
   end;
   reserved := 0;
+  delete := D_NONE;
 
+  undefine request;
+  request.valid := false;
   undefine dma;
   dma_count := 0;
   undefine intake;
@@ -530,7 +630,7 @@ begin
   purge.used := false;
   purge.armed := false;
   purge.scanning := false;
-  purge.finished := false;
+  purge.delete := false;
   undefine expect;
   expect.valid := false;
 end;
@@ -539,27 +639,50 @@ end;
 -- Ring walker and host DMA
 -- =====================================================================
 
+-- A fetch is charged when it is loaded into the request register, and
+-- its SQEs enter the host DMA at the handshake on dma_fetch_.
 ruleset s : sq_t; n : 1..FETCH_MAX do
-  rule "fetch"
-    fetched[s] + n <= SQES_PER_SQ
+  rule "fetch loaded"
+    !request.valid
+    & enabled(s)
+    & fetched[current_ring(s)] + n <= ring_size(current_ring(s))
     & (CREDIT_RULE = 0 | owns_entry(s) | owners() < FIRST_HALVES)
     & ( (n = 1 & has_first_half(s) & in_flight[s] = 0 & free_tags() >= reserved + 1)
       | free_tags() >= reserved + waiting_first_halves() + n )
   ==>
+  var r : ring_t;
   begin
+    r := current_ring(s);
+    request.valid := true;
+    request.ring := r;
+    request.first := fetched[r];
+    request.count := n;
+    request.early := false;
     for i : 1..FETCH_MAX do
       if i <= n then
-        dma[dma_count].sq := s;
-        dma[dma_count].cid := fetched[s];
-        dma[dma_count].early := false;
-        sqe[s][fetched[s]].fate := IN_FLIGHT;
-        dma_count := dma_count + 1;
-        fetched[s] := fetched[s] + 1;
+        sqe[r][fetched[r]].fate := IN_FLIGHT;
+        fetched[r] := fetched[r] + 1;
       endif;
     end;
     in_flight[s] := in_flight[s] + n;
     reserved := reserved + n;
   end;
+end;
+
+rule "dma_fetch handshake"
+  request.valid
+==>
+begin
+  for i : 0..FETCH_MAX-1 do
+    if i < request.count then
+      dma[dma_count].ring := request.ring;
+      dma[dma_count].cid := request.first + i;
+      dma[dma_count].early := request.early;
+      dma_count := dma_count + 1;
+    endif;
+  end;
+  undefine request;
+  request.valid := false;
 end;
 
 -- =====================================================================
@@ -575,30 +698,30 @@ ruleset t : tag_t; k : kind_t; conflict : boolean do
     & context[t].state = T_FREE
     & used_slots() < SLOTS
     & (DECISION_STALL = 0 | (free_held() & free_waiting()))
-    & (k != FIRST | dma[0].cid < SQES_PER_SQ - 1)
+    & (k != FIRST | dma[0].cid < ring_size(dma[0].ring) - 1)
   ==>
-  var s : sq_t; c : cid_t;
+  var r : ring_t; c : cid_t;
   begin
-    s := dma[0].sq;
+    r := dma[0].ring;
     c := dma[0].cid;
     assert reserved > 0 "SQE arrives without a reserved tag";
     reserved := reserved - 1;
-    in_flight[s] := in_flight[s] - 1;
+    in_flight[sq_of(r)] := in_flight[sq_of(r)] - 1;
 
     context[t].state := T_STAGED;
     context[t].slot := true;
 
     intake.valid := true;
-    intake.sq := s;
+    intake.ring := r;
     intake.cid := c;
     intake.tag := t;
     intake.kind := k;
     intake.conflict := conflict;
     intake.early := dma[0].early;
 
-    sqe[s][c].kind := k;
-    sqe[s][c].conflict := conflict;
-    sqe[s][c].fate := IN_BLOCK;
+    sqe[r][c].kind := k;
+    sqe[r][c].conflict := conflict;
+    sqe[r][c].fate := IN_BLOCK;
 
     for i : 0..TAGS-2 do
       if i + 1 < dma_count then dma[i] := dma[i + 1]; endif;
@@ -613,13 +736,15 @@ end;
 rule "sqe decided"
   intake.valid & !first_half_blocked()
 ==>
-var s : sq_t; c : cid_t; t : tag_t; fenced : boolean; f : tag_t;
+var r : ring_t; s : sq_t; c : cid_t; t : tag_t; fenced : boolean; f : tag_t;
     f_conflict : boolean; had_first : boolean; placed : boolean;
 begin
-  s := intake.sq;
+  r := intake.ring;
+  s := sq_of(r);
   c := intake.cid;
   t := intake.tag;
-  context[t].sq := s;
+  assert !(old_ring(r) & delete = D_CREATED) "SQE of the deleted SQ decided after the create";
+  context[t].ring := r;
   context[t].cid := c;
   fenced := purge.armed & matches(s, c);
   undefine intake;
@@ -637,26 +762,29 @@ begin
       undefine holder[e].conflict;
     endif;
   end;
+  if had_first then
+    assert context[f].ring = r "first half of the deleted SQ judged with an SQE of the re-created SQ";
+  endif;
 
-  if sqe[s][c].kind != SECOND then
+  if sqe[r][c].kind != SECOND then
     if had_first then end_in_block(f, ST_MISSING_FUSED); endif;
     drop_next[s] := false;
     if fenced then
-      end_in_block(t, ST_ABORTED);
-      if sqe[s][c].kind = FIRST then drop_next[s] := true; endif;
-    elsif sqe[s][c].kind = FIRST then
+      end_in_block(t, fence_status());
+      if sqe[r][c].kind = FIRST then drop_next[s] := true; endif;
+    elsif sqe[r][c].kind = FIRST then
       placed := false;
       for e : fh_t do
         if !placed & !holder[e].valid then
           holder[e].valid := true;
           holder[e].sq := s;
           holder[e].tag := t;
-          holder[e].conflict := sqe[s][c].conflict;
+          holder[e].conflict := sqe[r][c].conflict;
           placed := true;
         endif;
       end;
       assert placed "first half finds no holder entry";
-    elsif sqe[s][c].conflict then
+    elsif sqe[r][c].conflict then
       end_in_block(t, ST_CONFLICT);
     elsif lock.valid then
       hold(t);
@@ -666,11 +794,11 @@ begin
 
   elsif had_first then
     if fenced then
-      end_in_block(t, ST_ABORTED);
+      end_in_block(t, fence_status());
       end_in_block(f, ST_FAILED_FUSED);
-    elsif f_conflict | sqe[s][c].conflict then
+    elsif f_conflict | sqe[r][c].conflict then
       end_in_block(f, f_conflict ? ST_CONFLICT : ST_FAILED_FUSED);
-      end_in_block(t, sqe[s][c].conflict ? ST_CONFLICT : ST_FAILED_FUSED);
+      end_in_block(t, sqe[r][c].conflict ? ST_CONFLICT : ST_FAILED_FUSED);
     elsif lock.valid then
       wait_pair(f, t);
     else
@@ -678,11 +806,13 @@ begin
     endif;
 
   elsif drop_next[s] then
+    -- The first entry of a ring has no first half before it in that ring.
+    assert c > 0 "fused state of the deleted SQ applied to the re-created SQ";
     drop_next[s] := false;
-    end_in_block(t, fenced ? ST_ABORTED : ST_FAILED_FUSED);
+    end_in_block(t, fenced ? fence_status() : ST_FAILED_FUSED);
 
   else
-    end_in_block(t, fenced ? ST_ABORTED : ST_MISSING_FUSED);
+    end_in_block(t, fenced ? fence_status() : ST_MISSING_FUSED);
   endif;
 end;
 
@@ -749,23 +879,23 @@ end;
 rule "be_cmd handshake"
   output_count > 0
 ==>
-var t : tag_t; s : sq_t; c : cid_t;
+var t : tag_t; r : ring_t; c : cid_t;
 begin
   t := output[0];
-  s := context[t].sq;
+  r := context[t].ring;
   c := context[t].cid;
   assert !backend[t] "tag sent while the back end holds it";
 
   if expect.valid then
-    assert expect.sq = s & expect.cid = c "other command between the halves of a pair";
+    assert expect.ring = r & expect.cid = c "other command between the halves of a pair";
     undefine expect;
     expect.valid := false;
-  elsif sqe[s][c].kind = FIRST then
+  elsif sqe[r][c].kind = FIRST then
     expect.valid := true;
-    expect.sq := s;
+    expect.ring := r;
     expect.cid := c + 1;
   else
-    assert sqe[s][c].kind = PLAIN "second half sent without its first half";
+    assert sqe[r][c].kind = PLAIN "second half sent without its first half";
   endif;
 
   if context[t].state = T_DISPATCHING then
@@ -776,7 +906,7 @@ begin
     error "be_cmd for a tag that is not dispatching";
   endif;
   backend[t] := true;
-  mark_sent(s, c);
+  mark_sent(r, c);
 
   if output_count = 2 then
     output[0] := output[1];
@@ -836,6 +966,8 @@ ruleset t : tag_t do
     context[t].state = T_ENDED
   ==>
   begin
+    assert !(old_ring(context[t].ring) & delete = D_CREATED)
+      "completion of the deleted SQ after the create";
     free_tag(t);
   end;
 end;
@@ -844,9 +976,10 @@ end;
 -- Purge
 -- =====================================================================
 
+-- An SQ delete also counts the fetch that waits on dma_fetch_, because
+-- the walker issued it before the enable bit fell.
 procedure start_purge();
 begin
-  purge.used := true;
   purge.armed := true;
   purge.scanning := true;
   for t : tag_t do purge.scanned[t] := false; end;
@@ -854,13 +987,20 @@ begin
     if i < dma_count then dma[i].early := true; endif;
   end;
   if intake.valid then intake.early := true; endif;
+  if purge.delete & FENCE_COUNTS_REQUEST = 1 & request.valid then
+    request.early := true;
+  endif;
 end;
 
+-- A write to PURGE_CONTROL is refused while a purge or a delete is busy.
 ruleset s : sq_t; c : cid_t do
   rule "abort requested"
-    !purge.used
+    !purge.used & !purge.armed
+    & (DELETES = 0 | (s = DELETED_SQ & c = 0 & delete = D_NONE))
   ==>
   begin
+    purge.used := true;
+    purge.delete := false;
     purge.by_sq := true;
     purge.sq := s;
     purge.cid := c;
@@ -869,11 +1009,36 @@ ruleset s : sq_t; c : cid_t do
 end;
 
 rule "namespace reset requested"
-  !purge.used
+  !purge.used & !purge.armed & DELETES = 0
 ==>
 begin
+  purge.used := true;
+  purge.delete := false;
   purge.by_sq := false;
   start_purge();
+end;
+
+-- A delete is refused while a purge is busy. The enable bit falls and the
+-- delete purge starts in the same cycle.
+rule "sq delete"
+  DELETES = 1 & delete = D_NONE & !purge.armed
+==>
+begin
+  if DELETE_PURGE = 1 then
+    delete := D_BUSY;
+    purge.delete := true;
+    start_purge();
+  else
+    delete := D_DONE;
+  endif;
+end;
+
+rule "sq create"
+  delete = D_DONE
+==>
+begin
+  delete := D_CREATED;
+  if CREATE_CLEARS_FUSED = 1 then drop_next[DELETED_SQ] := false; endif;
 end;
 
 ruleset t : tag_t do
@@ -884,19 +1049,23 @@ ruleset t : tag_t do
   begin
     purge.scanned[t] := true;
     if context[t].state != T_FREE & context[t].state != T_ENDED
-       & !isundefined(context[t].sq) then
-      s := context[t].sq;
+       & !isundefined(context[t].ring) then
+      s := sq_of(context[t].ring);
       c := context[t].cid;
       if matches(s, c) then
         switch context[t].state
         case T_STAGED:
           drop_staged(t);
         case T_DISPATCHING:
-          context[t].state := T_DISPATCH_PURGE;
-          purge_partner(t);
+          if !purge.delete then
+            context[t].state := T_DISPATCH_PURGE;
+            purge_partner(t);
+          endif;
         case T_BACKEND:
-          context[t].state := T_PURGE_PENDING;
-          purge_partner(t);
+          if !purge.delete then
+            context[t].state := T_PURGE_PENDING;
+            purge_partner(t);
+          endif;
         else
         endswitch;
       endif;
@@ -908,23 +1077,47 @@ ruleset t : tag_t do
   end;
 end;
 
+function deleted_sq_in_state(a : tag_state_t; b : tag_state_t) : boolean;
+begin
+  return exists t : tag_t do
+           (context[t].state = a | context[t].state = b)
+           & !isundefined(context[t].ring) & sq_of(context[t].ring) = DELETED_SQ
+         end;
+end;
+
+-- The fence falls when the purge is done. A delete purge is also done
+-- only when no command of the SQ is dispatching or has its completion
+-- queued.
 rule "fence released"
   purge.armed & !purge.scanning
   & !(exists i : 0..TAGS-1 do i < dma_count & dma[i].early end)
+  & !(request.valid & request.early)
   & (FENCE_TO_COMPARE = 0 | !(intake.valid & intake.early))
+  & !(purge.delete & DELETE_WAITS_DISPATCH = 1
+      & deleted_sq_in_state(T_DISPATCHING, T_DISPATCH_PURGE))
+  & !(purge.delete & DELETE_WAITS_COMPLETION = 1
+      & deleted_sq_in_state(T_ENDED, T_ENDED))
 ==>
 begin
-  assert !(intake.valid & intake.early & matches(intake.sq, intake.cid))
+  assert !(intake.valid & intake.early & matches(sq_of(intake.ring), intake.cid))
     "fence released before an early SQE passed its compare";
   for t : tag_t do
-    if (context[t].state = T_STAGED | context[t].state = T_DISPATCHING
-        | context[t].state = T_BACKEND)
-       & !isundefined(context[t].sq) then
-      assert !matches(context[t].sq, context[t].cid) "purge finished with a match still live";
+    if (context[t].state = T_STAGED
+        | (!purge.delete & (context[t].state = T_DISPATCHING
+                            | context[t].state = T_BACKEND)))
+       & !isundefined(context[t].ring) then
+      assert !matches(sq_of(context[t].ring), context[t].cid)
+        "purge finished with a match still live";
     endif;
   end;
+  if purge.delete then
+    assert !old_fate_is(IN_FLIGHT) "delete done with an SQE of the SQ still in flight";
+    assert !old_fate_is(IN_BLOCK) "delete done with a command of the SQ still in the block";
+    assert !deleted_sq_in_state(T_ENDED, T_ENDED)
+      "delete done with a completion of the SQ still queued";
+    delete := D_DONE;
+  endif;
   purge.armed := false;
-  purge.finished := true;
 end;
 
 rule "idle"
@@ -969,10 +1162,22 @@ invariant "first half always finds a holder entry"
 
 invariant "purge only takes a match or its partner"
   forall t : tag_t do
-    (context[t].state = T_DISPATCH_PURGE | context[t].state = T_PURGE_PENDING
-     | context[t].state = T_PURGE_OFFERED
-     | (context[t].state = T_ENDED & sqe[context[t].sq][context[t].cid].status = ST_ABORTED))
-    -> (purge.used & purge_may_take(context[t].sq, context[t].cid))
+    ((context[t].state = T_DISPATCH_PURGE | context[t].state = T_PURGE_PENDING
+      | context[t].state = T_PURGE_OFFERED
+      | (context[t].state = T_ENDED
+         & sqe[context[t].ring][context[t].cid].status = ST_ABORTED))
+     -> (purge.used & firmware_may_take(context[t].ring, context[t].cid)))
+    & ((context[t].state = T_ENDED
+        & sqe[context[t].ring][context[t].cid].status = ST_SQ_DELETED)
+       -> old_ring(context[t].ring))
+  end;
+
+-- A first half of the deleted SQ must not outlive the delete, because
+-- firmware never sees its CID and cannot abort it.
+invariant "first half of a deleted SQ left waiting"
+  forall e : fh_t do
+    (holder[e].valid & delete != D_BUSY & old_ring(context[holder[e].tag].ring))
+    -> old_fate_is(IN_FLIGHT)
   end;
 
 liveness "every SQE reaches the back end or completes"
