@@ -69,32 +69,32 @@ runs stop at their first error, which is named in the result column.
 =============================================  ==========  ======  =============================================
 Run                                            States      Time    Result
 =============================================  ==========  ======  =============================================
-Message model                                  6,000,571   213 s   pass
-Message model, delete run                      4,404,529   126 s   pass
-Pipeline model                                 292,675     47 s    pass
-``CREDIT_RULE`` = 0                            294,412     7 s     deadlock
+Message model                                  6,000,571   223 s   pass
+Message model, delete run                      4,404,529   125 s   pass
+Pipeline model                                 292,675     45 s    pass
+``CREDIT_RULE`` = 0                            294,412     8 s     deadlock
 ``CREDIT_TO_DECISION`` = 0                     5,755       0 s     first half always finds a holder entry
-``FENCE_TO_COMPARE`` = 0                       9,492       1 s     fence released before an early SQE passed
+``FENCE_TO_COMPARE`` = 0                       9,492       0 s     fence released before an early SQE passed
                                                                    its compare
-``DECISION_STALL`` = 0                         1,269,150   33 s    held command finds no held-list entry
+``DECISION_STALL`` = 0                         1,269,150   38 s    held command finds no held-list entry
 Delete run, ``DELETE_PURGE`` = 0               241         0 s     first half of a deleted SQ left waiting
 Delete run, ``FENCE_COUNTS_REQUEST`` = 0       950         0 s     delete done with an SQE of the SQ still in
                                                                    flight
 Delete run, ``DELETE_WAITS_DISPATCH`` = 0      16,926      0 s     delete done with a command of the SQ still
                                                                    in the block
-Delete run, ``DELETE_WAITS_COMPLETION`` = 0    8,343       0 s     delete done with a completion of the SQ
+Delete run, ``DELETE_WAITS_COMPLETION`` = 0    8,343       1 s     delete done with a completion of the SQ
                                                                    still queued
-Delete run, ``CREATE_CLEARS_FUSED`` = 0        430,891     11 s    fused state of the deleted SQ applied to
+Delete run, ``CREATE_CLEARS_FUSED`` = 0        430,891     12 s    fused state of the deleted SQ applied to
                                                                    the re-created SQ
 ``GRANT_BYPASS`` = 0                           3,330       0 s     command passes a valid overlapping lock
-``PAIR_WAKE_STICKY`` = 0                       356,050     89 s    every command drains (liveness)
+``PAIR_WAKE_STICKY`` = 0                       356,050     107 s   every command drains (liveness)
 ``STRONG_EXCLUSION`` = 1                       1,621       0 s     locked pair alone on its range in the back
                                                                    end
 =============================================  ==========  ======  =============================================
 
 The design runs use four threads and the failing runs one. The whole target
-took 11 minutes. Charging a fetch at its load instead of its handshake raised
-the message model from 5,508,985 states to 6,000,571.
+took 12 minutes. Splitting a fetch into its load and its ``dma_fetch_``
+handshake raised the message model from 5,508,985 states to 6,000,571.
 
 The message model checks the following properties:
 
