@@ -186,9 +186,11 @@ specification, or the reason for none, and the test or run that covers it.
        and firmware never sees the first half's CID. A delete now starts a
        purge of its SQ, which ends the waiting first half and every SQE of
        the SQ still in the host DMA with 0x08, and ``SQ_COMMAND`` reads busy
-       until it is done (section 4.5). RTL change after freeze, with the
-       failing test as its reason.
-     - testbench run ``delete``; message model
+       until it is done, which waits until no command or completion of the
+       SQ is on its way out (section 4.5). RTL change after freeze, with the
+       failing tests and the message model's counterexamples as its reason.
+     - testbench run ``fence`` (delete sequences, ``delete_drains``); message
+       model, delete run
    * - W4
      - A first half waiting in the holder is checked against a namespace
        reset with the NSID of its second half, not its own.

@@ -268,9 +268,13 @@ so the other half of a pair that the delete meets on one half first ends with
 second half therefore ends with 0x08 and returns its tag, staging slot and
 holder entry. The SQEs of the SQ that were fetched before the delete and are
 still in the host DMA end at intake with 0x08 when they arrive, a second half
-among them. When ``SQ_COMMAND`` stops reading busy after a delete, no SQE of
-the SQ is left in the host DMA or in the block outside the back end, and the
-SQ may be created again.
+among them. The delete stays busy until every command of the SQ that was on
+its way to ``be_cmd_`` has been handshaken and every completion of the SQ has
+left ``cpl_``, so a back end that holds ``be_cmd_ready`` low, or a host side
+that holds ``cpl_ready`` low, also holds the delete. When ``SQ_COMMAND`` stops
+reading busy after a delete, no SQE or completion of the SQ is left in the
+host DMA or in the block outside the back end, and the SQ may be created
+again.
 
 3.2 Purge
 ---------

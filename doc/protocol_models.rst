@@ -132,8 +132,8 @@ every held command waits on a lock, and that every command can drain.
 Each rule below was needed for the models to pass. Turning it off in
 ``run_models.sh`` fails the model with the counterexample named in the
 table. The counterexamples of the first seven rows are kept as traces for
-directed tests in ``tests/cases``. The SQ delete rows have no trace file
-yet, because the RTL does not implement the delete purge.
+directed tests in ``tests/cases``. The counterexamples of the SQ delete rows
+became directed sequences of the ``fence`` testbench run (section 3.7).
 
 ===========================  ===========================================  ================================
 Switch                       Failure without the rule                     Trace
@@ -218,11 +218,13 @@ range, as it does for plain commands.
 
 A delete clears the SQ's enable bit, and in the same cycle the ring walker
 starts a purge of kind 3 for the SQ. The purge runs as an abort does, but it
-matches every command of the SQ, the fence and the scan end matching SQEs
-and STAGED commands with 0x08, and DISPATCHING commands and commands in the
-back end are left alone. A waiting first half is STAGED, so the scan ends it
-and its tag, slot and holder entry return. ``SQ_COMMAND`` reads busy until
-the purge is done, and a create of the SQ waits for that.
+matches every command of the SQ, and the fence and the scan end matching SQEs
+and STAGED commands with 0x08. The model leaves DISPATCHING commands and
+commands in the back end alone, while the RTL purges them as an abort does;
+the abort paths of the model cover those purges. A waiting first half is
+STAGED, so the scan ends it and its tag, slot and holder entry return.
+``SQ_COMMAND`` reads busy until the purge is done, and a create of the SQ
+waits for that.
 
 Without the purge (``DELETE_PURGE`` = 0) the delete only clears the enable
 bit, which is row W3 of the design review. The shortest trace has five
@@ -241,8 +243,11 @@ the SQE has been requested from the host. An abort does not count that
 fetch, because its SQEs are treated as submitted after the abort.
 
 The delete rule as first stated fails three checks, and the delete run
-passes only with the three changes below, which the specification does not
-yet contain.
+passes only with the three changes below. All three are in the specification
+and the RTL, and each has a directed sequence in the ``fence`` run
+(``delete_drains`` for the first two, ``delete_orphan`` for the third). In
+the RTL the first two wait for no DISPATCH_PURGE tag in the dispatch unit
+and no completion of the SQ in the completion queue, held for eight cycles.
 
 * The delete purge is done only when no tag of the SQ is DISPATCHING or
   DISPATCH_PURGE (``DELETE_WAITS_DISPATCH``). In the trace a plain SQE of

@@ -519,8 +519,11 @@ there. This purge matches every command of its SQ. The fence and the main
 lane end a STAGED command with 0x08, DISPATCHING and BACKEND commands are
 purged as for an abort, and the partner lane acts as for every purge. Its
 fence count also takes in a fetch that is still waiting on ``dma_fetch_`` at
-T0, because that fetch may belong to the deleted SQ. ``SQ_COMMAND`` reads busy
-until this purge is done. The register file refuses a delete while a purge is
+T0, because that fetch may belong to the deleted SQ. This purge is done only
+when, besides the scan and the fence count, no DISPATCH_PURGE tag is left in
+the dispatch unit and no completion of the SQ is left in the completion
+queue, its staging registers or on ``cpl_``, for eight cycles in a row.
+``SQ_COMMAND`` reads busy until this purge is done. The register file refuses a delete while a purge is
 pending or busy, and a write to ``PURGE_CONTROL`` while a delete is busy, so
 the two kinds never overlap.
 
@@ -1431,6 +1434,10 @@ Port                               Dir  Width  Clock         Description
 ``fence_armed``                    out  1      ``clk_core``  the fence is armed
 ``match_kind``                     out  2      ``clk_core``  kind of the purge in progress, 3 for a delete
 ``match_sq``                       out  8      ``clk_core``  its SQ
+``dispatch_purge_busy``            in   1      ``clk_core``  a DISPATCH_PURGE tag is in the dispatch unit
+                                                             (``u_dispatch``)
+``completion_holds_sq``            in   1      ``clk_core``  a completion of ``match_sq`` is in the block
+                                                             (``u_completion`` ``holds_watch_sq``)
 ``accept_allowed``                 out  1      ``clk_core``  low in cycles whose acceptance would write the
                                                              context in a scan read cycle
 ``bind_valid``                     in   1      ``clk_core``  a tag is bound in cycle 1 (``u_intake``)
@@ -1551,6 +1558,7 @@ Port                               Dir  Width            Clock         Descripti
 ``drop_partner``                   in   1                ``clk_core``  purge partner-lane drop
 ``drop_partner_slot``              in   7                ``clk_core``  its slot (``u_purge`` ``partner_slot``)
 ``purge_pending``                  in   512              ``clk_core``  PURGE_PENDING tags not offered
+``dispatch_purge_busy``            out  1                ``clk_core``  a DISPATCH_PURGE tag is held (``u_purge``)
 ``main_dispatching``               out  1                ``clk_core``  the main-lane tag is DISPATCHING
 ``main_dispatch_purge``            out  1                ``clk_core``  the main-lane tag is DISPATCH_PURGE
 ``partner_dispatching``            out  1                ``clk_core``  the partner-lane tag is DISPATCHING
@@ -1595,6 +1603,10 @@ Port                               Dir  Width  Clock         Description
 ``main_sq``                        in   8      ``clk_core``  its SQ (``cpl_main_sq``)
 ``main_cid``                       in   16     ``clk_core``  its CID (``cpl_main_cid``)
 ``main_code``                      in   3      ``clk_core``  its ending (``cpl_main_code``)
+``watch_sq``                       in   8      ``clk_core``  SQ of the purge in progress (``u_purge``
+                                                             ``match_sq``)
+``holds_watch_sq``                 out  1      ``clk_core``  a completion of that SQ is queued, staged or on
+                                                             ``cpl_``
 ``end_a_valid``                    in   1      ``clk_core``  lane a intake ending (``u_intake``)
 ``end_a_tag``                      in   9      ``clk_core``  its tag
 ``end_a_cid``                      in   16     ``clk_core``  its CID

@@ -171,6 +171,8 @@ module sqf
   logic [1:0]                   match_kind;
   logic [SQ_W-1:0]              match_sq;
   logic [2:0]                   cpl_main_code;
+  logic                         dispatch_purge_busy;
+  logic                         completion_holds_sq;
 
   logic [NAMESPACES-1:0][2:0]        ns_type;
   logic [NAMESPACES-1:0][HOST_W-1:0] ns_holder;
@@ -842,6 +844,8 @@ module sqf
     .context_bank0        (context_bank0),
     .context_bank1        (context_bank1),
     .completion_free      (completion_free),
+    .dispatch_purge_busy  (dispatch_purge_busy),
+    .completion_holds_sq  (completion_holds_sq),
     .main_valid           (purge_main_valid),
     .main_tag             (purge_main_tag),
     .main_slot            (purge_main_slot),
@@ -937,6 +941,7 @@ module sqf
     .drop_partner          (drop_partner),
     .drop_partner_slot     (purge_partner_slot),
     .purge_pending         (purge_pending),
+    .dispatch_purge_busy   (dispatch_purge_busy),
     .main_dispatching      (main_dispatching),
     .main_dispatch_purge   (main_dispatch_purge),
     .partner_dispatching   (partner_dispatching),
@@ -979,6 +984,8 @@ module sqf
     .handshake_valid (completion_handshake_valid),
     .handshake_tag   (completion_handshake_tag),
     .completion_free (completion_free),
+    .watch_sq        (match_sq),
+    .holds_watch_sq  (completion_holds_sq),
     .ended_a_valid   (ended_a_valid),
     .ended_a_tag     (ended_a_tag),
     .ended_b_valid   (ended_b_valid),

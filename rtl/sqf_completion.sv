@@ -44,6 +44,10 @@ module sqf_completion
   output logic [TAG_W-1:0]     handshake_tag,
   output logic [5:0]           completion_free,
 
+  // Any completion of one SQ still in the block
+  input  logic [SQ_W-1:0]      watch_sq,
+  output logic                 holds_watch_sq,
+
   // Intake endings for the tag states, one cycle after cycle 4
   output logic                 ended_a_valid,
   output logic [TAG_W-1:0]     ended_a_tag,
@@ -250,5 +254,23 @@ module sqf_completion
         else $error("completion without a status");
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Completions of the watched SQ
+  // ---------------------------------------------------------------------------
+
+  logic [DEPTH-1:0] watch_hit;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [PTR_W-1:0] offset;
+      offset       = PTR_W'(i) - head_q;
+      watch_hit[i] = {1'b0, offset} < count_q && q_sq_q[i] == watch_sq;
+    end
+  end
+
+  assign holds_watch_sq = |watch_hit
+                       || (cpl_valid && cpl_sq == watch_sq)
+                       || ((staged_a_q || staged_b_q) && staged_sq_q == watch_sq);
 
 endmodule

@@ -80,6 +80,7 @@ module sqf_dispatch
   input  logic                 drop_partner,
   input  logic [SLOT_W-1:0]    drop_partner_slot,
   input  logic [TAGS-1:0]      purge_pending,
+  output logic                 dispatch_purge_busy,
   output logic                 main_dispatching,
   output logic                 main_dispatch_purge,
   output logic                 partner_dispatching,
@@ -370,6 +371,9 @@ module sqf_dispatch
       handshake_purge_q <= be_cmd_valid && output_purge;
     end
   end
+
+  // A DISPATCH_PURGE tag is still on its way to the back end
+  assign dispatch_purge_busy = second_purge_q || stage_purge_q || output_purge_q || handshake_purge_q;
 
   // Lookups by the purge lanes
   function automatic logic [1:0] in_dispatch(input logic [TAG_W-1:0] tag,

@@ -49,6 +49,10 @@ module sqf_purge
   input  logic [CTX_W-1:0]     context_bank1,
   input  logic [5:0]           completion_free,
 
+  // Commands of a deleted SQ still on their way out
+  input  logic                 dispatch_purge_busy,
+  input  logic                 completion_holds_sq,
+
   // Main lane
   output logic                 main_valid,
   output logic [TAG_W-1:0]     main_tag,
@@ -136,6 +140,25 @@ module sqf_purge
     end
   end
 
+  // A delete is done only once nothing of its SQ is left between selection
+  // and the back end or in the completion queue, held for eight cycles so
+  // that the ending of the last fenced SQE has reached the queue. Another
+  // kind is done at once.
+  logic [2:0] settle_q;
+  logic       drained;
+
+  assign drained = kind_q != PURGE_SQ_DELETE || settle_q == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      settle_q <= '0;
+    end else if (!purge_scan_done || outstanding_q != '0 || dispatch_purge_busy || completion_holds_sq) begin
+      settle_q <= '0;
+    end else if (settle_q != 3'd7) begin
+      settle_q <= settle_q + 3'd1;
+    end
+  end
+
   assign match_kind    = kind_q;
   assign match_sq      = sq_q;
   assign cpl_main_code = (kind_q == PURGE_SQ_DELETE) ? END_SQ_DELETED : END_ABORTED;
@@ -173,7 +196,7 @@ module sqf_purge
         if (last_read_q && parity_q) begin
           purge_scan_done <= 1'b1;
         end
-        if (purge_scan_done && outstanding_q == '0) begin
+        if (purge_scan_done && outstanding_q == '0 && drained) begin
           purge_busy  <= 1'b0;
           purge_done  <= 1'b1;
           fence_armed <= 1'b0;

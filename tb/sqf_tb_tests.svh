@@ -2465,6 +2465,53 @@
     host.hold   = 1'b0;
   endtask
 
+  // A delete stays busy while a command of any SQ waits between selection and
+  // the back end, or a completion waits in the queue, so that nothing of the
+  // deleted SQ leaves the block after its busy falls
+  task automatic delete_drains();
+    sqf_command list [$];
+    sqf_command staged;
+    longint     release_edge;
+    int         data;
+
+    create_sq(66, ring_base(66), 16, 4, 2);
+    backend.force_cmd_ready_low = 1'b1;
+    list.push_back(submit(66, 8'h02, 0, 1, 64'h7000, 0));
+    ring(66);
+    while (list[0].first_valid_edge < 0 && !failed)
+      wait_cycles(1);
+    delete_begin(66);
+    wait_cycles(SCAN_CYCLES + 100);
+    reg_read(REG_SQ_COMMAND, data);
+    if (!data[31])
+      fail("delete done while a command of the SQ waits on be_cmd_");
+    release_edge = core_edge;
+    backend.force_cmd_ready_low = 1'b0;
+    delete_end(66);
+    if (axi_r_edge < release_edge)
+      fail("delete done before be_cmd_ took the command of the SQ");
+    wait_resolved(list[0], 500, "command of a deleted SQ on be_cmd_");
+
+    create_sq(66, ring_base(66), 16, 4, 2);
+    staged = submit(66, 8'h02, 0, 1, 64'h7100, 0);
+    backend.force_cmd_ready_low = 1'b1;
+    ring(66);
+    wait_accepted(staged, 500, "staged command of a deleted SQ");
+    cpl_ready_percent = 0;
+    delete_begin(66);
+    wait_cycles(SCAN_CYCLES + 100);
+    reg_read(REG_SQ_COMMAND, data);
+    if (!data[31])
+      fail("delete done while a completion of the SQ waits in the queue");
+    release_edge = core_edge;
+    cpl_ready_percent = 100;
+    backend.force_cmd_ready_low = 1'b0;
+    delete_end(66);
+    if (axi_r_edge < release_edge)
+      fail("delete done before the completion of the SQ was taken");
+    drain(1000, "delete with its completion held");
+  endtask
+
   task automatic delete_cases();
     sqf_command first;
     sqf_command second;
@@ -2483,6 +2530,7 @@
     delete_pair_pipe();
     delete_orphan();
     delete_evict();
+    delete_drains();
     for (int sq = 1; sq <= 8; sq++)
       create_sq(sq, ring_base(sq), 256, 16, sq % 8);
     create_sq(30, ring_base(30), 16, 4, 1);
