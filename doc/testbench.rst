@@ -90,7 +90,7 @@ purge         15,400   every tag in use by 496 commands in the back end, a
                        four more SQEs rung
                        (``purge_pair_both_lanes.txt``); prints
                        ``context_read_cycles``
-fused         16,600   pairs in one fetch and split over fetches, commands
+fused         18,900   pairs in one fetch and split over fetches, commands
                        1 to 3 cycles after a grant, writes from 6 cycles
                        before to 5 after a release, two pairs waiting on one
                        lock, 24 commands held on one lock, missing halves,
@@ -102,7 +102,8 @@ fused         16,600   pairs in one fetch and split over fetches, commands
                        granted at its re-entry, staging filled while the
                        back end is stalled, a pair staged last in a full
                        staging bank aborted and its two slots reused
-                       while every other SQE waits, each payload checked
+                       while every other SQE waits, in four rounds so
+                       that either bank is filled, each payload checked
                        at ``be_cmd_`` (``staging_drop_reuse.txt``)
 reservation   5,800    Copy from a non-holder and from the holder under Write
                        Exclusive, every type with holder, registrant and

@@ -711,7 +711,7 @@
     reentered_pair_abort(20, 21, 22);
     for (int round = 0; round < 3; round++)
       staging_full(round);
-    for (int round = 0; round < 2; round++)
+    for (int round = 0; round < 4; round++)
       staging_drop_reuse(round);
     finish_traffic("fused");
   endtask
