@@ -40,7 +40,11 @@ are sampled just before each rising edge and inputs change a quarter period
 after it, so a zero-delay clock tree in a netlist sees stable inputs. The AXI4-
 Lite master samples and drives only at core edges that end a cycle with
 ``cfg_phase`` high. Random choices come from the bench's own generator seeded
-by ``+seed``, so a run repeats exactly in either simulator.
+by ``+seed``, so a run repeats exactly in one simulator. The two simulators
+differ from the first doorbell on (the ``fused`` run takes it at ``clk_db``
+edge 236 in one and 234 in the other), and the cause has not been found. A
+sequence that depends on slot order is therefore run in rounds that cover
+each order.
 
 1.1 Cycle numbering
 -------------------
