@@ -95,15 +95,15 @@ fused         16,600   pairs in one fetch and split over fetches, commands
                        before to 5 after a release, two pairs waiting on one
                        lock, 24 commands held on one lock, missing halves,
                        ``RANGE_LOCKS`` + 3 aborts of a locked pair before
-                       dispatch, pairs whose halves name namespaces 1 and
-                       2 in either order, pairs with one invalid NSID,
-                       protocol model traces (section 5.1), a
+                       dispatch, protocol model traces (section 5.1), a
                        burst beside a waiting pair, an abort of a pair
                        granted at its re-entry, staging filled while the
                        back end is stalled, a pair staged last in a full
                        staging bank aborted and its two slots reused
                        while every other SQE waits, each payload checked
-                       at ``be_cmd_`` (``staging_drop_reuse.txt``)
+                       at ``be_cmd_`` (``staging_drop_reuse.txt``), then
+                       pairs whose halves name namespaces 1 and 2 in
+                       either order and pairs with one invalid NSID
 reservation   5,800    Copy from a non-holder and from the holder under Write
                        Exclusive, every type with holder, registrant and
                        other hosts, eleven opcodes, pairs with a conflict on
@@ -142,11 +142,13 @@ weight1       10,700   16 SQs of weight 1, then a read command among
                        one-SQE fetches every second cycle, which must
                        leave exactly one gap of four cycles, because a
                        command takes one operation slot of the walker
-holder        9,800    24 SQs each starting on a pair while every lock is
+holder        10,600   24 SQs each starting on a pair while every lock is
                        held in the back end, DMA latency 300 to 450 cycles,
                        protocol model traces (section 5.1), 17 SQs above
                        127 starting on pairs, an SQ with 80 SQEs in flight
-                       while every other first-half entry is taken
+                       while every other first-half entry is taken, fetched
+                       once after the other 15 SQs and once before them,
+                       so that it holds first-half entry 0
 fence         7,700    namespace reset with its SQEs held in the host DMA
                        through the scan, aborts among reused tags, aborts
                        while pairs cross a hesitant ``be_cmd_``, protocol

@@ -642,27 +642,6 @@
     expect_dispatch(other[4], "pair after a lost first half");
     drain(500, "missing fused");
 
-    // Halves that name two namespaces fail as a pair, and an invalid NSID
-    // still ends its own half with 0x0B
-    for (int order = 0; order < 2; order++) begin
-      first  = submit(25, 8'h05, 1, 1 + order, 64'h5800, 7);
-      second = submit(25, 8'h01, 2, 2 - order, 64'h5800, 7);
-      ring(25);
-      expect_completion(first, ST_FAILED_FUSED, $sformatf("first half in namespace %0d, second in %0d", 1 + order, 2 - order));
-      expect_completion(second, ST_FAILED_FUSED, $sformatf("second half in namespace %0d, first in %0d", 2 - order, 1 + order));
-    end
-    first  = submit(25, 8'h05, 1, 1, 64'h5900, 7);
-    second = submit(25, 8'h01, 2, 40, 64'h5900, 7);
-    ring(25);
-    expect_completion(second, ST_INVALID_NS, "second half with an invalid NSID");
-    expect_completion(first, ST_FAILED_FUSED, "first half beside an invalid NSID");
-    first  = submit(25, 8'h05, 1, 0, 64'h5A00, 7);
-    second = submit(25, 8'h01, 2, 2, 64'h5A00, 7);
-    ring(25);
-    expect_completion(first, ST_INVALID_NS, "first half with an invalid NSID");
-    expect_completion(second, ST_FAILED_FUSED, "second half beside an invalid NSID");
-    drain(500, "halves in two namespaces");
-
     // Pair split across fetches with other SQs in between
     first = submit(26, 8'h05, 1, 6, 64'h6000, 3);
     ring(26);
@@ -713,6 +692,27 @@
       staging_full(round);
     for (int round = 0; round < 2; round++)
       staging_drop_reuse(round);
+
+    // Halves that name two namespaces fail as a pair, and an invalid NSID
+    // still ends its own half with 0x0B
+    for (int order = 0; order < 2; order++) begin
+      first  = submit(25, 8'h05, 1, 1 + order, 64'h5800, 7);
+      second = submit(25, 8'h01, 2, 2 - order, 64'h5800, 7);
+      ring(25);
+      expect_completion(first, ST_FAILED_FUSED, $sformatf("first half in namespace %0d, second in %0d", 1 + order, 2 - order));
+      expect_completion(second, ST_FAILED_FUSED, $sformatf("second half in namespace %0d, first in %0d", 2 - order, 1 + order));
+    end
+    first  = submit(25, 8'h05, 1, 1, 64'h5900, 7);
+    second = submit(25, 8'h01, 2, 40, 64'h5900, 7);
+    ring(25);
+    expect_completion(second, ST_INVALID_NS, "second half with an invalid NSID");
+    expect_completion(first, ST_FAILED_FUSED, "first half beside an invalid NSID");
+    first  = submit(25, 8'h05, 1, 0, 64'h5A00, 7);
+    second = submit(25, 8'h01, 2, 2, 64'h5A00, 7);
+    ring(25);
+    expect_completion(first, ST_INVALID_NS, "first half with an invalid NSID");
+    expect_completion(second, ST_FAILED_FUSED, "second half beside an invalid NSID");
+    drain(500, "halves in two namespaces");
     finish_traffic("fused");
   endtask
 
@@ -1701,7 +1701,8 @@
 
     replay_first_half_credit(0, 0);
     replay_first_half_credit(1, 128);
-    long_fetch_credit();
+    long_fetch_credit(0);
+    long_fetch_credit(1);
     finish_traffic("holder credit");
   endtask
 
@@ -1992,7 +1993,9 @@
   // An SQ with 80 SQEs in flight from two fetches keeps its first-half entry
   // until the last of them is decided, while 15 SQs hold waiting first
   // halves and one more SQ waits for an entry
-  task automatic long_fetch_credit();
+  // With long_first, the long SQ is fetched first after a drain, so it holds
+  // entry 0 and its count crosses 64 on that entry's adder
+  task automatic long_fetch_credit(bit long_first);
     sqf_command lone [15];
     sqf_command long_list [$];
     sqf_command late;
@@ -2000,20 +2003,36 @@
 
     host.latency_min = 150;
     host.latency_max = 200;
-    create_sq(230, ring_base(230), 256, 40, 1);
-    for (int s = 0; s < 16; s++)
-      create_sq(231 + s, ring_base(231 + s), 16, 4, s % 8);
+    if (!long_first) begin
+      create_sq(230, ring_base(230), 256, 40, 1);
+      for (int s = 0; s < 16; s++)
+        create_sq(231 + s, ring_base(231 + s), 16, 4, s % 8);
+    end
+    if (long_first) begin
+      for (int i = 0; i < 100; i++)
+        long_list.push_back(submit(230, 8'h02, 0, 1, 64'h9_0000 + i, 0));
+      ring(230);
+      while (long_list[0].fetch_edge < 0 && !failed)
+        wait_cycles(1);
+    end
     for (int s = 0; s < 15; s++) begin
       lone[s] = submit(231 + s, 8'h05, 1, 1, 64'h8000 + 64'h100 * longint'(s), 0);
       ring(231 + s);
     end
-    foreach (lone[s])
-      wait_accepted(lone[s], 1000, "long fetch lone first halves");
-    for (int i = 0; i < 100; i++)
-      long_list.push_back(submit(230, 8'h02, 0, 1, 64'h9_0000 + i, 0));
-    ring(230);
-    while (long_list[0].fetch_edge < 0 && !failed)
-      wait_cycles(1);
+    if (long_first) begin
+      foreach (lone[s])
+        while (lone[s].fetch_edge < 0 && !failed)
+          wait_cycles(1);
+    end
+    else begin
+      foreach (lone[s])
+        wait_accepted(lone[s], 1000, "long fetch lone first halves");
+      for (int i = 0; i < 100; i++)
+        long_list.push_back(submit(230, 8'h02, 0, 1, 64'h9_0000 + i, 0));
+      ring(230);
+      while (long_list[0].fetch_edge < 0 && !failed)
+        wait_cycles(1);
+    end
     late = submit(246, 8'h02, 0, 1, 64'hA_0000, 0);
     ring(246);
     last = long_list[long_list.size() - 1];
