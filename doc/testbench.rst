@@ -381,20 +381,21 @@ The bench takes the readings below where the specification leaves a choice.
 =======================
 
 The sign-off command measures coverage over all twelve runs and plants 30
-mutants over every module and 20 more in control logic. The figures of
-``make signoff`` on commit 5d85d97 are listed below.
+mutants over every module and 20 more in control logic. The figures of its
+coverage and mutant checks on commit 06037b5 are listed below.
 
 ==============================  ==========  ==========
 Figure                          Result      Limit
 ==============================  ==========  ==========
 Lines covered                   99.1%       90%
 Branches covered                98.2%       90%
-Mutants caught, all modules     29 of 30    85%
+Mutants caught, all modules     30 of 30    85%
 Mutants caught, control logic   20 of 20    70%
 ==============================  ==========  ==========
 
-No coverage exclusion is used. The one surviving mutant drops the reset of
-the dispatch unit's held-list age rows (``h_older_q``). A row is read only
-while its entry is valid, the reset clears every valid bit, and the cycle that
-makes an entry valid writes its whole row, so the reset value never reaches an
-output. No test can catch it, and the check still counts it as a survivor.
+No coverage exclusion is used. The mutant that drops the reset of the
+dispatch unit's held-list age rows (``h_older_q``) is proved equivalent and
+drawn again. A row is read only while its entry is valid, the reset clears
+every valid bit, and the cycle that makes an entry valid writes its whole row,
+so the reset value never reaches an output. At commit 5d85d97 the check did
+not prove it and counted it as the one survivor of 29 of 30.
