@@ -99,16 +99,16 @@ fused         18,900   pairs in one fetch and split over fetches, commands
                        before to 5 after a release, two pairs waiting on one
                        lock, 24 commands held on one lock, missing halves,
                        ``RANGE_LOCKS`` + 3 aborts of a locked pair before
-                       dispatch, pairs whose halves name namespaces 1 and
-                       2 in either order, pairs with one invalid NSID,
-                       protocol model traces (section 5.1), a
+                       dispatch, protocol model traces (section 5.1), a
                        burst beside a waiting pair, an abort of a pair
                        granted at its re-entry, staging filled while the
                        back end is stalled, a pair staged last in a full
                        staging bank aborted and its two slots reused
                        while every other SQE waits, in four rounds so
                        that either bank is filled, each payload checked
-                       at ``be_cmd_`` (``staging_drop_reuse.txt``)
+                       at ``be_cmd_`` (``staging_drop_reuse.txt``), then
+                       pairs whose halves name namespaces 1 and 2 in
+                       either order and pairs with one invalid NSID
 reservation   5,800    Copy from a non-holder and from the holder under Write
                        Exclusive, every type with holder, registrant and
                        other hosts, eleven opcodes, pairs with a conflict on
@@ -147,19 +147,28 @@ weight1       10,700   16 SQs of weight 1, then a read command among
                        one-SQE fetches every second cycle, which must
                        leave exactly one gap of four cycles, because a
                        command takes one operation slot of the walker
-holder        9,800    24 SQs each starting on a pair while every lock is
+holder        10,600   24 SQs each starting on a pair while every lock is
                        held in the back end, DMA latency 300 to 450 cycles,
                        protocol model traces (section 5.1), 17 SQs above
                        127 starting on pairs, an SQ with 80 SQEs in flight
-                       while every other first-half entry is taken
-fence         8,300    namespace reset with its SQEs held in the host DMA
+                       while every other first-half entry is taken, fetched
+                       once after the other 15 SQs and once before them,
+                       so that it holds first-half entry 0
+fence         27,900   namespace reset with its SQEs held in the host DMA
                        through the scan, writes of ``PURGE_NSID`` and
                        ``PURGE_SQ_CID`` in the fence window and during the
                        scan, which must be refused and leave the purge
                        unchanged, aborts among reused tags, aborts
                        while pairs cross a hesitant ``be_cmd_``, protocol
-                       model trace (section 5.1)
-delete        6,500    SQ delete while a first half waits, once with its
+                       model trace (section 5.1); then SQ deletes: a
+                       delete with its fetch waiting on ``dma_fetch_``, a
+                       namespace reset meeting a pair in two namespaces
+                       at its judgement (eleven offsets), a pair accepted
+                       around a delete's T0 (seven offsets), a lone second
+                       half as the first SQE of a re-created SQ, a first
+                       half evicted by a fenced SQE, a delete held by a
+                       stalled ``be_cmd_`` and by a low ``cpl_ready``, and
+                       a delete while a first half waits, once with its
                        second half not yet written and once with it and
                        a plain SQE held in the host DMA past the scan,
                        which must all end with 0x08 while ``SQ_COMMAND``
@@ -396,20 +405,21 @@ The bench takes the readings below where the specification leaves a choice.
 =======================
 
 The sign-off command measures coverage over all twelve runs and plants 30
-mutants over every module and 20 more in control logic. The figures of
-``make signoff`` on commit 5d85d97 are listed below.
+mutants over every module and 20 more in control logic. The figures of its
+coverage and mutant checks on commit 06037b5 are listed below.
 
 ==============================  ==========  ==========
 Figure                          Result      Limit
 ==============================  ==========  ==========
 Lines covered                   99.1%       90%
 Branches covered                98.2%       90%
-Mutants caught, all modules     29 of 30    85%
+Mutants caught, all modules     30 of 30    85%
 Mutants caught, control logic   20 of 20    70%
 ==============================  ==========  ==========
 
-No coverage exclusion is used. The one surviving mutant drops the reset of
-the dispatch unit's held-list age rows (``h_older_q``). A row is read only
-while its entry is valid, the reset clears every valid bit, and the cycle that
-makes an entry valid writes its whole row, so the reset value never reaches an
-output. No test can catch it, and the check still counts it as a survivor.
+No coverage exclusion is used. The mutant that drops the reset of the
+dispatch unit's held-list age rows (``h_older_q``) is proved equivalent and
+drawn again. A row is read only while its entry is valid, the reset clears
+every valid bit, and the cycle that makes an entry valid writes its whole row,
+so the reset value never reaches an output. At commit 5d85d97 the check did
+not prove it and counted it as the one survivor of 29 of 30.
