@@ -299,6 +299,16 @@ place-timing: $(PLACE_DEF)
 	    > $(CHECK_DIR)/place_timing.log 2>&1 || { tail -20 $(CHECK_DIR)/place_timing.log; exit 1; }
 	grep -E "^(wns|tns)|VIOLATED|slack" $(CHECK_DIR)/place_timing.log | head -12
 
+# Worst hold at FF of the routed block by class: port to register, register
+# to port, into an SRAM and register to register
+.PHONY: hold-report
+hold-report: $(FINAL_ODB)
+	@mkdir -p $(CHECK_DIR)
+	$(call run-layout-script,scripts/hold_classes.tcl,HOLD_DB=$(FINAL_ODB) HOLD_SDC=$(FUNC_SDC) \
+	    HOLD_SPEF=$(RESULTS)/6_final.spef HOLD_MACRO_DIR=$(MACRO_DIR)) \
+	    > $(CHECK_DIR)/hold_classes.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_classes.log; exit 1; }
+	sed -n '/^Hold at/,/^register_to_register/p' $(CHECK_DIR)/hold_classes.log
+
 # ============================================================================
 # Layout picture
 # ============================================================================
