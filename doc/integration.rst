@@ -1,69 +1,520 @@
 .. ============================================================================
-.. integration.rst        notes for placing sqf in the controller
+.. integration.rst        datasheet for placing sqf in the controller
 .. ============================================================================
 
-=====================
-sqf integration notes
-=====================
+==========================
+sqf integration datasheet
+==========================
+
+sqf is placed in the controller as one hard block of 241.38 x 162.54 um, flat
+inside, with ten SRAM macros of the release. The host DMA enters on the west
+edge and the back end on the east edge. Doorbells, completions, AXI4-Lite,
+test ports, clocks and resets are on the south edge, and the north edge has
+no pins. The block takes ``clk_core`` (900 MHz) and ``clk_db`` (500 MHz,
+asynchronous), derives ``clk_cfg`` from ``clk_core`` itself, and is supplied
+through VDD and VSS straps on M9. Every figure below comes from run r07 on
+commit f6fcadd, either from its hand-off views, from the named project check
+on its layout, or from its whole sign-off run. That sign-off run ended in
+FAIL on two checks, hold in the shift mode at FF (section 9) and the clock
+slew at the divider register (67.9 ps at TT against 60 ps), so the layout
+described here is not yet signed off.
 
 1. Views
 ========
 
-``make handoff`` writes the views below into ``build/handoff``. Each is built
-from the committed files and the installed kit, and none is committed.
+``make handoff`` writes the views below into ``build/handoff`` from the routed
+database and the committed constraints. ``make views`` copies the abstract and
+the two timing views into ``views/``, where they are committed, and the
+sign-off holds the committed copies to the ones just built (r07, check
+rebuilt, all three equal). The files of run r07 are listed below.
 
-==================  ==========================================================
-View                Contents
-==================  ==========================================================
-GDS                 the routed block, with the SRAMs as abstracts
-LEF                 the block's abstract, supply pins on M9
-Liberty             one timing view per corner (slow, fast), each written in a
-                    session of its own and from constraints without a driving
-                    cell, so that the fast view keeps the fast clock-to-output
-Netlist             the routed netlist, with the scan chains stitched
-SPEF                extracted parasitics per corner
-SDC                 ``constraints/func.sdc`` and ``constraints/shift.sdc``
-Macro map           section 3.2 of the specification
-Pin order           ``flow/pins.tcl``
-==================  ==========================================================
+=====================  ========================================================  ===================
+File                   Contents                                                  Committed
+=====================  ========================================================  ===================
+``sqf.gds``            the routed block with 243 cells of the kit and 19 vias.   no
+                       The SRAMs are references by name to ``fakeram_256x64``
+                       (6) and ``fakeram7_64x256`` (4), which the file does
+                       not define
+``sqf.lef``            abstract with the signal pins on M4, M5 and M6, the       ``views/sqf.lef``
+                       supply pins on M9 and M1 to M9 obstructed over the die
+``sqf_slow.lib``       timing model at SS in the func mode                       ``views/sqf_slow.lib``
+``sqf_fast.lib``       timing model at FF in the func mode                       ``views/sqf_fast.lib``
+``sqf.v``              routed netlist for timing and simulation, scan chains     no
+                       stitched, without taps, fill and decap
+``sqf_lvs.v``          routed netlist for LVS, with taps, fill, decap and the    no
+                       supply connections
+``sqf_synth.v``        synthesized netlist, before scan insertion                no
+``sqf.spef``           parasitics of the routed block                            no
+``sqf_func.sdc``       func mode constraints as committed                        no
+``sqf_shift.sdc``      shift mode constraints as committed                       no
+``sqf_macro_map.txt``  SRAM instances with their memory, place and orientation   no
+``sqf_pin_list.txt``   ports by edge, in order along each edge                   no
+``README``             the list above and the contents of the GDS                no
+``logs/``              logs of the two timing-view runs                          no
+=====================  ========================================================  ===================
 
-The routed netlist instantiates only ``fakeram_256x64`` and
-``fakeram7_64x256``, the shapes of the release. ``make release-check`` holds it
-to that.
+``sqf.spef`` is one file from one set of extraction rules. It is the flow's
+final extraction of the routed block with the platform's
+``rcx_patterns.rules``, the only RC rules that ASAP7 has, so the same file
+stands for the maximum RC of the slow corner and the minimum RC of the fast
+one. No separate minimum or maximum extraction exists. The sign-off extracts
+with the same rules and finds 142.1 pF of wire at both corners (r07, check
+corners).
 
-2. Clocks and Resets
-====================
+Each timing model was written in a run with its corner alone loaded, so
+that the fast model keeps the fast clock-to-output delays. The constraints
+read for them leave out ``set_driving_cell``, because the model would
+otherwise count the port's driving cell into every arc. There is no model at
+TT and none of the shift mode. The SDC copies keep ``set_driving_cell`` and
+source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival`` (section 3).
 
-``clk_core`` (900 MHz) and ``clk_db`` (500 MHz, asynchronous) enter at the
-south-west corner, next to ``rst_core_n`` and ``rst_db_n``. The block derives
-``clk_cfg`` itself, and the AXI4-Lite master must run on ``clk_core`` and use
-``cfg_phase`` to find the config edges (interface description, section 2.1).
+The GDS holds no SRAM layout, because the release ships abstracts only, so
+``fakeram_256x64`` and ``fakeram7_64x256`` stay undefined structures until
+the top level merges layouts for them.
 
-The core clock's insertion delay inside the block is at most 350 ps and the
-config clock's at most 420 ps at the slow corner. The port budgets of the
-specification's limits count from the mean clock arrival at the port
-registers, so the top level must deliver ``clk_core`` to the pin with the
-latency that its own budget assumes.
+2. Pins and Macros
+==================
 
-Both resets are asynchronous at the pins and must stay low for at least four
-``clk_db`` cycles, so that each domain and the doorbell FIFO see them. The host
-DMA and the back end must share ``rst_core_n``, because tags and commands in
-flight are lost with it on both sides.
+2.1 Pin order
+-------------
 
-3. Supply
+The tables below are built from ``sqf_pin_list.txt``. Positions are pin
+centres in um from the die origin, along the edge, and the pitch is the mean
+over the bus. The pins were spread evenly and then snapped to the tracks of
+their layer, so neighbours lie up to 0.05 um off the mean pitch. On the west
+and east edges the layers alternate from pin to pin, and the Layer column
+names the layer of the first bit and then that of the second.
+
+The west edge runs from south to north at x = 0.
+
+===================  ===  =============  ======  ========  =======  ========
+Bus or signal        Dir  Bits in order  Layer   First um  Last um  Pitch um
+===================  ===  =============  ======  ========  =======  ========
+``dma_fetch_addr``   out  0 to 63        M6, M4  3.984     19.980   0.254
+``dma_fetch_count``  out  0 to 7         M6, M4  20.240    21.996   0.251
+``dma_fetch_sq``     out  0 to 7         M6, M4  22.288    24.060   0.253
+``dma_fetch_host``   out  0 to 2         M6, M4  24.272    24.784   0.256
+``dma_fetch_ready``  in                  M4      25.068    25.068
+``dma_fetch_valid``  out                 M6      25.296    25.296
+``dma_sqe_ready``    out                 M4      25.548    25.548
+``dma_sqe_valid``    in                  M6      25.808    25.808
+``dma_sqe_host``     in   0 to 2         M4, M6  26.076    26.604   0.264
+``dma_sqe_sq``       in   0 to 7         M6, M4  26.832    28.620   0.255
+``dma_sqe_data``     in   0 to 511       M6, M4  28.880    158.556  0.254
+===================  ===  =============  ======  ========  =======  ========
+
+The east edge runs from south to north at x = 241.38.
+
+===================  ===  =============  ======  ========  =======  ========
+Bus or signal        Dir  Bits in order  Layer   First um  Last um  Pitch um
+===================  ===  =============  ======  ========  =======  ========
+``be_retire_tag``    in   0 to 8         M4, M6  3.996     6.252    0.282
+``be_retire_ready``  out                 M6      6.544     6.544
+``be_retire_valid``  in                  M4      6.780     6.780
+``be_purge_tag``     out  0 to 8         M6, M4  7.056     9.296    0.280
+``be_purge_ready``   in                  M4      9.612     9.612
+``be_purge_valid``   out                 M6      9.872     9.872
+``be_cmd_ready``     in                  M4      10.140    10.140
+``be_cmd_valid``     out                 M6      10.448    10.448
+``be_cmd_sq``        out  0 to 7         M4, M6  10.716    12.688   0.282
+``be_cmd_tag``       out  0 to 8         M4, M6  12.972    15.180   0.276
+``be_cmd_data``      out  0 to 511       M6, M4  15.504    158.556  0.280
+===================  ===  =============  ======  ========  =======  ========
+
+The south edge runs from west to east at y = 0, every pin on M5. The clocks
+and resets stand apart at the south-west corner, and the other pins start
+east of the SQ state SRAMs.
+
+===============  ===  =============  =====  ========  =======  ========
+Bus or signal    Dir  Bits in order  Layer  First um  Last um  Pitch um
+===============  ===  =============  =====  ========  =======  ========
+``clk_core``     in                  M5     3.996     3.996
+``rst_core_n``   in                  M5     6.012     6.012
+``clk_db``       in                  M5     7.980     7.980
+``rst_db_n``     in                  M5     9.996     9.996
+``db_valid``     in                  M5     63.996    63.996
+``db_ready``     out                 M5     64.860    64.860
+``db_sq``        in   7 to 0         M5     65.676    71.628   0.850
+``db_tail``      in   15 to 0        M5     72.492    85.164   0.845
+``cpl_valid``    out                 M5     86.028    86.028
+``cpl_ready``    in                  M5     86.844    86.844
+``cpl_sq``       out  7 to 0         M5     87.708    93.660   0.850
+``cpl_cid``      out  15 to 0        M5     94.476    107.196  0.848
+``cpl_status``   out  7 to 0         M5     108.060   113.964  0.843
+``cfg_phase``    out                 M5     114.828   114.828
+``axi_awvalid``  in                  M5     115.644   115.644
+``axi_awready``  out                 M5     116.508   116.508
+``axi_awaddr``   in   11 to 0        M5     117.372   126.684  0.847
+``axi_wvalid``   in                  M5     127.500   127.500
+``axi_wready``   out                 M5     128.364   128.364
+``axi_wdata``    in   31 to 0        M5     129.228   155.484  0.847
+``axi_wstrb``    in   3 to 0         M5     156.300   158.844  0.848
+``axi_bvalid``   out                 M5     159.708   159.708
+``axi_bready``   in                  M5     160.524   160.524
+``axi_bresp``    out  1 to 0         M5     161.388   162.252  0.864
+``axi_arvalid``  in                  M5     163.068   163.068
+``axi_arready``  out                 M5     163.932   163.932
+``axi_araddr``   in   11 to 0        M5     164.796   174.108  0.847
+``axi_rvalid``   out                 M5     174.924   174.924
+``axi_rready``   in                  M5     175.788   175.788
+``axi_rdata``    out  31 to 0        M5     176.652   202.908  0.847
+``axi_rresp``    out  1 to 0         M5     203.724   204.588  0.864
+``test_mode``    in                  M5     205.452   205.452
+``scan_en``      in                  M5     206.268   206.268
+``scan_in``      in   15 to 0        M5     207.132   219.852  0.848
+``scan_out``     out  15 to 0        M5     220.668   233.388  0.848
+===============  ===  =============  =====  ========  =======  ========
+
+2.2 Macro map
+-------------
+
+The SRAMs are placed as listed below, from ``sqf_macro_map.txt``. Words and
+bits are the ranges of the logical memory that each macro holds, and x and y
+give the lower-left corner of the macro's outline in um from the die origin.
+A ``fakeram_256x64`` is 16.72 x 42.0 um and a ``fakeram7_64x256`` 33.25 x
+46.8 um.
+
+====================================  ===================  ========  =========  =======  =======  =======  =======  ======
+Instance                              Master               Memory    Part       Words    Bits     x        y        Orient
+====================================  ===================  ========  =========  =======  =======  =======  =======  ======
+``u_context_table/u_bank0_hi/u_ram``  ``fakeram_256x64``   Context   bank 0 hi  0-255    127:64   40.912   118.368  MY
+``u_context_table/u_bank0_lo/u_ram``  ``fakeram_256x64``   Context   bank 0 lo  0-255    63:0     24.192   118.368  R0
+``u_context_table/u_bank1_hi/u_ram``  ``fakeram_256x64``   Context   bank 1 hi  256-511  127:64   40.912   75.888   MY
+``u_context_table/u_bank1_lo/u_ram``  ``fakeram_256x64``   Context   bank 1 lo  256-511  63:0     24.192   75.888   R0
+``u_ring_walker/u_sq_word_a/u_ram``   ``fakeram_256x64``   SQ state  word A     0-255    63:0     24.192   2.160    R0
+``u_ring_walker/u_sq_word_b/u_ram``   ``fakeram_256x64``   SQ state  word B     0-255    127:64   40.912   2.160    MY
+``u_staging/u_bank0_hi/u_ram``        ``fakeram7_64x256``  Staging   bank 0 hi  0-63     511:256  175.954  113.568  MY
+``u_staging/u_bank0_lo/u_ram``        ``fakeram7_64x256``  Staging   bank 0 lo  0-63     255:0    142.704  113.568  R0
+``u_staging/u_bank1_hi/u_ram``        ``fakeram7_64x256``  Staging   bank 1 hi  64-127   511:256  175.954  66.288   MY
+``u_staging/u_bank1_lo/u_ram``        ``fakeram7_64x256``  Staging   bank 1 lo  64-127   255:0    142.704  66.288   R0
+====================================  ===================  ========  =========  =======  =======  =======  =======  ======
+
+3. Port Timing
+==============
+
+Every input and output delay of the constraints is set with
+``at_mean_arrival``, which gives ``-clock`` and a ``-reference_pin`` on the
+register whose clock arrival lies nearest the mean of its clock's registers
+at every corner. The budgets therefore count from the clock edge as it
+reaches the block's registers on average (the mean arrival of section 4), not
+from the clock pin. An input's maximum delay is the time that the top may
+take from that edge to a settled value at the pin. An output's maximum delay
+is the time that the top needs from the pin to its capturing register, setup
+included, before the next such edge. A minimum of 0 means that an input may
+change no earlier than the mean arrival, and that an output keeps its value
+until then. The block's own figures include its clock uncertainty (33 ps for
+setup, 8 ps for hold) and derates of 5% on cells and nets and 10% on the
+SRAMs.
+
+The budgets of the func mode are listed below in ps.
+
+=============================  =================================================  ============  ===========  ===========
+Interface                      Ports                                              Clock         Input        Output
+=============================  =================================================  ============  ===========  ===========
+Host DMA                       ``dma_*``                                          ``clk_core``  0 to 445     0 to 445
+Back end                       ``be_*``                                           ``clk_core``  0 to 555     0 to 555
+Completion and config phase    ``cpl_*``, ``cfg_phase``                           ``clk_core``  0 to 555     0 to 555
+Scan chains 0 to 14            ``scan_in[14:0]``, ``scan_out[14:0]``              ``clk_core``  0 to 555     0 to 555
+Doorbell                       ``db_*``                                           ``clk_db``    0 to 900     0 to 900
+Scan chain 15                  ``scan_in[15]``, ``scan_out[15]``                  ``clk_db``    0 to 555     0 to 555
+AXI4-Lite                      ``axi_*``                                          ``clk_cfg``   0 to 890     0 to 890
+Core reset                     ``rst_core_n``                                     ``clk_core``  0 to 555
+Doorbell reset                 ``rst_db_n``                                       ``clk_db``    0 to 555
+=============================  =================================================  ============  ===========  ===========
+
+``test_mode`` and ``scan_en`` are held at 0 in the func mode and carry no
+timing. The reset pins are asynchronous. Each path from them is bounded to
+1111 ps without clock latency and has no hold check, so the top needs no
+timing relation between a reset edge and a clock.
+
+In the shift mode both port clocks run at 100 MHz, ``test_mode`` and
+``scan_en`` are 1 and both resets are held high. Every port then has a
+budget of 0 to 4000 ps, counted from the mean arrival of ``clk_db`` for
+``db_*``, ``scan_in[15]`` and ``scan_out[15]`` and from that of ``clk_core``
+for every other port.
+
+4. Clocks
 =========
 
-VDD and VSS have their block pins on M9, which carries supply only with M8.
-The static IR drop inside the block was within 1.1% per rail at the
-specification's SRAM power, and the top level's own drop adds to it, so the
-2% of the limits is shared between the levels.
+4.1 Insertion delay
+-------------------
 
-4. Test
+The top level must deliver each clock edge to its own registers on an
+interface at the block's mean arrival of that interface's clock, which is
+where the budgets of section 3 count from. The arrivals are listed below in
+ps. The first mean, the latest pin and the skew at SS and FF come from ``make
+clock-check`` on the flow's extraction (r07), which runs at those two corners
+only. The second mean and the port skew come from the sign-off's clock check
+on its own extraction (r07). The latest pin is the insertion delay, held to
+350 ps for ``clk_core`` and 420 ps for ``clk_cfg``. Skew is taken over every
+clock pin of the domain, the SRAMs included, and held to 80 ps. Port skew is
+the largest offset from the mean of a register on a port path.
+
+============  ======  ===========  ==============  ==========  ====  =========
+Clock         Corner  Mean, check  Mean, sign-off  Latest pin  Skew  Port skew
+============  ======  ===========  ==============  ==========  ====  =========
+``clk_core``  SS      291.5        305.3           314.9       63.2  18.9
+``clk_core``  TT                   239.9                             16.8
+``clk_core``  FF      188.2        204.7           200.2       33.1  16.7
+``clk_cfg``   SS      363.2        373.5           370.3       20.3  13.9
+``clk_cfg``   TT                   275.5                             9.4
+``clk_cfg``   FF      208.1        220.1           214.1       13.7  8.0
+``clk_db``    SS      111.5        110.2           114.1       4.8   2.8
+``clk_db``    TT                   81.6                              4.3
+``clk_db``    FF      66.9         66.4            71.9        7.7   5.0
+============  ======  ===========  ==============  ==========  ====  =========
+
+The sign-off's ``clk_core`` and ``clk_cfg`` arrive 10 to 17 ps later than the
+clock check's. Most of the gap is in the second trunk stage
+(``clk_core_trunk_1``), which takes 48.2 ps at FF on the sign-off's
+extraction and 31.8 ps on the flow's, and the cause has not been traced
+further. The port budgets were signed off against the sign-off's means, so
+the top balances to those. The timing views were written on the flow's
+extraction, so a top timed with them sees the block's clocks as the clock
+check does.
+
+``clk_cfg`` arrives 68 to 72 ps after ``clk_core`` at SS and 15 to 20 ps
+after it at FF, because it passes the divider register first. The divider
+register itself is clocked at 48.8 ps at SS and 32.4 ps at FF (clock check).
+The specification sets no insertion limit for ``clk_db``.
+
+4.2 AXI4-Lite master and ``cfg_phase``
+--------------------------------------
+
+The master of the AXI4-Lite port runs on ``clk_core``. It drives and samples
+``axi_*`` only at the core edges that end a cycle in which ``cfg_phase`` is
+high, which are the rising edges of ``clk_cfg``. The five ready and valid
+outputs are ``clk_core`` copies of the config registers and change one core
+edge after the ``clk_cfg`` edge, so the master sees them at the same edges as
+it would see ``clk_cfg`` registers.
+``cfg_phase`` is low while the core domain is in reset.
+
+The AXI budgets count from the mean arrival of ``clk_cfg``, not of
+``clk_core``. The clock of the master's registers must therefore be balanced
+to the ``clk_cfg`` arrival of section 4.1. A master balanced to ``clk_core``
+instead launches about 70 ps (SS) or 15 to 20 ps (FF) early, which its own
+minimum delay must cover for hold, and captures as much early, which the
+setup budget of 890 ps loses.
+
+5. Resets
+=========
+
+Both reset pins are asynchronous and active low. Each pin is sampled as data
+by a two-register synchronizer in each of the two port clock domains, and
+every register then takes the synchronized reset as a synchronous reset. A
+domain is in reset from the third edge of its clock after its pin falls until
+the second edge after the pin rises. Both clocks must run while a reset is
+applied, and the outputs are undefined before the first reset has acted.
+
+The minimum low time of each pin is listed below. A pin must stay low for two
+periods of the slowest clock that samples it, so that every synchronizer
+takes at least one clean sample of the low level, and ``clk_db`` samples
+both pins. This minimum follows from the synchronizers and was not
+simulated. The reset check (``make reset-x``) holds both pins low for 24 core
+cycles, and every control output was known after it on the routed netlist
+of r07.
+
+============  ==============  ===========================  ============
+Domain        Pin             Sampled by                   Minimum low
+============  ==============  ===========================  ============
+core          ``rst_core_n``  ``clk_core``, ``clk_db``     4.0 ns
+doorbell      ``rst_db_n``    ``clk_db``, ``clk_core``     4.0 ns
+config        none            follows the core reset       none of its own
+============  ==============  ===========================  ============
+
+The config domain enters reset with the core domain. ``clk_cfg`` is parked low
+during a core reset, and the config reset is held for two ``clk_cfg`` edges
+after the core domain leaves reset. With C0 as the last core edge in reset
+(the second edge after ``rst_core_n`` rises), the release is listed below.
+
+=========  =====================================================
+Core edge  Event at the ports
+=========  =====================================================
+C0 + 1     ``cfg_phase`` rises, core ready and valid outputs may rise
+C0 + 2     ``axi_bresp``, ``axi_rdata`` and ``axi_rresp`` cleared
+C0 + 7     AXI ready and valid outputs may rise
+C0 + 8     earliest AXI handshake
+=========  =====================================================
+
+A reset of one domain alone acts at the ports as listed below.
+
+============  ==================================================================
+Reset alone   Ports
+============  ==================================================================
+core          ``dma_fetch_valid``, ``dma_sqe_ready``, ``be_cmd_valid``,
+              ``be_retire_ready``, ``be_purge_valid``, ``cpl_valid`` and
+              ``cfg_phase`` are low while the core domain is in reset. The
+              five AXI ready and valid outputs are low from the third core
+              edge after the pin falls until C0 + 7, and ``axi_bresp``,
+              ``axi_rdata`` and ``axi_rresp`` keep their values until C0 + 2.
+              ``db_ready`` is low, because the doorbell FIFO is reset as one
+              unit, and doorbells still in the FIFO are lost. Every core
+              register is cleared, the SQ enable bits included, so firmware
+              creates each SQ again before it is fetched from.
+doorbell      ``db_ready`` is low until both domains are out of reset, and
+              doorbells still in the FIFO are lost. No other port changes.
+============  ==================================================================
+
+Tags and commands in flight are lost on both sides of a core reset, so the
+host DMA and the back end must take the same reset as ``rst_core_n``.
+
+6. Supply
+=========
+
+The block has one supply, VDD with VSS. Its pins are 11 straps of each net on
+M9, 1.6 um wide, running north to south from y = 2.151 to 160.389 um. VSS and
+VDD alternate every 10.8 um, the first VSS centred at x = 6.16 um and the
+last VDD at x = 232.96 um. The grid below them is listed below.
+
+=====  =========  ========  ===================================================
+Layer  Width um   Pitch um  Use
+=====  =========  ========  ===================================================
+M1     0.018      0.54      rails along the rows
+M2     0.018      0.54      rails along the rows
+M5     0.12       5.4       straps, also across the SRAMs' M4 supply pins
+M6     0.288      5.4       straps
+M7     0.544      10.8      straps
+M8     1.6        21.6      straps
+M9     1.6        21.6      straps, the block's supply pins
+=====  =========  ========  ===================================================
+
+The static IR-drop limit of 2% per rail covers the drop from the top's supply
+to the block's cells, so the two levels share it. The sign-off measured the
+block's drop statically, with ideal supplies at the 11 M9 straps of each net
+(r07, check ir). The drop of each rail and what is left for the top, from
+its supply to the M9 straps, are listed below.
+
+=====  ====================  ====================
+Rail   Block, pins to cells  Left for the top
+=====  ====================  ====================
+VDD    0.98% (6.85 mV)       1.02% (7.15 mV)
+VSS    0.89% (6.24 mV)       1.11% (7.76 mV)
+=====  ====================  ====================
+
+The worst drop of both rails lies at the context SRAMs of bank 0, near
+(49.3, 139.5) um for VDD and (32.6, 139.2) um for VSS. The block takes
+69.85 mW at TT on the workload run (r07, check power), the SRAMs counted at
+the specification's estimate (section 10).
+
+7. Test
 =======
 
-``test_mode`` and ``scan_en`` are 0 in function mode. In shift mode both are
-1, ``clk_core`` and ``clk_db`` run at up to 100 MHz, and the block shifts
-through 16 chains (``scan_in`` and ``scan_out``, chain 15 on ``clk_db``). The
-chains are stitched by location in the layout, and the scan flops of ASAP7 have
-an inverting output, so a pattern leaves a chain inverted once per flop. The
-chain lengths are written to ``scan_chains.txt`` in the flow's results.
+The block is full scan. Every flop is a scan flop of the kit, and the chains
+are stitched in the layout by place and ordered by clock leaf. The chains of
+run r07, from ``scan_chains.txt``, are listed below.
+
+========================  ============  ===============
+Chains                    Clock         Length in flops
+========================  ============  ===============
+0, 5, 10                  ``clk_core``  954 each
+1 to 4, 6 to 9, 11 to 14  ``clk_core``  953 each
+15                        ``clk_db``    409
+========================  ============  ===============
+
+Chains 0 to 14 hold the core and config registers, because the test
+multiplexer clocks the config domain from ``clk_core`` in test mode. Chain 15
+holds the ``clk_db`` registers. No chain ends on the first stage of a
+synchronizer.
+
+The scan flop ``SDFHx1`` has only the inverting output QN, so a bit is
+inverted once at every flop that it passes. The flop at position k from
+``scan_in`` holds the shifted-in bit inverted k - 1 times, and a chain
+delivers its bits at ``scan_out`` inverted when its length is odd. Chains 0,
+5 and 10 therefore pass bits unchanged, and every other chain inverts them.
+Test patterns must take this polarity.
+
+The shift sequence is listed below.
+
+* Hold ``rst_core_n`` and ``rst_db_n`` high, and set ``test_mode`` and
+  ``scan_en`` to 1.
+* Pulse ``clk_core`` and ``clk_db`` together at up to 100 MHz. Each
+  ``scan_in`` must settle within 4.0 ns after the clock reaches the block's
+  registers (section 3), and each ``scan_out`` may be sampled up to 4.0 ns
+  before the next edge.
+* A bit reaches ``scan_out`` after as many edges as its chain has flops, so
+  954 edges load or unload every chain, chain 15 after 409.
+
+Capture cycles (``test_mode`` 1, ``scan_en`` 0) have no constraint file of
+their own, so they were timed in neither mode. Leaving test mode, the
+registers hold the last pattern, so the top resets both domains before
+function mode. ``make scan-shift`` flushed 96 bits through every chain of
+the routed netlist of r07 with this polarity, and all 16 chains passed.
+
+8. Routing over the Block
+=========================
+
+Inside the block, signals are routed on M2 to M7 and clocks from M4 up, and
+M8 and M9 carry the supply grid alone (section 6). The abstract obstructs
+every layer from M1 to M9 over the whole die, so the top may route nothing
+over the block on those layers, neither signals nor supply straps. The top's
+supply reaches the block at the M9 straps, from the layer above through V9.
+The block's own M8 and M9 straps are therefore the only supply metal over
+its area.
+
+9. Hold Margins
+===============
+
+A flat timing run at the top sees the block's hold paths as the block's own
+timing saw them, plus whatever the top adds at the ports. ``make hold-report``
+(``scripts/hold_classes.tcl``) times the routed database of r07 at FF with
+``constraints/func.sdc`` and ``sqf.spef`` and writes the worst hold slack of
+each class of path to ``build/checks/hold_classes.log``. Its figures on
+commit f6fcadd are listed below in ps beside the worst of the same class in
+the sign-off's endpoint list (r07, func mode at FF), with the 8 ps hold
+uncertainty taken in both.
+
+======================  ======  ========  ============  ===========================================================================
+Class                   Report  Sign-off  Clock         Worst endpoint in the report, from its startpoint
+======================  ======  ========  ============  ===========================================================================
+Input port to register  6.8     6.7       ``clk_db``    ``u_doorbell_fifo/g_entry[10].entry[7]$_DFF_P_/D`` from ``db_tail[7]``
+Register to output      18.6    38.6      ``clk_core``  ``be_cmd_data[213]`` from ``u_dispatch/be_cmd_data[213]$_DFF_P_``
+Into an SRAM pin        8.2     1.7       ``clk_core``  ``u_staging/u_bank0_hi/u_ram/wd_in[175]`` from ``u_intake/s2_data_q[431]$_DFF_P_``
+Register to register    5.2     5.1       ``clk_core``  ``u_completion/q_cid_q[3][5]$_DFFE_PP_/SI`` from ``u_config/axi_awready$_SDFF_PP0_``
+======================  ======  ========  ============  ===========================================================================
+
+The sign-off's worst endpoints are the same except for the input class, where
+it is ``u_doorbell_fifo/g_entry[8].entry[11]$_DFF_P_/D`` from ``db_tail[11]``.
+The two timings differ in their extraction (section 4.1) and in the
+reference register that ``at_mean_arrival`` picks for the port budgets
+(``u_fused_holder/inflight_q[3][2]$_SDFF_PP0_`` for ``clk_core`` in the
+sign-off, ``u_dispatch/g_held[4].h_end_r[6]$_DFF_P_`` in the report). The
+smaller figure of each row is the margin to count on.
+
+The port classes assume a top register clocked exactly at the block's mean
+arrival with no delay of its own. An input stays met in a flat run while the
+top's launching register is clocked no more than 6.7 ps plus its own
+clock-to-pin minimum before that arrival. An output stays met while the top's
+capturing register is clocked no more than 18.6 ps plus its own
+pin-to-register minimum, less its hold time, after it. The inner classes
+leave 1.7 ps into the SRAMs and 5.1 ps between registers for whatever a flat
+run's own extraction or derates take. The worst register-to-register path
+ends on a scan input (SI), which is timed in the func mode too.
+
+The shift mode leaves no margin. Its worst hold at FF in the sign-off is
+-1.5 ps, from ``u_config/g_namespace[15].reservation_registrants[6]$_DFF_P_``
+to the SI pin of ``u_intake/s3_end_q[36]$_SDFF_PP0_``, and 2 of 30,894
+endpoints miss. A flat run of the shift mode will show these misses until
+the layout is repaired.
+
+10. Estimates
+=============
+
+The figures above that rest on estimates are listed below.
+
+* The SRAM Liberty views of the release are characterized at the typical
+  corner only, and the same view serves at SS, TT and FF. Paths into and out
+  of the SRAMs, the SRAM clock lead and the hold margins into SRAM pins
+  therefore carry a derate of 10% instead of measured corners.
+* The SRAMs' power is the specification's 2.0 mW for each
+  ``fakeram_256x64`` and 3.0 mW for each ``fakeram7_64x256``, so the block's
+  power and its IR drop (section 6) are estimates.
+* The DRC deck ran on 85 of the die's 425 windows, drawn at random, and the
+  SRAMs entered it as black boxes taken as their LEF pins (r07, check drc).
+  The rest of the die was not checked.
+* The equivalence of the routed netlist with the RTL is not a full proof.
+  14 of its 46,367 compare points (among them ``u_dispatch.held_free[1]`` to
+  ``[3]``) rest on 64 random runs of 20,000 cycles, and it compared the
+  block only with ``scan_en`` and ``test_mode`` at 0, leaving ``scan_out``
+  out (r07, check rtl). The scan path is covered by the shift simulation of
+  section 7 alone.
