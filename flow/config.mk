@@ -99,6 +99,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE          = $(REPO_DIR)/constraints/func.sdc
+export SHIFT_SDC_FILE         = $(REPO_DIR)/constraints/shift.sdc
 
 # Hold is repaired at both corners with a margin, in ps, on top of the 8 ps
 # hold uncertainty. After detailed routing it is repaired once more on

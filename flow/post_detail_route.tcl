@@ -24,4 +24,18 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# Shift mode
+# In shift mode the config registers take clk_core through the test
+# multiplexer, earlier than clk_cfg, so a scan path from them into the core
+# domain has less hold there than in the functional view. Hold is repaired
+# once more under the shift constraints alone, which replace the functional
+# ones from here on in this step.
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+repair_on_routed_layout $rules $::env(ROUTED_HOLD_MARGIN)
+report_worst_slack -min
+report_worst_slack -max
+
 write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -167,10 +167,23 @@ foreach iterm [$divider_net getITerms] {
 [$data_buffer findITerm A] connect $divider_net
 [$data_buffer findITerm Y] connect $data_net
 
+# The register takes the first trunk net through a buffer of its own beside
+# it. Hung on the wide trunk wire directly, its clock pin saw the slow slew of
+# that long net (68 ps at TT against the limit of 60).
+set divider_clock_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_SL] divider_clock_buffer]
+set divider_clock_net    [odb::dbNet_create $block divider_clock]
+$divider_clock_net setSigType CLOCK
+$divider_clock_buffer setLocation [$divider_box xMax] [$divider_box yMin]
+$divider_clock_buffer setPlacementStatus PLACED
+[$divider_clock_buffer findITerm A] connect [lindex $trunk_nets 0]
+[$divider_clock_buffer findITerm Y] connect $divider_clock_net
+
 set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
-$divider_clock connect [lindex $trunk_nets 0]
-puts "Clock tree: divider [$divider getName] on [[lindex $trunk_nets 0] getName]"
+$divider_clock connect $divider_clock_net
+set_dont_touch [get_cells divider_clock_buffer]
+set_dont_touch [get_nets divider_clock]
+puts "Clock tree: divider [$divider getName] on [[lindex $trunk_nets 0] getName] through divider_clock_buffer"
 
 # ----------------------------------------------------------------------------
 # Trunk wiring
