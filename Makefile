@@ -459,12 +459,18 @@ bench:
 
 # The block is rebuilt to GDS from the checked-out files. Every check runs,
 # and the target fails at the end if any of them failed.
+# The whole run applies the release bars and renews runs/signoff.csv, which is
+# committed with the run's record.
+SIGNOFF_ARGS ?= --release --record
+
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory gds handoff picture
 	status=0; \
-	signoff run signoff/sqf.toml || status=1; \
+	signoff run signoff/sqf.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad || status=1; \
+	$(MAKE) --no-print-directory hold-report || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -614,31 +614,50 @@ utilization to 58.6% (run r06).
 ``clk_core`` enters at the south-west corner, and the staging macros and east
 registers are at the far end. The tree is a buffered trunk on M6 and M7 with
 non-default rules from the corner to the centre of the core, followed by a
-balanced tree below the trunk taps. The budget at SS is 70 ps for the trunk
+balanced tree below the trunk taps. The budget at SS is 90 ps for the trunk
 and 260 ps below it, against the 350 ps insertion target. The divider register
-is a sink group of its own, tapped from the trunk early, so that ``clk_cfg``
-meets 420 ps. Skew is counted over every clock pin of a domain, SRAMs
+is a sink group of its own, tapped from the first trunk net through a BUFx4f
+beside it, so that ``clk_cfg`` meets 420 ps and the register's clock pin does
+not see the slow slew of the long trunk wire. Skew is counted over every clock pin of a domain, SRAMs
 included, and is at most 80 ps. SRAM clock pins may lead the registers by up
 to 40 ps (Clock Skew, Jitter and Metastability, section 7).
 
 The trunk is two BUFx24 stages, because the run from the corner to the centre
-is under two steps of 220 um. The tree as built is listed below against its
-budget, at SS with extracted parasitics (run r06).
+is under two steps of 220 um. Its wire is 0.16 um wide with 0.072 um spacing
+on M6 and M7, the first wide width in those layers' width tables, and the
+port net and the first trunk net are dont_touch, so that the tree builder
+adds no buffer to the trunk. Its stages at SS with extracted parasitics
+(run r07) are listed below.
+
+====================================  ==========  =========================
+Stage                                 Delay       Load
+====================================  ==========  =========================
+Port driving cell and port wire       9.4 ps      2.8 fF
+First BUFx24                          29.1 ps     42.5 fF
+Trunk wire, 186 um on M6 and M7       13.3 ps     40.4 fF of wire
+Second BUFx24 into the tap net        32.6 ps     24.3 fF
+Trunk, port to last tap               84.4 ps
+====================================  ==========  =========================
+
+A BUFx24 takes about 21 ps at SS into a small load and about 30 ps into the
+25 to 45 fF that each trunk stage drives, so two stages and the port's
+driving cell take about 70 ps before any wire. The first split gave the trunk
+70 ps and did not count that. Run r06 took 112.1 ps, because the tree builder
+had buffered the trunk again (two more stages) and the router had written the
+trunk at minimum width, since twice the minimum width is not in the width
+tables. The tree as built is listed below against its budget, at SS with
+extracted parasitics (run r07).
 
 =========================  ==========  ==========
 Segment                    Budget      Built
 =========================  ==========  ==========
-Trunk, port to last tap    70 ps       112.1 ps
-Tree below the trunk       260 ps      204.2 ps
-``clk_core`` insertion     350 ps      316.3 ps
-``clk_core`` skew          80 ps       55.5 ps
-``clk_cfg`` insertion      420 ps      342.1 ps
-SRAM lead                  40 ps       34.8 ps
+Trunk, port to last tap    90 ps       84.4 ps
+Tree below the trunk       260 ps      230.5 ps
+``clk_core`` insertion     350 ps      314.9 ps
+``clk_core`` skew          80 ps       63.2 ps
+``clk_cfg`` insertion      420 ps      370.3 ps
+SRAM lead                  40 ps       39.8 ps
 =========================  ==========  ==========
-
-The trunk takes 42 ps more than its budget, and the cause has not been
-analysed. The tree below it is faster than its budget by more, so the
-insertion delay is met.
 
 The power grid uses M1 rails and straps up to M9. M8 and M9 carry supply only
 and hold the block's supply pins. The SRAMs' M4 supply pins are joined by M5
