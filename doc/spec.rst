@@ -699,17 +699,20 @@ The RTL was frozen at commit d1abf27. A later RTL change must name its reason
 (a report, a review or a failing test) in its commit. The changes since are
 listed below, each with the testbench run that failed before it.
 
-=============================================  ====================
-Change                                         Failing run
-=============================================  ====================
-purge lane fix, review row W2                  ``purge``
-status codes 0x09 and 0x0A of fused commands   ``fused``
-purge match registers locked, review row W1    ``fence``
-SQ delete purges its SQ, review row W3         ``delete``
-halves in two namespaces, review row W4        ``fused``, ``abort``
-fence rule of a pair, other half with 0x09     ``abort``
-Copy in the write group of reservations        ``reservation``
-=============================================  ====================
+===============================================  ============================
+Change                                           Failing run
+===============================================  ============================
+purge lane fix, review row W2                    ``purge``
+status codes 0x09 and 0x0A of fused commands     ``fused``
+purge match registers locked, review row W1      ``fence``
+SQ delete purges its SQ, review row W3           ``fence`` (delete sequences)
+halves in two namespaces, review row W4          ``fused``, ``abort``
+fence rule of a pair, other half with 0x09       ``abort``
+Copy in the write group of reservations          ``reservation``
+evicted first half keeps the purge status, W8    ``fence`` (``delete_evict``)
+create clears the fused state, W10               ``fence`` (``delete_orphan``)
+delete waits for its SQ's commands to leave      ``fence`` (``delete_drains``)
+===============================================  ============================
 
 9. Unit Interfaces
 ==================
