@@ -1,5 +1,6 @@
 name,figure,value
 sqf,bench_burst_sqe_per_kcycle,1000
+sqf,bench_context_read_cycles,1
 sqf,bench_dispatch_latency_cycles,7
 sqf,bench_purge_scan_cycles,522
 sqf,bench_purge_sqe_per_kcycle,500
