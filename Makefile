@@ -459,9 +459,10 @@ bench:
 
 # The block is rebuilt to GDS from the checked-out files. Every check runs,
 # and the target fails at the end if any of them failed.
-# The whole run applies the release bars and renews runs/signoff.csv, which is
-# committed with the run's record.
-SIGNOFF_ARGS ?= --release --record
+# The whole run applies the release bars, which compare the figures with
+# runs/signoff.csv. The sign-off command renews that file only in a run of
+# its own (signoff run signoff/sqf.toml --record).
+SIGNOFF_ARGS ?= --release
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow

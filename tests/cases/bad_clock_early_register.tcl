@@ -14,6 +14,9 @@ if {$trunk eq "NULL"} {
     error "bad case: no clock trunk in $::env(CHECK_DB)"
 }
 
+# The trunk net is dont_touch in the layout, which forbids the new load
+$trunk setDoNotTouch 0
+
 set moved ""
 foreach inst [$block getInsts] {
     if {[string match *u_dispatch* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
