@@ -12,12 +12,12 @@ edge and the back end on the east edge. Doorbells, completions, AXI4-Lite,
 test ports, clocks and resets are on the south edge, and the north edge has
 no pins. The block takes ``clk_core`` (900 MHz) and ``clk_db`` (500 MHz,
 asynchronous), derives ``clk_cfg`` from ``clk_core`` itself, and is supplied
-through VDD and VSS straps on M9. Every figure below comes from run r07 on
-commit f6fcadd, either from its hand-off views, from the named project check
-on its layout, or from its whole sign-off run. That sign-off run ended in
-FAIL on two checks, hold in the shift mode at FF (section 9) and the clock
-slew at the divider register (67.9 ps at TT against 60 ps), so the layout
-described here is not yet signed off.
+through VDD and VSS straps on M9. Every figure below comes from run r08, ``make signoff`` from a clean
+checkout of commit 7a20c9b: from its hand-off views, from its sign-off report
+or from the named project check on its layout. The sign-off of r08 passed 28
+checks with the release bars and failed the record check alone, on the wire
+length compared with the record of an older layout, so release 1.0 is not
+yet signed off (``doc/release.rst``).
 
 1. Views
 ========
@@ -25,13 +25,14 @@ described here is not yet signed off.
 ``make handoff`` writes the views below into ``build/handoff`` from the routed
 database and the committed constraints. ``make views`` copies the abstract and
 the two timing views into ``views/``, where they are committed, and the
-sign-off holds the committed copies to the ones just built (r07, check
-rebuilt, all three equal). The files of run r07 are listed below.
+sign-off holds the committed copies to the ones just built. The copies
+committed at 7a20c9b are identical to the three files that run r08 wrote.
+The files of run r08 are listed below.
 
 =====================  ========================================================  ===================
 File                   Contents                                                  Committed
 =====================  ========================================================  ===================
-``sqf.gds``            the routed block with 243 cells of the kit and 19 vias.   no
+``sqf.gds``            the routed block with 247 cells of the kit and 19 vias.   no
                        The SRAMs are references by name to ``fakeram_256x64``
                        (6) and ``fakeram7_64x256`` (4), which the file does
                        not define
@@ -57,9 +58,8 @@ File                   Contents                                                 
 final extraction of the routed block with the platform's
 ``rcx_patterns.rules``, the only RC rules that ASAP7 has, so the same file
 stands for the maximum RC of the slow corner and the minimum RC of the fast
-one. No separate minimum or maximum extraction exists. The sign-off extracts
-with the same rules and finds 142.1 pF of wire at both corners (r07, check
-corners).
+one. No separate minimum or maximum extraction exists, and the sign-off
+extracts with the same rules.
 
 Each timing model was written in a run with its corner alone loaded, so
 that the fast model keeps the fast clock-to-output delays. The constraints
@@ -243,41 +243,38 @@ for every other port.
 The top level must deliver each clock edge to its own registers on an
 interface at the block's mean arrival of that interface's clock, which is
 where the budgets of section 3 count from. The arrivals are listed below in
-ps. The first mean, the latest pin and the skew at SS and FF come from ``make
-clock-check`` on the flow's extraction (r07), which runs at those two corners
-only. The second mean and the port skew come from the sign-off's clock check
-on its own extraction (r07). The latest pin is the insertion delay, held to
-350 ps for ``clk_core`` and 420 ps for ``clk_cfg``. Skew is taken over every
-clock pin of the domain, the SRAMs included, and held to 80 ps. Port skew is
-the largest offset from the mean of a register on a port path.
+ps, from ``make clock-check`` on the flow's extraction, which runs at SS and
+FF only. The latest pin is the insertion delay, held to 350 ps for
+``clk_core`` and 420 ps for ``clk_cfg``. Skew is taken over every clock pin
+of the domain, the SRAMs included, and held to 80 ps.
 
-============  ======  ===========  ==============  ==========  ====  =========
-Clock         Corner  Mean, check  Mean, sign-off  Latest pin  Skew  Port skew
-============  ======  ===========  ==============  ==========  ====  =========
-``clk_core``  SS      291.5        305.3           314.9       63.2  18.9
-``clk_core``  TT                   239.9                             16.8
-``clk_core``  FF      188.2        204.7           200.2       33.1  16.7
-``clk_cfg``   SS      363.2        373.5           370.3       20.3  13.9
-``clk_cfg``   TT                   275.5                             9.4
-``clk_cfg``   FF      208.1        220.1           214.1       13.7  8.0
-``clk_db``    SS      111.5        110.2           114.1       4.8   2.8
-``clk_db``    TT                   81.6                              4.3
-``clk_db``    FF      66.9         66.4            71.9        7.7   5.0
-============  ======  ===========  ==============  ==========  ====  =========
+============  ======  =====  ==========  ====
+Clock         Corner  Mean   Latest pin  Skew
+============  ======  =====  ==========  ====
+``clk_core``  SS      292.1  316.3       58.9
+``clk_core``  FF      187.6  199.8       29.4
+``clk_cfg``   SS      370.6  377.1       18.9
+``clk_cfg``   FF      212.9  218.5       12.8
+``clk_db``    SS      111.8  114.4       4.8
+``clk_db``    FF      67.0   72.0        7.7
+============  ======  =====  ==========  ====
 
-The sign-off's ``clk_core`` and ``clk_cfg`` arrive 10 to 17 ps later than the
-clock check's. Most of the gap is in the second trunk stage
-(``clk_core_trunk_1``), which takes 48.2 ps at FF on the sign-off's
-extraction and 31.8 ps on the flow's, and the cause has not been traced
-further. The port budgets were signed off against the sign-off's means, so
-the top balances to those. The timing views were written on the flow's
-extraction, so a top timed with them sees the block's clocks as the clock
-check does.
+The arrivals at TT and the port skew (the largest offset from the mean of a
+register on a port path) are measured by the sign-off's clock check alone,
+so r08 gives neither. The timing views were written on the same extraction
+as the clock check, so a top timed with them sees the block's clocks as
+listed above.
 
-``clk_cfg`` arrives 68 to 72 ps after ``clk_core`` at SS and 15 to 20 ps
-after it at FF, because it passes the divider register first. The divider
-register itself is clocked at 48.8 ps at SS and 32.4 ps at FF (clock check).
-The specification sets no insertion limit for ``clk_db``.
+The ``clk_core`` trunk reaches the output of its second stage
+(``clk_core_trunk_1``) at 84.7 ps at SS and 56.7 ps at FF, and the tree
+below it takes the rest. The SRAM clock pins lead the register mean by
+34.7 ps at most at SS and 17.3 ps at FF, against a limit of 40 ps.
+
+``clk_cfg`` arrives 78.5 ps after ``clk_core`` at SS and 25.3 ps after it at
+FF, because it passes the divider register first. The divider register takes
+the first trunk net through a buffer of its own and is clocked at 69.2 ps at
+SS and 45.1 ps at FF. The specification sets no insertion limit for
+``clk_db``.
 
 4.2 AXI4-Lite master and ``cfg_phase``
 --------------------------------------
@@ -293,7 +290,7 @@ it would see ``clk_cfg`` registers.
 The AXI budgets count from the mean arrival of ``clk_cfg``, not of
 ``clk_core``. The clock of the master's registers must therefore be balanced
 to the ``clk_cfg`` arrival of section 4.1. A master balanced to ``clk_core``
-instead launches about 70 ps (SS) or 15 to 20 ps (FF) early, which its own
+instead launches about 79 ps (SS) or 25 ps (FF) early, which its own
 minimum delay must cover for hold, and captures as much early, which the
 setup budget of 890 ps loses.
 
@@ -313,7 +310,7 @@ takes at least one clean sample of the low level, and ``clk_db`` samples
 both pins. This minimum follows from the synchronizers and was not
 simulated. The reset check (``make reset-x``) holds both pins low for 24 core
 cycles, and every control output was known after it on the routed netlist
-of r07.
+of r08.
 
 ============  ==============  ===========================  ============
 Domain        Pin             Sampled by                   Minimum low
@@ -380,29 +377,19 @@ M9     1.6        21.6      straps, the block's supply pins
 =====  =========  ========  ===================================================
 
 The static IR-drop limit of 2% per rail covers the drop from the top's supply
-to the block's cells, so the two levels share it. The sign-off measured the
-block's drop statically, with ideal supplies at the 11 M9 straps of each net
-(r07, check ir). The drop of each rail and what is left for the top, from
-its supply to the M9 straps, are listed below.
-
-=====  ====================  ====================
-Rail   Block, pins to cells  Left for the top
-=====  ====================  ====================
-VDD    0.98% (6.85 mV)       1.02% (7.15 mV)
-VSS    0.89% (6.24 mV)       1.11% (7.76 mV)
-=====  ====================  ====================
-
-The worst drop of both rails lies at the context SRAMs of bank 0, near
-(49.3, 139.5) um for VDD and (32.6, 139.2) um for VSS. The block takes
-69.85 mW at TT on the workload run (r07, check power), the SRAMs counted at
-the specification's estimate (section 10).
+to the block's cells, so the two levels share it. The sign-off of r08
+measured the block's share statically, with ideal supplies at the 11 M9 straps
+of each net and the block's power of 69.8 mW at TT on the workload run: 0.98%
+on VDD and 0.89% on VSS. The drop from the top's supply to the M9 straps must
+therefore stay under 1.02% on VDD and 1.11% on VSS. Both block figures rest
+on the SRAMs' estimated power (section 10).
 
 7. Test
 =======
 
 The block is full scan. Every flop is a scan flop of the kit, and the chains
 are stitched in the layout by place and ordered by clock leaf. The chains of
-run r07, from ``scan_chains.txt``, are listed below.
+run r08, from ``scan_chains.txt``, are listed below.
 
 ========================  ============  ===============
 Chains                    Clock         Length in flops
@@ -439,68 +426,65 @@ Capture cycles (``test_mode`` 1, ``scan_en`` 0) have no constraint file of
 their own, so they were timed in neither mode. Leaving test mode, the
 registers hold the last pattern, so the top resets both domains before
 function mode. ``make scan-shift`` flushed 96 bits through every chain of
-the routed netlist of r07 with this polarity, and all 16 chains passed.
+the routed netlist of r08 with this polarity, and all 16 chains passed.
 
 8. Routing over the Block
 =========================
 
-Inside the block, signals are routed on M2 to M7 and clocks from M4 up, and
-M8 and M9 carry the supply grid alone (section 6). The abstract obstructs
-every layer from M1 to M9 over the whole die, so the top may route nothing
-over the block on those layers, neither signals nor supply straps. The top's
-supply reaches the block at the M9 straps, from the layer above through V9.
-The block's own M8 and M9 straps are therefore the only supply metal over
-its area.
+The abstract obstructs every layer from M1 to M9 over the whole die. The top
+therefore reaches the block's supply only through the M9 pin shapes of
+section 6 and may route nothing over the block, neither signals nor supply.
+This is a property of the abstract as delivered. Inside the block, signals
+are routed on M2 to M7 and clocks from M4 up, and M8 and M9 carry the supply
+grid alone.
 
 9. Hold Margins
 ===============
 
 A flat timing run at the top sees the block's hold paths as the block's own
 timing saw them, plus whatever the top adds at the ports. ``make hold-report``
-(``scripts/hold_classes.tcl``) times the routed database of r07 at FF with
+(``scripts/hold_classes.tcl``) times the routed database of r08 at FF with
 ``constraints/func.sdc`` and ``sqf.spef`` and writes the worst hold slack of
-each class of path to ``build/checks/hold_classes.log``. Its figures on
-commit f6fcadd are listed below in ps beside the worst of the same class in
-the sign-off's endpoint list (r07, func mode at FF), with the 8 ps hold
-uncertainty taken in both.
+each class of path to ``build/checks/hold_classes.log``. Its figures are
+listed below in ps, with the 8 ps hold uncertainty taken.
 
-======================  ======  ========  ============  ===========================================================================
-Class                   Report  Sign-off  Clock         Worst endpoint in the report, from its startpoint
-======================  ======  ========  ============  ===========================================================================
-Input port to register  6.8     6.7       ``clk_db``    ``u_doorbell_fifo/g_entry[10].entry[7]$_DFF_P_/D`` from ``db_tail[7]``
-Register to output      18.6    38.6      ``clk_core``  ``be_cmd_data[213]`` from ``u_dispatch/be_cmd_data[213]$_DFF_P_``
-Into an SRAM pin        8.2     1.7       ``clk_core``  ``u_staging/u_bank0_hi/u_ram/wd_in[175]`` from ``u_intake/s2_data_q[431]$_DFF_P_``
-Register to register    5.2     5.1       ``clk_core``  ``u_completion/q_cid_q[3][5]$_DFFE_PP_/SI`` from ``u_config/axi_awready$_SDFF_PP0_``
-======================  ======  ========  ============  ===========================================================================
-
-The sign-off's worst endpoints are the same except for the input class, where
-it is ``u_doorbell_fifo/g_entry[8].entry[11]$_DFF_P_/D`` from ``db_tail[11]``.
-The two timings differ in their extraction (section 4.1) and in the
-reference register that ``at_mean_arrival`` picks for the port budgets
-(``u_fused_holder/inflight_q[3][2]$_SDFF_PP0_`` for ``clk_core`` in the
-sign-off, ``u_dispatch/g_held[4].h_end_r[6]$_DFF_P_`` in the report). The
-smaller figure of each row is the margin to count on.
+======================  =====  ============  ===========================================================================
+Class                   Slack  Clock         Worst endpoint, from its startpoint
+======================  =====  ============  ===========================================================================
+Input port to register  11.2   ``clk_db``    ``u_doorbell_fifo/g_entry[10].entry[5]$_DFF_P_/D`` from ``db_tail[5]``
+Register to output      26.4   ``clk_core``  ``be_cmd_data[213]`` from ``u_dispatch/be_cmd_data[213]$_DFF_P_``
+Into an SRAM pin        21.7   ``clk_core``  ``u_staging/u_bank1_hi/u_ram/wd_in[230]`` from ``u_intake/s2_data_q[486]$_DFF_P_``
+Register to register    9.4    ``clk_core``  ``u_completion/q_cid_q[3][5]$_DFFE_PP_/SI`` from ``u_config/axi_awready$_SDFF_PP0_``
+======================  =====  ============  ===========================================================================
 
 The port classes assume a top register clocked exactly at the block's mean
 arrival with no delay of its own. An input stays met in a flat run while the
-top's launching register is clocked no more than 6.7 ps plus its own
+top's launching register is clocked no more than 11.2 ps plus its own
 clock-to-pin minimum before that arrival. An output stays met while the top's
-capturing register is clocked no more than 18.6 ps plus its own
+capturing register is clocked no more than 26.4 ps plus its own
 pin-to-register minimum, less its hold time, after it. The inner classes
-leave 1.7 ps into the SRAMs and 5.1 ps between registers for whatever a flat
-run's own extraction or derates take. The worst register-to-register path
-ends on a scan input (SI), which is timed in the func mode too.
+leave 21.7 ps into the SRAMs and 9.4 ps between registers for whatever a
+flat run's own extraction or derates take. The worst register-to-register
+path ends on a scan input (SI), which is timed in the func mode too. No
+the sign-off of r08 the worst hold of the func mode at FF is +9.1 ps, on its
+own extraction.
 
-The shift mode leaves no margin. Its worst hold at FF in the sign-off is
--1.5 ps, from ``u_config/g_namespace[15].reservation_registrants[6]$_DFF_P_``
-to the SI pin of ``u_intake/s3_end_q[36]$_SDFF_PP0_``, and 2 of 30,894
-endpoints miss. A flat run of the shift mode will show these misses until
-the layout is repaired.
+The layout flow repairs hold in the shift mode once more after detailed
+routing. The sign-off of r08 gives +9.1 ps as the worst hold of the shift mode
+at FF, which is the margin that a flat run of the shift mode at the top can
+spend.
 
-10. Estimates
-=============
+10. Unproved Points and Estimates
+================================
 
-The figures above that rest on estimates are listed below.
+The sign-off of r08 left the points below unproved or unsampled.
+
+* The DRC deck ran on 85 of the die's 425 windows.
+* The rtl check left 14 of 46,367 compare points to 20,000 random cycles.
+* The clock arrivals at TT come from the sign-off's port skew items alone,
+  so section 4.1 gives no latest pin or skew at TT.
+
+The figures that rest on estimates are listed below.
 
 * The SRAM Liberty views of the release are characterized at the typical
   corner only, and the same view serves at SS, TT and FF. Paths into and out
@@ -509,12 +493,3 @@ The figures above that rest on estimates are listed below.
 * The SRAMs' power is the specification's 2.0 mW for each
   ``fakeram_256x64`` and 3.0 mW for each ``fakeram7_64x256``, so the block's
   power and its IR drop (section 6) are estimates.
-* The DRC deck ran on 85 of the die's 425 windows, drawn at random, and the
-  SRAMs entered it as black boxes taken as their LEF pins (r07, check drc).
-  The rest of the die was not checked.
-* The equivalence of the routed netlist with the RTL is not a full proof.
-  14 of its 46,367 compare points (among them ``u_dispatch.held_free[1]`` to
-  ``[3]``) rest on 64 random runs of 20,000 cycles, and it compared the
-  block only with ``scan_en`` and ``test_mode`` at 0, leaving ``scan_out``
-  out (r07, check rtl). The scan path is covered by the shift simulation of
-  section 7 alone.

@@ -571,7 +571,8 @@ entry of about 170 registers, about 500 cells in all. The first synthesis gave
 fused pairs hold a range at once, and further complete pairs wait in the
 waiting-pair entries. At 8 locks the frozen RTL synthesizes to 68,378 cells
 and places as 77,931 with scan, taps, clock tree and repair buffers (run r05),
-under the ceiling of 100,000 but above the planned 50,000.
+under the ceiling of 100,000 but above the planned 50,000. With the changes
+since freeze it synthesizes to 69,154 cells and places as 81,025 (run r08).
 
 6. Floorplan
 ============
@@ -606,7 +607,7 @@ die is 241.38 x 162.54 um (39,234 um2), under the specification's limit of
 inside them. The floorplan check reports the utilization that the current
 RTL gives in this outline and holds it within one point below and two points
 above 54%. Scan, taps, the clock tree and repair take the placed
-utilization to 58.6% (run r06).
+utilization to 59.0% (run r08).
 
 7. Clock Tree and Power
 =======================
@@ -627,16 +628,16 @@ is under two steps of 220 um. Its wire is 0.16 um wide with 0.072 um spacing
 on M6 and M7, the first wide width in those layers' width tables, and the
 port net and the first trunk net are dont_touch, so that the tree builder
 adds no buffer to the trunk. Its stages at SS with extracted parasitics
-(run r07) are listed below.
+(run r08) are listed below.
 
 ====================================  ==========  =========================
 Stage                                 Delay       Load
 ====================================  ==========  =========================
-Port driving cell and port wire       9.4 ps      2.8 fF
-First BUFx24                          29.1 ps     42.5 fF
-Trunk wire, 186 um on M6 and M7       13.3 ps     40.4 fF of wire
-Second BUFx24 into the tap net        32.6 ps     24.3 fF
-Trunk, port to last tap               84.4 ps
+Port driving cell and port wire       9.5 ps      2.8 fF
+First BUFx24                          29.1 ps     42.9 fF
+Trunk wire, 186 um on M6 and M7       13.5 ps     40.3 fF of wire
+Second BUFx24 into the tap net        32.6 ps     22.8 fF
+Trunk, port to last tap               84.7 ps
 ====================================  ==========  =========================
 
 A BUFx24 takes about 21 ps at SS into a small load and about 30 ps into the
@@ -646,17 +647,17 @@ driving cell take about 70 ps before any wire. The first split gave the trunk
 had buffered the trunk again (two more stages) and the router had written the
 trunk at minimum width, since twice the minimum width is not in the width
 tables. The tree as built is listed below against its budget, at SS with
-extracted parasitics (run r07).
+extracted parasitics (run r08).
 
 =========================  ==========  ==========
 Segment                    Budget      Built
 =========================  ==========  ==========
-Trunk, port to last tap    90 ps       84.4 ps
-Tree below the trunk       260 ps      230.5 ps
-``clk_core`` insertion     350 ps      314.9 ps
-``clk_core`` skew          80 ps       63.2 ps
-``clk_cfg`` insertion      420 ps      370.3 ps
-SRAM lead                  40 ps       39.8 ps
+Trunk, port to last tap    90 ps       84.7 ps
+Tree below the trunk       260 ps      231.6 ps
+``clk_core`` insertion     350 ps      316.3 ps
+``clk_core`` skew          80 ps       58.9 ps
+``clk_cfg`` insertion      420 ps      377.1 ps
+SRAM lead                  40 ps       34.7 ps
 =========================  ==========  ==========
 
 The power grid uses M1 rails and straps up to M9. M8 and M9 carry supply only

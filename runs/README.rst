@@ -25,6 +25,8 @@ r03    e4f9bae  GDS, whole sign-off   +39.9     0           -1.3      0         
 r04    6c43e17  GDS                   not kept  not kept    not kept  0           not    82,920 cells
 r05    455cdd2  GDS, whole sign-off   +26.7     0           +6.1      0           0      77,931 cells, 37,499 um2
 r06    84eb910  GDS, whole sign-off   +33.3     0           +4.5      0           0      79,414 cells, 37,508 um2
+r07    2353d98  GDS, whole sign-off   +26.0     0           -1.5      0           0      80,719 cells, 37,508 um2
+r08    7a20c9b  GDS, release run      +35.0     0           +9.1      0           0      81,025 cells, 37,508 um2
 =====  =======  ====================  ========  ==========  ========  ==========  =====  ========================
 
 The record of each run that decided something is listed below.
@@ -42,6 +44,10 @@ r04     (table row only)                    ``RANGE_LOCKS`` of 8 routes with the
 r05     ``r05_signoff_pass.rst``            the first layout that passes the whole sign-off
 r06     ``r06_purge_fix.rst``               purge lane fix, stronger test-mode trees; the
                                             signed-off layout
+r07     ``r08_closure.rst``                 changes since freeze; shift-mode hold and the
+                                            divider's clock slew mended
+r08     ``r08_closure.rst``                 the release layout; every check but the record
+                                            passes, the record is renewed in r09
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

@@ -1,0 +1,92 @@
+.. ============================================================================
+.. release.rst            release 1.0 of sqf
+.. ============================================================================
+
+=================
+sqf release 1.0
+=================
+
+Release 1.0 hands sqf to the controller's top level. Its layout and figures
+are those of run r08, ``make signoff`` from a clean clone of commit 7a20c9b
+into an empty build folder, which rebuilt the block to GDS and ran the
+sign-off with the release bars and every own check. The own checks and 28
+sign-off checks passed, the two new goals among them. The record check
+failed, because ``runs/signoff.csv`` held the wire length of run r06, which
+r08 exceeds by 2.17% against a bar of 2%, so release 1.0 is not yet signed
+off. The record of the run is ``runs/r08_closure.rst``.
+
+1. Changes since RTL freeze
+===========================
+
+The RTL was frozen at commit d1abf27. The changes since are listed below,
+each with its reason and the testbench run that failed before it.
+
+=========================================  ===============================================  =====================
+Change                                     Reason                                           Failing run
+=========================================  ===============================================  =====================
+Purge lane fix                             review row W2, a half completed twice            ``purge``
+Status codes 0x09 and 0x0A                 review row W7, the NVMe generic status values    ``fused``
+Purge match registers refuse writes        review row W1, one purge matched two sets        ``fence``
+SQ delete purges its SQ, with 0x08         review row W3 and the message model              ``fence``
+Halves in two namespaces fail with 0x09    review row W4                                    ``fused``, ``abort``
+Fence rule of a pair, other half 0x09      specification section 4.3                        ``abort``
+Copy in the reservation write group        NVM Express NVM Command Set Specification        ``reservation``
+Evicted first half keeps the purge status  review row W8                                    ``fence``
+Create clears the SQ's fused state         review row W10 and the message model             ``fence``
+=========================================  ===============================================  =====================
+
+The layout changed as follows: the outline is fixed at the figures of RTL
+freeze, the clock trunk keeps its two BUFx24 stages on 0.16 um wires without
+added buffers, the divider register has a clock buffer of its own, and the
+routed layout gets a hold repair under the shift constraints.
+
+2. Known limitations
+====================
+
+The known limitations of this release are listed below.
+
+* The release sign-off failed its record check, as stated above. The record
+  is renewed by a whole run with ``--record`` of its own, after which the
+  release run must be repeated.
+* The abstract obstructs every layer over the whole block, so the top reaches
+  the supply only through the M9 pins and cannot route its own straps across
+  the block.
+* The SPEF is one file from the one set of RC rules of ASAP7, and there is no
+  timing view at TT or of the shift mode.
+* SRAM timing, power and IR drop rest on the SRAMs' typical-only views and
+  the specification's macro power, so they are estimates.
+* The DRC deck ran on 85 of the die's 425 windows, and the rtl check left 14
+  of 46,367 compare points to random cycles.
+* No constraint file times the scan capture cycles (test mode on, scan enable
+  off).
+* The placed block has 81,025 cells, against the planned 50,000 corrected
+  after the first synthesis (specification, section 5.2), under the ceiling
+  of 100,000.
+* Review rows W5 and W6 are performance notes with no change.
+
+3. Hand-off views
+=================
+
+``make handoff`` writes the views below into ``build/handoff``, and the
+integration datasheet (``doc/integration.rst``) describes each. The sizes are
+those of run r08.
+
+The views of run r08 are listed below with their sizes.
+
+=====================  ===========  ==========================================================
+View                   Bytes        Contents
+=====================  ===========  ==========================================================
+``sqf.gds``            129,193,822  routed block, the SRAMs as references without layout
+``sqf.lef``            220,111      abstract, supply pins on M9 (also in ``views/``)
+``sqf_slow.lib``       3,641,086    timing view at SS, func mode (also in ``views/``)
+``sqf_fast.lib``       3,669,320    timing view at FF, func mode (also in ``views/``)
+``sqf_synth.v``        9,666,028    synthesized netlist
+``sqf.v``              10,759,245   routed netlist for timing and simulation, chains stitched
+``sqf_lvs.v``          20,370,433   routed netlist with taps, fill, decap and supply, for LVS
+``sqf.spef``           127,185,841  parasitics of the routed block
+``sqf_func.sdc``       7,538        func mode constraints
+``sqf_shift.sdc``      5,181        shift mode constraints
+``sqf_macro_map.txt``  1,522        SRAM instances with memory, words, bits, place, orientation
+``sqf_pin_list.txt``   101,853      ports by edge with direction, layer and position
+``README``             1,722        the list of the views
+=====================  ===========  ==========================================================

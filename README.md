@@ -4,93 +4,112 @@ sqf is the NVMe submission fencing and fused-command engine of an SSD
 controller. It walks 256 submission rings on doorbells, fetches SQEs through
 the host DMA, tags each accepted SQE with one of 512 context tags, checks it
 against 32 namespace reservations and the LBA range locks of fused
-compare-and-write pairs, and dispatches it to the back end. Aborts and
-namespace resets purge commands queued in the block or already in the back
-end. The block is one flat level in ASAP7 at 900 MHz, with ten single-port
-SRAM macros of the release that withdrew the 256 x 128 shape.
+compare-and-write pairs, and dispatches it to the back end. Aborts, namespace
+resets and SQ deletes purge commands queued in the block or already in the
+back end. The block is one flat level in ASAP7 at 900 MHz, with ten
+single-port SRAM macros of the release that withdrew the 256 x 128 shape.
 
 ![Routed layout](doc/sqf_routed.png)
 
-The picture shows run r06: the staging SRAMs on the north-east, the
-context SRAMs on the north-west and the SQ state SRAMs on the south-west.
+The picture shows the released layout (run r08): the staging SRAMs on the
+north-east, the context SRAMs on the north-west and the SQ state SRAMs on the
+south-west.
+
+Release 1.0 is prepared from the layout of run r08, `make signoff` from a
+clean clone of commit 7a20c9b into an empty build folder, which rebuilt the
+block, ran the sign-off command with the release bars and ran every own
+check and its bad case. Every own check passed, and the sign-off passed 28
+checks and failed one: the record check, because `runs/signoff.csv` still
+held the wire length of run r06 (842,728 um against 824,836 um, 2.17% over a
+bar of 2%). A whole run with `--record` on the same build (r09), which renews
+that file, had not ended when these figures were written. Later commits
+change documents, the record and test inputs only. [doc/release.rst](doc/release.rst) lists the changes since RTL freeze,
+the known limitations and the hand-off views.
 
 ## Targets and results
 
-The table below sets the specification's limits and goals against the
-results. Every figure comes from run r06 on commit 84eb910, the whole sign-off
-run or the named project check on the same layout (runs/ holds its record).
-`make signoff` on commit 5d85d97 rebuilt the same layout from an empty build
-folder and gave SIGNOFF PASS with 29 checks passed, the record among them, and
-every own check passed.
+The table below sets each target of the requirements and each of the
+specification's goals against the result of run r08 (commit 7a20c9b), from
+the named check of the sign-off command or the named project target.
 
-| Item | Target | Result | Source |
+| Target | Required | Result | Check (r08, 7a20c9b) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (29 with the record, 5d85d97) | whole run r06, `make signoff` |
-| Clock `clk_core` at SS 0.63 V 100 C | 900 MHz (1.111 ns) | setup slack +33.3 ps | r06, slack |
-| Hold, every mode and corner | 0 ps or more | +4.5 ps (func, FF) | r06, slack |
-| Placed setup slack at SS, ideal clocks | -55 ps or better | -17.5 ps | r06, `make place-timing` |
-| Placed cells | about 50,000, at most 100,000 | 79,414 (59.8% of the core) | r06, placement |
-| Synthesized cells | | 68,601 | r06, size |
-| Core area, utilization at the floorplan | 54%, about 3:2 | 237.1 x 158.2 um, 54.1%, 1.498:1 | r06, `make check-floorplan` |
-| Burst throughput | 1000 SQE per kcycle or more | 1000 | r06, bench |
-| Dispatch latency | 9 cycles or fewer | 7 cycles | r06, bench |
-| Purge throughput | 500 SQE per kcycle or more | 500 | r06, bench |
-| Purge scan | 600 cycles or fewer | 522 cycles | r06, bench |
-| Weight-1 rate (walker-limited) | | 432 SQE per kcycle | r06, bench |
-| `clk_core` insertion and skew at SS | 350 ps, 80 ps | 316.3 ps, 55.5 ps | r06, `make clock-check` |
-| `clk_cfg` insertion at SS | 420 ps | 342.1 ps | r06, `make clock-check` |
-| Trunk and tree at SS | 70 ps and 260 ps | 112.1 ps and 204.2 ps | r06, `make clock-check` |
-| SRAM clock lead | 40 ps | 34.8 ps | r06, `make clock-check` |
-| SLVT share | 32% | 3.3% | r06, `make clock-check` |
-| Static IR drop | 2% per rail | 0.99% VDD, 0.90% VSS | r06, ir |
-| Power, workload at TT | | 70.1 mW | r06, power |
-| Coverage, lines and branches | 90% | 98.7% and 98.0% (99.1% and 98.2% at 5d85d97) | r06, coverage |
-| Mutants caught, all and control | 85%, 70% | 27 of 30 and 17 of 20; 29 of 30 and 20 of 20 at 5d85d97 | r06, mutants |
+| Sign-off verdict | SIGNOFF PASS, release bars | 28 checks passed; the record check failed on the wire length (842,728 um against 824,836 recorded in r06, 2.17% over a 2% bar) | whole run, `--release` |
+| Core clock setup at SS 0.63 V 100 C | 900 MHz, slack of 0 or more | +35.0 ps (func), +604.3 ps (shift) | slack |
+| Hold at FF | 0 or more | +9.1 ps (func), +9.1 ps (shift); worst of every corner +9.1 ps (func FF) | slack |
+| Config clock | 450 MHz, divided in the block, timed against the core clock | generated on the divider register, timed with `clk_core`; config paths inside the func slack above, port skew 13.4 ps | slack, clocks |
+| Doorbell clock | 500 MHz, asynchronous, Gray-coded FIFO | 2.0 ns; 398 crossings, each with its listed scheme | crossings |
+| Uncertainty | 33 ps setup, 8 ps hold | held in both modes at every corner | sdc |
+| Port budgets | host DMA 445 ps, back end 555 ps, doorbell 0.9 ns, AXI 0.89 ns | held in both modes at every corner; worst output setup +55.0 ps, output hold +40.8 ps | sdc, slack |
+| Skew per domain | 80 ps | `clk_core` 58.9 ps, `clk_cfg` 18.9 ps, `clk_db` 4.8 ps | `make clock-check` |
+| Insertion delay | 350 ps core, 420 ps config | 316.3 ps, 377.1 ps | `make clock-check` |
+| Clock trunk and SRAM lead | 90 ps trunk, 40 ps lead (specification, section 7) | 84.7 ps, 34.7 ps | `make clock-check` |
+| SLVT share | 32% or less | 1718 of 81025 cells SLVT (2.1%) | `make clock-check` |
+| Starting utilization and shape | 54%, about 3:2 wide east-west | 54.4% in a fixed 237.06 x 158.22 um core, 1.498:1 | `make check-floorplan` |
+| Outline | die 39,240 um2 or less (goal) | 39,234 um2 (241.38 x 162.54 um) | goals |
+| Signal and supply layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7, supply on M8 and M9 | routing |
+| Static IR drop per rail | 2% | VDD 0.97914%, VSS 0.89186% (estimate) | ir |
+| Modes, full scan | func and shift at 100 MHz, full scan, synchronous resets, clock gating | both modes signed off; 16 chains (15 of 953 or 954 flops on `clk_core`, one of 409 on `clk_db`), every chain flushed; every register has a synchronous reset or none, clock gates from ICG cells | slack, `make scan-shift` |
+| Placed cells | planned 50,000, corrected after the first synthesis (specification, section 5.2), ceiling 100,000 | 81,025 (60.2% of the core) | size, placement |
+| Macros | ten, of the release's shapes | 6 of 256x64 and 4 of 64x256, placed and supplied | macros |
+| SRAM release on the routed netlist | only shapes of the new release | 6 fakeram_256x64 and 4 fakeram7_64x256, nothing outside the release | `make release-check` |
+| Dispatch latency | 9 cycles or fewer, as the reference model | 7 cycles | bench |
+| Context read with its bank mux | 1 cycle, as the reference model | 1 cycle | bench |
+| Burst and purge throughput | 1000 and 500 SQE per kcycle, scan in 600 cycles | 1000, 500, 522 cycles | bench |
+| Coverage, lines and branches | 90% | 99.1%, 98.3% | coverage |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | mutants |
+| Power, workload at TT | | 69.8 mW (estimate) | power |
 
 Paths through the SRAMs, their power and the IR drop rest on the SRAMs'
 typical-only views and the specification's macro power, so those figures are
 estimates.
 
-
 ## Status
 
 Closed:
 
-- The full-size RTL of every unit, frozen at d1abf27, with the purge lane fix
-  of review row W2 as the one later change, and `RANGE_LOCKS` of 8 set from
-  the cell count.
-- The specification, interface, review table, protocol models, reference
-  model and the twelve-run self-checking testbench.
+- The full-size RTL of every unit, frozen at d1abf27, with the changes since
+  freeze that the specification lists in section 8, each made after its test
+  had failed: the purge lane fix (W2), the fused status codes (W7), the purge
+  match registers (W1), the SQ delete purge (W3), halves in two namespaces
+  (W4), Copy among the reservation writes, and the review cases W8 and W10.
+- The specification, interface, review table, protocol models with the SQ
+  delete, reference model and the twelve-run self-checking testbench.
 - Constraints for the `func` and `shift` modes, the flow to GDS with scan
-  chains, the designed clock trunk, routing on M1 to M7 and the hand-off
-  views.
-- The whole sign-off run in both modes on the routed layout (r06), the
-  project's own checks (scan shift, four-state reset, clock tree, SRAM
-  release, floorplan) and their bad cases.
+  chains, the designed clock trunk and its measured budget, routing on M1 to
+  M7 and every hand-off view of `make handoff`.
+- Every check of the sign-off but the record on the routed layout, with the
+  release bars (r08), the two new goals among them, and the project's own
+  checks (scan shift, four-state reset, clock tree, SRAM release, floorplan)
+  and their bad cases.
 - CI (`make ci`) with coverage and mutants.
 
 Open:
 
-- The block places as 79,414 cells against the planned 50,000, because
-  the tag states and the ready queue are larger than the plan assumed. The
-  specification's ceiling of 100,000 holds.
-- The `clk_core` trunk takes 112 ps against its 70 ps budget, and the cause
-  has not been analysed. The insertion delay is met.
-- Review rows W1 and W3 to W6 are firmware rules or performance notes with no
-  RTL change after freeze (doc/design_review.rst).
-- One mutant survives the tests added after r06: the reset value of the
-  dispatch unit's held-list age rows (`h_older_q`), which no output can see,
-  because a row is rewritten whenever its entry becomes valid. The sign-off
-  check counts it as a survivor.
-- The rtl check left 13 of 46,274 compare points (held-list free bits of the
-  dispatch unit and waiting flags of the fused holder) to 20,000 random
-  cycles instead of a proof, and the DRC deck ran on a sample of 85 of 425
-  windows.
-- The protocol models (`make model`) need the `rumur` package and are not
-  run in CI.
-
-RTL freeze was declared at commit d1abf27. Every later RTL change names its
-reason, a report, a review or a failing test, in its commit message.
+- The release sign-off (r08) failed its record check on the wire length, so
+  release 1.0 is not signed off. The record is renewed by a whole run with
+  `--record` of its own (r09), after which the release run must be repeated.
+- The placed block has 81,025 cells against the planned 50,000, the
+  planned size corrected after the first synthesis (specification, section
+  5.2); the ceiling of 100,000 holds.
+- The rtl check of the sign-off left 14 of 46,367 compare points to random
+  cycles instead of a proof, and the DRC deck ran on a sample of windows
+  (85 of 425).
+- SRAM timing, power and IR drop rest on the SRAMs' typical-only views and
+  the specification's macro power, so they are estimates.
+- The abstract obstructs every layer over the whole block, so the top can
+  reach the supply only through the M9 pins and cannot run its own straps
+  across the block.
+- The hand-off SPEF is one file, because ASAP7 has one set of RC rules, and
+  there is no timing view at TT or of the shift mode.
+- No constraint file times the scan capture cycles (test mode on, scan
+  enable off).
+- The two simulators differ from the first doorbell on, and the cause has not
+  been found; sequences that depend on slot order run in rounds.
+- Review rows W5 and W6 are performance notes with no change.
+- The lock check was not applicable in the release run, because its clean
+  clone stood outside the project's folder; it passed in run r07.
+- `make model` needs the `rumur` package and is not run in CI.
 
 ## Building and testing
 
@@ -98,7 +117,7 @@ The test command is `make ci` (run by `.ci/run`). It runs the sign-off
 command's lock, design, bench, coverage and mutants checks, then synthesis
 through global placement with the floorplan check and its bad case, the
 equivalence of the placed netlist with the RTL and the early sign-off checks.
-It took 13 minutes on a clean clone of commit 5d85d97.
+It passed in 17 minutes on a clean clone of commit 7a20c9b with an empty HOME.
 
 | Target | Result |
 |---|---|
@@ -107,9 +126,11 @@ It took 13 minutes on a clean clone of commit 5d85d97.
 | `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS |
 | `make own-checks` | scan shift, four-state reset, clock tree, SRAM release and floorplan checks |
 | `make own-checks-bad` | each own check on a broken input, which it must reject |
-| `make handoff` | GDS, netlist, SPEF, SDC and a Liberty view per corner under `build/handoff` |
+| `make hold-report` | worst hold at FF by class of path |
+| `make handoff` | every hand-off view under `build/handoff` |
+| `make views` | copies the abstract and the two timing views into `views/` |
 | `make picture` | the placed and routed layout pictures under `build/picture` |
-| `make signoff` | the whole block from a clean build, the sign-off command and every own check |
+| `make signoff` | the whole block from a clean build, the sign-off with the release bars, every own check and its bad case |
 
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
@@ -127,6 +148,7 @@ committed.
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and the RTL, their fixes and the tests that cover them |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the protocol models and what they found |
 | [doc/testbench.rst](doc/testbench.rst) | testbench runs, checks, figures, coverage and mutants |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration |
+| [doc/integration.rst](doc/integration.rst) | datasheet for chip integration: views, pins, macros, port timing, clocks, resets, supply, test |
+| [doc/release.rst](doc/release.rst) | release 1.0: changes since RTL freeze, known limitations, hand-off views |
 | [runs/](runs/README.rst) | the table of layout runs and a record of each run that decided something |
 | [tools/](tools/README.rst) | the team tools, their versions and the step each runs |
