@@ -49,7 +49,7 @@ the named check of the sign-off command or the named project target.
 | Outline | die 39,240 um2 or less (goal) | 39,234 um2 (241.38 x 162.54 um) | goals |
 | Signal and supply layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7, supply on M8 and M9 | routing |
 | Static IR drop per rail | 2% | VDD 0.97914%, VSS 0.89186% (estimate) | ir |
-| Modes, full scan | func and shift at 100 MHz, full scan, synchronous resets, clock gating | both modes signed off; 16 chains (15 of 953 or 954 flops on `clk_core`, one of 409 on `clk_db`), every chain flushed; every register has a synchronous reset or none, clock gates from ICG cells | slack, `make scan-shift` |
+| Modes, full scan | func and shift at 100 MHz, full scan, synchronous resets, clock gating | slack of both modes met at every corner; 14,707 scan flops and no other sequential cell, in 16 chains (15 of 953 or 954 flops on `clk_core`, one of 409 on `clk_db`), every chain flushed; resets synchronized and used as synchronous resets (specification, section 2.2); clock gates through the RTL's gate wrapper | slack, `make check-floorplan`, `make scan-shift` |
 | Placed cells | planned 50,000, corrected after the first synthesis (specification, section 5.2), ceiling 100,000 | 81,025 (60.2% of the core) | size, placement |
 | Macros | ten, of the release's shapes | 6 of 256x64 and 4 of 64x256, placed and supplied | macros |
 | SRAM release on the routed netlist | only shapes of the new release | 6 fakeram_256x64 and 4 fakeram7_64x256, nothing outside the release | `make release-check` |
