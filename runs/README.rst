@@ -27,6 +27,7 @@ r05    455cdd2  GDS, whole sign-off   +26.7     0           +6.1      0         
 r06    84eb910  GDS, whole sign-off   +33.3     0           +4.5      0           0      79,414 cells, 37,508 um2
 r07    2353d98  GDS, whole sign-off   +26.0     0           -1.5      0           0      80,719 cells, 37,508 um2
 r08    7a20c9b  GDS, release run      +35.0     0           +9.1      0           0      81,025 cells, 37,508 um2
+r09    7a20c9b  whole sign-off        +35.0     0           +9.1      0           0      81,025 cells, the record
 =====  =======  ====================  ========  ==========  ========  ==========  =====  ========================
 
 The record of each run that decided something is listed below.
@@ -48,6 +49,8 @@ r07     ``r08_closure.rst``                 changes since freeze; shift-mode hol
                                             divider's clock slew mended
 r08     ``r08_closure.rst``                 the release layout; every check but the record
                                             passes, the record is renewed in r09
+r09     ``r08_closure.rst``                 the release layout passes the whole sign-off and
+                                            renews the record
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

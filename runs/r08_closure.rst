@@ -191,3 +191,13 @@ Not checked: the lock check was not applicable, because the clean clone stood
 outside the project's folder (it passed in r07). The DRC deck ran on 85 of
 425 windows, the rtl check left 14 of 46,367 compare points to random
 cycles, and the SRAM figures rest on typical-only views.
+
+r09 is the whole sign-off of the same build with ``--record`` and without the
+release bars, which renewed ``runs/signoff.csv`` with r08's figures. It took
+63 minutes and ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS sqf: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The release run has not been repeated against the renewed record.

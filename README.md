@@ -21,8 +21,9 @@ block, ran the sign-off command with the release bars and ran every own
 check and its bad case. Every own check passed, and the sign-off passed 28
 checks and failed one: the record check, because `runs/signoff.csv` still
 held the wire length of run r06 (842,728 um against 824,836 um, 2.17% over a
-bar of 2%). A whole run with `--record` on the same build (r09), which renews
-that file, had not ended when these figures were written. Later commits
+bar of 2%). The whole sign-off of the same build with `--record` (run r09),
+which renews that file, then gave SIGNOFF PASS with 28 checks passed and the
+record written; the release run has not been repeated against it. Later commits
 change documents, the record and test inputs only. [doc/release.rst](doc/release.rst) lists the changes since RTL freeze,
 the known limitations and the hand-off views.
 
@@ -34,7 +35,7 @@ the named check of the sign-off command or the named project target.
 
 | Target | Required | Result | Check (r08, 7a20c9b) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, release bars | 28 checks passed; the record check failed on the wire length (842,728 um against 824,836 recorded in r06, 2.17% over a 2% bar) | whole run, `--release` |
+| Sign-off verdict | SIGNOFF PASS, release bars | 28 checks passed; the record check failed on the wire length (842,728 um against 824,836 recorded in r06, 2.17% over a 2% bar) | whole run, `--release`; r09 without the release bars and with `--record`: SIGNOFF PASS, 28 passed |
 | Core clock setup at SS 0.63 V 100 C | 900 MHz, slack of 0 or more | +35.0 ps (func), +604.3 ps (shift) | slack |
 | Hold at FF | 0 or more | +9.1 ps (func), +9.1 ps (shift); worst of every corner +9.1 ps (func FF) | slack |
 | Config clock | 450 MHz, divided in the block, timed against the core clock | generated on the divider register, timed with `clk_core`; config paths inside the func slack above, port skew 13.4 ps | slack, clocks |
@@ -87,8 +88,8 @@ Closed:
 Open:
 
 - The release sign-off (r08) failed its record check on the wire length, so
-  release 1.0 is not signed off. The record is renewed by a whole run with
-  `--record` of its own (r09), after which the release run must be repeated.
+  release 1.0 is not signed off. Run r09 renewed the record with SIGNOFF PASS
+  on the same build; the release run must now be repeated against it.
 - The placed block has 81,025 cells against the planned 50,000, the
   planned size corrected after the first synthesis (specification, section
   5.2); the ceiling of 100,000 holds.
