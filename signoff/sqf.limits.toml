@@ -40,8 +40,8 @@ uncertainty_ns = [0.008, 0.033]
 
 [[timing.clock]]
 name           = "*"
-modes          = ["shift"]
-period_ns      = 10.0                 # scan shift at 100 MHz
+modes          = ["shift", "capture"]
+period_ns      = 10.0                 # scan shift and capture at 100 MHz
 uncertainty_ns = [0.008, 0.033]
 
 # ----------------------------------------------------------------------------
@@ -50,7 +50,7 @@ uncertainty_ns = [0.008, 0.033]
 
 [[timing.port]]
 name      = "*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 

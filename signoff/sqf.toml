@@ -22,6 +22,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Macros of the release, built from the kit by scripts/make_macros
 # ----------------------------------------------------------------------------
