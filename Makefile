@@ -57,6 +57,7 @@ SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/sqf.v
 FUNC_SDC      := constraints/func.sdc
 SHIFT_SDC     := constraints/shift.sdc
+CAPTURE_SDC   := constraints/capture.sdc
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -299,15 +300,19 @@ place-timing: $(PLACE_DEF)
 	    > $(CHECK_DIR)/place_timing.log 2>&1 || { tail -20 $(CHECK_DIR)/place_timing.log; exit 1; }
 	grep -E "^(wns|tns)|VIOLATED|slack" $(CHECK_DIR)/place_timing.log | head -12
 
-# Worst hold at FF of the routed block by class: port to register, register
-# to port, into an SRAM and register to register
+# Worst hold at FF of the routed block by class and mode: port to register,
+# register to port, into an SRAM and register to register
+HOLD_MODES := func shift capture
+
 .PHONY: hold-report
 hold-report: $(FINAL_ODB)
 	@mkdir -p $(CHECK_DIR)
-	$(call run-layout-script,scripts/hold_classes.tcl,HOLD_DB=$(FINAL_ODB) HOLD_SDC=$(FUNC_SDC) \
-	    HOLD_SPEF=$(RESULTS)/6_final.spef HOLD_MACRO_DIR=$(MACRO_DIR)) \
-	    > $(CHECK_DIR)/hold_classes.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_classes.log; exit 1; }
-	sed -n '/^Hold at/,/^register_to_register/p' $(CHECK_DIR)/hold_classes.log
+	for mode in $(HOLD_MODES); do \
+	    $(call run-layout-script,scripts/hold_classes.tcl,HOLD_DB=$(FINAL_ODB) HOLD_SDC=constraints/$$mode.sdc \
+	        HOLD_SPEF=$(RESULTS)/6_final.spef HOLD_MACRO_DIR=$(MACRO_DIR)) \
+	        > $(CHECK_DIR)/hold_classes_$$mode.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_classes_$$mode.log; exit 1; }; \
+	    sed -n '/^Hold at/,/^register_to_scan/p' $(CHECK_DIR)/hold_classes_$$mode.log; \
+	done
 
 # ============================================================================
 # Layout picture
@@ -336,7 +341,7 @@ HANDOFF_DIR   := $(BUILD)/handoff
 FINAL_SPEF    := $(RESULTS)/6_final.spef
 VIEW_FILES    := sqf.lef sqf_slow.lib sqf_fast.lib
 HANDOFF_FILES := README sqf.gds $(VIEW_FILES) sqf_synth.v sqf.v sqf_lvs.v sqf.spef \
-                 sqf_func.sdc sqf_shift.sdc sqf_macro_map.txt sqf_pin_list.txt
+                 sqf_func.sdc sqf_shift.sdc sqf_capture.sdc sqf_macro_map.txt sqf_pin_list.txt
 
 define HANDOFF_README
 sqf.lef         abstract, supply pins on M9, every layer of the block obstructed over the die
@@ -352,6 +357,8 @@ sqf.spef        the flow's final extraction of the routed block with the platfor
 sqf_func.sdc    func mode constraints as committed. They source the sign-off's SDC helper
                 (/opt/signoff/sdc.tcl) and keep the set_driving_cell that the timing views leave out.
 sqf_shift.sdc   shift mode constraints as committed, in the same form
+sqf_capture.sdc scan capture mode constraints as committed, in the same form. Stuck-at
+                capture at 100 MHz. At-speed capture is not timed.
 sqf_macro_map.txt  SRAM instances with their logical memory, place and orientation
 sqf_pin_list.txt   ports by edge, in order along each edge
 endef
@@ -379,6 +386,7 @@ handoff: $(FINAL_GDS)
 	cp $(FINAL_SPEF) $(HANDOFF_DIR)/sqf.spef
 	cp $(FUNC_SDC) $(HANDOFF_DIR)/sqf_func.sdc
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/sqf_shift.sdc
+	cp $(CAPTURE_SDC) $(HANDOFF_DIR)/sqf_capture.sdc
 
 # Abstract and timing views, one session a corner
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc

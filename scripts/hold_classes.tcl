@@ -42,17 +42,28 @@ read_spef $::env(HOLD_SPEF)
 # Endpoints
 # ----------------------------------------------------------------------------
 
+# Scan inputs and enables are timed in every mode, so the functional data
+# inputs get a class of their own, which is what capture cycles use.
 set register_pins {}
+set data_pins     {}
+set scan_pins     {}
 set sram_pins     {}
 foreach pin [all_registers -data_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
         lappend sram_pins $pin
+        continue
+    }
+    lappend register_pins $pin
+    if {[get_property $pin lib_pin_name] in {SI SE}} {
+        lappend scan_pins $pin
     } else {
-        lappend register_pins $pin
+        lappend data_pins $pin
     }
 }
-if {![llength $register_pins] || ![llength $sram_pins]} {
-    error "hold_classes: [llength $register_pins] register and [llength $sram_pins] SRAM data pins"
+foreach {kind pins} [list register $register_pins data $data_pins scan $scan_pins SRAM $sram_pins] {
+    if {![llength $pins]} {
+        error "hold_classes: no $kind data pins"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -63,7 +74,9 @@ set classes [list \
     input_to_register    [list -from [all_inputs -no_clocks] -to $register_pins] \
     register_to_output   [list -from [all_registers -clock_pins] -to [all_outputs]] \
     into_sram            [list -to $sram_pins] \
-    register_to_register [list -from [all_registers -clock_pins] -to $register_pins]]
+    register_to_register [list -from [all_registers -clock_pins] -to $register_pins] \
+    register_to_data     [list -from [all_registers -clock_pins] -to $data_pins] \
+    register_to_scan     [list -from [all_registers -clock_pins] -to $scan_pins]]
 
 puts "Hold at the fast corner, [file tail $::env(HOLD_SDC)], extracted parasitics"
 puts [format "%-22s %9s  %-8s  %s" class "slack ps" clock "startpoint -> endpoint"]
