@@ -12,7 +12,8 @@ requirements alone (S1 to S6). Each was stated with a failing case. Rows W1
 to W6 were found by comparing the documents with the RTL after freeze, and
 row W7 by reading the interface description against the NVM Express Base
 Specification. Rows W8 to W12 were found in the changes since freeze, each
-with its failing case, before the layout that follows them. The table gives
+with its failing case, before the layout that follows them. Row W13 was
+found in the constraints of release 1.0 after its sign-off. The table gives
 the fix taken into the specification, or the reason for none, and the test
 or run that covers it. Section numbers in the table are those of the
 specification.
@@ -273,3 +274,18 @@ specification.
      - The reference model lets the fence of a later purge meet a first half
        until its pair is judged. No RTL change.
      - testbench run ``fence`` (``split_reset_judge``, eleven offsets)
+   * - W13
+     - Capture cycles (``test_mode`` 1, ``scan_en`` 0) are timed in no mode.
+       The config registers then take ``clk_core`` through the test
+       multiplexer, so the paths between the core and config domains have
+       other clock arrivals than in func, and a hold miss on one fails every
+       stuck-at pattern that captures on it.
+     - high
+     - The mode ``capture`` (``constraints/capture.sdc``) times them at
+       every corner with the test modes' 10 ns and 4.0 ns budgets, and the
+       hold report gives its worst hold by class. The release 1.0 layout met
+       it without repair, because the timer checks a scan flop's data and
+       scan inputs in every mode, so the routed hold repair under the shift
+       constraints had covered these paths (specification, section 2.3).
+     - run r12 (the release 1.0 layout timed in three modes), release run
+       r13, ``make hold-report``

@@ -48,6 +48,7 @@ File                   Contents                                                 
 ``sqf.spef``           parasitics of the routed block                            no
 ``sqf_func.sdc``       func mode constraints as committed                        no
 ``sqf_shift.sdc``      shift mode constraints as committed                       no
+``sqf_capture.sdc``    scan capture mode constraints as committed                no
 ``sqf_macro_map.txt``  SRAM instances with their memory, place and orientation   no
 ``sqf_pin_list.txt``   ports by edge, in order along each edge                   no
 ``README``             the list above and the contents of the GDS                no
@@ -228,11 +229,13 @@ timing. The reset pins are asynchronous. Each path from them is bounded to
 1111 ps without clock latency and has no hold check, so the top needs no
 timing relation between a reset edge and a clock.
 
-In the shift mode both port clocks run at 100 MHz, ``test_mode`` and
-``scan_en`` are 1 and both resets are held high. Every port then has a
-budget of 0 to 4000 ps, counted from the mean arrival of ``clk_db`` for
-``db_*``, ``scan_in[15]`` and ``scan_out[15]`` and from that of ``clk_core``
-for every other port.
+In the shift and capture modes both port clocks run at 100 MHz,
+``test_mode`` is 1 and both resets are held high. ``scan_en`` is 1 in shift
+and 0 in capture. Every port then has a budget of 0 to 4000 ps, counted from
+the mean arrival of ``clk_db`` for ``db_*``, ``scan_in[15]`` and
+``scan_out[15]`` and from that of ``clk_core`` for every other port, the
+AXI4-Lite ports included, because the test multiplexer clocks the config
+registers from ``clk_core``.
 
 4. Clocks
 =========
@@ -439,11 +442,30 @@ The shift sequence is listed below.
 * A bit reaches ``scan_out`` after as many edges as its chain has flops, so
   954 edges load or unload every chain, chain 15 after 409.
 
-Capture cycles (``test_mode`` 1, ``scan_en`` 0) have no constraint file of
-their own, so they were timed in neither mode. Leaving test mode, the
-registers hold the last pattern, so the top resets both domains before
-function mode. ``make scan-shift`` flushed 96 bits through every chain of
-the routed netlist of r11 with this polarity, and all 16 chains passed.
+Each load is followed by a capture cycle, as listed below.
+
+* Keep ``test_mode`` at 1 and both resets high, and set ``scan_en`` to 0.
+* Pulse ``clk_core`` or ``clk_db`` once, at most at 100 MHz. Every flop of
+  that domain then takes its functional input, the config registers on
+  ``clk_core`` through the test multiplexer. The two clocks are asynchronous
+  in capture as in function, so a pattern pulses them at separate times
+  where it captures across the doorbell crossing.
+* Set ``scan_en`` to 1 again and unload while the next pattern is loaded.
+
+The capture mode (``constraints/capture.sdc``) times these cycles at 10 ns
+with the port budgets of section 3. Its setup and hold slacks at every
+corner are listed in section 9. Because the resets stay high, the patterns
+reach the reset logic only through the synchronizer flops, and a fault on a
+reset pin's path ahead of the first synchronizer stage is not tested. The
+patterns are stuck-at patterns. At-speed (transition) capture is not timed
+and not supported, because the config domain would then run at the core
+rate through the test multiplexer, twice the rate that its paths are timed
+for in function.
+
+Leaving test mode, the registers hold the last pattern, so the top resets
+both domains before function mode. ``make scan-shift`` flushed 96 bits
+through every chain of the routed netlist of r11 with this polarity, and all
+16 chains passed.
 
 8. Routing over the Block
 =========================
@@ -460,10 +482,11 @@ grid alone.
 
 A flat timing run at the top sees the block's hold paths as the block's own
 timing saw them, plus whatever the top adds at the ports. ``make hold-report``
-(``scripts/hold_classes.tcl``) times the routed database of r11 at FF with
-``constraints/func.sdc`` and ``sqf.spef`` and writes the worst hold slack of
-each class of path to ``build/checks/hold_classes.log``. Its figures are
-listed below in ps, with the 8 ps hold uncertainty taken.
+(``scripts/hold_classes.tcl``) times the routed database at FF with
+``sqf.spef`` and the constraints of each mode, and writes the worst hold
+slack of each class of path to ``build/checks/hold_classes_MODE.log``. The
+func mode's figures of the release 1.0 layout are listed below in ps, with
+the 8 ps hold uncertainty taken.
 
 ======================  =====  ============  ===========================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
@@ -471,7 +494,8 @@ Class                   Slack  Clock         Worst endpoint, from its startpoint
 Input port to register  11.2   ``clk_db``    ``u_doorbell_fifo/g_entry[10].entry[5]$_DFF_P_/D`` from ``db_tail[5]``
 Register to output      26.4   ``clk_core``  ``be_cmd_data[213]`` from ``u_dispatch/be_cmd_data[213]$_DFF_P_``
 Into an SRAM pin        21.7   ``clk_core``  ``u_staging/u_bank1_hi/u_ram/wd_in[230]`` from ``u_intake/s2_data_q[486]$_DFF_P_``
-Register to register    9.4    ``clk_core``  ``u_completion/q_cid_q[3][5]$_DFFE_PP_/SI`` from ``u_config/axi_awready$_SDFF_PP0_``
+Register to data input  15.2   ``clk_cfg``   ``u_config/sq_command_base[16]$_DFF_P_/D`` from ``u_config/sq_base_lo[28]$_DFF_P_``
+Register to scan input  9.4    ``clk_core``  ``u_completion/q_cid_q[3][5]$_DFFE_PP_/SI`` from ``u_config/axi_awready$_SDFF_PP0_``
 ======================  =====  ============  ===========================================================================
 
 The port classes assume a top register clocked exactly at the block's mean
@@ -482,16 +506,39 @@ capturing register is clocked no more than 26.4 ps plus its own
 pin-to-register minimum, less its hold time, after it. The inner classes
 leave 21.7 ps into the SRAMs and 9.4 ps between registers for whatever a
 flat run's own extraction or derates take. The worst register-to-register
-path ends on a scan input (SI), which is timed in the func mode too. In
-the sign-off of r11 the worst hold of the func mode at FF is +9.1 ps, on its
-own extraction. Flat timing at the top can read hold inside a block a few ps
-worse than the block's own run, from its own extraction and the loads at the
-ports, and the 9.1 ps are what the block leaves for that.
+path ends on a scan input (SI), which the timer checks in every mode,
+whatever ``scan_en`` is. In the sign-off the worst hold of the func mode at
+FF is +9.1 ps, on its own extraction. Flat timing at the top can read hold
+inside a block a few ps worse than the block's own run, from its own
+extraction and the loads at the ports, and the 9.1 ps are what the block
+leaves for that.
 
-The layout flow repairs hold in the shift mode once more after detailed
-routing. The sign-off of r11 gives +9.1 ps as the worst hold of the shift mode
-at FF, which is the margin that a flat run of the shift mode at the top can
-spend.
+In the shift and capture modes the config registers take ``clk_core``
+through the test multiplexer, so paths between the core and config domains
+have other clock arrivals than in func. The hold report gives the same
+worst figures in both test modes, listed below in ps.
+
+======================  =====  ============  ===========================================================================
+Class                   Slack  Clock         Worst endpoint, from its startpoint
+======================  =====  ============  ===========================================================================
+Input port to register  11.2   ``clk_db``    ``u_doorbell_fifo/g_entry[10].entry[5]$_DFF_P_/D`` from ``db_tail[5]``
+Register to output      27.2   ``clk_core``  ``be_cmd_data[213]`` from ``u_dispatch/be_cmd_data[213]$_DFF_P_``
+Into an SRAM pin        19.0   ``clk_core``  ``u_ring_walker/u_sq_word_a/u_ram/wd_in[15]`` from ``u_config/sq_command_base[15]$_DFF_P_``
+Register to data input  15.2   ``clk_core``  ``u_config/sq_command_base[16]$_DFF_P_/D`` from ``u_config/sq_base_lo[28]$_DFF_P_``
+Register to scan input  9.4    ``clk_core``  ``u_completion/q_cid_q[3][5]$_DFFE_PP_/SI`` from ``u_config/axi_awready$_SDFF_PP0_``
+======================  =====  ============  ===========================================================================
+
+The two test modes time the same paths, because the scan flop's checks on
+its data and scan inputs do not depend on ``scan_en`` in the timer. The
+hold repair that the layout flow makes under the shift constraints after
+detailed routing has therefore covered the capture cycles since release
+1.0, and release 1.1 needed no repair. The functional paths from the config
+registers into the core domain keep +24.4 ps at FF in capture, against
++50.4 ps in func, where the divided clock reaches the config registers
+later. The sign-off gives +9.1 ps as the worst hold of both test modes at
+FF, which is the margin that a flat run of either mode at the top can spend.
+Setup in the test modes is met by +604.3 ps at SS, on the bounded doorbell
+crossing, which keeps the func mode's 1111 ps.
 
 10. Unproved Points and Estimates
 =================================

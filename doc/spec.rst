@@ -136,13 +136,24 @@ either reset are lost. A doorbell reset alone touches nothing else.
 2.3 Modes
 ---------
 
-The block has two modes, ``func`` and ``shift``, with one constraint file each.
-In ``shift``, ``test_mode`` and ``scan_en`` are 1, ``clk_core`` and ``clk_db``
-run at 100 MHz, and the test multiplexer feeds the config domain from
-``clk_core``. Chains 0 to 14 hold the core and config registers, and chain 15
-holds the ``clk_db`` registers. Clock gates are the kit's ICG cells with their
-test enable tied to ``test_mode``. No chain ends on a synchronizer's first
-stage.
+The block has three modes, ``func``, ``shift`` and ``capture``, with one
+constraint file each. In ``shift``, ``test_mode`` and ``scan_en`` are 1,
+``clk_core`` and ``clk_db`` run at 100 MHz, and the test multiplexer feeds the
+config domain from ``clk_core``. Chains 0 to 14 hold the core and config
+registers, and chain 15 holds the ``clk_db`` registers. Clock gates are the
+kit's ICG cells with their test enable tied to ``test_mode``. No chain ends on
+a synchronizer's first stage.
+
+``capture`` times the stuck-at capture cycles between a load and an unload.
+``test_mode`` stays 1 and ``scan_en`` is 0, so every flop takes its
+functional input, and the config registers take ``clk_core`` through the test
+multiplexer. Both port clocks run at 100 MHz, stay asynchronous to each
+other, and keep the bounded doorbell crossing of ``func``. The tester holds
+both resets high in both test modes, so the synchronized resets come from
+the synchronizer flops, which the patterns load. The timer checks the data
+and scan inputs of a scan flop in every mode, whatever ``scan_en`` is, so
+``shift`` and ``capture`` time the same paths. At-speed capture is not
+supported, because the config domain would then run at the core rate.
 
 3. Units and Memories
 =====================
