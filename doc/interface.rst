@@ -353,8 +353,26 @@ below.
    * - Two grants and a release in one cycle
      - At most one lock is granted in a cycle. A release in the same cycle
        frees its lock for a grant from the next cycle on. A held command
-       re-enters the check once every lock that it overlapped is invalid,
-       oldest first.
+       re-enters once every lock that it overlapped is invalid, oldest
+       first, and goes to the ready queue without a second compare.
+   * - Held command and later pairs on its range
+     - The held command reaches ``be_cmd_`` before every pair accepted after
+       it whose range overlaps it. No pair of its namespace takes a lock
+       while it is held, so such pairs wait until the namespace's held
+       commands have left and are then granted in the order in which they
+       first waited. Pairs of other namespaces are not delayed by it. The
+       held command waits for the pairs that held its range at its decision
+       and then for at most 16 re-entries. A waiting pair re-enters after at
+       most 16 held commands and three older pairs once its namespace has no
+       held command, no lock overlaps it and a lock is free (the
+       specification, sections 4.2 and 4.3).
+   * - Pairs that meet on one range
+     - The first pair to be granted holds the range. A later overlapping
+       pair waits and is granted after that lock is released, in a re-entry
+       that is compared against every lock and against the grant in cycle 4,
+       so at most one of them holds the range at a time. Of several waiting
+       pairs that may re-enter, the one that first waited earliest goes
+       first.
    * - Abort of the first half of a pair
      - Both halves end. If they end in the block, the named half completes
        with 0x07 and its partner with 0x09. A half already selected for

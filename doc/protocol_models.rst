@@ -41,8 +41,11 @@ with the same SQ and CID.
 The pipeline model (``formal/sqf_pipeline.m``) steps the check pipeline one
 core cycle at a time, from cycle 2 to dispatch in cycle 5, with the lock
 table, the grant bypass, the valid mask in cycle 4, the held list, the
-waiting pairs and re-entry at cycle 3. Each cycle takes a new SQE or none, a
-retire or none, and a free choice of which waiting command re-enters first.
+waiting pairs, re-entry at cycle 3 and the ready queue. Each cycle takes a
+new SQE or none, a retire or none, and a choice of whether the back end takes
+the head of the ready queue. ``HELD_FORWARD`` selects the rule for held
+commands: 1 is the rule of release 1.2 (section 4), 0 that of release 1.0,
+with a free choice of which waiting command re-enters first.
 
 2. Sizes and Results
 ====================
@@ -58,11 +61,12 @@ Tags              512          3               3               6 in flight
 Staging slots     128          2               2               (as tags)
 Range locks       8            1               1               2
 First halves      16           1               1               (with pair)
-Waiting pairs     4            1               1               2
-Held entries      16           1               1               2
+Waiting pairs     4            1               1               1
+Held entries      16           1               1               1
+Ready queue       32           none            none            3
 Fetch requests    1            1               1               none
-LBA values        2^64         1               1               2
-Namespaces        32           1               1               1
+LBA values        2^64         1               1               2 and 1
+Namespaces        32           1               1               2
 Firmware purges   any          1 per run       1 abort         none
 SQ deletes        any          none            1, then create  none
 ================  ===========  ==============  ==============  =============
@@ -70,34 +74,41 @@ SQ deletes        any          none            1, then create  none
 The table below gives the result of each run of ``make model``. The failing
 runs stop at their first error, which is named in the result column.
 
-=============================================  ==========  ======  =============================================
-Run                                            States      Time    Result
-=============================================  ==========  ======  =============================================
-Message model                                  6,000,571   223 s   pass
-Message model, delete run                      4,404,529   125 s   pass
-Pipeline model                                 292,675     45 s    pass
-``CREDIT_RULE`` = 0                            294,412     8 s     deadlock
-``CREDIT_TO_DECISION`` = 0                     5,755       0 s     first half always finds a holder entry
-``FENCE_TO_COMPARE`` = 0                       9,492       0 s     fence released before an early SQE passed
-                                                                   its compare
-``DECISION_STALL`` = 0                         1,269,150   38 s    held command finds no held-list entry
-Delete run, ``DELETE_PURGE`` = 0               241         0 s     first half of a deleted SQ left waiting
-Delete run, ``FENCE_COUNTS_REQUEST`` = 0       950         0 s     delete done with an SQE of the SQ still in
-                                                                   flight
-Delete run, ``DELETE_WAITS_DISPATCH`` = 0      16,926      0 s     delete done with a command of the SQ still
-                                                                   in the block
-Delete run, ``DELETE_WAITS_COMPLETION`` = 0    8,343       1 s     delete done with a completion of the SQ
-                                                                   still queued
-Delete run, ``CREATE_CLEARS_FUSED`` = 0        430,891     12 s    fused state of the deleted SQ applied to
-                                                                   the re-created SQ
-``GRANT_BYPASS`` = 0                           3,330       0 s     command passes a valid overlapping lock
-``PAIR_WAKE_STICKY`` = 0                       356,050     107 s   every command drains (liveness)
-``STRONG_EXCLUSION`` = 1                       1,621       0 s     locked pair alone on its range in the back
-                                                                   end
-=============================================  ==========  ======  =============================================
+============================================  ==========  ======  ============================================
+Run                                           States      Time    Result
+============================================  ==========  ======  ============================================
+Message model                                 6,000,571   231 s   pass
+Message model, delete run                     4,404,529   130 s   pass
+Pipeline model                                1,166,070   125 s   pass
+``CREDIT_RULE`` = 0                           294,412     11 s    deadlock
+``CREDIT_TO_DECISION`` = 0                    5,755       0 s     first half always finds a holder entry
+``FENCE_TO_COMPARE`` = 0                      9,492       0 s     fence released before an early SQE passed
+                                                                  its compare
+``DECISION_STALL`` = 0                        1,269,150   35 s    held command finds no held-list entry
+Delete run, ``DELETE_PURGE`` = 0              241         0 s     first half of a deleted SQ left waiting
+Delete run, ``FENCE_COUNTS_REQUEST`` = 0      950         0 s     delete done with an SQE of the SQ still in
+                                                                  flight
+Delete run, ``DELETE_WAITS_DISPATCH`` = 0     16,926      1 s     delete done with a command of the SQ still
+                                                                  in the block
+Delete run, ``DELETE_WAITS_COMPLETION`` = 0   8,343       0 s     delete done with a completion of the SQ
+                                                                  still queued
+Delete run, ``CREATE_CLEARS_FUSED`` = 0       430,891     12 s    fused state of the deleted SQ applied to
+                                                                  the re-created SQ
+``GRANT_BYPASS`` = 0                          558         0 s     command passes a valid overlapping lock
+``PAIR_WAKE_STICKY`` = 0, release 1.0 rule    123,879     44 s    waiting pair left waiting with its way free
+``STRONG_EXCLUSION`` = 1                      821         0 s     locked pair alone on its range in the back
+                                                                  end
+``HELD_FORWARD`` = 0, ``PASS_LIMIT`` = 2      366,316     157 s   held command passed by a later overlapping
+                                                                  pair
+``HELD_UNTIL_WRITTEN`` = 0                    26,164      5 s     held command passed by a later overlapping
+                                                                  pair
+``PAIR_LEVEL_RETRY`` = 0                      125,098     24 s    waiting pair left waiting with its way free
+``MASK_FOLLOWS_FALL`` = 0, 5 tags             294,848     94 s    held command outlasts the locks of its mask
+============================================  ==========  ======  ============================================
 
 The design runs use four threads and the failing runs one. The whole target
-took 12 minutes. Splitting a fetch into its load and its ``dma_fetch_``
+took 19 minutes. The pipeline rows are those of the release 1.2 model, in
+which only the release 1.0 runs select the old rule. Splitting a fetch into its load and its ``dma_fetch_``
 handshake raised the message model from 5,508,985 states to 6,000,571.
 
 The message model checks the following properties:
@@ -124,11 +135,13 @@ The message model checks the following properties:
 * Every tag, staging slot, holder entry and reserved tag returns, and none is
   freed twice.
 
-The pipeline model checks that no command leaves cycle 4 for the ready
-queue while an overlapping lock is valid, which includes a lock granted in
-the previous cycle (the two-cycle interlock). It also checks that no two
-valid locks overlap, that the two ready entries of a pair are adjacent, that
-every held command waits on a lock, and that every command can drain.
+The pipeline model checks that no command is written to the ready queue
+while an overlapping lock is valid, which includes a lock granted in the
+previous cycle (the two-cycle interlock). It also checks that no two valid
+locks overlap, that each valid lock is owned by its two halves, that the two
+ready entries of a pair are adjacent, that the ready queue never overflows,
+and the order and wait bounds of held commands and waiting pairs given in
+section 4.2.
 
 3. Rules Found
 ==============
@@ -190,7 +203,8 @@ already in the ready queue or the back end.
 3.4 Re-entry
 ------------
 
-A command that re-enters at cycle 3 takes that cycle ahead of the intake,
+This section gives the rule of release 1.0. Release 1.2 moves held commands
+to the ready queue instead (section 4). A command that re-enters at cycle 3 takes that cycle ahead of the intake,
 and cycle 2 and the SQE stream stall for one cycle. The order between the
 held list and the waiting pairs is free. The model checks both orders.
 
@@ -276,7 +290,222 @@ and no completion of the SQ in the completion queue, held for eight cycles.
   ring set and ends with 0x09 instead of 0x0A. No SQE of the SQ is in the
   intake at the create, so clearing the state then is safe.
 
-4. Decisions in the Models
+4. Forward Progress of Held Commands
+====================================
+
+4.1 Rule of release 1.2
+-----------------------
+
+In release 1.0 a held command re-enters the check at cycle 3 once every lock
+of its mask is invalid, and is compared again. A pair accepted after it can
+take the lock first, and the command is then held again. Release 1.2
+replaces this with the rule below, which the pipeline model checks with
+``HELD_FORWARD`` = 1.
+
+* No pair takes a lock while a command of its namespace is held. A pair that
+  would otherwise be granted waits in a waiting-pair entry.
+* A held command leaves the held list when every lock of its mask is
+  invalid, the oldest first, and moves to the ready queue without a second
+  compare. It passes through a move register, where it stays for at least
+  one cycle, and counts as held until it is written to the ready queue.
+* A mask bit is cleared when its lock falls, so a lock entry that is granted
+  again to a pair of another namespace does not hold the command again.
+* A waiting pair re-enters when no command of its namespace is held, a lock
+  is free, and either a release has set its wake flag or it waited only for
+  the held list.
+* Pairs of a namespace without a held command are judged as in release 1.0.
+
+The ready queue takes two entries a cycle. Cycle 4 writes first, and the
+move register writes only in a cycle in which cycle 4 writes at most one
+entry, so a moved command waits while cycle 4 grants pairs.
+
+4.2 Properties
+--------------
+
+The checker follows one plain command, chosen freely at its acceptance, from
+the cycle 4 in which it is first held until it is written to the ready
+queue. A pair is later than it when the pair entered cycle 2 after it. The
+properties below are checked in addition to those of section 1.
+
+==============================================  ===========================================
+Property                                        Checked as
+==============================================  ===========================================
+held command passed by a later overlapping      a later pair on an overlapping range is
+pair                                            granted a lock while the command is held
+                                                (fewer than ``PASS_LIMIT`` times, 1 as
+                                                designed)
+held mask covers every overlapping lock         every valid lock that overlaps a held
+                                                command is in its mask, which the move
+                                                without a second compare relies on
+held command outlasts the locks of its mask     the locks of its mask fall at most
+                                                ``LOCKS`` times while it is held
+held command with a clear mask left waiting     fewer than ``HELD_ENTRIES`` cycles with an
+                                                empty mask, a free move register and room
+                                                in the ready queue
+direct move waits behind cycle 4 without bound  at most ``LOCKS`` cycles in the move register
+waiting pair left waiting with its way free     at most 1 + ``WAITING_PAIRS`` cycles with no
+                                                held command of its namespace, no
+                                                overlapping lock, a free lock and room
+lock owned by its two halves                    each half of a valid lock is in the ready
+                                                queue or the back end exactly until it is
+                                                done
+ready queue overflow                            no write to a full ready queue
+==============================================  ===========================================
+
+The four wait bounds stand for liveness. Rumur's check that every state
+can drain proved about 50 states a second on this model and ran far past
+the budget, so it is kept as ``DRAIN_CHECK`` but is off in every run. No lock
+of a held command's namespace is granted while it is held, so its mask only
+shrinks as the back end retires the pairs that own the locks. Once the mask
+is empty the command waits only for older moves and for room in the ready
+queue, and in the move register only for pairs that cycle 4 writes. Every
+held command therefore leaves while the back end keeps taking and retiring
+commands. Deadlock detection (``--deadlock-detection stuck``) is on in every
+run.
+
+The design run must also reach the cover points below, and fails if one of
+them is never hit.
+
+======================================================================  ============
+Cover point                                                             Review row
+======================================================================  ============
+held list and waiting pairs full, ready queue in use                    P1
+pair in cycle 4 as the last held command of its namespace is written    P2
+pair waits for the held list alone with every lock free                 P2
+pair granted while the other namespace holds a command                  P3
+held command waits on two locks                                         case 2 of W5
+======================================================================  ============
+
+4.3 Results
+-----------
+
+The model of release 1.0 fails the order property with ``PASS_LIMIT`` = 2,
+so one held command is passed twice by the same mechanism. The state after
+cycle 10 of the trace in section 4.4 equals the state after cycle 5 with B
+in the place of A, so the passes can repeat without bound. The release 1.2
+rule
+passes every property at the sizes of section 2. The three switches below
+were found to be needed by the model, and each fails when turned off.
+
+* ``HELD_UNTIL_WRITTEN``. If the move register does not count as held, a
+  later pair in cycle 4 is granted a lock on the moving command's range in
+  the cycle in which the last held command of the namespace enters the move
+  register, which fails the order property. Cycle 4 then writes the pair,
+  and the moved command waits in the move register and is written behind
+  the pair while its lock is valid, which the data check finds when the
+  order property is off (row P2).
+* ``PAIR_LEVEL_RETRY``. A pair that waited only for the held list gets no
+  wake flag, because no lock falls after the held command leaves. With
+  every lock free it waits without bound (row P2).
+* ``MASK_FOLLOWS_FALL``. If the mask keeps its bits, a held command with two
+  locks in its mask (case 2 of the change) waits while one lock entry falls
+  and is granted to a pair of the other namespace before the second lock
+  falls. The command then waits for that pair too, and the same can repeat
+  on every grant. This is row W5 again, caused by the other namespace.
+
+With the new rule only pairs re-enter at cycle 3. ``PAIR_WAKE_STICKY`` = 0
+then passes at the model's size with one waiting-pair entry, and it fails
+only with the release 1.0 rule, where a held re-entry takes cycle 3 in the
+cycle of the release. The wake flag is kept, because with four entries
+pairs compete for cycle 3.
+
+4.4 Counterexample of release 1.0 as a directed test
+----------------------------------------------------
+
+The shortest trace of the release 1.0 run uses one namespace, one LBA and
+one lock. The passing pair is not a waiting pair. It is one stage ahead of
+the held command when the lock falls, because the command re-enters at
+cycle 3 only after the release, and the pair reaches cycle 4 with the lock
+invalid and is granted it. The command is then compared against that grant
+and held again. For D the compare in cycle 3 still sees the lock valid,
+but cycle 4 masks it with the current valid bit. A host that keeps one
+compare-and-write in flight on a lock sector meets this at every release. The trace below gives the cycle at which each
+second half or plain SQE enters cycle 2, counted from the first.
+
+.. code-block:: text
+
+   cycle  event                                                   state after the cycle
+   1      pair A (SQ 0, CID 0/1, NSID 1, SLBA 0x20, NLB 0) in c2
+   2      read C (SQ 1, NSID 1, SLBA 0x20, NLB 0) in c2
+   4      A granted lock 0 in c4, C compared with the grant in c3  A in ready queue
+   5      C held on lock 0, be_cmd A first half                   C held
+   6      pair B (SQ 2, NSID 1, SLBA 0x20, NLB 0) in c2,
+          be_cmd A second half, be_retire A first half
+   7      be_retire A second half                                 lock 0 falls
+   8      B in c4, C re-enters c3
+   9      B granted lock 0 in c4, C compared with the grant in c3  passed once
+   10     C held again, be_cmd B first half
+   11     pair D (SQ 3, NSID 1, SLBA 0x20, NLB 0) in c2,
+          be_retire B first half
+   12     be_cmd B second half, D in c3 sees lock 0 valid
+   13     be_retire B second half                                 lock 0 falls
+   14     D granted lock 0 in c4, C re-enters c3                  passed twice
+   15     C compared with D's lock in c3
+   16     C held again
+
+   expect (release 1.0)  C is written to the ready queue only after D
+   expect (release 1.2)  B and D wait in waiting-pair entries, C is
+                         dispatched as soon as A has retired, then B and D
+
+The bench can repeat cycles 6 to 15 with new pairs for as long as it likes,
+and C stays held. The cycle offsets are those of the model, whose retire
+takes effect on the lock in the next cycle. The bench should sweep the
+offset between D's acceptance and B's last retire by one cycle either way.
+
+4.5 Decisions and omissions
+---------------------------
+
+The following points are not fixed by the change and were decided in the
+model. Each must be stated in the specification or changed there.
+
+* The direct move passes through a one-cycle move register, and a held
+  command is taken into it only when it is empty and the ready queue has
+  room. The move adds no third write port to the ready queue, so no cycle
+  writes more than two entries, which is what the intake's fixed margin of
+  12 free entries counts on. The model does not check that margin, because
+  it uses the rule of the fifth point below.
+* A moved command keeps the judgement of the cycle 4 that held it. The fence,
+  namespace and reservation results of that cycle stand, and no second fence
+  or reservation compare is made. The model has no fence or reservations,
+  so it does not check this judgement.
+* The mask is taken in cycle 4 against the valid bits after that cycle's
+  release, so a lock that falls in the decision cycle is not in it.
+* Read literally, the level condition would let a pair that overlaps a
+  valid lock re-enter in every cycle while some other lock is free, and
+  take cycle 3 from the intake. The model keeps the wake flag for a pair
+  that met a lock, and uses the level condition only for a pair that
+  waited for the held list alone (a flag stored with the entry).
+* A waiting pair re-enters, a held command moves and an SQE is accepted
+  only when the ready queue has room for it beside every command in cycles
+  2 to 4 and the move register. This is the model's form of the intake
+  margin.
+* The namespace of a held command includes every range in that namespace,
+  so a pair on a disjoint range of the namespace waits too. This is the cost
+  that the change accepts.
+
+The model leaves the following out:
+
+* a ready queue that is full while the held list and the waiting-pair entries
+  are full. The model's intake keeps room in the ready queue for every
+  command in cycles 2 to 4, and the intake stops for a full held list or
+  full waiting-pair entries, so this state needs at least eight commands and
+  two entries in each table. Two entries in each table with seven tags
+  already ran past the budget (more than 3.6 million states after 284 s).
+  The run reaches full tables with the ready queue in use, and does not
+  reach a full ready queue with a held command and a waiting pair;
+* the drain check, replaced by the wait bounds of section 4.2;
+* more than one held entry and one waiting-pair entry, so the oldest-first
+  order of moves and the competition of waiting pairs for cycle 3 are
+  checked only in the smaller form that these sizes allow;
+* namespace 1 has a single LBA, and there are two namespaces;
+* the dispatch latency of pairs of the other namespace (row P3) as a
+  number of cycles. The model shows only that such a pair is granted while
+  a command of the other namespace is held;
+* purges of a command in the move register or of a waiting pair, and the
+  intake stop when every waiting-pair entry is full, which the model takes
+  from release 1.0 unchanged.
+
+5. Decisions in the Models
 ==========================
 
 The following points were not fixed by the rules and were decided as
@@ -311,7 +540,7 @@ stated in the models:
   the ordinary credit rule, once no SQE of the SQ is in flight and no first
   half of it waits.
 
-5. Limits
+6. Limits
 =========
 
 The message model has one lock, and every command overlaps it. Ring
@@ -323,10 +552,10 @@ sequence of two SQEs from each SQ. Reservation conflicts are a free choice
 per SQE. Cycle timing is reduced to acceptance and decision, and the ring
 walker's weights, ring wrap and doorbells are left out.
 
-The pipeline model has one namespace and no purge or reservation
-conflicts, and a pair enters cycle 2 as its second half with the first half
-already waiting. Dispatch cycles 6 and 7 are folded into cycle 5, and the
-back end takes one command per cycle without back pressure.
+The pipeline model has no purge or reservation conflicts, and a pair
+enters cycle 2 as its second half with the first half already waiting.
+Dispatch cycles 6 and 7 are folded into cycle 5, and the back end takes at
+most one command per cycle. Its other limits are given in section 4.5.
 
 The delete run is cut to stay within the time budget. Only SQ 0 is
 deleted, once, and its new ring holds one SQE, so a pair in the re-created

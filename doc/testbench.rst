@@ -99,8 +99,12 @@ Each run is selected with ``+test=NAME``. The runs are listed below.
 ============  =======  =====================================================
 Run           Cycles   Sequence
 ============  =======  =====================================================
-workload      12,100   16 SQs, weight 32, doorbells of 16 SQEs, DMA latency
-                       200 to 400 cycles, back end always ready
+workload      22,800   16 SQs, weight 32, doorbells of 16 SQEs, DMA latency
+                       200 to 400 cycles, back end always ready; then 16
+                       SQs of weight 1, and a read command among one-SQE
+                       fetches every second cycle, which must leave
+                       exactly one gap of four cycles, because a command
+                       takes one operation slot of the walker
 purge         15,400   every tag in use by 496 commands in the back end, a
                        locked pair and 14 held commands, then a namespace
                        reset; a namespace reset and an abort in traffic;
@@ -162,10 +166,6 @@ axi           3,400    every register, reserved bits, reset values, SLVERR,
                        delete, the last command kept through a refused
                        command and a write to ``SQ_FLAGS``, window rewrites
                        after a command, purge start while busy
-weight1       10,700   16 SQs of weight 1, then a read command among
-                       one-SQE fetches every second cycle, which must
-                       leave exactly one gap of four cycles, because a
-                       command takes one operation slot of the walker
 holder        10,600   24 SQs each starting on a pair while every lock is
                        held in the back end, DMA latency 300 to 450 cycles,
                        protocol model traces (section 5.1), 17 SQs above
@@ -199,7 +199,24 @@ fence         27,900   namespace reset with its SQEs held in the host DMA
 random        12,000   12 random SQs, random opcodes, pairs, missing halves,
                        invalid NSIDs, reservations, port stalls, aborts and
                        namespace resets
+progress      10,900   a read held on a lock of its range while 24 pairs
+                       from three other SQs follow one another on that
+                       range, each lock released while a burst of reads
+                       of namespace 2 passes the intake; a read over two
+                       ranges with a stream of 24 pairs on each, out of
+                       step; pairs and writes of namespace 4 beside both;
+                       pairs from two SQs on one range, each followed by a
+                       read of it; a pair accepted 8 cycles before to 4
+                       after the release of the lock that holds a read,
+                       overlapping the read and not; 11 reads held on one
+                       lock with every waiting-pair entry full and a fifth
+                       pair waiting in the host DMA; four held reads that
+                       reuse a held-list entry in the order that leaves
+                       two entries each marked older than the other
 ============  =======  =====================================================
+
+The ``weight1`` sequence is also selected alone with ``+test=weight1``, which
+is not among the twelve runs of the sign-off.
 
 Every run ends by draining the block and fails if a command never ends, a
 rung ring entry is never fetched, or the watchdog (``+cycles``, 40,000 by
@@ -270,6 +287,131 @@ Resets                         section 1.2, no control output unknown after
                                reset
 =============================  ================================================
 
+The ``progress`` run adds the checks below. Each violation is printed as a
+``PROGRESS`` line when it happens, and the run fails at its end with the first
+one, so that the later sequences and the figures still run. The count of
+violations is printed before the held-list age sequence, because a fault of
+the held list fails the run at once through the outcome and tag checks.
+
+=============================  ================================================
+Check                          Rule
+=============================  ================================================
+Forward progress               every accepted command leaves the block (its
+                               ``be_cmd_`` handshake, or ``cpl_valid``) within
+                               the bound of section 3.1, counted from its
+                               acceptance, or for a first half from its
+                               second half's acceptance
+Pass order                     a pair accepted after an overlapping plain
+                               command is not offered before that command
+Other namespace                every plain command and first half of
+                               namespace 4 is offered at most 9 cycles after
+                               its (second half's) acceptance while
+                               namespace 3 is in contention
+Full entries                   with one lock held and every waiting-pair
+                               entry full, a fifth pair is not taken
+=============================  ================================================
+
+3.1 Forward-progress bound
+--------------------------
+
+A held command waits only for the locks of pairs granted before it, of which
+at most ``RANGE_LOCKS`` are valid. In the ``progress`` run the back end is
+always ready and retires each tag after a fixed delay R (40 cycles, 24 to 32
+in the last sequence), so a lock lives from its grant for at most the rest of
+the dispatch bound (9 - 4 cycles), one cycle to the second half, R, and two
+cycles until its valid bit falls, 48 cycles in all. The held command is
+decided in cycle 4, waits for every such lock in turn, and then leaves behind
+at most the other ``HELD_ENTRIES`` held commands and within the dispatch
+bound. The bound is therefore
+
+    4 + RANGE_LOCKS x (5 + 1 + R + 2) + HELD_ENTRIES + 9
+
+which is 413 cycles at 8 locks. A pair may also wait for the held commands of
+its namespace, so its bound is larger by ``RANGE_LOCKS`` lock lives (797
+cycles). The bench computes both from ``PARAMS`` and R and prints them at the
+start of the run. The sum over every lock is loose, because the locks granted
+before a command live side by side, but a starved command exceeds it after
+about ten lock lives.
+
+A stream pair is rung only after the pair before it was offered, so that one
+pair of a stream waits at a time. Two pairs waiting on one lock would starve
+each other, because the holder always takes the lowest eligible entry.
+
+3.2 Contention sequences
+------------------------
+
+A held command can re-enter in the cycle that the valid bit of its lock falls,
+while a waiting pair is woken one cycle later. With cycle 2 free in that cycle
+the held read of the one-range sequence leaves at the first release, and the
+stream never passes it. Each pair of that stream is therefore held in the
+back end and released by the bench once the next pair has been decided and
+the first of 12 reads of namespace 2, rung behind it, has been accepted. The
+held read then finds cycle 2 taken, and the intake gives the woken pair the
+next free cycle ahead of it. The bench retires each pair at most R cycles
+after the later of its second half's dispatch and the held read's acceptance,
+so every lock keeps within the lock life of section 3.1. Namespace 2 has no
+pairs and is not checked against the dispatch bound.
+
+The held-list age sequence uses three locks on separate ranges of namespace 1
+and four reads. The held list places a command in its lowest free entry, and
+an entry's age row, written when the entry is filled, marks every entry valid
+at that moment as older. The steps are listed below.
+
+====  ============================================  ==========================
+Step  Action                                        Held list afterwards
+====  ============================================  ==========================
+1     reads X, Y and Z held on locks 0, 1 and 2     X in 0, Y in 1, Z in 2
+2     lock 1 released, Y dispatched                 X in 0, Z in 2, Z's row
+                                                    still marks entry 1 older
+3     read W held on lock 2                         W in 1, W's row marks
+                                                    entries 0 and 2 older
+4     lock 0 released, X dispatched and kept in     W in 1, Z in 2, entry 0
+      the back end                                  free with X's fields
+5     lock 2 released                               W and Z leave, oldest
+                                                    first
+====  ============================================  ==========================
+
+In step 5 each of W and Z has the other marked older. The sequence passes if
+both dispatch, X is dispatched once, and every command ends.
+
+3.3 Results on release 1.0
+--------------------------
+
+On the RTL of release 1.0 the ``progress`` run fails, and its sequences show
+the results below. Every other run passes.
+
+=====================  ====================================================
+Sequence               Result on release 1.0
+=====================  ====================================================
+One range (Case 1)     the held read (SQ 40, CID 0x0128) is passed by all
+                       24 pairs and exceeds the 413-cycle bound
+Two ranges (Case 2)    the held read (SQ 40, CID 0x0129) is passed 48
+                       times and exceeds the bound
+Release race (P2)      at 4 of the 13 offsets the overlapping pair is
+                       offered before the held read
+Full entries (P1)      at the release, 5 pairs are offered before 9 of
+                       the 11 held reads
+Namespace 4 (P3)       no failure, largest dispatch latency 9 cycles
+Held-list age          no entry is the oldest, the pick falls to the free
+                       entry 0, and X is dispatched a second time on the
+                       tag that the back end still holds; the run ends
+=====================  ====================================================
+
+The bench's lines of that run are given below. The second dispatch of X also
+releases its staging slot a second time, which the staging assertion ("free
+staging slot released again") reports. The sign-off's simulator stops the run
+at that assertion, two edges before the ``BENCH FAIL`` line.
+
+::
+
+    PROGRESS forward progress: SQ 40 CID 0128 tag not yet shown (SQE 9 (sq 40 cid 128 op 02 fuse 0 ns 3)) accepted at edge 1239 still in the block after 414 cycles, bound 413 (core edge 1653)
+    PROGRESS forward progress: SQ 40 CID 0129 tag not yet shown (SQE 500 (sq 40 cid 129 op 02 fuse 0 ns 3)) accepted at edge 2456 still in the block after 414 cycles, bound 413 (core edge 2870)
+    progress: 2 commands over their bound, 85 passed by later pairs
+    BENCH FAIL back end given tag 5, which it still holds (test progress, core edge 10912)
+
+The figures of that run are ``held_wait_max_cycles`` 1261 and
+``fused_pair_rate_per_kcycle`` 20.
+
 4. Figures
 ==========
 
@@ -291,14 +433,24 @@ Figure                          Run        Definition
 ``purge_scan_cycles``           purge      edges from the ``PURGE_CONTROL``
                                            write to the read that shows scan
                                            done, the larger of the two scans
-``weight1_sqe_per_kcycle``      weight1    SQEs accepted per 1000 cycles in a
-                                           2,000-cycle window
+``weight1_sqe_per_kcycle``      workload   SQEs accepted per 1000 cycles in a
+                                           2,000-cycle window of the weight 1
+                                           sequence
 ``context_read_cycles``         purge      largest context read seen at the
                                            ports: one cycle plus the edges by
                                            which a purge request or main-lane
                                            drop checked against its edge of
                                            section 1.1 came late, over every
                                            scan of the run
+``held_wait_max_cycles``        progress   largest time from acceptance to the
+                                           ``be_cmd_`` handshake of a plain
+                                           command of the two contention
+                                           sequences, a command still in the
+                                           block counted with its age
+``fused_pair_rate_per_kcycle``  progress   pairs whose second half retired, per
+                                           1000 cycles in a 2,000-cycle window,
+                                           on one range with a read after each
+                                           pair
 ==============================  =========  =====================================
 
 The purge run fails if fewer than 498 purge and drop cycles of the full scan
@@ -369,6 +521,19 @@ W4    abort        a first half waits while its second half is in the host DMA,
                    and the other once with 0x09, whether the reset meets the
                    first half in the scan or at the judgement, or the second
                    half at the fence
+W5    progress     a read held on one lock while a stream of pairs follows
+                   on its range, each lock released with the intake busy,
+                   and a read over two ranges with a stream on each:
+                   forward progress and pass order
+P1    progress     11 reads held on one lock, every waiting-pair entry full
+                   and a fifth pair in the host DMA, then the release: every
+                   command ends within its bound
+P2    progress     a pair in cycle 4 around the cycle that a held read leaves
+                   the held list (13 offsets), and a pair of the read's
+                   namespace on a free range at the same offsets, which may
+                   wait only for the held list
+P3    progress     namespace 4 keeps the dispatch bound of 9 cycles while
+                   namespace 3 is in contention
 ====  ===========  =============================================================
 
 5.1 Protocol model traces

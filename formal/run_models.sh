@@ -31,8 +31,12 @@ variants=(
   "sqf_messages DELETES=1,DELETE_WAITS_COMPLETION=0 delete done with a completion of the SQ still queued"
   "sqf_messages DELETES=1,CREATE_CLEARS_FUSED=0     fused state of the deleted SQ applied to the re-created SQ"
   "sqf_pipeline GRANT_BYPASS=0                      command passes a valid overlapping lock"
-  "sqf_pipeline PAIR_WAKE_STICKY=0                  every command drains"
+  "sqf_pipeline HELD_FORWARD=0,PASS_LIMIT=9,PAIR_WAKE_STICKY=0 waiting pair left waiting with its way free"
   "sqf_pipeline STRONG_EXCLUSION=1                  locked pair alone on its range"
+  "sqf_pipeline HELD_FORWARD=0,PASS_LIMIT=2         held command passed by a later overlapping pair"
+  "sqf_pipeline HELD_UNTIL_WRITTEN=0                held command passed by a later overlapping pair"
+  "sqf_pipeline PAIR_LEVEL_RETRY=0                  waiting pair left waiting with its way free"
+  "sqf_pipeline TAGS=5,MASK_FOLLOWS_FALL=0          held command outlasts the locks of its mask"
 )
 
 # ---------------------------------------------------------------------
