@@ -115,8 +115,12 @@ $(PLACE_DEF): $(GLOBAL_DEF)
 CTS_DEF   := $(RESULTS)/4_cts.def
 GRT_DEF   := $(RESULTS)/5_1_grt.def
 ROUTE_DEF := $(RESULTS)/5_2_route.def
-FINAL_DEF := $(RESULTS)/6_final.def
-FINAL_GDS := $(RESULTS)/6_final.gds
+FINAL_DEF     := $(RESULTS)/6_final.def
+FINAL_GDS     := $(RESULTS)/6_final.gds
+FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_ODB     := $(RESULTS)/6_final.odb
+FINAL_SPEF    := $(RESULTS)/6_final.spef
+SCAN_CHAINS   := $(RESULTS)/scan_chains.txt
 
 CTS_SCRIPTS   := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/cts_options.tcl
 ROUTE_SCRIPTS := flow/post_global_route.tcl flow/post_detail_route.tcl tools/repair_options.tcl
@@ -152,6 +156,124 @@ $(FINAL_DEF): $(ROUTE_DEF)
 
 $(FINAL_GDS): $(FINAL_DEF)
 	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),do-gds)
+
+# ============================================================================
+# ECO of release 1.2: forward progress of held commands
+# ============================================================================
+
+# Release 1.1 is the routed layout of release 1.0, signed off in three modes,
+# so the ECO starts from that database. The RTL and bench changes stand in
+# eco/held_progress.patch, which is applied to a copy of the sources. The
+# patched netlist goes into the layout by its registers' names, new flops
+# join the nearest scan chain, and only the changed nets are routed again.
+ECO_PATCH      := eco/held_progress.patch
+ECO_DIR        := $(BUILD)/eco_held
+ECO_SRC        := $(ECO_DIR)/src
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_NETLIST    := $(ECO_SYNTH_DIR)/sqf.v
+ECO_SCAN_LIST  := $(ECO_DIR)/scan.tsv
+ECO_TARGET     := $(ECO_DIR)/target.v
+ECO_VARIANT    := held
+ECO_RESULTS    := $(LAYOUT_DIR)/results/asap7/sqf/$(ECO_VARIANT)
+ECO_LOGS       := $(LAYOUT_DIR)/logs/asap7/sqf/$(ECO_VARIANT)
+ECO_START_ODB  := $(FINAL_ODB)
+ECO_ROUTE_ODB  := $(ECO_RESULTS)/eco_1_route.odb
+ECO_REPAIR_ODB := $(ECO_RESULTS)/eco_2_repair.odb
+ECO_FILL_ODB   := $(ECO_RESULTS)/6_1_fill.odb
+ECO_FINAL_ODB  := $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_GDS  := $(ECO_RESULTS)/6_final.gds
+ECO_RTL_FILES   = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SOURCES    := $(RTL_FILES) design.json model/sqf_model.sv $(sort $(wildcard tb/*.sv tb/*.svh tb/*.f tb/macros/*.sv))
+
+# Setup margin of the ECO's repair in ps, for the sign-off's own extraction
+ECO_SETUP_MARGIN := 10
+
+.PHONY: eco-src eco-synth eco-route eco-repair eco-final eco-gds
+eco-src:    $(ECO_SRC)/design.json
+eco-synth:  $(ECO_NETLIST)
+eco-route:  $(ECO_ROUTE_ODB)
+eco-repair: $(ECO_REPAIR_ODB)
+eco-final:  $(ECO_FINAL_ODB)
+eco-gds:    $(ECO_FINAL_GDS)
+
+# Patched copy of the sources, with a design description that names it
+$(STAMPS)/eco-src.inputs: FORCE
+	$(call hash-inputs,$(ECO_PATCH) $(ECO_SOURCES) scripts/eco_design.py)
+
+$(ECO_SRC)/design.json: $(STAMPS)/eco-src.inputs
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SRC)
+
+# Synthesis of the patched RTL, with the recipe and constraints of release 1.0
+$(STAMPS)/eco-synth.inputs: $(ECO_SRC)/design.json $(MACRO_SET) FORCE
+	$(call hash-inputs,$(ECO_RTL_FILES) $(FUNC_SDC) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl tools/tools.mk)
+
+$(ECO_NETLIST): $(STAMPS)/eco-synth.inputs
+	$(call run-synthesis,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(FUNC_SDC),$(MACRO_LIBS),$(MACRO_LEFS))
+
+# Scan flops and links of the start layout, and the target netlist
+$(STAMPS)/eco-target.inputs: $(ECO_NETLIST) $(FINAL_DEF) FORCE
+	$(call hash-inputs,$(ECO_NETLIST) $(FINAL_DEF) flow/eco_scan_dump.tcl flow/eco_target_netlist.tcl)
+
+$(ECO_TARGET): $(STAMPS)/eco-target.inputs
+	@mkdir -p $(ECO_DIR)
+	$(call run-layout-script,flow/eco_scan_dump.tcl,ECO_START_ODB=$(ECO_START_ODB) ECO_SCAN_LIST=$(ECO_SCAN_LIST)) \
+	    > $(ECO_DIR)/scan_dump.log 2>&1 || { tail -20 $(ECO_DIR)/scan_dump.log; exit 1; }
+	tclsh flow/eco_target_netlist.tcl $(ECO_NETLIST) $(ECO_SCAN_LIST) $@
+
+# Netlist, placement of the new cells and incremental route
+$(STAMPS)/eco-route.inputs: $(ECO_TARGET) FORCE
+	$(call hash-inputs,$(ECO_TARGET) flow/eco_netlist.tcl tools/eco_options.tcl)
+
+$(ECO_ROUTE_ODB): $(STAMPS)/eco-route.inputs
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(call run-layout-script,flow/eco_netlist.tcl,ECO_START_ODB=$(ECO_START_ODB) ECO_TARGET=$(ECO_TARGET) \
+	    ECO_SCAN_LIST=$(ECO_SCAN_LIST) ECO_CHAINS=$(SCAN_CHAINS) ECO_OUT_DIR=$(ECO_RESULTS) \
+	    ECO_MACRO_DIR=$(MACRO_DIR) ECO_THREADS=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPO_DIR=$(CURDIR)) \
+	    > $(ECO_LOGS)/eco_1_route.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_1_route.log; exit 1; }
+	grep -A1 "^eco_netlist:" $(ECO_LOGS)/eco_1_route.log | tail -8
+
+# Timing repair in the func and test modes
+$(STAMPS)/eco-repair.inputs: $(ECO_ROUTE_ODB) FORCE
+	$(call hash-inputs,$(ECO_ROUTE_ODB) flow/eco_repair.tcl tools/eco_options.tcl $(FUNC_SDC) $(SHIFT_SDC))
+
+$(ECO_REPAIR_ODB): $(STAMPS)/eco-repair.inputs
+	$(call run-layout-script,flow/eco_repair.tcl,ECO_IN_ODB=$(ECO_ROUTE_ODB) ECO_OUT_ODB=$@ \
+	    ECO_MACRO_DIR=$(MACRO_DIR) ECO_THREADS=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ROUTED_HOLD_MARGIN=2 REPO_DIR=$(CURDIR)) \
+	    > $(ECO_LOGS)/eco_2_repair.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_2_repair.log; exit 1; }
+	grep -A2 "^eco_repair:" $(ECO_LOGS)/eco_2_repair.log
+
+# Fill, then the flow's final report and GDS on the variant's folder
+$(ECO_FILL_ODB): $(ECO_REPAIR_ODB) flow/eco_fill.tcl
+	$(call run-layout-script,flow/eco_fill.tcl,ECO_IN_ODB=$(ECO_REPAIR_ODB) ECO_OUT_ODB=$@) \
+	    > $(ECO_LOGS)/eco_3_fill.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_3_fill.log; exit 1; }
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_FINAL_ODB): $(ECO_FILL_ODB)
+	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
+	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),FLOW_VARIANT=$(ECO_VARIANT) do-gds)
+
+# ============================================================================
+# Released layout
+# ============================================================================
+
+# The own checks, the hold report, the picture and the hand-off views are
+# made from the layout of the newest release, the ECO of release 1.2.
+RELEASE_RESULTS := $(ECO_RESULTS)
+RELEASE_SYNTH   := $(ECO_NETLIST)
+RELEASE_CONFIG  := signoff/sqf_1_2.toml
+RELEASE_ODB     := $(RELEASE_RESULTS)/6_final.odb
+RELEASE_DEF     := $(RELEASE_RESULTS)/6_final.def
+RELEASE_GDS     := $(RELEASE_RESULTS)/6_final.gds
+RELEASE_NETLIST := $(RELEASE_RESULTS)/6_final.v
+RELEASE_SPEF    := $(RELEASE_RESULTS)/6_final.spef
+RELEASE_CHAINS  := $(RELEASE_RESULTS)/scan_chains.txt
 
 # ============================================================================
 # Checks
@@ -191,14 +313,11 @@ check-floorplan-bad: $(GLOBAL_DEF)
 # Own checks of the routed block
 # ============================================================================
 
-FINAL_NETLIST := $(RESULTS)/6_final.v
-FINAL_ODB     := $(RESULTS)/6_final.odb
-SCAN_CHAINS   := $(RESULTS)/scan_chains.txt
 SIM_CELLS     := $(BUILD)/sim/cells.v
 SIM_MACROS    := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
 
 # Any netlist of the flow after global placement carries the chains.
-CHECK_NETLIST ?= $(FINAL_NETLIST)
+CHECK_NETLIST ?= $(RELEASE_NETLIST)
 
 $(SIM_CELLS): scripts/sim_cells.tcl
 	@mkdir -p $(dir $@)
@@ -209,13 +328,13 @@ $(SIM_CELLS): scripts/sim_cells.tcl
 scan-shift: $(SIM_CELLS) $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv > $(CHECK_DIR)/scan_shift.f
-	$(call run-simulation,$(CHECK_DIR)/scan_shift.f,scan_shift_tb,+chains=$(SCAN_CHAINS),$(CHECK_DIR)/scan_shift.log,chains passed)
+	$(call run-simulation,$(CHECK_DIR)/scan_shift.f,scan_shift_tb,+chains=$(RELEASE_CHAINS),$(CHECK_DIR)/scan_shift.log,chains passed)
 
 scan-shift-bad: $(SIM_CELLS) $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	tclsh tests/cases/bad_scan_cut_chain.tcl $(CHECK_NETLIST) $(CHECK_DIR)/scan_cut.v
 	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(CHECK_DIR)/scan_cut.v scripts/scan_shift_tb.sv > $(CHECK_DIR)/scan_cut.f
-	if $(call run-simulation,$(CHECK_DIR)/scan_cut.f,scan_shift_tb,+chains=$(SCAN_CHAINS),$(CHECK_DIR)/scan_cut.log,chains passed); then \
+	if $(call run-simulation,$(CHECK_DIR)/scan_cut.f,scan_shift_tb,+chains=$(RELEASE_CHAINS),$(CHECK_DIR)/scan_cut.log,chains passed); then \
 	    echo "scan-shift-bad: the cut chain passed"; exit 1; \
 	else \
 	    echo "scan-shift-bad: rejected as expected"; \
@@ -241,12 +360,13 @@ reset-x-bad: $(SIM_CELLS) $(CHECK_NETLIST)
 # Skew, insertion delay and SLVT share at both corners. CLOCK_STAGE names an
 # earlier database of the flow, which is then timed on estimated wires.
 CLOCK_STAGE ?= 6_final
-CLOCK_SPEF   = $(if $(filter 6_final,$(CLOCK_STAGE)),$(RESULTS)/6_final.spef)
-CLOCK_ENV    = CHECK_DB=$(RESULTS)/$(CLOCK_STAGE).odb CHECK_SDC=$(FUNC_SDC) \
+CLOCK_DIR    = $(if $(filter 6_final,$(CLOCK_STAGE)),$(RELEASE_RESULTS),$(RESULTS))
+CLOCK_SPEF   = $(if $(filter 6_final,$(CLOCK_STAGE)),$(RELEASE_SPEF))
+CLOCK_ENV    = CHECK_DB=$(CLOCK_DIR)/$(CLOCK_STAGE).odb CHECK_SDC=$(FUNC_SDC) \
                CHECK_SPEF=$(CLOCK_SPEF) CHECK_MACRO_DIR=$(MACRO_DIR)
 
 .PHONY: clock-check clock-check-bad
-clock-check: $(RESULTS)/$(CLOCK_STAGE).odb
+clock-check: $(CLOCK_DIR)/$(CLOCK_STAGE).odb
 	@mkdir -p $(CHECK_DIR)
 	status=0; \
 	for corner in slow fast; do \
@@ -257,9 +377,9 @@ clock-check: $(RESULTS)/$(CLOCK_STAGE).odb
 	exit $$status
 
 # The check must reject a tree with one register moved onto the first trunk net.
-clock-check-bad: $(RESULTS)/$(CLOCK_STAGE).odb
+clock-check-bad: $(CLOCK_DIR)/$(CLOCK_STAGE).odb
 	@mkdir -p $(CHECK_DIR)
-	$(call run-layout-script,tests/cases/bad_clock_early_register.tcl,CHECK_DB=$(RESULTS)/$(CLOCK_STAGE).odb CHECK_OUT=$(abspath $(CHECK_DIR))/clock_bad.odb)
+	$(call run-layout-script,tests/cases/bad_clock_early_register.tcl,CHECK_DB=$(CLOCK_DIR)/$(CLOCK_STAGE).odb CHECK_OUT=$(abspath $(CHECK_DIR))/clock_bad.odb)
 	if $(call run-layout-script,scripts/check_clocks.tcl,CHECK_DB=$(CHECK_DIR)/clock_bad.odb CHECK_SDC=$(FUNC_SDC) CHECK_MACRO_DIR=$(MACRO_DIR) CHECK_CORNER=slow) \
 	    > $(CHECK_DIR)/clock_bad.log 2>&1; then \
 	    echo "clock-check-bad: the early register passed"; exit 1; \
@@ -305,11 +425,11 @@ place-timing: $(PLACE_DEF)
 HOLD_MODES := func shift capture
 
 .PHONY: hold-report
-hold-report: $(FINAL_ODB)
+hold-report: $(RELEASE_ODB)
 	@mkdir -p $(CHECK_DIR)
 	for mode in $(HOLD_MODES); do \
-	    $(call run-layout-script,scripts/hold_classes.tcl,HOLD_DB=$(FINAL_ODB) HOLD_SDC=constraints/$$mode.sdc \
-	        HOLD_SPEF=$(RESULTS)/6_final.spef HOLD_MACRO_DIR=$(MACRO_DIR)) \
+	    $(call run-layout-script,scripts/hold_classes.tcl,HOLD_DB=$(RELEASE_ODB) HOLD_SDC=constraints/$$mode.sdc \
+	        HOLD_SPEF=$(RELEASE_SPEF) HOLD_MACRO_DIR=$(MACRO_DIR)) \
 	        > $(CHECK_DIR)/hold_classes_$$mode.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_classes_$$mode.log; exit 1; }; \
 	    sed -n '/^Hold at/,/^register_to_scan/p' $(CHECK_DIR)/hold_classes_$$mode.log; \
 	done
@@ -327,10 +447,10 @@ define run-picture
 endef
 
 .PHONY: picture
-picture: $(PLACE_DEF) $(FINAL_DEF)
+picture: $(PLACE_DEF) $(RELEASE_DEF)
 	@mkdir -p $(PICTURE_DIR)
 	$(call run-picture,scripts/picture.tcl,PICTURE_DEF=$(PLACE_DEF) PICTURE_OUT=$(abspath $(PICTURE_DIR))/sqf_placed.png PICTURE_MACRO_DIR=$(MACRO_DIR))
-	$(call run-picture,scripts/picture.tcl,PICTURE_DEF=$(FINAL_DEF) PICTURE_OUT=$(abspath $(PICTURE_DIR))/sqf_routed.png PICTURE_MACRO_DIR=$(MACRO_DIR))
+	$(call run-picture,scripts/picture.tcl,PICTURE_DEF=$(RELEASE_DEF) PICTURE_OUT=$(abspath $(PICTURE_DIR))/sqf_routed.png PICTURE_MACRO_DIR=$(MACRO_DIR))
 	test -s $(PICTURE_DIR)/sqf_placed.png && test -s $(PICTURE_DIR)/sqf_routed.png
 
 # ============================================================================
@@ -338,7 +458,6 @@ picture: $(PLACE_DEF) $(FINAL_DEF)
 # ============================================================================
 
 HANDOFF_DIR   := $(BUILD)/handoff
-FINAL_SPEF    := $(RESULTS)/6_final.spef
 VIEW_FILES    := sqf.lef sqf_slow.lib sqf_fast.lib
 HANDOFF_FILES := README sqf.gds $(VIEW_FILES) sqf_synth.v sqf.v sqf_lvs.v sqf.spef \
                  sqf_func.sdc sqf_shift.sdc sqf_capture.sdc sqf_macro_map.txt sqf_pin_list.txt
@@ -372,18 +491,18 @@ endef
 
 # Views for chip integration, from the routed database and committed files
 .PHONY: handoff
-handoff: $(FINAL_GDS)
+handoff: $(RELEASE_GDS)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
 
 # Layout and netlists
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/sqf.gds
+	cp $(RELEASE_GDS) $(HANDOFF_DIR)/sqf.gds
 	python3 scripts/gds_contents.py $(HANDOFF_DIR)/sqf.gds sqf $(SRAM_SHAPES) > $(HANDOFF_DIR)/gds.txt
-	cp $(SYNTH_NETLIST) $(HANDOFF_DIR)/sqf_synth.v
-	$(call run-layout-script,flow/write_netlist.tcl,NETLIST_IN=$(FINAL_ODB) NETLIST_OUT=$(HANDOFF_DIR)/sqf.v)
-	$(call run-layout-script,flow/write_netlist.tcl,NETLIST_IN=$(FINAL_ODB) NETLIST_OUT=$(HANDOFF_DIR)/sqf_lvs.v NETLIST_LVS=1)
+	cp $(RELEASE_SYNTH) $(HANDOFF_DIR)/sqf_synth.v
+	$(call run-layout-script,flow/write_netlist.tcl,NETLIST_IN=$(RELEASE_ODB) NETLIST_OUT=$(HANDOFF_DIR)/sqf.v)
+	$(call run-layout-script,flow/write_netlist.tcl,NETLIST_IN=$(RELEASE_ODB) NETLIST_OUT=$(HANDOFF_DIR)/sqf_lvs.v NETLIST_LVS=1)
 
 # Parasitics and constraints
-	cp $(FINAL_SPEF) $(HANDOFF_DIR)/sqf.spef
+	cp $(RELEASE_SPEF) $(HANDOFF_DIR)/sqf.spef
 	cp $(FUNC_SDC) $(HANDOFF_DIR)/sqf_func.sdc
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/sqf_shift.sdc
 	cp $(CAPTURE_SDC) $(HANDOFF_DIR)/sqf_capture.sdc
@@ -391,7 +510,7 @@ handoff: $(FINAL_GDS)
 # Abstract and timing views, one session a corner
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
 	for corner in slow fast; do \
-	    $(call run-layout-script,flow/write_views.tcl,VIEWS_DB=$(FINAL_ODB) VIEWS_SPEF=$(FINAL_SPEF) \
+	    $(call run-layout-script,flow/write_views.tcl,VIEWS_DB=$(RELEASE_ODB) VIEWS_SPEF=$(RELEASE_SPEF) \
 	        VIEWS_SDC=$(HANDOFF_DIR)/views.sdc VIEWS_CORNER=$$corner VIEWS_DIR=$(abspath $(HANDOFF_DIR)) \
 	        VIEWS_MACRO_DIR=$(MACRO_DIR)) > $(HANDOFF_DIR)/logs/views_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/logs/views_$$corner.log; exit 1; }; \
@@ -402,11 +521,11 @@ handoff: $(FINAL_GDS)
 	$(call stamp-view,$(HANDOFF_DIR)/sqf_fast.lib,/* sqf timing view at FF. Generated by make handoff and committed by make views. Do not edit. */)
 
 # Macro map and pin list
-	$(call run-layout-script,scripts/macro_map.tcl,MAP_DB=$(FINAL_ODB) MAP_SPEC=doc/spec.rst MAP_OUT=$(HANDOFF_DIR)/sqf_macro_map.txt)
-	$(call run-layout-script,scripts/pin_list.tcl,PINS_DB=$(FINAL_ODB) PINS_OUT=$(HANDOFF_DIR)/sqf_pin_list.txt)
+	$(call run-layout-script,scripts/macro_map.tcl,MAP_DB=$(RELEASE_ODB) MAP_SPEC=doc/spec.rst MAP_OUT=$(HANDOFF_DIR)/sqf_macro_map.txt)
+	$(call run-layout-script,scripts/pin_list.tcl,PINS_DB=$(RELEASE_ODB) PINS_OUT=$(HANDOFF_DIR)/sqf_pin_list.txt)
 
 # Contents
-	{ echo "sqf hand-off views, written by make handoff from $(FINAL_ODB)"; \
+	{ echo "sqf hand-off views, written by make handoff from $(RELEASE_ODB)"; \
 	  echo "$$HANDOFF_README"; \
 	  cat $(HANDOFF_DIR)/gds.txt; } > $(HANDOFF_DIR)/README
 	rm $(HANDOFF_DIR)/gds.txt
@@ -458,7 +577,7 @@ $(RESULTS)/%.v: $(RESULTS)/%.def
 # Protocol models, bench and sign-off
 # ============================================================================
 
-.PHONY: model bench bench-sim signoff
+.PHONY: model bench bench-sim eco-bench-sim signoff
 model:
 	bash formal/run_models.sh
 
@@ -480,21 +599,38 @@ bench-sim:
 	done; \
 	exit $$result
 
-# The block is rebuilt to GDS from the checked-out files. Every check runs,
-# and the target fails at the end if any of them failed.
+# The runs of the patched bench on the patched RTL, from inside the copy
+ECO_BENCH_RUNS     = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(ECO_SRC)/design.json"))["bench"]["plusargs"]))')
+ECO_BENCH_SIM_DIR := $(abspath $(BUILD))/sim/eco_bench
+
+eco-bench-sim: $(ECO_SRC)/design.json
+	mkdir -p $(ECO_BENCH_SIM_DIR)
+	result=0; \
+	for run in $(ECO_BENCH_RUNS); do \
+	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    ( cd $(ECO_SRC) && $(call run-simulation,tb/sqf_tb.f,sqf_tb,$$args,$(ECO_BENCH_SIM_DIR)/$$name.log,BENCH PASS) ) || result=1; \
+	    grep -E "core cycles|^BENCH" $(ECO_BENCH_SIM_DIR)/$$name.log || echo "$$name: no result line"; \
+	done; \
+	exit $$result
+
+# The block is rebuilt to GDS from the checked-out files, release 1.0 first
+# and then every ECO in order. Every check runs on the newest release, and
+# the target fails at the end if any of them failed.
 # The whole run applies the release bars, which compare the figures with
 # runs/signoff.csv. The sign-off command renews that file only in a run of
-# its own (signoff run signoff/sqf.toml --record).
+# its own (signoff run $(RELEASE_CONFIG) --record).
 SIGNOFF_ARGS ?= --release
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory gds handoff picture
+	$(MAKE) --no-print-directory gds eco-gds handoff picture
 	status=0; \
-	signoff run signoff/sqf.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
+	$(MAKE) --no-print-directory eco-bench-sim || status=1; \
 	$(MAKE) --no-print-directory hold-report || status=1; \
 	exit $$status
 
@@ -503,10 +639,18 @@ signoff:
 # ============================================================================
 
 .PHONY: ci ci-flow
-ci:
+# The released configuration and the ECO's run side by side.
+ci: $(ECO_SRC)/design.json
 	status=0; \
-	signoff run signoff/sqf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci || status=1; \
+	signoff run signoff/sqf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
+	    > $(BUILD)/ci_signoff.log 2>&1 & first=$$!; \
+	signoff run signoff/sqf_1_2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_1_2 \
+	    > $(BUILD)/ci_signoff_1_2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/ci_signoff.log $(BUILD)/ci_signoff_1_2.log; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
+	$(MAKE) --no-print-directory eco-bench-sim || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	exit $$status
 
@@ -520,4 +664,4 @@ ci-flow: $(GLOBAL_DEF)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(CHECK_DIR) $(EQUIV_DIR) $(STAMPS) $(MACRO_DIR) \
-	       $(BUILD)/sim $(PICTURE_DIR) $(HANDOFF_DIR)
+	       $(BUILD)/sim $(PICTURE_DIR) $(HANDOFF_DIR) $(ECO_DIR)
