@@ -12,11 +12,16 @@ requirements alone (S1 to S6). Each was stated with a failing case. Rows W1
 to W6 were found by comparing the documents with the RTL after freeze, and
 row W7 by reading the interface description against the NVM Express Base
 Specification. Rows W8 to W12 were found in the changes since freeze, each
-with its failing case, before the layout that follows them. Row W13 was
-found in the constraints of release 1.0 after its sign-off. The table gives
-the fix taken into the specification, or the reason for none, and the test
-or run that covers it. Section numbers in the table are those of the
-specification.
+with its failing case, before the layout that follows them. Row W13 was found
+in the constraints of release 1.0 after its sign-off. Row W5 was rated again
+for release 1.2 with the failing cases of its change, and its fix is the ECO
+of that release. Rows P1 to P5 come from the review of the plan of release
+1.2 (section 9 of the plan), and rows F1, F2 and D1 from an independent
+review of the changed sections of the specification and of the RTL diff. The
+``progress`` run of the patched testbench found row W14 in the RTL of release
+1.0. The table gives the fix taken into the specification, or the reason for
+none, and the test or run that covers it. Section numbers in the table are
+those of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -207,11 +212,28 @@ specification.
        invalid NSID) and ``abort`` (a reset of either namespace while the
        second half is in the host DMA)
    * - W5
-     - A held command waits for every lock entry of its mask, so an entry
-       granted again to another pair before it re-enters keeps it held.
-     - low
-     - No change. Latency only, bounded by the other pair's lifetime.
-     - open, no test
+     - A held command re-enters at cycle 3 once every lock of its mask is
+       invalid and is compared again, and a waiting pair's re-entry goes
+       first. Case 1: a read C on range R is held on the lock of pair A, and
+       pair B on R from another SQ waits on the same lock. A retires, B
+       re-enters first and is granted, and C is compared against B's grant
+       and held again. Pair D on R arrives while B is in the back end and
+       waits, and the same happens at B's retire. A host that issues
+       compare-and-write pairs on one LBA in a loop passes C every time, and C
+       ends only by the host's time-out and abort. Case 2: C covers two
+       ranges with a stream of pairs on each, so even if held commands went
+       first C would meet the other stream's lock at each re-entry. The
+       rating of release 1.0 (low, latency bounded by the other pair's
+       lifetime) holds for one pair, not for a stream.
+     - high
+     - No pair takes a lock while a command of its namespace counts as held.
+       A held command whose mask locks are all invalid re-enters ahead of the
+       waiting pairs and goes to the ready queue without a second compare,
+       and waiting pairs are woken by every release and every departure from
+       the held list (sections 4.2 and 4.3). ECO of release 1.2.
+     - testbench run ``progress`` of the patched bench (one range and two
+       ranges, forward-progress bound and pass order); pipeline model,
+       ``HELD_FORWARD`` runs
    * - W6
      - The holder can ask for a one-SQE fetch in the cycle that a normal
        fetch of the same SQ is loaded, so one fetch slot can be spent on an
@@ -289,3 +311,115 @@ specification.
        constraints had covered these paths (specification, section 2.3).
      - run r12 (the release 1.0 layout timed in three modes), release run
        r13, ``make hold-report``
+   * - W14
+     - A held-list entry's age row keeps the bit of an entry that has left.
+       When the entry is filled again, two entries can each mark the other
+       older, so no entry is the oldest, the pick falls to a free entry, and
+       its stale tag is dispatched a second time while the back end holds it.
+       Fault of the RTL of release 1.0.
+     - high
+     - A push clears its entry's bit in every other row, so the age order of
+       the valid entries is total (section 4.2). ECO of release 1.2.
+     - testbench run ``progress`` of the patched bench (held-list age
+       sequence)
+   * - P1
+     - A held command H waits on lock L0 and the waiting-pair entries fill. A
+       pair reaches cycle 4 with no entry and holds the pipeline that H must
+       pass to re-enter, so nothing moves.
+     - high
+     - The intake stops when every waiting-pair entry is full, so the
+       pipeline empties and H re-enters, and H goes to the ready queue
+       without a second compare (sections 4.2 and 4.3). The plan's direct
+       move through a move register is the pipeline model's form.
+     - pipeline model (held list and waiting pairs full, ready queue in use);
+       testbench run ``progress`` (11 reads held on one lock with every
+       waiting-pair entry full and a fifth pair in the host DMA)
+   * - P2
+     - L0 falls, H enters cycle 3 and leaves the held list, and in the same
+       cycle a later pair in cycle 4 sees an empty list, takes a lock, and H
+       is held again by the grant bypass. A pair that waited only for the
+       held list and missed the "list empty" event is never woken.
+     - high
+     - H counts as held up to the cycle after it leaves the held list, and
+       no pair is decided ahead of it after that. Waiting pairs retry on the
+       level condition, which the wake flag set by every release and every
+       departure from the held list stands for (sections 4.2 and 4.3).
+     - pipeline model (``HELD_UNTIL_WRITTEN``, ``PAIR_LEVEL_RETRY`` and both
+       races as cover points); testbench run ``progress`` (release race, 13
+       offsets, with an overlapping pair and with a pair that waits for the
+       held list alone)
+   * - P3
+     - With a block-wide rule, a pair in namespace 2 with seven free locks
+       waits for a held read in namespace 1.
+     - medium
+     - The rule works by namespace (section 4.3).
+     - testbench run ``progress`` (namespace 4 keeps the dispatch bound of 9
+       cycles while namespace 3 is in contention, reserved locks sequence);
+       pipeline model (a pair granted while the other namespace holds a
+       command)
+   * - P4
+     - ECOs stack, so each must start from the layout of the release before
+       it. The ECO of release 1.2 starts from the layout of release 1.1,
+       which is that of release 1.0.
+     - not rated
+     - ``make signoff`` rebuilds release 1.0 and applies every ECO in order.
+     - ``make signoff`` of release 1.2, which applies the ECO on the rebuilt
+       layout of release 1.0; the ``[frozen]`` start of the release 1.2
+       sign-off configuration (``signoff/sqf_1_2.toml``), the routed DEF of
+       release 1.1
+   * - P5
+     - AXI readies through the config reset. A point of the plan only, which
+       the RTL already meets.
+     - plan only
+     - None needed. The AXI readies are forced low with the config reset
+       (section 2.2).
+     - testbench run ``reset`` (as S6)
+   * - F1
+     - In the first form of the change the holder re-entered the lowest
+       eligible waiting-pair entry. A pair on a range of its own in a higher
+       entry was passed round after round by later pairs of its namespace
+       that took a lower entry, were granted and held the namespace through
+       reads held on their new locks: "BENCH FAIL placed race: pair SQE 7
+       (sq 43 cid 12c op 01 fuse 2 ns 2) on a range of its own passed by 12
+       pairs of its namespace on another range, still waiting 1530 cycles
+       after acceptance".
+     - medium
+     - Waiting pairs re-enter oldest first, by an age order kept as for the
+       held list (section 4.3). After the fix the pair lost 1 round and was
+       offered 198 cycles after acceptance.
+     - testbench run ``progress`` (placed race sequence)
+   * - F2
+     - In the first form of the change a held command's mask reserved its
+       lock entries while it was held, so a pair of another namespace found no
+       free lock: "BENCH FAIL reserved locks: pair SQE 19 ... of namespace 2
+       offered 312 cycles after acceptance with seven lock entries invalid,
+       bound 9".
+     - medium
+     - The reservation is removed. A mask bit falls with its lock, so an
+       entry granted again to another namespace never holds the command
+       (section 4.2). After the fix the pair was offered 7 cycles after
+       acceptance.
+     - testbench run ``progress`` (reserved locks sequence); pipeline model,
+       ``MASK_FOLLOWS_FALL``
+   * - D1
+     - The reviewed specification had lost the capture mode paragraph of
+       section 2.3 through a stale merge.
+     - documentation
+     - The paragraph is restored (section 2.3).
+     - reading of the specification against that of release 1.1
+   * - D2
+     - The interface description said that waiting pairs on one range are
+       granted in turn, while the first form of the change took the lowest
+       waiting-pair entry first, so a pair could be passed (row F1).
+     - documentation
+     - With the fix of F1 the interface description gives the order in which
+       pairs first waited (interface description, section 4).
+     - testbench run ``progress`` (placed race sequence)
+   * - D3
+     - The specification said that pairs of other namespaces keep their
+       dispatch latency only while an entry that no held mask names is
+       free, which went with the reservation of row F2 and contradicts P3.
+     - documentation
+     - The reservation is removed, and section 4.3 states the latency of
+       other namespaces without it.
+     - testbench run ``progress`` (reserved locks sequence, other namespace)

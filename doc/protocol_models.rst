@@ -505,6 +505,39 @@ The model leaves the following out:
   intake stop when every waiting-pair entry is full, which the model takes
   from release 1.0 unchanged.
 
+4.6 Form of the rule in the RTL
+-------------------------------
+
+The RTL of release 1.2 gives the rule of section 4.1 another form in the
+three points below. The specification states the RTL's form in its sections
+4.2 and 4.3, and the pipeline model does not check it.
+
+* The model moves a held command through a one-cycle move register into the
+  ready queue. The RTL re-enters it at cycle 3 through the re-entry slot of
+  release 1.0, ahead of the waiting pairs, and passes it through cycle 4 to
+  the ready queue without a second compare. Like an acceptance, the re-entry
+  needs 12 free ready-queue entries. The command counts as held up to the
+  cycle after it leaves the held list, and from then on no pair can be
+  decided ahead of it.
+* The model retries a pair that waited only for the held list on the level
+  condition, and keeps the wake flag for a pair that met a lock. The RTL keeps
+  one sticky wake flag for every waiting pair, set by every lock release and
+  by every departure from the held list. Section 4.3 of the specification
+  argues that this flag stands for the level condition. Held commands take
+  cycle 3 again in the RTL, so the pass of ``PAIR_WAKE_STICKY`` = 0 under the
+  new rule (section 4.3 above) does not carry over to it.
+* The RTL re-enters waiting pairs oldest first, by an age order kept as for
+  the held list. With one waiting-pair entry the model cannot show this
+  order.
+
+The RTL's form is covered by the ``progress`` run of the patched testbench
+instead. Its release race sequence puts a pair in cycle 4 around the cycle in
+which a held read leaves the held list, and a pair that waits for the held
+list alone while every lock is free. The full entries sequence releases 11
+held reads with every waiting-pair entry full, and the placed race sequence
+checks the oldest-first order. The run passes on the patched RTL
+(testbench description, section 3.4).
+
 5. Decisions in the Models
 ==========================
 

@@ -362,13 +362,58 @@ is blocked by it. A newly granted lock therefore blocks an overlapping command
 accepted two cycles after the pair's second half.
 
 A held command keeps the mask of the lock entries that it overlapped in cycle
-4. It may re-enter the check at cycle 3 once every lock in its mask is
-invalid, and of the held commands that may re-enter, the oldest goes first. It
-is then compared again and may be held again with a new mask. The mask names
-entries, not pairs, so an entry that is granted again before the command
-re-enters keeps it held until that lock is released too. A re-entry needs an
-empty cycle 3, which the intake makes by holding ``dma_sqe_ready`` low for one
-cycle.
+4. Every lock in the mask is valid in that cycle, because the compare results
+are masked by the current valid bits. A mask bit is cleared at the first edge
+at which its lock is invalid, so an entry that is granted again to a pair of
+another namespace never holds the command. The mask registers therefore run on
+the core clock, while the other fields of a held entry are written only at
+push. Once every lock in its mask is invalid, the command re-enters at cycle 3
+and goes from cycle 4 to the ready queue without a second compare. The
+judgement of its first pass stands, that is the fence compare and the
+reservation lookup of its cycle 2 and the range compare of its cycle 3. No pair
+of its namespace takes a lock while it is held (section 4.3), so every lock
+that overlaps it was granted before its first decision and is in its mask. A
+re-entry needs an empty cycle 3, which the intake makes by holding
+``dma_sqe_ready`` low for one cycle, and 12 free ready-queue entries, as an
+acceptance does. Held commands re-enter ahead of waiting pairs, and of the held
+commands that may re-enter the oldest goes first.
+
+A lock of the mask released at the edge that ends the command's cycle 4 is
+still set in the pushed mask for one cycle. Its entry can be granted at the
+next edge at the earliest, and the bit is cleared at that same edge, so the
+new lock never holds the command.
+
+The held list orders its entries by age, with one row of older entries for
+each entry. A push writes the new entry's row from the valid entries and
+clears the new entry's bit in every other row, because the new command is
+younger than all of them. The order of the valid entries is therefore total,
+and whenever some held command may re-enter exactly one of them is the
+oldest, so a re-entry never takes an invalid entry.
+
+A purge, an abort, a namespace reset and an SQ delete reach a held command as
+they reach every STAGED command. The context scan drops it by its slot from
+the held list, or by its tag while it re-enters in cycles 3 and 4, and it
+ends with the purge's status (section 4.5).
+
+For the decision of a pair, a command counts as held from the cycle after
+its own cycle 4 up to and including the cycle that follows the edge at which
+it leaves the held list. That edge is the one that takes it into cycle 3 or
+the one of its drop. A pair in cycle 3 is checked against every held entry and
+against a plain command that cycle 4 holds in the same cycle, and the result
+is registered for the pair's cycle 4, so an entry that leaves at that edge
+still counts. No pair can be in cycle 4 while the re-entered command is in
+cycle 3, and from cycle 4 the command is written to the ready queue one edge
+before the decision of any pair behind it.
+
+A held command waits only for the locks of its mask, at most ``RANGE_LOCKS`` of
+them, all granted before its first decision. A lock granted later in the same
+entry is of another namespace and is not in the mask, so this wait is bounded
+by the longest remaining lifetime of the pairs of the mask. After the last of
+them is released it waits for its re-entry, which takes about four cycles under
+full intake traffic for itself and for each older held command that may
+re-enter, so at most about 4 x ``HELD_ENTRIES`` cycles while the ready queue
+has room. Later pairs, of its own namespace or of another, do not extend the
+wait.
 
 The ready queue holds 32 entries. The intake accepts an SQE only when the held
 list, the waiting-pair entries, the ready queue and the completion queue have
@@ -400,8 +445,9 @@ cycle 4, as listed below.
 * Either half is in reservation conflict or names an invalid namespace: that
   half ends with 0x83 or 0x0B, the other with 0x09 unless it fails on its own
   too.
-* The second half's range overlaps a valid lock or the grant in flight, or no
-  lock is free: the pair waits in a waiting-pair entry.
+* The second half's range overlaps a valid lock or the grant in flight, no
+  lock is free, or the pair carries a range and a command of its namespace
+  counts as held (section 4.2): the pair waits in a waiting-pair entry.
 * Otherwise the pair takes a free lock and enters the ready queue as two
   entries that dispatch in consecutive cycles. Its first half is offered in the
   7th cycle after the second half's acceptance and its second half one cycle
@@ -409,12 +455,49 @@ cycle 4, as listed below.
 
 The pair is locked and checked on the range of its second half (the write).
 NVMe requires both halves to name the same range, and the compare's range is
-not checked against it. A waiting pair re-enters the check at cycle 3 after a
-lock is released, so that its grant is compared against every other lock and
-grant. Each waiting pair has a wake flag that every release sets and only its
-own re-entry clears, so that a release in a cycle taken by another re-entry is
-not lost. A pair re-enters when its flag is set and a lock is free. Waiting
-pairs re-enter ahead of held commands.
+not checked against it. A waiting pair re-enters the check at cycle 3, so that
+its grant is compared against every other lock and grant and against the held
+list. Each waiting pair has a wake flag that is set by every lock release and
+by every command that leaves the held list, and that only its own re-entry
+clears. A pair re-enters when its flag is set and a lock is free, after the
+held commands that may re-enter. Of the waiting pairs that may re-enter the
+oldest goes first, by an age order of the waiting-pair entries that is kept as
+for the held list. A pair keeps its age when it waits again, so a pair stored
+later never re-enters ahead of it once both are woken. Without the age order a
+pair in a high entry could be passed round after round by later pairs of its
+namespace that take a lower entry, are granted and hold the namespace through
+reads held on their new locks.
+
+The flag stands for the level condition of a retry, that no command of the
+pair's namespace counts as held and that a lock is free. Only two events can
+make this condition true. An entry becomes free only when its lock is released,
+and a namespace stops counting as held only when a command leaves the list.
+Both events set the flag, whichever way the command leaves. A release is
+signalled in the first cycle in which its entry is free, and a departure one
+cycle before the namespace shows it. The flag is cleared at the edge that takes
+the pair into cycle 3, two cycles before its decision, so an event that comes
+after the decision has sampled its inputs sets the flag again. A pair whose
+condition has become true therefore always has its flag set, and no wake is
+lost. A pair that waits because it overlaps a lock is woken by the release of
+that lock in the same way.
+
+The price of the flag is spurious wakes. A release or a departure in any
+namespace wakes every waiting pair, and each woken pair whose condition is
+still false costs one re-entry, a cycle in which no SQE is accepted.
+
+The rule costs latency only for pairs of a namespace with a held command, which
+wait until that namespace's held commands have left. Pairs of other namespaces
+keep the dispatch latency of section 4.2 while a lock entry is free. The wait
+of a pair therefore ends when three conditions hold, that no command of its
+namespace counts as held, that no lock overlaps it and that an entry is free.
+Each held command leaves within the bound of section 4.2, and no pair of the
+namespace is granted while one is held. Once the conditions hold, the pair
+re-enters after at most ``HELD_ENTRIES`` held commands and ``WAITING_PAIRS``
+minus one older pairs, about four cycles each under full intake traffic. Only
+the SQEs already in cycles 1 to 3 at that point can be decided ahead of it.
+When every waiting-pair entry is full the intake stops. The pipeline then
+empties, so the held commands re-enter, the waiting pairs are woken and the
+intake resumes.
 
 A first half that matches the fence ends with 0x07 at once, and its second
 half ends when it arrives, with 0x07 if it matches the fence too and else with
@@ -448,14 +531,15 @@ A retire frees its tag. Each lock records both halves of its pair, with their
 tags, CIDs and done flags. A half is done when it retires, when its purge
 handshake completes, or when it ends in the block. When both halves are done,
 the lock's valid bit falls and its tags are cleared. This wakes every waiting
-pair and frees the held commands whose masks hold no other valid lock
-(section 4.2). A retired half's tag can be bound again while its lock is still
-valid, so every lookup of a lock by tag ignores halves that are done.
+pair, clears the lock's bit in every held command's mask and frees the held
+commands whose masks hold no other valid lock (section 4.2). A retired half's
+tag can be bound again while its lock is still valid, so every lookup of a lock
+by tag ignores halves that are done.
 
 A lock blocks the commands decided after its grant. An overlapping command
-decided earlier is ahead of the pair in the ready queue and reaches the back
-end first, and the back end keeps the order of overlapping commands that it
-accepts.
+decided earlier is ahead of the pair in the ready queue, or is held and keeps
+the pair from its grant, so it reaches the back end first, and the back end
+keeps the order of overlapping commands that it accepts.
 
 4.5 Purge
 ---------
@@ -711,8 +795,12 @@ run's timing of the whole layout is its flat timing and no separate flat
 analysis is made.
 
 The RTL was frozen at commit d1abf27. A later RTL change must name its reason
-(a report, a review or a failing test) in its commit. The changes since are
-listed below, each with the testbench run that failed before it.
+(a report, a review or a failing test) in its commit. Up to release 1.0 the
+changes were made in the RTL itself. From release 1.0 on the RTL stays as
+released, and a change is an ECO whose RTL and bench changes stand in a patch
+under ``eco/`` that make applies to a copy. The rows from W5 on are the ECO of
+release 1.2 (``eco/held_progress.patch``). The changes since freeze are listed
+below, each with the testbench run that failed before it.
 
 ===============================================  ============================
 Change                                           Failing run
@@ -727,6 +815,10 @@ Copy in the write group of reservations          ``reservation``
 evicted first half keeps the purge status, W8    ``fence`` (``delete_evict``)
 create clears the fused state, W10               ``fence`` (``delete_orphan``)
 delete waits for its SQ's commands to leave      ``fence`` (``delete_drains``)
+held command not passed by later pairs, W5       ``progress``
+held-list age rows cleared at push               ``progress``
+waiting pairs re-enter oldest first              ``progress``
+free lock entry of a released held mask          ``progress``
 ===============================================  ============================
 
 9. Unit Interfaces
@@ -989,9 +1081,11 @@ from the same edge.
 carries them through cycles 1 to 4 of section 4.2. It binds a tag and a
 staging slot in cycle 1, decodes the SQE and writes the context and staging
 memories in cycle 2, presents the range to the lock compare in cycle 3 and
-decides in cycle 4. Waiting pairs and held commands re-enter at cycle 3 in a
-cycle without an SQE in cycle 2, waiting pairs first. Its ports are listed
-below.
+decides in cycle 4. Held commands and waiting pairs re-enter at cycle 3 in a
+cycle without an SQE in cycle 2 and with 12 free ready-queue entries, held
+commands first. A re-entered held command goes to the ready queue with no
+second compare, and a pair with a range waits while ``next_ns_held`` is high.
+Its ports are listed below.
 
 =================================  ===  =====  ============  ==================================================
 Port                               Dir  Width  Clock         Description
@@ -1052,6 +1146,8 @@ Port                               Dir  Width  Clock         Description
 ``next_end``                       out  48     ``clk_core``  its last LBA
 ``blocked``                        in   1      ``clk_core``  the command in cycle 4 overlaps a lock
 ``lock_free``                      in   1      ``clk_core``  a lock entry is free
+``next_ns_held``                   in   1      ``clk_core``  a command of the cycle-4 namespace counts as
+                                                             held
 ``grant_valid``                    out  1      ``clk_core``  grants a lock to the pair in cycle 4
 ``grant_tag_first``                out  9      ``clk_core``  tag of its first half
 ``grant_tag_second``               out  9      ``clk_core``  tag of its second half
@@ -1236,9 +1332,11 @@ is zero and no first half of it waits. When a first half waits, none of its
 SQEs is in flight and no fetch has been asked for it, the holder asks the
 walker for a one-SQE fetch. The top ties ``second_half_fetch_taken`` to
 ``second_half_fetch_valid``, so the request is a one-cycle pulse. A waiting
-pair may re-enter when its wake flag is set and a lock is free. Every lock
-release sets the wake flag of every waiting pair, and only the pair's own
-re-entry clears it. Its ports are listed below.
+pair may re-enter when its wake flag is set and a lock is free, the oldest
+such pair first. Every lock release and every departure from the held list
+sets the wake flag of every waiting pair, and only the pair's own re-entry
+clears it. Its ports are listed
+below.
 
 =================================  ===  =====  ============  ==================================================
 Port                               Dir  Width  Clock         Description
@@ -1291,9 +1389,10 @@ Port                               Dir  Width  Clock         Description
 ``pair_decided_index``             in   2      ``clk_core``  entry of the re-entered pair
 ``pairs_free``                     out  3      ``clk_core``  free waiting-pair entries, a register
 ``lock_released``                  in   1      ``clk_core``  a lock was released
+``held_left``                      in   1      ``clk_core``  a command left the held list at the last edge
 ``lock_free``                      in   1      ``clk_core``  a lock entry is free
 ``reentry_valid``                  out  1      ``clk_core``  a waiting pair may re-enter
-``reentry_index``                  out  2      ``clk_core``  its entry, the lowest eligible one
+``reentry_index``                  out  2      ``clk_core``  its entry, the oldest eligible one
 ``reentry_sq``                     out  8      ``clk_core``  its SQ
 ``reentry_first_tag``              out  9      ``clk_core``  tag of its first half
 ``reentry_first_slot``             out  7      ``clk_core``  slot of its first half
@@ -1529,7 +1628,10 @@ list, reads staging and drives the back-end ports. It offers the purge
 requests of PURGE_PENDING tags in scan order, address first and bank second. A
 match on a BACKEND tag goes straight to the offer register when no other tag
 is pending. Command, retire and purge handshakes are registered and reach the
-other units one cycle after the port. Its ports are listed below.
+other units one cycle after the port. The held list offers its oldest
+eligible entry for re-entry, and registers the namespace check of the pair in
+cycle 3 and the departures. Its mask bits fall with their locks (section
+4.2). Its ports are listed below.
 
 =================================  ===  ===============  ============  ==================================================
 Port                               Dir  Width            Clock         Description
@@ -1574,6 +1676,12 @@ Port                               Dir  Width            Clock         Descripti
 ``held_reentry_end``               out  48               ``clk_core``  its last LBA
 ``held_reentry_take``              in   1                ``clk_core``  the held command enters cycle 3
 ``held_free``                      out  5                ``clk_core``  free held-list entries, a register
+``check_ns``                       in   5                ``clk_core``  namespace of the command in cycle 3
+                                                                       (``u_intake``)
+``next_ns_held``                   out  1                ``clk_core``  a command of that namespace is held or pushed
+                                                                       to the held list, a register
+``held_left``                      out  1                ``clk_core``  a command left the held list at the last
+                                                                       edge, a register
 ``staging_write``                  in   1                ``clk_core``  intake writes staging in this cycle
 ``staging_write_slot``             in   7                ``clk_core``  the slot written (``staging_slot``)
 ``read_valid``                     out  1                ``clk_core``  reads the head's slot

@@ -44,11 +44,25 @@ AXI4-Lite master samples and drives only at core edges that end a cycle with
 by ``+seed``. A sequence that depends on slot order is run in rounds that
 cover each order.
 
+Two forms of the bench are kept, one for each RTL. The bench of releases 1.0
+and 1.1 is ``tb/`` and ``model/`` as committed, with twelve runs, among them
+``weight1``. Release 1.2 changes the RTL, the reference model and the bench
+together in the ECO patch ``eco/held_progress.patch``, which make applies to a
+copy of the sources. In the patched bench the ``weight1`` sequence is the
+second part of the ``workload`` run, and the new run ``progress`` checks the
+forward progress of held commands, so it also has twelve runs. Its reference
+model keeps the commands that may be held, makes a pair of their namespace
+wait, and fails a pair that is committed while a command accepted before it and
+overlapping it is still held. The rest of this description holds for both forms
+unless a form is named.
+
 The sign-off command runs the bench in its own simulator, and ``make
-bench-sim`` runs the same twelve runs in the team simulator. Both give the
-same trace, line for line, in every run. They once differed from the first
-doorbell on (the ``fused`` run took it at ``clk_db`` edge 236 in one and 234
-in the other), for two reasons in the bench:
+bench-sim`` runs the same twelve runs in the team simulator. ``make
+eco-bench-sim`` runs the twelve runs of the patched bench on the patched RTL,
+in the copy. ``make signoff`` and ``make ci`` run both targets. Both simulators
+give the same trace, line for line, in every run of the bench of release 1.0.
+They once differed from the first doorbell on (the ``fused`` run took it at
+``clk_db`` edge 236 in one and 234 in the other), for two reasons in the bench:
 
 * The kit's cell models in the file list set a time precision of 10 ps, which
   held for the bench files after them in one simulator, so ``clk_core`` ran
@@ -94,17 +108,22 @@ before edge 4 of the first reset, so a netlist may start from any state.
 2. Runs
 =======
 
-Each run is selected with ``+test=NAME``. The runs are listed below.
+Each run is selected with ``+test=NAME``. The runs are listed below. The
+Cycles column gives the length of each run in the bench of release 1.0. The
+``weight1`` run belongs to that bench only, and ``progress`` to the patched
+bench only.
 
 ============  =======  =====================================================
 Run           Cycles   Sequence
 ============  =======  =====================================================
-workload      22,800   16 SQs, weight 32, doorbells of 16 SQEs, DMA latency
-                       200 to 400 cycles, back end always ready; then 16
-                       SQs of weight 1, and a read command among one-SQE
-                       fetches every second cycle, which must leave
-                       exactly one gap of four cycles, because a command
-                       takes one operation slot of the walker
+workload      12,100   16 SQs, weight 32, doorbells of 16 SQEs, DMA latency
+                       200 to 400 cycles, back end always ready; in the
+                       patched bench followed by the ``weight1`` sequence,
+                       22,800 cycles in all
+weight1       10,700   16 SQs of weight 1, then a read command among
+                       one-SQE fetches every second cycle, which must
+                       leave exactly one gap of four cycles, because a
+                       command takes one operation slot of the walker
 purge         15,400   every tag in use by 496 commands in the back end, a
                        locked pair and 14 held commands, then a namespace
                        reset; a namespace reset and an abort in traffic;
@@ -199,7 +218,7 @@ fence         27,900   namespace reset with its SQEs held in the host DMA
 random        12,000   12 random SQs, random opcodes, pairs, missing halves,
                        invalid NSIDs, reservations, port stalls, aborts and
                        namespace resets
-progress      10,900   a read held on a lock of its range while 24 pairs
+progress      11,600   a read held on a lock of its range while 24 pairs
                        from three other SQs follow one another on that
                        range, each lock released while a burst of reads
                        of namespace 2 passes the intake; a read over two
@@ -210,13 +229,21 @@ progress      10,900   a read held on a lock of its range while 24 pairs
                        after the release of the lock that holds a read,
                        overlapping the read and not; 11 reads held on one
                        lock with every waiting-pair entry full and a fifth
-                       pair waiting in the host DMA; four held reads that
-                       reuse a held-list entry in the order that leaves
-                       two entries each marked older than the other
+                       pair waiting in the host DMA; a read of namespace 1
+                       held on all eight locks beside a pair of namespace
+                       2 (reserved locks); a pair of namespace 2 on a
+                       range of its own beside a stream of pairs on
+                       another range of its namespace (placed race); four
+                       held reads that reuse a held-list entry in the
+                       order that leaves two entries each marked older
+                       than the other
 ============  =======  =====================================================
 
-The ``weight1`` sequence is also selected alone with ``+test=weight1``, which
-is not among the twelve runs of the sign-off.
+In the patched bench ``+test=weight1`` still selects the ``weight1``
+sequence alone, and ``+test=progress_review`` the reserved locks and placed
+race sequences alone (``+review=reserved`` for the first, and
+``+review_low``, ``+review_high`` and ``+review_rounds`` for the offsets and
+rounds of the second). Neither is among the twelve runs.
 
 Every run ends by draining the block and fails if a command never ends, a
 rung ring entry is never fetched, or the watchdog (``+cycles``, 40,000 by
@@ -287,11 +314,12 @@ Resets                         section 1.2, no control output unknown after
                                reset
 =============================  ================================================
 
-The ``progress`` run adds the checks below. Each violation is printed as a
-``PROGRESS`` line when it happens, and the run fails at its end with the first
-one, so that the later sequences and the figures still run. The count of
-violations is printed before the held-list age sequence, because a fault of
-the held list fails the run at once through the outcome and tag checks.
+The ``progress`` run of the patched bench adds the checks below. Each violation
+is printed as a ``PROGRESS`` line when it happens, and the run fails at its end
+with the first one, so that the later sequences and the figures still run. The
+count of violations is printed before the held-list age sequence, because a
+fault of the held list fails the run at once through the outcome and tag
+checks.
 
 =============================  ================================================
 Check                          Rule
@@ -314,15 +342,16 @@ Full entries                   with one lock held and every waiting-pair
 3.1 Forward-progress bound
 --------------------------
 
-A held command waits only for the locks of pairs granted before it, of which
-at most ``RANGE_LOCKS`` are valid. In the ``progress`` run the back end is
-always ready and retires each tag after a fixed delay R (40 cycles, 24 to 32
-in the last sequence), so a lock lives from its grant for at most the rest of
-the dispatch bound (9 - 4 cycles), one cycle to the second half, R, and two
-cycles until its valid bit falls, 48 cycles in all. The held command is
-decided in cycle 4, waits for every such lock in turn, and then leaves behind
-at most the other ``HELD_ENTRIES`` held commands and within the dispatch
-bound. The bound is therefore
+A held command waits only for the locks of pairs granted before it, of which at
+most ``RANGE_LOCKS`` are valid. In the ``progress`` run the back end is always
+ready and retires each tag after a fixed delay R (40 cycles, and 20 to 32 in
+the sequences after the contention sequences, which keep the bound of 40), so a
+lock lives from its grant for at most the rest of the dispatch bound (9 - 4
+cycles), one cycle to the second half, R, and two cycles until its valid bit
+falls, 48 cycles in all. The held command is decided in cycle 4, waits for
+every such lock in turn, and then leaves behind at most the other
+``HELD_ENTRIES`` held commands and within the dispatch bound. The bound is
+therefore
 
     4 + RANGE_LOCKS x (5 + 1 + R + 2) + HELD_ENTRIES + 9
 
@@ -333,24 +362,46 @@ start of the run. The sum over every lock is loose, because the locks granted
 before a command live side by side, but a starved command exceeds it after
 about ten lock lives.
 
-A stream pair is rung only after the pair before it was offered, so that one
-pair of a stream waits at a time. Two pairs waiting on one lock would starve
-each other, because the holder always takes the lowest eligible entry.
+A stream pair is rung only after the pair before it was offered, so one pair
+of a stream waits at a time, and each release of the stream's lock meets one
+waiting pair beside the held read, which is the race of Case 1 of the change.
+The patched RTL re-enters waiting pairs oldest first (specification, section
+4.3), so pairs of one stream waiting together would be taken in the order of
+their acceptance. Release 1.0 takes the lowest eligible waiting-pair entry
+instead, and there such pairs could also pass one another, which would mix a
+second starvation into the result on release 1.0.
 
 3.2 Contention sequences
 ------------------------
 
-A held command can re-enter in the cycle that the valid bit of its lock falls,
-while a waiting pair is woken one cycle later. With cycle 2 free in that cycle
-the held read of the one-range sequence leaves at the first release, and the
-stream never passes it. Each pair of that stream is therefore held in the
-back end and released by the bench once the next pair has been decided and
-the first of 12 reads of namespace 2, rung behind it, has been accepted. The
-held read then finds cycle 2 taken, and the intake gives the woken pair the
-next free cycle ahead of it. The bench retires each pair at most R cycles
-after the later of its second half's dispatch and the held read's acceptance,
-so every lock keeps within the lock life of section 3.1. Namespace 2 has no
-pairs and is not checked against the dispatch bound.
+On release 1.0 a held command can re-enter in the cycle that the valid bit of
+its lock falls, while a waiting pair is woken one cycle later. With cycle 2
+free in that cycle the held read of the one-range sequence leaves at the first
+release, and the stream never passes it. Each pair of that stream is therefore
+held in the back end and released by the bench once the next pair has been
+decided and the first of 12 reads of namespace 2, rung behind it, has been
+accepted. The held read then finds cycle 2 taken, and the intake gives the
+woken pair the next free cycle ahead of it. On the patched RTL the woken pair
+waits again, because its namespace has a held command, and the held read
+re-enters first. The bench retires each pair at most R cycles after the later
+of its second half's dispatch and the held read's acceptance, so every lock
+keeps within the lock life of section 3.1. Namespace 2 has no pairs and is not
+checked against the dispatch bound.
+
+Two sequences check the waiting pairs beside held reads, with the back end
+retiring after 20 cycles. In the reserved locks sequence a read of namespace 1
+over eight ranges is held on all eight locks, and seven of them are released.
+A pair of namespace 2 is then accepted while the eighth lock stays valid for
+another 300 cycles, and it must be offered within the dispatch bound of 9
+cycles. In the placed race sequence a read of namespace 2 is held on the lock
+of a pair in the back end, the next pair of a stream on that range waits, and
+a separate pair of namespace 2 on a range of its own waits for the held read.
+In each of 12 rounds eight reads of the stream's range are kept in the host
+DMA and released 2 cycles before the lock's retire, so the intake is busy
+while the held reads and both pairs re-enter. The reads are held again on the
+stream pair's new lock, and a new stream pair is rung. The sequence prints the
+rounds that the separate pair lost and its latency, and fails if it still
+waits after the 12th round.
 
 The held-list age sequence uses three locks on separate ranges of namespace 1
 and four reads. The held list places a command in its lowest free entry, and
@@ -377,8 +428,12 @@ both dispatch, X is dispatched once, and every command ends.
 3.3 Results on release 1.0
 --------------------------
 
-On the RTL of release 1.0 the ``progress`` run fails, and its sequences show
-the results below. Every other run passes.
+On the RTL of release 1.0 the patched bench fails the ``progress`` run, and
+every other run passes. Its reference model fails the run at the first pass,
+at core edge 1280 of the one-range sequence ("pair of SQE 14 ... passed SQE
+9 ..., which was held before it and overlaps it"). The results below were
+therefore taken with the reference model of release 1.0, so that every
+sequence runs.
 
 =====================  ====================================================
 Sequence               Result on release 1.0
@@ -392,30 +447,72 @@ Release race (P2)      at 4 of the 13 offsets the overlapping pair is
 Full entries (P1)      at the release, 5 pairs are offered before 9 of
                        the 11 held reads
 Namespace 4 (P3)       no failure, largest dispatch latency 9 cycles
+Reserved locks         the pair of namespace 2 is offered 7 cycles after
+                       acceptance
+Placed race            the separate pair is offered 7 cycles after
+                       acceptance in the first round, and one stream
+                       pair passes the held read of SQ 48
 Held-list age          no entry is the oldest, the pick falls to the free
                        entry 0, and X is dispatched a second time on the
                        tag that the back end still holds; the run ends
 =====================  ====================================================
 
-The bench's lines of that run are given below. The second dispatch of X also
-releases its staging slot a second time, which the staging assertion ("free
-staging slot released again") reports. The sign-off's simulator stops the run
-at that assertion, two edges before the ``BENCH FAIL`` line.
+Some of the bench's lines of that run are given below. The second dispatch of
+X also releases its staging slot a second time, which the staging assertion
+reports. The sign-off's simulator stops the run at that assertion, before the
+``BENCH FAIL`` line.
 
 ::
 
+    PROGRESS held command passed: pair SQ 42 CID 012b accepted at edge 1262 offered before SQ 40 CID 0128 accepted at edge 1239, waiting 41 cycles (core edge 1280)
     PROGRESS forward progress: SQ 40 CID 0128 tag not yet shown (SQE 9 (sq 40 cid 128 op 02 fuse 0 ns 3)) accepted at edge 1239 still in the block after 414 cycles, bound 413 (core edge 1653)
+    PROGRESS held command passed: pair SQ 45 CID 012e accepted at edge 2478 offered before SQ 40 CID 0129 accepted at edge 2456, waiting 61 cycles (core edge 2517)
     PROGRESS forward progress: SQ 40 CID 0129 tag not yet shown (SQE 500 (sq 40 cid 129 op 02 fuse 0 ns 3)) accepted at edge 2456 still in the block after 414 cycles, bound 413 (core edge 2870)
-    progress: 2 commands over their bound, 85 passed by later pairs
-    BENCH FAIL back end given tag 5, which it still holds (test progress, core edge 10912)
+    PROGRESS held command passed: pair SQ 41 CID 0140 accepted at edge 11387 offered before SQ 48 CID 0131 accepted at edge 11359, waiting 124 cycles (core edge 11483)
+    progress: 2 commands over their bound, 86 passed by later pairs
+    ERROR: rtl/sqf_staging.sv:214: free staging slot released again
+    BENCH FAIL back end given tag 5, which it still holds (test progress, core edge 11797)
 
-The figures of that run are ``held_wait_max_cycles`` 1261 and
-``fused_pair_rate_per_kcycle`` 20.
+Before the reserved locks and placed race sequences were added to the run, it
+gave 85 passes and ended at core edge 10912, with the other lines unchanged.
+
+3.4 Results on release 1.2
+--------------------------
+
+On the patched RTL every one of the twelve runs of the patched bench passes.
+The ``progress`` run ends after 11,569 cycles with no command over its bound
+and no pass, and its review sequences print the lines below.
+
+::
+
+    review: pair of namespace 2 with seven lock entries invalid offered 7 cycles after acceptance, bound 9
+    review: offset -2, separate pair SQE 1070 (sq 43 cid 142 op 01 fuse 2 ns 2) lost 1 rounds, offered 198 cycles after acceptance
+    progress: 0 commands over their bound, 0 passed by later pairs
+
+The figures of the ``progress`` run on both RTLs are compared below. On release
+1.0 the held wait has no bound, and 1261 cycles is only where the streams of
+the two contention sequences ran out.
+
+==================================  ===========  ===========
+Figure                              Release 1.0  Release 1.2
+==================================  ===========  ===========
+``held_wait_max_cycles``            1261         79
+``fused_pair_rate_per_kcycle``      20           20
+==================================  ===========  ===========
+
+The first form of the change failed both sequences, run alone in
+``progress_review``. The reserved locks sequence gave "BENCH FAIL reserved
+locks: pair SQE 19 ... of namespace 2 offered 312 cycles after acceptance with
+seven lock entries invalid, bound 9" (design review, row F2), and the placed
+race "BENCH FAIL placed race: pair SQE 7 (sq 43 cid 12c op 01 fuse 2 ns 2) on a
+range of its own passed by 12 pairs of its namespace on another range, still
+waiting 1530 cycles after acceptance" (row F1).
 
 4. Figures
 ==========
 
-The figures printed as ``FIGURE`` lines are listed below.
+The figures printed as ``FIGURE`` lines are listed below. The last two are
+printed by the patched bench only.
 
 ==============================  =========  =====================================
 Figure                          Run        Definition
@@ -433,9 +530,10 @@ Figure                          Run        Definition
 ``purge_scan_cycles``           purge      edges from the ``PURGE_CONTROL``
                                            write to the read that shows scan
                                            done, the larger of the two scans
-``weight1_sqe_per_kcycle``      workload   SQEs accepted per 1000 cycles in a
+``weight1_sqe_per_kcycle``      weight1    SQEs accepted per 1000 cycles in a
                                            2,000-cycle window of the weight 1
-                                           sequence
+                                           sequence, printed by ``workload``
+                                           in the patched bench
 ``context_read_cycles``         purge      largest context read seen at the
                                            ports: one cycle plus the edges by
                                            which a purge request or main-lane
@@ -453,6 +551,10 @@ Figure                          Run        Definition
                                            pair
 ==============================  =========  =====================================
 
+The ``weight1`` sequence gives 432 SQEs per 1000 cycles as a run of its own
+and 435 as the second part of ``workload``, where it starts from the state
+that the first part left, on either RTL.
+
 The purge run fails if fewer than 498 purge and drop cycles of the full scan
 were checked exactly, so the timing check cannot pass by being skipped. A
 purge request held back by a busy purge port, a drop that may have waited
@@ -464,7 +566,8 @@ port free fails the run with its read cycles named.
 5. Review coverage
 ==================
 
-The cases of the design review are covered as listed below.
+The cases of the design review are covered as listed below. Rows W5, W14,
+P1 to P3, F1 and F2 are covered by the patched bench only.
 
 ====  ===========  =============================================================
 ID    Run          Check
@@ -533,7 +636,19 @@ P2    progress     a pair in cycle 4 around the cycle that a held read leaves
                    namespace on a free range at the same offsets, which may
                    wait only for the held list
 P3    progress     namespace 4 keeps the dispatch bound of 9 cycles while
-                   namespace 3 is in contention
+                   namespace 3 is in contention; reserved locks, as F2
+P5    reset        AXI readies and valids low through the core reset and the
+                   first two config edges after it, as S6
+W14   progress     held-list age: four held reads reuse an entry so that two
+                   entries each mark the other older; both dispatch, and the
+                   read whose free entry still holds its fields is
+                   dispatched once
+F1    progress     placed race: a pair on a range of its own, waiting for a
+                   held read of its namespace, is offered before the 12th
+                   round of a stream of pairs on another range
+F2    progress     reserved locks: a pair of namespace 2 accepted with seven
+                   lock entries invalid beside a read of namespace 1 held on
+                   the eighth is offered within 9 cycles
 ====  ===========  =============================================================
 
 5.1 Protocol model traces
@@ -590,7 +705,9 @@ The bench takes the readings below where the specification leaves a choice.
 
 The sign-off command measures coverage over all twelve runs and plants 30
 mutants over every module and 20 more in control logic. The figures of the
-release run r11 (commit 3bef0d0) are listed below.
+bench of release 1.0 in the release run r11 (commit 3bef0d0) are listed
+below. The coverage and mutant figures of the patched bench on the patched
+RTL are not yet measured.
 
 ==============================  ==========  ==========
 Figure                          Result      Limit
