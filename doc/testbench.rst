@@ -218,7 +218,7 @@ fence         27,900   namespace reset with its SQEs held in the host DMA
 random        12,000   12 random SQs, random opcodes, pairs, missing halves,
                        invalid NSIDs, reservations, port stalls, aborts and
                        namespace resets
-progress      11,600   a read held on a lock of its range while 24 pairs
+progress      12,700   a read held on a lock of its range while 24 pairs
                        from three other SQs follow one another on that
                        range, each lock released while a burst of reads
                        of namespace 2 passes the intake; a read over two
@@ -236,7 +236,9 @@ progress      11,600   a read held on a lock of its range while 24 pairs
                        another range of its namespace (placed race); four
                        held reads that reuse a held-list entry in the
                        order that leaves two entries each marked older
-                       than the other
+                       than the other; the held list filled to 10 and 11
+                       entries beside a stream of another namespace, in
+                       three rounds (held-list room)
 ============  =======  =====================================================
 
 In the patched bench ``+test=weight1`` still selects the ``weight1``
@@ -337,6 +339,10 @@ Other namespace                every plain command and first half of
                                namespace 3 is in contention
 Full entries                   with one lock held and every waiting-pair
                                entry full, a fifth pair is not taken
+Held-list room                 with 10 of 16 held entries in use, SQEs of
+                               another namespace are taken in every cycle and
+                               offered within 9 cycles; with 11 the intake
+                               leaves a gap
 =============================  ================================================
 
 3.1 Forward-progress bound
@@ -425,6 +431,21 @@ Step  Action                                        Held list afterwards
 In step 5 each of W and Z has the other marked older. The sequence passes if
 both dispatch, X is dispatched once, and every command ends.
 
+The held-list room sequence fills the held list with reads of namespace 8 on
+three locks, so that the six reads of the middle lock sit in entries ``low``
+to ``low`` + 5, and then releases that lock. The intake counts the SQE that it
+takes in a cycle, the four commands in cycles 1 to 4 and one more against the
+free entries of the cycle before, so it must keep the full rate with six
+entries free. With ten entries in use, 24 reads of namespace 9 presented back
+to back must be accepted in consecutive cycles and offered within the
+dispatch bound. One more held read then takes entry ``low``, and a second
+stream of 24 must be accepted with at least one gap. Three rounds with
+``low`` at 0, 5 and 10 place a free entry at every index, so a held-list
+count that loses any single entry stalls the intake in one of them. The
+sequence was added for a surviving mutant of the free count
+(``'!h_valid_q[i]' stuck at 0`` in ``u_dispatch.held_free``), and fails on
+hand-made copies of that mutant at entry 3, at entry 12 and at every entry.
+
 3.3 Results on release 1.0
 --------------------------
 
@@ -480,7 +501,7 @@ gave 85 passes and ended at core edge 10912, with the other lines unchanged.
 --------------------------
 
 On the patched RTL every one of the twelve runs of the patched bench passes.
-The ``progress`` run ends after 11,569 cycles with no command over its bound
+The ``progress`` run ends after 12,721 cycles with no command over its bound
 and no pass, and its review sequences print the lines below.
 
 ::
