@@ -1,10 +1,47 @@
 .. ============================================================================
-.. release.rst            release 1.0 of sqf
+.. release.rst            releases of sqf
 .. ============================================================================
 
-=================
-sqf release 1.0
-=================
+==============
+sqf releases
+==============
+
+1. Release 1.1
+==============
+
+Release 1.1 is the layout of release 1.0, signed off in three modes:
+``func``, ``shift`` and the new ``capture`` mode, which times the stuck-at
+capture cycles between a scan load and an unload (``test_mode`` 1,
+``scan_en`` 0). Its figures are those of run r13, ``make signoff`` from a
+clean clone of commit 90e3055 into an empty build folder, whose
+sign-off with the release bars ended in SIGNOFF PASS. The record of the
+capture timing and of the release run is ``runs/r12_capture.rst``.
+
+The release 1.0 layout met the capture mode at every corner without repair
+(run r12), so release 1.1 has no ECO, and ``make`` rebuilds its database as
+that of release 1.0. The timer checks the data and scan inputs of a scan flop
+in every mode, so the shift mode had timed the capture paths as well, and
+the routed hold repair under the shift constraints had covered them. The
+worst capture slack is +604.3 ps for setup at SS and +9.1 ps for hold at FF.
+
+The changes of release 1.1 are listed below.
+
+==============================  =================================================================
+Change                          Files
+==============================  =================================================================
+Capture mode constraints        ``constraints/capture.sdc``, the sign-off's third mode
+Limits of the test modes        the 10 ns clock and 4.0 ns port budgets bind shift and capture
+Hold report by mode             ``make hold-report`` in all three modes, data and scan inputs apart
+Capture SDC in the hand-off     ``sqf_capture.sdc`` written by ``make handoff``
+Datasheet                       capture sequence, budgets and hold margins of both test modes
+==============================  =================================================================
+
+At-speed (transition) capture is not part of the release, because the config
+domain would then run at the core rate through the test multiplexer. The
+known limitations of release 1.0 stand, less the untimed capture cycles.
+
+2. Release 1.0
+==============
 
 Release 1.0 hands sqf to the controller's top level. Its layout and figures
 are those of run r11, ``make signoff`` from a clean clone of commit 3bef0d0
@@ -14,8 +51,8 @@ and its bad case, the bench runs in the project's simulator and the hold
 report. The sign-off ended in SIGNOFF PASS with 30 checks passed, and every
 own check passed. The record of the run is ``runs/r11_release.rst``.
 
-1. Changes since RTL freeze
-===========================
+2.1 Changes since RTL freeze
+----------------------------
 
 The RTL was frozen at commit d1abf27. The changes since are listed below,
 each with its reason and the testbench run that failed before it.
@@ -45,8 +82,8 @@ a statement of its own, so that the sign-off's simulator and the project's
 simulator give the same trace. The sign-off's simulator gives the same
 results as before the change.
 
-2. Known limitations
-====================
+2.2 Known limitations
+---------------------
 
 The known limitations of this release are listed below.
 
@@ -60,15 +97,15 @@ The known limitations of this release are listed below.
 * The DRC deck ran on 85 of the die's 425 windows, and the rtl check left 14
   of 46,367 compare points to random cycles.
 * No constraint file times the scan capture cycles (test mode on, scan enable
-  off).
+  off). Release 1.1 adds it.
 * The placed block has 81,025 cells, against the planned 50,000 corrected
   after the first synthesis (specification, section 5.2), under the ceiling
   of 100,000.
 * Review rows W5 and W6 are performance notes with no change.
 * ``make model`` needs the ``rumur`` package and is not run in CI.
 
-3. Hand-off views
-=================
+2.3 Hand-off views
+------------------
 
 ``make handoff`` writes the views below into ``build/handoff``, and the
 integration datasheet describes each. The views of run r11 are listed below

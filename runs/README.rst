@@ -30,6 +30,8 @@ r08    7a20c9b  GDS, release run      +35.0     0           +9.1      0         
 r09    7a20c9b  whole sign-off        +35.0     0           +9.1      0           0         81,025 cells, the record
 r10    6cc3237  GDS, release run      +35.0     0           +9.1      0           0         81,025 cells, as r08
 r11    3bef0d0  GDS, release run      +35.0     0           +9.1      0           0         81,025 cells, release 1.0
+r12    3bef0d0  timing in 3 modes     +35.0     0           +9.1      0           0         the layout of r11
+r13    90e3055  GDS, release run      +35.0     0           +9.1      0           0         81,025 cells, release 1.1
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -56,6 +58,9 @@ r09     ``r08_closure.rst``                 the release layout passes the whole 
 r10     ``r11_release.rst``                 the release run passes on the layout of r08
 r11     ``r11_release.rst``                 release 1.0 signed off, with the bench in both
                                             simulators
+r12     ``r12_capture.rst``                 the release 1.0 layout meets the capture mode
+                                            without repair
+r13     ``r12_capture.rst``                 release 1.1 signed off in three modes
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

@@ -64,3 +64,53 @@ scan input or enable. At FF in capture it gives, in ps:
 
 No repair was needed, so release 1.1 has no ECO. It is the layout of
 release 1.0, signed off in three modes, and ``make`` rebuilds it unchanged.
+The timing above is that of the layout built by run r11 from commit 3bef0d0,
+timed with the constraints of commit 72d8ea1.
+
+2. Release run (r13)
+====================
+
+r13 is ``make signoff`` from a fresh clone of commit 90e3055 under the
+project's folder into an empty build folder: the rebuild of release 1.0 to
+GDS, the hand-off views with ``sqf_capture.sdc`` and the picture, the
+sign-off with the release bars in the three modes, every own check and its
+bad case, the twelve bench runs in the project's simulator and the hold
+report in the three modes. Before it, the record was renewed for the figures
+that the third mode moves (24 exceptions over 216 endpoints against 16 over
+148, 94,870 timed endpoints against 63,248), with
+``signoff run signoff/sqf.toml --only exceptions,constrained,crossings
+--record``. A first attempt of r13 stopped when the sign-off process was
+killed for lack of memory, while a partial sign-off of another layout ran
+beside it. The run was repeated alone. It took 67 minutes and ended in
+
+.. code-block:: text
+
+   PASS  sdc          33 of 33 items passed, 3494 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sqf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed and every bad case was rejected. The figures of r13
+equal those of r11 in every position, and those of capture equal those of
+r12, as listed below.
+
+=============================  ==================  ==================
+Figure                         r11 (release 1.0)   r13 (release 1.1)
+=============================  ==================  ==================
+Modes signed off               func, shift         func, shift, capture
+Setup slack at SS              +35.0 ps (func)     +35.0 ps (func),
+                                                   +604.3 ps (capture)
+Hold slack at FF               +9.1 ps             +9.1 ps in each mode
+Placed cells                   81,025              81,025
+Wire length                    842,728 um          842,728 um
+Static IR drop, VDD and VSS    0.98%, 0.89%        unchanged (estimate)
+Power, workload at TT          69.8 mW             69.8 mW (estimate)
+Mutants, all and control       30 of 30, 20 of 20  30 of 30, 20 of 20
+Coverage, lines and branches   99.1%, 98.3%        99.1%, 98.3%
+Exceptions, timed endpoints    16, 63,248          24, 94,870
+=============================  ==================  ==================
+
+Not checked: the DRC deck ran on 85 of 425 windows, the rtl check left 14
+of 46,367 compare points to 20,000 random cycles as in r11, the SRAM figures
+rest on typical-only views, and ``make model`` was not run in this release
+run.

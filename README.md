@@ -11,20 +11,21 @@ single-port SRAM macros of the release that withdrew the 256 x 128 shape.
 
 ![Routed layout](doc/sqf_routed.png)
 
-The picture shows the layout of release 1.0: the staging SRAMs on the
-north-east, the context SRAMs on the north-west and the SQ state SRAMs on the
-south-west.
+The picture shows the layout of releases 1.0 and 1.1: the staging SRAMs on
+the north-east, the context SRAMs on the north-west and the SQ state SRAMs on
+the south-west.
 
-**Release 1.0 is signed off.** Its layout and figures are those of run r11,
-`make signoff` from a clean clone of commit 3bef0d0 into an empty build
-folder: the whole rebuild to GDS and the hand-off views, the sign-off with
-the release bars, every own check and its bad case, the bench runs in the
-project's simulator and the hold report. The sign-off ended in SIGNOFF PASS
-with 30 checks passed (frozen, antenna, levels and faults not applicable),
-and every own check passed. The commits after 3bef0d0 change documents and
-the run records only, up to release 1.0, which is the commit that adds the
-record of r11 (`runs/r11_release.rst`) and this README.
-[doc/release.rst](doc/release.rst) lists the changes since RTL freeze, the
+**Release 1.1 is signed off.** It is the layout of release 1.0, signed off
+in three modes: `func`, `shift` and the new `capture` mode, which times the
+stuck-at capture cycles between a scan load and an unload. Its figures are
+those of run r13, `make signoff` from a clean clone of commit 90e3055
+into an empty build folder: the whole rebuild to GDS and the hand-off views,
+the sign-off with the release bars in three modes, every own check and its
+bad case, the bench runs in the project's simulator and the hold report in
+all three modes. The sign-off ended in SIGNOFF PASS with 30 checks passed (frozen, antenna, levels and faults not applicable), and every
+own check passed. The release 1.0 layout met the capture mode without repair
+(run r12, `runs/r12_capture.rst`), so release 1.1 has no ECO.
+[doc/release.rst](doc/release.rst) lists the changes of each release, the
 known limitations and the hand-off views, and
 [doc/integration.rst](doc/integration.rst) is the datasheet for the top
 level.
@@ -32,18 +33,18 @@ level.
 ## Targets and results
 
 The table below sets each target of the requirements and each of the
-specification's goals against the result of run r11 (commit 3bef0d0), from
-the named check of the sign-off command or the named project target.
+specification's goals against the result of run r13 (commit 90e3055),
+from the named check of the sign-off command or the named project target.
 
-| Target | Required | Result | Check (r11, 3bef0d0) |
+| Target | Required | Result | Check (r13, 90e3055) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks passed, the record within 2% of `runs/signoff.csv` in every figure | whole run, `--release` |
-| Core clock setup at SS 0.63 V 100 C | 900 MHz, slack of 0 or more | +35.0 ps (func), +604.3 ps (shift) | slack |
-| Hold at FF | 0 or more | +9.1 ps (func), +9.1 ps (shift); worst of every corner +9.1 ps (func FF) | slack |
+| Sign-off verdict | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and faults not applicable), the record within 2% of `runs/signoff.csv` in every figure | whole run, `--release` |
+| Core clock setup at SS 0.63 V 100 C | 900 MHz, slack of 0 or more | +35.0 ps (func), +604.3 ps (shift and capture) | slack |
+| Hold at FF | 0 or more | +9.1 ps in each of func, shift and capture; worst of every corner +9.1 ps | slack |
 | Config clock | 450 MHz, divided in the block, timed against the core clock | generated on the divider register, timed with `clk_core`; config paths inside the func slack above, port skew 13.4 ps | slack, clocks |
 | Doorbell clock | 500 MHz, asynchronous, Gray-coded FIFO | 2.0 ns; 398 crossings, each with its listed scheme | crossings |
-| Uncertainty | 33 ps setup, 8 ps hold | held in both modes at every corner | sdc |
-| Port budgets | host DMA 445 ps, back end 555 ps, doorbell 0.9 ns, AXI 0.89 ns | held in both modes at every corner; worst output setup +55.0 ps, output hold +40.8 ps | sdc, slack |
+| Uncertainty | 33 ps setup, 8 ps hold | held in the three modes at every corner | sdc |
+| Port budgets | host DMA 445 ps, back end 555 ps, doorbell 0.9 ns, AXI 0.89 ns; 4.0 ns in the test modes | held in the three modes at every corner; worst func output setup +55.0 ps, output hold +40.8 ps | sdc, slack |
 | Skew per domain | 80 ps | `clk_core` 58.9 ps, `clk_cfg` 18.9 ps, `clk_db` 4.8 ps | `make clock-check` |
 | Insertion delay | 350 ps core, 420 ps config | 316.3 ps, 377.1 ps | `make clock-check` |
 | Clock trunk and SRAM lead | 90 ps trunk, 40 ps lead (specification, section 7) | 84.7 ps, 34.7 ps | `make clock-check` |
@@ -52,7 +53,7 @@ the named check of the sign-off command or the named project target.
 | Outline | die 39,240 um2 or less (goal) | 39,234 um2 (241.38 x 162.54 um) | goals |
 | Signal and supply layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7, supply on M8 and M9 | routing |
 | Static IR drop per rail | 2% | VDD 0.97914%, VSS 0.89186% (estimate) | ir |
-| Modes, full scan | func at 900 MHz and shift at 100 MHz, full scan, synchronous resets, clock gating | slack of both modes met at every corner; 14,707 scan flops and no other sequential cell, in 16 chains (15 of 953 or 954 flops on `clk_core`, one of 409 on `clk_db`), every chain flushed; resets synchronized and used as synchronous resets (specification, section 2.2); clock gates through the RTL's gate wrapper | slack, `make check-floorplan`, `make scan-shift` |
+| Modes, full scan | func at 900 MHz, scan shift and stuck-at capture at 100 MHz, full scan, synchronous resets, clock gating | slack of func, shift and capture met at every corner; 14,707 scan flops and no other sequential cell, in 16 chains (15 of 953 or 954 flops on `clk_core`, one of 409 on `clk_db`), every chain flushed; resets synchronized and used as synchronous resets (specification, section 2.2); clock gates through the RTL's gate wrapper | slack, `make check-floorplan`, `make scan-shift` |
 | Placed cells | planned 50,000, corrected after the first synthesis (specification, section 5.2), ceiling 100,000 | 81,025 (60.2% of the core) | size, placement |
 | Macros | ten, of the release's shapes | 6 of 256x64 and 4 of 64x256, placed and supplied | macros |
 | SRAM release on the routed netlist | only shapes of the new release | 6 fakeram_256x64 and 4 fakeram7_64x256, nothing outside the release | `make release-check` |
@@ -71,6 +72,10 @@ estimates.
 
 Closed:
 
+- Release 1.1: the capture mode (`constraints/capture.sdc`) timed on the
+  release 1.0 layout at every corner (r12), and the whole sign-off of three
+  modes with the release bars on a clean rebuild (r13), SIGNOFF PASS, with
+  every own check and its bad case passed. No ECO was needed.
 - Release 1.0: the whole sign-off with the release bars on a clean rebuild
   (r11), SIGNOFF PASS, with every own check and its bad case passed.
 - The full-size RTL of every unit, frozen at d1abf27, with the changes since
@@ -83,14 +88,31 @@ Closed:
   delete, reference model and the twelve-run self-checking testbench, which
   gives the same trace, line for line, in the sign-off's simulator and in the
   project's simulator (`make bench-sim`).
-- Constraints for the `func` and `shift` modes, the flow to GDS with scan
-  chains, the designed clock trunk and its measured budget, routing on M1 to
-  M7 and every hand-off view of `make handoff`, with the integration
-  datasheet.
+- Constraints for the `func`, `shift` and `capture` modes, the flow to GDS
+  with scan chains, the designed clock trunk and its measured budget, routing
+  on M1 to M7 and every hand-off view of `make handoff`, with the
+  integration datasheet.
 - The project's own checks (scan shift, four-state reset, clock tree, SRAM
   release, floorplan) and their bad cases.
 - CI (`make ci`) with coverage, mutants and the bench runs in the project's
-  simulator.
+  simulator, for the released configuration and for the ECO of release 1.2.
+
+In progress, release 1.2 (forward progress of held commands, review row
+W5):
+
+- Done: the directed tests of both failing cases and the held-list age
+  fault, which fail on release 1.1 and pass on the patch; the rule and its
+  bounds in the specification (sections 4.2 to 4.4) and the interface
+  description; the pipeline model, which finds the starvation under the old
+  rule and passes the new one; an independent review, whose two faults are
+  fixed and covered; the patch `eco/held_progress.patch`; the ECO stages of
+  `make eco-gds` on the routed layout of release 1.1; the sign-off
+  configuration `signoff/sqf_1_2.toml` with its `[frozen]` table; the patched
+  bench, coverage and mutants in CI. Run r14 (`runs/r14_held_eco.rst`) gives
+  the ECO's figures.
+- Open: the whole sign-off of `signoff/sqf_1_2.toml`, its record in
+  `runs/signoff.csv`, the committed views of the ECO's layout, and the
+  release run of 1.2 from a clean checkout. Release 1.2 is not signed off.
 
 Open:
 
@@ -106,10 +128,9 @@ Open:
   reach the supply only through the M9 pins and cannot run its own straps
   across the block.
 - The hand-off SPEF is one file, because ASAP7 has one set of RC rules, and
-  there is no timing view at TT or of the shift mode.
-- No constraint file times the scan capture cycles (test mode on, scan
-  enable off).
-- Review rows W5 and W6 are performance notes with no change.
+  there is no timing view at TT or of the test modes.
+- At-speed (transition) capture is not timed and not supported.
+- Review row W6 is a performance note with no change.
 - The mutant of the held-list age reset (`h_older_q`) is proved equivalent
   in some draws of the mutant check (r10, r11) and counted as a survivor in
   others (r08), with the argument for its equivalence in the testbench
@@ -119,25 +140,30 @@ Open:
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the sign-off
-command's lock, design, bench, coverage and mutants checks, the bench runs in
-the project's simulator, then synthesis through global placement with the
-floorplan check and its bad case, the equivalence of the placed netlist with
-the RTL and the early sign-off checks. It passed in 16 minutes on a clean
-clone of commit 4b8a538 with an empty HOME.
+command's lock, design, bench, coverage and mutants checks on the released
+configuration (`signoff/sqf.toml`) and, side by side, on the ECO of release
+1.2 (`signoff/sqf_1_2.toml`, the patched copy of the sources), the bench runs
+of both in the project's simulator, then synthesis through global placement
+with the floorplan check and its bad case, the equivalence of the placed
+netlist with the RTL and the early sign-off checks. It passed in 16 minutes on a clean clone of commit 37274c6 with an empty
+HOME.
 
 | Target | Result |
 |---|---|
 | `make bench` | the twelve testbench runs under the sign-off command |
 | `make bench-sim` | the same twelve runs in the project's simulator |
+| `make eco-bench-sim` | the twelve runs of the patched bench of release 1.2 in the project's simulator |
 | `make model` | the two protocol models (needs the `rumur` package, outside CI) |
-| `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS |
-| `make own-checks` | scan shift, four-state reset, clock tree, SRAM release and floorplan checks |
+| `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS of release 1.0, which release 1.1 signs off unchanged |
+| `make eco-src` | the patched copy of the sources of release 1.2 under `build/eco_held/src` |
+| `make eco-gds` | the ECO of release 1.2 on the routed layout: synthesis of the copy, netlist, placement, incremental route, repair, fill and GDS |
+| `make own-checks` | scan shift, four-state reset, clock tree, SRAM release and floorplan checks, on the newest layout |
 | `make own-checks-bad` | each own check on a broken input, which it must reject |
-| `make hold-report` | worst hold at FF by class of path |
-| `make handoff` | every hand-off view under `build/handoff` |
+| `make hold-report` | worst hold at FF by class of path in the func, shift and capture modes |
+| `make handoff` | every hand-off view under `build/handoff`, from the newest layout |
 | `make views` | copies the abstract and the two timing views into `views/` |
 | `make picture` | the placed and routed layout pictures under `build/picture` |
-| `make signoff` | the whole block from a clean build, the sign-off with the release bars, every own check and its bad case, the bench runs in the project's simulator and the hold report |
+| `make signoff` | the whole block from a clean build, release 1.0 and then the ECO of release 1.2, the sign-off of `signoff/sqf_1_2.toml` with the release bars, every own check and its bad case, the bench runs of both benches in the project's simulator and the hold report |
 
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
