@@ -12,11 +12,13 @@ edge and the back end on the east edge. Doorbells, completions, AXI4-Lite,
 test ports, clocks and resets are on the south edge, and the north edge has
 no pins. The block takes ``clk_core`` (900 MHz) and ``clk_db`` (500 MHz,
 asynchronous), derives ``clk_cfg`` from ``clk_core`` itself, and is supplied
-through VDD and VSS straps on M9. This datasheet describes release 1.0. Its
-figures come from run r11, ``make signoff`` from a clean clone of commit
-3bef0d0, whose sign-off with the release bars ended in SIGNOFF PASS: from its
-hand-off views, from its sign-off report or from the named project check on
-its layout. Run r11 rebuilt the layout of run r08 exactly, and every
+through VDD and VSS straps on M9. This datasheet describes release 1.1,
+which is the layout of release 1.0 signed off in three modes. Its figures come
+from run r11, ``make signoff`` from a clean clone of commit 3bef0d0, and from
+run r13, the same from commit 90e3055 with the capture mode, whose sign-offs
+with the release bars both ended in SIGNOFF PASS with equal figures: from
+their hand-off views, their sign-off reports or the named project check on
+the layout. Run r11 rebuilt the layout of run r08 exactly, and every
 hand-off view is identical to r08's but for the time stamps inside the GDS.
 
 1. Views

@@ -24,7 +24,10 @@ the sign-off with the release bars in three modes, every own check and its
 bad case, the bench runs in the project's simulator and the hold report in
 all three modes. The sign-off ended in SIGNOFF PASS with 30 checks passed (frozen, antenna, levels and faults not applicable), and every
 own check passed. The release 1.0 layout met the capture mode without repair
-(run r12, `runs/r12_capture.rst`), so release 1.1 has no ECO.
+(run r12, `runs/r12_capture.rst`), so release 1.1 has no ECO. The commits
+after 90e3055 add the ECO of release 1.2 as a patch and a stage of its own
+and change documents. They leave the flow of releases 1.0 and 1.1 as it was,
+so `make gds` still rebuilds the layout of release 1.1.
 [doc/release.rst](doc/release.rst) lists the changes of each release, the
 known limitations and the hand-off views, and
 [doc/integration.rst](doc/integration.rst) is the datasheet for the top
