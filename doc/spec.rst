@@ -420,8 +420,12 @@ list, the waiting-pair entries, the ready queue and the completion queue have
 room for every command in cycles 1 to 4 and for the new one, and a staging slot
 is free. Each cycle up to the new SQE's cycle 4 can decide one command of up to
 two ready-queue entries, re-entries included, so the ready queue needs 12 free
-entries. Without contention an SQE is accepted in
-every cycle.
+entries. ``dma_sqe_ready`` is a register, so it is set from the counts of the
+cycle before, which do not yet include the command that cycle 4 decides in
+that cycle. The held list therefore needs one entry more than the commands in
+cycles 1 to 4 and the new one: with 16 entries, an SQE is accepted in every
+cycle while at most 10 of them are in use, and the intake leaves a gap at 11.
+Without contention an SQE is accepted in every cycle.
 
 Each cycle intake may write one staging slot and dispatch may read one. The
 slot's bank is chosen in cycle 1 to differ from the bank that dispatch will
