@@ -137,9 +137,11 @@ puts "eco_netlist: $reclocked flops on the leaves of their neighbours, [dict siz
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Where the netlist joined new gates to a port's own net, they move behind
-# its port buffer, and a port that lost its buffer gets one again. Cells of
-# the start layout on a port's net stay where they are.
+# In the start layout every input port feeds buffers alone. Where the
+# netlist removed a port's hold buffers and joined gates to the port's own
+# net, the gates move behind a buffer of the port, and a port left without
+# one gets one again. The repair removes buffers that it finds of no use
+# to timing, so such a port buffer is kept under dont_touch.
 set port_cell [$db findMaster BUFx2_ASAP7_75t_L]
 set port_fixes 0
 foreach bterm [$block getBTerms] {
@@ -162,7 +164,7 @@ foreach bterm [$block getBTerms] {
     }
     set others {}
     foreach iterm $sinks {
-        if {$buffer eq "" || ![kept [$iterm getInst]]} {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
             lappend others $iterm
         }
     }
@@ -183,9 +185,10 @@ foreach bterm [$block getBTerms] {
         $iterm disconnect
         $iterm connect $target
     }
+    $buffer setDoNotTouch 1
     incr port_fixes
 }
-puts "eco_netlist: new gates of $port_fixes input ports moved behind their buffers"
+puts "eco_netlist: gates of $port_fixes input ports moved behind a port buffer"
 
 set added {}
 set removed 0
@@ -342,7 +345,9 @@ close $channel
 # Cells of the start layout are locked, so that only new cells move and the
 # clock tree keeps its places. The changed cones come in unsized, so their
 # setup is repaired on placement estimates before anything is routed; the
-# routed repair closes only near misses.
+# routed repair closes only near misses. The repair removes no buffer, since
+# on estimates it took out some 3,000 hold and port buffers of the start
+# layout that the routed layout needs.
 proc place_new_cells {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -369,7 +374,7 @@ estimate_parasitics -placement
 puts "eco_netlist: placed, before repair"
 report_worst_slack -max
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal
 place_new_cells
 estimate_parasitics -placement
 puts "eco_netlist: placed, after repair"
