@@ -32,6 +32,8 @@ r10    6cc3237  GDS, release run      +35.0     0           +9.1      0         
 r11    3bef0d0  GDS, release run      +35.0     0           +9.1      0           0         81,025 cells, release 1.0
 r12    3bef0d0  timing in 3 modes     +35.0     0           +9.1      0           0         the layout of r11
 r13    90e3055  GDS, release run      +35.0     0           +9.1      0           0         81,025 cells, release 1.1
+r14    4a7c826  ECO to GDS, partial   +28.5     0           +6.3      0           0         82,614 cells, attempt g
+r15    37274c6  ECO, whole sign-off   +29.1     0           +1.3      0           0         attempt f, FAIL
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -61,6 +63,9 @@ r11     ``r11_release.rst``                 release 1.0 signed off, with the ben
 r12     ``r12_capture.rst``                 the release 1.0 layout meets the capture mode
                                             without repair
 r13     ``r12_capture.rst``                 release 1.1 signed off in three modes
+r14     ``r14_held_eco.rst``                the ECO of release 1.2 on the routed layout
+r15     ``r14_held_eco.rst``                two port buffers and the ECO's size fail; port
+                                            buffers mended in attempt g
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

@@ -76,8 +76,11 @@ e           func setup +12.2 ps and hold +6.4 ps, but the clock check       new 
             had hung the 128 held-mask flops and the new flops on a few     inputs that lost their port buffer get one again
             early leaves, and the sign-off's port buffer item failed on
             three inputs whose hold buffers the command had removed
-f           func setup +11.8 ps and hold +5.6 ps, shift hold +6.4 ps, core  the layout of this record
+f           func setup +11.8 ps and hold +5.6 ps, shift hold +6.4 ps, core  the whole sign-off r15 (section 4)
             skew 59.0 ps at SS, every chain flushed
+g           port buffers under dont_touch and no buffer removal in the      the layout of this record
+            repair on placement estimates: func setup +11.2 ps and hold
+            +6.4 ps, shift hold +6.4 ps by the router's timer
 ==========  ==============================================================  ==================================================
 
 The stages of attempt f are listed below with their figures, from the logs
@@ -102,9 +105,53 @@ Repair in shift, routed         hold -17.4 ps before, +6.4 ps after
 4. Sign-off
 ===========
 
-The ECO's layout has passed these checks of the sign-off in partial runs
-(``--only``) on the layouts of attempts b and f: placement, size,
-structure, grid, macros, frozen, equivalence and routing on attempt b, and
-placement, size, structure and frozen on attempt f. The own clock, scan
-shift and SRAM release checks passed on attempt f. The whole sign-off of
-``signoff/sqf_1_2.toml`` has not been run yet.
+Run r15 is the whole sign-off of ``signoff/sqf_1_2.toml`` on the layout of
+attempt f, run with ``--record`` in the build of this record (not a release
+run). It took 60 minutes and ended in
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 454 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: axi_wdata[18], axi_wdata[7]
+   FAIL  goals        7 of 9 items passed, 0 s
+           fail cells_added: 3784 (at most 2000)
+           fail nets_rerouted: 22408 (at most 6000)
+   SIGNOFF FAIL sqf_1_2 (not signed off): 28 passed; failed: electrical, goals; not applicable: antenna, levels, faults, record
+
+Every other check passed, among them frozen, equiv, rtl (13 of 46,425
+compare points on random cycles), gatesim, mutants (29 of 30 and 20 of 20,
+the survivor being the held-list age reset that release 1.0 already had),
+coverage (99.3% and 98.5%), crossings, drc, lvs, ir and the slack of the
+three modes. The figures that it wrote to ``runs/signoff.csv`` were not
+kept, because the run failed.
+
+The two ports had lost their port buffer twice over. The netlist command
+had removed their hold buffers, and the repair on placement estimates had
+then taken out some 3,000 buffers of the start layout, the buffers that
+``eco_netlist.tcl`` had put back at the ports among them. Attempt g keeps
+every port buffer under dont_touch and turns buffer removal off in that
+repair. A partial sign-off of attempt g (``--only
+electrical,slack,frozen,placement,size,structure,macros,grid``) passed
+every one of these checks. Its figures are compared with release 1.1 below.
+
+==============================  ==================  ==================
+Figure                          r13 (release 1.1)   attempt g (ECO)
+==============================  ==================  ==================
+Setup slack, func at SS         +35.0 ps            +28.5 ps
+Setup slack, capture at SS      +604.3 ps           +604.5 ps
+Hold slack, every mode at FF    +9.1 ps             +6.3 ps
+Placed cells                    81,025              82,614
+Cells added, removed            0, 0                1,853, 264
+Cells resized, moved            0, 0                6,735, 364
+Nets rerouted                   0                   16,107
+Held wait, progress run         no bound (1261)     79 cycles
+Fused pairs on one range        20 per kcycle       20 per kcycle
+==============================  ==================  ==================
+
+Open: the ECO reroutes 16,107 nets against its own target of 6,000,
+because the repair on placement estimates resizes 6,735 cells across the
+block; a repair limited to the changed cones is the next step. The whole
+sign-off of attempt g, its record, the committed views of its layout and the
+release run of 1.2 from a clean checkout have not been run, so release 1.2
+is not signed off. Wire length, power and IR drop of attempt g were not
+measured (r15 gave 848,490 um, 68.0 mW and 0.98% on attempt f).

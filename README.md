@@ -113,9 +113,18 @@ W5):
   configuration `signoff/sqf_1_2.toml` with its `[frozen]` table; the patched
   bench, coverage and mutants in CI. Run r14 (`runs/r14_held_eco.rst`) gives
   the ECO's figures.
-- Open: the whole sign-off of `signoff/sqf_1_2.toml`, its record in
-  `runs/signoff.csv`, the committed views of the ECO's layout, and the
-  release run of 1.2 from a clean checkout. Release 1.2 is not signed off.
+- Sign-off so far: the whole sign-off of `signoff/sqf_1_2.toml` (r15) on
+  the layout before the last fix passed 28 checks and failed two: the port
+  buffer item (two inputs left without a buffer, mended since) and the
+  ECO's own size targets (cells added and nets rerouted). A partial run on
+  the present layout (r14, attempt g) passed electrical, slack in the three
+  modes (setup +28.5 ps at SS, hold +6.3 ps at FF), frozen, placement,
+  size, structure, macros and grid.
+- Open: the ECO reroutes 16,107 nets against its target of 6,000, because
+  its repair on placement estimates resizes cells across the block; the
+  whole sign-off of the present layout, its record in `runs/signoff.csv`,
+  the committed views of the ECO's layout, and the release run of 1.2 from a
+  clean checkout. Release 1.2 is not signed off.
 
 Open:
 
