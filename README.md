@@ -124,7 +124,8 @@ W5):
   its repair on placement estimates resizes cells across the block; the
   whole sign-off of the present layout, its record in `runs/signoff.csv`,
   the committed views of the ECO's layout, and the release run of 1.2 from a
-  clean checkout. Release 1.2 is not signed off.
+  clean checkout. Release 1.2 is not signed off. The miss of the nets
+  rerouted stands in `signoff/pending`.
 
 Open:
 
