@@ -348,6 +348,14 @@ close $channel
 # routed repair closes only near misses. The repair removes no buffer, since
 # on estimates it took out some 3,000 hold and port buffers of the start
 # layout that the routed layout needs.
+#
+# Placement estimates read the routed nets of the start layout up to 260 ps
+# worse than their extraction, over some 1,100 endpoints that the routed
+# layout meets. Left free, the repair resized 10,953 cells of the start
+# layout for them, and each resized cell's nets were routed again. So the
+# repair on estimates may change only the new cells and the nets that touch
+# them: every kept cell, and every net whose pins are all on kept cells, is
+# dont_touch for its span. The routed repair, on extracted wires, is free.
 proc place_new_cells {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -373,8 +381,39 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "eco_netlist: placed, before repair"
 report_worst_slack -max
+proc hold_start_layout {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[kept $inst] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set all_kept 1
+        foreach iterm [$net getITerms] {
+            if {![kept [$iterm getInst]]} {
+                set all_kept 0
+                break
+            }
+        }
+        if {$all_kept} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
+}
+set held [hold_start_layout]
+puts "eco_netlist: [llength $held] cells and nets of the start layout held for the repair on estimates"
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal
+foreach object $held {
+    $object setDoNotTouch 0
+}
 place_new_cells
 estimate_parasitics -placement
 puts "eco_netlist: placed, after repair"
