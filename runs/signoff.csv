@@ -18,3 +18,24 @@ sqf,setup_slack_ns,0.034963
 sqf,synth_cells,69154
 sqf,timed_endpoints,94870
 sqf,wire_length_um,842728
+sqf_1_2,bench_burst_sqe_per_kcycle,1000
+sqf_1_2,bench_context_read_cycles,1
+sqf_1_2,bench_dispatch_latency_cycles,7
+sqf_1_2,bench_fused_pair_rate_per_kcycle,20
+sqf_1_2,bench_held_wait_max_cycles,79
+sqf_1_2,bench_purge_scan_cycles,522
+sqf_1_2,bench_purge_sqe_per_kcycle,500
+sqf_1_2,bench_weight1_sqe_per_kcycle,435
+sqf_1_2,cell_area_um2,12137.3
+sqf_1_2,core_area_um2,37507.6
+sqf_1_2,die_area_um2,39233.9
+sqf_1_2,excepted_endpoints,216
+sqf_1_2,exceptions,24
+sqf_1_2,hold_slack_ns,0.009055
+sqf_1_2,max_delays_ns,1.111
+sqf_1_2,period_ns,1.111
+sqf_1_2,power_mw,67.9925
+sqf_1_2,setup_slack_ns,0.010371
+sqf_1_2,synth_cells,70129
+sqf_1_2,timed_endpoints,94978
+sqf_1_2,wire_length_um,853435
