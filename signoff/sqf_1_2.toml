@@ -19,7 +19,7 @@ gds   = "build/flow/results/asap7/sqf/held/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/sqf/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "functional ECO on the release 1.1 layout: the changed cones are new cells, and 18 new scan flops and 146 flops whose drivers changed take leaves of the clock tree"
+reason = "functional ECO on the release 1.1 layout: the changed cones are new cells, and 18 new scan flops and 128 held-mask flops that leave their clock gates take leaves of the clock tree"
 
 # ----------------------------------------------------------------------------
 # Modes
