@@ -21,6 +21,16 @@ their hand-off views, their sign-off reports or the named project check on
 the layout. Run r11 rebuilt the layout of run r08 exactly, and every
 hand-off view is identical to r08's but for the time stamps inside the GDS.
 
+Release 1.2 (run r17, commit f66293c) is an ECO of this layout: ports, pin
+positions, pin order and outline are unchanged, and ``views/`` holds its
+renewed timing views. Its figures that a top sees are: func setup +10.4 ps at
+SS and hold +9.1 ps at FF in every mode; ``clk_core`` skew 58.5 ps and
+insertion 316.0 ps at SS (``make clock-check``); chains 6, 8 and 9 of
+954, 964 and 959 flops (section 7); and, from ``make hold-report`` on its
+layout, register to output +20.9 ps in func and +21.9 ps in the test modes,
+into an SRAM pin +21.6 ps (func) and +18.2 ps (test modes), the other classes
+as in section 9. The other figures below are those of release 1.1.
+
 1. Views
 ========
 
@@ -415,11 +425,12 @@ run r11, from ``scan_chains.txt``, are listed below.
 
 ========================  ============  ===============
 Chains                    Clock         Length in flops
-========================  ============  ===============
+========================  ============  =================================
 0, 5, 10                  ``clk_core``  954 each
-1 to 4, 6 to 9, 11 to 14  ``clk_core``  953 each
+1 to 4, 6 to 9, 11 to 14  ``clk_core``  953 each (release 1.2: 6 has 954,
+                                        8 has 964 and 9 has 959)
 15                        ``clk_db``    409
-========================  ============  ===============
+========================  ============  =================================
 
 Chains 0 to 14 hold the core and config registers, because the test
 multiplexer clocks the config domain from ``clk_core`` in test mode. Chain 15
@@ -430,7 +441,8 @@ The scan flop ``SDFHx1`` has only the inverting output QN, so a bit is
 inverted once at every flop that it passes. The flop at position k from
 ``scan_in`` holds the shifted-in bit inverted k - 1 times, and a chain
 delivers its bits at ``scan_out`` inverted when its length is odd. Chains 0,
-5 and 10 therefore pass bits unchanged, and every other chain inverts them.
+5 and 10 therefore pass bits unchanged, and every other chain inverts them;
+in release 1.2 chains 6 and 8 pass them unchanged as well.
 Test patterns must take this polarity.
 
 The shift sequence is listed below.
@@ -442,7 +454,8 @@ The shift sequence is listed below.
   registers (section 3), and each ``scan_out`` may be sampled up to 4.0 ns
   before the next edge.
 * A bit reaches ``scan_out`` after as many edges as its chain has flops, so
-  954 edges load or unload every chain, chain 15 after 409.
+  954 edges load or unload every chain (964 in release 1.2), chain 15
+  after 409.
 
 Each load is followed by a capture cycle, as listed below.
 

@@ -6,7 +6,53 @@
 sqf releases
 ==============
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 changes the function: a held command is never passed by a
+fused pair accepted after it whose range overlaps it (design review, row
+W5), with the rule and its bound in the specification, sections 4.2 to 4.4.
+It is a functional ECO on the routed layout of release 1.1: the RTL and
+bench change as the patch ``eco/held_progress.patch``, which make applies to
+a copy, and the stages of ``make eco-gds`` put the netlist of the patched
+copy into the routed database. Its figures are those of run r17, ``make
+signoff`` from a clean clone of commit f66293c into an empty build folder,
+whose sign-off of ``signoff/sqf_1_2.toml`` with the release bars ended in
+SIGNOFF PASS. The record is ``runs/r14_held_eco.rst``.
+
+==================================  ===========================================================
+Change                              Files
+==================================  ===========================================================
+Held command not passed, W5         ``eco/held_progress.patch`` (RTL, reference model, bench)
+Held-list age rows cleared at push  ``eco/held_progress.patch``
+Waiting pairs re-enter oldest first ``eco/held_progress.patch``, review row F1
+Free lock entry of a released mask  ``eco/held_progress.patch``, review row F2
+ECO stages on the routed layout     ``flow/eco_*.tcl``, ``make eco-gds``
+Sign-off configuration              ``signoff/sqf_1_2.toml``, with ``[frozen]`` and its goals
+Views renewed                       ``views/sqf_slow.lib``, ``views/sqf_fast.lib``
+==================================  ===========================================================
+
+The longest wait of a held command in the ``progress`` run falls from no
+bound (1261 cycles, where the streams ran out) to 79 cycles, and the fused
+pair rate on one range stays 20 per kcycle. The ECO added 1,730 cells,
+removed 259, resized 330, moved 53 and rerouted 4,459 nets. Setup in func
+at SS falls from +35.0 to +10.4 ps; hold stays +9.1 ps at FF.
+
+Known limitations, beyond those of release 1.1 that stand:
+
+* The frozen table does not keep the clock tree: 18 new scan flops and
+  the 128 held-mask flops that leave their clock gates take leaves of the
+  tree. Chains 6, 8 and 9 grow to 954, 964 and 959 flops, so chains 6 and 8
+  now pass bits unchanged and chain 9 inverts them.
+* ``signoff/sqf.toml`` (release 1.0 and 1.1) now fails its ``rebuilt``
+  check, because the committed views are those of release 1.2.
+* The record of release 1.2 was written by run r16, whose only failing
+  item was the pending row that it showed to be met.
+* The integration datasheet gives the figures of release 1.1 except where
+  it names release 1.2.
+* The mutant of the held-list age reset stays as described for release 1.0.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is the layout of release 1.0, signed off in three modes:
@@ -40,7 +86,7 @@ At-speed (transition) capture is not part of the release, because the config
 domain would then run at the core rate through the test multiplexer. The
 known limitations of release 1.0 stand, less the untimed capture cycles.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 hands sqf to the controller's top level. Its layout and figures
@@ -51,7 +97,7 @@ and its bad case, the bench runs in the project's simulator and the hold
 report. The sign-off ended in SIGNOFF PASS with 30 checks passed, and every
 own check passed. The record of the run is ``runs/r11_release.rst``.
 
-2.1 Changes since RTL freeze
+3.1 Changes since RTL freeze
 ----------------------------
 
 The RTL was frozen at commit d1abf27. The changes since are listed below,
@@ -82,7 +128,7 @@ a statement of its own, so that the sign-off's simulator and the project's
 simulator give the same trace. The sign-off's simulator gives the same
 results as before the change.
 
-2.2 Known limitations
+3.2 Known limitations
 ---------------------
 
 The known limitations of this release are listed below.
@@ -104,7 +150,7 @@ The known limitations of this release are listed below.
 * Review rows W5 and W6 are performance notes with no change.
 * ``make model`` needs the ``rumur`` package and is not run in CI.
 
-2.3 Hand-off views
+3.3 Hand-off views
 ------------------
 
 ``make handoff`` writes the views below into ``build/handoff``, and the

@@ -34,6 +34,8 @@ r12    3bef0d0  timing in 3 modes     +35.0     0           +9.1      0         
 r13    90e3055  GDS, release run      +35.0     0           +9.1      0           0         81,025 cells, release 1.1
 r14    4a7c826  ECO to GDS, partial   +28.5     0           +6.3      0           0         82,614 cells, attempt g
 r15    37274c6  ECO, whole sign-off   +29.1     0           +1.3      0           0         attempt f, FAIL
+r16    676e478  ECO, whole sign-off   +10.4     0           +9.1      0           0         82,496 cells, the record
+r17    f66293c  ECO, release run      +10.4     0           +9.1      0           0         82,496 cells, release 1.2
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -66,6 +68,9 @@ r13     ``r12_capture.rst``                 release 1.1 signed off in three mode
 r14     ``r14_held_eco.rst``                the ECO of release 1.2 on the routed layout
 r15     ``r14_held_eco.rst``                two port buffers and the ECO's size fail; port
                                             buffers mended in attempt g
+r16     ``r14_held_eco.rst``                attempt h passes every check; the record of
+                                            release 1.2 is written
+r17     ``r14_held_eco.rst``                release 1.2 signed off
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

@@ -78,28 +78,35 @@ e           func setup +12.2 ps and hold +6.4 ps, but the clock check       new 
             three inputs whose hold buffers the command had removed
 f           func setup +11.8 ps and hold +5.6 ps, shift hold +6.4 ps, core  the whole sign-off r15 (section 4)
             skew 59.0 ps at SS, every chain flushed
-g           port buffers under dont_touch and no buffer removal in the      the layout of this record
-            repair on placement estimates: func setup +11.2 ps and hold
-            +6.4 ps, shift hold +6.4 ps by the router's timer
+g           port buffers under dont_touch and no buffer removal in the      the repair on placement estimates changes only
+            repair on placement estimates: func setup +11.2 ps and hold     the ECO's new cells and nets
+            +6.4 ps, shift hold +6.4 ps by the router's timer, but 16,107
+            nets rerouted, because that repair resized 6,735 cells across
+            the block
+h           the repair on placement estimates holds every cell and every    the layout of release 1.2: whole sign-off r16
+            net of the start layout under dont_touch: 3,046 nets to route,  and release run r17 (sections 4 and 5)
+            func setup +16.2 ps and hold +9.4 ps, shift hold +9.4 ps by
+            the router's timer
 ==========  ==============================================================  ==================================================
 
-The stages of attempt f are listed below with their figures, from the logs
-of ``make eco-gds`` in the build of this record.
+The stages of attempt h, the layout of release 1.2, are listed below with
+their figures, from the logs of ``make eco-gds`` in the build of run r16.
 
 ==============================  ===================================================
 Stage                           Figures
 ==============================  ===================================================
 Target netlist                  14,707 scan flops kept, 18 new scan flops
 Netlist into the layout         2,256 nets with other pins; 1,230 cells added,
-                                255 removed; 146 flops moved to their neighbours'
-                                clock leaves on 40 leaves; 145 input ports given
-                                their buffer again
+                                255 removed, 8 dead link buffers swept; 146 flops
+                                moved to their neighbours' clock leaves on 40
+                                leaves; 146 input ports given their buffer again
 New flops into the chains       chains 6, 8 and 9 grow to 954, 964 and 959 flops
-Repair on placement estimates   setup -363.0 ps before, +15.0 ps after
-Incremental route               19,176 nets routed, no router violation
-Repair in func, routed          setup +0.9 ps and hold -27.7 ps before, +11.8 ps
-                                and +5.6 ps after
-Repair in shift, routed         hold -17.4 ps before, +6.4 ps after
+Repair on placement estimates   167,021 cells and nets of the start layout held;
+                                setup -363.0 ps before, -64.6 ps after
+Incremental route               3,046 nets to route, no router violation
+Repair in func, routed          setup -70.2 ps and hold -0.85 ps before, +16.2 ps
+                                and +9.4 ps after
+Repair in shift, routed         setup +584.8 ps and hold +9.4 ps after
 ==============================  ===================================================
 
 4. Sign-off
@@ -148,10 +155,89 @@ Held wait, progress run         no bound (1261)     79 cycles
 Fused pairs on one range        20 per kcycle       20 per kcycle
 ==============================  ==================  ==================
 
-Open: the ECO reroutes 16,107 nets against its own target of 6,000,
-because the repair on placement estimates resizes 6,735 cells across the
-block; a repair limited to the changed cones is the next step. The whole
-sign-off of attempt g, its record, the committed views of its layout and the
-release run of 1.2 from a clean checkout have not been run, so release 1.2
-is not signed off. Wire length, power and IR drop of attempt g were not
-measured (r15 gave 848,490 um, 68.0 mW and 0.98% on attempt f).
+Attempt g rerouted 16,107 nets against the ECO's own target of 6,000,
+because the repair on placement estimates resized 6,735 cells across the
+block. Attempt h holds every cell and net of the start layout for that
+repair (section 3).
+
+Run r16 is the whole sign-off of ``signoff/sqf_1_2.toml`` with ``--record``
+on the layout of attempt h (commit 676e478, whose committed views equal
+those that ``make handoff`` wrote from the rebuilt layout), run alone in a
+build rebuilt from committed files. It took 30 minutes and ended in
+
+.. code-block:: text
+
+   FAIL  goals        9 of 10 items passed, 0 s
+           fail pending/nets_rerouted: nothing fails under the pending row sqf_1_2:goals:nets_rerouted: remove the row
+   SIGNOFF FAIL sqf_1_2 (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+
+Every check passed, the three goals of the ECO among them, and the one item
+that failed is the pending row of the nets rerouted, which nothing failed
+under any more. The row was removed and the 21 figures that r16 wrote to
+``runs/signoff.csv`` were committed (b654c6c). The record therefore comes from
+a run whose verdict was FAIL on that row alone; the release run r17 compares
+its figures with it under the release bars (section 5). The figures of r16
+are compared with those of release 1.1 below. Slack, power, IR drop and
+wire length are the sign-off's; the clock figures are those of ``make
+clock-check`` on the same layout.
+
+==============================  ===========================  ===========================
+Figure                          r13 (release 1.1)            r16 (release 1.2)
+==============================  ===========================  ===========================
+Setup slack, func at SS/TT/FF   +35.0, +76.5, +87.6 ps       +10.4, +66.3, +80.4 ps
+Setup slack, shift and capture  +604.3, +780.7, +877.0 ps    +604.3, +780.7, +877.0 ps
+at SS/TT/FF
+Hold slack, func at FF/SS/TT    +9.1, +21.8, +16.2 ps        +9.1, +21.8, +16.2 ps
+Hold slack, shift and capture   +9.1, +21.8, +16.0 ps        +9.1, +21.8, +16.2 ps
+at FF/SS/TT
+Placed cells                    81,025                       82,496
+Cell area                       12,002.2 um2                 12,137.3 um2
+Wire length                     842,728 um                   853,435 um
+Static IR drop, VDD             0.979% (6.85 mV)             0.976% (6.83 mV)
+Power, workload at TT           69.8 mW                      68.0 mW
+Mutants, all and control        100%, 100%                   100%, 100%
+Coverage, lines and branches    99.1%, 98.3%                 99.3%, 98.5%
+Skew and insertion, clk_core    58.9 ps, 316.3 ps            58.5 ps, 316.0 ps
+SS
+Held wait, progress run         no bound (1261 cycles)       79 cycles (goal 413)
+Fused pairs on one range        20 per kcycle                20 per kcycle
+==============================  ===========================  ===========================
+
+The ECO's figures from the sign-off's frozen check of r16 are listed below.
+
+=================  =======  ========
+Figure             r16      Target
+=================  =======  ========
+``cells_added``    1,730    2,000
+``cells_removed``  259
+``cells_resized``  330
+``cells_moved``    53
+``nets_rerouted``  4,459    6,000
+=================  =======  ========
+
+The frozen table keeps ports, pins, pin order and outline, not the clock
+tree: the 18 new scan flops need sinks, and the 128 held-mask flops that
+leave their clock gates, with 18 others, take leaves of their neighbours
+(146 flops on 40 leaves). Setup in func falls at every corner, at SS from
++35.0 to +10.4 ps, on the new logic. Setup in the test modes and hold in
+every mode equal those of release 1.1 or are better. The cause of the
+1.8 mW lower power was not looked into.
+
+5. Release run (r17)
+====================
+
+r17 is ``make signoff`` from a fresh clone of commit f66293c into an empty
+build folder: the rebuild of release 1.0 to GDS, the ECO of release 1.2,
+the hand-off views and the picture, the sign-off of ``signoff/sqf_1_2.toml``
+with the release bars in the three modes, every own check and its bad case,
+the twelve bench runs and the twelve runs of the patched bench in the
+project's simulator, and the hold report. It took 36 minutes and ended in
+
+.. code-block:: text
+
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS sqf_1_2: 31 passed; not applicable: antenna, levels, faults
+
+with exit status 0: every own check passed, every bad case was rejected,
+and all 24 bench runs printed BENCH PASS. Release 1.2 is commit f66293c.

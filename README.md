@@ -15,6 +15,24 @@ The picture shows the layout of releases 1.0 and 1.1: the staging SRAMs on
 the north-east, the context SRAMs on the north-west and the SQ state SRAMs on
 the south-west.
 
+**Release 1.2 is signed off** (commit f66293c). It is a functional ECO on
+the routed layout of release 1.1: a held command is never passed by a fused
+pair accepted after it whose range overlaps it (review row W5). Its figures
+are those of run r17, `make signoff` from a clean clone of commit f66293c
+into an empty build folder: the rebuild of release 1.0, the ECO, the
+hand-off views, the sign-off of `signoff/sqf_1_2.toml` with the release bars
+in three modes (SIGNOFF PASS, 31 checks passed; antenna, levels and faults
+not applicable), every own check and its bad case, both benches in the
+project's simulator and the hold report. The longest wait of a held command
+under contention falls from no bound (1261 cycles, where the streams ran
+out) to 79 cycles; the fused pair rate on one range stays 20 per kcycle. The
+ECO added 1,730 cells, removed 259, resized 330, moved 53 and rerouted 4,459
+nets. Func setup at SS is +10.4 ps (release 1.1: +35.0), hold +9.1 ps at FF
+in every mode, 82,496 placed cells, wire length 853,435 um, power 68.0 mW
+(estimate), IR drop 0.976% (estimate). The record is
+`runs/r14_held_eco.rst`. The table and the rest of this page below give
+release 1.1 (run r13) unless they name release 1.2.
+
 **Release 1.1 is signed off.** It is the layout of release 1.0, signed off
 in three modes: `func`, `shift` and the new `capture` mode, which times the
 stuck-at capture cycles between a scan load and an unload. Its figures are
@@ -100,32 +118,13 @@ Closed:
 - CI (`make ci`) with coverage, mutants and the bench runs in the project's
   simulator, for the released configuration and for the ECO of release 1.2.
 
-In progress, release 1.2 (forward progress of held commands, review row
-W5):
-
-- Done: the directed tests of both failing cases and the held-list age
-  fault, which fail on release 1.1 and pass on the patch; the rule and its
-  bounds in the specification (sections 4.2 to 4.4) and the interface
-  description; the pipeline model, which finds the starvation under the old
-  rule and passes the new one; an independent review, whose two faults are
-  fixed and covered; the patch `eco/held_progress.patch`; the ECO stages of
-  `make eco-gds` on the routed layout of release 1.1; the sign-off
-  configuration `signoff/sqf_1_2.toml` with its `[frozen]` table; the patched
-  bench, coverage and mutants in CI. Run r14 (`runs/r14_held_eco.rst`) gives
-  the ECO's figures.
-- Sign-off so far: the whole sign-off of `signoff/sqf_1_2.toml` (r15) on
-  the layout before the last fix passed 28 checks and failed two: the port
-  buffer item (two inputs left without a buffer, mended since) and the
-  ECO's own size targets (cells added and nets rerouted). A partial run on
-  the present layout (r14, attempt g) passed electrical, slack in the three
-  modes (setup +28.5 ps at SS, hold +6.3 ps at FF), frozen, placement,
-  size, structure, macros and grid.
-- Open: the ECO reroutes 16,107 nets against its target of 6,000, because
-  its repair on placement estimates resizes cells across the block; the
-  whole sign-off of the present layout, its record in `runs/signoff.csv`,
-  the committed views of the ECO's layout, and the release run of 1.2 from a
-  clean checkout. Release 1.2 is not signed off. The miss of the nets
-  rerouted stands in `signoff/pending`.
+- Release 1.2 (forward progress of held commands, review row W5): the
+  directed tests of both failing cases, which fail on release 1.1; the rule
+  and its bounds in the specification and the interface description; the
+  pipeline model; an independent review, whose two faults are fixed and
+  covered; the patch `eco/held_progress.patch`; the ECO stages of `make
+  eco-gds`; the sign-off configuration `signoff/sqf_1_2.toml`; the record
+  (r16) and the release run (r17), SIGNOFF PASS.
 
 Open:
 
@@ -144,6 +143,12 @@ Open:
   there is no timing view at TT or of the test modes.
 - At-speed (transition) capture is not timed and not supported.
 - Review row W6 is a performance note with no change.
+- Release 1.2: the clock tree is not kept by its frozen table (new and
+  reclocked flops take leaves); `signoff/sqf.toml` fails its `rebuilt`
+  check since the committed views are release 1.2's; the record of
+  release 1.2 comes from run r16, which failed only on the pending row that
+  it showed to be met; the integration datasheet names release 1.2's
+  figures only where they moved for a top (pins, chains, hold, clocks).
 - The mutant of the held-list age reset (`h_older_q`) is proved equivalent
   in some draws of the mutant check (r10, r11) and counted as a survivor in
   others (r08), with the argument for its equivalence in the testbench
@@ -195,6 +200,6 @@ committed.
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the protocol models and what they found |
 | [doc/testbench.rst](doc/testbench.rst) | testbench runs, checks, figures, coverage and mutants |
 | [doc/integration.rst](doc/integration.rst) | datasheet for chip integration: views, pins, macros, port timing, clocks, resets, supply, test |
-| [doc/release.rst](doc/release.rst) | release 1.0: changes since RTL freeze, known limitations, hand-off views |
+| [doc/release.rst](doc/release.rst) | releases 1.2, 1.1 and 1.0: changes, known limitations, hand-off views |
 | [runs/](runs/README.rst) | the table of layout runs and a record of each run that decided something |
 | [tools/](tools/README.rst) | the team tools, their versions and the step each runs |
