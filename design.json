@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "clk_db",
@@ -62,7 +62,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=weight1",
       "+test=purge",
       "+test=fused",
       "+test=reservation",
@@ -72,7 +71,8 @@
       "+test=axi",
       "+test=holder",
       "+test=fence",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=progress"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,6 +5,17 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# sqf_core_period is the core clock period in ps. Release 2.0 is the 1 GHz
+# grade; the 900 MHz grade reads constraints/grade_900mhz.sdc ahead of this
+# file, which sets 1111 and changes nothing else.
+if {![info exists sqf_core_period]} {
+    set sqf_core_period 1000
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
@@ -116,8 +127,8 @@ set_output_delay {*}$db_clock -min 0    $db_outputs
 # The tester's clocks stay asynchronous in capture. The Gray pointers keep
 # the bound of the functional mode, and hold is not checked between the two
 # clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_db]   -to [get_clocks clk_core]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_db]
+set_max_delay $sqf_core_period -ignore_clock_latency -from [get_clocks clk_db]   -to [get_clocks clk_core]
+set_max_delay $sqf_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_db]
 set_false_path -hold -from [get_clocks clk_db]   -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_db]
 

@@ -5,10 +5,21 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# sqf_core_period is the core clock period in ps. Release 2.0 is the 1 GHz
+# grade; the 900 MHz grade reads constraints/grade_900mhz.sdc ahead of this
+# file, which sets 1111 and changes nothing else.
+if {![info exists sqf_core_period]} {
+    set sqf_core_period 1000
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period $sqf_core_period [get_ports clk_core]
 create_clock -name clk_db   -period 2000 [get_ports clk_db]
 
 # The divided clock is defined on the buffer after the divider register,
@@ -123,7 +134,7 @@ set_input_delay {*}$db_clock   -min 0   [get_ports rst_db_n]
 # Both resets are asynchronous at the pins and reach synchronizers in both
 # clock domains. The bound keeps the release within one core cycle, and the
 # synchronizers make hold meaningless on these paths.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_db_n}]
+set_max_delay $sqf_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_db_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_db_n}]
 
 # ----------------------------------------------------------------------------
@@ -133,8 +144,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_db_n}]
 # The doorbell FIFO pointers cross in Gray code through two-register
 # synchronizers. The bound keeps the pointer bits within one core cycle of
 # each other, and hold is not checked between the asynchronous clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_db]   -to [get_clocks clk_core]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_db]
+set_max_delay $sqf_core_period -ignore_clock_latency -from [get_clocks clk_db]   -to [get_clocks clk_core]
+set_max_delay $sqf_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_db]
 set_false_path -hold -from [get_clocks clk_db]   -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_db]
 

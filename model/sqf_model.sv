@@ -178,6 +178,7 @@ package sqf_model_pkg;
     bit          hold_in_backend   = 0;
     bit          ranged            = 0;
     longint      range_end         = 0;
+    bit          held_sure         = 0;
 
     function new(int unsigned id_value);
       id = id_value;
@@ -302,6 +303,7 @@ package sqf_model_pkg;
     sqf_command    due [longint][$];
     sqf_command    waiting_first [SQS];
     sqf_lock       locks [$];
+    sqf_command    held_maybe [$];
     sqf_command    tag_owner [TAGS];
     longint        tag_retire_edge [TAGS];
 
@@ -379,6 +381,7 @@ package sqf_model_pkg;
         tag_retire_edge[i] = -100;
       end
       locks.delete();
+      held_maybe.delete();
       pending_decide.delete();
       purge         = null;
       expect_second = null;
@@ -414,6 +417,7 @@ package sqf_model_pkg;
       for (int i = 0; i < TAGS; i++)
         tag_owner[i] = null;
       locks.delete();
+      held_maybe.delete();
       pending_decide.delete();
       due.delete();
       purges.delete();
@@ -825,6 +829,8 @@ package sqf_model_pkg;
         state        = command.ranged ? lock_state(command, lock) : 0;
         if (active_locks() >= range_locks)
           state = (state == 1) ? 1 : 2;
+        if (command.ranged && namespace_held(command.nsid))
+          state = (state == 1) ? 1 : 2;
         if (state == 0) begin
           lock.granted     = 1;
           lock.grant_exact = 1;
@@ -844,6 +850,13 @@ package sqf_model_pkg;
         end
         return;
       end
+      if (command.fuse != 2 && command.allow_dispatch && command.ranged) begin
+        state = lock_state(command, null);
+        if (state != 0) begin
+          command.held_sure = state == 1 && command.allow_status == 0;
+          held_maybe.push_back(command);
+        end
+      end
       if (!command.allow_dispatch || command.allow_status != 0)
         return;
       state = lock_state(command, null);
@@ -851,6 +864,48 @@ package sqf_model_pkg;
         command.expect_valid_edge = now + DECIDE_TO_VALID;
         command.window_start      = command.accept_edge + 1;
         due[now + DECIDE_TO_VALID].push_back(command);
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Held commands by namespace
+    // -------------------------------------------------------------------------
+
+    // A command leaves the held list at least three edges before it shows on
+    // be_cmd_, and before its completion when a purge drops it
+    function void prune_held();
+      for (int i = held_maybe.size() - 1; i >= 0; i--) begin
+        sqf_command command;
+        command = held_maybe[i];
+        if (command.resolved || command.first_valid_edge >= 0 || command.cpl_valid_edge >= 0)
+          held_maybe.delete(i);
+      end
+    endfunction
+
+    // No pair of a namespace takes a lock while a command of it may be held
+    function bit namespace_held(int nsid);
+      prune_held();
+      foreach (held_maybe[i])
+        if (held_maybe[i].nsid == nsid)
+          return 1;
+      return 0;
+    endfunction
+
+    // A held command is never passed by a pair accepted after it that
+    // overlaps it
+    function void check_passing(sqf_command first);
+      sqf_command second;
+      second = first.partner;
+      foreach (held_maybe[i]) begin
+        sqf_command held;
+        held = held_maybe[i];
+        if (!held.held_sure || held.first_valid_edge >= 0 || held.cpl_valid_edge >= 0 || held.resolved)
+          continue;
+        if (held.scan_hit || held.partner_hit || held.accept_edge >= second.accept_edge)
+          continue;
+        if (second.overlaps(held.nsid, held.slba, held.range_end))
+          fail($sformatf("pair of %s passed %s, which was held before it and overlaps it",
+                         second.name(), held.name()));
       end
     endfunction
 
@@ -1020,6 +1075,7 @@ package sqf_model_pkg;
         // The pair is committed, so both halves go to the back end
         command.partner.allow_status = 0;
         command.allow_status         = 0;
+        check_passing(command);
       end
 
       // Cycle of an uncontended dispatch
@@ -1356,6 +1412,7 @@ package sqf_model_pkg;
       end
 
       update_locks();
+      prune_held();
 
       // Drop old history
       if (cmd_ready_history.exists(now - 64)) begin

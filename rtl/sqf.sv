@@ -348,6 +348,8 @@ module sqf
   logic                         lock_free;
   logic [RANGE_LOCKS-1:0]       lock_valid;
   logic                         lock_released;
+  logic                         next_ns_held;
+  logic                         held_left;
   logic                         grant_valid;
   logic [TAG_W-1:0]             grant_tag_first;
   logic [TAG_W-1:0]             grant_tag_second;
@@ -524,6 +526,7 @@ module sqf
     .next_end                 (next_end),
     .blocked                  (blocked),
     .lock_free                (lock_free),
+    .next_ns_held             (next_ns_held),
     .grant_valid              (grant_valid),
     .grant_tag_first          (grant_tag_first),
     .grant_tag_second         (grant_tag_second),
@@ -708,6 +711,7 @@ module sqf
     .pair_decided_index      (pair_decided_index),
     .pairs_free              (pairs_free),
     .lock_released           (lock_released),
+    .held_left               (held_left),
     .lock_free               (lock_free),
     .reentry_valid           (pair_reentry_valid),
     .reentry_index           (pair_reentry_index),
@@ -922,6 +926,9 @@ module sqf
     .held_reentry_end      (held_reentry_end),
     .held_reentry_take     (held_reentry_take),
     .held_free             (held_free),
+    .check_ns              (check_ns),
+    .next_ns_held          (next_ns_held),
+    .held_left             (held_left),
     .staging_write         (staging_write),
     .staging_write_slot    (staging_slot),
     .read_valid            (read_valid),

@@ -58,6 +58,11 @@ module sqf_dispatch
   input  logic                 held_reentry_take,
   output logic [4:0]           held_free,
 
+  // Held namespaces
+  input  logic [NS_W-1:0]      check_ns,
+  output logic                 next_ns_held,
+  output logic                 held_left,
+
   // Staging
   input  logic                 staging_write,
   input  logic [SLOT_W-1:0]    staging_write_slot,
@@ -515,6 +520,8 @@ module sqf_dispatch
   logic [HELD-1:0]    h_push_onehot;
   logic [HELD_W-1:0]  h_pick;
   logic [HELD-1:0]    h_drop;
+  logic [HELD-1:0]    h_leave;
+  logic [HELD-1:0]    h_ns_hit;
 
   always_comb begin
     for (int i = 0; i < HELD; i++) begin
@@ -522,6 +529,7 @@ module sqf_dispatch
       h_drop[i]     = h_valid_q[i]
                    && slot_dropped(h_slot_q[i], drop_main, drop_main_slot,
                                    drop_partner, drop_partner_slot);
+      h_ns_hit[i]   = h_valid_q[i] && h_ns_q[i] == check_ns;
     end
     for (int i = 0; i < HELD; i++) begin
       h_oldest[i] = h_eligible[i] && (h_eligible & h_older_q[i]) == '0;
@@ -541,6 +549,12 @@ module sqf_dispatch
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < HELD; i++) begin
+      h_leave[i] = h_drop[i] || (held_reentry_take && h_pick == HELD_W'(i));
+    end
+  end
+
   assign held_reentry_valid = |h_eligible;
   assign held_reentry_tag   = h_tag_q[h_pick];
   assign held_reentry_slot  = h_slot_q[h_pick];
@@ -549,7 +563,9 @@ module sqf_dispatch
   assign held_reentry_start = h_start_q[h_pick];
   assign held_reentry_end   = h_end_q[h_pick];
 
-  // h_older_q[i][j] is set when entry j is older than entry i
+  // h_older_q[i][j] is set when entry j is older than entry i. A push clears
+  // its entry's column in every other row, because a bit left there by the
+  // previous occupant would make the order circular and leave no oldest entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       h_valid_q <= '0;
@@ -562,18 +578,32 @@ module sqf_dispatch
 
       free_count = '0;
       for (int i = 0; i < HELD; i++) begin
-        logic leave;
-
-        leave = h_drop[i] || (held_reentry_take && h_pick == HELD_W'(i));
         if (h_push_onehot[i]) begin
           h_valid_q[i] <= 1'b1;
           h_older_q[i] <= h_valid_q & ~h_push_onehot;
-        end else if (leave) begin
-          h_valid_q[i] <= 1'b0;
+        end else begin
+          if (h_leave[i]) begin
+            h_valid_q[i] <= 1'b0;
+          end
+          h_older_q[i] <= h_older_q[i] & ~h_push_onehot;
         end
-        free_count = free_count + 5'(!h_valid_q[i] || leave);
+        free_count = free_count + 5'(!h_valid_q[i] || h_leave[i]);
       end
       held_free <= free_count - 5'(held_push);
+    end
+  end
+
+  // The pair in cycle 3 is checked against the held list and against the
+  // command that cycle 4 pushes to it. An entry that leaves at this edge
+  // still counts in the next cycle, and held_left then wakes the waiting
+  // pairs that it kept back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_ns_held <= 1'b0;
+      held_left    <= 1'b0;
+    end else begin
+      next_ns_held <= |h_ns_hit || (held_push && decided_ns == check_ns);
+      held_left    <= |h_leave;
     end
   end
 
@@ -595,8 +625,17 @@ module sqf_dispatch
       .clk_gated   (held_clk)
     );
 
+    // A mask bit falls with its lock, so that the entry granted again to
+    // another pair never holds the command.
+    always_ff @(posedge clk) begin
+      if (h_push_onehot[i]) begin
+        h_mask_r <= block_mask;
+      end else begin
+        h_mask_r <= h_mask_r & lock_valid;
+      end
+    end
+
     always_ff @(posedge held_clk) begin
-      h_mask_r  <= block_mask;
       h_tag_r   <= decided_tag;
       h_slot_r  <= decided_slot;
       h_sq_r    <= decided_sq;
@@ -624,6 +663,8 @@ module sqf_dispatch
         else $error("ready queue overflow");
       assert (!(held_push && &h_valid_q))
         else $error("held list overflow");
+      assert (!(held_reentry_valid && h_oldest == '0))
+        else $error("no oldest held entry");
       assert (!(fire && head_pair && count_q < (QPTR_W + 1)'(2)))
         else $error("first half dispatched without its second half");
     end

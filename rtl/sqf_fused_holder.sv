@@ -66,6 +66,7 @@ module sqf_fused_holder
 
   // Re-entry at cycle 3
   input  logic                 lock_released,
+  input  logic                 held_left,
   input  logic                 lock_free,
   output logic                 reentry_valid,
   output logic [PAIR_W-1:0]    reentry_index,
@@ -321,6 +322,7 @@ module sqf_fused_holder
   logic [PAIRS-1:0]   w_valid_q;
   logic [PAIRS-1:0]   w_busy_q;
   logic [PAIRS-1:0]   w_wake_q;
+  logic [PAIRS-1:0]   w_older_q        [PAIRS];
   logic [SQ_W-1:0]    w_sq_q           [PAIRS];
   logic [TAG_W-1:0]   w_first_tag_q    [PAIRS];
   logic [SLOT_W-1:0]  w_first_slot_q   [PAIRS];
@@ -338,7 +340,8 @@ module sqf_fused_holder
   // ---------------------------------------------------------------------------
 
   logic [PAIRS-1:0]  w_store_onehot;
-  logic [PAIRS-1:0]  w_eligible;
+  logic [PAIRS-1:0]  w_woken;
+  logic [PAIRS-1:0]  w_oldest;
   logic [2:0]        w_free_count;
 
   always_comb begin
@@ -352,15 +355,22 @@ module sqf_fused_holder
     end
     for (int i = 0; i < PAIRS; i++) begin
       w_free_count  = w_free_count + 3'(!w_valid_q[i]);
-      w_eligible[i] = w_valid_q[i] && !w_busy_q[i] && w_wake_q[i] && lock_free;
+      w_woken[i]    = w_valid_q[i] && !w_busy_q[i] && w_wake_q[i];
+    end
+    for (int i = 0; i < PAIRS; i++) begin
+      w_oldest[i] = w_woken[i] && (w_woken & w_older_q[i]) == '0;
     end
   end
 
+  // Oldest eligible pair first, so that a pair is not passed round after
+  // round by later pairs of its namespace that take a lower entry. A free
+  // lock is needed by every pair alike, so it gates only the request and
+  // the choice comes from registers alone, off the lock table's path.
   always_comb begin
-    reentry_valid = |w_eligible;
+    reentry_valid = |w_woken && lock_free;
     reentry_index = '0;
     for (int i = PAIRS - 1; i >= 0; i--) begin
-      if (w_eligible[i]) begin
+      if (w_oldest[i]) begin
         reentry_index = PAIR_W'(i);
       end
     end
@@ -420,15 +430,24 @@ module sqf_fused_holder
   // Entry control
   // ---------------------------------------------------------------------------
 
-  // Every lock release sets the wake flag of every waiting pair, and only the
-  // pair's own re-entry clears it. A release in a cycle taken by another
-  // re-entry is therefore never lost.
+  // Every lock release and every command that leaves the held list sets the
+  // wake flag of every waiting pair, and only the pair's own re-entry clears
+  // it. Neither event is lost in a cycle taken by another re-entry.
+  logic wake_event;
+
+  assign wake_event = lock_released || held_left;
+
+  // w_older_q[i][j] is set when entry j is older than entry i. A store clears
+  // its entry's column in every other row, as in the held list.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid_q  <= '0;
       w_busy_q   <= '0;
       w_wake_q   <= '0;
       pairs_free <= 3'(PAIRS);
+      for (int i = 0; i < PAIRS; i++) begin
+        w_older_q[i] <= '0;
+      end
     end else begin
       pairs_free <= w_free_count - 3'(pair_store);
       for (int i = 0; i < PAIRS; i++) begin
@@ -440,9 +459,11 @@ module sqf_fused_holder
         if (w_store_onehot[i]) begin
           w_valid_q[i] <= 1'b1;
           w_busy_q[i]  <= 1'b0;
-          w_wake_q[i]  <= lock_released;
+          w_wake_q[i]  <= wake_event;
+          w_older_q[i] <= w_valid_q & ~w_store_onehot;
         end else begin
-          w_wake_q[i] <= (w_wake_q[i] || lock_released) && !taken_here;
+          w_wake_q[i]  <= (w_wake_q[i] || wake_event) && !taken_here;
+          w_older_q[i] <= w_older_q[i] & ~w_store_onehot;
           if (w_drop_hit[i] || (pair_release && decided_here)) begin
             w_valid_q[i] <= 1'b0;
             w_busy_q[i]  <= 1'b0;
@@ -517,6 +538,8 @@ module sqf_fused_holder
         else $error("first half stored for an SQ that owns no entry");
       assert (!(pair_store && &w_valid_q))
         else $error("waiting pair stored with no free entry");
+      assert (!(reentry_valid && w_oldest == '0))
+        else $error("no oldest waiting pair");
     end
   end
 

@@ -78,6 +78,7 @@ module sqf_intake
   // Cycle 4 lock results and grant
   input  logic                 blocked,
   input  logic                 lock_free,
+  input  logic                 next_ns_held,
   output logic                 grant_valid,
   output logic [TAG_W-1:0]     grant_tag_first,
   output logic [TAG_W-1:0]     grant_tag_second,
@@ -175,6 +176,10 @@ module sqf_intake
   output logic                 write_valid,
   output logic [TAG_W-1:0]     write_tag
 );
+
+  // Every cycle from this one to the new SQE's cycle 4 can decide one command
+  // of up to two ready entries, re-entries included.
+  localparam int READY_ROOM = 12;
 
   function automatic logic dropped_now(input logic [TAG_W-1:0] tag,
                                        input logic main_on, input logic [TAG_W-1:0] main_at,
@@ -430,8 +435,13 @@ module sqf_intake
   logic [15:0]          s3_first_cid_q;
   logic [PAIR_W-1:0]    s3_pair_index_q;
 
-  assign pair_reentry_take = !s2_valid_q && pair_reentry_valid;
-  assign held_reentry_take = !s2_valid_q && !pair_reentry_valid && held_reentry_valid;
+  // Held commands go first, because none of them waits again. A re-entry
+  // needs the ready-queue room of an acceptance.
+  logic reentry_open;
+
+  assign reentry_open      = !s2_valid_q && ready_free >= 6'(READY_ROOM);
+  assign held_reentry_take = reentry_open && held_reentry_valid;
+  assign pair_reentry_take = reentry_open && pair_reentry_valid && !held_reentry_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -661,8 +671,12 @@ module sqf_intake
   // ---------------------------------------------------------------------------
 
   logic evict_now;
+  logic pair_wait;
 
   assign evict_now = s4_valid_q && s4_evict_q && first_ok;
+
+  // A pair takes no lock while a command of its namespace is held
+  assign pair_wait = blocked || !lock_free || (s4_has_range_q && next_ns_held);
 
   always_comb begin
     decided_valid     = 1'b0;
@@ -749,7 +763,7 @@ module sqf_intake
             end_b_valid = 1'b1;
             end_b_code  = s4_code_q != END_NONE ? s4_code_q : END_FAILED_FUSED;
             first_clear = 1'b1;
-          end else if (blocked || !lock_free) begin
+          end else if (pair_wait) begin
             pair_store  = 1'b1;
             first_clear = 1'b1;
           end else begin
@@ -766,19 +780,14 @@ module sqf_intake
           end_b_valid   = !self_dropped;
         end
 
+        // The judgement of the first pass stands
         KIND_HELD: begin
-          if (!self_dropped) begin
-            if (blocked) begin
-              held_push = 1'b1;
-            end else begin
-              ready_push_first = 1'b1;
-            end
-          end
+          ready_push_first = !self_dropped;
         end
 
         default: begin
           if (!self_dropped) begin
-            if (blocked || !lock_free) begin
+            if (pair_wait) begin
               pair_rewait = 1'b1;
             end else begin
               grant_valid       = 1'b1;
@@ -796,10 +805,6 @@ module sqf_intake
   // ===========================================================================
   // Acceptance
   // ===========================================================================
-
-  // Every cycle from this one to the new SQE's cycle 4 can decide one command
-  // of up to two ready entries, re-entries included.
-  localparam int READY_ROOM = 12;
 
   logic [2:0] in_pipe;
   logic [2:0] seconds_in_pipe;
@@ -848,6 +853,8 @@ module sqf_intake
         else $error("SQE in cycle 1 with no free tag prefetched");
       assert (!(s1_valid_q && !slot_available[write_bank]))
         else $error("SQE in cycle 1 with no free staging slot");
+      assert (!(s4_valid_q && s4_kind_q == KIND_HELD && !self_dropped && blocked))
+        else $error("held command overlaps a lock granted after it");
     end
   end
 

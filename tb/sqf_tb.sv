@@ -260,6 +260,18 @@ module sqf_tb;
   bit          record_fetches = 1'b0;
   longint      fetch_edges [$];
 
+  // Forward progress, armed by the runs that keep the back end ready
+  bit          progress_armed = 1'b0;
+  bit          progress_measure = 1'b0;
+  longint      progress_plain_bound = 0;
+  longint      progress_pair_bound = 0;
+  sqf_command  progress_live [int unsigned];
+  bit          progress_measured [int unsigned];
+  int          progress_late = 0;
+  int          progress_passed = 0;
+  string       progress_first = "";
+  longint      held_wait_max = 0;
+
   // ===========================================================================
   // Failure and pass
   // ===========================================================================
@@ -280,6 +292,114 @@ module sqf_tb;
       fail(host.error);
     if (backend.error != "")
       fail(backend.error);
+  endfunction
+
+  // ===========================================================================
+  // Forward progress
+  // ===========================================================================
+
+  // A first half waits for its second half through no fault of the block, so
+  // its age counts from the second half's acceptance.
+  function automatic longint progress_start(sqf_command command);
+    if (command.fuse != 1)
+      return command.accept_edge;
+    if (command.partner == null || !command.partner.accepted)
+      return -1;
+    return command.partner.accept_edge;
+  endfunction
+
+  function automatic longint progress_leave(sqf_command command);
+    if (command.dispatch_edge >= 0)
+      return command.dispatch_edge;
+    if (command.cpl_valid_edge >= 0)
+      return command.cpl_valid_edge;
+    if (command.resolved)
+      return core_edge;
+    return -1;
+  endfunction
+
+  function automatic bit progress_plain(sqf_command command);
+    return command.fuse == 0 || command.fuse == 3;
+  endfunction
+
+  function automatic void progress_note(string message);
+    $display("PROGRESS %s (core edge %0d)", message, core_edge);
+    if (progress_first == "")
+      progress_first = message;
+  endfunction
+
+  // Violations are printed as they happen and fail the run at its end, so
+  // that the later sequences and the figures still run.
+  function automatic void progress_check();
+    int unsigned left [$];
+    foreach (progress_live[id]) begin
+      sqf_command command;
+      longint     start;
+      longint     leave;
+      longint     bound;
+      command = progress_live[id];
+      start   = progress_start(command);
+      leave   = progress_leave(command);
+      if (leave >= 0) begin
+        if (progress_measured.exists(id) && progress_plain(command) && command.ranged && leave - start > held_wait_max)
+          held_wait_max = leave - start;
+        progress_measured.delete(id);
+        left.push_back(id);
+        continue;
+      end
+      if (start < 0)
+        continue;
+      bound = progress_plain(command) ? progress_plain_bound : progress_pair_bound;
+      if (core_edge - start == bound + 1) begin
+        progress_late++;
+        progress_note($sformatf("forward progress: SQ %0d CID %04h tag %s (%s) accepted at edge %0d still in the block after %0d cycles, bound %0d",
+                                command.sq, command.cid, command.tag >= 0 ? $sformatf("%0d", command.tag) : "not yet shown",
+                                command.name(), start, core_edge - start, bound));
+      end
+    end
+    foreach (left[i])
+      progress_live.delete(left[i]);
+  endfunction
+
+  // A pair accepted after an overlapping plain command must not reach the
+  // back end before it
+  function automatic void progress_offer(sqf_command first);
+    sqf_command second;
+    if (first == null || first.fuse != 1 || first.first_valid_edge != core_edge || first.partner == null)
+      return;
+    second = first.partner;
+    foreach (progress_live[id]) begin
+      sqf_command command;
+      command = progress_live[id];
+      if (!progress_plain(command) || command.first_valid_edge >= 0 || progress_leave(command) >= 0)
+        continue;
+      if (command.accept_edge >= second.accept_edge || !command.overlaps(second.nsid, second.slba, second.range_end))
+        continue;
+      progress_passed++;
+      progress_note($sformatf("held command passed: pair SQ %0d CID %04h accepted at edge %0d offered before SQ %0d CID %04h accepted at edge %0d, waiting %0d cycles",
+                              second.sq, second.cid, second.accept_edge, command.sq, command.cid, command.accept_edge,
+                              core_edge - command.accept_edge));
+    end
+  endfunction
+
+  // Largest wait of a plain command, counting those still in the block
+  function automatic longint progress_held_wait();
+    longint wait_max;
+    wait_max = held_wait_max;
+    foreach (progress_live[id]) begin
+      sqf_command command;
+      command = progress_live[id];
+      if (progress_measured.exists(id) && progress_plain(command) && command.ranged && progress_leave(command) < 0
+          && core_edge - command.accept_edge > wait_max)
+        wait_max = core_edge - command.accept_edge;
+    end
+    return wait_max;
+  endfunction
+
+  function automatic void progress_verdict();
+    if (progress_late > 0 || progress_passed > 0)
+      fail($sformatf("forward progress: %0d commands over their bound, %0d passed by later pairs, first: %s",
+                     progress_late, progress_passed, progress_first));
   endfunction
 
   // ===========================================================================
@@ -525,6 +645,10 @@ module sqf_tb;
       accepted_total++;
       if (core_edge > window_start && core_edge <= window_end)
         window_accepts++;
+      if (progress_armed)
+        progress_live[presented_sqe.id] = presented_sqe;
+      if (progress_measure)
+        progress_measured[presented_sqe.id] = 1'b1;
       presented_sqe = null;
     end
 
@@ -540,6 +664,8 @@ module sqf_tb;
       if (trace)
         $display("%0d be_cmd tag %0d id %0d ready %b", core_edge, be_cmd_tag, be_cmd_data[95:64], be_cmd_ready);
       model.on_cmd_valid(be_cmd_data, be_cmd_tag, be_cmd_sq, be_cmd_ready);
+      if (progress_armed)
+        progress_offer(model.find_data(be_cmd_data));
       if (cmd_hs) begin
         sqf_command command;
         command = model.find_data(be_cmd_data);
@@ -593,6 +719,8 @@ module sqf_tb;
     end
 
     model.end_edge();
+    if (progress_armed)
+      progress_check();
     if (core_edge % 1024 == 0)
       model.forget_resolved();
     check_errors();

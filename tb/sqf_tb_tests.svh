@@ -134,7 +134,7 @@
 
   task automatic test_weight1();
     longint stop_edge;
-    start_block();
+    longint accepted_before;
     host.latency_min   = 100;
     host.latency_max   = 200;
     backend.retire_min = 8;
@@ -148,10 +148,12 @@
         feed(sq, 1, 8, stop_edge, 1, 32);
       join_none
     end
-    while (accepted_total < 200)
+    accepted_before = accepted_total;
+    while (accepted_total < accepted_before + 200)
       wait_cycles(1);
-    window_start = core_edge + 200;
-    window_end   = window_start + 2000;
+    window_start   = core_edge + 200;
+    window_end     = window_start + 2000;
+    window_accepts = 0;
     while (core_edge < stop_edge)
       wait_cycles(16);
     finish_traffic("weight1");
@@ -2822,9 +2824,688 @@
     drain(2000, "delete orphan");
   endtask
 
+  // ===========================================================================
+  // 12. Forward progress of held commands
+  // ===========================================================================
+
+  localparam int HELD_ENTRIES   = 16;
+  localparam int DISPATCH_BOUND = 9;
+  localparam int STREAM_PAIRS   = 24;
+  localparam int FILLER_BURST   = 12;
+  localparam int ROOM_FREE      = 6;
+  localparam int ROOM_STREAM    = 24;
+
+  bit          other_ns_run = 1'b0;
+  sqf_command  other_ns_commands [$];
+  sqf_command  rate_seconds [$];
+
+  // Pair with both halves in one fetch
+  task automatic progress_pair(int sq, int nsid, longint slba, int nlb, bit hold,
+                               output sqf_command first, output sqf_command second);
+    first  = host.make(sq, 8'h05, 1, nsid, slba, nlb);
+    second = host.make(sq, 8'h01, 2, nsid, slba, nlb);
+    first.hold_in_backend  = hold;
+    second.hold_in_backend = hold;
+    host.write(first);
+    host.write(second);
+    ring(sq);
+  endtask
+
+  // Pairs on one range from a rota of SQs. Each is rung once the one before
+  // it has been offered, so one pair waits while the one before holds the
+  // lock. Two waiting pairs would starve each other on the holder's fixed
+  // entry order.
+  task automatic pair_stream(int sqs [$], int nsid, longint slba, int nlb, int count, string what,
+                             output sqf_command last);
+    sqf_command first;
+    for (int k = 0; k < count && !failed; k++) begin
+      progress_pair(sqs[k % sqs.size()], nsid, slba, nlb, 1'b0, first, last);
+      while (first.first_valid_edge < 0 && !failed)
+        wait_cycles(1);
+    end
+  endtask
+
+  // Pairs and writes of another namespace, each on a range of its own
+  task automatic other_namespace_traffic(int sq_a, int sq_b, int nsid, longint base);
+    int count;
+    count = 0;
+    while (other_ns_run && !failed) begin
+      int     sq;
+      longint slba;
+      sq   = (count % 2 == 0) ? sq_a : sq_b;
+      slba = base + 64 * longint'(count);
+      other_ns_commands.push_back(submit(sq, 8'h05, 1, nsid, slba, 7));
+      other_ns_commands.push_back(submit(sq, 8'h01, 2, nsid, slba, 7));
+      other_ns_commands.push_back(submit(sq, 8'h01, 0, nsid, slba + 32, 3));
+      ring(sq);
+      wait_cycles(24);
+      count++;
+    end
+  endtask
+
+  // Plain reads of another namespace, rung behind the next pair of a stream
+  task automatic filler_burst(int sq, int nsid, longint slba, ref sqf_command burst [$]);
+    burst.delete();
+    for (int i = 0; i < FILLER_BURST; i++)
+      burst.push_back(submit(sq, 8'h02, 0, nsid, slba + 8 * i, 0));
+    ring(sq);
+  endtask
+
+  // Release the lock of a pair while a burst passes the intake, once the
+  // waiting pair has been decided. The retire comes at most R after the
+  // later of the second half's dispatch and a given edge, so that the lock
+  // keeps within its life in the bound.
+  task automatic release_busy(sqf_command first, sqf_command second, sqf_command waiting, sqf_command burst [$],
+                              longint since);
+    if (second.dispatch_edge > since)
+      since = second.dispatch_edge;
+    while (!failed) begin
+      if (core_edge >= since + backend.retire_max - 2)
+        break;
+      if (waiting.accepted && core_edge >= waiting.accept_edge + ACCEPT_TO_DECIDE + 1
+          && burst[0].accepted && !burst[FILLER_BURST - 4].accepted)
+        break;
+      wait_cycles(1);
+    end
+    backend.retire_now(first.tag, core_edge + 1);
+    backend.retire_now(second.tag, core_edge + 2);
+  endtask
+
+  // Case 1: a read held on a lock of its range, and a stream of pairs on
+  // that range from other SQs. Each pair waits on the lock of the one before
+  // it, which is released while the intake is busy, so that the read cannot
+  // re-enter in the cycle the lock falls and the pair, woken a cycle later,
+  // is taken first.
+  task automatic progress_one_range(int held_sq, int lock_sq, int filler_sq, int nsid, longint slba);
+    sqf_command lock_first;
+    sqf_command lock_second;
+    sqf_command next_first;
+    sqf_command next_second;
+    sqf_command held;
+    sqf_command burst [$];
+    int         rota [$];
+
+    progress_pair(lock_sq, nsid, slba, 15, 1'b1, lock_first, lock_second);
+    expect_dispatch(lock_second, "one range, lock");
+    held = submit(held_sq, 8'h02, 0, nsid, slba + 4, 7);
+    ring(held_sq);
+    wait_accepted(held, 500, "one range, held read");
+    rota = '{lock_sq + 1, lock_sq + 2, lock_sq};
+    for (int k = 0; k < STREAM_PAIRS && !failed; k++) begin
+      progress_pair(rota[k % rota.size()], nsid, slba, 15, 1'b1, next_first, next_second);
+      filler_burst(filler_sq + k % 4, nsid - 1, 64'h20_0000 + 256 * k, burst);
+      release_busy(lock_first, lock_second, next_second, burst, held.accept_edge);
+      wait_dispatched(next_second, 500, "one range, waiting pair");
+      lock_first  = next_first;
+      lock_second = next_second;
+    end
+    wait_dispatched(lock_second, 500, "one range, last pair");
+    backend.retire_now(lock_first.tag, core_edge + 1);
+    backend.retire_now(lock_second.tag, core_edge + 2);
+    wait_resolved(held, 4000, "one range, held read");
+    wait_resolved(lock_second, 1000, "one range, last pair");
+  endtask
+
+  // Case 2: a read over two ranges, with a stream of pairs on each
+  task automatic progress_two_ranges(int held_sq, int lock_sq, int nsid, longint slba);
+    sqf_command lock_first [2];
+    sqf_command lock_second [2];
+    sqf_command stream_first [2];
+    sqf_command stream_second [2];
+    sqf_command held;
+
+    for (int r = 0; r < 2; r++) begin
+      progress_pair(lock_sq + 2 * r, nsid, slba + 16 * r, 15, 1'b1, lock_first[r], lock_second[r]);
+      expect_dispatch(lock_second[r], "two ranges, lock");
+    end
+    held = submit(held_sq, 8'h02, 0, nsid, slba + 8, 15);
+    ring(held_sq);
+    wait_accepted(held, 500, "two ranges, held read");
+    for (int r = 0; r < 2; r++) begin
+      progress_pair(lock_sq + 2 * r + 1, nsid, slba + 16 * r, 15, 1'b0, stream_first[r], stream_second[r]);
+      wait_accepted(stream_second[r], 500, "two ranges, first waiting pair");
+    end
+    wait_cycles(8);
+
+    // Releases half a lock's life apart, so that the streams stay out of step
+    backend.retire_now(lock_first[0].tag, core_edge + 1);
+    backend.retire_now(lock_second[0].tag, core_edge + 2);
+    backend.retire_now(lock_first[1].tag, core_edge + 15);
+    backend.retire_now(lock_second[1].tag, core_edge + 16);
+    fork
+      begin
+        while (stream_first[0].first_valid_edge < 0 && !failed)
+          wait_cycles(1);
+        pair_stream('{lock_sq, lock_sq + 1}, nsid, slba, 15, STREAM_PAIRS - 1, "two ranges, first stream", stream_second[0]);
+      end
+      begin
+        while (stream_first[1].first_valid_edge < 0 && !failed)
+          wait_cycles(1);
+        pair_stream('{lock_sq + 2, lock_sq + 3}, nsid, slba + 16, 15, STREAM_PAIRS - 1, "two ranges, second stream", stream_second[1]);
+      end
+    join
+    wait_resolved(held, 4000, "two ranges, held read");
+    foreach (stream_second[r])
+      wait_resolved(stream_second[r], 1000, "two ranges, last pair");
+  endtask
+
+  // Every command of the other namespace within the dispatch bound
+  task automatic check_other_namespace(int nsid);
+    int worst;
+    int checked;
+    worst   = 0;
+    checked = 0;
+    foreach (other_ns_commands[i]) begin
+      sqf_command command;
+      longint     start;
+      command = other_ns_commands[i];
+      if (command.fuse == 2 || command.first_valid_edge < 0)
+        continue;
+      start = (command.fuse == 1) ? command.partner.accept_edge : command.accept_edge;
+      checked++;
+      if (command.first_valid_edge - start > worst)
+        worst = int'(command.first_valid_edge - start);
+      if (command.first_valid_edge - start > DISPATCH_BOUND)
+        fail($sformatf("namespace %0d beside contention: %s offered %0d cycles after acceptance, bound %0d",
+                       nsid, command.name(), command.first_valid_edge - start, DISPATCH_BOUND));
+    end
+    if (checked < 40)
+      fail($sformatf("namespace %0d beside contention: only %0d commands offered", nsid, checked));
+    $display("progress: namespace %0d beside contention, %0d commands, largest dispatch latency %0d cycles",
+             nsid, checked, worst);
+  endtask
+
+  // P1: every waiting-pair entry full while reads are held on one lock
+  task automatic progress_full_entries(int lock_sq, int read_sq, int pair_sq, int nsid, longint slba);
+    sqf_command lock_first;
+    sqf_command lock_second;
+    sqf_command reads [$];
+    sqf_command firsts [5];
+    sqf_command seconds [5];
+    sqf_command behind;
+    int         taken;
+
+    progress_pair(lock_sq, nsid, slba, 31, 1'b1, lock_first, lock_second);
+    expect_dispatch(lock_second, "full entries, lock");
+    for (int i = 0; i < 11; i++)
+      reads.push_back(submit(read_sq, 8'h02, 0, nsid, slba + 2 * i, 1));
+    ring(read_sq);
+    foreach (reads[i])
+      wait_accepted(reads[i], 500, "full entries, held reads");
+    for (int p = 0; p < 5; p++) begin
+      progress_pair(pair_sq + p, nsid, slba + 4 * p, 3, 1'b0, firsts[p], seconds[p]);
+      wait_cycles(12);
+    end
+    behind = submit(read_sq, 8'h02, 0, nsid + 1, slba, 0);
+    ring(read_sq);
+    wait_cycles(150);
+    taken = 0;
+    foreach (seconds[p])
+      if (seconds[p].accepted)
+        taken++;
+    if (taken != 4)
+      fail($sformatf("full entries: %0d pairs taken with one lock held, expected 4", taken));
+    foreach (reads[i])
+      if (reads[i].first_valid_edge >= 0)
+        fail("full entries: read offered while the lock it overlaps is held");
+    backend.retire_now(lock_first.tag, core_edge + 1);
+    backend.retire_now(lock_second.tag, core_edge + 2);
+    foreach (reads[i])
+      wait_resolved(reads[i], 2000, "full entries, held reads");
+    foreach (seconds[p])
+      wait_resolved(seconds[p], 2000, "full entries, pairs");
+    expect_dispatch(behind, "full entries, read behind the pairs");
+    drain(1000, "full entries");
+  endtask
+
+  // P2: a pair accepted around the release of the lock that holds a read,
+  // so that in some round its cycle 4 falls in the cycle that the read
+  // leaves the held list. Without overlap the pair waits, if at all, only
+  // for the held read while every lock is free.
+  task automatic progress_release_race(int lock_sq, int held_sq, int pair_sq, int nsid, longint slba, bit overlap);
+    for (int offset = -8; offset <= 4; offset++) begin
+      sqf_command lock_first;
+      sqf_command lock_second;
+      sqf_command held;
+      sqf_command list [$];
+      longint     release_edge;
+      longint     pair_slba;
+      string      what;
+
+      what = $sformatf("release race, %s pair at offset %0d", overlap ? "overlapping" : "separate", offset);
+      progress_pair(lock_sq, nsid, slba, 15, 1'b1, lock_first, lock_second);
+      expect_dispatch(lock_second, what);
+      held = submit(held_sq, 8'h02, 0, nsid, slba + 2, 3);
+      ring(held_sq);
+      wait_accepted(held, 500, what);
+      pair_slba = overlap ? slba + 4 : slba + 64;
+      list.push_back(host.make(pair_sq, 8'h05, 1, nsid, pair_slba, 7));
+      list.push_back(host.make(pair_sq, 8'h01, 2, nsid, pair_slba, 7));
+      fetch_and_hold(list, pair_sq);
+      release_edge = core_edge + 20;
+      backend.retire_now(lock_first.tag, release_edge - 1);
+      backend.retire_now(lock_second.tag, release_edge);
+      release_sqes_at(release_edge + offset, 2);
+      wait_resolved(list[1], 2000, what);
+      wait_resolved(held, 2000, what);
+      host.budget = -1;
+      drain(800, what);
+    end
+  endtask
+
+  // Held-list age after reuse. Reads X, Y and Z are held on locks 0, 1 and 2
+  // and take entries 0, 1 and 2. Y leaves, W on lock 2 takes entry 1, and X
+  // leaves. Entry 2 still has entry 1 marked older from Y, and entry 1 has
+  // entry 2 marked older, so at the release of lock 2 neither W nor Z is
+  // the oldest. The pick must still be one of them, never the free entry 0
+  // that holds X, which is in the back end.
+  task automatic progress_stale_age(int lock_sq, int read_sq, int nsid, longint slba);
+    sqf_command lock_first [3];
+    sqf_command lock_second [3];
+    sqf_command reads [4];
+    int         lock_of [4];
+
+    drain(1000, "held-list age");
+    for (int r = 0; r < 3; r++) begin
+      progress_pair(lock_sq + r, nsid, slba + 64 * r, 15, 1'b1, lock_first[r], lock_second[r]);
+      expect_dispatch(lock_second[r], "held-list age, lock");
+    end
+
+    // X, Y and Z in entries 0 to 2
+    lock_of = '{0, 1, 2, 2};
+    for (int i = 0; i < 3; i++) begin
+      reads[i] = submit(read_sq, 8'h02, 0, nsid, slba + 64 * lock_of[i] + 4, 3);
+      ring(read_sq);
+      wait_accepted(reads[i], 500, "held-list age, held read");
+      wait_cycles(8);
+    end
+    reads[0].hold_in_backend = 1'b1;
+
+    // Y leaves, W takes entry 1, X leaves
+    backend.retire_now(lock_first[1].tag, core_edge + 1);
+    backend.retire_now(lock_second[1].tag, core_edge + 2);
+    expect_dispatch(reads[1], "held-list age, Y");
+    reads[3] = submit(read_sq, 8'h02, 0, nsid, slba + 64 * lock_of[3] + 8, 3);
+    ring(read_sq);
+    wait_accepted(reads[3], 500, "held-list age, held read");
+    wait_cycles(8);
+    backend.retire_now(lock_first[0].tag, core_edge + 1);
+    backend.retire_now(lock_second[0].tag, core_edge + 2);
+    expect_dispatch(reads[0], "held-list age, X");
+    if (reads[2].first_valid_edge >= 0 || reads[3].first_valid_edge >= 0)
+      fail("held-list age: Z or W offered while lock 2 is held");
+
+    // Z and W together
+    wait_cycles(8);
+    backend.retire_now(lock_first[2].tag, core_edge + 1);
+    backend.retire_now(lock_second[2].tag, core_edge + 2);
+    expect_dispatch(reads[2], "held-list age, Z");
+    expect_dispatch(reads[3], "held-list age, W");
+    wait_cycles(40);
+    backend.retire_now(reads[0].tag, core_edge + 1);
+    foreach (reads[i])
+      wait_resolved(reads[i], 1000, "held-list age");
+    drain(1000, "held-list age");
+  endtask
+
+  // SQEs of another namespace from one SQ, presented in consecutive cycles.
+  // The intake must take them in consecutive cycles when the held list has
+  // room for a full pipeline, and must leave a gap when it lacks one entry.
+  task automatic held_room_stream(int sq, int nsid, longint slba, int in_use, bit full_rate, string what);
+    sqf_command list [$];
+    longint     gap_edge;
+    int         gaps;
+
+    for (int i = 0; i < ROOM_STREAM; i++)
+      list.push_back(host.make(sq, 8'h02, 0, nsid, slba + 16 * i, 3));
+    fetch_and_hold(list, sq);
+    release_sqes_at(core_edge + 2, list.size());
+    foreach (list[i])
+      wait_accepted(list[i], 400, what);
+    host.budget = -1;
+
+    gaps     = 0;
+    gap_edge = -1;
+    for (int i = 1; i < list.size(); i++)
+      if (list[i].accept_edge != list[i-1].accept_edge + 1) begin
+        if (gaps == 0)
+          gap_edge = list[i-1].accept_edge + 1;
+        gaps++;
+      end
+    if (full_rate && gaps > 0)
+      fail($sformatf("%s: intake stalled at edge %0d with %0d of %0d held entries in use, %0d gaps in %0d SQEs of namespace %0d",
+                     what, gap_edge, in_use, HELD_ENTRIES, gaps, list.size(), nsid));
+    if (!full_rate && gaps == 0)
+      fail($sformatf("%s: %0d SQEs of namespace %0d taken in consecutive cycles with %0d of %0d held entries in use",
+                     what, list.size(), nsid, in_use, HELD_ENTRIES));
+
+    foreach (list[i]) begin
+      wait_dispatched(list[i], 200, what);
+      if (list[i].first_valid_edge - list[i].accept_edge > DISPATCH_BOUND)
+        fail($sformatf("%s: %s offered %0d cycles after acceptance with %0d held entries in use, bound %0d",
+                       what, list[i].name(), list[i].first_valid_edge - list[i].accept_edge, in_use, DISPATCH_BOUND));
+    end
+  endtask
+
+  // Held-list room. Reads of one namespace fill the held list on three
+  // locks, with those of the middle lock in entries low to low + 5, and the
+  // middle lock is released. The intake counts the command it takes in a
+  // cycle and the four in cycles 1 to 4 against the free entries of the
+  // cycle before, so it keeps the full rate with six entries free and no
+  // fewer. Three rounds place the free entries over every index.
+  task automatic progress_held_room(int lock_sq, int read_sq, int other_sq, int nsid, longint slba);
+    for (int round = 0; round < 3 && !failed; round++) begin
+      sqf_command lock_first [3];
+      sqf_command lock_second [3];
+      sqf_command reads [$];
+      sqf_command extra;
+      int         low;
+      string      what;
+
+      low  = 5 * round;
+      what = $sformatf("held room, entries %0d to %0d free", low, low + ROOM_FREE - 1);
+      drain(1000, what);
+      for (int r = 0; r < 3; r++) begin
+        progress_pair(lock_sq + r, nsid, slba + 64 * r, 15, 1'b1, lock_first[r], lock_second[r]);
+        expect_dispatch(lock_second[r], what);
+      end
+
+      // Entries below low on lock 0, six on lock 1, the rest on lock 2
+      for (int e = 0; e < HELD_ENTRIES; e++) begin
+        int lock;
+        lock = (e < low) ? 0 : (e < low + ROOM_FREE) ? 1 : 2;
+        reads.push_back(submit(read_sq, 8'h02, 0, nsid, slba + 64 * lock + 4, 3));
+      end
+      ring(read_sq);
+      foreach (reads[e])
+        wait_accepted(reads[e], 500, what);
+      wait_cycles(8);
+      foreach (reads[e])
+        if (reads[e].first_valid_edge >= 0)
+          fail($sformatf("%s: %s offered while its lock is held", what, reads[e].name()));
+
+      backend.retire_now(lock_first[1].tag, core_edge + 1);
+      backend.retire_now(lock_second[1].tag, core_edge + 2);
+      for (int e = low; e < low + ROOM_FREE; e++)
+        expect_dispatch(reads[e], what);
+      wait_cycles(4);
+      held_room_stream(other_sq, nsid + 1, slba + 64'h1000 * (2 * round + 1),
+                       HELD_ENTRIES - ROOM_FREE, 1'b1, what);
+
+      // One more read takes entry low
+      extra = submit(read_sq, 8'h02, 0, nsid, slba + 8, 3);
+      ring(read_sq);
+      wait_accepted(extra, 500, what);
+      wait_cycles(8);
+      held_room_stream(other_sq, nsid + 1, slba + 64'h1000 * (2 * round + 2),
+                       HELD_ENTRIES - ROOM_FREE + 1, 1'b0, what);
+
+      backend.retire_now(lock_first[0].tag, core_edge + 1);
+      backend.retire_now(lock_second[0].tag, core_edge + 2);
+      backend.retire_now(lock_first[2].tag, core_edge + 3);
+      backend.retire_now(lock_second[2].tag, core_edge + 4);
+      foreach (reads[e])
+        wait_resolved(reads[e], 1000, what);
+      wait_resolved(extra, 1000, what);
+    end
+    drain(1000, "held room");
+  endtask
+
+  // Pairs on one range from two SQs, each followed by a read of the range
+  task automatic rate_loop(int sq, int nsid, longint slba, longint stop_edge);
+    sqf_command first;
+    sqf_command second;
+    while (core_edge < stop_edge && !failed) begin
+      progress_pair(sq, nsid, slba, 15, 1'b0, first, second);
+      void'(submit(sq, 8'h02, 0, nsid, slba + 8, 3));
+      ring(sq);
+      rate_seconds.push_back(second);
+      wait_resolved(second, 4000, "pair rate");
+    end
+  endtask
+
+  task automatic progress_pair_rate(int sq, int nsid, longint slba);
+    longint stop_edge;
+    longint rate_start;
+    longint rate_end;
+    int     completed;
+
+    rate_seconds.delete();
+    rate_start = core_edge + 200;
+    rate_end   = rate_start + 2000;
+    stop_edge  = rate_end + 100;
+    fork
+      rate_loop(sq, nsid, slba, stop_edge);
+      rate_loop(sq + 1, nsid, slba, stop_edge);
+    join
+    drain(2000, "pair rate");
+    completed = 0;
+    foreach (rate_seconds[i])
+      if (rate_seconds[i].retire_edge >= rate_start && rate_seconds[i].retire_edge < rate_end)
+        completed++;
+    $display("FIGURE fused_pair_rate_per_kcycle %0d", completed * 1000 / (rate_end - rate_start));
+  endtask
+
+  task automatic test_progress();
+    int lock_life;
+
+    review_options();
+    start_block();
+    host.latency_min   = 4;
+    host.latency_max   = 8;
+    backend.retire_min = 40;
+    backend.retire_max = 40;
+    for (int sq = 40; sq < 64; sq++)
+      create_sq(sq, ring_base(sq), 64, 8, sq % 8);
+
+    // Bounds: a held read is decided in cycle 4 and waits for the locks
+    // valid at its decision, each living from its grant to the release that
+    // follows its second half's retire, then leaves with the held list
+    lock_life = (DISPATCH_BOUND - ACCEPT_TO_DECIDE) + 1 + backend.retire_max + 2;
+    progress_plain_bound = ACCEPT_TO_DECIDE + range_locks * lock_life + HELD_ENTRIES + DISPATCH_BOUND;
+    progress_pair_bound  = progress_plain_bound + range_locks * lock_life;
+    $display("progress: bounds %0d cycles for a plain command, %0d for a pair, lock life %0d",
+             progress_plain_bound, progress_pair_bound, lock_life);
+    progress_armed = 1'b1;
+
+    // Cases 1 and 2 beside another namespace
+    other_ns_run = 1'b1;
+    fork
+      other_namespace_traffic(50, 51, 4, 64'h10_0000);
+    join_none
+    progress_measure = 1'b1;
+    progress_one_range(40, 41, 56, 3, 64'h1000);
+    progress_two_ranges(40, 44, 3, 64'h2000);
+    progress_measure = 1'b0;
+    other_ns_run = 1'b0;
+    drain(1000, "other namespace");
+    $display("FIGURE held_wait_max_cycles %0d", progress_held_wait());
+    check_other_namespace(4);
+
+    progress_pair_rate(61, 7, 64'h6000);
+    progress_release_race(52, 53, 54, 6, 64'h4000, 1'b1);
+    progress_release_race(52, 53, 54, 6, 64'h5000, 1'b0);
+    backend.retire_min = 24;
+    backend.retire_max = 32;
+    progress_full_entries(52, 53, 54, 5, 64'h3000);
+
+    // Held reads against waiting pairs of their namespace, both cases
+    review_sequences(1'b1);
+    backend.retire_min = 24;
+    backend.retire_max = 32;
+
+    // A fault of the held list ends the run at once, so the count comes first
+    $display("progress: %0d commands over their bound, %0d passed by later pairs", progress_late, progress_passed);
+    progress_stale_age(52, 55, 1, 64'h7000);
+    progress_held_room(56, 59, 60, 8, 64'h8000);
+    finish_traffic("progress");
+    progress_verdict();
+  endtask
+
+
+  // ===========================================================================
+  // 13. Held commands against waiting pairs of their namespace
+  // ===========================================================================
+
+  string review_case   = "starve";
+  int    review_low    = -2;
+  int    review_high   = -2;
+  int    review_rounds = 12;
+
+  // The same race, placed. Each round a burst of reads on the stream's
+  // range is released around the retire of the lock that holds the
+  // namespace, so the intake is busy while the held reads, the stream's
+  // next pair and the separate pair re-enter.
+  task automatic review_pair_placed(int lock_sq, int read_sq, int pair_sq, int nsid, longint slba,
+                                    int offset, int rounds, output int lost);
+    sqf_command lock_first;
+    sqf_command lock_second;
+    sqf_command held;
+    sqf_command stream_first;
+    sqf_command stream_second;
+    sqf_command victim_first;
+    sqf_command victim_second;
+    sqf_command burst [$];
+
+    lost = 0;
+    drain(2000, "placed race");
+    progress_pair(lock_sq, nsid, slba, 15, 1'b1, lock_first, lock_second);
+    expect_dispatch(lock_second, "placed race, lock");
+    held = submit(read_sq, 8'h02, 0, nsid, slba + 4, 3);
+    ring(read_sq);
+    wait_accepted(held, 500, "placed race, held read");
+    wait_cycles(8);
+    progress_pair(lock_sq + 1, nsid, slba, 15, 1'b1, stream_first, stream_second);
+    wait_accepted(stream_second, 500, "placed race, stream pair");
+    wait_cycles(8);
+    progress_pair(pair_sq, nsid, slba + 256, 15, 1'b0, victim_first, victim_second);
+    wait_accepted(victim_second, 500, "placed race, separate pair");
+    wait_cycles(8);
+
+    for (int k = 0; k < rounds && !failed; k++) begin
+      longint release_edge;
+      sqf_command next_first;
+      sqf_command next_second;
+
+      burst.delete();
+      for (int i = 0; i < 8; i++)
+        burst.push_back(host.make(read_sq, 8'h02, 0, nsid, slba + 8, 3));
+      fetch_and_hold(burst, read_sq);
+      release_edge = core_edge + 20;
+      backend.retire_now(lock_first.tag, release_edge - 1);
+      backend.retire_now(lock_second.tag, release_edge);
+      release_sqes_at(release_edge + offset, burst.size());
+      wait_dispatched(stream_second, 500, "placed race, stream pair");
+      wait_cycles(30);
+      host.budget = -1;
+      if (victim_first.first_valid_edge >= 0)
+        break;
+      lost++;
+
+      // The stream's pair holds the range, the next one waits in the lowest entry
+      lock_first  = stream_first;
+      lock_second = stream_second;
+      progress_pair(lock_sq + (k + 2) % 2, nsid, slba, 15, 1'b1, next_first, next_second);
+      wait_accepted(next_second, 500, "placed race, next stream pair");
+      wait_cycles(12);
+      stream_first  = next_first;
+      stream_second = next_second;
+    end
+    host.budget = -1;
+    host.hold   = 1'b0;
+    $display("review: offset %0d, separate pair %s lost %0d rounds, %s", offset, victim_second.name(), lost,
+             victim_first.first_valid_edge >= 0 ? $sformatf("offered %0d cycles after acceptance",
+                                                            victim_first.first_valid_edge - victim_second.accept_edge)
+                                                : "still waiting");
+    if (lost == rounds)
+      fail($sformatf("placed race: pair %s on a range of its own passed by %0d pairs of its namespace on another range, still waiting %0d cycles after acceptance",
+                     victim_second.name(), rounds, core_edge - victim_second.accept_edge));
+    backend.retire_now(lock_first.tag, core_edge + 1);
+    backend.retire_now(lock_second.tag, core_edge + 2);
+    wait_dispatched(stream_second, 1000, "placed race, last stream pair");
+    backend.retire_now(stream_first.tag, core_edge + 1);
+    backend.retire_now(stream_second.tag, core_edge + 2);
+    drain(4000, "placed race");
+  endtask
+
+  // P3 through the reservation. A read of namespace 1 is held on every lock,
+  // seven of them are released, and a pair of namespace 2 arrives with
+  // seven lock entries invalid.
+  task automatic review_reserved_locks(int lock_sq, int read_sq, int pair_sq, int nsid, longint slba,
+                                       int hold_cycles);
+    sqf_command lock_first [8];
+    sqf_command lock_second [8];
+    sqf_command held;
+    sqf_command other_first;
+    sqf_command other_second;
+    longint     latency;
+
+    drain(2000, "reserved locks");
+    for (int r = 0; r < 8; r++) begin
+      progress_pair(lock_sq + r % 4, nsid, slba + 16 * r, 15, 1'b1, lock_first[r], lock_second[r]);
+      expect_dispatch(lock_second[r], "reserved locks, lock");
+    end
+    held = submit(read_sq, 8'h02, 0, nsid, slba, 127);
+    ring(read_sq);
+    wait_accepted(held, 500, "reserved locks, held read");
+    wait_cycles(8);
+    for (int r = 0; r < 7; r++) begin
+      backend.retire_now(lock_first[r].tag, core_edge + 1);
+      backend.retire_now(lock_second[r].tag, core_edge + 2);
+    end
+    wait_cycles(20);
+    progress_pair(pair_sq, nsid + 1, slba, 15, 1'b0, other_first, other_second);
+    wait_accepted(other_second, 500, "reserved locks, pair of namespace 2");
+    wait_cycles(hold_cycles);
+    backend.retire_now(lock_first[7].tag, core_edge + 1);
+    backend.retire_now(lock_second[7].tag, core_edge + 2);
+    wait_dispatched(other_first, 2000, "reserved locks, pair of namespace 2");
+    latency = other_first.first_valid_edge - other_second.accept_edge;
+    $display("review: pair of namespace %0d with seven lock entries invalid offered %0d cycles after acceptance, bound %0d",
+             nsid + 1, latency, DISPATCH_BOUND);
+    wait_resolved(held, 2000, "reserved locks, held read");
+    drain(2000, "reserved locks");
+    if (latency > DISPATCH_BOUND)
+      fail($sformatf("reserved locks: pair %s of namespace %0d offered %0d cycles after acceptance with seven lock entries invalid, bound %0d",
+                     other_second.name(), nsid + 1, latency, DISPATCH_BOUND));
+  endtask
+
+  task automatic review_options();
+    void'($value$plusargs("review=%s", review_case));
+    void'($value$plusargs("review_low=%d", review_low));
+    void'($value$plusargs("review_high=%d", review_high));
+    void'($value$plusargs("review_rounds=%d", review_rounds));
+  endtask
+
+  task automatic review_sequences(bit both);
+    backend.retire_min = 20;
+    backend.retire_max = 20;
+    if (both || review_case == "reserved")
+      review_reserved_locks(40, 48, 43, 1, 64'h20_0000, 300);
+    if (both || review_case != "reserved")
+      for (int offset = review_low; offset <= review_high; offset++) begin
+        int lost;
+        review_pair_placed(40, 48, 43, 2, 64'h9000 + 64'h1000 * (offset + 8), offset, review_rounds, lost);
+      end
+  endtask
+
+  task automatic test_progress_review();
+    review_options();
+    start_block();
+    host.latency_min   = 4;
+    host.latency_max   = 8;
+    for (int sq = 40; sq < 64; sq++)
+      create_sq(sq, ring_base(sq), 64, 8, sq % 8);
+    review_sequences(1'b0);
+    finish_traffic("progress review");
+  endtask
+
   task automatic run_test();
     case (test_name)
-      "workload":    test_workload();
+      "workload": begin
+        test_workload();
+        test_weight1();
+      end
       "purge":       test_purge();
       "fused":       test_fused();
       "reservation": test_reservation();
@@ -2832,7 +3513,12 @@
       "reset":       test_reset();
       "doorbell":    test_doorbell();
       "axi":         test_axi();
-      "weight1":     test_weight1();
+      "weight1": begin
+        start_block();
+        test_weight1();
+      end
+      "progress":    test_progress();
+      "progress_review": test_progress_review();
       "holder":      test_holder();
       "fence":       test_fence();
       "random":      test_random();
