@@ -158,116 +158,16 @@ $(FINAL_GDS): $(FINAL_DEF)
 	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),do-gds)
 
 # ============================================================================
-# ECO of release 1.2: forward progress of held commands
-# ============================================================================
-
-# Release 1.1 is the routed layout of release 1.0, signed off in three modes,
-# so the ECO starts from that database. The RTL and bench changes stand in
-# eco/held_progress.patch, which is applied to a copy of the sources. The
-# patched netlist goes into the layout by its registers' names, new flops
-# join the nearest scan chain, and only the changed nets are routed again.
-ECO_PATCH      := eco/held_progress.patch
-ECO_DIR        := $(BUILD)/eco_held
-ECO_SRC        := $(ECO_DIR)/src
-ECO_SYNTH_DIR  := $(ECO_DIR)/synth
-ECO_NETLIST    := $(ECO_SYNTH_DIR)/sqf.v
-ECO_SCAN_LIST  := $(ECO_DIR)/scan.tsv
-ECO_TARGET     := $(ECO_DIR)/target.v
-ECO_VARIANT    := held
-ECO_RESULTS    := $(LAYOUT_DIR)/results/asap7/sqf/$(ECO_VARIANT)
-ECO_LOGS       := $(LAYOUT_DIR)/logs/asap7/sqf/$(ECO_VARIANT)
-ECO_START_ODB  := $(FINAL_ODB)
-ECO_ROUTE_ODB  := $(ECO_RESULTS)/eco_1_route.odb
-ECO_REPAIR_ODB := $(ECO_RESULTS)/eco_2_repair.odb
-ECO_FILL_ODB   := $(ECO_RESULTS)/6_1_fill.odb
-ECO_FINAL_ODB  := $(ECO_RESULTS)/6_final.odb
-ECO_FINAL_GDS  := $(ECO_RESULTS)/6_final.gds
-ECO_RTL_FILES   = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_SOURCES    := $(RTL_FILES) design.json model/sqf_model.sv $(sort $(wildcard tb/*.sv tb/*.svh tb/*.f tb/macros/*.sv))
-
-# Setup margin of the ECO's repair in ps, for the sign-off's own extraction
-ECO_SETUP_MARGIN := 10
-
-.PHONY: eco-src eco-synth eco-route eco-repair eco-final eco-gds
-eco-src:    $(ECO_SRC)/design.json
-eco-synth:  $(ECO_NETLIST)
-eco-route:  $(ECO_ROUTE_ODB)
-eco-repair: $(ECO_REPAIR_ODB)
-eco-final:  $(ECO_FINAL_ODB)
-eco-gds:    $(ECO_FINAL_GDS)
-
-# Patched copy of the sources, with a design description that names it
-$(STAMPS)/eco-src.inputs: FORCE
-	$(call hash-inputs,$(ECO_PATCH) $(ECO_SOURCES) scripts/eco_design.py)
-
-$(ECO_SRC)/design.json: $(STAMPS)/eco-src.inputs
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SRC)
-
-# Synthesis of the patched RTL, with the recipe and constraints of release 1.0
-$(STAMPS)/eco-synth.inputs: $(ECO_SRC)/design.json $(MACRO_SET) FORCE
-	$(call hash-inputs,$(ECO_RTL_FILES) $(FUNC_SDC) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl tools/tools.mk)
-
-$(ECO_NETLIST): $(STAMPS)/eco-synth.inputs
-	$(call run-synthesis,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(FUNC_SDC),$(MACRO_LIBS),$(MACRO_LEFS))
-
-# Scan flops and links of the start layout, and the target netlist
-$(STAMPS)/eco-target.inputs: $(ECO_NETLIST) $(FINAL_DEF) FORCE
-	$(call hash-inputs,$(ECO_NETLIST) $(FINAL_DEF) flow/eco_scan_dump.tcl flow/eco_target_netlist.tcl)
-
-$(ECO_TARGET): $(STAMPS)/eco-target.inputs
-	@mkdir -p $(ECO_DIR)
-	$(call run-layout-script,flow/eco_scan_dump.tcl,ECO_START_ODB=$(ECO_START_ODB) ECO_SCAN_LIST=$(ECO_SCAN_LIST)) \
-	    > $(ECO_DIR)/scan_dump.log 2>&1 || { tail -20 $(ECO_DIR)/scan_dump.log; exit 1; }
-	tclsh flow/eco_target_netlist.tcl $(ECO_NETLIST) $(ECO_SCAN_LIST) $@
-
-# Netlist, placement of the new cells and incremental route
-$(STAMPS)/eco-route.inputs: $(ECO_TARGET) FORCE
-	$(call hash-inputs,$(ECO_TARGET) flow/eco_netlist.tcl tools/eco_options.tcl)
-
-$(ECO_ROUTE_ODB): $(STAMPS)/eco-route.inputs
-	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(call run-layout-script,flow/eco_netlist.tcl,ECO_START_ODB=$(ECO_START_ODB) ECO_TARGET=$(ECO_TARGET) \
-	    ECO_SCAN_LIST=$(ECO_SCAN_LIST) ECO_CHAINS=$(SCAN_CHAINS) ECO_OUT_DIR=$(ECO_RESULTS) \
-	    ECO_MACRO_DIR=$(MACRO_DIR) ECO_THREADS=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPO_DIR=$(CURDIR)) \
-	    > $(ECO_LOGS)/eco_1_route.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_1_route.log; exit 1; }
-	grep -A1 "^eco_netlist:" $(ECO_LOGS)/eco_1_route.log | tail -8
-
-# Timing repair in the func and test modes
-$(STAMPS)/eco-repair.inputs: $(ECO_ROUTE_ODB) FORCE
-	$(call hash-inputs,$(ECO_ROUTE_ODB) flow/eco_repair.tcl tools/eco_options.tcl $(FUNC_SDC) $(SHIFT_SDC))
-
-$(ECO_REPAIR_ODB): $(STAMPS)/eco-repair.inputs
-	$(call run-layout-script,flow/eco_repair.tcl,ECO_IN_ODB=$(ECO_ROUTE_ODB) ECO_OUT_ODB=$@ \
-	    ECO_MACRO_DIR=$(MACRO_DIR) ECO_THREADS=$(NUM_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ROUTED_HOLD_MARGIN=2 REPO_DIR=$(CURDIR)) \
-	    > $(ECO_LOGS)/eco_2_repair.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_2_repair.log; exit 1; }
-	grep -A2 "^eco_repair:" $(ECO_LOGS)/eco_2_repair.log
-
-# Fill, then the flow's final report and GDS on the variant's folder
-$(ECO_FILL_ODB): $(ECO_REPAIR_ODB) flow/eco_fill.tcl
-	$(call run-layout-script,flow/eco_fill.tcl,ECO_IN_ODB=$(ECO_REPAIR_ODB) ECO_OUT_ODB=$@) \
-	    > $(ECO_LOGS)/eco_3_fill.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_3_fill.log; exit 1; }
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-
-$(ECO_FINAL_ODB): $(ECO_FILL_ODB)
-	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report)
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_ODB)
-	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),FLOW_VARIANT=$(ECO_VARIANT) do-gds)
-
-# ============================================================================
 # Released layout
 # ============================================================================
 
 # The own checks, the hold report, the picture and the hand-off views are
-# made from the layout of the newest release, the ECO of release 1.2.
-RELEASE_RESULTS := $(ECO_RESULTS)
-RELEASE_SYNTH   := $(ECO_NETLIST)
-RELEASE_CONFIG  := signoff/sqf_1_2.toml
+# made from the routed layout of release 2.0. One layout serves both speed
+# grades, and each grade has its own sign-off configuration.
+RELEASE_RESULTS := $(RESULTS)
+RELEASE_SYNTH   := $(SYNTH_NETLIST)
+RELEASE_CONFIG  := signoff/sqf_1ghz.toml
+GRADE_CONFIGS   := signoff/sqf_1ghz.toml signoff/sqf.toml
 RELEASE_ODB     := $(RELEASE_RESULTS)/6_final.odb
 RELEASE_DEF     := $(RELEASE_RESULTS)/6_final.def
 RELEASE_GDS     := $(RELEASE_RESULTS)/6_final.gds
@@ -656,10 +556,10 @@ sdc-read-bad:
 
 .PHONY: early early-global
 early: $(PLACE_DEF)
-	signoff run signoff/sqf.toml --early $(PLACE_DEF)
+	signoff run $(RELEASE_CONFIG) --early $(PLACE_DEF)
 
 early-global: $(GLOBAL_DEF)
-	signoff run signoff/sqf.toml --early $(GLOBAL_DEF)
+	signoff run $(RELEASE_CONFIG) --early $(GLOBAL_DEF)
 
 # ============================================================================
 # Equivalence of the placed netlist
@@ -684,12 +584,12 @@ $(RESULTS)/%.v: $(RESULTS)/%.def
 # Protocol models, bench and sign-off
 # ============================================================================
 
-.PHONY: model bench bench-sim eco-bench-sim signoff
+.PHONY: model bench bench-sim signoff
 model:
 	bash formal/run_models.sh
 
 bench:
-	signoff run signoff/sqf.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # The runs of design.json in the team simulator, one log a run
 BENCH_RUNS    := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -706,38 +606,25 @@ bench-sim:
 	done; \
 	exit $$result
 
-# The runs of the patched bench on the patched RTL, from inside the copy
-ECO_BENCH_RUNS     = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(ECO_SRC)/design.json"))["bench"]["plusargs"]))')
-ECO_BENCH_SIM_DIR := $(abspath $(BUILD))/sim/eco_bench
-
-eco-bench-sim: $(ECO_SRC)/design.json
-	mkdir -p $(ECO_BENCH_SIM_DIR)
-	result=0; \
-	for run in $(ECO_BENCH_RUNS); do \
-	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
-	    args=$$(echo $$run | tr ',' ' '); \
-	    ( cd $(ECO_SRC) && $(call run-simulation,tb/sqf_tb.f,sqf_tb,$$args,$(ECO_BENCH_SIM_DIR)/$$name.log,BENCH PASS) ) || result=1; \
-	    grep -E "core cycles|^BENCH" $(ECO_BENCH_SIM_DIR)/$$name.log || echo "$$name: no result line"; \
-	done; \
-	exit $$result
-
-# The block is rebuilt to GDS from the checked-out files, release 1.0 first
-# and then every ECO in order. Every check runs on the newest release, and
-# the target fails at the end if any of them failed.
+# The block is rebuilt to GDS from the checked-out files and signed off in
+# both speed grades, one configuration after the other, since each run takes
+# most of the memory. Every own check runs on the same layout, and the target
+# fails at the end if any of them failed.
 # The whole run applies the release bars, which compare the figures with
 # runs/signoff.csv. The sign-off command renews that file only in a run of
-# its own (signoff run $(RELEASE_CONFIG) --record).
+# its own (signoff run CONFIG --record).
 SIGNOFF_ARGS ?= --release
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory gds eco-gds handoff picture
+	$(MAKE) --no-print-directory gds handoff picture
 	status=0; \
-	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	    signoff run $$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
-	$(MAKE) --no-print-directory eco-bench-sim || status=1; \
 	$(MAKE) --no-print-directory hold-report || status=1; \
 	exit $$status
 
@@ -746,19 +633,15 @@ signoff:
 # ============================================================================
 
 .PHONY: ci ci-flow
-# The released configuration and the ECO's run side by side.
-ci: $(ECO_SRC)/design.json
+ci:
+	mkdir -p $(BUILD)
 	status=0; \
-	signoff run signoff/sqf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
 	    > $(BUILD)/ci_signoff.log 2>&1 & first=$$!; \
-	signoff run signoff/sqf_1_2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_1_2 \
-	    > $(BUILD)/ci_signoff_1_2.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	cat $(BUILD)/ci_signoff.log $(BUILD)/ci_signoff_1_2.log; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
-	$(MAKE) --no-print-directory eco-bench-sim || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
+	wait $$first || status=1; \
+	cat $(BUILD)/ci_signoff.log; \
 	exit $$status
 
 ci-flow: $(GLOBAL_DEF)
@@ -771,4 +654,4 @@ ci-flow: $(GLOBAL_DEF)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(CHECK_DIR) $(EQUIV_DIR) $(STAMPS) $(MACRO_DIR) \
-	       $(BUILD)/sim $(PICTURE_DIR) $(HANDOFF_DIR) $(HANDOFF_WORK) $(ECO_DIR)
+	       $(BUILD)/sim $(PICTURE_DIR) $(HANDOFF_DIR) $(HANDOFF_WORK)

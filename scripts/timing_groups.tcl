@@ -4,7 +4,8 @@
 #
 # Run in the layout tool with GROUPS_DB (a placed database), GROUPS_SDC and
 # GROUPS_MACRO_DIR (the SRAM release) in the environment. GROUPS_LIMIT caps
-# the endpoints read, GROUPS_PATHS the worst paths printed in full.
+# the endpoints read, GROUPS_PATHS the worst paths printed in full. With
+# GROUPS_PROPAGATED=1 the clock tree of a later database is timed.
 
 foreach name {GROUPS_DB GROUPS_SDC GROUPS_MACRO_DIR FLOW_HOME} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -35,7 +36,15 @@ foreach shape {fakeram_256x64 fakeram7_64x256} {
     read_liberty $::env(GROUPS_MACRO_DIR)/lib/$shape.lib
 }
 read_db $::env(GROUPS_DB)
+set clock_note "ideal clocks"
+if {[info exists ::env(GROUPS_PROPAGATED)] && $::env(GROUPS_PROPAGATED)} {
+    set ::clock_tree_built 1
+    set clock_note "propagated clocks"
+}
 read_sdc $::env(GROUPS_SDC)
+if {$clock_note eq "propagated clocks"} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
@@ -96,7 +105,7 @@ proc logic_depth {path_end} {
 # ----------------------------------------------------------------------------
 
 set ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0]
-puts "timing_groups: [llength $ends] failing endpoints at SS, ideal clocks, placement parasitics"
+puts "timing_groups: [llength $ends] failing endpoints at SS, $clock_note, placement parasitics"
 if {[llength $ends] >= $limit} {
     puts "timing_groups: FAIL the endpoint limit of $limit was reached, so the groups are incomplete"
 }

@@ -1,9 +1,12 @@
 # ============================================================================
-# sqf.toml               sign-off configuration of the sqf block
+# sqf.toml               sign-off of release 2.0, 900 MHz grade
 # ============================================================================
 
 include = "signoff/sqf.limits.toml"
 design  = "design.json"
+
+# The layout of the 1 GHz grade, timed at the core period of the 900 MHz
+# grade. Each mode reads the grade's period ahead of its own constraints.
 
 [files]
 synth = "build/flow/results/asap7/sqf/base/1_2_yosys.v"
@@ -16,15 +19,15 @@ gds   = "build/flow/results/asap7/sqf/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/grade_900mhz.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/grade_900mhz.sdc", "constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
+sdc  = ["constraints/grade_900mhz.sdc", "constraints/capture.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros of the release, built from the kit by scripts/make_macros
@@ -82,11 +85,9 @@ names  = ["axi_wstrb"]
 reason = "every register write is a full word, so the write strobes are ignored"
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Goals
 # ----------------------------------------------------------------------------
 
-# This configuration signs off the layout of releases 1.0 and 1.1 and is kept
-# for their history. It holds no [[rebuilt]] entry, because views/ holds the
-# views of the released layout (release 1.2 and 1.2.1), which make handoff
-# writes from the ECO's database and signoff/sqf_1_2.toml holds to the
-# committed copies.
+[[goal]]
+figure = "bench_held_wait_max_cycles"   # forward progress of a held command under contention
+max    = 413

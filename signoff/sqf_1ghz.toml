@@ -1,25 +1,14 @@
 # ============================================================================
-# sqf_1_2.toml           sign-off of release 1.2, the held-command ECO
+# sqf_1ghz.toml          sign-off of release 2.0, 1 GHz grade
 # ============================================================================
 
-include = "signoff/sqf.limits.toml"
-design  = "build/eco_held/src/design.json"
+include = "signoff/sqf_1ghz.limits.toml"
+design  = "design.json"
 
-# The synthesized netlist is that of the patched RTL, which the ECO put into
-# the routed layout of release 1.1.
 [files]
-synth = "build/eco_held/synth/sqf.v"
-def   = "build/flow/results/asap7/sqf/held/6_final.def"
-gds   = "build/flow/results/asap7/sqf/held/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# ECO on the routed layout of release 1.1
-# ----------------------------------------------------------------------------
-
-[frozen]
-start  = "build/flow/results/asap7/sqf/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "functional ECO on the release 1.1 layout: the changed cones are new cells, and 18 new scan flops and 128 held-mask flops that leave their clock gates take leaves of the clock tree"
+synth = "build/flow/results/asap7/sqf/base/1_2_yosys.v"
+def   = "build/flow/results/asap7/sqf/base/6_final.def"
+gds   = "build/flow/results/asap7/sqf/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -91,55 +80,3 @@ reason = "doorbell FIFO words, read only after the synchronized write pointer sh
 what   = "unread_input"
 names  = ["axi_wstrb"]
 reason = "every register write is a full word, so the write strobes are ignored"
-
-# ----------------------------------------------------------------------------
-# Goals of the ECO
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "bench_held_wait_max_cycles"   # forward progress of a held command under contention
-max    = 413
-
-[[goal]]
-figure = "cells_added"
-max    = 2000
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 6000
-
-# ----------------------------------------------------------------------------
-# Committed hand-off views, copied from make handoff by make views
-# ----------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/sqf.lef"
-built     = "build/handoff/sqf.lef"
-
-[[rebuilt]]
-committed = "views/sqf_func_slow.lib"
-built     = "build/handoff/sqf_func_slow.lib"
-
-[[rebuilt]]
-committed = "views/sqf_func_typ.lib"
-built     = "build/handoff/sqf_func_typ.lib"
-
-[[rebuilt]]
-committed = "views/sqf_func_fast.lib"
-built     = "build/handoff/sqf_func_fast.lib"
-
-[[rebuilt]]
-committed = "views/sqf_shift_slow.lib"
-built     = "build/handoff/sqf_shift_slow.lib"
-
-[[rebuilt]]
-committed = "views/sqf_shift_fast.lib"
-built     = "build/handoff/sqf_shift_fast.lib"
-
-[[rebuilt]]
-committed = "views/sqf_capture_slow.lib"
-built     = "build/handoff/sqf_capture_slow.lib"
-
-[[rebuilt]]
-committed = "views/sqf_capture_fast.lib"
-built     = "build/handoff/sqf_capture_fast.lib"
