@@ -39,6 +39,7 @@ r17    f66293c  ECO, release run      +10.4     0           +9.1      0         
 r18    e556dc9  whole sign-off        +10.4     0           +9.1      0           0         82,496 cells, rebuilt 1.2
 r19    14c5265  release run           +10.4     0           +9.1      0           0         82,496 cells, lock not run
 r20    ffd14f1  release run           +10.4     0           +9.1      0           0         82,496 cells, release 1.2.1
+r21    8bdccd8  global route, 1.0 ns  -65.4     -10,626     n/a       0           n/a       1.2 RTL at 1 GHz, 60.8%
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -80,6 +81,8 @@ r19     ``r18_handoff.rst``                 the hand-off passes in a clone where
                                             check had nothing to compare, so it did not run
 r20     ``r18_handoff.rst``                 release 1.2.1, the hand-off of the same layout,
                                             signed off
+r21     ``r21_baseline_1ghz.rst``           the release 1.2 RTL misses 1.0 ns by 65 ps after
+                                            repair; the fixes of release 2.0 by group
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

@@ -11,27 +11,32 @@ single-port SRAM macros of the release that withdrew the 256 x 128 shape.
 
 ![Routed layout](doc/sqf_routed.png)
 
-The picture is the routed layout of release 1.2.1 from `make picture`, with
+The picture is the routed layout of release 1.2.1 from `make picture` at commit ffd14f1, with
 the cells, signal wires and macros drawn and the supply wiring left out. The
 olive bars are the block's M9 supply pins. The context SRAMs lie on the
 north-west, the staging SRAMs on the north-east and the SQ state SRAMs on
 the south-west.
 
-**Release 1.2.1 is signed off** (commit ffd14f1). Its layout is that of
-release 1.2, a functional ECO on the routed layout of release 1.1 in which a
-held command is never passed by a fused pair accepted after it whose range
-overlaps it. Release 1.2.1 changes no cell or wire of that layout and makes
-its hand-off complete: plain SDC for each mode, timing views at TT and in the
-test modes, an abstract whose M9 the top's supply grid can join, the SRAM
-power counted once for the top, and a datasheet of the released layout.
-Every figure on this page comes from run r20, `make signoff` from a clean
-clone of commit ffd14f1 into an empty build folder: the rebuild of release
-1.0, the ECO of release 1.2, the hand-off views and the picture, the
-sign-off of `signoff/sqf_1_2.toml` with the release bars in three modes
-(SIGNOFF PASS), every own check and its bad case, both benches in the
-project's simulator and the hold report. The record is
-`runs/r18_handoff.rst`. The history of releases 1.0, 1.1 and 1.2 is kept in
-[doc/release.rst](doc/release.rst) and in the run records.
+**Main holds release 2.0 in progress**, the 1 GHz speed grade of sqf as a
+drop-in for release 1.2: the same outline, pins, macros, M9 supply straps and
+port cycles, signed off at 1 GHz (`signoff/sqf_1ghz.toml`) and at 900 MHz
+(`signoff/sqf.toml`) on one layout. Release 2.0 is not signed off yet. The
+table below is still that of release 1.2.1, and section Status lists what of
+release 2.0 is done and open.
+
+**Release 1.2.1 is signed off** (commit ffd14f1, tag v1.2.1). Its layout is
+that of release 1.2, a functional ECO on the routed layout of release 1.1 in
+which a held command is never passed by a fused pair accepted after it whose
+range overlaps it. Release 1.2.1 changes no cell or wire of that layout and
+makes its hand-off complete: plain SDC for each mode, timing views at TT and
+in the test modes, an abstract whose M9 the top's supply grid can join, the
+SRAM power counted once for the top, and a datasheet of the released layout.
+Every figure in the table comes from run r20, `make signoff` from a clean
+clone of commit ffd14f1 into an empty build folder, with the sign-off of
+`signoff/sqf_1_2.toml` and the release bars in three modes (SIGNOFF PASS),
+every own check and its bad case, both benches in the project's simulator
+and the hold report. The record is `runs/r18_handoff.rst`. Section Building
+and testing says how to rebuild it.
 
 ## Targets and results
 
@@ -76,92 +81,94 @@ estimates.
 
 ## Status
 
-Closed:
+Release 2.0, closed so far:
 
-- Release 1.2.1: the hand-off of the release 1.2 layout. `make handoff`
-  writes each mode's constraints as plain SDC with every reference register
-  written out and reads them back in two timers, writes timing views of
-  func at SS, TT and FF and of shift and capture at SS and FF, and writes an
-  abstract with M1 to M8 obstructed and M9 free but for the supply pins. The
-  datasheet gives the released layout, with the power breakdown, the top's
-  share of the IR drop and the rule for its M9 straps. Run r20 signed it off.
-- Release 1.2 (forward progress of held commands, review row W5): the
-  patch `eco/held_progress.patch`, the ECO stages of `make eco-gds` and the
-  sign-off configuration `signoff/sqf_1_2.toml`, which is the released
-  configuration.
-- Releases 1.0 and 1.1: the full-size RTL frozen at d1abf27 with the changes
-  since freeze that the specification lists in section 8, the func, shift
-  and capture modes, and the flow to GDS with scan chains, the designed
-  clock trunk and routing on M1 to M7.
-- The specification, interface, review table, protocol models, reference
-  model and the self-checking testbench, which gives the same trace in the
-  sign-off's simulator and in the project's simulator.
-- The project's own checks (scan shift, four-state reset, clock tree, SRAM
-  release, floorplan, abstract, the read of the hand-off constraints) and
-  their bad cases.
+- The release 1.2 patch is folded into `rtl/`, `model/`, `tb/` and
+  `design.json`, and the testbench equals the locked bench of release 1.2.
+  The ECO stages, `eco/held_progress.patch` and `signoff/sqf_1_2.toml` left
+  main, because they build release 1.2 only at its own commit.
+- The constraints take the core period of the grade: 1000 ps by default,
+  1111 ps where a mode reads `constraints/grade_900mhz.sdc` first, as every
+  mode of `signoff/sqf.toml` does. The period also bounds the Gray pointers
+  and the reset inputs.
+- CI runs the 1 GHz configuration (section Building and testing).
+- The baseline of the release 1.2 RTL at 1.0 ns (run r21,
+  `runs/r21_baseline_1ghz.rst`): -377 ps at placement before repair, -65.4
+  ps at global route after the flow's repair, with the failing endpoints
+  grouped by unit and class and the plan of fixes.
 
-Open:
+Release 2.0, open:
 
-- `signoff/sqf.toml` signs off the layout of releases 1.0 and 1.1 and is kept
-  for their history. It no longer holds the committed views, which are
-  release 1.2.1's, and was not run in r20.
-- The frozen table of release 1.2 does not keep the clock tree (18 new scan
-  flops and 128 held-mask flops take leaves of it).
-- The rtl check of the sign-off left 14 of 46,425 compare points to random
-  cycles instead of a proof, and the DRC deck ran on a sample of windows
-  (85 of 425).
-- SRAM timing, power and IR drop rest on the SRAMs' typical-only views and
-  the specification's macro power, so they are estimates. The IR drop was
-  computed at the sign-off's 68.0 mW, not at the 42.2 mW of the top's
+- The skid entries on `be_cmd_` and `cpl_` and the AXI copies loaded on the
+  rising edges of `clk_cfg` (review rows S1 and S4), with their assertions.
+- The remaining RTL groups of run r21 (range compare, held-list free count,
+  `dma_fetch_ready`, intake decode, ring walker).
+- The layout of the 1 GHz grade in the fixed outline: the drop-in comparison
+  of pins and M9 straps with release 1.2 in the floorplan check, the
+  utilization derived from the 2.0 synthesis, the grid below M9 for a block
+  share of 1.0% of IR drop per rail (review row S2), the clock tree, scan and
+  routing.
+- The sign-off of one layout in both grades, the hand-off views of both
+  grades, the datasheet, the specification's 1 GHz section, review rows S1
+  to S5 in `doc/design_review.rst` and release 2.0's record and tag.
+- `views/` still holds the hand-off views of release 1.2.1, and neither
+  configuration on main holds them to a build.
+
+Release 1.2.1 and earlier, closed:
+
+- Release 1.2.1: the hand-off of the release 1.2 layout, signed off in run
+  r20.
+- Release 1.2 (forward progress of held commands, review row W5), releases
+  1.0 and 1.1, the specification, interface, review table, protocol models,
+  reference model and testbench, and the project's own checks with their bad
+  cases.
+
+Release 1.2.1, open (unchanged since r20):
+
+- The frozen table of release 1.2 does not keep the clock tree, the rtl
+  check left 14 of 46,425 compare points to random cycles, and the DRC deck
+  ran on 85 of 425 windows.
+- SRAM timing, power and IR drop are estimates on typical-only views, and
+  the IR drop was computed at 68.0 mW, not at the 42.2 mW of the top's
   budget.
-- The hand-off SPEF is one file, because ASAP7 has one set of RC rules. There
-  is no timing view of the test modes at TT, and no top-level run has used
-  the views yet.
-- OpenSTA leaves the registers behind the clock gates untimed in the test
-  modes (12,026 unconstrained endpoints in shift), so a top timed there in
-  OpenSTA reads larger test-mode slacks than the sign-off.
-- At-speed (transition) capture is not timed and not supported.
-- The placed block has 82,496 cells against the planned 50,000, corrected
-  after the first synthesis; the ceiling of 100,000 holds.
-- The mutant of the held-list age reset (`h_older_q`) is proved equivalent
-  in some draws of the mutant check and counted as a survivor in others,
-  with the argument for its equivalence in the testbench description,
-  section 7.
-- Review row W6 is a performance note with no change.
-- `make model` needs the `rumur` package and is not run in CI.
+- No timing view of the test modes at TT, and no top-level run has used the
+  views. OpenSTA leaves the registers behind the clock gates untimed in the
+  test modes. At-speed capture is not timed.
+- 82,496 placed cells against the planned 50,000 (ceiling 100,000). The
+  `h_older_q` mutant is counted as a survivor in some draws. Review row W6
+  is a performance note. `make model` needs `rumur` and is not run in CI.
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the sign-off
 command's lock, design, bench, coverage and mutants checks on
-`signoff/sqf.toml` and, side by side, on the released configuration
-`signoff/sqf_1_2.toml` (the patched copy of the sources), the bench runs of
-both in the project's simulator, then synthesis through global placement
-with the floorplan check and its bad case, the equivalence of the placed
-netlist with the RTL and the early sign-off checks. It last passed in 9
-minutes on a clean clone of commit c84c20a with an empty HOME.
+`signoff/sqf_1ghz.toml`, the bench runs in the project's simulator, then
+synthesis through global placement at 1.0 ns with the floorplan check and
+its bad case, the equivalence of the placed netlist with the RTL and the
+early sign-off checks.
 
 | Target | Result |
 |---|---|
 | `make bench` | the twelve testbench runs under the sign-off command |
 | `make bench-sim` | the same twelve runs in the project's simulator |
-| `make eco-bench-sim` | the twelve runs of the patched bench of release 1.2 in the project's simulator |
 | `make model` | the two protocol models (needs the `rumur` package, outside CI) |
-| `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS of release 1.0, which release 1.1 signs off unchanged |
-| `make eco-src` | the patched copy of the sources of release 1.2 under `build/eco_held/src` |
-| `make eco-gds` | the ECO of release 1.2 on the routed layout: synthesis of the copy, netlist, placement, incremental route, repair, fill and GDS |
-| `make handoff` | every hand-off view under `build/handoff` from the released layout, with the read of the constraints and the abstract check |
+| `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS |
+| `make handoff` | every hand-off view under `build/handoff` from the routed layout, with the read of the constraints and the abstract check |
 | `make views` | copies the abstract and the seven timing views into `views/` |
-| `make own-checks` | scan shift, four-state reset, clock tree, SRAM release, floorplan and abstract checks, on the released layout |
+| `make own-checks` | scan shift, four-state reset, clock tree, SRAM release, floorplan and abstract checks, on the routed layout |
 | `make own-checks-bad` | each own check, and the read of the hand-off constraints, on a broken input, which it must reject |
 | `make hold-report` | worst hold at FF by class of path in the func, shift and capture modes |
 | `make picture` | the placed and routed layout pictures under `build/picture` |
-| `make signoff` | the whole block from a clean build, release 1.0 and then the ECO of release 1.2, the hand-off views and the picture, the sign-off of `signoff/sqf_1_2.toml` with the release bars, every own check and its bad case, the bench runs of both benches in the project's simulator and the hold report |
+| `make signoff` | the whole block from a clean build to GDS, the hand-off views and the picture, the sign-off of `signoff/sqf_1ghz.toml` and of `signoff/sqf.toml` with the release bars, every own check and its bad case, the bench runs in the project's simulator and the hold report |
 
-Release 1.2.1 is rebuilt and signed off by `make signoff` on its commit.
-Releases 1.0 and 1.1 are rebuilt by `make gds` on any later commit, because
-their flow is unchanged, and signed off by `signoff/sqf.toml` at their own
-commits (3bef0d0 and 90e3055).
+Release 1.2.1 is rebuilt from its own commit: clone the repository, check
+out ffd14f1 (tag v1.2.1) and run `make signoff` there into an empty build
+folder, with the clone beside the locked files as for any sign-off. That
+commit's lock check now compares it with the locked files of release 2.0,
+so it fails there (3 of 7 locked files differ or are missing: the 1 GHz
+limits and the two bench files that release 1.2 patched). The other checks
+of that rebuild are expected to give the figures of r20, and were not run
+again on main's tools since r20.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
@@ -179,7 +186,7 @@ committed.
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the design and the RTL, their fixes and the tests that cover them |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the protocol models and what they found |
 | [doc/testbench.rst](doc/testbench.rst) | testbench runs, checks, figures, coverage and mutants |
-| [doc/integration.rst](doc/integration.rst) | datasheet of release 1.2.1 for chip integration: views, pins, macros, port timing, clocks, resets, supply, power, test, hold margins |
+| [doc/integration.rst](doc/integration.rst) | datasheet of release 1.2.1 (release 2.0 in progress) for chip integration: views, pins, macros, port timing, clocks, resets, supply, power, test, hold margins |
 | [doc/release.rst](doc/release.rst) | releases 1.2.1, 1.2, 1.1 and 1.0: changes, known limitations, hand-off views |
 | [runs/](runs/README.rst) | the table of layout runs and a record of each run that decided something |
 | [tools/](tools/README.rst) | the team tools, their versions and the step each runs |
