@@ -197,17 +197,32 @@ check-floorplan-global: $(GLOBAL_DEF)
 	$(call run-layout-script,scripts/check_floorplan.tcl,CHECK_DEF=$(GLOBAL_DEF) CHECK_STAGE=global CHECK_MACRO_DIR=$(MACRO_DIR)) \
 	    | tee $(CHECK_DIR)/global.log
 
-# The check must reject a floorplan with a staging macro turned the wrong way.
-BAD_CASE := tests/cases/bad_floorplan_staging_orientation.tcl
+# The check must reject a floorplan with a staging macro turned the wrong way,
+# and one with a pin moved from where release 1.2 has it.
+FLOORPLAN_BAD_CASES := bad_floorplan_staging_orientation bad_floorplan_moved_pin
+
 check-floorplan-bad: $(GLOBAL_DEF)
 	@mkdir -p $(CHECK_DIR)
-	$(call run-layout-script,$(BAD_CASE),CHECK_DEF=$(GLOBAL_DEF) CHECK_OUT=$(abspath $(CHECK_DIR))/bad.def CHECK_MACRO_DIR=$(MACRO_DIR))
-	if $(call run-layout-script,scripts/check_floorplan.tcl,CHECK_DEF=$(CHECK_DIR)/bad.def CHECK_STAGE=global CHECK_MACRO_DIR=$(MACRO_DIR)) \
-	    > $(CHECK_DIR)/bad.log 2>&1; then \
-	    echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
-	else \
-	    grep "FAIL" $(CHECK_DIR)/bad.log; echo "check-floorplan-bad: rejected as expected"; \
-	fi
+	for case in $(FLOORPLAN_BAD_CASES); do \
+	    $(call run-layout-script,tests/cases/$$case.tcl,CHECK_DEF=$(GLOBAL_DEF) CHECK_OUT=$(abspath $(CHECK_DIR))/$$case.def \
+	        CHECK_MACRO_DIR=$(MACRO_DIR)) > $(CHECK_DIR)/$$case.log 2>&1 || { tail -5 $(CHECK_DIR)/$$case.log; exit 1; }; \
+	    if $(call run-layout-script,scripts/check_floorplan.tcl,CHECK_DEF=$(CHECK_DIR)/$$case.def CHECK_STAGE=global \
+	        CHECK_MACRO_DIR=$(MACRO_DIR)) > $(CHECK_DIR)/$$case.check.log 2>&1; then \
+	        echo "check-floorplan-bad: $$case passed"; exit 1; \
+	    else \
+	        grep "FAIL" $(CHECK_DIR)/$$case.check.log; echo "check-floorplan-bad: $$case rejected as expected"; \
+	    fi; \
+	done
+
+# Pin and M9 strap lists of release 1.2, which the floorplan check holds each
+# layout to. They were written from the routed database of make eco-gds at
+# commit ffd14f1, which this target takes as DROP_DB.
+.PHONY: drop-in-reference
+drop-in-reference:
+	test -s "$(DROP_DB)" || { echo "drop-in-reference: set DROP_DB to the routed database of release 1.2"; exit 1; }
+	$(call run-layout-script,scripts/drop_in_reference.tcl,DROP_DB=$(DROP_DB) \
+	    DROP_NOTE="the routed layout of release 1.2 (make eco-gds at commit ffd14f1)" \
+	    DROP_PINS=$(CURDIR)/tests/cases/release_1_2_pins.txt DROP_STRAPS=$(CURDIR)/tests/cases/release_1_2_m9_straps.txt)
 
 # ============================================================================
 # Own checks of the routed block

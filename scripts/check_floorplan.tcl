@@ -34,6 +34,23 @@ proc flow_setting {name} {
     return $value
 }
 
+# A reference list without its comments and heading
+proc read_reference {path} {
+    set file [open $path]
+    set lines {}
+    foreach line [split [read $file] \n] {
+        if {[string match #* $line] || [string trim $line] eq "" || [regexp {^(edge|net) } $line]} {
+            continue
+        }
+        lappend lines $line
+    }
+    close $file
+    if {[llength $lines] == 0} {
+        error "check_floorplan: $path holds no rows"
+    }
+    return [join $lines \n]
+}
+
 proc check_all {} {
     foreach name {CHECK_DEF CHECK_STAGE CHECK_MACRO_DIR FLOW_HOME} {
         if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -105,6 +122,61 @@ proc check_all {} {
     } else {
         verdict utilization [expr {$utilization >= $target && $utilization <= $target + 0.15}] \
             "$detail, [expr {100 * $target}]% at the floorplan plus scan, taps and repair"
+    }
+
+    # ------------------------------------------------------------------------
+    # Drop-in for release 1.2
+    # ------------------------------------------------------------------------
+
+    # Pins and M9 straps are held to the lists of the release 1.2 layout, to
+    # the nanometre, because the top level lands on them unchanged.
+    source [file join [file dirname [info script]] pin_table.tcl]
+    set cases [file join [file dirname [info script]] .. tests cases]
+    set reference {}
+    foreach line [split [read_reference [file join $cases release_1_2_pins.txt]] \n] {
+        lappend reference [string trim [regsub -all { +} $line " "]]
+    }
+    set current {}
+    foreach row [pin_table $block] {
+        if {$stage eq "floorplan" && [lindex $row 0] eq "supply"} {
+            continue
+        }
+        lappend current [join $row " "]
+    }
+    if {$stage eq "floorplan"} {
+        set reference [lsearch -all -inline -not $reference "supply *"]
+    }
+    set moved {}
+    foreach line $current {
+        if {$line ni $reference} {
+            lappend moved [lindex $line 2]
+        }
+    }
+    foreach line $reference {
+        if {$line ni $current} {
+            lappend moved "[lindex $line 2] (release 1.2)"
+        }
+    }
+    verdict drop_in_pins [expr {[llength $moved] == 0 && [llength $current] == [llength $reference]}] \
+        "[llength $current] pins against [llength $reference] of release 1.2, [llength $moved] differ [lrange [lsort -unique $moved] 0 3]"
+
+    if {$stage ne "floorplan"} {
+        set reference {}
+        foreach line [split [read_reference [file join $cases release_1_2_m9_straps.txt]] \n] {
+            lappend reference [string trim [regsub -all { +} $line " "]]
+        }
+        set current {}
+        foreach row [strap_table $block] {
+            lappend current [join $row " "]
+        }
+        set differ 0
+        foreach line $current {
+            if {$line ni $reference} {
+                incr differ
+            }
+        }
+        verdict drop_in_straps [expr {$differ == 0 && [llength $current] == [llength $reference]}] \
+            "[llength $current] M9 supply straps against [llength $reference] of release 1.2, $differ differ"
     }
 
     # ------------------------------------------------------------------------
