@@ -423,3 +423,86 @@ those of the specification.
      - The reservation is removed, and section 4.3 states the latency of
        other namespaces without it.
      - testbench run ``progress`` (reserved locks sequence, other namespace)
+
+Release 2.0
+===========
+
+The plan of release 2.0, the 1 GHz speed grade, was reviewed in the same way
+from the requirements and section 10 of the plan alone. Its rows are numbered
+S1 to S5 within the table below, which is separate from the S rows of the
+second architecture review above. Section numbers are those of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The back end holds ``be_cmd_ready`` low with command A (tag 5) in the
+       port register while the registered ready is still high, so B (tag 6)
+       enters the skid entry. If the handshake moved there, tag 6 would be
+       BACKEND, an abort of B would send ``be_purge_`` for tag 6 and free it
+       before B leaves on ``be_cmd_``, and tag 6 could reach the back end
+       twice. A pair split between register and skid loses one half. A
+       completion in the completion skid entry is not counted for its SQ, so
+       an SQ delete ends while it is still there.
+     - high
+     - The handshake stays at the port. A skid entry is a DISPATCHING place,
+       marked DISPATCH_PURGE by a purge match as the output register is, and
+       both halves of a pair leave in order through the output stage. A
+       completion in the skid entry counts for its SQ (section 10.2).
+     - the locked testbench's abort, purge, SQ delete, reset and random runs
+       with back-end and completion backpressure; RTL assertions on the skid
+       entries' tag state, purge mark and SQ count, each seen to fire on a
+       broken copy (``make assertions-bad``); coverage and mutants of the
+       sign-off
+   * - S2
+     - Release 1.2 drops 0.976% on VDD at 68.0 mW and leaves the top 1.02%.
+       A ninth more power gives about 1.08% in the block, so the sum passes
+       2% while the block's own 2% check still passes.
+     - medium
+     - The block's share is 1.0% per rail in the limits of the 1 GHz grade,
+       and the top keeps 1.0%. M8 runs at twice the pitch of the M9 pins,
+       which stay as they are (section 10.5).
+     - sign-off ``ir`` of ``signoff/sqf_1ghz.toml``; the grid trial of the
+       release 2.0 layout record
+   * - S3
+     - The floorplan check holds utilization near 54%. The 1.2 RTL is at
+       about 54.8%, and a 530-bit skid entry adds 200 to 300 um2, so in the
+       fixed outline the check fails on a sound layout or is widened without
+       a reason.
+     - medium
+     - Utilization is a result of the fixed outline. The specification
+       derives it from the 2.0 synthesis and the skid entries, and the
+       floorplan check holds that figure (section 10.4).
+     - ``make check-floorplan-global`` in CI with the derived figure, and
+       its bad cases
+   * - S4
+     - The AXI valid and ready outputs are ``clk_core`` copies that may change
+       at any core edge, so one core period reaches the master's ``clk_cfg``
+       sampling edge: 2000 + 377 - 890 - 33 - (1000 + 306) = 148 ps, about
+       119 ps after OCV, against a clock-to-output and port buffer of about
+       135 ps derated.
+     - medium
+     - The copies load only on the core edges on which ``clk_cfg`` rises, so
+       they hold for a whole ``clk_cfg`` period, and their two-cycle paths are
+       multicycle exceptions with a written reason (section 10.3).
+     - RTL assertion that the AXI outputs change only on those edges, checked
+       in every bench run and seen to fire on a broken copy; setup slack at
+       SS of the AXI outputs in ``func``
+   * - S5
+     - The plan fixed the cycle of every port transfer and also allowed
+       stages within the 9-cycle and 600-cycle bounds. Splitting dispatch
+       cycle 5 would move ``be_cmd_valid`` from cycle 7 to 8, against both
+       the drop-in claim and the specification's exact cycle.
+     - medium
+     - Fixes go into logic depth, precomputation and cell choice, so the
+       reference model of release 1.2 holds unchanged. No port cycle moved
+       (section 10.2).
+     - the locked testbench against the unchanged reference model, with
+       dispatch latency 7 cycles and context read 1 cycle
