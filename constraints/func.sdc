@@ -122,6 +122,19 @@ set_input_delay  {*}$cfg_clock -min 0   $axi_inputs
 set_output_delay {*}$cfg_clock -max 890 $axi_outputs
 set_output_delay {*}$cfg_clock -min 0   $axi_outputs
 
+# The ready and valid outputs come from clk_core copies that load only on the
+# core edges where clk_cfg rises, taking what their config registers take at
+# that edge. They hold for two core cycles, so their paths from clk_cfg and to
+# the outputs have two core cycles. An RTL assertion, checked in every bench
+# run, stops the bench if an output changes on any other core edge.
+set axi_copies [get_cells {u_config/axi_awready* u_config/axi_wready* u_config/axi_bvalid*
+                           u_config/axi_arready* u_config/axi_rvalid*}]
+
+set_multicycle_path -setup -end   2 -from [get_clocks clk_cfg] -to $axi_copies
+set_multicycle_path -hold  -end   1 -from [get_clocks clk_cfg] -to $axi_copies
+set_multicycle_path -setup -start 2 -from $axi_copies -to $axi_outputs
+set_multicycle_path -hold  -start 1 -from $axi_copies -to $axi_outputs
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
