@@ -382,8 +382,9 @@ HANDOFF_WORK  := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift capture
 VIEW_MODES    := func_slow func_typ func_fast shift_slow shift_fast capture_slow capture_fast
 VIEW_FILES    := sqf.lef $(foreach view,$(VIEW_MODES),sqf_$(view).lib)
+HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),sqf_$(mode).sdc sqf_$(mode)_900mhz.sdc)
 HANDOFF_FILES := README sqf.gds $(VIEW_FILES) sqf_synth.v sqf.v sqf_lvs.v sqf.spef \
-                 $(foreach mode,$(HANDOFF_MODES),sqf_$(mode).sdc) sqf_macro_map.txt sqf_pin_list.txt
+                 $(HANDOFF_SDCS) sqf_macro_map.txt sqf_pin_list.txt
 
 define HANDOFF_README
 sqf.lef              abstract, M1 to M8 obstructed over the die, M9 free but for the supply pins
@@ -394,6 +395,8 @@ sqf_shift_slow.lib   timing view of the shift mode at SS
 sqf_shift_fast.lib   timing view of the shift mode at FF
 sqf_capture_slow.lib timing view of the stuck-at capture mode at SS
 sqf_capture_fast.lib timing view of the stuck-at capture mode at FF
+                     The timing views hold arcs and checks, not the clock period, so they serve
+                     both speed grades.
 sqf_synth.v          synthesized netlist, before scan insertion
 sqf.v                routed netlist for timing and simulation, scan chains stitched, no taps, fill or decap
 sqf_lvs.v            routed netlist for LVS, with taps, fill, decap and the supply connections
@@ -401,7 +404,9 @@ sqf.spef             the flow's final extraction of the routed block with the pl
                      ASAP7 has this single set of RC rules (one model), with which the sign-off extracts
                      every corner, so the one file stands for both the maximum RC of the slow corner and
                      the minimum RC of the fast one. No separate min or max RC extraction exists.
-sqf_func.sdc         func mode constraints as plain SDC, read back on sqf.v and sqf.spef in two timers.
+sqf_func.sdc         func mode constraints of the 1 GHz grade as plain SDC, read back on sqf.v and
+                     sqf.spef in two timers. The files named _900mhz are those of the 900 MHz grade,
+                     which differ only in the core period and the bounds that follow it.
                      Port delays name their reference register, so no procedure is needed to read them.
 sqf_shift.sdc        shift mode constraints in the same form
 sqf_capture.sdc      stuck-at capture mode constraints in the same form, at 100 MHz. At-speed
@@ -434,7 +439,7 @@ handoff: $(RELEASE_GDS)
 	ls -l $(HANDOFF_DIR)
 
 handoff-files: $(addprefix $(HANDOFF_DIR)/,$(filter-out README,$(HANDOFF_FILES))) \
-               $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/read_$(mode).log) \
+               $(patsubst sqf_%.sdc,$(HANDOFF_WORK)/read_%.log,$(HANDOFF_SDCS)) \
                $(HANDOFF_WORK)/abstract.txt $(HANDOFF_WORK)/references.txt
 
 # Layout and netlists
@@ -455,17 +460,24 @@ $(HANDOFF_DIR)/sqf.spef:
 	cp $(RELEASE_SPEF) $@
 
 # Constraints as plain SDC, with every port budget's reference register
-# written out from the routed database at SS, TT and FF
+# written out from the routed database at SS, TT and FF. The files of the
+# 900 MHz grade read its period first.
+$(HANDOFF_DIR)/sqf_%_900mhz.sdc:
+	$(call run-layout-script,flow/write_sdc.tcl,SDC_MODE=$* SDC_DB=$(RELEASE_ODB) SDC_SPEF=$(RELEASE_SPEF) \
+	    SDC_GRADE=constraints/grade_900mhz.sdc SDC_IN=constraints/$*.sdc SDC_OUT=$(abspath $@) \
+	    SDC_TABLE=$(abspath $(HANDOFF_WORK))/references_$*_900mhz.txt SDC_MACRO_DIR=$(MACRO_DIR)) \
+	    > $(HANDOFF_DIR)/logs/sdc_$*_900mhz.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/sdc_$*_900mhz.log; exit 1; }
+
 $(HANDOFF_DIR)/sqf_%.sdc:
 	$(call run-layout-script,flow/write_sdc.tcl,SDC_MODE=$* SDC_DB=$(RELEASE_ODB) SDC_SPEF=$(RELEASE_SPEF) \
 	    SDC_IN=constraints/$*.sdc SDC_OUT=$(abspath $@) SDC_TABLE=$(abspath $(HANDOFF_WORK))/references_$*.txt \
 	    SDC_MACRO_DIR=$(MACRO_DIR)) \
 	    > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
 
-$(HANDOFF_WORK)/references.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sqf_$(mode).sdc)
-	for mode in $(HANDOFF_MODES); do \
-	    echo "Reference registers of sqf_$$mode.sdc, clock arrivals in ps"; \
-	    cat $(HANDOFF_WORK)/references_$$mode.txt; \
+$(HANDOFF_WORK)/references.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS))
+	for file in $(patsubst sqf_%.sdc,%,$(HANDOFF_SDCS)); do \
+	    echo "Reference registers of sqf_$$file.sdc, clock arrivals in ps"; \
+	    cat $(HANDOFF_WORK)/references_$$file.txt; \
 	done > $@
 
 # Each written file is read on the hand-off netlist and parasitics in a

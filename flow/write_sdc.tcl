@@ -27,7 +27,11 @@ foreach {corner tag} {slow SS typ TT fast FF} {
 read_db $::env(SDC_DB)
 read_spef $::env(SDC_SPEF)
 
+# A grade file read first sets the core period of that speed grade.
 set ::clock_tree_built 1
+if {[info exists ::env(SDC_GRADE)] && $::env(SDC_GRADE) ne ""} {
+    read_sdc $::env(SDC_GRADE)
+}
 read_sdc $::env(SDC_IN)
 set_propagated_clock [all_clocks]
 
