@@ -452,6 +452,8 @@ module sqf
   logic                         main_dispatch_purge;
   logic                         partner_dispatching;
   logic                         partner_dispatch_purge;
+  logic                         dispatch_skid_valid;
+  logic [TAG_W-1:0]             dispatch_skid_tag;
   logic                         purge_handshake_valid;
   logic [TAG_W-1:0]             purge_handshake_tag;
   logic                         retire_valid;
@@ -772,6 +774,8 @@ module sqf
     .purge_handshake_tag        (purge_handshake_tag),
     .offer_busy                 (be_purge_valid),
     .offer_tag                  (be_purge_tag),
+    .skid_valid                 (dispatch_skid_valid),
+    .skid_tag                   (dispatch_skid_tag),
     .purge_main_valid           (purge_main_valid),
     .purge_main_tag             (purge_main_tag),
     .main_dispatching           (main_dispatching),
@@ -953,6 +957,8 @@ module sqf
     .main_dispatch_purge   (main_dispatch_purge),
     .partner_dispatching   (partner_dispatching),
     .partner_dispatch_purge (partner_dispatch_purge),
+    .skid_valid            (dispatch_skid_valid),
+    .skid_tag              (dispatch_skid_tag),
     .handshake_valid       (handshake_valid),
     .handshake_tag         (handshake_tag),
     .handshake_purge       (handshake_purge),

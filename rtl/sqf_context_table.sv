@@ -43,6 +43,10 @@ module sqf_context_table
   input  logic                 offer_busy,
   input  logic [TAG_W-1:0]     offer_tag,
 
+  // Command in the dispatch skid entry, for the assertions
+  input  logic                 skid_valid,
+  input  logic [TAG_W-1:0]     skid_tag,
+
   // Purge lanes
   input  logic                 purge_main_valid,
   input  logic [TAG_W-1:0]     purge_main_tag,
@@ -350,6 +354,8 @@ module sqf_context_table
         else $error("context write in a scan read cycle");
       assert (!(tag_take && state_q[tag_next] != TAG_FREE))
         else $error("bound tag is not free");
+      assert (!(skid_valid && state_q[skid_tag] != TAG_STAGED))
+        else $error("command skid tag is not STAGED");
     end
   end
 

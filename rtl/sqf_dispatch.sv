@@ -90,6 +90,8 @@ module sqf_dispatch
   output logic                 main_dispatch_purge,
   output logic                 partner_dispatching,
   output logic                 partner_dispatch_purge,
+  output logic                 skid_valid,
+  output logic [TAG_W-1:0]     skid_tag,
 
   // Tag state changes
   output logic                 handshake_valid,
@@ -149,7 +151,8 @@ module sqf_dispatch
   logic               s_bank_q;
   logic [TAG_W-1:0]   s_tag_q;
   logic [SQ_W-1:0]    s_sq_q;
-  logic               move;
+  logic               skid_valid_q;
+  logic               accept;
 
   assign head_present = count_q != '0;
   assign head_live    = head_present && q_valid_q[head_q];
@@ -170,7 +173,7 @@ module sqf_dispatch
                  || (head_pair && purge_partner_valid && purge_partner_tag == after_tag));
 
   assign collision = staging_write && staging_write_slot[SLOT_W-1] == head_slot[SLOT_W-1];
-  assign room      = !s_valid_q || !be_cmd_valid || be_cmd_ready;
+  assign room      = !s_valid_q || !skid_valid_q;
   assign fire      = head_live && !inhibit && !collision && room;
 
   assign read_valid = fire;
@@ -262,9 +265,10 @@ module sqf_dispatch
   // Staging read and output register
   // ===========================================================================
 
-  // The staging read data waits in the SRAM output until the output register
-  // is free, because a bank holds its last read.
-  assign move      = s_valid_q && (!be_cmd_valid || be_cmd_ready);
+  // The staging read data waits in the SRAM output until the output stage
+  // takes it, because a bank holds its last read. be_cmd_ready reaches only
+  // the output register and the skid entry, never the selection behind them.
+  assign accept    = s_valid_q && !skid_valid_q;
   assign data_bank = s_bank_q;
 
   always_ff @(posedge clk) begin
@@ -279,38 +283,74 @@ module sqf_dispatch
         s_bank_q  <= head_slot[SLOT_W-1];
         s_tag_q   <= head_tag;
         s_sq_q    <= head_sq;
-      end else if (move) begin
+      end else if (accept) begin
         s_valid_q <= 1'b0;
       end
     end
   end
 
-  logic output_clk;
+  // ---------------------------------------------------------------------------
+  // Output stage
+  // ---------------------------------------------------------------------------
+
+  logic               output_free;
+  logic               output_load;
+  logic               skid_load;
+  logic [SQE_W-1:0]   skid_data_q;
+  logic [TAG_W-1:0]   skid_tag_q;
+  logic [SQ_W-1:0]    skid_sq_q;
+  logic               output_clk;
+  logic               skid_clk;
+
+  assign output_free = !be_cmd_valid || be_cmd_ready;
+  assign output_load = (skid_valid_q || accept) && output_free;
+  assign skid_load   = accept && !output_free;
+
+  sqf_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_mode),
+    .clk_gated   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= read_data;
+    skid_tag_q  <= s_tag_q;
+    skid_sq_q   <= s_sq_q;
+  end
 
   sqf_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (move),
+    .enable      (output_load),
     .test_enable (test_mode),
     .clk_gated   (output_clk)
   );
 
+  // The skid entry is older than the staging read, so it goes first
   always_ff @(posedge output_clk) begin
-    be_cmd_data <= read_data;
-    be_cmd_tag  <= s_tag_q;
-    be_cmd_sq   <= s_sq_q;
+    if (skid_valid_q) begin
+      be_cmd_data <= skid_data_q;
+      be_cmd_tag  <= skid_tag_q;
+      be_cmd_sq   <= skid_sq_q;
+    end else begin
+      be_cmd_data <= read_data;
+      be_cmd_tag  <= s_tag_q;
+      be_cmd_sq   <= s_sq_q;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       be_cmd_valid <= 1'b0;
+      skid_valid_q <= 1'b0;
     end else begin
-      if (move) begin
-        be_cmd_valid <= 1'b1;
-      end else if (be_cmd_ready) begin
-        be_cmd_valid <= 1'b0;
-      end
+      be_cmd_valid <= skid_valid_q || accept || (be_cmd_valid && !be_cmd_ready);
+      skid_valid_q <= (skid_valid_q || accept) && !output_free;
     end
   end
+
+  assign skid_valid = skid_valid_q;
+  assign skid_tag   = skid_tag_q;
 
   // Handshakes, retires and purge handshakes reach the tag states one cycle
   // after the port, so that the late back-end inputs never fan out to the
@@ -337,15 +377,17 @@ module sqf_dispatch
   // Commands between selection and the back end
   // ===========================================================================
 
-  // A pair's second half waiting at the head, the staging read, the output
-  // register and the registered handshake hold DISPATCHING tags. Each keeps
-  // a flag for DISPATCH_PURGE, which moves with the tag.
+  // A pair's second half waiting at the head, the staging read, the skid
+  // entry, the output register and the registered handshake hold DISPATCHING
+  // tags. Each keeps a flag for DISPATCH_PURGE, which moves with the tag.
   logic second_purge_q;
   logic stage_purge_q;
+  logic skid_purge_q;
   logic output_purge_q;
   logic handshake_purge_q;
   logic second_purge;
   logic stage_purge;
+  logic skid_purge;
   logic output_purge;
 
   function automatic logic lane_hit(input logic [TAG_W-1:0] tag,
@@ -358,6 +400,8 @@ module sqf_dispatch
                         || lane_hit(head_tag, purge_main_valid, purge_main_tag, purge_partner_valid, purge_partner_tag);
   assign stage_purge     = stage_purge_q
                         || lane_hit(s_tag_q, purge_main_valid, purge_main_tag, purge_partner_valid, purge_partner_tag);
+  assign skid_purge      = skid_purge_q
+                        || lane_hit(skid_tag_q, purge_main_valid, purge_main_tag, purge_partner_valid, purge_partner_tag);
   assign output_purge    = output_purge_q
                         || lane_hit(be_cmd_tag, purge_main_valid, purge_main_tag, purge_partner_valid, purge_partner_tag);
   assign handshake_purge = handshake_purge_q
@@ -367,18 +411,24 @@ module sqf_dispatch
     if (!rst_n) begin
       second_purge_q    <= 1'b0;
       stage_purge_q     <= 1'b0;
+      skid_purge_q      <= 1'b0;
       output_purge_q    <= 1'b0;
       handshake_purge_q <= 1'b0;
     end else begin
       second_purge_q    <= !fire && second_due_q && second_purge;
       stage_purge_q     <= fire ? second_due_q && second_purge : s_valid_q && stage_purge;
-      output_purge_q    <= move ? stage_purge : be_cmd_valid && output_purge;
+      skid_purge_q      <= skid_load ? stage_purge : skid_valid_q && skid_purge;
+      if (output_load) begin
+        output_purge_q <= skid_valid_q ? skid_purge : stage_purge;
+      end else begin
+        output_purge_q <= be_cmd_valid && output_purge;
+      end
       handshake_purge_q <= be_cmd_valid && output_purge;
     end
   end
 
   // A DISPATCH_PURGE tag is still on its way to the back end
-  assign dispatch_purge_busy = second_purge_q || stage_purge_q || output_purge_q || handshake_purge_q;
+  assign dispatch_purge_busy = second_purge_q || stage_purge_q || skid_purge_q || output_purge_q || handshake_purge_q;
 
   // Lookups by the purge lanes
   function automatic logic [1:0] in_dispatch(input logic [TAG_W-1:0] tag,
@@ -386,22 +436,26 @@ module sqf_dispatch
                                              input logic second_flag,
                                              input logic stage_on, input logic [TAG_W-1:0] stage_at,
                                              input logic stage_flag,
+                                             input logic skid_on, input logic [TAG_W-1:0] skid_at,
+                                             input logic skid_flag,
                                              input logic output_on, input logic [TAG_W-1:0] output_at,
                                              input logic output_flag,
                                              input logic handshake_on, input logic [TAG_W-1:0] handshake_at,
                                              input logic handshake_flag);
-    logic [3:0] found;
-    found = {second_on && second_at == tag, stage_on && stage_at == tag,
+    logic [4:0] found;
+    found = {second_on && second_at == tag, stage_on && stage_at == tag, skid_on && skid_at == tag,
              output_on && output_at == tag, handshake_on && handshake_at == tag};
-    return {|found, |(found & {second_flag, stage_flag, output_flag, handshake_flag})};
+    return {|found, |(found & {second_flag, stage_flag, skid_flag, output_flag, handshake_flag})};
   endfunction
 
   assign {main_dispatching, main_dispatch_purge} =
     in_dispatch(purge_main_tag, second_due_q, head_tag, second_purge_q, s_valid_q, s_tag_q, stage_purge_q,
-                be_cmd_valid, be_cmd_tag, output_purge_q, handshake_valid, handshake_tag, handshake_purge_q);
+                skid_valid_q, skid_tag_q, skid_purge_q, be_cmd_valid, be_cmd_tag, output_purge_q,
+                handshake_valid, handshake_tag, handshake_purge_q);
   assign {partner_dispatching, partner_dispatch_purge} =
     in_dispatch(purge_partner_tag, second_due_q, head_tag, second_purge_q, s_valid_q, s_tag_q, stage_purge_q,
-                be_cmd_valid, be_cmd_tag, output_purge_q, handshake_valid, handshake_tag, handshake_purge_q);
+                skid_valid_q, skid_tag_q, skid_purge_q, be_cmd_valid, be_cmd_tag, output_purge_q,
+                handshake_valid, handshake_tag, handshake_purge_q);
 
   // ===========================================================================
   // Retires
@@ -657,6 +711,11 @@ module sqf_dispatch
   // Assertions
   // ---------------------------------------------------------------------------
 
+  logic skid_hit;
+
+  assign skid_hit = skid_valid_q
+                 && lane_hit(skid_tag_q, purge_main_valid, purge_main_tag, purge_partner_valid, purge_partner_tag);
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push_count != '0 && count_q + (QPTR_W + 1)'(push_count) > (QPTR_W + 1)'(QUEUE)))
@@ -667,6 +726,8 @@ module sqf_dispatch
         else $error("no oldest held entry");
       assert (!(fire && head_pair && count_q < (QPTR_W + 1)'(2)))
         else $error("first half dispatched without its second half");
+      assert (!$past(skid_hit) || ($past(output_free) ? output_purge_q : skid_valid_q && skid_purge_q))
+        else $error("skid entry matched by a purge lane is not DISPATCH_PURGE");
     end
   end
 
