@@ -135,20 +135,26 @@ module sqf_completion
   logic [PTR_W-1:0]  tail_q;
   logic [PTR_W:0]    count_q;
   logic [TAG_W-1:0]  out_tag_q;
+  logic              skid_valid_q;
+  logic [TAG_W-1:0]  skid_tag_q;
+  logic [SQ_W-1:0]   skid_sq_q;
+  logic [15:0]       skid_cid_q;
+  logic [2:0]        skid_code_q;
 
-  logic              out_free;
+  logic              out_room;
   logic              bypass;
   logic              refill;
   logic [2:0]        push_count;
   logic [2:0]        lane_position [LANES];
 
-  assign out_free = !cpl_valid || cpl_ready;
-  assign refill   = out_free && count_q != '0;
-  assign bypass   = out_free && count_q == '0 && |lane_valid;
+  // The skid entry takes the port's stall, so the queue sees only registers
+  assign out_room = !skid_valid_q;
+  assign refill   = out_room && count_q != '0;
+  assign bypass   = out_room && count_q == '0 && |lane_valid;
 
   // Every lane is written into the queue, so that its position never waits
-  // for cpl_ready. A lane taken straight into the output register is popped
-  // in the same cycle.
+  // for the output stage. A lane taken straight into the output stage is
+  // popped in the same cycle.
   always_comb begin
     logic [2:0] position;
 
@@ -160,7 +166,7 @@ module sqf_completion
     push_count = position;
   end
 
-  // The first lane taken straight into the output register
+  // The first lane taken straight into the output stage
   logic [TAG_W-1:0] first_tag;
   logic [SQ_W-1:0]  first_sq;
   logic [15:0]      first_cid;
@@ -198,11 +204,6 @@ module sqf_completion
       tail_q          <= '0;
       count_q         <= '0;
       completion_free <= 6'(DEPTH);
-      cpl_valid       <= 1'b0;
-      cpl_sq          <= '0;
-      cpl_cid         <= '0;
-      cpl_status      <= '0;
-      out_tag_q       <= '0;
     end else begin
       logic [PTR_W:0] count_next;
 
@@ -210,22 +211,68 @@ module sqf_completion
       count_q         <= count_next;
       completion_free <= 6'(DEPTH) - 6'(count_next) - 6'(end_a_valid) - 6'(end_b_valid);
       tail_q          <= tail_q + PTR_W'(push_count);
-      if (refill) begin
-        head_q      <= head_q + PTR_W'(1);
-        cpl_valid   <= 1'b1;
-        cpl_sq      <= q_sq_q[head_q];
-        cpl_cid     <= q_cid_q[head_q];
-        cpl_status  <= end_status(q_code_q[head_q]);
-        out_tag_q   <= q_tag_q[head_q];
-      end else if (bypass) begin
-        head_q      <= head_q + PTR_W'(1);
-        cpl_valid   <= 1'b1;
-        cpl_sq      <= first_sq;
-        cpl_cid     <= first_cid;
-        cpl_status  <= end_status(first_code);
-        out_tag_q   <= first_tag;
-      end else if (cpl_ready) begin
-        cpl_valid   <= 1'b0;
+      if (refill || bypass) begin
+        head_q <= head_q + PTR_W'(1);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output stage
+  // ---------------------------------------------------------------------------
+
+  logic              take;
+  logic [TAG_W-1:0]  take_tag;
+  logic [SQ_W-1:0]   take_sq;
+  logic [15:0]       take_cid;
+  logic [2:0]        take_code;
+  logic              out_free;
+
+  assign take      = refill || bypass;
+  assign take_tag  = refill ? q_tag_q[head_q]  : first_tag;
+  assign take_sq   = refill ? q_sq_q[head_q]   : first_sq;
+  assign take_cid  = refill ? q_cid_q[head_q]  : first_cid;
+  assign take_code = refill ? q_code_q[head_q] : first_code;
+  assign out_free  = !cpl_valid || cpl_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid_q <= 1'b0;
+      skid_tag_q   <= '0;
+      skid_sq_q    <= '0;
+      skid_cid_q   <= '0;
+      skid_code_q  <= '0;
+    end else begin
+      skid_valid_q <= (skid_valid_q || take) && !out_free;
+      if (take && !out_free) begin
+        skid_tag_q  <= take_tag;
+        skid_sq_q   <= take_sq;
+        skid_cid_q  <= take_cid;
+        skid_code_q <= take_code;
+      end
+    end
+  end
+
+  // The skid entry is older than the one taken, so it goes first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_valid  <= 1'b0;
+      cpl_sq     <= '0;
+      cpl_cid    <= '0;
+      cpl_status <= '0;
+      out_tag_q  <= '0;
+    end else begin
+      cpl_valid <= skid_valid_q || take || (cpl_valid && !cpl_ready);
+      if (skid_valid_q && out_free) begin
+        cpl_sq     <= skid_sq_q;
+        cpl_cid    <= skid_cid_q;
+        cpl_status <= end_status(skid_code_q);
+        out_tag_q  <= skid_tag_q;
+      end else if (take && out_free) begin
+        cpl_sq     <= take_sq;
+        cpl_cid    <= take_cid;
+        cpl_status <= end_status(take_code);
+        out_tag_q  <= take_tag;
       end
     end
   end
@@ -252,6 +299,8 @@ module sqf_completion
         else $error("completion queue overflow");
       assert (!(|lane_valid && lane_code[2] == END_NONE && lane_valid[2]))
         else $error("completion without a status");
+      assert (!(skid_valid_q && skid_sq_q == watch_sq) || holds_watch_sq)
+        else $error("completion in the skid entry not counted for its SQ");
     end
   end
 
@@ -270,6 +319,7 @@ module sqf_completion
   end
 
   assign holds_watch_sq = |watch_hit
+                       || (skid_valid_q && skid_sq_q == watch_sq)
                        || (cpl_valid && cpl_sq == watch_sq)
                        || ((staged_a_q || staged_b_q) && staged_sq_q == watch_sq);
 
