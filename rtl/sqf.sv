@@ -182,6 +182,7 @@ module sqf
     .clk                       (clk_cfg),
     .rst                       (cfg_reset),
     .clk_core                  (clk_core),
+    .cfg_phase                 (cfg_phase),
     .test_mode                 (test_mode),
     .axi_awvalid               (axi_awvalid),
     .axi_awready               (axi_awready),

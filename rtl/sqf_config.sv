@@ -8,6 +8,7 @@ module sqf_config
   input  logic                                clk,
   input  logic                                rst,
   input  logic                                clk_core,
+  input  logic                                cfg_phase,
   input  logic                                test_mode,
 
   // AXI4-Lite slave
@@ -96,11 +97,20 @@ module sqf_config
   logic read_ready;
   logic read_take;
   logic read_response_valid;
+  logic write_ready_next;
+  logic write_response_valid_next;
+  logic read_ready_next;
+  logic read_response_valid_next;
 
   // Ready is raised for one cycle once both write channels are valid, and
   // only while no response is waiting.
   assign write_take = write_ready & axi_awvalid & axi_wvalid;
   assign read_take  = read_ready & axi_arvalid;
+
+  assign write_ready_next          = axi_awvalid & axi_wvalid & ~write_ready & ~write_response_valid;
+  assign write_response_valid_next = write_take | (write_response_valid & ~axi_bready);
+  assign read_ready_next           = axi_arvalid & ~read_ready & ~read_response_valid;
+  assign read_response_valid_next  = read_take | (read_response_valid & ~axi_rready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,23 +119,42 @@ module sqf_config
       read_ready           <= 1'b0;
       read_response_valid  <= 1'b0;
     end else begin
-      write_ready          <= axi_awvalid & axi_wvalid & ~write_ready & ~write_response_valid;
-      write_response_valid <= write_take | (write_response_valid & ~axi_bready);
-      read_ready           <= axi_arvalid & ~read_ready & ~read_response_valid;
-      read_response_valid  <= read_take | (read_response_valid & ~axi_rready);
+      write_ready          <= write_ready_next;
+      write_response_valid <= write_response_valid_next;
+      read_ready           <= read_ready_next;
+      read_response_valid  <= read_response_valid_next;
     end
   end
 
   // The config registers see no edge while the divider is parked, so the
-  // handshake outputs are copies on clk_core that the reset clears on its
-  // first edge. Each copy follows its config register one core edge later,
-  // before the master samples it at the next clk_cfg edge.
+  // handshake outputs are clk_core copies that the reset clears. A copy loads
+  // only on the core edges where clk_cfg rises, and then takes the value that
+  // its config register takes at that edge. Its paths from the AXI inputs and
+  // to the AXI outputs therefore have two core cycles.
   always_ff @(posedge clk_core) begin
-    axi_awready <= write_ready & ~rst;
-    axi_wready  <= write_ready & ~rst;
-    axi_bvalid  <= write_response_valid & ~rst;
-    axi_arready <= read_ready & ~rst;
-    axi_rvalid  <= read_response_valid & ~rst;
+    if (cfg_phase | test_mode | rst) begin
+      axi_awready <= write_ready_next & ~rst;
+      axi_wready  <= write_ready_next & ~rst;
+      axi_bvalid  <= write_response_valid_next & ~rst;
+      axi_arready <= read_ready_next & ~rst;
+      axi_rvalid  <= read_response_valid_next & ~rst;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  logic [4:0] axi_handshake_outputs;
+
+  assign axi_handshake_outputs = {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid};
+
+  always_ff @(posedge clk_core) begin
+    if (!rst && !test_mode) begin
+      assert (axi_handshake_outputs == $past(axi_handshake_outputs) || $past(cfg_phase) || $past(rst)
+              || $past(test_mode))
+        else $error("AXI output changed on a core edge without a clk_cfg rise");
+    end
   end
 
   // ---------------------------------------------------------------------------
