@@ -721,6 +721,44 @@ eco-bench-sim: $(ECO_SRC)/design.json
 	done; \
 	exit $$result
 
+# ============================================================================
+# RTL assertions on broken copies
+# ============================================================================
+
+# Each case writes a copy of rtl/ with one line changed. One bench run in the
+# team simulator must then fail with the message of the assertion that the
+# case breaks.
+ASSERT_DIR   := $(BUILD)/assertions
+ASSERT_CASES := skid_tag_state skid_purge_flag completion_skid_watch axi_copy_every_edge
+
+skid_tag_state_RUN            := +test=random +seed=7
+skid_tag_state_MESSAGE        := command skid tag is not STAGED
+skid_purge_flag_RUN           := +test=abort
+skid_purge_flag_MESSAGE       := skid entry matched by a purge lane is not DISPATCH_PURGE
+completion_skid_watch_RUN     := +test=random +seed=7
+completion_skid_watch_MESSAGE := completion in the skid entry not counted for its SQ
+axi_copy_every_edge_RUN       := +test=axi
+axi_copy_every_edge_MESSAGE   := AXI output changed on a core edge without a clk_cfg rise
+
+.PHONY: assertions-bad
+assertions-bad:
+	status=0; \
+	for case in $(ASSERT_CASES); do \
+	    $(MAKE) --no-print-directory assertion-bad-$$case || { echo "$@: $$case failed"; status=1; }; \
+	done; \
+	exit $$status
+
+assertion-bad-%: FORCE
+	rm -rf $(ASSERT_DIR)/$* && mkdir -p $(ASSERT_DIR)/$*
+	tclsh tests/cases/bad_$*.tcl rtl $(ASSERT_DIR)/$*/rtl
+	sed 's|^rtl/|$(ASSERT_DIR)/$*/rtl/|' tb/sqf_tb.f > $(ASSERT_DIR)/$*/sqf_tb.f
+	if $(call run-simulation,$(ASSERT_DIR)/$*/sqf_tb.f,sqf_tb,$($*_RUN),$(ASSERT_DIR)/$*/bench.log,BENCH PASS); then \
+	    echo "assertion-bad-$*: the broken copy passed"; exit 1; \
+	fi
+	grep -q "$($*_MESSAGE)" $(ASSERT_DIR)/$*/bench.log \
+	    || { echo "assertion-bad-$*: failed without its assertion"; exit 1; }
+	echo "assertion-bad-$*: stopped by its assertion as expected"
+
 # The block is rebuilt to GDS from the checked-out files, release 1.0 first
 # and then every ECO in order. Every check runs on the newest release, and
 # the target fails at the end if any of them failed.
