@@ -27,7 +27,7 @@ domain serves ``dma_*``, ``be_*``, ``cpl_*`` and ``cfg_phase``, and both the
 core and the doorbell domains serve ``db_*``. The config domain serves
 ``axi_*``. It enters reset with the core domain and leaves it at the third
 ``clk_cfg`` rising edge after the core domain does, and its ready and valid
-outputs can rise one core edge later (the specification, section 2.2).
+outputs can rise at that edge (the specification, section 2.2).
 Outputs are undefined before the first reset has acted.
 
 2. Ports
@@ -106,6 +106,10 @@ Port                   Dir  Width  Description
 ``be_purge_tag``       out  9      tag to purge
 =====================  ===  =====  ===========================================
 
+``be_cmd_ready`` drives only the output register and one skid entry behind
+it. While it is low, one more command can move into the skid entry, and the
+commands still reach the port in order and with no added cycle.
+
 The back end must follow these rules. It retires each tag that it accepted on
 ``be_cmd_`` exactly once, unless it accepted a purge for that tag first. It
 accepts a purge for a tag that it holds, drops the command and never retires
@@ -148,6 +152,9 @@ Port               Dir  Width  Description
 ``cpl_status``     out  8      status code, status code type 0
 =================  ===  =====  ==============================================
 
+``cpl_ready`` drives only the output register and one skid entry behind it,
+as on ``be_cmd_``.
+
 The status codes are listed below. Each is a generic command status value
 of the NVM Express Base Specification (section Generic Command Status
 Definition), except 0x83, which the NVM Express NVM Command Set Specification
@@ -178,12 +185,13 @@ waiting, and gives ``axi_rvalid`` in the next cycle. One write and one read
 may be in progress at once. Responses are OKAY (0) or SLVERR (2).
 
 The handshake state is held in ``clk_cfg`` registers. The five ready and valid
-outputs are ``clk_core`` copies of them, which change one core edge after the
-``clk_cfg`` rising edge, in the middle of the ``clk_cfg`` cycle. A master that
-samples at ``clk_cfg`` rising edges therefore sees them at the same edges as
-it would see ``clk_cfg`` registers. The copies are forced low while the config
-domain is in reset (section 1). The ports are listed below, with the clock of
-the register that drives an output or samples an input.
+outputs are ``clk_core`` copies of them, which load only at the core edges
+where ``clk_cfg`` rises and take there the value that their ``clk_cfg``
+register takes. A master that samples at ``clk_cfg`` rising edges therefore
+sees them at the same edges as it would see ``clk_cfg`` registers, and each
+has a whole ``clk_cfg`` cycle to reach it. The copies are forced low while
+the config domain is in reset (section 1). The ports are listed below, with
+the clock of the register that drives an output or samples an input.
 
 ==================  ===  =====  ============  ==============================
 Port                Dir  Width  Clock         Description

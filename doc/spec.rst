@@ -118,13 +118,12 @@ C0 + 3     fall 1        first extension register cleared
 C0 + 4     rise 2        register file cleared again
 C0 + 5     fall 2        ``cfg_reset`` falls
 C0 + 6     rise 3        register file out of reset, may set its ready
-                         registers
-C0 + 7     fall 3        AXI ready and valid outputs may rise
+                         registers, AXI ready and valid outputs with them
 C0 + 8     rise 4        earliest AXI handshake
 =========  ============  ==================================================
 
 The five AXI ready and valid outputs are ``clk_core`` registers (section 9.3).
-They are low from the third core edge after ``rst_core_n`` falls until C0 + 7.
+They are low from the third core edge after ``rst_core_n`` falls until C0 + 6.
 ``axi_bresp``, ``axi_rdata`` and ``axi_rresp`` keep their values through the
 core reset and are cleared at C0 + 2.
 
@@ -251,11 +250,12 @@ ENDED               ended in the block, its completion queued
 A fetch reserves a count of tags and a specific tag is bound to each SQE when
 it arrives. The tag-state array holds FREE, STAGED, BACKEND, PURGE_PENDING and
 ENDED. A tag is DISPATCHING from its selection until the cycle after its
-``be_cmd_`` handshake, and in that time it is held in one of four places: the
+``be_cmd_`` handshake, and in that time it is held in one of five places: the
 second half of a pair waiting at the head of the ready queue, the staging read
-stage, the output register and the handshake register. Each place keeps a flag
-that marks DISPATCH_PURGE. The PURGE_PENDING tag in the purge offer register
-or in the purge handshake register is the PURGE_OFFERED one. Command, retire,
+stage, the skid entry, the output register and the handshake register. Each
+place keeps a flag that marks DISPATCH_PURGE. The PURGE_PENDING tag in the
+purge offer register or in the purge handshake register is the PURGE_OFFERED
+one. Command, retire,
 purge and completion handshakes change the array one cycle after the port, and
 every unit sees them in that cycle. An intake ending is written one cycle after
 cycle 4, and the purge sees it as ENDED in that cycle. A retire on
@@ -623,7 +623,8 @@ fence count also takes in a fetch that is still waiting on ``dma_fetch_`` at
 T0, because that fetch may belong to the deleted SQ. This purge is done only
 when, besides the scan and the fence count, no DISPATCH_PURGE tag is left in
 the dispatch unit and no completion of the SQ is left in the completion
-queue, its staging registers or on ``cpl_``, for eight cycles in a row.
+queue, its staging registers, its skid entry or on ``cpl_``, for eight cycles
+in a row.
 ``SQ_COMMAND`` reads busy until this purge is done. The register file refuses a delete while a purge is
 pending or busy, and a write to ``PURGE_CONTROL`` while a delete is busy, so
 the two kinds never overlap.
@@ -926,8 +927,12 @@ entry, and by then the entry's register has been stable for two core edges.
 
 ``sqf_config`` is the AXI4-Lite slave and the register file. Its registers
 run on ``clk_cfg`` and reset on ``cfg_reset``. The ready and valid outputs of
-the AXI port are ``clk_core`` registers that follow their ``clk_cfg``
-handshake registers one core edge later, masked by ``cfg_reset``. They are
+the AXI port are ``clk_core`` copies of their ``clk_cfg`` handshake
+registers. A copy loads only at core edges where ``cfg_phase`` is high, which
+are the edges where ``clk_cfg`` rises, and takes there the next state that its
+register takes at that edge. The paths from the AXI inputs to the copies and
+from the copies to the AXI outputs therefore have two core cycles. In the test
+modes ``clk_cfg`` is ``clk_core`` and the copies load at every edge. They are
 cleared by the first core edge of a reset, because the config registers see
 no edge while the divider is parked. Its ports are listed below.
 
@@ -937,6 +942,7 @@ Port                               Dir  Width   Clock         Description
 ``clk``                            in   1       ``clk_cfg``   config clock
 ``rst``                            in   1       ``clk_core``  config-domain reset (``cfg_reset``)
 ``clk_core``                       in   1       ``clk_core``  core clock, for the AXI ready and valid outputs
+``cfg_phase``                      in   1       ``clk_core``  the next core edge is a ``clk_cfg`` rising edge
 ``test_mode``                      in   1       static        test enable of the clock gates
 ``axi_awvalid``                    in   1       ``clk_cfg``   write address valid
 ``axi_awready``                    out  1       ``clk_core``  write address ready, high with ``axi_wready``
@@ -1472,6 +1478,9 @@ Port                               Dir  Width  Clock         Description
 ``purge_handshake_tag``            in   9      ``clk_core``  its tag
 ``offer_busy``                     in   1      ``clk_core``  a purge request is offered (``be_purge_valid``)
 ``offer_tag``                      in   9      ``clk_core``  its tag (``be_purge_tag``)
+``skid_valid``                     in   1      ``clk_core``  a command is in the dispatch skid entry, for the
+                                                             assertions
+``skid_tag``                       in   9      ``clk_core``  its tag
 ``purge_main_valid``               in   1      ``clk_core``  a tag is on the purge main lane (``u_purge``
                                                              ``main_valid``)
 ``purge_main_tag``                 in   9      ``clk_core``  that tag (``u_purge`` ``main_tag``)
@@ -1635,7 +1644,16 @@ is pending. Command, retire and purge handshakes are registered and reach the
 other units one cycle after the port. The held list offers its oldest
 eligible entry for re-entry, and registers the namespace check of the pair in
 cycle 3 and the departures. Its mask bits fall with their locks (section
-4.2). Its ports are listed below.
+4.2).
+
+The output register has one skid entry behind it (SQE, tag, SQ and a
+DISPATCH_PURGE flag). The staging read moves on whenever the skid entry is
+empty, straight into the output register when that is free, otherwise into
+the skid entry. The output register takes the skid entry first. Only the
+output register, the skid entry and their flags see ``be_cmd_ready``, and the
+selection and the staging read see registers alone. A command in the skid
+entry is DISPATCHING, and a purge lane that names it sets its flag, which
+moves with it into the output register. Its ports are listed below.
 
 =================================  ===  ===============  ============  ==================================================
 Port                               Dir  Width            Clock         Description
@@ -1712,6 +1730,8 @@ Port                               Dir  Width            Clock         Descripti
 ``main_dispatch_purge``            out  1                ``clk_core``  the main-lane tag is DISPATCH_PURGE
 ``partner_dispatching``            out  1                ``clk_core``  the partner-lane tag is DISPATCHING
 ``partner_dispatch_purge``         out  1                ``clk_core``  the partner-lane tag is DISPATCH_PURGE
+``skid_valid``                     out  1                ``clk_core``  a command is in the skid entry
+``skid_tag``                       out  9                ``clk_core``  its tag
 ``handshake_valid``                out  1                ``clk_core``  registered command handshake
 ``handshake_tag``                  out  9                ``clk_core``  its tag
 ``handshake_purge``                out  1                ``clk_core``  that tag is DISPATCH_PURGE
@@ -1735,7 +1755,11 @@ completions of commands that end in the block and drives ``cpl_``. Up to four
 lanes enter in one cycle, in the order partner drop, main drop, lane a and
 lane b. Intake endings wait one cycle in a staging register, and purge drops
 enter at once, so that a drop shows ``cpl_valid`` two cycles after its match.
-Its ports are listed below.
+The output register has one skid entry behind it. The queue hands its head,
+or the first lane when it is empty, to the output stage whenever the skid
+entry is empty, and the entry goes to the skid when the output register is
+not free. Only the output stage sees ``cpl_ready``. The tag is freed at the
+port handshake of the output register. Its ports are listed below.
 
 =================================  ===  =====  ============  ==================================================
 Port                               Dir  Width  Clock         Description
@@ -1754,8 +1778,8 @@ Port                               Dir  Width  Clock         Description
 ``main_code``                      in   3      ``clk_core``  its ending (``cpl_main_code``)
 ``watch_sq``                       in   8      ``clk_core``  SQ of the purge in progress (``u_purge``
                                                              ``match_sq``)
-``holds_watch_sq``                 out  1      ``clk_core``  a completion of that SQ is queued, staged or on
-                                                             ``cpl_``
+``holds_watch_sq``                 out  1      ``clk_core``  a completion of that SQ is queued, staged, in the
+                                                             skid entry or on ``cpl_``
 ``end_a_valid``                    in   1      ``clk_core``  lane a intake ending (``u_intake``)
 ``end_a_tag``                      in   9      ``clk_core``  its tag
 ``end_a_cid``                      in   16     ``clk_core``  its CID
