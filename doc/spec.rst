@@ -24,7 +24,9 @@ The main figures are listed below.
 =============================  ==============================================
 Item                           Value
 =============================  ==============================================
-Core clock                     900 MHz (1.111 ns) at SS, 0.63 V, 100 C
+Core clock                     1 GHz (1.000 ns) at SS, 0.63 V, 100 C, and
+                               900 MHz (1.111 ns) in the 900 MHz grade
+                               (section 10)
 SQE rate                       one per cycle in bursts, one per two cycles
                                during a purge scan
 Dispatch latency               accepted SQE offered to the back end in cycle 7
@@ -764,8 +766,9 @@ SRAM lead                  40 ps       34.7 ps
 =========================  ==========  ==========
 
 The power grid uses M1 rails and straps up to M9. M8 and M9 carry supply only
-and hold the block's supply pins. The SRAMs' M4 supply pins are joined by M5
-straps over them. The static IR drop limit is 2% per rail, with 2.0 mW for each
+and hold the block's supply pins, and M8 runs at half the pitch of M9
+(section 10.5). The SRAMs' M4 supply pins are joined by M5
+straps over them. The static IR drop limit is 2% per rail (1.0% in the 1 GHz grade), with 2.0 mW for each
 ``fakeram_256x64`` and 3.0 mW for each ``fakeram7_64x256``.
 
 8. Verification
@@ -1893,3 +1896,104 @@ Port                               Dir  Width      Clock         Description
 ``d``                              in   ``WIDTH``  asynchronous  signal from another domain
 ``q``                              out  ``WIDTH``  ``clk``       synchronized signal
 =================================  ===  =========  ============  ==================================================
+
+10. Speed Grades
+================
+
+10.1 Clocks and budgets
+-----------------------
+
+Release 2.0 is one layout signed off in two speed grades. The 1 GHz grade is
+the one that the layout is built for, and the 900 MHz grade is that of
+releases 1.x. Only the core clock, the clock divided from it, the bound of
+the crossings and the block's share of the IR drop differ, as listed below.
+The outside delays stay the same in picoseconds, because the top's own
+registers and wires set them.
+
+==========================================  ===================  ===================
+Item                                        900 MHz grade        1 GHz grade
+==========================================  ===================  ===================
+``clk_core`` at SS, 0.63 V, 100 C           1.111 ns             1.000 ns
+``clk_cfg``, core divided by two            2.222 ns             2.000 ns
+``clk_db``, asynchronous                    2.0 ns               2.0 ns
+Bound of the Gray pointers and resets       1.111 ns             1.000 ns
+Host DMA, back end, doorbell, AXI delays    445, 555, 900, 890   the same, in ps
+                                            ps
+Uncertainty setup and hold, OCV             33 and 8 ps, 5%      the same
+Skew, core insertion, config insertion      80, 350, 420 ps      the same
+Test modes                                  10 ns, 4.0 ns        the same
+Static IR drop of the block per rail        2%                   1.0%
+==========================================  ===================  ===================
+
+The constraints take the core period from the Tcl variable
+``sqf_core_period``, 1000 ps unless ``constraints/grade_900mhz.sdc`` is read
+first and sets 1111 ps. The 900 MHz configuration reads that file ahead of
+each mode's constraints and changes nothing else. A back-end input leaves
+1000 - 555 - 33 = 412 ps from the port to its register at 1 GHz, against 523
+ps at 900 MHz, and a host-DMA input 522 ps.
+
+10.2 Port cycles and output stages
+----------------------------------
+
+No transfer at any port moves by a cycle between the grades or from release
+1.2. The reference model of release 1.2 holds unchanged: an accepted SQE is
+offered in cycle 7, the context read with its bank multiplexer takes one
+cycle, the fuse and abort interlock two, the purge scan ends in 522 cycles,
+and the rates are one SQE per cycle in a burst and one per two cycles in a
+purge.
+
+``be_cmd_`` and ``cpl_`` each have one skid entry behind their output
+register (sections 9.12 and 9.13), so that ``be_cmd_ready`` and ``cpl_ready``
+drive only the output stage and the logic behind it sees registered state.
+The entries hold the sizes below. A command in the skid entry stays
+DISPATCHING, a purge that matches it marks it DISPATCH_PURGE, and a
+completion there counts for its SQ. Data passes straight into the output
+register when the port is ready, so the entry adds no cycle.
+
+==============  ===================================================  =======
+Entry           Contents                                             Bits
+==============  ===================================================  =======
+``be_cmd_``     SQE 512, tag 9, SQ 8, DISPATCH_PURGE flag, valid     531
+``cpl_``        SQ 8, CID 16, status 8, tag 9, valid                 42
+==============  ===================================================  =======
+
+Every other path of the 1 GHz timing report was met by logic depth,
+precomputation and cell choice, and no pipeline stage was added.
+
+10.3 AXI ready and valid copies
+-------------------------------
+
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
+``axi_rvalid`` are ``clk_core`` registers, so that the config reset can clear
+them while ``clk_cfg`` is parked. Each loads only on the core edges on which
+``clk_cfg`` rises (``cfg_phase`` high in the cycle before), and then takes the
+value that its config register takes at the same edge. The outputs therefore
+change with the config registers and hold for a whole ``clk_cfg`` period. The
+paths from ``clk_cfg`` into the copies and from the copies to the outputs have
+two core cycles and are multicycle exceptions of the func constraints. An RTL
+assertion, checked in every bench run, stops the run if an output changes on
+any other core edge outside reset and the test modes.
+
+10.4 Utilization
+----------------
+
+The outline is that of release 1.2, so the utilization is a result. It is
+counted as standard cells and macros over the core of 237.06 x 158.22 um
+(37,508 um2) after scan flops are swapped in, and is derived below from the
+synthesis of each RTL at 1.0 ns. The floorplan check holds the release 2.0
+figure within half a point at the floorplan, and within 15 points above it
+once the cells are placed and repaired.
+
+UTILIZATION_TABLE
+
+10.5 Supply
+-----------
+
+The block's share of the 2% static drop is 1.0% per rail in the 1 GHz grade,
+because the top's own drop rises with the faster bin's current too. The M9
+supply pins keep their nets, positions, width and pitch (1.6 um at 21.6 um,
+VDD and VSS alternating). M8 runs at 10.8 um, twice the pitch of M9, and M1
+to M7 are those of release 1.2. M8 carries supply alone, so the denser M8
+costs no signal track. The sign-off counts each SRAM's power twice (its
+Liberty view's internal power and the 2.0 or 3.0 mW of this specification),
+so the drop it reports is conservative.
