@@ -107,6 +107,10 @@ module sqf_purge
   logic       last_read_q;
   logic [9:0] outstanding_q;
   logic [9:0] early_fetches;
+  logic [9:0] fetches_plus;
+  logic [9:0] fetches_minus;
+  logic [9:0] early_if_ready;
+  logic [9:0] early_if_waiting;
 
   // The register file refuses a delete while a purge is pending and a purge
   // while a delete is busy, so the two starts never meet.
@@ -118,15 +122,24 @@ module sqf_purge
   // namespace reset counts only fetches handshaken up to the start cycle. A
   // delete also counts a fetch that still waits, because it may be of the
   // deleted SQ.
+  assign fetches_plus  = sqe_in_flight + 10'(fetch_count);
+  assign fetches_minus = sqe_in_flight - 10'(fetch_count);
+
   always_comb begin
-    early_fetches = sqe_in_flight;
-    if (fetch_loaded && (fetch_ready || delete_start)) begin
-      early_fetches = early_fetches + 10'(fetch_count);
+    early_if_ready   = fetch_loaded ? fetches_plus : sqe_in_flight;
+    early_if_waiting = sqe_in_flight;
+    if (fetch_loaded && delete_start) begin
+      early_if_waiting = fetches_plus;
     end
-    if (!fetch_loaded && fetch_valid && !fetch_ready && !delete_start) begin
-      early_fetches = early_fetches - 10'(fetch_count);
+    if (!fetch_loaded && fetch_valid && !delete_start) begin
+      early_if_waiting = fetches_minus;
     end
   end
+
+  // Both counts are formed ahead of the port's late ready, which only selects
+  // one. The select is an AND-OR, because a multiplexer lets synthesis share
+  // one adder between the counts and put ready ahead of its carry chain.
+  assign early_fetches = ({10{fetch_ready}} & early_if_ready) | ({10{!fetch_ready}} & early_if_waiting);
 
   // Kind and SQ of the purge in progress. The CID and NSID come from the
   // register file, which refuses writes to them while a purge runs.
