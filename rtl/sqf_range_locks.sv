@@ -84,6 +84,24 @@ module sqf_range_locks
   // Cycle 3: compare against every lock and the cycle 4 range
   // ---------------------------------------------------------------------------
 
+  // Synthesis builds a magnitude compare as a carry chain, so the compare
+  // is written as a tree of less and equal flags, six levels for 48 bits.
+  function automatic logic not_above(input logic [LBA_W-1:0] low, input logic [LBA_W-1:0] high);
+    logic [63:0] less;
+    logic [63:0] same;
+    less = '0;
+    same = '1;
+    less[LBA_W-1:0] = ~low & high;
+    same[LBA_W-1:0] = ~(low ^ high);
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        less[i] = less[2*i + 1] | (same[2*i + 1] & less[2*i]);
+        same[i] = same[2*i + 1] & same[2*i];
+      end
+    end
+    return less[0] | same[0];
+  endfunction
+
   logic [LOCKS-1:0] hit;
   logic             next_hit;
 
@@ -92,16 +110,16 @@ module sqf_range_locks
       hit[i] = check_has_range
              & has_range_q[i]
              & (check_ns == ns_q[i])
-             & (check_start <= end_q[i])
-             & (start_q[i] <= check_end);
+             & not_above(check_start, end_q[i])
+             & not_above(start_q[i], check_end);
     end
   end
 
   assign next_hit = check_has_range
                   & next_has_range
                   & (check_ns == next_ns)
-                  & (check_start <= next_end)
-                  & (next_start <= check_end);
+                  & not_above(check_start, next_end)
+                  & not_above(next_start, check_end);
 
   // Results are masked by the valid bit of the compare cycle, because an entry
   // granted in that cycle still holds the range of its previous pair.
