@@ -7,7 +7,6 @@ module sqf_dispatch
 #(
   parameter  int LOCKS  = RANGE_LOCKS,
   parameter  int HELD   = HELD_ENTRIES,
-  localparam int HELD_W = $clog2(HELD),
   localparam int QUEUE  = READY_DEPTH,
   localparam int QPTR_W = $clog2(QUEUE)
 )(
@@ -517,28 +516,24 @@ module sqf_dispatch
 
   logic [HELD-1:0]    h_eligible;
   logic [HELD-1:0]    h_oldest;
+  logic [HELD-1:0]    h_select;
   logic [HELD-1:0]    h_push_onehot;
-  logic [HELD_W-1:0]  h_pick;
+  logic [HELD-1:0]    h_main_match;
+  logic [HELD-1:0]    h_partner_match;
   logic [HELD-1:0]    h_drop;
   logic [HELD-1:0]    h_leave;
   logic [HELD-1:0]    h_ns_hit;
 
   always_comb begin
     for (int i = 0; i < HELD; i++) begin
-      h_eligible[i] = h_valid_q[i] && (h_mask_q[i] & lock_valid) == '0;
-      h_drop[i]     = h_valid_q[i]
-                   && slot_dropped(h_slot_q[i], drop_main, drop_main_slot,
-                                   drop_partner, drop_partner_slot);
-      h_ns_hit[i]   = h_valid_q[i] && h_ns_q[i] == check_ns;
+      h_eligible[i]      = h_valid_q[i] && (h_mask_q[i] & lock_valid) == '0;
+      h_main_match[i]    = h_valid_q[i] && h_slot_q[i] == drop_main_slot;
+      h_partner_match[i] = h_valid_q[i] && h_slot_q[i] == drop_partner_slot;
+      h_drop[i]          = (drop_main && h_main_match[i]) || (drop_partner && h_partner_match[i]);
+      h_ns_hit[i]        = h_valid_q[i] && h_ns_q[i] == check_ns;
     end
     for (int i = 0; i < HELD; i++) begin
       h_oldest[i] = h_eligible[i] && (h_eligible & h_older_q[i]) == '0;
-    end
-    h_pick = '0;
-    for (int i = HELD - 1; i >= 0; i--) begin
-      if (h_oldest[i]) begin
-        h_pick = HELD_W'(i);
-      end
     end
     h_push_onehot = '0;
     for (int i = HELD - 1; i >= 0; i--) begin
@@ -549,19 +544,88 @@ module sqf_dispatch
     end
   end
 
+  // The older matrix is a total order of the valid entries, so at most one
+  // entry is the oldest and its bit selects the re-entry directly. Entry 0
+  // is shown while none is eligible.
+  assign h_leave = h_drop | ({HELD{held_reentry_take}} & h_oldest);
+
+  assign held_reentry_valid = |h_eligible;
+
   always_comb begin
+    h_select    = h_oldest;
+    h_select[0] = h_oldest[0] || !held_reentry_valid;
+
+    held_reentry_tag   = '0;
+    held_reentry_slot  = '0;
+    held_reentry_sq    = '0;
+    held_reentry_ns    = '0;
+    held_reentry_start = '0;
+    held_reentry_end   = '0;
     for (int i = 0; i < HELD; i++) begin
-      h_leave[i] = h_drop[i] || (held_reentry_take && h_pick == HELD_W'(i));
+      held_reentry_tag   = held_reentry_tag   | ({TAG_W{h_select[i]}}  & h_tag_q[i]);
+      held_reentry_slot  = held_reentry_slot  | ({SLOT_W{h_select[i]}} & h_slot_q[i]);
+      held_reentry_sq    = held_reentry_sq    | ({SQ_W{h_select[i]}}   & h_sq_q[i]);
+      held_reentry_ns    = held_reentry_ns    | ({NS_W{h_select[i]}}   & h_ns_q[i]);
+      held_reentry_start = held_reentry_start | ({LBA_W{h_select[i]}}  & h_start_q[i]);
+      held_reentry_end   = held_reentry_end   | ({LBA_W{h_select[i]}}  & h_end_q[i]);
     end
   end
 
-  assign held_reentry_valid = |h_eligible;
-  assign held_reentry_tag   = h_tag_q[h_pick];
-  assign held_reentry_slot  = h_slot_q[h_pick];
-  assign held_reentry_sq    = h_sq_q[h_pick];
-  assign held_reentry_ns    = h_ns_q[h_pick];
-  assign held_reentry_start = h_start_q[h_pick];
-  assign held_reentry_end   = h_end_q[h_pick];
+  // Free count
+  function automatic logic [4:0] free_entries(input logic [15:0] empty);
+    logic [1:0] pairs [8];
+    logic [2:0] quads [4];
+    logic [3:0] octets [2];
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = 2'(empty[2*i]) + 2'(empty[2*i + 1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = 3'(pairs[2*i]) + 3'(pairs[2*i + 1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = 4'(quads[2*i]) + 4'(quads[2*i + 1]);
+    end
+    return 5'(octets[0]) + 5'(octets[1]);
+  endfunction
+
+  logic [4:0] free_base [4];
+  logic [4:0] free_up   [4];
+  logic [4:0] free_down [4];
+  logic [1:0] drop_lanes;
+  logic       pick_main;
+  logic       pick_partner;
+  logic       pick_dropped;
+  logic       take_gain;
+  logic [4:0] free_next;
+
+  // The count for each pair of lane drops is formed from registers alone,
+  // with one more and one less beside it. The late drops, the re-entry and
+  // the push then only select one of them.
+  always_comb begin
+    for (int lanes = 0; lanes < 4; lanes++) begin
+      free_base[lanes] = free_entries(~h_valid_q
+                                    | ({HELD{lanes[0]}} & h_main_match)
+                                    | ({HELD{lanes[1]}} & h_partner_match));
+      free_up[lanes]   = free_base[lanes] + 5'd1;
+      free_down[lanes] = free_base[lanes] - 5'd1;
+    end
+  end
+
+  assign drop_lanes   = {drop_partner, drop_main};
+  assign pick_main    = |(h_oldest & h_main_match);
+  assign pick_partner = |(h_oldest & h_partner_match);
+  assign pick_dropped = (drop_main && pick_main) || (drop_partner && pick_partner);
+  assign take_gain    = held_reentry_take && !pick_dropped;
+
+  always_comb begin
+    if (take_gain == held_push) begin
+      free_next = free_base[drop_lanes];
+    end else if (take_gain) begin
+      free_next = free_up[drop_lanes];
+    end else begin
+      free_next = free_down[drop_lanes];
+    end
+  end
 
   // h_older_q[i][j] is set when entry j is older than entry i. A push clears
   // its entry's column in every other row, because a bit left there by the
@@ -574,9 +638,6 @@ module sqf_dispatch
         h_older_q[i] <= '0;
       end
     end else begin
-      logic [4:0] free_count;
-
-      free_count = '0;
       for (int i = 0; i < HELD; i++) begin
         if (h_push_onehot[i]) begin
           h_valid_q[i] <= 1'b1;
@@ -587,9 +648,8 @@ module sqf_dispatch
           end
           h_older_q[i] <= h_older_q[i] & ~h_push_onehot;
         end
-        free_count = free_count + 5'(!h_valid_q[i] || h_leave[i]);
       end
-      held_free <= free_count - 5'(held_push);
+      held_free <= free_next;
     end
   end
 
