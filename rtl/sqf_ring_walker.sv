@@ -204,49 +204,95 @@ module sqf_ring_walker
   // change only on the edges after cycles with phase high, so the members
   // found here still hold in the next cycle. The SQs in the op and data
   // registers have their map updates still to come and are left out.
+  //
+  // The urgent and the normal search run side by side, and the OR of the
+  // urgent groups only selects between them at the pick register.
   logic                any_urgent;
-  logic [GROUPS-1:0]   search_groups;
-  logic [SQS-1:0]      search_candidates;
   logic [3:0]          pointer_group;
   logic [3:0]          pointer_member;
   logic [MEMBERS-1:0]  above_pointer;
-  logic [MEMBERS-1:0]  pointer_members;
-  logic                pointer_group_above;
-  logic [GROUPS-1:0]   later_groups;
-  logic [3:0]          next_group;
-  logic [3:0]          chosen_group;
-  logic [MEMBERS-1:0]  chosen_members;
+  logic [GROUPS-1:0]   above_group;
+  logic [GROUPS-1:0]   op_group;
+  logic [MEMBERS-1:0]  op_member;
+  logic [GROUPS-1:0]   data_group;
+  logic [MEMBERS-1:0]  data_member;
+  logic [SQS-1:0]      busy_map;
 
-  function automatic logic [MEMBERS-1:0] busy_members(input logic [3:0] group,
-                                                      input logic       first_valid,
-                                                      input logic [7:0] first_sq,
-                                                      input logic       second_valid,
-                                                      input logic [7:0] second_sq);
-    busy_members = (MEMBERS'(first_valid & (first_sq[7:4] == group)) << first_sq[3:0])
-                 | (MEMBERS'(second_valid & (second_sq[7:4] == group)) << second_sq[3:0]);
-  endfunction
+  assign any_urgent     = |urgent_groups;
+  assign pointer_group  = last_sq[7:4];
+  assign pointer_member = last_sq[3:0];
+  assign above_pointer  = {{(MEMBERS-1){1'b1}}, 1'b0} << pointer_member;
+  assign above_group    = {{(GROUPS-1){1'b1}}, 1'b0} << pointer_group;
 
-  assign any_urgent        = |urgent_groups;
-  assign search_groups     = any_urgent ? urgent_groups : normal_groups;
-  assign search_candidates = any_urgent ? urgent_candidates : normal_candidates;
-  assign pointer_group     = last_sq[7:4];
-  assign pointer_member    = last_sq[3:0];
-  assign above_pointer     = {{(MEMBERS-1){1'b1}}, 1'b0} << pointer_member;
+  // Busy SQs, from the decoded copies of the op and data registers
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int member = 0; member < MEMBERS; member++) begin
+        busy_map[group*MEMBERS + member] = (op_group[group] & op_member[member])
+                                         | (data_group[group] & data_member[member]);
+      end
+    end
+  end
 
-  assign pointer_members = search_candidates[pointer_group*MEMBERS +: MEMBERS]
-                         & above_pointer
-                         & ~busy_members(pointer_group, op_valid, op_sq, data_valid, data_sq);
+  logic [1:0]          mode_valid;
+  logic [3:0]          mode_group   [2];
+  logic [MEMBERS-1:0]  mode_members [2];
 
-  // The next group after the pointer's own, else the first group, which
-  // may be the pointer's own group again below the pointer.
-  assign pointer_group_above = |pointer_members;
-  assign later_groups        = search_groups & ({{(GROUPS-1){1'b1}}, 1'b0} << pointer_group);
-  assign next_group          = (|later_groups) ? lowest_set(later_groups) : lowest_set(search_groups);
-  assign chosen_group        = pointer_group_above ? pointer_group : next_group;
+  for (genvar mode = 0; mode < 2; mode++) begin : g_search
+    logic [SQS-1:0]     candidates;
+    logic [SQS-1:0]     free_members;
+    logic [GROUPS-1:0]  groups;
+    logic [GROUPS-1:0]  free_any;
+    logic [MEMBERS-1:0] pointer_members;
+    logic               pointer_group_above;
+    logic [GROUPS-1:0]  later_groups;
+    logic [GROUPS-1:0]  first_later;
+    logic [GROUPS-1:0]  first_any;
+    logic [GROUPS-1:0]  next_onehot;
+    logic [3:0]         next_group;
+    logic [MEMBERS-1:0] next_members;
 
-  assign chosen_members = pointer_group_above ? pointer_members
-                                              : search_candidates[next_group*MEMBERS +: MEMBERS]
-                                                & ~busy_members(next_group, op_valid, op_sq, data_valid, data_sq);
+    assign candidates   = mode ? urgent_candidates : normal_candidates;
+    assign groups       = mode ? urgent_groups : normal_groups;
+    assign free_members = candidates & ~busy_map;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign free_any[group] = |free_members[group*MEMBERS +: MEMBERS];
+    end
+
+    assign pointer_members     = free_members[pointer_group*MEMBERS +: MEMBERS] & above_pointer;
+    assign pointer_group_above = |pointer_members;
+
+    // The next group after the pointer's own, else the first group, which
+    // may be the pointer's own group again below the pointer
+    assign later_groups = groups & above_group;
+
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++) begin
+        first_later[group] = later_groups[group];
+        first_any[group]   = groups[group];
+        for (int lower = 0; lower < group; lower++) begin
+          first_later[group] = first_later[group] & !later_groups[lower];
+          first_any[group]   = first_any[group] & !groups[lower];
+        end
+      end
+    end
+
+    assign next_onehot = (|later_groups) ? first_later : first_any;
+
+    always_comb begin
+      next_group   = '0;
+      next_members = '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        next_group   = next_group | ({4{next_onehot[group]}} & 4'(group));
+        next_members = next_members | ({MEMBERS{next_onehot[group]}} & free_members[group*MEMBERS +: MEMBERS]);
+      end
+    end
+
+    assign mode_valid[mode]   = pointer_group_above || |(next_onehot & free_any);
+    assign mode_group[mode]   = pointer_group_above ? pointer_group : next_group;
+    assign mode_members[mode] = pointer_group_above ? pointer_members : next_members;
+  end
 
   logic [MEMBERS-1:0]  pick_members;
 
@@ -254,9 +300,9 @@ module sqf_ring_walker
     if (rst) begin
       pick_valid <= 1'b0;
     end else if (!phase) begin
-      pick_valid   <= |chosen_members;
-      pick_group   <= chosen_group;
-      pick_members <= chosen_members;
+      pick_valid   <= any_urgent ? mode_valid[1] : mode_valid[0];
+      pick_group   <= any_urgent ? mode_group[1] : mode_group[0];
+      pick_members <= any_urgent ? mode_members[1] : mode_members[0];
       pick_urgent  <= any_urgent;
     end
   end
@@ -294,6 +340,8 @@ module sqf_ring_walker
   // ---------------------------------------------------------------------------
 
   logic                stage_clk;
+  logic                op_take;
+  logic [SQ_W-1:0]     op_sq_next;
   logic                result_same_sq;
   logic [47:0]         word_b_current;
   logic                enable_current;
@@ -311,20 +359,31 @@ module sqf_ring_walker
   assign word_b_current = (result_same_sq & result_write_b) ? word_b_result : word_b_read[47:0];
   assign enable_current = (result_same_sq & result_enable_write) ? result_create : sq_enable[op_sq];
 
+  assign op_take    = take_command | take_doorbell | take_fetch;
+  assign op_sq_next = take_command ? sq_command_sq : (take_doorbell ? doorbell_sq : fetch_pick_sq);
+
+  // The SQ of each register is kept decoded as well, group bits cleared
+  // while the register is empty, for the busy map of the group search.
   always_ff @(posedge stage_clk) begin
     if (rst) begin
       op_valid   <= 1'b0;
       data_valid <= 1'b0;
+      op_group   <= '0;
+      data_group <= '0;
     end else begin
-      op_valid      <= take_command | take_doorbell | take_fetch;
+      op_valid      <= op_take;
       op_kind       <= take_command ? command_op : (take_doorbell ? OP_DOORBELL : OP_FETCH);
-      op_sq         <= take_command ? sq_command_sq : (take_doorbell ? doorbell_sq : fetch_pick_sq);
+      op_sq         <= op_sq_next;
+      op_group      <= GROUPS'(op_take) << op_sq_next[7:4];
+      op_member     <= MEMBERS'(1) << op_sq_next[3:0];
       op_tail       <= doorbell_tail;
       op_urgent     <= pick_urgent;
 
       data_valid    <= op_valid;
       data_kind     <= op_kind;
       data_sq       <= op_sq;
+      data_group    <= op_group;
+      data_member   <= op_member;
       data_new_tail <= op_tail;
       data_urgent   <= op_urgent;
       data_enable   <= enable_current;
