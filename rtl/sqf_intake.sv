@@ -249,6 +249,8 @@ module sqf_intake
   logic [HOST_W-1:0]    s2_host_q;
   logic [TAG_W-1:0]     s2_tag_q;
   logic [SLOT_W-1:0]    s2_slot_q;
+  logic                 s2_after_first_q;
+  logic                 s1_after_first;
   logic                 stage_clk;
 
   sqf_clock_gate u_stage_gate (
@@ -259,11 +261,12 @@ module sqf_intake
   );
 
   always_ff @(posedge stage_clk) begin
-    s2_data_q <= s1_data_q;
-    s2_sq_q   <= s1_sq_q;
-    s2_host_q <= s1_host_q;
-    s2_tag_q  <= tag_next;
-    s2_slot_q <= {write_bank, write_bank ? slot_next_bank1 : slot_next_bank0};
+    s2_data_q        <= s1_data_q;
+    s2_sq_q          <= s1_sq_q;
+    s2_host_q        <= s1_host_q;
+    s2_tag_q         <= tag_next;
+    s2_slot_q        <= {write_bank, write_bank ? slot_next_bank1 : slot_next_bank0};
+    s2_after_first_q <= s1_after_first;
   end
 
   always_ff @(posedge clk) begin
@@ -300,7 +303,7 @@ module sqf_intake
   assign slba       = s2_data_q[367:320];
   assign nlb        = s2_data_q[399:384];
   assign range_end  = slba + LBA_W'(nlb);
-  assign invalid_ns = nsid == '0 || nsid > 32'(NAMESPACES);
+  assign invalid_ns = nsid[31:NS_W] == '0 ? nsid[NS_W-1:0] == '0 : nsid != 32'(NAMESPACES);
   assign ns         = NS_W'(nsid - 32'd1);
 
   always_comb begin
@@ -354,7 +357,20 @@ module sqf_intake
   logic [2:0]     s2_code;
   logic           s2_evict;
 
-  assign after_first = after_first_q[s2_sq_q];
+  // The bit is read in cycle 1 and registered with the SQE, so the wide
+  // multiplexer stays out of cycle 2. The writes of the edge between are
+  // forwarded, and a created SQ wins over the SQE in cycle 2.
+  always_comb begin
+    if (sq_create && sq_create_sq == s1_sq_q) begin
+      s1_after_first = 1'b0;
+    end else if (s2_valid_q && s2_sq_q == s1_sq_q) begin
+      s1_after_first = fuse == FUSE_FIRST;
+    end else begin
+      s1_after_first = after_first_q[s1_sq_q];
+    end
+  end
+
+  assign after_first = s2_after_first_q;
 
   always_comb begin
     s2_evict = 1'b0;

@@ -17,21 +17,15 @@ module sqf_reservation
   output logic                         conflict
 );
 
-  logic [NS_W-1:0]   ns;
-  logic [2:0]        kind;
-  logic [2:0]        holder;
-  logic [HOSTS-1:0]  registrants;
-  logic              is_holder;
-  logic              is_registrant;
-  logic              write;
-  logic              read;
+  localparam int ENTRIES = NAMESPACES * HOSTS;
 
-  assign ns            = NS_W'(nsid - 32'd1);
-  assign kind          = resv_type[ns*3 +: 3];
-  assign holder        = resv_holder[ns*3 +: 3];
-  assign registrants   = resv_registrants[ns*HOSTS +: HOSTS];
-  assign is_holder     = holder == host;
-  assign is_registrant = registrants[host];
+  logic                write;
+  logic                read;
+  logic [ENTRIES-1:0]  write_conflict;
+  logic [ENTRIES-1:0]  read_conflict;
+  logic [ENTRIES-1:0]  write_by_nsid;
+  logic [ENTRIES-1:0]  read_by_nsid;
+  logic [NS_W+HOST_W-1:0] entry;
 
   always_comb begin
     case (opcode)
@@ -44,17 +38,39 @@ module sqf_reservation
     endcase
   end
 
-  // The holder never conflicts for types 1 to 4, and types 0 and 7 never do
-  always_comb begin
-    case (kind)
-      3'd1:    conflict = write && !is_holder;
-      3'd2:    conflict = (read || write) && !is_holder;
-      3'd3:    conflict = write && !is_holder && !is_registrant;
-      3'd4:    conflict = (read || write) && !is_holder && !is_registrant;
-      3'd5:    conflict = write && !is_registrant;
-      3'd6:    conflict = (read || write) && !is_registrant;
-      default: conflict = 1'b0;
-    endcase
+  // Every namespace is judged for every host from the register file alone,
+  // so the command's NSID and host only select one result.
+  for (genvar ns = 0; ns < NAMESPACES; ns++) begin : g_namespace
+    for (genvar id = 0; id < HOSTS; id++) begin : g_host
+      logic [2:0] kind;
+      logic       is_holder;
+      logic       is_registrant;
+
+      assign kind          = resv_type[ns*3 +: 3];
+      assign is_holder     = resv_holder[ns*3 +: 3] == HOST_W'(id);
+      assign is_registrant = resv_registrants[ns*HOSTS + id];
+
+      // The holder never conflicts for types 1 to 4, and types 0 and 7 never do
+      always_comb begin
+        case (kind)
+          3'd1:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {!is_holder, 1'b0};
+          3'd2:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {2{!is_holder}};
+          3'd3:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {!is_holder && !is_registrant, 1'b0};
+          3'd4:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {2{!is_holder && !is_registrant}};
+          3'd5:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {!is_registrant, 1'b0};
+          3'd6:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {2{!is_registrant}};
+          default: {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = 2'b00;
+        endcase
+      end
+    end
   end
+
+  // Namespace index n serves NSID n + 1, so the table is rotated by one
+  // namespace and the low NSID bits select it directly.
+  assign write_by_nsid = {write_conflict[ENTRIES-HOSTS-1:0], write_conflict[ENTRIES-1 -: HOSTS]};
+  assign read_by_nsid  = {read_conflict[ENTRIES-HOSTS-1:0], read_conflict[ENTRIES-1 -: HOSTS]};
+  assign entry         = {nsid[NS_W-1:0], host};
+
+  assign conflict = (write && write_by_nsid[entry]) || (read && read_by_nsid[entry]);
 
 endmodule
