@@ -572,60 +572,42 @@ module sqf_dispatch
   end
 
   // Free count
-  function automatic logic [4:0] free_entries(input logic [15:0] empty);
-    logic [1:0] pairs [8];
-    logic [2:0] quads [4];
-    logic [3:0] octets [2];
-    for (int i = 0; i < 8; i++) begin
-      pairs[i] = 2'(empty[2*i]) + 2'(empty[2*i + 1]);
-    end
-    for (int i = 0; i < 4; i++) begin
-      quads[i] = 3'(pairs[2*i]) + 3'(pairs[2*i + 1]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      octets[i] = 4'(quads[2*i]) + 4'(quads[2*i + 1]);
-    end
-    return 5'(octets[0]) + 5'(octets[1]);
-  endfunction
-
-  logic [4:0] free_base [4];
-  logic [4:0] free_up   [4];
-  logic [4:0] free_down [4];
-  logic [1:0] drop_lanes;
+  //
+  // held_free is the count of empty entries, and it moves by the entries
+  // that leave and the one pushed. A staging slot belongs to one command, so
+  // each lane drops at most one entry. The five counts it can take are
+  // formed from the register, and the late drops, re-entry and push only
+  // select one of them.
+  logic [4:0] free_shift [5];
+  logic       main_hit;
+  logic       partner_hit;
+  logic       same_hit;
   logic       pick_main;
   logic       pick_partner;
   logic       pick_dropped;
   logic       take_gain;
+  logic [1:0] drop_count;
+  logic [2:0] free_index;
   logic [4:0] free_next;
 
-  // The count for each pair of lane drops is formed from registers alone,
-  // with one more and one less beside it. The late drops, the re-entry and
-  // the push then only select one of them.
   always_comb begin
-    for (int lanes = 0; lanes < 4; lanes++) begin
-      free_base[lanes] = free_entries(~h_valid_q
-                                    | ({HELD{lanes[0]}} & h_main_match)
-                                    | ({HELD{lanes[1]}} & h_partner_match));
-      free_up[lanes]   = free_base[lanes] + 5'd1;
-      free_down[lanes] = free_base[lanes] - 5'd1;
+    for (int shift = 0; shift < 5; shift++) begin
+      free_shift[shift] = held_free + 5'(shift) - 5'd1;
     end
   end
 
-  assign drop_lanes   = {drop_partner, drop_main};
+  assign main_hit     = |h_main_match;
+  assign partner_hit  = |h_partner_match;
+  assign same_hit     = |(h_main_match & h_partner_match);
   assign pick_main    = |(h_oldest & h_main_match);
   assign pick_partner = |(h_oldest & h_partner_match);
   assign pick_dropped = (drop_main && pick_main) || (drop_partner && pick_partner);
   assign take_gain    = held_reentry_take && !pick_dropped;
 
-  always_comb begin
-    if (take_gain == held_push) begin
-      free_next = free_base[drop_lanes];
-    end else if (take_gain) begin
-      free_next = free_up[drop_lanes];
-    end else begin
-      free_next = free_down[drop_lanes];
-    end
-  end
+  assign drop_count = 2'(drop_main && main_hit) + 2'(drop_partner && partner_hit)
+                    - 2'(drop_main && drop_partner && same_hit);
+  assign free_index = 3'(drop_count) + 3'(take_gain) + 3'(!held_push);
+  assign free_next  = free_shift[free_index];
 
   // h_older_q[i][j] is set when entry j is older than entry i. A push clears
   // its entry's column in every other row, because a bit left there by the
@@ -723,6 +705,10 @@ module sqf_dispatch
         else $error("ready queue overflow");
       assert (!(held_push && &h_valid_q))
         else $error("held list overflow");
+      assert (held_free == 5'($countones(~h_valid_q)))
+        else $error("held free count differs from the empty entries");
+      assert ($onehot0(h_main_match) && $onehot0(h_partner_match))
+        else $error("staging slot in two held entries");
       assert (!(held_reentry_valid && h_oldest == '0))
         else $error("no oldest held entry");
       assert (!(fire && head_pair && count_q < (QPTR_W + 1)'(2)))
