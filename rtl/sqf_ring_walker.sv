@@ -441,8 +441,38 @@ module sqf_ring_walker
   logic                ring_drained;
   logic                ring_has_entries;
 
+  // Synthesis builds compares and differences as carry chains, and the gate
+  // below compared against a difference. Every bound is instead the carry
+  // out of a three-operand sum, first reduced to two operands and then
+  // carried by a tree. The sum reaches 2^17 exactly when x + y + z + carry_in
+  // does.
+  function automatic logic reaches(input logic [16:0] x, input logic [16:0] y,
+                                   input logic [16:0] z, input logic carry_in);
+    logic [16:0] sum;
+    logic [16:0] carry;
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    sum   = x ^ y ^ z;
+    carry = (x & y) | (x & z) | (y & z);
+    generate_bits     = '0;
+    propagate_bits    = '1;
+    generate_bits[0]  = carry_in;
+    propagate_bits[0] = 1'b0;
+    for (int i = 0; i < 17; i++) begin
+      generate_bits[i + 1]  = sum[i] & (i == 0 ? 1'b0 : carry[i - 1]);
+      propagate_bits[i + 1] = sum[i] | (i == 0 ? 1'b0 : carry[i - 1]);
+    end
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        generate_bits[i]  = generate_bits[2*i + 1] | (propagate_bits[2*i + 1] & generate_bits[2*i]);
+        propagate_bits[i] = propagate_bits[2*i + 1] & propagate_bits[2*i];
+      end
+    end
+    return carry[16] | generate_bits[0];
+  endfunction
+
   assign fetch_limit      = data_urgent ? 8'd1 : data_weight;
-  assign wrapped          = data_tail < data_head;
+  assign wrapped          = reaches(17'(data_head), ~17'(data_tail), '0, 1'b0);
   assign span_to_end      = {1'b0, data_last} - {1'b0, data_head} + 17'd1;
   assign span_to_tail     = {1'b0, data_tail} - {1'b0, data_head};
   assign take_to_end      = {9'd0, fetch_limit} >= span_to_end;
@@ -454,16 +484,23 @@ module sqf_ring_walker
   assign ring_drained     = take_all & (~wrapped | (data_tail == 16'd0));
   assign ring_has_entries = data_head != data_tail;
 
-  // Fetch gate. The count is covered when either of its two bounds is.
+  // Fetch gate. The count is covered when either of its two bounds is. The
+  // span to the end of the ring is taken modulo 2^17 as above, so it is
+  // covered only while the head is at most one past the last entry.
   logic [16:0]         avail_wide;
   logic                tags_cover_weight;
+  logic                tags_cover_end;
+  logic                tags_cover_tail;
   logic                tags_cover_span;
   logic                tags_cover;
   logic                fetch_go;
 
   assign avail_wide        = {7'd0, avail_tags[COUNT_W-1:0]};
-  assign tags_cover_weight = {1'b0, avail_tags[COUNT_W-1:0]} >= {3'd0, data_weight};
-  assign tags_cover_span   = wrapped ? (avail_wide >= span_to_end) : (avail_wide >= span_to_tail);
+  assign tags_cover_weight = reaches(avail_wide, ~17'(data_weight), '0, 1'b1);
+  assign tags_cover_end    = reaches(avail_wide, 17'(data_head), ~17'(data_last), 1'b0)
+                           & reaches(17'd1, 17'(data_last), ~17'(data_head), 1'b1);
+  assign tags_cover_tail   = reaches(avail_wide, 17'(data_head), ~17'(data_tail), 1'b1);
+  assign tags_cover_span   = wrapped ? tags_cover_end : tags_cover_tail;
 
   assign tags_cover = data_urgent ? spare_tag
                                   : ~avail_tags[AVAIL_W-1] & (tags_cover_weight | tags_cover_span);
