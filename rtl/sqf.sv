@@ -300,9 +300,9 @@ module sqf
   logic                         context_write;
   logic [TAG_W-1:0]             context_tag;
   logic [CTX_W-1:0]             context_data;
-  logic [31:0]                  resv_nsid;
+  logic [NAMESPACES-1:0]        resv_ns_select;
   logic [7:0]                   resv_opcode;
-  logic [HOST_W-1:0]            resv_host;
+  logic [HOSTS-1:0]             resv_host_select;
   logic                         resv_conflict;
 
   // Purge
@@ -500,9 +500,9 @@ module sqf
     .context_write            (context_write),
     .context_tag              (context_tag),
     .context_data             (context_data),
-    .resv_nsid                (resv_nsid),
+    .resv_ns_select           (resv_ns_select),
     .resv_opcode              (resv_opcode),
-    .resv_host                (resv_host),
+    .resv_host_select         (resv_host_select),
     .resv_conflict            (resv_conflict),
     .fence_armed              (fence_armed),
     .sq_create                (create_done),
@@ -613,9 +613,9 @@ module sqf
     .resv_type        (ns_type),
     .resv_holder      (ns_holder),
     .resv_registrants (ns_registrants),
-    .nsid             (resv_nsid),
+    .ns_select        (resv_ns_select),
     .opcode           (resv_opcode),
-    .host             (resv_host),
+    .host_select      (resv_host_select),
     .conflict         (resv_conflict)
   );
 

@@ -44,9 +44,9 @@ module sqf_intake
   output logic [CTX_W-1:0]     context_data,
 
   // Cycle 2 reservation lookup
-  output logic [31:0]          resv_nsid,
+  output logic [NAMESPACES-1:0] resv_ns_select,
   output logic [7:0]           resv_opcode,
-  output logic [HOST_W-1:0]    resv_host,
+  output logic [HOSTS-1:0]     resv_host_select,
   input  logic                 resv_conflict,
 
   // Purge fence
@@ -181,6 +181,22 @@ module sqf_intake
   // of up to two ready entries, re-entries included.
   localparam int READY_ROOM = 12;
 
+  // Synthesis builds a wide add as a ripple chain, so the end of a range is
+  // summed with a parallel-prefix carry tree.
+  function automatic logic [LBA_W-1:0] range_sum(input logic [LBA_W-1:0] a, input logic [LBA_W-1:0] b);
+    logic [LBA_W-1:0] carry_generate;
+    logic [LBA_W-1:0] carry_propagate;
+    carry_generate  = a & b;
+    carry_propagate = a ^ b;
+    for (int span = 1; span < LBA_W; span = span * 2) begin
+      for (int i = LBA_W - 1; i >= span; i--) begin
+        carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
+      end
+    end
+    return (a ^ b) ^ {carry_generate[LBA_W-2:0], 1'b0};
+  endfunction
+
   function automatic logic dropped_now(input logic [TAG_W-1:0] tag,
                                        input logic main_on, input logic [TAG_W-1:0] main_at,
                                        input logic partner_on, input logic [TAG_W-1:0] partner_at);
@@ -251,6 +267,8 @@ module sqf_intake
   logic [SLOT_W-1:0]    s2_slot_q;
   logic                 s2_after_first_q;
   logic                 s1_after_first;
+  logic [NAMESPACES-1:0] s2_ns_select_q;
+  logic [HOSTS-1:0]     s2_host_select_q;
   logic                 stage_clk;
 
   sqf_clock_gate u_stage_gate (
@@ -267,6 +285,8 @@ module sqf_intake
     s2_tag_q         <= tag_next;
     s2_slot_q        <= {write_bank, write_bank ? slot_next_bank1 : slot_next_bank0};
     s2_after_first_q <= s1_after_first;
+    s2_ns_select_q   <= NAMESPACES'(1) << NS_W'(s1_data_q[32 +: NS_W] - NS_W'(1));
+    s2_host_select_q <= HOSTS'(1) << s1_host_q;
   end
 
   always_ff @(posedge clk) begin
@@ -302,7 +322,7 @@ module sqf_intake
   assign nsid       = s2_data_q[63:32];
   assign slba       = s2_data_q[367:320];
   assign nlb        = s2_data_q[399:384];
-  assign range_end  = slba + LBA_W'(nlb);
+  assign range_end  = range_sum(slba, LBA_W'(nlb));
   assign invalid_ns = nsid[31:NS_W] == '0 ? nsid[NS_W-1:0] == '0 : nsid != 32'(NAMESPACES);
   assign ns         = NS_W'(nsid - 32'd1);
 
@@ -313,9 +333,11 @@ module sqf_intake
     endcase
   end
 
-  assign resv_nsid   = nsid;
-  assign resv_opcode = opcode;
-  assign resv_host   = s2_host_q;
+  // The reservation check takes the namespace index and the host decoded in
+  // cycle 1, so its table select is a plain AND-OR.
+  assign resv_ns_select   = s2_ns_select_q;
+  assign resv_opcode      = opcode;
+  assign resv_host_select = s2_host_select_q;
 
   // ---------------------------------------------------------------------------
   // Fence and own ending
@@ -324,6 +346,7 @@ module sqf_intake
   logic       fence_hit;
   logic [2:0] fence_code;
   logic [2:0] own_code;
+  logic [2:0] s2_code_clear;
 
   assign fence_hit = fence_armed
                   && ((purge_kind == PURGE_ABORT && s2_sq_q == purge_sq && cid == purge_cid)
@@ -337,8 +360,6 @@ module sqf_intake
       own_code = fence_code;
     end else if (invalid_ns) begin
       own_code = END_INVALID_NS;
-    end else if (resv_conflict) begin
-      own_code = END_RESV_CONFLICT;
     end else begin
       own_code = END_NONE;
     end
@@ -373,8 +394,8 @@ module sqf_intake
   assign after_first = s2_after_first_q;
 
   always_comb begin
-    s2_evict = 1'b0;
-    s2_code  = own_code;
+    s2_evict      = 1'b0;
+    s2_code_clear = own_code;
     if (fuse == FUSE_FIRST) begin
       s2_kind  = KIND_FIRST;
       s2_evict = after_first;
@@ -382,14 +403,18 @@ module sqf_intake
       if (after_first) begin
         s2_kind = KIND_SECOND;
       end else begin
-        s2_kind = KIND_ORPHAN;
-        s2_code = fence_hit ? fence_code : END_MISSING_FUSED;
+        s2_kind       = KIND_ORPHAN;
+        s2_code_clear = fence_hit ? fence_code : END_MISSING_FUSED;
       end
     end else begin
       s2_kind  = KIND_PLAIN;
       s2_evict = after_first;
     end
   end
+
+  // The code is formed without the reservation conflict, which is the last
+  // to settle, and the conflict then replaces only an END_NONE.
+  assign s2_code = (resv_conflict && s2_code_clear == END_NONE) ? END_RESV_CONFLICT : s2_code_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -10,10 +10,10 @@ module sqf_reservation
   input  logic [NAMESPACES*3-1:0]      resv_holder,
   input  logic [NAMESPACES*HOSTS-1:0]  resv_registrants,
 
-  // Command in cycle 2
-  input  logic [31:0]                  nsid,
+  // Command in cycle 2, namespace index and host one-hot
+  input  logic [NAMESPACES-1:0]        ns_select,
   input  logic [7:0]                   opcode,
-  input  logic [HOST_W-1:0]            host,
+  input  logic [HOSTS-1:0]             host_select,
   output logic                         conflict
 );
 
@@ -23,9 +23,7 @@ module sqf_reservation
   logic                read;
   logic [ENTRIES-1:0]  write_conflict;
   logic [ENTRIES-1:0]  read_conflict;
-  logic [ENTRIES-1:0]  write_by_nsid;
-  logic [ENTRIES-1:0]  read_by_nsid;
-  logic [NS_W+HOST_W-1:0] entry;
+  logic [ENTRIES-1:0]  entry_select;
 
   always_comb begin
     case (opcode)
@@ -39,7 +37,7 @@ module sqf_reservation
   end
 
   // Every namespace is judged for every host from the register file alone,
-  // so the command's NSID and host only select one result.
+  // so the command's namespace and host only select one result.
   for (genvar ns = 0; ns < NAMESPACES; ns++) begin : g_namespace
     for (genvar id = 0; id < HOSTS; id++) begin : g_host
       logic [2:0] kind;
@@ -65,12 +63,12 @@ module sqf_reservation
     end
   end
 
-  // Namespace index n serves NSID n + 1, so the table is rotated by one
-  // namespace and the low NSID bits select it directly.
-  assign write_by_nsid = {write_conflict[ENTRIES-HOSTS-1:0], write_conflict[ENTRIES-1 -: HOSTS]};
-  assign read_by_nsid  = {read_conflict[ENTRIES-HOSTS-1:0], read_conflict[ENTRIES-1 -: HOSTS]};
-  assign entry         = {nsid[NS_W-1:0], host};
+  always_comb begin
+    for (int ns = 0; ns < NAMESPACES; ns++) begin
+      entry_select[ns*HOSTS +: HOSTS] = {HOSTS{ns_select[ns]}} & host_select;
+    end
+  end
 
-  assign conflict = (write && write_by_nsid[entry]) || (read && read_by_nsid[entry]);
+  assign conflict = (write && |(write_conflict & entry_select)) || (read && |(read_conflict & entry_select));
 
 endmodule
