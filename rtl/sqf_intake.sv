@@ -847,40 +847,56 @@ module sqf_intake
   // Acceptance
   // ===========================================================================
 
-  logic [2:0] in_pipe;
-  logic [2:0] seconds_in_pipe;
-  logic [3:0] need_held;
-  logic [3:0] need_pairs;
-  logic [5:0] need_completion;
-  logic [SLOT_W:0] need_slots;
-  logic       room;
-  logic       bubble;
+  // The room is judged for no arrival, a plain arrival and a second half,
+  // and the port's valid and fuse bits only select one, because they come
+  // late in the cycle.
+  logic [2:0] held_in_pipe;
+  logic [2:0] held_seconds;
+  logic [2:0] room_option;
+  logic       arrive_second;
+  logic       bubble_ahead;
+
+  assign held_in_pipe = 3'(s1_valid_q) + 3'(s2_valid_q) + 3'(s3_valid_q) + 3'(s4_valid_q);
+  assign held_seconds = 3'(s1_valid_q && s1_data_q[9:8] == FUSE_SECOND)
+                      + 3'(s2_valid_q && fuse == FUSE_SECOND)
+                      + 3'(s3_valid_q && s3_kind_q == KIND_SECOND)
+                      + 3'(s4_valid_q && s4_kind_q == KIND_SECOND);
 
   always_comb begin
-    in_pipe = 3'(s1_valid_q) + 3'(s2_valid_q) + 3'(s3_valid_q) + 3'(s4_valid_q) + 3'(accept);
-    seconds_in_pipe = 3'(s1_valid_q && s1_data_q[9:8] == FUSE_SECOND)
-                    + 3'(s2_valid_q && fuse == FUSE_SECOND)
-                    + 3'(s3_valid_q && s3_kind_q == KIND_SECOND)
-                    + 3'(s4_valid_q && s4_kind_q == KIND_SECOND)
-                    + 3'(accept && dma_sqe_data[9:8] == FUSE_SECOND);
-    need_held       = 4'(in_pipe) + 4'd1;
-    need_pairs      = 4'(seconds_in_pipe) + 4'd1;
-    need_completion = 6'(in_pipe) * 6'd2 + 6'd10;
-    need_slots      = (SLOT_W + 1)'(s1_valid_q) + (SLOT_W + 1)'(accept) + (SLOT_W + 1)'(1);
-    room = 5'(need_held) <= held_free
-        && 4'(pairs_free) >= need_pairs
-        && completion_free >= need_completion
-        && ready_free >= 6'(READY_ROOM)
-        && slots_free >= need_slots
-        && tags_ready >= 3'(s1_valid_q) + 3'(accept) + 3'd1;
-    bubble = (pair_reentry_valid || held_reentry_valid) && s2_valid_q && s1_valid_q && accept;
+    for (int option = 0; option < 3; option++) begin
+      logic [2:0]      in_pipe;
+      logic [2:0]      seconds_in_pipe;
+      logic [3:0]      need_held;
+      logic [3:0]      need_pairs;
+      logic [5:0]      need_completion;
+      logic [SLOT_W:0] need_slots;
+
+      in_pipe         = held_in_pipe + 3'(option != 0);
+      seconds_in_pipe = held_seconds + 3'(option == 2);
+      need_held       = 4'(in_pipe) + 4'd1;
+      need_pairs      = 4'(seconds_in_pipe) + 4'd1;
+      need_completion = 6'(in_pipe) * 6'd2 + 6'd10;
+      need_slots      = (SLOT_W + 1)'(s1_valid_q) + (SLOT_W + 1)'(option != 0) + (SLOT_W + 1)'(1);
+      room_option[option] = 5'(need_held) <= held_free
+                         && 4'(pairs_free) >= need_pairs
+                         && completion_free >= need_completion
+                         && ready_free >= 6'(READY_ROOM)
+                         && slots_free >= need_slots
+                         && tags_ready >= 3'(s1_valid_q) + 3'(option != 0) + 3'd1;
+    end
   end
+
+  assign arrive_second = dma_sqe_data[9:8] == FUSE_SECOND;
+  assign bubble_ahead  = (pair_reentry_valid || held_reentry_valid) && s2_valid_q && s1_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dma_sqe_ready <= 1'b0;
     end else begin
-      dma_sqe_ready <= room && accept_allowed && !bubble;
+      dma_sqe_ready <= accept_allowed
+                    && ((!accept && room_option[0])
+                     || (accept && !arrive_second && room_option[1] && !bubble_ahead)
+                     || (accept && arrive_second && room_option[2] && !bubble_ahead));
     end
   end
 
