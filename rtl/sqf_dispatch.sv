@@ -645,7 +645,8 @@ module sqf_dispatch
       held_left    <= 1'b0;
     end else begin
       next_ns_held <= |h_ns_hit || (held_push && decided_ns == check_ns);
-      held_left    <= |h_leave;
+      held_left    <= (drop_main && main_hit) || (drop_partner && partner_hit)
+                   || held_reentry_take;
     end
   end
 
