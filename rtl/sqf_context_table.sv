@@ -324,19 +324,29 @@ module sqf_context_table
   // Count of free tags
   // ===========================================================================
 
-  logic retire_freed;
+  // The five counts the register can take are formed from it alone, and
+  // the frees and the take only select one, because the retire check comes
+  // late in the cycle.
+  logic       retire_freed;
+  logic [9:0] free_shift [5];
+  logic [2:0] free_index;
 
   assign retire_freed = |retire_hit;
+
+  always_comb begin
+    for (int shift = 0; shift < 5; shift++) begin
+      free_shift[shift] = tags_free + 10'(shift) - 10'd1;
+    end
+  end
+
+  assign free_index = 3'(retire_freed) + 3'(completion_handshake_valid)
+                    + 3'(purge_handshake_valid) + 3'(!tag_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tags_free <= 10'(TAGS);
     end else begin
-      tags_free <= tags_free
-                    + 10'(retire_freed)
-                    + 10'(completion_handshake_valid)
-                    + 10'(purge_handshake_valid)
-                    - 10'(tag_take);
+      tags_free <= free_shift[free_index];
     end
   end
 
