@@ -7,7 +7,6 @@ module sqf_dispatch
 #(
   parameter  int LOCKS  = RANGE_LOCKS,
   parameter  int HELD   = HELD_ENTRIES,
-  localparam int HELD_W = $clog2(HELD),
   localparam int QUEUE  = READY_DEPTH,
   localparam int QPTR_W = $clog2(QUEUE)
 )(
@@ -571,28 +570,24 @@ module sqf_dispatch
 
   logic [HELD-1:0]    h_eligible;
   logic [HELD-1:0]    h_oldest;
+  logic [HELD-1:0]    h_select;
   logic [HELD-1:0]    h_push_onehot;
-  logic [HELD_W-1:0]  h_pick;
+  logic [HELD-1:0]    h_main_match;
+  logic [HELD-1:0]    h_partner_match;
   logic [HELD-1:0]    h_drop;
   logic [HELD-1:0]    h_leave;
   logic [HELD-1:0]    h_ns_hit;
 
   always_comb begin
     for (int i = 0; i < HELD; i++) begin
-      h_eligible[i] = h_valid_q[i] && (h_mask_q[i] & lock_valid) == '0;
-      h_drop[i]     = h_valid_q[i]
-                   && slot_dropped(h_slot_q[i], drop_main, drop_main_slot,
-                                   drop_partner, drop_partner_slot);
-      h_ns_hit[i]   = h_valid_q[i] && h_ns_q[i] == check_ns;
+      h_eligible[i]      = h_valid_q[i] && (h_mask_q[i] & lock_valid) == '0;
+      h_main_match[i]    = h_valid_q[i] && h_slot_q[i] == drop_main_slot;
+      h_partner_match[i] = h_valid_q[i] && h_slot_q[i] == drop_partner_slot;
+      h_drop[i]          = (drop_main && h_main_match[i]) || (drop_partner && h_partner_match[i]);
+      h_ns_hit[i]        = h_valid_q[i] && h_ns_q[i] == check_ns;
     end
     for (int i = 0; i < HELD; i++) begin
       h_oldest[i] = h_eligible[i] && (h_eligible & h_older_q[i]) == '0;
-    end
-    h_pick = '0;
-    for (int i = HELD - 1; i >= 0; i--) begin
-      if (h_oldest[i]) begin
-        h_pick = HELD_W'(i);
-      end
     end
     h_push_onehot = '0;
     for (int i = HELD - 1; i >= 0; i--) begin
@@ -603,19 +598,70 @@ module sqf_dispatch
     end
   end
 
+  // The older matrix is a total order of the valid entries, so at most one
+  // entry is the oldest and its bit selects the re-entry directly. Entry 0
+  // is shown while none is eligible.
+  assign h_leave = h_drop | ({HELD{held_reentry_take}} & h_oldest);
+
+  assign held_reentry_valid = |h_eligible;
+
   always_comb begin
+    h_select    = h_oldest;
+    h_select[0] = h_oldest[0] || !held_reentry_valid;
+
+    held_reentry_tag   = '0;
+    held_reentry_slot  = '0;
+    held_reentry_sq    = '0;
+    held_reentry_ns    = '0;
+    held_reentry_start = '0;
+    held_reentry_end   = '0;
     for (int i = 0; i < HELD; i++) begin
-      h_leave[i] = h_drop[i] || (held_reentry_take && h_pick == HELD_W'(i));
+      held_reentry_tag   = held_reentry_tag   | ({TAG_W{h_select[i]}}  & h_tag_q[i]);
+      held_reentry_slot  = held_reentry_slot  | ({SLOT_W{h_select[i]}} & h_slot_q[i]);
+      held_reentry_sq    = held_reentry_sq    | ({SQ_W{h_select[i]}}   & h_sq_q[i]);
+      held_reentry_ns    = held_reentry_ns    | ({NS_W{h_select[i]}}   & h_ns_q[i]);
+      held_reentry_start = held_reentry_start | ({LBA_W{h_select[i]}}  & h_start_q[i]);
+      held_reentry_end   = held_reentry_end   | ({LBA_W{h_select[i]}}  & h_end_q[i]);
     end
   end
 
-  assign held_reentry_valid = |h_eligible;
-  assign held_reentry_tag   = h_tag_q[h_pick];
-  assign held_reentry_slot  = h_slot_q[h_pick];
-  assign held_reentry_sq    = h_sq_q[h_pick];
-  assign held_reentry_ns    = h_ns_q[h_pick];
-  assign held_reentry_start = h_start_q[h_pick];
-  assign held_reentry_end   = h_end_q[h_pick];
+  // Free count
+  //
+  // held_free is the count of empty entries, and it moves by the entries
+  // that leave and the one pushed. A staging slot belongs to one command, so
+  // each lane drops at most one entry. The five counts it can take are
+  // formed from the register, and the late drops, re-entry and push only
+  // select one of them.
+  logic [4:0] free_shift [5];
+  logic       main_hit;
+  logic       partner_hit;
+  logic       same_hit;
+  logic       pick_main;
+  logic       pick_partner;
+  logic       pick_dropped;
+  logic       take_gain;
+  logic [1:0] drop_count;
+  logic [2:0] free_index;
+  logic [4:0] free_next;
+
+  always_comb begin
+    for (int shift = 0; shift < 5; shift++) begin
+      free_shift[shift] = held_free + 5'(shift) - 5'd1;
+    end
+  end
+
+  assign main_hit     = |h_main_match;
+  assign partner_hit  = |h_partner_match;
+  assign same_hit     = |(h_main_match & h_partner_match);
+  assign pick_main    = |(h_oldest & h_main_match);
+  assign pick_partner = |(h_oldest & h_partner_match);
+  assign pick_dropped = (drop_main && pick_main) || (drop_partner && pick_partner);
+  assign take_gain    = held_reentry_take && !pick_dropped;
+
+  assign drop_count = 2'(drop_main && main_hit) + 2'(drop_partner && partner_hit)
+                    - 2'(drop_main && drop_partner && same_hit);
+  assign free_index = 3'(drop_count) + 3'(take_gain) + 3'(!held_push);
+  assign free_next  = free_shift[free_index];
 
   // h_older_q[i][j] is set when entry j is older than entry i. A push clears
   // its entry's column in every other row, because a bit left there by the
@@ -628,9 +674,6 @@ module sqf_dispatch
         h_older_q[i] <= '0;
       end
     end else begin
-      logic [4:0] free_count;
-
-      free_count = '0;
       for (int i = 0; i < HELD; i++) begin
         if (h_push_onehot[i]) begin
           h_valid_q[i] <= 1'b1;
@@ -641,9 +684,8 @@ module sqf_dispatch
           end
           h_older_q[i] <= h_older_q[i] & ~h_push_onehot;
         end
-        free_count = free_count + 5'(!h_valid_q[i] || h_leave[i]);
       end
-      held_free <= free_count - 5'(held_push);
+      held_free <= free_next;
     end
   end
 
@@ -657,7 +699,8 @@ module sqf_dispatch
       held_left    <= 1'b0;
     end else begin
       next_ns_held <= |h_ns_hit || (held_push && decided_ns == check_ns);
-      held_left    <= |h_leave;
+      held_left    <= (drop_main && main_hit) || (drop_partner && partner_hit)
+                   || held_reentry_take;
     end
   end
 
@@ -722,6 +765,10 @@ module sqf_dispatch
         else $error("ready queue overflow");
       assert (!(held_push && &h_valid_q))
         else $error("held list overflow");
+      assert (held_free == 5'($countones(~h_valid_q)))
+        else $error("held free count differs from the empty entries");
+      assert ($onehot0(h_main_match) && $onehot0(h_partner_match))
+        else $error("staging slot in two held entries");
       assert (!(held_reentry_valid && h_oldest == '0))
         else $error("no oldest held entry");
       assert (!(fire && head_pair && count_q < (QPTR_W + 1)'(2)))

@@ -10,28 +10,20 @@ module sqf_reservation
   input  logic [NAMESPACES*3-1:0]      resv_holder,
   input  logic [NAMESPACES*HOSTS-1:0]  resv_registrants,
 
-  // Command in cycle 2
-  input  logic [31:0]                  nsid,
+  // Command in cycle 2, namespace index and host one-hot
+  input  logic [NAMESPACES-1:0]        ns_select,
   input  logic [7:0]                   opcode,
-  input  logic [HOST_W-1:0]            host,
+  input  logic [HOSTS-1:0]             host_select,
   output logic                         conflict
 );
 
-  logic [NS_W-1:0]   ns;
-  logic [2:0]        kind;
-  logic [2:0]        holder;
-  logic [HOSTS-1:0]  registrants;
-  logic              is_holder;
-  logic              is_registrant;
-  logic              write;
-  logic              read;
+  localparam int ENTRIES = NAMESPACES * HOSTS;
 
-  assign ns            = NS_W'(nsid - 32'd1);
-  assign kind          = resv_type[ns*3 +: 3];
-  assign holder        = resv_holder[ns*3 +: 3];
-  assign registrants   = resv_registrants[ns*HOSTS +: HOSTS];
-  assign is_holder     = holder == host;
-  assign is_registrant = registrants[host];
+  logic                write;
+  logic                read;
+  logic [ENTRIES-1:0]  write_conflict;
+  logic [ENTRIES-1:0]  read_conflict;
+  logic [ENTRIES-1:0]  entry_select;
 
   always_comb begin
     case (opcode)
@@ -44,17 +36,39 @@ module sqf_reservation
     endcase
   end
 
-  // The holder never conflicts for types 1 to 4, and types 0 and 7 never do
-  always_comb begin
-    case (kind)
-      3'd1:    conflict = write && !is_holder;
-      3'd2:    conflict = (read || write) && !is_holder;
-      3'd3:    conflict = write && !is_holder && !is_registrant;
-      3'd4:    conflict = (read || write) && !is_holder && !is_registrant;
-      3'd5:    conflict = write && !is_registrant;
-      3'd6:    conflict = (read || write) && !is_registrant;
-      default: conflict = 1'b0;
-    endcase
+  // Every namespace is judged for every host from the register file alone,
+  // so the command's namespace and host only select one result.
+  for (genvar ns = 0; ns < NAMESPACES; ns++) begin : g_namespace
+    for (genvar id = 0; id < HOSTS; id++) begin : g_host
+      logic [2:0] kind;
+      logic       is_holder;
+      logic       is_registrant;
+
+      assign kind          = resv_type[ns*3 +: 3];
+      assign is_holder     = resv_holder[ns*3 +: 3] == HOST_W'(id);
+      assign is_registrant = resv_registrants[ns*HOSTS + id];
+
+      // The holder never conflicts for types 1 to 4, and types 0 and 7 never do
+      always_comb begin
+        case (kind)
+          3'd1:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {!is_holder, 1'b0};
+          3'd2:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {2{!is_holder}};
+          3'd3:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {!is_holder && !is_registrant, 1'b0};
+          3'd4:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {2{!is_holder && !is_registrant}};
+          3'd5:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {!is_registrant, 1'b0};
+          3'd6:    {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = {2{!is_registrant}};
+          default: {write_conflict[ns*HOSTS + id], read_conflict[ns*HOSTS + id]} = 2'b00;
+        endcase
+      end
+    end
   end
+
+  always_comb begin
+    for (int ns = 0; ns < NAMESPACES; ns++) begin
+      entry_select[ns*HOSTS +: HOSTS] = {HOSTS{ns_select[ns]}} & host_select;
+    end
+  end
+
+  assign conflict = (write && |(write_conflict & entry_select)) || (read && |(read_conflict & entry_select));
 
 endmodule

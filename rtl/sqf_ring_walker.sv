@@ -204,49 +204,95 @@ module sqf_ring_walker
   // change only on the edges after cycles with phase high, so the members
   // found here still hold in the next cycle. The SQs in the op and data
   // registers have their map updates still to come and are left out.
+  //
+  // The urgent and the normal search run side by side, and the OR of the
+  // urgent groups only selects between them at the pick register.
   logic                any_urgent;
-  logic [GROUPS-1:0]   search_groups;
-  logic [SQS-1:0]      search_candidates;
   logic [3:0]          pointer_group;
   logic [3:0]          pointer_member;
   logic [MEMBERS-1:0]  above_pointer;
-  logic [MEMBERS-1:0]  pointer_members;
-  logic                pointer_group_above;
-  logic [GROUPS-1:0]   later_groups;
-  logic [3:0]          next_group;
-  logic [3:0]          chosen_group;
-  logic [MEMBERS-1:0]  chosen_members;
+  logic [GROUPS-1:0]   above_group;
+  logic [GROUPS-1:0]   op_group;
+  logic [MEMBERS-1:0]  op_member;
+  logic [GROUPS-1:0]   data_group;
+  logic [MEMBERS-1:0]  data_member;
+  logic [SQS-1:0]      busy_map;
 
-  function automatic logic [MEMBERS-1:0] busy_members(input logic [3:0] group,
-                                                      input logic       first_valid,
-                                                      input logic [7:0] first_sq,
-                                                      input logic       second_valid,
-                                                      input logic [7:0] second_sq);
-    busy_members = (MEMBERS'(first_valid & (first_sq[7:4] == group)) << first_sq[3:0])
-                 | (MEMBERS'(second_valid & (second_sq[7:4] == group)) << second_sq[3:0]);
-  endfunction
+  assign any_urgent     = |urgent_groups;
+  assign pointer_group  = last_sq[7:4];
+  assign pointer_member = last_sq[3:0];
+  assign above_pointer  = {{(MEMBERS-1){1'b1}}, 1'b0} << pointer_member;
+  assign above_group    = {{(GROUPS-1){1'b1}}, 1'b0} << pointer_group;
 
-  assign any_urgent        = |urgent_groups;
-  assign search_groups     = any_urgent ? urgent_groups : normal_groups;
-  assign search_candidates = any_urgent ? urgent_candidates : normal_candidates;
-  assign pointer_group     = last_sq[7:4];
-  assign pointer_member    = last_sq[3:0];
-  assign above_pointer     = {{(MEMBERS-1){1'b1}}, 1'b0} << pointer_member;
+  // Busy SQs, from the decoded copies of the op and data registers
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int member = 0; member < MEMBERS; member++) begin
+        busy_map[group*MEMBERS + member] = (op_group[group] & op_member[member])
+                                         | (data_group[group] & data_member[member]);
+      end
+    end
+  end
 
-  assign pointer_members = search_candidates[pointer_group*MEMBERS +: MEMBERS]
-                         & above_pointer
-                         & ~busy_members(pointer_group, op_valid, op_sq, data_valid, data_sq);
+  logic [1:0]          mode_valid;
+  logic [3:0]          mode_group   [2];
+  logic [MEMBERS-1:0]  mode_members [2];
 
-  // The next group after the pointer's own, else the first group, which
-  // may be the pointer's own group again below the pointer.
-  assign pointer_group_above = |pointer_members;
-  assign later_groups        = search_groups & ({{(GROUPS-1){1'b1}}, 1'b0} << pointer_group);
-  assign next_group          = (|later_groups) ? lowest_set(later_groups) : lowest_set(search_groups);
-  assign chosen_group        = pointer_group_above ? pointer_group : next_group;
+  for (genvar mode = 0; mode < 2; mode++) begin : g_search
+    logic [SQS-1:0]     candidates;
+    logic [SQS-1:0]     free_members;
+    logic [GROUPS-1:0]  groups;
+    logic [GROUPS-1:0]  free_any;
+    logic [MEMBERS-1:0] pointer_members;
+    logic               pointer_group_above;
+    logic [GROUPS-1:0]  later_groups;
+    logic [GROUPS-1:0]  first_later;
+    logic [GROUPS-1:0]  first_any;
+    logic [GROUPS-1:0]  next_onehot;
+    logic [3:0]         next_group;
+    logic [MEMBERS-1:0] next_members;
 
-  assign chosen_members = pointer_group_above ? pointer_members
-                                              : search_candidates[next_group*MEMBERS +: MEMBERS]
-                                                & ~busy_members(next_group, op_valid, op_sq, data_valid, data_sq);
+    assign candidates   = mode ? urgent_candidates : normal_candidates;
+    assign groups       = mode ? urgent_groups : normal_groups;
+    assign free_members = candidates & ~busy_map;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign free_any[group] = |free_members[group*MEMBERS +: MEMBERS];
+    end
+
+    assign pointer_members     = free_members[pointer_group*MEMBERS +: MEMBERS] & above_pointer;
+    assign pointer_group_above = |pointer_members;
+
+    // The next group after the pointer's own, else the first group, which
+    // may be the pointer's own group again below the pointer
+    assign later_groups = groups & above_group;
+
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++) begin
+        first_later[group] = later_groups[group];
+        first_any[group]   = groups[group];
+        for (int lower = 0; lower < group; lower++) begin
+          first_later[group] = first_later[group] & !later_groups[lower];
+          first_any[group]   = first_any[group] & !groups[lower];
+        end
+      end
+    end
+
+    assign next_onehot = (|later_groups) ? first_later : first_any;
+
+    always_comb begin
+      next_group   = '0;
+      next_members = '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        next_group   = next_group | ({4{next_onehot[group]}} & 4'(group));
+        next_members = next_members | ({MEMBERS{next_onehot[group]}} & free_members[group*MEMBERS +: MEMBERS]);
+      end
+    end
+
+    assign mode_valid[mode]   = pointer_group_above || |(next_onehot & free_any);
+    assign mode_group[mode]   = pointer_group_above ? pointer_group : next_group;
+    assign mode_members[mode] = pointer_group_above ? pointer_members : next_members;
+  end
 
   logic [MEMBERS-1:0]  pick_members;
 
@@ -254,9 +300,9 @@ module sqf_ring_walker
     if (rst) begin
       pick_valid <= 1'b0;
     end else if (!phase) begin
-      pick_valid   <= |chosen_members;
-      pick_group   <= chosen_group;
-      pick_members <= chosen_members;
+      pick_valid   <= any_urgent ? mode_valid[1] : mode_valid[0];
+      pick_group   <= any_urgent ? mode_group[1] : mode_group[0];
+      pick_members <= any_urgent ? mode_members[1] : mode_members[0];
       pick_urgent  <= any_urgent;
     end
   end
@@ -294,6 +340,8 @@ module sqf_ring_walker
   // ---------------------------------------------------------------------------
 
   logic                stage_clk;
+  logic                op_take;
+  logic [SQ_W-1:0]     op_sq_next;
   logic                result_same_sq;
   logic [47:0]         word_b_current;
   logic                enable_current;
@@ -311,20 +359,31 @@ module sqf_ring_walker
   assign word_b_current = (result_same_sq & result_write_b) ? word_b_result : word_b_read[47:0];
   assign enable_current = (result_same_sq & result_enable_write) ? result_create : sq_enable[op_sq];
 
+  assign op_take    = take_command | take_doorbell | take_fetch;
+  assign op_sq_next = take_command ? sq_command_sq : (take_doorbell ? doorbell_sq : fetch_pick_sq);
+
+  // The SQ of each register is kept decoded as well, group bits cleared
+  // while the register is empty, for the busy map of the group search.
   always_ff @(posedge stage_clk) begin
     if (rst) begin
       op_valid   <= 1'b0;
       data_valid <= 1'b0;
+      op_group   <= '0;
+      data_group <= '0;
     end else begin
-      op_valid      <= take_command | take_doorbell | take_fetch;
+      op_valid      <= op_take;
       op_kind       <= take_command ? command_op : (take_doorbell ? OP_DOORBELL : OP_FETCH);
-      op_sq         <= take_command ? sq_command_sq : (take_doorbell ? doorbell_sq : fetch_pick_sq);
+      op_sq         <= op_sq_next;
+      op_group      <= GROUPS'(op_take) << op_sq_next[7:4];
+      op_member     <= MEMBERS'(1) << op_sq_next[3:0];
       op_tail       <= doorbell_tail;
       op_urgent     <= pick_urgent;
 
       data_valid    <= op_valid;
       data_kind     <= op_kind;
       data_sq       <= op_sq;
+      data_group    <= op_group;
+      data_member   <= op_member;
       data_new_tail <= op_tail;
       data_urgent   <= op_urgent;
       data_enable   <= enable_current;
@@ -382,8 +441,38 @@ module sqf_ring_walker
   logic                ring_drained;
   logic                ring_has_entries;
 
+  // Synthesis builds compares and differences as carry chains, and the gate
+  // below compared against a difference. Every bound is instead the carry
+  // out of a three-operand sum, first reduced to two operands and then
+  // carried by a tree. The sum reaches 2^17 exactly when x + y + z + carry_in
+  // does.
+  function automatic logic reaches(input logic [16:0] x, input logic [16:0] y,
+                                   input logic [16:0] z, input logic carry_in);
+    logic [16:0] sum;
+    logic [16:0] carry;
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    sum   = x ^ y ^ z;
+    carry = (x & y) | (x & z) | (y & z);
+    generate_bits     = '0;
+    propagate_bits    = '1;
+    generate_bits[0]  = carry_in;
+    propagate_bits[0] = 1'b0;
+    for (int i = 0; i < 17; i++) begin
+      generate_bits[i + 1]  = sum[i] & (i == 0 ? 1'b0 : carry[i - 1]);
+      propagate_bits[i + 1] = sum[i] | (i == 0 ? 1'b0 : carry[i - 1]);
+    end
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        generate_bits[i]  = generate_bits[2*i + 1] | (propagate_bits[2*i + 1] & generate_bits[2*i]);
+        propagate_bits[i] = propagate_bits[2*i + 1] & propagate_bits[2*i];
+      end
+    end
+    return carry[16] | generate_bits[0];
+  endfunction
+
   assign fetch_limit      = data_urgent ? 8'd1 : data_weight;
-  assign wrapped          = data_tail < data_head;
+  assign wrapped          = reaches(17'(data_head), ~17'(data_tail), '0, 1'b0);
   assign span_to_end      = {1'b0, data_last} - {1'b0, data_head} + 17'd1;
   assign span_to_tail     = {1'b0, data_tail} - {1'b0, data_head};
   assign take_to_end      = {9'd0, fetch_limit} >= span_to_end;
@@ -395,16 +484,23 @@ module sqf_ring_walker
   assign ring_drained     = take_all & (~wrapped | (data_tail == 16'd0));
   assign ring_has_entries = data_head != data_tail;
 
-  // Fetch gate. The count is covered when either of its two bounds is.
+  // Fetch gate. The count is covered when either of its two bounds is. The
+  // span to the end of the ring is taken modulo 2^17 as above, so it is
+  // covered only while the head is at most one past the last entry.
   logic [16:0]         avail_wide;
   logic                tags_cover_weight;
+  logic                tags_cover_end;
+  logic                tags_cover_tail;
   logic                tags_cover_span;
   logic                tags_cover;
   logic                fetch_go;
 
   assign avail_wide        = {7'd0, avail_tags[COUNT_W-1:0]};
-  assign tags_cover_weight = {1'b0, avail_tags[COUNT_W-1:0]} >= {3'd0, data_weight};
-  assign tags_cover_span   = wrapped ? (avail_wide >= span_to_end) : (avail_wide >= span_to_tail);
+  assign tags_cover_weight = reaches(avail_wide, ~17'(data_weight), '0, 1'b1);
+  assign tags_cover_end    = reaches(avail_wide, 17'(data_head), ~17'(data_last), 1'b0)
+                           & reaches(17'd1, 17'(data_last), ~17'(data_head), 1'b1);
+  assign tags_cover_tail   = reaches(avail_wide, 17'(data_head), ~17'(data_tail), 1'b1);
+  assign tags_cover_span   = wrapped ? tags_cover_end : tags_cover_tail;
 
   assign tags_cover = data_urgent ? spare_tag
                                   : ~avail_tags[AVAIL_W-1] & (tags_cover_weight | tags_cover_span);
