@@ -681,7 +681,7 @@ since freeze it synthesizes to 69,154 cells and places as 81,025 (run r08).
 6. Floorplan
 ============
 
-The core is sized for 54% utilization, counted as standard cells and macros
+The core was sized for 54% utilization at RTL freeze, counted as standard cells and macros
 over the core area, on a rectangle of about 3:2, wide east-west. The data
 flow runs west to east. SQEs enter on the west, pass through intake and the
 check pipeline in the middle and leave from dispatch on the east. Doorbell,
@@ -1984,7 +1984,19 @@ synthesis of each RTL at 1.0 ns. The floorplan check holds the release 2.0
 figure within half a point at the floorplan, and within 15 points above it
 once the cells are placed and repaired.
 
-UTILIZATION_TABLE
+The figures below are those of the floorplan check at the floorplan stage.
+
+==========================================  ==========  ===========  ===========
+RTL                                         Cells       Cell area    Utilization
+==========================================  ==========  ===========  ===========
+Release 1.2 at 1.0 ns (run r21)             71,585      10,135 um2   54.8%
+With the skid entries and AXI copies        73,611      10,430 um2   55.6%
+Release 2.0, with the timing changes        77,193      10,730 um2   56.4%
+==========================================  ==========  ===========  ===========
+
+The macros add 10,438 um2. The skid entries add 568 registers and a clock
+gate, 295 um2, and the shallower logic of section 10.2 another 300 um2. The
+floorplan check holds 56.4%, the figure of release 2.0.
 
 10.5 Supply
 -----------

@@ -43,11 +43,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 # ----------------------------------------------------------------------------
 
 # Outline fixed at RTL freeze: 586 rows by 4390 sites, 237.06 x 158.22 um,
-# inside a 2.16 um margin. The utilization target is that of the frozen RTL.
+# inside a 2.16 um margin. The utilization is a result of that outline, and
+# the target is the figure derived from the synthesis of release 2.0.
 export CORE_ROWS               = 586
 export CORE_SITES              = 4390
 export CORE_EDGE_SPACE         = 2.16
-export CORE_TARGET_UTILIZATION = 0.54
+export CORE_TARGET_UTILIZATION = 0.564
 
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl

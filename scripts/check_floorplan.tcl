@@ -116,9 +116,9 @@ proc check_all {} {
     set detail [format "%.1f%% of the core, %d cells %.0f um2, macros %.0f um2, taps %.0f um2" \
                     [expr {100 * $utilization}] $cells $cell_area $macro_area $tap_area]
     if {$stage eq "floorplan"} {
-        # Changes after RTL freeze may raise the frozen figure by two points
-        verdict utilization [expr {$utilization >= $target - 0.01 && $utilization <= $target + 0.02}] \
-            "$detail, [expr {100 * $target}]% for the frozen RTL in the fixed outline"
+        # The figure derived from the synthesis of release 2.0, within half a point
+        verdict utilization [expr {abs($utilization - $target) <= 0.005}] \
+            "$detail, [expr {100 * $target}]% derived for the RTL of release 2.0 in the fixed outline"
     } else {
         verdict utilization [expr {$utilization >= $target && $utilization <= $target + 0.15}] \
             "$detail, [expr {100 * $target}]% at the floorplan plus scan, taps and repair"
