@@ -118,10 +118,10 @@ proc check_all {} {
     if {$stage eq "floorplan"} {
         # The figure derived from the synthesis of release 2.0, within half a point
         verdict utilization [expr {abs($utilization - $target) <= 0.005}] \
-            "$detail, [expr {100 * $target}]% derived for the RTL of release 2.0 in the fixed outline"
+            "$detail, [format %.1f [expr {100 * $target}]]% derived for the RTL of release 2.0 in the fixed outline"
     } else {
         verdict utilization [expr {$utilization >= $target && $utilization <= $target + 0.15}] \
-            "$detail, [expr {100 * $target}]% at the floorplan plus scan, taps and repair"
+            "$detail, [format %.1f [expr {100 * $target}]]% at the floorplan plus scan, taps and repair"
     }
 
     # ------------------------------------------------------------------------
