@@ -91,3 +91,39 @@ reason = "every register write is a full word, so the write strobes are ignored"
 [[goal]]
 figure = "bench_held_wait_max_cycles"   # forward progress of a held command under contention
 max    = 413
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views, copied from make handoff by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/sqf.lef"
+built     = "build/handoff/sqf.lef"
+
+[[rebuilt]]
+committed = "views/sqf_func_slow.lib"
+built     = "build/handoff/sqf_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/sqf_func_typ.lib"
+built     = "build/handoff/sqf_func_typ.lib"
+
+[[rebuilt]]
+committed = "views/sqf_func_fast.lib"
+built     = "build/handoff/sqf_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/sqf_shift_slow.lib"
+built     = "build/handoff/sqf_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/sqf_shift_fast.lib"
+built     = "build/handoff/sqf_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/sqf_capture_slow.lib"
+built     = "build/handoff/sqf_capture_slow.lib"
+
+[[rebuilt]]
+committed = "views/sqf_capture_fast.lib"
+built     = "build/handoff/sqf_capture_fast.lib"
