@@ -675,6 +675,14 @@ assertion-bad-%: FORCE
 # both speed grades, one configuration after the other, since each run takes
 # most of the memory. Every own check runs on the same layout, and the target
 # fails at the end if any of them failed.
+# The 900 MHz grade's design description: design.json with the core clock at
+# 1.111 ns, which signoff/sqf.toml names.
+GRADE_900_DESIGN := $(BUILD)/grade_900mhz/design.json
+
+$(GRADE_900_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py design.json 1.111 $@
+
 # The whole run applies the release bars, which compare the figures with
 # runs/signoff.csv. The sign-off command renews that file only in a run of
 # its own (signoff run CONFIG --record).
@@ -682,7 +690,7 @@ SIGNOFF_ARGS ?= --release
 
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory gds handoff picture
+	$(MAKE) --no-print-directory gds handoff picture $(GRADE_900_DESIGN)
 	status=0; \
 	for config in $(GRADE_CONFIGS); do \
 	    signoff run $$config $(SIGNOFF_ARGS) || status=1; \

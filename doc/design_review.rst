@@ -467,7 +467,7 @@ specification.
        2% while the block's own 2% check still passes.
      - medium
      - The block's share is 1.0% per rail in the limits of the 1 GHz grade,
-       and the top keeps 1.0%. M8 runs at twice the pitch of the M9 pins,
+       and the top keeps 1.0%. M8 runs at half the pitch of the M9 pins,
        which stay as they are (section 10.5).
      - sign-off ``ir`` of ``signoff/sqf_1ghz.toml``; the grid trial of the
        release 2.0 layout record

@@ -2004,7 +2004,7 @@ floorplan check holds 56.4%, the figure of release 2.0.
 The block's share of the 2% static drop is 1.0% per rail in the 1 GHz grade,
 because the top's own drop rises with the faster bin's current too. The M9
 supply pins keep their nets, positions, width and pitch (1.6 um at 21.6 um,
-VDD and VSS alternating). M8 runs at 10.8 um, twice the pitch of M9, and M1
+VDD and VSS alternating). M8 runs at 10.8 um, half the pitch of M9, and M1
 to M7 are those of release 1.2. M8 carries supply alone, so the denser M8
 costs no signal track. The sign-off counts each SRAM's power twice (its
 Liberty view's internal power and the 2.0 or 3.0 mW of this specification),

@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-# M8 carries supply alone, so it runs at twice the pitch of the M9 pins to
+# M8 carries supply alone, so it runs at half the pitch of the M9 pins to
 # keep the block's static drop within its 1.0% share at 1 GHz.
 add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 21.6 -offset 4.0

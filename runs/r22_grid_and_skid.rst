@@ -24,7 +24,7 @@ gave the figures below.
 Grid, instance power of r18 plus 10%                   VDD drop
 =====================================================  ==========
 Release 1.2 grid                                       1.06%
-M8 at 10.8 um pitch (twice that of M9)                 0.77%
+M8 at 10.8 um pitch (half that of M9)                  0.77%
 M7 at 5.4 um pitch                                     0.76%
 Extra M5 straps over the SRAMs at 1.35 um pitch        1.26%
 =====================================================  ==========

@@ -3,10 +3,12 @@
 # ============================================================================
 
 include = "signoff/sqf.limits.toml"
-design  = "design.json"
+design  = "build/grade_900mhz/design.json"
 
 # The layout of the 1 GHz grade, timed at the core period of the 900 MHz
-# grade. Each mode reads the grade's period ahead of its own constraints.
+# grade. Each mode reads the grade's period ahead of its own constraints, and
+# the design description, which make signoff writes from design.json, gives
+# the bench and the power workload the same period.
 
 [files]
 synth = "build/flow/results/asap7/sqf/base/1_2_yosys.v"
