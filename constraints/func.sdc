@@ -130,9 +130,13 @@ set_output_delay {*}$cfg_clock -min 0   $axi_outputs
 set axi_copies [get_cells {u_config/axi_awready* u_config/axi_wready* u_config/axi_bvalid*
                            u_config/axi_arready* u_config/axi_rvalid*}]
 
+# A copy captures two core cycles after its clk_cfg launch
 set_multicycle_path -setup -end   2 -from [get_clocks clk_cfg] -to $axi_copies
+# and holds against the core edge of that launch
 set_multicycle_path -hold  -end   1 -from [get_clocks clk_cfg] -to $axi_copies
+# An output holds two core cycles for the master's clk_cfg edge
 set_multicycle_path -setup -start 2 -from $axi_copies -to $axi_outputs
+# and its hold is checked at the edge that launched it
 set_multicycle_path -hold  -start 1 -from $axi_copies -to $axi_outputs
 
 # ----------------------------------------------------------------------------

@@ -2,22 +2,20 @@ name,figure,value
 sqf,bench_burst_sqe_per_kcycle,1000
 sqf,bench_context_read_cycles,1
 sqf,bench_dispatch_latency_cycles,7
+sqf,bench_fused_pair_rate_per_kcycle,20
+sqf,bench_held_wait_max_cycles,79
 sqf,bench_purge_scan_cycles,522
 sqf,bench_purge_sqe_per_kcycle,500
-sqf,bench_weight1_sqe_per_kcycle,432
-sqf,cell_area_um2,12002.2
+sqf,bench_weight1_sqe_per_kcycle,435
+sqf,cell_area_um2,12958.4
 sqf,core_area_um2,37507.6
 sqf,die_area_um2,39233.9
-sqf,excepted_endpoints,216
-sqf,exceptions,24
-sqf,hold_slack_ns,0.009055
-sqf,max_delays_ns,1.111
+sqf,hold_slack_ns,0.00607
 sqf,period_ns,1.111
-sqf,power_mw,69.8445
-sqf,setup_slack_ns,0.034963
-sqf,synth_cells,69154
-sqf,timed_endpoints,94870
-sqf,wire_length_um,842728
+sqf,power_mw,69.1136
+sqf,setup_slack_ns,0.141084
+sqf,synth_cells,77066
+sqf,wire_length_um,892436
 sqf_1_2,bench_burst_sqe_per_kcycle,1000
 sqf_1_2,bench_context_read_cycles,1
 sqf_1_2,bench_dispatch_latency_cycles,7
@@ -39,3 +37,25 @@ sqf_1_2,setup_slack_ns,0.010371
 sqf_1_2,synth_cells,70129
 sqf_1_2,timed_endpoints,94978
 sqf_1_2,wire_length_um,853435
+sqf_1ghz,bench_burst_sqe_per_kcycle,1000
+sqf_1ghz,bench_context_read_cycles,1
+sqf_1ghz,bench_dispatch_latency_cycles,7
+sqf_1ghz,bench_fused_pair_rate_per_kcycle,20
+sqf_1ghz,bench_held_wait_max_cycles,78
+sqf_1ghz,bench_purge_scan_cycles,522
+sqf_1ghz,bench_purge_sqe_per_kcycle,500
+sqf_1ghz,bench_weight1_sqe_per_kcycle,435
+sqf_1ghz,cell_area_um2,12958.4
+sqf_1ghz,core_area_um2,37507.6
+sqf_1ghz,die_area_um2,39233.9
+sqf_1ghz,excepted_endpoints,428
+sqf_1ghz,exceptions,28
+sqf_1ghz,hold_slack_ns,0.00607
+sqf_1ghz,max_delays_ns,1
+sqf_1ghz,multicycles,3
+sqf_1ghz,period_ns,1
+sqf_1ghz,power_mw,73.9963
+sqf_1ghz,setup_slack_ns,0.030084
+sqf_1ghz,synth_cells,77066
+sqf_1ghz,timed_endpoints,99019
+sqf_1ghz,wire_length_um,892436
