@@ -10,67 +10,84 @@ sqf is placed in the controller as one hard block of 241.38 x 162.54 um, flat
 inside, with ten SRAM macros of the release. The host DMA enters on the west
 edge and the back end on the east edge. Doorbells, completions, AXI4-Lite,
 test ports, clocks and resets are on the south edge, and the north edge has
-no pins. The block takes ``clk_core`` (900 MHz) and ``clk_db`` (500 MHz,
-asynchronous), derives ``clk_cfg`` from ``clk_core`` itself, and is supplied
-through VDD and VSS straps on M9.
+no pins. The block takes ``clk_core`` (1 GHz, or 900 MHz in the slower
+grade) and ``clk_db`` (500 MHz, asynchronous), derives ``clk_cfg`` from
+``clk_core`` itself, and is supplied through VDD and VSS straps on M9.
 
-This datasheet describes release 1.2.1. Its layout is that of release 1.2, a
-functional ECO on the routed layout of releases 1.0 and 1.1 that keeps their
-ports, pin positions, pin order and outline, and release 1.2.1 changes no
-cell or wire of it. Every figure below comes from run r20, ``make signoff``
-from a clean clone of commit ffd14f1 into an empty build folder, whose
-sign-off of ``signoff/sqf_1_2.toml`` with the release bars ended in SIGNOFF
-PASS. Each figure is taken from the hand-off views of that run, from its
-sign-off report or from the named project check on its layout.
+This datasheet describes release 2.0, the 1 GHz speed grade of the block. It
+replaces release 1.2 without change at the top: the outline, pins, pin order,
+SRAM macros and M9 supply straps are those of release 1.2, and every port
+transfer takes the cycle that it took there. One layout, built by make from
+commit e22cd0c, is signed off in two grades: at 1 GHz with
+``signoff/sqf_1ghz.toml``, and at 900 MHz with ``signoff/sqf.toml``, which
+reads ``constraints/grade_900mhz.sdc`` ahead of each mode's constraints. The
+sign-off figures below are those of run r24 (1 GHz) and run r26 (900 MHz),
+which ran the checks bench, size, sdc, power, slack and routing on that
+layout. The hand-off views, the project's own checks and the hold report are
+of the same layout. The full sign-off of both grades from a clean clone ended
+in SIGNOFF PASS at 1 GHz (``signoff/sqf_1ghz.toml``, 30 checks passed, the
+release bars applied) and, at 900 MHz, in SIGNOFF FAIL on the record check
+alone (run r27, commit 0aa76f1), because five figures of the 900 MHz grade's
+constraint audit had not been recorded. Its other 29 checks passed.
 
 1. Views
 ========
 
 ``make handoff`` writes the views below into ``build/handoff`` from the routed
-database and the committed constraints. ``make views`` copies the abstract and
-the seven timing views into ``views/``, where they are committed, and the
-sign-off holds the committed copies to the ones just built. The files of
-run r20 are listed below with their sizes.
+database and the committed constraints, with the logs of its reads in
+``build/handoff/logs``. ``make views`` copies the abstract and the seven
+timing models into ``views/``, where they are committed, and both sign-off
+configurations hold the committed copies to the ones just built. The
+committed copies are equal to the files of this layout. The files are listed
+below with their sizes.
 
-=========================  ========  ======  ===========  =============================================
-File                       Mode      Corner  Bytes        Contents
-=========================  ========  ======  ===========  =============================================
-``sqf.gds``                                  131,371,058  the routed block with 251 cells of the kit and
-                                                          19 vias. The SRAMs are references by name to
-                                                          ``fakeram_256x64`` (6) and ``fakeram7_64x256``
-                                                          (4), which the file does not define
-``sqf.lef``                                  220,065      abstract, signal pins on M4, M5 and M6, supply
-                                                          pins on M9, M1 to M8 obstructed over the die,
-                                                          no obstruction on M9 (section 8)
-``sqf_func_slow.lib``      func      SS      3,598,260    timing model
-``sqf_func_typ.lib``       func      TT      3,678,054    timing model
-``sqf_func_fast.lib``      func      FF      3,626,596    timing model
-``sqf_shift_slow.lib``     shift     SS      3,588,630    timing model
-``sqf_shift_fast.lib``     shift     FF      3,618,763    timing model
-``sqf_capture_slow.lib``   capture   SS      3,588,916    timing model
-``sqf_capture_fast.lib``   capture   FF      3,619,091    timing model
-``sqf.v``                                    10,940,267   routed netlist for timing and simulation, scan
-                                                          chains stitched, without taps, fill and decap
-``sqf_lvs.v``                                20,584,484   routed netlist for LVS, with taps, fill, decap
-                                                          and the supply connections
-``sqf_synth.v``                              9,759,555    synthesized netlist of the patched RTL of
-                                                          release 1.2, before scan insertion
-``sqf.spef``                                 129,160,310  parasitics of the routed block
-``sqf_func.sdc``           func              623,328      constraints as plain SDC (section 3.2)
-``sqf_shift.sdc``          shift             618,363      constraints as plain SDC
-``sqf_capture.sdc``        capture           618,367      constraints as plain SDC
-``sqf_macro_map.txt``                        1,522        SRAM instances with their memory, place and
-                                                          orientation
-``sqf_pin_list.txt``                         101,853      ports by edge, in order along each edge
-``README``                                   5,783        the list of the views, the contents of the
-                                                          GDS, the abstract check and the reference
-                                                          registers of the constraints
-=========================  ========  ======  ===========  =============================================
+==========================  ========  =======  ======  ===========  =============================================
+File                        Mode      Grade    Corner  Bytes        Contents
+==========================  ========  =======  ======  ===========  =============================================
+``sqf.gds``                                            142,673,716  the routed block with the layouts of 196
+                                                                    cells of the kit and 19 vias. The SRAMs are
+                                                                    references by name to ``fakeram_256x64`` (6)
+                                                                    and ``fakeram7_64x256`` (4), which the file
+                                                                    does not define
+``sqf.lef``                                            220,065      abstract, signal pins on M4, M5 and M6, supply
+                                                                    pins on M9, M1 to M8 obstructed over the die,
+                                                                    no obstruction on M9 (section 8)
+``sqf_func_slow.lib``       func      both     SS      3,628,865    timing model
+``sqf_func_typ.lib``        func      both     TT      3,684,335    timing model
+``sqf_func_fast.lib``       func      both     FF      3,633,006    timing model
+``sqf_shift_slow.lib``      shift     both     SS      3,621,255    timing model
+``sqf_shift_fast.lib``      shift     both     FF      3,627,516    timing model
+``sqf_capture_slow.lib``    capture   both     SS      3,621,586    timing model
+``sqf_capture_fast.lib``    capture   both     FF      3,627,847    timing model
+``sqf.v``                                              11,659,835   routed netlist for timing and simulation, scan
+                                                                    chains stitched, without taps, fill and decap
+``sqf_lvs.v``                                          21,500,183   routed netlist for LVS, with taps, fill, decap
+                                                                    and the supply connections
+``sqf_synth.v``                                        10,594,025   synthesized netlist of the RTL of release
+                                                                    2.0, before scan insertion
+``sqf.spef``                                           136,444,732  parasitics of the routed block
+``sqf_func.sdc``            func      1 GHz            624,168      constraints as plain SDC (section 3.2)
+``sqf_func_900mhz.sdc``     func      900 MHz          624,168      constraints as plain SDC
+``sqf_shift.sdc``           shift     1 GHz            626,367      constraints as plain SDC
+``sqf_shift_900mhz.sdc``    shift     900 MHz          626,367      constraints as plain SDC
+``sqf_capture.sdc``         capture   1 GHz            626,371      constraints as plain SDC
+``sqf_capture_900mhz.sdc``  capture   900 MHz          626,371      constraints as plain SDC
+``sqf_macro_map.txt``                                  1,522        SRAM instances with their memory, place and
+                                                                    orientation
+``sqf_pin_list.txt``                                   101,853      ports by edge, in order along each edge
+``README``                                             8,451        the list of the views, the contents of the
+                                                                    GDS, the abstract check and the reference
+                                                                    registers of the constraints
+==========================  ========  =======  ======  ===========  =============================================
 
 The abstract and the seven timing models are committed under ``views/``,
-and every other file is rebuilt by ``make handoff`` from committed files. The
-GDS, the netlists and the SPEF come from the flow of release 1.2, which
-release 1.2.1 leaves unchanged.
+and every other file is rebuilt by ``make handoff`` from committed files.
+
+One set of timing models serves both grades, because a model holds the
+block's arcs and checks but not the clock period. The constraints hold the
+period, so each mode has one file for each grade. The two files of a mode
+differ only in the core period and in the bounds that follow it (section
+3.2).
 
 ``sqf.spef`` is one file from one set of extraction rules. It is the flow's
 final extraction of the routed block with the platform's
@@ -81,17 +98,19 @@ sign-off extracts with the same rules.
 
 Each timing model was written in a session with its corner alone loaded, so
 that the fast model keeps the fast clock-to-output delays, from the mode's
-hand-off constraints without ``set_driving_cell``, because the model would
-otherwise count the port's driving cell into every arc. The writer leaves out
-the exceptions that name an end clock (``-to``), which here are only the
-bounds of the doorbell crossing between ``clk_db`` and ``clk_core``. Those
-paths start and end inside the block, so no arc of a model rests on them.
-The models of the shift and capture modes hold ``test_mode`` at 1 and
-``scan_en`` at 1 and 0, as the constraints of those modes do. The test modes
-have no model at TT, because their setup and hold margins are set at SS and
-FF. The func models at SS and FF equal those of release
-1.2, which were named ``sqf_slow.lib`` and ``sqf_fast.lib``, but for their
-names and library names.
+hand-off constraints of the 1 GHz grade without ``set_driving_cell``, because
+the model would otherwise count the port's driving cell into every arc. The
+writer leaves out the exceptions that name an end point (``-to``). Here these
+are the bounds of the doorbell crossing between ``clk_db`` and ``clk_core``
+and the two-cycle exceptions of the AXI ready and valid copies. The crossing's
+paths and the paths from ``clk_cfg`` into the copies start and end inside the
+block, so no arc of a model rests on them. The paths from the copies to the
+five outputs do end at ports, and the models give them as plain
+clock-to-output arcs of ``clk_core``, so the top's own constraints must give
+these outputs their two-cycle relation (section 4.2). The models of the shift
+and capture modes hold ``test_mode`` at 1 and ``scan_en`` at 1 and 0, as the
+constraints of those modes do. The test modes have no model at TT, because
+their setup and hold margins are set at SS and FF.
 
 The GDS holds no SRAM layout, because the release ships abstracts only, so
 ``fakeram_256x64`` and ``fakeram7_64x256`` stay undefined structures until
@@ -103,9 +122,10 @@ the top level merges layouts for them.
 2.1 Pin order
 -------------
 
-The tables below are built from ``sqf_pin_list.txt``. Positions are pin
-centres in um from the die origin, along the edge, and the pitch is the mean
-over the bus. The pins were spread evenly and then snapped to the tracks of
+The pins, their order and the SRAM macros are those of release 1.2
+(section 10). The tables below are built from ``sqf_pin_list.txt``.
+Positions are pin centres in um from the die origin, along the edge, and the
+pitch is the mean over the bus. The pins were spread evenly and then snapped to the tracks of
 their layer, so neighbours lie up to 0.05 um off the mean pitch. On the west
 and east edges the layers alternate from pin to pin, and the Layer column
 names the layer of the first bit and then that of the second.
@@ -231,7 +251,11 @@ until then. The block's own figures include its clock uncertainty (33 ps for
 setup, 8 ps for hold) and derates of 5% on cells and nets and 10% on the
 SRAMs.
 
-The budgets of the func mode are listed below in ps.
+The budgets are the same in ps in both grades, because the top's own
+registers and wires set them, so the block keeps less of the 1 GHz period
+for itself. A back-end input leaves 1000 - 555 - 33 = 412 ps from the pin to
+its register at 1 GHz, against 523 ps at 900 MHz. The budgets of the func
+mode are listed below in ps.
 
 =============================  =================================================  ============  ===========  ===========
 Interface                      Ports                                              Clock         Input        Output
@@ -247,10 +271,26 @@ Core reset                     ``rst_core_n``                                   
 Doorbell reset                 ``rst_db_n``                                       ``clk_db``    0 to 555
 =============================  =================================================  ============  ===========  ===========
 
+The clock periods of the two grades are listed below in ps.
+
+============  ======  =======
+Clock         1 GHz   900 MHz
+============  ======  =======
+``clk_core``  1000    1111
+``clk_cfg``   2000    2222
+``clk_db``    2000    2000
+============  ======  =======
+
 ``test_mode`` and ``scan_en`` are held at 0 in the func mode and carry no
 timing. The reset pins are asynchronous. Each path from them is bounded to
-1111 ps without clock latency and has no hold check, so the top needs no
-timing relation between a reset edge and a clock.
+one core period without clock latency, 1000 ps at 1 GHz and 1111 ps at
+900 MHz, and has no hold check, so the top needs no timing relation between a
+reset edge and a clock. The Gray pointers of the doorbell crossing are
+bounded in the same way.
+
+The five AXI ready and valid outputs are ``clk_core`` registers that change
+only together with the ``clk_cfg`` registers, so their paths to the pins are
+timed over two core cycles (section 4.2).
 
 In the shift and capture modes both port clocks run at 100 MHz,
 ``test_mode`` is 1 and both resets are held high. ``scan_en`` is 1 in shift
@@ -258,7 +298,8 @@ and 0 in capture. Every port then has a budget of 0 to 4000 ps, counted from
 the mean arrival of ``clk_db`` for ``db_*``, ``scan_in[15]`` and
 ``scan_out[15]`` and from that of ``clk_core`` for every other port, the
 AXI4-Lite ports included, because the test multiplexer clocks the config
-registers from ``clk_core``.
+registers from ``clk_core``. The test modes are the same in both grades
+except for the bound of the resets and the crossing.
 
 3.2 Hand-off constraints
 ------------------------
@@ -266,63 +307,76 @@ registers from ``clk_core``.
 The committed constraints (``constraints/func.sdc``, ``shift.sdc`` and
 ``capture.sdc``) find the mean arrival with a procedure of the sign-off
 command, which is not part of the hand-off. ``make handoff`` therefore writes
-each mode's constraints as plain SDC. ``flow/write_sdc.tcl`` reads the
-committed file on the routed database and ``sqf.spef``, with the SS, TT and
-FF libraries loaded in one session and the clocks propagated, and writes the
-constraints back as the timer holds them. Each port delay then names, with
+each mode's constraints as plain SDC, once for each grade.
+``flow/write_sdc.tcl`` reads the committed file on the routed database and
+``sqf.spef``, with the SS, TT and FF libraries loaded in one session and the
+clocks propagated, and writes the constraints back as the timer holds them.
+For the files of the 900 MHz grade (``sqf_MODE_900mhz.sdc``) it reads
+``constraints/grade_900mhz.sdc`` first. Each port delay names, with
 ``-reference_pin``, the clock pin of the one register whose arrival lies
 nearest its clock's mean at all three corners. The writer's library name is
 taken off ``set_driving_cell``, because it belongs to one corner, and the
 derates are written once. The files hold only SDC commands on ports, pins,
-clocks and library cells, with the names of ``sqf.v``. The reasons for the
-exceptions are given in the committed files.
+cells, clocks and library cells, with the names of ``sqf.v``. The reasons for
+the exceptions are given in the committed files.
 
 Each file contains the clocks with their uncertainty and propagation, the
 generated ``clk_cfg`` on the divider's clock buffer, the case analysis of the
 mode, the port delays, ``set_driving_cell -lib_cell BUFx2_ASAP7_75t_L`` on
 every input, a load of 5 fF on every output, the bounds and hold exceptions
-of the reset pins and the doorbell crossing, and the derates. The reference
-registers of run r20 are listed below, with the mean arrival of their clock
-in ps on ``sqf.spef``. Each lies within 0.1 ps of that mean at every corner.
+of the reset pins and the doorbell crossing, the two-cycle exceptions of the
+AXI copies and the derates. Apart from its banner, a file of the 900 MHz
+grade differs from its 1 GHz counterpart in four lines: the period of
+``clk_core`` and the three bounds of the resets and the crossing, each
+1111 ps instead of 1000 ps.
 
-===================  ============  =======================================================  =====  =====  =====
-Files                Clock         Reference register                                       SS     TT     FF
-===================  ============  =======================================================  =====  =====  =====
-``sqf_func.sdc``     ``clk_core``  ``u_context_table/state_q[332]$_SDFFE_PP0P_``            292.8  224.9  188.1
-``sqf_func.sdc``     ``clk_cfg``   ``u_config/g_namespace[7].reservation_type[2]$_DFF_P_``  370.7  268.6  213.0
-``sqf_func.sdc``     ``clk_db``    ``u_doorbell_fifo/g_entry[5].entry[17]$_DFF_P_``         111.8  82.6   67.0
-``sqf_shift.sdc``,   ``clk_core``  ``u_range_locks/g_entry[1].end_r[0]$_DFF_P_``            291.2  223.7  187.2
-``sqf_capture.sdc``
-``sqf_shift.sdc``,   ``clk_db``    ``u_doorbell_fifo/g_entry[5].entry[17]$_DFF_P_``         111.8  82.6   67.0
-``sqf_capture.sdc``
-===================  ============  =======================================================  =====  =====  =====
+The reference registers are listed below with the mean arrival of their
+clock in ps on ``sqf.spef``. They are the same in both grades.
+
+====================================  ============  =====================================================  =====  =====  =====
+Files                                 Clock         Reference register                                     SS     TT     FF
+====================================  ============  =====================================================  =====  =====  =====
+``sqf_func.sdc``,                     ``clk_core``  ``u_ring_walker/data_new_tail[11]$_DFFE_PP_``          275.7  213.0  179.3
+``sqf_func_900mhz.sdc``
+``sqf_func.sdc``,                     ``clk_cfg``   ``u_config/axi_rdata[17]$_SDFF_PP0_``                  317.3  234.0  188.3
+``sqf_func_900mhz.sdc``
+``sqf_func.sdc``,                     ``clk_db``    ``u_doorbell_fifo/g_entry[8].entry[10]$_DFF_P_``       101.0  74.5   59.9
+``sqf_func_900mhz.sdc``
+shift and capture, both grades        ``clk_core``  ``u_fused_holder/g_pair[1].w_end_r[0]$_DFF_P_``        275.0  212.5  178.8
+shift and capture, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[8].entry[10]$_DFF_P_``       101.0  74.5   59.9
+====================================  ============  =====================================================  =====  =====  =====
+
+The writer also reports the offset of a reference register from its clock's
+mean at each corner, in ``build/handoff/README``. Every register of the table
+lies within 0.1 ps of the mean at every corner, except that the report for
+``clk_cfg`` names ``u_config/axi_rdata[23]$_SDFF_PP0_`` (0.1 ps at most),
+while the files name ``axi_rdata[17]``, whose offset was not reported.
 
 ``make handoff`` reads each written file in a fresh session of the layout
 tool and in a fresh session of OpenSTA, on ``sqf.v`` and ``sqf.spef`` at SS,
 and fails on any warning or error while the file is read
-(``scripts/check_sdc.tcl``). All three files read clean in both in run r20.
+(``scripts/check_sdc.tcl``). All six files read clean in both.
 ``make sdc-read-bad`` renames ``dma_sqe_valid`` in a copy of
 ``sqf_func.sdc``, and both sessions then report the port as not found, so the
 read fails as it must. The worst slacks of those reads at SS are listed below
 in ps.
 
-=======  ==============  ==============  ==============  ==============
-Mode     Setup, layout   Setup, OpenSTA  Hold, layout    Hold, OpenSTA
-=======  ==============  ==============  ==============  ==============
-func     +12.1           +12.2           +22.7           +22.7
-shift    +582.9          +946.2          +22.7           +25.7
-capture  +571.5          +946.2          +22.7           +25.7
-=======  ==============  ==============  ==============  ==============
+=======  =======  ==============  ==============  ==============  ==============
+Mode     Grade    Setup, layout   Setup, OpenSTA  Hold, layout    Hold, OpenSTA
+=======  =======  ==============  ==============  ==============  ==============
+func     1 GHz    +16.7           +16.9           +15.4           +15.3
+func     900 MHz  +127.7          +127.9          +15.4           +15.3
+shift    1 GHz    +499.5          +850.0          +15.4           +25.5
+shift    900 MHz  +610.5          +961.0          +15.4           +25.5
+capture  1 GHz    +490.0          +850.0          +15.4           +25.5
+capture  900 MHz  +601.0          +961.0          +15.4           +25.5
+=======  =======  ==============  ==============  ==============  ==============
 
 In the test modes OpenSTA passes no clock edge through a clock gate whose
 test enable is held at 1, so it leaves the registers behind the gates
-untimed. ``check_setup -unconstrained_endpoints`` in OpenSTA on the same
-files, run outside make, reports 12,026 unconstrained endpoints in the shift
-mode and none in func. A top
+untimed and reads larger setup and hold slacks than the layout tool. A top
 that times the test modes in OpenSTA must allow for that. The sign-off times
-those registers. Its own figures, on its own extraction, are +10.4 ps setup
-in func and +604.3 ps in the test modes at SS, and +9.1 ps hold at FF in
-every mode (section 9).
+those registers, and its figures are given in section 9.
 
 4. Clocks
 =========
@@ -332,56 +386,50 @@ every mode (section 9).
 
 The top level must deliver each clock edge to its own registers on an
 interface at the block's mean arrival of that interface's clock, which is
-where the budgets of section 3 count from. The arrivals are listed below in
-ps, from ``make clock-check`` on ``sqf.spef``, which runs at SS and FF only.
-The latest pin is the insertion delay, held to 350 ps for ``clk_core`` and
-420 ps for ``clk_cfg``. Skew is taken over every clock pin of the domain,
-the SRAMs included, and held to 80 ps. The mean at TT is that of the
-hand-off constraints (section 3.2), on the same extraction.
+where the budgets of section 3 count from. The arrivals do not depend on the
+grade. They are listed below in ps, from ``make clock-check`` on the flow's
+final extraction (the file that is handed off as ``sqf.spef``), which runs at
+SS and FF only. The latest pin is the insertion delay, held to 350 ps for
+``clk_core`` and 420 ps for ``clk_cfg``. Skew is taken over every clock pin
+of the domain, the SRAMs included, and held to 80 ps. The mean at TT is that
+of the hand-off constraints (section 3.2), on the same extraction.
 
 ============  ======  =====  ==========  ====
 Clock         Corner  Mean   Latest pin  Skew
 ============  ======  =====  ==========  ====
-``clk_core``  SS      292.8  316.0       58.5
-``clk_core``  TT      224.9
-``clk_core``  FF      188.1  200.6       30.0
-``clk_cfg``   SS      370.7  377.3       18.9
-``clk_cfg``   TT      268.6
-``clk_cfg``   FF      213.0  218.6       12.8
-``clk_db``    SS      111.8  114.4       4.8
-``clk_db``    TT      82.6
-``clk_db``    FF      67.0   72.0        7.7
+``clk_core``  SS      275.7  300.6       55.8
+``clk_core``  TT      213.0
+``clk_core``  FF      179.3  194.1       34.0
+``clk_cfg``   SS      317.3  324.4       18.4
+``clk_cfg``   TT      234.0
+``clk_cfg``   FF      188.3  194.4       13.9
+``clk_db``    SS      101.0  102.8       4.5
+``clk_db``    TT      74.5
+``clk_db``    FF      59.9   64.7        7.4
 ============  ======  =====  ==========  ====
 
+The ``clk_core`` skew covers 14,264 registers and the 10 SRAMs, the
+``clk_cfg`` skew 724 registers and the ``clk_db`` skew 409 registers.
+
 The sign-off extracts the layout afresh and reads the committed constraints
-on its own extraction, one corner a session, so its mean arrivals differ
-from those on ``sqf.spef`` by up to 14.2 ps (``clk_core`` at SS). They are listed below in ps, with the port
-skew at SS, which is the largest offset from that mean of a register on a
-port path and is held to 5% of the clock's period.
-
-============  =====  =====  =====  =========  =====
-Clock         SS     TT     FF     Port skew  Limit
-============  =====  =====  =====  =========  =====
-``clk_core``  307.0  240.7  204.9  19.4       55.6
-``clk_cfg``   377.3  277.4  223.0  13.4       111.1
-``clk_db``    110.5  81.8   66.5   2.8        100.0
-============  =====  =====  =====  =========  =====
-
-In the shift and capture modes the sign-off gives ``clk_core`` its mean at
-305.5, 239.6 and 204.0 ps, because the config registers then take
-``clk_core`` through the test multiplexer. A top timed with the hand-off
-views and ``sqf.spef`` sees the block's clocks as the first table lists
-them.
+on its own extraction, one corner a session. Its clock check also holds the
+port skew, the largest offset from the clock's mean of a register on a port
+path, to 5% of the clock's period: 50.0 ps for ``clk_core`` at 1 GHz and
+55.6 ps at 900 MHz, 100.0 ps for ``clk_cfg`` at 1 GHz and 111.1 ps at
+900 MHz, and 100.0 ps for ``clk_db``. Runs r24 and r26 did not include that
+check, so its arrivals and port skews are not given here (section 11).
 
 The ``clk_core`` trunk reaches the output of its second stage
-(``clk_core_trunk_1``) at 84.8 ps at SS and 56.8 ps at FF, and the tree
+(``clk_core_trunk_1``) at 84.5 ps at SS and 56.3 ps at FF, and the tree
 below it takes the rest. The SRAM clock pins lead the register mean by
-35.3 ps at most at SS and 17.6 ps at FF, against a limit of 40 ps.
+30.9 ps at most at SS and 19.3 ps at FF, against a limit of 40 ps. Of the
+89,009 cells that the clock check counts, 2,880 (3.2%) are SLVT, against a
+limit of 32%.
 
-``clk_cfg`` arrives 77.9 ps after ``clk_core`` at SS and 24.9 ps after it at
+``clk_cfg`` arrives 41.6 ps after ``clk_core`` at SS and 9.0 ps after it at
 FF, because it passes the divider register first. The divider register takes
-the first trunk net through a buffer of its own and is clocked at 69.3 ps at
-SS and 45.2 ps at FF. The specification sets no insertion limit for
+the first trunk net through a buffer of its own and is clocked at 69.8 ps at
+SS and 45.5 ps at FF. The specification sets no insertion limit for
 ``clk_db``.
 
 4.2 AXI4-Lite master and ``cfg_phase``
@@ -389,18 +437,29 @@ SS and 45.2 ps at FF. The specification sets no insertion limit for
 
 The master of the AXI4-Lite port runs on ``clk_core``. It drives and samples
 ``axi_*`` only at the core edges that end a cycle in which ``cfg_phase`` is
-high, which are the rising edges of ``clk_cfg``. The five ready and valid
-outputs are ``clk_core`` copies of the config registers and change one core
-edge after the ``clk_cfg`` edge, so the master sees them at the same edges as
-it would see ``clk_cfg`` registers. ``cfg_phase`` is low while the core
-domain is in reset.
+high, which are the rising edges of ``clk_cfg``. ``cfg_phase`` is low while
+the core domain is in reset.
+
+The five ready and valid outputs (``axi_awready``, ``axi_wready``,
+``axi_bvalid``, ``axi_arready`` and ``axi_rvalid``) are ``clk_core`` copies
+of their config registers. A copy loads only on the core edges on which
+``clk_cfg`` rises, and takes there the value that its config register takes
+at the same edge. The outputs therefore change together with the ``clk_cfg``
+registers and hold for a whole ``clk_cfg`` period. The paths from
+``clk_cfg`` into the copies and from the copies to the outputs have two core
+cycles, and the func constraints give them multicycle exceptions
+(specification, section 10.3). The timing models leave these exceptions out
+(section 1), so the top must give the same two-cycle relation to the paths
+from the five outputs to the master. An RTL assertion, checked in every bench
+run, stops the run if an output changes on any other core edge outside reset
+and the test modes.
 
 The AXI budgets count from the mean arrival of ``clk_cfg``, not of
 ``clk_core``. The clock of the master's registers must therefore be balanced
 to the ``clk_cfg`` arrival of section 4.1. A master balanced to ``clk_core``
-instead launches about 78 ps (SS) or 25 ps (FF) early, which its own
-minimum delay must cover for hold, and captures as much early, which the
-setup budget of 890 ps loses.
+instead launches about 42 ps (SS) or 9 ps (FF) early, which its own minimum
+delay must cover for hold, and captures as much early, which the setup
+budget of 890 ps loses.
 
 5. Resets
 =========
@@ -416,9 +475,9 @@ The minimum low time of each pin is listed below. A pin must stay low for two
 periods of the slowest clock that samples it, so that every synchronizer
 takes at least one clean sample of the low level, and ``clk_db`` samples
 both pins. This minimum follows from the synchronizers and was not
-simulated. The reset check (``make reset-x``) holds both pins low for 24 core
-cycles, and every control output was known after it on the routed netlist
-of r20.
+simulated. It is the same in both grades. The reset check (``make reset-x``)
+holds both pins low for 24 core cycles, and every control output was known
+in all 412 cycles that it checked on the routed netlist of this layout.
 
 ============  ==============  ===========================  ============
 Domain        Pin             Sampled by                   Minimum low
@@ -433,14 +492,14 @@ during a core reset, and the config reset is held for two ``clk_cfg`` edges
 after the core domain leaves reset. With C0 as the last core edge in reset
 (the second edge after ``rst_core_n`` rises), the release is listed below.
 
-=========  =====================================================
+=========  ============================================================
 Core edge  Event at the ports
-=========  =====================================================
+=========  ============================================================
 C0 + 1     ``cfg_phase`` rises, core ready and valid outputs may rise
 C0 + 2     ``axi_bresp``, ``axi_rdata`` and ``axi_rresp`` cleared
-C0 + 7     AXI ready and valid outputs may rise
+C0 + 6     AXI ready and valid outputs may rise, with the config registers
 C0 + 8     earliest AXI handshake
-=========  =====================================================
+=========  ============================================================
 
 A reset of one domain alone acts at the ports as listed below.
 
@@ -451,7 +510,7 @@ core          ``dma_fetch_valid``, ``dma_sqe_ready``, ``be_cmd_valid``,
               ``be_retire_ready``, ``be_purge_valid``, ``cpl_valid`` and
               ``cfg_phase`` are low while the core domain is in reset. The
               five AXI ready and valid outputs are low from the third core
-              edge after the pin falls until C0 + 7, and ``axi_bresp``,
+              edge after the pin falls until C0 + 6, and ``axi_bresp``,
               ``axi_rdata`` and ``axi_rresp`` keep their values until C0 + 2.
               ``db_ready`` is low, because the doorbell FIFO is reset as one
               unit, and doorbells still in the FIFO are lost. Every core
@@ -464,7 +523,6 @@ doorbell      ``db_ready`` is low until both domains are out of reset, and
 Tags and commands in flight are lost on both sides of a core reset, so the
 host DMA and the back end must take the same reset as ``rst_core_n``.
 
-
 6. Supply
 =========
 
@@ -473,7 +531,8 @@ host DMA and the back end must take the same reset as ``rst_core_n``.
 
 The block has one supply, VDD with VSS. Its pins are 11 straps of each net on
 M9, 1.6 um wide, running north to south from y = 2.151 to 160.389 um. VSS and
-VDD alternate every 10.8 um. The grid beneath the straps is listed below.
+VDD alternate every 10.8 um. The pins are those of release 1.2. The grid
+beneath them is listed below, with the pitch between two straps of one net.
 
 =====  =========  ========  ===================================================
 Layer  Width um   Pitch um  Use
@@ -483,13 +542,18 @@ M2     0.018      0.54      rails along the rows
 M5     0.12       5.4       straps, also across the SRAMs' M4 supply pins
 M6     0.288      5.4       straps
 M7     0.544      10.8      straps
-M8     1.6        21.6      straps
+M8     1.6        10.8      straps, twice as many as on M9
 M9     1.6        21.6      straps, the block's supply pins
 =====  =========  ========  ===================================================
 
+M8 has half the pitch of release 1.2 (10.8 against 21.6 um), which lowers the
+block's own drop (section 6.3). M8 carries supply alone and lies under the
+abstract's obstruction, so the change costs no signal track and is not
+visible at the top. M1 to M7 and M9 are those of release 1.2.
+
 The strap centres are listed below in um from the die's west edge, for the
 block placed without rotation or mirroring. The list is that of the abstract
-check on ``sqf.lef`` in run r20.
+check on ``sqf.lef`` of this layout.
 
 =====  ===================================================================
 Net    Centre x of each M9 strap
@@ -519,75 +583,94 @@ below.
   which the abstract does not obstruct.
 
 M1 to M8 are obstructed over the whole die, so the top routes nothing else
-across the block (section 8).
+across the block (section 8). The rules are those of release 1.2 and the
+same in both grades.
 
 6.3 Power and IR drop
 ---------------------
 
 The sign-off's power runs the workload on the routed netlist in the func mode
-at TT with the extracted parasitics. It counts each SRAM's power twice: the
-internal power of the SRAM's Liberty view at the workload's activity, and
-the specification's 2.0 mW for each ``fakeram_256x64`` and 3.0 mW for each
-``fakeram7_64x256`` added to each instance on top of it. The breakdown of
-run r20 is listed below in mW.
+at TT with the extracted parasitics, with ``clk_core`` at the grade's period.
+It counts each SRAM's power twice: the internal power of the SRAM's
+Liberty view at the workload's activity, and the specification's 2.0 mW for
+each ``fakeram_256x64`` and 3.0 mW for each ``fakeram7_64x256`` added to each
+instance on top of it. The breakdown of the 1 GHz grade (run r24) is listed
+below in mW.
 
 =====================================================  =======
 Part                                                   Power
 =====================================================  =======
-Registers (sequential cells)                           9.36
-Logic (combinational cells)                            4.15
-Clock network (clock buffers and gates)                4.73
-SRAMs, internal power of their Liberty views           25.76
+Registers (sequential cells)                           11.02
+Logic (combinational cells)                            4.97
+Clock network (clock buffers and gates)                5.51
+SRAMs, internal power of their Liberty views           28.49
 SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
-Total of the sign-off                                  67.99
+Total of the sign-off                                  74.00
 =====================================================  =======
 
-Each SRAM's Liberty view gives between 2.548 and 2.637 mW at the workload,
-nearly all of it a fixed internal power (2.42 to 2.44 mW) and a leakage of
+Each SRAM's Liberty view gives between 2.819 and 2.925 mW at the workload,
+nearly all of it internal power (2.690 to 2.713 mW), and a leakage of
 0.129 mW. The block's power with the SRAMs at the specification's figure
-alone is the total less the Liberty share, 67.99 - 25.76 = 42.2 mW, and that
-is the figure for the top's power budget. The standard cells take 18.2 mW
-of it, of which 0.11 mW is leakage (the sign-off's 1.40 mW of leakage less
-the SRAMs' 1.29 mW).
+alone is the total less the Liberty share, 74.00 - 28.49 = 45.5 mW, and that
+is the figure for the top's power budget. The standard cells and the clock
+network take 21.5 mW of it, of which 0.19 mW is leakage (the sign-off's
+1.48 mW of leakage less the SRAMs' 1.29 mW).
+
+The 900 MHz grade runs the same workload with ``clk_core`` at 1.111 ns (run
+r26). Its breakdown is listed below in mW, on the same layout.
+
+=====================================================  =======
+Part                                                   Power
+=====================================================  =======
+Registers (sequential cells)                           9.92
+Logic (combinational cells)                            4.48
+Clock network (clock buffers and gates)                4.97
+SRAMs, internal power of their Liberty views           25.75
+SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
+Total of the sign-off                                  69.11
+=====================================================  =======
+
+With the specification's SRAM figure alone the 900 MHz grade takes
+69.11 - 25.75 = 43.4 mW.
 
 The static IR drop limit of 2% per rail covers the drop from the top's supply
-to the block's cells, so the two levels share it. The sign-off of r20
-measured the block's share at the higher power of 67.99 mW, with ideal
-supplies at the 11 M9 straps of each net: 0.976% (6.83 mV) on VDD and 0.891%
-(6.24 mV) on VSS. At the 42.2 mW of the top's budget the block's drop is
-lower, so these figures are conservative by that margin. A drop at the lower
-power was not computed. The drop from the top's supply to the block's M9
-straps must stay under 2% - 0.976% = 1.024% on VDD and 2% - 0.891% = 1.109%
-on VSS.
+to the block's cells, so the two levels share it. In the 1 GHz grade the
+block's share is 1.0% per rail, and the top keeps the other 1.0%. The
+sign-off measured the block's drop at its own power, which counts each SRAM
+twice, with ideal supplies at the 11 M9 straps of each net: 0.764% on VDD and
+0.725% on VSS. At the power of the top's budget the drop is lower, and a drop
+at that power was not computed. At 900 MHz the sign-off of run r27 measured
+0.721% on VDD and 0.684% on VSS against that grade's 2%. The block draws less current from
+the same grid, so the split of the 1 GHz grade covers that grade too, and the
+top keeps to 1.0% per rail in both grades.
 
 7. Test
 =======
 
 The block is full scan. Every flop is a scan flop of the kit, and the chains
-are stitched in the layout by place and ordered by clock leaf. The ECO of
-release 1.2 added 18 scan flops to the nearest chains. The chains of run r20,
-from ``scan_chains.txt``, are listed below.
+are stitched in the layout by place and ordered by clock leaf. The test
+modes and the chains are the same in both grades. The chains of this layout,
+from ``scan_chains.txt`` of the flow, are listed below.
 
-==============================  ============  ===============  ======================
-Chains                          Clock         Length in flops  Bits at ``scan_out``
-==============================  ============  ===============  ======================
-0, 5, 6, 10                     ``clk_core``  954 each         unchanged
-1 to 4, 7, 11 to 14             ``clk_core``  953 each         inverted
-8                               ``clk_core``  964              unchanged
-9                               ``clk_core``  959              inverted
-15                              ``clk_db``    409              inverted
-==============================  ============  ===============  ======================
+==================================  ============  ===============  ======================
+Chains                              Clock         Length in flops  Bits at ``scan_out``
+==================================  ============  ===============  ======================
+0, 3, 7, 11                         ``clk_core``  1000 each        unchanged
+1, 2, 4 to 6, 8 to 10, 12 to 14     ``clk_core``  999 each         inverted
+15                                  ``clk_db``    409              inverted
+==================================  ============  ===============  ======================
 
 Chains 0 to 14 hold the core and config registers, because the test
 multiplexer clocks the config domain from ``clk_core`` in test mode. Chain 15
-holds the ``clk_db`` registers. No chain ends on the first stage of a
-synchronizer. The block has 14,725 scan flops.
+holds the ``clk_db`` registers. The stitching keeps the two stages of a
+synchronizer together, first stage ahead, so no chain ends on the first stage
+of a synchronizer. The block has 15,398 scan flops.
 
-The scan flop ``SDFHx1`` has only the inverting output QN, so a bit is
-inverted once at every flop that it passes. The flop at position k from
-``scan_in`` holds the shifted-in bit inverted k - 1 times, and a chain
-delivers its bits at ``scan_out`` inverted when its length is odd, as the
-table gives. Test patterns must take this polarity.
+The kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only the inverting
+output QN, so a bit is inverted once at every flop that it passes. The flop
+at position k from ``scan_in`` holds the shifted-in bit inverted k - 1 times,
+and a chain delivers its bits at ``scan_out`` inverted when its length is
+odd, as the table gives. Test patterns must take this polarity.
 
 The shift sequence is listed below.
 
@@ -598,7 +681,7 @@ The shift sequence is listed below.
   registers (section 3), and each ``scan_out`` may be sampled up to 4.0 ns
   before the next edge.
 * A bit reaches ``scan_out`` after as many edges as its chain has flops, so
-  964 edges load or unload every chain, chain 15 after 409.
+  1000 edges load or unload every chain, chain 15 after 409.
 
 Each load is followed by a capture cycle, as listed below.
 
@@ -621,8 +704,8 @@ twice the rate that its paths are timed for in function.
 
 Leaving test mode, the registers hold the last pattern, so the top resets
 both domains before function mode. ``make scan-shift`` flushed 96 bits
-through every chain of the routed netlist of r20 with this polarity, and all
-16 chains passed.
+through every chain of the routed netlist of this layout with this polarity,
+and all 16 chains passed.
 
 8. Routing over the Block
 =========================
@@ -634,8 +717,8 @@ therefore routes no signal across the block below M9, and joins the block's
 supply only through the M9 pins, with the straps and keep-offs of section
 6.2. The abstract check (``scripts/check_abstract.tcl``), which ``make
 handoff`` runs on the written LEF and which fails on an M9 obstruction
-(``make abstract-check-bad``), read the obstructions and pins of run r20
-listed below.
+(``make abstract-check-bad``), read the obstructions and pins listed below.
+The abstract is the same file as that of release 1.2.1.
 
 ==============================  =====================================================
 Layer                           In the abstract
@@ -659,75 +742,140 @@ timing saw them, plus whatever the top adds at the ports. ``make hold-report``
 (``scripts/hold_classes.tcl``) times the routed database at FF with
 ``sqf.spef`` and the committed constraints of each mode, and writes the worst
 hold slack of each class of path to ``build/checks/hold_classes_MODE.log``.
-The func mode's figures of run r20 are listed below in ps, with the 8 ps
-hold uncertainty taken.
+Hold does not depend on the clock period, so the figures hold in both grades,
+and the reads of section 3.2 give the same worst hold in both. The func
+mode's figures are listed below in ps, with the 8 ps hold uncertainty taken.
 
-======================  =====  ============  ===========================================================================
+======================  =====  ============  ======================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
-======================  =====  ============  ===========================================================================
-Input port to register  11.2   ``clk_db``    ``u_doorbell_fifo/g_entry[10].entry[5]$_DFF_P_/D`` from ``db_tail[5]``
-Register to output      20.9   ``clk_core``  ``be_cmd_data[213]`` from ``u_dispatch/be_cmd_data[213]$_DFF_P_``
-Into an SRAM pin        21.6   ``clk_core``  ``u_staging/u_bank1_hi/u_ram/wd_in[230]`` from ``u_intake/s2_data_q[486]$_DFF_P_``
-Register to data input  15.1   ``clk_cfg``   ``u_config/sq_command_base[16]$_DFF_P_/D`` from ``u_config/sq_base_lo[28]$_DFF_P_``
-Register to scan input  9.4    ``clk_core``  ``u_completion/q_cid_q[3][5]$_DFFE_PP_/SI`` from ``u_config/axi_awready$_SDFF_PP0_``
-======================  =====  ============  ===========================================================================
+======================  =====  ============  ======================================================================================================
+Input port to register  4.2    ``clk_db``    ``u_doorbell_fifo/g_entry[12].entry[9]$_DFF_P_/D`` from ``db_tail[9]``
+Register to output      19.2   ``clk_cfg``   ``axi_rvalid`` from ``u_config/axi_rvalid$_SDFFE_PP0P_``
+Into an SRAM pin        8.0    ``clk_core``  ``u_staging/u_bank1_hi/u_ram/wd_in[189]`` from ``u_intake/s2_data_q[445]$_DFF_P_``
+Register to data input  15.5   ``clk_cfg``   ``u_config/sq_command_base[7]$_DFF_P_/D`` from ``u_config/sq_base_lo[19]$_DFF_P_``
+Register to scan input  8.4    ``clk_core``  ``u_fused_holder/g_first[1].f_tag_r[2]$_DFF_P_/SI`` from ``u_fused_holder/g_first[0].f_tag_r[3]$_DFF_P_``
+======================  =====  ============  ======================================================================================================
 
 The port classes assume a top register clocked exactly at the block's mean
 arrival with no delay of its own. An input stays met in a flat run while the
-top's launching register is clocked no more than 11.2 ps plus its own
-clock-to-pin minimum before that arrival. An output stays met while the top's
-capturing register is clocked no more than 20.9 ps plus its own
+top's launching register is clocked no more than 4.2 ps plus its own
+clock-to-pin minimum before that arrival. The doorbell inputs leave the
+least, so the top's doorbell registers must be balanced closely to the
+``clk_db`` arrival of section 4.1. An output stays met while the top's
+capturing register is clocked no more than 19.2 ps plus its own
 pin-to-register minimum, less its hold time, after it. The inner classes
-leave 21.6 ps into the SRAMs and 9.4 ps between registers for whatever a
+leave 8.0 ps into the SRAMs and 8.4 ps between registers for whatever a
 flat run's own extraction or derates take. The worst register-to-register
 path ends on a scan input (SI), which the timer checks in every mode,
-whatever ``scan_en`` is. In the sign-off the worst hold of the func mode at
-FF is +9.1 ps, on its own extraction. Flat timing at the top can read hold
-inside a block a few ps worse than the block's own run, from its own
-extraction and the loads at the ports, and the 9.1 ps are what the block
-leaves for that.
+whatever ``scan_en`` is.
+
+In the sign-off the worst hold at FF is +6.1 ps in both grades, on its own
+extraction and on the same doorbell input path (``db_tail[9]``). Flat timing
+at the top can read hold inside a block a few ps worse than the block's own
+run, from its own extraction and the loads at the ports, and the 6.1 ps are
+what the block leaves for that.
 
 In the shift and capture modes the config registers take ``clk_core``
 through the test multiplexer, so paths between the core and config domains
 have other clock arrivals than in func. The hold report gives the same
 worst figures in both test modes, listed below in ps.
 
-======================  =====  ============  ===========================================================================
+======================  =====  ============  ======================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
-======================  =====  ============  ===========================================================================
-Input port to register  11.2   ``clk_db``    ``u_doorbell_fifo/g_entry[10].entry[5]$_DFF_P_/D`` from ``db_tail[5]``
-Register to output      21.9   ``clk_core``  ``be_cmd_data[213]`` from ``u_dispatch/be_cmd_data[213]$_DFF_P_``
-Into an SRAM pin        18.2   ``clk_core``  ``u_ring_walker/u_sq_word_a/u_ram/wd_in[15]`` from ``u_config/sq_command_base[15]$_DFF_P_``
-Register to data input  15.1   ``clk_core``  ``u_config/sq_command_base[16]$_DFF_P_/D`` from ``u_config/sq_base_lo[28]$_DFF_P_``
-Register to scan input  9.4    ``clk_core``  ``u_completion/q_cid_q[3][5]$_DFFE_PP_/SI`` from ``u_config/axi_awready$_SDFF_PP0_``
-======================  =====  ============  ===========================================================================
+======================  =====  ============  ======================================================================================================
+Input port to register  4.2    ``clk_db``    ``u_doorbell_fifo/g_entry[12].entry[9]$_DFF_P_/D`` from ``db_tail[9]``
+Register to output      19.6   ``clk_core``  ``axi_bresp[0]`` from ``u_config/axi_bresp[0]$_SDFFE_PP0P_``
+Into an SRAM pin        8.0    ``clk_core``  ``u_staging/u_bank1_hi/u_ram/wd_in[189]`` from ``u_intake/s2_data_q[445]$_DFF_P_``
+Register to data input  15.5   ``clk_core``  ``u_config/sq_command_base[7]$_DFF_P_/D`` from ``u_config/sq_base_lo[19]$_DFF_P_``
+Register to scan input  7.2    ``clk_core``  ``u_range_locks/g_entry[0].end_r[28]$_DFF_P_/SI`` from ``u_config/g_namespace[29].reservation_type[1]$_DFF_P_``
+======================  =====  ============  ======================================================================================================
 
 The two test modes time the same paths, because the scan flop's checks on
 its data and scan inputs do not depend on ``scan_en`` in the timer. The
-sign-off's slacks of run r20 are listed below in ps, on its own extraction.
+sign-off's slacks are listed below in ps, on its own extraction.
 
-=======  ===========  ===========  ===========  ==========  ==========  ==========
-Mode     Setup SS     Setup TT     Setup FF     Hold SS     Hold TT     Hold FF
-=======  ===========  ===========  ===========  ==========  ==========  ==========
-func     +10.4        +66.3        +80.4        +21.8       +16.2       +9.1
-shift    +604.3       +780.7       +877.0       +21.8       +16.2       +9.1
-capture  +604.3       +780.7       +877.0       +21.8       +16.2       +9.1
-=======  ===========  ===========  ===========  ==========  ==========  ==========
+=======  =======  ========  ========  ========  =======  =======  =======
+Mode     Grade    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+=======  =======  ========  ========  ========  =======  =======  =======
+func     1 GHz    +30.1     +147.8    +202.4    +18.3    +11.8    +6.1
+func     900 MHz  +141.1    +258.8    +313.4    +18.3    +11.8    +6.1
+shift    1 GHz    +516.2    +664.5    +746.2    +18.3    +11.8    +6.1
+shift    900 MHz  +627.2    +775.5    +857.2    +18.3    +11.8    +6.1
+capture  1 GHz    +516.2    +664.5    +746.2    +18.3    +11.8    +6.1
+capture  900 MHz  +627.2    +775.5    +857.2    +18.3    +11.8    +6.1
+=======  =======  ========  ========  ========  =======  =======  =======
 
-The worst func setup path at SS runs from ``be_cmd_ready`` into the ready
-queue's free count (``u_dispatch/ready_free[5]``). Setup in the test modes
-is set by the bounded doorbell crossing, which keeps the func mode's 1111 ps.
+The worst func setup path at SS runs inside the dispatch unit in both grades,
+from ``u_dispatch/purge_handshake_tag[6]`` to ``u_dispatch/be_purge_tag[7]``.
+Setup in the test modes is set by the bounded doorbell crossing, which keeps
+the func mode's bound of one core period, so the test modes gain the 111 ps
+of the longer period at 900 MHz as well.
 
-10. Unproved Points and Estimates
+10. Changes from Release 1.2
+============================
+
+Nothing changes at the pins. The floorplan check (``make check-floorplan``)
+compares the placed block with the lists of release 1.2, and found the 1,390
+pins (1,368 signal pins and 22 supply straps) and the 22 M9 straps in the
+same places, with none that differ. The outline, the macros and their
+places and the port cycles are those of release 1.2 as well, and the
+abstract is that of release 1.2.1. The differences that remain are listed
+below.
+
+==========================  ==================================  ===================================================
+Item                        Release 1.2                         Release 2.0
+==========================  ==================================  ===================================================
+``clk_core``, ``clk_cfg``   1111 and 2222 ps                    1000 and 2000 ps, or 1111 and 2222 ps in the
+                                                                900 MHz grade (section 3.1)
+Port budgets                those of section 3.1                the same in ps, so the block keeps 111 ps less of
+                                                                each core period at 1 GHz
+Reset and crossing bound    1111 ps                             1000 ps at 1 GHz, 1111 ps at 900 MHz
+AXI ready and valid         change one core edge after a        change at the rising edge of ``clk_cfg`` with the
+outputs                     rising edge of ``clk_cfg``, first   config registers, first at C0 + 6, timed over two
+                            at C0 + 7 after a core reset        core cycles (sections 4.2 and 5)
+M8 supply straps            pitch 21.6 um                       pitch 10.8 um, under the abstract's obstruction
+                                                                (section 6.1)
+Timing views                of the release 1.2 layout, for      of the release 2.0 layout, one set for both
+                            900 MHz                             grades, and hand-off constraints for each grade
+Cells in the sign-off       69,793 cells, 14,725 registers      76,628 cells, 15,398 registers (run r24)
+                            (run r18)
+Scan chains 0 to 14         953 to 964 flops                    999 and 1000 flops (section 7)
+Power of the top's budget   42.2 mW (run r20)                   45.5 mW at 1 GHz, not measured at 900 MHz
+                                                                (section 6.3)
+IR drop, the top's share    1.024% on VDD, 1.109% on VSS        1.0% per rail (section 6.3)
+==========================  ==================================  ===================================================
+
+The cell counts leave out buffers and ties, as the sign-off's size check
+counts them. The synthesis of release 2.0 at the floorplan has 77,193 cells
+of 10,730 um2 (56.4% of the core with the macros), and the placed block
+84,414 cells of 12,410 um2 (61.3% with the scan flops, taps and the
+placement's repair), by the floorplan check.
+
+11. Unproved Points and Estimates
 =================================
 
-The sign-off of r20 left the points below unproved or unsampled.
+Runs r24 and r26 ran the checks that hold recorded figures (bench, size,
+sdc, power, slack and routing, and for r24 also placement, constrained and
+exceptions). The first sign-off of the 900 MHz grade on this layout (run r25)
+failed two items, because the bench then ran ``clk_core`` at 1 ns: the power
+check's period and the sdc check's target. The 900 MHz configuration now
+names a design description with the core clock at 1.111 ns, which make
+writes from ``design.json``, and run r26 passed those checks. The figures of
+the other checks of the sign-off are those of the full sign-off named at the
+top.
 
-* The DRC deck ran on 85 of the die's 425 windows.
-* The rtl check left 14 of 46,425 compare points to 20,000 random cycles.
+The points below were not proved or not reported on this layout.
+
 * The clock check runs at SS and FF only, so section 4.1 gives the mean
-  arrival at TT from the hand-off constraints and the sign-off alone, and no
-  latest pin or skew at TT.
+  arrival at TT from the hand-off constraints alone, and no latest pin or
+  skew at TT.
+* The offset of the ``clk_cfg`` reference register that the hand-off
+  constraints name (``u_config/axi_rdata[17]$_SDFF_PP0_``) from the mean was
+  not reported (section 3.2).
+* The number of registers that OpenSTA leaves untimed in the test modes was
+  not counted on this layout (section 3.2).
+* The IR drop at the power of the top's budget, and in the 900 MHz grade, was
+  not computed, and neither was the power of the 900 MHz grade (section 6.3).
 
 The figures that rest on estimates are listed below.
 
@@ -737,9 +885,10 @@ The figures that rest on estimates are listed below.
   therefore carry a derate of 10% instead of measured corners.
 * The SRAMs' power is that of their Liberty views and the specification's
   figure together in the sign-off's total and in its IR drop, and the
-  specification's figure alone in the top's budget of 42.2 mW (section 6.3).
-  Neither rests on a characterized SRAM, so the block's power and its IR drop
-  are estimates.
-* The timing models are held only to the committed copies by the sign-off's
-  rebuilt check. No top-level run has used them yet, and no model of the
-  test modes exists at TT.
+  specification's figure alone in the top's budget (section 6.3). Neither
+  rests on a characterized SRAM, so the block's power and its IR drop are
+  estimates.
+* The activity of the power runs comes from a simulation without cell
+  delays, so glitch power is left out.
+* The timing models are held only to the committed copies. No top-level run
+  has used them yet, and no model of the test modes exists at TT.

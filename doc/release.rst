@@ -6,7 +6,97 @@
 sqf releases
 ==============
 
-1. Release 1.2.1
+1. Release 2.0
+==============
+
+Release 2.0 is the 1 GHz speed grade of sqf and replaces release 1.2 without
+change at the top: the outline, pins, pin order, SRAM macros and M9 supply
+straps are those of release 1.2, and every port transfer takes the cycle that
+it took there. One layout, built by make from commit e22cd0c, is signed off
+in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml`` and its limits
+``signoff/sqf_1ghz.limits.toml``, and at 900 MHz with ``signoff/sqf.toml``
+and ``signoff/sqf.limits.toml``, which read ``constraints/grade_900mhz.sdc``
+ahead of each mode's constraints. Its figures are those of run r24 (1 GHz)
+and run r26 (900 MHz), which ran the checks with recorded figures on that
+layout, and of the hand-off views, own checks and hold
+report of the same layout. The full sign-off of both grades from a
+clean clone ended in SIGNOFF PASS at 1 GHz (``signoff/sqf_1ghz.toml``, 30 checks passed, the
+release bars applied) and, at 900 MHz, in SIGNOFF FAIL on the record check
+alone (run r27, commit 0aa76f1), because five figures of the 900 MHz grade's
+constraint audit had not been recorded. Its other 29 checks passed. The records of the work
+are ``runs/r21_baseline_1ghz.rst`` and ``runs/r22_grid_and_skid.rst``, and
+the plan was reviewed in rows S1 to S5 of the design review.
+
+The held-command patch of release 1.2 is folded into the sources, so the
+layout is built from RTL and the ECO stages of release 1.2 are gone. The
+configuration of releases 1.2 and 1.2.1, ``signoff/sqf_1_2.toml``, became
+``signoff/sqf_1ghz.toml``, and ``signoff/sqf.toml`` now signs off the 900 MHz
+grade of release 2.0. The changes are listed below.
+
+=============================================  ===============================================================
+Change                                         Files
+=============================================  ===============================================================
+Core period of the grade, 1000 ps unless       ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``,
+``grade_900mhz.sdc`` sets 1111 ps              ``constraints/grade_900mhz.sdc``
+Sign-off of both grades on one layout          ``signoff/sqf_1ghz.toml``, ``signoff/sqf_1ghz.limits.toml``,
+                                               ``signoff/sqf.toml``, ``signoff/sqf.limits.toml``
+Skid entry behind the ``be_cmd_`` and          ``rtl/sqf_dispatch.sv``, ``sqf_completion.sv``,
+``cpl_`` output registers                      ``sqf_context_table.sv``, review row S1
+AXI ready and valid copies loaded only         ``rtl/sqf_config.sv``, ``constraints/func.sdc``, review row S4
+where ``clk_cfg`` rises, two-cycle
+exceptions
+Logic depth, precomputation and cell           ``rtl/sqf_dispatch.sv``, ``sqf_intake.sv``, ``sqf_reservation.sv``,
+choice, no port cycle moved                    ``sqf_ring_walker.sv``, ``sqf_range_locks.sv``,
+                                               ``sqf_context_table.sv``, ``sqf_purge.sv``, review row S5
+M8 straps at a pitch of 10.8 um, half that     ``flow/pdn.tcl``, review row S2
+of M9, for a block drop of 1.0% per rail
+Utilization derived for the fixed outline,     ``flow/config.mk``, ``scripts/check_floorplan.tcl``, review row S3
+56.4% at the floorplan
+Pins and M9 straps held to those of            ``scripts/check_floorplan.tcl``, ``tests/cases/release_1_2_*.txt``,
+release 1.2                                    ``make check-floorplan-bad``
+RTL assertions on the skid entries and the     ``tests/cases/bad_skid_*.tcl``, ``bad_completion_skid_watch.tcl``,
+AXI copies, each seen to fire on a broken      ``bad_axi_copy_every_edge.tcl``, ``make assertions-bad``
+copy
+Hand-off constraints for each grade            ``flow/write_sdc.tcl``, ``make handoff``, ``sqf_MODE_900mhz.sdc``
+Timing views of the new layout                 ``views/sqf_MODE_CORNER.lib``; ``views/sqf.lef`` is unchanged
+Datasheet of both grades                       ``doc/integration.rst``
+=============================================  ===============================================================
+
+The power of the workload in the func mode at TT at 1 GHz is listed below in
+mW, from the power check of run r24. The SRAMs' figures are estimates.
+
+=====================================================  =======
+Part                                                   Power
+=====================================================  =======
+Standard cells, clock network left out                 15.99
+Clock network                                          5.51
+SRAMs, internal power of their Liberty views           28.49
+SRAMs, the specification's figure                      24.00
+Total of the sign-off                                  74.00
+Block with the specification's SRAM figure alone       45.50
+=====================================================  =======
+
+The 900 MHz grade takes 69.11 mW in the sign-off and 43.4 mW with the
+specification's SRAM figure alone (run r26). The block's
+share of the IR drop is 1.0% per rail, and the top keeps 1.0% of the 2%
+limit on each rail in both grades. The block's drop in the sign-off of the
+1 GHz grade is 0.764% on VDD and 0.725% on VSS.
+
+Known limitations, beyond those of release 1.2.1 that stand:
+
+* The block's IR drop at the power of the top's budget was not computed.
+* The reference register of ``clk_cfg`` that the hand-off constraints name
+  (``u_config/axi_rdata[17]$_SDFF_PP0_``) is not the one in the write-out's
+  offset table (``axi_rdata[23]``), so its offset from the mean was not
+  reported (integration datasheet, section 3.2).
+* The timing models leave out the two-cycle exceptions of the AXI ready and
+  valid outputs, so the top gives them in its own constraints (integration
+  datasheet, section 4.2).
+
+The hand-off views are listed with their sizes in the integration datasheet,
+section 1.
+
+2. Release 1.2.1
 ================
 
 Release 1.2.1 completes the hand-off of the release 1.2 layout and changes
@@ -71,7 +161,7 @@ Known limitations, beyond those of release 1.2 that stand:
 The hand-off views of run r20 are listed with their sizes in the
 integration datasheet, section 1.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 changes the function: a held command is never passed by a
@@ -118,7 +208,7 @@ Known limitations, beyond those of release 1.1 that stand:
   it names release 1.2. Release 1.2.1 renews it.
 * The mutant of the held-list age reset stays as described for release 1.0.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is the layout of release 1.0, signed off in three modes:
@@ -152,7 +242,7 @@ At-speed (transition) capture is not part of the release, because the config
 domain would then run at the core rate through the test multiplexer. The
 known limitations of release 1.0 stand, less the untimed capture cycles.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 hands sqf to the controller's top level. Its layout and figures
@@ -163,7 +253,7 @@ and its bad case, the bench runs in the project's simulator and the hold
 report. The sign-off ended in SIGNOFF PASS with 30 checks passed, and every
 own check passed. The record of the run is ``runs/r11_release.rst``.
 
-4.1 Changes since RTL freeze
+5.1 Changes since RTL freeze
 ----------------------------
 
 The RTL was frozen at commit d1abf27. The changes since are listed below,
@@ -194,7 +284,7 @@ a statement of its own, so that the sign-off's simulator and the project's
 simulator give the same trace. The sign-off's simulator gives the same
 results as before the change.
 
-4.2 Known limitations
+5.2 Known limitations
 ---------------------
 
 The known limitations of this release are listed below.

@@ -40,6 +40,12 @@ r18    e556dc9  whole sign-off        +10.4     0           +9.1      0         
 r19    14c5265  release run           +10.4     0           +9.1      0           0         82,496 cells, lock not run
 r20    ffd14f1  release run           +10.4     0           +9.1      0           0         82,496 cells, release 1.2.1
 r21    8bdccd8  global route, 1.0 ns  -65.4     -10,626     n/a       0           n/a       1.2 RTL at 1 GHz, 60.8%
+r22    d4bc6c4  GDS, partial checks   -34.0     -2,866      +0.1      0           not kept  1.2 RTL, 2.0 grid, 73.8 mW
+r23    d565fdf  GDS, partial checks   +24.7     0           +3.7      0           not kept  skid entries, AXI copies
+r24    e22cd0c  GDS, record, 1 GHz    +30.1     0           +6.1      0           0         89,009 cells, 2.0 candidate
+r25    e22cd0c  record, 900 MHz       +141.1    0           +6.1      0           0         FAIL, bench at 1 ns
+r26    02a4bfb  record, 900 MHz       not run   not run     not run   0           0         power 69.1 mW at 1.111 ns
+r27    0aa76f1  release run           +30.1     0           +6.1      0           0         1 GHz PASS, 900 MHz record
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -83,6 +89,14 @@ r20     ``r18_handoff.rst``                 release 1.2.1, the hand-off of the s
                                             signed off
 r21     ``r21_baseline_1ghz.rst``           the release 1.2 RTL misses 1.0 ns by 65 ps after
                                             repair; the fixes of release 2.0 by group
+r22     ``r22_grid_and_skid.rst``           M8 at half the pitch of M9 keeps the drop at
+                                            0.77% at 1 GHz
+r23     ``r22_grid_and_skid.rst``           the skid entries and AXI copies meet 1.0 ns
+r24     ``r24_release_2_0.rst``             the release 2.0 layout, recorded at 1 GHz
+r25     ``r24_release_2_0.rst``             the 900 MHz grade needs its own design
+                                            description for the bench's period
+r26     ``r24_release_2_0.rst``             the 900 MHz grade recorded
+r27     ``r24_release_2_0.rst``             release 2.0, the release run in both grades
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not
