@@ -10,11 +10,16 @@ sqf,bench_weight1_sqe_per_kcycle,435
 sqf,cell_area_um2,12958.4
 sqf,core_area_um2,37507.6
 sqf,die_area_um2,39233.9
+sqf,excepted_endpoints,428
+sqf,exceptions,28
 sqf,hold_slack_ns,0.00607
+sqf,max_delays_ns,1.111
+sqf,multicycles,3
 sqf,period_ns,1.111
 sqf,power_mw,69.1136
 sqf,setup_slack_ns,0.141084
 sqf,synth_cells,77066
+sqf,timed_endpoints,99019
 sqf,wire_length_um,892436
 sqf_1_2,bench_burst_sqe_per_kcycle,1000
 sqf_1_2,bench_context_read_cycles,1
