@@ -31,8 +31,9 @@ clone of commit 0aa76f1, gave SIGNOFF PASS at 1 GHz with the release bars,
 and at 900 MHz SIGNOFF FAIL on the record check alone, because the figures of
 that grade's constraint audit had not been recorded. Every other check of
 both grades, every own check and its bad case, the bench runs in the
-project's simulator and the hold report passed. The row stands in
-`signoff/pending`.
+project's simulator and the hold report passed. Those figures are recorded
+in commit b75a429, and run r28 signs off the 900 MHz grade again with the
+release bars from a clean clone of that commit; its verdict is not yet in.
 
 ## Targets and results
 
