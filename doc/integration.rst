@@ -28,7 +28,10 @@ of the same layout. The full sign-off of both grades from a clean clone ended
 in SIGNOFF PASS at 1 GHz (``signoff/sqf_1ghz.toml``, 30 checks passed, the
 release bars applied) and, at 900 MHz, in SIGNOFF FAIL on the record check
 alone (run r27, commit 0aa76f1), because five figures of the 900 MHz grade's
-constraint audit had not been recorded. Its other 29 checks passed.
+constraint audit had not been recorded. Its other 29 checks passed. With
+those figures recorded (commit b75a429), the sign-off of the 900 MHz grade
+from a clean clone of that commit ended in SIGNOFF PASS with the release bars
+(run r28).
 
 1. Views
 ========

@@ -23,7 +23,10 @@ report of the same layout. The full sign-off of both grades from a
 clean clone ended in SIGNOFF PASS at 1 GHz (``signoff/sqf_1ghz.toml``, 30 checks passed, the
 release bars applied) and, at 900 MHz, in SIGNOFF FAIL on the record check
 alone (run r27, commit 0aa76f1), because five figures of the 900 MHz grade's
-constraint audit had not been recorded. Its other 29 checks passed. The records of the work
+constraint audit had not been recorded. Its other 29 checks passed, and
+with those figures recorded (commit b75a429) the 900 MHz grade ended in
+SIGNOFF PASS with the release bars from a clean clone of that commit (run
+r28). Release 2.0 is commit b75a429, tag v2.0. The records of the work
 are ``runs/r21_baseline_1ghz.rst`` and ``runs/r22_grid_and_skid.rst``, and
 the plan was reviewed in rows S1 to S5 of the design review.
 

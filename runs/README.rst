@@ -46,6 +46,7 @@ r24    e22cd0c  GDS, record, 1 GHz    +30.1     0           +6.1      0         
 r25    e22cd0c  record, 900 MHz       +141.1    0           +6.1      0           0         FAIL, bench at 1 ns
 r26    02a4bfb  record, 900 MHz       not run   not run     not run   0           0         power 69.1 mW at 1.111 ns
 r27    0aa76f1  release run           +30.1     0           +6.1      0           0         1 GHz PASS, 900 MHz record
+r28    b75a429  release run, 900 MHz  +141.1    0           +6.1      0           0         900 MHz PASS, release 2.0
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -97,6 +98,7 @@ r25     ``r24_release_2_0.rst``             the 900 MHz grade needs its own desi
                                             description for the bench's period
 r26     ``r24_release_2_0.rst``             the 900 MHz grade recorded
 r27     ``r24_release_2_0.rst``             release 2.0, the release run in both grades
+r28     ``r24_release_2_0.rst``             the 900 MHz grade signed off with its record
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

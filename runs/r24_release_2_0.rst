@@ -78,11 +78,20 @@ report passed. The drop of the 1 GHz grade is 0.764% on VDD and 0.725% on
 VSS against its 1.0%, and that of the 900 MHz grade 0.721% and 0.684%
 against 2%.
 
+Run r28 recorded those five figures first, on the same layout in the
+project's build folder, with the constrained and exceptions checks of
+``signoff/sqf.toml`` and ``--record`` (commit b75a429). A clean clone of that
+commit then built the layout into an empty build folder (``make gds handoff
+picture``, 311 s) and ran ``signoff run signoff/sqf.toml --release``:
+
+.. code-block:: text
+
+   SIGNOFF PASS sqf: 30 passed; not applicable: frozen, antenna, levels, faults
+
 4. Not run or open
 ==================
 
-The 900 MHz grade is not signed off with the release bars until its audit
-figures are recorded and its sign-off runs again. The rtl check of both
+The rtl check of both
 grades leaves 11 of 48,444 compare points to random cycles. The five surviving
 mutants of the sign-off (the testbench description, section 7.1) and the
 skid entries' light use by the locked bench stand as open items.

@@ -26,14 +26,16 @@ ready and valid copies only on the rising edges of `clk_cfg`, and takes
 depth out of the paths that the 1 GHz report named (run r21). The grid has
 M8 at half the pitch of the M9 pins.
 
-Release 2.0 is not signed off yet. Run r27, `make signoff` from a clean
+**Release 2.0 is signed off** (commit b75a429, tag v2.0). Run r27, `make signoff` from a clean
 clone of commit 0aa76f1, gave SIGNOFF PASS at 1 GHz with the release bars,
 and at 900 MHz SIGNOFF FAIL on the record check alone, because the figures of
 that grade's constraint audit had not been recorded. Every other check of
 both grades, every own check and its bad case, the bench runs in the
 project's simulator and the hold report passed. Those figures are recorded
 in commit b75a429, and run r28 signs off the 900 MHz grade again with the
-release bars from a clean clone of that commit; its verdict is not yet in.
+release bars from a clean clone of that commit: SIGNOFF PASS, 30 checks
+passed (run r28, 37 minutes), on a layout whose routed DEF is identical to
+that of r27.
 
 ## Targets and results
 
@@ -50,7 +52,7 @@ records are `runs/r24_release_2_0.rst` and the runs it names.
 
 | Target | Required | 1 GHz grade | 900 MHz grade | Check |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and faults not applicable), all 24 recorded figures within 2% of `runs/signoff.csv` (run r27) | SIGNOFF FAIL on the record check alone: five figures of the constraint audit were not in `runs/signoff.csv`; the other 29 checks passed (run r27) | whole run, `--release` |
+| Sign-off verdict | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and faults not applicable), all 24 recorded figures within 2% of `runs/signoff.csv` (run r27) | SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and faults not applicable), all recorded figures within 2% (run r28; run r27 had failed only its record check) | whole run, `--release` |
 | Core clock setup at SS 0.63 V 100 C | slack of 0 or more at 1.0 ns and 1.111 ns | +30.1 ps (func), +516.2 ps (shift and capture) | +141.1 ps (func), +627.2 ps (shift and capture) | slack |
 | Hold at FF | 0 or more | +6.1 ps in each of func, shift and capture | +6.1 ps in each mode | slack |
 | Config clock | core divided by two, timed against it | 2.0 ns, generated on the divider's clock buffer | 2.222 ns | slack, clocks |
@@ -86,6 +88,8 @@ estimates.
 
 Release 2.0, closed:
 
+- The sign-off of one layout in both grades with the release bars: run r27
+  (1 GHz, every own check and its bad case) and run r28 (900 MHz).
 - The release 1.2 patch is folded into the sources, and the testbench
   equals the locked bench of release 1.2. The ECO stages of release 1.2
   left main, because they build that release only at its own commit.
@@ -131,8 +135,6 @@ Release 2.0, open:
   arrival of `clk_cfg` is not reported.
 - Paths from the purge lane tags keep 20 to 60 ps of margin at global route,
   less than the 60 ps aimed for.
-- The sign-off of the 900 MHz grade with the release bars (run r27 failed
-  its record check, see above).
 - The rtl check of the sign-off leaves 11 of 48,444 compare points to
   random cycles instead of a proof (run r27).
 
@@ -157,7 +159,7 @@ command's lock, design, bench, coverage and mutants checks on
 four RTL assertions on their broken copies, then synthesis through global
 placement at 1.0 ns with the floorplan check and its bad cases, the
 equivalence of the placed netlist with the RTL and the early sign-off
-checks. It last passed in 7 minutes (396 s) on a clean clone of commit 0aa76f1
+checks. It last passed in 7.5 minutes (447 s) on a clean clone of commit d0c2627
 with an empty HOME.
 
 | Target | Result |
