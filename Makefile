@@ -355,15 +355,18 @@ hold-report: $(RELEASE_ODB)
 # ============================================================================
 
 PICTURE_DIR := $(BUILD)/picture
+PYTHON_EXE  ?= python3
 
 # The router draws no pictures, so OpenROAD reads the DEF and draws it.
+# The small picture of the README is drawn by KLayout from the GDS, with the
+# macros outlined and named from the macro map of the hand-off.
 # $(1) script, then NAME=value words for its environment
 define run-picture
 	env QT_QPA_PLATFORM=offscreen $(2) openroad -exit -no_init $(1)
 endef
 
 .PHONY: picture
-picture: $(PLACE_DEF) $(RELEASE_DEF)
+picture: $(PLACE_DEF) $(RELEASE_DEF) $(BUILD)/handoff/sqf_macro_map.txt
 	@mkdir -p $(PICTURE_DIR)
 	$(call run-picture,scripts/picture.tcl,PICTURE_DEF=$(PLACE_DEF) PICTURE_OUT=$(abspath $(PICTURE_DIR))/sqf_placed.png \
 	    PICTURE_MACRO_DIR=$(MACRO_DIR) PICTURE_RESOLUTION=0.1)
@@ -371,7 +374,10 @@ picture: $(PLACE_DEF) $(RELEASE_DEF)
 	    PICTURE_MACRO_DIR=$(MACRO_DIR) PICTURE_RESOLUTION=0.1)
 	$(call run-picture,scripts/picture.tcl,PICTURE_DEF=$(RELEASE_DEF) PICTURE_OUT=$(abspath $(PICTURE_DIR))/sqf_routed_small.png \
 	    PICTURE_MACRO_DIR=$(MACRO_DIR) PICTURE_RESOLUTION=0.3)
+	$(PYTHON_EXE) scripts/picture_small.py $(RELEASE_GDS) $(HANDOFF_DIR)/sqf_macro_map.txt $(PICTURE_DIR)/sqf_layout.png 1000 \
+	    $(MACRO_LEFS)
 	test -s $(PICTURE_DIR)/sqf_placed.png && test -s $(PICTURE_DIR)/sqf_routed.png && test -s $(PICTURE_DIR)/sqf_routed_small.png
+	test -s $(PICTURE_DIR)/sqf_layout.png && test $$(stat -c %s $(PICTURE_DIR)/sqf_layout.png) -le 256000
 
 # ============================================================================
 # Hand-off views
