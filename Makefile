@@ -139,8 +139,9 @@ $(CTS_DEF): $(STAMPS)/cts.inputs
 	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),do-4_1_cts do-4_cts)
 	$(call check-layout-logs,$(LOGS)/4_*.log)
 
+# The routed hold repair reads the shift constraints as well.
 $(STAMPS)/global-route.inputs: $(CTS_DEF) FORCE
-	$(call hash-inputs,$(CTS_DEF) $(ROUTE_SCRIPTS))
+	$(call hash-inputs,$(CTS_DEF) $(ROUTE_SCRIPTS) $(SHIFT_SDC))
 
 $(GRT_DEF): $(STAMPS)/global-route.inputs
 	$(call run-layout,$(LAYOUT_DIR),$(SYNTH_NETLIST),$(MACRO_DIR),do-5_1_grt)
