@@ -3500,6 +3500,8 @@
     finish_traffic("progress review");
   endtask
 
+`include "sqf_tb_walker.svh"
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -3511,7 +3513,10 @@
       "reservation": test_reservation();
       "abort":       test_abort();
       "reset":       test_reset();
-      "doorbell":    test_doorbell();
+      "doorbell": begin
+        test_doorbell();
+        walker_doorbell_phase();
+      end
       "axi":         test_axi();
       "weight1": begin
         start_block();
@@ -3519,7 +3524,10 @@
       end
       "progress":    test_progress();
       "progress_review": test_progress_review();
-      "holder":      test_holder();
+      "holder": begin
+        test_holder();
+        walker_credit_phase();
+      end
       "fence":       test_fence();
       "random":      test_random();
       default:       fail($sformatf("unknown test %s", test_name));
