@@ -3509,7 +3509,10 @@
         test_weight1();
       end
       "purge":       test_purge();
-      "fused":       test_fused();
+      "fused": begin
+        test_fused();
+        walker_staging_phase();
+      end
       "reservation": test_reservation();
       "abort":       test_abort();
       "reset":       test_reset();

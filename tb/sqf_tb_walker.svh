@@ -168,3 +168,98 @@
     walker_release_tags(held);
     finish_traffic("walker credit");
   endtask
+
+  // ===========================================================================
+  // Staging slots after a pair drop
+  // ===========================================================================
+
+  // With the back end stalled, a read at the head of the ready queue sends
+  // every later SQE to the other staging bank. Here the head is placed in
+  // bank 1, so bank 0 fills in slot order to 46 slots before the pair staged
+  // last is aborted. Only the two slots of that pair may be freed by the
+  // drop, and four later SQEs reuse them. Each lone invalid-namespace SQE
+  // ahead of the head flips the bank that the head takes, and the rounds
+  // take 0, 1 and 1 of them, so one round fills bank 0 whatever the parity
+  // of a round.
+  task automatic walker_staging_round(int flips, int round);
+    sqf_command first;
+    sqf_command second;
+    sqf_command last [2];
+    sqf_command lone;
+    sqf_command late [$];
+    longint     scan_done_edge;
+    longint     done_edge;
+    string      what;
+
+    what = $sformatf("staging drop in bank 0, round %0d", round);
+    lock_in_backend(20, 64'h5_8000, 63, first, second);
+    expect_dispatch(second, what);
+    backend.force_cmd_ready_low = 1'b1;
+    for (int i = 0; i < 3; i++)
+      void'(submit(27, 8'h02, 0, 1, 64'h6_1000 + i, 0));
+    ring(27);
+    wait_cycles(60);
+    for (int i = 0; i < flips; i++) begin
+      lone = submit(27, 8'h02, 0, 0, 64'h6_1100 + i, 0);
+      ring(27);
+      expect_completion(lone, ST_INVALID_NS, what);
+      wait_cycles(20);
+    end
+
+    // Head of the ready queue, then the SQEs that wait behind it
+    for (int i = 0; i < 2; i++)
+      void'(submit(26, 8'h02, 0, 1, 64'h6_1200 + i, 0));
+    ring(26);
+    wait_cycles(60);
+    for (int p = 0; p < 2; p++) begin
+      void'(submit(21 + p, 8'h05, 1, 1, 64'h5_8000 + 2 * p, 0));
+      void'(submit(21 + p, 8'h01, 2, 1, 64'h5_8000 + 2 * p, 0));
+      ring(21 + p);
+    end
+    for (int i = 0; i < 14; i++)
+      void'(submit(25, 8'h01, 0, 1, 64'h5_8010 + i, 0));
+    ring(25);
+    for (int s = 0; s < 12; s++) begin
+      void'(submit(32 + s, 8'h05, 1, 1, 64'h6_2000 + 64 * s, 0));
+      ring(32 + s);
+    end
+    wait_cycles(150);
+    for (int i = 0; i < 13; i++)
+      void'(submit(26, 8'h02, 0, 1, 64'h6_1300 + i, 0));
+    ring(26);
+    wait_cycles(100);
+
+    // Pair staged last, aborted by its first half, then four more SQEs
+    last[0] = submit(23, 8'h05, 1, 1, 64'h5_8020, 0);
+    last[1] = submit(23, 8'h01, 2, 1, 64'h5_8020, 0);
+    ring(23);
+    wait_accepted(last[1], 500, what);
+    wait_cycles(20);
+    purge_run(PURGE_ABORT, 23, last[0].cid, 0, scan_done_edge, done_edge);
+    expect_completion(last[0], ST_ABORTED, what);
+    expect_completion(last[1], ST_FAILED_FUSED, what);
+    for (int i = 0; i < 4; i++)
+      late.push_back(submit(24, 8'h02, 0, 1, 64'h6_3000 + i, 0));
+    ring(24);
+    foreach (late[i])
+      wait_accepted(late[i], 500, what);
+    wait_cycles(20);
+
+    // Release, and every payload must reach be_cmd_ as fetched
+    backend.force_cmd_ready_low = 1'b0;
+    backend.retire_now(first.tag, core_edge + 1);
+    backend.retire_now(second.tag, core_edge + 2);
+    for (int s = 0; s < 12; s++) begin
+      void'(submit(32 + s, 8'h01, 2, 1, 64'h6_2000 + 64 * s, 0));
+      ring(32 + s);
+    end
+    drain(1500, what);
+  endtask
+
+  task automatic walker_staging_phase();
+    walker_phase_start("fused");
+    walker_staging_round(0, 0);
+    walker_staging_round(1, 1);
+    walker_staging_round(1, 2);
+    finish_traffic("staging drop in bank 0");
+  endtask
