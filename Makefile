@@ -671,6 +671,44 @@ assertion-bad-%: FORCE
 	    || { echo "assertion-bad-$*: failed without its assertion"; exit 1; }
 	echo "assertion-bad-$*: stopped by its assertion as expected"
 
+# ============================================================================
+# Bench phases of the ring walker and staging unit on broken copies
+# ============================================================================
+
+# Each case writes a copy of rtl/ with one line of the ring walker or the
+# staging unit changed. The bench run that holds the phase written against
+# that fault must then fail with the bench's own message.
+WALKER_DIR   := $(BUILD)/walker_cases
+WALKER_CASES := walker_busy_member walker_urgent_group walker_tail_carry walker_partner_slot
+
+walker_busy_member_RUN      := +test=doorbell
+walker_busy_member_MESSAGE  := times in a row while SQs 5 and 10 both held entries
+walker_urgent_group_RUN     := +test=holder
+walker_urgent_group_MESSAGE := fetch issued with 511 commands in the block
+walker_tail_carry_RUN       := +test=holder
+walker_tail_carry_MESSAGE   := fetch issued with 300 commands in the block, 255 SQEs in flight
+walker_partner_slot_RUN     := +test=fused
+walker_partner_slot_MESSAGE := BENCH FAIL be_cmd_
+
+.PHONY: walker-bad
+walker-bad:
+	status=0; \
+	for case in $(WALKER_CASES); do \
+	    $(MAKE) --no-print-directory walker-bad-$$case || { echo "$@: $$case failed"; status=1; }; \
+	done; \
+	exit $$status
+
+walker-bad-%: FORCE
+	rm -rf $(WALKER_DIR)/$* && mkdir -p $(WALKER_DIR)/$*
+	tclsh tests/cases/bad_$*.tcl rtl $(WALKER_DIR)/$*/rtl
+	sed 's|^rtl/|$(WALKER_DIR)/$*/rtl/|' tb/sqf_tb.f > $(WALKER_DIR)/$*/sqf_tb.f
+	if $(call run-simulation,$(WALKER_DIR)/$*/sqf_tb.f,sqf_tb,$($*_RUN),$(WALKER_DIR)/$*/bench.log,BENCH PASS); then \
+	    echo "walker-bad-$*: the broken copy passed"; exit 1; \
+	fi
+	grep -q "$($*_MESSAGE)" $(WALKER_DIR)/$*/bench.log \
+	    || { echo "walker-bad-$*: failed without the phase's message"; exit 1; }
+	echo "walker-bad-$*: stopped by its phase as expected"
+
 # The block is rebuilt to GDS from the checked-out files and signed off in
 # both speed grades, one configuration after the other, since each run takes
 # most of the memory. Every own check runs on the same layout, and the target
@@ -713,6 +751,7 @@ ci:
 	    > $(BUILD)/ci_signoff.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
 	$(MAKE) --no-print-directory assertions-bad || status=1; \
+	$(MAKE) --no-print-directory walker-bad || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	wait $$first || status=1; \
 	cat $(BUILD)/ci_signoff.log; \
