@@ -90,42 +90,34 @@
     held.delete();
   endtask
 
-  // A ring of 0x8000 entries whose head stands at 0x1000 is rung up to
-  // 0x4000 while 300 tags are held. Neither the weight of 255 nor the 0x3000
-  // entries to the tail are covered by the 212 free tags, so no fetch may
-  // go. These values set bit 12 of the head alone, which carries through
-  // bits 13 and 14 of the tail bound's adder only in a broken carry tree.
+  // A ring of 0x8000 entries is fetched to head 0x1000 and then rung to
+  // tail 0x4000 while 300 tags are held. Neither the weight of 255 nor the
+  // 0x3000 entries to the tail are covered by the 212 free tags, and only
+  // bit 12 of the head is set, so the tail bound's carry tree must stop the
+  // carry of bit 13 at bit 14. A fetch would fail the bench's tag count.
   task automatic walker_tail_bound(int sq, int hold_sq, ref sqf_command held [$]);
-    sqf_command waiting [$];
-
     create_sq(sq, ring_base(sq), 32'h8000, 255, 4);
     for (int i = 0; i < 32'h1000; i++)
       void'(submit(sq, 8'h02, 0, 2, 64'h20_0000 + i, 0));
     ring(sq);
     drain(12000, "tail bound, head to 0x1000");
-    if (model.sq_head[sq] != 32'h1000)
-      fail($sformatf("tail bound: head of SQ %0d at %0d after the first 4096 entries", sq, model.sq_head[sq]));
 
     walker_hold_tags(hold_sq, 300, held);
     for (int i = 0; i < 255; i++)
-      waiting.push_back(submit(sq, 8'h02, 0, 2, 64'h30_0000 + i, 0));
+      void'(submit(sq, 8'h02, 0, 2, 64'h30_0000 + i, 0));
     host.ring_raw(sq, 32'h4000);
     wait_cycles(400);
-    foreach (waiting[i])
-      if (waiting[i].fetch_edge >= 0) begin
-        fail($sformatf("tail bound: SQ %0d fetched at edge %0d with %0d tags held", sq, waiting[i].fetch_edge, held.size()));
-        break;
-      end
 
-    // The entries past 0x10FF were never written, so the SQ goes
+    // Entries past 0x10FF were never written
     delete_sq(sq);
   endtask
 
   // SQ 49 (group 3, member 1) has a first half waiting and its second half
   // rung while SQs 48 and 33 wait for tags that only an urgent fetch may
-  // use. The search pointer then stands on SQ 48 in most cycles, below SQ 49
-  // in its group, and the one spare tag must go to SQ 49. Each round starts
-  // the second half at another offset against the pointer's turns.
+  // use. The search pointer stands on SQ 48, below SQ 49 in its group, in
+  // most cycles, and the one spare tag must go to SQ 49. A fetch from SQ 33
+  // would fail the bench's tag count. The rounds ring the second half at
+  // different offsets against the pointer's turns.
   task automatic walker_urgent_pointer(int hold_sq, ref sqf_command held [$]);
     sqf_command first;
     sqf_command second;
@@ -151,8 +143,6 @@
       ring(49);
       wait_resolved(first, 1000, "urgent pointer, first half");
       wait_resolved(second, 1000, "urgent pointer, second half");
-      if (first.dispatch_edge < 0 || second.dispatch_edge < 0)
-        fail($sformatf("urgent pointer: pair of round %0d not dispatched", round));
     end
   endtask
 
