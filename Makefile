@@ -316,9 +316,9 @@ release-check-bad: $(CHECK_NETLIST)
 	    echo "release-check-bad: rejected as expected"; \
 	fi
 
-OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check abstract-check
+OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check abstract-check top-axi-check
 OWN_CHECKS_BAD := check-floorplan-bad scan-shift-bad reset-x-bad clock-check-bad release-check-bad \
-                  abstract-check-bad sdc-read-bad assertions-bad
+                  abstract-check-bad sdc-read-bad top-axi-check-bad assertions-bad
 
 .PHONY: own-checks own-checks-bad
 own-checks own-checks-bad:
@@ -379,12 +379,13 @@ picture: $(PLACE_DEF) $(RELEASE_DEF)
 
 HANDOFF_DIR   := $(BUILD)/handoff
 HANDOFF_WORK  := $(BUILD)/handoff_work
+HANDOFF_JOBS  ?= 8
 HANDOFF_MODES := func shift capture
 VIEW_MODES    := func_slow func_typ func_fast shift_slow shift_fast capture_slow capture_fast
 VIEW_FILES    := sqf.lef $(foreach view,$(VIEW_MODES),sqf_$(view).lib)
 HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),sqf_$(mode).sdc sqf_$(mode)_900mhz.sdc)
 HANDOFF_FILES := README sqf.gds $(VIEW_FILES) sqf_synth.v sqf.v sqf_lvs.v sqf.spef \
-                 $(HANDOFF_SDCS) sqf_macro_map.txt sqf_pin_list.txt
+                 $(HANDOFF_SDCS) sqf_top_axi.sdc sqf_macro_map.txt sqf_pin_list.txt
 
 define HANDOFF_README
 sqf.lef              abstract, M1 to M8 obstructed over the die, M9 free but for the supply pins
@@ -408,9 +409,17 @@ sqf_func.sdc         func mode constraints of the 1 GHz grade as plain SDC, read
                      sqf.spef in two timers. The files named _900mhz are those of the 900 MHz grade,
                      which differ only in the core period and the bounds that follow it.
                      Port delays name their reference register, so no procedure is needed to read them.
+                     It is the register nearest the clock's mean arrival at SS, TT and FF among those
+                     that no clock gate held open by the mode drives.
 sqf_shift.sdc        shift mode constraints in the same form
 sqf_capture.sdc      stuck-at capture mode constraints in the same form, at 100 MHz. At-speed
                      capture is not timed.
+sqf_top_axi.sdc      lines for the top's own constraints, which give the paths from the five AXI ready
+                     and valid outputs to the master two core cycles for setup and hold at the launching
+                     edge. The timing views leave these exceptions out. The top sets sqf_instance to the
+                     block's instance name and reads the file after its clocks:
+                         set sqf_instance u_sqf
+                         source sqf_top_axi.sdc
 sqf_macro_map.txt    SRAM instances with their logical memory, place and orientation
 sqf_pin_list.txt     ports by edge, in order along each edge
 endef
@@ -429,18 +438,18 @@ endef
 .PHONY: handoff handoff-files
 handoff: $(RELEASE_GDS)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_WORK)
-	$(MAKE) --no-print-directory -j 8 handoff-files
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
 	{ echo "sqf hand-off views, written by make handoff from $(RELEASE_ODB)"; \
 	  echo "$$HANDOFF_README"; \
-	  cat $(HANDOFF_WORK)/gds.txt $(HANDOFF_WORK)/abstract.txt $(HANDOFF_WORK)/references.txt; } > $(HANDOFF_DIR)/README
+	  cat $(HANDOFF_WORK)/gds.txt $(HANDOFF_WORK)/abstract.txt $(HANDOFF_WORK)/references.txt \
+	      $(HANDOFF_WORK)/reads.txt; } > $(HANDOFF_DIR)/README
 	for file in $(HANDOFF_FILES); do \
 	    test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
 	ls -l $(HANDOFF_DIR)
 
 handoff-files: $(addprefix $(HANDOFF_DIR)/,$(filter-out README,$(HANDOFF_FILES))) \
-               $(patsubst sqf_%.sdc,$(HANDOFF_WORK)/read_%.log,$(HANDOFF_SDCS)) \
-               $(HANDOFF_WORK)/abstract.txt $(HANDOFF_WORK)/references.txt
+               $(HANDOFF_WORK)/abstract.txt $(HANDOFF_WORK)/references.txt $(HANDOFF_WORK)/reads.txt
 
 # Layout and netlists
 $(HANDOFF_DIR)/sqf.gds:
@@ -462,6 +471,9 @@ $(HANDOFF_DIR)/sqf.spef:
 # Constraints as plain SDC, with every port budget's reference register
 # written out from the routed database at SS, TT and FF. The files of the
 # 900 MHz grade read its period first.
+$(HANDOFF_DIR)/sqf_top_axi.sdc: constraints/sqf_top_axi.sdc
+	cp $< $@
+
 $(HANDOFF_DIR)/sqf_%_900mhz.sdc:
 	$(call run-layout-script,flow/write_sdc.tcl,SDC_MODE=$* SDC_DB=$(RELEASE_ODB) SDC_SPEF=$(RELEASE_SPEF) \
 	    SDC_GRADE=constraints/grade_900mhz.sdc SDC_IN=constraints/$*.sdc SDC_OUT=$(abspath $@) \
@@ -482,7 +494,8 @@ $(HANDOFF_WORK)/references.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS))
 
 # Each written file is read on the hand-off netlist and parasitics in a
 # fresh session of the layout tool and of OpenSTA. A warning or an error
-# while the constraints are read fails the hand-off.
+# while the constraints are read fails the hand-off. Each session then
+# counts the endpoints that it leaves untimed, and gives the cause.
 sdc-check-env = CHECK_NETLIST=$(HANDOFF_DIR)/sqf.v CHECK_SPEF=$(HANDOFF_DIR)/sqf.spef CHECK_SDC=$(1) \
                 CHECK_CORNER=slow CHECK_MACRO_DIR=$(MACRO_DIR)
 
@@ -508,8 +521,18 @@ $(HANDOFF_WORK)/read_%.log: $(HANDOFF_DIR)/sqf_%.sdc $(HANDOFF_DIR)/sqf.v $(HAND
 	$(call read-sdc-sta,$<,$(HANDOFF_DIR)/logs/read_$*_sta.log)
 	$(call sdc-read-clean,$(HANDOFF_DIR)/logs/read_$*_sta.log) \
 	    || { cat $(HANDOFF_DIR)/logs/read_$*_sta.log.section; echo "handoff: sqf_$*.sdc not read clean"; exit 1; }
-	grep -H "^worst slack" $(HANDOFF_DIR)/logs/read_$*_layout.log $(HANDOFF_DIR)/logs/read_$*_sta.log > $@
+	sed -n -e 's/^worst slack /layout tool: worst slack /p' -e 's/^check_sdc: untimed /layout tool: untimed /p' \
+	    $(HANDOFF_DIR)/logs/read_$*_layout.log > $@
+	sed -n -e 's/^worst slack /OpenSTA: worst slack /p' -e 's/^check_sdc: untimed /OpenSTA: untimed /p' \
+	    $(HANDOFF_DIR)/logs/read_$*_sta.log >> $@
+	test "$$(grep -c ': untimed endpoints ' $@)" = 2 || { echo "handoff: sqf_$*.sdc has no count of untimed endpoints"; exit 1; }
 	echo "$(notdir $<) read clean in both sessions"
+
+$(HANDOFF_WORK)/reads.txt: $(patsubst sqf_%.sdc,$(HANDOFF_WORK)/read_%.log,$(HANDOFF_SDCS))
+	for file in $(patsubst sqf_%.sdc,%,$(HANDOFF_SDCS)); do \
+	    echo "Read of sqf_$$file.sdc on sqf.v and sqf.spef at SS, slack in ps"; \
+	    cat $(HANDOFF_WORK)/read_$$file.log; \
+	done > $@
 
 # Timing views, one session a mode and corner, from the written constraints
 # without their driving cells. The func session at SS writes the abstract.
@@ -576,6 +599,31 @@ sdc-read-bad:
 	fi
 	grep -h -i -E 'warning|error' $(CHECK_DIR)/renamed_port_layout.log.section $(CHECK_DIR)/renamed_port_sta.log.section | head -4
 	echo "sdc-read-bad: rejected as expected in both sessions"
+
+# The AXI ready and valid outputs at a small top in OpenSTA, which reads the
+# func timing view at SS and the hand-off's top-level lines. They must be
+# captured two core cycles after launch. The bad case leaves the lines out,
+# and the outputs must then fail at one cycle.
+top-axi-env = TOP_VIEW=$(HANDOFF_DIR)/sqf_func_slow.lib TOP_HANDOFF=$(HANDOFF_DIR) TOP_SDC=$(1)
+
+.PHONY: top-axi-check top-axi-check-bad
+top-axi-check:
+	@mkdir -p $(CHECK_DIR)
+	test -s $(HANDOFF_DIR)/sqf_top_axi.sdc || { echo "top-axi-check: run make handoff first"; exit 1; }
+	env $(call top-axi-env,tests/top_axi.sdc) sta -exit -no_init scripts/check_top_axi.tcl > $(CHECK_DIR)/top_axi.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)|^check_top_axi" $(CHECK_DIR)/top_axi.log; exit $$status
+
+top-axi-check-bad:
+	@mkdir -p $(CHECK_DIR)
+	test -s $(HANDOFF_DIR)/sqf_top_axi.sdc || { echo "top-axi-check-bad: run make handoff first"; exit 1; }
+	tclsh tests/cases/bad_top_axi_lines_left_out.tcl tests/top_axi.sdc $(CHECK_DIR)/top_axi_without_lines.sdc
+	if env $(call top-axi-env,$(CHECK_DIR)/top_axi_without_lines.sdc) sta -exit -no_init scripts/check_top_axi.tcl \
+	    > $(CHECK_DIR)/top_axi_bad.log 2>&1; then \
+	    echo "top-axi-check-bad: the top without the lines passed"; exit 1; \
+	fi
+	grep -E "^FAIL  axi_[a-z]+ setup .* 1 of 2 cycles" $(CHECK_DIR)/top_axi_bad.log \
+	    || { tail -5 $(CHECK_DIR)/top_axi_bad.log; echo "top-axi-check-bad: failed for another reason"; exit 1; }
+	echo "top-axi-check-bad: rejected as expected"
 
 # ============================================================================
 # Sign-off command, early checks
