@@ -69,18 +69,21 @@ File                        Mode      Grade    Corner  Bytes        Contents
 ``sqf_synth.v``                                        10,594,025   synthesized netlist of the RTL of release
                                                                     2.0, before scan insertion
 ``sqf.spef``                                           136,444,732  parasitics of the routed block
-``sqf_func.sdc``            func      1 GHz            624,168      constraints as plain SDC (section 3.2)
-``sqf_func_900mhz.sdc``     func      900 MHz          624,168      constraints as plain SDC
-``sqf_shift.sdc``           shift     1 GHz            626,367      constraints as plain SDC
-``sqf_shift_900mhz.sdc``    shift     900 MHz          626,367      constraints as plain SDC
-``sqf_capture.sdc``         capture   1 GHz            626,371      constraints as plain SDC
-``sqf_capture_900mhz.sdc``  capture   900 MHz          626,371      constraints as plain SDC
+``sqf_func.sdc``            func      1 GHz            624,236      constraints as plain SDC (section 3.2)
+``sqf_func_900mhz.sdc``     func      900 MHz          624,236      constraints as plain SDC
+``sqf_shift.sdc``           shift     1 GHz            624,047      constraints as plain SDC
+``sqf_shift_900mhz.sdc``    shift     900 MHz          624,047      constraints as plain SDC
+``sqf_capture.sdc``         capture   1 GHz            624,051      constraints as plain SDC
+``sqf_capture_900mhz.sdc``  capture   900 MHz          624,051      constraints as plain SDC
+``sqf_top_axi.sdc``                                    1,172        two-cycle lines of the AXI ready and valid
+                                                                    outputs for the top (section 3.4)
 ``sqf_macro_map.txt``                                  1,522        SRAM instances with their memory, place and
                                                                     orientation
 ``sqf_pin_list.txt``                                   101,853      ports by edge, in order along each edge
-``README``                                             8,451        the list of the views, the contents of the
-                                                                    GDS, the abstract check and the reference
-                                                                    registers of the constraints
+``README``                                             14,699       the list of the views, the contents of the
+                                                                    GDS, the abstract check, the reference
+                                                                    registers of the constraints and the reads
+                                                                    of section 3.2 with their untimed endpoints
 ==========================  ========  =======  ======  ===========  =============================================
 
 The abstract and the seven timing models are committed under ``views/``,
@@ -110,7 +113,8 @@ paths and the paths from ``clk_cfg`` into the copies start and end inside the
 block, so no arc of a model rests on them. The paths from the copies to the
 five outputs do end at ports, and the models give them as plain
 clock-to-output arcs of ``clk_core``, so the top's own constraints must give
-these outputs their two-cycle relation (section 4.2). The models of the shift
+these outputs their two-cycle relation, with the lines of
+``sqf_top_axi.sdc`` (section 3.4). The models of the shift
 and capture modes hold ``test_mode`` at 1 and ``scan_en`` at 1 and 0, as the
 constraints of those modes do. The test modes have no model at TT, because
 their setup and hold margins are set at SS and FF.
@@ -315,13 +319,22 @@ each mode's constraints as plain SDC, once for each grade.
 ``sqf.spef``, with the SS, TT and FF libraries loaded in one session and the
 clocks propagated, and writes the constraints back as the timer holds them.
 For the files of the 900 MHz grade (``sqf_MODE_900mhz.sdc``) it reads
-``constraints/grade_900mhz.sdc`` first. Each port delay names, with
-``-reference_pin``, the clock pin of the one register whose arrival lies
-nearest its clock's mean at all three corners. The writer's library name is
-taken off ``set_driving_cell``, because it belongs to one corner, and the
-derates are written once. The files hold only SDC commands on ports, pins,
-cells, clocks and library cells, with the names of ``sqf.v``. The reasons for
-the exceptions are given in the committed files.
+``constraints/grade_900mhz.sdc`` first. The writer's library name is taken off
+``set_driving_cell``, because it belongs to one corner, and the derates are
+written once. The files hold only SDC commands on ports, pins, cells, clocks
+and library cells, with the names of ``sqf.v``. The reasons for the
+exceptions are given in the committed files.
+
+Each port delay names, with ``-reference_pin``, the clock pin of one
+register of its clock. The writer picks that register once for each clock
+and file, and the same pick goes into the file and into the table of
+``build/handoff/README``. It is the register whose rising-edge arrival lies
+nearest the clock's mean at SS, TT and FF together, among the registers that
+no clock gate held open by the mode drives. The mean is taken over all the
+clock's registers, those behind clock gates included, so the budgets of
+section 3.1 still count from the arrival of section 4.1. A register behind a
+held-open gate is passed over because OpenSTA gives it no rising clock edge
+(see below), and a port delay that counted from it was left untimed there.
 
 Each file contains the clocks with their uncertainty and propagation, the
 generated ``clk_cfg`` on the divider's clock buffer, the case analysis of the
@@ -333,27 +346,32 @@ grade differs from its 1 GHz counterpart in four lines: the period of
 ``clk_core`` and the three bounds of the resets and the crossing, each
 1111 ps instead of 1000 ps.
 
-The reference registers are listed below with the mean arrival of their
-clock in ps on ``sqf.spef``. They are the same in both grades.
+The reference registers are listed below with their offset in ps from the
+mean arrival of their clock on ``sqf.spef``, from ``make handoff`` on the
+release 2.0 layout. Both grades name the same registers. The func means are
+those of section 4.1. In the test modes the config registers join
+``clk_core``, whose mean is then 275.0 ps at SS, 212.5 ps at TT and 178.8 ps
+at FF.
 
-====================================  ============  =====================================================  =====  =====  =====
-Files                                 Clock         Reference register                                     SS     TT     FF
-====================================  ============  =====================================================  =====  =====  =====
-``sqf_func.sdc``,                     ``clk_core``  ``u_ring_walker/data_new_tail[11]$_DFFE_PP_``          275.7  213.0  179.3
-``sqf_func_900mhz.sdc``
-``sqf_func.sdc``,                     ``clk_cfg``   ``u_config/axi_rdata[17]$_SDFF_PP0_``                  317.3  234.0  188.3
-``sqf_func_900mhz.sdc``
-``sqf_func.sdc``,                     ``clk_db``    ``u_doorbell_fifo/g_entry[8].entry[10]$_DFF_P_``       101.0  74.5   59.9
-``sqf_func_900mhz.sdc``
-shift and capture, both grades        ``clk_core``  ``u_fused_holder/g_pair[1].w_end_r[0]$_DFF_P_``        275.0  212.5  178.8
-shift and capture, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[8].entry[10]$_DFF_P_``       101.0  74.5   59.9
-====================================  ============  =====================================================  =====  =====  =====
+=======================  ============  ====================================================  =====  =====  =====
+Files                    Clock         Reference register                                    SS     TT     FF
+=======================  ============  ====================================================  =====  =====  =====
+func, both grades        ``clk_core``  ``u_ring_walker/data_new_tail[11]$_DFFE_PP_``         -0.07  +0.01  0.00
+func, both grades        ``clk_cfg``   ``u_config/axi_rdata[23]$_SDFF_PP0_``                 +0.10  +0.03  -0.10
+func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[8].entry[10]$_DFF_P_``      0.00   -0.01  -0.01
+shift and capture, both  ``clk_core``  ``u_context_table/state_q[1365]$_SDFFE_PP0P_``        -0.01  -0.08  +0.17
+shift and capture, both  ``clk_db``    ``u_doorbell_fifo/u_read_pointer_sync/q[2]$_DFF_P_``  +0.74  +2.45  +3.43
+=======================  ============  ====================================================  =====  =====  =====
 
-The writer also reports the offset of a reference register from its clock's
-mean at each corner, in ``build/handoff/README``. Every register of the table
-lies within 0.1 ps of the mean at every corner, except that the report for
-``clk_cfg`` names ``u_config/axi_rdata[23]$_SDFF_PP0_`` (0.1 ps at most),
-while the files name ``axi_rdata[17]``, whose offset was not reported.
+Before this rule, the files named ``u_config/axi_rdata[17]$_SDFF_PP0_`` for
+``clk_cfg`` while the table reported ``axi_rdata[23]``, because the
+constraints and the table picked the register apart. The test modes named
+``u_fused_holder/g_pair[1].w_end_r[0]$_DFF_P_`` for ``clk_core`` and
+``u_doorbell_fifo/g_entry[8].entry[10]$_DFF_P_`` for ``clk_db``, both behind
+clock gates. In the test modes the gated registers of ``clk_db`` are most of
+the domain and lie close to its mean, so the nearest free register is the
+``clk_db`` reference of the table, 3.43 ps late at FF. That offset shifts the
+4000 ps budgets of the test modes alone.
 
 ``make handoff`` reads each written file in a fresh session of the layout
 tool and in a fresh session of OpenSTA, on ``sqf.v`` and ``sqf.spef`` at SS,
@@ -369,17 +387,110 @@ Mode     Grade    Setup, layout   Setup, OpenSTA  Hold, layout    Hold, OpenSTA
 =======  =======  ==============  ==============  ==============  ==============
 func     1 GHz    +16.7           +16.9           +15.4           +15.3
 func     900 MHz  +127.7          +127.9          +15.4           +15.3
-shift    1 GHz    +499.5          +850.0          +15.4           +25.5
-shift    900 MHz  +610.5          +961.0          +15.4           +25.5
-capture  1 GHz    +490.0          +850.0          +15.4           +25.5
-capture  900 MHz  +601.0          +961.0          +15.4           +25.5
+shift    1 GHz    +499.5          +850.0          +17.7           +25.5
+shift    900 MHz  +610.5          +961.0          +17.7           +25.5
+capture  1 GHz    +490.0          +850.0          +17.7           +25.5
+capture  900 MHz  +601.0          +961.0          +17.7           +25.5
 =======  =======  ==============  ==============  ==============  ==============
 
-In the test modes OpenSTA passes no clock edge through a clock gate whose
-test enable is held at 1, so it leaves the registers behind the gates
-untimed and reads larger setup and hold slacks than the layout tool. A top
-that times the test modes in OpenSTA must allow for that. The sign-off times
-those registers, and its figures are given in section 9.
+In the test modes the worst hold of the layout tool is on the doorbell input
+``db_tail[9]``, whose minimum delay counts from the ``clk_db`` reference.
+With the earlier reference registers it read +15.4 ps. The new reference
+lies 0.74 ps after the mean at SS, so the path now reads +17.7 ps, and at FF
+the ``clk_db`` inputs of the test modes gain up to 3.43 ps of hold slack over
+a reading against the mean.
+
+3.3 Untimed endpoints
+---------------------
+
+Each read of section 3.2 also counts the endpoints that its timer leaves
+untimed, and puts each down to a cause. The count starts from the timer's
+own list (``check_setup -unconstrained_endpoints``) and adds the data pins of
+registers that no rising clock edge reaches and the outputs that have no
+path, because OpenSTA's list leaves both out. The counts of ``make handoff``
+on the release 2.0 layout are listed below. They are the same in both grades
+and are quoted in ``build/handoff/README``.
+
+=======  ============  ================  ===============================================================
+Mode     Layout tool   OpenSTA           Cause
+=======  ============  ================  ===============================================================
+func     4             0                 ``axi_wstrb[3:0]``, inputs that drive nothing, which the layout
+                                         tool counts as endpoints
+shift    0             20,348 (20,421)   18,243 data pins of the 9,125 registers behind the 123 clock
+                                         gates, and 2,105 endpoints fed only from those registers
+capture  0             20,348 (20,421)   the same as shift
+=======  ============  ================  ===============================================================
+
+The figures in brackets are those of the earlier reference registers. The 73
+endpoints between the two were 64 outputs and 9 scan inputs (SI) fed from
+``scan_in``, whose port delays counted from a register behind a clock gate,
+and they are timed now.
+OpenSTA's own list holds 11,777 of the 20,348 (12,700 before).
+
+The rest stays untimed in OpenSTA. In the test modes ``test_mode`` holds the
+test enable (SE) of every clock gate at 1. The kit's Liberty of
+``ICGx2_ASAP7_75t_R`` gives the gate an unconditional ``CLK`` to ``GCLK``
+arc with both edges and conditional arcs that carry the falling edge alone,
+one of them under ``(ENA) + (!ENA * SE)``. OpenSTA 3.1.0 disables the
+unconditional arc when the condition of another arc between the same pins is
+true, and with SE at 1 that condition always is. Only the falling edge then
+reaches the 9,125 registers, which capture and launch on the rising edge, so
+none of them is timed. In the func mode SE is 0, the condition is unknown and
+both edges pass. The layout tool and the sign-off time these registers in
+every mode, and the hold report of section 9 covers them. The cause lies in
+the kit's cell description and in the timer, not in the block's constraints
+or views, so the hand-off cannot remove it. A top that times the test modes
+of the flat block in OpenSTA 3.1.0 must allow for it. Later OpenSTA sources
+keep the unconditional arc when the conditional one lacks an edge.
+
+3.4 AXI outputs at the top
+--------------------------
+
+The timing views leave out the two-cycle exceptions of the AXI ready and
+valid outputs (section 1). ``build/handoff/sqf_top_axi.sdc``, a copy of
+``constraints/sqf_top_axi.sdc``, gives the top level the same relation on
+the block's pins. The top sets ``sqf_instance`` to the block's instance name
+and reads the file after its own clocks:
+
+.. code-block:: tcl
+
+   set sqf_instance u_sqf
+   source sqf_top_axi.sdc
+
+The file sets a setup multicycle of 2 and a hold multicycle of 1, both with
+``-start``, through ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+``axi_arready`` and ``axi_rvalid`` of the instance. It suits a master that
+runs on ``clk_core`` and samples the outputs only at the ``clk_cfg`` rising
+edges (section 4.2). Without the variable the file stops with an error.
+
+``make top-axi-check`` (``scripts/check_top_axi.tcl``) reads
+``sqf_func_slow.lib``, the top of ``tests/top_axi.v`` and its constraints
+``tests/top_axi.sdc``, which read the hand-off file, in a fresh OpenSTA
+session. The top captures the five outputs and ``cpl_valid`` in registers on
+``clk_core`` at 1 GHz. Each AXI output must be captured two core cycles
+after its launch, ``cpl_valid`` one cycle after, and every hold check must
+stay at the launching edge. ``make top-axi-check-bad`` reads the same top
+without the line that reads the hand-off file
+(``tests/cases/bad_top_axi_lines_left_out.tcl``), and the check must then
+fail. The setup checks of both runs are listed below in ps.
+
+===============  ============  =============  ==========  =============  ==========
+Output           Capture with  Required with  Slack with  Required       Slack
+                 the lines     the lines      the lines   without them   without them
+===============  ============  =============  ==========  =============  ==========
+``axi_awready``  2000          1951.25        +1558.82    951.25         +558.82
+``axi_wready``   2000          1951.10        +1557.30    951.10         +557.30
+``axi_bvalid``   2000          1951.01        +1570.27    951.01         +570.27
+``axi_arready``  2000          1951.00        +1542.37    951.00         +542.37
+``axi_rvalid``   2000          1949.67        +1571.90    949.67         +571.90
+``cpl_valid``    1000          944.19         +475.56     944.19         +475.56
+===============  ============  =============  ==========  =============  ==========
+
+Without the lines the five AXI outputs are captured at 1000 ps, one core
+cycle, and the check fails on each of them. Hold is checked at the launching
+edge in both runs, with the same slack (+340.9 ps at least). The top's
+clocks are propagated, so the launch includes the block's own insertion delay
+from the view.
 
 4. Clocks
 =========
@@ -453,7 +564,8 @@ registers and hold for a whole ``clk_cfg`` period. The paths from
 cycles, and the func constraints give them multicycle exceptions
 (specification, section 10.3). The timing models leave these exceptions out
 (section 1), so the top must give the same two-cycle relation to the paths
-from the five outputs to the master. An RTL assertion, checked in every bench
+from the five outputs to the master, which ``sqf_top_axi.sdc`` does
+(section 3.4). An RTL assertion, checked in every bench
 run, stops the run if an output changes on any other core edge outside reset
 and the test modes.
 
@@ -872,11 +984,20 @@ The points below were not proved or not reported on this layout.
 * The clock check runs at SS and FF only, so section 4.1 gives the mean
   arrival at TT from the hand-off constraints alone, and no latest pin or
   skew at TT.
-* The offset of the ``clk_cfg`` reference register that the hand-off
-  constraints name (``u_config/axi_rdata[17]$_SDFF_PP0_``) from the mean was
-  not reported (section 3.2).
-* The number of registers that OpenSTA leaves untimed in the test modes was
-  not counted on this layout (section 3.2).
+* OpenSTA 3.1.0 leaves the 9,125 registers behind the clock gates untimed in
+  the test modes of the hand-off, 20,348 endpoints in each test mode and
+  grade, because of the kit's clock gate description (section 3.3). Only the
+  layout tool and the sign-off time them.
+* OpenSTA's own list of unconstrained endpoints holds 11,777 of those
+  20,348. The rest are counted by ``scripts/check_sdc.tcl`` from the clock
+  arrivals and the output paths. Inputs are not counted themselves, only the
+  endpoints that they feed (section 3.3).
+* The ``clk_db`` reference register of the test modes lies up to 3.43 ps
+  after the mean (FF), so the hand-off reads the test modes' ``clk_db`` port
+  paths up to that much away from the budgets of section 3.1 (section 3.2).
+* The lines of ``sqf_top_axi.sdc`` were read only in OpenSTA, on the func
+  model at SS and a top of six registers (section 3.4), not in another timer
+  or at TT and FF.
 * The IR drop at the power of the top's budget, and in the 900 MHz grade, was
   not computed, and neither was the power of the 900 MHz grade (section 6.3).
 
