@@ -91,16 +91,33 @@ endef
 # Equivalence
 # ----------------------------------------------------------------------------
 
+EQUIV_THREADS := 4
+
 # $(1) work folder (no symbolic links), $(2) sources, $(3) netlist,
-# $(4) Liberty files, $(5) synthesis stages folder
-define run-equivalence
+# $(4) Liberty files, $(5) synthesis stages folder, $(6) inputs held at 0
+# (scan_en if none)
+define prepare-equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTHESIS_EXE) ref --top sqf $(foreach lib,$(4),--lib $(lib)) \
 	    --remove-port scan_out -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 \
 	    || { tail -20 $(1)/ref.log; exit 1; }
 	tclsh $(TOOLS_DIR)drop_ports.tcl $(3) $(1)/in/net.v scan_out
 	cp -r $(5) $(1)/in/stages
-	tclsh $(TOOLS_DIR)equivalence_job.tcl $(1)/job.yaml "$(4)" $(NUM_CORES)
+	tclsh $(TOOLS_DIR)equivalence_job.tcl $(1)/job.yaml "$(4)" $(EQUIV_THREADS) "$(6)"
+endef
+
+# Only exit 0 is a proof. A difference (1), no answer within the budget (2)
+# and a refused or unread input (3 to 5) all fail.
+define run-equivalence
+	$(call prepare-equivalence,$(1),$(2),$(3),$(4),$(5),$(6))
 	cd $(1) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -5 eqcheck.log; exit $$status
+endef
+
+# For a netlist with a known fault: passes only where the checker reports a
+# difference (exit 1), so no answer or a refused input is no rejection.
+define run-equivalence-bad
+	$(call prepare-equivalence,$(1),$(2),$(3),$(4),$(5),$(6))
+	cd $(1) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    tail -5 eqcheck.log; echo "equivalence exit status $$status"; test $$status -eq 1
 endef
