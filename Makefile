@@ -318,7 +318,7 @@ release-check-bad: $(CHECK_NETLIST)
 
 OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check abstract-check
 OWN_CHECKS_BAD := check-floorplan-bad scan-shift-bad reset-x-bad clock-check-bad release-check-bad \
-                  abstract-check-bad sdc-read-bad assertions-bad
+                  abstract-check-bad sdc-read-bad assertions-bad equivalence-routed-bad
 
 .PHONY: own-checks own-checks-bad
 own-checks own-checks-bad:
@@ -589,7 +589,7 @@ early-global: $(GLOBAL_DEF)
 	signoff run $(RELEASE_CONFIG) --early $(GLOBAL_DEF)
 
 # ============================================================================
-# Equivalence of the placed netlist
+# Equivalence of the placed and routed netlists
 # ============================================================================
 
 EQUIV_DIR      := $(realpath $(BUILD))/equivalence
@@ -603,6 +603,18 @@ equivalence: $(PLACE_NETLIST)
 
 equivalence-global: $(GLOBAL_NETLIST)
 	$(call run-equivalence,$(EQUIV_DIR)/global,$(abspath $(RTL_FILES)),$(abspath $<),$(abspath $(EQUIV_LIBS)),$(abspath $(SYNTH_DIR)/stages))
+
+# The routed netlist is compared with scan and test mode both held off.
+.PHONY: equivalence-routed equivalence-routed-bad
+equivalence-routed: $(RELEASE_NETLIST)
+	$(call run-equivalence,$(EQUIV_DIR)/routed,$(abspath $(RTL_FILES)),$(abspath $<),$(abspath $(EQUIV_LIBS)),$(abspath $(SYNTH_DIR)/stages),scan_en test_mode)
+
+# The same proof must reject a copy with one gate's function changed.
+equivalence-routed-bad: $(RELEASE_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	tclsh tests/cases/bad_equivalence_changed_cell.tcl $< $(CHECK_DIR)/changed_cell.v
+	$(call run-equivalence-bad,$(EQUIV_DIR)/routed_bad,$(abspath $(RTL_FILES)),$(abspath $(CHECK_DIR)/changed_cell.v),$(abspath $(EQUIV_LIBS)),$(abspath $(SYNTH_DIR)/stages),scan_en test_mode)
+	echo "equivalence-routed-bad: rejected as expected"
 
 $(RESULTS)/%.v: $(RESULTS)/%.def
 	$(call run-layout-script,flow/write_netlist.tcl,NETLIST_IN=$(RESULTS)/$*.odb NETLIST_OUT=$@)
@@ -699,6 +711,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
 	$(MAKE) --no-print-directory hold-report || status=1; \
+	$(MAKE) --no-print-directory equivalence-routed || status=1; \
 	exit $$status
 
 # ============================================================================
