@@ -319,7 +319,8 @@ release-check-bad: $(CHECK_NETLIST)
 
 OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check abstract-check top-axi-check
 OWN_CHECKS_BAD := check-floorplan-bad scan-shift-bad reset-x-bad clock-check-bad release-check-bad \
-                  abstract-check-bad sdc-read-bad top-axi-check-bad assertions-bad
+                  abstract-check-bad sdc-read-bad top-axi-check-bad assertions-bad walker-bad \
+                  equivalence-routed-bad
 
 .PHONY: own-checks own-checks-bad
 own-checks own-checks-bad:
@@ -644,7 +645,7 @@ early-global: $(GLOBAL_DEF)
 	signoff run $(RELEASE_CONFIG) --early $(GLOBAL_DEF)
 
 # ============================================================================
-# Equivalence of the placed netlist
+# Equivalence of the placed and routed netlists
 # ============================================================================
 
 EQUIV_DIR      := $(realpath $(BUILD))/equivalence
@@ -658,6 +659,18 @@ equivalence: $(PLACE_NETLIST)
 
 equivalence-global: $(GLOBAL_NETLIST)
 	$(call run-equivalence,$(EQUIV_DIR)/global,$(abspath $(RTL_FILES)),$(abspath $<),$(abspath $(EQUIV_LIBS)),$(abspath $(SYNTH_DIR)/stages))
+
+# The routed netlist is compared with scan and test mode both held off.
+.PHONY: equivalence-routed equivalence-routed-bad
+equivalence-routed: $(RELEASE_NETLIST)
+	$(call run-equivalence,$(EQUIV_DIR)/routed,$(abspath $(RTL_FILES)),$(abspath $<),$(abspath $(EQUIV_LIBS)),$(abspath $(SYNTH_DIR)/stages),scan_en test_mode)
+
+# The same proof must reject a copy with one gate's function changed.
+equivalence-routed-bad: $(RELEASE_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	tclsh tests/cases/bad_equivalence_changed_cell.tcl $< $(CHECK_DIR)/changed_cell.v
+	$(call run-equivalence-bad,$(EQUIV_DIR)/routed_bad,$(abspath $(RTL_FILES)),$(abspath $(CHECK_DIR)/changed_cell.v),$(abspath $(EQUIV_LIBS)),$(abspath $(SYNTH_DIR)/stages),scan_en test_mode)
+	echo "equivalence-routed-bad: rejected as expected"
 
 $(RESULTS)/%.v: $(RESULTS)/%.def
 	$(call run-layout-script,flow/write_netlist.tcl,NETLIST_IN=$(RESULTS)/$*.odb NETLIST_OUT=$@)
@@ -792,6 +805,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
 	$(MAKE) --no-print-directory hold-report || status=1; \
+	$(MAKE) --no-print-directory equivalence-routed || status=1; \
 	exit $$status
 
 # ============================================================================
