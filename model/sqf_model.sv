@@ -346,6 +346,12 @@ package sqf_model_pkg;
     bit            cpl_ready_history [longint];
     sqf_command    cpl_shown [longint];
 
+    // be_cmd_ over the length of a scan: the last edge with no command
+    // offered, and the count of first offers up to each edge
+    longint        cmd_idle_edge = -1;
+    longint        cmd_offer_total = 0;
+    longint        cmd_offer_mark [longint];
+
     // Figures
     int            max_uncontended_latency = 0;
     int            uncontended_count = 0;
@@ -1090,14 +1096,21 @@ package sqf_model_pkg;
           max_uncontended_latency = latency;
       end
 
-      // Scan rules for a command matched by a purge
+      // Scan rules for a command matched by a purge. A command that was
+      // DISPATCHING at the match waits for a stalled be_cmd_ behind at most
+      // the skid entry and the staging read, or for a second half also the
+      // head of the ready queue, and be_cmd_ never falls idle meanwhile.
       if (command.scan_hit && purge != null) begin
         longint match;
-        match = purge.match_edge(command.tag);
-        if (command.accept_edge < purge.write_edge && match < now - 6 && match >= purge.scan_start)
+        bit     stalled;
+        match   = purge.match_edge(command.tag);
+        stalled = cmd_idle_edge <= match && cmd_offer_mark.exists(match)
+               && cmd_offer_total - cmd_offer_mark[match] <= (command.fuse == 2 ? 2 : 1);
+        if (command.accept_edge < purge.write_edge && match < now - 6 && match >= purge.scan_start && !stalled)
           fail($sformatf("%s was staged when the scan matched it at edge %0d but was dispatched at %0d",
                          command.name(), match, now));
       end
+      cmd_offer_total++;
 
       check_interlock(command);
     endfunction
@@ -1413,6 +1426,12 @@ package sqf_model_pkg;
 
       update_locks();
       prune_held();
+
+      if (!cmd_shown.exists(now))
+        cmd_idle_edge = now;
+      cmd_offer_mark[now] = cmd_offer_total;
+      if (cmd_offer_mark.exists(now - 4096))
+        cmd_offer_mark.delete(now - 4096);
 
       // Drop old history
       if (cmd_ready_history.exists(now - 64)) begin
