@@ -171,12 +171,14 @@ abort         20,400   a waiting pair that re-enters in the cycle that the
                        with the partner's purge request at the edge that
                        section 1.1 gives; retires racing a pending and an
                        offered purge; fence and reservation conflict on
-                       one command
+                       one command; then the command skid phase
+                       (section 2.1), 34,200 cycles in all
 reset         6,700    doorbell reset alone in traffic, core reset alone in
                        traffic with locks held, a first half waiting and a
                        scan running, an AXI read and write, a doorbell and
                        an SQE offered through each reset, pairs and an
-                       abort after it
+                       abort after it; then the reset phase (section 2.1),
+                       7,700 cycles in all
 doorbell      4,300    one doorbell per SQE on rings of 8 to 32 entries with
                        weights 0, 1, 4 and 255, doorbells to SQs never
                        created, deleted and recreated, tails beyond the ring
@@ -184,7 +186,9 @@ axi           3,400    every register, reserved bits, reset values, SLVERR,
                        a write and a read at once, SQ create, read and
                        delete, the last command kept through a refused
                        command and a write to ``SQ_FLAGS``, window rewrites
-                       after a command, purge start while busy
+                       after a command, purge start while busy; then the
+                       completion skid phase (section 2.1), 8,300 cycles
+                       in all
 holder        10,600   24 SQs each starting on a pair while every lock is
                        held in the back end, DMA latency 300 to 450 cycles,
                        protocol model traces (section 5.1), 17 SQs above
@@ -217,7 +221,8 @@ fence         27,900   namespace reset with its SQEs held in the host DMA
                        on 16 SQs at once
 random        12,000   12 random SQs, random opcodes, pairs, missing halves,
                        invalid NSIDs, reservations, port stalls, aborts and
-                       namespace resets
+                       namespace resets; then the back-pressure phase
+                       (section 2.1), 14,600 cycles in all
 progress      12,700   a read held on a lock of its range while 24 pairs
                        from three other SQs follow one another on that
                        range, each lock released while a burst of reads
@@ -251,6 +256,57 @@ Every run ends by draining the block and fails if a command never ends, a
 rung ring entry is never fetched, or the watchdog (``+cycles``, 40,000 by
 default) expires. A run prints ``BENCH PASS`` as its last line only when every
 check passed, and ``BENCH FAIL`` with the first mismatch otherwise.
+
+2.1 Skid entry phases
+---------------------
+
+Four runs end with a phase for the skid entries of ``be_cmd_`` and ``cpl_``.
+Each phase starts once the run of release 2.0 is complete, so the part
+before it is unchanged, and it prints a ``PHASE`` line with the core edge and
+SQE count at which it starts. The phases are listed below.
+
+============  =================================================================
+Run           Phase
+============  =================================================================
+abort         Command skid: with ``be_cmd_ready`` low, three commands fill the
+              output register, the skid entry and the staging read, and one
+              purge runs while they wait. Ten lines are held through a whole
+              purge: an abort of the skid entry and of the output register, a
+              pair split between them with each half aborted in turn, and a
+              namespace reset and an SQ delete that match the skid entry
+              alone, the output register alone and both. Four lines are
+              released one edge after, at and one edge before the main lane
+              names the command in the skid entry, with a retire 1 to 4 edges
+              after its handshake racing its purge request. A split pair is
+              released as its main lane and as its partner lane names the
+              half in the skid entry. Then ``be_cmd_ready`` follows the
+              pattern (2, 1, 5, 3) edges low and (1, 1, 2, 1) high while two
+              namespace resets meet a stream of commands and pairs.
+axi           Completion skid: with ``cpl_ready`` low, three intake endings
+              fill the output register, the skid entry and the queue. An SQ
+              delete matches the skid entry alone, the output register alone
+              and both, and must read busy until the last completion of its
+              SQ is taken. Two namespace resets run with both ports stalled,
+              one with a reservation conflict of the reset namespace in the
+              skid entry, which ends once, and the scan drops must follow the
+              skid entry on ``cpl_``.
+reset         Both skid entries full through a doorbell reset, then through a
+              core reset. After the doorbell reset the output registers are
+              taken at the first core edge and a doorbell at the first
+              ``clk_db`` edge out of reset. After the core reset nothing of
+              the entries reaches a port, and an AXI write and a doorbell
+              offered through the reset are taken.
+random        Back-pressure: 4,000 cycles of random traffic on 8 new SQs with
+              aborts and namespace resets every 100 to 400 cycles, from a
+              generator of its own with seed 11. ``be_cmd_ready`` is high at
+              25% of edges and ``cpl_ready`` at 50%, drawn edge by edge.
+============  =================================================================
+
+Every matched command that leaves on ``be_cmd_`` must then be purged, or
+retired before its purge request, and both halves of a pair alike. A phase
+counts where the lane found each matched command, read from the ports, and
+fails if a case that it names was never reached. The counts are printed as
+``SKID`` lines.
 
 3. Checks
 =========

@@ -3500,6 +3500,10 @@
     finish_traffic("progress review");
   endtask
 
+`include "sqf_tb_skid.svh"
+
+  // A skid entry phase runs as a process of its own after its run, which
+  // keeps the run's own process no larger for the C++ compiler.
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -3509,10 +3513,25 @@
       "purge":       test_purge();
       "fused":       test_fused();
       "reservation": test_reservation();
-      "abort":       test_abort();
-      "reset":       test_reset();
+      "abort": begin
+        test_abort();
+        fork
+          skid_commands();
+        join
+      end
+      "reset": begin
+        test_reset();
+        fork
+          skid_resets();
+        join
+      end
       "doorbell":    test_doorbell();
-      "axi":         test_axi();
+      "axi": begin
+        test_axi();
+        fork
+          skid_completions();
+        join
+      end
       "weight1": begin
         start_block();
         test_weight1();
@@ -3521,7 +3540,12 @@
       "progress_review": test_progress_review();
       "holder":      test_holder();
       "fence":       test_fence();
-      "random":      test_random();
+      "random": begin
+        test_random();
+        fork
+          skid_pressure();
+        join
+      end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
