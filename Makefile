@@ -318,7 +318,7 @@ release-check-bad: $(CHECK_NETLIST)
 
 OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check abstract-check
 OWN_CHECKS_BAD := check-floorplan-bad scan-shift-bad reset-x-bad clock-check-bad release-check-bad \
-                  abstract-check-bad sdc-read-bad assertions-bad
+                  abstract-check-bad sdc-read-bad assertions-bad bench-check-bad
 
 .PHONY: own-checks own-checks-bad
 own-checks own-checks-bad:
@@ -670,6 +670,22 @@ assertion-bad-%: FORCE
 	grep -q "$($*_MESSAGE)" $(ASSERT_DIR)/$*/bench.log \
 	    || { echo "assertion-bad-$*: failed without its assertion"; exit 1; }
 	echo "assertion-bad-$*: stopped by its assertion as expected"
+
+# The bench's own checks on a broken copy without the RTL assertions: the
+# abort run must fail with the check's message.
+BENCH_BAD_DIR := $(BUILD)/bench-bad
+
+.PHONY: bench-check-bad
+bench-check-bad:
+	rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)
+	tclsh tests/cases/bad_skid_main_lane.tcl rtl $(BENCH_BAD_DIR)/rtl
+	sed 's|^rtl/|$(BENCH_BAD_DIR)/rtl/|' tb/sqf_tb.f > $(BENCH_BAD_DIR)/sqf_tb.f
+	if $(call run-simulation,$(BENCH_BAD_DIR)/sqf_tb.f,sqf_tb,+test=abort,$(BENCH_BAD_DIR)/bench.log,BENCH PASS); then \
+	    echo "bench-check-bad: the broken copy passed"; exit 1; \
+	fi
+	grep -q "matched by the purge left on be_cmd_.*was never purged" $(BENCH_BAD_DIR)/bench.log \
+	    || { echo "bench-check-bad: failed without the purge check"; exit 1; }
+	echo "bench-check-bad: stopped by the purge check as expected"
 
 # The block is rebuilt to GDS from the checked-out files and signed off in
 # both speed grades, one configuration after the other, since each run takes
