@@ -3501,7 +3501,10 @@
   endtask
 
 `include "sqf_tb_walker.svh"
+`include "sqf_tb_skid.svh"
 
+  // A skid entry phase runs as a process of its own after its run, which
+  // keeps the run's own process no larger for the C++ compiler.
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -3514,13 +3517,28 @@
         walker_staging_phase();
       end
       "reservation": test_reservation();
-      "abort":       test_abort();
-      "reset":       test_reset();
+      "abort": begin
+        test_abort();
+        fork
+          skid_commands();
+        join
+      end
+      "reset": begin
+        test_reset();
+        fork
+          skid_resets();
+        join
+      end
       "doorbell": begin
         test_doorbell();
         walker_doorbell_phase();
       end
-      "axi":         test_axi();
+      "axi": begin
+        test_axi();
+        fork
+          skid_completions();
+        join
+      end
       "weight1": begin
         start_block();
         test_weight1();
@@ -3532,7 +3550,12 @@
         walker_credit_phase();
       end
       "fence":       test_fence();
-      "random":      test_random();
+      "random": begin
+        test_random();
+        fork
+          skid_pressure();
+        join
+      end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
