@@ -2239,7 +2239,7 @@
 
   // staging_drop_reuse.txt: while the back end is stalled, every SQE goes to
   // the staging bank that the stalled head does not read, so one bank fills
-  // in slot order to 47 slots. An abort of the pair staged last frees both
+  // in slot order. An abort of the pair staged last frees both
   // of its slots, and four more SQEs must reuse only those and free ones.
   // The round shifts the bank parity.
   task automatic staging_drop_reuse(int round);
