@@ -319,7 +319,7 @@ release-check-bad: $(CHECK_NETLIST)
 
 OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check abstract-check top-axi-check
 OWN_CHECKS_BAD := check-floorplan-bad scan-shift-bad reset-x-bad clock-check-bad release-check-bad \
-                  abstract-check-bad sdc-read-bad top-axi-check-bad assertions-bad walker-bad \
+                  abstract-check-bad sdc-read-bad top-axi-check-bad assertions-bad walker-bad resv-bad \
                   bench-check-bad equivalence-routed-bad
 
 .PHONY: own-checks own-checks-bad
@@ -776,6 +776,38 @@ walker-bad-%: FORCE
 	grep -q "$($*_MESSAGE)" $(WALKER_DIR)/$*/bench.log \
 	    || { echo "walker-bad-$*: failed without the phase's message"; exit 1; }
 	echo "walker-bad-$*: stopped by its phase as expected"
+
+# ============================================================================
+# Reservation phase on broken copies
+# ============================================================================
+
+# Each case writes a copy of rtl/ without the RTL assertions and with one
+# reservation conflict lost. The reservation run must then fail with the
+# bench's own message.
+RESV_DIR   := $(BUILD)/resv_cases
+RESV_CASES := resv_type4_read resv_type5_write
+
+resv_type4_read_MESSAGE  := sq 46 cid [0-9a-f]* op 02 fuse 0 ns 28) dispatched, expected completion status
+resv_type5_write_MESSAGE := sq 43 cid [0-9a-f]* op 01 fuse 0 ns 8) dispatched, expected completion status
+
+.PHONY: resv-bad
+resv-bad:
+	status=0; \
+	for case in $(RESV_CASES); do \
+	    $(MAKE) --no-print-directory resv-bad-$$case || { echo "$@: $$case failed"; status=1; }; \
+	done; \
+	exit $$status
+
+resv-bad-%: FORCE
+	rm -rf $(RESV_DIR)/$* && mkdir -p $(RESV_DIR)/$*
+	tclsh tests/cases/bad_$*.tcl rtl $(RESV_DIR)/$*/rtl
+	sed 's|^rtl/|$(RESV_DIR)/$*/rtl/|' tb/sqf_tb.f > $(RESV_DIR)/$*/sqf_tb.f
+	if $(call run-simulation,$(RESV_DIR)/$*/sqf_tb.f,sqf_tb,+test=reservation,$(RESV_DIR)/$*/bench.log,BENCH PASS); then \
+	    echo "resv-bad-$*: the broken copy passed"; exit 1; \
+	fi
+	grep -q "$($*_MESSAGE)" $(RESV_DIR)/$*/bench.log \
+	    || { echo "resv-bad-$*: failed without the phase's message"; exit 1; }
+	echo "resv-bad-$*: stopped by its phase as expected"
 
 # The bench's own checks on a broken copy without the RTL assertions: the
 # abort run must fail with the check's message.

@@ -3502,6 +3502,7 @@
 
 `include "sqf_tb_walker.svh"
 `include "sqf_tb_skid.svh"
+`include "sqf_tb_reservation.svh"
 
   // A skid entry phase runs as a process of its own after its run, which
   // keeps the run's own process no larger for the C++ compiler.
@@ -3516,7 +3517,12 @@
         test_fused();
         walker_staging_phase();
       end
-      "reservation": test_reservation();
+      "reservation": begin
+        test_reservation();
+        fork
+          reservation_types_phase();
+        join
+      end
       "abort": begin
         test_abort();
         fork
