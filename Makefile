@@ -319,7 +319,7 @@ release-check-bad: $(CHECK_NETLIST)
 
 OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check abstract-check top-axi-check
 OWN_CHECKS_BAD := check-floorplan-bad scan-shift-bad reset-x-bad clock-check-bad release-check-bad \
-                  abstract-check-bad sdc-read-bad top-axi-check-bad assertions-bad walker-bad \
+                  abstract-check-bad sdc-read-bad top-axi-check-bad assertions-bad walker-bad partner-bad \
                   bench-check-bad equivalence-routed-bad
 
 .PHONY: own-checks own-checks-bad
@@ -792,6 +792,42 @@ bench-check-bad:
 	grep -q "matched by the purge left on be_cmd_.*was never purged" $(BENCH_BAD_DIR)/bench.log \
 	    || { echo "bench-check-bad: failed without the purge check"; exit 1; }
 	echo "bench-check-bad: stopped by the purge check as expected"
+
+# ============================================================================
+# Purge partner-lane phase on broken copies
+# ============================================================================
+
+# Each case breaks the partner lookup of one lock entry or waiting pair, or
+# the lock grant, with the RTL assertions removed. The purge run must then
+# fail with the message of its partner-lane phase or of the model.
+PARTNER_DIR   := $(BUILD)/partner_cases
+PARTNER_CASES := partner_lock_second partner_lock_first partner_lock_entry7 \
+                 partner_holder_second partner_grant_entry7
+
+partner_lock_second_MESSAGE   := partner lane, first half in lock entry 5
+partner_lock_first_MESSAGE    := that is not outstanding
+partner_lock_entry7_MESSAGE   := partner lane, first half in lock entry 7
+partner_holder_second_MESSAGE := partner lane, first half of a waiting pair
+partner_grant_entry7_MESSAGE  := dispatched before its release
+
+.PHONY: partner-bad
+partner-bad:
+	status=0; \
+	for case in $(PARTNER_CASES); do \
+	    $(MAKE) --no-print-directory partner-bad-$$case || { echo "$@: $$case failed"; status=1; }; \
+	done; \
+	exit $$status
+
+partner-bad-%: FORCE
+	rm -rf $(PARTNER_DIR)/$* && mkdir -p $(PARTNER_DIR)/$*
+	tclsh tests/cases/bad_$*.tcl rtl $(PARTNER_DIR)/$*/rtl
+	sed 's|^rtl/|$(PARTNER_DIR)/$*/rtl/|' tb/sqf_tb.f > $(PARTNER_DIR)/$*/sqf_tb.f
+	if $(call run-simulation,$(PARTNER_DIR)/$*/sqf_tb.f,sqf_tb,+test=purge,$(PARTNER_DIR)/$*/bench.log,BENCH PASS); then \
+	    echo "partner-bad-$*: the broken copy passed"; exit 1; \
+	fi
+	grep -q "$($*_MESSAGE)" $(PARTNER_DIR)/$*/bench.log \
+	    || { echo "partner-bad-$*: failed without the phase's message"; exit 1; }
+	echo "partner-bad-$*: stopped by its phase as expected"
 
 # The block is rebuilt to GDS from the checked-out files and signed off in
 # both speed grades, one configuration after the other, since each run takes

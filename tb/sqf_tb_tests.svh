@@ -3502,6 +3502,7 @@
 
 `include "sqf_tb_walker.svh"
 `include "sqf_tb_skid.svh"
+`include "sqf_tb_partner.svh"
 
   // A skid entry phase runs as a process of its own after its run, which
   // keeps the run's own process no larger for the C++ compiler.
@@ -3511,7 +3512,12 @@
         test_workload();
         test_weight1();
       end
-      "purge":       test_purge();
+      "purge": begin
+        test_purge();
+        fork
+          partner_phase();
+        join
+      end
       "fused": begin
         test_fused();
         walker_staging_phase();
