@@ -906,6 +906,9 @@ ci:
 	$(MAKE) --no-print-directory bench-sim || status=1; \
 	$(MAKE) --no-print-directory assertions-bad || status=1; \
 	$(MAKE) --no-print-directory walker-bad || status=1; \
+	$(MAKE) --no-print-directory resv-bad || status=1; \
+	$(MAKE) --no-print-directory partner-bad || status=1; \
+	$(MAKE) --no-print-directory bench-check-bad || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	wait $$first || status=1; \
 	cat $(BUILD)/ci_signoff.log; \

@@ -456,11 +456,18 @@ specification.
        marked DISPATCH_PURGE by a purge match as the output register is, and
        both halves of a pair leave in order through the output stage. A
        completion in the skid entry counts for its SQ (section 10.2).
-     - the locked testbench's abort, purge, SQ delete, reset and random runs
-       with back-end and completion backpressure; RTL assertions on the skid
-       entries' tag state, purge mark and SQ count, each seen to fire on a
-       broken copy (``make assertions-bad``); coverage and mutants of the
-       sign-off
+     - release 2.0: RTL assertions on the skid entries' tag state, purge
+       mark and SQ count, each seen to fire on a broken copy (``make
+       assertions-bad``). The bench of release 2.0 reached the case only
+       lightly (no main-lane match on the command skid entry). Release
+       2.0.1: the skid entry phases of the testbench runs ``abort`` (main
+       and partner lane matches on the skid entry, the output register and
+       both, a pair split between them, retires racing the purge), ``axi``
+       (SQ delete and namespace reset with a completion in the skid entry,
+       the delete ending only after it drains), ``reset`` (both entries
+       full through each reset) and ``random`` (back-pressure, seed 11),
+       with the bench's own purge check seen to fail on the mutant that
+       ignores a main-lane match (``make bench-check-bad``)
    * - S2
      - Release 1.2 drops 0.976% on VDD at 68.0 mW and leaves the top 1.02%.
        A ninth more power gives about 1.08% in the block, so the sum passes
