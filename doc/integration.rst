@@ -33,6 +33,15 @@ those figures recorded (commit b75a429), the sign-off of the 900 MHz grade
 from a clean clone of that commit ended in SIGNOFF PASS with the release bars
 (run r28).
 
+Release 2.0.1 hands off the same layout, whose routed DEF in its release run
+r32 (commit 4163c66) is identical to that of run r27, so the timing models,
+the abstract and the figures of this datasheet stand. It adds the two-cycle
+lines of the AXI outputs for the top (section 3.4), names one reference
+register for each clock in the constraints and their table (section 3.2),
+counts the untimed endpoints of the test modes (section 3.3) and proves the
+routed netlist equal to the RTL. Both grades passed the sign-off with the
+release bars in run r32.
+
 1. Views
 ========
 

@@ -6,7 +6,83 @@
 sqf releases
 ==============
 
-1. Release 2.0
+1. Release 2.0.1
+================
+
+Release 2.0.1 is the layout of release 2.0, unchanged, with a testbench that
+reaches the skid entries under back-pressure and purge, an answer to every
+surviving mutant of release 2.0, the routed netlist proved equal to the RTL,
+and hand-off constraints that a top can use whole. No run found a fault in
+the RTL, so no ECO was needed, and the routed DEF of the release run
+r32 is identical to that of run r27. The release is commit 4163c66,
+tag v2.0.1, signed off in both grades with the release bars in run r32
+(``make signoff`` from a clean clone into an empty build folder).
+
+The changes are listed below.
+
+=============================================  ===============================================================
+Change                                         Files
+=============================================  ===============================================================
+Skid entry phases after the abort, axi,        ``tb/sqf_tb_skid.svh``, ``make bench-check-bad``
+reset and random runs (testbench
+description, section 2.1)
+The reference model allows a command that a    ``model/sqf_model.sv``
+purge matched in the skid entry to be
+offered late while ``be_cmd_`` is stalled
+Ring walker and staging phases after the       ``tb/sqf_tb_walker.svh``, ``make walker-bad``
+doorbell, holder and fused runs
+Reservation type and partner-lane phases       ``tb/sqf_tb_reservation.svh``, ``tb/sqf_tb_partner.svh``,
+after the reservation and purge runs, for      ``make resv-bad``, ``make partner-bad``
+the survivors of a fresh mutant draw
+Routed netlist proved equal to the RTL with    ``make equivalence-routed``, ``make equivalence-routed-bad``,
+scan held inactive                             run r29
+One pick of each reference register for the    ``flow/write_sdc.tcl``
+hand-off constraints and their table
+Untimed endpoints of the test modes counted    ``scripts/check_sdc.tcl``, ``scripts/clock_gates.tcl``
+in both timers
+Two-cycle lines of the AXI ready and valid     ``constraints/sqf_top_axi.sdc``, ``make top-axi-check``,
+outputs for the top, read against a small      ``make top-axi-check-bad``
+top in OpenSTA
+Small layout picture with the macros named     ``scripts/picture_small.py``, ``make picture``
+Routing redone when the shift constraints      ``Makefile``
+change
+=============================================  ===============================================================
+
+The testbench keeps the twelve runs of release 2.0, because the sign-off
+command takes at most twelve. Each new phase starts after its run's own
+stimulus and checks, and prints the core edge and SQE count at which it
+starts, which equal the end of that run in release 2.0. The figures that the
+bench prints are unchanged, so ``runs/signoff.csv`` is unchanged.
+
+Known limitations, beyond those of release 2.0 and 1.2.1 that stand:
+
+* A fresh draw of mutants with seed 2026 catches 26 of 30 and 20 of 20
+  (run r30). Of its four survivors, the staging free count held at its
+  reset value and an always-open clock gate of walker map group 15 are
+  argued equivalent without a proof. Bit 1 of the doorbell read-pointer
+  synchronizer stuck at 0 and the context table's prefetched tag count stuck
+  high remain open (testbench description, section 7.2).
+* OpenSTA 3.1.0 leaves the 9,125 registers behind the clock gates untimed in
+  the test modes, 20,348 endpoints in all, because it disables the kit
+  clock gate's unconditional arc while the test enable is held at 1
+  (integration datasheet, section 3.3). The layout tool and the sign-off
+  time them.
+* The test-mode reference register of ``clk_db`` in the hand-off lies
+  3.43 ps after the mean arrival of its domain at FF.
+* The bad case of the routed-netlist equivalence is a fault near an output,
+  which the equivalence tool refutes with a trace. A fault deep in the logic
+  ended without an answer, which fails the target without a trace (run r29).
+* The sign-off's rtl check still leaves 11 compare points to random cycles.
+  The equivalence tool proves the outputs that they drive (run r29).
+* The phases rely on the order in which the lock table and the fused holder
+  hand out entries, so a change there can move a case that a phase aims at
+  without a failure. Each phase fails only where it counts its own cases
+  (the skid entry phases).
+
+Release 2.0 is rebuilt from its own commit b75a429 (tag v2.0) with ``make
+signoff``. That rebuild was not run again in this release.
+
+2. Release 2.0
 ==============
 
 Release 2.0 is the 1 GHz speed grade of sqf and replaces release 1.2 without
@@ -91,15 +167,16 @@ Known limitations, beyond those of release 1.2.1 that stand:
 * The reference register of ``clk_cfg`` that the hand-off constraints name
   (``u_config/axi_rdata[17]$_SDFF_PP0_``) is not the one in the write-out's
   offset table (``axi_rdata[23]``), so its offset from the mean was not
-  reported (integration datasheet, section 3.2).
+  reported (integration datasheet, section 3.2). Closed in release 2.0.1.
 * The timing models leave out the two-cycle exceptions of the AXI ready and
   valid outputs, so the top gives them in its own constraints (integration
-  datasheet, section 4.2).
+  datasheet, section 4.2). Release 2.0.1 hands the top these lines as
+  ``sqf_top_axi.sdc``.
 
 The hand-off views are listed with their sizes in the integration datasheet,
 section 1.
 
-2. Release 1.2.1
+3. Release 1.2.1
 ================
 
 Release 1.2.1 completes the hand-off of the release 1.2 layout and changes
@@ -164,7 +241,7 @@ Known limitations, beyond those of release 1.2 that stand:
 The hand-off views of run r20 are listed with their sizes in the
 integration datasheet, section 1.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 changes the function: a held command is never passed by a
@@ -211,7 +288,7 @@ Known limitations, beyond those of release 1.1 that stand:
   it names release 1.2. Release 1.2.1 renews it.
 * The mutant of the held-list age reset stays as described for release 1.0.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is the layout of release 1.0, signed off in three modes:
@@ -245,7 +322,7 @@ At-speed (transition) capture is not part of the release, because the config
 domain would then run at the core rate through the test multiplexer. The
 known limitations of release 1.0 stand, less the untimed capture cycles.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 hands sqf to the controller's top level. Its layout and figures
@@ -256,7 +333,7 @@ and its bad case, the bench runs in the project's simulator and the hold
 report. The sign-off ended in SIGNOFF PASS with 30 checks passed, and every
 own check passed. The record of the run is ``runs/r11_release.rst``.
 
-5.1 Changes since RTL freeze
+6.1 Changes since RTL freeze
 ----------------------------
 
 The RTL was frozen at commit d1abf27. The changes since are listed below,
@@ -287,7 +364,7 @@ a statement of its own, so that the sign-off's simulator and the project's
 simulator give the same trace. The sign-off's simulator gives the same
 results as before the change.
 
-5.2 Known limitations
+6.2 Known limitations
 ---------------------
 
 The known limitations of this release are listed below.
@@ -309,7 +386,7 @@ The known limitations of this release are listed below.
 * Review rows W5 and W6 are performance notes with no change.
 * ``make model`` needs the ``rumur`` package and is not run in CI.
 
-4.3 Hand-off views
+6.3 Hand-off views
 ------------------
 
 ``make handoff`` writes the views below into ``build/handoff``, and the

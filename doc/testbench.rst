@@ -135,7 +135,8 @@ purge         15,400   every tag in use by 496 commands in the back end, a
                        for the other, then all 512 tags taken again with
                        four more SQEs rung
                        (``purge_pair_both_lanes.txt``); prints
-                       ``context_read_cycles``
+                       ``context_read_cycles``; then the partner-lane
+                       phase (section 2.2), 19,200 cycles in all
 fused         18,900   pairs in one fetch and split over fetches, commands
                        1 to 3 cycles after a grant, writes from 6 cycles
                        before to 5 after a release, two pairs waiting on one
@@ -150,14 +151,18 @@ fused         18,900   pairs in one fetch and split over fetches, commands
                        that either bank is filled, each payload checked
                        at ``be_cmd_`` (``staging_drop_reuse.txt``), then
                        pairs whose halves name namespaces 1 and 2 in
-                       either order and pairs with one invalid NSID
+                       either order and pairs with one invalid NSID; then
+                       the staging phase (section 2.2), 22,500 cycles
+                       in all
 reservation   5,800    Copy from a non-holder and from the holder under Write
                        Exclusive, every type with holder, registrant and
                        other hosts, eleven opcodes, pairs with a conflict on
                        either half, invalid NSIDs, 48 conflicts while
                        ``cpl_ready`` is held low for 600 cycles, writes
                        from every host to every namespace with each holder
-                       and registrant bit at 0 and at 1
+                       and registrant bit at 0 and at 1; then the
+                       reservation type phase (section 2.2), 8,400 cycles
+                       in all
 abort         20,400   a waiting pair that re-enters in the cycle that the
                        scan drops a held command of its lock, which must
                        still dispatch (``abort_pair_reentry_drop.txt``);
@@ -181,7 +186,9 @@ reset         6,700    doorbell reset alone in traffic, core reset alone in
                        7,700 cycles in all
 doorbell      4,300    one doorbell per SQE on rings of 8 to 32 entries with
                        weights 0, 1, 4 and 255, doorbells to SQs never
-                       created, deleted and recreated, tails beyond the ring
+                       created, deleted and recreated, tails beyond the
+                       ring; then the doorbell turns phase (section 2.2),
+                       5,200 cycles in all
 axi           3,400    every register, reserved bits, reset values, SLVERR,
                        a write and a read at once, SQ create, read and
                        delete, the last command kept through a refused
@@ -195,7 +202,8 @@ holder        10,600   24 SQs each starting on a pair while every lock is
                        127 starting on pairs, an SQ with 80 SQEs in flight
                        while every other first-half entry is taken, fetched
                        once after the other 15 SQs and once before them,
-                       so that it holds first-half entry 0
+                       so that it holds first-half entry 0; then the fetch
+                       bound phase (section 2.2), 18,000 cycles in all
 fence         27,900   namespace reset with its SQEs held in the host DMA
                        through the scan, writes of ``PURGE_NSID`` and
                        ``PURGE_SQ_CID`` in the fence window and during the
@@ -307,6 +315,45 @@ retired before its purge request, and both halves of a pair alike. A phase
 counts where the lane found each matched command, read from the ports, and
 fails if a case that it names was never reached. The counts are printed as
 ``SKID`` lines.
+
+2.2 Mutant phases
+-----------------
+
+Five more runs end with a phase written against a mutant that had survived
+the sign-off's mutant check (section 7). Each starts after the run's own
+stimulus, checks and skid phase, and prints the edge and SQE count at which
+it starts. Each fault is also kept as a broken copy of the RTL, with the RTL
+assertions taken out as the mutant check takes them out, and ``make
+walker-bad``, ``make resv-bad``, ``make partner-bad`` and ``make
+bench-check-bad`` run the phase on each copy and expect the bench's own
+message.
+
+============  =================================================================
+Run           Phase
+============  =================================================================
+doorbell      SQs 5 and 10 (weight 1, 24 entries each) are served under 40
+              discarded doorbells for SQ 26. One SQ must never be fetched more
+              than three times in a row while both hold entries.
+holder        A ring of 0x8000 entries is fetched to head 0x1000 and rung to
+              0x4000 while 300 tags are held, and no fetch may go. Then 510
+              tags are held and four second halves are rung on SQ 49 while
+              SQs 48 and 33 wait for tags, so only the urgent fetch may take
+              the spare tag.
+fused         The back end is stalled in three rounds so that one staging
+              bank fills past slot 42, the pair staged last is aborted, and
+              its two slots must be reused with no waiting SQE overwritten.
+purge         Eight pairs stalled at ``be_cmd_`` fill every lock entry. A
+              plain command, the second half in entries 7 and 5 and the first
+              half in entry 3 are aborted, and each named half must end with
+              0x07 and its partner with 0x09. A write on the range of lock 0
+              must wait until pair 0 retires. Two pairs waiting in the fused
+              holder are then aborted on the second half of the newer pair
+              and the first half of the older one.
+reservation   Reservation types 3, 4 and 5 are set on all 32 namespaces in
+              turn, with the holder and its one registrant moving with the
+              type. Each host sends a read and a write to every namespace, 512
+              commands a round, and the model checks every status.
+============  =================================================================
 
 3. Checks
 =========
@@ -836,5 +883,100 @@ once, in the abort run. The assertion on the purge mark catches the mutant
 whenever such a match occurs. Three survivors lie in the new ring-walker
 logic (the busy map, the group pick after the last SQ, and the carry chain of
 the fetch bound), and one in the staging unit's release of a dropped slot.
-The bench is locked for this release, so no run was added for them, and they
-stand as open items.
+The bench was locked for that release, so no run was added for them.
+Release 2.0.1 answers each of them (section 7.2).
+
+7.2 Release 2.0.1
+-----------------
+
+The bench of release 2.0.1 adds the phases of sections 2.1 and 2.2 to the
+twelve runs. The figures of the release run r32 (commit 4163c66) at 1 GHz are
+listed below with those of a fresh draw of mutants with another seed
+(``signoff run signoff/sqf_1ghz.toml --only design,bench,mutants --seed
+2026``, run r30, on the same bench).
+
+==============================  ==============  ==============  ==========
+Figure                          Release draw    Seed 2026       Limit
+==============================  ==============  ==============  ==========
+Lines covered                   99.5%           not measured    90%
+Branches covered                98.4%           not measured    90%
+Mutants caught, all modules     30 of 30        26 of 30        85%
+Mutants caught, control logic   20 of 20        20 of 20        70%
+==============================  ==============  ==============  ==========
+
+The skid logic is covered in full. No line or branch of the command skid
+entry (``rtl/sqf_dispatch.sv`` lines 304 to 352 and the DISPATCH_PURGE
+lines 402, 403, 413, 419 to 421, 430 and 450 to 457) or of the completion
+skid entry (``rtl/sqf_completion.sv`` lines 150 to 153, 229 to 275 and 318
+to 323) is among the misses of the coverage check, in either grade. The
+check reports only what it misses, so these ranges were read against its
+list of misses. The partner-lane phase also reaches the fused holder's partner
+lookup (``rtl/sqf_fused_holder.sv`` line 420), which no run of release 2.0
+reached.
+
+Every survivor of the release draws is listed below with its verdict.
+Survivors of the draw with seed 2026 before the phases of section 2.2 are
+included, since they led to those phases.
+
+=======  ============================================  ==========================================================
+Draw     Mutant                                        Verdict
+=======  ============================================  ==========================================================
+1.0      reset of ``u_dispatch.h_older_q`` dropped     equivalent: a row is read only while its entry is valid,
+                                                       and the cycle that makes it valid writes the whole row
+                                                       (section 7); proved by the check in r10 and r11
+1.2      reset of ``u_dispatch.h_older_q`` dropped     the same mutant and verdict (run r14)
+2.0      main-lane match on the command skid entry     caught by the command skid phase of ``abort``: "matched
+         ignored (``u_dispatch.skid_purge``)           by the purge left on be_cmd_ ... and was never purged"
+                                                       (``make bench-check-bad``)
+2.0      ``op_group[0]`` stuck at 1 in the busy map    caught by the doorbell turns phase: "one SQ fetched 20
+         (``u_ring_walker.busy_map``)                  times in a row while SQs 5 and 10 both held entries"
+2.0      bit 42 set on every partner drop              caught by the staging phase of ``fused``: an SQE leaves
+         (``u_staging.released``)                      on ``be_cmd_`` with another SQE's payload
+2.0      ``last_sq[4]`` stuck at 0 in the urgent       caught by the fetch bound phase of ``holder``: "fetch
+         group pick (``u_ring_walker.mode_group``)     issued with 511 commands in the block"
+2.0      propagate term stuck at 1 in the tail bound   caught by the fetch bound phase of ``holder``: "fetch
+         (``u_ring_walker.tags_cover_tail``)           issued with 300 commands in the block, 255 SQEs in
+                                                       flight"
+2026     reservation type 4 case lost for NSID 28,     caught by the reservation type phase: a conflicting read
+         host 6 (``u_reservation.read_conflict``)      is dispatched where status set 10 is expected
+2026     type 5 compare of namespace 8 (write          caught by the reservation type phase: a conflicting
+         conflict of host 3)                           write is dispatched
+2026     lock entry 5, second-half partner match       caught by the partner-lane phase of ``purge``: the
+         stuck at 0 (``u_purge.lock_partner_cid``)     partner of the aborted half never ends
+2026     lock entry 5, first-half partner match        caught by the partner-lane phase: a completion for a
+         inverted                                      command that is not outstanding
+2026     lock entry 7 valid stuck at 0 in the partner  caught by the partner-lane phase: the partner never
+         lookup                                        ends
+2026     fused holder pair 1, second-tag match         caught by the partner-lane phase: the partner never
+         inverted (``u_fused_holder.partner_cid``)     ends
+2026     lock entry 7 valid inverted in the grant      caught by the partner-lane phase: a write is decided
+         search (``u_range_locks.grant_index``)        before the lock it overlaps is released
+2026     core reset stuck as the reset condition of    equivalent by reasoning, not proved: the mutant holds
+         ``u_staging.slots_free``                      ``slots_free`` at 128, and its only reader compares it
+                                                       with at most 3, while the intake's queues hold at most
+                                                       about 76 slots
+2026     clock gate of walker map group 15 always      equivalent by reasoning, not proved: with the gate shut
+         open                                          the group's next enable, non-empty and urgent bits equal
+                                                       the stored ones, so an open gate reloads the same values
+2026     doorbell read-pointer synchronizer, first     open: a write side that sees room while the read pointer
+         stage bit 1 stuck at 0                        is 4 or 5 overwrites an entry only if the walker stops
+                                                       reading with the FIFO full, which no run reaches
+2026     ``tags_ready[1]`` stuck at 1 in the context   open: it raises ``dma_sqe_ready`` early when few
+         table                                         quarters hold a prefetched tag, and the model does not
+                                                       predict that timing
+=======  ============================================  ==========================================================
+
+With the phases of section 2.2, the draw with seed 2026 catches 26 of 30
+mutants over all modules and 20 of 20 in control logic (run r30, commit
+4163c66). The same draw on the bench before those phases caught 23 of 30 and
+16 of 20, below the bar of all modules (commit 477412d). Its four survivors
+are the last four rows of the table, two of them argued equivalent without a
+proof and two open.
+
+The reference model was changed once for the skid phases. It failed every
+command that a purge matched in the ``be_cmd_`` skid entry, because it took
+an offer more than six cycles after the match as a command that had been
+STAGED there. Such a command is DISPATCHING (the specification, section
+10.2), so a late offer is now allowed while ``be_cmd_`` offers a command at
+every edge since the match and at most one other command (two for a second
+half) is first offered in between. No run of release 2.0 reached that case.

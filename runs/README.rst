@@ -47,6 +47,10 @@ r25    e22cd0c  record, 900 MHz       +141.1    0           +6.1      0         
 r26    02a4bfb  record, 900 MHz       not run   not run     not run   0           0         power 69.1 mW at 1.111 ns
 r27    0aa76f1  release run           +30.1     0           +6.1      0           0         1 GHz PASS, 900 MHz record
 r28    b75a429  release run, 900 MHz  +141.1    0           +6.1      0           0         900 MHz PASS, release 2.0
+r29    9d79c38  routed equivalence    n/a       n/a         n/a       n/a         n/a       release 2.0 layout, proved
+r30    4163c66  mutant draws          n/a       n/a         n/a       n/a         n/a       bench of 2.0.1, seed 2026
+r31    05d4cc2  release run, stopped  +30.1     0           +6.1      0           0         1 GHz PASS, then stopped
+r32    4163c66  release run           +30.1     0           +6.1      0           0         2.0.1 PASS, both grades
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -99,6 +103,13 @@ r25     ``r24_release_2_0.rst``             the 900 MHz grade needs its own desi
 r26     ``r24_release_2_0.rst``             the 900 MHz grade recorded
 r27     ``r24_release_2_0.rst``             release 2.0, the release run in both grades
 r28     ``r24_release_2_0.rst``             the 900 MHz grade signed off with its record
+r29     ``r29_routed_equivalence.rst``      the routed netlist equals the RTL; causes of the
+                                            11 points left to random cycles
+r30     ``r30_bench_2_0_1.rst``             the skid and mutant phases; the release draw and
+                                            a fresh draw with seed 2026
+r31     ``r30_bench_2_0_1.rst``             stopped after the 1 GHz grade passed, for the
+                                            phases of the fresh draw's survivors
+r32     ``r30_bench_2_0_1.rst``             release 2.0.1, the release run in both grades
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

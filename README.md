@@ -7,203 +7,154 @@ against 32 namespace reservations and the LBA range locks of fused
 compare-and-write pairs, and dispatches it to the back end. Aborts, namespace
 resets and SQ deletes purge commands queued in the block or already in the
 back end. The block is one flat level in ASAP7 with ten single-port SRAM
-macros of the release that withdrew the 256 x 128 shape. Release 2.0 is one
-layout for two speed grades of the controller: its core clock at 1 GHz and
-at 900 MHz.
+macros of the release that withdrew the 256 x 128 shape. One layout serves
+two speed grades of the controller, with the core clock at 1 GHz and at
+900 MHz.
 
-![Routed layout](doc/sqf_routed.png)
+![Routed layout of release 2.0.1](doc/sqf_layout.png)
 
-The picture is the routed layout of release 2.0 from `make picture`, with the
-cells, signal wires and macros drawn and the supply wiring left out. The
-olive bars are the block's M9 supply pins. The context SRAMs lie on the
-north-west, the staging SRAMs on the north-east and the SQ state SRAMs on
-the south-west.
+The routed layout of release 2.0.1 (the layout of release 2.0, unchanged),
+drawn by `make picture` from the GDS: M3, M5 and M7 dimmed, the die and the
+ten SRAMs outlined and named by the memory they hold. The die is 241.38 x
+162.54 um.
 
-**Release 2.0** is the 1 GHz speed grade as a drop-in for release 1.2: the
-same outline, pins, macros, M9 supply straps and port cycles. Its RTL adds a
-skid entry behind the `be_cmd_` and `cpl_` output registers, loads the AXI
-ready and valid copies only on the rising edges of `clk_cfg`, and takes
-depth out of the paths that the 1 GHz report named (run r21). The grid has
-M8 at half the pitch of the M9 pins.
-
-**Release 2.0 is signed off** (commit b75a429, tag v2.0). Run r27, `make signoff` from a clean
-clone of commit 0aa76f1, gave SIGNOFF PASS at 1 GHz with the release bars,
-and at 900 MHz SIGNOFF FAIL on the record check alone, because the figures of
-that grade's constraint audit had not been recorded. Every other check of
-both grades, every own check and its bad case, the bench runs in the
-project's simulator and the hold report passed. Those figures are recorded
-in commit b75a429, and run r28 signs off the 900 MHz grade again with the
-release bars from a clean clone of that commit: SIGNOFF PASS, 30 checks
-passed (run r28, 37 minutes), on a layout whose routed DEF is identical to
-that of r27.
+**Release 2.0.1** (commit 4163c66, tag v2.0.1) is signed off in both
+grades with the release bars in run r32, `make signoff` from a clean
+clone into an empty build folder: SIGNOFF PASS at 1 GHz
+(`signoff/sqf_1ghz.toml`) and at 900 MHz (`signoff/sqf.toml`), 30 checks
+passed in each. Every own check and its bad case, the routed-netlist
+equivalence, the bench runs in the project's simulator and the hold report
+passed. The layout is that of release 2.0:
+the routed DEF of r32 is identical to that of run r27.
 
 ## Targets and results
 
-The table sets each target of the requirements and each goal of the
-specification against the results of release 2.0 in both grades, from the
-named check of the sign-off command or the named project target. Verdicts
-and IR drop come from run r27, `make signoff` from a clean clone of commit
-0aa76f1 into an empty build folder. The other figures come from the layout
-built in the project's build folder from commit a02aba9, whose routed DEF is
-identical to that of run r27: timing of
-runs r24 (1 GHz) and r25 (900 MHz), the 900 MHz power of run r26, and the
-clock, scan and floorplan figures of the project's own checks on it. The
-records are `runs/r24_release_2_0.rst` and the runs it names.
+The table sets the targets of the requirements and the goals of the
+specification against the results in both grades. Each figure comes from the
+release run r32 (`make signoff` from a clean clone of commit 4163c66
+into an empty build folder) unless another run is named.
 
-| Target | Required | 1 GHz grade | 900 MHz grade | Check |
+| Target | Required | 1 GHz grade | 900 MHz grade | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and faults not applicable), all 24 recorded figures within 2% of `runs/signoff.csv` (run r27) | SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and faults not applicable), all recorded figures within 2% (run r28; run r27 had failed only its record check) | whole run, `--release` |
-| Core clock setup at SS 0.63 V 100 C | slack of 0 or more at 1.0 ns and 1.111 ns | +30.1 ps (func), +516.2 ps (shift and capture) | +141.1 ps (func), +627.2 ps (shift and capture) | slack |
-| Hold at FF | 0 or more | +6.1 ps in each of func, shift and capture | +6.1 ps in each mode | slack |
-| Config clock | core divided by two, timed against it | 2.0 ns, generated on the divider's clock buffer | 2.222 ns | slack, clocks |
-| Doorbell clock | 500 MHz, asynchronous, Gray-coded FIFO | 2.0 ns | 2.0 ns | crossings |
-| Crossing and reset bound | one core period | 1.0 ns | 1.111 ns | sdc |
-| Uncertainty | 33 ps setup, 8 ps hold | held in the three modes | held in the three modes | sdc |
-| Port budgets | host DMA 445 ps, back end 555 ps, doorbell 0.9 ns, AXI 0.89 ns; 4.0 ns in the test modes | held; worst func output setup +111.7 ps, output hold +38.8 ps | held | sdc, slack |
-| Skew per domain | 80 ps | `clk_core` 55.8 ps, `clk_cfg` 18.4 ps, `clk_db` 4.5 ps at SS | the same layout | `make clock-check` |
-| Insertion delay | 350 ps core, 420 ps config | 300.6 ps, 324.4 ps | the same layout | `make clock-check` |
-| Clock trunk and SRAM lead | 90 ps trunk, 40 ps lead | 84.5 ps, 30.9 ps | the same layout | `make clock-check` |
-| SLVT share | 32% or less | 2,880 of 89,009 cells (3.2%) | the same layout | `make clock-check` |
-| Outline (drop-in) | die 241.38 x 162.54 um, 39,240 um2 or less | 39,234 um2, pins and M9 straps equal to release 1.2's | the same layout | goals, `make check-floorplan` |
-| Utilization | the figure derived from the 2.0 synthesis (specification, section 10.4) | 56.4% at the floorplan, 61.3% placed | the same layout | `make check-floorplan` |
-| Signal and supply layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7 | the same layout | routing |
-| Static IR drop per rail | 1.0% (the block's share at 1 GHz), 2% at 900 MHz | VDD 0.764%, VSS 0.725% at 74.0 mW (estimate, run r27) | VDD 0.721%, VSS 0.684% at 69.1 mW (estimate, run r27) | ir |
-| Scan | full scan, every chain flushed, the same scan ports | 15,398 scan flops in 16 chains (15 of 999 or 1000 on `clk_core`, one of 409 on `clk_db`) | the same layout | `make scan-shift` |
-| Cells | ceiling 100,000 | 76,628 logic cells after synthesis (77,066 with buffers and ties), 89,009 placed | the same layout | size |
-| Macros | ten, of the release's shapes | 6 of 256x64 and 4 of 64x256 | the same layout | macros, `make release-check` |
-| Dispatch latency | 9 cycles or fewer, as the reference model of 1.2 | 7 cycles | 7 cycles | bench |
-| Context read with its bank mux | 1 cycle | 1 cycle | 1 cycle | bench |
-| Burst and purge throughput | 1000 and 500 SQE per kcycle, scan in 600 cycles | 1000, 500, 522 cycles | the same | bench |
-| Held command under contention | 413 cycles or fewer | 78 cycles | 78 cycles | bench, goals |
-| Coverage, lines and branches | 90% | 99.2%, 98.3% | the same | coverage |
-| Mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 (CI draw on 0aa76f1; two more proved equivalent) | the same | mutants |
-| Power, workload at TT | | 74.0 mW in the sign-off, of which the SRAMs' Liberty power 28.5 mW and the specification's 24.0 mW; 45.5 mW with the specification's SRAM power alone (estimates) | 69.1 mW in the sign-off, with the SRAMs' Liberty power 25.8 mW; 43.4 mW with the specification's SRAM power alone (estimates, run r26) | power |
-| Hand-off constraints | plain SDC of each mode for each grade | six files read clean in the layout tool and in OpenSTA | | `make handoff` |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and faults not applicable), every recorded figure within its tolerance of `runs/signoff.csv` | SIGNOFF PASS, 30 checks passed (the same four not applicable), every recorded figure within its tolerance | r32, whole run |
+| Setup at SS, func | 0 or more | +30.1 ps | +141.1 ps | r32, slack |
+| Setup at SS, shift and capture | 0 or more | +516.2 ps | +627.2 ps | r32, slack |
+| Hold at FF, every mode | 0 or more | +6.1 ps | +6.1 ps | r32, slack |
+| Skew per domain | 80 ps | `clk_core` 55.8 ps, `clk_cfg` 18.4 ps, `clk_db` 4.5 ps | same layout | r32, `make clock-check` |
+| Insertion delay, core and config | 350 ps, 420 ps | 300.6 ps, 324.4 ps | same layout | r32, `make clock-check` |
+| Clock trunk, SRAM clock lead | 90 ps, 40 ps | 84.5 ps, 30.9 ps | same layout | r32, `make clock-check` |
+| Static IR drop per rail | 1.0% at 1 GHz, 2% at 900 MHz | VDD 0.764%, VSS 0.725% (estimate) | VDD 0.721%, VSS 0.684% (estimate) | r32, ir |
+| Power, workload at TT | | 74.0 mW, 45.5 mW with the specification's SRAM power alone (estimates) | 69.1 mW, 43.4 mW (estimates) | r32, power |
+| Outline (drop-in for release 1.2) | 241.38 x 162.54 um, same pins and M9 straps | 39,234 um2, pins and straps equal | same layout | r32, `make check-floorplan` |
+| Utilization | 56.4% derived (specification, section 10.4) | 56.4% at the floorplan, 61.3% placed | same layout | r32, `make check-floorplan` |
+| Cells | 100,000 or fewer | 76,628 logic cells after synthesis, 89,009 placed | same layout | r32, size |
+| SLVT share | 32% or less | 2,880 cells (3.2%) | same layout | r32, `make clock-check` |
+| Scan | full scan, every chain flushed | 15,398 flops in 16 chains | same layout | r32, `make scan-shift` |
+| Routed netlist against the RTL | proved, scan inactive | proved (702 outputs, 1,510 SRAM pins) | same netlist | r32, `make equivalence-routed` |
+| Dispatch latency, context read | 9 cycles, 1 cycle | 7, 1 | 7, 1 | r32, bench |
+| Burst and purge rates, purge scan | 1000 and 500 per kcycle, 600 cycles | 1000, 500, 522 cycles | the same | r32, bench |
+| Held command under contention | 413 cycles | 78 cycles | 79 cycles | r32, bench |
+| Coverage, lines and branches | 90% | 99.5%, 98.4% | 99.5%, 98.6% | r32, coverage |
+| Mutants caught, all and control (release draw) | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | r32, mutants |
+| Mutants caught, fresh draw (seed 2026) | 85%, 70% | 26 of 30, 20 of 20 (four survivors, doc/testbench.rst section 7.2) | | r30 (commit 4163c66), mutants |
 
-Paths through the SRAMs, their power and the IR drop rest on the SRAMs'
-typical-only views and the specification's macro power, so those figures are
-estimates.
+## Closed and open
 
-## Status
+Closed in release 2.0.1:
 
-Release 2.0, closed:
+- The skid entries are verified under back-pressure and purge: phases of
+  the abort, axi, reset and random runs match the command skid entry on
+  both purge lanes, split pairs across it, race retires with purges, hold
+  completions in the completion skid entry through SQ deletes and
+  namespace resets, fill both entries through each reset, and run 4,000
+  cycles at `be_cmd_ready` 25% and `cpl_ready` 50% on seed 11
+  (doc/testbench.rst, section 2.1). No run found a fault in the RTL.
+- Every survivor of release 2.0's mutant draw is caught by a named run,
+  and the release draw catches every mutant (doc/testbench.rst, section 7.2).
+  A fresh draw with seed 2026 first caught 23 of 30. Phases after the
+  reservation and purge runs catch seven of its survivors, and it now
+  passes the bars with 26 of 30 and 20 of 20 (run r30).
+- The reference model was corrected for a command that a purge matches in
+  the `be_cmd_` skid entry, which it had failed as dispatched while STAGED.
+- The routed netlist is proved equal to the RTL with scan inactive, and the
+  11 compare points that the sign-off's rtl check leaves to random cycles
+  are named with their cause (run r29).
+- The hand-off constraints name one reference register for each clock,
+  with its offset at SS, TT and FF, give the top the two-cycle lines of the
+  AXI ready and valid outputs (checked at two cycles in OpenSTA against a
+  small top, and at one without them), and count the untimed endpoints of
+  the test modes in both timers (doc/integration.rst, sections 3.2 to 3.4).
 
-- The sign-off of one layout in both grades with the release bars: run r27
-  (1 GHz, every own check and its bad case) and run r28 (900 MHz).
-- The release 1.2 patch is folded into the sources, and the testbench
-  equals the locked bench of release 1.2. The ECO stages of release 1.2
-  left main, because they build that release only at its own commit.
-- The baseline of the release 1.2 RTL at 1.0 ns (run r21), with its failing
-  endpoints grouped by unit and class, and every RTL change of release 2.0
-  named after one of those groups.
-- Skid entries behind the `be_cmd_` and `cpl_` output registers (review row
-  S1), and AXI ready and valid copies that load only on the rising edges of
-  `clk_cfg`, with two-cycle exceptions (row S4). Four RTL assertions hold
-  the skid entries' tag state, purge mark and SQ count and the copies' load
-  edges in every bench run, and `make assertions-bad` shows each one firing
-  on a broken copy of the RTL.
-- Depth taken out of the range compare, the held-list and tag free counts,
-  the fetch count behind `dma_fetch_ready`, the intake's decode and
-  `dma_sqe_ready`, and the ring walker's search, with no port cycle moved
-  (row S5).
-- The grid with M8 at half the pitch of the M9 pins, for the block's share
-  of 1.0% per rail (row S2), and the floorplan check holding the
-  utilization derived from the 2.0 synthesis (row S3) and the pins and M9
-  straps of release 1.2 to the nanometre, with a bad case that moves one
-  pin.
-- The constraints of both grades from one set of files, the hand-off with
-  the plain SDC of each mode for each grade, and the specification's
-  section 10 on the speed grades.
+Open:
 
-Release 2.0, open:
+- Four mutants of the draw with seed 2026 survive. Two are argued
+  equivalent without a proof (the staging free count held at its reset
+  value, and an always-open clock gate of walker map group 15), and two are
+  open: bit 1 of the doorbell read-pointer synchronizer, which loses a
+  doorbell only if the walker stops reading with the FIFO full, and the
+  context table's prefetched tag count, which moves only the timing of
+  `dma_sqe_ready`, which the model does not predict.
+- OpenSTA 3.1.0 leaves the 9,125 registers behind the clock gates untimed in
+  the test modes (20,348 endpoints), because the kit's clock gate has
+  conditional arcs that it disables with the test enable held at 1. The
+  layout tool and the sign-off time them.
+- The hand-off's test-mode reference register of `clk_db` lies 3.43 ps
+  after the domain's mean at FF.
+- The equivalence bad case shows a fault near an output found with its
+  trace. A fault deep in the logic ended without an answer, which still
+  fails the target but gives no trace (run r29).
+- The sign-off's rtl check still leaves 11 of 48,444 compare points to
+  random cycles. The equivalence tool proves the outputs they drive, not the
+  registers one by one (run r29).
+- Paths from the purge lane tags keep 20 to 60 ps of margin at global
+  route, less than the 60 ps aimed for.
+- The IR drop at the power of the top's budget was not computed.
+- Carried over from release 1.2.1: the DRC deck runs on a sample of
+  windows, SRAM figures are estimates on typical-only views, there is no
+  timing view of the test modes at TT, at-speed capture is not timed,
+  review row W6 is a performance note, and `make model` needs `rumur` and
+  is not run in CI.
 
-- The locked testbench reaches the new skid entries only lightly: the
-  command skid entry loads in the random run and a few times elsewhere, the
-  completion skid entry only in the random run. The mutant check passes its
-  bars, but five mutants survive: a purge match on the main lane against the
-  command skid entry (no run has one, though the RTL assertion on the purge
-  mark catches it whenever it occurs), three in the new ring-walker search
-  and fetch bounds, and one in the staging unit. The bench is locked for
-  this release, so no run was added for them.
-- The timing views leave out the two-cycle exceptions of the AXI copies, so
-  a top that times the block from the views must apply that relation in its
-  own constraints (the specification, section 10.3).
-- The hand-off constraints name `u_config/axi_rdata[17]` as the reference
-  register of `clk_cfg`, while the reference table of the hand-off README
-  names `axi_rdata[23]`, because the write-out picks the register twice
-  and the two picks differ. The offset of `axi_rdata[17]` from the mean
-  arrival of `clk_cfg` is not reported.
-- Paths from the purge lane tags keep 20 to 60 ps of margin at global route,
-  less than the 60 ps aimed for.
-- The rtl check of the sign-off leaves 11 of 48,444 compare points to
-  random cycles instead of a proof (run r27).
-
-Release 1.2.1 and earlier:
-
-- Release 1.2.1 (commit ffd14f1, tag v1.2.1), the hand-off of the release
-  1.2 layout, was signed off in run r20. Its figures are in
-  `runs/r18_handoff.rst` and `doc/release.rst`.
-- Items of release 1.2.1 that release 2.0 leaves as they were: the rtl check
-  of the sign-off leaves some compare points to random cycles, the DRC deck
-  runs on a sample of windows, SRAM figures are estimates on typical-only
-  views, no timing view of the test modes at TT, OpenSTA leaves the
-  registers behind the clock gates untimed in the test modes, at-speed
-  capture is not timed, review row W6 is a performance note, and `make
-  model` needs `rumur` and is not run in CI.
+The longer notes of every release, with their changes and known
+limitations, are in [doc/release.rst](doc/release.rst).
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the sign-off
-command's lock, design, bench, coverage and mutants checks on
-`signoff/sqf_1ghz.toml`, the bench runs in the project's simulator, the
-four RTL assertions on their broken copies, then synthesis through global
-placement at 1.0 ns with the floorplan check and its bad cases, the
-equivalence of the placed netlist with the RTL and the early sign-off
-checks. It last passed in 7.5 minutes (447 s) on a clean clone of commit d0c2627
-with an empty HOME.
+The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutants checks on `signoff/sqf_1ghz.toml`, the bench runs in the project's simulator, the bench runs on the broken RTL copies of the assertions and the mutant phases, then synthesis through global placement with the floorplan check and its bad cases, the equivalence of the placed netlist and the early sign-off checks. It passed in 368 s on a clean clone of commit 4163c66 with an empty HOME.
 
 | Target | Result |
 |---|---|
 | `make bench` | the twelve testbench runs under the sign-off command |
 | `make bench-sim` | the same twelve runs in the project's simulator |
-| `make assertions-bad` | one bench run on each of four broken copies of the RTL, each of which must stop on its assertion |
-| `make model` | the two protocol models (needs the `rumur` package, outside CI) |
+| `make assertions-bad`, `make walker-bad` | bench runs on broken copies of the RTL, each of which must fail |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS |
-| `make handoff` | every hand-off view under `build/handoff` from the routed layout, with the read of the constraints and the abstract check |
+| `make handoff` | the hand-off views under `build/handoff`, with the reads of the constraints in two timers |
 | `make views` | copies the abstract and the seven timing views into `views/` |
-| `make own-checks` | scan shift, four-state reset, clock tree, SRAM release, floorplan and abstract checks, on the routed layout |
-| `make own-checks-bad` | each own check, the read of the hand-off constraints and the RTL assertions, on a broken input, which it must reject |
-| `make drop-in-reference` | rewrites the pin and M9 strap lists of release 1.2 in `tests/cases/` from that release's routed database (`DROP_DB`) |
-| `make hold-report` | worst hold at FF by class of path in the func, shift and capture modes |
-| `make picture` | the placed and routed layout pictures under `build/picture` |
-| `make signoff` | the whole block from a clean build to GDS, the hand-off views and the picture, the sign-off of `signoff/sqf_1ghz.toml` and of `signoff/sqf.toml` with the release bars, every own check and its bad case, the bench runs in the project's simulator and the hold report |
-
-Release 1.2.1 is rebuilt from its own commit: clone the repository, check
-out ffd14f1 (tag v1.2.1) and run `make signoff` there into an empty build
-folder, with the clone beside the locked files as for any sign-off. That
-commit's lock check now compares it with the locked files of release 2.0,
-so it fails there (3 of 7 locked files differ or are missing: the 1 GHz
-limits and the two bench files that release 1.2 patched). The other checks
-of that rebuild are expected to give the figures of r20, and were not run
-again on main's tools since r20.
+| `make own-checks` | floorplan, scan shift, four-state reset, clock tree, SRAM release, abstract and top AXI checks |
+| `make own-checks-bad` | each own check on a broken input, which it must reject |
+| `make equivalence-routed` | the routed netlist proved equal to the RTL with scan held inactive |
+| `make hold-report` | worst hold at FF by class of path in the three modes |
+| `make picture` | the layout pictures under `build/picture` |
+| `make signoff` | all of the above from a clean build, and the sign-off of both grades with the release bars |
 
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
-OpenSTA (`sta`), Verilator, and the four team tools for synthesis, layout,
-simulation and equivalence, which are described with their versions in
-[tools/README.rst](tools/README.rst). `build/` holds every result and is never
-committed.
+OpenSTA (`sta`), Verilator, KLayout's Python module (`$PYTHON_EXE`) and the
+four team tools for synthesis, layout, simulation and equivalence, which are
+described with their versions in [tools/README.rst](tools/README.rst).
+`build/` holds every result and is never committed. Earlier releases are
+rebuilt from their own commits (doc/release.rst).
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | the specification: design, clocks and resets, SRAM mapping, operation, sizes, floorplan, clock tree, power and unit interfaces |
+| [doc/spec.rst](doc/spec.rst) | the specification |
 | [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome of requests that meet |
-| [doc/design_review.rst](doc/design_review.rst) | faults found in the design and the RTL, their fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | datasheet for chip integration in both speed grades |
+| [doc/design_review.rst](doc/design_review.rst) | faults found in the design and the RTL, and the tests that cover them |
+| [doc/testbench.rst](doc/testbench.rst) | testbench runs, checks, coverage and mutants |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the protocol models and what they found |
-| [doc/testbench.rst](doc/testbench.rst) | testbench runs, checks, figures, coverage and mutants |
-| [doc/integration.rst](doc/integration.rst) | datasheet of release 2.0 in both speed grades for chip integration: views, pins, macros, port timing, clocks, resets, supply, power, test, hold margins |
-| [doc/release.rst](doc/release.rst) | releases 2.0, 1.2.1, 1.2, 1.1 and 1.0: changes, known limitations, hand-off views |
-| [runs/](runs/README.rst) | the table of layout runs and a record of each run that decided something |
+| [doc/release.rst](doc/release.rst) | every release: changes, known limitations, how to rebuild it |
+| [runs/](runs/README.rst) | the table of runs and a record of each run that decided something |
 | [tools/](tools/README.rst) | the team tools, their versions and the step each runs |
