@@ -926,7 +926,7 @@ Draw     Mutant                                        Verdict
                                                        (section 7); proved by the check in r10 and r11
 1.2      reset of ``u_dispatch.h_older_q`` dropped     the same mutant and verdict (run r14)
 2.0      main-lane match on the command skid entry     caught by the command skid phase of ``abort``: "matched
-         ignored (``u_dispatch.skid_purge``)           by the purge left on be_cmd_ ... and was never purged"
+         ignored (``u_dispatch.skid_purge``)           by the purge left on ``be_cmd_`` and was never purged"
                                                        (``make bench-check-bad``)
 2.0      ``op_group[0]`` stuck at 1 in the busy map    caught by the doorbell turns phase: "one SQ fetched 20
          (``u_ring_walker.busy_map``)                  times in a row while SQs 5 and 10 both held entries"
