@@ -2009,3 +2009,92 @@ to M7 are those of release 1.2. M8 carries supply alone, so the denser M8
 costs no signal track. The sign-off counts each SRAM's power twice (its
 Liberty view's internal power and the 2.0 or 3.0 mW of this specification),
 so the drop it reports is conservative.
+
+11. Power Recovery of Release 2.1
+=================================
+
+Release 2.1 lowers the power of the block's own cells without changing the
+function, the outline, the pins or any latency. The figure is the sum of the
+sign-off's sequential, combinational and clock network power on the
+workload at TT and 1 GHz, with the SRAMs left out. Release 2.0.1 gives
+21.50 mW (run r33), and release 2.1 must reach 18.3 mW, 85% of it. The same
+sum is held to 16.5 mW in the 900 MHz grade (85% of 19.37 mW).
+
+11.1 Where the power goes
+-------------------------
+
+Of the 21.50 mW, the 15,398 scan flops take 11.02 mW, the logic 4.97 mW and
+the clock network 5.51 mW (run r33). A flop whose clock runs takes about
+1.26 uW at 1 GHz on the workload whether it loads or not, and one behind a
+closed gate takes under 0.05 uW. The 6,228 flops on free-running clocks
+take 8.04 mW. The other 9,170, behind the 123 gates of release 2.0.1 or on
+the slower configuration and doorbell clocks, take 2.99 mW.
+
+The largest ungated groups that already have a load enable are listed
+below, with the share of clock edges at which they keep their value on the
+workload.
+
+=====================================  ======  ========  ===========
+Registers                              Bits    Power     Edges held
+=====================================  ======  ========  ===========
+``u_context_table`` tag states         1,536   1.94 mW   over 99%
+``u_completion`` queue entries         1,152   1.45 mW   100%
+``u_dispatch`` ready queue entries     800     0.97 mW   over 99%
+``u_intake`` first-half flags          256     0.32 mW   100%
+=====================================  ======  ========  ===========
+
+The other large ungated groups load on every edge by construction. The SQE
+pipeline registers of intake (1,024 bits, 1.43 mW) change on a quarter of
+the edges, and the free-tag map of the context table (512 bits, 0.65 mW)
+is rewritten on every edge from its own value.
+
+11.2 Changes
+------------
+
+Each group of section 11.1 gets clock gates, instances of the clock gate
+wrapper of section 9.14, with the enable below.
+
+=====================================  ======  ==============================================  ==========
+Registers                              Gates   Enable                                          Saving
+=====================================  ======  ==============================================  ==========
+Tag states, 32 tags a gate             16      reset, or any of the nine tag sources names a   1.9 mW
+                                               tag of the group with its valid
+Completion queue, one entry a gate     32      entry distance from the tail below the push     1.4 mW
+                                               count
+Ready queue, one entry a gate          32      entry distance from the tail below the push     0.9 mW
+                                               count (tag, slot, SQ and pair fields)
+First-half flags, 16 SQs a gate        16      reset, or the cycle 2 SQE or an SQ create       0.3 mW
+                                               names an SQ of the group
+=====================================  ======  ==============================================  ==========
+
+The savings are the registers' present power less what they take while
+loading. The tree below each new gate stops with it, so the clock network
+should fall too, by an amount that only the built tree shows. The sum is
+expected near 16.5 mW.
+
+The rules for each gate are these:
+
+* The enable is a superset of the loads of every register behind the gate,
+  and each register keeps its own load condition as in release 2.0.1, so a
+  gate that opens without a load changes no value. The state groups use each
+  source's valid without the state compares that decide the change, to keep
+  the enable path short.
+* The gate opens in reset wherever its registers have a synchronous reset.
+* ``test_mode`` holds every gate open, in shift and in capture, as for the
+  gates of release 2.0.1.
+* The enables start at registers and pass at most a 4-bit compare and an
+  OR of nine terms, or a 5-bit difference and compare. The timer checks them
+  as clock gating setup and hold at the gate, whose clock arrives earlier
+  than its registers'.
+
+Not taken in this release:
+
+* The SQE pipeline registers would save at most their idle third, about
+  0.5 mW, and their outputs would then differ while the valid is low.
+* The free-tag map needs a new load condition on its own feedback, and is
+  kept for a later attempt if the target is missed.
+* SRAM clock gates would save power only on the typical-only SRAM views,
+  which do not count towards the target, and would put a cell into the SRAM
+  clock lead of section 7.
+* Cell sizing and hold repair are layout settings, to be judged after the
+  gates.
