@@ -94,6 +94,13 @@ reason = "every register write is a full word, so the write strobes are ignored"
 figure = "bench_held_wait_max_cycles"   # forward progress of a held command under contention
 max    = 413
 
+# Registers, logic and clock network of the block, SRAMs left out: 85% of
+# the 19.37 mW of release 2.0.1 at 900 MHz
+[[goal]]
+figure = "cell_power_mw"
+value  = "sequential_power_mw + combinational_power_mw + clock_power_mw"
+max    = 16.5
+
 # ----------------------------------------------------------------------------
 # Committed hand-off views, copied from make handoff by make views
 # ----------------------------------------------------------------------------

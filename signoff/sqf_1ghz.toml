@@ -82,6 +82,17 @@ names  = ["axi_wstrb"]
 reason = "every register write is a full word, so the write strobes are ignored"
 
 # ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Registers, logic and clock network of the block, SRAMs left out: 85% of
+# the 21.50 mW of release 2.0.1 at 1 GHz
+[[goal]]
+figure = "cell_power_mw"
+value  = "sequential_power_mw + combinational_power_mw + clock_power_mw"
+max    = 18.3
+
+# ----------------------------------------------------------------------------
 # Committed hand-off views, copied from make handoff by make views
 # ----------------------------------------------------------------------------
 
