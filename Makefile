@@ -320,7 +320,7 @@ release-check-bad: $(CHECK_NETLIST)
 OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check abstract-check top-axi-check
 OWN_CHECKS_BAD := check-floorplan-bad scan-shift-bad reset-x-bad clock-check-bad release-check-bad \
                   abstract-check-bad sdc-read-bad top-axi-check-bad assertions-bad walker-bad resv-bad \
-                  partner-bad \
+                  partner-bad power-breakdown-bad \
                   bench-check-bad equivalence-routed-bad
 
 .PHONY: own-checks own-checks-bad
@@ -352,6 +352,54 @@ hold-report: $(RELEASE_ODB)
 	        > $(CHECK_DIR)/hold_classes_$$mode.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_classes_$$mode.log; exit 1; }; \
 	    sed -n '/^Hold at/,/^register_to_scan/p' $(CHECK_DIR)/hold_classes_$$mode.log; \
 	done
+
+# ============================================================================
+# Power breakdown
+# ============================================================================
+
+# Power of a sign-off run by part, unit, register group, cell kind and clock
+# gate, from the power check's tables and the routed layout. The sums by part
+# must match the run's report within 0.5 %.
+POWER_OUT ?= $(BUILD)/signoff/sqf_1ghz
+POWER_DEF ?= $(RELEASE_DEF)
+POWER_DIR := $(BUILD)/power
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_OUT) $(POWER_DEF) $(POWER_DIR)/breakdown_$(notdir $(POWER_OUT)).rst
+
+# The small case is a block of three registers, one gate and its own power
+# tables. It must pass, and each copy with one file swapped for its broken
+# version must fail with the case's message.
+POWER_SMALL := tests/cases/power_small
+POWER_CASES := power_cut_activity power_clock_sum
+
+power_cut_activity_FILE    := activity/activity.tcl
+power_cut_activity_MESSAGE := activity.tcl:21: unparsed line
+power_clock_sum_FILE       := report.json
+power_clock_sum_MESSAGE    := sums differ from report.json
+
+power-breakdown-bad:
+	mkdir -p $(POWER_DIR)/cases
+	python3 scripts/power_breakdown.py $(POWER_SMALL) $(POWER_SMALL)/layout.def $(POWER_DIR)/cases/small.rst \
+	    || { echo "$@: the small case failed"; exit 1; }
+	status=0; \
+	for case in $(POWER_CASES); do \
+	    $(MAKE) --no-print-directory power-breakdown-bad-$$case || { echo "$@: $$case failed"; status=1; }; \
+	done; \
+	exit $$status
+
+power-breakdown-bad-%: FORCE
+	mkdir -p $(POWER_DIR)/cases && rm -rf $(POWER_DIR)/cases/$*
+	cp -r $(POWER_SMALL) $(POWER_DIR)/cases/$*
+	cp $(wildcard tests/cases/bad_$*.*) $(POWER_DIR)/cases/$*/$($*_FILE)
+	if python3 scripts/power_breakdown.py $(POWER_DIR)/cases/$* $(POWER_SMALL)/layout.def $(POWER_DIR)/cases/$*.rst \
+	    > $(POWER_DIR)/cases/$*.log 2>&1; then \
+	    echo "power-breakdown-bad-$*: the broken copy passed"; exit 1; \
+	fi
+	grep "$($*_MESSAGE)" $(POWER_DIR)/cases/$*.log \
+	    || { cat $(POWER_DIR)/cases/$*.log; echo "power-breakdown-bad-$*: failed without its message"; exit 1; }
+	echo "power-breakdown-bad-$*: rejected as expected"
 
 # ============================================================================
 # Layout picture
@@ -909,6 +957,7 @@ ci:
 	$(MAKE) --no-print-directory resv-bad || status=1; \
 	$(MAKE) --no-print-directory partner-bad || status=1; \
 	$(MAKE) --no-print-directory bench-check-bad || status=1; \
+	$(MAKE) --no-print-directory power-breakdown-bad || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	wait $$first || status=1; \
 	cat $(BUILD)/ci_signoff.log; \
