@@ -513,3 +513,60 @@ specification.
        (section 10.2).
      - the locked testbench against the unchanged reference model, with
        dispatch latency 7 cycles and context read 1 cycle
+
+Release 2.1
+===========
+
+The plan of release 2.1, the power recovery of section 11, was reviewed from
+the requirements and that section alone before the RTL changes, with cases
+worked for a gate enable at SS, an enable that misses a load, scan shift and
+capture, each domain's reset, and the SRAM clock lead and the trunk. Its rows
+are G1 to G3. No load that a planned enable misses was found, no register of
+the four groups has an asynchronous reset, ``test_mode`` holds every gate
+open in shift and in capture, and no new gate lies in front of an SRAM or on
+the trunk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan said that every enable starts at registers and passes at most
+       a 5-bit difference and compare. The completion queue's push count
+       counts the purge drop lanes, whose valids pass the 512-way tag-state
+       lookup (about 20 cells after ``u_purge`` ``partner_tag``), and the
+       ready queue's pushes come from the intake cycle 4 decision. A gate's
+       clock arrives about 100 ps before its registers' and the gate takes
+       65 to 77 ps of setup, so such an enable has about 140 ps less than the
+       tail pointer, which had 97 ps of slack in release 2.0.1. The estimate
+       was -45 to +35 ps at SS.
+     - medium
+     - The claim is corrected (section 11.2). The enables stay as planned,
+       because the built layout times them with margin.
+     - sign-off ``slack`` at SS in ``func``, which holds the gating checks;
+       the enable report of the release 2.1 run record
+   * - G2
+     - The plan took each group's saving as its present power, but a gate
+       that serves 32 tags opens whenever any of them changes. On the
+       workload the first state gate opens on about two thirds of the edges
+       and the second on a quarter, and the gates' own clock pins were not
+       counted, so the plan's sum of about 16.5 mW was too low.
+     - low
+     - The savings count each gate's open rate (section 11.2).
+     - sign-off ``power`` of both grades, with the breakdown by gate of
+       ``make power-breakdown``
+   * - G3
+     - The context table and completion units have no ``test_mode`` port. A
+       gate with its test enable tied low would leave 2,688 flops of these
+       units without a clock in shift unless their functional enables were
+       high, and cut the chains.
+     - low
+     - Both units get the port, wired to ``test_mode`` at the top, and the
+       port tables list it (sections 9.9 and 9.13).
+     - ``make scan-shift`` through every chain on the routed netlist;
+       sign-off ``levels`` and scan items

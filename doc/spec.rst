@@ -1453,6 +1453,7 @@ Port                               Dir  Width  Clock         Description
 =================================  ===  =====  ============  ==================================================
 ``clk``                            in   1      ``clk_core``  core clock
 ``rst_n``                          in   1      ``clk_core``  core reset, active low
+``test_mode``                      in   1      static        test enable of the clock gates
 ``context_write``                  in   1      ``clk_core``  writes a context entry
 ``context_tag``                    in   9      ``clk_core``  its tag
 ``context_data``                   in   128    ``clk_core``  the entry
@@ -1769,6 +1770,7 @@ Port                               Dir  Width  Clock         Description
 =================================  ===  =====  ============  ==================================================
 ``clk``                            in   1      ``clk_core``  core clock
 ``rst_n``                          in   1      ``clk_core``  core reset, active low
+``test_mode``                      in   1      static        test enable of the clock gates
 ``partner_valid``                  in   1      ``clk_core``  partner-lane drop, status 0x09 (``u_purge``
                                                              ``cpl_partner_valid``)
 ``partner_tag``                    in   9      ``clk_core``  its tag (``u_purge`` ``partner_tag``)
@@ -2057,7 +2059,7 @@ wrapper of section 9.14, with the enable below.
 =====================================  ======  ==============================================  ==========
 Registers                              Gates   Enable                                          Saving
 =====================================  ======  ==============================================  ==========
-Tag states, 32 tags a gate             16      reset, or any of the nine tag sources names a   1.9 mW
+Tag states, 32 tags a gate             16      reset, or any of the nine tag sources names a   1.75 mW
                                                tag of the group with its valid
 Completion queue, one entry a gate     32      entry distance from the tail below the push     1.4 mW
                                                count
@@ -2068,9 +2070,14 @@ First-half flags, 16 SQs a gate        16      reset, or the cycle 2 SQE or an S
 =====================================  ======  ==============================================  ==========
 
 The savings are the registers' present power less what they take while
-loading. The tree below each new gate stops with it, so the clock network
-should fall too, by an amount that only the built tree shows. The sum is
-expected near 16.5 mW.
+the gate is open. A gate that serves a group opens more often than any one
+register loads. The workload binds its tags from the lowest free one, so the
+first state gate opens on about two thirds of the edges and the second on
+about a quarter, and the state groups save about 1.75 mW rather than
+1.9 mW. The clock pins of the 96 gates and their enable logic take about
+0.1 to 0.2 mW. The tree below each new gate stops with it, so the clock
+network falls too, by an amount that only the built tree shows. The sum is
+expected near 17.3 mW before the clock network's share.
 
 The rules for each gate are these:
 
@@ -2082,10 +2089,15 @@ The rules for each gate are these:
 * The gate opens in reset wherever its registers have a synchronous reset.
 * ``test_mode`` holds every gate open, in shift and in capture, as for the
   gates of release 2.0.1.
-* The enables start at registers and pass at most a 4-bit compare and an
-  OR of nine terms, or a 5-bit difference and compare. The timer checks them
-  as clock gating setup and hold at the gate, whose clock arrives earlier
-  than its registers'.
+* The enables of the state and first-half groups start at registers and
+  pass a 4-bit compare and an OR of up to nine terms. The push counts of
+  the two queues are not registers. The completion lanes include the purge
+  drops, which pass the tag-state lookup, and the ready queue pushes come
+  from the decision of intake cycle 4, so these enables are as deep as the
+  tail pointer updates. A gate's clock arrives about 100 ps before its
+  registers' and the gate takes about 75 ps of setup at SS, so such an
+  enable has about 140 ps less than a register fed by the same logic. The
+  timer checks every enable as clock gating setup and hold at the gate.
 
 Not taken in this release:
 
