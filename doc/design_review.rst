@@ -568,5 +568,5 @@ the trunk.
      - low
      - Both units get the port, wired to ``test_mode`` at the top, and the
        port tables list it (sections 9.9 and 9.13).
-     - ``make scan-shift`` through every chain on the routed netlist;
-       sign-off ``levels`` and scan items
+     - ``make scan-shift``, which shifts through every chain of the routed
+       netlist with ``test_mode`` high
