@@ -933,6 +933,7 @@ signoff:
 	status=0; \
 	for config in $(GRADE_CONFIGS); do \
 	    signoff run $$config $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory power-breakdown POWER_OUT=$(BUILD)/signoff/$$(basename $$config .toml) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
