@@ -5,11 +5,12 @@
 # tclsh tests/cases/bad_equivalence_changed_cell.tcl NETLIST_IN NETLIST_OUT
 #
 # Follows the output dma_fetch_valid back through buffers to the first logic
-# gate and gives that gate its dual function (OR for AND, OR-AND for AND-OR).
-# On the routed layout of release 2.0 this is the AND of the pending fetch
-# with the inverted core reset, so the output is then high whenever the core
-# is out of reset. The equivalence proof of the routed netlist must fail on
-# the result.
+# gate and gives that gate its dual function (OR for AND, OR-AND for AND-OR,
+# a buffer for an inverter). On the routed layout of release 2.0 this is the
+# AND of the pending fetch with the inverted core reset, so the output is
+# then high whenever the core is out of reset. On that of release 2.1 it is
+# an inverter, and the output is then inverted. The equivalence proof of the
+# routed netlist must fail on the result.
 
 lassign $argv netlist_in netlist_out
 set handle [open $netlist_in]
@@ -42,6 +43,7 @@ set duals {
     AO21x1 OA21x2   AO21x2 OA21x2   OA21x2 AO21x2
     AND2x2 OR2x2    OR2x2 AND2x2    NAND2x1 NOR2x1   NOR2x1 NAND2x1
     AO22x1 OA22x2   AO22x2 OA22x2   OA22x2 AO22x2
+    INVx1 BUFx2     INVx2 BUFx2     INVx3 BUFx3
 }
 if {![regexp {^([A-Za-z0-9]+)(_ASAP7_\S+)$} $cell match base suffix] || ![dict exists $duals $base]} {
     error "bad case: gate $name of type $cell has no dual in the list"
