@@ -5,6 +5,10 @@
 include = "signoff/sqf.limits.toml"
 design  = "build/grade_900mhz/design.json"
 
+# The constraint audit of the release 2.1 layout took over an hour for each
+# mode at SS, twice that of release 2.0.1, so every time-out is doubled.
+patience = 6
+
 # The layout of the 1 GHz grade, timed at the core period of the 900 MHz
 # grade. Each mode reads the grade's period ahead of its own constraints, and
 # the design description, which make signoff writes from design.json, gives

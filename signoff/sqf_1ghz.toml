@@ -5,6 +5,10 @@
 include = "signoff/sqf_1ghz.limits.toml"
 design  = "design.json"
 
+# The constraint audit of the release 2.1 layout took over an hour for each
+# mode at SS, twice that of release 2.0.1, so every time-out is doubled.
+patience = 6
+
 [files]
 synth = "build/flow/results/asap7/sqf/base/1_2_yosys.v"
 def   = "build/flow/results/asap7/sqf/base/6_final.def"
