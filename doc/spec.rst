@@ -2087,6 +2087,10 @@ The rules for each gate are these:
   source's valid without the state compares that decide the change, to keep
   the enable path short.
 * The gate opens in reset wherever its registers have a synchronous reset.
+* Each gated register keeps its name of release 2.0.1. The tag states, the
+  first-half flags and the pair bits of the ready queue become unpacked
+  arrays, and every entry is written from the generate loop of its gate,
+  so that the equivalence tool pairs the two releases' registers by name.
 * ``test_mode`` holds every gate open, in shift and in capture, as for the
   gates of release 2.0.1.
 * The enables of the state and first-half groups start at registers and
