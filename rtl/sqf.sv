@@ -748,6 +748,7 @@ module sqf
   sqf_context_table u_context_table (
     .clk                        (clk_core),
     .rst_n                      (rst_n),
+    .test_mode                  (test_mode),
     .context_write              (context_write),
     .context_tag                (context_tag),
     .context_data               (context_data),
@@ -972,6 +973,7 @@ module sqf
   sqf_completion u_completion (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .partner_valid   (cpl_partner_valid),
     .partner_tag     (purge_partner_tag),
     .partner_sq      (cpl_partner_sq),

@@ -10,6 +10,7 @@ module sqf_completion
 )(
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   // Purge drops, partner lane first
   input  logic                 partner_valid,
@@ -187,15 +188,41 @@ module sqf_completion
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      if (lane_valid[k]) begin
-        q_tag_q[tail_q + PTR_W'(lane_position[k])]  <= lane_tag[k];
-        q_sq_q[tail_q + PTR_W'(lane_position[k])]   <= lane_sq[k];
-        q_cid_q[tail_q + PTR_W'(lane_position[k])]  <= lane_cid[k];
-        q_code_q[tail_q + PTR_W'(lane_position[k])] <= lane_code[k];
+  // The lanes fill the entries from the tail on, one for each valid lane, so
+  // an entry loads exactly when its distance from the tail is below the push
+  // count. Each entry has its own clock gate on that condition.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic              entry_write;
+    logic              entry_clk;
+    logic [TAG_W-1:0]  tag_r;
+    logic [SQ_W-1:0]   sq_r;
+    logic [15:0]       cid_r;
+    logic [2:0]        code_r;
+
+    assign entry_write = PTR_W'(PTR_W'(i) - tail_q) < PTR_W'(push_count);
+
+    sqf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .clk_gated   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_valid[k] && tail_q + PTR_W'(lane_position[k]) == PTR_W'(i)) begin
+          tag_r  <= lane_tag[k];
+          sq_r   <= lane_sq[k];
+          cid_r  <= lane_cid[k];
+          code_r <= lane_code[k];
+        end
       end
     end
+
+    assign q_tag_q[i]  = tag_r;
+    assign q_sq_q[i]   = sq_r;
+    assign q_cid_q[i]  = cid_r;
+    assign q_code_q[i] = code_r;
   end
 
   always_ff @(posedge clk) begin

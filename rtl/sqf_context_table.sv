@@ -7,6 +7,7 @@ module sqf_context_table
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   // Context writes from intake, cycle 2
   input  logic                 context_write,
@@ -197,28 +198,65 @@ module sqf_context_table
   assign partner_hit   = decode(partner_write, purge_partner_tag);
   assign ended_hit     = decode(ended_a_valid, ended_a_tag) | decode(ended_b_valid, ended_b_tag);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < TAGS; i++) begin
-        state_q[i] <= TAG_FREE;
-      end
-    end else begin
-      for (int i = 0; i < TAGS; i++) begin
-        if (freed[i]) begin
-          state_q[i] <= TAG_FREE;
-        end else if (handshake_hit[i]) begin
-          state_q[i] <= handshake_purge ? TAG_PURGE_PENDING : TAG_BACKEND;
-        end else if (main_hit[i]) begin
-          state_q[i] <= main_next;
-        end else if (partner_hit[i]) begin
-          state_q[i] <= partner_next;
-        end else if (ended_hit[i]) begin
-          state_q[i] <= TAG_ENDED;
-        end else if (bind_hit[i]) begin
-          state_q[i] <= TAG_STAGED;
+  // Groups of 32 tags, each behind its own clock gate. The gate opens in
+  // reset and whenever a source names a tag of the group with its valid,
+  // before the state compares that decide whether the tag changes.
+  localparam int STATE_GROUPS = 16;
+  localparam int GROUP_TAGS   = TAGS / STATE_GROUPS;
+  localparam int GROUP_W      = $clog2(STATE_GROUPS);
+
+  function automatic logic names_group(input logic on, input logic [TAG_W-1:0] tag, input int group);
+    return on && tag[TAG_W-1 -: GROUP_W] == GROUP_W'(group);
+  endfunction
+
+  for (genvar g = 0; g < STATE_GROUPS; g++) begin : g_state
+    logic                        group_write;
+    logic                        group_clk;
+    logic [GROUP_TAGS-1:0][2:0]  state_r;
+
+    assign group_write = !rst_n
+                      || names_group(retire_valid, retire_tag, g)
+                      || names_group(completion_handshake_valid, completion_handshake_tag, g)
+                      || names_group(purge_handshake_valid, purge_handshake_tag, g)
+                      || names_group(handshake_valid, handshake_tag, g)
+                      || names_group(purge_main_valid, purge_main_tag, g)
+                      || names_group(purge_partner_valid, purge_partner_tag, g)
+                      || names_group(ended_a_valid, ended_a_tag, g)
+                      || names_group(ended_b_valid, ended_b_tag, g)
+                      || names_group(tag_take, tag_next, g);
+
+    sqf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_write),
+      .test_enable (test_mode),
+      .clk_gated   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        for (int j = 0; j < GROUP_TAGS; j++) begin
+          state_r[j] <= TAG_FREE;
+        end
+      end else begin
+        for (int j = 0; j < GROUP_TAGS; j++) begin
+          if (freed[g*GROUP_TAGS + j]) begin
+            state_r[j] <= TAG_FREE;
+          end else if (handshake_hit[g*GROUP_TAGS + j]) begin
+            state_r[j] <= handshake_purge ? TAG_PURGE_PENDING : TAG_BACKEND;
+          end else if (main_hit[g*GROUP_TAGS + j]) begin
+            state_r[j] <= main_next;
+          end else if (partner_hit[g*GROUP_TAGS + j]) begin
+            state_r[j] <= partner_next;
+          end else if (ended_hit[g*GROUP_TAGS + j]) begin
+            state_r[j] <= TAG_ENDED;
+          end else if (bind_hit[g*GROUP_TAGS + j]) begin
+            state_r[j] <= TAG_STAGED;
+          end
         end
       end
     end
+
+    assign state_q[g*GROUP_TAGS +: GROUP_TAGS] = state_r;
   end
 
   always_comb begin

@@ -226,19 +226,45 @@ module sqf_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ready_push_first) begin
-      q_pair_q[tail_q] <= ready_first_pair;
-      q_slot_q[tail_q] <= ready_first_slot;
-      q_tag_q[tail_q]  <= ready_first_tag;
-      q_sq_q[tail_q]   <= decided_sq;
+  // Pushes fill the entries from the tail on, so an entry loads exactly when
+  // its distance from the tail is below the push count. Each entry has its
+  // own clock gate on that condition.
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic               entry_write;
+    logic               entry_clk;
+    logic               pair_r;
+    logic [SLOT_W-1:0]  slot_r;
+    logic [TAG_W-1:0]   tag_r;
+    logic [SQ_W-1:0]    sq_r;
+
+    assign entry_write = QPTR_W'(QPTR_W'(i) - tail_q) < QPTR_W'(push_count);
+
+    sqf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .clk_gated   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (ready_push_first && tail_q == QPTR_W'(i)) begin
+        pair_r <= ready_first_pair;
+        slot_r <= ready_first_slot;
+        tag_r  <= ready_first_tag;
+        sq_r   <= decided_sq;
+      end
+      if (ready_push_second && second_index == QPTR_W'(i)) begin
+        pair_r <= 1'b0;
+        slot_r <= decided_slot;
+        tag_r  <= decided_tag;
+        sq_r   <= decided_sq;
+      end
     end
-    if (ready_push_second) begin
-      q_pair_q[second_index] <= 1'b0;
-      q_slot_q[second_index] <= decided_slot;
-      q_tag_q[second_index]  <= decided_tag;
-      q_sq_q[second_index]   <= decided_sq;
-    end
+
+    assign q_pair_q[i] = pair_r;
+    assign q_slot_q[i] = slot_r;
+    assign q_tag_q[i]  = tag_r;
+    assign q_sq_q[i]   = sq_r;
   end
 
   // ---------------------------------------------------------------------------

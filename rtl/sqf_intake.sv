@@ -416,19 +416,45 @@ module sqf_intake
   // to settle, and the conflict then replaces only an END_NONE.
   assign s2_code = (resv_conflict && s2_code_clear == END_NONE) ? END_RESV_CONFLICT : s2_code_clear;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      after_first_q <= '0;
-    end else begin
-      if (s2_valid_q) begin
-        after_first_q[s2_sq_q] <= fuse == FUSE_FIRST;
-      end
+  // Groups of 16 SQs, each behind its own clock gate that opens in reset and
+  // when either write names an SQ of the group
+  localparam int SQ_GROUPS  = 16;
+  localparam int GROUP_SQS  = SQS / SQ_GROUPS;
+  localparam int GROUP_W    = $clog2(SQ_GROUPS);
+  localparam int MEMBER_W   = SQ_W - GROUP_W;
 
-      // A created SQ starts without a first half, whatever its last SQE was
-      if (sq_create) begin
-        after_first_q[sq_create_sq] <= 1'b0;
+  for (genvar g = 0; g < SQ_GROUPS; g++) begin : g_after_first
+    logic                  sqe_write;
+    logic                  create_write;
+    logic                  group_clk;
+    logic [GROUP_SQS-1:0]  after_first_r;
+
+    assign sqe_write    = s2_valid_q && s2_sq_q[SQ_W-1 -: GROUP_W] == GROUP_W'(g);
+    assign create_write = sq_create && sq_create_sq[SQ_W-1 -: GROUP_W] == GROUP_W'(g);
+
+    sqf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || sqe_write || create_write),
+      .test_enable (test_mode),
+      .clk_gated   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        after_first_r <= '0;
+      end else begin
+        if (sqe_write) begin
+          after_first_r[s2_sq_q[MEMBER_W-1:0]] <= fuse == FUSE_FIRST;
+        end
+
+        // A created SQ starts without a first half, whatever its last SQE was
+        if (create_write) begin
+          after_first_r[sq_create_sq[MEMBER_W-1:0]] <= 1'b0;
+        end
       end
     end
+
+    assign after_first_q[g*GROUP_SQS +: GROUP_SQS] = after_first_r;
   end
 
   // ---------------------------------------------------------------------------
