@@ -122,8 +122,9 @@ FINAL_ODB     := $(RESULTS)/6_final.odb
 FINAL_SPEF    := $(RESULTS)/6_final.spef
 SCAN_CHAINS   := $(RESULTS)/scan_chains.txt
 
-CTS_SCRIPTS   := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/cts_options.tcl
-ROUTE_SCRIPTS := flow/post_global_route.tcl flow/post_detail_route.tcl tools/repair_options.tcl
+# The settings of flow/config.mk reach every stage, repair margins included.
+CTS_SCRIPTS   := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/cts_options.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/post_global_route.tcl flow/post_detail_route.tcl tools/repair_options.tcl
 
 .PHONY: cts global-route route final gds
 cts:          $(CTS_DEF)

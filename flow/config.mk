@@ -44,11 +44,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # Outline fixed at RTL freeze: 586 rows by 4390 sites, 237.06 x 158.22 um,
 # inside a 2.16 um margin. The utilization is a result of that outline, and
-# the target is the figure derived from the synthesis of release 2.0.
+# the target is the figure derived from the synthesis of release 2.1.
 export CORE_ROWS               = 586
 export CORE_SITES              = 4390
 export CORE_EDGE_SPACE         = 2.16
-export CORE_TARGET_UTILIZATION = 0.564
+export CORE_TARGET_UTILIZATION = 0.567
 
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
@@ -104,11 +104,11 @@ export SHIFT_SDC_FILE         = $(REPO_DIR)/constraints/shift.sdc
 
 # Hold is repaired at both corners with a margin, in ps, on top of the 8 ps
 # hold uncertainty. After detailed routing it is repaired once more on
-# extracted wires, with the smaller margin that covers the difference to the
-# sign-off extraction alone.
+# extracted wires. The sign-off extraction gave one port path 3.3 ps less
+# hold than the router's own, so the routed margin is the placement one.
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
-export ROUTED_HOLD_MARGIN = 2
+export ROUTED_HOLD_MARGIN = 5
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -116,9 +116,9 @@ proc check_all {} {
     set detail [format "%.1f%% of the core, %d cells %.0f um2, macros %.0f um2, taps %.0f um2" \
                     [expr {100 * $utilization}] $cells $cell_area $macro_area $tap_area]
     if {$stage eq "floorplan"} {
-        # The figure derived from the synthesis of release 2.0, within half a point
+        # The figure derived from the synthesis of release 2.1, within half a point
         verdict utilization [expr {abs($utilization - $target) <= 0.005}] \
-            "$detail, [format %.1f [expr {100 * $target}]]% derived for the RTL of release 2.0 in the fixed outline"
+            "$detail, [format %.1f [expr {100 * $target}]]% derived for the RTL of release 2.1 in the fixed outline"
     } else {
         verdict utilization [expr {$utilization >= $target && $utilization <= $target + 0.15}] \
             "$detail, [format %.1f [expr {100 * $target}]]% at the floorplan plus scan, taps and repair"
@@ -514,7 +514,8 @@ proc check_all {} {
         }
         incr flops
         # The scan enable reaches every flop from the port, through buffers and
-        # an even number of inverters at most.
+        # an even number of inverters at most. Repair may use the kit's clock
+        # inverters there too.
         set net [[$inst findITerm SE] getNet]
         set inversions 0
         for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne $scan_net} {incr depth} {
@@ -524,11 +525,11 @@ proc check_all {} {
                     set driver [$iterm getInst]
                 }
             }
-            if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] kind]} {
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName] kind]} {
                 set net "NULL"
                 break
             }
-            if {$kind eq "INV"} {
+            if {$kind in {INV CKINV}} {
                 incr inversions
             }
             set net [[$driver findITerm A] getNet]
