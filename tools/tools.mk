@@ -121,3 +121,56 @@ define run-equivalence-bad
 	cd $(1) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -5 eqcheck.log; echo "equivalence exit status $$status"; test $$status -eq 1
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of two RTL versions
+# ----------------------------------------------------------------------------
+
+# eqcheck reads word-level cells in the golden alone, so the candidate is
+# taken to Yosys's one-bit gates by gatesyn stopped after bit-blasting, before
+# any gate is optimised. A proof under mode replace runs one way (each
+# power-up of the candidate acts as one of the golden), so two versions are
+# proved equal by running the recipe in both directions.
+
+# $(1) mask list, empty for none
+RTL_EQUIV_TOP = $(if $(strip $(1)),sqf_masked,sqf)
+
+# $(1) file stem, $(2) sources, $(3) OUTPUT:VALID pairs
+define write-mask-top
+	$(SYNTHESIS_EXE) ports --top sqf -o $(1).json $(2) > $(1).log 2>&1 \
+	    || { tail -20 $(1).log; exit 1; }
+	tclsh $(TOOLS_DIR)mask_outputs.tcl $(1).json sqf "$(3)" $(1).v
+endef
+
+# $(1) work folder (no symbolic links), $(2) golden sources, $(3) candidate
+# sources, $(4) Liberty files, $(5) OUTPUT:VALID pairs whose output is
+# compared only while its valid is high (none if empty)
+define prepare-rtl-equivalence
+	rm -rf $(1) && mkdir -p $(1)/in $(1)/mask
+	$(if $(strip $(5)),$(call write-mask-top,$(1)/mask/golden,$(2),$(5)))
+	$(if $(strip $(5)),$(call write-mask-top,$(1)/mask/candidate,$(3),$(5)))
+	$(SYNTHESIS_EXE) ref --top $(call RTL_EQUIV_TOP,$(5)) $(foreach lib,$(4),--lib $(lib)) \
+	    -o $(1)/in/golden.v $(2) $(if $(strip $(5)),$(1)/mask/golden.v) > $(1)/golden.log 2>&1 \
+	    || { tail -20 $(1)/golden.log; exit 1; }
+	$(SYNTHESIS_EXE) --top $(call RTL_EQUIV_TOP,$(5)) $(foreach lib,$(4),--lib $(lib)) \
+	    --threads $(EQUIV_THREADS) --dump blast=$(1)/in/candidate.gates.v --stop-after blast \
+	    $(3) $(if $(strip $(5)),$(1)/mask/candidate.v) > $(1)/candidate.log 2>&1 \
+	    || { tail -20 $(1)/candidate.log; exit 1; }
+	test -s $(1)/in/candidate.gates.v
+	tclsh $(TOOLS_DIR)rtl_equivalence_job.tcl $(1)/job.yaml $(call RTL_EQUIV_TOP,$(5)) "$(4)" $(EQUIV_THREADS)
+endef
+
+# Only exit 0 is a proof, as for the netlist.
+define run-rtl-equivalence
+	$(call prepare-rtl-equivalence,$(1),$(2),$(3),$(4),$(5))
+	cd $(1) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    grep -E "Found difference for|Verdict" eqcheck.log; exit $$status
+endef
+
+# For a candidate with a known fault: passes only on exit 1.
+define run-rtl-equivalence-bad
+	$(call prepare-rtl-equivalence,$(1),$(2),$(3),$(4),$(5))
+	cd $(1) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    grep -E "Found difference for|Verdict" eqcheck.log; \
+	    echo "equivalence exit status $$status"; test $$status -eq 1
+endef
