@@ -677,6 +677,60 @@ $(RESULTS)/%.v: $(RESULTS)/%.def
 	$(call run-layout-script,flow/write_netlist.tcl,NETLIST_IN=$(RESULTS)/$*.odb NETLIST_OUT=$@)
 
 # ============================================================================
+# Equivalence of the RTL with release 2.0.1
+# ============================================================================
+
+# The RTL of release 2.0.1 is read from its commit, so no tag is needed. The
+# proof runs in both directions, since each direction only shows that every
+# power-up of one design behaves as some power-up of the other.
+RELEASE_BASE       := 4163c66
+RELEASE_BASE_DIR   := $(BUILD)/release_base/$(RELEASE_BASE)
+RELEASE_BASE_FILES  = $(addprefix $(abspath $(RELEASE_BASE_DIR))/,$(file < $(RELEASE_BASE_DIR)/files.txt))
+RELEASE_EQUIV_DIR   = $(realpath $(BUILD))/equivalence/release
+RELEASE_CASE_DIR   := $(CHECK_DIR)/release_cases
+
+# Outputs compared only while their valid is high, as OUTPUT:VALID pairs
+RELEASE_MASK ?=
+
+$(RELEASE_BASE_DIR)/files.txt:
+	rm -rf $(RELEASE_BASE_DIR) && mkdir -p $(RELEASE_BASE_DIR)
+	git cat-file -e $(RELEASE_BASE)^{commit}
+	git show $(RELEASE_BASE):design.json \
+	    | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $@.new
+	while read -r path; do \
+	    mkdir -p $(RELEASE_BASE_DIR)/$$(dirname $$path) && \
+	    git show $(RELEASE_BASE):$$path > $(RELEASE_BASE_DIR)/$$path || exit 1; \
+	done < $@.new
+	mv $@.new $@
+
+.PHONY: equivalence-release equivalence-release-bad equivalence-release-mask
+equivalence-release: $(RELEASE_BASE_DIR)/files.txt $(MACRO_SET)
+	$(call run-rtl-equivalence,$(RELEASE_EQUIV_DIR)/forward,$(RELEASE_BASE_FILES),$(abspath $(RTL_FILES)),$(abspath $(EQUIV_LIBS)),$(RELEASE_MASK))
+	$(call run-rtl-equivalence,$(RELEASE_EQUIV_DIR)/reverse,$(abspath $(RTL_FILES)),$(RELEASE_BASE_FILES),$(abspath $(EQUIV_LIBS)),$(RELEASE_MASK))
+	echo "equivalence-release: the RTL equals release $(RELEASE_BASE) in both directions"
+
+# A copy with a clock gate that misses one load must be refuted.
+equivalence-release-bad: $(RELEASE_BASE_DIR)/files.txt $(MACRO_SET)
+	rm -rf $(RELEASE_CASE_DIR)/gate_lane && mkdir -p $(RELEASE_CASE_DIR)/gate_lane
+	cp -r rtl $(RELEASE_CASE_DIR)/gate_lane/
+	patch -s -p1 -F0 -N -d $(RELEASE_CASE_DIR)/gate_lane < tests/cases/bad_release_gate_lane.patch
+	$(call run-rtl-equivalence-bad,$(RELEASE_EQUIV_DIR)/gate_lane,$(RELEASE_BASE_FILES),$(abspath $(addprefix $(RELEASE_CASE_DIR)/gate_lane/,$(RTL_FILES))),$(abspath $(EQUIV_LIBS)),)
+	echo "equivalence-release-bad: rejected as expected"
+
+# Copies whose be_cmd_data differs from the RTL only while be_cmd_valid is
+# low must be refuted as they are and proved once that output is masked. The
+# port case changes the port alone, the register case the register behind it.
+equivalence-release-mask: equivalence-release-mask-port
+
+equivalence-release-mask-%: $(MACRO_SET) FORCE
+	rm -rf $(RELEASE_CASE_DIR)/idle_$* && mkdir -p $(RELEASE_CASE_DIR)/idle_$*
+	cp -r rtl $(RELEASE_CASE_DIR)/idle_$*/
+	patch -s -p1 -F0 -N -d $(RELEASE_CASE_DIR)/idle_$* < tests/cases/mask_idle_$*.patch
+	$(call run-rtl-equivalence-bad,$(RELEASE_EQUIV_DIR)/idle_$*,$(abspath $(RTL_FILES)),$(abspath $(addprefix $(RELEASE_CASE_DIR)/idle_$*/,$(RTL_FILES))),$(abspath $(EQUIV_LIBS)),)
+	$(call run-rtl-equivalence,$(RELEASE_EQUIV_DIR)/idle_$*_masked,$(abspath $(RTL_FILES)),$(abspath $(addprefix $(RELEASE_CASE_DIR)/idle_$*/,$(RTL_FILES))),$(abspath $(EQUIV_LIBS)),be_cmd_data:be_cmd_valid)
+	echo "$@: refuted as it is and proved with be_cmd_data masked"
+
+# ============================================================================
 # Protocol models, bench and sign-off
 # ============================================================================
 
