@@ -192,12 +192,8 @@ module sqf_completion
   // an entry loads exactly when its distance from the tail is below the push
   // count. Each entry has its own clock gate on that condition.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic              entry_write;
-    logic              entry_clk;
-    logic [TAG_W-1:0]  tag_r;
-    logic [SQ_W-1:0]   sq_r;
-    logic [15:0]       cid_r;
-    logic [2:0]        code_r;
+    logic entry_write;
+    logic entry_clk;
 
     assign entry_write = PTR_W'(PTR_W'(i) - tail_q) < PTR_W'(push_count);
 
@@ -211,18 +207,13 @@ module sqf_completion
     always_ff @(posedge entry_clk) begin
       for (int k = 0; k < LANES; k++) begin
         if (lane_valid[k] && tail_q + PTR_W'(lane_position[k]) == PTR_W'(i)) begin
-          tag_r  <= lane_tag[k];
-          sq_r   <= lane_sq[k];
-          cid_r  <= lane_cid[k];
-          code_r <= lane_code[k];
+          q_tag_q[i]  <= lane_tag[k];
+          q_sq_q[i]   <= lane_sq[k];
+          q_cid_q[i]  <= lane_cid[k];
+          q_code_q[i] <= lane_code[k];
         end
       end
     end
-
-    assign q_tag_q[i]  = tag_r;
-    assign q_sq_q[i]   = sq_r;
-    assign q_cid_q[i]  = cid_r;
-    assign q_code_q[i] = code_r;
   end
 
   always_ff @(posedge clk) begin

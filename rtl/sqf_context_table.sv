@@ -123,7 +123,7 @@ module sqf_context_table
   // between its selection and its registered handshake stays STAGED here and
   // is reported as DISPATCHING by dispatch, and a PURGE_PENDING tag in the
   // purge offer register is the PURGE_OFFERED one.
-  logic [TAGS-1:0][2:0] state_q;
+  logic [2:0]      state_q [TAGS];
   logic [TAGS-1:0] freed;
   logic [TAGS-1:0] offered;
   logic [TAGS-1:0] retire_hit;
@@ -200,7 +200,8 @@ module sqf_context_table
 
   // Groups of 32 tags, each behind its own clock gate. The gate opens in
   // reset and whenever a source names a tag of the group with its valid,
-  // before the state compares that decide whether the tag changes.
+  // before the state compares that decide whether the tag changes. The
+  // array keeps its name, so that each entry pairs with release 2.0.1.
   localparam int STATE_GROUPS = 16;
   localparam int GROUP_TAGS   = TAGS / STATE_GROUPS;
   localparam int GROUP_W      = $clog2(STATE_GROUPS);
@@ -210,9 +211,8 @@ module sqf_context_table
   endfunction
 
   for (genvar g = 0; g < STATE_GROUPS; g++) begin : g_state
-    logic                        group_write;
-    logic                        group_clk;
-    logic [GROUP_TAGS-1:0][2:0]  state_r;
+    logic group_write;
+    logic group_clk;
 
     assign group_write = !rst_n
                       || names_group(retire_valid, retire_tag, g)
@@ -232,31 +232,27 @@ module sqf_context_table
       .clk_gated   (group_clk)
     );
 
-    always_ff @(posedge group_clk) begin
-      if (!rst_n) begin
-        for (int j = 0; j < GROUP_TAGS; j++) begin
-          state_r[j] <= TAG_FREE;
-        end
-      end else begin
-        for (int j = 0; j < GROUP_TAGS; j++) begin
-          if (freed[g*GROUP_TAGS + j]) begin
-            state_r[j] <= TAG_FREE;
-          end else if (handshake_hit[g*GROUP_TAGS + j]) begin
-            state_r[j] <= handshake_purge ? TAG_PURGE_PENDING : TAG_BACKEND;
-          end else if (main_hit[g*GROUP_TAGS + j]) begin
-            state_r[j] <= main_next;
-          end else if (partner_hit[g*GROUP_TAGS + j]) begin
-            state_r[j] <= partner_next;
-          end else if (ended_hit[g*GROUP_TAGS + j]) begin
-            state_r[j] <= TAG_ENDED;
-          end else if (bind_hit[g*GROUP_TAGS + j]) begin
-            state_r[j] <= TAG_STAGED;
-          end
+    for (genvar j = 0; j < GROUP_TAGS; j++) begin : g_tag
+      localparam int TAG = g*GROUP_TAGS + j;
+
+      always_ff @(posedge group_clk) begin
+        if (!rst_n) begin
+          state_q[TAG] <= TAG_FREE;
+        end else if (freed[TAG]) begin
+          state_q[TAG] <= TAG_FREE;
+        end else if (handshake_hit[TAG]) begin
+          state_q[TAG] <= handshake_purge ? TAG_PURGE_PENDING : TAG_BACKEND;
+        end else if (main_hit[TAG]) begin
+          state_q[TAG] <= main_next;
+        end else if (partner_hit[TAG]) begin
+          state_q[TAG] <= partner_next;
+        end else if (ended_hit[TAG]) begin
+          state_q[TAG] <= TAG_ENDED;
+        end else if (bind_hit[TAG]) begin
+          state_q[TAG] <= TAG_STAGED;
         end
       end
     end
-
-    assign state_q[g*GROUP_TAGS +: GROUP_TAGS] = state_r;
   end
 
   always_comb begin

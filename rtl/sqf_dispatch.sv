@@ -113,7 +113,7 @@ module sqf_dispatch
   // ===========================================================================
 
   logic [QUEUE-1:0]   q_valid_q;
-  logic [QUEUE-1:0]   q_pair_q;
+  logic               q_pair_q [QUEUE];
   logic [SLOT_W-1:0]  q_slot_q [QUEUE];
   logic [TAG_W-1:0]   q_tag_q  [QUEUE];
   logic [SQ_W-1:0]    q_sq_q   [QUEUE];
@@ -230,12 +230,8 @@ module sqf_dispatch
   // its distance from the tail is below the push count. Each entry has its
   // own clock gate on that condition.
   for (genvar i = 0; i < QUEUE; i++) begin : g_queue
-    logic               entry_write;
-    logic               entry_clk;
-    logic               pair_r;
-    logic [SLOT_W-1:0]  slot_r;
-    logic [TAG_W-1:0]   tag_r;
-    logic [SQ_W-1:0]    sq_r;
+    logic entry_write;
+    logic entry_clk;
 
     assign entry_write = QPTR_W'(QPTR_W'(i) - tail_q) < QPTR_W'(push_count);
 
@@ -248,23 +244,18 @@ module sqf_dispatch
 
     always_ff @(posedge entry_clk) begin
       if (ready_push_first && tail_q == QPTR_W'(i)) begin
-        pair_r <= ready_first_pair;
-        slot_r <= ready_first_slot;
-        tag_r  <= ready_first_tag;
-        sq_r   <= decided_sq;
+        q_pair_q[i] <= ready_first_pair;
+        q_slot_q[i] <= ready_first_slot;
+        q_tag_q[i]  <= ready_first_tag;
+        q_sq_q[i]   <= decided_sq;
       end
       if (ready_push_second && second_index == QPTR_W'(i)) begin
-        pair_r <= 1'b0;
-        slot_r <= decided_slot;
-        tag_r  <= decided_tag;
-        sq_r   <= decided_sq;
+        q_pair_q[i] <= 1'b0;
+        q_slot_q[i] <= decided_slot;
+        q_tag_q[i]  <= decided_tag;
+        q_sq_q[i]   <= decided_sq;
       end
     end
-
-    assign q_pair_q[i] = pair_r;
-    assign q_slot_q[i] = slot_r;
-    assign q_tag_q[i]  = tag_r;
-    assign q_sq_q[i]   = sq_r;
   end
 
   // ---------------------------------------------------------------------------

@@ -372,7 +372,7 @@ module sqf_intake
   // An SQ's bit is set while the last SQE of that SQ past cycle 2 was a first
   // half. A second half then finds its first half in the holder at cycle 4,
   // or ends with 0x09 when that first half has ended in the meantime.
-  logic [SQS-1:0] after_first_q;
+  logic           after_first_q [SQS];
   logic           after_first;
   logic [2:0]     s2_kind;
   logic [2:0]     s2_code;
@@ -424,10 +424,9 @@ module sqf_intake
   localparam int MEMBER_W   = SQ_W - GROUP_W;
 
   for (genvar g = 0; g < SQ_GROUPS; g++) begin : g_after_first
-    logic                  sqe_write;
-    logic                  create_write;
-    logic                  group_clk;
-    logic [GROUP_SQS-1:0]  after_first_r;
+    logic sqe_write;
+    logic create_write;
+    logic group_clk;
 
     assign sqe_write    = s2_valid_q && s2_sq_q[SQ_W-1 -: GROUP_W] == GROUP_W'(g);
     assign create_write = sq_create && sq_create_sq[SQ_W-1 -: GROUP_W] == GROUP_W'(g);
@@ -439,22 +438,20 @@ module sqf_intake
       .clk_gated   (group_clk)
     );
 
-    always_ff @(posedge group_clk) begin
-      if (!rst_n) begin
-        after_first_r <= '0;
-      end else begin
-        if (sqe_write) begin
-          after_first_r[s2_sq_q[MEMBER_W-1:0]] <= fuse == FUSE_FIRST;
-        end
+    // A created SQ starts without a first half, whatever its last SQE was
+    for (genvar j = 0; j < GROUP_SQS; j++) begin : g_sq
+      localparam int SQ = g*GROUP_SQS + j;
 
-        // A created SQ starts without a first half, whatever its last SQE was
-        if (create_write) begin
-          after_first_r[sq_create_sq[MEMBER_W-1:0]] <= 1'b0;
+      always_ff @(posedge group_clk) begin
+        if (!rst_n) begin
+          after_first_q[SQ] <= 1'b0;
+        end else if (create_write && sq_create_sq[MEMBER_W-1:0] == MEMBER_W'(j)) begin
+          after_first_q[SQ] <= 1'b0;
+        end else if (sqe_write && s2_sq_q[MEMBER_W-1:0] == MEMBER_W'(j)) begin
+          after_first_q[SQ] <= fuse == FUSE_FIRST;
         end
       end
     end
-
-    assign after_first_q[g*GROUP_SQS +: GROUP_SQS] = after_first_r;
   end
 
   // ---------------------------------------------------------------------------
