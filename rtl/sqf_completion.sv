@@ -128,10 +128,10 @@ module sqf_completion
   // Queue
   // ---------------------------------------------------------------------------
 
-  logic [TAG_W-1:0]  q_tag_q  [DEPTH];
-  logic [SQ_W-1:0]   q_sq_q   [DEPTH];
-  logic [15:0]       q_cid_q  [DEPTH];
-  logic [2:0]        q_code_q [DEPTH];
+  logic [DEPTH-1:0][TAG_W-1:0] q_tag_q;
+  logic [DEPTH-1:0][SQ_W-1:0]  q_sq_q;
+  logic [DEPTH-1:0][15:0]      q_cid_q;
+  logic [DEPTH-1:0][2:0]       q_code_q;
   logic [PTR_W-1:0]  head_q;
   logic [PTR_W-1:0]  tail_q;
   logic [PTR_W:0]    count_q;

@@ -123,7 +123,7 @@ module sqf_context_table
   // between its selection and its registered handshake stays STAGED here and
   // is reported as DISPATCHING by dispatch, and a PURGE_PENDING tag in the
   // purge offer register is the PURGE_OFFERED one.
-  logic [2:0]      state_q [TAGS];
+  logic [TAGS-1:0][2:0] state_q;
   logic [TAGS-1:0] freed;
   logic [TAGS-1:0] offered;
   logic [TAGS-1:0] retire_hit;

@@ -113,10 +113,10 @@ module sqf_dispatch
   // ===========================================================================
 
   logic [QUEUE-1:0]   q_valid_q;
-  logic               q_pair_q [QUEUE];
-  logic [SLOT_W-1:0]  q_slot_q [QUEUE];
-  logic [TAG_W-1:0]   q_tag_q  [QUEUE];
-  logic [SQ_W-1:0]    q_sq_q   [QUEUE];
+  logic [QUEUE-1:0]   q_pair_q;
+  logic [QUEUE-1:0][SLOT_W-1:0] q_slot_q;
+  logic [QUEUE-1:0][TAG_W-1:0]  q_tag_q;
+  logic [QUEUE-1:0][SQ_W-1:0]   q_sq_q;
   logic [QPTR_W-1:0]  head_q;
   logic [QPTR_W-1:0]  tail_q;
   logic [QPTR_W:0]    count_q;

@@ -372,7 +372,7 @@ module sqf_intake
   // An SQ's bit is set while the last SQE of that SQ past cycle 2 was a first
   // half. A second half then finds its first half in the holder at cycle 4,
   // or ends with 0x09 when that first half has ended in the meantime.
-  logic           after_first_q [SQS];
+  logic [SQS-1:0] after_first_q;
   logic           after_first;
   logic [2:0]     s2_kind;
   logic [2:0]     s2_code;
