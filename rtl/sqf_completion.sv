@@ -10,6 +10,7 @@ module sqf_completion
 )(
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   // Purge drops, partner lane first
   input  logic                 partner_valid,
@@ -127,10 +128,10 @@ module sqf_completion
   // Queue
   // ---------------------------------------------------------------------------
 
-  logic [TAG_W-1:0]  q_tag_q  [DEPTH];
-  logic [SQ_W-1:0]   q_sq_q   [DEPTH];
-  logic [15:0]       q_cid_q  [DEPTH];
-  logic [2:0]        q_code_q [DEPTH];
+  logic [DEPTH-1:0][TAG_W-1:0] q_tag_q;
+  logic [DEPTH-1:0][SQ_W-1:0]  q_sq_q;
+  logic [DEPTH-1:0][15:0]      q_cid_q;
+  logic [DEPTH-1:0][2:0]       q_code_q;
   logic [PTR_W-1:0]  head_q;
   logic [PTR_W-1:0]  tail_q;
   logic [PTR_W:0]    count_q;
@@ -187,13 +188,30 @@ module sqf_completion
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      if (lane_valid[k]) begin
-        q_tag_q[tail_q + PTR_W'(lane_position[k])]  <= lane_tag[k];
-        q_sq_q[tail_q + PTR_W'(lane_position[k])]   <= lane_sq[k];
-        q_cid_q[tail_q + PTR_W'(lane_position[k])]  <= lane_cid[k];
-        q_code_q[tail_q + PTR_W'(lane_position[k])] <= lane_code[k];
+  // The lanes fill the entries from the tail on, one for each valid lane, so
+  // an entry loads exactly when its distance from the tail is below the push
+  // count. Each entry has its own clock gate on that condition.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = PTR_W'(PTR_W'(i) - tail_q) < PTR_W'(push_count);
+
+    sqf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .clk_gated   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_valid[k] && tail_q + PTR_W'(lane_position[k]) == PTR_W'(i)) begin
+          q_tag_q[i]  <= lane_tag[k];
+          q_sq_q[i]   <= lane_sq[k];
+          q_cid_q[i]  <= lane_cid[k];
+          q_code_q[i] <= lane_code[k];
+        end
       end
     end
   end

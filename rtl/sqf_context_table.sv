@@ -7,6 +7,7 @@ module sqf_context_table
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   // Context writes from intake, cycle 2
   input  logic                 context_write,
@@ -197,25 +198,58 @@ module sqf_context_table
   assign partner_hit   = decode(partner_write, purge_partner_tag);
   assign ended_hit     = decode(ended_a_valid, ended_a_tag) | decode(ended_b_valid, ended_b_tag);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < TAGS; i++) begin
-        state_q[i] <= TAG_FREE;
-      end
-    end else begin
-      for (int i = 0; i < TAGS; i++) begin
-        if (freed[i]) begin
-          state_q[i] <= TAG_FREE;
-        end else if (handshake_hit[i]) begin
-          state_q[i] <= handshake_purge ? TAG_PURGE_PENDING : TAG_BACKEND;
-        end else if (main_hit[i]) begin
-          state_q[i] <= main_next;
-        end else if (partner_hit[i]) begin
-          state_q[i] <= partner_next;
-        end else if (ended_hit[i]) begin
-          state_q[i] <= TAG_ENDED;
-        end else if (bind_hit[i]) begin
-          state_q[i] <= TAG_STAGED;
+  // Groups of 32 tags, each behind its own clock gate. The gate opens in
+  // reset and whenever a source names a tag of the group with its valid,
+  // before the state compares that decide whether the tag changes. The
+  // array keeps its name, so that each entry pairs with release 2.0.1.
+  localparam int STATE_GROUPS = 16;
+  localparam int GROUP_TAGS   = TAGS / STATE_GROUPS;
+  localparam int GROUP_W      = $clog2(STATE_GROUPS);
+
+  function automatic logic names_group(input logic on, input logic [TAG_W-1:0] tag, input int group);
+    return on && tag[TAG_W-1 -: GROUP_W] == GROUP_W'(group);
+  endfunction
+
+  for (genvar g = 0; g < STATE_GROUPS; g++) begin : g_state
+    logic group_write;
+    logic group_clk;
+
+    assign group_write = !rst_n
+                      || names_group(retire_valid, retire_tag, g)
+                      || names_group(completion_handshake_valid, completion_handshake_tag, g)
+                      || names_group(purge_handshake_valid, purge_handshake_tag, g)
+                      || names_group(handshake_valid, handshake_tag, g)
+                      || names_group(purge_main_valid, purge_main_tag, g)
+                      || names_group(purge_partner_valid, purge_partner_tag, g)
+                      || names_group(ended_a_valid, ended_a_tag, g)
+                      || names_group(ended_b_valid, ended_b_tag, g)
+                      || names_group(tag_take, tag_next, g);
+
+    sqf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_write),
+      .test_enable (test_mode),
+      .clk_gated   (group_clk)
+    );
+
+    for (genvar j = 0; j < GROUP_TAGS; j++) begin : g_tag
+      localparam int TAG = g*GROUP_TAGS + j;
+
+      always_ff @(posedge group_clk) begin
+        if (!rst_n) begin
+          state_q[TAG] <= TAG_FREE;
+        end else if (freed[TAG]) begin
+          state_q[TAG] <= TAG_FREE;
+        end else if (handshake_hit[TAG]) begin
+          state_q[TAG] <= handshake_purge ? TAG_PURGE_PENDING : TAG_BACKEND;
+        end else if (main_hit[TAG]) begin
+          state_q[TAG] <= main_next;
+        end else if (partner_hit[TAG]) begin
+          state_q[TAG] <= partner_next;
+        end else if (ended_hit[TAG]) begin
+          state_q[TAG] <= TAG_ENDED;
+        end else if (bind_hit[TAG]) begin
+          state_q[TAG] <= TAG_STAGED;
         end
       end
     end

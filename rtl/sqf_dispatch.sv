@@ -114,9 +114,9 @@ module sqf_dispatch
 
   logic [QUEUE-1:0]   q_valid_q;
   logic [QUEUE-1:0]   q_pair_q;
-  logic [SLOT_W-1:0]  q_slot_q [QUEUE];
-  logic [TAG_W-1:0]   q_tag_q  [QUEUE];
-  logic [SQ_W-1:0]    q_sq_q   [QUEUE];
+  logic [QUEUE-1:0][SLOT_W-1:0] q_slot_q;
+  logic [QUEUE-1:0][TAG_W-1:0]  q_tag_q;
+  logic [QUEUE-1:0][SQ_W-1:0]   q_sq_q;
   logic [QPTR_W-1:0]  head_q;
   logic [QPTR_W-1:0]  tail_q;
   logic [QPTR_W:0]    count_q;
@@ -226,18 +226,35 @@ module sqf_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ready_push_first) begin
-      q_pair_q[tail_q] <= ready_first_pair;
-      q_slot_q[tail_q] <= ready_first_slot;
-      q_tag_q[tail_q]  <= ready_first_tag;
-      q_sq_q[tail_q]   <= decided_sq;
-    end
-    if (ready_push_second) begin
-      q_pair_q[second_index] <= 1'b0;
-      q_slot_q[second_index] <= decided_slot;
-      q_tag_q[second_index]  <= decided_tag;
-      q_sq_q[second_index]   <= decided_sq;
+  // Pushes fill the entries from the tail on, so an entry loads exactly when
+  // its distance from the tail is below the push count. Each entry has its
+  // own clock gate on that condition.
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = QPTR_W'(QPTR_W'(i) - tail_q) < QPTR_W'(push_count);
+
+    sqf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .clk_gated   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (ready_push_first && tail_q == QPTR_W'(i)) begin
+        q_pair_q[i] <= ready_first_pair;
+        q_slot_q[i] <= ready_first_slot;
+        q_tag_q[i]  <= ready_first_tag;
+        q_sq_q[i]   <= decided_sq;
+      end
+      if (ready_push_second && second_index == QPTR_W'(i)) begin
+        q_pair_q[i] <= 1'b0;
+        q_slot_q[i] <= decided_slot;
+        q_tag_q[i]  <= decided_tag;
+        q_sq_q[i]   <= decided_sq;
+      end
     end
   end
 
