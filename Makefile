@@ -322,7 +322,7 @@ OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check a
 OWN_CHECKS_BAD := check-floorplan-bad scan-shift-bad reset-x-bad clock-check-bad release-check-bad \
                   abstract-check-bad sdc-read-bad top-axi-check-bad assertions-bad walker-bad resv-bad \
                   partner-bad power-breakdown-bad \
-                  bench-check-bad equivalence-routed-bad
+                  bench-check-bad equivalence-routed-bad equivalence-release-bad
 
 .PHONY: own-checks own-checks-bad
 own-checks own-checks-bad:
@@ -995,6 +995,8 @@ signoff:
 	$(MAKE) --no-print-directory bench-sim || status=1; \
 	$(MAKE) --no-print-directory hold-report || status=1; \
 	$(MAKE) --no-print-directory equivalence-routed || status=1; \
+	$(MAKE) --no-print-directory equivalence-release || status=1; \
+	$(MAKE) --no-print-directory equivalence-release-mask || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -1014,6 +1016,8 @@ ci:
 	$(MAKE) --no-print-directory partner-bad || status=1; \
 	$(MAKE) --no-print-directory bench-check-bad || status=1; \
 	$(MAKE) --no-print-directory power-breakdown-bad || status=1; \
+	$(MAKE) --no-print-directory equivalence-release || status=1; \
+	$(MAKE) --no-print-directory equivalence-release-bad || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	wait $$first || status=1; \
 	cat $(BUILD)/ci_signoff.log; \
