@@ -6,7 +6,51 @@
 sqf releases
 ==============
 
-1. Release 2.0.1
+1. Release 2.1
+==============
+
+Release 2.1 lowers the power of the block's registers, logic and clock
+network without changing the function, the outline, the pins, the SRAM
+macros or any latency. Ninety-six clock gates stand in front of the
+largest register groups that kept their values on nearly every clock edge
+of the workload (the specification, section 11): the context table's tag
+states, the completion queue, the ready queue of dispatch and the per-SQ
+first-half flags. Every gated register keeps its name and its own load
+condition, and the RTL is proved equal to that of release 2.0.1 at every
+output in every cycle with scan inactive (``make equivalence-release``).
+
+The changes are listed below.
+
+=============================================  ===============================================================
+Change                                         Files
+=============================================  ===============================================================
+Clock gates for the tag state groups, the      ``rtl/sqf_context_table.sv``, ``rtl/sqf_completion.sv``,
+completion and ready queue entries and the     ``rtl/sqf_dispatch.sv``, ``rtl/sqf_intake.sv``, ``rtl/sqf.sv``
+first-half flags, with ``test_mode`` ports
+for the context table and completion units
+RTL proved equal to release 2.0.1 in both      ``make equivalence-release``, ``make equivalence-release-bad``,
+directions, and outputs that can be masked     ``make equivalence-release-mask``
+by their valid
+Power breakdown of a sign-off run by part,     ``scripts/power_breakdown.py``, ``make power-breakdown``,
+unit, register group, cell kind and gate       ``make power-breakdown-bad``
+Goal on the sum of register, logic and clock   ``signoff/sqf_1ghz.toml``, ``signoff/sqf.toml``
+network power, 18.3 mW at 1 GHz and 16.5 mW
+at 900 MHz, and doubled sign-off time-outs
+Routed hold margin of 5 ps, utilization        ``flow/config.mk``
+target from the 2.1 synthesis
+Clock tree and route stages redone when the    ``Makefile``
+flow settings change
+Kit clock inverters accepted in the scan       ``scripts/check_floorplan.tcl``
+enable tree
+=============================================  ===============================================================
+
+STATUS_PARAGRAPH
+
+Release 2.0.1 stays signed off. It is rebuilt from its own commit 4163c66
+(tag v2.0.1) with ``make signoff`` in a clean clone, which takes the files of
+that commit only. That rebuild was not run again in this release.
+
+2. Release 2.0.1
 ================
 
 Release 2.0.1 is the layout of release 2.0, unchanged, with a testbench that
@@ -82,7 +126,7 @@ Known limitations, beyond those of release 2.0 and 1.2.1 that stand:
 Release 2.0 is rebuilt from its own commit b75a429 (tag v2.0) with ``make
 signoff``. That rebuild was not run again in this release.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
 Release 2.0 is the 1 GHz speed grade of sqf and replaces release 1.2 without
@@ -176,7 +220,7 @@ Known limitations, beyond those of release 1.2.1 that stand:
 The hand-off views are listed with their sizes in the integration datasheet,
 section 1.
 
-3. Release 1.2.1
+4. Release 1.2.1
 ================
 
 Release 1.2.1 completes the hand-off of the release 1.2 layout and changes
@@ -241,7 +285,7 @@ Known limitations, beyond those of release 1.2 that stand:
 The hand-off views of run r20 are listed with their sizes in the
 integration datasheet, section 1.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 changes the function: a held command is never passed by a
@@ -288,7 +332,7 @@ Known limitations, beyond those of release 1.1 that stand:
   it names release 1.2. Release 1.2.1 renews it.
 * The mutant of the held-list age reset stays as described for release 1.0.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is the layout of release 1.0, signed off in three modes:
@@ -322,7 +366,7 @@ At-speed (transition) capture is not part of the release, because the config
 domain would then run at the core rate through the test multiplexer. The
 known limitations of release 1.0 stand, less the untimed capture cycles.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 hands sqf to the controller's top level. Its layout and figures

@@ -7,14 +7,20 @@ repair_case_port_nets
 
 # The trees are repaired while their ports are constant, and routed wire then
 # takes single-drive stages over the slew limit at the clock gates. Every
-# stage of the trees is given at least three times the smallest drive.
+# stage of the trees is given at least three times the smallest drive, in
+# its own threshold voltage, since the floorplan's timing repair also puts
+# SLVT stages into the scan enable tree.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set stronger {
-    INVx1_ASAP7_75t_L INVx3_ASAP7_75t_L
-    INVx2_ASAP7_75t_L INVx3_ASAP7_75t_L
-    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
-    BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    INVx1_ASAP7_75t_L  INVx3_ASAP7_75t_L
+    INVx2_ASAP7_75t_L  INVx3_ASAP7_75t_L
+    BUFx2_ASAP7_75t_L  BUFx4_ASAP7_75t_L
+    BUFx3_ASAP7_75t_L  BUFx4_ASAP7_75t_L
+    INVx1_ASAP7_75t_SL INVx3_ASAP7_75t_SL
+    INVx2_ASAP7_75t_SL INVx3_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+    BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 }
 
 proc tree_stages {net} {
