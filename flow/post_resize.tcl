@@ -9,7 +9,9 @@ repair_case_port_nets
 # takes single-drive stages over the slew limit at the clock gates. Every
 # stage of the trees is given at least three times the smallest drive, in
 # its own threshold voltage, since the floorplan's timing repair also puts
-# SLVT stages into the scan enable tree.
+# SLVT stages into the scan enable tree. The stages are then kept from later
+# repair, which sized them down again after the clock tree, where the ports
+# are constant and the trees carry no timed path.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set stronger {
@@ -52,6 +54,7 @@ foreach port_name {test_mode scan_en} {
             $inst swapMaster [$db findMaster [dict get $stronger $master]]
             incr swapped
         }
+        $inst setDoNotTouch 1
     }
     puts "Port $port_name: [llength [$net getITerms]] loads on the port net, $swapped tree stages made stronger"
 }
