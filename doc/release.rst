@@ -44,7 +44,37 @@ Kit clock inverters accepted in the scan       ``scripts/check_floorplan.tcl``
 enable tree
 =============================================  ===============================================================
 
-STATUS_PARAGRAPH
+Release 2.1 is not yet released. Its layout (commit 9085944) passes the
+whole 1 GHz sign-off in the recording run r38: SIGNOFF PASS, 29 checks
+passed, setup +32.5 ps at SS and hold +10.0 ps. The registers, logic and
+clock network take 15.47 mW at 1 GHz against the goal of 18.3 mW, down from
+21.50 mW in release 2.0.1 (run r33). Run r37 on the layout before had failed
+only the electrical check, on a weak inverter at the root of the scan enable
+tree, which the flow now keeps strong. The 900 MHz grade was not recorded on
+the release 2.1 layout, and the release run from a clean clone with the
+release bars was not made, so there is no tag v2.1. The plan was reviewed in
+rows G1 to G3 of the design review.
+
+Known limitations, beyond those of release 2.0.1 that stand:
+
+* The release 2.1 draw of mutants leaves one survivor in a completion queue
+  entry (testbench description, section 7.3), and the bench is locked.
+* The constraint audit of the sign-off takes about 45 minutes for each mode
+  at SS on this layout, against 28 minutes in release 2.0.1, so the
+  sign-off's time-outs are doubled (``patience = 6``).
+* OpenSTA 3.1.0 leaves the registers behind the 219 clock gates untimed in
+  the test modes (27,844 endpoints on the layout of run r35), for the cause
+  given in the integration datasheet, section 3.3. The datasheet's figures
+  are still those of release 2.0.1.
+* Runs r33 to r38 have no record file of their own yet. Their figures are
+  in this section, the specification's section 11 and ``runs/signoff.csv``.
+* The floorplan check holds 56.7%, derived from the first synthesis of the
+  2.1 RTL. The final RTL gives 56.5% at the floorplan, within the check's
+  half point.
+* An output masked by its valid is proved only where the two releases differ
+  at the port. A register that differs while its valid is low leaves the
+  equivalence tool without an answer (``make equivalence-release-mask``
+  keeps that case as a listed miss). Release 2.1 needs no masking.
 
 Release 2.0.1 stays signed off. It is rebuilt from its own commit 4163c66
 (tag v2.0.1) with ``make signoff`` in a clean clone, which takes the files of

@@ -50,13 +50,18 @@ sqf_1ghz,bench_held_wait_max_cycles,78
 sqf_1ghz,bench_purge_scan_cycles,522
 sqf_1ghz,bench_purge_sqe_per_kcycle,500
 sqf_1ghz,bench_weight1_sqe_per_kcycle,435
-sqf_1ghz,cell_area_um2,13040.1
-sqf_1ghz,cell_power_mw,15.1722
+sqf_1ghz,cell_area_um2,13088.6
+sqf_1ghz,cell_power_mw,15.4739
 sqf_1ghz,core_area_um2,37507.6
 sqf_1ghz,die_area_um2,39233.9
-sqf_1ghz,hold_slack_ns,0.007912
+sqf_1ghz,excepted_endpoints,428
+sqf_1ghz,exceptions,28
+sqf_1ghz,hold_slack_ns,0.010033
+sqf_1ghz,max_delays_ns,1
+sqf_1ghz,multicycles,3
 sqf_1ghz,period_ns,1
-sqf_1ghz,power_mw,67.669
-sqf_1ghz,setup_slack_ns,0.030996
-sqf_1ghz,synth_cells,77869
-sqf_1ghz,wire_length_um,911516
+sqf_1ghz,power_mw,67.9746
+sqf_1ghz,setup_slack_ns,0.032546
+sqf_1ghz,synth_cells,77179
+sqf_1ghz,timed_endpoints,99307
+sqf_1ghz,wire_length_um,918701

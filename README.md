@@ -18,6 +18,18 @@ drawn by `make picture` from the GDS: M3, M5 and M7 dimmed, the die and the
 ten SRAMs outlined and named by the memory they hold. The die is 241.38 x
 162.54 um.
 
+**Release 2.1 (in work, not released).** Clock gates for four register
+groups lower the registers, logic and clock network from 21.50 mW (release
+2.0.1, run r33) to 15.47 mW at 1 GHz against the goal of 18.3 mW, and the RTL
+is proved equal to release 2.0.1 (`make equivalence-release`). The layout of
+commit 9085944 passes the whole 1 GHz sign-off in the recording run r38
+(SIGNOFF PASS, 29 checks, setup +32.5 ps, hold +10.0 ps). Open: the 900 MHz
+recording run, the release run from a clean clone with `--release` in both
+grades and the tag v2.1, the integration datasheet's figures, and a record
+file of runs r33 to r38 (doc/release.rst, section 1, holds their figures).
+CI (`make ci`) passed in 15 min on a clean clone of commit 326513e's parent
+tree with an empty HOME. The table below is still that of release 2.0.1.
+
 **Release 2.0.1** (commit 4163c66, tag v2.0.1) is signed off in both
 grades with the release bars in run r32, `make signoff` from a clean
 clone into an empty build folder: SIGNOFF PASS at 1 GHz
