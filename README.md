@@ -27,8 +27,8 @@ commit 9085944 passes the whole 1 GHz sign-off in the recording run r38
 recording run, the release run from a clean clone with `--release` in both
 grades and the tag v2.1, the integration datasheet's figures, and a record
 file of runs r33 to r38 (doc/release.rst, section 1, holds their figures).
-CI (`make ci`) passed in 15 min on a clean clone of commit 326513e's parent
-tree with an empty HOME. The table below is still that of release 2.0.1.
+CI (`make ci`) passed in 15 min, on a busy machine, on a clean clone of the
+tree before the last two flow commits, with an empty HOME. The table below is still that of release 2.0.1.
 
 **Release 2.0.1** (commit 4163c66, tag v2.0.1) is signed off in both
 grades with the release bars in run r32, `make signoff` from a clean
