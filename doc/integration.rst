@@ -619,7 +619,9 @@ after the core domain leaves reset. With C0 as the last core edge in reset
 =========  ============================================================
 Core edge  Event at the ports
 =========  ============================================================
-C0 + 1     ``cfg_phase`` rises, core ready and valid outputs may rise
+C0         ``be_retire_ready`` rises
+C0 + 1     ``cfg_phase`` rises, the other core ready and valid outputs may
+           rise
 C0 + 2     ``axi_bresp``, ``axi_rdata`` and ``axi_rresp`` cleared
 C0 + 6     AXI ready and valid outputs may rise, with the config registers
 C0 + 8     earliest AXI handshake

@@ -177,12 +177,14 @@ Code    Meaning
 
 The register port is an AXI4-Lite slave on ``clk_cfg`` with 12-bit byte
 addresses and 32-bit data. Every register write is a full word, and
-``axi_wstrb`` is not read. The slave takes a write when ``axi_awvalid`` and
-``axi_wvalid`` are both high, raising ``axi_awready`` and ``axi_wready``
-together for one ``clk_cfg`` cycle, and gives ``axi_bvalid`` in the next
-cycle. It takes a read when ``axi_arvalid`` is high and no read response is
-waiting, and gives ``axi_rvalid`` in the next cycle. One write and one read
-may be in progress at once. Responses are OKAY (0) or SLVERR (2).
+``axi_wstrb`` is not read. When ``axi_awvalid`` and ``axi_wvalid`` are both
+high and no write response is waiting, the slave raises ``axi_awready`` and
+``axi_wready`` together for one ``clk_cfg`` cycle. It takes the write at the
+``clk_cfg`` edge of the write's AW and W handshake and gives ``axi_bvalid`` in
+the next cycle. It takes a read when ``axi_arvalid`` is high and no read
+response is waiting, and gives ``axi_rvalid`` in the next cycle. One write
+and one read may be in progress at once. Responses are OKAY (0) or SLVERR
+(2).
 
 The handshake state is held in ``clk_cfg`` registers. The five ready and valid
 outputs are ``clk_core`` copies of them, which load only at the core edges
@@ -243,11 +245,12 @@ Offset      Name                    Access  Fields
                                             captured by the last read command
 0x028       ``SQ_FLAGS``            RO      enable [0] of the selected SQ
 0x040       ``PURGE_SQ_CID``        RW      CID [15:0], SQ [23:16]
-0x044       ``PURGE_NSID``          RW      NSID
+0x044       ``PURGE_NSID``          RW      NSID [31:0]
 0x048       ``PURGE_CONTROL``       RW      write: 1 abort, 2 namespace reset;
                                             read: busy [0], scan done [1],
-                                            done [2], kind [5:4] (3 for
-                                            the purge of an SQ delete)
+                                            done [2], kind [5:4] (1 abort,
+                                            2 namespace reset, 3 the purge
+                                            of an SQ delete)
 0x100-17C   ``NS_RESERVATION[n]``   RW      type [2:0], holder host [6:4],
                                             registrants [15:8];
                                             namespace n is NSID n+1
@@ -258,11 +261,12 @@ Offset      Name                    Access  Fields
 
 A write to ``SQ_COMMAND`` acts on the SQ in ``SQ_SELECT``. Create writes the
 base, weight and host, sets head and tail to 0, stores the size and sets the
-SQ's enable bit. Delete clears the enable bit, leaves the ring state and
-starts a purge of the SQ (section 3.2). Read captures head and tail into
-``SQ_STATUS``. The command is carried out by the ring walker's SQ state
-pipeline, and ``SQ_COMMAND`` reads busy until it is done, which for a delete
-includes its purge. A write to ``SQ_COMMAND`` while busy is ignored with
+SQ's enable bit. A create of an SQ whose enable bit is set is not allowed.
+Delete clears the enable bit, leaves the ring state and starts a purge of the
+SQ (section 3.2). Read captures head and tail into ``SQ_STATUS``. The
+command is carried out by the ring walker's SQ state pipeline, and
+``SQ_COMMAND`` reads busy until it is done, which for a delete includes its
+purge. A write to ``SQ_COMMAND`` while busy is ignored with
 SLVERR, and so is a delete while ``PURGE_CONTROL`` reads busy or a purge
 written to it has not yet started. A weight of 0 is taken as 1. The SQ window
 registers may be rewritten while busy and the command in progress uses the
@@ -289,8 +293,9 @@ again.
 
 A write of 1 to ``PURGE_CONTROL`` starts an abort of the command named by
 ``PURGE_SQ_CID``. A write of 2 starts a namespace reset of ``PURGE_NSID``. A
-write while busy is ignored with SLVERR. Busy is high from the write until
-done. Scan done rises when every context entry has been read. Done rises when
+namespace reset must name an NSID from 1 to 32. A write while busy is ignored
+with SLVERR. Busy is high from the write until done. Scan done rises when
+every context entry has been read. Done rises when
 the scan is done and every SQE of a fetch handshaken on ``dma_fetch_`` by the
 start has passed the fence compare, and stays high until the next start. The
 scan timing is given in the specification, section 4.5.
@@ -410,11 +415,13 @@ below.
      - Ignored with SLVERR. The purge matches the values present at its
        start.
    * - Reservation conflict on one half of a pair
-     - That half completes with 0x83, the other with 0x09.
+     - That half completes with 0x83, the other with 0x09, unless the halves
+       name two valid namespaces.
    * - Halves of a pair in two namespaces
      - When both NSIDs are valid (1 to 32), both halves complete with 0x09,
        unless the fence takes one of them. A half with an invalid NSID
-       completes with 0x0B and the other with 0x09.
+       completes with 0x0B and the other with 0x09, or with its own code when
+       it fails on its own too.
    * - Namespace reset of one half of a pair in two namespaces
      - The half in the reset namespace completes with 0x07 and the other
        with 0x09, whether the reset meets the first half in the holder or at

@@ -442,7 +442,7 @@ after its acceptance.
 The intake keeps a fused state of one bit for each SQ, set while the last SQE
 of that SQ past cycle 2 was a first half, and cleared when the SQ is created. A first half waits in its SQ's
 first-half entry. The pair is judged as a unit when its second half reaches
-cycle 4, as listed below.
+cycle 4, by the rules listed below, of which the first that applies decides.
 
 * Either half matches the fence, or the first half was dropped while waiting:
   the named half ends with 0x07 and the other with 0x09.
@@ -559,8 +559,9 @@ at most one SQE every second cycle during the scan. Commands that reach the
 fence compare while the fence is armed and match it end at intake with 0x07,
 or with 0x08 for the purge of an SQ delete (below).
 
-The purge timing is listed below. E0 is the ``clk_cfg`` edge at which the
-write to ``PURGE_CONTROL`` is taken, T0 is the next core edge, and S = T0 + 4.
+The purge timing is listed below. E0 is the ``clk_cfg`` edge of the
+``PURGE_CONTROL`` write's AW and W handshake, T0 is the next core edge, and
+S = T0 + 4.
 
 ====================  ==================================================
 Cycle                 Event
@@ -616,8 +617,8 @@ every SQE at the fence is judged by the values present at the start.
 
 An SQ delete starts a purge of kind 3 for its SQ. The ring walker starts it
 as the delete leaves the SQ state pipeline, after which no fetch of the SQ is
-issued, so T0 of a delete is the fifth core edge after the ``clk_cfg`` edge at
-which the write to ``SQ_COMMAND`` is taken, and the table above applies from
+issued, so T0 of a delete is the fifth core edge after the ``clk_cfg`` edge of
+the ``SQ_COMMAND`` write's AW and W handshake, and the table above applies from
 there. This purge matches every command of its SQ. The fence and the main
 lane end a STAGED command with 0x08, DISPATCHING and BACKEND commands are
 purged as for an abort, and the partner lane acts as for every purge. Its

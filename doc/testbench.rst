@@ -84,8 +84,9 @@ With ``STATUS_FAILED_FUSED`` changed from 0x09 to 0x05 in a copy of the RTL,
 
 Cycle 0 of a command is the cycle that ends with its accepting edge, and cycle
 N ends with the Nth edge after it. Absolute labels in the purge table are read
-the same way: E0 is the edge that takes the ``PURGE_CONTROL`` write, T0 = E0 + 1
-and S = T0 + 4, and the event of cycle X is sampled at edge X. A plain command
+the same way: E0 is the ``clk_cfg`` edge of the ``PURGE_CONTROL`` write's AW
+and W handshake, T0 = E0 + 1 and S = T0 + 4, and the event of cycle X is
+sampled at edge X. A plain command
 is offered at edge k + 7 after acceptance at edge k, and a scan drop or purge
 request of tag (bank, a) is sampled at edge S + 2a + 3 in bank 0 and
 S + 2a + 4 in bank 1 while ``cpl_ready`` has stayed high since E0. The other
