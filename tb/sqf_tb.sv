@@ -204,6 +204,7 @@ module sqf_tb;
   // Port policies
   int          fetch_ready_percent = 100;
   int          cpl_ready_percent = 100;
+  int          cpl_ready_period = 0;
   bit          present_in_reset = 1'b0;
 
   // Sampled outputs and previous values for the stability checks
@@ -775,6 +776,10 @@ module sqf_tb;
     be_cmd_ready    = backend.cmd_ready();
     be_purge_ready  = backend.purge_ready();
     cpl_ready       = random.chance(cpl_ready_percent);
+    // A period overrides the percentage but keeps its draw, so that the
+    // other ports see the same random sequence
+    if (cpl_ready_period > 0)
+      cpl_ready = (core_edge + 1) % cpl_ready_period == 0;
 
     // SQE stream: a valid SQE stays presented until it is taken
     if (presented_sqe == null) begin
@@ -1195,6 +1200,7 @@ module sqf_tb;
   endtask
 
 `include "sqf_tb_tests.svh"
+`include "sqf_tb_purge_room.svh"
 
   // ===========================================================================
   // Main

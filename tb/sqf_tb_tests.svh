@@ -3550,6 +3550,7 @@
         fork
           skid_completions();
         join
+        purge_room_phase();
       end
       "weight1": begin
         start_block();
@@ -3562,6 +3563,7 @@
         walker_credit_phase();
       end
       "fence":       test_fence();
+      "purge_room":  test_purge_room();
       "random": begin
         test_random();
         fork
