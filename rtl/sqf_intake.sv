@@ -181,6 +181,13 @@ module sqf_intake
   // of up to two ready entries, re-entries included.
   localparam int READY_ROOM = 12;
 
+  // While the purge fence is armed an SQE also leaves ten more completion
+  // entries, so that once every command in the pipeline has ended the queue
+  // still has the 18 entries that a scan read needs (READ_ROOM of the purge
+  // unit). Endings at intake then never hold the scan back, however fast
+  // SQEs arrive, and the scan waits only for its own drops.
+  localparam int FENCE_ROOM = 10;
+
   // Synthesis builds a wide add as a ripple chain, so the end of a range is
   // summed with a parallel-prefix carry tree.
   function automatic logic [LBA_W-1:0] range_sum(input logic [LBA_W-1:0] a, input logic [LBA_W-1:0] b);
@@ -892,6 +899,7 @@ module sqf_intake
       logic [3:0]      need_held;
       logic [3:0]      need_pairs;
       logic [5:0]      need_completion;
+      logic [5:0]      need_fenced;
       logic [SLOT_W:0] need_slots;
 
       in_pipe         = held_in_pipe + 3'(option != 0);
@@ -899,10 +907,12 @@ module sqf_intake
       need_held       = 4'(in_pipe) + 4'd1;
       need_pairs      = 4'(seconds_in_pipe) + 4'd1;
       need_completion = 6'(in_pipe) * 6'd2 + 6'd10;
+      need_fenced     = need_completion + 6'(FENCE_ROOM);
       need_slots      = (SLOT_W + 1)'(s1_valid_q) + (SLOT_W + 1)'(option != 0) + (SLOT_W + 1)'(1);
       room_option[option] = 5'(need_held) <= held_free
                          && 4'(pairs_free) >= need_pairs
                          && completion_free >= need_completion
+                         && (!fence_armed || completion_free >= need_fenced)
                          && ready_free >= 6'(READY_ROOM)
                          && slots_free >= need_slots
                          && tags_ready >= 3'(s1_valid_q) + 3'(option != 0) + 3'd1;
