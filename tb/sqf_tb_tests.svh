@@ -3550,6 +3550,9 @@
         fork
           skid_completions();
         join
+        fork
+          abort_waiting_phase("axi");
+        join
       end
       "weight1": begin
         start_block();
@@ -3562,6 +3565,7 @@
         walker_credit_phase();
       end
       "fence":       test_fence();
+      "abort_waiting": test_abort_waiting();
       "random": begin
         test_random();
         fork
