@@ -249,6 +249,12 @@ package sqf_model_pkg;
     bit     stretched = 0;
     bit     claimed [TAGS];
 
+    // First half of an abort's SQ that holds the fence, and whether the
+    // abort may have found its command, which lets the fence go
+    sqf_command hold_first;
+    bit     hold_uncertain = 0;
+    bit     found_maybe = 0;
+
     function bit covers(sqf_command command);
       if (kind == PURGE_ABORT)
         return command.sq == sq && command.cid == cid;
@@ -561,21 +567,61 @@ package sqf_model_pkg;
       uncertain = 0;
       foreach (purges[i]) begin
         sqf_purge p;
+        bit       armed_uncertain;
         p = purges[i];
         if (command.accept_edge < p.write_edge || !p.covers(command))
           continue;
-
-        // Fence compare in cycle 2: armed until the scan is done and every
-        // SQE fetched up to T0 has passed cycle 2
         command.fence_mask = p.mask();
-        if (command.fetch_edge <= p.write_edge + 1 || p.early_outstanding > 0)
+        if (fence_armed_at(p, command, armed_uncertain))
           return 1;
-        if (command.accept_edge + 2 < p.scan_start + SCAN_CYCLES || command.accept_edge <= p.last_early_arrival)
-          return 1;
-        if (p.done_poll_edge < 0 || command.accept_edge <= p.done_poll_edge + 4)
+        if (armed_uncertain)
           uncertain = 1;
       end
       return 0;
+    endfunction
+
+    // Fence compare in cycle 2: armed until the scan is done and every SQE
+    // fetched up to T0 has passed cycle 2, and for an abort also while a
+    // first half of its SQ that met the armed fence waits
+    function bit fence_armed_at(sqf_purge p, sqf_command command, output bit uncertain);
+      bit hold_uncertain;
+      uncertain = 0;
+      if (command.fetch_edge <= p.write_edge + 1 || p.early_outstanding > 0)
+        return 1;
+      if (command.accept_edge + 2 < p.scan_start + SCAN_CYCLES || command.accept_edge <= p.last_early_arrival)
+        return 1;
+      if (first_holds(p, hold_uncertain) != null && !hold_uncertain)
+        return 1;
+      if (hold_uncertain || p.done_poll_edge < 0 || command.accept_edge <= p.done_poll_edge + 4)
+        uncertain = 1;
+      return 0;
+    endfunction
+
+    // The waiting first half that holds an abort's fence, if any
+    function sqf_command first_holds(sqf_purge p, output bit uncertain);
+      sqf_command first;
+      uncertain = 0;
+      if (p.kind != PURGE_ABORT || p.hold_first == null)
+        return null;
+      first = waiting_first[p.sq];
+      if (first != p.hold_first)
+        return null;
+      if (first.fenced || first.scan_hit || first.partner_hit || first.cpl_valid_edge >= 0)
+        return null;
+      uncertain = p.hold_uncertain || p.found_maybe;
+      return first;
+    endfunction
+
+    // A first half of an abort's SQ that meets the armed fence holds it. The
+    // fence is judged before the first half takes its place, because the one
+    // it evicts holds the fence over its cycle 2.
+    function bit first_meets_hold(sqf_command command, output bit uncertain);
+      uncertain = 0;
+      if (purge == null || purge.kind != PURGE_ABORT || command.fuse != 1 || command.sq != purge.sq)
+        return 0;
+      if (command.accept_edge < purge.write_edge)
+        return 0;
+      return fence_armed_at(purge, command, uncertain);
     endfunction
 
     function bit resv_state(sqf_command command, output bit uncertain);
@@ -603,6 +649,8 @@ package sqf_model_pkg;
       sqf_command first;
       bit fence_uncertain;
       bit fenced;
+      bit hold_met;
+      bit hold_uncertain;
       command.accepted    = 1;
       command.accept_edge = now;
       live_count++;
@@ -621,6 +669,9 @@ package sqf_model_pkg;
       fenced         = fence_state(command, fence_uncertain);
       command.fenced = fenced;
       first          = waiting_first[command.sq];
+      if ((fenced || fence_uncertain) && purge != null && purge.covers(command))
+        purge.found_maybe = 1;
+      hold_met       = first_meets_hold(command, hold_uncertain);
 
       // Fused state of the SQ
       if (command.fuse == 1 || command.fuse == 0 || command.fuse == 3) begin
@@ -640,6 +691,10 @@ package sqf_model_pkg;
 
       if (command.fuse == 1) begin
         waiting_first[command.sq] = command;
+        if ((hold_met || hold_uncertain) && !fenced) begin
+          purge.hold_first     = command;
+          purge.hold_uncertain = !hold_met;
+        end
         expect_dispatch(command);
         command.exact_dispatch = 0;
         if (fenced)
@@ -970,7 +1025,12 @@ package sqf_model_pkg;
           continue;
         if (!p.covers(command))
           continue;
+        p.found_maybe = 1;
         scan_hit(command, 0);
+      end
+      if (kind == PURGE_ABORT && waiting_first[sq] != null) begin
+        p.hold_first     = waiting_first[sq];
+        p.hold_uncertain = 0;
       end
     endfunction
 

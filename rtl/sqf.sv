@@ -230,6 +230,9 @@ module sqf
   logic [SQ_W-1:0]              second_half_fetch_sq;
   logic [9:0]                   tags_free;
   logic                         sqe_arrived;
+  logic                         first_arriving;
+  logic                         fence_matched;
+  logic                         first_waiting;
   logic [4:0]                   first_halves_waiting;
   logic                         credit_owned;
   logic                         credit_free;
@@ -486,6 +489,7 @@ module sqf
     .dma_sqe_sq               (dma_sqe_sq),
     .dma_sqe_host             (dma_sqe_host),
     .sqe_arrived              (sqe_arrived),
+    .first_arriving           (first_arriving),
     .tag_available            (tag_available),
     .tag_next                 (tag_next),
     .tags_ready               (tags_ready),
@@ -515,6 +519,7 @@ module sqf
     .purge_cid                (purge_cid),
     .purge_nsid               (purge_nsid),
     .accept_allowed           (accept_allowed),
+    .fence_matched            (fence_matched),
     .held_free                (held_free),
     .pairs_free               (pairs_free),
     .completion_free          (completion_free),
@@ -679,6 +684,8 @@ module sqf
     .fetch_issue_sq          (dma_fetch_sq),
     .fetch_issue_count       (dma_fetch_count),
     .first_halves_waiting    (first_halves_waiting),
+    .watch_sq                (match_sq),
+    .watch_first             (first_waiting),
     .second_half_fetch_valid (second_half_fetch_valid),
     .second_half_fetch_sq    (second_half_fetch_sq),
     .second_half_fetch_taken (second_half_fetch_valid),
@@ -849,6 +856,9 @@ module sqf
     .bind_tag             (bind_tag),
     .write_valid          (write_valid),
     .write_tag            (write_tag),
+    .fence_matched        (fence_matched),
+    .first_arriving       (first_arriving),
+    .first_waiting        (first_waiting),
     .scan_read            (scan_read),
     .scan_address         (scan_address),
     .context_bank0        (context_bank0),

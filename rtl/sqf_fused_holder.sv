@@ -22,6 +22,10 @@ module sqf_fused_holder
   input  logic [7:0]           fetch_issue_count,
   output logic [4:0]           first_halves_waiting,
 
+  // First half of the purge's SQ waiting in an entry
+  input  logic [SQ_W-1:0]      watch_sq,
+  output logic                 watch_first,
+
   // Second-half fetch
   output logic                 second_half_fetch_valid,
   output logic [SQ_W-1:0]      second_half_fetch_sq,
@@ -312,6 +316,26 @@ module sqf_fused_holder
         second_half_fetch_valid <= second_any;
         second_half_fetch_sq    <= second_sq;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // First half of the watched SQ
+  // ---------------------------------------------------------------------------
+
+  logic [HALVES-1:0] watch_hit;
+
+  always_comb begin
+    for (int i = 0; i < HALVES; i++) begin
+      watch_hit[i] = has_first_q[i] && sq_q[i] == watch_sq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watch_first <= 1'b0;
+    end else begin
+      watch_first <= |watch_hit;
     end
   end
 

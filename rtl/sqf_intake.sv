@@ -21,6 +21,7 @@ module sqf_intake
 
   // Arrival, cycle 1
   output logic                 sqe_arrived,
+  output logic                 first_arriving,
 
   // Tag and slot binding, cycle 1
   input  logic                 tag_available,
@@ -58,6 +59,7 @@ module sqf_intake
   input  logic [15:0]          purge_cid,
   input  logic [31:0]          purge_nsid,
   input  logic                 accept_allowed,
+  output logic                 fence_matched,
 
   // Room downstream
   input  logic [4:0]           held_free,
@@ -242,6 +244,10 @@ module sqf_intake
   assign bind_tag    = tag_next;
   assign tag_take    = s1_valid_q;
 
+  // A first half of the purge's SQ in cycle 1, for the purge to hold its
+  // fence until the second half has met it
+  assign first_arriving = s1_valid_q && s1_data_q[9:8] == FUSE_FIRST && s1_sq_q == purge_sq;
+
   // The write goes to the bank that dispatch does not read in cycle 2
   logic last_bank_q;
   logic preferred_bank;
@@ -354,6 +360,8 @@ module sqf_intake
                    || (purge_kind == PURGE_SQ_DELETE && s2_sq_q == purge_sq));
 
   assign fence_code = (purge_kind == PURGE_SQ_DELETE) ? END_SQ_DELETED : END_ABORTED;
+
+  assign fence_matched = s2_valid_q && fence_hit;
 
   always_comb begin
     if (fence_hit) begin

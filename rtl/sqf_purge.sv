@@ -41,6 +41,9 @@ module sqf_purge
   input  logic [TAG_W-1:0]     bind_tag,
   input  logic                 write_valid,
   input  logic [TAG_W-1:0]     write_tag,
+  input  logic                 fence_matched,
+  input  logic                 first_arriving,
+  input  logic                 first_waiting,
 
   // Context scan
   output logic                 scan_read,
@@ -111,6 +114,7 @@ module sqf_purge
   logic [9:0] fetches_minus;
   logic [9:0] early_if_ready;
   logic [9:0] early_if_waiting;
+  logic       first_hold;
 
   // The register file refuses a delete while a purge is pending and a purge
   // while a delete is busy, so the two starts never meet.
@@ -209,7 +213,7 @@ module sqf_purge
         if (last_read_q && parity_q) begin
           purge_scan_done <= 1'b1;
         end
-        if (purge_scan_done && outstanding_q == '0 && drained) begin
+        if (purge_scan_done && outstanding_q == '0 && drained && !first_hold) begin
           purge_busy  <= 1'b0;
           purge_done  <= 1'b1;
           fence_armed <= 1'b0;
@@ -443,5 +447,35 @@ module sqf_purge
   assign cpl_partner_valid = drop_partner;
   assign cpl_partner_sq    = partner_sq_q;
   assign cpl_partner_cid   = partner_cid_q;
+
+  // ---------------------------------------------------------------------------
+  // Abort held by a waiting first half
+  // ---------------------------------------------------------------------------
+
+  // Until an abort has found its command live in the block, a first half of
+  // its SQ that waits keeps the fence armed, because the second half may be
+  // that command and meets the fence only on arrival. The trail covers a
+  // first half from its cycle 2 until the holder's registered flag shows it,
+  // two edges after its cycle 4.
+  logic [3:0] first_trail_q;
+  logic       found_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_trail_q <= '0;
+    end else begin
+      first_trail_q <= {first_trail_q[2:0], first_arriving};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      found_q <= 1'b0;
+    end else if (main_live || fence_matched) begin
+      found_q <= 1'b1;
+    end
+  end
+
+  assign first_hold = kind_q == PURGE_ABORT && !found_q && (first_waiting || first_trail_q != '0);
 
 endmodule

@@ -1068,6 +1068,8 @@ module sqf_tb;
     int     data;
     int     resp;
     int     guard;
+    bit     hold_uncertain;
+    sqf_command holding;
     sqf_purge p;
     if (kind == PURGE_ABORT)
       reg_write(REG_PURGE_SQ_CID, ((sq & 255) << 16) | (cid & 16'hFFFF));
@@ -1105,6 +1107,11 @@ module sqf_tb;
           fail($sformatf("purge done while %0d SQEs fetched before it are still in the host DMA", p.early_outstanding));
         else if (axi_r_edge < p.fence_release_min())
           fail("purge done before the scan and the early SQEs were complete");
+        else begin
+          holding = model.first_holds(p, hold_uncertain);
+          if (holding != null && !hold_uncertain)
+            fail($sformatf("abort done while first half %s of its SQ waits for its second half", holding.name()));
+        end
         p.done_poll_edge = axi_r_edge;
         p.done_seen      = 1'b1;
         break;

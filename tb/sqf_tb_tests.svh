@@ -864,21 +864,31 @@
       create_sq(sq, ring_base(sq), 64, 8, sq % 8);
     pair_reentry_at_drop();
 
-    // First half waiting in the holder, second half not yet written
+    // First half waiting in the holder, second half not yet written. The
+    // waiting first half holds the abort's fence, so a second half written
+    // after the scan still meets it.
     for (int named = 0; named < 2; named++) begin
       first = submit(60, 8'h05, 1, 3, 64'h100, 7);
       ring(60);
       wait_accepted(first, 500, "holder abort");
       wait_cycles(10);
       second = host.make(60, 8'h01, 2, 3, 64'h100, 7);
-      purge_run(PURGE_ABORT, 60, named ? second.cid : first.cid, 0, scan_done_edge, done_edge);
-      host.write(second);
-      ring(60);
       if (named) begin
-        // The abort named a second half that was never fetched, so it passes
-        expect_dispatch(second, "abort of an unfetched second half");
+        fork
+          purge_run(PURGE_ABORT, 60, second.cid, 0, scan_done_edge, done_edge);
+          begin
+            wait_cycles(SCAN_CYCLES + 200);
+            host.write(second);
+            ring(60);
+          end
+        join
+        expect_completion(second, ST_ABORTED, "abort of a second half written after the scan");
+        expect_completion(first, ST_FAILED_FUSED, "first half of an aborted second half");
       end
       else begin
+        purge_run(PURGE_ABORT, 60, first.cid, 0, scan_done_edge, done_edge);
+        host.write(second);
+        ring(60);
         expect_completion(first, ST_ABORTED, "abort of a waiting first half");
         expect_completion(second, ST_FAILED_FUSED, "second half of an aborted first half");
       end
