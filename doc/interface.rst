@@ -295,10 +295,15 @@ A write of 1 to ``PURGE_CONTROL`` starts an abort of the command named by
 ``PURGE_SQ_CID``. A write of 2 starts a namespace reset of ``PURGE_NSID``. A
 namespace reset must name an NSID from 1 to 32. A write while busy is ignored
 with SLVERR. Busy is high from the write until done. Scan done rises when
-every context entry has been read. Done rises when
-the scan is done and every SQE of a fetch handshaken on ``dma_fetch_`` by the
-start has passed the fence compare, and stays high until the next start. The
-scan timing is given in the specification, section 4.5.
+every context entry has been read. Done rises when the scan is done and every
+SQE of a fetch handshaken on ``dma_fetch_`` by the start has passed the fence
+compare, and, for an abort that has not yet found its command, when no first
+half of the aborted SQ still waits for its second half. Done stays high until
+the next start. A purge reaches an SQE fetched after the start only if that
+SQE meets the fence before done, and such an abort stays busy until the
+second half arrives. A low ``cpl_ready`` stretches the scan but never stops
+it, however fast the host submits. The scan timing and its bound under a slow
+``cpl_ready`` are given in the specification, section 4.5.
 
 ``PURGE_SQ_CID`` and ``PURGE_NSID`` hold the values that the purge in progress
 matches against. While ``PURGE_CONTROL`` reads busy, and while a purge written

@@ -420,7 +420,8 @@ wait.
 The ready queue holds 32 entries. The intake accepts an SQE only when the held
 list, the waiting-pair entries, the ready queue and the completion queue have
 room for every command in cycles 1 to 4 and for the new one, and a staging slot
-is free. Each cycle up to the new SQE's cycle 4 can decide one command of up to
+is free. While the purge fence is armed, the completion queue must keep 10
+entries beyond that (section 4.5). Each cycle up to the new SQE's cycle 4 can decide one command of up to
 two ready-queue entries, re-entries included, so the ready queue needs 12 free
 entries. ``dma_sqe_ready`` is a register, so it is set from the counts of the
 cycle before, which do not yet include the command that cycle 4 decides in
@@ -577,10 +578,16 @@ S + 512               scan done
 
 A match in bank 0 reaches the main lane two cycles after its read, and a match
 in bank 1 three cycles after it, so bank 1 acts one cycle later than the table
-gives. A scan read is issued only while the completion queue has room for the
-drops of two reads and for every command in the intake pipeline, so the table
-holds while ``cpl_ready`` stays high, and a low ``cpl_ready`` can stretch the
-scan. A match on the main lane acts on the tag's state as listed below.
+gives. A scan read is issued only while the completion queue has 18 free
+entries, room for the drops of two reads and for every command in the intake
+pipeline. While the fence is armed, the intake accepts an SQE only when
+2n + 20 entries are free for n commands in cycles 1 to 4 and the new one,
+against 2n + 10 otherwise, so commands that end at intake never hold a scan
+read back. The table holds while ``cpl_ready`` stays high. With ``cpl_ready``
+high one cycle in k, scan done is reported at most 522 + k x (10 + D) cycles
+after the write, where D is the number of commands that the scan ends in the
+block, and done follows within k cycles for each SQE of the fence count that
+ends at intake. A match on the main lane acts on the tag's state as listed below.
 
 ================  ====================================================
 State             Action
@@ -636,9 +643,24 @@ The fence stays armed after the scan until its count reaches zero, and done
 is reported only then. At T0 the count is set to the number of SQEs that
 belong to fetches handshaken on ``dma_fetch_`` at or before T0 and that have
 not left cycle 1 by T0. It falls by one as each SQE passes cycle 2, so no
-command that was in the host DMA or in cycle 1 at T0 escapes the fence. A fetch
-still waiting on ``dma_fetch_`` at T0 is not counted, even if it was charged
-before T0 (section 4.1). The purge status that the register file
+command that was in the host DMA or in cycle 1 at T0 escapes the fence.
+
+An abort or a namespace reset reaches an SQE that is not fetched at T0 only if
+that SQE meets the armed fence at its fence compare. A fetch still waiting on
+``dma_fetch_`` at T0 is therefore not counted, even if it was charged before T0
+(section 4.1). The fence of an abort is also held while a first half of the
+aborted SQ waits in the block, from T0 or from that first half's fence
+compare, until its second half has passed the fence compare or the first half
+has ended. The hold ends once the scan has found the named command live or
+the fence has matched it. The second half of such a pair therefore always
+meets the fence, and when it is the named command it ends with 0x07 and its
+first half with 0x09. An abort whose SQ holds a waiting first half thus stays
+busy until the next SQE of that SQ has passed the fence compare. A namespace reset
+is held by its count alone, and it matches a waiting first half of its
+namespace in the scan, so a second half that arrives after done ends with
+0x09 as the other half of a dropped first half.
+
+The purge status that the register file
 reads changes only on core edges without a ``clk_cfg`` edge, except that busy
 is set at T0.
 
@@ -1114,6 +1136,7 @@ Port                               Dir  Width  Clock         Description
 ``dma_sqe_host``                   in   3      ``clk_core``  host of the SQE
 ``sqe_arrived``                    out  1      ``clk_core``  an SQE is in cycle 1 (``u_ring_walker``
                                                              ``tag_bound``)
+``first_arriving``                 out  1      ``clk_core``  a first half of ``purge_sq`` is in cycle 1
 ``tag_available``                  in   1      ``clk_core``  a free tag is prefetched
 ``tag_next``                       in   9      ``clk_core``  tag bound in cycle 1
 ``tags_ready``                     in   3      ``clk_core``  number of prefetched tags, 0 to 4
@@ -1146,6 +1169,7 @@ Port                               Dir  Width  Clock         Description
 ``purge_nsid``                     in   32     ``clk_cfg``   NSID of a namespace reset
 ``accept_allowed``                 in   1      ``clk_core``  low in cycles whose acceptance would write the
                                                              context in a scan read cycle
+``fence_matched``                  out  1      ``clk_core``  the SQE in cycle 2 matches the armed fence
 ``held_free``                      in   5      ``clk_core``  free held-list entries
 ``pairs_free``                     in   3      ``clk_core``  free waiting-pair entries
 ``completion_free``                in   6      ``clk_core``  free completion-queue entries
@@ -1367,6 +1391,9 @@ Port                               Dir  Width  Clock         Description
 ``fetch_issue_sq``                 in   8      ``clk_core``  its SQ (``dma_fetch_sq``)
 ``fetch_issue_count``              in   8      ``clk_core``  its count (``dma_fetch_count``)
 ``first_halves_waiting``           out  5      ``clk_core``  number of waiting first halves, a register
+``watch_sq``                       in   8      ``clk_core``  SQ of the purge (``u_purge`` ``match_sq``)
+``watch_first``                    out  1      ``clk_core``  a first half of ``watch_sq`` waits in an entry,
+                                                             a register (``u_purge`` ``first_waiting``)
 ``second_half_fetch_valid``        out  1      ``clk_core``  asks for a one-SQE fetch (``u_ring_walker``
                                                              ``fused_fetch_valid``)
 ``second_half_fetch_sq``           out  8      ``clk_core``  SQ of that fetch (``fused_fetch_sq``)
@@ -1552,7 +1579,9 @@ one cycle later. One cycle after the main lane, a partner lane carries the
 other half of a pair, found in the lock table or in the holder. A lane drops
 its tag when the tag is STAGED, and the context table and dispatch act on the
 other states. A read is issued only while ``completion_free`` is at least 18.
-Its ports are listed below.
+An abort keeps its fence armed while a first half of its SQ waits in the
+block and the named command has not been found (section 4.5). Its ports are
+listed below.
 
 =================================  ===  =====  ============  ==================================================
 Port                               Dir  Width  Clock         Description
@@ -1599,6 +1628,11 @@ Port                               Dir  Width  Clock         Description
 ``write_valid``                    in   1      ``clk_core``  a context entry is written in cycle 2
                                                              (``u_intake``)
 ``write_tag``                      in   9      ``clk_core``  its tag
+``fence_matched``                  in   1      ``clk_core``  the SQE in cycle 2 matches the fence (``u_intake``)
+``first_arriving``                 in   1      ``clk_core``  a first half of ``match_sq`` is in cycle 1
+                                                             (``u_intake``)
+``first_waiting``                  in   1      ``clk_core``  a first half of ``match_sq`` waits
+                                                             (``u_fused_holder`` ``watch_first``)
 ``scan_read``                      out  1      ``clk_core``  reads one address of both context banks
 ``scan_address``                   out  8      ``clk_core``  that address
 ``context_bank0``                  in   128    ``clk_core``  entry read from bank 0
