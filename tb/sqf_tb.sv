@@ -203,6 +203,8 @@ module sqf_tb;
 
   // Port policies
   int          fetch_ready_percent = 100;
+  int          fetch_ready_period = 0;
+  int          fetch_ready_phase = 0;
   int          cpl_ready_percent = 100;
   bit          present_in_reset = 1'b0;
 
@@ -259,6 +261,8 @@ module sqf_tb;
   // Edges of fetch handshakes, kept while a run asks for them
   bit          record_fetches = 1'b0;
   longint      fetch_edges [$];
+  int          fetch_sqs [$];
+  int          fetch_sizes [$];
 
   // Forward progress, armed by the runs that keep the back end ready
   bit          progress_armed = 1'b0;
@@ -620,8 +624,11 @@ module sqf_tb;
     if (fetch_hs) begin
       if (trace)
         $display("%0d fetch sq %0d addr %h count %0d", core_edge, dma_fetch_sq, dma_fetch_addr, dma_fetch_count);
-      if (record_fetches)
+      if (record_fetches) begin
         fetch_edges.push_back(core_edge);
+        fetch_sqs.push_back(dma_fetch_sq);
+        fetch_sizes.push_back(dma_fetch_count);
+      end
       // A request shown before a delete's T0 may wait on the port past it
       model.fetch_before_delete = !host.created[dma_fetch_sq] && !model.sq_enabled[dma_fetch_sq]
                                && fetch_request_edge <= model.sq_enable_changed[dma_fetch_sq] + DELETE_TO_PURGE + 1;
@@ -771,7 +778,12 @@ module sqf_tb;
       return;
     end
 
-    dma_fetch_ready = random.chance(fetch_ready_percent);
+    // A fixed pattern is high at the edges whose count modulo the period
+    // equals the phase
+    if (fetch_ready_period > 0)
+      dma_fetch_ready = (core_edge + 1) % fetch_ready_period == fetch_ready_phase;
+    else
+      dma_fetch_ready = random.chance(fetch_ready_percent);
     be_cmd_ready    = backend.cmd_ready();
     be_purge_ready  = backend.purge_ready();
     cpl_ready       = random.chance(cpl_ready_percent);
@@ -1194,6 +1206,7 @@ module sqf_tb;
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
   endtask
 
+`include "sqf_tb_fairness.svh"
 `include "sqf_tb_tests.svh"
 
   // ===========================================================================

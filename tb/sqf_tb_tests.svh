@@ -3544,6 +3544,7 @@
       "doorbell": begin
         test_doorbell();
         walker_doorbell_phase();
+        fairness_phase();
       end
       "axi": begin
         test_axi();
@@ -3562,6 +3563,7 @@
         walker_credit_phase();
       end
       "fence":       test_fence();
+      "fairness":    test_fairness();
       "random": begin
         test_random();
         fork
