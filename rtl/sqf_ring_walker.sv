@@ -93,6 +93,11 @@ module sqf_ring_walker
   logic [SQS-1:0]      sq_urgent;
 
   logic [SQ_W-1:0]     last_sq;
+  logic [SQ_W-1:0]     resume_sq;
+  logic                rewound;
+  logic [SQ_W-1:0]     rewind_sq;
+  logic                rewind_pending;
+  logic [7:0]          retry_lfsr;
   logic                last_doorbell;
   logic                command_active;
   logic                command_ack_internal;
@@ -106,12 +111,14 @@ module sqf_ring_walker
   logic [SQ_W-1:0]     op_sq;
   logic [15:0]         op_tail;
   logic                op_urgent;
+  logic                op_retry;
 
   logic                data_valid;
   op_kind_e            data_kind;
   logic [SQ_W-1:0]     data_sq;
   logic [15:0]         data_new_tail;
   logic                data_urgent;
+  logic                data_retry;
   logic                data_enable;
   logic [15:0]         data_head;
   logic [15:0]         data_tail;
@@ -378,6 +385,7 @@ module sqf_ring_walker
       op_member     <= MEMBERS'(1) << op_sq_next[3:0];
       op_tail       <= doorbell_tail;
       op_urgent     <= pick_urgent;
+      op_retry      <= rewound;
 
       data_valid    <= op_valid;
       data_kind     <= op_kind;
@@ -386,6 +394,7 @@ module sqf_ring_walker
       data_member   <= op_member;
       data_new_tail <= op_tail;
       data_urgent   <= op_urgent;
+      data_retry    <= op_retry;
       data_enable   <= enable_current;
       data_last     <= word_b_current[47:32];
       data_tail     <= word_b_current[31:16];
@@ -550,14 +559,74 @@ module sqf_ring_walker
   // Arbitration state
   // ---------------------------------------------------------------------------
 
+  // The search pointer moves past an SQ only when a fetch of that SQ is
+  // loaded. A fetch that the gate refuses is seen in the next cycle, while
+  // the data register still holds it, and sends the pointer back to just
+  // before its SQ. The two fetches already picked behind it go on, so the
+  // next take is the retry, and the pointer then resumes behind them.
+  //
+  // A retry comes three fetch slots after its refusal, so a refusal pattern
+  // of three slots would meet every retry of one SQ. A refused retry
+  // therefore waits for one more take before its rewind when the top bit of
+  // an LFSR is set. The LFSR steps on every refused retry.
+  logic                fetch_refused;
+  logic                rewind_later;
+  logic                rewind_now;
+  logic                rewind_on_take;
+  logic                pointer_to_pick;
+  logic [SQ_W-1:0]     refused_before;
+
+  assign fetch_refused   = is_fetch & data_enable & ring_has_entries & ~fetch_issued;
+  assign rewind_later    = fetch_refused & data_retry & retry_lfsr[7] & ~rewind_pending;
+  assign rewind_now      = fetch_refused & ~rewind_later;
+  assign rewind_on_take  = ~rewind_now & take_fetch & rewind_pending;
+  assign pointer_to_pick = ~rewind_now & take_fetch & ~rewind_pending & ~rewound;
+  assign refused_before  = data_sq - SQ_W'(1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rewound        <= 1'b0;
+      rewind_pending <= 1'b0;
+      retry_lfsr     <= 8'hA5;
+    end else if (phase) begin
+      if (rewind_now) begin
+        rewound <= 1'b1;
+        if (!rewound) begin
+          resume_sq <= take_fetch ? fetch_pick_sq : last_sq;
+        end
+      end else if (rewind_on_take) begin
+        rewound        <= 1'b1;
+        rewind_pending <= 1'b0;
+        if (!rewound) begin
+          resume_sq <= fetch_pick_sq;
+        end
+      end else if (take_fetch) begin
+        rewound <= 1'b0;
+      end
+      if (rewind_later) begin
+        rewind_pending <= 1'b1;
+        rewind_sq      <= refused_before;
+      end
+      if (fetch_refused & data_retry) begin
+        retry_lfsr <= {retry_lfsr[6:0], retry_lfsr[7] ^ retry_lfsr[5] ^ retry_lfsr[4] ^ retry_lfsr[3]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_sq        <= '1;
       last_doorbell  <= 1'b0;
       command_active <= 1'b0;
     end else if (phase) begin
-      if (take_fetch) begin
+      if (pointer_to_pick) begin
         last_sq <= fetch_pick_sq;
+      end else if (rewind_now) begin
+        last_sq <= refused_before;
+      end else if (rewind_on_take) begin
+        last_sq <= rewind_sq;
+      end else if (take_fetch) begin
+        last_sq <= resume_sq;
       end
       if (take_command) begin
         command_active <= 1'b1;

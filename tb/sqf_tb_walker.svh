@@ -112,35 +112,37 @@
     delete_sq(sq);
   endtask
 
-  // SQ 49 (group 3, member 1) has a first half waiting and its second half
-  // rung while SQs 48 and 33 wait for tags that only an urgent fetch may
-  // use. The search pointer stands on SQ 48, below SQ 49 in its group, in
-  // most cycles, and the one spare tag must go to SQ 49. A fetch from SQ 33
-  // would fail the bench's tag count. The rounds ring the second half at
-  // different offsets against the pointer's turns.
+  // SQ 50 (group 3, member 2) has a first half waiting and its second half
+  // rung while SQs 49 and 34 wait for tags that only an urgent fetch may
+  // use. A refused fetch sends the search pointer back to just before its
+  // SQ, so the pointer stands on SQ 48, below SQ 50 in its group, in most
+  // cycles, and the one spare tag must go to SQ 50. A fetch from SQ 34, the
+  // same member one group lower, would fail the bench's tag count. The
+  // rounds ring the second half at different offsets against the pointer's
+  // turns.
   task automatic walker_urgent_pointer(int hold_sq, ref sqf_command held [$]);
     sqf_command first;
     sqf_command second;
 
-    create_sq(48, ring_base(48), 16, 4, 0);
-    create_sq(49, ring_base(49), 16, 1, 1);
-    create_sq(33, ring_base(33), 16, 4, 2);
+    create_sq(49, ring_base(49), 16, 4, 0);
+    create_sq(50, ring_base(50), 16, 1, 1);
+    create_sq(34, ring_base(34), 16, 4, 2);
     walker_hold_tags(hold_sq, 510 - held.size(), held);
     for (int i = 0; i < 8; i++) begin
-      void'(submit(48, 8'h02, 0, 3, 64'h40_0000 + i, 0));
-      void'(submit(33, 8'h02, 0, 3, 64'h41_0000 + i, 0));
+      void'(submit(49, 8'h02, 0, 3, 64'h40_0000 + i, 0));
+      void'(submit(34, 8'h02, 0, 3, 64'h41_0000 + i, 0));
     end
-    ring(48);
-    ring(33);
+    ring(49);
+    ring(34);
     wait_cycles(100);
 
     for (int round = 0; round < 4; round++) begin
-      first = submit(49, 8'h05, 1, 4, 64'h42_0000 + 64 * round, 0);
-      ring(49);
+      first = submit(50, 8'h05, 1, 4, 64'h42_0000 + 64 * round, 0);
+      ring(50);
       wait_accepted(first, 1000, "urgent pointer, first half");
       wait_cycles(40 + round);
-      second = submit(49, 8'h01, 2, 4, 64'h42_0000 + 64 * round, 0);
-      ring(49);
+      second = submit(50, 8'h01, 2, 4, 64'h42_0000 + 64 * round, 0);
+      ring(50);
       wait_resolved(first, 1000, "urgent pointer, first half");
       wait_resolved(second, 1000, "urgent pointer, second half");
     end
