@@ -3554,9 +3554,7 @@
       "doorbell": begin
         test_doorbell();
         walker_doorbell_phase();
-        fork
-          abort_waiting_phase("doorbell");
-        join
+        fairness_phase();
       end
       "axi": begin
         test_axi();
@@ -3569,7 +3567,12 @@
         start_block();
         test_weight1();
       end
-      "progress":    test_progress();
+      "progress": begin
+        test_progress();
+        fork
+          abort_waiting_phase("progress");
+        join
+      end
       "progress_review": test_progress_review();
       "holder": begin
         test_holder();
@@ -3578,6 +3581,7 @@
       "fence":       test_fence();
       "purge_room":  test_purge_room();
       "abort_waiting": test_abort_waiting();
+      "fairness":    test_fairness();
       "random": begin
         test_random();
         fork
