@@ -66,7 +66,7 @@
       "+test=fused",
       "+test=reservation",
       "+test=abort",
-      "+test=reset",
+      "+test=reset_pulse",
       "+test=doorbell",
       "+test=axi",
       "+test=holder",

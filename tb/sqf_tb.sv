@@ -1195,6 +1195,7 @@ module sqf_tb;
   endtask
 
 `include "sqf_tb_tests.svh"
+`include "sqf_tb_reset_pulse.svh"
 
   // ===========================================================================
   // Main

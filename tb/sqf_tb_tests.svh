@@ -3541,6 +3541,13 @@
           skid_resets();
         join
       end
+      "reset_pulse": begin
+        test_reset();
+        fork
+          skid_resets();
+        join
+        test_reset_pulse();
+      end
       "doorbell": begin
         test_doorbell();
         walker_doorbell_phase();
