@@ -27,9 +27,11 @@ module sqf_doorbell_fifo
   input  logic            doorbell_pop
 );
 
-  localparam int INDEX_W   = 4;
-  localparam int POINTER_W = INDEX_W + 1;
-  localparam int ENTRY_W   = SQ_W + 16;
+  localparam int INDEX_W          = 4;
+  localparam int POINTER_W        = INDEX_W + 1;
+  localparam int ENTRY_W          = SQ_W + 16;
+  localparam int READ_HOLD_CYCLES = 6;
+  localparam int HOLD_W           = $clog2(READ_HOLD_CYCLES);
 
   function automatic logic [POINTER_W-1:0] to_gray(input logic [POINTER_W-1:0] binary);
     to_gray = binary ^ (binary >> 1);
@@ -47,10 +49,22 @@ module sqf_doorbell_fifo
   // ---------------------------------------------------------------------------
 
   // Either reset clears both pointers. A pointer kept by one side alone
-  // would replay or skip entries that the other side has dropped.
+  // would replay or skip entries that the other side has dropped. The write
+  // side also stays in reset until the read pointer it sees is the cleared
+  // one. The read side clears its pointer within three core edges of a pin
+  // falling, so the hold acts only when a synchronizer resolves late.
   logic write_reset;
+  logic write_hold;
 
-  assign write_reset = db_reset | core_reset_in_db;
+  assign write_reset = db_reset | core_reset_in_db | write_hold;
+
+  always_ff @(posedge clk_db) begin
+    if (db_reset | core_reset_in_db) begin
+      write_hold <= read_gray_db != '0;
+    end else if (read_gray_db == '0) begin
+      write_hold <= 1'b0;
+    end
+  end
 
   logic                 ready;
   logic                 push;
@@ -118,9 +132,28 @@ module sqf_doorbell_fifo
   // Read side, clk_core
   // ---------------------------------------------------------------------------
 
-  logic read_reset;
+  // The read side stays in reset for READ_HOLD_CYCLES after both of its
+  // resets fall. A pin pulse of the minimum low time clears the write pointer
+  // up to three clk_db edges after the fall, and without the hold the read
+  // side would compare its cleared pointer with the old write pointer and
+  // replay stale doorbells. Six cycles cover that with clk_db at 2.0 ns, a
+  // clk_db sample lost at the fall and a late resolution in each core
+  // synchronizer.
+  logic              read_reset;
+  logic [HOLD_W-1:0] read_hold_count;
+  logic              read_settled;
 
-  assign read_reset = core_reset | db_reset_in_core;
+  assign read_reset = core_reset | db_reset_in_core | ~read_settled;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset | db_reset_in_core) begin
+      read_hold_count <= '0;
+      read_settled    <= 1'b0;
+    end else if (!read_settled) begin
+      read_hold_count <= read_hold_count + 1'b1;
+      read_settled    <= read_hold_count == HOLD_W'(READ_HOLD_CYCLES - 1);
+    end
+  end
 
   logic [POINTER_W-1:0] read_pointer_next;
 
