@@ -1222,6 +1222,7 @@ module sqf_tb;
 `include "sqf_tb_tests.svh"
 `include "sqf_tb_purge_room.svh"
 `include "sqf_tb_abort_waiting.svh"
+`include "sqf_tb_reset_pulse.svh"
 
   // ===========================================================================
   // Main
