@@ -321,8 +321,8 @@ release-check-bad: $(CHECK_NETLIST)
 OWN_CHECKS     := check-floorplan scan-shift reset-x clock-check release-check abstract-check top-axi-check
 OWN_CHECKS_BAD := check-floorplan-bad scan-shift-bad reset-x-bad clock-check-bad release-check-bad \
                   abstract-check-bad sdc-read-bad top-axi-check-bad assertions-bad walker-bad resv-bad \
-                  partner-bad power-breakdown-bad \
-                  bench-check-bad equivalence-routed-bad equivalence-release-bad
+                  partner-bad power-breakdown-bad repairs-bad \
+                  bench-check-bad equivalence-routed-bad
 
 .PHONY: own-checks own-checks-bad
 own-checks own-checks-bad:
@@ -731,7 +731,10 @@ $(RESULTS)/%.v: $(RESULTS)/%.def
 
 # The RTL of release 2.0.1 is read from its commit, so no tag is needed. The
 # proof runs in both directions, since each direction only shows that every
-# power-up of one design behaves as some power-up of the other.
+# power-up of one design behaves as some power-up of the other. It holds for
+# the clock-gated RTL of commit 83de713 and is run at that commit: the later
+# repairs change the function, so these targets are outside CI and make
+# signoff.
 RELEASE_BASE       := 4163c66
 RELEASE_BASE_DIR   := $(BUILD)/release_base/$(RELEASE_BASE)
 RELEASE_BASE_FILES  = $(addprefix $(abspath $(RELEASE_BASE_DIR))/,$(file < $(RELEASE_BASE_DIR)/files.txt))
@@ -778,6 +781,50 @@ equivalence-release-mask-%: $(MACRO_SET) FORCE
 	$(call run-rtl-equivalence-bad,$(RELEASE_EQUIV_DIR)/idle_$*,$(abspath $(RTL_FILES)),$(abspath $(addprefix $(RELEASE_CASE_DIR)/idle_$*/,$(RTL_FILES))),$(abspath $(EQUIV_LIBS)),)
 	$(call run-rtl-equivalence,$(RELEASE_EQUIV_DIR)/idle_$*_masked,$(abspath $(RTL_FILES)),$(abspath $(addprefix $(RELEASE_CASE_DIR)/idle_$*/,$(RTL_FILES))),$(abspath $(EQUIV_LIBS)),be_cmd_data:be_cmd_valid)
 	echo "$@: refuted as it is and proved with be_cmd_data masked"
+
+# ============================================================================
+# Repair tests on the RTL before the repairs
+# ============================================================================
+
+# Each run below was written against a fault of the RTL of commit 83de713.
+# It runs on that commit's RTL with today's bench and must fail there with
+# its own message.
+REPAIRS_BASE := 83de713
+REPAIRS_DIR  := $(BUILD)/repairs_bad
+REPAIRS_CASES := fairness purge_room abort_waiting reset_pulse
+
+fairness_RUN          := +test=fairness
+fairness_MESSAGE      := ready 1 in 2 at phase 0: SQ 1 took 0 of 100 fetch handshakes
+purge_room_RUN        := +test=purge_room
+purge_room_MESSAGE    := cpl_ready high 1 cycle in 3: scan not done 570 cycles after the purge start
+abort_waiting_RUN     := +test=abort_waiting
+abort_waiting_MESSAGE := done read 522 cycles after the PURGE_CONTROL write while first half
+reset_pulse_RUN       := +test=reset_pulse
+reset_pulse_MESSAGE   := SQ 0 asks for 4 SQEs beyond its doorbelled tail
+
+.PHONY: repairs-bad
+repairs-bad:
+	status=0; \
+	for case in $(REPAIRS_CASES); do \
+	    $(MAKE) --no-print-directory repairs-bad-$$case || { echo "$@: $$case failed"; status=1; }; \
+	done; \
+	exit $$status
+
+$(REPAIRS_DIR)/rtl/files.txt:
+	rm -rf $(REPAIRS_DIR)/rtl && mkdir -p $(REPAIRS_DIR)/rtl
+	git cat-file -e $(REPAIRS_BASE)^{commit}
+	git archive $(REPAIRS_BASE) rtl | tar -x -C $(REPAIRS_DIR)
+	ls $(REPAIRS_DIR)/rtl > $@
+
+repairs-bad-%: $(REPAIRS_DIR)/rtl/files.txt FORCE
+	rm -rf $(REPAIRS_DIR)/$* && mkdir -p $(REPAIRS_DIR)/$*
+	sed 's|^rtl/|$(abspath $(REPAIRS_DIR))/rtl/|' tb/sqf_tb.f > $(REPAIRS_DIR)/$*/sqf_tb.f
+	if $(call run-simulation,$(REPAIRS_DIR)/$*/sqf_tb.f,sqf_tb,$($*_RUN),$(REPAIRS_DIR)/$*/bench.log,BENCH PASS); then \
+	    echo "repairs-bad-$*: the RTL of $(REPAIRS_BASE) passed"; exit 1; \
+	fi
+	grep -q "$($*_MESSAGE)" $(REPAIRS_DIR)/$*/bench.log \
+	    || { echo "repairs-bad-$*: failed without the run's message"; exit 1; }
+	echo "repairs-bad-$*: the RTL of $(REPAIRS_BASE) failed as expected"
 
 # ============================================================================
 # Protocol models, bench and sign-off
@@ -995,8 +1042,6 @@ signoff:
 	$(MAKE) --no-print-directory bench-sim || status=1; \
 	$(MAKE) --no-print-directory hold-report || status=1; \
 	$(MAKE) --no-print-directory equivalence-routed || status=1; \
-	$(MAKE) --no-print-directory equivalence-release || status=1; \
-	$(MAKE) --no-print-directory equivalence-release-mask || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -1016,8 +1061,7 @@ ci:
 	$(MAKE) --no-print-directory partner-bad || status=1; \
 	$(MAKE) --no-print-directory bench-check-bad || status=1; \
 	$(MAKE) --no-print-directory power-breakdown-bad || status=1; \
-	$(MAKE) --no-print-directory equivalence-release || status=1; \
-	$(MAKE) --no-print-directory equivalence-release-bad || status=1; \
+	$(MAKE) --no-print-directory repairs-bad || status=1; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	wait $$first || status=1; \
 	cat $(BUILD)/ci_signoff.log; \
