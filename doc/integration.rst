@@ -598,8 +598,13 @@ applied, and the outputs are undefined before the first reset has acted.
 The minimum low time of each pin is listed below. A pin must stay low for two
 periods of the slowest clock that samples it, so that every synchronizer
 takes at least one clean sample of the low level, and ``clk_db`` samples
-both pins. This minimum follows from the synchronizers and was not
-simulated. It is the same in both grades. The reset check (``make reset-x``)
+both pins. It is the same in both grades. The minimum was simulated with
+each pin held low alone for 4.0 to 8.0 ns at ten ``clk_db`` phases, with
+``clk_core`` at 1.0 and 1.111 ns (testbench run ``reset_pulse``). After every
+pulse nothing was fetched, both sides of the doorbell FIFO read empty, and
+doorbells rung afterwards were taken in full. A shorter pulse that one
+synchronizer misses can leave the FIFO's write side in reset until the next
+reset. The reset check (``make reset-x``)
 holds both pins low for 24 core cycles, and every control output was known
 in all 412 cycles that it checked on the routed netlist of this layout.
 
@@ -642,8 +647,9 @@ core          ``dma_fetch_valid``, ``dma_sqe_ready``, ``be_cmd_valid``,
               unit, and doorbells still in the FIFO are lost. Every core
               register is cleared, the SQ enable bits included, so firmware
               creates each SQ again before it is fetched from.
-doorbell      ``db_ready`` is low until both domains are out of reset, and
-              doorbells still in the FIFO are lost. No other port changes.
+doorbell      ``db_ready`` is low until the fourth ``clk_db`` edge after the pin
+              rises, and doorbells still in the FIFO are lost and never popped
+              again. No other port changes.
 ============  ==================================================================
 
 Tags and commands in flight are lost on both sides of a core reset, so the

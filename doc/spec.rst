@@ -130,9 +130,15 @@ They are low from the third core edge after ``rst_core_n`` falls until C0 + 6.
 core reset and are cleared at C0 + 2.
 
 The doorbell FIFO is reset as one unit. Each raw reset is also synchronized
-into the other domain, and either reset clears both Gray pointers. ``db_ready``
-stays low until both sides are out of reset. Doorbells still in the FIFO at
-either reset are lost. A doorbell reset alone touches nothing else.
+into the other domain, and either reset clears both Gray pointers. Each side
+leaves reset only after the other side's cleared pointer has crossed to it.
+The read side stays in reset for six core cycles after both of its
+synchronized resets have fallen, which covers the write side's clear at up to
+the third ``clk_db`` edge after the pin falls and its crossing. The write side
+stays in reset until its synchronized read pointer reads zero, and
+``db_ready`` rises at the fourth ``clk_db`` edge after the pin rises.
+Doorbells still in the FIFO at either reset are lost, and none is popped again
+afterwards. A doorbell reset alone touches nothing else.
 
 2.3 Modes
 ---------
@@ -295,6 +301,19 @@ A fetch is loaded into the request register only when all of these hold:
   waiting first half, cover its count;
 * its SQ owns a first-half entry of the fused holder, or a free entry exists;
 * ``dma_fetch_valid`` is low.
+
+The search pointer moves past an SQ only when a fetch of that SQ is loaded.
+The gate above decides three cycles after the pick, so a fetch that it
+refuses, for any of its reasons, sends the pointer back to just before its
+SQ. The two fetches already picked behind it go ahead, and the refused SQ is
+tried again three fetch slots after the refusal. When a retry is refused
+again, a pseudo-random bit delays the next retry by one slot, so that no
+periodic pattern of refusals holds one SQ back. Without refusals the pointer
+moves as described above. With ``dma_fetch_ready`` high one cycle in two or
+in four, every non-empty SQ of equal weight takes its share of the fetches
+within 20%, and at most three fetches of another SQ pass between two of its
+own. With ``dma_fetch_ready`` high one cycle in three, the share is within
+40%.
 
 ``dma_fetch_valid`` rises at the edge that loads the request. The fetch is
 charged in the first cycle of ``dma_fetch_valid``, whether or not
@@ -919,7 +938,9 @@ reset.
 the Gray-coded pointers cross through ``sqf_sync2`` instances. The write side
 is held in reset by ``db_reset`` or ``core_reset_in_db`` and the read side by
 ``core_reset`` or ``db_reset_in_core``, so either reset clears both pointers.
-Its ports are listed below.
+The read side then stays in reset for ``READ_HOLD_CYCLES`` = 6 core cycles
+(``read_hold_count``, ``read_settled``), and the write side until
+``read_gray_db`` reads zero (``write_hold``). Its ports are listed below.
 
 ========================  ===  =====  ============  ==================================================
 Port                      Dir  Width  Clock         Description
@@ -932,12 +953,12 @@ Port                      Dir  Width  Clock         Description
 ``core_reset``            in   1      ``clk_core``  core reset
 ``db_reset_in_core``      in   1      ``clk_core``  doorbell reset in the core domain
 ``db_valid``              in   1      ``clk_db``    doorbell valid
-``db_ready``              out  1      ``clk_db``    an entry is free and neither write-side reset is
-                                                    active
+``db_ready``              out  1      ``clk_db``    an entry is free and the write side is out of
+                                                    reset
 ``db_sq``                 in   8      ``clk_db``    SQ of the doorbell
 ``db_tail``               in   16     ``clk_db``    new tail
-``doorbell_valid``        out  1      ``clk_core``  the head entry is visible, low while either
-                                                    read-side reset is active
+``doorbell_valid``        out  1      ``clk_core``  the head entry is visible, low while the read
+                                                    side is in reset
 ``doorbell_sq``           out  8      ``clk_core``  SQ of the head entry
 ``doorbell_tail``         out  16     ``clk_core``  tail of the head entry
 ``doorbell_pop``          in   1      ``clk_core``  takes the head entry

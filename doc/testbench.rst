@@ -184,19 +184,30 @@ reset         6,700    doorbell reset alone in traffic, core reset alone in
                        scan running, an AXI read and write, a doorbell and
                        an SQE offered through each reset, pairs and an
                        abort after it; then the reset phase (section 2.1),
-                       7,700 cycles in all
+                       7,700 cycles in all; run among the twelve as part
+                       of ``reset_pulse``
+reset_pulse   71,500   the ``reset`` sequence, then each reset pin held low
+                       alone for 4.0 to 8.0 ns at ten ``clk_db`` phases with
+                       ``clk_core`` at 1.0 and 1.111 ns, then random pins,
+                       low times and phases, some with doorbells rung while
+                       the pin is low; after each pulse nothing may be
+                       fetched beyond the doorbelled tail, a doorbell pulse
+                       may change no other port, ``db_ready`` must be back
+                       at the fourth ``clk_db`` edge after the pin rises, and
+                       reads rung afterwards must be fetched in full
 doorbell      4,300    one doorbell per SQE on rings of 8 to 32 entries with
                        weights 0, 1, 4 and 255, doorbells to SQs never
                        created, deleted and recreated, tails beyond the
-                       ring; then the doorbell turns phase (section 2.2),
-                       5,200 cycles in all
+                       ring; then the doorbell turns phase (section 2.2)
+                       and the fairness phase (below), 25,300 cycles in
+                       all
 axi           3,400    every register, reserved bits, reset values, SLVERR,
                        a write and a read at once, SQ create, read and
                        delete, the last command kept through a refused
                        command and a write to ``SQ_FLAGS``, window rewrites
                        after a command, purge start while busy; then the
-                       completion skid phase (section 2.1), 8,300 cycles
-                       in all
+                       completion skid phase (section 2.1) and the purge
+                       room phase (below), 30,400 cycles in all
 holder        10,600   24 SQs each starting on a pair while every lock is
                        held in the back end, DMA latency 300 to 450 cycles,
                        protocol model traces (section 5.1), 17 SQs above
@@ -252,8 +263,48 @@ progress      12,700   a read held on a lock of its range while 24 pairs
                        order that leaves two entries each marked older
                        than the other; the held list filled to 10 and 11
                        entries beside a stream of another namespace, in
-                       three rounds (held-list room)
+                       three rounds (held-list room); then the abort
+                       waiting phase (below), 33,600 cycles in all
 ============  =======  =====================================================
+
+Three phases check rules at the ports under patterns of ready inputs and
+purges. Each also runs alone as a run of its own name, outside the twelve.
+
+=============  =======  =====================================================
+Phase          Cycles   Sequence
+=============  =======  =====================================================
+fairness       20,100   4 and 10 SQs of weight 1 with 600 reads each and
+                        ``dma_fetch_ready`` high one edge in 2, 3 and 4 (each
+                        phase) and at 50%; weights 1, 2, 4 and 8; four SQs of
+                        weight 4 short of tags; twenty SQs of weight 8 short
+                        of first-half entries. The fetch share of each SQ
+                        must lie within 20% of the mean (40% at one edge in
+                        3), and at most three fetches of another SQ may pass
+                        between two of one SQ (16 at one edge in 3).
+purge_room     22,200   about 1000 reads on each of four SQs of weight 16,
+                        ``cpl_ready`` high one cycle in k, then a namespace
+                        reset (k = 3) whose SQEs end at the fence, again
+                        with reads of NSID 0 ending with 0x0B, an abort
+                        (k = 2), an SQ delete (k = 4), a random 30% duty and
+                        staged commands behind a low ``be_cmd_ready``
+                        (k = 5). Scan done must come within
+                        522 + k x (10 + D) cycles, and with ``cpl_ready``
+                        high the scan takes 522 cycles and the intake 500
+                        SQEs per kcycle.
+abort_waiting  22,900   a Compare accepted and waiting while the one-SQE
+                        fetch of its Write waits on ``dma_fetch_``, with the
+                        Write aborted; the first half fetched during the
+                        scan, the second half in the ring or not yet rung,
+                        an abort of the first half, namespace resets of
+                        either half's NSID, and random pairs rung around an
+                        abort with ``dma_fetch_ready`` high. Neither half
+                        of an aborted pair may reach ``be_cmd_``, and the
+                        endings follow the interface description,
+                        section 4.
+=============  =======  =====================================================
+
+Each of these three runs and ``reset_pulse`` fails on the RTL before the
+repairs of section 7.4 with its own message (``make repairs-bad``).
 
 In the patched bench ``+test=weight1`` still selects the ``weight1``
 sequence alone, and ``+test=progress_review`` the reserved locks and placed
