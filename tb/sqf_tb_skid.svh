@@ -892,6 +892,7 @@
   // before it is unchanged.
   task automatic skid_pressure();
     longint stop_edge;
+    longint last_edge;
     longint next_purge;
     longint scan_done_edge;
     longint done_edge;
@@ -924,9 +925,15 @@
     end
     wait_cycles(40);
 
+    // The phase runs 4,000 cycles, and on until both cases have been
+    // reached, for at most 12,000 more.
+    cases = '{"back-pressure, matched command offered from the skid entry",
+              "back-pressure, completion offered from the skid entry"};
     stop_edge  = core_edge + 4000;
+    last_edge  = core_edge + 16000;
     next_purge = core_edge + 400;
-    while (core_edge < stop_edge && !failed) begin
+    while (!failed && core_edge < last_edge
+           && (core_edge < stop_edge || !skid_reached.exists(cases[0]) || !skid_reached.exists(cases[1]))) begin
       int index;
       int s;
       index = random.range(0, 7);
@@ -988,8 +995,6 @@
       wait_cycles(random.range(1, 6));
     end
     finish_traffic("back-pressure");
-    cases = '{"back-pressure, matched command offered from the skid entry",
-              "back-pressure, completion offered from the skid entry"};
     skid_phase_end("back-pressure", cases);
   endtask
 
