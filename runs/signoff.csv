@@ -6,21 +6,22 @@ sqf,bench_fused_pair_rate_per_kcycle,20
 sqf,bench_held_wait_max_cycles,79
 sqf,bench_purge_scan_cycles,522
 sqf,bench_purge_sqe_per_kcycle,500
-sqf,bench_weight1_sqe_per_kcycle,435
-sqf,cell_area_um2,12958.4
+sqf,bench_weight1_sqe_per_kcycle,431
+sqf,cell_area_um2,13200.9
+sqf,cell_power_mw,13.5932
 sqf,core_area_um2,37507.6
 sqf,die_area_um2,39233.9
 sqf,excepted_endpoints,428
 sqf,exceptions,28
-sqf,hold_slack_ns,0.00607
+sqf,hold_slack_ns,0.010064
 sqf,max_delays_ns,1.111
 sqf,multicycles,3
 sqf,period_ns,1.111
-sqf,power_mw,69.1136
-sqf,setup_slack_ns,0.141084
-sqf,synth_cells,77066
+sqf,power_mw,63.3532
+sqf,setup_slack_ns,0.151164
+sqf,synth_cells,78842
 sqf,timed_endpoints,99019
-sqf,wire_length_um,892436
+sqf,wire_length_um,924363
 sqf_1_2,bench_burst_sqe_per_kcycle,1000
 sqf_1_2,bench_context_read_cycles,1
 sqf_1_2,bench_dispatch_latency_cycles,7
@@ -49,19 +50,19 @@ sqf_1ghz,bench_fused_pair_rate_per_kcycle,20
 sqf_1ghz,bench_held_wait_max_cycles,78
 sqf_1ghz,bench_purge_scan_cycles,522
 sqf_1ghz,bench_purge_sqe_per_kcycle,500
-sqf_1ghz,bench_weight1_sqe_per_kcycle,435
-sqf_1ghz,cell_area_um2,13088.6
-sqf_1ghz,cell_power_mw,15.4739
+sqf_1ghz,bench_weight1_sqe_per_kcycle,428
+sqf_1ghz,cell_area_um2,13200.9
+sqf_1ghz,cell_power_mw,15.0915
 sqf_1ghz,core_area_um2,37507.6
 sqf_1ghz,die_area_um2,39233.9
 sqf_1ghz,excepted_endpoints,428
 sqf_1ghz,exceptions,28
-sqf_1ghz,hold_slack_ns,0.010033
+sqf_1ghz,hold_slack_ns,0.010064
 sqf_1ghz,max_delays_ns,1
 sqf_1ghz,multicycles,3
 sqf_1ghz,period_ns,1
-sqf_1ghz,power_mw,67.9746
-sqf_1ghz,setup_slack_ns,0.032546
-sqf_1ghz,synth_cells,77179
+sqf_1ghz,power_mw,67.5921
+sqf_1ghz,setup_slack_ns,0.040164
+sqf_1ghz,synth_cells,78842
 sqf_1ghz,timed_endpoints,99307
-sqf_1ghz,wire_length_um,918701
+sqf_1ghz,wire_length_um,924363
