@@ -1044,10 +1044,14 @@ package sqf_model_pkg;
         command.scan_hit = 1;
       command.scan_mask = purge.mask();
       // A first half is compared with the fence again when its pair is
-      // judged, which may still come after the start
+      // judged, which may still come after the start. The fence then decides
+      // the pair ahead of either half's own code, so the second half may end
+      // with 0x09 even when it was judged to fail on its own.
       if (!as_partner && command.fuse == 1 && command.partner != null && command.dispatch_edge < 0
-          && now <= command.partner.decide_edge)
-        command.allow_status |= command.scan_mask;
+          && now <= command.partner.decide_edge) begin
+        command.allow_status         |= command.scan_mask;
+        command.partner.allow_status |= M_09;
+      end
       if (command.allow_dispatch && command.dispatch_edge < 0)
         command.allow_status |= as_partner ? M_09 : command.scan_mask;
       if (command.allow_dispatch && command.dispatch_edge < 0 && command.allow_status == 0)
