@@ -970,7 +970,16 @@
         int         purge_cid;
         int         purge_nsid;
         target = null;
-        if (random.chance(50)) begin
+        // Past the first 4,000 cycles an abort names a decided command that
+        // has not yet been offered, which waits in the skid entry or the
+        // ready queue behind the stalled be_cmd_.
+        if (core_edge >= stop_edge) begin
+          foreach (model.commands[id])
+            if (!model.commands[id].resolved && model.commands[id].decide_edge >= 0
+                && model.commands[id].first_valid_edge < 0 && target == null)
+              target = model.commands[id];
+        end
+        if (target == null && random.chance(50)) begin
           foreach (model.commands[id])
             if (!model.commands[id].resolved && model.commands[id].accepted && target == null && random.chance(20))
               target = model.commands[id];
@@ -990,7 +999,7 @@
         purge_run(kind, purge_sq, purge_cid, purge_nsid, scan_done_edge, done_edge);
         wait_cycles(40);
         skid_pressure_notes(model.purge, "back-pressure");
-        next_purge = core_edge + random.range(100, 400);
+        next_purge = core_edge + (core_edge >= stop_edge ? random.range(40, 120) : random.range(100, 400));
       end
       wait_cycles(random.range(1, 6));
     end

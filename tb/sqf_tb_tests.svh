@@ -1973,8 +1973,19 @@
           foreach (model.commands[id])
             if (!model.commands[id].resolved && model.commands[id].accepted && target == null && random.chance(20))
               target = model.commands[id];
-          if (target != null)
+          // An abort waits for the second half of a first half of its SQ,
+          // so a lone first half there is closed before the abort, as a
+          // host that goes on writing its ring would
+          if (target != null) begin
+            for (int i = 0; i < 12; i++) begin
+              if (sq_list[i] == target.sq && last_fuse[i] == 1) begin
+                void'(submit(sq_list[i], 8'h02, 0, 1, 0, 0));
+                ring(sq_list[i]);
+                last_fuse[i] = 0;
+              end
+            end
             purge_run(PURGE_ABORT, target.sq, target.cid, 0, scan_done_edge, done_edge);
+          end
         end
         else begin
           purge_run(PURGE_NS_RESET, 0, 0, random.range(1, 10), scan_done_edge, done_edge);
