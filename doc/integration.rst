@@ -14,33 +14,28 @@ no pins. The block takes ``clk_core`` (1 GHz, or 900 MHz in the slower
 grade) and ``clk_db`` (500 MHz, asynchronous), derives ``clk_cfg`` from
 ``clk_core`` itself, and is supplied through VDD and VSS straps on M9.
 
-This datasheet describes release 2.0, the 1 GHz speed grade of the block. It
+This datasheet describes release 2.1, the 1 GHz speed grade of the block. It
 replaces release 1.2 without change at the top: the outline, pins, pin order,
 SRAM macros and M9 supply straps are those of release 1.2, and every port
-transfer takes the cycle that it took there. One layout, built by make from
-commit e22cd0c, is signed off in two grades: at 1 GHz with
-``signoff/sqf_1ghz.toml``, and at 900 MHz with ``signoff/sqf.toml``, which
-reads ``constraints/grade_900mhz.sdc`` ahead of each mode's constraints. The
-sign-off figures below are those of run r24 (1 GHz) and run r26 (900 MHz),
-which ran the checks bench, size, sdc, power, slack and routing on that
-layout. The hand-off views, the project's own checks and the hold report are
-of the same layout. The full sign-off of both grades from a clean clone ended
-in SIGNOFF PASS at 1 GHz (``signoff/sqf_1ghz.toml``, 30 checks passed, the
-release bars applied) and, at 900 MHz, in SIGNOFF FAIL on the record check
-alone (run r27, commit 0aa76f1), because five figures of the 900 MHz grade's
-constraint audit had not been recorded. Its other 29 checks passed. With
-those figures recorded (commit b75a429), the sign-off of the 900 MHz grade
-from a clean clone of that commit ended in SIGNOFF PASS with the release bars
-(run r28).
+transfer takes the cycle that it took there. The RTL of release 2.1 has 96
+clock gates for power and four repairs of the function: the ring walker tries
+a refused fetch again, the intake keeps 10 more completion entries free while
+the purge fence is armed, a waiting first half holds an abort's fence, and
+each side of the doorbell FIFO stays in reset until the other side's cleared
+pointer has crossed to it (section 10).
 
-Release 2.0.1 hands off the same layout, whose routed DEF in its release run
-r32 (commit 4163c66) is identical to that of run r27, so the timing models,
-the abstract and the figures of this datasheet stand. It adds the two-cycle
-lines of the AXI outputs for the top (section 3.4), names one reference
-register for each clock in the constraints and their table (section 3.2),
-counts the untimed endpoints of the test modes (section 3.3) and proves the
-routed netlist equal to the RTL. Both grades passed the sign-off with the
-release bars in run r32.
+One layout, which make builds from the RTL and flow of commit 5bc50ca, is
+timed in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml``, and at 900 MHz
+with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
+of each mode's constraints. The sign-off figures below are those of run r39
+(1 GHz) and run r40 (900 MHz), which ran the checks bench, size, placement,
+routing, power, slack and goals on that layout. The hand-off views and the
+project's own checks are of the same layout, and ``make equivalence-routed``
+proves its routed netlist equal to the RTL with scan held inactive. The
+release run r41 is ``make signoff`` of both grades from a clean clone of
+commit 5bc50ca. Some figures of sections 3.3, 3.4, 6.3, 9, 10 and 11 are
+those of the release 2.0 layout (commit e22cd0c, runs r24 to r27), and the
+text marks each of them.
 
 1. Views
 ========
@@ -56,7 +51,7 @@ below with their sizes.
 ==========================  ========  =======  ======  ===========  =============================================
 File                        Mode      Grade    Corner  Bytes        Contents
 ==========================  ========  =======  ======  ===========  =============================================
-``sqf.gds``                                            142,673,716  the routed block with the layouts of 196
+``sqf.gds``                                            141,314,788  the routed block with the layouts of 254
                                                                     cells of the kit and 19 vias. The SRAMs are
                                                                     references by name to ``fakeram_256x64`` (6)
                                                                     and ``fakeram7_64x256`` (4), which the file
@@ -64,32 +59,32 @@ File                        Mode      Grade    Corner  Bytes        Contents
 ``sqf.lef``                                            220,065      abstract, signal pins on M4, M5 and M6, supply
                                                                     pins on M9, M1 to M8 obstructed over the die,
                                                                     no obstruction on M9 (section 8)
-``sqf_func_slow.lib``       func      both     SS      3,628,865    timing model
-``sqf_func_typ.lib``        func      both     TT      3,684,335    timing model
-``sqf_func_fast.lib``       func      both     FF      3,633,006    timing model
-``sqf_shift_slow.lib``      shift     both     SS      3,621,255    timing model
-``sqf_shift_fast.lib``      shift     both     FF      3,627,516    timing model
-``sqf_capture_slow.lib``    capture   both     SS      3,621,586    timing model
-``sqf_capture_fast.lib``    capture   both     FF      3,627,847    timing model
-``sqf.v``                                              11,659,835   routed netlist for timing and simulation, scan
+``sqf_func_slow.lib``       func      both     SS      3,582,803    timing model
+``sqf_func_typ.lib``        func      both     TT      3,662,159    timing model
+``sqf_func_fast.lib``       func      both     FF      3,617,465    timing model
+``sqf_shift_slow.lib``      shift     both     SS      3,575,071    timing model
+``sqf_shift_fast.lib``      shift     both     FF      3,612,654    timing model
+``sqf_capture_slow.lib``    capture   both     SS      3,575,467    timing model
+``sqf_capture_fast.lib``    capture   both     FF      3,613,040    timing model
+``sqf.v``                                              11,851,038   routed netlist for timing and simulation, scan
                                                                     chains stitched, without taps, fill and decap
-``sqf_lvs.v``                                          21,500,183   routed netlist for LVS, with taps, fill, decap
+``sqf_lvs.v``                                          21,924,139   routed netlist for LVS, with taps, fill, decap
                                                                     and the supply connections
-``sqf_synth.v``                                        10,594,025   synthesized netlist of the RTL of release
-                                                                    2.0, before scan insertion
-``sqf.spef``                                           136,444,732  parasitics of the routed block
-``sqf_func.sdc``            func      1 GHz            624,236      constraints as plain SDC (section 3.2)
-``sqf_func_900mhz.sdc``     func      900 MHz          624,236      constraints as plain SDC
-``sqf_shift.sdc``           shift     1 GHz            624,047      constraints as plain SDC
-``sqf_shift_900mhz.sdc``    shift     900 MHz          624,047      constraints as plain SDC
-``sqf_capture.sdc``         capture   1 GHz            624,051      constraints as plain SDC
-``sqf_capture_900mhz.sdc``  capture   900 MHz          624,051      constraints as plain SDC
+``sqf_synth.v``                                        10,751,002   synthesized netlist of the RTL of release
+                                                                    2.1, before scan insertion
+``sqf.spef``                                           141,417,888  parasitics of the routed block
+``sqf_func.sdc``            func      1 GHz            628,688      constraints as plain SDC (section 3.2)
+``sqf_func_900mhz.sdc``     func      900 MHz          628,688      constraints as plain SDC
+``sqf_shift.sdc``           shift     1 GHz            602,199      constraints as plain SDC
+``sqf_shift_900mhz.sdc``    shift     900 MHz          602,199      constraints as plain SDC
+``sqf_capture.sdc``         capture   1 GHz            602,203      constraints as plain SDC
+``sqf_capture_900mhz.sdc``  capture   900 MHz          602,203      constraints as plain SDC
 ``sqf_top_axi.sdc``                                    1,172        two-cycle lines of the AXI ready and valid
                                                                     outputs for the top (section 3.4)
 ``sqf_macro_map.txt``                                  1,522        SRAM instances with their memory, place and
                                                                     orientation
 ``sqf_pin_list.txt``                                   101,853      ports by edge, in order along each edge
-``README``                                             14,699       the list of the views, the contents of the
+``README``                                             14,645       the list of the views, the contents of the
                                                                     GDS, the abstract check, the reference
                                                                     registers of the constraints and the reads
                                                                     of section 3.2 with their untimed endpoints
@@ -356,31 +351,25 @@ grade differs from its 1 GHz counterpart in four lines: the period of
 1111 ps instead of 1000 ps.
 
 The reference registers are listed below with their offset in ps from the
-mean arrival of their clock on ``sqf.spef``, from ``make handoff`` on the
-release 2.0 layout. Both grades name the same registers. The func means are
-those of section 4.1. In the test modes the config registers join
-``clk_core``, whose mean is then 275.0 ps at SS, 212.5 ps at TT and 178.8 ps
-at FF.
+mean arrival of their clock on ``sqf.spef``, from ``make handoff`` on this
+layout. Both grades name the same registers. The func means are those of
+section 4.1. In the test modes the config registers join ``clk_core``, whose
+mean is then 285.4 ps at SS, 219.0 ps at TT and 183.0 ps at FF.
 
-=======================  ============  ====================================================  =====  =====  =====
-Files                    Clock         Reference register                                    SS     TT     FF
-=======================  ============  ====================================================  =====  =====  =====
-func, both grades        ``clk_core``  ``u_ring_walker/data_new_tail[11]$_DFFE_PP_``         -0.07  +0.01  0.00
-func, both grades        ``clk_cfg``   ``u_config/axi_rdata[23]$_SDFF_PP0_``                 +0.10  +0.03  -0.10
-func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[8].entry[10]$_DFF_P_``      0.00   -0.01  -0.01
-shift and capture, both  ``clk_core``  ``u_context_table/state_q[1365]$_SDFFE_PP0P_``        -0.01  -0.08  +0.17
-shift and capture, both  ``clk_db``    ``u_doorbell_fifo/u_read_pointer_sync/q[2]$_DFF_P_``  +0.74  +2.45  +3.43
-=======================  ============  ====================================================  =====  =====  =====
+=======================  ============  ==========================================================  =====  =====  =====
+Files                    Clock         Reference register                                          SS     TT     FF
+=======================  ============  ==========================================================  =====  =====  =====
+func, both grades        ``clk_core``  ``u_context_table/state_q[966]$_SDFFE_PP0P_``               0.00   -0.08  -0.13
+func, both grades        ``clk_cfg``   ``u_config/g_namespace[21].reservation_holder[0]$_DFF_P_``  -0.08  +0.02  -0.07
+func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[0].entry[19]$_DFF_P_``            -0.04  +0.02  +0.01
+shift and capture, both  ``clk_core``  ``u_purge/bank1_slot_q[2]$_SDFF_PP0_``                      +1.10  +0.24  -0.33
+shift and capture, both  ``clk_db``    ``u_doorbell_fifo/write_pointer[1]$_DFF_P_``                +0.45  +2.33  +3.53
+=======================  ============  ==========================================================  =====  =====  =====
 
-Before this rule, the files named ``u_config/axi_rdata[17]$_SDFF_PP0_`` for
-``clk_cfg`` while the table reported ``axi_rdata[23]``, because the
-constraints and the table picked the register apart. The test modes named
-``u_fused_holder/g_pair[1].w_end_r[0]$_DFF_P_`` for ``clk_core`` and
-``u_doorbell_fifo/g_entry[8].entry[10]$_DFF_P_`` for ``clk_db``, both behind
-clock gates. In the test modes the gated registers of ``clk_db`` are most of
-the domain and lie close to its mean, so the nearest free register is the
-``clk_db`` reference of the table, 3.43 ps late at FF. That offset shifts the
-4000 ps budgets of the test modes alone.
+In the test modes the gated registers of ``clk_db`` are most of the domain
+and lie close to its mean, so the nearest free register is the ``clk_db``
+reference of the table, 3.53 ps late at FF. That offset shifts the 4000 ps
+budgets of the test modes alone.
 
 ``make handoff`` reads each written file in a fresh session of the layout
 tool and in a fresh session of OpenSTA, on ``sqf.v`` and ``sqf.spef`` at SS,
@@ -394,20 +383,18 @@ in ps.
 =======  =======  ==============  ==============  ==============  ==============
 Mode     Grade    Setup, layout   Setup, OpenSTA  Hold, layout    Hold, OpenSTA
 =======  =======  ==============  ==============  ==============  ==============
-func     1 GHz    +16.7           +16.9           +15.4           +15.3
-func     900 MHz  +127.7          +127.9          +15.4           +15.3
-shift    1 GHz    +499.5          +850.0          +17.7           +25.5
-shift    900 MHz  +610.5          +961.0          +17.7           +25.5
-capture  1 GHz    +490.0          +850.0          +17.7           +25.5
-capture  900 MHz  +601.0          +961.0          +17.7           +25.5
+func     1 GHz    +28.0           +28.9           +21.8           +21.4
+func     900 MHz  +139.0          +139.9          +21.8           +21.4
+shift    1 GHz    +445.1          +825.8          +27.8           +28.4
+shift    900 MHz  +556.1          +936.8          +27.8           +28.4
+capture  1 GHz    +437.1          +825.8          +27.8           +28.4
+capture  900 MHz  +548.1          +936.8          +27.8           +28.4
 =======  =======  ==============  ==============  ==============  ==============
 
-In the test modes the worst hold of the layout tool is on the doorbell input
-``db_tail[9]``, whose minimum delay counts from the ``clk_db`` reference.
-With the earlier reference registers it read +15.4 ps. The new reference
-lies 0.74 ps after the mean at SS, so the path now reads +17.7 ps, and at FF
-the ``clk_db`` inputs of the test modes gain up to 3.43 ps of hold slack over
-a reading against the mean.
+In the test modes the minimum delays of the ``clk_db`` inputs count from the
+``clk_db`` reference, which lies 0.45 ps after the mean at SS and 3.53 ps
+after it at FF, so those inputs read up to 3.53 ps more hold slack than
+against the mean.
 
 3.3 Untimed endpoints
 ---------------------
@@ -481,24 +468,25 @@ after its launch, ``cpl_valid`` one cycle after, and every hold check must
 stay at the launching edge. ``make top-axi-check-bad`` reads the same top
 without the line that reads the hand-off file
 (``tests/cases/bad_top_axi_lines_left_out.tcl``), and the check must then
-fail. The setup checks of both runs are listed below in ps.
+fail. The setup checks of both runs are listed below in ps. The columns
+without the lines are those of the release 2.0 layout.
 
 ===============  ============  =============  ==========  =============  ==========
 Output           Capture with  Required with  Slack with  Required       Slack
                  the lines     the lines      the lines   without them   without them
 ===============  ============  =============  ==========  =============  ==========
-``axi_awready``  2000          1951.25        +1558.82    951.25         +558.82
-``axi_wready``   2000          1951.10        +1557.30    951.10         +557.30
-``axi_bvalid``   2000          1951.01        +1570.27    951.01         +570.27
-``axi_arready``  2000          1951.00        +1542.37    951.00         +542.37
-``axi_rvalid``   2000          1949.67        +1571.90    949.67         +571.90
-``cpl_valid``    1000          944.19         +475.56     944.19         +475.56
+``axi_awready``  2000          1951.26        +1526.78    951.25         +558.82
+``axi_wready``   2000          1958.59        +1465.22    951.10         +557.30
+``axi_bvalid``   2000          1946.75        +1528.93    951.01         +570.27
+``axi_arready``  2000          1950.93        +1530.99    951.00         +542.37
+``axi_rvalid``   2000          1949.31        +1508.69    949.67         +571.90
+``cpl_valid``    1000          945.26         +474.09     944.19         +475.56
 ===============  ============  =============  ==========  =============  ==========
 
 Without the lines the five AXI outputs are captured at 1000 ps, one core
 cycle, and the check fails on each of them. Hold is checked at the launching
-edge in both runs, with the same slack (+340.9 ps at least). The top's
-clocks are propagated, so the launch includes the block's own insertion delay
+edge in both runs, and with the lines its slack is +379.4 ps at least. The
+top's clocks are propagated, so the launch includes the block's own insertion delay
 from the view.
 
 4. Clocks
@@ -520,39 +508,39 @@ of the hand-off constraints (section 3.2), on the same extraction.
 ============  ======  =====  ==========  ====
 Clock         Corner  Mean   Latest pin  Skew
 ============  ======  =====  ==========  ====
-``clk_core``  SS      275.7  300.6       55.8
-``clk_core``  TT      213.0
-``clk_core``  FF      179.3  194.1       34.0
-``clk_cfg``   SS      317.3  324.4       18.4
-``clk_cfg``   TT      234.0
-``clk_cfg``   FF      188.3  194.4       13.9
-``clk_db``    SS      101.0  102.8       4.5
-``clk_db``    TT      74.5
-``clk_db``    FF      59.9   64.7        7.4
+``clk_core``  SS      286.7  323.0       71.6
+``clk_core``  TT      219.9
+``clk_core``  FF      183.8  209.3       43.7
+``clk_cfg``   SS      343.4  347.0       16.3
+``clk_cfg``   TT      249.3
+``clk_cfg``   FF      197.5  201.2       10.9
+``clk_db``    SS      101.9  103.6       3.5
+``clk_db``    TT      75.4
+``clk_db``    FF      60.7   64.4        6.1
 ============  ======  =====  ==========  ====
 
-The ``clk_core`` skew covers 14,264 registers and the 10 SRAMs, the
-``clk_cfg`` skew 724 registers and the ``clk_db`` skew 409 registers.
+The ``clk_core`` skew covers 14,302 registers and the 10 SRAMs, the
+``clk_cfg`` skew 724 registers and the ``clk_db`` skew 410 registers.
 
 The sign-off extracts the layout afresh and reads the committed constraints
 on its own extraction, one corner a session. Its clock check also holds the
 port skew, the largest offset from the clock's mean of a register on a port
 path, to 5% of the clock's period: 50.0 ps for ``clk_core`` at 1 GHz and
 55.6 ps at 900 MHz, 100.0 ps for ``clk_cfg`` at 1 GHz and 111.1 ps at
-900 MHz, and 100.0 ps for ``clk_db``. Runs r24 and r26 did not include that
+900 MHz, and 100.0 ps for ``clk_db``. Runs r39 and r40 did not include that
 check, so its arrivals and port skews are not given here (section 11).
 
 The ``clk_core`` trunk reaches the output of its second stage
-(``clk_core_trunk_1``) at 84.5 ps at SS and 56.3 ps at FF, and the tree
+(``clk_core_trunk_1``) at 85.7 ps at SS and 57.0 ps at FF, and the tree
 below it takes the rest. The SRAM clock pins lead the register mean by
-30.9 ps at most at SS and 19.3 ps at FF, against a limit of 40 ps. Of the
-89,009 cells that the clock check counts, 2,880 (3.2%) are SLVT, against a
+35.2 ps at most at SS and 18.2 ps at FF, against a limit of 40 ps. Of the
+92,017 cells that the clock check counts, 2,780 (3.0%) are SLVT, against a
 limit of 32%.
 
-``clk_cfg`` arrives 41.6 ps after ``clk_core`` at SS and 9.0 ps after it at
+``clk_cfg`` arrives 56.7 ps after ``clk_core`` at SS and 13.7 ps after it at
 FF, because it passes the divider register first. The divider register takes
-the first trunk net through a buffer of its own and is clocked at 69.8 ps at
-SS and 45.5 ps at FF. The specification sets no insertion limit for
+the first trunk net through a buffer of its own and is clocked at 69.4 ps at
+SS and 45.1 ps at FF. The specification sets no insertion limit for
 ``clk_db``.
 
 4.2 AXI4-Lite master and ``cfg_phase``
@@ -581,7 +569,7 @@ and the test modes.
 The AXI budgets count from the mean arrival of ``clk_cfg``, not of
 ``clk_core``. The clock of the master's registers must therefore be balanced
 to the ``clk_cfg`` arrival of section 4.1. A master balanced to ``clk_core``
-instead launches about 42 ps (SS) or 9 ps (FF) early, which its own minimum
+instead launches about 57 ps (SS) or 14 ps (FF) early, which its own minimum
 delay must cover for hold, and captures as much early, which the setup
 budget of 890 ps loses.
 
@@ -726,7 +714,13 @@ at TT with the extracted parasitics, with ``clk_core`` at the grade's period.
 It counts each SRAM's power twice: the internal power of the SRAM's
 Liberty view at the workload's activity, and the specification's 2.0 mW for
 each ``fakeram_256x64`` and 3.0 mW for each ``fakeram7_64x256`` added to each
-instance on top of it. The breakdown of the 1 GHz grade (run r24) is listed
+instance on top of it. On this layout the sign-off's total is 67.59 mW at
+1 GHz (run r39) and 63.35 mW at 900 MHz (run r40). The registers, logic and
+clock network take 15.09 mW and 13.59 mW of it, against goals of 18.3 mW and
+16.5 mW.
+
+The breakdowns, the top's budgets and the IR drops below are those of the
+release 2.0 layout. The breakdown of the 1 GHz grade (run r24) is listed
 below in mW.
 
 =====================================================  =======
@@ -749,7 +743,7 @@ network take 21.5 mW of it, of which 0.19 mW is leakage (the sign-off's
 1.48 mW of leakage less the SRAMs' 1.29 mW).
 
 The 900 MHz grade runs the same workload with ``clk_core`` at 1.111 ns (run
-r26). Its breakdown is listed below in mW, on the same layout.
+r26). Its breakdown is listed below in mW, on the release 2.0 layout.
 
 =====================================================  =======
 Part                                                   Power
@@ -787,16 +781,16 @@ from ``scan_chains.txt`` of the flow, are listed below.
 ==================================  ============  ===============  ======================
 Chains                              Clock         Length in flops  Bits at ``scan_out``
 ==================================  ============  ===============  ======================
-0, 3, 7, 11                         ``clk_core``  1000 each        unchanged
-1, 2, 4 to 6, 8 to 10, 12 to 14     ``clk_core``  999 each         inverted
-15                                  ``clk_db``    409              inverted
+0 to 3, 5 to 8, 10 to 13            ``clk_core``  1002 each        unchanged
+4, 9, 14                            ``clk_core``  1001 each        inverted
+15                                  ``clk_db``    410              unchanged
 ==================================  ============  ===============  ======================
 
 Chains 0 to 14 hold the core and config registers, because the test
 multiplexer clocks the config domain from ``clk_core`` in test mode. Chain 15
 holds the ``clk_db`` registers. The stitching keeps the two stages of a
 synchronizer together, first stage ahead, so no chain ends on the first stage
-of a synchronizer. The block has 15,398 scan flops.
+of a synchronizer. The block has 15,437 scan flops.
 
 The kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only the inverting
 output QN, so a bit is inverted once at every flop that it passes. The flop
@@ -813,7 +807,7 @@ The shift sequence is listed below.
   registers (section 3), and each ``scan_out`` may be sampled up to 4.0 ns
   before the next edge.
 * A bit reaches ``scan_out`` after as many edges as its chain has flops, so
-  1000 edges load or unload every chain, chain 15 after 409.
+  1002 edges load or unload every chain, chain 15 after 410.
 
 Each load is followed by a capture cycle, as listed below.
 
@@ -876,7 +870,8 @@ timing saw them, plus whatever the top adds at the ports. ``make hold-report``
 hold slack of each class of path to ``build/checks/hold_classes_MODE.log``.
 Hold does not depend on the clock period, so the figures hold in both grades,
 and the reads of section 3.2 give the same worst hold in both. The func
-mode's figures are listed below in ps, with the 8 ps hold uncertainty taken.
+mode's figures on the release 2.0 layout are listed below in ps, with the
+8 ps hold uncertainty taken.
 
 ======================  =====  ============  ======================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
@@ -901,16 +896,17 @@ flat run's own extraction or derates take. The worst register-to-register
 path ends on a scan input (SI), which the timer checks in every mode,
 whatever ``scan_en`` is.
 
-In the sign-off the worst hold at FF is +6.1 ps in both grades, on its own
-extraction and on the same doorbell input path (``db_tail[9]``). Flat timing
+In the sign-off of runs r39 and r40 the worst hold at FF is +10.1 ps in both
+grades, on its own extraction, from ``u_dispatch/be_purge_tag[8]`` to the
+scan input of ``u_dispatch/be_purge_tag[4]``. Flat timing
 at the top can read hold inside a block a few ps worse than the block's own
-run, from its own extraction and the loads at the ports, and the 6.1 ps are
+run, from its own extraction and the loads at the ports, and the 10.1 ps are
 what the block leaves for that.
 
 In the shift and capture modes the config registers take ``clk_core``
 through the test multiplexer, so paths between the core and config domains
-have other clock arrivals than in func. The hold report gives the same
-worst figures in both test modes, listed below in ps.
+have other clock arrivals than in func. On the release 2.0 layout the hold
+report gives the same worst figures in both test modes, listed below in ps.
 
 ======================  =====  ============  ======================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
@@ -924,21 +920,22 @@ Register to scan input  7.2    ``clk_core``  ``u_range_locks/g_entry[0].end_r[28
 
 The two test modes time the same paths, because the scan flop's checks on
 its data and scan inputs do not depend on ``scan_en`` in the timer. The
-sign-off's slacks are listed below in ps, on its own extraction.
+sign-off's slacks of runs r39 (1 GHz) and r40 (900 MHz) are listed below in
+ps, on its own extraction.
 
 =======  =======  ========  ========  ========  =======  =======  =======
 Mode     Grade    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =======  =======  ========  ========  ========  =======  =======  =======
-func     1 GHz    +30.1     +147.8    +202.4    +18.3    +11.8    +6.1
-func     900 MHz  +141.1    +258.8    +313.4    +18.3    +11.8    +6.1
-shift    1 GHz    +516.2    +664.5    +746.2    +18.3    +11.8    +6.1
-shift    900 MHz  +627.2    +775.5    +857.2    +18.3    +11.8    +6.1
-capture  1 GHz    +516.2    +664.5    +746.2    +18.3    +11.8    +6.1
-capture  900 MHz  +627.2    +775.5    +857.2    +18.3    +11.8    +6.1
+func     1 GHz    +40.2     +140.8    +190.1    +21.8    +15.4    +10.1
+func     900 MHz  +151.2    +251.8    +301.1    +21.8    +15.4    +10.1
+shift    1 GHz    +451.7    +630.9    +728.6    +21.8    +15.4    +10.1
+shift    900 MHz  +562.7    +741.9    +839.6    +21.8    +15.4    +10.1
+capture  1 GHz    +451.7    +630.9    +728.6    +21.8    +15.4    +10.1
+capture  900 MHz  +562.7    +741.9    +839.6    +21.8    +15.4    +10.1
 =======  =======  ========  ========  ========  =======  =======  =======
 
 The worst func setup path at SS runs inside the dispatch unit in both grades,
-from ``u_dispatch/purge_handshake_tag[6]`` to ``u_dispatch/be_purge_tag[7]``.
+from ``u_dispatch/be_purge_tag[0]`` to ``u_dispatch/be_purge_tag[2]``.
 Setup in the test modes is set by the bounded doorbell crossing, which keeps
 the func mode's bound of one core period, so the test modes gain the 111 ps
 of the longer period at 900 MHz as well.
@@ -955,7 +952,7 @@ abstract is that of release 1.2.1. The differences that remain are listed
 below.
 
 ==========================  ==================================  ===================================================
-Item                        Release 1.2                         Release 2.0
+Item                        Release 1.2                         Release 2.1
 ==========================  ==================================  ===================================================
 ``clk_core``, ``clk_cfg``   1111 and 2222 ps                    1000 and 2000 ps, or 1111 and 2222 ps in the
                                                                 900 MHz grade (section 3.1)
@@ -965,58 +962,70 @@ Reset and crossing bound    1111 ps                             1000 ps at 1 GHz
 AXI ready and valid         change one core edge after a        change at the rising edge of ``clk_cfg`` with the
 outputs                     rising edge of ``clk_cfg``, first   config registers, first at C0 + 6, timed over two
                             at C0 + 7 after a core reset        core cycles (sections 4.2 and 5)
+``db_ready`` after a        low until both domains are out      low until the fourth ``clk_db`` edge after
+doorbell reset              of reset                            ``rst_db_n`` rises, and the doorbells lost at the
+                                                                reset are never popped (section 5)
+Refused fetch               the search pointer passes the SQ    the search pointer goes back to just before the SQ,
+                            at its pick                         which is tried again (specification, section 4.1)
+Completion room while       room for every command in intake    10 entries more than otherwise (specification,
+the purge fence is armed    and the new one                     section 4.5)
+Abort of an SQ with a       the fence is not held for the       the fence is held until the second half has met
+waiting first half          first half                          it (specification, section 4.5)
+Clock gates for power       none                                96, at the context table's tag states, the
+                                                                completion and ready queue entries and the
+                                                                first-half flags
 M8 supply straps            pitch 21.6 um                       pitch 10.8 um, under the abstract's obstruction
                                                                 (section 6.1)
-Timing views                of the release 1.2 layout, for      of the release 2.0 layout, one set for both
+Timing views                of the release 1.2 layout, for      of the release 2.1 layout, one set for both
                             900 MHz                             grades, and hand-off constraints for each grade
-Cells in the sign-off       69,793 cells, 14,725 registers      76,628 cells, 15,398 registers (run r24)
+Cells in the sign-off       69,793 cells, 14,725 registers      78,393 cells, 15,437 registers (run r39)
                             (run r18)
-Scan chains 0 to 14         953 to 964 flops                    999 and 1000 flops (section 7)
-Power of the top's budget   42.2 mW (run r20)                   45.5 mW at 1 GHz, not measured at 900 MHz
-                                                                (section 6.3)
+Scan chains 0 to 14         953 to 964 flops                    1001 and 1002 flops (section 7)
+Power of the top's budget   42.2 mW (run r20)                   45.5 mW at 1 GHz, not measured at 900 MHz, on
+                                                                the release 2.0 layout (section 6.3)
 IR drop, the top's share    1.024% on VDD, 1.109% on VSS        1.0% per rail (section 6.3)
 ==========================  ==================================  ===================================================
 
 The cell counts leave out buffers and ties, as the sign-off's size check
-counts them. The synthesis of release 2.0 at the floorplan has 77,193 cells
-of 10,730 um2 (56.4% of the core with the macros), and the placed block
-84,414 cells of 12,410 um2 (61.3% with the scan flops, taps and the
+counts them. The synthesis of release 2.1 at the floorplan has 79,094 cells
+of 10,983 um2 (57.1% of the core with the macros), and the placed block
+87,942 cells of 12,668 um2 (62.0% with the scan flops, taps and the
 placement's repair), by the floorplan check.
 
 11. Unproved Points and Estimates
 =================================
 
-Runs r24 and r26 ran the checks that hold recorded figures (bench, size,
-sdc, power, slack and routing, and for r24 also placement, constrained and
-exceptions). The first sign-off of the 900 MHz grade on this layout (run r25)
-failed two items, because the bench then ran ``clk_core`` at 1 ns: the power
-check's period and the sdc check's target. The 900 MHz configuration now
-names a design description with the core clock at 1.111 ns, which make
-writes from ``design.json``, and run r26 passed those checks. The figures of
-the other checks of the sign-off are those of the full sign-off named at the
-top.
+Runs r39 and r40 ran the bench, size, placement, routing, power, slack and
+goals checks of the sign-off on this layout. In run r40 the bench failed one
+random run (seed 7), whose back-pressure phase did not reach the case of a
+matched command offered from the skid entry. The testbench runs that phase
+until both of its cases are reached, and the other figures of run r40 stand.
+The clock, constraint, IR drop and electrical checks and the other checks of
+the sign-off did not run in r39 and r40, and the release run r41 runs them.
 
 The points below were not proved or not reported on this layout.
 
 * The clock check runs at SS and FF only, so section 4.1 gives the mean
   arrival at TT from the hand-off constraints alone, and no latest pin or
   skew at TT.
-* OpenSTA 3.1.0 leaves the 9,125 registers behind the clock gates untimed in
-  the test modes of the hand-off, 20,348 endpoints in each test mode and
-  grade, because of the kit's clock gate description (section 3.3). Only the
-  layout tool and the sign-off time them.
+* OpenSTA 3.1.0 leaves the registers behind the clock gates untimed in the
+  test modes of the hand-off, because of the kit's clock gate description
+  (section 3.3). On the release 2.0 layout these are 9,125 registers and
+  20,348 endpoints in each test mode and grade. Only the layout tool and the
+  sign-off time them.
 * OpenSTA's own list of unconstrained endpoints holds 11,777 of those
   20,348. The rest are counted by ``scripts/check_sdc.tcl`` from the clock
   arrivals and the output paths. Inputs are not counted themselves, only the
   endpoints that they feed (section 3.3).
-* The ``clk_db`` reference register of the test modes lies up to 3.43 ps
+* The ``clk_db`` reference register of the test modes lies up to 3.53 ps
   after the mean (FF), so the hand-off reads the test modes' ``clk_db`` port
   paths up to that much away from the budgets of section 3.1 (section 3.2).
 * The lines of ``sqf_top_axi.sdc`` were read only in OpenSTA, on the func
   model at SS and a top of six registers (section 3.4), not in another timer
   or at TT and FF.
-* The IR drop at the power of the top's budget, and in the 900 MHz grade, was
-  not computed, and neither was the power of the 900 MHz grade (section 6.3).
+* The IR drop of this layout was not computed in runs r39 and r40, and
+  section 6.3 gives that of the release 2.0 layout. The IR drop at the power
+  of the top's budget was not computed.
 
 The figures that rest on estimates are listed below.
 
