@@ -137,7 +137,8 @@ purge         15,400   every tag in use by 496 commands in the back end, a
                        four more SQEs rung
                        (``purge_pair_both_lanes.txt``); prints
                        ``context_read_cycles``; then the partner-lane
-                       phase (section 2.2), 19,200 cycles in all
+                       and queue entry 30 phases (section 2.2), 20,100
+                       cycles in all
 fused         18,900   pairs in one fetch and split over fetches, commands
                        1 to 3 cycles after a grant, writes from 6 cycles
                        before to 5 after a release, two pairs waiting on one
@@ -378,7 +379,10 @@ it starts. Each fault is also kept as a broken copy of the RTL, with the RTL
 assertions taken out as the mutant check takes them out, and ``make
 walker-bad``, ``make resv-bad``, ``make partner-bad`` and ``make
 bench-check-bad`` run the phase on each copy and expect the bench's own
-message.
+message. The purge run ends with a second such phase, for completion queue
+entry 30, after its partner-lane phase. That phase judges each word on
+``cpl_`` before the model does, so a wrong completion fails with the phase's
+message rather than the model's.
 
 ============  =================================================================
 Run           Phase
@@ -401,6 +405,15 @@ purge         Eight pairs stalled at ``be_cmd_`` fill every lock entry. A
               must wait until pair 0 retires. Two pairs waiting in the fused
               holder are then aborted on the second half of the newer pair
               and the first half of the older one.
+
+              Queue entry 30: intake endings with ``cpl_ready`` high move the
+              completion queue's tail to entry 23, counted from the
+              completions taken since the last core reset. Six more endings
+              then wait behind a low ``cpl_ready``, and an abort of the
+              second half of a staged pair sends that half into entry 29 and
+              its first half, on the partner lane, into entry 30. Every
+              completion of the phase must leave ``cpl_`` in that order, and
+              the first half must be completion 30 modulo 32.
 reservation   Reservation types 3, 4 and 5 are set on all 32 namespaces in
               turn, with the holder and its one registrant moving with the
               type. Each host sends a read and a write to every namespace, 512
@@ -1066,7 +1079,25 @@ Draw     Mutant                                        Verdict
          (``u_completion.g_entry[8]``)                 when entry 8 is read back while completions wait behind
                                                        the output stage, and no run was seen to fail on it. Not
                                                        analysed further with the bench locked.
+2.1      ``rewind_on_take`` stuck at 1 in the load of  equivalent by reasoning, not proved: ``resume_sq`` is
+         ``u_ring_walker.resume_sq``                   read only by a take while ``rewound`` is set, and is
+                                                       loaded only while ``rewound`` is clear. The edge that
+                                                       sets ``rewound`` loads it alike with and without the
+                                                       mutant, and later loads wait for ``rewound`` to clear
+2.1      partner-lane load of completion queue entry   caught by the queue entry 30 phase of ``purge``:
+         30 inverted (``u_completion.q_cid_q``)        "completion queue entry 30: ``cpl_`` shows sq 14 cid
+                                                       114 status 07 where the partner-lane drop of ... was
+                                                       due with 09" (``bad_survivor_queue_entry30.tcl``)
 =======  ============================================  ==========================================================
+
+The last two rows are the survivors of the draw on the RTL with the repairs.
+The walker mutant loads ``resume_sq`` on more edges, but only on edges where
+``rewound`` is clear and stays clear. ``last_sq`` takes ``resume_sq`` only on a
+take with ``rewound`` set, and the edge that set ``rewound`` loaded the same
+value with and without the mutant, so no port can differ. The queue mutant changes entry 30
+only when a partner-lane drop arrives at tail 30, because at any other tail a
+later lane overwrites the entry in the same cycle. The old entry then reaches
+``cpl_`` when the drop has queued behind other completions.
 
 The four survivors of the draw with seed 2026 (section 7.2) stay listed
 with their verdicts. That draw was not repeated on the release 2.1 RTL.

@@ -256,6 +256,10 @@ module sqf_tb;
   longint      window_end = -1;
   longint      window_accepts = 0;
 
+  // Completions taken since the last core reset, so the completion queue's
+  // tail is this count modulo its depth whenever the block is drained
+  longint      cpl_taken = 0;
+
   // SQE handshake bookkeeping
   sqf_command  presented_sqe = null;
 
@@ -721,9 +725,12 @@ module sqf_tb;
     if (cpl_valid) begin
       if (trace)
         $display("%0d cpl sq %0d cid %h status %02h ready %b", core_edge, cpl_sq, cpl_cid, cpl_status, cpl_ready);
+      queue_entry_check(cpl_hs);
       model.on_cpl_valid(cpl_sq, cpl_cid, cpl_status, cpl_ready);
-      if (cpl_hs)
+      if (cpl_hs) begin
         model.on_cpl_handshake(cpl_sq, cpl_cid);
+        cpl_taken++;
+      end
     end
 
     model.end_edge();
@@ -898,6 +905,7 @@ module sqf_tb;
     db_core_rise_edge = db_edge;
     rst_core_n        = 1'b1;
     cfg_edges_after_reset = 0;
+    cpl_taken         = 0;
   endtask
 
   task automatic db_reset_assert();
@@ -1223,6 +1231,7 @@ module sqf_tb;
 `include "sqf_tb_purge_room.svh"
 `include "sqf_tb_abort_waiting.svh"
 `include "sqf_tb_reset_pulse.svh"
+`include "sqf_tb_survivors.svh"
 
   // ===========================================================================
   // Main

@@ -187,6 +187,7 @@
       db_core_rise_edge = db_edge;
       rst_core_n        = 1'b1;
       cfg_edges_after_reset = 0;
+      cpl_taken         = 0;
     end
     else begin
       db_own_pin_low   = 1'b0;

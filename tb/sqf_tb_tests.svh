@@ -3528,6 +3528,7 @@
         fork
           partner_phase();
         join
+        queue_entry_phase();
       end
       "fused": begin
         test_fused();
