@@ -3539,6 +3539,7 @@
         fork
           partner_phase();
         join
+        queue_entry_phase();
       end
       "fused": begin
         test_fused();
