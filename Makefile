@@ -981,17 +981,19 @@ bench-check-bad:
 # ============================================================================
 
 # Each case breaks the partner lookup of one lock entry or waiting pair, or
-# the lock grant, with the RTL assertions removed. The purge run must then
-# fail with the message of its partner-lane phase or of the model.
+# the lock grant, or the load of completion queue entry 30, with the RTL
+# assertions removed. The purge run must then fail with the message of its
+# partner-lane phase, of its queue entry phase or of the model.
 PARTNER_DIR   := $(BUILD)/partner_cases
 PARTNER_CASES := partner_lock_second partner_lock_first partner_lock_entry7 \
-                 partner_holder_second partner_grant_entry7
+                 partner_holder_second partner_grant_entry7 survivor_queue_entry30
 
 partner_lock_second_MESSAGE   := partner lane, first half in lock entry 5
 partner_lock_first_MESSAGE    := that is not outstanding
 partner_lock_entry7_MESSAGE   := partner lane, first half in lock entry 7
 partner_holder_second_MESSAGE := partner lane, first half of a waiting pair
 partner_grant_entry7_MESSAGE  := dispatched before its release
+survivor_queue_entry30_MESSAGE := where the partner-lane drop of .* was due with 09
 
 .PHONY: partner-bad
 partner-bad:
