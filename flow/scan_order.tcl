@@ -4,6 +4,7 @@
 
 set block [ord::get_db_block]
 set first_stages {*first_stage* *stage1_q*}
+set early_flops  {*divider*}
 
 # ----------------------------------------------------------------------------
 # Queries
@@ -46,6 +47,25 @@ proc chain_source {net} {
         set net [[$inst findITerm A] getNet]
     }
     error "scan_order.tcl: scan link through more than 64 repeaters"
+}
+
+proc matches_any {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Position one unit in from a chain end, stepping past the first stage of a
+# synchronizer so that the two stages stay together
+proc inside_position {order from step first_stages} {
+    set position [expr {$from + $step}]
+    while {[matches_any [lindex $order [expr {$position - 1}]] $first_stages]} {
+        incr position $step
+    }
+    return $position
 }
 
 proc unit_centre {inst} {
@@ -185,6 +205,24 @@ dict for {chain order} $chains {
             set left [lreplace $left $best $best]
         }
     }
+
+    # The clk_cfg divider is clocked well ahead of the other core registers,
+    # as a sink group of its own. A chain's first and last flops sit on port
+    # paths, where the sign-off holds every register near its domain's mean
+    # arrival, so an early flop at a chain end moves one unit inwards.
+    set head [lindex $new_order 0]
+    if {[matches_any $head $early_flops]} {
+        set new_order [lrange $new_order 1 end]
+        set position  [inside_position $new_order 0 1 $first_stages]
+        set new_order [linsert $new_order $position $head]
+    }
+    set tail [lindex $new_order end]
+    if {[matches_any $tail $early_flops]} {
+        set new_order [lrange $new_order 0 end-1]
+        set position  [inside_position $new_order [llength $new_order] -1 $first_stages]
+        set new_order [linsert $new_order $position $tail]
+    }
+
     if {[llength $new_order] != [llength $order]} {
         error "scan_order.tcl: chain $chain has [llength $new_order] flops after ordering, [llength $order] before"
     }
