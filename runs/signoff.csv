@@ -7,21 +7,21 @@ sqf,bench_held_wait_max_cycles,79
 sqf,bench_purge_scan_cycles,522
 sqf,bench_purge_sqe_per_kcycle,500
 sqf,bench_weight1_sqe_per_kcycle,431
-sqf,cell_area_um2,13200.9
-sqf,cell_power_mw,13.5932
+sqf,cell_area_um2,13164.4
+sqf,cell_power_mw,13.5914
 sqf,core_area_um2,37507.6
 sqf,die_area_um2,39233.9
-sqf,excepted_endpoints,428
+sqf,excepted_endpoints,430
 sqf,exceptions,28
-sqf,hold_slack_ns,0.010064
+sqf,hold_slack_ns,0.005946
 sqf,max_delays_ns,1.111
 sqf,multicycles,3
 sqf,period_ns,1.111
-sqf,power_mw,63.3532
-sqf,setup_slack_ns,0.151164
+sqf,power_mw,63.3524
+sqf,setup_slack_ns,0.14401
 sqf,synth_cells,78842
-sqf,timed_endpoints,99019
-sqf,wire_length_um,924363
+sqf,timed_endpoints,99541
+sqf,wire_length_um,926442
 sqf_1_2,bench_burst_sqe_per_kcycle,1000
 sqf_1_2,bench_context_read_cycles,1
 sqf_1_2,bench_dispatch_latency_cycles,7
@@ -51,18 +51,18 @@ sqf_1ghz,bench_held_wait_max_cycles,78
 sqf_1ghz,bench_purge_scan_cycles,522
 sqf_1ghz,bench_purge_sqe_per_kcycle,500
 sqf_1ghz,bench_weight1_sqe_per_kcycle,428
-sqf_1ghz,cell_area_um2,13200.9
-sqf_1ghz,cell_power_mw,15.0915
+sqf_1ghz,cell_area_um2,13164.4
+sqf_1ghz,cell_power_mw,15.0888
 sqf_1ghz,core_area_um2,37507.6
 sqf_1ghz,die_area_um2,39233.9
-sqf_1ghz,excepted_endpoints,428
+sqf_1ghz,excepted_endpoints,430
 sqf_1ghz,exceptions,28
-sqf_1ghz,hold_slack_ns,0.010064
+sqf_1ghz,hold_slack_ns,0.005946
 sqf_1ghz,max_delays_ns,1
 sqf_1ghz,multicycles,3
 sqf_1ghz,period_ns,1
-sqf_1ghz,power_mw,67.5921
-sqf_1ghz,setup_slack_ns,0.040164
+sqf_1ghz,power_mw,67.5904
+sqf_1ghz,setup_slack_ns,0.03301
 sqf_1ghz,synth_cells,78842
-sqf_1ghz,timed_endpoints,99307
-sqf_1ghz,wire_length_um,924363
+sqf_1ghz,timed_endpoints,99541
+sqf_1ghz,wire_length_um,926442
