@@ -10,16 +10,36 @@ sqf releases
 ==============
 
 Release 2.1 lowers the power of the block's registers, logic and clock
-network without changing the function, the outline, the pins, the SRAM
-macros or any latency. Ninety-six clock gates stand in front of the
-largest register groups that kept their values on nearly every clock edge
-of the workload (the specification, section 11): the context table's tag
-states, the completion queue, the ready queue of dispatch and the per-SQ
-first-half flags. Every gated register keeps its name and its own load
-condition, and the RTL is proved equal to that of release 2.0.1 at every
-output in every cycle with scan inactive (``make equivalence-release``).
+network, and mends four faults of the RTL that showed at the ports with legal
+input. Ninety-six clock gates stand in front of the largest register groups
+that kept their values on nearly every clock edge of the workload (the
+specification, section 11): the context table's tag states, the completion
+queue, the ready queue of dispatch and the per-SQ first-half flags. The
+outline, the pins, the SRAM macros and every latency and rate of the
+specification stay those of release 2.0.1.
 
-The changes are listed below.
+The repairs are listed below. Each has a bench run that fails on the RTL
+before it (commit 83de713) with its own message (``make repairs-bad``).
+
+==========================================  ==================================================  ==============
+Fault                                       Mend                                                Run
+==========================================  ==================================================  ==============
+The ring walker passed over a non-empty SQ  The search pointer moves past an SQ only when its   ``fairness``
+whose fetch found the request register      fetch is loaded (specification, section 4.1)
+full, or lacked tags or a first-half entry
+A purge scan was starved of completion      The intake keeps 10 more completion entries while   ``purge_room``
+room by SQEs that end at intake             the fence is armed, and the scan has a bound under
+                                            a slow ``cpl_ready`` (section 4.5)
+An abort of a second half missed it while   A waiting first half of the aborted SQ holds the    ``abort_waiting``
+its fetch had not been taken                fence until its second half has met it (section
+                                            4.5, interface description, section 3.2)
+The doorbell FIFO replayed stale doorbells  Each side of the FIFO leaves reset only after the   ``reset_pulse``
+after a reset of the minimum low time       other side's cleared pointer has crossed to it
+                                            (section 2.2), and the minimum low time is
+                                            simulated (integration datasheet, section 5)
+==========================================  ==================================================  ==============
+
+The other changes are listed below.
 
 =============================================  ===============================================================
 Change                                         Files
@@ -28,9 +48,12 @@ Clock gates for the tag state groups, the      ``rtl/sqf_context_table.sv``, ``r
 completion and ready queue entries and the     ``rtl/sqf_dispatch.sv``, ``rtl/sqf_intake.sv``, ``rtl/sqf.sv``
 first-half flags, with ``test_mode`` ports
 for the context table and completion units
-RTL proved equal to release 2.0.1 in both      ``make equivalence-release``, ``make equivalence-release-bad``,
-directions, and outputs that can be masked     ``make equivalence-release-mask``
-by their valid
+The bench's back-pressure phase runs until     ``tb/sqf_tb_skid.svh``, ``tb/sqf_tb_tests.svh``,
+both of its cases are reached; the random run  ``model/sqf_model.sv``
+closes a lone first half before an abort; the
+reference model allows 0x09 for a second half
+whose waiting first half meets the fence at
+the judgement
 Power breakdown of a sign-off run by part,     ``scripts/power_breakdown.py``, ``make power-breakdown``,
 unit, register group, cell kind and gate       ``make power-breakdown-bad``
 Goal on the sum of register, logic and clock   ``signoff/sqf_1ghz.toml``, ``signoff/sqf.toml``
@@ -44,41 +67,63 @@ Kit clock inverters accepted in the scan       ``scripts/check_floorplan.tcl``
 enable tree
 =============================================  ===============================================================
 
-Release 2.1 is not yet released. Its layout (commit 9085944) passes the
-whole 1 GHz sign-off in the recording run r38: SIGNOFF PASS, 29 checks
-passed, setup +32.5 ps at SS and hold +10.0 ps. The registers, logic and
-clock network take 15.47 mW at 1 GHz against the goal of 18.3 mW, down from
-21.50 mW in release 2.0.1 (run r33). Run r37 on the layout before had failed
-only the electrical check, on a weak inverter at the root of the scan enable
-tree, which the flow now keeps strong. The 900 MHz grade was not recorded on
-the release 2.1 layout, and the release run from a clean clone with the
-release bars was not made, so there is no tag v2.1. The plan was reviewed in
-rows G1 to G3 of the design review.
+The clock-gated RTL of commit 83de713 is proved equal to that of release
+2.0.1 at every output in every cycle with scan inactive, in both directions
+(``make equivalence-release``, run at that commit). The repairs change the
+function, so that proof is not run on this release, and the target with its
+bad and mask cases is outside CI and ``make signoff``.
+
+Release 2.1 is not yet released. Its layout (commit c8454e9) passes the
+whole sign-off in both grades in the recording runs r42 at 1 GHz (SIGNOFF
+PASS, 29 checks, setup +33.0 ps at SS, hold +5.9 ps) and r43 at 900 MHz
+(SIGNOFF PASS, 29 checks, setup +144.0 ps at SS, hold +5.9 ps). The registers, logic and clock network take 15.09 mW at 1 GHz
+and 13.59 mW at 900 MHz, against goals of 18.3 and 16.5 mW. Every own check and
+its bad case and the routed-netlist equivalence passed on that layout. The
+release run r41 from a clean clone of commit 5bc50ca failed at 1 GHz on the
+port skew of the ``clk_cfg`` divider, which the scan order had put at the
+head of a chain, and on the record of two new excepted endpoints. Both are
+mended, but the release run was not repeated, so there is no tag v2.1 (run
+record r39 to r43).
 
 Known limitations, beyond those of release 2.0.1 that stand:
 
-* The release 2.1 draw of mutants leaves one survivor in a completion queue
-  entry (testbench description, section 7.3), and the bench is locked.
+* The fused holder can ask for a one-SQE second-half fetch in the cycle in
+  which a fetch that already carries the second half is charged. The SQ's
+  next fetch then carries one plain SQE, against section 4.1 of the
+  specification, which costs rate but not order or data. The random run
+  shows it on seed 27 at 1.0 ns, on this RTL and on that of 83de713 (run
+  record r39 to r41, section 4). It is not mended in this layout. The
+  sign-off's seed 7 passes.
+* The back-pressure phase reaches its cases by chance. Seeds 4, 19 and 20 of
+  a sweep end without a completion offered from the skid entry.
+* An abort whose SQ holds a waiting first half stays busy until the next SQE
+  of that SQ arrives (specification, section 4.5).
+* Under refusals the walker's order is not strict round robin. With
+  ``dma_fetch_ready`` high one cycle in three the shares are within 40% of
+  the mean.
+* The doorbell FIFO's write-side hold acts only for pulses below the minimum
+  low time in a zero-delay simulation, so no bench run reaches it.
 * The constraint audit of the sign-off takes about 45 minutes for each mode
-  at SS on this layout, against 28 minutes in release 2.0.1, so the
-  sign-off's time-outs are doubled (``patience = 6``).
-* OpenSTA 3.1.0 leaves the registers behind the 219 clock gates untimed in
-  the test modes (27,844 endpoints on the layout of run r35), for the cause
-  given in the integration datasheet, section 3.3. The datasheet's figures
-  are still those of release 2.0.1.
-* Runs r33 to r38 have no record file of their own yet. Their figures are
-  in this section, the specification's section 11 and ``runs/signoff.csv``.
+  at SS, against 28 minutes in release 2.0.1, so the sign-off's time-outs are
+  doubled (``patience = 6``).
 * The floorplan check holds 56.7%, derived from the first synthesis of the
-  2.1 RTL. The final RTL gives 56.5% at the floorplan, within the check's
+  2.1 RTL. The repaired RTL gives 57.1% at the floorplan, within the check's
   half point.
-* An output masked by its valid is proved only where the two releases differ
-  at the port. A register that differs while its valid is low leaves the
-  equivalence tool without an answer (``make equivalence-release-mask``
-  keeps that case as a listed miss). Release 2.1 needs no masking.
+* Runs r33 to r38 of the power work have no record file of their own. Their
+  figures are in the specification's section 11 and below.
+
+Runs r33 to r38 lowered the registers, logic and clock network from 21.50 mW
+(release 2.0.1, run r33) to 15.47 mW at 1 GHz on the layout of commit
+9085944 (run r38: SIGNOFF PASS at 1 GHz, 29 checks, setup +32.5 ps at SS and
+hold +10.0 ps). Run r37 on the layout before had failed only the electrical
+check, on a weak inverter at the root of the scan enable tree, which the flow
+now keeps strong. The plan was reviewed in rows G1 to G3 of the design
+review.
 
 Release 2.0.1 stays signed off. It is rebuilt from its own commit 4163c66
-(tag v2.0.1) with ``make signoff`` in a clean clone, which takes the files of
-that commit only. That rebuild was not run again in this release.
+(tag v2.0.1) with ``git checkout v2.0.1`` and ``make signoff`` in a clean
+clone, which takes the files of that commit only. That rebuild was not run
+again in this release.
 
 2. Release 2.0.1
 ================

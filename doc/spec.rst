@@ -2144,9 +2144,10 @@ The rules for each gate are these:
   the enable path short.
 * The gate opens in reset wherever its registers have a synchronous reset.
 * Each gated register keeps its name of release 2.0.1. The tag states, the
-  first-half flags and the pair bits of the ready queue become unpacked
-  arrays, and every entry is written from the generate loop of its gate,
-  so that the equivalence tool pairs the two releases' registers by name.
+  first-half flags and the pair bits of the ready queue stay packed arrays,
+  and every entry is written from the generate loop of its gate, so that
+  the equivalence tool and the sign-off's RTL reader pair the two releases'
+  registers by name.
 * ``test_mode`` holds every gate open, in shift and in capture, as for the
   gates of release 2.0.1.
 * The enables of the state and first-half groups start at registers and
@@ -2170,3 +2171,10 @@ Not taken in this release:
   clock lead of section 7.
 * Cell sizing and hold repair are layout settings, to be judged after the
   gates.
+
+11.3 Results
+------------
+
+On the final layout of release 2.1 (commit c8454e9, with the repairs of the
+release notes) the sum is 15.09 mW at 1 GHz (run r42) and 13.59 mW at
+900 MHz (run r43), against 21.50 mW and 19.36 mW for release 2.0.1 (run r33).

@@ -305,7 +305,7 @@ abort_waiting  22,900   a Compare accepted and waiting while the one-SQE
 =============  =======  =====================================================
 
 Each of these three runs and ``reset_pulse`` fails on the RTL before the
-repairs of section 7.4 with its own message (``make repairs-bad``).
+repairs (commit 83de713) with its own message (``make repairs-bad``).
 
 In the patched bench ``+test=weight1`` still selects the ``weight1``
 sequence alone, and ``+test=progress_review`` the reserved locks and placed
@@ -1049,27 +1049,28 @@ half) is first offered in between. No run of release 2.0 reached that case.
 7.3 Release 2.1
 ---------------
 
-Release 2.1 keeps the bench and the reference model of release 2.0.1
-unchanged, and its RTL adds the clock gates of the specification, section
-11. The figures of the recording run r35 at 1 GHz (``signoff run
-signoff/sqf_1ghz.toml --record`` on the release 2.1 layout) are listed
-below. The bench printed the figures of release 2.0.1: dispatch latency 7
-cycles, context read 1 cycle, burst 1000 and purge 500 SQEs per kcycle,
-purge scan 522 cycles and held wait 78 cycles.
+The RTL of release 2.1 adds the clock gates of the specification, section
+11, and the four repairs of the runs ``fairness``, ``purge_room``,
+``abort_waiting`` and ``reset_pulse`` (section 2). The figures of the whole
+sign-off run r42 at 1 GHz are listed below. The bench printed the figures of release
+2.0.1 but one: dispatch latency 7 cycles, context read 1 cycle, burst 1000
+and purge 500 SQEs per kcycle, purge scan 522 cycles and held wait 78 cycles,
+with the weight-1 rate at 428 SQEs per kcycle against 435 (run record r39 to
+r41, section 2).
 
 ==============================  ==============  ==========
 Figure                          Release draw    Limit
 ==============================  ==============  ==========
 Lines covered                   99.5%           90%
-Branches covered                98.4%           90%
+Branches covered                98.7%           90%
 Mutants caught, all modules     30 of 30        85%
 Mutants caught, control logic   19 of 20        70%
 ==============================  ==============  ==========
 
-The gate enables are plain assignments and add no branch. The draw differs
-from that of release 2.0.1 because the RTL differs, and its one survivor is
-listed below. The bench is locked in this release, so the survivor stands
-with its verdict until the lock is lifted.
+The draw differs from that of release 2.0.1 because the RTL differs. Its
+survivors in control logic are listed below with the row of the draw on the
+gated RTL before the repairs (commit 83de713), whose completion queue survivor
+was not analysed while the bench was locked.
 
 =======  ============================================  ==========================================================
 Draw     Mutant                                        Verdict
@@ -1090,7 +1091,9 @@ Draw     Mutant                                        Verdict
                                                        due with 09" (``bad_survivor_queue_entry30.tcl``)
 =======  ============================================  ==========================================================
 
-The last two rows are the survivors of the draw on the RTL with the repairs.
+The last two rows are the survivors of the release draw of run r41, on the
+bench before the queue entry 30 phase. With that phase the draw of run r42
+catches 19 of 20 in control logic, and the walker mutant is its survivor.
 The walker mutant loads ``resume_sq`` on more edges, but only on edges where
 ``rewound`` is clear and stays clear. ``last_sq`` takes ``resume_sq`` only on a
 take with ``rewound`` set, and the edge that set ``rewound`` loaded the same

@@ -51,6 +51,17 @@ r29    9d79c38  routed equivalence    n/a       n/a         n/a       n/a       
 r30    4163c66  mutant draws          n/a       n/a         n/a       n/a         n/a       bench of 2.0.1, seed 2026
 r31    05d4cc2  release run, stopped  +30.1     0           +6.1      0           0         1 GHz PASS, then stopped
 r32    4163c66  release run           +30.1     0           +6.1      0           0         2.0.1 PASS, both grades
+r33    4163c66  power check           n/a       n/a         n/a       n/a         n/a       2.0.1 layout, 21.50 mW
+r34    d730a7d  GDS, partial checks   not kept  not kept    -0.3      0           not kept  first clock gates, 15.19 mW
+r35    c1819ab  GDS, record, 1 GHz    not kept  not kept    not kept  0           not kept  audits timed out at 60 min
+r36    d021680  GDS, whole sign-off   not kept  not kept    not kept  0           not kept  rtl check ERROR, names
+r37    2dadbd9  GDS, whole sign-off   not kept  not kept    not kept  0           0         electrical FAIL, scan_en
+r38    9085944  GDS, record, 1 GHz    +32.5     0           +10.0     0           0         2.1 layout PASS, 15.47 mW
+r39    0d00f79  GDS, record, 1 GHz    +40.2     0           +10.1     0           0         repaired RTL, 15.09 mW
+r40    2d873f2  record, 900 MHz       +151.2    0           +10.1     0           0         13.59 mW, bench FAIL
+r41    5bc50ca  release run, stopped  +40.2     0           +10.1     0           0         1 GHz FAIL, clocks, record
+r42    c8454e9  GDS, whole sign-off   +33.0     0           +5.9      0           0         1 GHz PASS, the record
+r43    c8454e9  whole sign-off        +144.0    0           +5.9      0           0         900 MHz PASS, the record
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -110,6 +121,16 @@ r30     ``r30_bench_2_0_1.rst``             the skid and mutant phases; the rele
 r31     ``r30_bench_2_0_1.rst``             stopped after the 1 GHz grade passed, for the
                                             phases of the fresh draw's survivors
 r32     ``r30_bench_2_0_1.rst``             release 2.0.1, the release run in both grades
+r33-38  (release notes, section 1)          the clock gates of release 2.1; no record file
+r39     ``r39_repairs.rst``                 the repaired layout recorded at 1 GHz
+r40     ``r39_repairs.rst``                 recorded at 900 MHz; the back-pressure phase
+                                            strengthened after its bench failure
+r41     ``r39_repairs.rst``                 the divider heads a scan chain; excepted
+                                            endpoints not recorded
+r42     ``r39_repairs.rst``                 the final layout passes the whole sign-off at
+                                            1 GHz and is recorded
+r43     ``r39_repairs.rst``                 the final layout passes the whole sign-off at
+                                            900 MHz and is recorded
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not
