@@ -24,18 +24,16 @@ the purge fence is armed, a waiting first half holds an abort's fence, and
 each side of the doorbell FIFO stays in reset until the other side's cleared
 pointer has crossed to it (section 10).
 
-One layout, which make builds from the RTL and flow of commit 5bc50ca, is
+One layout, which make builds from the RTL and flow of commit c8454e9, is
 timed in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml``, and at 900 MHz
 with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
-of each mode's constraints. The sign-off figures below are those of run r39
-(1 GHz) and run r40 (900 MHz), which ran the checks bench, size, placement,
-routing, power, slack and goals on that layout. The hand-off views and the
-project's own checks are of the same layout, and ``make equivalence-routed``
-proves its routed netlist equal to the RTL with scan held inactive. The
-release run r41 is ``make signoff`` of both grades from a clean clone of
-commit 5bc50ca. Some figures of sections 3.3, 3.4, 6.3, 9, 10 and 11 are
-those of the release 2.0 layout (commit e22cd0c, runs r24 to r27), and the
-text marks each of them.
+of each mode's constraints. The sign-off figures of the 1 GHz grade are those
+of run r42, the whole sign-off of that grade on this layout, which ended in
+SIGNOFF PASS with its figures recorded rather than held to the release bars.
+The hand-off views and the project's own checks are those of the layout of
+run r42, and ``make equivalence-routed`` proves its routed netlist equal to
+the RTL with scan held inactive. The sign-off figures of the 900 MHz grade in
+sections 6.3 and 9 are older, and the text names the run and layout of each.
 
 1. Views
 ========
@@ -51,7 +49,7 @@ below with their sizes.
 ==========================  ========  =======  ======  ===========  =============================================
 File                        Mode      Grade    Corner  Bytes        Contents
 ==========================  ========  =======  ======  ===========  =============================================
-``sqf.gds``                                            141,314,788  the routed block with the layouts of 254
+``sqf.gds``                                            141,499,020  the routed block with the layouts of 251
                                                                     cells of the kit and 19 vias. The SRAMs are
                                                                     references by name to ``fakeram_256x64`` (6)
                                                                     and ``fakeram7_64x256`` (4), which the file
@@ -59,32 +57,32 @@ File                        Mode      Grade    Corner  Bytes        Contents
 ``sqf.lef``                                            220,065      abstract, signal pins on M4, M5 and M6, supply
                                                                     pins on M9, M1 to M8 obstructed over the die,
                                                                     no obstruction on M9 (section 8)
-``sqf_func_slow.lib``       func      both     SS      3,582,803    timing model
-``sqf_func_typ.lib``        func      both     TT      3,662,159    timing model
-``sqf_func_fast.lib``       func      both     FF      3,617,465    timing model
-``sqf_shift_slow.lib``      shift     both     SS      3,575,071    timing model
-``sqf_shift_fast.lib``      shift     both     FF      3,612,654    timing model
-``sqf_capture_slow.lib``    capture   both     SS      3,575,467    timing model
-``sqf_capture_fast.lib``    capture   both     FF      3,613,040    timing model
-``sqf.v``                                              11,851,038   routed netlist for timing and simulation, scan
+``sqf_func_slow.lib``       func      both     SS      3,579,312    timing model
+``sqf_func_typ.lib``        func      both     TT      3,659,078    timing model
+``sqf_func_fast.lib``       func      both     FF      3,616,752    timing model
+``sqf_shift_slow.lib``      shift     both     SS      3,572,294    timing model
+``sqf_shift_fast.lib``      shift     both     FF      3,609,812    timing model
+``sqf_capture_slow.lib``    capture   both     SS      3,572,713    timing model
+``sqf_capture_fast.lib``    capture   both     FF      3,610,217    timing model
+``sqf.v``                                              11,829,752   routed netlist for timing and simulation, scan
                                                                     chains stitched, without taps, fill and decap
-``sqf_lvs.v``                                          21,924,139   routed netlist for LVS, with taps, fill, decap
+``sqf_lvs.v``                                          21,898,355   routed netlist for LVS, with taps, fill, decap
                                                                     and the supply connections
 ``sqf_synth.v``                                        10,751,002   synthesized netlist of the RTL of release
                                                                     2.1, before scan insertion
-``sqf.spef``                                           141,417,888  parasitics of the routed block
-``sqf_func.sdc``            func      1 GHz            628,688      constraints as plain SDC (section 3.2)
-``sqf_func_900mhz.sdc``     func      900 MHz          628,688      constraints as plain SDC
-``sqf_shift.sdc``           shift     1 GHz            602,199      constraints as plain SDC
-``sqf_shift_900mhz.sdc``    shift     900 MHz          602,199      constraints as plain SDC
-``sqf_capture.sdc``         capture   1 GHz            602,203      constraints as plain SDC
-``sqf_capture_900mhz.sdc``  capture   900 MHz          602,203      constraints as plain SDC
+``sqf.spef``                                           141,975,597  parasitics of the routed block
+``sqf_func.sdc``            func      1 GHz            631,208      constraints as plain SDC (section 3.2)
+``sqf_func_900mhz.sdc``     func      900 MHz          631,208      constraints as plain SDC
+``sqf_shift.sdc``           shift     1 GHz            603,263      constraints as plain SDC
+``sqf_shift_900mhz.sdc``    shift     900 MHz          603,263      constraints as plain SDC
+``sqf_capture.sdc``         capture   1 GHz            603,267      constraints as plain SDC
+``sqf_capture_900mhz.sdc``  capture   900 MHz          603,267      constraints as plain SDC
 ``sqf_top_axi.sdc``                                    1,172        two-cycle lines of the AXI ready and valid
                                                                     outputs for the top (section 3.4)
 ``sqf_macro_map.txt``                                  1,522        SRAM instances with their memory, place and
                                                                     orientation
 ``sqf_pin_list.txt``                                   101,853      ports by edge, in order along each edge
-``README``                                             14,645       the list of the views, the contents of the
+``README``                                             14,873       the list of the views, the contents of the
                                                                     GDS, the abstract check, the reference
                                                                     registers of the constraints and the reads
                                                                     of section 3.2 with their untimed endpoints
@@ -352,24 +350,25 @@ grade differs from its 1 GHz counterpart in four lines: the period of
 
 The reference registers are listed below with their offset in ps from the
 mean arrival of their clock on ``sqf.spef``, from ``make handoff`` on this
-layout. Both grades name the same registers. The func means are those of
-section 4.1. In the test modes the config registers join ``clk_core``, whose
-mean is then 285.4 ps at SS, 219.0 ps at TT and 183.0 ps at FF.
+layout. Both grades name the same registers. The func means agree with those
+of section 4.1 to within 0.1 ps. In the test modes the config registers join
+``clk_core``, whose mean is then 284.8 ps at SS, 218.5 ps at TT and 182.6 ps
+at FF.
 
-=======================  ============  ==========================================================  =====  =====  =====
-Files                    Clock         Reference register                                          SS     TT     FF
-=======================  ============  ==========================================================  =====  =====  =====
-func, both grades        ``clk_core``  ``u_context_table/state_q[966]$_SDFFE_PP0P_``               0.00   -0.08  -0.13
-func, both grades        ``clk_cfg``   ``u_config/g_namespace[21].reservation_holder[0]$_DFF_P_``  -0.08  +0.02  -0.07
-func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[0].entry[19]$_DFF_P_``            -0.04  +0.02  +0.01
-shift and capture, both  ``clk_core``  ``u_purge/bank1_slot_q[2]$_SDFF_PP0_``                      +1.10  +0.24  -0.33
-shift and capture, both  ``clk_db``    ``u_doorbell_fifo/write_pointer[1]$_DFF_P_``                +0.45  +2.33  +3.53
-=======================  ============  ==========================================================  =====  =====  =====
+=======================  ============  ==============================================================  =====  =====  =====
+Files                    Clock         Reference register                                              SS     TT     FF
+=======================  ============  ==============================================================  =====  =====  =====
+func, both grades        ``clk_core``  ``u_context_table/state_q[1021]$_SDFFE_PP0P_``                  +0.05  -0.03  -0.09
+func, both grades        ``clk_cfg``   ``u_config/g_namespace[21].reservation_holder[2]$_DFF_P_``      -0.07  +0.07  0.00
+func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[14].entry[23]$_DFF_P_``               -0.03  -0.02  +0.02
+shift and capture, both  ``clk_core``  ``u_purge/bank1_slot_q[2]$_SDFF_PP0_``                          +0.83  +0.10  -0.37
+shift and capture, both  ``clk_db``    ``u_doorbell_fifo/u_read_pointer_sync/first_stage[2]$_DFF_P_``  +0.44  +2.37  +3.62
+=======================  ============  ==============================================================  =====  =====  =====
 
 In the test modes the gated registers of ``clk_db`` are most of the domain
 and lie close to its mean, so the nearest free register is the ``clk_db``
-reference of the table, 3.53 ps late at FF. That offset shifts the 4000 ps
-budgets of the test modes alone.
+reference of the table, the first stage of a pointer synchronizer, 3.62 ps
+late at FF. That offset shifts the 4000 ps budgets of the test modes alone.
 
 ``make handoff`` reads each written file in a fresh session of the layout
 tool and in a fresh session of OpenSTA, on ``sqf.v`` and ``sqf.spef`` at SS,
@@ -383,17 +382,17 @@ in ps.
 =======  =======  ==============  ==============  ==============  ==============
 Mode     Grade    Setup, layout   Setup, OpenSTA  Hold, layout    Hold, OpenSTA
 =======  =======  ==============  ==============  ==============  ==============
-func     1 GHz    +28.0           +28.9           +21.8           +21.4
-func     900 MHz  +139.0          +139.9          +21.8           +21.4
-shift    1 GHz    +445.1          +825.8          +27.8           +28.4
-shift    900 MHz  +556.1          +936.8          +27.8           +28.4
-capture  1 GHz    +437.1          +825.8          +27.8           +28.4
-capture  900 MHz  +548.1          +936.8          +27.8           +28.4
+func     1 GHz    +21.5           +22.0           +21.8           +21.4
+func     900 MHz  +132.5          +133.0          +21.8           +21.4
+shift    1 GHz    +429.4          +819.5          +25.7           +25.7
+shift    900 MHz  +540.4          +930.5          +25.7           +25.7
+capture  1 GHz    +416.7          +819.5          +25.7           +25.7
+capture  900 MHz  +527.7          +930.5          +25.7           +25.7
 =======  =======  ==============  ==============  ==============  ==============
 
 In the test modes the minimum delays of the ``clk_db`` inputs count from the
-``clk_db`` reference, which lies 0.45 ps after the mean at SS and 3.53 ps
-after it at FF, so those inputs read up to 3.53 ps more hold slack than
+``clk_db`` reference, which lies 0.44 ps after the mean at SS and 3.62 ps
+after it at FF, so those inputs read up to 3.62 ps more hold slack than
 against the mean.
 
 3.3 Untimed endpoints
@@ -404,40 +403,37 @@ untimed, and puts each down to a cause. The count starts from the timer's
 own list (``check_setup -unconstrained_endpoints``) and adds the data pins of
 registers that no rising clock edge reaches and the outputs that have no
 path, because OpenSTA's list leaves both out. The counts of ``make handoff``
-on the release 2.0 layout are listed below. They are the same in both grades
-and are quoted in ``build/handoff/README``.
+on this layout are listed below. They are the same in both grades and are
+quoted in ``build/handoff/README``.
 
-=======  ============  ================  ===============================================================
-Mode     Layout tool   OpenSTA           Cause
-=======  ============  ================  ===============================================================
-func     4             0                 ``axi_wstrb[3:0]``, inputs that drive nothing, which the layout
-                                         tool counts as endpoints
-shift    0             20,348 (20,421)   18,243 data pins of the 9,125 registers behind the 123 clock
-                                         gates, and 2,105 endpoints fed only from those registers
-capture  0             20,348 (20,421)   the same as shift
-=======  ============  ================  ===============================================================
+=======  ============  ========  ===============================================================
+Mode     Layout tool   OpenSTA   Cause
+=======  ============  ========  ===============================================================
+func     4             0         ``axi_wstrb[3:0]``, inputs that drive nothing, which the layout
+                                 tool counts as endpoints
+shift    0             27,850    25,735 data pins of the 12,871 registers behind the 219 clock
+                                 gates, and 2,115 endpoints fed only from those registers
+capture  0             27,850    the same as shift
+=======  ============  ========  ===============================================================
 
-The figures in brackets are those of the earlier reference registers. The 73
-endpoints between the two were 64 outputs and 9 scan inputs (SI) fed from
-``scan_in``, whose port delays counted from a register behind a clock gate,
-and they are timed now.
-OpenSTA's own list holds 11,777 of the 20,348 (12,700 before).
+OpenSTA's own list holds 15,523 of the 27,850, and the count adds the rest.
 
-The rest stays untimed in OpenSTA. In the test modes ``test_mode`` holds the
-test enable (SE) of every clock gate at 1. The kit's Liberty of
-``ICGx2_ASAP7_75t_R`` gives the gate an unconditional ``CLK`` to ``GCLK``
-arc with both edges and conditional arcs that carry the falling edge alone,
-one of them under ``(ENA) + (!ENA * SE)``. OpenSTA 3.1.0 disables the
-unconditional arc when the condition of another arc between the same pins is
-true, and with SE at 1 that condition always is. Only the falling edge then
-reaches the 9,125 registers, which capture and launch on the rising edge, so
-none of them is timed. In the func mode SE is 0, the condition is unknown and
-both edges pass. The layout tool and the sign-off time these registers in
-every mode, and the hold report of section 9 covers them. The cause lies in
-the kit's cell description and in the timer, not in the block's constraints
-or views, so the hand-off cannot remove it. A top that times the test modes
-of the flat block in OpenSTA 3.1.0 must allow for it. Later OpenSTA sources
-keep the unconditional arc when the conditional one lacks an edge.
+These endpoints stay untimed in OpenSTA because of the clock gates. In the
+test modes ``test_mode`` holds the test enable (SE) of every clock gate at 1.
+The kit's Liberty of ``ICGx2_ASAP7_75t_R`` gives the gate an unconditional
+``CLK`` to ``GCLK`` arc with both edges and conditional arcs that carry the
+falling edge alone, one of them under ``(ENA) + (!ENA * SE)``. OpenSTA 3.1.0
+disables the unconditional arc when the condition of another arc between the
+same pins is true, and with SE at 1 that condition always is. Only the
+falling edge then reaches the 12,871 registers, which capture and launch on
+the rising edge, so none of them is timed. In the func mode SE is 0, the
+condition is unknown and both edges pass. The layout tool and the sign-off
+time these registers in every mode, and the hold report of section 9 covers
+them. The cause lies in the kit's cell description and in the timer, not in
+the block's constraints or views, so the hand-off cannot remove it. A top
+that times the test modes of the flat block in OpenSTA 3.1.0 must allow for
+it. Later OpenSTA sources keep the unconditional arc when the conditional one
+lacks an edge.
 
 3.4 AXI outputs at the top
 --------------------------
@@ -468,24 +464,23 @@ after its launch, ``cpl_valid`` one cycle after, and every hold check must
 stay at the launching edge. ``make top-axi-check-bad`` reads the same top
 without the line that reads the hand-off file
 (``tests/cases/bad_top_axi_lines_left_out.tcl``), and the check must then
-fail. The setup checks of both runs are listed below in ps. The columns
-without the lines are those of the release 2.0 layout.
+fail. The setup checks of both runs are listed below in ps.
 
 ===============  ============  =============  ==========  =============  ==========
 Output           Capture with  Required with  Slack with  Required       Slack
                  the lines     the lines      the lines   without them   without them
 ===============  ============  =============  ==========  =============  ==========
-``axi_awready``  2000          1951.26        +1526.78    951.25         +558.82
-``axi_wready``   2000          1958.59        +1465.22    951.10         +557.30
-``axi_bvalid``   2000          1946.75        +1528.93    951.01         +570.27
-``axi_arready``  2000          1950.93        +1530.99    951.00         +542.37
-``axi_rvalid``   2000          1949.31        +1508.69    949.67         +571.90
-``cpl_valid``    1000          945.26         +474.09     944.19         +475.56
+``axi_awready``  2000          1951.25        +1529.68    951.25         +529.68
+``axi_wready``   2000          1958.57        +1473.46    958.57         +473.45
+``axi_bvalid``   2000          1951.29        +1528.18    951.29         +528.18
+``axi_arready``  2000          1950.94        +1531.40    950.94         +531.40
+``axi_rvalid``   2000          1948.90        +1512.23    948.90         +512.23
+``cpl_valid``    1000          944.93         +470.04     944.93         +470.04
 ===============  ============  =============  ==========  =============  ==========
 
 Without the lines the five AXI outputs are captured at 1000 ps, one core
 cycle, and the check fails on each of them. Hold is checked at the launching
-edge in both runs, and with the lines its slack is +379.4 ps at least. The
+edge in both runs, and with the lines its slack is +383.2 ps at least. The
 top's clocks are propagated, so the launch includes the block's own insertion delay
 from the view.
 
@@ -508,15 +503,15 @@ of the hand-off constraints (section 3.2), on the same extraction.
 ============  ======  =====  ==========  ====
 Clock         Corner  Mean   Latest pin  Skew
 ============  ======  =====  ==========  ====
-``clk_core``  SS      286.7  323.0       71.6
-``clk_core``  TT      219.9
-``clk_core``  FF      183.8  209.3       43.7
-``clk_cfg``   SS      343.4  347.0       16.3
-``clk_cfg``   TT      249.3
-``clk_cfg``   FF      197.5  201.2       10.9
-``clk_db``    SS      101.9  103.6       3.5
-``clk_db``    TT      75.4
-``clk_db``    FF      60.7   64.4        6.1
+``clk_core``  SS      286.2  324.2       71.7
+``clk_core``  TT      219.5
+``clk_core``  FF      183.4  208.7       42.4
+``clk_cfg``   SS      341.9  345.4       16.3
+``clk_cfg``   TT      247.9
+``clk_cfg``   FF      196.2  199.6       10.7
+``clk_db``    SS      101.8  103.7       3.7
+``clk_db``    TT      75.3
+``clk_db``    FF      60.6   64.4        5.8
 ============  ======  =====  ==========  ====
 
 The ``clk_core`` skew covers 14,302 registers and the 10 SRAMs, the
@@ -527,20 +522,37 @@ on its own extraction, one corner a session. Its clock check also holds the
 port skew, the largest offset from the clock's mean of a register on a port
 path, to 5% of the clock's period: 50.0 ps for ``clk_core`` at 1 GHz and
 55.6 ps at 900 MHz, 100.0 ps for ``clk_cfg`` at 1 GHz and 111.1 ps at
-900 MHz, and 100.0 ps for ``clk_db``. Runs r39 and r40 did not include that
-check, so its arrivals and port skews are not given here (section 11).
+900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews of run
+r42 are listed below in ps.
+
+============  ======  =====  =========
+Clock         Corner  Mean   Port skew
+============  ======  =====  =========
+``clk_core``  SS      301.4  30.0
+``clk_core``  TT      236.2  23.2
+``clk_core``  FF      201.0  19.2
+``clk_cfg``   SS      349.9  12.4
+``clk_cfg``   TT      257.5  8.9
+``clk_cfg``   FF      206.8  7.0
+``clk_db``    SS      101.9  1.8
+``clk_db``    TT      75.3   2.6
+``clk_db``    FF      60.7   3.9
+============  ======  =====  =========
+
+In the shift and capture modes the largest port skew is 37.5 ps, for
+``clk_core`` at SS, against a limit of 500 ps.
 
 The ``clk_core`` trunk reaches the output of its second stage
-(``clk_core_trunk_1``) at 85.7 ps at SS and 57.0 ps at FF, and the tree
+(``clk_core_trunk_1``) at 84.4 ps at SS and 55.9 ps at FF, and the tree
 below it takes the rest. The SRAM clock pins lead the register mean by
-35.2 ps at most at SS and 18.2 ps at FF, against a limit of 40 ps. Of the
-92,017 cells that the clock check counts, 2,780 (3.0%) are SLVT, against a
+33.6 ps at most at SS and 17.1 ps at FF, against a limit of 40 ps. Of the
+91,738 cells that the clock check counts, 3,393 (3.7%) are SLVT, against a
 limit of 32%.
 
-``clk_cfg`` arrives 56.7 ps after ``clk_core`` at SS and 13.7 ps after it at
+``clk_cfg`` arrives 55.7 ps after ``clk_core`` at SS and 12.8 ps after it at
 FF, because it passes the divider register first. The divider register takes
-the first trunk net through a buffer of its own and is clocked at 69.4 ps at
-SS and 45.1 ps at FF. The specification sets no insertion limit for
+the first trunk net through a buffer of its own and is clocked at 68.1 ps at
+SS and 44.0 ps at FF. The specification sets no insertion limit for
 ``clk_db``.
 
 4.2 AXI4-Lite master and ``cfg_phase``
@@ -569,7 +581,7 @@ and the test modes.
 The AXI budgets count from the mean arrival of ``clk_cfg``, not of
 ``clk_core``. The clock of the master's registers must therefore be balanced
 to the ``clk_cfg`` arrival of section 4.1. A master balanced to ``clk_core``
-instead launches about 57 ps (SS) or 14 ps (FF) early, which its own minimum
+instead launches about 56 ps (SS) or 13 ps (FF) early, which its own minimum
 delay must cover for hold, and captures as much early, which the setup
 budget of 890 ps loses.
 
@@ -711,39 +723,37 @@ same in both grades.
 
 The sign-off's power runs the workload on the routed netlist in the func mode
 at TT with the extracted parasitics, with ``clk_core`` at the grade's period.
-It counts each SRAM's power twice: the internal power of the SRAM's
-Liberty view at the workload's activity, and the specification's 2.0 mW for
-each ``fakeram_256x64`` and 3.0 mW for each ``fakeram7_64x256`` added to each
-instance on top of it. On this layout the sign-off's total is 67.59 mW at
-1 GHz (run r39) and 63.35 mW at 900 MHz (run r40). The registers, logic and
-clock network take 15.09 mW and 13.59 mW of it, against goals of 18.3 mW and
-16.5 mW.
-
-The breakdowns, the top's budgets and the IR drops below are those of the
-release 2.0 layout. The breakdown of the 1 GHz grade (run r24) is listed
+It counts each SRAM's power twice: the power of the SRAM's Liberty view at
+the workload's activity, and the specification's 2.0 mW for each
+``fakeram_256x64`` and 3.0 mW for each ``fakeram7_64x256`` added to each
+instance on top of it. The breakdown of the 1 GHz grade (run r42) is listed
 below in mW.
 
 =====================================================  =======
 Part                                                   Power
 =====================================================  =======
-Registers (sequential cells)                           11.02
-Logic (combinational cells)                            4.97
-Clock network (clock buffers and gates)                5.51
-SRAMs, internal power of their Liberty views           28.49
+Registers (sequential cells)                           6.36
+Logic (combinational cells)                            4.84
+Clock network (clock buffers and gates)                3.89
+SRAMs, power of their Liberty views                    28.50
 SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
-Total of the sign-off                                  74.00
+Total of the sign-off                                  67.59
 =====================================================  =======
 
-Each SRAM's Liberty view gives between 2.819 and 2.925 mW at the workload,
-nearly all of it internal power (2.690 to 2.713 mW), and a leakage of
-0.129 mW. The block's power with the SRAMs at the specification's figure
-alone is the total less the Liberty share, 74.00 - 28.49 = 45.5 mW, and that
-is the figure for the top's power budget. The standard cells and the clock
-network take 21.5 mW of it, of which 0.19 mW is leakage (the sign-off's
-1.48 mW of leakage less the SRAMs' 1.29 mW).
+The registers, logic and clock network take 15.09 mW, against a goal of
+18.3 mW. Each SRAM's Liberty view gives between 2.819 and 2.931 mW at the
+workload, nearly all of it internal power (2.690 to 2.713 mW), and a leakage
+of 0.129 mW. The block's power with the SRAMs at the specification's figure
+alone is the total less the Liberty share, 67.59 - 28.50 = 39.1 mW, and that
+is the figure for the top's power budget. Of it, 0.15 mW is the leakage of
+the standard cells and the clock network (the sign-off's 1.44 mW of leakage
+less the SRAMs' 1.29 mW).
 
-The 900 MHz grade runs the same workload with ``clk_core`` at 1.111 ns (run
-r26). Its breakdown is listed below in mW, on the release 2.0 layout.
+The 900 MHz grade runs the same workload with ``clk_core`` at 1.111 ns. Its
+total on the layout before the current scan order is 63.35 mW (run r40), of
+which the registers, logic and clock network take 13.59 mW, against a goal of
+16.5 mW. Its breakdown is listed below in mW, from run r26 on the release 2.0
+layout.
 
 =====================================================  =======
 Part                                                   Power
@@ -751,24 +761,25 @@ Part                                                   Power
 Registers (sequential cells)                           9.92
 Logic (combinational cells)                            4.48
 Clock network (clock buffers and gates)                4.97
-SRAMs, internal power of their Liberty views           25.75
+SRAMs, power of their Liberty views                    25.75
 SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
 Total of the sign-off                                  69.11
 =====================================================  =======
 
-With the specification's SRAM figure alone the 900 MHz grade takes
-69.11 - 25.75 = 43.4 mW.
+With the specification's SRAM figure alone the 900 MHz grade took
+69.11 - 25.75 = 43.4 mW on that layout.
 
 The static IR drop limit of 2% per rail covers the drop from the top's supply
 to the block's cells, so the two levels share it. In the 1 GHz grade the
 block's share is 1.0% per rail, and the top keeps the other 1.0%. The
-sign-off measured the block's drop at its own power, which counts each SRAM
-twice, with ideal supplies at the 11 M9 straps of each net: 0.764% on VDD and
-0.725% on VSS. At the power of the top's budget the drop is lower, and a drop
-at that power was not computed. At 900 MHz the sign-off of run r27 measured
-0.721% on VDD and 0.684% on VSS against that grade's 2%. The block draws less current from
-the same grid, so the split of the 1 GHz grade covers that grade too, and the
-top keeps to 1.0% per rail in both grades.
+sign-off of run r42 measured the block's drop at its own power, which counts
+each SRAM twice, with ideal supplies at the 11 M9 straps of each net: 0.766%
+on VDD and 0.725% on VSS. At the power of the top's budget the drop is lower,
+and a drop at that power was not computed. At 900 MHz the sign-off of run r27
+measured 0.721% on VDD and 0.684% on VSS on the release 2.0 layout. The
+block draws less current from the same grid at 900 MHz, so the split of the
+1 GHz grade covers that grade too, and the top keeps to 1.0% per rail in both
+grades.
 
 7. Test
 =======
@@ -790,7 +801,10 @@ Chains 0 to 14 hold the core and config registers, because the test
 multiplexer clocks the config domain from ``clk_core`` in test mode. Chain 15
 holds the ``clk_db`` registers. The stitching keeps the two stages of a
 synchronizer together, first stage ahead, so no chain ends on the first stage
-of a synchronizer. The block has 15,437 scan flops.
+of a synchronizer. The ``clk_cfg`` divider register is clocked far ahead of
+the ``clk_core`` mean (section 4.1), so it never heads or ends a chain,
+where it would sit on a port path of ``scan_in`` or ``scan_out``. The block
+has 15,437 scan flops.
 
 The kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only the inverting
 output QN, so a bit is inverted once at every flop that it passes. The flop
@@ -870,72 +884,74 @@ timing saw them, plus whatever the top adds at the ports. ``make hold-report``
 hold slack of each class of path to ``build/checks/hold_classes_MODE.log``.
 Hold does not depend on the clock period, so the figures hold in both grades,
 and the reads of section 3.2 give the same worst hold in both. The func
-mode's figures on the release 2.0 layout are listed below in ps, with the
-8 ps hold uncertainty taken.
+mode's figures are listed below in ps, with the 8 ps hold uncertainty taken.
 
-======================  =====  ============  ======================================================================================================
+======================  =====  ============  ============================================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
-======================  =====  ============  ======================================================================================================
-Input port to register  4.2    ``clk_db``    ``u_doorbell_fifo/g_entry[12].entry[9]$_DFF_P_/D`` from ``db_tail[9]``
-Register to output      19.2   ``clk_cfg``   ``axi_rvalid`` from ``u_config/axi_rvalid$_SDFFE_PP0P_``
-Into an SRAM pin        8.0    ``clk_core``  ``u_staging/u_bank1_hi/u_ram/wd_in[189]`` from ``u_intake/s2_data_q[445]$_DFF_P_``
-Register to data input  15.5   ``clk_cfg``   ``u_config/sq_command_base[7]$_DFF_P_/D`` from ``u_config/sq_base_lo[19]$_DFF_P_``
-Register to scan input  8.4    ``clk_core``  ``u_fused_holder/g_first[1].f_tag_r[2]$_DFF_P_/SI`` from ``u_fused_holder/g_first[0].f_tag_r[3]$_DFF_P_``
-======================  =====  ============  ======================================================================================================
+======================  =====  ============  ============================================================================================================================
+Input port to register  10.3   ``clk_db``    ``u_doorbell_fifo/g_entry[14].entry[13]$_DFF_P_/D`` from ``db_tail[13]``
+Register to output      21.9   ``clk_cfg``   ``axi_arready`` from ``u_config/axi_arready$_SDFFE_PP0P_``
+Into an SRAM pin        22.1   ``clk_core``  ``u_staging/u_bank1_lo/u_ram/wd_in[118]`` from ``u_intake/s2_data_q[118]$_DFF_P_``
+Register to data input  18.2   ``clk_core``  ``u_doorbell_fifo/u_write_pointer_sync/q[3]$_DFF_P_/D`` from ``u_doorbell_fifo/u_write_pointer_sync/first_stage[3]$_DFF_P_``
+Register to scan input  10.6   ``clk_core``  ``u_fused_holder/requested_q[10]$_SDFF_PP0_/SI`` from ``u_intake/s4_sq_q[1]$_SDFF_PP0_``
+======================  =====  ============  ============================================================================================================================
 
 The port classes assume a top register clocked exactly at the block's mean
 arrival with no delay of its own. An input stays met in a flat run while the
-top's launching register is clocked no more than 4.2 ps plus its own
+top's launching register is clocked no more than 10.3 ps plus its own
 clock-to-pin minimum before that arrival. The doorbell inputs leave the
 least, so the top's doorbell registers must be balanced closely to the
 ``clk_db`` arrival of section 4.1. An output stays met while the top's
-capturing register is clocked no more than 19.2 ps plus its own
+capturing register is clocked no more than 21.9 ps plus its own
 pin-to-register minimum, less its hold time, after it. The inner classes
-leave 8.0 ps into the SRAMs and 8.4 ps between registers for whatever a
+leave 22.1 ps into the SRAMs and 10.6 ps between registers for whatever a
 flat run's own extraction or derates take. The worst register-to-register
 path ends on a scan input (SI), which the timer checks in every mode,
 whatever ``scan_en`` is.
 
-In the sign-off of runs r39 and r40 the worst hold at FF is +10.1 ps in both
-grades, on its own extraction, from ``u_dispatch/be_purge_tag[8]`` to the
-scan input of ``u_dispatch/be_purge_tag[4]``. Flat timing
-at the top can read hold inside a block a few ps worse than the block's own
-run, from its own extraction and the loads at the ports, and the 10.1 ps are
-what the block leaves for that.
+In the sign-off of run r42 the worst func hold at FF is +10.3 ps, on its own
+extraction, on the same doorbell input path (``db_tail[13]``). Flat timing at
+the top can read hold inside a block a few ps worse than the block's own run,
+from its own extraction and the loads at the ports, and the 10.3 ps are what
+the block leaves for that.
 
 In the shift and capture modes the config registers take ``clk_core``
 through the test multiplexer, so paths between the core and config domains
-have other clock arrivals than in func. On the release 2.0 layout the hold
-report gives the same worst figures in both test modes, listed below in ps.
+have other clock arrivals than in func. The hold report gives the same
+worst figures in both test modes, listed below in ps.
 
-======================  =====  ============  ======================================================================================================
+======================  =====  ============  ====================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
-======================  =====  ============  ======================================================================================================
-Input port to register  4.2    ``clk_db``    ``u_doorbell_fifo/g_entry[12].entry[9]$_DFF_P_/D`` from ``db_tail[9]``
-Register to output      19.6   ``clk_core``  ``axi_bresp[0]`` from ``u_config/axi_bresp[0]$_SDFFE_PP0P_``
-Into an SRAM pin        8.0    ``clk_core``  ``u_staging/u_bank1_hi/u_ram/wd_in[189]`` from ``u_intake/s2_data_q[445]$_DFF_P_``
-Register to data input  15.5   ``clk_core``  ``u_config/sq_command_base[7]$_DFF_P_/D`` from ``u_config/sq_base_lo[19]$_DFF_P_``
-Register to scan input  7.2    ``clk_core``  ``u_range_locks/g_entry[0].end_r[28]$_DFF_P_/SI`` from ``u_config/g_namespace[29].reservation_type[1]$_DFF_P_``
-======================  =====  ============  ======================================================================================================
+======================  =====  ============  ====================================================================================================
+Input port to register  10.3   ``clk_db``    ``u_doorbell_fifo/g_entry[14].entry[13]$_DFF_P_/D`` from ``db_tail[13]``
+Register to output      11.8   ``clk_core``  ``axi_bresp[0]`` from ``u_config/axi_bresp[0]$_SDFFE_PP0P_``
+Into an SRAM pin        9.9    ``clk_core``  ``u_ring_walker/u_sq_word_a/u_ram/wd_in[29]`` from ``u_config/sq_command_base[29]$_DFF_P_``
+Register to data input  15.1   ``clk_core``  ``u_ring_walker/data_last[11]$_DFFE_PP_/D`` from ``u_config/sq_command_size_minus_one[11]$_DFF_P_``
+Register to scan input  7.9    ``clk_core``  ``u_ring_walker/g_map[13].nonempty_bits[3]$_SDFF_PP0_/SI`` from ``u_config/axi_rdata[0]$_SDFF_PP0_``
+======================  =====  ============  ====================================================================================================
 
 The two test modes time the same paths, because the scan flop's checks on
-its data and scan inputs do not depend on ``scan_en`` in the timer. The
-sign-off's slacks of runs r39 (1 GHz) and r40 (900 MHz) are listed below in
-ps, on its own extraction.
+its data and scan inputs do not depend on ``scan_en`` in the timer. In the
+sign-off of run r42 their worst hold at FF is +5.9 ps, into an SRAM pin, from
+``u_config/sq_command_base[2]`` to ``u_ring_walker/u_sq_word_a/u_ram/wd_in[2]``.
+
+The sign-off's slacks are listed below in ps, on its own extraction, from
+run r42 at 1 GHz and from run r40 at 900 MHz. Run r40 timed the layout before
+the current scan order.
 
 =======  =======  ========  ========  ========  =======  =======  =======
 Mode     Grade    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =======  =======  ========  ========  ========  =======  =======  =======
-func     1 GHz    +40.2     +140.8    +190.1    +21.8    +15.4    +10.1
+func     1 GHz    +33.0     +156.3    +203.4    +25.0    +16.4    +10.3
 func     900 MHz  +151.2    +251.8    +301.1    +21.8    +15.4    +10.1
-shift    1 GHz    +451.7    +630.9    +728.6    +21.8    +15.4    +10.1
+shift    1 GHz    +441.6    +620.1    +719.5    +25.6    +16.4    +5.9
 shift    900 MHz  +562.7    +741.9    +839.6    +21.8    +15.4    +10.1
-capture  1 GHz    +451.7    +630.9    +728.6    +21.8    +15.4    +10.1
+capture  1 GHz    +441.6    +620.1    +719.5    +25.6    +16.4    +5.9
 capture  900 MHz  +562.7    +741.9    +839.6    +21.8    +15.4    +10.1
 =======  =======  ========  ========  ========  =======  =======  =======
 
-The worst func setup path at SS runs inside the dispatch unit in both grades,
-from ``u_dispatch/be_purge_tag[0]`` to ``u_dispatch/be_purge_tag[2]``.
+The worst func setup path at SS of run r42 runs inside the dispatch unit,
+from ``u_dispatch/purge_handshake_tag[1]`` to ``u_dispatch/be_purge_tag[7]``.
 Setup in the test modes is set by the bounded doorbell crossing, which keeps
 the func mode's bound of one core period, so the test modes gain the 111 ps
 of the longer period at 900 MHz as well.
@@ -978,11 +994,10 @@ M8 supply straps            pitch 21.6 um                       pitch 10.8 um, u
                                                                 (section 6.1)
 Timing views                of the release 1.2 layout, for      of the release 2.1 layout, one set for both
                             900 MHz                             grades, and hand-off constraints for each grade
-Cells in the sign-off       69,793 cells, 14,725 registers      78,393 cells, 15,437 registers (run r39)
+Cells in the sign-off       69,793 cells, 14,725 registers      78,393 cells, 15,437 registers (run r42)
                             (run r18)
 Scan chains 0 to 14         953 to 964 flops                    1001 and 1002 flops (section 7)
-Power of the top's budget   42.2 mW (run r20)                   45.5 mW at 1 GHz, not measured at 900 MHz, on
-                                                                the release 2.0 layout (section 6.3)
+Power of the top's budget   42.2 mW (run r20)                   39.1 mW at 1 GHz (run r42, section 6.3)
 IR drop, the top's share    1.024% on VDD, 1.109% on VSS        1.0% per rail (section 6.3)
 ==========================  ==================================  ===================================================
 
@@ -995,37 +1010,36 @@ placement's repair), by the floorplan check.
 11. Unproved Points and Estimates
 =================================
 
-Runs r39 and r40 ran the bench, size, placement, routing, power, slack and
-goals checks of the sign-off on this layout. In run r40 the bench failed one
-random run (seed 7), whose back-pressure phase did not reach the case of a
-matched command offered from the skid entry. The testbench runs that phase
-until both of its cases are reached, and the other figures of run r40 stand.
-The clock, constraint, IR drop and electrical checks and the other checks of
-the sign-off did not run in r39 and r40, and the release run r41 runs them.
+Run r42 is the whole sign-off of the 1 GHz grade on this layout. Its 29
+checks that apply passed, and the frozen, antenna, levels and faults checks
+do not apply to the block. It recorded its figures rather than holding them
+to the release bars. No whole sign-off of the 900 MHz grade on this layout is
+reported here, so that grade's figures in sections 6.3 and 9 come from run
+r40, on the layout before the current scan order, and from the release 2.0
+layout.
 
 The points below were not proved or not reported on this layout.
 
 * The clock check runs at SS and FF only, so section 4.1 gives the mean
   arrival at TT from the hand-off constraints alone, and no latest pin or
   skew at TT.
-* OpenSTA 3.1.0 leaves the registers behind the clock gates untimed in the
-  test modes of the hand-off, because of the kit's clock gate description
-  (section 3.3). On the release 2.0 layout these are 9,125 registers and
-  20,348 endpoints in each test mode and grade. Only the layout tool and the
-  sign-off time them.
-* OpenSTA's own list of unconstrained endpoints holds 11,777 of those
-  20,348. The rest are counted by ``scripts/check_sdc.tcl`` from the clock
+* OpenSTA 3.1.0 leaves the 12,871 registers behind the clock gates untimed
+  in the test modes of the hand-off, 27,850 endpoints in each test mode and
+  grade, because of the kit's clock gate description (section 3.3). Only the
+  layout tool and the sign-off time them.
+* OpenSTA's own list of unconstrained endpoints holds 15,523 of those
+  27,850. The rest are counted by ``scripts/check_sdc.tcl`` from the clock
   arrivals and the output paths. Inputs are not counted themselves, only the
   endpoints that they feed (section 3.3).
-* The ``clk_db`` reference register of the test modes lies up to 3.53 ps
+* The ``clk_db`` reference register of the test modes lies up to 3.62 ps
   after the mean (FF), so the hand-off reads the test modes' ``clk_db`` port
   paths up to that much away from the budgets of section 3.1 (section 3.2).
 * The lines of ``sqf_top_axi.sdc`` were read only in OpenSTA, on the func
   model at SS and a top of six registers (section 3.4), not in another timer
   or at TT and FF.
-* The IR drop of this layout was not computed in runs r39 and r40, and
-  section 6.3 gives that of the release 2.0 layout. The IR drop at the power
-  of the top's budget was not computed.
+* The IR drop at the power of the top's budget was not computed, and that
+  of the 900 MHz grade is given for the release 2.0 layout only
+  (section 6.3).
 
 The figures that rest on estimates are listed below.
 
