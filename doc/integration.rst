@@ -27,13 +27,12 @@ pointer has crossed to it (section 10).
 One layout, which make builds from the RTL and flow of commit c8454e9, is
 timed in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml``, and at 900 MHz
 with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
-of each mode's constraints. The sign-off figures of the 1 GHz grade are those
-of run r42, the whole sign-off of that grade on this layout, which ended in
-SIGNOFF PASS with its figures recorded rather than held to the release bars.
-The hand-off views and the project's own checks are those of the layout of
-run r42, and ``make equivalence-routed`` proves its routed netlist equal to
-the RTL with scan held inactive. The sign-off figures of the 900 MHz grade in
-sections 6.3 and 9 are older, and the text names the run and layout of each.
+of each mode's constraints. The sign-off figures below are those of run r42
+(1 GHz) and run r43 (900 MHz), the whole sign-off of each grade on this
+layout. Both ended in SIGNOFF PASS, with their figures recorded rather than
+held to the release bars. The hand-off views and the project's own checks
+are those of the layout of run r42, and ``make equivalence-routed`` proves
+its routed netlist equal to the RTL with scan held inactive.
 
 1. Views
 ========
@@ -522,8 +521,8 @@ on its own extraction, one corner a session. Its clock check also holds the
 port skew, the largest offset from the clock's mean of a register on a port
 path, to 5% of the clock's period: 50.0 ps for ``clk_core`` at 1 GHz and
 55.6 ps at 900 MHz, 100.0 ps for ``clk_cfg`` at 1 GHz and 111.1 ps at
-900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews of run
-r42 are listed below in ps.
+900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews are the
+same in runs r42 and r43, and are listed below in ps.
 
 ============  ======  =====  =========
 Clock         Corner  Mean   Port skew
@@ -749,25 +748,23 @@ is the figure for the top's power budget. Of it, 0.15 mW is the leakage of
 the standard cells and the clock network (the sign-off's 1.44 mW of leakage
 less the SRAMs' 1.29 mW).
 
-The 900 MHz grade runs the same workload with ``clk_core`` at 1.111 ns. Its
-total on the layout before the current scan order is 63.35 mW (run r40), of
-which the registers, logic and clock network take 13.59 mW, against a goal of
-16.5 mW. Its breakdown is listed below in mW, from run r26 on the release 2.0
-layout.
+The 900 MHz grade runs the same workload with ``clk_core`` at 1.111 ns (run
+r43). Its breakdown is listed below in mW.
 
 =====================================================  =======
 Part                                                   Power
 =====================================================  =======
-Registers (sequential cells)                           9.92
-Logic (combinational cells)                            4.48
-Clock network (clock buffers and gates)                4.97
-SRAMs, power of their Liberty views                    25.75
+Registers (sequential cells)                           5.72
+Logic (combinational cells)                            4.36
+Clock network (clock buffers and gates)                3.51
+SRAMs, power of their Liberty views                    25.76
 SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
-Total of the sign-off                                  69.11
+Total of the sign-off                                  63.35
 =====================================================  =======
 
-With the specification's SRAM figure alone the 900 MHz grade took
-69.11 - 25.75 = 43.4 mW on that layout.
+The registers, logic and clock network take 13.59 mW, against a goal of
+16.5 mW. With the specification's SRAM figure alone the 900 MHz grade takes
+63.35 - 25.76 = 37.6 mW.
 
 The static IR drop limit of 2% per rail covers the drop from the top's supply
 to the block's cells, so the two levels share it. In the 1 GHz grade the
@@ -775,10 +772,10 @@ block's share is 1.0% per rail, and the top keeps the other 1.0%. The
 sign-off of run r42 measured the block's drop at its own power, which counts
 each SRAM twice, with ideal supplies at the 11 M9 straps of each net: 0.766%
 on VDD and 0.725% on VSS. At the power of the top's budget the drop is lower,
-and a drop at that power was not computed. At 900 MHz the sign-off of run r27
-measured 0.721% on VDD and 0.684% on VSS on the release 2.0 layout. The
-block draws less current from the same grid at 900 MHz, so the split of the
-1 GHz grade covers that grade too, and the top keeps to 1.0% per rail in both
+and a drop at that power was not computed. At 900 MHz the sign-off of run r43
+measured 0.723% on VDD and 0.684% on VSS against that grade's 2%. The block
+draws less current from the same grid at 900 MHz, so the split of the 1 GHz
+grade covers that grade too, and the top keeps to 1.0% per rail in both
 grades.
 
 7. Test
@@ -909,8 +906,9 @@ flat run's own extraction or derates take. The worst register-to-register
 path ends on a scan input (SI), which the timer checks in every mode,
 whatever ``scan_en`` is.
 
-In the sign-off of run r42 the worst func hold at FF is +10.3 ps, on its own
-extraction, on the same doorbell input path (``db_tail[13]``). Flat timing at
+In the sign-off of runs r42 and r43 the worst func hold at FF is +10.3 ps in
+both grades, on its own extraction, on the same doorbell input path
+(``db_tail[13]``). Flat timing at
 the top can read hold inside a block a few ps worse than the block's own run,
 from its own extraction and the loads at the ports, and the 10.3 ps are what
 the block leaves for that.
@@ -932,25 +930,25 @@ Register to scan input  7.9    ``clk_core``  ``u_ring_walker/g_map[13].nonempty_
 
 The two test modes time the same paths, because the scan flop's checks on
 its data and scan inputs do not depend on ``scan_en`` in the timer. In the
-sign-off of run r42 their worst hold at FF is +5.9 ps, into an SRAM pin, from
-``u_config/sq_command_base[2]`` to ``u_ring_walker/u_sq_word_a/u_ram/wd_in[2]``.
+sign-off their worst hold at FF is +5.9 ps in both grades, into an SRAM pin,
+from ``u_config/sq_command_base[2]`` to
+``u_ring_walker/u_sq_word_a/u_ram/wd_in[2]``.
 
-The sign-off's slacks are listed below in ps, on its own extraction, from
-run r42 at 1 GHz and from run r40 at 900 MHz. Run r40 timed the layout before
-the current scan order.
+The sign-off's slacks of runs r42 (1 GHz) and r43 (900 MHz) are listed below
+in ps, on its own extraction.
 
 =======  =======  ========  ========  ========  =======  =======  =======
 Mode     Grade    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =======  =======  ========  ========  ========  =======  =======  =======
 func     1 GHz    +33.0     +156.3    +203.4    +25.0    +16.4    +10.3
-func     900 MHz  +151.2    +251.8    +301.1    +21.8    +15.4    +10.1
+func     900 MHz  +144.0    +267.3    +314.4    +25.0    +16.4    +10.3
 shift    1 GHz    +441.6    +620.1    +719.5    +25.6    +16.4    +5.9
-shift    900 MHz  +562.7    +741.9    +839.6    +21.8    +15.4    +10.1
+shift    900 MHz  +552.6    +731.1    +830.5    +25.6    +16.4    +5.9
 capture  1 GHz    +441.6    +620.1    +719.5    +25.6    +16.4    +5.9
-capture  900 MHz  +562.7    +741.9    +839.6    +21.8    +15.4    +10.1
+capture  900 MHz  +552.6    +731.1    +830.5    +25.6    +16.4    +5.9
 =======  =======  ========  ========  ========  =======  =======  =======
 
-The worst func setup path at SS of run r42 runs inside the dispatch unit,
+The worst func setup path at SS runs inside the dispatch unit in both grades,
 from ``u_dispatch/purge_handshake_tag[1]`` to ``u_dispatch/be_purge_tag[7]``.
 Setup in the test modes is set by the bounded doorbell crossing, which keeps
 the func mode's bound of one core period, so the test modes gain the 111 ps
@@ -997,7 +995,8 @@ Timing views                of the release 1.2 layout, for      of the release 2
 Cells in the sign-off       69,793 cells, 14,725 registers      78,393 cells, 15,437 registers (run r42)
                             (run r18)
 Scan chains 0 to 14         953 to 964 flops                    1001 and 1002 flops (section 7)
-Power of the top's budget   42.2 mW (run r20)                   39.1 mW at 1 GHz (run r42, section 6.3)
+Power of the top's budget   42.2 mW (run r20)                   39.1 mW at 1 GHz (run r42), 37.6 mW at 900 MHz
+                                                                (run r43, section 6.3)
 IR drop, the top's share    1.024% on VDD, 1.109% on VSS        1.0% per rail (section 6.3)
 ==========================  ==================================  ===================================================
 
@@ -1010,13 +1009,10 @@ placement's repair), by the floorplan check.
 11. Unproved Points and Estimates
 =================================
 
-Run r42 is the whole sign-off of the 1 GHz grade on this layout. Its 29
-checks that apply passed, and the frozen, antenna, levels and faults checks
-do not apply to the block. It recorded its figures rather than holding them
-to the release bars. No whole sign-off of the 900 MHz grade on this layout is
-reported here, so that grade's figures in sections 6.3 and 9 come from run
-r40, on the layout before the current scan order, and from the release 2.0
-layout.
+Runs r42 (1 GHz) and r43 (900 MHz) are the whole sign-off of each grade on
+this layout. In each run the 29 checks that apply passed, and the frozen,
+antenna, levels and faults checks do not apply to the block. Both runs
+recorded their figures rather than holding them to the release bars.
 
 The points below were not proved or not reported on this layout.
 
@@ -1037,9 +1033,8 @@ The points below were not proved or not reported on this layout.
 * The lines of ``sqf_top_axi.sdc`` were read only in OpenSTA, on the func
   model at SS and a top of six registers (section 3.4), not in another timer
   or at TT and FF.
-* The IR drop at the power of the top's budget was not computed, and that
-  of the 900 MHz grade is given for the release 2.0 layout only
-  (section 6.3).
+* The IR drop at the power of the top's budget was not computed in either
+  grade (section 6.3).
 
 The figures that rest on estimates are listed below.
 
