@@ -82,7 +82,9 @@ its bad case and the routed-netlist equivalence passed on that layout. The
 release run r41 from a clean clone of commit 5bc50ca failed at 1 GHz on the
 port skew of the ``clk_cfg`` divider, which the scan order had put at the
 head of a chain, and on the record of two new excepted endpoints. Both are
-mended, but the release run was not repeated, so there is no tag v2.1 (run
+mended, but the release run was not repeated. In the build of r42, run r44
+passed the release bars at 1 GHz (SIGNOFF PASS, 30 checks). The 900 MHz
+grade was not run with the release bars, so there is no tag v2.1 (run
 record r39 to r43).
 
 Known limitations, beyond those of release 2.0.1 that stand:

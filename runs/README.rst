@@ -62,6 +62,7 @@ r40    2d873f2  record, 900 MHz       +151.2    0           +10.1     0         
 r41    5bc50ca  release run, stopped  +40.2     0           +10.1     0           0         1 GHz FAIL, clocks, record
 r42    c8454e9  GDS, whole sign-off   +33.0     0           +5.9      0           0         1 GHz PASS, the record
 r43    c8454e9  whole sign-off        +144.0    0           +5.9      0           0         900 MHz PASS, the record
+r44    af22ed9  release bars, 1 GHz   +33.0     0           +5.9      0           0         1 GHz PASS, working build
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -131,6 +132,8 @@ r42     ``r39_repairs.rst``                 the final layout passes the whole si
                                             1 GHz and is recorded
 r43     ``r39_repairs.rst``                 the final layout passes the whole sign-off at
                                             900 MHz and is recorded
+r44     ``r39_repairs.rst``                 the final layout passes the release bars at
+                                            1 GHz in the working build
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

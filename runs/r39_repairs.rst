@@ -162,7 +162,11 @@ trunk 84.4 ps, SRAM clock lead 33.6 ps, ``clk_cfg`` 16.3 ps and 345.4 ps,
 
 The release run from a clean clone with the release bars (``make signoff``,
 about two hours for both grades one after the other) was not made on this
-layout and stays open.
+layout and stays open. In the build of r42, run r44 applied the release
+bars at 1 GHz (``signoff run signoff/sqf_1ghz.toml --release`` after the
+record of r42 and r43 was committed as af22ed9): SIGNOFF PASS with 30
+checks, the record among them. The 900 MHz grade was not run with the
+release bars.
 
 4. Open
 =======

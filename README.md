@@ -28,7 +28,10 @@ The release run from a clean clone with the release bars (`make signoff`)
 was not made on this layout: its first attempt, r41, failed the clocks check
 at 1 GHz on the scan chain order and the record on two new excepted
 endpoints, both now mended, and it was not repeated on the final layout.
-There is therefore no tag v2.1. The figures of this README come from commit
+In the same build as r42, run r44 applied the release bars at 1 GHz
+(`signoff run signoff/sqf_1ghz.toml --release`): SIGNOFF PASS, 30 checks,
+every recorded figure within its tolerance. The 900 MHz grade was not run
+with the release bars. There is therefore no tag v2.1. The figures of this README come from commit
 c8454e9 (runs/r39_repairs.rst).
 
 **Release 2.0.1** (commit 4163c66, tag v2.0.1) stays signed off in both
