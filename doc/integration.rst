@@ -29,10 +29,12 @@ timed in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml``, and at 900 MHz
 with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
 of each mode's constraints. The sign-off figures below are those of run r42
 (1 GHz) and run r43 (900 MHz), the whole sign-off of each grade on this
-layout. Both ended in SIGNOFF PASS, with their figures recorded rather than
-held to the release bars. The hand-off views and the project's own checks
-are those of the layout of run r42, and ``make equivalence-routed`` proves
-its routed netlist equal to the RTL with scan held inactive.
+layout, which recorded them. The release run r45 (``make signoff`` from a
+clean clone of commit c36de80, tag v2.1) rebuilt the same layout and passed
+both grades with the release bars, with every recorded figure equal. The
+hand-off views and the project's own checks are those of this layout, and
+``make equivalence-routed`` proves its routed netlist equal to the RTL with
+scan held inactive.
 
 1. Views
 ========
@@ -1010,9 +1012,10 @@ placement's repair), by the floorplan check.
 =================================
 
 Runs r42 (1 GHz) and r43 (900 MHz) are the whole sign-off of each grade on
-this layout. In each run the 29 checks that apply passed, and the frozen,
-antenna, levels and faults checks do not apply to the block. Both runs
-recorded their figures rather than holding them to the release bars.
+this layout, which recorded its figures. The release run r45 held the same
+layout to the release bars in both grades: the 30 checks that apply passed
+in each, and the frozen, antenna, levels and faults checks do not apply to
+the block.
 
 The points below were not proved or not reported on this layout.
 

@@ -73,19 +73,19 @@ The clock-gated RTL of commit 83de713 is proved equal to that of release
 function, so that proof is not run on this release, and the target with its
 bad and mask cases is outside CI and ``make signoff``.
 
-Release 2.1 is not yet released. Its layout (commit c8454e9) passes the
-whole sign-off in both grades in the recording runs r42 at 1 GHz (SIGNOFF
-PASS, 29 checks, setup +33.0 ps at SS, hold +5.9 ps) and r43 at 900 MHz
-(SIGNOFF PASS, 29 checks, setup +144.0 ps at SS, hold +5.9 ps). The registers, logic and clock network take 15.09 mW at 1 GHz
-and 13.59 mW at 900 MHz, against goals of 18.3 and 16.5 mW. Every own check and
-its bad case and the routed-netlist equivalence passed on that layout. The
-release run r41 from a clean clone of commit 5bc50ca failed at 1 GHz on the
-port skew of the ``clk_cfg`` divider, which the scan order had put at the
-head of a chain, and on the record of two new excepted endpoints. Both are
-mended, but the release run was not repeated. In the build of r42, run r44
-passed the release bars at 1 GHz (SIGNOFF PASS, 30 checks). The 900 MHz
-grade was not run with the release bars, so there is no tag v2.1 (run
-record r39 to r43).
+Release 2.1 is commit c36de80, tag v2.1. The release run r45, ``make
+signoff`` from a clean clone of that commit, rebuilt the layout of commit
+c8454e9 and passed the sign-off of both grades with the release bars:
+SIGNOFF PASS with 30 checks at 1 GHz (setup +33.0 ps at SS, hold +5.9 ps)
+and at 900 MHz (setup +144.0 ps at SS, hold +5.9 ps). The registers, logic
+and clock network take 15.09 mW at 1 GHz and 13.59 mW at 900 MHz, against
+goals of 18.3 and 16.5 mW. Every own check and its bad case, the bench in
+the project's simulator, the hold report and the routed-netlist equivalence
+passed in the same run. The first release attempt, r41 on commit 5bc50ca,
+failed at 1 GHz on the port skew of the ``clk_cfg`` divider, which the scan
+order had put at the head of a chain, and on the record of two new excepted
+endpoints; both were mended before the recording runs r42 and r43 (run
+record r39 to r45).
 
 Known limitations, beyond those of release 2.0.1 that stand:
 
@@ -94,7 +94,7 @@ Known limitations, beyond those of release 2.0.1 that stand:
   next fetch then carries one plain SQE, against section 4.1 of the
   specification, which costs rate but not order or data. The random run
   shows it on seed 27 at 1.0 ns, on this RTL and on that of 83de713 (run
-  record r39 to r41, section 4). It is not mended in this layout. The
+  record r39 to r45, section 4). It is not mended in this layout. The
   sign-off's seed 7 passes.
 * The back-pressure phase reaches its cases by chance. Seeds 4, 19 and 20 of
   a sweep end without a completion offered from the skid entry.

@@ -1052,11 +1052,12 @@ half) is first offered in between. No run of release 2.0 reached that case.
 The RTL of release 2.1 adds the clock gates of the specification, section
 11, and the four repairs of the runs ``fairness``, ``purge_room``,
 ``abort_waiting`` and ``reset_pulse`` (section 2). The figures of the whole
-sign-off run r42 at 1 GHz are listed below. The bench printed the figures of release
+sign-off run r42 at 1 GHz are listed below; the release run r45 gave the
+same. The bench printed the figures of release
 2.0.1 but one: dispatch latency 7 cycles, context read 1 cycle, burst 1000
 and purge 500 SQEs per kcycle, purge scan 522 cycles and held wait 78 cycles,
 with the weight-1 rate at 428 SQEs per kcycle against 435 (run record r39 to
-r41, section 2).
+r45, section 2).
 
 ==============================  ==============  ==========
 Figure                          Release draw    Limit

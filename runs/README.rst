@@ -63,6 +63,7 @@ r41    5bc50ca  release run, stopped  +40.2     0           +10.1     0         
 r42    c8454e9  GDS, whole sign-off   +33.0     0           +5.9      0           0         1 GHz PASS, the record
 r43    c8454e9  whole sign-off        +144.0    0           +5.9      0           0         900 MHz PASS, the record
 r44    af22ed9  release bars, 1 GHz   +33.0     0           +5.9      0           0         1 GHz PASS, working build
+r45    c36de80  release run           +33.0     0           +5.9      0           0         2.1 PASS, both grades
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -134,6 +135,7 @@ r43     ``r39_repairs.rst``                 the final layout passes the whole si
                                             900 MHz and is recorded
 r44     ``r39_repairs.rst``                 the final layout passes the release bars at
                                             1 GHz in the working build
+r45     ``r39_repairs.rst``                 release 2.1, the release run in both grades
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

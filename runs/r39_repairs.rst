@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r39_repairs.rst        runs r39 to r43, the repaired layout
+.. r39_repairs.rst        runs r39 to r45, the repaired layout
 .. ============================================================================
 
 =====================================
-r39 to r43: the repaired layout
+r39 to r45: the repaired layout
 =====================================
 
 1. Repairs
@@ -160,13 +160,10 @@ the hold report. Skew at SS is 71.7 ps for ``clk_core``, insertion 324.2 ps,
 trunk 84.4 ps, SRAM clock lead 33.6 ps, ``clk_cfg`` 16.3 ps and 345.4 ps,
 ``clk_db`` 3.7 ps, with 3,393 SLVT cells (3.7%).
 
-The release run from a clean clone with the release bars (``make signoff``,
-about two hours for both grades one after the other) was not made on this
-layout and stays open. In the build of r42, run r44 applied the release
-bars at 1 GHz (``signoff run signoff/sqf_1ghz.toml --release`` after the
-record of r42 and r43 was committed as af22ed9): SIGNOFF PASS with 30
-checks, the record among them. The 900 MHz grade was not run with the
-release bars.
+In the build of r42, run r44 applied the release bars at 1 GHz (``signoff
+run signoff/sqf_1ghz.toml --release`` after the record of r42 and r43 was
+committed as af22ed9): SIGNOFF PASS with 30 checks, the record among them.
+The release run of both grades is r45 (section 5).
 
 4. Open
 =======
@@ -194,3 +191,56 @@ release bars.
 * The doorbell FIFO's write-side hold (``write_hold``) acts only for pulses
   shorter than the datasheet's minimum in a zero-delay simulation, so no run
   reaches it.
+
+5. Release run r45
+==================
+
+Run r45 is ``make signoff`` from a clean clone of commit c36de80 into an
+empty build folder, which is release 2.1 (tag v2.1). It rebuilt the layout
+from the RTL, wrote the hand-off views and the picture, ran the sign-off of
+both grades with the release bars, one after the other, and then the own
+checks and their bad cases, the bench in the project's simulator, the hold
+report and the routed-netlist equivalence. It took 123 minutes (7,351 s) and
+ended with ``make signoff`` exit 0. Its lines are quoted below.
+
+.. code-block:: text
+
+   SIGNOFF PASS sqf_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sqf: 30 passed; not applicable: frozen, antenna, levels, faults
+   check_floorplan placed: 19 passed, 0 failed
+   check_top_axi: 12 passed, 0 failed
+   repairs-bad-fairness: the RTL of 83de713 failed as expected
+   repairs-bad-purge_room: the RTL of 83de713 failed as expected
+   repairs-bad-abort_waiting: the RTL of 83de713 failed as expected
+   repairs-bad-reset_pulse: the RTL of 83de713 failed as expected
+   equivalence-routed-bad: rejected as expected
+   make signoff rc 0 after 7351 s
+
+The rebuilt layout is that of runs r42 and r43: every recorded figure of
+both grades came out equal to theirs, and the hand-off views that the run
+wrote are byte for byte those committed in ``views/``. The figures of both
+grades are listed below.
+
+=====================================  ================  ================
+Figure                                 1 GHz             900 MHz
+=====================================  ================  ================
+Setup at SS, func                      +33.0 ps          +144.0 ps
+Setup at SS, shift and capture         +441.6 ps         +552.6 ps
+Hold, every mode and corner            +5.9 ps           +5.9 ps
+IR drop, VDD and VSS                   0.766%, 0.725%    0.723%, 0.684%
+Registers, logic and clock network     15.09 mW          13.59 mW
+Power of the workload at TT            67.59 mW          63.35 mW
+Lines and branches covered             99.5%, 98.7%      99.5%, 98.7%
+Mutants caught, all and control        30/30, 19/20      30/30, 19/20
+Weight-1 rate                          428 per kcycle    431 per kcycle
+Held command under contention          78 cycles         79 cycles
+Timed and excepted endpoints           99,541 and 430    99,541 and 430
+=====================================  ================  ================
+
+The twelve bench runs passed in the project's simulator, and the routed
+netlist was proved equal to the RTL with ``scan_en`` and ``test_mode`` held
+at 0. The clock check at
+SS gives the figures of section 3 (``clk_core`` skew 71.7 ps, insertion
+324.2 ps, trunk 84.4 ps, SRAM clock lead 33.6 ps), and the hold report at FF
+gives at least 7.9 ps in every class of the shift and capture modes and
+10.3 ps in the functional mode (a doorbell tail input into its FIFO entry).

@@ -17,22 +17,24 @@ The routed layout of release 2.1, drawn by `make picture` from the GDS: M3,
 M5 and M7 dimmed, the die and the ten SRAMs outlined and named by the memory
 they hold. The die is 241.38 x 162.54 um, the outline and pins of release 1.2.
 
-**Release 2.1 (in work, not released).** The RTL adds 96 clock gates for
+**Release 2.1** (commit c36de80, tag v2.1). The RTL adds 96 clock gates for
 power and mends four faults that showed at the ports (below). Its layout
-(commit c8454e9) passes the whole sign-off in both grades in the recording
-runs r42 at 1 GHz (SIGNOFF PASS, 29 checks) and r43 at 900 MHz (SIGNOFF PASS, 29 checks),
-and every own check and its bad case, the routed-netlist equivalence and the
-hold report passed on it. The registers, logic and clock network take
-15.09 mW at 1 GHz against the goal of 18.3 mW (21.50 mW in release 2.0.1).
-The release run from a clean clone with the release bars (`make signoff`)
-was not made on this layout: its first attempt, r41, failed the clocks check
-at 1 GHz on the scan chain order and the record on two new excepted
-endpoints, both now mended, and it was not repeated on the final layout.
-In the same build as r42, run r44 applied the release bars at 1 GHz
-(`signoff run signoff/sqf_1ghz.toml --release`): SIGNOFF PASS, 30 checks,
-every recorded figure within its tolerance. The 900 MHz grade was not run
-with the release bars. There is therefore no tag v2.1. The figures of this README come from commit
-c8454e9 (runs/r39_repairs.rst).
+passes the sign-off of both grades with the release bars in the release run
+r45, `make signoff` from a clean clone of commit c36de80: SIGNOFF PASS with
+30 checks at 1 GHz and SIGNOFF PASS with 30 checks at 900 MHz. Every own
+check and its bad case, the bench in the project's simulator, the hold report
+and the routed-netlist equivalence passed in the same run. The registers,
+logic and clock network take 15.09 mW at 1 GHz against the goal of 18.3 mW
+(21.50 mW in release 2.0.1). The figures of this README come from run r45 on
+commit c36de80 (runs/r39_repairs.rst, section 5); its layout and figures
+equal those of the recording runs r42 and r43 on commit c8454e9, whose RTL
+and flow it holds.
+
+The repairs went into a new layout run, not an ECO, so release 2.1 brings no
+ECO or metal-change scripts. The only ECO of the block, that of release 1.2
+(`eco/held_progress.patch` and the stages of `make eco-gds`), runs at commit
+ffd14f1 (release 1.2.1); those files left main with release 2.0
+(doc/release.rst, sections 3 to 5).
 
 **Release 2.0.1** (commit 4163c66, tag v2.0.1) stays signed off in both
 grades with the release bars (run r32) and is rebuilt from its own commit
@@ -42,13 +44,13 @@ grades with the release bars (run r32) and is rebuilt from its own commit
 
 The table sets the targets of the requirements and the goals of the
 specification against the results in both grades. Each figure comes from the
-whole sign-off runs r42 (1 GHz) and r43 (900 MHz) with `--record`, in the
-build of commit c8454e9, or from the own checks on the same layout, unless
-another run is named. The release bars were not run on this layout.
+release run r45 (`make signoff` from a clean clone of commit c36de80, the
+sign-off of both grades with the release bars and the own checks on the same
+layout), unless another run is named.
 
 | Target | Required | 1 GHz grade | 900 MHz grade | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen, antenna, levels and faults not applicable) | SIGNOFF PASS, 29 checks passed (the same four not applicable) | r42, r43, whole runs |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the release bars (frozen, antenna, levels and faults not applicable) | SIGNOFF PASS, 30 checks passed (the same four not applicable) | r45, release run |
 | Setup at SS, func | 0 or more | +33.0 ps | +144.0 ps | slack |
 | Setup at SS, shift and capture | 0 or more | +441.6 ps | +552.6 ps | slack |
 | Hold, every mode and corner | 0 or more | +5.9 ps | +5.9 ps | slack |
@@ -76,6 +78,11 @@ another run is named. The release bars were not run on this layout.
 
 Closed in release 2.1:
 
+- Release 2.1 is signed off: the release run r45 from a clean clone of
+  commit c36de80 passed the sign-off of both grades with the release bars,
+  and every own check, bad case, bench run, the hold report and the
+  routed-netlist equivalence (runs/r39_repairs.rst, section 5). Its commit
+  carries the tag v2.1.
 - Four faults of the RTL of commit 83de713 are mended, each with a bench run
   that fails on that RTL with its own message (`make repairs-bad`): the
   ring walker passed over an SQ whose fetch was refused (`fairness`), a purge
@@ -95,8 +102,6 @@ Closed in release 2.1:
 
 Open:
 
-- The release run from a clean clone with the release bars in both grades
-  (`make signoff`) on the final layout, and the tag v2.1.
 - The fused holder can ask for a one-SQE second-half fetch in the cycle in
   which a fetch that already carries the second half is charged, so the SQ's
   next fetch carries one plain SQE (rate, not order or data). The random run
