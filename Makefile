@@ -786,21 +786,28 @@ equivalence-release-mask-%: $(MACRO_SET) FORCE
 # Repair tests on the RTL before the repairs
 # ============================================================================
 
-# Each run below was written against a fault of the RTL of commit 83de713.
-# It runs on that commit's RTL with today's bench and must fail there with
-# its own message.
-REPAIRS_BASE := 83de713
-REPAIRS_DIR  := $(BUILD)/repairs_bad
-REPAIRS_CASES := fairness purge_room abort_waiting reset_pulse
+# Each run below was written against a fault of the RTL of an earlier
+# commit: the first four against commit 83de713, fairness_phase against
+# commit 401d5d0. It runs on that commit's RTL with today's bench and must
+# fail there with its own message.
+REPAIRS_DIR   := $(BUILD)/repairs_bad
+REPAIRS_CASES := fairness purge_room abort_waiting reset_pulse fairness_phase
 
-fairness_RUN          := +test=fairness
-fairness_MESSAGE      := ready 1 in 2 at phase 0: SQ 1 took 0 of 100 fetch handshakes
-purge_room_RUN        := +test=purge_room
-purge_room_MESSAGE    := cpl_ready high 1 cycle in 3: scan not done 570 cycles after the purge start
-abort_waiting_RUN     := +test=abort_waiting
-abort_waiting_MESSAGE := done read 522 cycles after the PURGE_CONTROL write while first half
-reset_pulse_RUN       := +test=reset_pulse
-reset_pulse_MESSAGE   := SQ 0 asks for 4 SQEs beyond its doorbelled tail
+fairness_BASE          := 83de713
+fairness_RUN           := +test=fairness
+fairness_MESSAGE       := ready 1 in 2 at phase 0: SQ 1 took 0 of 100 fetch handshakes
+purge_room_BASE        := 83de713
+purge_room_RUN         := +test=purge_room
+purge_room_MESSAGE     := cpl_ready high 1 cycle in 3: scan not done 570 cycles after the purge start
+abort_waiting_BASE     := 83de713
+abort_waiting_RUN      := +test=abort_waiting
+abort_waiting_MESSAGE  := done read 522 cycles after the PURGE_CONTROL write while first half
+reset_pulse_BASE       := 83de713
+reset_pulse_RUN        := +test=reset_pulse
+reset_pulse_MESSAGE    := SQ 0 asks for 4 SQEs beyond its doorbelled tail
+fairness_phase_BASE    := 401d5d0
+fairness_phase_RUN     := +test=fairness
+fairness_phase_MESSAGE := ready 1 in 3 at phase 0: SQ 2 took 61 of 200 fetch handshakes
 
 .PHONY: repairs-bad
 repairs-bad:
@@ -810,21 +817,22 @@ repairs-bad:
 	done; \
 	exit $$status
 
-$(REPAIRS_DIR)/rtl/files.txt:
-	rm -rf $(REPAIRS_DIR)/rtl && mkdir -p $(REPAIRS_DIR)/rtl
-	git cat-file -e $(REPAIRS_BASE)^{commit}
-	git archive $(REPAIRS_BASE) rtl | tar -x -C $(REPAIRS_DIR)
-	ls $(REPAIRS_DIR)/rtl > $@
+$(REPAIRS_DIR)/rtl_%/files.txt:
+	rm -rf $(REPAIRS_DIR)/rtl_$* && mkdir -p $(REPAIRS_DIR)/rtl_$*
+	git cat-file -e $*^{commit}
+	git archive $* rtl | tar -x -C $(REPAIRS_DIR)/rtl_$*
+	ls $(REPAIRS_DIR)/rtl_$*/rtl > $@
 
-repairs-bad-%: $(REPAIRS_DIR)/rtl/files.txt FORCE
+repairs-bad-%: $(REPAIRS_DIR)/rtl_$$($$*_BASE)/files.txt FORCE
+	test -n "$($*_BASE)" || { echo "repairs-bad-$*: no such case"; exit 1; }
 	rm -rf $(REPAIRS_DIR)/$* && mkdir -p $(REPAIRS_DIR)/$*
-	sed 's|^rtl/|$(abspath $(REPAIRS_DIR))/rtl/|' tb/sqf_tb.f > $(REPAIRS_DIR)/$*/sqf_tb.f
+	sed 's|^rtl/|$(abspath $(REPAIRS_DIR))/rtl_$($*_BASE)/rtl/|' tb/sqf_tb.f > $(REPAIRS_DIR)/$*/sqf_tb.f
 	if $(call run-simulation,$(REPAIRS_DIR)/$*/sqf_tb.f,sqf_tb,$($*_RUN),$(REPAIRS_DIR)/$*/bench.log,BENCH PASS); then \
-	    echo "repairs-bad-$*: the RTL of $(REPAIRS_BASE) passed"; exit 1; \
+	    echo "repairs-bad-$*: the RTL of $($*_BASE) passed"; exit 1; \
 	fi
 	grep -q "$($*_MESSAGE)" $(REPAIRS_DIR)/$*/bench.log \
 	    || { echo "repairs-bad-$*: failed without the run's message"; exit 1; }
-	echo "repairs-bad-$*: the RTL of $(REPAIRS_BASE) failed as expected"
+	echo "repairs-bad-$*: the RTL of $($*_BASE) failed as expected"
 
 # ============================================================================
 # Protocol models, bench and sign-off

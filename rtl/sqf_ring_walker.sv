@@ -93,11 +93,6 @@ module sqf_ring_walker
   logic [SQS-1:0]      sq_urgent;
 
   logic [SQ_W-1:0]     last_sq;
-  logic [SQ_W-1:0]     resume_sq;
-  logic                rewound;
-  logic [SQ_W-1:0]     rewind_sq;
-  logic                rewind_pending;
-  logic [7:0]          retry_lfsr;
   logic                last_doorbell;
   logic                command_active;
   logic                command_ack_internal;
@@ -111,14 +106,14 @@ module sqf_ring_walker
   logic [SQ_W-1:0]     op_sq;
   logic [15:0]         op_tail;
   logic                op_urgent;
-  logic                op_retry;
 
   logic                data_valid;
   op_kind_e            data_kind;
   logic [SQ_W-1:0]     data_sq;
   logic [15:0]         data_new_tail;
   logic                data_urgent;
-  logic                data_retry;
+  logic                data_held;
+  logic                data_cancel;
   logic                data_enable;
   logic [15:0]         data_head;
   logic [15:0]         data_tail;
@@ -142,6 +137,20 @@ module sqf_ring_walker
   logic [AVAIL_W-1:0]  avail_tags;
   logic                spare_tag;
   logic                dma_pending;
+
+  // A fetch refused by the gate is seen in the next cycle, which has phase
+  // high, and holds the pipeline or cancels the fetch behind it (arbitration
+  // state, below)
+  logic                fetch_refused;
+  logic                gate_tags;
+  logic                gate_entry;
+  logic                gate_open;
+  logic                others_wait;
+  logic [AVAIL_W-1:0]  avail_before;
+  logic [4:0]          tags_quiet;
+  logic                short_stuck;
+  logic                hold_now;
+  logic                cancel_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -326,12 +335,17 @@ module sqf_ring_walker
   logic                take_command;
   logic                take_doorbell;
   logic                take_fetch;
+  logic                pick_ready;
   op_kind_e            command_op;
 
-  // Commands go first. Doorbells and fetches alternate when both wait.
+  // Commands go first. Doorbells and fetches alternate when both wait. No
+  // fetch is taken while a refused fetch holds the pipeline, which it does
+  // only while no command or doorbell waits, or in the cycle in which a
+  // refused fetch cancels the one behind it.
+  assign pick_ready    = pick_valid & ~hold_now & ~cancel_now;
   assign take_command  = (sq_command_request != command_ack_internal) & ~command_active;
-  assign take_doorbell = ~take_command & doorbell_valid & (~pick_valid | ~last_doorbell);
-  assign take_fetch    = ~take_command & pick_valid & (~doorbell_valid | last_doorbell);
+  assign take_doorbell = ~take_command & doorbell_valid & (~pick_ready | ~last_doorbell);
+  assign take_fetch    = ~take_command & pick_ready & (~doorbell_valid | last_doorbell);
   assign doorbell_pop  = phase & take_doorbell;
 
   always_comb begin
@@ -353,9 +367,10 @@ module sqf_ring_walker
   logic [47:0]         word_b_current;
   logic                enable_current;
 
+  // A hold keeps the op and data registers for one more slot
   sqf_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (phase | rst),
+    .enable      ((phase & ~hold_now) | rst),
     .test_enable (test_mode),
     .clk_gated   (stage_clk)
   );
@@ -385,7 +400,6 @@ module sqf_ring_walker
       op_member     <= MEMBERS'(1) << op_sq_next[3:0];
       op_tail       <= doorbell_tail;
       op_urgent     <= pick_urgent;
-      op_retry      <= rewound;
 
       data_valid    <= op_valid;
       data_kind     <= op_kind;
@@ -394,7 +408,6 @@ module sqf_ring_walker
       data_member   <= op_member;
       data_new_tail <= op_tail;
       data_urgent   <= op_urgent;
-      data_retry    <= op_retry;
       data_enable   <= enable_current;
       data_last     <= word_b_current[47:32];
       data_tail     <= word_b_current[31:16];
@@ -514,7 +527,7 @@ module sqf_ring_walker
   assign tags_cover = data_urgent ? spare_tag
                                   : ~avail_tags[AVAIL_W-1] & (tags_cover_weight | tags_cover_span);
 
-  assign fetch_go = is_fetch & data_enable & ring_has_entries & tags_cover
+  assign fetch_go = is_fetch & ~data_cancel & data_enable & ring_has_entries & tags_cover
                   & (fetch_check_owned | first_half_entry_free) & ~dma_pending;
 
   assign fetch_check_sq = data_sq;
@@ -559,57 +572,63 @@ module sqf_ring_walker
   // Arbitration state
   // ---------------------------------------------------------------------------
 
-  // The search pointer moves past an SQ only when a fetch of that SQ is
-  // loaded. A fetch that the gate refuses is seen in the next cycle, while
-  // the data register still holds it, and sends the pointer back to just
-  // before its SQ. The two fetches already picked behind it go on, so the
-  // next take is the retry, and the pointer then resumes behind them.
+  // The search pointer moves to an SQ when a fetch of that SQ is taken. The
+  // gate decides three cycles later, and a fetch that it refuses, for any
+  // reason, is seen in the next cycle, while the data register still holds
+  // it. By then the fetch behind it is in the op register and the next pick
+  // waits in the pick register.
   //
-  // A retry comes three fetch slots after its refusal, so a refusal pattern
-  // of three slots would meet every retry of one SQ. A refused retry
-  // therefore waits for one more take before its rewind when the top bit of
-  // an LFSR is set. The LFSR steps on every refused retry.
-  logic                fetch_refused;
-  logic                rewind_later;
-  logic                rewind_now;
-  logic                rewind_on_take;
-  logic                pointer_to_pick;
+  // While no SQ command, doorbell or urgent SQ waits, a refusal holds the op
+  // and data registers for one slot and takes nothing, so the refused fetch
+  // is decided again two cycles later, ahead of the fetch behind it. It
+  // holds again while the request register alone refuses it, since that
+  // register empties without the walker's help. Otherwise a refusal acts by
+  // its reason:
+  //
+  // * Tags alone refused it and no tag has come back for 31 cycles. The
+  //   SQ gives up its turn and the fetch behind it goes on, since a smaller
+  //   fetch may fit where this one does not.
+  // * Any other case: the request register, a first-half entry, or tags
+  //   that still come back. The fetch in the op register is cancelled: it
+  //   passes the gate without effect, no fetch is taken in that cycle, and
+  //   the pointer goes back to just before the refused SQ, so the next
+  //   search picks it again. A waiting command or doorbell takes the slot.
+  //
+  // Commands and doorbells are never delayed, and no fetch is loaded ahead
+  // of a refused one that the search would pick first, unless the refused
+  // one waits for tags that stopped coming back.
   logic [SQ_W-1:0]     refused_before;
 
-  assign fetch_refused   = is_fetch & data_enable & ring_has_entries & ~fetch_issued;
-  assign rewind_later    = fetch_refused & data_retry & retry_lfsr[7] & ~rewind_pending;
-  assign rewind_now      = fetch_refused & ~rewind_later;
-  assign rewind_on_take  = ~rewind_now & take_fetch & rewind_pending;
-  assign pointer_to_pick = ~rewind_now & take_fetch & ~rewind_pending & ~rewound;
-  assign refused_before  = data_sq - SQ_W'(1);
+  assign fetch_refused  = is_fetch & ~data_cancel & data_enable & ring_has_entries & ~fetch_issued;
+  assign others_wait    = (sq_command_request != command_ack_internal) | doorbell_valid | any_urgent;
+  assign gate_open      = gate_tags & gate_entry;
+  assign short_stuck    = ~gate_tags & gate_entry & (&tags_quiet);
+  assign hold_now       = fetch_refused & ~others_wait & (~data_held | gate_open);
+  assign cancel_now     = fetch_refused & ~hold_now & ~short_stuck;
+  assign refused_before = data_sq - SQ_W'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rewound        <= 1'b0;
-      rewind_pending <= 1'b0;
-      retry_lfsr     <= 8'hA5;
+      data_held   <= 1'b0;
+      data_cancel <= 1'b0;
     end else if (phase) begin
-      if (rewind_now) begin
-        rewound <= 1'b1;
-        if (!rewound) begin
-          resume_sq <= take_fetch ? fetch_pick_sq : last_sq;
-        end
-      end else if (rewind_on_take) begin
-        rewound        <= 1'b1;
-        rewind_pending <= 1'b0;
-        if (!rewound) begin
-          resume_sq <= fetch_pick_sq;
-        end
-      end else if (take_fetch) begin
-        rewound <= 1'b0;
-      end
-      if (rewind_later) begin
-        rewind_pending <= 1'b1;
-        rewind_sq      <= refused_before;
-      end
-      if (fetch_refused & data_retry) begin
-        retry_lfsr <= {retry_lfsr[6:0], retry_lfsr[7] ^ retry_lfsr[5] ^ retry_lfsr[4] ^ retry_lfsr[3]};
-      end
+      data_held   <= hold_now;
+      data_cancel <= cancel_now;
+    end else begin
+      gate_tags   <= tags_cover;
+      gate_entry  <= fetch_check_owned | first_half_entry_free;
+    end
+  end
+
+  // Cycles since the available tags last rose, up to 31
+  always_ff @(posedge clk) begin
+    avail_before <= avail_tags;
+    if (rst) begin
+      tags_quiet <= '0;
+    end else if ($signed(avail_tags) > $signed(avail_before)) begin
+      tags_quiet <= '0;
+    end else if (!(&tags_quiet)) begin
+      tags_quiet <= tags_quiet + 5'd1;
     end
   end
 
@@ -619,14 +638,10 @@ module sqf_ring_walker
       last_doorbell  <= 1'b0;
       command_active <= 1'b0;
     end else if (phase) begin
-      if (pointer_to_pick) begin
-        last_sq <= fetch_pick_sq;
-      end else if (rewind_now) begin
+      if (cancel_now) begin
         last_sq <= refused_before;
-      end else if (rewind_on_take) begin
-        last_sq <= rewind_sq;
       end else if (take_fetch) begin
-        last_sq <= resume_sq;
+        last_sq <= fetch_pick_sq;
       end
       if (take_command) begin
         command_active <= 1'b1;

@@ -159,16 +159,33 @@
   // Run
   // ===========================================================================
 
-  task automatic fairness_ready_sweep(string what, int sqs [$]);
+  // Every pattern is held to the bounds of the specification, section 4.1:
+  // shares within 20% of the mean, and at most three fetches of another SQ
+  // between two of one SQ. A periodic pattern runs at every phase. The
+  // windows of one cycle in two, four and three come first and keep the
+  // lengths that the repair runs name in their messages. With slow set, the
+  // patterns of one cycle in five, six and eight follow, with windows of
+  // about sixteen fetches of each SQ.
+  task automatic fairness_ready_sweep(string what, int sqs [$], bit slow);
     int n;
-    n = sqs.size();
-    for (int phase = 0; phase < 2; phase++)
-      fairness_window($sformatf("%s, ready 1 in 2 at phase %0d", what, phase), sqs, 400 / n + 20, 400, 2, phase, 100, 20, 3);
-    for (int phase = 0; phase < 4; phase++)
-      fairness_window($sformatf("%s, ready 1 in 4 at phase %0d", what, phase), sqs, 400 / n + 20, 400, 4, phase, 100, 20, 3);
-    for (int phase = 0; phase < 3; phase++)
-      fairness_window($sformatf("%s, ready 1 in 3 at phase %0d", what, phase), sqs, 600 / n + 20, 600, 3, phase, 100, 40, 16);
-    fairness_window($sformatf("%s, ready 50%%", what), sqs, 800 / n + 20, 800, 0, 0, 50, 30, 8);
+    int periods [$];
+    n       = sqs.size();
+    periods = slow ? '{2, 4, 3, 5, 6, 8} : '{2, 4, 3};
+    foreach (periods[k]) begin
+      int period;
+      int cycles;
+      period = periods[k];
+      case (period)
+        2, 4:    cycles = 400;
+        3:       cycles = 600;
+        default: cycles = 16 * n * period;
+      endcase
+      for (int phase = 0; phase < period; phase++)
+        fairness_window($sformatf("%s, ready 1 in %0d at phase %0d", what, period, phase), sqs,
+                        cycles / n + 20, cycles, period, phase, 100, 20, 3);
+    end
+    fairness_window($sformatf("%s, ready 50%%", what), sqs, 800 / n + 20, 800, 0, 0, 50, 20, 3);
+    fairness_window($sformatf("%s, ready 30%%", what), sqs, 1200 / n + 20, 1200, 0, 0, 30, 20, 3);
   endtask
 
   // The phase creates SQs 0 to 3, 21, 22, 40 to 47, 77, 130, 200, 255 and
@@ -182,6 +199,8 @@
     int wide [$];
 
     $display("fairness phase from core edge %0d, %0d SQEs accepted", core_edge, accepted_total);
+    // The phase takes about 35,000 cycles of its own
+    watchdog_cycles = core_edge + 50000;
     host.latency_min   = 4;
     host.latency_max   = 4;
     backend.retire_min = 4;
@@ -197,12 +216,12 @@
       ring(four[i]);
     end
     wait_cycles(100);
-    fairness_ready_sweep("4 SQs", four);
+    fairness_ready_sweep("4 SQs", four, 1'b1);
 
     ten = '{0, 1, 2, 3, 21, 22, 77, 130, 200, 255};
     for (int i = 4; i < ten.size(); i++)
       create_sq(ten[i], ring_base(ten[i]), 1024, 1, i % 8);
-    fairness_ready_sweep("10 SQs", ten);
+    fairness_ready_sweep("10 SQs", ten, 1'b0);
     finish_traffic("fairness, weight 1");
 
     // Weights
@@ -211,19 +230,24 @@
       create_sq(weighted[i], ring_base(weighted[i]), 1024, 1 << i, i);
     for (int phase = 0; phase < 2; phase++)
       fairness_window($sformatf("weights 1, 2, 4 and 8, ready 1 in 2 at phase %0d", phase), weighted, 100, 400, 2, phase, 100, 20, 3);
+    for (int phase = 0; phase < 3; phase++)
+      fairness_window($sformatf("weights 1, 2, 4 and 8, ready 1 in 3 at phase %0d", phase), weighted, 100, 600, 3, phase, 100, 20, 3);
     finish_traffic("fairness, weights");
 
     heavy = '{44, 45, 46, 47};
     foreach (heavy[i])
       create_sq(heavy[i], ring_base(heavy[i]), 1024, 4, i);
     fairness_window("4 SQs of weight 4 short of tags, ready high", heavy, 100, 600, 0, 0, 100, 20, 3);
+    for (int phase = 0; phase < 3; phase++)
+      fairness_window($sformatf("4 SQs of weight 4 short of tags, ready 1 in 3 at phase %0d", phase), heavy, 100, 600, 3, phase, 100, 20, 3);
     finish_traffic("fairness, tags");
 
     for (int i = 0; i < 20; i++) begin
       wide.push_back(100 + 7 * i);
       create_sq(100 + 7 * i, ring_base(100 + 7 * i), 1024, 8, i % 8);
     end
-    fairness_window("20 SQs of weight 8 short of first-half entries, ready high", wide, 15, 1200, 0, 0, 100, 30, 8);
+    fairness_window("20 SQs of weight 8 short of first-half entries, ready high", wide, 15, 1200, 0, 0, 100, 20, 3);
+    fairness_window("20 SQs of weight 8 short of first-half entries, ready 1 in 3", wide, 15, 1200, 3, 0, 100, 20, 3);
     finish_traffic("fairness, first-half entries");
   endtask
 
