@@ -83,9 +83,10 @@ Port                   Dir  Width  Description
 
 A fetch of ``count`` SQEs reads ``count`` consecutive ring entries starting at
 the queue's head, never across the end of the ring. ``dma_fetch_ready`` may
-follow any pattern. It changes the fetch rate but not which SQs are served,
-because an SQ whose fetch finds the request register full is tried again
-(specification, section 4.1).
+follow any pattern. It changes the fetch rate but not which SQs are served
+or their order, because a fetch that finds the request register full keeps
+its place and no other fetch is loaded before it (specification, section
+4.1).
 
 2.3 Back end
 ------------

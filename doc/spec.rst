@@ -302,18 +302,28 @@ A fetch is loaded into the request register only when all of these hold:
 * its SQ owns a first-half entry of the fused holder, or a free entry exists;
 * ``dma_fetch_valid`` is low.
 
-The search pointer moves past an SQ only when a fetch of that SQ is loaded.
-The gate above decides three cycles after the pick, so a fetch that it
-refuses, for any of its reasons, sends the pointer back to just before its
-SQ. The two fetches already picked behind it go ahead, and the refused SQ is
-tried again three fetch slots after the refusal. When a retry is refused
-again, a pseudo-random bit delays the next retry by one slot, so that no
-periodic pattern of refusals holds one SQ back. Without refusals the pointer
-moves as described above. With ``dma_fetch_ready`` high one cycle in two or
-in four, every non-empty SQ of equal weight takes its share of the fetches
-within 20%, and at most three fetches of another SQ pass between two of its
-own. With ``dma_fetch_ready`` high one cycle in three, the share is within
-40%.
+The search pointer moves to an SQ when a fetch of that SQ is taken into the
+pipeline. The gate above decides three cycles later, and a refusal, for any
+of its reasons, is seen in the next cycle, when the fetch behind it is
+already in the pipeline. While no SQ command, doorbell or urgent SQ waits, a
+refused fetch holds the pipeline for one fetch slot, in which nothing is
+taken, and is decided again ahead of the fetch behind it. It holds again for
+as long as the request register alone refuses it, since that register
+empties without the walker. Otherwise the fetch behind it is cancelled, no
+fetch is taken in that slot, and the pointer goes back to just before the
+refused SQ, so that the search picks it again; a waiting command or doorbell
+takes the slot. The one exception is a fetch that tags alone refuse when no
+tag has come back for 31 cycles: its SQ gives up its turn in that round and
+the fetches behind it go on, so that a smaller fetch may use the free tags.
+Commands and doorbells are never delayed by a refusal.
+
+No fetch is therefore loaded ahead of a refused fetch that the search would
+pick first, whatever the pattern of ``dma_fetch_ready``, of the first-half
+entries, or of tags that keep coming back. Every non-empty SQ of equal weight
+takes its share of the fetches within 20%, and at most three fetches of
+another SQ pass between two of its own. The refused fetch is decided again
+two cycles after a hold, or three fetch slots after a cancel. Without
+refusals the pointer moves as described above.
 
 ``dma_fetch_valid`` rises at the edge that loads the request. The fetch is
 charged in the first cycle of ``dma_fetch_valid``, whether or not

@@ -200,7 +200,7 @@ doorbell      4,300    one doorbell per SQE on rings of 8 to 32 entries with
                        weights 0, 1, 4 and 255, doorbells to SQs never
                        created, deleted and recreated, tails beyond the
                        ring; then the doorbell turns phase (section 2.2)
-                       and the fairness phase (below), 25,300 cycles in
+                       and the fairness phase (below), 43,400 cycles in
                        all
 axi           3,400    every register, reserved bits, reset values, SLVERR,
                        a write and a read at once, SQ create, read and
@@ -274,14 +274,17 @@ purges. Each also runs alone as a run of its own name, outside the twelve.
 =============  =======  =====================================================
 Phase          Cycles   Sequence
 =============  =======  =====================================================
-fairness       20,100   4 and 10 SQs of weight 1 with 600 reads each and
-                        ``dma_fetch_ready`` high one edge in 2, 3 and 4 (each
-                        phase) and at 50%; weights 1, 2, 4 and 8; four SQs of
-                        weight 4 short of tags; twenty SQs of weight 8 short
-                        of first-half entries. The fetch share of each SQ
-                        must lie within 20% of the mean (40% at one edge in
-                        3), and at most three fetches of another SQ may pass
-                        between two of one SQ (16 at one edge in 3).
+fairness       38,200   4 and 10 SQs of weight 1 with 600 reads each and
+                        ``dma_fetch_ready`` high one edge in 2, 4 and 3, for
+                        the four SQs also one in 5, 6 and 8 (each at every
+                        phase), and at 50% and 30% of edges; weights 1, 2, 4
+                        and 8 at one edge in 2 and in 3; four SQs of weight 4
+                        short of tags, with ``dma_fetch_ready`` high and at
+                        one edge in 3; twenty SQs of weight 8 short of
+                        first-half entries, likewise. In every window the
+                        fetch share of each SQ must lie within 20% of the
+                        mean, and at most three fetches of another SQ may
+                        pass between two of one SQ.
 purge_room     22,200   about 1000 reads on each of four SQs of weight 16,
                         ``cpl_ready`` high one cycle in k, then a namespace
                         reset (k = 3) whose SQEs end at the fence, again
@@ -305,7 +308,11 @@ abort_waiting  22,900   a Compare accepted and waiting while the one-SQE
 =============  =======  =====================================================
 
 Each of these three runs and ``reset_pulse`` fails on the RTL before the
-repairs (commit 83de713) with its own message (``make repairs-bad``).
+repairs of release 2.1 (commit 83de713) with its own message, and
+``fairness`` fails on the RTL of release 2.1 (commit 401d5d0) with another:
+with ``dma_fetch_ready`` high one edge in three, SQ 2 takes 61 of 200
+fetches (``make repairs-bad``, case ``fairness_phase``). The fairness phase
+sets the watchdog 50,000 cycles past its start.
 
 In the patched bench ``+test=weight1`` still selects the ``weight1``
 sequence alone, and ``+test=progress_review`` the reserved locks and placed

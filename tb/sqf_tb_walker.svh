@@ -114,9 +114,9 @@
 
   // SQ 50 (group 3, member 2) has a first half waiting and its second half
   // rung while SQs 49 and 34 wait for tags that only an urgent fetch may
-  // use. A refused fetch sends the search pointer back to just before its
-  // SQ, so the pointer stands on SQ 48, below SQ 50 in its group, in most
-  // cycles, and the one spare tag must go to SQ 50. A fetch from SQ 34, the
+  // use. Those tags do not come back, so each refused fetch gives up its
+  // turn after one hold, and the search pointer stands on SQ 49, below SQ 50
+  // in its group, in most cycles. The one spare tag must go to SQ 50. A fetch from SQ 34, the
   // same member one group lower, would fail the bench's tag count. The
   // rounds ring the second half at different offsets against the pointer's
   // turns.
