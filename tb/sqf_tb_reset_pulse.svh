@@ -15,8 +15,10 @@
 
   real         pulse_lows [7] = '{4.0, 4.03, 4.5, 5.0, 5.5, 6.0, 8.0};
 
+  // scan_out is left out. The RTL ties it low, and in a netlist it shows the
+  // last flop of each chain, which may be a doorbell-side flop or the core's
+  // copy of the doorbell reset, so the reset changes it in function mode.
   typedef struct packed {
-    logic [15:0]  scan_out;
     logic         dma_fetch_valid;
     logic [63:0]  dma_fetch_addr;
     logic [7:0]   dma_fetch_count;
@@ -93,7 +95,6 @@
 
   function automatic pulse_ports_t pulse_ports();
     pulse_ports_t ports;
-    ports.scan_out        = scan_out;
     ports.dma_fetch_valid = dma_fetch_valid;
     ports.dma_fetch_addr  = dma_fetch_addr;
     ports.dma_fetch_count = dma_fetch_count;
@@ -123,7 +124,6 @@
   endfunction
 
   function automatic string pulse_changed_port(pulse_ports_t now);
-    if (now.scan_out !== pulse_before.scan_out)               return "scan_out";
     if (now.dma_fetch_addr !== pulse_before.dma_fetch_addr)   return "dma_fetch_addr";
     if (now.dma_fetch_count !== pulse_before.dma_fetch_count) return "dma_fetch_count";
     if (now.dma_fetch_sq !== pulse_before.dma_fetch_sq)       return "dma_fetch_sq";
