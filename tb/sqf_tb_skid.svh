@@ -970,10 +970,35 @@
         int         purge_cid;
         int         purge_nsid;
         target = null;
-        // Past the first 4,000 cycles an abort names a decided command that
-        // has not yet been offered, which waits in the skid entry or the
-        // ready queue behind the stalled be_cmd_.
-        if (core_edge >= stop_edge) begin
+        // Past the first 4,000 cycles, and until a matched command has been
+        // offered from the skid entry, be_cmd_ready is held low from the
+        // choice of an abort's target to two edges after the abort's write.
+        // The traffic goes on, for up to 200 cycles, until a plain command
+        // has settled behind the stalled one. The oldest such command is the
+        // one in the skid entry, so it stays there until after the write and
+        // is offered from there.
+        if (core_edge >= stop_edge && !skid_reached.exists(cases[0])) begin
+          longint chosen_edge;
+          backend.cmd_ready_percent = 0;
+          target = skid_pressure_target();
+          if (target == null && core_edge < next_purge + 200) begin
+            wait_cycles(random.range(1, 6));
+            continue;
+          end
+          chosen_edge = core_edge;
+          fork
+            begin
+              while (purge_write_edge < chosen_edge)
+                @(core_tick);
+              wait_cycles(2);
+              backend.cmd_ready_percent = 25;
+            end
+          join_none
+        end
+        // Then an abort names a decided command that has not yet been
+        // offered, which waits in the skid entry or the ready queue behind
+        // the stalled be_cmd_.
+        if (core_edge >= stop_edge && target == null) begin
           foreach (model.commands[id])
             if (!model.commands[id].resolved && model.commands[id].decide_edge >= 0
                 && model.commands[id].first_valid_edge < 0 && target == null)
@@ -1006,6 +1031,29 @@
     finish_traffic("back-pressure");
     skid_phase_end("back-pressure", cases);
   endtask
+
+  // Oldest plain command settled in the ready path behind the command shown
+  // on be_cmd_, not held and not yet offered
+  function automatic sqf_command skid_pressure_target();
+    sqf_command best;
+    bit         held [int unsigned];
+    if (!model.cmd_shown.exists(core_edge) || model.cmd_shown[core_edge] == null)
+      return null;
+    foreach (model.held_maybe[i])
+      held[model.held_maybe[i].id] = 1'b1;
+    best = null;
+    foreach (model.commands[id]) begin
+      sqf_command command;
+      command = model.commands[id];
+      if (command.resolved || command.fuse != 0 || !command.allow_dispatch || command.allow_status != 0
+          || command.decide_edge < 0 || command.decide_edge + SKID_SETTLE > core_edge
+          || command.first_valid_edge >= 0 || command.cpl_valid_edge >= 0 || held.exists(command.id))
+        continue;
+      if (best == null || command.decide_edge < best.decide_edge)
+        best = command;
+    end
+    return best;
+  endfunction
 
   // The scan may be stretched by cpl_ready, so the lane edges are unknown.
   // A matched command offered in the edge after a stalled command's
