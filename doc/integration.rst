@@ -14,27 +14,26 @@ no pins. The block takes ``clk_core`` (1 GHz, or 900 MHz in the slower
 grade) and ``clk_db`` (500 MHz, asynchronous), derives ``clk_cfg`` from
 ``clk_core`` itself, and is supplied through VDD and VSS straps on M9.
 
-This datasheet describes release 2.1, the 1 GHz speed grade of the block. It
+This datasheet describes release 2.2, the 1 GHz speed grade of the block. It
 replaces release 1.2 without change at the top: the outline, pins, pin order,
 SRAM macros and M9 supply straps are those of release 1.2, and every port
-transfer takes the cycle that it took there. The RTL of release 2.1 has 96
-clock gates for power and four repairs of the function: the ring walker tries
-a refused fetch again, the intake keeps 10 more completion entries free while
-the purge fence is armed, a waiting first half holds an abort's fence, and
-each side of the doorbell FIFO stays in reset until the other side's cleared
-pointer has crossed to it (section 10).
+transfer takes the cycle that it took there. The RTL of release 2.2 has 96
+clock gates for power and four repairs of the function: a fetch that the ring
+walker's gate refuses keeps its place in the walker's order, so
+``dma_fetch_ready`` changes the fetch rate but never the SQs served or their
+order, the intake keeps 10 more completion entries free while the purge fence
+is armed, a waiting first half holds an abort's fence, and each side of the
+doorbell FIFO stays in reset until the other side's cleared pointer has
+crossed to it (section 10).
 
-One layout, which make builds from the RTL and flow of commit c8454e9, is
+One layout, which make builds from the RTL and flow of commit 8a8e357, is
 timed in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml``, and at 900 MHz
 with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
-of each mode's constraints. The sign-off figures below are those of run r42
-(1 GHz) and run r43 (900 MHz), the whole sign-off of each grade on this
-layout, which recorded them. The release run r45 (``make signoff`` from a
-clean clone of commit c36de80, tag v2.1) rebuilt the same layout and passed
-both grades with the release bars, with every recorded figure equal. The
-hand-off views and the project's own checks are those of this layout, and
-``make equivalence-routed`` proves its routed netlist equal to the RTL with
-scan held inactive.
+of each mode's constraints. The sign-off figures below are those of the
+recording runs r46 (1 GHz) and r47 (900 MHz), the whole sign-off of each
+grade on this layout. The hand-off views and the project's own checks are
+those of the layout of r46, and ``make equivalence-routed`` proves its routed
+netlist equal to the RTL with scan held inactive.
 
 1. Views
 ========
@@ -50,7 +49,7 @@ below with their sizes.
 ==========================  ========  =======  ======  ===========  =============================================
 File                        Mode      Grade    Corner  Bytes        Contents
 ==========================  ========  =======  ======  ===========  =============================================
-``sqf.gds``                                            141,499,020  the routed block with the layouts of 251
+``sqf.gds``                                            139,597,992  the routed block with the layouts of 200
                                                                     cells of the kit and 19 vias. The SRAMs are
                                                                     references by name to ``fakeram_256x64`` (6)
                                                                     and ``fakeram7_64x256`` (4), which the file
@@ -58,32 +57,32 @@ File                        Mode      Grade    Corner  Bytes        Contents
 ``sqf.lef``                                            220,065      abstract, signal pins on M4, M5 and M6, supply
                                                                     pins on M9, M1 to M8 obstructed over the die,
                                                                     no obstruction on M9 (section 8)
-``sqf_func_slow.lib``       func      both     SS      3,579,312    timing model
-``sqf_func_typ.lib``        func      both     TT      3,659,078    timing model
-``sqf_func_fast.lib``       func      both     FF      3,616,752    timing model
-``sqf_shift_slow.lib``      shift     both     SS      3,572,294    timing model
-``sqf_shift_fast.lib``      shift     both     FF      3,609,812    timing model
-``sqf_capture_slow.lib``    capture   both     SS      3,572,713    timing model
-``sqf_capture_fast.lib``    capture   both     FF      3,610,217    timing model
-``sqf.v``                                              11,829,752   routed netlist for timing and simulation, scan
+``sqf_func_slow.lib``       func      both     SS      3,629,163    timing model
+``sqf_func_typ.lib``        func      both     TT      3,667,142    timing model
+``sqf_func_fast.lib``       func      both     FF      3,625,537    timing model
+``sqf_shift_slow.lib``      shift     both     SS      3,621,433    timing model
+``sqf_shift_fast.lib``      shift     both     FF      3,618,638    timing model
+``sqf_capture_slow.lib``    capture   both     SS      3,621,835    timing model
+``sqf_capture_fast.lib``    capture   both     FF      3,619,216    timing model
+``sqf.v``                                              11,579,187   routed netlist for timing and simulation, scan
                                                                     chains stitched, without taps, fill and decap
-``sqf_lvs.v``                                          21,898,355   routed netlist for LVS, with taps, fill, decap
+``sqf_lvs.v``                                          21,402,248   routed netlist for LVS, with taps, fill, decap
                                                                     and the supply connections
-``sqf_synth.v``                                        10,751,002   synthesized netlist of the RTL of release
-                                                                    2.1, before scan insertion
-``sqf.spef``                                           141,975,597  parasitics of the routed block
-``sqf_func.sdc``            func      1 GHz            631,208      constraints as plain SDC (section 3.2)
-``sqf_func_900mhz.sdc``     func      900 MHz          631,208      constraints as plain SDC
-``sqf_shift.sdc``           shift     1 GHz            603,263      constraints as plain SDC
-``sqf_shift_900mhz.sdc``    shift     900 MHz          603,263      constraints as plain SDC
-``sqf_capture.sdc``         capture   1 GHz            603,267      constraints as plain SDC
-``sqf_capture_900mhz.sdc``  capture   900 MHz          603,267      constraints as plain SDC
+``sqf_synth.v``                                        10,645,354   synthesized netlist of the RTL of release
+                                                                    2.2, before scan insertion
+``sqf.spef``                                           143,971,049  parasitics of the routed block
+``sqf_func.sdc``            func      1 GHz            620,878      constraints as plain SDC (section 3.2)
+``sqf_func_900mhz.sdc``     func      900 MHz          620,878      constraints as plain SDC
+``sqf_shift.sdc``           shift     1 GHz            596,863      constraints as plain SDC
+``sqf_shift_900mhz.sdc``    shift     900 MHz          596,863      constraints as plain SDC
+``sqf_capture.sdc``         capture   1 GHz            596,867      constraints as plain SDC
+``sqf_capture_900mhz.sdc``  capture   900 MHz          596,867      constraints as plain SDC
 ``sqf_top_axi.sdc``                                    1,172        two-cycle lines of the AXI ready and valid
                                                                     outputs for the top (section 3.4)
 ``sqf_macro_map.txt``                                  1,522        SRAM instances with their memory, place and
                                                                     orientation
 ``sqf_pin_list.txt``                                   101,853      ports by edge, in order along each edge
-``README``                                             14,873       the list of the views, the contents of the
+``README``                                             14,589       the list of the views, the contents of the
                                                                     GDS, the abstract check, the reference
                                                                     registers of the constraints and the reads
                                                                     of section 3.2 with their untimed endpoints
@@ -353,23 +352,23 @@ The reference registers are listed below with their offset in ps from the
 mean arrival of their clock on ``sqf.spef``, from ``make handoff`` on this
 layout. Both grades name the same registers. The func means agree with those
 of section 4.1 to within 0.1 ps. In the test modes the config registers join
-``clk_core``, whose mean is then 284.8 ps at SS, 218.5 ps at TT and 182.6 ps
+``clk_core``, whose mean is then 268.7 ps at SS, 207.3 ps at TT and 174.3 ps
 at FF.
 
-=======================  ============  ==============================================================  =====  =====  =====
-Files                    Clock         Reference register                                              SS     TT     FF
-=======================  ============  ==============================================================  =====  =====  =====
-func, both grades        ``clk_core``  ``u_context_table/state_q[1021]$_SDFFE_PP0P_``                  +0.05  -0.03  -0.09
-func, both grades        ``clk_cfg``   ``u_config/g_namespace[21].reservation_holder[2]$_DFF_P_``      -0.07  +0.07  0.00
-func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[14].entry[23]$_DFF_P_``               -0.03  -0.02  +0.02
-shift and capture, both  ``clk_core``  ``u_purge/bank1_slot_q[2]$_SDFF_PP0_``                          +0.83  +0.10  -0.37
-shift and capture, both  ``clk_db``    ``u_doorbell_fifo/u_read_pointer_sync/first_stage[2]$_DFF_P_``  +0.44  +2.37  +3.62
-=======================  ============  ==============================================================  =====  =====  =====
+=======================  ============  ===========================================================  =====  =====  =====
+Files                    Clock         Reference register                                           SS     TT     FF
+=======================  ============  ===========================================================  =====  =====  =====
+func, both grades        ``clk_core``  ``u_dispatch/g_held[4].h_sq_r[2]$_DFF_P_``                   -0.13  0.00   -0.11
+func, both grades        ``clk_cfg``   ``u_config/g_namespace[13].reservation_type[2]$_DFF_P_``     -0.57  -0.62  -0.71
+func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[7].entry[11]$_DFF_P_``             0.00   -0.01  +0.04
+shift and capture, both  ``clk_core``  ``u_intake/s3_end_q[20]$_SDFF_PP0_``                         +0.13  -0.13  -0.09
+shift and capture, both  ``clk_db``    ``u_doorbell_fifo/write_pointer[4]$_DFF_P_``                 -3.51  -0.47  +1.10
+=======================  ============  ===========================================================  =====  =====  =====
 
-In the test modes the gated registers of ``clk_db`` are most of the domain
-and lie close to its mean, so the nearest free register is the ``clk_db``
-reference of the table, the first stage of a pointer synchronizer, 3.62 ps
-late at FF. That offset shifts the 4000 ps budgets of the test modes alone.
+In the test modes the gated registers of ``clk_db`` are most of the domain,
+so the ``clk_db`` reference is one of the few free registers, a bit of the
+doorbell FIFO's write pointer, 3.51 ps early at SS and 1.10 ps late at FF.
+That offset shifts the 4000 ps budgets of the test modes alone.
 
 ``make handoff`` reads each written file in a fresh session of the layout
 tool and in a fresh session of OpenSTA, on ``sqf.v`` and ``sqf.spef`` at SS,
@@ -383,18 +382,18 @@ in ps.
 =======  =======  ==============  ==============  ==============  ==============
 Mode     Grade    Setup, layout   Setup, OpenSTA  Hold, layout    Hold, OpenSTA
 =======  =======  ==============  ==============  ==============  ==============
-func     1 GHz    +21.5           +22.0           +21.8           +21.4
-func     900 MHz  +132.5          +133.0          +21.8           +21.4
-shift    1 GHz    +429.4          +819.5          +25.7           +25.7
-shift    900 MHz  +540.4          +930.5          +25.7           +25.7
-capture  1 GHz    +416.7          +819.5          +25.7           +25.7
-capture  900 MHz  +527.7          +930.5          +25.7           +25.7
+func     1 GHz    +8.8            +8.8            +15.9           +15.3
+func     900 MHz  +119.8          +119.8          +15.9           +15.3
+shift    1 GHz    +536.6          +869.2          +21.0           +25.5
+shift    900 MHz  +647.6          +980.2          +21.0           +25.5
+capture  1 GHz    +528.0          +869.2          +21.0           +25.5
+capture  900 MHz  +639.0          +980.2          +21.0           +25.5
 =======  =======  ==============  ==============  ==============  ==============
 
 In the test modes the minimum delays of the ``clk_db`` inputs count from the
-``clk_db`` reference, which lies 0.44 ps after the mean at SS and 3.62 ps
-after it at FF, so those inputs read up to 3.62 ps more hold slack than
-against the mean.
+``clk_db`` reference, which lies 3.51 ps before the mean at SS and 1.10 ps
+after it at FF. Those inputs therefore read 3.51 ps less hold slack at SS,
+and 1.10 ps more at FF, than against the mean.
 
 3.3 Untimed endpoints
 ---------------------
@@ -412,12 +411,12 @@ Mode     Layout tool   OpenSTA   Cause
 =======  ============  ========  ===============================================================
 func     4             0         ``axi_wstrb[3:0]``, inputs that drive nothing, which the layout
                                  tool counts as endpoints
-shift    0             27,850    25,735 data pins of the 12,871 registers behind the 219 clock
-                                 gates, and 2,115 endpoints fed only from those registers
-capture  0             27,850    the same as shift
+shift    0             27,843    25,731 data pins of the 12,869 registers behind the 219 clock
+                                 gates, and 2,112 endpoints fed only from those registers
+capture  0             27,843    the same as shift
 =======  ============  ========  ===============================================================
 
-OpenSTA's own list holds 15,523 of the 27,850, and the count adds the rest.
+OpenSTA's own list holds 15,521 of the 27,843, and the count adds the rest.
 
 These endpoints stay untimed in OpenSTA because of the clock gates. In the
 test modes ``test_mode`` holds the test enable (SE) of every clock gate at 1.
@@ -426,7 +425,7 @@ The kit's Liberty of ``ICGx2_ASAP7_75t_R`` gives the gate an unconditional
 falling edge alone, one of them under ``(ENA) + (!ENA * SE)``. OpenSTA 3.1.0
 disables the unconditional arc when the condition of another arc between the
 same pins is true, and with SE at 1 that condition always is. Only the
-falling edge then reaches the 12,871 registers, which capture and launch on
+falling edge then reaches the 12,869 registers, which capture and launch on
 the rising edge, so none of them is timed. In the func mode SE is 0, the
 condition is unknown and both edges pass. The layout tool and the sign-off
 time these registers in every mode, and the hold report of section 9 covers
@@ -471,17 +470,17 @@ fail. The setup checks of both runs are listed below in ps.
 Output           Capture with  Required with  Slack with  Required       Slack
                  the lines     the lines      the lines   without them   without them
 ===============  ============  =============  ==========  =============  ==========
-``axi_awready``  2000          1951.25        +1529.68    951.25         +529.68
-``axi_wready``   2000          1958.57        +1473.46    958.57         +473.45
-``axi_bvalid``   2000          1951.29        +1528.18    951.29         +528.18
-``axi_arready``  2000          1950.94        +1531.40    950.94         +531.40
-``axi_rvalid``   2000          1948.90        +1512.23    948.90         +512.23
-``cpl_valid``    1000          944.93         +470.04     944.93         +470.04
+``axi_awready``  2000          1951.33        +1569.47    951.33         +569.47
+``axi_wready``   2000          1950.79        +1527.96    950.79         +527.96
+``axi_bvalid``   2000          1950.94        +1570.79    950.94         +570.79
+``axi_arready``  2000          1951.08        +1570.43    951.08         +570.43
+``axi_rvalid``   2000          1950.98        +1563.99    950.98         +563.99
+``cpl_valid``    1000          950.83         +531.80     950.83         +531.80
 ===============  ============  =============  ==========  =============  ==========
 
 Without the lines the five AXI outputs are captured at 1000 ps, one core
 cycle, and the check fails on each of them. Hold is checked at the launching
-edge in both runs, and with the lines its slack is +383.2 ps at least. The
+edge in both runs, and with the lines its slack is +349.1 ps at least. The
 top's clocks are propagated, so the launch includes the block's own insertion delay
 from the view.
 
@@ -504,18 +503,18 @@ of the hand-off constraints (section 3.2), on the same extraction.
 ============  ======  =====  ==========  ====
 Clock         Corner  Mean   Latest pin  Skew
 ============  ======  =====  ==========  ====
-``clk_core``  SS      286.2  324.2       71.7
-``clk_core``  TT      219.5
-``clk_core``  FF      183.4  208.7       42.4
-``clk_cfg``   SS      341.9  345.4       16.3
-``clk_cfg``   TT      247.9
-``clk_cfg``   FF      196.2  199.6       10.7
-``clk_db``    SS      101.8  103.7       3.7
-``clk_db``    TT      75.3
-``clk_db``    FF      60.6   64.4        5.8
+``clk_core``  SS      269.6  289.0       54.2
+``clk_core``  TT      207.9
+``clk_core``  FF      174.9  186.1       30.2
+``clk_cfg``   SS      305.1  313.6       15.7
+``clk_cfg``   TT      224.7
+``clk_cfg``   FF      180.4  185.3       9.4
+``clk_db``    SS      123.6  126.5       9.7
+``clk_db``    TT      93.9
+``clk_db``    FF      78.0   79.5        3.4
 ============  ======  =====  ==========  ====
 
-The ``clk_core`` skew covers 14,302 registers and the 10 SRAMs, the
+The ``clk_core`` skew covers 14,294 registers and the 10 SRAMs, the
 ``clk_cfg`` skew 724 registers and the ``clk_db`` skew 410 registers.
 
 The sign-off extracts the layout afresh and reads the committed constraints
@@ -523,37 +522,37 @@ on its own extraction, one corner a session. Its clock check also holds the
 port skew, the largest offset from the clock's mean of a register on a port
 path, to 5% of the clock's period: 50.0 ps for ``clk_core`` at 1 GHz and
 55.6 ps at 900 MHz, 100.0 ps for ``clk_cfg`` at 1 GHz and 111.1 ps at
-900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews are the
-same in runs r42 and r43, and are listed below in ps.
+900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews in run
+r46 are listed below in ps.
 
 ============  ======  =====  =========
 Clock         Corner  Mean   Port skew
 ============  ======  =====  =========
-``clk_core``  SS      301.4  30.0
-``clk_core``  TT      236.2  23.2
-``clk_core``  FF      201.0  19.2
-``clk_cfg``   SS      349.9  12.4
-``clk_cfg``   TT      257.5  8.9
-``clk_cfg``   FF      206.8  7.0
-``clk_db``    SS      101.9  1.8
-``clk_db``    TT      75.3   2.6
-``clk_db``    FF      60.7   3.9
+``clk_core``  SS      283.1  14.7
+``clk_core``  TT      223.0  11.9
+``clk_core``  FF      190.9  11.9
+``clk_cfg``   SS      313.2  8.2
+``clk_cfg``   TT      234.4  6.1
+``clk_cfg``   FF      191.0  5.7
+``clk_db``    SS      124.3  6.5
+``clk_db``    TT      94.9   2.6
+``clk_db``    FF      79.2   1.9
 ============  ======  =====  =========
 
-In the shift and capture modes the largest port skew is 37.5 ps, for
+In the shift and capture modes the largest port skew is 24.5 ps, for
 ``clk_core`` at SS, against a limit of 500 ps.
 
 The ``clk_core`` trunk reaches the output of its second stage
-(``clk_core_trunk_1``) at 84.4 ps at SS and 55.9 ps at FF, and the tree
+(``clk_core_trunk_1``) at 85.2 ps at SS and 56.4 ps at FF, and the tree
 below it takes the rest. The SRAM clock pins lead the register mean by
-33.6 ps at most at SS and 17.1 ps at FF, against a limit of 40 ps. Of the
-91,738 cells that the clock check counts, 3,393 (3.7%) are SLVT, against a
+34.9 ps at most at SS and 19.0 ps at FF, against a limit of 40 ps. Of the
+88,645 cells that the clock check counts, 4,930 (5.6%) are SLVT, against a
 limit of 32%.
 
-``clk_cfg`` arrives 55.7 ps after ``clk_core`` at SS and 12.8 ps after it at
+``clk_cfg`` arrives 35.5 ps after ``clk_core`` at SS and 5.5 ps after it at
 FF, because it passes the divider register first. The divider register takes
-the first trunk net through a buffer of its own and is clocked at 68.1 ps at
-SS and 44.0 ps at FF. The specification sets no insertion limit for
+the first trunk net through a buffer of its own and is clocked at 69.4 ps at
+SS and 45.4 ps at FF. The specification sets no insertion limit for
 ``clk_db``.
 
 4.2 AXI4-Lite master and ``cfg_phase``
@@ -582,7 +581,7 @@ and the test modes.
 The AXI budgets count from the mean arrival of ``clk_cfg``, not of
 ``clk_core``. The clock of the master's registers must therefore be balanced
 to the ``clk_cfg`` arrival of section 4.1. A master balanced to ``clk_core``
-instead launches about 56 ps (SS) or 13 ps (FF) early, which its own minimum
+instead launches 35.5 ps (SS) or 5.5 ps (FF) early, which its own minimum
 delay must cover for hold, and captures as much early, which the setup
 budget of 890 ps loses.
 
@@ -652,6 +651,9 @@ doorbell      ``db_ready`` is low until the fourth ``clk_db`` edge after the pin
               rises, and doorbells still in the FIFO are lost and never popped
               again. No other port changes.
 ============  ==================================================================
+
+On the routed netlist of this layout a doorbell reset alone also changes
+``scan_out``, which fails the sign-off's gate-level simulation (section 11).
 
 Tags and commands in flight are lost on both sides of a core reset, so the
 host DMA and the back end must take the same reset as ``rst_core_n``.
@@ -727,27 +729,27 @@ at TT with the extracted parasitics, with ``clk_core`` at the grade's period.
 It counts each SRAM's power twice: the power of the SRAM's Liberty view at
 the workload's activity, and the specification's 2.0 mW for each
 ``fakeram_256x64`` and 3.0 mW for each ``fakeram7_64x256`` added to each
-instance on top of it. The breakdown of the 1 GHz grade (run r42) is listed
+instance on top of it. The breakdown of the 1 GHz grade (run r46) is listed
 below in mW.
 
 =====================================================  =======
 Part                                                   Power
 =====================================================  =======
-Registers (sequential cells)                           6.36
-Logic (combinational cells)                            4.84
-Clock network (clock buffers and gates)                3.89
+Registers (sequential cells)                           6.68
+Logic (combinational cells)                            4.95
+Clock network (clock buffers and gates)                4.25
 SRAMs, power of their Liberty views                    28.50
 SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
-Total of the sign-off                                  67.59
+Total of the sign-off                                  68.39
 =====================================================  =======
 
-The registers, logic and clock network take 15.09 mW, against a goal of
-18.3 mW. Each SRAM's Liberty view gives between 2.819 and 2.931 mW at the
-workload, nearly all of it internal power (2.690 to 2.713 mW), and a leakage
+The registers, logic and clock network take 15.88 mW, against a goal of
+18.3 mW. Each SRAM's Liberty view gives between 2.819 and 2.930 mW at the
+workload, nearly all of it internal power (2.690 to 2.712 mW), and a leakage
 of 0.129 mW. The block's power with the SRAMs at the specification's figure
-alone is the total less the Liberty share, 67.59 - 28.50 = 39.1 mW, and that
-is the figure for the top's power budget. Of it, 0.15 mW is the leakage of
-the standard cells and the clock network (the sign-off's 1.44 mW of leakage
+alone is the total less the Liberty share, 68.39 - 28.50 = 39.9 mW, and that
+is the figure for the top's power budget. Of it, 0.23 mW is the leakage of
+the standard cells and the clock network (the sign-off's 1.52 mW of leakage
 less the SRAMs' 1.29 mW).
 
 The 900 MHz grade runs the same workload with ``clk_core`` at 1.111 ns (run
@@ -771,7 +773,7 @@ The registers, logic and clock network take 13.59 mW, against a goal of
 The static IR drop limit of 2% per rail covers the drop from the top's supply
 to the block's cells, so the two levels share it. In the 1 GHz grade the
 block's share is 1.0% per rail, and the top keeps the other 1.0%. The
-sign-off of run r42 measured the block's drop at its own power, which counts
+sign-off of run r46 measured the block's drop at its own power, which counts
 each SRAM twice, with ideal supplies at the 11 M9 straps of each net: 0.766%
 on VDD and 0.725% on VSS. At the power of the top's budget the drop is lower,
 and a drop at that power was not computed. At 900 MHz the sign-off of run r43
@@ -791,8 +793,8 @@ from ``scan_chains.txt`` of the flow, are listed below.
 ==================================  ============  ===============  ======================
 Chains                              Clock         Length in flops  Bits at ``scan_out``
 ==================================  ============  ===============  ======================
-0 to 3, 5 to 8, 10 to 13            ``clk_core``  1002 each        unchanged
-4, 9, 14                            ``clk_core``  1001 each        inverted
+0, 3, 7, 11                         ``clk_core``  1002 each        unchanged
+1, 2, 4 to 6, 8 to 10, 12 to 14     ``clk_core``  1001 each        inverted
 15                                  ``clk_db``    410              unchanged
 ==================================  ============  ===============  ======================
 
@@ -803,7 +805,7 @@ synchronizer together, first stage ahead, so no chain ends on the first stage
 of a synchronizer. The ``clk_cfg`` divider register is clocked far ahead of
 the ``clk_core`` mean (section 4.1), so it never heads or ends a chain,
 where it would sit on a port path of ``scan_in`` or ``scan_out``. The block
-has 15,437 scan flops.
+has 15,429 scan flops.
 
 The kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only the inverting
 output QN, so a bit is inverted once at every flop that it passes. The flop
@@ -888,32 +890,31 @@ mode's figures are listed below in ps, with the 8 ps hold uncertainty taken.
 ======================  =====  ============  ============================================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
 ======================  =====  ============  ============================================================================================================================
-Input port to register  10.3   ``clk_db``    ``u_doorbell_fifo/g_entry[14].entry[13]$_DFF_P_/D`` from ``db_tail[13]``
-Register to output      21.9   ``clk_cfg``   ``axi_arready`` from ``u_config/axi_arready$_SDFFE_PP0P_``
-Into an SRAM pin        22.1   ``clk_core``  ``u_staging/u_bank1_lo/u_ram/wd_in[118]`` from ``u_intake/s2_data_q[118]$_DFF_P_``
-Register to data input  18.2   ``clk_core``  ``u_doorbell_fifo/u_write_pointer_sync/q[3]$_DFF_P_/D`` from ``u_doorbell_fifo/u_write_pointer_sync/first_stage[3]$_DFF_P_``
-Register to scan input  10.6   ``clk_core``  ``u_fused_holder/requested_q[10]$_SDFF_PP0_/SI`` from ``u_intake/s4_sq_q[1]$_SDFF_PP0_``
+Input port to register  7.6    ``clk_cfg``   ``u_config/purge_nsid[27]$_DFF_P_/D`` from ``axi_wdata[27]``
+Register to output      20.9   ``clk_core``  ``dma_fetch_addr[2]`` from ``u_ring_walker/dma_fetch_addr[2]$_DFF_P_``
+Into an SRAM pin        17.6   ``clk_core``  ``u_staging/u_bank0_lo/u_ram/wd_in[115]`` from ``u_intake/s2_data_q[115]$_DFF_P_``
+Register to data input  10.3   ``clk_core``  ``u_intake/s2_data_q[22]$_DFF_P_/D`` from ``u_intake/s1_data_q[22]$_DFF_P_``
+Register to scan input  6.7    ``clk_core``  ``u_dispatch/g_held[2].h_tag_r[4]$_DFF_P_/SI`` from ``u_dispatch/g_held[0].h_tag_r[3]$_DFF_P_``
 ======================  =====  ============  ============================================================================================================================
 
 The port classes assume a top register clocked exactly at the block's mean
 arrival with no delay of its own. An input stays met in a flat run while the
-top's launching register is clocked no more than 10.3 ps plus its own
-clock-to-pin minimum before that arrival. The doorbell inputs leave the
-least, so the top's doorbell registers must be balanced closely to the
-``clk_db`` arrival of section 4.1. An output stays met while the top's
-capturing register is clocked no more than 21.9 ps plus its own
+top's launching register is clocked no more than 7.6 ps plus its own
+clock-to-pin minimum before that arrival. The worst input is ``axi_wdata[27]``
+of the AXI4-Lite port, so the master's registers must be balanced closely to
+the ``clk_cfg`` arrival of section 4.1. An output stays met while the top's
+capturing register is clocked no more than 20.9 ps plus its own
 pin-to-register minimum, less its hold time, after it. The inner classes
-leave 22.1 ps into the SRAMs and 10.6 ps between registers for whatever a
+leave 17.6 ps into the SRAMs and 6.7 ps between registers for whatever a
 flat run's own extraction or derates take. The worst register-to-register
 path ends on a scan input (SI), which the timer checks in every mode,
 whatever ``scan_en`` is.
 
-In the sign-off of runs r42 and r43 the worst func hold at FF is +10.3 ps in
-both grades, on its own extraction, on the same doorbell input path
-(``db_tail[13]``). Flat timing at
-the top can read hold inside a block a few ps worse than the block's own run,
-from its own extraction and the loads at the ports, and the 10.3 ps are what
-the block leaves for that.
+In the sign-off of run r46 the worst func hold at FF is +3.4 ps, on its own
+extraction, on a host DMA input path (``dma_sqe_data[93]`` to
+``u_intake/s1_data_q[93]``). Flat timing at the top can read hold inside a
+block a few ps worse than the block's own run, from its own extraction and
+the loads at the ports, and the 3.4 ps are what the block leaves for that.
 
 In the shift and capture modes the config registers take ``clk_core``
 through the test multiplexer, so paths between the core and config domains
@@ -923,35 +924,34 @@ worst figures in both test modes, listed below in ps.
 ======================  =====  ============  ====================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
 ======================  =====  ============  ====================================================================================================
-Input port to register  10.3   ``clk_db``    ``u_doorbell_fifo/g_entry[14].entry[13]$_DFF_P_/D`` from ``db_tail[13]``
-Register to output      11.8   ``clk_core``  ``axi_bresp[0]`` from ``u_config/axi_bresp[0]$_SDFFE_PP0P_``
-Into an SRAM pin        9.9    ``clk_core``  ``u_ring_walker/u_sq_word_a/u_ram/wd_in[29]`` from ``u_config/sq_command_base[29]$_DFF_P_``
-Register to data input  15.1   ``clk_core``  ``u_ring_walker/data_last[11]$_DFFE_PP_/D`` from ``u_config/sq_command_size_minus_one[11]$_DFF_P_``
-Register to scan input  7.9    ``clk_core``  ``u_ring_walker/g_map[13].nonempty_bits[3]$_SDFF_PP0_/SI`` from ``u_config/axi_rdata[0]$_SDFF_PP0_``
+Input port to register  9.3    ``clk_core``  ``u_intake/s1_data_q[93]$_DFF_P_/D`` from ``dma_sqe_data[93]``
+Register to output      25.2   ``clk_core``  ``dma_fetch_addr[2]`` from ``u_ring_walker/dma_fetch_addr[2]$_DFF_P_``
+Into an SRAM pin        10.5   ``clk_core``  ``u_ring_walker/u_sq_word_a/u_ram/wd_in[20]`` from ``u_config/sq_command_base[20]$_DFF_P_``
+Register to data input  10.3   ``clk_core``  ``u_intake/s2_data_q[22]$_DFF_P_/D`` from ``u_intake/s1_data_q[22]$_DFF_P_``
+Register to scan input  6.6    ``clk_core``  ``u_dispatch/g_held[3].h_start_r[31]$_DFF_P_/SI`` from ``u_config/g_namespace[13].reservation_registrants[5]$_DFF_P_``
 ======================  =====  ============  ====================================================================================================
 
 The two test modes time the same paths, because the scan flop's checks on
 its data and scan inputs do not depend on ``scan_en`` in the timer. In the
-sign-off their worst hold at FF is +5.9 ps in both grades, into an SRAM pin,
-from ``u_config/sq_command_base[2]`` to
-``u_ring_walker/u_sq_word_a/u_ram/wd_in[2]``.
+sign-off of run r46 their worst hold at FF is +2.3 ps, on the same host DMA
+input path as in func.
 
-The sign-off's slacks of runs r42 (1 GHz) and r43 (900 MHz) are listed below
+The sign-off's slacks of runs r46 (1 GHz) and r43 (900 MHz) are listed below
 in ps, on its own extraction.
 
 =======  =======  ========  ========  ========  =======  =======  =======
 Mode     Grade    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =======  =======  ========  ========  ========  =======  =======  =======
-func     1 GHz    +33.0     +156.3    +203.4    +25.0    +16.4    +10.3
+func     1 GHz    +25.8     +155.5    +206.2    +19.1    +11.1    +3.4
 func     900 MHz  +144.0    +267.3    +314.4    +25.0    +16.4    +10.3
-shift    1 GHz    +441.6    +620.1    +719.5    +25.6    +16.4    +5.9
+shift    1 GHz    +551.5    +686.8    +761.7    +20.6    +11.1    +2.3
 shift    900 MHz  +552.6    +731.1    +830.5    +25.6    +16.4    +5.9
-capture  1 GHz    +441.6    +620.1    +719.5    +25.6    +16.4    +5.9
+capture  1 GHz    +551.5    +686.8    +761.7    +20.6    +11.1    +2.3
 capture  900 MHz  +552.6    +731.1    +830.5    +25.6    +16.4    +5.9
 =======  =======  ========  ========  ========  =======  =======  =======
 
-The worst func setup path at SS runs inside the dispatch unit in both grades,
-from ``u_dispatch/purge_handshake_tag[1]`` to ``u_dispatch/be_purge_tag[7]``.
+The worst func setup path at SS runs inside the dispatch unit at 1 GHz,
+from ``u_dispatch/purge_handshake_tag[6]`` to ``u_dispatch/be_purge_tag[1]``.
 Setup in the test modes is set by the bounded doorbell crossing, which keeps
 the func mode's bound of one core period, so the test modes gain the 111 ps
 of the longer period at 900 MHz as well.
@@ -968,7 +968,7 @@ abstract is that of release 1.2.1. The differences that remain are listed
 below.
 
 ==========================  ==================================  ===================================================
-Item                        Release 1.2                         Release 2.1
+Item                        Release 1.2                         Release 2.2
 ==========================  ==================================  ===================================================
 ``clk_core``, ``clk_cfg``   1111 and 2222 ps                    1000 and 2000 ps, or 1111 and 2222 ps in the
                                                                 900 MHz grade (section 3.1)
@@ -981,8 +981,10 @@ outputs                     rising edge of ``clk_cfg``, first   config registers
 ``db_ready`` after a        low until both domains are out      low until the fourth ``clk_db`` edge after
 doorbell reset              of reset                            ``rst_db_n`` rises, and the doorbells lost at the
                                                                 reset are never popped (section 5)
-Refused fetch               the search pointer passes the SQ    the search pointer goes back to just before the SQ,
-                            at its pick                         which is tried again (specification, section 4.1)
+Refused fetch               the search pointer passes the SQ    the fetch keeps its place: it holds the pipeline or
+                            at its pick                         sends the search pointer back to just before its
+                                                                SQ, and no fetch is loaded ahead of it
+                                                                (specification, section 4.1)
 Completion room while       room for every command in intake    10 entries more than otherwise (specification,
 the purge fence is armed    and the new one                     section 4.5)
 Abort of an SQ with a       the fence is not held for the       the fence is held until the second half has met
@@ -992,47 +994,51 @@ Clock gates for power       none                                96, at the conte
                                                                 first-half flags
 M8 supply straps            pitch 21.6 um                       pitch 10.8 um, under the abstract's obstruction
                                                                 (section 6.1)
-Timing views                of the release 1.2 layout, for      of the release 2.1 layout, one set for both
+Timing views                of the release 1.2 layout, for      of the release 2.2 layout, one set for both
                             900 MHz                             grades, and hand-off constraints for each grade
-Cells in the sign-off       69,793 cells, 14,725 registers      78,393 cells, 15,437 registers (run r42)
+Cells in the sign-off       69,793 cells, 14,725 registers      76,982 cells, 15,429 registers (run r46)
                             (run r18)
 Scan chains 0 to 14         953 to 964 flops                    1001 and 1002 flops (section 7)
-Power of the top's budget   42.2 mW (run r20)                   39.1 mW at 1 GHz (run r42), 37.6 mW at 900 MHz
+Power of the top's budget   42.2 mW (run r20)                   39.9 mW at 1 GHz (run r46), 37.6 mW at 900 MHz
                                                                 (run r43, section 6.3)
 IR drop, the top's share    1.024% on VDD, 1.109% on VSS        1.0% per rail (section 6.3)
 ==========================  ==================================  ===================================================
 
 The cell counts leave out buffers and ties, as the sign-off's size check
-counts them. The synthesis of release 2.1 at the floorplan has 79,094 cells
-of 10,983 um2 (57.1% of the core with the macros), and the placed block
-87,942 cells of 12,668 um2 (62.0% with the scan flops, taps and the
+counts them. The synthesis of release 2.2 at the floorplan has 77,437 cells
+of 10,796 um2 (56.6% of the core with the macros), and the placed block
+83,940 cells of 12,340 um2 (61.1% with the scan flops, taps and the
 placement's repair), by the floorplan check.
 
 11. Unproved Points and Estimates
 =================================
 
-Runs r42 (1 GHz) and r43 (900 MHz) are the whole sign-off of each grade on
-this layout, which recorded its figures. The release run r45 held the same
-layout to the release bars in both grades: the 30 checks that apply passed
-in each, and the frozen, antenna, levels and faults checks do not apply to
-the block.
+Runs r46 (1 GHz) and r47 (900 MHz) are the whole sign-off of each grade on
+this layout, which recorded its figures. The frozen, antenna, levels and
+faults checks do not apply to the block, and the record check only writes
+the figures. Run r46 passed 28 checks and failed the gate-level simulation,
+so the 1 GHz grade is not signed off. The ``reset_pulse`` run passes on the
+synthesized netlist but fails on the routed netlist from all four start
+states: with ``rst_db_n`` low for 4.03 ns, a doorbell reset alone changed
+``scan_out`` (section 5).
 
 The points below were not proved or not reported on this layout.
 
 * The clock check runs at SS and FF only, so section 4.1 gives the mean
   arrival at TT from the hand-off constraints alone, and no latest pin or
   skew at TT.
-* OpenSTA 3.1.0 leaves the 12,871 registers behind the clock gates untimed
-  in the test modes of the hand-off, 27,850 endpoints in each test mode and
+* OpenSTA 3.1.0 leaves the 12,869 registers behind the clock gates untimed
+  in the test modes of the hand-off, 27,843 endpoints in each test mode and
   grade, because of the kit's clock gate description (section 3.3). Only the
   layout tool and the sign-off time them.
-* OpenSTA's own list of unconstrained endpoints holds 15,523 of those
-  27,850. The rest are counted by ``scripts/check_sdc.tcl`` from the clock
+* OpenSTA's own list of unconstrained endpoints holds 15,521 of those
+  27,843. The rest are counted by ``scripts/check_sdc.tcl`` from the clock
   arrivals and the output paths. Inputs are not counted themselves, only the
   endpoints that they feed (section 3.3).
-* The ``clk_db`` reference register of the test modes lies up to 3.62 ps
-  after the mean (FF), so the hand-off reads the test modes' ``clk_db`` port
-  paths up to that much away from the budgets of section 3.1 (section 3.2).
+* The ``clk_db`` reference register of the test modes lies up to 3.51 ps
+  from the mean (before it, at SS), so the hand-off reads the test modes'
+  ``clk_db`` port paths up to that much away from the budgets of section 3.1
+  (section 3.2).
 * The lines of ``sqf_top_axi.sdc`` were read only in OpenSTA, on the func
   model at SS and a top of six registers (section 3.4), not in another timer
   or at TT and FF.
