@@ -522,8 +522,8 @@ on its own extraction, one corner a session. Its clock check also holds the
 port skew, the largest offset from the clock's mean of a register on a port
 path, to 5% of the clock's period: 50.0 ps for ``clk_core`` at 1 GHz and
 55.6 ps at 900 MHz, 100.0 ps for ``clk_cfg`` at 1 GHz and 111.1 ps at
-900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews in run
-r46 are listed below in ps.
+900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews are the
+same in runs r46 and r47, and are listed below in ps.
 
 ============  ======  =====  =========
 Clock         Corner  Mean   Port skew
@@ -652,8 +652,8 @@ doorbell      ``db_ready`` is low until the fourth ``clk_db`` edge after the pin
               again. No other port changes.
 ============  ==================================================================
 
-On the routed netlist of this layout a doorbell reset alone also changes
-``scan_out``, which fails the sign-off's gate-level simulation (section 11).
+In the gate-level simulation of run r46, at 1 GHz, a doorbell reset alone
+also changed ``scan_out`` on the routed netlist of this layout (section 11).
 
 Tags and commands in flight are lost on both sides of a core reset, so the
 host DMA and the back end must take the same reset as ``rst_core_n``.
@@ -753,22 +753,22 @@ the standard cells and the clock network (the sign-off's 1.52 mW of leakage
 less the SRAMs' 1.29 mW).
 
 The 900 MHz grade runs the same workload with ``clk_core`` at 1.111 ns (run
-r43). Its breakdown is listed below in mW.
+r47). Its breakdown is listed below in mW.
 
 =====================================================  =======
 Part                                                   Power
 =====================================================  =======
-Registers (sequential cells)                           5.72
-Logic (combinational cells)                            4.36
-Clock network (clock buffers and gates)                3.51
+Registers (sequential cells)                           6.02
+Logic (combinational cells)                            4.46
+Clock network (clock buffers and gates)                3.84
 SRAMs, power of their Liberty views                    25.76
 SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
-Total of the sign-off                                  63.35
+Total of the sign-off                                  64.08
 =====================================================  =======
 
-The registers, logic and clock network take 13.59 mW, against a goal of
+The registers, logic and clock network take 14.31 mW, against a goal of
 16.5 mW. With the specification's SRAM figure alone the 900 MHz grade takes
-63.35 - 25.76 = 37.6 mW.
+64.08 - 25.76 = 38.3 mW.
 
 The static IR drop limit of 2% per rail covers the drop from the top's supply
 to the block's cells, so the two levels share it. In the 1 GHz grade the
@@ -776,8 +776,8 @@ block's share is 1.0% per rail, and the top keeps the other 1.0%. The
 sign-off of run r46 measured the block's drop at its own power, which counts
 each SRAM twice, with ideal supplies at the 11 M9 straps of each net: 0.766%
 on VDD and 0.725% on VSS. At the power of the top's budget the drop is lower,
-and a drop at that power was not computed. At 900 MHz the sign-off of run r43
-measured 0.723% on VDD and 0.684% on VSS against that grade's 2%. The block
+and a drop at that power was not computed. At 900 MHz the sign-off of run r47
+measured 0.722% on VDD and 0.684% on VSS against that grade's 2%. The block
 draws less current from the same grid at 900 MHz, so the split of the 1 GHz
 grade covers that grade too, and the top keeps to 1.0% per rail in both
 grades.
@@ -910,11 +910,12 @@ flat run's own extraction or derates take. The worst register-to-register
 path ends on a scan input (SI), which the timer checks in every mode,
 whatever ``scan_en`` is.
 
-In the sign-off of run r46 the worst func hold at FF is +3.4 ps, on its own
-extraction, on a host DMA input path (``dma_sqe_data[93]`` to
-``u_intake/s1_data_q[93]``). Flat timing at the top can read hold inside a
-block a few ps worse than the block's own run, from its own extraction and
-the loads at the ports, and the 3.4 ps are what the block leaves for that.
+In the sign-off of runs r46 and r47 the worst func hold at FF is +3.4 ps in
+both grades, on its own extraction, on a host DMA input path
+(``dma_sqe_data[93]`` to ``u_intake/s1_data_q[93]``). Flat timing at the top
+can read hold inside a block a few ps worse than the block's own run, from
+its own extraction and the loads at the ports, and the 3.4 ps are what the
+block leaves for that.
 
 In the shift and capture modes the config registers take ``clk_core``
 through the test multiplexer, so paths between the core and config domains
@@ -933,24 +934,24 @@ Register to scan input  6.6    ``clk_core``  ``u_dispatch/g_held[3].h_start_r[31
 
 The two test modes time the same paths, because the scan flop's checks on
 its data and scan inputs do not depend on ``scan_en`` in the timer. In the
-sign-off of run r46 their worst hold at FF is +2.3 ps, on the same host DMA
-input path as in func.
+sign-off their worst hold at FF is +2.3 ps in both grades, on the same host
+DMA input path as in func.
 
-The sign-off's slacks of runs r46 (1 GHz) and r43 (900 MHz) are listed below
+The sign-off's slacks of runs r46 (1 GHz) and r47 (900 MHz) are listed below
 in ps, on its own extraction.
 
 =======  =======  ========  ========  ========  =======  =======  =======
 Mode     Grade    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =======  =======  ========  ========  ========  =======  =======  =======
 func     1 GHz    +25.8     +155.5    +206.2    +19.1    +11.1    +3.4
-func     900 MHz  +144.0    +267.3    +314.4    +25.0    +16.4    +10.3
+func     900 MHz  +136.8    +266.5    +317.2    +19.1    +11.1    +3.4
 shift    1 GHz    +551.5    +686.8    +761.7    +20.6    +11.1    +2.3
-shift    900 MHz  +552.6    +731.1    +830.5    +25.6    +16.4    +5.9
+shift    900 MHz  +662.5    +797.8    +872.7    +20.6    +11.1    +2.3
 capture  1 GHz    +551.5    +686.8    +761.7    +20.6    +11.1    +2.3
-capture  900 MHz  +552.6    +731.1    +830.5    +25.6    +16.4    +5.9
+capture  900 MHz  +662.5    +797.8    +872.7    +20.6    +11.1    +2.3
 =======  =======  ========  ========  ========  =======  =======  =======
 
-The worst func setup path at SS runs inside the dispatch unit at 1 GHz,
+The worst func setup path at SS runs inside the dispatch unit in both grades,
 from ``u_dispatch/purge_handshake_tag[6]`` to ``u_dispatch/be_purge_tag[1]``.
 Setup in the test modes is set by the bounded doorbell crossing, which keeps
 the func mode's bound of one core period, so the test modes gain the 111 ps
@@ -999,8 +1000,8 @@ Timing views                of the release 1.2 layout, for      of the release 2
 Cells in the sign-off       69,793 cells, 14,725 registers      76,982 cells, 15,429 registers (run r46)
                             (run r18)
 Scan chains 0 to 14         953 to 964 flops                    1001 and 1002 flops (section 7)
-Power of the top's budget   42.2 mW (run r20)                   39.9 mW at 1 GHz (run r46), 37.6 mW at 900 MHz
-                                                                (run r43, section 6.3)
+Power of the top's budget   42.2 mW (run r20)                   39.9 mW at 1 GHz (run r46), 38.3 mW at 900 MHz
+                                                                (run r47, section 6.3)
 IR drop, the top's share    1.024% on VDD, 1.109% on VSS        1.0% per rail (section 6.3)
 ==========================  ==================================  ===================================================
 
@@ -1020,7 +1021,12 @@ the figures. Run r46 passed 28 checks and failed the gate-level simulation,
 so the 1 GHz grade is not signed off. The ``reset_pulse`` run passes on the
 synthesized netlist but fails on the routed netlist from all four start
 states: with ``rst_db_n`` low for 4.03 ns, a doorbell reset alone changed
-``scan_out`` (section 5).
+``scan_out`` (section 5). Run r47 passed 25 checks and four did not pass,
+so the 900 MHz grade is not signed off either. The testbench's random run
+with seed 7 fails at 1.111 ns, because the case "back-pressure, matched
+command offered from the skid entry" is never reached. That run fails the
+bench and the gate-level simulation of both netlists, and stops the coverage
+and mutant checks with an error, because they need every run to pass.
 
 The points below were not proved or not reported on this layout.
 
