@@ -31,7 +31,8 @@ timed in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml``, and at 900 MHz
 with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
 of each mode's constraints. The sign-off figures below are those of the
 recording runs r46 (1 GHz) and r47 (900 MHz), the whole sign-off of each
-grade on this layout. The hand-off views and the project's own checks are
+grade on this layout, and the release run r48 (commit e7ab81f, tag v2.2)
+gave the same with the release bars. The hand-off views and the project's own checks are
 those of the layout of r46, and ``make equivalence-routed`` proves its routed
 netlist equal to the RTL with scan held inactive.
 
@@ -1022,8 +1023,10 @@ this layout, which recorded its figures. The frozen, antenna, levels and
 faults checks do not apply to the block. Both runs failed only on the
 bench: the doorbell reset check compared ``scan_out`` (section 5),
 and the random run's back-pressure phase missed a case that it reached by
-chance. Both were mended in the bench, not in the layout, and the release run of
-this layout is named in the release notes.
+chance. Both were mended in the bench, not in the layout. The release run
+r48 (``make signoff`` from a clean clone of commit e7ab81f, tag v2.2)
+rebuilt the same layout and passed both grades with the release bars, with
+every recorded figure equal.
 
 The points below were not proved or not reported on this layout.
 

@@ -6,7 +6,111 @@
 sqf releases
 ==============
 
-1. Release 2.1
+1. Release 2.2
+==============
+
+Release 2.2 mends the ring walker's order under refused fetches, a fault of
+the RTL of release 2.1 that showed at the ports with legal input. With
+``dma_fetch_ready`` high one cycle in three, four non-empty SQs of weight 1
+were served in turns of three: up to 12 fetches of one SQ passed while
+another waited, and one cycle in five, six or eight or a random pattern
+showed the same. The walker of release 2.1 retried a refused SQ three fetch
+slots after the refusal while the two fetches behind it went on, so a
+pattern of refusals with that period met every retry.
+
+A refused fetch now keeps its place (specification, section 4.1). While no
+SQ command, doorbell or urgent SQ waits, it holds the walker's pipeline for
+one slot and is decided again ahead of the fetch behind it, and it holds
+again while the request register alone refuses it. Otherwise the fetch
+behind it is cancelled and the search pointer goes back to just before the
+refused SQ. Only a fetch refused for tags that have not come back for 31
+cycles gives up its turn, so that a smaller fetch can use the free tags.
+``dma_fetch_ready`` therefore changes the fetch rate but never the SQs
+served or their order, and commands and doorbells are never delayed, so
+every port cycle and every latency and rate of the specification stay those
+of release 2.1.
+
+==========================================  ==================================================  ==================
+Fault                                       Mend                                                Run
+==========================================  ==================================================  ==================
+The ring walker passed over a non-empty SQ  A refused fetch holds the pipeline, or cancels the  ``fairness_phase``
+for many turns when ``dma_fetch_ready``     fetch behind it and sends the pointer back, so no
+followed patterns other than one cycle in   fetch is loaded ahead of it (section 4.1)
+two
+==========================================  ==================================================  ==================
+
+The bench's fairness phase holds every window to shares within 20% of the
+mean and at most three fetches of another SQ between two of one SQ, adds
+``dma_fetch_ready`` high one edge in five, six and eight at every phase and
+30% of edges, and runs the weights, tag and first-half entry windows at one
+edge in three as well (testbench description, section 2). On the RTL of
+release 2.1 (commit 401d5d0) it fails with "ready 1 in 3 at phase 0: SQ 2
+took 61 of 200 fetch handshakes" (``make repairs-bad``, case
+``fairness_phase``). On this release every window gives at most one fetch
+of another SQ between two of one SQ, except the first-half entry window at
+one edge in three, which gives two.
+
+The other changes are listed below.
+
+=============================================  ===============================================================
+Change                                         Files
+=============================================  ===============================================================
+Repair cases name their own base commit, and   ``Makefile``
+``fairness_phase`` runs on that of 401d5d0
+The doorbell reset check leaves ``scan_out``   ``tb/sqf_tb_reset_pulse.svh``
+out, since a netlist drives it from each
+chain's last flop in the function mode
+The back-pressure phase aims its aborts at     ``tb/sqf_tb_skid.svh``
+the command in the skid entry, with
+``be_cmd_ready`` held low around the write
+=============================================  ===============================================================
+
+The RTL drops the retry LFSR and the resume and rewind pointers of release
+2.1 (28 registers) and adds 20. The layout was built again from the RTL by
+the flow of release 2.1 unchanged, so it is a new layout and not an ECO. Its
+outline, pins, SRAM macros and M9 straps are those of release 1.2.
+
+Release 2.2 is commit e7ab81f, tag v2.2. Runs r46 (1 GHz) and r47 (900 MHz)
+recorded the new layout. Each failed only in the bench: at 1 GHz the doorbell
+reset check compared ``scan_out``, which two chains of this layout end at
+flops that the doorbell reset clears, and at 900 MHz the back-pressure phase
+missed a case that it had reached by chance. Both checks were mended in the
+bench. The release run r48, ``make signoff`` from a clean clone of commit
+e7ab81f, rebuilt the same layout and passed the sign-off of both grades with
+the release bars: SIGNOFF PASS with 30 checks at 1 GHz (setup +25.8 ps at SS,
+hold +2.3 ps) and at 900 MHz (setup +136.8 ps at SS, hold +2.3 ps). The
+registers, logic and clock network take 15.88 mW at 1 GHz and 14.31 mW at
+900 MHz, against goals of 18.3 and 16.5 mW and 15.09 and 13.59 mW in
+release 2.1; the walker's own share fell, and the rise is in the core clock
+tree, the register cells and the leakage of a layout with more SLVT cells.
+Every own check and its bad case, the bench in the project's simulator, the
+repair runs, the hold report and the routed-netlist equivalence passed in
+the same run (run record r46 to r48).
+
+The limitation of release 2.1 on the walker's order under refusals is
+closed. Known limitations, beyond those of release 2.1 that stand:
+
+* A fetch refused for tags that have not come back for 31 cycles gives up
+  its SQ's turn, and the bound of three fetches between two of one SQ does
+  not hold across such a turn. A back end that returns tags rarely, in step
+  with the walker's turns, could still favour one SQ of equal weight.
+* A sweep of the random run over seeds 1 to 200 at 1.0 and 1.111 ns, with
+  the bench of this release, passes 371 of 400 runs on this RTL and 382 on
+  that of release 2.1. The fused holder's extra second-half fetch (release
+  2.1, known limitations) shows on 6 runs against 2. The back-pressure
+  phase misses its completion case on 22 runs against 16, since that case
+  is still reached by chance. Seed 15 at 1.0 ns fails the reference
+  model's check that an uncontended command is offered in cycle 7. That
+  command was pushed to the ready queue behind older commands in a
+  namespace reset under a slow ``be_cmd_ready``, and ``be_cmd_`` showed
+  nothing for four cycles at its cycle 7, so the model took it as
+  uncontended. Whether the gap or the model's count of contention is at
+  fault has not been traced. The sign-off's seed 7 passes.
+
+Release 2.1 stays signed off. It is rebuilt from its own commit c36de80 (tag
+v2.1) with ``git checkout v2.1`` and ``make signoff`` in a clean clone.
+
+2. Release 2.1
 ==============
 
 Release 2.1 lowers the power of the block's registers, logic and clock
@@ -127,7 +231,7 @@ Release 2.0.1 stays signed off. It is rebuilt from its own commit 4163c66
 clone, which takes the files of that commit only. That rebuild was not run
 again in this release.
 
-2. Release 2.0.1
+3. Release 2.0.1
 ================
 
 Release 2.0.1 is the layout of release 2.0, unchanged, with a testbench that
@@ -203,7 +307,7 @@ Known limitations, beyond those of release 2.0 and 1.2.1 that stand:
 Release 2.0 is rebuilt from its own commit b75a429 (tag v2.0) with ``make
 signoff``. That rebuild was not run again in this release.
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
 Release 2.0 is the 1 GHz speed grade of sqf and replaces release 1.2 without
@@ -297,7 +401,7 @@ Known limitations, beyond those of release 1.2.1 that stand:
 The hand-off views are listed with their sizes in the integration datasheet,
 section 1.
 
-4. Release 1.2.1
+5. Release 1.2.1
 ================
 
 Release 1.2.1 completes the hand-off of the release 1.2 layout and changes
@@ -362,7 +466,7 @@ Known limitations, beyond those of release 1.2 that stand:
 The hand-off views of run r20 are listed with their sizes in the
 integration datasheet, section 1.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 changes the function: a held command is never passed by a
@@ -409,7 +513,7 @@ Known limitations, beyond those of release 1.1 that stand:
   it names release 1.2. Release 1.2.1 renews it.
 * The mutant of the held-list age reset stays as described for release 1.0.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is the layout of release 1.0, signed off in three modes:
@@ -443,7 +547,7 @@ At-speed (transition) capture is not part of the release, because the config
 domain would then run at the core rate through the test multiplexer. The
 known limitations of release 1.0 stand, less the untimed capture cycles.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 hands sqf to the controller's top level. Its layout and figures

@@ -367,7 +367,15 @@ reset         Both skid entries full through a doorbell reset, then through a
 random        Back-pressure: 4,000 cycles of random traffic on 8 new SQs with
               aborts and namespace resets every 100 to 400 cycles, from a
               generator of its own with seed 11. ``be_cmd_ready`` is high at
-              25% of edges and ``cpl_ready`` at 50%, drawn edge by edge.
+              25% of edges and ``cpl_ready`` at 50%, drawn edge by edge. The
+              phase then runs on, for at most 12,000 cycles, until both of
+              its cases are reached, with an abort every 40 to 120 cycles.
+              Until a matched command has left the skid entry, each abort
+              names the oldest plain command settled behind the command on
+              ``be_cmd_``, which is the one in the skid entry, and
+              ``be_cmd_ready`` is held low from that choice until two edges
+              after the abort's write. The completion case is still reached
+              by chance.
 ============  =================================================================
 
 Every matched command that leaves on ``be_cmd_`` must then be purged, or
@@ -1112,3 +1120,27 @@ later lane overwrites the entry in the same cycle. The old entry then reaches
 
 The four survivors of the draw with seed 2026 (section 7.2) stay listed
 with their verdicts. That draw was not repeated on the release 2.1 RTL.
+
+7.4 Release 2.2
+---------------
+
+The RTL of release 2.2 mends the walker's order under refused fetches, and
+the fairness phase holds every window to the bounds of the specification,
+section 4.1 (section 2). The release draw of the sign-off on this RTL is
+listed below. The bench printed every figure of release 2.1.
+
+==============================  ==============  ==========
+Figure                          Release draw    Limit
+==============================  ==============  ==========
+Lines covered                   99.5%           90%
+Branches covered                98.6%           90%
+Mutants caught, all modules     30 of 30        85%
+Mutants caught, control logic   20 of 20        70%
+==============================  ==============  ==========
+
+The draw has no survivor. Besides the 50 that it counts, the sign-off proved
+four mutants equivalent, none in the walker, and set two aside by its own
+rule (a clock gate's scan enable and a ready-queue pair flag). The walker mutant
+of release 2.1 (section 7.3) has left with the registers that it changed.
+The survivors of the draw with seed 2026 (section 7.2) and the open
+completion queue mutant of section 7.3 stay listed with their verdicts.

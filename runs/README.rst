@@ -64,6 +64,9 @@ r42    c8454e9  GDS, whole sign-off   +33.0     0           +5.9      0         
 r43    c8454e9  whole sign-off        +144.0    0           +5.9      0           0         900 MHz PASS, the record
 r44    af22ed9  release bars, 1 GHz   +33.0     0           +5.9      0           0         1 GHz PASS, working build
 r45    c36de80  release run           +33.0     0           +5.9      0           0         2.1 PASS, both grades
+r46    8a8e357  GDS, whole sign-off   +25.8     0           +2.3      0           0         1 GHz gatesim FAIL, record
+r47    b4d0df2  whole sign-off        +136.8    0           +2.3      0           0         900 MHz bench FAIL, record
+r48    e7ab81f  release run           +25.8     0           +2.3      0           0         2.2 PASS, both grades
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -123,7 +126,7 @@ r30     ``r30_bench_2_0_1.rst``             the skid and mutant phases; the rele
 r31     ``r30_bench_2_0_1.rst``             stopped after the 1 GHz grade passed, for the
                                             phases of the fresh draw's survivors
 r32     ``r30_bench_2_0_1.rst``             release 2.0.1, the release run in both grades
-r33-38  (release notes, section 1)          the clock gates of release 2.1; no record file
+r33-38  (release notes, section 2)          the clock gates of release 2.1; no record file
 r39     ``r39_repairs.rst``                 the repaired layout recorded at 1 GHz
 r40     ``r39_repairs.rst``                 recorded at 900 MHz; the back-pressure phase
                                             strengthened after its bench failure
@@ -136,6 +139,11 @@ r43     ``r39_repairs.rst``                 the final layout passes the whole si
 r44     ``r39_repairs.rst``                 the final layout passes the release bars at
                                             1 GHz in the working build
 r45     ``r39_repairs.rst``                 release 2.1, the release run in both grades
+r46     ``r46_walker_order.rst``            the walker's new layout recorded at 1 GHz; the
+                                            doorbell reset check left ``scan_out`` out
+r47     ``r46_walker_order.rst``            recorded at 900 MHz; the back-pressure phase
+                                            aims its aborts at the skid entry
+r48     ``r46_walker_order.rst``            release 2.2, the release run in both grades
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not
