@@ -154,7 +154,7 @@ limitations, are in [doc/release.rst](doc/release.rst).
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutants checks on `signoff/sqf_1ghz.toml`, the bench runs in the project's simulator, the bench runs on the broken RTL copies of the assertions and the mutant phases, the five repair runs on the RTL before the repairs (`make repairs-bad`), then synthesis through global placement with the floorplan check and its bad cases, the equivalence of the placed netlist and the early sign-off checks. It passed in 10 min on a clean clone of commit c8454e9 with an empty HOME; later commits change documents and `runs/signoff.csv` only.
+The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutants checks on `signoff/sqf_1ghz.toml`, the bench runs in the project's simulator, the bench runs on the broken RTL copies of the assertions and the mutant phases, the five repair runs on the RTL before the repairs (`make repairs-bad`), then synthesis through global placement with the floorplan check and its bad cases, the equivalence of the placed netlist and the early sign-off checks. It passed in 8.5 min on a clean clone of commit ecf6e5d with an empty HOME; later commits change documents only.
 
 | Target | Result |
 |---|---|
