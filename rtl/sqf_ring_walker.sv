@@ -146,9 +146,6 @@ module sqf_ring_walker
   logic                gate_entry;
   logic                gate_open;
   logic                others_wait;
-  logic [AVAIL_W-1:0]  avail_before;
-  logic [4:0]          tags_quiet;
-  logic                short_stuck;
   logic                hold_now;
   logic                cancel_now;
 
@@ -582,29 +579,24 @@ module sqf_ring_walker
   // and data registers for one slot and takes nothing, so the refused fetch
   // is decided again two cycles later, ahead of the fetch behind it. It
   // holds again while the request register alone refuses it, since that
-  // register empties without the walker's help. Otherwise a refusal acts by
-  // its reason:
-  //
-  // * Tags alone refused it and no tag has come back for 31 cycles. The
-  //   SQ gives up its turn and the fetch behind it goes on, since a smaller
-  //   fetch may fit where this one does not.
-  // * Any other case: the request register, a first-half entry, or tags
-  //   that still come back. The fetch in the op register is cancelled: it
-  //   passes the gate without effect, no fetch is taken in that cycle, and
-  //   the pointer goes back to just before the refused SQ, so the next
-  //   search picks it again. A waiting command or doorbell takes the slot.
+  // register empties without the walker's help. Otherwise, whatever the
+  // reason of the refusal (tags, a first-half entry or the request
+  // register), the fetch in the op register is cancelled: it passes the
+  // gate without effect, no fetch is taken in that cycle, and the pointer
+  // goes back to just before the refused SQ, so the next search picks it
+  // again. A waiting command or doorbell takes the slot.
   //
   // Commands and doorbells are never delayed, and no fetch is loaded ahead
-  // of a refused one that the search would pick first, unless the refused
-  // one waits for tags that stopped coming back.
+  // of a refused one that the search would pick first, however slowly the
+  // tags come back: the back end retires every tag that it holds, so the
+  // refused fetch is loaded in the end.
   logic [SQ_W-1:0]     refused_before;
 
   assign fetch_refused  = is_fetch & ~data_cancel & data_enable & ring_has_entries & ~fetch_issued;
   assign others_wait    = (sq_command_request != command_ack_internal) | doorbell_valid | any_urgent;
   assign gate_open      = gate_tags & gate_entry;
-  assign short_stuck    = ~gate_tags & gate_entry & (&tags_quiet);
   assign hold_now       = fetch_refused & ~others_wait & (~data_held | gate_open);
-  assign cancel_now     = fetch_refused & ~hold_now & ~short_stuck;
+  assign cancel_now     = fetch_refused & ~hold_now;
   assign refused_before = data_sq - SQ_W'(1);
 
   always_ff @(posedge clk) begin
@@ -617,18 +609,6 @@ module sqf_ring_walker
     end else begin
       gate_tags   <= tags_cover;
       gate_entry  <= fetch_check_owned | first_half_entry_free;
-    end
-  end
-
-  // Cycles since the available tags last rose, up to 31
-  always_ff @(posedge clk) begin
-    avail_before <= avail_tags;
-    if (rst) begin
-      tags_quiet <= '0;
-    end else if ($signed(avail_tags) > $signed(avail_before)) begin
-      tags_quiet <= '0;
-    end else if (!(&tags_quiet)) begin
-      tags_quiet <= tags_quiet + 5'd1;
     end
   end
 
