@@ -788,10 +788,10 @@ equivalence-release-mask-%: $(MACRO_SET) FORCE
 
 # Each run below was written against a fault of the RTL of an earlier
 # commit: the first four against commit 83de713, fairness_phase against
-# commit 401d5d0. It runs on that commit's RTL with today's bench and must
-# fail there with its own message.
+# commit 401d5d0, slow_tags against commit 84f0c2e. It runs on that commit's
+# RTL with today's bench and must fail there with its own message.
 REPAIRS_DIR   := $(BUILD)/repairs_bad
-REPAIRS_CASES := fairness purge_room abort_waiting reset_pulse fairness_phase
+REPAIRS_CASES := fairness purge_room abort_waiting reset_pulse fairness_phase slow_tags
 
 fairness_BASE          := 83de713
 fairness_RUN           := +test=fairness
@@ -808,6 +808,9 @@ reset_pulse_MESSAGE    := SQ 0 asks for 4 SQEs beyond its doorbelled tail
 fairness_phase_BASE    := 401d5d0
 fairness_phase_RUN     := +test=fairness
 fairness_phase_MESSAGE := ready 1 in 3 at phase 0: SQ 2 took 61 of 200 fetch handshakes
+slow_tags_BASE         := 84f0c2e
+slow_tags_RUN          := +test=slow_tags
+slow_tags_MESSAGE      := 108 retires one every 40 cycles: SQ 4 took 0 of 107 fetch handshakes
 
 .PHONY: repairs-bad
 repairs-bad:
@@ -906,7 +909,7 @@ assertion-bad-%: FORCE
 # staging unit changed. The bench run that holds the phase written against
 # that fault must then fail with the bench's own message.
 WALKER_DIR   := $(BUILD)/walker_cases
-WALKER_CASES := walker_busy_member walker_urgent_group walker_tail_carry walker_partner_slot
+WALKER_CASES := walker_busy_member walker_urgent_group walker_tail_carry walker_partner_slot walker_fetch_slot
 
 walker_busy_member_RUN      := +test=doorbell
 walker_busy_member_MESSAGE  := times in a row while SQs 5 and 10 both held entries
@@ -916,6 +919,8 @@ walker_tail_carry_RUN       := +test=holder
 walker_tail_carry_MESSAGE   := fetch issued with 300 commands in the block, 255 SQEs in flight
 walker_partner_slot_RUN     := +test=fused
 walker_partner_slot_MESSAGE := BENCH FAIL be_cmd_
+walker_fetch_slot_RUN       := +test=slow_tags
+walker_fetch_slot_MESSAGE   := fetch handshakes in 400 cycles, fewer than 200
 
 .PHONY: walker-bad
 walker-bad:

@@ -48,27 +48,11 @@
   // next one. A period of 0 drives dma_fetch_ready high at percent of edges.
   task automatic fairness_window(string what, int sqs [$], int turns, int cycles, int period, int phase,
                                  int percent, int spread, int overtake_limit);
-    int     counts [int];
-    int     entries [int];
-    int     since [int][int];
-    int     total;
-    int     worst;
-    int     worst_sq;
-    int     worst_waiter;
-    longint worst_edge;
-    real    mean;
-    string  line;
-    bit     rung;
+    bit rung;
 
     fairness_fill(sqs, turns, rung);
     if (rung)
       wait_cycles(60);
-    foreach (sqs[i]) begin
-      counts[sqs[i]]  = 0;
-      entries[sqs[i]] = 0;
-      foreach (sqs[j])
-        since[sqs[i]][sqs[j]] = 0;
-    end
 
     // Window
     fetch_edges.delete();
@@ -82,6 +66,31 @@
     record_fetches      = 1'b0;
     fetch_ready_period  = 0;
     fetch_ready_percent = 100;
+
+    fairness_judge(what, sqs, cycles, spread, overtake_limit);
+  endtask
+
+  // The handshakes recorded in a window of a number of cycles, judged as
+  // above
+  function automatic void fairness_judge(string what, int sqs [$], longint cycles, int spread,
+                                         int overtake_limit);
+    int     counts [int];
+    int     entries [int];
+    int     since [int][int];
+    int     total;
+    int     worst;
+    int     worst_sq;
+    int     worst_waiter;
+    longint worst_edge;
+    real    mean;
+    string  line;
+
+    foreach (sqs[i]) begin
+      counts[sqs[i]]  = 0;
+      entries[sqs[i]] = 0;
+      foreach (sqs[j])
+        since[sqs[i]][sqs[j]] = 0;
+    end
 
     foreach (sqs[i])
       if (fairness_rung(sqs[i]) <= 0) begin
@@ -153,7 +162,7 @@
     if (worst > overtake_limit)
       fail($sformatf("fairness: %s: SQ %0d took %0d fetch handshakes up to edge %0d while SQ %0d, holding rung entries, took none",
                      what, worst_sq, worst, worst_edge, worst_waiter));
-  endtask
+  endfunction
 
   // ===========================================================================
   // Run
@@ -249,6 +258,168 @@
     fairness_window("20 SQs of weight 8 short of first-half entries, ready high", wide, 15, 1200, 0, 0, 100, 20, 3);
     fairness_window("20 SQs of weight 8 short of first-half entries, ready 1 in 3", wide, 15, 1200, 3, 0, 100, 20, 3);
     finish_traffic("fairness, first-half entries");
+  endtask
+
+  // ===========================================================================
+  // Tags that come back slowly
+  // ===========================================================================
+
+  // The back end takes every command and retires none until fetches stop
+  // with the tags used up. It then retires one tag at a time, the oldest it
+  // holds at a steady period, or one of those it holds at random gaps of 10
+  // to 70 cycles. Tags then come back more slowly than a refused fetch is
+  // decided again, so each window holds the fetch order to the bounds of
+  // the specification, section 4.1, for any timing of retires: shares of
+  // the handshakes within 20%, and at most three fetches of another SQ
+  // between two of one SQ. The model checks the count of every fetch
+  // against the SQ's weight and ring, so equal turns give each SQ its
+  // weight's share of the SQEs.
+
+  // The tag that the back end retires next, or -1 when it holds none
+  function automatic int slow_tags_pick(bit at_random);
+    int     tags [$];
+    int     tag;
+    longint oldest;
+    tag    = -1;
+    oldest = -1;
+    foreach (backend.held[t]) begin
+      tags.push_back(t);
+      if (oldest < 0 || backend.held[t].dispatch_edge < oldest) begin
+        oldest = backend.held[t].dispatch_edge;
+        tag    = t;
+      end
+    end
+    if (at_random && tags.size() > 0)
+      tag = tags[random.range(0, tags.size() - 1)];
+    return tag;
+  endfunction
+
+  // One window of a number of retires, at a steady period or, with a period
+  // of 0, at random gaps. The window ends one gap after the last retire.
+  task automatic slow_tags_window(string what, int sqs [$], int period, int retires);
+    longint start;
+    int     tag;
+    fetch_edges.delete();
+    fetch_sqs.delete();
+    fetch_sizes.delete();
+    record_fetches = 1'b1;
+    start          = core_edge;
+    for (int n = 0; n <= retires; n++) begin
+      wait_cycles(period > 0 ? period : random.range(10, 70));
+      if (n == retires)
+        break;
+      tag = slow_tags_pick(period == 0);
+      if (tag < 0) begin
+        record_fetches = 1'b0;
+        fail($sformatf("fairness: %s: the back end holds no tag to retire", what));
+        return;
+      end
+      backend.retire_now(tag, core_edge + 1);
+    end
+    record_fetches = 1'b0;
+    fairness_judge(what, sqs, core_edge - start, 20, 3);
+  endtask
+
+  // The SQs of a set are filled until the tags are used up, then each holds
+  // enough rung entries for every retire of the windows that follow, with
+  // room to spare, and the windows run one after the other. At the end the
+  // back end retires what it holds and the rings drain.
+  task automatic slow_tags_set(string what, int sqs [$], int weights [$], int periods [$], int retires [$]);
+    int     weight_sum;
+    int     total;
+    int     quiet;
+    longint last_accepted;
+    int     tag;
+
+    foreach (sqs[i])
+      create_sq(sqs[i], ring_base(sqs[i]), 1024, weights[i], i % 8);
+    weight_sum = 0;
+    foreach (weights[i])
+      weight_sum += weights[i];
+    total = 0;
+    foreach (retires[i])
+      total += retires[i];
+
+    // Fill: no retire until fetches stop
+    backend.manual_retire = 1'b1;
+    foreach (sqs[i]) begin
+      for (int n = 0; n < TAGS * weights[i] / weight_sum + 2 * weights[i] + 8; n++) begin
+        void'(submit(sqs[i], 8'h02, 0, 1, fairness_lba, 0));
+        fairness_lba++;
+      end
+      ring(sqs[i]);
+    end
+    quiet         = 0;
+    last_accepted = accepted_total;
+    while (quiet < 200) begin
+      wait_cycles(1);
+      if (accepted_total != last_accepted || host.fetches.size() != 0) begin
+        quiet         = 0;
+        last_accepted = accepted_total;
+      end else
+        quiet++;
+    end
+    $display("fairness: %s: fetches stopped at core edge %0d with %0d tags in the back end",
+             what, core_edge, backend.held.size());
+    if (backend.held.size() < TAGS - 8) begin
+      fail($sformatf("fairness: %s: fetches stopped with %0d tags in the back end", what, backend.held.size()));
+      return;
+    end
+
+    // Rung entries for every retire to go to one SQ
+    foreach (sqs[i]) begin
+      while (fairness_written(sqs[i]) < total + 2 * weights[i] + 16) begin
+        void'(submit(sqs[i], 8'h02, 0, 1, fairness_lba, 0));
+        fairness_lba++;
+      end
+      ring(sqs[i]);
+    end
+    wait_cycles(60);
+
+    foreach (periods[k])
+      slow_tags_window($sformatf("%s, %0d retires %s", what, retires[k],
+                                 periods[k] > 0 ? $sformatf("one every %0d cycles", periods[k]) : "at random gaps of 10 to 70 cycles"),
+                       sqs, periods[k], retires[k]);
+
+    // Drain
+    backend.manual_retire = 1'b0;
+    tag = 0;
+    foreach (backend.held[t]) begin
+      backend.retire_now(t, core_edge + 1 + tag);
+      tag++;
+    end
+    finish_traffic($sformatf("fairness, %s", what));
+  endtask
+
+  // The phase creates SQs 0 to 5, so a run that appends it must leave
+  // these alone. SQ 4 has weight 8 and SQ 5 weight 1; SQs 0 to 3 have
+  // weight 1. The periods are those of one tag in 40 and 64 cycles for the
+  // pair and in 40 and 46 cycles for the four, each longer than the 31
+  // cycles after which release 2.2 gave up a refused SQ's turn.
+  task automatic slow_tags_phase();
+    $display("slow tags phase from core edge %0d, %0d SQEs accepted", core_edge, accepted_total);
+    watchdog_cycles = core_edge + 60000;
+    host.latency_min   = 4;
+    host.latency_max   = 4;
+    backend.retire_min = 4;
+    backend.retire_max = 4;
+    slow_tags_set("SQs 4 and 5 of weights 8 and 1", '{4, 5}, '{8, 1}, '{40, 64, 0}, '{108, 72, 108});
+    slow_tags_set("SQs 0 to 3 of weight 1", '{0, 1, 2, 3}, '{1, 1, 1, 1}, '{40, 46, 0}, '{100, 80, 100});
+
+    // The same four SQs with tags to spare and dma_fetch_ready high take one
+    // fetch every two cycles (specification, section 4.1)
+    fairness_window("SQs 0 to 3 of weight 1 with tags to spare, ready high", '{0, 1, 2, 3}, 120, 400, 0, 0, 100, 20, 3);
+    $display("fairness: SQs 0 to 3 of weight 1 with tags to spare, ready high: %0d fetch handshakes in 400 cycles",
+             fetch_sqs.size());
+    if (fetch_sqs.size() < 200)
+      fail($sformatf("fairness: SQs 0 to 3 of weight 1 with tags to spare, ready high: %0d fetch handshakes in 400 cycles, fewer than 200",
+                     fetch_sqs.size()));
+    finish_traffic("fairness, tags to spare");
+  endtask
+
+  task automatic test_slow_tags();
+    start_block();
+    slow_tags_phase();
   endtask
 
   task automatic test_fairness();

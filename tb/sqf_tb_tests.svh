@@ -3596,11 +3596,13 @@
       "holder": begin
         test_holder();
         walker_credit_phase();
+        slow_tags_phase();
       end
       "fence":       test_fence();
       "purge_room":  test_purge_room();
       "abort_waiting": test_abort_waiting();
       "fairness":    test_fairness();
+      "slow_tags":   test_slow_tags();
       "random": begin
         test_random();
         fork

@@ -114,37 +114,49 @@
 
   // SQ 50 (group 3, member 2) has a first half waiting and its second half
   // rung while SQs 49 and 34 wait for tags that only an urgent fetch may
-  // use. Those tags do not come back, so each refused fetch gives up its
-  // turn after one hold, and the search pointer stands on SQ 49, below SQ 50
-  // in its group, in most cycles. The one spare tag must go to SQ 50. A fetch from SQ 34, the
-  // same member one group lower, would fail the bench's tag count. The
-  // rounds ring the second half at different offsets against the pointer's
-  // turns.
+  // use. SQ 49 is rung first, and its refused fetch keeps its place, so the
+  // search pointer stands on SQ 49 or just below it, below SQ 50 in its
+  // group, and SQ 34 never gets a turn. The one spare tag must go to SQ 50.
+  // A fetch from SQ 34, the same member one group lower, would fail the
+  // bench's tag count. The rounds ring the second half at different offsets
+  // against the refused fetch's retries. SQs 49 and 34 are rung only once
+  // the first half is in, since a refused fetch ahead of it would keep it
+  // out, and at the end of each round eight held tags come back, SQs 49 and
+  // 34 drain, and eight tags are held again.
   task automatic walker_urgent_pointer(int hold_sq, ref sqf_command held [$]);
     sqf_command first;
     sqf_command second;
+    sqf_command waiters [$];
 
     create_sq(49, ring_base(49), 16, 4, 0);
     create_sq(50, ring_base(50), 16, 1, 1);
     create_sq(34, ring_base(34), 16, 4, 2);
     walker_hold_tags(hold_sq, 510 - held.size(), held);
-    for (int i = 0; i < 8; i++) begin
-      void'(submit(49, 8'h02, 0, 3, 64'h40_0000 + i, 0));
-      void'(submit(34, 8'h02, 0, 3, 64'h41_0000 + i, 0));
-    end
-    ring(49);
-    ring(34);
-    wait_cycles(100);
 
     for (int round = 0; round < 4; round++) begin
       first = submit(50, 8'h05, 1, 4, 64'h42_0000 + 64 * round, 0);
       ring(50);
       wait_accepted(first, 1000, "urgent pointer, first half");
+      waiters.delete();
+      for (int i = 0; i < 4; i++)
+        waiters.push_back(submit(49, 8'h02, 0, 3, 64'h40_0000 + 4 * round + i, 0));
+      ring(49);
+      wait_cycles(20);
+      for (int i = 0; i < 4; i++)
+        waiters.push_back(submit(34, 8'h02, 0, 3, 64'h41_0000 + 4 * round + i, 0));
+      ring(34);
       wait_cycles(40 + round);
       second = submit(50, 8'h01, 2, 4, 64'h42_0000 + 64 * round, 0);
       ring(50);
       wait_resolved(first, 1000, "urgent pointer, first half");
       wait_resolved(second, 1000, "urgent pointer, second half");
+
+      for (int i = 0; i < 8; i++)
+        backend.retire_now(held[i].tag, core_edge + 1 + i);
+      held = held[8:$];
+      foreach (waiters[i])
+        wait_resolved(waiters[i], 2000, "urgent pointer, SQs 49 and 34 after eight tags came back");
+      walker_hold_tags(hold_sq, 8, held);
     end
   endtask
 
