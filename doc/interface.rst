@@ -123,6 +123,10 @@ executes overlapping commands in the order in which it accepts them, and it
 completes to the host every command that it accepted, including one that it
 drops for a purge.
 
+The block sets no time for a retire. Tags that come back slowly change the
+fetch rate but not which SQs are served or their order: a fetch that waits
+for tags keeps its place until they cover it (specification, section 4.1).
+
 2.4 Doorbells
 -------------
 

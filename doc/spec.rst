@@ -312,15 +312,16 @@ as long as the request register alone refuses it, since that register
 empties without the walker. Otherwise the fetch behind it is cancelled, no
 fetch is taken in that slot, and the pointer goes back to just before the
 refused SQ, so that the search picks it again; a waiting command or doorbell
-takes the slot. The one exception is a fetch that tags alone refuse when no
-tag has come back for 31 cycles: its SQ gives up its turn in that round and
-the fetches behind it go on, so that a smaller fetch may use the free tags.
-Commands and doorbells are never delayed by a refusal.
+takes the slot. Commands and doorbells are never delayed by a refusal.
 
 No fetch is therefore loaded ahead of a refused fetch that the search would
 pick first, whatever the pattern of ``dma_fetch_ready``, of the first-half
-entries, or of tags that keep coming back. Every non-empty SQ of equal weight
-takes its share of the fetches within 20%, and at most three fetches of
+entries, or of the retires that bring tags back, however slow. A refused
+fetch is loaded in the end: the back end retires every tag that it holds
+(interface, section 2.3), one tag for each waiting first half is held
+back, and the urgent fetch of that first half's second half may use those
+tags and goes ahead of a refused normal fetch. Every non-empty SQ of equal
+weight takes its share of the fetches within 20%, and at most three fetches of
 another SQ pass between two of its own. The refused fetch is decided again
 two cycles after a hold, or three fetch slots after a cancel. Without
 refusals the pointer moves as described above.

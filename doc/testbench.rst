@@ -216,7 +216,8 @@ holder        10,600   24 SQs each starting on a pair while every lock is
                        while every other first-half entry is taken, fetched
                        once after the other 15 SQs and once before them,
                        so that it holds first-half entry 0; then the fetch
-                       bound phase (section 2.2), 18,000 cycles in all
+                       bound phase (section 2.2) and the slow tags phase
+                       (below), 51,400 cycles in all
 fence         27,900   namespace reset with its SQEs held in the host DMA
                        through the scan, writes of ``PURGE_NSID`` and
                        ``PURGE_SQ_CID`` in the fence window and during the
@@ -268,8 +269,9 @@ progress      12,700   a read held on a lock of its range while 24 pairs
                        waiting phase (below), 33,600 cycles in all
 ============  =======  =====================================================
 
-Three phases check rules at the ports under patterns of ready inputs and
-purges. Each also runs alone as a run of its own name, outside the twelve.
+Four phases check rules at the ports under patterns of ready inputs,
+retires and purges. Each also runs alone as a run of its own name, outside
+the twelve.
 
 =============  =======  =====================================================
 Phase          Cycles   Sequence
@@ -285,6 +287,20 @@ fairness       38,200   4 and 10 SQs of weight 1 with 600 reads each and
                         fetch share of each SQ must lie within 20% of the
                         mean, and at most three fetches of another SQ may
                         pass between two of one SQ.
+slow_tags      32,400   SQs 4 and 5 of weights 8 and 1, then SQs 0 to 3 of
+                        weight 1, with ``dma_fetch_ready`` high and the
+                        host DMA returning each SQE 4 cycles after its
+                        fetch. The back end retires nothing until fetches
+                        stop with all 512 tags taken, then retires one tag,
+                        the oldest it holds, every 40 and 64 cycles (pair)
+                        or 40 and 46 cycles (four), and then one tag that
+                        it holds at random gaps of 10 to 70 cycles, 72 to
+                        108 retires a window. Every window is held to the
+                        fairness phase's bounds; the model checks each
+                        fetch's count against the weight, so equal turns
+                        give the weights' shares of SQEs. Last, the four
+                        SQs with tags to spare and ``dma_fetch_ready`` high
+                        must take 200 fetches in 400 cycles.
 purge_room     22,200   about 1000 reads on each of four SQs of weight 16,
                         ``cpl_ready`` high one cycle in k, then a namespace
                         reset (k = 3) whose SQEs end at the fence, again
@@ -311,8 +327,13 @@ Each of these three runs and ``reset_pulse`` fails on the RTL before the
 repairs of release 2.1 (commit 83de713) with its own message, and
 ``fairness`` fails on the RTL of release 2.1 (commit 401d5d0) with another:
 with ``dma_fetch_ready`` high one edge in three, SQ 2 takes 61 of 200
-fetches (``make repairs-bad``, case ``fairness_phase``). The fairness phase
-sets the watchdog 50,000 cycles past its start.
+fetches (``make repairs-bad``, case ``fairness_phase``). ``slow_tags``
+fails on the RTL of release 2.2 (commit 84f0c2e): at one retire in 40
+cycles SQ 4 takes none of 107 fetches (``make repairs-bad``, case
+``slow_tags``). Its count of 200 fetches in 400 cycles fails with 100 on a
+copy of the RTL that takes no fetch while the walker's op register is full
+(``make walker-bad``, case ``walker_fetch_slot``). The fairness phase sets
+the watchdog 50,000 cycles past its start, the slow tags phase 60,000.
 
 In the patched bench ``+test=weight1`` still selects the ``weight1``
 sequence alone, and ``+test=progress_review`` the reserved locks and placed
@@ -407,9 +428,12 @@ doorbell      SQs 5 and 10 (weight 1, 24 entries each) are served under 40
               than three times in a row while both hold entries.
 holder        A ring of 0x8000 entries is fetched to head 0x1000 and rung to
               0x4000 while 300 tags are held, and no fetch may go. Then 510
-              tags are held and four second halves are rung on SQ 49 while
-              SQs 48 and 33 wait for tags, so only the urgent fetch may take
-              the spare tag.
+              tags are held, and in four rounds a first half is fetched from
+              SQ 50, SQ 49 and then SQ 34 are rung and wait for tags, with
+              the search pointer on or just below SQ 49, and the second half
+              is rung, so only the urgent fetch from SQ 50 may take the spare
+              tag. Eight held tags then come back so that SQs 49 and 34
+              drain, and eight are held again.
 fused         The back end is stalled in three rounds so that one staging
               bank fills past slot 42, the pair staged last is aborted, and
               its two slots must be reused with no waiting SQE overwritten.
