@@ -9,8 +9,9 @@
 # a buffer for an inverter). On the routed layout of release 2.0 this is the
 # AND of the pending fetch with the inverted core reset, so the output is
 # then high whenever the core is out of reset. On that of release 2.1 it is
-# an inverter, and the output is then inverted. The equivalence proof of the
-# routed netlist must fail on the result.
+# an inverter, and the output is then inverted. On that of release 2.3 it is
+# a two-input NOR, which becomes a NAND. The equivalence proof of the routed
+# netlist must fail on the result.
 
 lassign $argv netlist_in netlist_out
 set handle [open $netlist_in]
@@ -42,6 +43,8 @@ while 1 {
 set duals {
     AO21x1 OA21x2   AO21x2 OA21x2   OA21x2 AO21x2
     AND2x2 OR2x2    OR2x2 AND2x2    NAND2x1 NOR2x1   NOR2x1 NAND2x1
+    NAND2x1p5 NOR2x1p5   NOR2x1p5 NAND2x1p5   NAND2x2 NOR2x2   NOR2x2 NAND2x2
+    NAND2xp33 NOR2xp33   NOR2xp33 NAND2xp33   NAND2xp67 NOR2xp67   NOR2xp67 NAND2xp67
     AO22x1 OA22x2   AO22x2 OA22x2   OA22x2 AO22x2
     INVx1 BUFx2     INVx2 BUFx2     INVx3 BUFx3
 }
