@@ -14,26 +14,29 @@ no pins. The block takes ``clk_core`` (1 GHz, or 900 MHz in the slower
 grade) and ``clk_db`` (500 MHz, asynchronous), derives ``clk_cfg`` from
 ``clk_core`` itself, and is supplied through VDD and VSS straps on M9.
 
-This datasheet describes release 2.2, the 1 GHz speed grade of the block. It
+This datasheet describes release 2.3, the 1 GHz speed grade of the block. It
 replaces release 1.2 without change at the top: the outline, pins, pin order,
 SRAM macros and M9 supply straps are those of release 1.2, and every port
-transfer takes the cycle that it took there. The RTL of release 2.2 has 96
+transfer takes the cycle that it took there. The RTL of release 2.3 has 96
 clock gates for power and four repairs of the function: a fetch that the ring
 walker's gate refuses keeps its place in the walker's order, so
 ``dma_fetch_ready`` changes the fetch rate but never the SQs served or their
 order, the intake keeps 10 more completion entries free while the purge fence
 is armed, a waiting first half holds an abort's fence, and each side of the
 doorbell FIFO stays in reset until the other side's cleared pointer has
-crossed to it (section 10).
+crossed to it (section 10). The refused fetch keeps its place whatever the
+reason of the refusal (tags, a first-half entry or the request register) and
+however slowly the back end retires tags, so slow retires change the fetch
+rate but never the SQs served or their order, and commands and doorbells are
+never delayed.
 
-One layout, which make builds from the RTL and flow of commit 8a8e357, is
+One layout, which make builds from the RTL and flow of commit 70d89d4, is
 timed in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml``, and at 900 MHz
 with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
 of each mode's constraints. The sign-off figures below are those of the
-recording runs r46 (1 GHz) and r47 (900 MHz), the whole sign-off of each
-grade on this layout, and the release run r48 (commit e7ab81f, tag v2.2)
-gave the same with the release bars. The hand-off views and the project's own checks are
-those of the layout of r46, and ``make equivalence-routed`` proves its routed
+recording runs r49 (1 GHz) and r50 (900 MHz), the whole sign-off of each
+grade on this layout. The hand-off views and the project's own checks are
+those of the layout of r49, and ``make equivalence-routed`` proves its routed
 netlist equal to the RTL with scan held inactive.
 
 1. Views
@@ -50,7 +53,7 @@ below with their sizes.
 ==========================  ========  =======  ======  ===========  =============================================
 File                        Mode      Grade    Corner  Bytes        Contents
 ==========================  ========  =======  ======  ===========  =============================================
-``sqf.gds``                                            139,597,992  the routed block with the layouts of 200
+``sqf.gds``                                            142,441,434  the routed block with the layouts of 243
                                                                     cells of the kit and 19 vias. The SRAMs are
                                                                     references by name to ``fakeram_256x64`` (6)
                                                                     and ``fakeram7_64x256`` (4), which the file
@@ -58,32 +61,32 @@ File                        Mode      Grade    Corner  Bytes        Contents
 ``sqf.lef``                                            220,065      abstract, signal pins on M4, M5 and M6, supply
                                                                     pins on M9, M1 to M8 obstructed over the die,
                                                                     no obstruction on M9 (section 8)
-``sqf_func_slow.lib``       func      both     SS      3,629,163    timing model
-``sqf_func_typ.lib``        func      both     TT      3,667,142    timing model
-``sqf_func_fast.lib``       func      both     FF      3,625,537    timing model
-``sqf_shift_slow.lib``      shift     both     SS      3,621,433    timing model
-``sqf_shift_fast.lib``      shift     both     FF      3,618,638    timing model
-``sqf_capture_slow.lib``    capture   both     SS      3,621,835    timing model
-``sqf_capture_fast.lib``    capture   both     FF      3,619,216    timing model
-``sqf.v``                                              11,579,187   routed netlist for timing and simulation, scan
+``sqf_func_slow.lib``       func      both     SS      3,604,517    timing model
+``sqf_func_typ.lib``        func      both     TT      3,678,235    timing model
+``sqf_func_fast.lib``       func      both     FF      3,634,000    timing model
+``sqf_shift_slow.lib``      shift     both     SS      3,594,530    timing model
+``sqf_shift_fast.lib``      shift     both     FF      3,629,337    timing model
+``sqf_capture_slow.lib``    capture   both     SS      3,594,895    timing model
+``sqf_capture_fast.lib``    capture   both     FF      3,629,665    timing model
+``sqf.v``                                              11,865,476   routed netlist for timing and simulation, scan
                                                                     chains stitched, without taps, fill and decap
-``sqf_lvs.v``                                          21,402,248   routed netlist for LVS, with taps, fill, decap
+``sqf_lvs.v``                                          21,889,002   routed netlist for LVS, with taps, fill, decap
                                                                     and the supply connections
-``sqf_synth.v``                                        10,645,354   synthesized netlist of the RTL of release
-                                                                    2.2, before scan insertion
-``sqf.spef``                                           143,971,049  parasitics of the routed block
-``sqf_func.sdc``            func      1 GHz            620,878      constraints as plain SDC (section 3.2)
-``sqf_func_900mhz.sdc``     func      900 MHz          620,878      constraints as plain SDC
-``sqf_shift.sdc``           shift     1 GHz            596,863      constraints as plain SDC
-``sqf_shift_900mhz.sdc``    shift     900 MHz          596,863      constraints as plain SDC
-``sqf_capture.sdc``         capture   1 GHz            596,867      constraints as plain SDC
-``sqf_capture_900mhz.sdc``  capture   900 MHz          596,867      constraints as plain SDC
+``sqf_synth.v``                                        10,717,321   synthesized netlist of the RTL of release
+                                                                    2.3, before scan insertion
+``sqf.spef``                                           142,383,430  parasitics of the routed block
+``sqf_func.sdc``            func      1 GHz            608,992      constraints as plain SDC (section 3.2)
+``sqf_func_900mhz.sdc``     func      900 MHz          608,992      constraints as plain SDC
+``sqf_shift.sdc``           shift     1 GHz            599,531      constraints as plain SDC
+``sqf_shift_900mhz.sdc``    shift     900 MHz          599,531      constraints as plain SDC
+``sqf_capture.sdc``         capture   1 GHz            599,535      constraints as plain SDC
+``sqf_capture_900mhz.sdc``  capture   900 MHz          599,535      constraints as plain SDC
 ``sqf_top_axi.sdc``                                    1,172        two-cycle lines of the AXI ready and valid
                                                                     outputs for the top (section 3.4)
 ``sqf_macro_map.txt``                                  1,522        SRAM instances with their memory, place and
                                                                     orientation
 ``sqf_pin_list.txt``                                   101,853      ports by edge, in order along each edge
-``README``                                             14,589       the list of the views, the contents of the
+``README``                                             14,573       the list of the views, the contents of the
                                                                     GDS, the abstract check, the reference
                                                                     registers of the constraints and the reads
                                                                     of section 3.2 with their untimed endpoints
@@ -344,32 +347,35 @@ generated ``clk_cfg`` on the divider's clock buffer, the case analysis of the
 mode, the port delays, ``set_driving_cell -lib_cell BUFx2_ASAP7_75t_L`` on
 every input, a load of 5 fF on every output, the bounds and hold exceptions
 of the reset pins and the doorbell crossing, the two-cycle exceptions of the
-AXI copies and the derates. Apart from its banner, a file of the 900 MHz
-grade differs from its 1 GHz counterpart in four lines: the period of
+AXI copies and the derates. Apart from its banner, a func file of the
+900 MHz grade differs from its 1 GHz counterpart in four lines: the period of
 ``clk_core`` and the three bounds of the resets and the crossing, each
-1111 ps instead of 1000 ps.
+1111 ps instead of 1000 ps. A shift or capture file differs in the two bounds
+of the crossing alone, because the test modes hold both resets high by case
+analysis and run the core clock at 100 MHz in both grades.
 
 The reference registers are listed below with their offset in ps from the
 mean arrival of their clock on ``sqf.spef``, from ``make handoff`` on this
 layout. Both grades name the same registers. The func means agree with those
 of section 4.1 to within 0.1 ps. In the test modes the config registers join
-``clk_core``, whose mean is then 268.7 ps at SS, 207.3 ps at TT and 174.3 ps
+``clk_core``, whose mean is then 278.9 ps at SS, 214.3 ps at TT and 179.4 ps
 at FF.
 
 =======================  ============  ===========================================================  =====  =====  =====
 Files                    Clock         Reference register                                           SS     TT     FF
 =======================  ============  ===========================================================  =====  =====  =====
-func, both grades        ``clk_core``  ``u_dispatch/g_held[4].h_sq_r[2]$_DFF_P_``                   -0.13  0.00   -0.11
-func, both grades        ``clk_cfg``   ``u_config/g_namespace[13].reservation_type[2]$_DFF_P_``     -0.57  -0.62  -0.71
-func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[7].entry[11]$_DFF_P_``             0.00   -0.01  +0.04
-shift and capture, both  ``clk_core``  ``u_intake/s3_end_q[20]$_SDFF_PP0_``                         +0.13  -0.13  -0.09
-shift and capture, both  ``clk_db``    ``u_doorbell_fifo/write_pointer[4]$_DFF_P_``                 -3.51  -0.47  +1.10
+func, both grades        ``clk_core``  ``u_dispatch/skid_data_q[0]$_DFF_P_``                        +0.16  -0.08  -0.15
+func, both grades        ``clk_cfg``   ``u_config/g_namespace[16].reservation_holder[2]$_DFF_P_``   +0.14  +0.07  +0.06
+func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[2].entry[21]$_DFF_P_``             0.00   0.00   +0.02
+shift and capture, both  ``clk_core``  ``u_range_locks/hit_q[4]$_SDFF_PP0_``                        -0.26  -0.04  +0.19
+shift and capture, both  ``clk_db``    ``u_clocks/u_core_reset_db_sync/q$_DFF_P_``                  +1.09  +3.08  +4.27
 =======================  ============  ===========================================================  =====  =====  =====
 
 In the test modes the gated registers of ``clk_db`` are most of the domain,
-so the ``clk_db`` reference is one of the few free registers, a bit of the
-doorbell FIFO's write pointer, 3.51 ps early at SS and 1.10 ps late at FF.
-That offset shifts the 4000 ps budgets of the test modes alone.
+so the ``clk_db`` reference is one of the few free registers, the second
+stage of the ``clk_db`` synchronizer of ``rst_core_n``, 1.09 ps late at SS and
+4.27 ps late at FF. That offset shifts the 4000 ps budgets of the test modes
+alone.
 
 ``make handoff`` reads each written file in a fresh session of the layout
 tool and in a fresh session of OpenSTA, on ``sqf.v`` and ``sqf.spef`` at SS,
@@ -383,18 +389,18 @@ in ps.
 =======  =======  ==============  ==============  ==============  ==============
 Mode     Grade    Setup, layout   Setup, OpenSTA  Hold, layout    Hold, OpenSTA
 =======  =======  ==============  ==============  ==============  ==============
-func     1 GHz    +8.8            +8.8            +15.9           +15.3
-func     900 MHz  +119.8          +119.8          +15.9           +15.3
-shift    1 GHz    +536.6          +869.2          +21.0           +25.5
-shift    900 MHz  +647.6          +980.2          +21.0           +25.5
-capture  1 GHz    +528.0          +869.2          +21.0           +25.5
-capture  900 MHz  +639.0          +980.2          +21.0           +25.5
+func     1 GHz    +23.5           +23.9           +24.0           +24.0
+func     900 MHz  +134.5          +134.9          +24.0           +24.0
+shift    1 GHz    +416.2          +795.5          +24.0           +24.0
+shift    900 MHz  +527.2          +906.5          +24.0           +24.0
+capture  1 GHz    +401.6          +795.5          +24.0           +24.0
+capture  900 MHz  +512.6          +906.5          +24.0           +24.0
 =======  =======  ==============  ==============  ==============  ==============
 
 In the test modes the minimum delays of the ``clk_db`` inputs count from the
-``clk_db`` reference, which lies 3.51 ps before the mean at SS and 1.10 ps
-after it at FF. Those inputs therefore read 3.51 ps less hold slack at SS,
-and 1.10 ps more at FF, than against the mean.
+``clk_db`` reference, which lies 1.09 ps after the mean at SS and 4.27 ps
+after it at FF. Those inputs therefore read 1.09 ps more hold slack at SS,
+and 4.27 ps more at FF, than against the mean.
 
 3.3 Untimed endpoints
 ---------------------
@@ -412,12 +418,12 @@ Mode     Layout tool   OpenSTA   Cause
 =======  ============  ========  ===============================================================
 func     4             0         ``axi_wstrb[3:0]``, inputs that drive nothing, which the layout
                                  tool counts as endpoints
-shift    0             27,843    25,731 data pins of the 12,869 registers behind the 219 clock
-                                 gates, and 2,112 endpoints fed only from those registers
-capture  0             27,843    the same as shift
+shift    0             27,869    25,731 data pins of the 12,869 registers behind the 219 clock
+                                 gates, and 2,138 endpoints fed only from those registers
+capture  0             27,869    the same as shift
 =======  ============  ========  ===============================================================
 
-OpenSTA's own list holds 15,521 of the 27,843, and the count adds the rest.
+OpenSTA's own list holds 15,521 of the 27,869, and the count adds the rest.
 
 These endpoints stay untimed in OpenSTA because of the clock gates. In the
 test modes ``test_mode`` holds the test enable (SE) of every clock gate at 1.
@@ -471,17 +477,17 @@ fail. The setup checks of both runs are listed below in ps.
 Output           Capture with  Required with  Slack with  Required       Slack
                  the lines     the lines      the lines   without them   without them
 ===============  ============  =============  ==========  =============  ==========
-``axi_awready``  2000          1951.33        +1569.47    951.33         +569.47
-``axi_wready``   2000          1950.79        +1527.96    950.79         +527.96
-``axi_bvalid``   2000          1950.94        +1570.79    950.94         +570.79
-``axi_arready``  2000          1951.08        +1570.43    951.08         +570.43
-``axi_rvalid``   2000          1950.98        +1563.99    950.98         +563.99
-``cpl_valid``    1000          950.83         +531.80     950.83         +531.80
+``axi_awready``  2000          1948.23        +1475.13    948.23         +475.13
+``axi_wready``   2000          1948.74        +1469.66    948.74         +469.66
+``axi_bvalid``   2000          1951.17        +1450.04    951.17         +450.04
+``axi_arready``  2000          1948.50        +1454.54    948.50         +454.54
+``axi_rvalid``   2000          1948.94        +1473.46    948.94         +473.46
+``cpl_valid``    1000          944.37         +476.09     944.37         +476.09
 ===============  ============  =============  ==========  =============  ==========
 
 Without the lines the five AXI outputs are captured at 1000 ps, one core
 cycle, and the check fails on each of them. Hold is checked at the launching
-edge in both runs, and with the lines its slack is +349.1 ps at least. The
+edge in both runs, and with the lines its slack is +419.6 ps at least. The
 top's clocks are propagated, so the launch includes the block's own insertion delay
 from the view.
 
@@ -504,18 +510,18 @@ of the hand-off constraints (section 3.2), on the same extraction.
 ============  ======  =====  ==========  ====
 Clock         Corner  Mean   Latest pin  Skew
 ============  ======  =====  ==========  ====
-``clk_core``  SS      269.6  289.0       54.2
-``clk_core``  TT      207.9
-``clk_core``  FF      174.9  186.1       30.2
-``clk_cfg``   SS      305.1  313.6       15.7
-``clk_cfg``   TT      224.7
-``clk_cfg``   FF      180.4  185.3       9.4
-``clk_db``    SS      123.6  126.5       9.7
-``clk_db``    TT      93.9
-``clk_db``    FF      78.0   79.5        3.4
+``clk_core``  SS      280.1  307.0       57.3
+``clk_core``  TT      215.1
+``clk_core``  FF      180.1  197.1       32.7
+``clk_cfg``   SS      379.5  383.5       15.1
+``clk_cfg``   TT      276.4
+``clk_cfg``   FF      220.5  224.5       12.6
+``clk_db``    SS      102.9  104.5       3.9
+``clk_db``    TT      75.8
+``clk_db``    FF      60.9   65.4        7.0
 ============  ======  =====  ==========  ====
 
-The ``clk_core`` skew covers 14,294 registers and the 10 SRAMs, the
+The ``clk_core`` skew covers 14,278 registers and the 10 SRAMs, the
 ``clk_cfg`` skew 724 registers and the ``clk_db`` skew 410 registers.
 
 The sign-off extracts the layout afresh and reads the committed constraints
@@ -544,16 +550,16 @@ In the shift and capture modes the largest port skew is 24.5 ps, for
 ``clk_core`` at SS, against a limit of 500 ps.
 
 The ``clk_core`` trunk reaches the output of its second stage
-(``clk_core_trunk_1``) at 85.2 ps at SS and 56.4 ps at FF, and the tree
+(``clk_core_trunk_1``) at 84.7 ps at SS and 56.2 ps at FF, and the tree
 below it takes the rest. The SRAM clock pins lead the register mean by
-34.9 ps at most at SS and 19.0 ps at FF, against a limit of 40 ps. Of the
-88,645 cells that the clock check counts, 4,930 (5.6%) are SLVT, against a
+30.3 ps at most at SS and 15.7 ps at FF, against a limit of 40 ps. Of the
+91,733 cells that the clock check counts, 3,291 (3.6%) are SLVT, against a
 limit of 32%.
 
-``clk_cfg`` arrives 35.5 ps after ``clk_core`` at SS and 5.5 ps after it at
+``clk_cfg`` arrives 99.4 ps after ``clk_core`` at SS and 40.4 ps after it at
 FF, because it passes the divider register first. The divider register takes
-the first trunk net through a buffer of its own and is clocked at 69.4 ps at
-SS and 45.4 ps at FF. The specification sets no insertion limit for
+the first trunk net through a buffer of its own and is clocked at 69.3 ps at
+SS and 45.1 ps at FF. The specification sets no insertion limit for
 ``clk_db``.
 
 4.2 AXI4-Lite master and ``cfg_phase``
@@ -582,7 +588,7 @@ and the test modes.
 The AXI budgets count from the mean arrival of ``clk_cfg``, not of
 ``clk_core``. The clock of the master's registers must therefore be balanced
 to the ``clk_cfg`` arrival of section 4.1. A master balanced to ``clk_core``
-instead launches 35.5 ps (SS) or 5.5 ps (FF) early, which its own minimum
+instead launches 99.4 ps (SS) or 40.4 ps (FF) early, which its own minimum
 delay must cover for hold, and captures as much early, which the setup
 budget of 890 ps loses.
 
@@ -653,11 +659,11 @@ doorbell      ``db_ready`` is low until the fourth ``clk_db`` edge after the pin
               again. No other port changes.
 ============  ==================================================================
 
-In the function mode ``scan_out`` shows the last flop of each scan chain,
-and on this layout chains 0 and 2 end at the core's synchronizer of the
-doorbell reset and at a bit of the doorbell FIFO's read pointer. A doorbell
-reset therefore can change ``scan_out[0]`` and ``scan_out[2]``, which carry
-no function.
+In the function mode ``scan_out`` shows the last flop of each scan chain
+and carries no function. Which flops end the chains depends on the stitching
+of the layout. On this layout none of them is cleared by the doorbell reset,
+and chain 15 ends at a doorbell FIFO entry, which is written only by a
+doorbell that the FIFO accepts.
 
 Tags and commands in flight are lost on both sides of a core reset, so the
 host DMA and the back end must take the same reset as ``rst_core_n``.
@@ -797,8 +803,8 @@ from ``scan_chains.txt`` of the flow, are listed below.
 ==================================  ============  ===============  ======================
 Chains                              Clock         Length in flops  Bits at ``scan_out``
 ==================================  ============  ===============  ======================
-0, 3, 7, 11                         ``clk_core``  1002 each        unchanged
-1, 2, 4 to 6, 8 to 10, 12 to 14     ``clk_core``  1001 each        inverted
+0, 5, 10                            ``clk_core``  1001 each        inverted
+1 to 4, 6 to 9, 11 to 14            ``clk_core``  1000 each        unchanged
 15                                  ``clk_db``    410              unchanged
 ==================================  ============  ===============  ======================
 
@@ -809,7 +815,7 @@ synchronizer together, first stage ahead, so no chain ends on the first stage
 of a synchronizer. The ``clk_cfg`` divider register is clocked far ahead of
 the ``clk_core`` mean (section 4.1), so it never heads or ends a chain,
 where it would sit on a port path of ``scan_in`` or ``scan_out``. The block
-has 15,429 scan flops.
+has 15,413 scan flops.
 
 The kit's scan flops (``SDFHx1`` to ``SDFHx4``) have only the inverting
 output QN, so a bit is inverted once at every flop that it passes. The flop
@@ -826,7 +832,7 @@ The shift sequence is listed below.
   registers (section 3), and each ``scan_out`` may be sampled up to 4.0 ns
   before the next edge.
 * A bit reaches ``scan_out`` after as many edges as its chain has flops, so
-  1002 edges load or unload every chain, chain 15 after 410.
+  1001 edges load or unload every chain, chain 15 after 410.
 
 Each load is followed by a capture cycle, as listed below.
 
@@ -894,22 +900,22 @@ mode's figures are listed below in ps, with the 8 ps hold uncertainty taken.
 ======================  =====  ============  ============================================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
 ======================  =====  ============  ============================================================================================================================
-Input port to register  7.6    ``clk_cfg``   ``u_config/purge_nsid[27]$_DFF_P_/D`` from ``axi_wdata[27]``
-Register to output      20.9   ``clk_core``  ``dma_fetch_addr[2]`` from ``u_ring_walker/dma_fetch_addr[2]$_DFF_P_``
-Into an SRAM pin        17.6   ``clk_core``  ``u_staging/u_bank0_lo/u_ram/wd_in[115]`` from ``u_intake/s2_data_q[115]$_DFF_P_``
-Register to data input  10.3   ``clk_core``  ``u_intake/s2_data_q[22]$_DFF_P_/D`` from ``u_intake/s1_data_q[22]$_DFF_P_``
-Register to scan input  6.7    ``clk_core``  ``u_dispatch/g_held[2].h_tag_r[4]$_DFF_P_/SI`` from ``u_dispatch/g_held[0].h_tag_r[3]$_DFF_P_``
+Input port to register  10.8   ``clk_db``    ``u_doorbell_fifo/g_entry[2].entry[23]$_DFF_P_/D`` from ``db_sq[7]``
+Register to output      28.2   ``clk_core``  ``cpl_cid[12]`` from ``u_completion/cpl_cid[12]$_SDFFE_PP0P_``
+Into an SRAM pin        20.3   ``clk_core``  ``u_staging/u_bank1_lo/u_ram/wd_in[192]`` from ``u_intake/s2_data_q[192]$_DFF_P_``
+Register to data input  14.8   ``clk_cfg``   ``u_config/sq_command_weight[3]$_DFF_P_/D`` from ``u_config/sq_weight[3]$_DFF_P_``
+Register to scan input  9.0    ``clk_core``  ``u_fused_holder/inflight_q[2][3]$_SDFF_PP0_/SI`` from ``u_intake/s4_sq_q[4]$_SDFF_PP0_``
 ======================  =====  ============  ============================================================================================================================
 
 The port classes assume a top register clocked exactly at the block's mean
 arrival with no delay of its own. An input stays met in a flat run while the
-top's launching register is clocked no more than 7.6 ps plus its own
-clock-to-pin minimum before that arrival. The worst input is ``axi_wdata[27]``
-of the AXI4-Lite port, so the master's registers must be balanced closely to
-the ``clk_cfg`` arrival of section 4.1. An output stays met while the top's
-capturing register is clocked no more than 20.9 ps plus its own
+top's launching register is clocked no more than 10.8 ps plus its own
+clock-to-pin minimum before that arrival. The worst input is ``db_sq[7]`` of
+the doorbell port, so the doorbell source's registers must be balanced closely
+to the ``clk_db`` arrival of section 4.1. An output stays met while the top's
+capturing register is clocked no more than 28.2 ps plus its own
 pin-to-register minimum, less its hold time, after it. The inner classes
-leave 17.6 ps into the SRAMs and 6.7 ps between registers for whatever a
+leave 20.3 ps into the SRAMs and 9.0 ps between registers for whatever a
 flat run's own extraction or derates take. The worst register-to-register
 path ends on a scan input (SI), which the timer checks in every mode,
 whatever ``scan_en`` is.
@@ -926,15 +932,15 @@ through the test multiplexer, so paths between the core and config domains
 have other clock arrivals than in func. The hold report gives the same
 worst figures in both test modes, listed below in ps.
 
-======================  =====  ============  ====================================================================================================
+======================  =====  ============  =======================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
-======================  =====  ============  ====================================================================================================
-Input port to register  9.3    ``clk_core``  ``u_intake/s1_data_q[93]$_DFF_P_/D`` from ``dma_sqe_data[93]``
-Register to output      25.2   ``clk_core``  ``dma_fetch_addr[2]`` from ``u_ring_walker/dma_fetch_addr[2]$_DFF_P_``
-Into an SRAM pin        10.5   ``clk_core``  ``u_ring_walker/u_sq_word_a/u_ram/wd_in[20]`` from ``u_config/sq_command_base[20]$_DFF_P_``
-Register to data input  10.3   ``clk_core``  ``u_intake/s2_data_q[22]$_DFF_P_/D`` from ``u_intake/s1_data_q[22]$_DFF_P_``
-Register to scan input  6.6    ``clk_core``  ``u_dispatch/g_held[3].h_start_r[31]$_DFF_P_/SI`` from ``u_config/g_namespace[13].reservation_registrants[5]$_DFF_P_``
-======================  =====  ============  ====================================================================================================
+======================  =====  ============  =======================================================================================================
+Input port to register  10.8   ``clk_db``    ``u_doorbell_fifo/g_entry[2].entry[23]$_DFF_P_/D`` from ``db_sq[7]``
+Register to output      25.6   ``clk_core``  ``scan_out[12]`` from ``u_config/axi_rresp[0]$_DFF_P_``
+Into an SRAM pin        20.3   ``clk_core``  ``u_staging/u_bank1_lo/u_ram/wd_in[192]`` from ``u_intake/s2_data_q[192]$_DFF_P_``
+Register to data input  14.8   ``clk_core``  ``u_config/sq_command_weight[3]$_DFF_P_/D`` from ``u_config/sq_weight[3]$_DFF_P_``
+Register to scan input  9.0    ``clk_core``  ``u_fused_holder/inflight_q[2][3]$_SDFF_PP0_/SI`` from ``u_intake/s4_sq_q[4]$_SDFF_PP0_``
+======================  =====  ============  =======================================================================================================
 
 The two test modes time the same paths, because the scan flop's checks on
 its data and scan inputs do not depend on ``scan_en`` in the timer. In the
@@ -973,7 +979,7 @@ abstract is that of release 1.2.1. The differences that remain are listed
 below.
 
 ==========================  ==================================  ===================================================
-Item                        Release 1.2                         Release 2.2
+Item                        Release 1.2                         Release 2.3
 ==========================  ==================================  ===================================================
 ``clk_core``, ``clk_cfg``   1111 and 2222 ps                    1000 and 2000 ps, or 1111 and 2222 ps in the
                                                                 900 MHz grade (section 3.1)
@@ -986,10 +992,11 @@ outputs                     rising edge of ``clk_cfg``, first   config registers
 ``db_ready`` after a        low until both domains are out      low until the fourth ``clk_db`` edge after
 doorbell reset              of reset                            ``rst_db_n`` rises, and the doorbells lost at the
                                                                 reset are never popped (section 5)
-Refused fetch               the search pointer passes the SQ    the fetch keeps its place: it holds the pipeline or
-                            at its pick                         sends the search pointer back to just before its
-                                                                SQ, and no fetch is loaded ahead of it
-                                                                (specification, section 4.1)
+Refused fetch               the search pointer passes the SQ    the fetch keeps its place whatever the reason of
+                            at its pick                         the refusal and however slowly tags come back. It
+                                                                holds the pipeline or sends the search pointer
+                                                                back to just before its SQ, and no fetch is
+                                                                loaded ahead of it (specification, section 4.1)
 Completion room while       room for every command in intake    10 entries more than otherwise (specification,
 the purge fence is armed    and the new one                     section 4.5)
 Abort of an SQ with a       the fence is not held for the       the fence is held until the second half has met
@@ -999,34 +1006,28 @@ Clock gates for power       none                                96, at the conte
                                                                 first-half flags
 M8 supply straps            pitch 21.6 um                       pitch 10.8 um, under the abstract's obstruction
                                                                 (section 6.1)
-Timing views                of the release 1.2 layout, for      of the release 2.2 layout, one set for both
+Timing views                of the release 1.2 layout, for      of the release 2.3 layout, one set for both
                             900 MHz                             grades, and hand-off constraints for each grade
 Cells in the sign-off       69,793 cells, 14,725 registers      76,982 cells, 15,429 registers (run r46)
                             (run r18)
-Scan chains 0 to 14         953 to 964 flops                    1001 and 1002 flops (section 7)
+Scan chains 0 to 14         953 to 964 flops                    1000 and 1001 flops (section 7)
 Power of the top's budget   42.2 mW (run r20)                   39.9 mW at 1 GHz (run r46), 38.3 mW at 900 MHz
                                                                 (run r47, section 6.3)
 IR drop, the top's share    1.024% on VDD, 1.109% on VSS        1.0% per rail (section 6.3)
 ==========================  ==================================  ===================================================
 
 The cell counts leave out buffers and ties, as the sign-off's size check
-counts them. The synthesis of release 2.2 at the floorplan has 77,437 cells
-of 10,796 um2 (56.6% of the core with the macros), and the placed block
-83,940 cells of 12,340 um2 (61.1% with the scan flops, taps and the
+counts them. The synthesis of release 2.3 at the floorplan has 78,662 cells
+of 10,912 um2 (56.9% of the core with the macros), and the placed block
+87,228 cells of 12,617 um2 (61.8% with the scan flops, taps and the
 placement's repair), by the floorplan check.
 
 11. Unproved Points and Estimates
 =================================
 
-Runs r46 (1 GHz) and r47 (900 MHz) are the whole sign-off of each grade on
-this layout, which recorded its figures. The frozen, antenna, levels and
-faults checks do not apply to the block. Both runs failed only on the
-bench: the doorbell reset check compared ``scan_out`` (section 5),
-and the random run's back-pressure phase missed a case that it reached by
-chance. Both were mended in the bench, not in the layout. The release run
-r48 (``make signoff`` from a clean clone of commit e7ab81f, tag v2.2)
-rebuilt the same layout and passed both grades with the release bars, with
-every recorded figure equal.
+Runs r49 (1 GHz) and r50 (900 MHz) are the whole sign-off of each grade on
+this layout, and record its figures. The frozen, antenna, levels and faults
+checks do not apply to the block.
 
 The points below were not proved or not reported on this layout.
 
@@ -1034,15 +1035,15 @@ The points below were not proved or not reported on this layout.
   arrival at TT from the hand-off constraints alone, and no latest pin or
   skew at TT.
 * OpenSTA 3.1.0 leaves the 12,869 registers behind the clock gates untimed
-  in the test modes of the hand-off, 27,843 endpoints in each test mode and
+  in the test modes of the hand-off, 27,869 endpoints in each test mode and
   grade, because of the kit's clock gate description (section 3.3). Only the
   layout tool and the sign-off time them.
 * OpenSTA's own list of unconstrained endpoints holds 15,521 of those
-  27,843. The rest are counted by ``scripts/check_sdc.tcl`` from the clock
+  27,869. The rest are counted by ``scripts/check_sdc.tcl`` from the clock
   arrivals and the output paths. Inputs are not counted themselves, only the
   endpoints that they feed (section 3.3).
-* The ``clk_db`` reference register of the test modes lies up to 3.51 ps
-  from the mean (before it, at SS), so the hand-off reads the test modes'
+* The ``clk_db`` reference register of the test modes lies up to 4.27 ps
+  from the mean (after it, at FF), so the hand-off reads the test modes'
   ``clk_db`` port paths up to that much away from the budgets of section 3.1
   (section 3.2).
 * The lines of ``sqf_top_axi.sdc`` were read only in OpenSTA, on the func
