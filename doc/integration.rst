@@ -529,24 +529,24 @@ on its own extraction, one corner a session. Its clock check also holds the
 port skew, the largest offset from the clock's mean of a register on a port
 path, to 5% of the clock's period: 50.0 ps for ``clk_core`` at 1 GHz and
 55.6 ps at 900 MHz, 100.0 ps for ``clk_cfg`` at 1 GHz and 111.1 ps at
-900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews are the
-same in runs r46 and r47, and are listed below in ps.
+900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews in run
+r49 are listed below in ps.
 
 ============  ======  =====  =========
 Clock         Corner  Mean   Port skew
 ============  ======  =====  =========
-``clk_core``  SS      283.1  14.7
-``clk_core``  TT      223.0  11.9
-``clk_core``  FF      190.9  11.9
-``clk_cfg``   SS      313.2  8.2
-``clk_cfg``   TT      234.4  6.1
-``clk_cfg``   FF      191.0  5.7
-``clk_db``    SS      124.3  6.5
-``clk_db``    TT      94.9   2.6
-``clk_db``    FF      79.2   1.9
+``clk_core``  SS      295.1  17.7
+``clk_core``  TT      231.5  13.8
+``clk_core``  FF      197.3  12.3
+``clk_cfg``   SS      388.6  11.2
+``clk_cfg``   TT      286.8  9.4
+``clk_cfg``   FF      231.8  8.8
+``clk_db``    SS      103.3  2.4
+``clk_db``    TT      76.0   3.3
+``clk_db``    FF      61.1   4.4
 ============  ======  =====  =========
 
-In the shift and capture modes the largest port skew is 24.5 ps, for
+In the shift and capture modes the largest port skew is 32.0 ps, for
 ``clk_core`` at SS, against a limit of 500 ps.
 
 The ``clk_core`` trunk reaches the output of its second stage
@@ -739,28 +739,28 @@ at TT with the extracted parasitics, with ``clk_core`` at the grade's period.
 It counts each SRAM's power twice: the power of the SRAM's Liberty view at
 the workload's activity, and the specification's 2.0 mW for each
 ``fakeram_256x64`` and 3.0 mW for each ``fakeram7_64x256`` added to each
-instance on top of it. The breakdown of the 1 GHz grade (run r46) is listed
+instance on top of it. The breakdown of the 1 GHz grade (run r49) is listed
 below in mW.
 
 =====================================================  =======
 Part                                                   Power
 =====================================================  =======
-Registers (sequential cells)                           6.68
-Logic (combinational cells)                            4.95
-Clock network (clock buffers and gates)                4.25
+Registers (sequential cells)                           6.35
+Logic (combinational cells)                            4.80
+Clock network (clock buffers and gates)                4.06
 SRAMs, power of their Liberty views                    28.50
 SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
-Total of the sign-off                                  68.39
+Total of the sign-off                                  67.72
 =====================================================  =======
 
-The registers, logic and clock network take 15.88 mW, against a goal of
+The registers, logic and clock network take 15.22 mW, against a goal of
 18.3 mW. Each SRAM's Liberty view gives between 2.819 and 2.930 mW at the
 workload, nearly all of it internal power (2.690 to 2.712 mW), and a leakage
 of 0.129 mW. The block's power with the SRAMs at the specification's figure
-alone is the total less the Liberty share, 68.39 - 28.50 = 39.9 mW, and that
-is the figure for the top's power budget. Of it, 0.23 mW is the leakage of
-the standard cells and the clock network (the sign-off's 1.52 mW of leakage
-less the SRAMs' 1.29 mW).
+alone is the total less the Liberty share, 67.72 - 28.50 = 39.2 mW, and that
+is the figure for the top's power budget. Of it, 0.155 mW is the leakage of
+the standard cells and the clock network (the sign-off's 1.444 mW of leakage
+less the SRAMs' 1.289 mW).
 
 The 900 MHz grade runs the same workload with ``clk_core`` at 1.111 ns (run
 r47). Its breakdown is listed below in mW.
@@ -783,9 +783,9 @@ The registers, logic and clock network take 14.31 mW, against a goal of
 The static IR drop limit of 2% per rail covers the drop from the top's supply
 to the block's cells, so the two levels share it. In the 1 GHz grade the
 block's share is 1.0% per rail, and the top keeps the other 1.0%. The
-sign-off of run r46 measured the block's drop at its own power, which counts
-each SRAM twice, with ideal supplies at the 11 M9 straps of each net: 0.766%
-on VDD and 0.725% on VSS. At the power of the top's budget the drop is lower,
+sign-off of run r49 measured the block's drop at its own power, which counts
+each SRAM twice, with ideal supplies at the 11 M9 straps of each net: 0.765%
+on VDD and 0.723% on VSS. At the power of the top's budget the drop is lower,
 and a drop at that power was not computed. At 900 MHz the sign-off of run r47
 measured 0.722% on VDD and 0.684% on VSS against that grade's 2%. The block
 draws less current from the same grid at 900 MHz, so the split of the 1 GHz
@@ -920,12 +920,13 @@ flat run's own extraction or derates take. The worst register-to-register
 path ends on a scan input (SI), which the timer checks in every mode,
 whatever ``scan_en`` is.
 
-In the sign-off of runs r46 and r47 the worst func hold at FF is +3.4 ps in
-both grades, on its own extraction, on a host DMA input path
-(``dma_sqe_data[93]`` to ``u_intake/s1_data_q[93]``). Flat timing at the top
-can read hold inside a block a few ps worse than the block's own run, from
-its own extraction and the loads at the ports, and the 3.4 ps are what the
-block leaves for that.
+In the sign-off of run r49 the worst func hold at FF is +8.9 ps, on its own
+extraction, on the register-to-scan path of the table above
+(``u_intake/s4_sq_q[4]`` to the scan input of
+``u_fused_holder/inflight_q[2][3]``). Flat timing at the top can read hold
+inside a block a few ps worse than the block's own run, from its own
+extraction and the loads at the ports, and the 8.9 ps are what the block
+leaves for that.
 
 In the shift and capture modes the config registers take ``clk_core``
 through the test multiplexer, so paths between the core and config domains
@@ -944,25 +945,25 @@ Register to scan input  9.0    ``clk_core``  ``u_fused_holder/inflight_q[2][3]$_
 
 The two test modes time the same paths, because the scan flop's checks on
 its data and scan inputs do not depend on ``scan_en`` in the timer. In the
-sign-off their worst hold at FF is +2.3 ps in both grades, on the same host
-DMA input path as in func.
+sign-off of run r49 their worst hold at FF is +8.9 ps, on the same
+register-to-scan path as in func.
 
-The sign-off's slacks of runs r46 (1 GHz) and r47 (900 MHz) are listed below
+The sign-off's slacks of runs r49 (1 GHz) and r47 (900 MHz) are listed below
 in ps, on its own extraction.
 
 =======  =======  ========  ========  ========  =======  =======  =======
 Mode     Grade    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =======  =======  ========  ========  ========  =======  =======  =======
-func     1 GHz    +25.8     +155.5    +206.2    +19.1    +11.1    +3.4
+func     1 GHz    +34.9     +144.5    +203.8    +23.8    +15.4    +8.9
 func     900 MHz  +136.8    +266.5    +317.2    +19.1    +11.1    +3.4
-shift    1 GHz    +551.5    +686.8    +761.7    +20.6    +11.1    +2.3
+shift    1 GHz    +418.7    +610.0    +717.8    +23.8    +15.4    +8.9
 shift    900 MHz  +662.5    +797.8    +872.7    +20.6    +11.1    +2.3
-capture  1 GHz    +551.5    +686.8    +761.7    +20.6    +11.1    +2.3
+capture  1 GHz    +418.7    +610.0    +717.8    +23.8    +15.4    +8.9
 capture  900 MHz  +662.5    +797.8    +872.7    +20.6    +11.1    +2.3
 =======  =======  ========  ========  ========  =======  =======  =======
 
-The worst func setup path at SS runs inside the dispatch unit in both grades,
-from ``u_dispatch/purge_handshake_tag[6]`` to ``u_dispatch/be_purge_tag[1]``.
+The worst func setup path at SS in run r49 is an input path of the
+completion port, from ``cpl_ready`` to ``u_completion/skid_cid_q[4]``.
 Setup in the test modes is set by the bounded doorbell crossing, which keeps
 the func mode's bound of one core period, so the test modes gain the 111 ps
 of the longer period at 900 MHz as well.
@@ -1008,10 +1009,10 @@ M8 supply straps            pitch 21.6 um                       pitch 10.8 um, u
                                                                 (section 6.1)
 Timing views                of the release 1.2 layout, for      of the release 2.3 layout, one set for both
                             900 MHz                             grades, and hand-off constraints for each grade
-Cells in the sign-off       69,793 cells, 14,725 registers      76,982 cells, 15,429 registers (run r46)
+Cells in the sign-off       69,793 cells, 14,725 registers      77,921 cells, 15,413 registers (run r49)
                             (run r18)
 Scan chains 0 to 14         953 to 964 flops                    1000 and 1001 flops (section 7)
-Power of the top's budget   42.2 mW (run r20)                   39.9 mW at 1 GHz (run r46), 38.3 mW at 900 MHz
+Power of the top's budget   42.2 mW (run r20)                   39.2 mW at 1 GHz (run r49), 38.3 mW at 900 MHz
                                                                 (run r47, section 6.3)
 IR drop, the top's share    1.024% on VDD, 1.109% on VSS        1.0% per rail (section 6.3)
 ==========================  ==================================  ===================================================
@@ -1027,7 +1028,8 @@ placement's repair), by the floorplan check.
 
 Runs r49 (1 GHz) and r50 (900 MHz) are the whole sign-off of each grade on
 this layout, and record its figures. The frozen, antenna, levels and faults
-checks do not apply to the block.
+checks do not apply to the block. Run r49 passed the other 29 checks, the
+bench and the gate-level simulation included.
 
 The points below were not proved or not reported on this layout.
 
