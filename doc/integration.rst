@@ -529,8 +529,8 @@ on its own extraction, one corner a session. Its clock check also holds the
 port skew, the largest offset from the clock's mean of a register on a port
 path, to 5% of the clock's period: 50.0 ps for ``clk_core`` at 1 GHz and
 55.6 ps at 900 MHz, 100.0 ps for ``clk_cfg`` at 1 GHz and 111.1 ps at
-900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews in run
-r49 are listed below in ps.
+900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews are the
+same in runs r49 and r50, and are listed below in ps.
 
 ============  ======  =====  =========
 Clock         Corner  Mean   Port skew
@@ -762,23 +762,24 @@ is the figure for the top's power budget. Of it, 0.155 mW is the leakage of
 the standard cells and the clock network (the sign-off's 1.444 mW of leakage
 less the SRAMs' 1.289 mW).
 
-The 900 MHz grade runs the same workload with ``clk_core`` at 1.111 ns (run
-r47). Its breakdown is listed below in mW.
+The 900 MHz grade runs the same workload with ``clk_core`` at 1.112 ns,
+against the grade's period of 1.111 ns (run r50). Its breakdown is listed
+below in mW.
 
 =====================================================  =======
 Part                                                   Power
 =====================================================  =======
-Registers (sequential cells)                           6.02
-Logic (combinational cells)                            4.46
-Clock network (clock buffers and gates)                3.84
+Registers (sequential cells)                           5.72
+Logic (combinational cells)                            4.32
+Clock network (clock buffers and gates)                3.66
 SRAMs, power of their Liberty views                    25.76
 SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
-Total of the sign-off                                  64.08
+Total of the sign-off                                  63.46
 =====================================================  =======
 
-The registers, logic and clock network take 14.31 mW, against a goal of
+The registers, logic and clock network take 13.70 mW, against a goal of
 16.5 mW. With the specification's SRAM figure alone the 900 MHz grade takes
-64.08 - 25.76 = 38.3 mW.
+63.46 - 25.76 = 37.7 mW.
 
 The static IR drop limit of 2% per rail covers the drop from the top's supply
 to the block's cells, so the two levels share it. In the 1 GHz grade the
@@ -786,8 +787,8 @@ block's share is 1.0% per rail, and the top keeps the other 1.0%. The
 sign-off of run r49 measured the block's drop at its own power, which counts
 each SRAM twice, with ideal supplies at the 11 M9 straps of each net: 0.765%
 on VDD and 0.723% on VSS. At the power of the top's budget the drop is lower,
-and a drop at that power was not computed. At 900 MHz the sign-off of run r47
-measured 0.722% on VDD and 0.684% on VSS against that grade's 2%. The block
+and a drop at that power was not computed. At 900 MHz the sign-off of run r50
+measured 0.722% on VDD and 0.682% on VSS against that grade's 2%. The block
 draws less current from the same grid at 900 MHz, so the split of the 1 GHz
 grade covers that grade too, and the top keeps to 1.0% per rail in both
 grades.
@@ -920,9 +921,9 @@ flat run's own extraction or derates take. The worst register-to-register
 path ends on a scan input (SI), which the timer checks in every mode,
 whatever ``scan_en`` is.
 
-In the sign-off of run r49 the worst func hold at FF is +8.9 ps, on its own
-extraction, on the register-to-scan path of the table above
-(``u_intake/s4_sq_q[4]`` to the scan input of
+In the sign-off of runs r49 and r50 the worst func hold at FF is +8.9 ps in
+both grades, on its own extraction, on the register-to-scan path of the
+table above (``u_intake/s4_sq_q[4]`` to the scan input of
 ``u_fused_holder/inflight_q[2][3]``). Flat timing at the top can read hold
 inside a block a few ps worse than the block's own run, from its own
 extraction and the loads at the ports, and the 8.9 ps are what the block
@@ -945,25 +946,25 @@ Register to scan input  9.0    ``clk_core``  ``u_fused_holder/inflight_q[2][3]$_
 
 The two test modes time the same paths, because the scan flop's checks on
 its data and scan inputs do not depend on ``scan_en`` in the timer. In the
-sign-off of run r49 their worst hold at FF is +8.9 ps, on the same
+sign-off their worst hold at FF is +8.9 ps in both grades, on the same
 register-to-scan path as in func.
 
-The sign-off's slacks of runs r49 (1 GHz) and r47 (900 MHz) are listed below
+The sign-off's slacks of runs r49 (1 GHz) and r50 (900 MHz) are listed below
 in ps, on its own extraction.
 
 =======  =======  ========  ========  ========  =======  =======  =======
 Mode     Grade    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =======  =======  ========  ========  ========  =======  =======  =======
 func     1 GHz    +34.9     +144.5    +203.8    +23.8    +15.4    +8.9
-func     900 MHz  +136.8    +266.5    +317.2    +19.1    +11.1    +3.4
+func     900 MHz  +145.9    +255.5    +314.8    +23.8    +15.4    +8.9
 shift    1 GHz    +418.7    +610.0    +717.8    +23.8    +15.4    +8.9
-shift    900 MHz  +662.5    +797.8    +872.7    +20.6    +11.1    +2.3
+shift    900 MHz  +529.7    +721.0    +828.8    +23.8    +15.4    +8.9
 capture  1 GHz    +418.7    +610.0    +717.8    +23.8    +15.4    +8.9
-capture  900 MHz  +662.5    +797.8    +872.7    +20.6    +11.1    +2.3
+capture  900 MHz  +529.7    +721.0    +828.8    +23.8    +15.4    +8.9
 =======  =======  ========  ========  ========  =======  =======  =======
 
-The worst func setup path at SS in run r49 is an input path of the
-completion port, from ``cpl_ready`` to ``u_completion/skid_cid_q[4]``.
+The worst func setup path at SS is an input path of the completion port in
+both grades, from ``cpl_ready`` to ``u_completion/skid_cid_q[4]``.
 Setup in the test modes is set by the bounded doorbell crossing, which keeps
 the func mode's bound of one core period, so the test modes gain the 111 ps
 of the longer period at 900 MHz as well.
@@ -1012,8 +1013,8 @@ Timing views                of the release 1.2 layout, for      of the release 2
 Cells in the sign-off       69,793 cells, 14,725 registers      77,921 cells, 15,413 registers (run r49)
                             (run r18)
 Scan chains 0 to 14         953 to 964 flops                    1000 and 1001 flops (section 7)
-Power of the top's budget   42.2 mW (run r20)                   39.2 mW at 1 GHz (run r49), 38.3 mW at 900 MHz
-                                                                (run r47, section 6.3)
+Power of the top's budget   42.2 mW (run r20)                   39.2 mW at 1 GHz (run r49), 37.7 mW at 900 MHz
+                                                                (run r50, section 6.3)
 IR drop, the top's share    1.024% on VDD, 1.109% on VSS        1.0% per rail (section 6.3)
 ==========================  ==================================  ===================================================
 
@@ -1028,7 +1029,7 @@ placement's repair), by the floorplan check.
 
 Runs r49 (1 GHz) and r50 (900 MHz) are the whole sign-off of each grade on
 this layout, and record its figures. The frozen, antenna, levels and faults
-checks do not apply to the block. Run r49 passed the other 29 checks, the
+checks do not apply to the block. Each run passed the other 29 checks, the
 bench and the gate-level simulation included.
 
 The points below were not proved or not reported on this layout.
