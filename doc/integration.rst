@@ -35,7 +35,8 @@ timed in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml``, and at 900 MHz
 with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
 of each mode's constraints. The sign-off figures below are those of the
 recording runs r49 (1 GHz) and r50 (900 MHz), the whole sign-off of each
-grade on this layout. The hand-off views and the project's own checks are
+grade on this layout, and the release run r51 (commit 8e27ba0, tag v2.3)
+gave the same with the release bars. The hand-off views and the project's own checks are
 those of the layout of r49, and ``make equivalence-routed`` proves its routed
 netlist equal to the RTL with scan held inactive.
 

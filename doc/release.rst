@@ -6,7 +6,103 @@
 sqf releases
 ==============
 
-1. Release 2.2
+1. Release 2.3
+==============
+
+Release 2.3 mends the ring walker's order under slow retires, a fault of the
+RTL of release 2.2 that showed at the ports with legal input. Release 2.2
+kept a refused fetch in its place for every reason of refusal but one: a
+fetch that tags alone refused, when no tag had come back for 31 cycles, gave
+up its SQ's turn. A back end that retires tags more slowly than one per 31
+cycles, as one with all 512 commands in flight does in normal work, then
+made every refused SQ give up its turn, and a returned tag went to the SQ
+that stood at the gate when it came back. With one retire every 40 or 64
+cycles an SQ of weight 8 took no fetch while an SQ of weight 1 was
+non-empty, and of four SQs of weight 1 two or three were starved.
+
+A refused fetch now keeps its place whatever the reason of the refusal
+(specification, section 4.1). It holds the walker's pipeline for a slot, or
+cancels the fetch behind it and sends the search pointer back, until tags,
+a first-half entry and the request register all let it pass. The walker's
+31-cycle counter and its copy of the available tags are gone. The back end
+retires every tag that it holds, and the urgent fetch of a second half has
+its own tag rule and goes ahead, so no fetch waits for ever. Commands and
+doorbells are never delayed, so every port cycle and every latency and rate
+of the specification stay those of release 2.2.
+
+==========================================  ==================================================  =============
+Fault                                       Mend                                                Run
+==========================================  ==================================================  =============
+The ring walker gave up the turn of an SQ   A refused fetch keeps its place for every reason    ``slow_tags``
+whose fetch waited for tags that came back  of refusal, however slowly tags come back
+more slowly than one per 31 cycles          (section 4.1)
+==========================================  ==================================================  =============
+
+The holder run ends with the slow tags phase (testbench description, section
+2). The back end retires nothing until fetches stop with all 512 tags taken,
+then one tag every 40 or 64 cycles, or at random gaps of 10 to 70 cycles,
+with SQs of weights 8 and 1 and with four SQs of weight 1. Every window is
+held to shares within 20% and at most three fetches of another SQ between
+two of one SQ. On the RTL of release 2.2 (commit 84f0c2e) it fails with
+"108 retires one every 40 cycles: SQ 4 took 0 of 107 fetch handshakes"
+(``make repairs-bad``, case ``slow_tags``). On this release every window
+gives at most one fetch of another SQ between two of one SQ, and SQ 4
+takes eight SQEs for each of SQ 5's. The phase ends with four SQs of weight
+1, tags to spare and ``dma_fetch_ready`` high, which take 200 fetches in 400
+cycles.
+
+The other changes are listed below.
+
+=============================================  ===============================================================
+Change                                         Files
+=============================================  ===============================================================
+The urgent-pointer phase rings its waiting     ``tb/sqf_tb_walker.svh``
+SQs only after the first half is fetched, and
+drains them on eight released tags each round
+A broken copy that halves the fetch rate       ``tests/cases/bad_walker_fetch_slot.tcl``, ``Makefile``
+(``make walker-bad``, case
+``walker_fetch_slot``)
+The routed-netlist equivalence bad case knows  ``tests/cases/bad_equivalence_changed_cell.tcl``
+the duals of every two-input NAND and NOR
+The release 1.2 ECO files are back in the      ``eco/``, ``flow/eco_*.tcl``, ``scripts/eco_design.py``,
+tree, outside the build and CI                 ``signoff/sqf_1_2.toml``, ``tools/eco_options.tcl``
+=============================================  ===============================================================
+
+The RTL has 16 registers fewer than release 2.2. The layout was built again
+from the RTL by the flow of release 2.2 unchanged, so it is a new layout and
+not an ECO. Its outline, pins, SRAM macros and M9 straps are those of release
+1.2.
+
+Release 2.3 is commit 8e27ba0, tag v2.3. Runs r49 (1 GHz) and r50 (900 MHz)
+recorded the new layout. The release run r51, ``make signoff`` from a clean
+clone of commit 8e27ba0, rebuilt the same layout and passed the sign-off of
+both grades with the release bars: SIGNOFF PASS with 30 checks at 1 GHz
+(setup +34.9 ps at SS, hold +8.9 ps) and at 900 MHz (setup +145.9 ps at SS,
+hold +8.9 ps). The registers, logic and clock network take 15.22 mW at
+1 GHz and 13.70 mW at 900 MHz, against goals of 18.3 and 16.5 mW and 15.88
+and 14.31 mW in release 2.2. Every own check and its bad case, the bench in
+the project's simulator, the repair runs, the hold report and the
+routed-netlist equivalence passed in the same run (run record r49 to r51).
+
+The limitation of release 2.2 on a turn given up for tags is closed. Known
+limitations, beyond those of release 2.2 and 2.1 that stand:
+
+* A sweep of the random run over seeds 1 to 200 at 1.0 and 1.111 ns passes
+  371 of 400 runs on this RTL, the same runs as on release 2.2: 22 miss the
+  back-pressure completion case, six show the fused holder's extra
+  second-half fetch, and seed 15 at 1.0 ns fails the reference model's
+  cycle-7 check (release 2.2, known limitations). The sign-off's seed 7
+  passes.
+* An urgent fetch moves the search pointer to its SQ, as every fetch does,
+  so an SQ whose refused fetch an urgent fetch passes is picked again only
+  after the SQs that follow the urgent one. No bench window has urgent
+  fetches under slow retires, and this was found by reading the RTL, not by
+  a run.
+
+Release 2.2 stays signed off. It is rebuilt from its own commit e7ab81f (tag
+v2.2) with ``git checkout v2.2`` and ``make signoff`` in a clean clone.
+
+2. Release 2.2
 ==============
 
 Release 2.2 mends the ring walker's order under refused fetches, a fault of
@@ -110,7 +206,7 @@ closed. Known limitations, beyond those of release 2.1 that stand:
 Release 2.1 stays signed off. It is rebuilt from its own commit c36de80 (tag
 v2.1) with ``git checkout v2.1`` and ``make signoff`` in a clean clone.
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
 Release 2.1 lowers the power of the block's registers, logic and clock
@@ -231,7 +327,7 @@ Release 2.0.1 stays signed off. It is rebuilt from its own commit 4163c66
 clone, which takes the files of that commit only. That rebuild was not run
 again in this release.
 
-3. Release 2.0.1
+4. Release 2.0.1
 ================
 
 Release 2.0.1 is the layout of release 2.0, unchanged, with a testbench that
@@ -307,7 +403,7 @@ Known limitations, beyond those of release 2.0 and 1.2.1 that stand:
 Release 2.0 is rebuilt from its own commit b75a429 (tag v2.0) with ``make
 signoff``. That rebuild was not run again in this release.
 
-4. Release 2.0
+5. Release 2.0
 ==============
 
 Release 2.0 is the 1 GHz speed grade of sqf and replaces release 1.2 without
@@ -401,7 +497,7 @@ Known limitations, beyond those of release 1.2.1 that stand:
 The hand-off views are listed with their sizes in the integration datasheet,
 section 1.
 
-5. Release 1.2.1
+6. Release 1.2.1
 ================
 
 Release 1.2.1 completes the hand-off of the release 1.2 layout and changes
@@ -466,7 +562,7 @@ Known limitations, beyond those of release 1.2 that stand:
 The hand-off views of run r20 are listed with their sizes in the
 integration datasheet, section 1.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 changes the function: a held command is never passed by a
@@ -513,7 +609,7 @@ Known limitations, beyond those of release 1.1 that stand:
   it names release 1.2. Release 1.2.1 renews it.
 * The mutant of the held-list age reset stays as described for release 1.0.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is the layout of release 1.0, signed off in three modes:
@@ -547,7 +643,7 @@ At-speed (transition) capture is not part of the release, because the config
 domain would then run at the core rate through the test multiplexer. The
 known limitations of release 1.0 stand, less the untimed capture cycles.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 hands sqf to the controller's top level. Its layout and figures

@@ -324,7 +324,10 @@ tags and goes ahead of a refused normal fetch. Every non-empty SQ of equal
 weight takes its share of the fetches within 20%, and at most three fetches of
 another SQ pass between two of its own. The refused fetch is decided again
 two cycles after a hold, or three fetch slots after a cancel. Without
-refusals the pointer moves as described above.
+refusals the pointer moves as described above. An urgent fetch (below) also
+moves the pointer to its SQ, so a refused SQ that an urgent fetch passes is
+picked again only after the SQs that follow the urgent one, and the bound of
+three fetches is stated for windows without urgent fetches.
 
 ``dma_fetch_valid`` rises at the edge that loads the request. The fetch is
 charged in the first cycle of ``dma_fetch_valid``, whether or not

@@ -1168,3 +1168,28 @@ rule (a clock gate's scan enable and a ready-queue pair flag). The walker mutant
 of release 2.1 (section 7.3) has left with the registers that it changed.
 The survivors of the draw with seed 2026 (section 7.2) and the open
 completion queue mutant of section 7.3 stay listed with their verdicts.
+
+7.5 Release 2.3
+---------------
+
+The RTL of release 2.3 keeps a refused fetch in its place however slowly
+tags come back, and the holder run ends with the slow tags phase (section
+2). The release draw of the sign-off on this RTL (run r49) is listed below.
+The bench printed every figure of release 2.2.
+
+==============================  ==============  ==========
+Figure                          Release draw    Limit
+==============================  ==============  ==========
+Lines covered                   99.5%           90%
+Branches covered                98.6%           90%
+Mutants caught, all modules     30 of 30        85%
+Mutants caught, control logic   20 of 20        70%
+==============================  ==============  ==========
+
+The draw has no survivor. Besides the 50 that it counts, the sign-off proved
+four mutants equivalent, in the intake's range adder, the dispatch unit's
+held-list order, the context table's group write and the completion unit's
+skid entry, none in the walker, and set two aside by its own rule (a clock
+gate's scan enable and a ready-queue pair flag). The survivors of the draw
+with seed 2026 (section 7.2) and the open completion queue mutant of section
+7.3 stay listed with their verdicts.
