@@ -994,12 +994,14 @@ bench-check-bad:
 # ============================================================================
 
 # Each case breaks the partner lookup of one lock entry or waiting pair, or
-# the lock grant, or the load of completion queue entry 30, with the RTL
-# assertions removed. The purge run must then fail with the message of its
-# partner-lane phase, of its queue entry phase or of the model.
+# the lock grant, or the load of completion queue entry 30, or bit 15 of the
+# CID on a purge lane, with the RTL assertions removed. The purge run must
+# then fail with the message of its partner-lane phase, of its queue entry
+# phase, of its CID bits phase or of the model.
 PARTNER_DIR   := $(BUILD)/partner_cases
 PARTNER_CASES := partner_lock_second partner_lock_first partner_lock_entry7 \
-                 partner_holder_second partner_grant_entry7 survivor_queue_entry30
+                 partner_holder_second partner_grant_entry7 survivor_queue_entry30 \
+                 purge_cid_bank0 purge_cid_bank1 purge_cid_lock_partner purge_cid_holder_partner
 
 partner_lock_second_MESSAGE   := partner lane, first half in lock entry 5
 partner_lock_first_MESSAGE    := that is not outstanding
@@ -1007,6 +1009,10 @@ partner_lock_entry7_MESSAGE   := partner lane, first half in lock entry 7
 partner_holder_second_MESSAGE := partner lane, first half of a waiting pair
 partner_grant_entry7_MESSAGE  := dispatched before its release
 survivor_queue_entry30_MESSAGE := where the partner-lane drop of .* was due with 09
+purge_cid_bank0_MESSAGE          := purge CID bits: cpl_ shows sq 20 cid 7ffe status 07
+purge_cid_bank1_MESSAGE          := purge CID bits: cpl_ shows sq 20 cid 0000 status 07
+purge_cid_lock_partner_MESSAGE   := purge CID bits: cpl_ shows sq 21 cid 7ffe status 09
+purge_cid_holder_partner_MESSAGE := purge CID bits: cpl_ shows sq 21 cid 0000 status 09
 
 .PHONY: partner-bad
 partner-bad:

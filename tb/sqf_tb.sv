@@ -726,6 +726,7 @@ module sqf_tb;
       if (trace)
         $display("%0d cpl sq %0d cid %h status %02h ready %b", core_edge, cpl_sq, cpl_cid, cpl_status, cpl_ready);
       queue_entry_check(cpl_hs);
+      cid_bits_check();
       model.on_cpl_valid(cpl_sq, cpl_cid, cpl_status, cpl_ready);
       if (cpl_hs) begin
         model.on_cpl_handshake(cpl_sq, cpl_cid);
@@ -1232,6 +1233,7 @@ module sqf_tb;
 `include "sqf_tb_abort_waiting.svh"
 `include "sqf_tb_reset_pulse.svh"
 `include "sqf_tb_survivors.svh"
+`include "sqf_tb_cid_bits.svh"
 
   // ===========================================================================
   // Main

@@ -3540,6 +3540,7 @@
           partner_phase();
         join
         queue_entry_phase();
+        purge_cid_bits_phase("purge");
       end
       "fused": begin
         test_fused();
@@ -3603,6 +3604,7 @@
       "abort_waiting": test_abort_waiting();
       "fairness":    test_fairness();
       "slow_tags":   test_slow_tags();
+      "purge_cid_bits": test_purge_cid_bits();
       "random": begin
         test_random();
         fork

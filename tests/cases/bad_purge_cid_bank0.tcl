@@ -1,0 +1,37 @@
+# ============================================================================
+# bad_purge_cid_bank0.tcl       RTL whose bank 0 main lane drops CID bit 15
+# ============================================================================
+#
+# tclsh tests/cases/bad_purge_cid_bank0.tcl RTL_DIR OUT_DIR
+#
+# A bank 0 match loads the main lane's CID without bit 15, so a staged
+# command dropped from bank 0 ends on cpl_ with bit 15 of its CID at 0.
+# The RTL assertions are removed, so the purge run must stop on its CID bits
+# phase, which judges each completion of its SQs before the model does.
+
+lassign $argv rtl_dir out_dir
+file mkdir $out_dir
+foreach source [glob -directory $rtl_dir *.sv] {
+    set handle [open $source]
+    set text [read $handle]
+    close $handle
+    regsub -all {assert\s*\(.*?\$error\([^;]*\);} $text {} text
+    set handle [open [file join $out_dir [file tail $source]] w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
+set path [file join $out_dir sqf_purge.sv]
+set handle [open $path]
+set text [read $handle]
+close $handle
+
+set count [regsub -all {main_cid_q <= context_bank0\[23:8\];} $text {main_cid_q <= context_bank0[22:8];} text]
+if {$count != 1} {
+    error "bad case: $count matches in $path"
+}
+
+set handle [open $path w]
+puts -nonewline $handle $text
+close $handle
+puts "bad case: main lane CID bit 15 lost on bank 0, assertions removed"
