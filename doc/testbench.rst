@@ -136,9 +136,9 @@ purge         15,400   every tag in use by 496 commands in the back end, a
                        for the other, then all 512 tags taken again with
                        four more SQEs rung
                        (``purge_pair_both_lanes.txt``); prints
-                       ``context_read_cycles``; then the partner-lane
-                       and queue entry 30 phases (section 2.2), 20,100
-                       cycles in all
+                       ``context_read_cycles``; then the partner-lane,
+                       queue entry 30 and CID bits phases (section 2.2),
+                       26,500 cycles in all
 fused         18,900   pairs in one fetch and split over fetches, commands
                        1 to 3 cycles after a grant, writes from 6 cycles
                        before to 5 after a release, two pairs waiting on one
@@ -420,6 +420,22 @@ entry 30, after its partner-lane phase. That phase judges each word on
 ``cpl_`` before the model does, so a wrong completion fails with the phase's
 message rather than the model's.
 
+The purge run's last phase, CID bits, answers a fault that the sign-off's
+draw did not plant: the main lane's CID loaded from bank 0 without bit 15
+(``main_cid_q <= context_bank0[22:8]`` in ``rtl/sqf_purge.sv``). The CIDs
+of the runs count up from 0x100 on each SQ, so no command that a purge
+dropped had bit 15 set, and that fault passed all twelve runs. The phase
+judges each completion of its SQs before the model does, so a CID that no
+staged command of that SQ carries fails with the phase's message. ``make
+partner-bad`` runs it on four broken copies, each with the RTL assertions
+taken out: bit 15 lost on the bank 0 main lane (the fault above), on the
+bank 1 stage of the main lane, and on the partner lane from the lock table
+and from the fused holder. ``+test=purge_cid_bits`` runs the phase alone
+after a reset. The phase's bank check was seen to fail once, on a copy of
+the bench whose bank 1 round frees tags 200 to 213 instead of 300 to 313:
+"the abort dropped SQE 528 (sq 20 cid 8000 ...) at scan offset 406, not on
+a tag of the round". That copy is not kept.
+
 ============  =================================================================
 Run           Phase
 ============  =================================================================
@@ -453,6 +469,22 @@ purge         Eight pairs stalled at ``be_cmd_`` fill every lock entry. A
               its first half, on the partner lane, into entry 30. Every
               completion of the phase must leave ``cpl_`` in that order, and
               the first half must be completion 30 modulo 32.
+
+              CID bits: SQs 20 to 22 stage three commands each behind three
+              commands stalled at ``be_cmd_``, with CIDs 0xFFFE, 0x8000,
+              0x0000, 0x7FFF, 0xAAAA, 0x5555, 0xFF00, 0x00FF and 0x8001,
+              first with the back end empty (tags of bank 0), then with
+              every tag but 300 to 313 held in the back end, with 0x8000,
+              0xFFFE, 0x5555, 0xAAAA, 0x0001, 0x7FFE, 0x0F0F, 0xF0F0 and
+              0xFFFD (tags of bank 1). In each round an abort names the
+              first command (CID bit 15 at 1), whose drop edge must give a
+              tag of the round's bank, and a namespace reset ends the rest;
+              each must end once with 0x07 and its own CID. Then two locked
+              pairs staged behind stalled commands (CIDs 0xFFFE and 0x0001,
+              0x5555 and 0xAAAA) and two pairs waiting in the fused holder
+              behind a lock in the back end (0x7FFF and 0x8000, 0xFF00 and
+              0x00FF) have one half aborted, and the other half must end on
+              the partner lane with 0x09 and its own CID.
 reservation   Reservation types 3, 4 and 5 are set on all 32 namespaces in
               turn, with the holder and its one registrant moving with the
               type. Each host sends a read and a write to every namespace, 512
