@@ -1010,8 +1010,8 @@ partner_holder_second_MESSAGE := partner lane, first half of a waiting pair
 partner_grant_entry7_MESSAGE  := dispatched before its release
 survivor_queue_entry30_MESSAGE := where the partner-lane drop of .* was due with 09
 purge_cid_bank0_MESSAGE          := purge CID bits: cpl_ shows sq 20 cid 7ffe status 07
-purge_cid_bank1_MESSAGE          := purge CID bits: cpl_ shows sq 20 cid 0000 status 07
-purge_cid_lock_partner_MESSAGE   := purge CID bits: cpl_ shows sq 21 cid 7ffe status 09
+purge_cid_bank1_MESSAGE          := completion for sq 10 cid 6e27 that is not outstanding
+purge_cid_lock_partner_MESSAGE   := completion for sq 10 cid 6e35 that is not outstanding
 purge_cid_holder_partner_MESSAGE := purge CID bits: cpl_ shows sq 21 cid 0000 status 09
 
 .PHONY: partner-bad

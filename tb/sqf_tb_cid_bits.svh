@@ -6,16 +6,17 @@
   // Staged commands dropped by a purge, with every CID bit at 0 and at 1
   // ===========================================================================
 
-  // The CIDs of the other purge phases count up from 0x100, so bits 15 to 12
-  // of every CID that they see dropped are 0. Here staged commands carry the
-  // CIDs below, which hold every bit at 0 and at 1, and adjacent bits at
-  // unequal values. A round runs on the tags of one context bank: bank 0
-  // (tags 0 to 255) with the back end empty, and bank 1 (tags 256 to 511)
-  // with every tag but 300 to 313 held in the back end. In each
-  // round an abort drops one command with bit 15 of its CID at 1, and a
-  // namespace reset drops the rest; each must end once on cpl_ with its own
-  // SQ, CID and 0x07. Four fused pairs then carry such CIDs onto the partner
-  // lane, two from the lock table and two from the fused holder.
+  // Each SQ's CIDs count up from a point of its own, so the bits of a CID
+  // that a purge lane carries depend on the SQ and the count. Here staged
+  // commands carry the CIDs below, which hold every bit at 0 and at 1, and
+  // adjacent bits at unequal values, on every purge lane. A round runs on
+  // the tags of one context bank: bank 0 (tags 0 to 255) with the back end
+  // empty, and bank 1 (tags 256 to 511) with every tag but 300 to 313 held
+  // in the back end. In each round an abort drops one command with bit 15
+  // of its CID at 1, and a namespace reset drops the rest; each must end
+  // once on cpl_ with its own SQ, CID and 0x07. Four fused pairs then carry
+  // such CIDs onto the partner lane, two from the lock table and two from
+  // the fused holder.
   localparam int CID_BITS_SQ      = 20;   // SQs 20, 21 and 22
   localparam int CID_BITS_SQS     = 3;
   localparam int CID_BITS_PER_SQ  = 3;

@@ -52,8 +52,11 @@ package sqf_tb_pkg;
     function new(sqf_model model_handle, sqf_random random_handle);
       model  = model_handle;
       random = random_handle;
+      // Each SQ's CIDs count up from its own point of the 16-bit range
+      // (0xC001, 0x5E38, 0xFC6F, ... for SQs 0, 1, 2), so that every CID
+      // bit is seen at 0 and at 1 and some SQs wrap from 0xFFFF to 0x0000.
       for (int i = 0; i < SQS; i++) begin
-        next_cid[i]    = 16'h100 + i;
+        next_cid[i]    = (16'hC001 + 16'h9E37 * i) & 16'hFFFF;
         created[i]     = 0;
         write_index[i] = 0;
       end

@@ -6,8 +6,10 @@
 #
 # The bank 1 stage of the main lane keeps its CID without bit 15, so a
 # staged command dropped from bank 1 ends on cpl_ with bit 15 of its CID at 0.
-# The RTL assertions are removed, so the purge run must stop on its CID bits
-# phase, which judges each completion of its SQs before the model does.
+# The RTL assertions are removed, so the purge run must fail on the wrong
+# CID. It does so at its first namespace reset, which drops the commands
+# held on SQ 10 (CIDs from 0xEE27, bit 15 set) from bank 1, before its CID
+# bits phase and with the model's message.
 
 lassign $argv rtl_dir out_dir
 file mkdir $out_dir

@@ -1,5 +1,5 @@
 # ============================================================================
-# bad_purge_cid_holder_partner.tclRTL whose partner lane drops CID bit 15 from the holder
+# bad_purge_cid_holder_partner.tcl RTL losing CID bit 15 from the holder
 # ============================================================================
 #
 # tclsh tests/cases/bad_purge_cid_holder_partner.tcl RTL_DIR OUT_DIR

@@ -1,13 +1,15 @@
 # ============================================================================
-# bad_purge_cid_lock_partner.tclRTL whose partner lane drops CID bit 15 from the lock table
+# bad_purge_cid_lock_partner.tcl   RTL losing CID bit 15 from the lock table
 # ============================================================================
 #
 # tclsh tests/cases/bad_purge_cid_lock_partner.tcl RTL_DIR OUT_DIR
 #
 # The partner lane takes the CID of a half found in the lock table without
 # bit 15, so that half ends on cpl_ with bit 15 of its CID at 0.
-# The RTL assertions are removed, so the purge run must stop on its CID bits
-# phase, which judges each completion of its SQs before the model does.
+# The RTL assertions are removed, so the purge run must fail on the wrong
+# CID. It does so at the staged pair of SQ 10 on tags 276 and 21 (CIDs from
+# 0xEE27, bit 15 set), whose first half ends on the partner lane, before its
+# CID bits phase and with the model's message.
 
 lassign $argv rtl_dir out_dir
 file mkdir $out_dir
