@@ -24,7 +24,9 @@ Reference model        outcomes, lock table, fence and scan        ``model/sqf_m
                        timing, tag ownership, fetch rules
 Host                   submission rings in host memory, doorbell   ``tb/sqf_tb_pkg.sv``
                        queue, DMA engine with a latency drawn per
-                       request and SQEs returned in request order
+                       request and SQEs returned in request order;
+                       each SQ's CIDs count up from 0xC001 +
+                       0x9E37 x SQ (modulo 0x10000)
 Back end               follows the interface description,          ``tb/sqf_tb_pkg.sv``
                        section 2.3, retires after a drawn delay
                        or on command, takes purges, ignores
@@ -422,19 +424,26 @@ message rather than the model's.
 
 The purge run's last phase, CID bits, answers a fault that the sign-off's
 draw did not plant: the main lane's CID loaded from bank 0 without bit 15
-(``main_cid_q <= context_bank0[22:8]`` in ``rtl/sqf_purge.sv``). The CIDs
-of the runs count up from 0x100 on each SQ, so no command that a purge
-dropped had bit 15 set, and that fault passed all twelve runs. The phase
-judges each completion of its SQs before the model does, so a CID that no
-staged command of that SQ carries fails with the phase's message. ``make
-partner-bad`` runs it on four broken copies, each with the RTL assertions
-taken out: bit 15 lost on the bank 0 main lane (the fault above), on the
-bank 1 stage of the main lane, and on the partner lane from the lock table
-and from the fused holder. ``+test=purge_cid_bits`` runs the phase alone
-after a reset. The phase's bank check was seen to fail once, on a copy of
-the bench whose bank 1 round frees tags 200 to 213 instead of 300 to 313:
-"the abort dropped SQE 528 (sq 20 cid 8000 ...) at scan offset 406, not on
-a tag of the round". That copy is not kept.
+(``main_cid_q <= context_bank0[22:8]`` in ``rtl/sqf_purge.sv``). It passed
+all twelve runs of release 2.3, whose CIDs counted up from 0x100 on each SQ,
+so that no CID had bit 15 set. Each SQ's CIDs now count up from a point of
+its own (section 1), so the CIDs of the runs spread over the 16-bit
+range, with bit 15 set on half of the SQs, and SQ 2 wraps from 0xFFFF to
+0x0000 in the doorbell and axi runs. The phase puts
+chosen CIDs on every purge lane, and judges each completion of its SQs
+before the model does, so a CID that no staged command of that SQ carries
+fails with the phase's message. ``make partner-bad`` runs the purge run on
+four broken copies, each with the RTL assertions taken out and bit 15 of a
+CID lost: on the bank 0 main lane (the fault above) and on the partner lane
+from the fused holder, which fail at the phase's check, and on the bank 1
+stage of the main lane and on the partner lane from the lock table, which
+fail earlier in the run with the model's message, at commands of SQ 10
+(CIDs from 0xEE27).
+``+test=purge_cid_bits`` runs the phase alone after a reset. The phase's
+bank check was seen to fail once, on a copy of the bench whose bank 1 round
+frees tags 200 to 213 instead of 300 to 313: "the abort dropped SQE 528 (sq
+20 cid 8000 ...) at scan offset 406, not on a tag of the round". That copy
+is not kept.
 
 ============  =================================================================
 Run           Phase
