@@ -36,7 +36,13 @@ with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
 of each mode's constraints. The sign-off figures below are those of the
 recording runs r49 (1 GHz) and r50 (900 MHz), the whole sign-off of each
 grade on this layout, and the release run r51 (commit 8e27ba0, tag v2.3)
-gave the same with the release bars. The hand-off views and the project's own checks are
+gave the same with the release bars. Release 2.3.1 (commit 9c8a400, tag
+v2.3.1) changes the testbench only. Its release run r52 rebuilt the same
+layout and passed both grades with the release bars, and every figure of
+this datasheet holds for it but the power check's reading, which takes its
+activity from the bench's workload run: with the new CIDs of that run the
+registers, logic and clock network read 15.30 mW at 1 GHz and 13.77 mW at
+900 MHz (run record r52). The hand-off views and the project's own checks are
 those of the layout of r49, and ``make equivalence-routed`` proves its routed
 netlist equal to the RTL with scan held inactive.
 

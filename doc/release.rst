@@ -6,7 +6,72 @@
 sqf releases
 ==============
 
-1. Release 2.3
+1. Release 2.3.1
+================
+
+Release 2.3.1 is the RTL and layout of release 2.3, unchanged, with a
+testbench that sets every bit of the CIDs that it sends. The CIDs of the
+bench of release 2.3 counted up from 0x100 on each SQ, so no CID of any run
+had bit 15 set. A main-lane CID loaded from bank 0 without bit 15
+(``main_cid_q <= context_bank0[22:8]`` in ``rtl/sqf_purge.sv``) then
+passed all twelve runs, though it shows at the ports: a staged command that
+a purge drops ends on ``cpl_`` with a CID that the host never sent. The RTL
+is right, and no RTL was changed.
+
+=============================================  ===============================================================
+Change                                         Files
+=============================================  ===============================================================
+Each SQ's CIDs count up from 0xC001 + 0x9E37   ``tb/sqf_tb_pkg.sv``
+x SQ (modulo 0x10000), so half of the SQs
+send CIDs with bit 15 set, and SQ 2 wraps
+from 0xFFFF to 0x0000 in the doorbell and axi
+runs
+CID bits phase at the end of the purge run,    ``tb/sqf_tb_cid_bits.svh``, ``tb/sqf_tb.sv``,
+and ``+test=purge_cid_bits`` to run it alone   ``tb/sqf_tb_tests.svh``
+(testbench description, section 2.2)
+Four broken copies with bit 15 of a CID lost:  ``tests/cases/bad_purge_cid_*.tcl``, ``Makefile``
+on the bank 0 and bank 1 main lane, and on
+the partner lane from the lock table and from
+the holder (``make partner-bad``)
+=============================================  ===============================================================
+
+The CID bits phase stages commands of three SQs whose CIDs hold every bit
+at 0 and at 1 and adjacent bits at unequal values, on tags of bank 0 and
+then of bank 1. An abort drops one with bit 15 set and a namespace reset
+the rest. Four fused pairs then put such CIDs on the partner lane, two from
+the lock table and two from the fused holder. The phase judges each
+completion of its SQs before the model does. The copy of the reported fault
+fails with ``purge CID bits: cpl_ shows sq 20 cid 7ffe status 07, a CID
+that no staged command of that SQ carries``, and the holder copy at the same
+check. The bank 1 and lock-table copies fail earlier in the purge run, with
+the model's message at SQ 10, whose CIDs start at 0xEE27.
+
+All twelve runs pass at 1.0 and 1.111 ns with every figure of release 2.3:
+dispatch 7 cycles, context read 1, burst 1000 and purge 500 SQEs per
+kcycle, scan 522 cycles, weight-1 428 (432 at 900 MHz) and held wait 78
+(79). The purge run now takes 26,492 cycles.
+
+Release 2.3.1 is commit 9c8a400, tag v2.3.1. The release run r52, ``make
+signoff`` from a clean clone of that commit in 111 minutes, rebuilt the
+layout of release 2.3 (its hand-off views are byte for byte those
+committed) and passed the sign-off of both grades with the release bars:
+SIGNOFF PASS with 30 checks at 1 GHz (setup +34.9 ps at SS, hold +8.9 ps)
+and at 900 MHz (setup +145.9 ps, hold +8.9 ps). Coverage is 99.5% of lines
+and 98.6% of branches, and the release draw catches 30 of 30 and 20 of 20
+mutants in both grades. Every own check and its bad case, the bench in the
+project's simulator, the repair runs, the hold report and the routed-netlist
+equivalence passed in the same run (run record r52). The power check takes
+its activity from the workload run, whose SQEs now carry other CIDs, so on
+the same layout the registers, logic and clock network read 15.30 mW at
+1 GHz and 13.77 mW at 900 MHz, against 15.22 and 13.70 mW in release 2.3
+and goals of 18.3 and 16.5 mW.
+
+Known limitations: those of release 2.3 stand.
+
+Release 2.3 stays signed off. It is rebuilt from its own commit 8e27ba0 (tag
+v2.3) with ``git checkout v2.3`` and ``make signoff`` in a clean clone.
+
+2. Release 2.3
 ==============
 
 Release 2.3 mends the ring walker's order under slow retires, a fault of the
@@ -102,7 +167,7 @@ limitations, beyond those of release 2.2 and 2.1 that stand:
 Release 2.2 stays signed off. It is rebuilt from its own commit e7ab81f (tag
 v2.2) with ``git checkout v2.2`` and ``make signoff`` in a clean clone.
 
-2. Release 2.2
+3. Release 2.2
 ==============
 
 Release 2.2 mends the ring walker's order under refused fetches, a fault of
@@ -206,7 +271,7 @@ closed. Known limitations, beyond those of release 2.1 that stand:
 Release 2.1 stays signed off. It is rebuilt from its own commit c36de80 (tag
 v2.1) with ``git checkout v2.1`` and ``make signoff`` in a clean clone.
 
-3. Release 2.1
+4. Release 2.1
 ==============
 
 Release 2.1 lowers the power of the block's registers, logic and clock
@@ -327,7 +392,7 @@ Release 2.0.1 stays signed off. It is rebuilt from its own commit 4163c66
 clone, which takes the files of that commit only. That rebuild was not run
 again in this release.
 
-4. Release 2.0.1
+5. Release 2.0.1
 ================
 
 Release 2.0.1 is the layout of release 2.0, unchanged, with a testbench that
@@ -403,7 +468,7 @@ Known limitations, beyond those of release 2.0 and 1.2.1 that stand:
 Release 2.0 is rebuilt from its own commit b75a429 (tag v2.0) with ``make
 signoff``. That rebuild was not run again in this release.
 
-5. Release 2.0
+6. Release 2.0
 ==============
 
 Release 2.0 is the 1 GHz speed grade of sqf and replaces release 1.2 without
@@ -497,7 +562,7 @@ Known limitations, beyond those of release 1.2.1 that stand:
 The hand-off views are listed with their sizes in the integration datasheet,
 section 1.
 
-6. Release 1.2.1
+7. Release 1.2.1
 ================
 
 Release 1.2.1 completes the hand-off of the release 1.2 layout and changes
@@ -562,7 +627,7 @@ Known limitations, beyond those of release 1.2 that stand:
 The hand-off views of run r20 are listed with their sizes in the
 integration datasheet, section 1.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 changes the function: a held command is never passed by a
@@ -609,7 +674,7 @@ Known limitations, beyond those of release 1.1 that stand:
   it names release 1.2. Release 1.2.1 renews it.
 * The mutant of the held-list age reset stays as described for release 1.0.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 is the layout of release 1.0, signed off in three modes:
@@ -643,8 +708,8 @@ At-speed (transition) capture is not part of the release, because the config
 domain would then run at the core rate through the test multiplexer. The
 known limitations of release 1.0 stand, less the untimed capture cycles.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 hands sqf to the controller's top level. Its layout and figures
 are those of run r11, ``make signoff`` from a clean clone of commit 3bef0d0

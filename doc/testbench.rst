@@ -24,9 +24,9 @@ Reference model        outcomes, lock table, fence and scan        ``model/sqf_m
                        timing, tag ownership, fetch rules
 Host                   submission rings in host memory, doorbell   ``tb/sqf_tb_pkg.sv``
                        queue, DMA engine with a latency drawn per
-                       request and SQEs returned in request order;
-                       each SQ's CIDs count up from 0xC001 +
-                       0x9E37 x SQ (modulo 0x10000)
+                       request and SQEs returned in request
+                       order; each SQ's CIDs count up from
+                       0xC001 + 0x9E37 x SQ (modulo 0x10000)
 Back end               follows the interface description,          ``tb/sqf_tb_pkg.sv``
                        section 2.3, retires after a drawn delay
                        or on command, takes purges, ignores
@@ -1234,3 +1234,29 @@ skid entry, none in the walker, and set two aside by its own rule (a clock
 gate's scan enable and a ready-queue pair flag). The survivors of the draw
 with seed 2026 (section 7.2) and the open completion queue mutant of section
 7.3 stay listed with their verdicts.
+
+7.6 Release 2.3.1
+-----------------
+
+The RTL is that of release 2.3. The bench of release 2.3.1 sends CIDs from
+a point of each SQ's own and ends the purge run with the CID bits phase
+(section 2.2). The release draw of the sign-off in the release run r52 is
+listed below, for both grades. The bench printed every figure of release
+2.3.
+
+==============================  ==============  ==============  ==========
+Figure                          1 GHz           900 MHz         Limit
+==============================  ==============  ==============  ==========
+Lines covered                   99.5%           99.5%           90%
+Branches covered                98.6%           98.6%           90%
+Mutants caught, all modules     30 of 30        30 of 30        85%
+Mutants caught, control logic   20 of 20        20 of 20        70%
+==============================  ==============  ==============  ==========
+
+The draw has no survivor. At 1 GHz the coverage check misses 8 of 1,663
+lines and 8 of 587 branches: six branches of the intake's self-drop logic
+(``rtl/sqf_intake.sv`` lines 796 to 868), the purge unit's delete start in
+the cycle of a fetch load (``rtl/sqf_purge.sv`` line 135) and one slot take
+of the staging unit (``rtl/sqf_staging.sv`` line 176). The reported fault
+was not among the draw's mutants; ``make partner-bad`` keeps it and three
+faults of its kind as broken copies (section 2.2).

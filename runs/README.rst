@@ -70,6 +70,7 @@ r48    e7ab81f  release run           +25.8     0           +2.3      0         
 r49    70d89d4  GDS, whole sign-off   +34.9     0           +8.9      0           0         1 GHz PASS, the record
 r50    84089be  whole sign-off        +145.9    0           +8.9      0           0         900 MHz PASS, the record
 r51    8e27ba0  release run           +34.9     0           +8.9      0           0         2.3 PASS, both grades
+r52    9c8a400  release run           +34.9     0           +8.9      0           0         2.3.1 PASS, both grades
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -129,7 +130,7 @@ r30     ``r30_bench_2_0_1.rst``             the skid and mutant phases; the rele
 r31     ``r30_bench_2_0_1.rst``             stopped after the 1 GHz grade passed, for the
                                             phases of the fresh draw's survivors
 r32     ``r30_bench_2_0_1.rst``             release 2.0.1, the release run in both grades
-r33-38  (release notes, section 3)          the clock gates of release 2.1; no record file
+r33-38  (release notes, section 4)          the clock gates of release 2.1; no record file
 r39     ``r39_repairs.rst``                 the repaired layout recorded at 1 GHz
 r40     ``r39_repairs.rst``                 recorded at 900 MHz; the back-pressure phase
                                             strengthened after its bench failure
@@ -151,6 +152,8 @@ r49     ``r49_slow_tags.rst``               the walker's layout under slow retir
                                             at 1 GHz
 r50     ``r49_slow_tags.rst``               recorded at 900 MHz
 r51     ``r49_slow_tags.rst``               release 2.3, the release run in both grades
+r52     ``r52_cid_bits.rst``                release 2.3.1, the bench with every CID bit, the
+                                            release run in both grades
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

@@ -11,33 +11,50 @@ macros of the release that withdrew the 256 x 128 shape. One layout serves
 two speed grades of the controller, with the core clock at 1 GHz and at
 900 MHz.
 
-![Routed layout of release 2.3](doc/sqf_layout.png)
+![Routed layout of releases 2.3 and 2.3.1](doc/sqf_layout.png)
 
-The routed layout of release 2.3, drawn by `make picture` from the GDS: M3,
+The routed layout of releases 2.3 and 2.3.1, drawn by `make picture` from the GDS: M3,
 M5 and M7 dimmed, the die and the ten SRAMs outlined and named by the memory
 they hold. The die is 241.38 x 162.54 um, the outline and pins of release 1.2.
+
+**Release 2.3.1** (commit 9c8a400, tag v2.3.1) is the RTL and layout of
+release 2.3 with a testbench that sets every bit of the CIDs that it sends.
+Each SQ's CIDs count up from a point of its own in the 16-bit range, and the
+purge run ends with a CID bits phase that puts CIDs with every bit at 0 and
+at 1 on every purge lane and judges each completion of its SQs (testbench
+description, section 2.2; release notes, section 1). A main-lane CID that
+loses bit 15 now fails the purge run. The release run r52, `make signoff`
+from a clean clone of commit 9c8a400, rebuilt the layout of release 2.3 (the
+hand-off views are byte for byte those committed) and passed the sign-off of
+both grades with the release bars: SIGNOFF PASS with 30 checks at 1 GHz and
+at 900 MHz. Every own check and its bad case, the bench in the project's
+simulator, the six repair runs, the hold report and the routed-netlist
+equivalence passed in the same run. The figures of this README come from
+run r52 on commit 9c8a400 (run record r52). They equal those of r51 but for
+power: the power check takes its activity from the workload run, whose SQEs
+now carry other CIDs, so the same layout reads 0.08 mW more.
 
 **Release 2.3** (commit 8e27ba0, tag v2.3). A fetch that the ring walker's gate
 refuses keeps its place however slowly the back end retires tags, so slow
 retires change the fetch rate but never the SQs served or their order
-(specification, section 4.1); the release notes, section 1, list the
+(specification, section 4.1); the release notes, section 2, list the
 change against release 2.2. The layout was built again from the RTL by the unchanged flow, with the outline, pins,
 SRAMs and M9 straps of release 1.2. It passes the sign-off of both grades
 with the release bars in the release run r51, `make signoff` from a clean
 clone of commit 8e27ba0: SIGNOFF PASS with 30 checks at 1 GHz and SIGNOFF PASS
 with 30 checks at 900 MHz. Every own check and its bad case, the bench in the
 project's simulator, the six repair runs, the hold report and the
-routed-netlist equivalence passed in the same run. The figures of this README
-come from run r51 on commit 8e27ba0 (run record r49 to r51, section 3); they
-equal those of the recording runs r49 and r50.
+routed-netlist equivalence passed in the same run (run record r49 to r51,
+section 3).
 
-The mend went into a new layout run, not an ECO, so release 2.3 brings no ECO
+The mend went into a new layout run, not an ECO, and release 2.3.1 changes
+the testbench only, so neither brings an ECO
 or metal-change scripts. The only ECO of the block, that of release 1.2,
 keeps its files in the tree (`eco/held_progress.patch`, `flow/eco_*.tcl`,
 `scripts/eco_design.py`, `signoff/sqf_1_2.toml` and
 `tools/eco_options.tcl`), outside the build and CI: nothing on main runs
 them, and `make eco-gds` runs them at commit ffd14f1 (release 1.2.1,
-release notes, sections 5 to 7).
+release notes, sections 6 to 8).
 
 **Release 2.2** (commit e7ab81f, tag v2.2), **release 2.1** (commit c36de80,
 tag v2.1) and **release 2.0.1** (commit 4163c66, tag v2.0.1) stay signed off
@@ -48,13 +65,13 @@ from its own commit (release notes).
 
 The table sets the targets of the requirements and the goals of the
 specification against the results in both grades. Each figure comes from the
-release run r51 (`make signoff` from a clean clone of commit 8e27ba0, the
+release run r52 (`make signoff` from a clean clone of commit 9c8a400, the
 sign-off of both grades with the release bars and the own checks on the same
 layout), unless another run is named.
 
 | Target | Required | 1 GHz grade | 900 MHz grade | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the release bars (frozen, antenna, levels and faults not applicable) | SIGNOFF PASS, 30 checks passed (the same four not applicable) | r51, release run |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the release bars (frozen, antenna, levels and faults not applicable) | SIGNOFF PASS, 30 checks passed (the same four not applicable) | r52, release run |
 | Setup at SS, func | 0 or more | +34.9 ps | +145.9 ps | slack |
 | Setup at SS, shift and capture | 0 or more | +418.7 ps | +529.7 ps | slack |
 | Hold, every mode and corner | 0 or more | +8.9 ps (a scan path at FF) | +8.9 ps (the same path) | slack |
@@ -63,8 +80,8 @@ layout), unless another run is named.
 | Insertion delay, core and config | 350 ps, 420 ps | 307.0 ps, 383.5 ps | same layout | `make clock-check` |
 | Clock trunk, SRAM clock lead | 90 ps, 40 ps | 84.7 ps, 30.3 ps | same layout | `make clock-check` |
 | Static IR drop per rail | 1.0% at 1 GHz, 2% at 900 MHz | VDD 0.765%, VSS 0.723% (estimate) | VDD 0.722%, VSS 0.682% (estimate) | ir |
-| Registers, logic and clock network, workload at TT | 18.3 mW at 1 GHz, 16.5 mW at 900 MHz | 15.22 mW (15.88 mW in release 2.2) | 13.70 mW (14.31 mW in release 2.2) | power, goals |
-| Power, workload at TT | | 67.72 mW (estimate, SRAMs on typical-only views) | 63.46 mW (estimate) | power |
+| Registers, logic and clock network, workload at TT | 18.3 mW at 1 GHz, 16.5 mW at 900 MHz | 15.30 mW (15.22 mW in r51, the same layout) | 13.77 mW (13.70 mW in r51) | power, goals |
+| Power, workload at TT | | 67.79 mW (estimate, SRAMs on typical-only views) | 63.53 mW (estimate) | power |
 | Outline (drop-in for release 1.2) | 241.38 x 162.54 um, same pins and M9 straps | 39,234 um2, pins and straps equal | same layout | `make check-floorplan` |
 | Utilization | 56.7% derived (specification, section 10.4) | 56.9% at the floorplan, 61.8% placed | same layout | `make check-floorplan` |
 | Cells | 100,000 or fewer | 78,324 cells after synthesis, 87,228 placed | same layout | size, `make check-floorplan` |
@@ -80,6 +97,24 @@ layout), unless another run is named.
 | Mutants caught, all and control (release draw) | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
 
 ## Closed and open
+
+Closed in release 2.3.1:
+
+- Release 2.3.1 is signed off: the release run r52 from a clean clone of
+  commit 9c8a400 passed the sign-off of both grades with the release bars,
+  and every own check, bad case, bench run, repair run, the hold report and
+  the routed-netlist equivalence (run record r52, section 4). Its commit
+  carries the tag v2.3.1.
+- A main-lane CID loaded from bank 0 without bit 15 (`main_cid_q <=
+  context_bank0[22:8]` in `rtl/sqf_purge.sv`) passed every run of release
+  2.3, because every CID of the bench counted up from 0x100. The purge run's
+  CID bits phase now fails on it with "purge CID bits: cpl_ shows sq 20 cid
+  7ffe status 07", and `make partner-bad` keeps it with three faults of its
+  kind on the bank 1 stage and on both partner-lane sources (run record r52,
+  section 2). No RTL was changed.
+- Each SQ's CIDs count up from 0xC001 + 0x9E37 x SQ, so half of the SQs send
+  CIDs with bit 15 set and one wraps from 0xFFFF to 0x0000. Every bench
+  figure is that of release 2.3.
 
 Closed in release 2.3:
 
@@ -100,8 +135,9 @@ Closed in release 2.3:
   read, burst, purge and weight-1 rates, the purge scan and the order of
   release 2.2 under `dma_fetch_ready` and first-half entries are unchanged
   (run record r49 to r51, section 1).
-- The registers, logic and clock network take 15.22 mW at 1 GHz, 0.66 mW
-  less than in release 2.2, and the worst hold is +8.9 ps against +2.3 ps.
+- The registers, logic and clock network take 15.22 mW at 1 GHz in r51,
+  0.66 mW less than in release 2.2, and the worst hold is +8.9 ps against
+  +2.3 ps.
 
 Open:
 
@@ -128,10 +164,12 @@ Open:
   bench window has urgent fetches under slow retires, so the bound of three
   fetches between two of one SQ is not checked there; this was found by
   reading the RTL and not run.
-- The registers, logic and clock network take 0.13 mW more than in release
-  2.1 at 1 GHz (15.22 against 15.09 mW). Registers and logic draw less, and
-  the clock network more (4.06 against 3.89 mW, in the core clock tree and
-  the gated clocks of the intake and dispatch units).
+- The registers, logic and clock network took 0.13 mW more than in release
+  2.1 at 1 GHz in run r51 (15.22 against 15.09 mW). Registers and logic drew
+  less, and the clock network more (4.06 against 3.89 mW, in the core clock
+  tree and the gated clocks of the intake and dispatch units). In run r52
+  the same layout reads 15.30 mW; the 0.08 mW more comes from the bench's
+  new CIDs in the workload run, which gives the power check its activity.
 - An abort whose SQ holds a waiting first half stays busy until the next SQE
   of that SQ arrives (specification, section 4.5).
 - The doorbell FIFO's write-side hold acts only for resets below the minimum
@@ -140,7 +178,7 @@ Open:
   equal to release 2.0.1; the repairs change the function, so it runs at that
   commit only, outside CI and `make signoff`.
 - Runs r33 to r38 of the power work have no record file of their own
-  (the release notes, section 3, give their figures).
+  (the release notes, section 4, give their figures).
 - Carried over from release 2.0.1: OpenSTA leaves the registers behind the
   clock gates untimed in the test modes (the layout tool and the sign-off
   time them), the sign-off's rtl check leaves a few compare points to random
