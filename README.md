@@ -191,7 +191,7 @@ limitations, are in [the release notes](doc/release.rst).
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutants checks on `signoff/sqf_1ghz.toml`, the bench runs in the project's simulator, the bench runs on the broken RTL copies of the assertions and the mutant phases, the six repair runs on the RTL before the repairs (`make repairs-bad`), then synthesis through global placement with the floorplan check and its bad cases, the equivalence of the placed netlist and the early sign-off checks. It passed in 9.8 min on a clean clone of commit 4e82fdb with an empty HOME; later commits change documents only.
+The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutants checks on `signoff/sqf_1ghz.toml`, the bench runs in the project's simulator, the bench runs on the broken RTL copies of the assertions and the mutant phases, the six repair runs on the RTL before the repairs (`make repairs-bad`), then synthesis through global placement with the floorplan check and its bad cases, the equivalence of the placed netlist and the early sign-off checks. It passed in 9.7 min on a clean clone of commit 6b7af9c with an empty HOME; later commits change documents only.
 
 | Target | Result |
 |---|---|
