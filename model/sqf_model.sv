@@ -153,6 +153,7 @@ package sqf_model_pkg;
     longint      first_valid_edge  = -1;
     longint      dispatch_edge     = -1;
     longint      retire_edge       = -1;
+    longint      evict_decide_edge = -1;
     longint      purge_valid_edge  = -1;
     longint      purge_edge        = -1;
     longint      cpl_valid_edge    = -1;
@@ -678,8 +679,10 @@ package sqf_model_pkg;
         if (first != null) begin
           if (first.fenced)
             first.allow_status = M_0A | first.fence_mask;
-          else if (!first.scan_hit)
+          else if (!first.scan_hit) begin
             expect_status(first, ST_MISSING_FUSED);
+            first.evict_decide_edge = command.decide_edge;
+          end
           else begin
             // The armed fence gives an evicted first half its own status
             first.allow_status  |= M_0A;
@@ -1026,6 +1029,13 @@ package sqf_model_pkg;
         if (!p.covers(command))
           continue;
         p.found_maybe = 1;
+        // A first half that the SQE behind it evicts is compared with the
+        // fence in that SQE's cycle 4, which may come after the start, and
+        // the scan then finds it gone
+        if (command.fuse == 1 && command.evict_decide_edge > write_edge) begin
+          command.allow_status |= p.mask();
+          continue;
+        end
         scan_hit(command, 0);
       end
       if (kind == PURGE_ABORT && waiting_first[sq] != null) begin

@@ -287,13 +287,16 @@ module sqf_fused_holder
   logic              second_any;
   logic [SQ_W-1:0]   second_sq;
 
+  // No request while a fetch of the SQ is loaded or charged, since that
+  // fetch may carry the second half before the count shows it
   always_comb begin
     waiting_count = '0;
     second_any    = 1'b0;
     second_sq     = '0;
     for (int i = 0; i < HALVES; i++) begin
       waiting_count    = waiting_count + 5'(has_first_q[i]);
-      second_wanted[i] = has_first_q[i] && !requested_q[i] && inflight_q[i] == '0;
+      second_wanted[i] = has_first_q[i] && !requested_q[i] && inflight_q[i] == '0
+                      && !query_hit[i] && !issue_hit[i];
     end
     for (int i = HALVES - 1; i >= 0; i--) begin
       if (second_wanted[i]) begin

@@ -569,11 +569,13 @@ module sqf_ring_walker
   // Arbitration state
   // ---------------------------------------------------------------------------
 
-  // The search pointer moves to an SQ when a fetch of that SQ is taken. The
-  // gate decides three cycles later, and a fetch that it refuses, for any
-  // reason, is seen in the next cycle, while the data register still holds
-  // it. By then the fetch behind it is in the op register and the next pick
-  // waits in the pick register.
+  // The search pointer moves to an SQ when a normal fetch of that SQ is
+  // taken. An urgent fetch serves a second half for a turn already taken, so
+  // neither it nor its refusal moves the pointer, and the SQs after it keep
+  // their places. The gate decides three cycles later, and a fetch that it
+  // refuses, for any reason, is seen in the next cycle, while the data
+  // register still holds it. By then the fetch behind it is in the op
+  // register and the next pick waits in the pick register.
   //
   // While no SQ command, doorbell or urgent SQ waits, a refusal holds the op
   // and data registers for one slot and takes nothing, so the refused fetch
@@ -583,8 +585,10 @@ module sqf_ring_walker
   // reason of the refusal (tags, a first-half entry or the request
   // register), the fetch in the op register is cancelled: it passes the
   // gate without effect, no fetch is taken in that cycle, and the pointer
-  // goes back to just before the refused SQ, so the next search picks it
-  // again. A waiting command or doorbell takes the slot.
+  // goes back to just before a refused normal fetch's SQ, so the next search
+  // picks it again. A refused urgent fetch keeps its urgent bit, so the
+  // urgent search picks it again. A waiting command or doorbell takes the
+  // slot.
   //
   // Commands and doorbells are never delayed, and no fetch is loaded ahead
   // of a refused one that the search would pick first, however slowly the
@@ -618,9 +622,9 @@ module sqf_ring_walker
       last_doorbell  <= 1'b0;
       command_active <= 1'b0;
     end else if (phase) begin
-      if (cancel_now) begin
+      if (cancel_now & ~data_urgent) begin
         last_sq <= refused_before;
-      end else if (take_fetch) begin
+      end else if (take_fetch & ~pick_urgent) begin
         last_sq <= fetch_pick_sq;
       end
       if (take_command) begin

@@ -268,6 +268,7 @@ module sqf_tb;
   longint      fetch_edges [$];
   int          fetch_sqs [$];
   int          fetch_sizes [$];
+  bit          fetch_seconds [$];
 
   // Forward progress, armed by the runs that keep the back end ready
   bit          progress_armed = 1'b0;
@@ -633,6 +634,7 @@ module sqf_tb;
         fetch_edges.push_back(core_edge);
         fetch_sqs.push_back(dma_fetch_sq);
         fetch_sizes.push_back(dma_fetch_count);
+        fetch_seconds.push_back(dma_fetch_count == 1 && model.sq_last_fuse[dma_fetch_sq] == 1);
       end
       // A request shown before a delete's T0 may wait on the port past it
       model.fetch_before_delete = !host.created[dma_fetch_sq] && !model.sq_enabled[dma_fetch_sq]

@@ -3525,6 +3525,7 @@
 `include "sqf_tb_skid.svh"
 `include "sqf_tb_reservation.svh"
 `include "sqf_tb_partner.svh"
+`include "sqf_tb_urgent.svh"
 
   // A skid entry phase runs as a process of its own after its run, which
   // keeps the run's own process no larger for the C++ compiler.
@@ -3598,12 +3599,14 @@
         test_holder();
         walker_credit_phase();
         slow_tags_phase();
+        urgent_turns_phase();
       end
       "fence":       test_fence();
       "purge_room":  test_purge_room();
       "abort_waiting": test_abort_waiting();
       "fairness":    test_fairness();
       "slow_tags":   test_slow_tags();
+      "urgent_turns": test_urgent_turns();
       "purge_cid_bits": test_purge_cid_bits();
       "random": begin
         test_random();
