@@ -788,10 +788,11 @@ equivalence-release-mask-%: $(MACRO_SET) FORCE
 
 # Each run below was written against a fault of the RTL of an earlier
 # commit: the first four against commit 83de713, fairness_phase against
-# commit 401d5d0, slow_tags against commit 84f0c2e. It runs on that commit's
-# RTL with today's bench and must fail there with its own message.
+# commit 401d5d0, slow_tags against commit 84f0c2e, urgent_turns against
+# commit 9c8a400. It runs on that commit's RTL with today's bench and must
+# fail there with its own message.
 REPAIRS_DIR   := $(BUILD)/repairs_bad
-REPAIRS_CASES := fairness purge_room abort_waiting reset_pulse fairness_phase slow_tags
+REPAIRS_CASES := fairness purge_room abort_waiting reset_pulse fairness_phase slow_tags urgent_turns
 
 fairness_BASE          := 83de713
 fairness_RUN           := +test=fairness
@@ -811,6 +812,9 @@ fairness_phase_MESSAGE := ready 1 in 3 at phase 0: SQ 2 took 61 of 200 fetch han
 slow_tags_BASE         := 84f0c2e
 slow_tags_RUN          := +test=slow_tags
 slow_tags_MESSAGE      := 108 retires one every 40 cycles: SQ 4 took 0 of 107 fetch handshakes
+urgent_turns_BASE      := 9c8a400
+urgent_turns_RUN       := +test=urgent_turns
+urgent_turns_MESSAGE   := ready 1 in 5 at phase 0: SQ 60 took 27 of 246 turns
 
 .PHONY: repairs-bad
 repairs-bad:
@@ -902,14 +906,15 @@ assertion-bad-%: FORCE
 	echo "assertion-bad-$*: stopped by its assertion as expected"
 
 # ============================================================================
-# Bench phases of the ring walker and staging unit on broken copies
+# Bench phases of the ring walker, fused holder and staging unit on broken copies
 # ============================================================================
 
-# Each case writes a copy of rtl/ with one line of the ring walker or the
-# staging unit changed. The bench run that holds the phase written against
+# Each case writes a copy of rtl/ with one line of the ring walker, the
+# fused holder or the staging unit changed. The bench run that holds the phase written against
 # that fault must then fail with the bench's own message.
 WALKER_DIR   := $(BUILD)/walker_cases
-WALKER_CASES := walker_busy_member walker_urgent_group walker_tail_carry walker_partner_slot walker_fetch_slot
+WALKER_CASES := walker_busy_member walker_urgent_group walker_tail_carry walker_partner_slot walker_fetch_slot \
+                holder_request_charge
 
 walker_busy_member_RUN      := +test=doorbell
 walker_busy_member_MESSAGE  := times in a row while SQs 5 and 10 both held entries
@@ -921,6 +926,8 @@ walker_partner_slot_RUN     := +test=fused
 walker_partner_slot_MESSAGE := BENCH FAIL be_cmd_
 walker_fetch_slot_RUN       := +test=slow_tags
 walker_fetch_slot_MESSAGE   := fetch handshakes in 400 cycles, fewer than 200
+holder_request_charge_RUN     := +test=holder
+holder_request_charge_MESSAGE := SQ 62 took 4 fetch handshakes up to edge
 
 .PHONY: walker-bad
 walker-bad:
