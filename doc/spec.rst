@@ -302,17 +302,20 @@ A fetch is loaded into the request register only when all of these hold:
 * its SQ owns a first-half entry of the fused holder, or a free entry exists;
 * ``dma_fetch_valid`` is low.
 
-The search pointer moves to an SQ when a fetch of that SQ is taken into the
-pipeline. The gate above decides three cycles later, and a refusal, for any
-of its reasons, is seen in the next cycle, when the fetch behind it is
-already in the pipeline. While no SQ command, doorbell or urgent SQ waits, a
+The search pointer moves to an SQ when a normal fetch of that SQ is taken
+into the pipeline. An urgent fetch (below) fetches the second half for a turn
+that its SQ has already taken, so it leaves the pointer where it is. The gate
+above decides three cycles later, and a refusal, for any of its reasons, is
+seen in the next cycle, when the fetch behind it is already in the pipeline. While no SQ command, doorbell or urgent SQ waits, a
 refused fetch holds the pipeline for one fetch slot, in which nothing is
 taken, and is decided again ahead of the fetch behind it. It holds again for
 as long as the request register alone refuses it, since that register
 empties without the walker. Otherwise the fetch behind it is cancelled, no
 fetch is taken in that slot, and the pointer goes back to just before the
 refused SQ, so that the search picks it again; a waiting command or doorbell
-takes the slot. Commands and doorbells are never delayed by a refusal.
+takes the slot. A refused urgent fetch keeps its SQ's urgent bit, so the
+urgent search picks it again, and the pointer stays. Commands and doorbells
+are never delayed by a refusal.
 
 No fetch is therefore loaded ahead of a refused fetch that the search would
 pick first, whatever the pattern of ``dma_fetch_ready``, of the first-half
@@ -320,14 +323,17 @@ entries, or of the retires that bring tags back, however slow. A refused
 fetch is loaded in the end: the back end retires every tag that it holds
 (interface, section 2.3), one tag for each waiting first half is held
 back, and the urgent fetch of that first half's second half may use those
-tags and goes ahead of a refused normal fetch. Every non-empty SQ of equal
-weight takes its share of the fetches within 20%, and at most three fetches of
-another SQ pass between two of its own. The refused fetch is decided again
-two cycles after a hold, or three fetch slots after a cancel. Without
-refusals the pointer moves as described above. An urgent fetch (below) also
-moves the pointer to its SQ, so a refused SQ that an urgent fetch passes is
-picked again only after the SQs that follow the urgent one, and the bound of
-three fetches is stated for windows without urgent fetches.
+tags and goes ahead of a refused normal fetch. The refused fetch is decided
+again two cycles after a hold, or three fetch slots after a cancel. Without
+refusals the pointer moves as described above.
+
+Every non-empty SQ takes an equal share of the turns within 20%, and each
+turn carries up to the SQ's weight of SQEs, so SQs of weights 8 and 1 take
+eight SQEs to one. At most three fetches of another SQ pass between two of an
+SQ's own. A turn is a normal fetch. An urgent fetch is no turn, but it
+counts among the fetches that pass another SQ. An SQ whose pairs stand in its
+ring as the NVMe rules require, each first half followed by its second half,
+takes at most one urgent fetch for each of its turns.
 
 ``dma_fetch_valid`` rises at the edge that loads the request. The fetch is
 charged in the first cycle of ``dma_fetch_valid``, whether or not
@@ -344,8 +350,10 @@ first half is still in cycles 1 to 3.
 When a first half is waiting in its SQ's entry (section 4.3), the entry's
 count is zero and no fetch has yet been asked for that first half, the fused
 holder sends the walker a one-cycle request for the second half, which sets
-the SQ's urgent bit. While any enabled non-empty SQ is
-urgent, the walker searches only the urgent SQs. A fetch from an urgent SQ
+the SQ's urgent bit. It sends none while the walker's data register holds
+an operation of that SQ or a fetch of that SQ is charged, because such a
+fetch may carry the second half before the count shows it. While any
+enabled non-empty SQ is urgent, the walker searches only the urgent SQs. A fetch from an urgent SQ
 carries one SQE and needs only one tag that no earlier fetch has reserved, so
 it may use the tags held back for waiting first halves. The urgent bit is
 cleared when a fetch from the SQ is loaded, or by a create or delete of the
