@@ -570,3 +570,46 @@ the trunk.
        port tables list it (sections 9.9 and 9.13).
      - ``make scan-shift``, which shifts through every chain of the routed
        netlist with ``test_mode`` high
+
+Release 2.4
+===========
+
+The two faults below were found in the RTL of release 2.3.1 with legal
+input at the ports, the first by reading the ring walker against section
+4.1 and the second in a sweep of the random run. Neither changes the
+architecture. Section numbers are those of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - An urgent fetch moved the search pointer to its SQ. With an SQ of
+       compare-and-write pairs of weight 1 among SQs 60 to 65 and
+       ``dma_fetch_ready`` high one cycle in five, SQs 63 to 65 took 55
+       turns each and SQs 60 to 62 took 27, so the weight-8 SQ 61 lost its
+       share to SQs of weight 1. A refused fetch that an urgent fetch passed
+       lost its place in the same way.
+     - medium
+     - An urgent fetch, and the cancel of a refused one, leave the pointer
+       (section 4.1). The bound of three fetches and the shares hold in
+       windows with urgent fetches, counted in turns.
+     - testbench run ``holder`` (urgent turns phase), which fails on the RTL
+       of 9c8a400 (``make repairs-bad``, case ``urgent_turns``)
+   * - U2
+     - The fused holder could ask for a second half in the cycle in which a
+       fetch of the SQ that carried it was decided or charged. The SQ's
+       urgent bit then stayed set, and its next fetch was an extra urgent
+       one: SQ 62 took four fetches while SQ 65 waited, and the random run
+       fetched one SQE from an SQ of weight 2 at seed 27.
+     - low
+     - No request while the walker's data register holds an operation of
+       the SQ or a fetch of it is charged (section 4.1).
+     - testbench run ``holder`` (urgent turns phase), which fails on a copy
+       that asks in those cycles (``make walker-bad``, case
+       ``holder_request_charge``)

@@ -218,8 +218,9 @@ holder        10,600   24 SQs each starting on a pair while every lock is
                        while every other first-half entry is taken, fetched
                        once after the other 15 SQs and once before them,
                        so that it holds first-half entry 0; then the fetch
-                       bound phase (section 2.2) and the slow tags phase
-                       (below), 51,400 cycles in all
+                       bound phase (section 2.2), the slow tags phase and
+                       the urgent turns phase (below), 84,000 cycles in
+                       all
 fence         27,900   namespace reset with its SQEs held in the host DMA
                        through the scan, writes of ``PURGE_NSID`` and
                        ``PURGE_SQ_CID`` in the fence window and during the
@@ -271,7 +272,7 @@ progress      12,700   a read held on a lock of its range while 24 pairs
                        waiting phase (below), 33,600 cycles in all
 ============  =======  =====================================================
 
-Four phases check rules at the ports under patterns of ready inputs,
+Five phases check rules at the ports under patterns of ready inputs,
 retires and purges. Each also runs alone as a run of its own name, outside
 the twelve.
 
@@ -303,6 +304,23 @@ slow_tags      32,400   SQs 4 and 5 of weights 8 and 1, then SQs 0 to 3 of
                         give the weights' shares of SQEs. Last, the four
                         SQs with tags to spare and ``dma_fetch_ready`` high
                         must take 200 fetches in 400 cycles.
+urgent_turns   32,300   SQs 60 to 65 of weight 1 but SQ 61 (weight 8), with
+                        only compare-and-write pairs on SQ 62, so that each
+                        turn of SQ 62 fetches a first half and the fused
+                        holder asks for its second half;
+                        ``dma_fetch_ready`` high one edge in 5 and in 6, at
+                        every phase. Then SQs 80 to 84 alike, with pairs on
+                        SQ 82, under slow retires as in ``slow_tags``: one
+                        every 6, 8, 12 and 40 cycles and at random gaps of
+                        4 to 16 cycles. The back end retires each half of a
+                        pair 4 cycles after dispatch, since a pair holds
+                        one of eight range locks. A fetch of one SQE that
+                        follows a fetch ending on a first half carries a
+                        second half and is no turn. In every window the
+                        turns of each SQ must lie within 20% of the mean,
+                        at most three fetches of another SQ, second halves
+                        included, may pass between two of one SQ, and SQ 62
+                        or 82 must have taken a second-half fetch.
 purge_room     22,200   about 1000 reads on each of four SQs of weight 16,
                         ``cpl_ready`` high one cycle in k, then a namespace
                         reset (k = 3) whose SQEs end at the fence, again
@@ -334,8 +352,14 @@ fails on the RTL of release 2.2 (commit 84f0c2e): at one retire in 40
 cycles SQ 4 takes none of 107 fetches (``make repairs-bad``, case
 ``slow_tags``). Its count of 200 fetches in 400 cycles fails with 100 on a
 copy of the RTL that takes no fetch while the walker's op register is full
-(``make walker-bad``, case ``walker_fetch_slot``). The fairness phase sets
-the watchdog 50,000 cycles past its start, the slow tags phase 60,000.
+(``make walker-bad``, case ``walker_fetch_slot``). ``urgent_turns`` fails
+on the RTL of release 2.3.1 (commit 9c8a400): with ``dma_fetch_ready`` high
+one edge in five, SQs 63 to 65 take 55 turns and SQ 60 takes 27 of 246
+(``make repairs-bad``, case ``urgent_turns``). On a copy of the fused holder
+that asks for a second half while a fetch of its SQ is decided or charged,
+SQ 62 takes four fetches while SQ 65 waits (``make walker-bad``, case
+``holder_request_charge``). The fairness phase sets the watchdog 50,000
+cycles past its start, the slow tags and urgent turns phases 60,000.
 
 In the patched bench ``+test=weight1`` still selects the ``weight1``
 sequence alone, and ``+test=progress_review`` the reserved locks and placed
