@@ -14,37 +14,31 @@ no pins. The block takes ``clk_core`` (1 GHz, or 900 MHz in the slower
 grade) and ``clk_db`` (500 MHz, asynchronous), derives ``clk_cfg`` from
 ``clk_core`` itself, and is supplied through VDD and VSS straps on M9.
 
-This datasheet describes release 2.3, the 1 GHz speed grade of the block. It
+This datasheet describes release 2.4, the 1 GHz speed grade of the block. It
 replaces release 1.2 without change at the top: the outline, pins, pin order,
 SRAM macros and M9 supply straps are those of release 1.2, and every port
-transfer takes the cycle that it took there. The RTL of release 2.3 has 96
-clock gates for power and four repairs of the function: a fetch that the ring
-walker's gate refuses keeps its place in the walker's order, so
-``dma_fetch_ready`` changes the fetch rate but never the SQs served or their
-order, the intake keeps 10 more completion entries free while the purge fence
-is armed, a waiting first half holds an abort's fence, and each side of the
-doorbell FIFO stays in reset until the other side's cleared pointer has
-crossed to it (section 10). The refused fetch keeps its place whatever the
-reason of the refusal (tags, a first-half entry or the request register) and
-however slowly the back end retires tags, so slow retires change the fetch
-rate but never the SQs served or their order, and commands and doorbells are
-never delayed.
+transfer takes the cycle that it took there. The RTL of release 2.4 has 96
+clock gates for power and six repairs of the function: a fetch that the ring
+walker's gate refuses keeps its place in the walker's order, an urgent fetch
+of a second half leaves the walker's search pointer where it is, the fused
+holder asks for no second half while a fetch that may carry it is being
+charged, the intake keeps 10 more completion entries free while the purge
+fence is armed, a waiting first half holds an abort's fence, and each side of
+the doorbell FIFO stays in reset until the other side's cleared pointer has
+crossed to it (section 10). ``dma_fetch_ready``, slow retires and fused
+pairs therefore change the fetch rate but never the SQs served or their
+order, and commands and doorbells are never delayed.
 
-One layout, which make builds from the RTL and flow of commit 70d89d4, is
+One layout, which make builds from the RTL and flow of commit ad76782, is
 timed in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml``, and at 900 MHz
 with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
 of each mode's constraints. The sign-off figures below are those of the
-recording runs r49 (1 GHz) and r50 (900 MHz), the whole sign-off of each
-grade on this layout, and the release run r51 (commit 8e27ba0, tag v2.3)
-gave the same with the release bars. Release 2.3.1 (commit 9c8a400, tag
-v2.3.1) changes the testbench only. Its release run r52 rebuilt the same
-layout and passed both grades with the release bars, and every figure of
-this datasheet holds for it but the power check's reading, which takes its
-activity from the bench's workload run: with the new CIDs of that run the
-registers, logic and clock network read 15.30 mW at 1 GHz and 13.77 mW at
-900 MHz (run record r52). The hand-off views and the project's own checks are
-those of the layout of r49, and ``make equivalence-routed`` proves its routed
-netlist equal to the RTL with scan held inactive.
+release run r55 (commit ad76782, tag v2.4), the whole sign-off of both
+grades on this layout with the release bars. The recording runs r53
+(1 GHz) and r54 (900 MHz, check by check) gave the same figures. The
+hand-off views and the project's own checks are those of this layout, and
+``make equivalence-routed`` proves its routed netlist equal to the RTL with
+scan held inactive.
 
 1. Views
 ========
@@ -60,7 +54,7 @@ below with their sizes.
 ==========================  ========  =======  ======  ===========  =============================================
 File                        Mode      Grade    Corner  Bytes        Contents
 ==========================  ========  =======  ======  ===========  =============================================
-``sqf.gds``                                            142,441,434  the routed block with the layouts of 243
+``sqf.gds``                                            144,133,852  the routed block with the layouts of 251
                                                                     cells of the kit and 19 vias. The SRAMs are
                                                                     references by name to ``fakeram_256x64`` (6)
                                                                     and ``fakeram7_64x256`` (4), which the file
@@ -68,32 +62,32 @@ File                        Mode      Grade    Corner  Bytes        Contents
 ``sqf.lef``                                            220,065      abstract, signal pins on M4, M5 and M6, supply
                                                                     pins on M9, M1 to M8 obstructed over the die,
                                                                     no obstruction on M9 (section 8)
-``sqf_func_slow.lib``       func      both     SS      3,604,517    timing model
-``sqf_func_typ.lib``        func      both     TT      3,678,235    timing model
-``sqf_func_fast.lib``       func      both     FF      3,634,000    timing model
-``sqf_shift_slow.lib``      shift     both     SS      3,594,530    timing model
-``sqf_shift_fast.lib``      shift     both     FF      3,629,337    timing model
-``sqf_capture_slow.lib``    capture   both     SS      3,594,895    timing model
-``sqf_capture_fast.lib``    capture   both     FF      3,629,665    timing model
-``sqf.v``                                              11,865,476   routed netlist for timing and simulation, scan
+``sqf_func_slow.lib``       func      both     SS      3,577,068    timing model
+``sqf_func_typ.lib``        func      both     TT      3,667,141    timing model
+``sqf_func_fast.lib``       func      both     FF      3,604,263    timing model
+``sqf_shift_slow.lib``      shift     both     SS      3,571,015    timing model
+``sqf_shift_fast.lib``      shift     both     FF      3,598,182    timing model
+``sqf_capture_slow.lib``    capture   both     SS      3,571,381    timing model
+``sqf_capture_fast.lib``    capture   both     FF      3,598,461    timing model
+``sqf.v``                                              12,010,870   routed netlist for timing and simulation, scan
                                                                     chains stitched, without taps, fill and decap
-``sqf_lvs.v``                                          21,889,002   routed netlist for LVS, with taps, fill, decap
+``sqf_lvs.v``                                          22,137,631   routed netlist for LVS, with taps, fill, decap
                                                                     and the supply connections
-``sqf_synth.v``                                        10,717,321   synthesized netlist of the RTL of release
-                                                                    2.3, before scan insertion
-``sqf.spef``                                           142,383,430  parasitics of the routed block
-``sqf_func.sdc``            func      1 GHz            608,992      constraints as plain SDC (section 3.2)
-``sqf_func_900mhz.sdc``     func      900 MHz          608,992      constraints as plain SDC
-``sqf_shift.sdc``           shift     1 GHz            599,531      constraints as plain SDC
-``sqf_shift_900mhz.sdc``    shift     900 MHz          599,531      constraints as plain SDC
-``sqf_capture.sdc``         capture   1 GHz            599,535      constraints as plain SDC
-``sqf_capture_900mhz.sdc``  capture   900 MHz          599,535      constraints as plain SDC
+``sqf_synth.v``                                        10,738,506   synthesized netlist of the RTL of release
+                                                                    2.4, before scan insertion
+``sqf.spef``                                           147,840,056  parasitics of the routed block
+``sqf_func.sdc``            func      1 GHz            613,916      constraints as plain SDC (section 3.2)
+``sqf_func_900mhz.sdc``     func      900 MHz          613,916      constraints as plain SDC
+``sqf_shift.sdc``           shift     1 GHz            626,043      constraints as plain SDC
+``sqf_shift_900mhz.sdc``    shift     900 MHz          626,043      constraints as plain SDC
+``sqf_capture.sdc``         capture   1 GHz            626,047      constraints as plain SDC
+``sqf_capture_900mhz.sdc``  capture   900 MHz          626,047      constraints as plain SDC
 ``sqf_top_axi.sdc``                                    1,172        two-cycle lines of the AXI ready and valid
                                                                     outputs for the top (section 3.4)
 ``sqf_macro_map.txt``                                  1,522        SRAM instances with their memory, place and
                                                                     orientation
 ``sqf_pin_list.txt``                                   101,853      ports by edge, in order along each edge
-``README``                                             14,573       the list of the views, the contents of the
+``README``                                             14,681       the list of the views, the contents of the
                                                                     GDS, the abstract check, the reference
                                                                     registers of the constraints and the reads
                                                                     of section 3.2 with their untimed endpoints
@@ -365,23 +359,23 @@ The reference registers are listed below with their offset in ps from the
 mean arrival of their clock on ``sqf.spef``, from ``make handoff`` on this
 layout. Both grades name the same registers. The func means agree with those
 of section 4.1 to within 0.1 ps. In the test modes the config registers join
-``clk_core``, whose mean is then 278.9 ps at SS, 214.3 ps at TT and 179.4 ps
+``clk_core``, whose mean is then 291.1 ps at SS, 224.7 ps at TT and 189.0 ps
 at FF.
 
 =======================  ============  ===========================================================  =====  =====  =====
 Files                    Clock         Reference register                                           SS     TT     FF
 =======================  ============  ===========================================================  =====  =====  =====
-func, both grades        ``clk_core``  ``u_dispatch/skid_data_q[0]$_DFF_P_``                        +0.16  -0.08  -0.15
-func, both grades        ``clk_cfg``   ``u_config/g_namespace[16].reservation_holder[2]$_DFF_P_``   +0.14  +0.07  +0.06
-func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[2].entry[21]$_DFF_P_``             0.00   0.00   +0.02
-shift and capture, both  ``clk_core``  ``u_range_locks/hit_q[4]$_SDFF_PP0_``                        -0.26  -0.04  +0.19
-shift and capture, both  ``clk_db``    ``u_clocks/u_core_reset_db_sync/q$_DFF_P_``                  +1.09  +3.08  +4.27
+func, both grades        ``clk_core``  ``u_completion/q_cid_q[208]$_DFFE_PP_``                      +0.17  -0.18  +0.09
+func, both grades        ``clk_cfg``   ``u_config/g_namespace[28].reservation_holder[1]$_DFF_P_``   -0.04  +0.03  +0.15
+func, both grades        ``clk_db``    ``u_doorbell_fifo/g_entry[5].entry[12]$_DFF_P_``             +0.01  -0.01  +0.01
+shift and capture, both  ``clk_core``  ``u_context_table/available_q[115]$_SDFF_PP1_``              -0.80  +0.19  +0.78
+shift and capture, both  ``clk_db``    ``u_doorbell_fifo/write_gray[0]$_DFF_P_``                    -2.62  +0.83  +2.62
 =======================  ============  ===========================================================  =====  =====  =====
 
 In the test modes the gated registers of ``clk_db`` are most of the domain,
-so the ``clk_db`` reference is one of the few free registers, the second
-stage of the ``clk_db`` synchronizer of ``rst_core_n``, 1.09 ps late at SS and
-4.27 ps late at FF. That offset shifts the 4000 ps budgets of the test modes
+so the ``clk_db`` reference is one of the few free registers, a bit of the
+doorbell FIFO's Gray write pointer, 2.62 ps early at SS and 2.62 ps late at
+FF. That offset shifts the 4000 ps budgets of the test modes
 alone.
 
 ``make handoff`` reads each written file in a fresh session of the layout
@@ -396,18 +390,18 @@ in ps.
 =======  =======  ==============  ==============  ==============  ==============
 Mode     Grade    Setup, layout   Setup, OpenSTA  Hold, layout    Hold, OpenSTA
 =======  =======  ==============  ==============  ==============  ==============
-func     1 GHz    +23.5           +23.9           +24.0           +24.0
-func     900 MHz  +134.5          +134.9          +24.0           +24.0
-shift    1 GHz    +416.2          +795.5          +24.0           +24.0
-shift    900 MHz  +527.2          +906.5          +24.0           +24.0
-capture  1 GHz    +401.6          +795.5          +24.0           +24.0
-capture  900 MHz  +512.6          +906.5          +24.0           +24.0
+func     1 GHz    +17.6           +17.8           +22.7           +21.3
+func     900 MHz  +128.6          +128.8          +22.7           +21.3
+shift    1 GHz    +434.3          +833.2          +30.1           +30.1
+shift    900 MHz  +545.3          +944.2          +30.1           +30.1
+capture  1 GHz    +422.9          +833.2          +30.1           +30.1
+capture  900 MHz  +533.9          +944.2          +30.1           +30.1
 =======  =======  ==============  ==============  ==============  ==============
 
 In the test modes the minimum delays of the ``clk_db`` inputs count from the
-``clk_db`` reference, which lies 1.09 ps after the mean at SS and 4.27 ps
-after it at FF. Those inputs therefore read 1.09 ps more hold slack at SS,
-and 4.27 ps more at FF, than against the mean.
+``clk_db`` reference, which lies 2.62 ps before the mean at SS and 2.62 ps
+after it at FF. Those inputs therefore read 2.62 ps less hold slack at SS,
+and 2.62 ps more at FF, than against the mean.
 
 3.3 Untimed endpoints
 ---------------------
@@ -425,12 +419,12 @@ Mode     Layout tool   OpenSTA   Cause
 =======  ============  ========  ===============================================================
 func     4             0         ``axi_wstrb[3:0]``, inputs that drive nothing, which the layout
                                  tool counts as endpoints
-shift    0             27,869    25,731 data pins of the 12,869 registers behind the 219 clock
-                                 gates, and 2,138 endpoints fed only from those registers
-capture  0             27,869    the same as shift
+shift    0             27,848    25,731 data pins of the 12,869 registers behind the 219 clock
+                                 gates, and 2,117 endpoints fed only from those registers
+capture  0             27,848    the same as shift
 =======  ============  ========  ===============================================================
 
-OpenSTA's own list holds 15,521 of the 27,869, and the count adds the rest.
+OpenSTA's own list holds 15,521 of the 27,848, and the count adds the rest.
 
 These endpoints stay untimed in OpenSTA because of the clock gates. In the
 test modes ``test_mode`` holds the test enable (SE) of every clock gate at 1.
@@ -517,15 +511,15 @@ of the hand-off constraints (section 3.2), on the same extraction.
 ============  ======  =====  ==========  ====
 Clock         Corner  Mean   Latest pin  Skew
 ============  ======  =====  ==========  ====
-``clk_core``  SS      280.1  307.0       57.3
-``clk_core``  TT      215.1
-``clk_core``  FF      180.1  197.1       32.7
-``clk_cfg``   SS      379.5  383.5       15.1
-``clk_cfg``   TT      276.4
-``clk_cfg``   FF      220.5  224.5       12.6
-``clk_db``    SS      102.9  104.5       3.9
-``clk_db``    TT      75.8
-``clk_db``    FF      60.9   65.4        7.0
+``clk_core``  SS      292.6  320.8       61.5
+``clk_core``  TT      225.9
+``clk_core``  FF      190.1  211.6       38.8
+``clk_cfg``   SS      368.8  379.8       21.0
+``clk_cfg``   TT      268.2
+``clk_cfg``   FF      213.3  223.0       16.1
+``clk_db``    SS      126.3  128.1       4.9
+``clk_db``    TT      95.5
+``clk_db``    FF      78.8   83.4        5.8
 ============  ======  =====  ==========  ====
 
 The ``clk_core`` skew covers 14,278 registers and the 10 SRAMs, the
@@ -537,36 +531,36 @@ port skew, the largest offset from the clock's mean of a register on a port
 path, to 5% of the clock's period: 50.0 ps for ``clk_core`` at 1 GHz and
 55.6 ps at 900 MHz, 100.0 ps for ``clk_cfg`` at 1 GHz and 111.1 ps at
 900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews are the
-same in runs r49 and r50, and are listed below in ps.
+same in both grades of run r55, and are listed below in ps.
 
 ============  ======  =====  =========
 Clock         Corner  Mean   Port skew
 ============  ======  =====  =========
-``clk_core``  SS      295.1  17.7
-``clk_core``  TT      231.5  13.8
-``clk_core``  FF      197.3  12.3
-``clk_cfg``   SS      388.6  11.2
-``clk_cfg``   TT      286.8  9.4
-``clk_cfg``   FF      231.8  8.8
-``clk_db``    SS      103.3  2.4
-``clk_db``    TT      76.0   3.3
-``clk_db``    FF      61.1   4.4
+``clk_core``  SS      309.7  26.8
+``clk_core``  TT      244.3  18.6
+``clk_core``  FF      209.3  14.3
+``clk_cfg``   SS      380.0  10.2
+``clk_cfg``   TT      280.5  8.6
+``clk_cfg``   FF      226.3  7.7
+``clk_db``    SS      125.8  2.9
+``clk_db``    TT      95.3   3.7
+``clk_db``    FF      78.8   5.4
 ============  ======  =====  =========
 
-In the shift and capture modes the largest port skew is 32.0 ps, for
+In the shift and capture modes the largest port skew is 38.8 ps, for
 ``clk_core`` at SS, against a limit of 500 ps.
 
 The ``clk_core`` trunk reaches the output of its second stage
-(``clk_core_trunk_1``) at 84.7 ps at SS and 56.2 ps at FF, and the tree
+(``clk_core_trunk_1``) at 83.5 ps at SS and 55.9 ps at FF, and the tree
 below it takes the rest. The SRAM clock pins lead the register mean by
-30.3 ps at most at SS and 15.7 ps at FF, against a limit of 40 ps. Of the
-91,733 cells that the clock check counts, 3,291 (3.6%) are SLVT, against a
+33.3 ps at most at SS and 17.3 ps at FF, against a limit of 40 ps. Of the
+93,233 cells that the clock check counts, 4,501 (4.8%) are SLVT, against a
 limit of 32%.
 
-``clk_cfg`` arrives 99.4 ps after ``clk_core`` at SS and 40.4 ps after it at
+``clk_cfg`` arrives 76.2 ps after ``clk_core`` at SS and 23.2 ps after it at
 FF, because it passes the divider register first. The divider register takes
-the first trunk net through a buffer of its own and is clocked at 69.3 ps at
-SS and 45.1 ps at FF. The specification sets no insertion limit for
+the first trunk net through a buffer of its own and is clocked at 69.7 ps at
+SS and 45.7 ps at FF. The specification sets no insertion limit for
 ``clk_db``.
 
 4.2 AXI4-Lite master and ``cfg_phase``
@@ -746,56 +740,56 @@ at TT with the extracted parasitics, with ``clk_core`` at the grade's period.
 It counts each SRAM's power twice: the power of the SRAM's Liberty view at
 the workload's activity, and the specification's 2.0 mW for each
 ``fakeram_256x64`` and 3.0 mW for each ``fakeram7_64x256`` added to each
-instance on top of it. The breakdown of the 1 GHz grade (run r49) is listed
+instance on top of it. The breakdown of the 1 GHz grade (run r55) is listed
 below in mW.
 
 =====================================================  =======
 Part                                                   Power
 =====================================================  =======
-Registers (sequential cells)                           6.35
-Logic (combinational cells)                            4.80
-Clock network (clock buffers and gates)                4.06
+Registers (sequential cells)                           6.40
+Logic (combinational cells)                            5.06
+Clock network (clock buffers and gates)                4.26
 SRAMs, power of their Liberty views                    28.50
 SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
-Total of the sign-off                                  67.72
+Total of the sign-off                                  68.22
 =====================================================  =======
 
-The registers, logic and clock network take 15.22 mW, against a goal of
+The registers, logic and clock network take 15.72 mW, against a goal of
 18.3 mW. Each SRAM's Liberty view gives between 2.819 and 2.930 mW at the
 workload, nearly all of it internal power (2.690 to 2.712 mW), and a leakage
 of 0.129 mW. The block's power with the SRAMs at the specification's figure
-alone is the total less the Liberty share, 67.72 - 28.50 = 39.2 mW, and that
-is the figure for the top's power budget. Of it, 0.155 mW is the leakage of
-the standard cells and the clock network (the sign-off's 1.444 mW of leakage
+alone is the total less the Liberty share, 68.22 - 28.50 = 39.7 mW, and that
+is the figure for the top's power budget. Of it, 0.177 mW is the leakage of
+the standard cells and the clock network (the sign-off's 1.466 mW of leakage
 less the SRAMs' 1.289 mW).
 
 The 900 MHz grade runs the same workload with ``clk_core`` at 1.112 ns,
-against the grade's period of 1.111 ns (run r50). Its breakdown is listed
+against the grade's period of 1.111 ns (run r55). Its breakdown is listed
 below in mW.
 
 =====================================================  =======
 Part                                                   Power
 =====================================================  =======
-Registers (sequential cells)                           5.72
-Logic (combinational cells)                            4.32
-Clock network (clock buffers and gates)                3.66
+Registers (sequential cells)                           5.76
+Logic (combinational cells)                            4.56
+Clock network (clock buffers and gates)                3.84
 SRAMs, power of their Liberty views                    25.76
 SRAMs, the specification's figure (6 x 2.0 + 4 x 3.0)  24.00
-Total of the sign-off                                  63.46
+Total of the sign-off                                  63.92
 =====================================================  =======
 
-The registers, logic and clock network take 13.70 mW, against a goal of
+The registers, logic and clock network take 14.16 mW, against a goal of
 16.5 mW. With the specification's SRAM figure alone the 900 MHz grade takes
-63.46 - 25.76 = 37.7 mW.
+63.92 - 25.76 = 38.2 mW.
 
 The static IR drop limit of 2% per rail covers the drop from the top's supply
 to the block's cells, so the two levels share it. In the 1 GHz grade the
 block's share is 1.0% per rail, and the top keeps the other 1.0%. The
-sign-off of run r49 measured the block's drop at its own power, which counts
-each SRAM twice, with ideal supplies at the 11 M9 straps of each net: 0.765%
-on VDD and 0.723% on VSS. At the power of the top's budget the drop is lower,
-and a drop at that power was not computed. At 900 MHz the sign-off of run r50
-measured 0.722% on VDD and 0.682% on VSS against that grade's 2%. The block
+sign-off of run r55 measured the block's drop at its own power, which counts
+each SRAM twice, with ideal supplies at the 11 M9 straps of each net: 0.762%
+on VDD and 0.726% on VSS. At the power of the top's budget the drop is lower,
+and a drop at that power was not computed. At 900 MHz the same run measured
+0.719% on VDD and 0.685% on VSS against that grade's 2%. The block
 draws less current from the same grid at 900 MHz, so the split of the 1 GHz
 grade covers that grade too, and the top keeps to 1.0% per rail in both
 grades.
@@ -908,33 +902,33 @@ mode's figures are listed below in ps, with the 8 ps hold uncertainty taken.
 ======================  =====  ============  ============================================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
 ======================  =====  ============  ============================================================================================================================
-Input port to register  10.8   ``clk_db``    ``u_doorbell_fifo/g_entry[2].entry[23]$_DFF_P_/D`` from ``db_sq[7]``
-Register to output      28.2   ``clk_core``  ``cpl_cid[12]`` from ``u_completion/cpl_cid[12]$_SDFFE_PP0P_``
-Into an SRAM pin        20.3   ``clk_core``  ``u_staging/u_bank1_lo/u_ram/wd_in[192]`` from ``u_intake/s2_data_q[192]$_DFF_P_``
-Register to data input  14.8   ``clk_cfg``   ``u_config/sq_command_weight[3]$_DFF_P_/D`` from ``u_config/sq_weight[3]$_DFF_P_``
-Register to scan input  9.0    ``clk_core``  ``u_fused_holder/inflight_q[2][3]$_SDFF_PP0_/SI`` from ``u_intake/s4_sq_q[4]$_SDFF_PP0_``
+Input port to register  13.9   ``clk_db``    ``u_doorbell_fifo/g_entry[8].entry[23]$_DFF_P_/D`` from ``db_sq[7]``
+Register to output      25.5   ``clk_core``  ``dma_fetch_addr[2]`` from ``u_ring_walker/dma_fetch_addr[2]$_DFF_P_``
+Into an SRAM pin        19.1   ``clk_core``  ``u_staging/u_bank1_lo/u_ram/wd_in[252]`` from ``u_intake/s2_data_q[252]$_DFF_P_``
+Register to data input  15.6   ``clk_cfg``   ``u_config/sq_command_base[32]$_DFF_P_/D`` from ``u_config/sq_base_hi[12]$_DFF_P_``
+Register to scan input  11.5   ``clk_cfg``   ``u_config/axi_bresp[1]$_SDFFE_PP0P_/SI`` from ``u_config/axi_bresp[0]$_SDFFE_PP0P_``
 ======================  =====  ============  ============================================================================================================================
 
 The port classes assume a top register clocked exactly at the block's mean
 arrival with no delay of its own. An input stays met in a flat run while the
-top's launching register is clocked no more than 10.8 ps plus its own
+top's launching register is clocked no more than 13.9 ps plus its own
 clock-to-pin minimum before that arrival. The worst input is ``db_sq[7]`` of
 the doorbell port, so the doorbell source's registers must be balanced closely
 to the ``clk_db`` arrival of section 4.1. An output stays met while the top's
-capturing register is clocked no more than 28.2 ps plus its own
+capturing register is clocked no more than 25.5 ps plus its own
 pin-to-register minimum, less its hold time, after it. The inner classes
-leave 20.3 ps into the SRAMs and 9.0 ps between registers for whatever a
+leave 19.1 ps into the SRAMs and 11.5 ps between registers for whatever a
 flat run's own extraction or derates take. The worst register-to-register
 path ends on a scan input (SI), which the timer checks in every mode,
 whatever ``scan_en`` is.
 
-In the sign-off of runs r49 and r50 the worst func hold at FF is +8.9 ps in
-both grades, on its own extraction, on the register-to-scan path of the
-table above (``u_intake/s4_sq_q[4]`` to the scan input of
-``u_fused_holder/inflight_q[2][3]``). Flat timing at the top can read hold
-inside a block a few ps worse than the block's own run, from its own
-extraction and the loads at the ports, and the 8.9 ps are what the block
-leaves for that.
+In the sign-off of run r55 the worst func hold at FF is +10.9 ps in both
+grades, on its own extraction, on the register-to-scan path of the table
+above (``u_config/axi_bresp[0]`` to the scan input of
+``u_config/axi_bresp[1]``). Flat timing at the top can read hold inside a
+block a few ps worse than the block's own run, from its own extraction and
+the loads at the ports, and the 10.9 ps are what the block leaves for
+that.
 
 In the shift and capture modes the config registers take ``clk_core``
 through the test multiplexer, so paths between the core and config domains
@@ -944,34 +938,34 @@ worst figures in both test modes, listed below in ps.
 ======================  =====  ============  =======================================================================================================
 Class                   Slack  Clock         Worst endpoint, from its startpoint
 ======================  =====  ============  =======================================================================================================
-Input port to register  10.8   ``clk_db``    ``u_doorbell_fifo/g_entry[2].entry[23]$_DFF_P_/D`` from ``db_sq[7]``
-Register to output      25.6   ``clk_core``  ``scan_out[12]`` from ``u_config/axi_rresp[0]$_DFF_P_``
-Into an SRAM pin        20.3   ``clk_core``  ``u_staging/u_bank1_lo/u_ram/wd_in[192]`` from ``u_intake/s2_data_q[192]$_DFF_P_``
-Register to data input  14.8   ``clk_core``  ``u_config/sq_command_weight[3]$_DFF_P_/D`` from ``u_config/sq_weight[3]$_DFF_P_``
-Register to scan input  9.0    ``clk_core``  ``u_fused_holder/inflight_q[2][3]$_SDFF_PP0_/SI`` from ``u_intake/s4_sq_q[4]$_SDFF_PP0_``
+Input port to register  13.9   ``clk_db``    ``u_doorbell_fifo/g_entry[8].entry[23]$_DFF_P_/D`` from ``db_sq[7]``
+Register to output      26.2   ``clk_core``  ``dma_fetch_addr[2]`` from ``u_ring_walker/dma_fetch_addr[2]$_DFF_P_``
+Into an SRAM pin        19.1   ``clk_core``  ``u_staging/u_bank1_lo/u_ram/wd_in[252]`` from ``u_intake/s2_data_q[252]$_DFF_P_``
+Register to data input  15.6   ``clk_core``  ``u_config/sq_command_base[32]$_DFF_P_/D`` from ``u_config/sq_base_hi[12]$_DFF_P_``
+Register to scan input  11.5   ``clk_core``  ``u_config/axi_bresp[1]$_SDFFE_PP0P_/SI`` from ``u_config/axi_bresp[0]$_SDFFE_PP0P_``
 ======================  =====  ============  =======================================================================================================
 
 The two test modes time the same paths, because the scan flop's checks on
 its data and scan inputs do not depend on ``scan_en`` in the timer. In the
-sign-off their worst hold at FF is +8.9 ps in both grades, on the same
+sign-off their worst hold at FF is +10.9 ps in both grades, on the same
 register-to-scan path as in func.
 
-The sign-off's slacks of runs r49 (1 GHz) and r50 (900 MHz) are listed below
-in ps, on its own extraction.
+The sign-off's slacks of run r55 in both grades are listed below in ps, on
+its own extraction.
 
 =======  =======  ========  ========  ========  =======  =======  =======
 Mode     Grade    Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =======  =======  ========  ========  ========  =======  =======  =======
-func     1 GHz    +34.9     +144.5    +203.8    +23.8    +15.4    +8.9
-func     900 MHz  +145.9    +255.5    +314.8    +23.8    +15.4    +8.9
-shift    1 GHz    +418.7    +610.0    +717.8    +23.8    +15.4    +8.9
-shift    900 MHz  +529.7    +721.0    +828.8    +23.8    +15.4    +8.9
-capture  1 GHz    +418.7    +610.0    +717.8    +23.8    +15.4    +8.9
-capture  900 MHz  +529.7    +721.0    +828.8    +23.8    +15.4    +8.9
+func     1 GHz    +30.9     +149.8    +194.8    +23.1    +18.0    +10.9
+func     900 MHz  +141.9    +260.8    +305.7    +23.1    +18.0    +10.9
+shift    1 GHz    +444.3    +625.2    +722.7    +29.8    +18.0    +10.9
+shift    900 MHz  +555.3    +736.2    +833.7    +29.8    +18.0    +10.9
+capture  1 GHz    +444.3    +625.2    +722.7    +29.8    +18.0    +10.9
+capture  900 MHz  +555.3    +736.2    +833.7    +29.8    +18.0    +10.9
 =======  =======  ========  ========  ========  =======  =======  =======
 
-The worst func setup path at SS is an input path of the completion port in
-both grades, from ``cpl_ready`` to ``u_completion/skid_cid_q[4]``.
+The worst func setup path at SS lies in the dispatch unit in both grades,
+from ``u_dispatch/purge_handshake_tag[5]`` to ``u_dispatch/be_purge_tag[0]``.
 Setup in the test modes is set by the bounded doorbell crossing, which keeps
 the func mode's bound of one core period, so the test modes gain the 111 ps
 of the longer period at 900 MHz as well.
@@ -988,7 +982,7 @@ abstract is that of release 1.2.1. The differences that remain are listed
 below.
 
 ==========================  ==================================  ===================================================
-Item                        Release 1.2                         Release 2.3
+Item                        Release 1.2                         Release 2.4
 ==========================  ==================================  ===================================================
 ``clk_core``, ``clk_cfg``   1111 and 2222 ps                    1000 and 2000 ps, or 1111 and 2222 ps in the
                                                                 900 MHz grade (section 3.1)
@@ -1006,6 +1000,9 @@ Refused fetch               the search pointer passes the SQ    the fetch keeps 
                                                                 holds the pipeline or sends the search pointer
                                                                 back to just before its SQ, and no fetch is
                                                                 loaded ahead of it (specification, section 4.1)
+Urgent fetch of a second    moves the search pointer to its     leaves the search pointer where it is, so the SQs
+half                        SQ                                  after it keep their turns (specification,
+                                                                section 4.1)
 Completion room while       room for every command in intake    10 entries more than otherwise (specification,
 the purge fence is armed    and the new one                     section 4.5)
 Abort of an SQ with a       the fence is not held for the       the fence is held until the second half has met
@@ -1015,29 +1012,30 @@ Clock gates for power       none                                96, at the conte
                                                                 first-half flags
 M8 supply straps            pitch 21.6 um                       pitch 10.8 um, under the abstract's obstruction
                                                                 (section 6.1)
-Timing views                of the release 1.2 layout, for      of the release 2.3 layout, one set for both
+Timing views                of the release 1.2 layout, for      of the release 2.4 layout, one set for both
                             900 MHz                             grades, and hand-off constraints for each grade
-Cells in the sign-off       69,793 cells, 14,725 registers      77,921 cells, 15,413 registers (run r49)
+Cells in the sign-off       69,793 cells, 14,725 registers      77,807 cells, 15,413 registers (run r55)
                             (run r18)
 Scan chains 0 to 14         953 to 964 flops                    1000 and 1001 flops (section 7)
-Power of the top's budget   42.2 mW (run r20)                   39.2 mW at 1 GHz (run r49), 37.7 mW at 900 MHz
-                                                                (run r50, section 6.3)
+Power of the top's budget   42.2 mW (run r20)                   39.7 mW at 1 GHz, 38.2 mW at 900 MHz (run r55,
+                                                                section 6.3)
 IR drop, the top's share    1.024% on VDD, 1.109% on VSS        1.0% per rail (section 6.3)
 ==========================  ==================================  ===================================================
 
 The cell counts leave out buffers and ties, as the sign-off's size check
-counts them. The synthesis of release 2.3 at the floorplan has 78,662 cells
-of 10,912 um2 (56.9% of the core with the macros), and the placed block
-87,228 cells of 12,617 um2 (61.8% with the scan flops, taps and the
+counts them. The synthesis of release 2.4 at the floorplan has 78,773 cells
+of 10,908 um2 (56.9% of the core with the macros), and the placed block
+87,846 cells of 12,660 um2 (61.9% with the scan flops, taps and the
 placement's repair), by the floorplan check.
 
 11. Unproved Points and Estimates
 =================================
 
-Runs r49 (1 GHz) and r50 (900 MHz) are the whole sign-off of each grade on
-this layout, and record its figures. The frozen, antenna, levels and faults
-checks do not apply to the block. Each run passed the other 29 checks, the
-bench and the gate-level simulation included.
+Run r55 is the whole sign-off of both grades on this layout with the release
+bars, and runs r53 and r54 record its figures. The frozen, antenna, levels
+and faults checks do not apply to the block. Each grade of r55 passed the
+other 30 checks, the bench, the gate-level simulation and the comparison
+with the recorded figures included.
 
 The points below were not proved or not reported on this layout.
 
@@ -1045,17 +1043,17 @@ The points below were not proved or not reported on this layout.
   arrival at TT from the hand-off constraints alone, and no latest pin or
   skew at TT.
 * OpenSTA 3.1.0 leaves the 12,869 registers behind the clock gates untimed
-  in the test modes of the hand-off, 27,869 endpoints in each test mode and
+  in the test modes of the hand-off, 27,848 endpoints in each test mode and
   grade, because of the kit's clock gate description (section 3.3). Only the
   layout tool and the sign-off time them.
 * OpenSTA's own list of unconstrained endpoints holds 15,521 of those
-  27,869. The rest are counted by ``scripts/check_sdc.tcl`` from the clock
+  27,848. The rest are counted by ``scripts/check_sdc.tcl`` from the clock
   arrivals and the output paths. Inputs are not counted themselves, only the
   endpoints that they feed (section 3.3).
-* The ``clk_db`` reference register of the test modes lies up to 4.27 ps
-  from the mean (after it, at FF), so the hand-off reads the test modes'
-  ``clk_db`` port paths up to that much away from the budgets of section 3.1
-  (section 3.2).
+* The ``clk_db`` reference register of the test modes lies up to 2.62 ps
+  from the mean (before it at SS, after it at FF), so the hand-off reads the
+  test modes' ``clk_db`` port paths up to that much away from the budgets of
+  section 3.1 (section 3.2).
 * The lines of ``sqf_top_axi.sdc`` were read only in OpenSTA, on the func
   model at SS and a top of six registers (section 3.4), not in another timer
   or at TT and FF.

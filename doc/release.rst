@@ -6,7 +6,102 @@
 sqf releases
 ==============
 
-1. Release 2.3.1
+1. Release 2.4
+==============
+
+Release 2.4 mends two faults of the RTL of release 2.3.1 (commit 9c8a400,
+RTL of release 2.3) that showed at the ports with legal input.
+
+* An urgent fetch moved the ring walker's search pointer to its SQ, as a
+  normal fetch does, and the cancel of a refused urgent fetch sent it back
+  to just before that SQ. With compare-and-write pairs on one SQ of weight
+  1, the SQs after it in the search took two turns a round: among SQs 60 to
+  65 with pairs on SQ 62 and ``dma_fetch_ready`` high one cycle in five,
+  SQs 63 to 65 took 55 turns each and SQs 60 to 62 took 27, so SQ 61, of
+  weight 8, lost its share to SQs of weight 1. A refused fetch that an
+  urgent fetch passed lost its place in the same way. Release 2.3 listed
+  this as found by reading the RTL, and its specification stated the bound
+  of three fetches only for windows without urgent fetches.
+* The fused holder could ask for a second half in the cycle in which a
+  fetch of the same SQ that carried it was decided or charged. The SQ's
+  urgent bit then outlived that fetch, and its next fetch was an extra
+  urgent one, which carried a plain SQE or the next first half. With the
+  pointer mended, SQ 62 then took four fetches while SQ 65 waited. Release
+  2.1 listed this as open (run record r39 to r45, section 4).
+
+=============================================  ===============================================================
+Change                                         Files
+=============================================  ===============================================================
+The search pointer moves on normal fetches     ``rtl/sqf_ring_walker.sv``
+only, and a refused urgent fetch keeps the
+pointer where it is
+No second-half request while the walker's      ``rtl/sqf_fused_holder.sv``
+data register holds an operation of the SQ
+or a fetch of it is charged
+Shares counted in turns, and the bound of      ``doc/spec.rst``
+three fetches for every window
+(specification, section 4.1)
+Urgent turns phase at the end of the holder    ``tb/sqf_tb_urgent.svh``, ``tb/sqf_tb.sv``,
+run, and ``+test=urgent_turns`` to run it      ``tb/sqf_tb_tests.svh``
+alone (testbench description, section 2)
+The model allows the purge's status for a      ``model/sqf_model.sv``
+first half evicted in a cycle 4 after the
+purge starts (specification, section 4.3)
+Repair case ``urgent_turns`` on the RTL of     ``Makefile``,
+9c8a400, and broken holder copy                ``tests/cases/bad_holder_request_charge.tcl``
+``holder_request_charge``
+=============================================  ===============================================================
+
+The urgent turns phase runs SQs of weights 1 and 8 beside an SQ of pairs,
+with ``dma_fetch_ready`` high one cycle in five and in six at every phase,
+and then under retires one every 6, 8, 12 and 40 cycles and at random gaps
+of 4 to 16 cycles. In every window the turns of each SQ lie within 20% of
+the mean and at most three fetches of another SQ pass between two of one
+SQ. On the RTL of release 2.3.1 the first window fails with "SQ 60 took 27
+of 246 turns in 1500 cycles" (``make repairs-bad``, case
+``urgent_turns``), and on a holder copy that asks during a charge the phase
+fails with "SQ 62 took 4 fetch handshakes ... while SQ 65, holding rung
+entries, took none" (``make walker-bad``, case ``holder_request_charge``).
+
+All twelve runs pass at 1.0 and 1.111 ns with every figure of release 2.3:
+dispatch 7 cycles, context read 1, burst 1000 and purge 500 SQEs per
+kcycle, scan 522 cycles, weight-1 428 (432 at 900 MHz) and held wait 78
+(79). The holder run now takes 84,034 cycles. A sweep of the random run over
+seeds 1 to 200 at both periods passes 377 of 400 runs, against 371 on
+release 2.3.1: the six runs of the holder's extra fetch pass.
+
+The layout was built again from the RTL by the unchanged flow. Release 2.4
+is commit ad76782, tag v2.4. The release run r55, every step of ``make
+signoff`` in a clean clone of that commit (the 900 MHz grade and the last
+steps started by hand in that clone, run record r53 to r55, section 5),
+passed the sign-off of both grades with the release bars: SIGNOFF PASS with 30 checks at 1 GHz (setup +30.9 ps at SS,
+hold +10.9 ps) and at 900 MHz (setup +141.9 ps, hold +10.9 ps). Coverage
+is 99.5% of lines and 98.6% of branches, and the release draw catches 30 of
+30 and 20 of 20 mutants. Every own check and its bad case, the bench in the
+project's simulator, the seven repair runs, the hold report and the
+routed-netlist equivalence passed in the same clone (run record r53 to r55).
+The registers, logic and clock network take 15.72 mW at 1 GHz and 14.16 mW
+at 900 MHz, 0.42 and 0.39 mW more than on the layout of release 2.3, with
+2.4% more wire and 4,501 SLVT cells against 3,291. The goals are 18.3 and
+16.5 mW.
+
+Known limitations:
+
+* The bound of three fetches with urgent fetches is checked under
+  ``dma_fetch_ready`` patterns and slow retires, not with first-half entries
+  short.
+* A first half followed in its ring by another first half, against the NVMe
+  rules, gets a second urgent fetch for one turn.
+* The holder's request term ``!issue_hit[i]`` is implied by
+  ``!query_hit[i]`` by reasoning, not by proof, and stays in the layout
+  (testbench description, section 7.7).
+* The other limitations of release 2.3 stand but the two mended here.
+
+Release 2.3.1 stays signed off. It is rebuilt from its own commit 9c8a400
+(tag v2.3.1) with ``git checkout v2.3.1`` and ``make signoff`` in a clean
+clone.
+
+2. Release 2.3.1
 ================
 
 Release 2.3.1 is the RTL and layout of release 2.3, unchanged, with a
@@ -71,7 +166,7 @@ Known limitations: those of release 2.3 stand.
 Release 2.3 stays signed off. It is rebuilt from its own commit 8e27ba0 (tag
 v2.3) with ``git checkout v2.3`` and ``make signoff`` in a clean clone.
 
-2. Release 2.3
+3. Release 2.3
 ==============
 
 Release 2.3 mends the ring walker's order under slow retires, a fault of the
@@ -167,7 +262,7 @@ limitations, beyond those of release 2.2 and 2.1 that stand:
 Release 2.2 stays signed off. It is rebuilt from its own commit e7ab81f (tag
 v2.2) with ``git checkout v2.2`` and ``make signoff`` in a clean clone.
 
-3. Release 2.2
+4. Release 2.2
 ==============
 
 Release 2.2 mends the ring walker's order under refused fetches, a fault of
@@ -271,7 +366,7 @@ closed. Known limitations, beyond those of release 2.1 that stand:
 Release 2.1 stays signed off. It is rebuilt from its own commit c36de80 (tag
 v2.1) with ``git checkout v2.1`` and ``make signoff`` in a clean clone.
 
-4. Release 2.1
+5. Release 2.1
 ==============
 
 Release 2.1 lowers the power of the block's registers, logic and clock
@@ -392,7 +487,7 @@ Release 2.0.1 stays signed off. It is rebuilt from its own commit 4163c66
 clone, which takes the files of that commit only. That rebuild was not run
 again in this release.
 
-5. Release 2.0.1
+6. Release 2.0.1
 ================
 
 Release 2.0.1 is the layout of release 2.0, unchanged, with a testbench that
@@ -468,7 +563,7 @@ Known limitations, beyond those of release 2.0 and 1.2.1 that stand:
 Release 2.0 is rebuilt from its own commit b75a429 (tag v2.0) with ``make
 signoff``. That rebuild was not run again in this release.
 
-6. Release 2.0
+7. Release 2.0
 ==============
 
 Release 2.0 is the 1 GHz speed grade of sqf and replaces release 1.2 without
@@ -562,7 +657,7 @@ Known limitations, beyond those of release 1.2.1 that stand:
 The hand-off views are listed with their sizes in the integration datasheet,
 section 1.
 
-7. Release 1.2.1
+8. Release 1.2.1
 ================
 
 Release 1.2.1 completes the hand-off of the release 1.2 layout and changes
@@ -627,7 +722,7 @@ Known limitations, beyond those of release 1.2 that stand:
 The hand-off views of run r20 are listed with their sizes in the
 integration datasheet, section 1.
 
-8. Release 1.2
+9. Release 1.2
 ==============
 
 Release 1.2 changes the function: a held command is never passed by a
@@ -674,8 +769,8 @@ Known limitations, beyond those of release 1.1 that stand:
   it names release 1.2. Release 1.2.1 renews it.
 * The mutant of the held-list age reset stays as described for release 1.0.
 
-9. Release 1.1
-==============
+10. Release 1.1
+===============
 
 Release 1.1 is the layout of release 1.0, signed off in three modes:
 ``func``, ``shift`` and the new ``capture`` mode, which times the stuck-at
@@ -708,7 +803,7 @@ At-speed (transition) capture is not part of the release, because the config
 domain would then run at the core rate through the test multiplexer. The
 known limitations of release 1.0 stand, less the untimed capture cycles.
 
-10. Release 1.0
+11. Release 1.0
 ===============
 
 Release 1.0 hands sqf to the controller's top level. Its layout and figures

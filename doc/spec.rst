@@ -306,9 +306,10 @@ The search pointer moves to an SQ when a normal fetch of that SQ is taken
 into the pipeline. An urgent fetch (below) fetches the second half for a turn
 that its SQ has already taken, so it leaves the pointer where it is. The gate
 above decides three cycles later, and a refusal, for any of its reasons, is
-seen in the next cycle, when the fetch behind it is already in the pipeline. While no SQ command, doorbell or urgent SQ waits, a
-refused fetch holds the pipeline for one fetch slot, in which nothing is
-taken, and is decided again ahead of the fetch behind it. It holds again for
+seen in the next cycle, when the fetch behind it is already in the pipeline.
+While no SQ command, doorbell or urgent SQ waits, a refused fetch holds the
+pipeline for one fetch slot, in which nothing is taken, and is decided again
+ahead of the fetch behind it. It holds again for
 as long as the request register alone refuses it, since that register
 empties without the walker. Otherwise the fetch behind it is cancelled, no
 fetch is taken in that slot, and the pointer goes back to just before the
@@ -353,9 +354,10 @@ holder sends the walker a one-cycle request for the second half, which sets
 the SQ's urgent bit. It sends none while the walker's data register holds
 an operation of that SQ or a fetch of that SQ is charged, because such a
 fetch may carry the second half before the count shows it. While any
-enabled non-empty SQ is urgent, the walker searches only the urgent SQs. A fetch from an urgent SQ
-carries one SQE and needs only one tag that no earlier fetch has reserved, so
-it may use the tags held back for waiting first halves. The urgent bit is
+enabled non-empty SQ is urgent, the walker searches only the urgent SQs. A
+fetch from an urgent SQ carries one SQE and needs only one tag that no
+earlier fetch has reserved, so it may use the tags held back for waiting
+first halves. The urgent bit is
 cleared when a fetch from the SQ is loaded, or by a create or delete of the
 SQ. SQ commands still go ahead of fetches, and doorbells still alternate with
 them.
@@ -1146,8 +1148,9 @@ first-half entry or find one free, and the request register must be empty. A
 ``fused_fetch_valid`` pulse marks its SQ urgent. Urgent SQs are searched ahead
 of all others and fetch one SQE, which needs only more free tags than
 reserved ones and may therefore use the tags held back for waiting first
-halves. ``reserved_tags`` rises by the count in the cycle after a request is
-loaded and falls by one with each ``tag_bound``.
+halves. An urgent fetch leaves the search pointer where it is.
+``reserved_tags`` rises by the count in the cycle after a request is loaded
+and falls by one with each ``tag_bound``.
 
 ``sq_command_ack`` changes only at core edges without a ``clk_cfg`` rising
 edge, so that a zero-delay simulation never shows the config registers a value

@@ -1284,3 +1284,32 @@ the cycle of a fetch load (``rtl/sqf_purge.sv`` line 135) and one slot take
 of the staging unit (``rtl/sqf_staging.sv`` line 176). The reported fault
 was not among the draw's mutants; ``make partner-bad`` keeps it and three
 faults of its kind as broken copies (section 2.2).
+
+7.7 Release 2.4
+---------------
+
+The RTL of release 2.4 moves the walker's search pointer on normal fetches
+only, and the fused holder asks for no second half while an operation of
+its SQ is in the walker's data register or a fetch of it is charged. The
+holder run ends with the urgent turns phase (section 2). The release draw
+of the sign-off on this RTL at 1 GHz (run r53) is listed below. The bench
+printed every figure of release 2.3.
+
+==============================  ==============  ==========
+Figure                          Release draw    Limit
+==============================  ==============  ==========
+Lines covered                   99.5%           90%
+Branches covered                98.6%           90%
+Mutants caught, all modules     30 of 30        85%
+Mutants caught, control logic   20 of 20        70%
+==============================  ==============  ==========
+
+The draw has no survivor. The coverage check misses 8 of 1,664 lines and
+the 8 branches of release 2.3.1. Besides the 50 that it counts, the
+sign-off proved four mutants equivalent and set three aside by its own
+rule. One of those is new: control mutant 99 drops ``!issue_hit[i]`` from
+the holder's request condition. A copy of the RTL with that mutant passes
+the holder and urgent turns runs in the project's simulator. By reasoning,
+not by proof, the term is implied by ``!query_hit[i]``: a fetch is charged
+in the cycle after its load, and the walker's data register still holds it
+then. The term is redundant but stays in the layout of this release.

@@ -71,6 +71,9 @@ r49    70d89d4  GDS, whole sign-off   +34.9     0           +8.9      0         
 r50    84089be  whole sign-off        +145.9    0           +8.9      0           0         900 MHz PASS, the record
 r51    8e27ba0  release run           +34.9     0           +8.9      0           0         2.3 PASS, both grades
 r52    9c8a400  release run           +34.9     0           +8.9      0           0         2.3.1 PASS, both grades
+r53    383c4ee  GDS, whole sign-off   +30.9     0           +10.9     0           0         1 GHz PASS, the record
+r54    8f48c02  record, 900 MHz       +141.9    0           +10.9     0           0         size, slack, power only
+r55    ad76782  release run           +30.9     0           +10.9     0           0         2.4 PASS, both grades
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -130,7 +133,7 @@ r30     ``r30_bench_2_0_1.rst``             the skid and mutant phases; the rele
 r31     ``r30_bench_2_0_1.rst``             stopped after the 1 GHz grade passed, for the
                                             phases of the fresh draw's survivors
 r32     ``r30_bench_2_0_1.rst``             release 2.0.1, the release run in both grades
-r33-38  (release notes, section 4)          the clock gates of release 2.1; no record file
+r33-38  (release notes, section 5)          the clock gates of release 2.1; no record file
 r39     ``r39_repairs.rst``                 the repaired layout recorded at 1 GHz
 r40     ``r39_repairs.rst``                 recorded at 900 MHz; the back-pressure phase
                                             strengthened after its bench failure
@@ -154,6 +157,10 @@ r50     ``r49_slow_tags.rst``               recorded at 900 MHz
 r51     ``r49_slow_tags.rst``               release 2.3, the release run in both grades
 r52     ``r52_cid_bits.rst``                release 2.3.1, the bench with every CID bit, the
                                             release run in both grades
+r53     ``r53_urgent_turns.rst``            the layout of the mended walker and holder
+                                            recorded at 1 GHz
+r54     ``r53_urgent_turns.rst``            its 900 MHz figures recorded check by check
+r55     ``r53_urgent_turns.rst``            release 2.4, the release run in both grades
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not
