@@ -169,7 +169,7 @@ limitations, are in [the release notes](doc/release.rst).
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutants checks on `signoff/sqf_1ghz.toml`, the bench runs in the project's simulator, the bench runs on the broken RTL copies of the assertions and the mutant phases, the seven repair runs on the RTL before the repairs (`make repairs-bad`), then synthesis through global placement with the floorplan check and its bad cases, the equivalence of the placed netlist and the early sign-off checks. It passed in 12.9 min on a clean clone of commit 8f48c02 with an empty HOME, beside other runs; later commits add the views and recorded figures of the new layout and change documents.
+The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutants checks on `signoff/sqf_1ghz.toml`, the bench runs in the project's simulator, the bench runs on the broken RTL copies of the assertions and the mutant phases, the seven repair runs on the RTL before the repairs (`make repairs-bad`), then synthesis through global placement with the floorplan check and its bad cases, the equivalence of the placed netlist and the early sign-off checks. It passed in 14.9 min on a clean clone of commit 7182c9d with an empty HOME, beside a sign-off run; later commits change documents only.
 
 | Target | Result |
 |---|---|
