@@ -33,8 +33,9 @@ One layout, which make builds from the RTL and flow of commit ad76782, is
 timed in two grades: at 1 GHz with ``signoff/sqf_1ghz.toml``, and at 900 MHz
 with ``signoff/sqf.toml``, which reads ``constraints/grade_900mhz.sdc`` ahead
 of each mode's constraints. The sign-off figures below are those of the
-release run r55 (commit ad76782, tag v2.4), the whole sign-off of both
-grades on this layout with the release bars. The recording runs r53
+release run r55 (commit ad76782, tag v2.4), the sign-off of both grades on
+this layout with the release bars, in which the 900 MHz grade's constraint
+audit had not ended when the work stopped. The recording runs r53
 (1 GHz) and r54 (900 MHz, check by check) gave the same figures. The
 hand-off views and the project's own checks are those of this layout, and
 ``make equivalence-routed`` proves its routed netlist equal to the RTL with
@@ -530,8 +531,9 @@ on its own extraction, one corner a session. Its clock check also holds the
 port skew, the largest offset from the clock's mean of a register on a port
 path, to 5% of the clock's period: 50.0 ps for ``clk_core`` at 1 GHz and
 55.6 ps at 900 MHz, 100.0 ps for ``clk_cfg`` at 1 GHz and 111.1 ps at
-900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews are the
-same in both grades of run r55, and are listed below in ps.
+900 MHz, and 100.0 ps for ``clk_db``. Its func means and port skews in the
+1 GHz grade of run r55 are listed below in ps. They do not depend on the
+period, and the 900 MHz grade's clocks check had not ended in that run.
 
 ============  ======  =====  =========
 Clock         Corner  Mean   Port skew
@@ -1033,9 +1035,10 @@ placement's repair), by the floorplan check.
 
 Run r55 is the whole sign-off of both grades on this layout with the release
 bars, and runs r53 and r54 record its figures. The frozen, antenna, levels
-and faults checks do not apply to the block. Each grade of r55 passed the
-other 30 checks, the bench, the gate-level simulation and the comparison
-with the recorded figures included.
+and faults checks do not apply to the block. The 1 GHz grade of r55 passed
+the other 30 checks. The 900 MHz grade passed all but the sdc, constrained,
+clocks, exceptions, goals and record checks, which had not ended when the
+work stopped.
 
 The points below were not proved or not reported on this layout.
 

@@ -74,8 +74,11 @@ The layout was built again from the RTL by the unchanged flow. Release 2.4
 is commit ad76782, tag v2.4. The release run r55, every step of ``make
 signoff`` in a clean clone of that commit (the 900 MHz grade and the last
 steps started by hand in that clone, run record r53 to r55, section 5),
-passed the sign-off of both grades with the release bars: SIGNOFF PASS with 30 checks at 1 GHz (setup +30.9 ps at SS,
-hold +10.9 ps) and at 900 MHz (setup +141.9 ps, hold +10.9 ps). Coverage
+passed the sign-off of the 1 GHz grade with the release bars: SIGNOFF PASS
+with 30 checks (setup +30.9 ps at SS, hold +10.9 ps). The 900 MHz grade
+passed every check that had ended when the work stopped (setup +141.9 ps,
+hold +10.9 ps), but its constraint audit had not ended, so that grade is not
+signed off for release 2.4. Coverage
 is 99.5% of lines and 98.6% of branches, and the release draw catches 30 of
 30 and 20 of 20 mutants. Every own check and its bad case, the bench in the
 project's simulator, the seven repair runs, the hold report and the

@@ -73,7 +73,7 @@ r51    8e27ba0  release run           +34.9     0           +8.9      0         
 r52    9c8a400  release run           +34.9     0           +8.9      0           0         2.3.1 PASS, both grades
 r53    383c4ee  GDS, whole sign-off   +30.9     0           +10.9     0           0         1 GHz PASS, the record
 r54    8f48c02  record, 900 MHz       +141.9    0           +10.9     0           0         size, slack, power only
-r55    ad76782  release run           +30.9     0           +10.9     0           0         2.4 PASS, both grades
+r55    ad76782  release run           +30.9     0           +10.9     0           0         1 GHz PASS, 900 MHz cut
 =====  =======  ====================  ========  ==========  ========  ==========  ========  ========================
 
 The record of each run that decided something is listed below.
@@ -160,7 +160,8 @@ r52     ``r52_cid_bits.rst``                release 2.3.1, the bench with every 
 r53     ``r53_urgent_turns.rst``            the layout of the mended walker and holder
                                             recorded at 1 GHz
 r54     ``r53_urgent_turns.rst``            its 900 MHz figures recorded check by check
-r55     ``r53_urgent_turns.rst``            release 2.4, the release run in both grades
+r55     ``r53_urgent_turns.rst``            release 2.4, the release run; the 900 MHz grade's
+                                            audit had not ended when the work stopped
 ======  ==================================  =================================================
 
 Run r04 kept only its cell count, because its database and reports were not

@@ -124,8 +124,8 @@ from it, which commit ad76782 holds: SIGNOFF PASS with 29 checks. Run r54 record
 figures on the same layout with ``--record --only``, first size, power,
 slack and routing and then power, goals and placement (commit 8f48c02),
 which the sign-off renews check by check. Its goals check failed there, as
-it must in a partial run, because the bench's figures were not measured. It is not a whole sign-off of the
-900 MHz grade; the release run r55 is. The table compares the layout with
+it must in a partial run, because the bench's figures were not measured.
+It is not a whole sign-off of the 900 MHz grade. The table compares the layout with
 that of release 2.3 (runs r49 to r52).
 
 ==================================  ===============  ===============  ===============  ===============
@@ -184,22 +184,32 @@ to end within the working day: ``signoff run signoff/sqf.toml --release``
 own-checks``, ``own-checks-bad``, ``bench-sim``, ``hold-report`` and
 ``equivalence-routed``. ``make signoff`` was stopped once its 1 GHz grade
 and breakdown had ended, so that the 900 MHz grade ran once. The whole took
-MINUTES minutes. Both grades passed:
+a time that was not measured, because the 900 MHz grade's constraint audit
+had not ended when the work stopped. The 1 GHz grade passed, and the 900 MHz
+grade passed every check that had ended:
 
 ::
 
     SIGNOFF PASS sqf_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
-    SIGNOFF PASS sqf: 30 passed; not applicable: frozen, antenna, levels, faults
+    sqf (900 MHz): lock, rebuilt, placement, size, structure, grid, design,
+    crossings, equiv, macros, lvs, parasitics, electrical, slack, corners,
+    bench, coverage, gatesim, drc, routing, mutants, power, ir and rtl passed;
+    sdc, constrained, clocks and exceptions (the constraint audit), goals and
+    record had not ended
 
-Every figure equals that of r53 and r54, within the record check's 2%: setup
-+30.9 ps at 1 GHz and +141.9 ps at 900 MHz at SS, hold +10.9 ps, 15.72 and
-14.16 mW for registers, logic and clock network, and a static IR drop of
-0.762% on VDD and 0.726% on VSS at 1 GHz and 0.719% and 0.685% at
-900 MHz (estimates). Coverage is 99.5% of lines and 98.6% of branches, and
-the release draw catches 30 of 30 and 20 of 20 mutants in both grades. The
-power breakdown of both grades, every own check and its bad case, the bench
-in the project's simulator, the seven repair runs, the hold report and the
-routed-netlist equivalence passed in the same clone.
+The 900 MHz grade is therefore not signed off for release 2.4, and its
+power breakdown, which reads the finished report, was not made. The figures
+that ended equal those of r53 and r54: setup +30.9 ps at 1 GHz and +141.9 ps
+at 900 MHz at SS, hold +10.9 ps, 15.72 and 14.16 mW for registers, logic
+and clock network, and a static IR drop of 0.762% on VDD and 0.726% on VSS
+at 1 GHz and 0.719% and 0.685% at 900 MHz (estimates, the 900 MHz figures
+read from the drop analysis' own output). Coverage is 99.5% of lines and
+98.6% of branches, and the release draw catches 30 of 30 and 20 of 20
+mutants in both grades. The power breakdown of the 1 GHz grade, every own
+check and its bad case, the bench in the project's simulator, the seven
+repair runs, the hold report and the routed-netlist equivalence passed in
+the same clone. The constraint audit of the 1 GHz grade took 82 minutes
+here, against 41 in run r52, and in r53 it took 55 to 69 minutes.
 
 6. Open
 =======

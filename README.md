@@ -33,8 +33,12 @@ again from the RTL by the unchanged flow, with the outline, pins, SRAMs and
 M9 straps of release 1.2. The release run r55, every step of `make signoff`
 in a clean clone of commit ad76782 (its 900 MHz grade and last steps started
 by hand in that clone beside the 1 GHz grade's constraint audit, run record
-r53 to r55, section 5), passed the sign-off of both grades with the release
-bars: SIGNOFF PASS with 30 checks at 1 GHz and at 900 MHz. Every own check
+r53 to r55, section 5), passed the sign-off of the 1 GHz grade with the
+release bars: SIGNOFF PASS with 30 checks. The 900 MHz grade passed every
+check that had ended when the work stopped, but its constraint audit (the
+sdc, constrained, clocks and exceptions checks) and the goals and record
+checks that follow it had not ended, so that grade is not signed off for
+release 2.4. Every own check
 and its bad case, the bench in the project's simulator, the seven repair
 runs, the hold report and the routed-netlist equivalence passed in the same
 clone. The figures of this README come from run r55 on commit ad76782 (run
@@ -70,11 +74,11 @@ checks on the same layout), unless another run is named.
 
 | Target | Required | 1 GHz grade | 900 MHz grade | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the release bars (frozen, antenna, levels and faults not applicable) | SIGNOFF PASS, 30 checks passed (the same four not applicable) | r55, release run |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the release bars (frozen, antenna, levels and faults not applicable) | not signed off: 24 checks passed, the constraint audit (sdc, constrained, clocks, exceptions) and the goals and record checks had not ended when the work stopped | r55, release run |
 | Setup at SS, func | 0 or more | +30.9 ps | +141.9 ps | slack |
 | Setup at SS, shift and capture | 0 or more | +444.3 ps | +555.3 ps | slack |
 | Hold, every mode and corner | 0 or more | +10.9 ps (a scan path at FF) | +10.9 ps (the same path) | slack |
-| Port registers near the domain mean | 50 ps at 1 GHz | `clk_core` 26.8 ps at SS | `clk_core` 26.8 ps at SS (55.6 ps allowed) | clocks |
+| Port registers near the domain mean | 50 ps at 1 GHz | `clk_core` 26.8 ps at SS | the 1 GHz figure on the same layout (55.6 ps allowed); this grade's clocks check had not ended in r55 | clocks |
 | Skew per domain | 80 ps | `clk_core` 61.5 ps, `clk_cfg` 21.0 ps, `clk_db` 4.9 ps | same layout | `make clock-check` |
 | Insertion delay, core and config | 350 ps, 420 ps | 320.8 ps, 379.8 ps | same layout | `make clock-check` |
 | Clock trunk, SRAM clock lead | 90 ps, 40 ps | 83.5 ps, 33.3 ps | same layout | `make clock-check` |
@@ -99,8 +103,9 @@ checks on the same layout), unless another run is named.
 
 Closed in release 2.4:
 
-- Release 2.4 is signed off: the release run r55 in a clean clone of
-  commit ad76782 passed the sign-off of both grades with the release bars,
+- Release 2.4 is signed off at 1 GHz: the release run r55 in a clean clone
+  of commit ad76782 passed the sign-off of that grade with the release bars
+  (the 900 MHz grade is open, below),
   and every own check, bad case, bench run, repair run, the hold report and
   the routed-netlist equivalence (run record r53 to r55, section 5). Its
   commit carries the tag v2.4.
@@ -122,6 +127,10 @@ Closed in release 2.4:
   (r51) stay signed off, each rebuilt from its own commit.
 
 Open:
+
+- The 900 MHz grade of release 2.4 is not signed off: in run r55 its
+  constraint audit had not ended when the work stopped (run record r53 to
+  r55, section 5).
 
 - A sweep of the random run over seeds 1 to 200 at 1.0 and 1.111 ns passes
   377 of 400 runs (371 on the RTL of release 2.3.1). Seed 15 at 1.0 ns fails
